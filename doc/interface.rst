@@ -1,0 +1,481 @@
+Basella-OCC interface
+=====================
+
+Basella-OCC sits between the receive parser, the transmit scheduler and the
+host queue manager of one 800G port. Everything below is seen at the pins of
+``occ_top``. Times are in cycles of ``clk`` (1.200 ns) unless a ``reg_clk``
+cycle (4.000 ns) is named. An edge means a rising edge of ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge of die
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - main clock, 833 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the ``clk`` domain, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register port clock, 250 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the ``reg_clk`` domain, active low
+   * - ``hdr_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - parser header offered
+   * - ``hdr_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - header accepted when both are high at an edge
+   * - ``hdr_data``
+     - in
+     - 96
+     - ``clk``
+     - west
+     - header word, see below
+   * - ``grant_valid``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - one grant in this cycle
+   * - ``grant_data``
+     - out
+     - 64
+     - ``clk``
+     - north
+     - grant word, see below
+   * - ``grant_credit``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - one credit returned for each edge at which it is high
+   * - ``hqm_valid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - host queue manager word offered
+   * - ``hqm_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - word accepted when both are high at an edge
+   * - ``hqm_data``
+     - in
+     - 48
+     - ``clk``
+     - south
+     - open or close, see below
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - register request, four-phase
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - south
+     - register acknowledge
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``reg_clk``
+     - south
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - south
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - south
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - bypasses the reset synchronizers for the tester
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - south
+     - scan chain outputs
+
+In functional use ``scan_en`` and ``test_mode`` are tied low. Every output
+comes straight from a register.
+
+Header word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[9:0]``
+     - slot
+     - message slot; ``[9:8]`` selects the bank, ``[7:0]`` the slot in it
+   * - ``[18:10]``
+     - sender
+     - sender number, 0 to 511
+   * - ``[42:19]``
+     - offset
+     - byte offset of this packet in its message
+   * - ``[56:43]``
+     - count
+     - bytes in this packet
+   * - ``[80:57]``
+     - length
+     - message length in bytes, as the sender states it
+   * - ``[92:81]``
+     - depth
+     - downlink queue depth stamped by the switch
+   * - ``[95:93]``
+     - reserved
+     - ignored
+
+The end of a packet is ``offset + count``, saturated at ``24'hFFFFFF``. The
+block takes the message length and sender from the host queue manager's open.
+The header's own length field is not used, and its sender field is used only
+for the per-sender counters and for lifting a revocation.
+
+Grant word
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[9:0]``
+     - slot
+     - message slot
+   * - ``[18:10]``
+     - sender
+     - the message's sender, as given at its open
+   * - ``[42:19]``
+     - offset
+     - new granted offset; the sender may send every byte below it
+   * - ``[63:43]``
+     - reserved
+     - always 0
+
+Host queue manager word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[0]``
+     - open
+     - 1 opens the slot, 0 closes it
+   * - ``[10:1]``
+     - slot
+     - message slot
+   * - ``[19:11]``
+     - sender
+     - sender of the new message (open only)
+   * - ``[43:20]``
+     - length
+     - message length in bytes, at least 1 (open only)
+   * - ``[47:44]``
+     - reserved
+     - ignored
+
+Transfers
+---------
+
+``hdr_ready`` and ``hqm_ready`` are low only while the ``clk`` domain is in
+reset (see `Resets`_), so in functional use the block takes a header and a
+host word in every cycle. ``grant_valid`` is high for exactly one cycle per
+grant. The transmit scheduler returns one credit on ``grant_credit`` for
+each grant that it has consumed. After reset the block holds 16 credits, so
+the transmit scheduler must be able to take 16 grants. A return that would
+lift the count above 255 is lost.
+
+A header is *accepted* at an edge where ``hdr_valid`` and ``hdr_ready`` are
+both high. We number accepted headers by that edge: header *t* is the one
+accepted at edge *t*. The host word accepted at the same edge is applied
+before the header.
+
+Messages
+--------
+
+A slot is *open* from its open until its close. An open gives the slot a new
+generation, sets the message's received bytes to 0 and its granted bytes to
+the unscheduled window, ``min(WINDOW, length)``. A message whose length is at
+most ``WINDOW`` at its open needs no grant, and the block never grants it.
+A header to a closed slot is dropped and counted in ``DROP_COUNT``. An open
+of an open slot starts a new message in it. A close of a closed slot does
+nothing but remove any state left in the scheduler.
+
+Each accepted header to an open slot raises the message's received bytes to
+``min(max(received, end), length)``, so repeated or reordered packets never
+lower it. A message is *complete* when its received bytes reach its length.
+
+A grant sets the message's granted bytes to the new offset. Every grant
+obeys these rules:
+
+1. The offset is ``min(received + WINDOW, length)`` and exceeds the granted
+   bytes. So no message has more than one window granted beyond the bytes
+   received.
+2. No grant goes to a sender that is revoked at the pick.
+3. A grant is sent only with a credit in hand.
+4. A message is *outstanding* from its first grant until its received bytes
+   reach its granted bytes, its slot is closed, or its sender is revoked. A
+   grant goes only to a message ranked among the first ``degree`` candidates,
+   and after it at most ``degree`` messages are outstanding.
+
+Ranking and the exact cycle of every grant are in the plan (section *Grant
+timing*). Without contention, the grant for header *t* is on the pins in
+the cycle after edge *t* + 7, so the transmit scheduler samples it at edge
+*t* + 8.
+
+Revocation
+~~~~~~~~~~
+
+Each outstanding message has a silence timer, which restarts at every header
+to it and otherwise counts cycles. When it reaches ``TIMEOUT`` the message's
+sender is revoked. A revoked sender gets no grants, its outstanding messages
+stop being outstanding, and the shortest messages of other senders take their
+places. The next accepted header from a revoked sender, to any slot that is
+open, lifts the revocation. ``TIMEOUT`` of 0 turns revocation off.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - header, grant and open or close to one message in one cycle
+     - The host word is applied first, then the header. A close therefore
+       drops the header (counted), and an open makes the header the first
+       one of the new message. A grant picked in that cycle was decided on
+       the state before both, and is sent.
+   * - close or reopen while a grant is in flight
+     - Grants picked before the close reaches the slots are still sent, at
+       most four cycles of them (plan, *Grant timing*). Their update of the
+       message's granted bytes carries the old generation and is dropped, so
+       the new message starts from its own unscheduled window.
+   * - revocation while a grant to that sender is in the pipeline
+     - A grant already picked is sent. No grant is picked after the edge at
+       which the revocation is made.
+   * - credit return in the cycle of a grant
+     - Both count: the grant spends one credit, the return adds one. A credit
+       returned at edge *c* can be spent by a pick at edge *c* + 3.
+   * - register read of sender state during its read-modify-write
+     - The read returns the sender's totals with every update made before
+       the read is taken, the update waiting in the merge buffer included.
+       It never returns a half-updated value.
+   * - ``rst_n`` during a register access
+     - The access ends with the error response (``reg_rdata[31]`` = 1, all
+       else 0) unless its acknowledge had already reached ``reg_clk``, in
+       which case it completes with the value read before the reset. A
+       write may or may not have been applied, and a reset restores every
+       register anyway.
+   * - ``reg_rst_n`` during a register access
+     - The access is abandoned. ``reg_ack`` is low while ``reg_clk`` is in
+       reset. A write whose request had reached ``clk`` is applied once.
+   * - two register accesses
+     - They cannot meet: the port takes one access at a time.
+
+Register port
+-------------
+
+The port is a four-phase handshake in ``reg_clk``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds all four until it sees ``reg_ack`` high. The block raises ``reg_ack``
+with ``reg_rdata`` valid, the host drops ``reg_req``, and the block drops
+``reg_ack``. The host may raise the next request once ``reg_ack`` is low.
+An access takes about 11 ``reg_clk`` cycles from request to acknowledge,
+since it crosses into ``clk`` and back. ``reg_rdata[31]`` is the error flag,
+so every register is at most 31 bits wide. Reading an address that is not
+listed returns 0; writing one does nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x4F434301``
+     - ``[30:0]`` block identifier
+   * - ``0x001``
+     - ``CTRL``
+     - RW
+     - ``0x1``
+     - ``[0]`` grant enable
+   * - ``0x002``
+     - ``WINDOW``
+     - RW
+     - ``0x010000``
+     - ``[23:0]`` unscheduled window and the most a grant may lead the
+       received bytes, in bytes
+   * - ``0x003``
+     - ``TIMEOUT``
+     - RW
+     - ``0x004000``
+     - ``[23:0]`` silence timeout in cycles; 0 turns revocation off
+   * - ``0x004``
+     - ``FILTER``
+     - RW
+     - ``0x3``
+     - ``[2:0]`` shift *k* of the queue depth filter
+   * - ``0x005``
+     - ``DEGREE``
+     - RO
+     - ``0x8``
+     - ``[3:0]`` degree now in force, ``[27:16]`` filtered depth
+   * - ``0x006``
+     - ``STATUS``
+     - RO
+     - ``0x1000``
+     - ``[3:0]`` outstanding messages, ``[15:8]`` credits in hand
+   * - ``0x008`` to ``0x00E``
+     - ``THRESH1`` to ``THRESH7``
+     - RW
+     - 512 times the number
+     - ``[11:0]`` degree thresholds on the filtered depth
+   * - ``0x010``
+     - ``HDR_COUNT``
+     - RO
+     - 0
+     - ``[30:0]`` headers accepted
+   * - ``0x011``
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - ``[30:0]`` headers dropped at a closed slot
+   * - ``0x012``
+     - ``GRANT_COUNT``
+     - RO
+     - 0
+     - ``[30:0]`` grants sent
+   * - ``0x013``
+     - ``REVOKE_COUNT``
+     - RO
+     - 0
+     - ``[30:0]`` revocations
+   * - ``0x020``
+     - ``SENDER_SEL``
+     - RW
+     - 0
+     - ``[8:0]`` sender for the three registers below
+   * - ``0x021``
+     - ``SENDER_GRANTED``
+     - RO
+     - 0
+     - ``[30:0]`` bytes granted to the sender since reset, wrapping
+   * - ``0x022``
+     - ``SENDER_RECEIVED``
+     - RO
+     - 0
+     - ``[23:0]`` bytes received from the sender since reset, wrapping
+   * - ``0x023``
+     - ``SENDER_LAST``
+     - RO
+     - 0
+     - ``[7:0]`` bits ``[17:10]`` of the cycle count at its last header
+
+Counters wrap at 2\ :sup:`31`. The degree is 8 less the number of
+thresholds that the filtered depth has reached, so it runs from 1 to 8. The
+filter keeps a value *F* with four fraction bits. Each accepted header moves
+it by ``((depth << 4) - F) >>> k`` (arithmetic shift), and the filtered depth
+is ``F[15:4]``. Configuration registers take effect a few cycles after the
+write's acknowledge. They are meant to be written while no traffic flows.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and synchronized inside, so each
+must be held low long enough for its synchronizer and for the other domain
+to notice. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
+``reg_rst_n`` for at least 8 ``reg_clk`` cycles. Both may be low together,
+in any order and overlap.
+
+A reset of ``clk`` alone clears every message, the scheduler, the counters
+and the configuration registers to their reset values. If *e* is the first
+edge that samples ``rst_n`` low, headers and host words may still be
+accepted at edges *e* + 1 and *e* + 2, the logic is cleared at edge *e* + 3,
+and ``hdr_ready`` and ``hqm_ready`` are low from then until the reset ends.
+A grant may still leave in the cycles after *e*, *e* + 1 and *e* + 2, and
+``grant_valid`` is low from edge *e* + 3 on. If *r* is the first edge that
+samples ``rst_n`` high, both ready signals are high from edge *r* + 3, so the
+first transfer is at edge *r* + 4. Register accesses during a ``clk`` reset
+end with the error response. After a ``clk`` reset the ``clk`` side waits
+for ``reg_req`` to be seen low before it takes a request, so a request that
+was pending across the reset is never applied late.
+
+A reset of ``reg_clk`` alone drops ``reg_ack`` and abandons any access. The
+``clk`` domain keeps running and keeps its configuration.
+
+With ``test_mode`` high the synchronizers are bypassed, so each reset acts
+two edges earlier than in functional use.

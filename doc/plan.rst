@@ -1,0 +1,566 @@
+Basella-OCC specification
+=========================
+
+Basella-OCC is the receive overcommitment controller of one 800G NIC port.
+Parser headers arrive from the west at up to one per cycle. Each one updates
+the state of one message in one of four message banks. The banks offer their
+shortest grantable messages to one grant scheduler, which sends at most one
+64-bit grant per cycle out of the north edge on a credit link. The host queue
+manager opens and closes message slots from the south, and a slow register
+port on its own clock configures the block. The pins, words and registers
+are in the interface document (*Basella-OCC interface*). This document says
+how the block is built and gives the exact cycle behaviour that the
+reference model, the RTL and the testbench share.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - planned cells
+     - memories
+   * - ``occ_top``
+     - 1
+     - 10,000 of its own
+     - none
+   * - ``occ_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 20,000 each
+     - 4 x ``fakeregfile_128x64``
+   * - ``occ_sched``
+     - ``u_sched``
+     - 22,000
+     - 4 x ``fakeregfile_128x64``
+
+The banks and the scheduler are hardened partitions. Every memory sits
+behind ``occ_sram_128x64``, every clock gate behind ``occ_clock_gate``
+(``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) and every two-flop
+synchronizer behind ``occ_sync``. The memory is a two-port register file of
+128 words of 64 bits with a bit write mask. It reads synchronously: the word
+at the address presented before an edge is on ``rdata`` after that edge. A
+read of the word being written at the same edge returns the old word.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 1.200 ns
+     - all datapath, the ``clk`` side of the register port
+   * - ``reg_clk``
+     - 4.000 ns
+     - the ``reg_clk`` side of the register port, asynchronous to ``clk``
+
+In mode ``func`` both clocks run as above. In mode ``shift`` both ports
+carry a 10.0 ns scan clock with ``scan_en`` and ``test_mode`` at 1. Setup
+uncertainty is 36 ps and hold uncertainty 8 ps in both modes, with 5% OCV.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+
+Pipeline
+--------
+
+The numbers are edges counted from the edge that accepts a header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - level
+   * - 0
+     - header accepted into the intake register
+     - top
+   * - 1
+     - bank input register (stage 1); read decision made in this cycle
+     - bank
+   * - 2
+     - macro read data (stage 2)
+     - bank
+   * - 3
+     - updated fields registered (stage 3)
+     - bank
+   * - 4
+     - list update, received bytes written, heads registered (apply)
+     - bank
+   * - 5
+     - heads loaded into the slots and ranked
+     - scheduler
+   * - 6
+     - pick, grant registered
+     - scheduler
+   * - 7
+     - grant registered at the pin
+     - top
+   * - 8
+     - grant sampled by the transmit scheduler
+     - outside
+
+The requirement allows 9 cycles from acceptance to the sampling of the grant.
+We use 8 and keep one stage in reserve. The pick at edge 6 and the sender
+read-modify-write in the scheduler are the two one-cycle loops.
+
+Main sizes
+~~~~~~~~~~
+
+A list entry holds a whole message: slot (8 bits), generation (1), sender
+(9), length, received and granted bytes and remaining bytes (24 each), and
+three flags, 117 flops with a 24-bit comparator and a four-way input mux per
+bit. At 28 entries that is about 3,300 flops and 10,000 cells, half of a
+bank. A head is 91 wires (slot 8, generation 1, valid 1, sender 9,
+remaining, received and granted 24 each), so a bank drives 364 head wires
+and about 60 more for its arrival, close and drop events. The scheduler
+takes about 1,700 wires from the banks, 425 across each of the four bank
+edges.
+
+Partition ports
+---------------
+
+Every partition output comes from a register. Buses of four heads put head
+*h* at bits ``[W*h+W-1:W*h]``. The column *at* gives the cycle in which a
+value belongs to header *t*, host word *t*, the pick at edge *p* or the table
+edge *q*; the receiving partition registers it at the next edge.
+
+``occ_bank``
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - at
+     - meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     -
+     - clock; synchronous reset, active high
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     -
+     - scan; ``scan_out`` is tied low in the RTL and stitched in layout
+   * - ``cfg_window``
+     - in
+     - 24
+     - static
+     - ``WINDOW``
+   * - ``hdr_valid``, ``hdr_slot``, ``hdr_sender``, ``hdr_end``
+     - in
+     - 1, 8, 9, 24
+     - after *t*
+     - header *t* for this bank
+   * - ``hqm_valid``, ``hqm_open``, ``hqm_slot``, ``hqm_sender``, ``hqm_length``
+     - in
+     - 1, 1, 8, 9, 24
+     - after *t*
+     - host word *t* for this bank
+   * - ``gu_valid``, ``gu_slot``, ``gu_gen``, ``gu_offset``
+     - in
+     - 1, 8, 1, 24
+     - after *p*
+     - grant update for this bank
+   * - ``rv_valid``, ``rv_sender``, ``lift_valid``, ``lift_sender``
+     - in
+     - 1, 9, 1, 9
+     - after *q*
+     - revoke and lift events
+   * - ``head_valid``, ``head_slot``, ``head_gen``, ``head_sender``
+     - out
+     - 4, 32, 4, 36
+     - after *t* + 4
+     - heads
+   * - ``head_remaining``, ``head_received``, ``head_granted``
+     - out
+     - 96 each
+     - after *t* + 4
+     - heads
+   * - ``arr_valid``, ``arr_slot``, ``arr_sender``, ``arr_end``
+     - out
+     - 1, 8, 9, 24
+     - after *t* + 4
+     - arrival event
+   * - ``cls_valid``, ``cls_slot``
+     - out
+     - 1, 8
+     - after *t* + 4
+     - close event
+   * - ``drop_valid``
+     - out
+     - 1
+     - after *t* + 4
+     - header dropped at a closed slot
+
+``occ_sched``: the head and event ports of bank *k* are named
+``bank<k>_head_valid`` and so on, with the widths above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - at
+     - meaning
+   * - ``clk``, ``rst``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, in, out
+     - 1, 1, 1, 4, 4
+     -
+     - as for the bank
+   * - ``cfg_window``, ``cfg_timeout``, ``cfg_grant_en``
+     - in
+     - 24, 24, 1
+     - static
+     - ``WINDOW``, ``TIMEOUT``, ``CTRL[0]``
+   * - ``degree``
+     - in
+     - 4
+     - after *t* + 4
+     - degree after header *t*, 1 to 8
+   * - ``bank<k>_head_*``, ``bank<k>_arr_*``, ``bank<k>_cls_*``
+     - in
+     - as above
+     - after *t* + 4
+     - heads and events of bank *k*
+   * - ``in_valid``, ``in_sender``, ``in_count``
+     - in
+     - 1, 9, 14
+     - after *t*
+     - header *t* for the per-sender received totals
+   * - ``credit_in``
+     - in
+     - 1
+     - after *c*
+     - credit sampled at the pin at edge *c*
+   * - ``grant_valid``, ``grant_data``
+     - out
+     - 1, 64
+     - after *p*
+     - grant, registered again at the pins by the top
+   * - ``gu_valid``, ``gu_slot``, ``gu_gen``, ``gu_offset``
+     - out
+     - 4, 8, 1, 24
+     - after *p*
+     - grant update, ``gu_valid[k]`` for bank *k*
+   * - ``rv_valid``, ``rv_sender``, ``lift_valid``, ``lift_sender``
+     - out
+     - 1, 9, 1, 9
+     - after *q*
+     - revoke and lift events to all banks
+   * - ``sr_req``, ``sr_sel``, ``sr_sender``
+     - in
+     - 1, 2, 9
+     - pulse
+     - register read of sender state (0 granted, 1 received, 2 last)
+   * - ``sr_ack``, ``sr_data``
+     - out
+     - 1, 32
+     - pulse
+     - its answer
+   * - ``st_outstanding``, ``st_credits``, ``st_revoke``
+     - out
+     - 4, 8, 1
+     -
+     - status, and a pulse per revocation
+
+Message bank
+------------
+
+Each bank holds 256 slots. Its four memories hold one field each (length,
+received bytes, granted bytes and sender), two slots to a word. Slot *s*
+lives in word ``s[7:1]`` at half ``s[0]`` (bits ``[31:0]`` for even slots,
+``[63:32]`` for odd ones), and the write mask selects the half. Each writer
+owns one write port: the host queue manager writes length and sender,
+headers write received bytes, and grant updates write granted bytes. The
+four memories share one read address.
+
+Flops beside the memories hold, per slot, the valid bit (open), the
+generation bit, the no-grant bit (length was at most ``WINDOW`` at the
+open), two fresh bits (received, granted; set by the open and cleared by the
+first write of that field) and the pending bit. A fresh field reads as its
+open value: 0 for received bytes, ``min(WINDOW, length)`` for granted bytes.
+The bank also keeps its own copy of the revoked set, 512 bits.
+
+Sorted list
+~~~~~~~~~~~
+
+The list holds up to ``SORT_DEPTH`` entries (planned 28, accepted 20 to 32)
+in order of remaining bytes, ``length - received``, ascending. Among equal
+remaining bytes the entry that took its place earlier stays ahead. Entry 0
+to 3 are the heads. Each entry carries a closed flag and a revoked flag; an
+entry with either set is *dead*. A head is offered (``valid`` = 1) only when
+its entry is live.
+
+A message joins the list only after its first header, and only if it needs
+grants: it is open, was not a no-grant message at its open, is not complete
+and its sender is not revoked in the bank's copy. It leaves when it is
+complete, when it is evicted dead, or when a shorter message displaces it
+from the last entry. A message that leaves unfinished and still live (or
+dead only by revocation) is marked pending, and the refill reads it back.
+
+Stage 1 and the read port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Host word *t* updates the valid, generation, no-grant, fresh and pending
+bits of its slot at edge *t* + 2. An open of a slot that is already open
+ends the old message first, exactly as a close would. Header *t* makes its
+decisions in the cycle after edge *t* + 1 and sees every host word up to and
+including *t*. It remembers the generation that it saw, and from then on
+applies only to that message. In the same cycle the read address is
+chosen:
+
+1. Header *t*, if its slot is open and not a no-grant message, reads its
+   slot.
+2. Otherwise, if any pending bit is set, the refill reads the first pending
+   slot at or after the rotation pointer (wrapping at 255), and the pointer
+   moves to the slot after it.
+3. Otherwise nothing is read.
+
+So every pending message is examined within 256 cycles that leave the read
+port free. Headers to no-grant messages and to closed slots leave it free,
+and so do cycles without a header to this bank.
+
+Apply
+~~~~~
+
+Everything that changes the list happens at one edge, the apply edge. Header
+*t* and host word *t* apply at edge *t* + 4, a grant picked at edge *p* at
+edge *p* + 2, and a revoke or lift made at edge *q* at edge *q* + 2. At one
+apply edge the bank takes them in this order:
+
+1. The grant update. If the slot is open and its generation matches, as the
+   bits stand after host words up to *E* - 2 for apply edge *E*, the granted
+   bytes of the message become the grant's offset, in the memory and in its
+   list entry. Otherwise it is dropped.
+2. The lift, then the revoke. The lift clears, and the revoke sets, the
+   sender's bit in the bank's copy of the revoked set and the revoked flag
+   of each of its entries.
+3. The host word. A close, or an open of a slot that was open, marks the
+   slot's entry closed (at most one entry per slot is not closed) and sends
+   a close event.
+4. The header. If the slot was closed at stage 1 it is dropped and a drop
+   event is sent. Otherwise an arrival event is sent with the slot, the
+   header's sender and its end, and the header's operation is formed:
+
+   - *Hit*: an entry that is not closed holds the slot and the header's
+     generation (it may be revoked). Its received bytes
+     become ``min(max(received, end), length)``. A complete message is
+     removed. Otherwise the entry moves up to the first position whose
+     remaining bytes are strictly greater than its own, which may be where
+     it is.
+   - *Miss* with read data (the slot was open and needs grants): the message
+     is a *candidate* with its fields as they stand after steps 1 to 3 and
+     its received bytes updated as for a hit.
+   - No-grant messages only have their event sent.
+
+5. One structural change, the first that applies:
+
+   a. the header's operation if it removes, moves or inserts;
+   b. the eviction of the first dead entry; an entry dead by revocation alone
+      is marked pending;
+   c. the refill's candidate, if its read was made three edges earlier.
+
+A candidate (from a header in 5a, from the refill in 5c) is inserted if its
+slot is open with the candidate's generation, it is not complete, its sender is not revoked in the bank's copy
+and, for the refill, its pending bit is still set. It goes in at its sorted
+position if an entry is free, or in place of the last entry if its remaining
+bytes are strictly fewer than that entry's; the displaced entry is marked
+pending if it is live or dead by revocation alone. A pending bit is set only
+while the message's slot is open with its generation. A candidate that is not
+inserted but open, unfinished and in need of grants is marked pending
+(it may already be). An inserted candidate's pending bit is cleared. A
+refill candidate that loses step 5 to a header or an eviction stays pending.
+
+Received bytes are written to the memory for every header that applies to
+an open slot that needs grants, whether its message is listed or not, as
+long as the slot still holds the header's generation. When an open and a
+write of a fresh field meet at one edge, the open wins and the field stays
+fresh.
+Headers in flight and grant updates are forwarded to later reads of the
+same slot, so a read always returns the state at its apply edge.
+
+Events and heads
+~~~~~~~~~~~~~~~~
+
+The heads, the arrival event, the close event and the drop event are all
+registered at the apply edge. So a header's arrival event reaches the
+scheduler at the same edge as the head values that include it.
+
+Grant scheduler
+---------------
+
+Slots and ranking
+~~~~~~~~~~~~~~~~~
+
+At every edge the 16 slots load the 16 heads, bank 0's heads in slots 0 to
+3, bank 1's in 4 to 7, and so on. Each slot's granted bytes are the larger
+of the head's and the offsets of the picks made at the two edges before the
+load for the same slot and generation (the in-flight table; it needs no
+more, because a pick's update reaches the heads two edges after it is
+made). A slot is a *candidate* if its head is valid and its sender is not
+revoked in the scheduler's set as it stands after that edge. Candidates are
+ranked by remaining bytes, ties going to the lower slot number. The load
+registers each slot's position among the candidates and its limit,
+``received + min(WINDOW, remaining)``.
+
+Pick
+~~~~
+
+The pick registered at edge *P* uses the slots loaded at edge *P* - 1 and
+the scheduler's state after edge *P* - 1. The pick at edge *P* - 1 is
+forwarded, so slot *j* has headroom if its limit exceeds both its granted
+bytes and the offset of that pick when it was for the same slot and
+generation. Slot *j* is eligible if
+
+- grants are enabled (``CTRL[0]``),
+- it is a candidate with headroom,
+- its position is below the degree,
+- its message is outstanding, or fewer than ``degree`` messages are,
+- and a credit is in hand.
+
+The eligible slot with the lowest position is granted. Its offset is its
+limit, and its byte increment is the limit less its granted bytes.
+
+Outstanding table
+~~~~~~~~~~~~~~~~~
+
+The table holds up to eight messages, each with its slot, sender, received
+and granted bytes and silence timer. At each edge it applies, in order:
+
+1. the pick: a new message enters with the head's received bytes, the
+   grant's offset and a timer of 0; an outstanding message takes the new
+   offset;
+2. arrival events: received bytes become the larger of theirs and the end,
+   the timer restarts, and a header from a revoked sender lifts it (the lift
+   event is sent);
+3. close events: the message leaves;
+4. completion: a message whose received bytes reach its granted bytes leaves;
+5. timers: a message whose timer restarted at this edge keeps 0. Any other
+   message whose timer equals ``TIMEOUT`` (not 0) is expired, and the rest
+   count up by one. The expired message at the lowest table position
+   revokes its sender: the sender joins the revoked set, all its messages
+   leave, and the revoke event is sent. Other expired messages wait for a
+   later edge, so one sender is revoked per edge. A message that gets no
+   header is thus revoked at edge *E* + ``TIMEOUT`` + 1 if it entered at
+   edge *E*.
+
+Credits and degree
+~~~~~~~~~~~~~~~~~~
+
+The credit counter starts at 16, loses one per grant and gains one per
+return. A return sampled at edge *c* is counted at edge *c* + 2, so the pick
+at edge *c* + 3 can spend it. The degree comes from the top. The pick for
+header *t*, at edge *t* + 6, uses the degree after header *t* has moved the
+filter.
+
+Per-sender state
+~~~~~~~~~~~~~~~~
+
+Four memories hold per-sender totals, two senders to a word: granted bytes
+for senders 0 to 255 and 256 to 511, and received bytes with the last arrival
+stamp for the same two halves. Every grant adds its increment to its sender's
+granted total, and every accepted header adds its count to its sender's
+received total, each by a read-modify-write in which back-to-back updates of
+one sender are forwarded. A 512-bit fresh vector makes a never-written
+sender read as 0.
+
+A register read of ``SENDER_GRANTED``, ``SENDER_RECEIVED`` or ``SENDER_LAST``
+takes the read port of its pair in the next cycle. If an update needed that
+port, it waits in a two-entry merge buffer keyed by sender; later updates of
+the same sender add into it, and it drains in the next cycle in which its
+pair's read port is free or its sender is updated again. A register read
+waits at most one cycle while a buffer entry is free. With both entries in
+use it waits for the first cycle in which its pair's read port is free or
+an update merges into the buffer. Full-rate headers from distinct senders,
+with no idle cycle, can hold it off for as long as they last; the design
+review lists that case.
+
+Top
+---
+
+The intake registers the header at the west edge, sends it to its bank by
+``slot[9:8]`` with the end already computed, and sends its sender and count
+to the scheduler's per-sender counters. Overcommit control filters the
+queue depth of every accepted header and maps it to the degree. The grant
+port registers the grant at the north pins and the credit input at its pin.
+The host port passes host words to the bank by ``slot[9:8]``.
+
+The register port keeps its handshake in ``reg_clk`` and the register file
+in ``clk``. The request crosses as a level through ``occ_sync``; address,
+direction and data are held stable by the ``reg_clk`` side while it is high.
+The ``clk`` side answers with an acknowledge level through ``occ_sync``,
+with the read data held stable in a register that no reset clears. The
+``clk`` domain's reset reaches the ``reg_clk`` side as a synchronized level
+too, which ends a waiting access with the error response.
+
+Resets
+~~~~~~
+
+``rst_n`` passes ``occ_sync`` and is registered once more near each
+partition and for the top's own logic, so every register is reset
+synchronously through one ordinary one-cycle path. ``reg_rst_n`` passes its
+own ``occ_sync``. In ``test_mode`` both synchronizers are bypassed. The
+timing seen at the pins, and the minimum lengths (16 ``clk`` cycles and 8
+``reg_clk`` cycles), are in the interface document. The minimum for ``rst_n``
+covers the two synchronizer stages, the fan-out stage and the ``reg_clk``
+side's synchronizer (three ``reg_clk`` cycles, 10 ``clk`` cycles), with
+margin. No memory needs clearing, since the valid and fresh bits decide what
+is read.
+
+Floorplan
+---------
+
+The die is about 310 x 194 um, 1.6 to 1, with its long edges north and south.
+Partition areas come from the placed area: about 0.14 um2 a cell from
+synthesis, times 1.35 for scan, hold buffers at the macros, the clock tree
+and repair. That gives a bank of about 9,100 um2 at 54% and a scheduler of
+about 10,600 um2 at 50%, corrected from the first placed run.
+
+The scheduler is a column of about 61 x 174 um in the middle, with two banks
+of about 112 x 81 um on each side. Each bank has its pins on the edge that
+faces the scheduler, so the heads cross one channel of at most 12 um at right
+angles. The east banks are mirrored. The top has no signal routing over a
+partition; its wiring runs in the channels and in a north strip (intake in
+the north-west corner, grant port) and a south strip (host port, register
+port, clock entry, scan).
+
+The process monitor's keep-out, 18 x 18 um for placement and M1 to M4, is
+centred on the horizontal mid-line at 35% of the width. It reaches about
+3 um into bank 0 and bank 2, so each bank carries a 13 x 3.5 um placement
+and M1 to M4 blockage in its pin-edge corner next to the middle channel
+(the same corner in all four after mirroring) and no pin there.
+
+Each bank's four macros sit against its outer edge in facing pairs, pins
+towards the logic. The scheduler's macros sit at its north and south ends
+with pins facing the slots. About 2,900 macro input pins need about 50 ps of
+hold fixing each, so room is left at every macro's pin edge.
+
+Clock, power and scan
+---------------------
+
+``clk`` enters at the south edge below the scheduler. Each partition builds
+its own tree to about 280 ps, and the top balances against the routed
+partitions' latency. Insertion delay must stay within 595 ps and skew within
+100 ps, measured flat; 40 ps of that skew is kept for OCV and view error,
+and each partition keeps 6 ps of hold margin. Memory clock pins hang on the
+register tree.
+
+The partitions route M1 to M6 with supply pins on M6 straps. The top routes
+signals to M7 and carries power on an M8 and M9 mesh, fed at pad-sized areas
+on the M9 straps at an assumed 50 um bump pitch. The 3% IR-drop limit is
+shared as 2.4% at the top and 0.6% in each partition, with 4 mW in each
+macro.
+
+Flops are replaced by scan flops after the floorplan and stitched by place
+after the first global placement: four chains per partition and one set of
+top chains, joined into eight at the top with lockup latches where a chain
+changes level or clock. No chain ends on a synchronizer's first stage. SLVT
+is at most 32% of cells.
