@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. A second review of the
+plan added cases S1 to S5, and the protocol models add their own
+counterexamples (M rows). Each row gives the failing case, what the
+specification now says, and the test or run that covers it. A row is closed
+only when that test or run exists and passes; the *status* column says
+where each one stands and which run showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 12 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - Slot 37 held a message with 1,500,000 granted bytes and is reopened
+       for a 200,000-byte message. Its second header reads the old granted
+       bytes, so the new message is never grantable; a grant update still
+       in flight writes the old offset into the new message.
+     - high
+     - Valid bit per slot in flops, one fresh bit per field cleared only by
+       that field's writer (an open wins over a same-edge write), and a
+       generation bit carried by headers and grant updates
+       (specification, *Message bank*).
+     - bench ``slots``, ``collide``
+     - open
+   * - R2
+     - Three back-to-back headers to one message: masking holds the second
+       until the bank shows the first grant, so its grant comes at edge 11
+       or later and off the fixed latency.
+     - high
+     - The in-flight table (picks at the two edges before a load) and the
+       forwarded previous pick give every slot its granted bytes at once
+       (specification, *Slots and ranking*, *Pick*).
+     - bench ``latency``
+     - open
+   * - R3
+     - With degree 1 an outstanding message completes or is closed, but only
+       revocation freed its place, so no grant leaves until a timeout.
+     - high
+     - The outstanding table releases a message on completion, close and
+       revocation; the silence timer runs only while it is outstanding
+       (specification, *Outstanding table*).
+     - bench ``slots``
+     - open
+   * - R4
+     - Degree falls from 8 to 2 with eight messages outstanding, and all
+       eight keep getting grants.
+     - high
+     - A grant needs a position below the degree and, for a new message,
+       fewer than ``degree`` outstanding (specification, *Pick*).
+     - bench ``degree`` and its assertion
+     - open
+   * - R5
+     - Headers at one per cycle to one bank use its read port in every
+       cycle, so pending messages are never read back.
+     - medium
+     - Headers to slots that are closed or need no grant leave the read
+       port free, and the refill examines every pending message within 256
+       free read cycles, by rotation. Headers to grant-needing messages
+       still read; see S5.
+     - bench ``refill``
+     - open
+   * - R6
+     - A revoked sender holds a bank's four shortest messages, so the bank
+       never offers another head.
+     - high
+     - Revoke and lift reach the banks, which mark those entries dead, evict
+       them to pending and skip revoked senders on refill (specification,
+       *Apply*).
+     - bench ``revoke``
+     - open
+   * - R7
+     - After reset the memories hold random values, so a header to an
+       unopened slot reads stale bytes and ``grant_valid`` goes unknown.
+     - high
+     - The valid and fresh bits decide what is read; no memory needs
+       clearing.
+     - bench ``slots``, ``reset_both`` (random start); four-state run
+     - open
+   * - R8
+     - ``rst_n`` falls while a register read is acknowledged, and the
+       ``reg_clk`` side captures data that reset has just cleared.
+     - medium
+     - Read data sits in a register that no reset clears; a synchronized
+       reset level ends a waiting access with the error response, and the
+       ``clk`` side waits for the request to drop after its reset
+       (interface, *Resets*).
+     - bench ``reset_clk``, ``reset_both``
+     - open
+   * - R9
+     - Banks in two rows around a 40 um spine break the 12 um channel rule,
+       and a 12 um channel cannot carry the heads past the keep-out.
+     - high
+     - Scheduler in a centre column with two banks on each side, pins facing
+       it across one channel each; top wiring in channels and strips; a
+       blockage in each bank's corner where the keep-out reaches in.
+     - first top global route; floorplan check
+     - open
+   * - R10
+     - The macros alone draw 80 mW over about 0.055 mm2, which reads 2.6%
+       at the top against a 2.0% share when fed at points on a 50 um grid.
+     - high
+     - Shares of 2.4% at the top and 0.6% per partition; the top fed at
+       pad-sized areas on wide M9 straps.
+     - first IR run at every level
+     - open
+   * - R11
+     - Partition sizes from synthesis miss the placed cell count, since hold
+       buffers, scan and repair add 10 to 30%.
+     - medium
+     - Areas from placed-area factors, corrected from the first placed run;
+       ``SORT_DEPTH`` set against the expected placed count.
+     - first placed run per level
+     - open
+   * - R12
+     - About 355 ps of separate clock path on each side gives about 35 ps of
+       OCV skew, and views balanced before routing were 25 to 40 ps off.
+     - medium
+     - 40 ps of the skew budget kept for OCV and view error; top balanced
+       against the routed partitions' flat timing; one view per corner.
+     - flat timing and skew scripts
+     - open
+   * - S1
+     - Arrivals sent straight to the scheduler pass before a new outstanding
+       entry exists and are never counted, so a healthy sender times out;
+       without a slot the table cannot tell two messages of one sender
+       apart.
+     - high
+     - Arrival events carry the slot and leave the bank at the apply edge,
+       with the heads that include them; a new entry starts from the head's
+       received bytes (specification, *Events and heads*,
+       *Outstanding table*).
+     - bench ``slots``, ``revoke``
+     - open
+   * - S2
+     - A revoked sender's messages fill a bank's list, so a longer live
+       message stays pending and the bank offers nothing.
+     - high
+     - Dead entries are evicted, those dead by revocation to pending, and
+       refill skips revoked senders until the lift.
+     - bench ``revoke``
+     - open
+   * - S3
+     - An in-flight offset of a closed message outlives the close, and the
+       reopened slot is never granted.
+     - high
+     - In-flight entries carry the generation and live exactly the two
+       edges that a pick needs to reach the heads.
+     - bench ``slots``
+     - open
+   * - S4
+     - Four opened messages that never receive data take all four heads, so
+       a fifth message is never offered.
+     - high
+     - A message joins the list only after its first header.
+     - bench ``revoke``
+     - open
+   * - S5
+     - Refill may leave a short message pending while longer ones are
+       listed, and headers to window-sized messages at one per cycle leave
+       no read cycle, so the wait has no bound.
+     - medium
+     - Refill scans in rotation and each candidate may displace a longer
+       last entry; no-grant messages skip the read. The wait is bounded in
+       free read cycles only: sustained full-rate headers to grant-needing
+       messages of one bank still hold the refill off.
+     - bench ``refill``
+     - open
