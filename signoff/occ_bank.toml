@@ -1,0 +1,51 @@
+include = "signoff/occ_bank.limits.toml"
+design = "designs/occ_bank.json"
+
+[files]
+synth = "build/flow/occ_bank/synth.v"
+def = "build/flow/occ_bank/final.def"
+gds = "build/flow/occ_bank/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/occ_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/occ_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# port budgets (Basella-OCC constraints, Partition budgets); named entries stand ahead of the catch-alls
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.964]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them"

@@ -1,0 +1,146 @@
+include = "signoff/occ_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/occ_top/synth.v"
+def = "build/flow/occ_top/final.def"
+gds = "build/flow/occ_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/occ_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/occ_top.shift.sdc"]
+
+# partitions, from their own routed runs
+[[macro]]
+name = "occ_bank"
+lef = "build/flow/occ_bank/occ_bank.lef"
+gds = "build/flow/occ_bank/final.gds"
+lib = { slow = "build/flow/occ_bank/occ_bank_slow.lib", typical = "build/flow/occ_bank/occ_bank_typical.lib", fast = "build/flow/occ_bank/occ_bank_fast.lib" }
+
+[[macro]]
+name = "occ_sched"
+lef = "build/flow/occ_sched/occ_sched.lef"
+gds = "build/flow/occ_sched/final.gds"
+lib = { slow = "build/flow/occ_sched/occ_sched_slow.lib", typical = "build/flow/occ_sched/occ_sched_typical.lib", fast = "build/flow/occ_sched/occ_sched_fast.lib" }
+
+# memories inside the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted at its pin at any time and released through its own two-flop occ_sync; test_mode, which bypasses them, is held low in this mode"
+
+# register port, reg_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "the request is a level that stays high until the acknowledge returns, and u_reg_file.u_request_sync takes it into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "the held access is loaded before the request rises and does not change until the acknowledge has fallen; clk reads it only once the synchronized request is seen"
+
+# register port, clk to reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.acknowledge"]
+reason = "the acknowledge is a level that stays high until the request falls, and u_reg_port.u_acknowledge_sync takes it into reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.rst_top"]
+reason = "the clk domain's reset is a level, taken into reg_clk by u_reg_port.u_clk_reset_sync so that a waiting access ends with the error response"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+reason = "the read data is loaded before the acknowledge rises and held by a register that no reset clears; reg_clk captures it only once the synchronized acknowledge is seen"
+
+# test pins
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "the tester holds both for a whole test and both are tied low in functional use, so neither changes while the clocks run"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them"
+
+# supply bumps
+# The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
+# each row VDD and VSS alternate every 25 um, and the pattern turns over from row to row. Each bump
+# is a pad-sized area fed at three points, 6 um apart, on the M9 strap of its net beneath it. The
+# M9 straps are 1.6 um wide on a 25 um pitch, VDD centred near x = 5.4 + 25 k and VSS near
+# x = 8.6 + 25 k, so the points move with the grid if that pitch or offset changes.
+[power]
+sources.VDD = [
+  # row at y = 22
+  ["M9", 30.4, 16], ["M9", 30.4, 22], ["M9", 30.4, 28],
+  ["M9", 80.4, 16], ["M9", 80.4, 22], ["M9", 80.4, 28],
+  ["M9", 130.4, 16], ["M9", 130.4, 22], ["M9", 130.4, 28],
+  ["M9", 180.4, 16], ["M9", 180.4, 22], ["M9", 180.4, 28],
+  ["M9", 230.4, 16], ["M9", 230.4, 22], ["M9", 230.4, 28],
+  ["M9", 280.4, 16], ["M9", 280.4, 22], ["M9", 280.4, 28],
+  # row at y = 72
+  ["M9", 55.4, 66], ["M9", 55.4, 72], ["M9", 55.4, 78],
+  ["M9", 105.4, 66], ["M9", 105.4, 72], ["M9", 105.4, 78],
+  ["M9", 155.4, 66], ["M9", 155.4, 72], ["M9", 155.4, 78],
+  ["M9", 205.4, 66], ["M9", 205.4, 72], ["M9", 205.4, 78],
+  ["M9", 255.4, 66], ["M9", 255.4, 72], ["M9", 255.4, 78],
+  # row at y = 122
+  ["M9", 30.4, 116], ["M9", 30.4, 122], ["M9", 30.4, 128],
+  ["M9", 80.4, 116], ["M9", 80.4, 122], ["M9", 80.4, 128],
+  ["M9", 130.4, 116], ["M9", 130.4, 122], ["M9", 130.4, 128],
+  ["M9", 180.4, 116], ["M9", 180.4, 122], ["M9", 180.4, 128],
+  ["M9", 230.4, 116], ["M9", 230.4, 122], ["M9", 230.4, 128],
+  ["M9", 280.4, 116], ["M9", 280.4, 122], ["M9", 280.4, 128],
+  # row at y = 172
+  ["M9", 55.4, 166], ["M9", 55.4, 172], ["M9", 55.4, 178],
+  ["M9", 105.4, 166], ["M9", 105.4, 172], ["M9", 105.4, 178],
+  ["M9", 155.4, 166], ["M9", 155.4, 172], ["M9", 155.4, 178],
+  ["M9", 205.4, 166], ["M9", 205.4, 172], ["M9", 205.4, 178],
+  ["M9", 255.4, 166], ["M9", 255.4, 172], ["M9", 255.4, 178],
+]
+sources.VSS = [
+  # row at y = 22
+  ["M9", 58.6, 16], ["M9", 58.6, 22], ["M9", 58.6, 28],
+  ["M9", 108.6, 16], ["M9", 108.6, 22], ["M9", 108.6, 28],
+  ["M9", 158.6, 16], ["M9", 158.6, 22], ["M9", 158.6, 28],
+  ["M9", 208.6, 16], ["M9", 208.6, 22], ["M9", 208.6, 28],
+  ["M9", 258.6, 16], ["M9", 258.6, 22], ["M9", 258.6, 28],
+  # row at y = 72
+  ["M9", 33.6, 66], ["M9", 33.6, 72], ["M9", 33.6, 78],
+  ["M9", 83.6, 66], ["M9", 83.6, 72], ["M9", 83.6, 78],
+  ["M9", 133.6, 66], ["M9", 133.6, 72], ["M9", 133.6, 78],
+  ["M9", 183.6, 66], ["M9", 183.6, 72], ["M9", 183.6, 78],
+  ["M9", 233.6, 66], ["M9", 233.6, 72], ["M9", 233.6, 78],
+  ["M9", 283.6, 66], ["M9", 283.6, 72], ["M9", 283.6, 78],
+  # row at y = 122
+  ["M9", 58.6, 116], ["M9", 58.6, 122], ["M9", 58.6, 128],
+  ["M9", 108.6, 116], ["M9", 108.6, 122], ["M9", 108.6, 128],
+  ["M9", 158.6, 116], ["M9", 158.6, 122], ["M9", 158.6, 128],
+  ["M9", 208.6, 116], ["M9", 208.6, 122], ["M9", 208.6, 128],
+  ["M9", 258.6, 116], ["M9", 258.6, 122], ["M9", 258.6, 128],
+  # row at y = 172
+  ["M9", 33.6, 166], ["M9", 33.6, 172], ["M9", 33.6, 178],
+  ["M9", 83.6, 166], ["M9", 83.6, 172], ["M9", 83.6, 178],
+  ["M9", 133.6, 166], ["M9", 133.6, 172], ["M9", 133.6, 178],
+  ["M9", 183.6, 166], ["M9", 183.6, 172], ["M9", 183.6, 178],
+  ["M9", 233.6, 166], ["M9", 233.6, 172], ["M9", 233.6, 178],
+  ["M9", 283.6, 166], ["M9", 283.6, 172], ["M9", 283.6, 178],
+]
