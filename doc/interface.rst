@@ -287,8 +287,8 @@ obeys these rules:
    grant goes only to a message ranked among the first ``degree`` candidates,
    and after it at most ``degree`` messages are outstanding.
 
-Ranking and the exact cycle of every grant are in the plan (section *Grant
-timing*). Without contention, the grant for header *t* is on the pins in
+Ranking and the exact cycle of every grant are in the specification
+(*Basella-OCC specification*, section *Grant scheduler*). Without contention, the grant for header *t* is on the pins in
 the cycle after edge *t* + 7, so the transmit scheduler samples it at edge
 *t* + 8.
 
@@ -317,7 +317,7 @@ Requests that meet
        the state before both, and is sent.
    * - close or reopen while a grant is in flight
      - Grants picked before the close reaches the slots are still sent, at
-       most four cycles of them (plan, *Grant timing*). Their update of the
+       most four cycles of them (specification, *Grant scheduler*). Their update of the
        message's granted bytes carries the old generation and is dropped, so
        the new message starts from its own unscheduled window.
    * - revocation while a grant to that sender is in the pipeline
@@ -350,8 +350,10 @@ The port is a four-phase handshake in ``reg_clk``. The host raises
 holds all four until it sees ``reg_ack`` high. The block raises ``reg_ack``
 with ``reg_rdata`` valid, the host drops ``reg_req``, and the block drops
 ``reg_ack``. The host may raise the next request once ``reg_ack`` is low.
-An access takes about 11 ``reg_clk`` cycles from request to acknowledge,
-since it crosses into ``clk`` and back. ``reg_rdata[31]`` is the error flag,
+An ordinary access takes 5 ``reg_clk`` cycles from request to acknowledge,
+since it crosses into ``clk`` and back; a read of sender state takes a few
+``clk`` cycles more. A write returns the register's value before the write
+in ``reg_rdata``. ``reg_rdata[31]`` is the error flag,
 so every register is at most 31 bits wide. Reading an address that is not
 listed returns 0; writing one does nothing.
 
