@@ -1,4 +1,4 @@
-// Header intake: registers each accepted header with its end for the banks
+// Header intake: registers each accepted header and forms its end for the banks
 module occ_intake
   import occ_pkg::*;
 (
@@ -21,26 +21,22 @@ module occ_intake
   logic                accept;
   logic [SLOT_W-1:0]   header_slot;
   logic [BYTES_W-1:0]  header_offset;
-  logic [COUNT_W-1:0]  header_count;
   logic [COUNT_W:0]    low_sum;
   logic [HIGH_W-1:0]   high;
   logic [HIGH_W-1:0]   high_next;
   logic [HIGH_W-1:0]   high_sum;
   logic                saturate;
-  logic [BYTES_W-1:0]  header_end;
 
   // fields
   assign accept = hdr_valid && hdr_ready;
 
   assign header_slot = hdr_data[HDR_SLOT_LO +: SLOT_W];
 
-  assign header_offset = hdr_data[HDR_OFFSET_LO +: BYTES_W];
-
-  assign header_count = hdr_data[HDR_COUNT_LO +: COUNT_W];
-
-  // End of packet, saturated. The count only reaches the low bits, so the high
-  // bits of the offset are incremented beside the low adder and picked by its carry.
-  assign low_sum = (COUNT_W+1)'(header_offset[COUNT_W-1:0]) + (COUNT_W+1)'(header_count);
+  // End of packet, saturated, formed after the edge-0 register so that the
+  // parser's input budget (576 ps after the pin-move revision) sees no adder.
+  // The count only reaches the low bits, so the high bits of the offset are
+  // incremented beside the low adder and picked by its carry.
+  assign low_sum = (COUNT_W+1)'(header_offset[COUNT_W-1:0]) + (COUNT_W+1)'(count);
 
   assign high = header_offset[BYTES_W-1:COUNT_W];
 
@@ -50,7 +46,7 @@ module occ_intake
 
   assign saturate = low_sum[COUNT_W] && (&high);
 
-  assign header_end = saturate ? {BYTES_W{1'b1}} : {high_sum, low_sum[COUNT_W-1:0]};
+  assign end_offset = saturate ? {BYTES_W{1'b1}} : {high_sum, low_sum[COUNT_W-1:0]};
 
   // valid bits
   always_ff @(posedge clk) begin
@@ -69,8 +65,8 @@ module occ_intake
   always_ff @(posedge clk) begin
     slot <= header_slot[LSLOT_W-1:0];
     sender <= hdr_data[HDR_SENDER_LO +: SENDER_W];
-    end_offset <= header_end;
-    count <= header_count;
+    header_offset <= hdr_data[HDR_OFFSET_LO +: BYTES_W];
+    count <= hdr_data[HDR_COUNT_LO +: COUNT_W];
     depth <= hdr_data[HDR_DEPTH_LO +: DEPTH_W];
   end
 
