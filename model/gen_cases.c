@@ -1,0 +1,1079 @@
+/* Test vector generator for the Basella-OCC testbench */
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+
+#include "case_env.h"
+
+static struct gen G;
+
+enum { FLAG_WORKLOAD = 1, FLAG_LATENCY = 2 };
+
+/* shared steps and checks */
+
+static void wait_words(struct gen *g)
+{
+    while (g->hdr_count > 0 || g->host_count > 0)
+        run(g, 1);
+}
+
+static void expect_grant(const struct gen *g, long header_edge, unsigned slot, const char *what)
+{
+    if (g->grant_slot[header_edge + 8] != (long)slot)
+        gen_fail(g, "%s: header at edge %ld to slot 0x%03x has no grant at edge %ld",
+                 what, header_edge, slot, header_edge + 8);
+}
+
+static long grants_to(const struct gen *g, unsigned slot, long from, long to)
+{
+    long count = 0;
+
+    for (long e = from; e <= to && e < MAX_EDGES; e++)
+        count += g->grant_slot[e] == (long)slot;
+    return count;
+}
+
+static bool outstanding(const struct gen *g, unsigned slot)
+{
+    for (int i = 0; i < OCC_TABLE; i++)
+        if (g->m.sched.table[i].valid && g->m.sched.table[i].slot == slot)
+            return true;
+    return false;
+}
+
+static bool pick_ahead(const struct gen *g, unsigned slot)
+{
+    struct occ_pick p = peek_pick(g);
+
+    return p.valid && p.slot == slot;
+}
+
+/* runs until a revocation, returns the edge that made it */
+static long run_to_revoke(struct gen *g, long limit)
+{
+    uint32_t before = g->m.revoke_count;
+
+    for (long i = 0; i < limit; i++) {
+        run(g, 1);
+        if (g->m.revoke_count != before)
+            return g->edge - 1;
+    }
+    gen_fail(g, "no revocation within %ld cycles", limit);
+}
+
+static void quiet_reads(struct gen *g, const unsigned *addrs, int count)
+{
+    for (int i = 0; i < count; i++)
+        reg_read_quiet(g, addrs[i]);
+}
+
+static const unsigned counters[] = {
+    OCC_REG_HDR_COUNT, OCC_REG_DROP_COUNT, OCC_REG_GRANT_COUNT, OCC_REG_REVOKE_COUNT, OCC_REG_STATUS,
+};
+
+static void finish(struct gen *g)
+{
+    close_all(g);
+    gen_expect(g, drain(g, 2000), "traffic drains at the end");
+    quiet_reads(g, counters, 5);
+    gen_end(g);
+}
+
+/* background traffic with long messages, for the reset runs */
+static void long_traffic(struct gen *g, bool full_rate, unsigned rate, unsigned target)
+{
+    g->t.headers = true;
+    g->t.full_rate = full_rate;
+    g->t.rate = rate;
+    g->t.packet_min = 2000;
+    g->t.packet_max = 16000;
+    g->t.host = true;
+    g->t.target_open = target;
+    g->t.length_min = 80000;
+    g->t.length_max = 900000;
+    g->t.small_percent = 20;
+}
+
+/* workload: full-rate headers over many messages in all banks */
+
+static void case_workload(const char *dir)
+{
+    struct gen *g = &G;
+    static const unsigned depths[] = {200, 1300, 2600, 3300, 1900, 700, 2900, 100, 1500, 3700, 2200, 400};
+    const int phases = (int)(sizeof depths / sizeof depths[0]);
+
+    gen_begin(g, dir, "workload", FLAG_WORKLOAD, 8192, 4096, 0x3077);
+    g->t.headers = true;
+    g->t.full_rate = true;
+    g->t.packet_min = 256;
+    g->t.packet_max = 2048;
+    g->t.repeat_percent = 3;
+    g->t.depth_jitter = 500;
+    g->t.host = true;
+    g->t.target_open = 40;
+    g->t.length_min = 12000;
+    g->t.length_max = 400000;
+    g->t.small_percent = 25;
+    g->t.stall_percent = 3;
+    g->t.stall_close = 3000;
+    g->t.sender_low = 1;
+    g->t.sender_high = 300;
+    g->t.react_min = 6;
+    g->t.react_max = 16;
+    g->t.credit_min = 6;
+    g->t.credit_max = 20;
+
+    for (int phase = 0; phase < phases; phase++) {
+        g->t.depth = depths[phase];
+        run(g, 600);
+        reg_wait(g);
+        reg_read(g, phase % 2 ? OCC_REG_DEGREE : OCC_REG_STATUS);
+        run(g, 500);
+        reg_wait(g);
+        reg_read(g, OCC_REG_HDR_COUNT);
+        run(g, 100);
+    }
+    for (unsigned d = 1; d <= 8; d++)
+        gen_expect(g, g->degree_grants[d] > 0, "workload grants at every degree");
+
+    gen_expect(g, drain(g, 3000), "workload drains");
+    reg_read_quiet(g, OCC_REG_DEGREE);
+    finish(g);
+}
+
+/* latency: one grant per header, at the fixed latency */
+
+static void case_latency(const char *dir)
+{
+    struct gen *g = &G;
+    static const unsigned slots[6] = {0x005, 0x10A, 0x20F, 0x314, 0x01E, 0x2F0};
+    long first;
+
+    gen_begin(g, dir, "latency", FLAG_LATENCY, 4096, OCC_TIMEOUT_RESET, 0x1A7E);
+    g->t.credit_min = 2;
+    g->t.credit_max = 4;
+
+    for (int i = 0; i < 6; i++)
+        open_message(g, slots[i], 100 + (unsigned)i, 0x800000, false);
+    wait_words(g);
+    run(g, 10);
+    first = g->edge;
+
+    /* single headers, the first header of each message among them */
+    for (int n = 0; n < 120; n++) {
+        send_next(g, slots[n % 6], rng_range(&g->rng, 256, 1536));
+        wait_words(g);
+        run(g, rng_range(&g->rng, 9, 15));
+    }
+
+    /* back-to-back headers to one message, then across messages */
+    for (int burst = 0; burst < 12; burst++) {
+        for (int i = 0; i < 8; i++)
+            send_next(g, slots[burst % 6], rng_range(&g->rng, 200, 450));
+        wait_words(g);
+        run(g, 16);
+        for (int i = 0; i < 6; i++)
+            send_next(g, slots[(burst + i) % 6], rng_range(&g->rng, 200, 1000));
+        wait_words(g);
+        run(g, 16);
+    }
+
+    run(g, 20);
+    for (long e = first; e < g->edge - 10; e++)
+        if (g->header_edge[e] >= 0)
+            expect_grant(g, e, (unsigned)g->header_edge[e], "latency");
+
+    drain(g, 400);
+    quiet_reads(g, counters, 5);
+    gen_end(g);
+}
+
+/* reset_clk: rst_n alone, in traffic and in register accesses */
+
+static void case_reset_clk(const char *dir)
+{
+    struct gen *g = &G;
+    long first;
+    long x;
+
+    gen_begin(g, dir, "reset_clk", 0, OCC_WINDOW_RESET, OCC_TIMEOUT_RESET, 0x2C1C);
+    long_traffic(g, true, 100, 16);
+    run(g, 700);
+    gen_expect(g, g->grants > 20, "grants flow before the reset");
+
+    /* shortest reset in mid-traffic, then a host word and a header at the first transfer edge */
+    reset_clk(g, RST_MIN);
+    open_message(g, 0x2A5, 77, 300000, true);
+    send_header_as(g, 0x2A5, 77, 0, 9000);
+    first = g->edge + 1;
+    run(g, 12);
+    gen_expect(g, g->header_edge[first] == 0x2A5, "header taken at the first transfer edge");
+    expect_grant(g, first, 0x2A5, "first header after the reset");
+    run(g, 600);
+
+    /* reset in the middle of a register read, then of a write */
+    reg_wait(g);
+    reg_read(g, OCC_REG_ID);
+    run(g, 14);
+    reset_clk(g, RST_MIN);
+    run(g, 300);
+    reg_wait(g);
+    reg_write(g, OCC_REG_SENDER_SEL, 0x55);
+    run(g, 6);
+    reset_clk(g, RST_MIN + 1);
+    run(g, 60);
+    reg_wait(g);
+    reg_read(g, OCC_REG_SENDER_SEL);
+    run(g, 300);
+
+    /* a read raised well inside a long reset gets the error response */
+    reg_wait(g);
+    hold_reset(g, 200);
+    run(g, 50);
+    x = reg_read(g, OCC_REG_WINDOW);
+    run(g, 200);
+    gen_expect(g, g->acc[x].start == g->acc[x].earliest, "read inside the reset is not delayed");
+    run(g, 400);
+
+    /* configuration back at its reset value */
+    traffic_off(g);
+    gen_expect(g, drain(g, 2000), "quiet before the THRESH3 write");
+    reg_wait(g);
+    reg_write(g, OCC_REG_THRESH1 + 2, 0x100);
+    run_to(g, g->quiet_until);
+    reg_read_quiet(g, OCC_REG_THRESH1 + 2);
+    reset_clk(g, RST_MIN);
+    run(g, 20);
+    reg_read_quiet(g, OCC_REG_THRESH1 + 2);
+    reg_read_quiet(g, OCC_REG_HDR_COUNT);
+    reg_read_quiet(g, OCC_REG_STATUS);
+
+    /* a longer reset while grants leave */
+    long_traffic(g, true, 100, 16);
+    run(g, 500);
+    reset_clk(g, 40);
+    run(g, 500);
+    finish(g);
+}
+
+/* reset_reg: reg_rst_n alone, in each phase of an access */
+
+static void case_reset_reg(const char *dir)
+{
+    struct gen *g = &G;
+    static const unsigned fixed[] = {
+        OCC_REG_ID, OCC_REG_WINDOW, OCC_REG_CTRL, OCC_REG_THRESH1 + 1, OCC_REG_FILTER, OCC_REG_TIMEOUT,
+    };
+    static const int offsets[] = {0, 2, 5, 9, 13, 18, 24, 30, 37, 45, 53, 62, 72, 84};
+    const int count = (int)(sizeof offsets / sizeof offsets[0]);
+    long before;
+
+    gen_begin(g, dir, "reset_reg", 0, OCC_WINDOW_RESET, OCC_TIMEOUT_RESET, 0x2E6E);
+    long_traffic(g, false, 60, 12);
+    run(g, 400);
+
+    for (int i = 0; i < count; i++) {
+        reg_wait(g);
+        run(g, rng_range(&g->rng, 0, 5));
+        if (i % 3 == 2)
+            reg_write(g, OCC_REG_SENDER_SEL, g->m.sender_sel);
+        else
+            reg_read(g, fixed[i % 6]);
+        run(g, offsets[i]);
+        hold_reg_reset(g, REG_RST_MIN);
+        run(g, REG_RST_MIN);
+        reg_read(g, fixed[(i + 1) % 6]);
+        run(g, 40);
+    }
+
+    /* an access raised inside a long reg_clk reset */
+    reg_wait(g);
+    hold_reg_reset(g, 120);
+    run(g, 30);
+    reg_read(g, OCC_REG_ID);
+    run(g, 200);
+
+    /* the clk side kept running: its counters are exact once quiet */
+    before = g->accepted_headers;
+    gen_expect(g, before > 500, "headers flow through the reg_clk resets");
+    reg_wait(g);
+    reg_read(g, OCC_REG_ID);
+    run(g, 120);
+    finish(g);
+}
+
+/* reset_both: both resets together and overlapped, rst_n in each cycle of an access */
+
+static void case_reset_both(const char *dir)
+{
+    struct gen *g = &G;
+
+    gen_begin(g, dir, "reset_both", 0, OCC_WINDOW_RESET, OCC_TIMEOUT_RESET, 0xB07B);
+    long_traffic(g, false, 35, 8);
+    run(g, 300);
+
+    /* both at their minimum, together */
+    hold_reset(g, RST_MIN);
+    hold_reg_reset(g, REG_RST_MIN);
+    run(g, REG_RST_MIN + 3);
+    reg_read(g, OCC_REG_ID);
+    run(g, 200);
+
+    /* overlapped, clk first */
+    hold_reset(g, RST_MIN);
+    run(g, 8);
+    hold_reg_reset(g, REG_RST_MIN);
+    run(g, REG_RST_MIN + 3);
+    run(g, 200);
+
+    /* overlapped, reg_clk first, with the clk reset inside it */
+    hold_reg_reset(g, REG_RST_MIN + 10);
+    run(g, 5);
+    hold_reset(g, RST_MIN + 4);
+    run(g, 40);
+    reg_wait(g);
+    reg_read(g, OCC_REG_CTRL);
+    run(g, 200);
+
+    /* rst_n falls in each cycle of a read and of a write, one offset per access */
+    for (int k = 0; k <= 78; k += 3) {
+        int kind = (k / 3) % 4;
+        unsigned back = 0;
+
+        if (kind == 1) {
+            traffic_off(g);
+            drain(g, 1000);
+        }
+        reg_wait(g);
+        run(g, 4);
+        if (kind == 0 || kind == 2) {
+            reg_read(g, OCC_REG_ID);
+        } else if (kind == 1) {
+            back = OCC_REG_THRESH1;
+            reg_write(g, back, 0x100 + (unsigned)k);
+        } else {
+            back = OCC_REG_SENDER_SEL;
+            reg_write(g, back, 0x100 + (unsigned)k);
+        }
+        run(g, k);
+        reset_clk(g, RST_MIN);
+        run_to(g, g->quiet_until);
+        long_traffic(g, false, 35, 8);
+        run(g, 40);
+        if (back) {
+            reg_wait(g);
+            reg_read(g, back);
+            run(g, 30);
+        }
+    }
+    finish(g);
+}
+
+/* revoke: silence, the next shortest, lifts, and revoked senders that fill the list */
+
+static void case_revoke(const char *dir)
+{
+    struct gen *g = &G;
+    const unsigned a = 0x003, b = 0x107, c = 0x20B;
+    const unsigned live = 0x170;
+    long q;
+    long refills;
+
+    gen_begin(g, dir, "revoke", 0, 2048, 300, 0x7E0C);
+    reg_wait(g);
+    reg_write(g, OCC_REG_FILTER, 0);
+    run_to(g, g->quiet_until);
+    g->t.react_min = 3;
+    g->t.react_max = 8;
+    g->t.credit_min = 3;
+    g->t.credit_max = 8;
+    g->t.packet_min = 300;
+    g->t.packet_max = 900;
+    g->t.rate = 70;
+
+    /* degree 1: the shortest message goes silent, is revoked, and the next takes over */
+    g->t.depth = 3700;
+    open_message(g, a, 10, 30000, true);
+    open_message(g, b, 11, 50000, true);
+    open_message(g, c, 12, 70000, true);
+    g->msg[a].stop_at = 9000;
+    g->t.headers = true;
+    wait_words(g);
+    q = run_to_revoke(g, 3000);
+    gen_expect(g, g->m.sched.revoked[10], "sender 10 revoked");
+    run(g, 60);
+    gen_expect(g, grants_to(g, b, q, q + 40) > 0, "grants move to the next shortest message");
+
+    /* a header from the revoked sender lifts it */
+    g->msg[a].stop_at = g->msg[a].length;
+    g->msg[a].auto_send = false;
+    send_next(g, a, 400);
+    wait_words(g);
+    run(g, 10);
+    gen_expect(g, !g->m.sched.revoked[10] && g->m.stats.lifts == 1, "header from sender 10 lifts it");
+    g->msg[a].auto_send = true;
+    run(g, 600);
+    close_all(g);
+    drain(g, 600);
+
+    /* degree 8: a revoked sender holds bank 3's four shortest messages */
+    g->t.depth = 0;
+    for (unsigned i = 0; i < 4; i++) {
+        open_message(g, 0x310 + i, 20, 9000 + 200 * i, true);
+        g->msg[0x310 + i].stop_at = 4000;
+    }
+    open_message(g, 0x320, 21, 60000, true);
+    open_message(g, 0x321, 21, 64000, true);
+    g->t.headers = true;
+    wait_words(g);
+    q = run_to_revoke(g, 3000);
+    gen_expect(g, g->m.sched.revoked[20], "sender 20 revoked");
+    run(g, 100);
+    gen_expect(g, grants_to(g, 0x320, q, q + 100) + grants_to(g, 0x321, q, q + 100) > 0,
+               "sender 21 takes the heads of bank 3");
+    refills = g->m.stats.refill_inserts;
+    g->msg[0x310].stop_at = g->msg[0x310].length;
+    g->msg[0x310].auto_send = false;
+    send_next(g, 0x310, 300);
+    wait_words(g);
+    g->msg[0x310].auto_send = true;
+    run(g, 400);
+    gen_expect(g, g->m.stats.refill_inserts >= refills + 3, "the refill brings back sender 20 after the lift");
+    close_all(g);
+    drain(g, 600);
+
+    /* a revoked sender fills bank 1's list while a longer live message waits */
+    traffic_off(g);
+    for (unsigned i = 0; i < 30; i++)
+        open_message(g, 0x140 + i, 30, 20000 + 97 * i, false);
+    open_message(g, live, 31, 150000, false);
+    wait_words(g);
+    for (unsigned i = 0; i < 30; i++)
+        send_header(g, 0x140 + i, 0, 1000);
+    send_header(g, live, 0, 1000);
+    wait_words(g);
+    run(g, 10);
+    gen_expect(g, g->m.bank[1].count == OCC_SORT_DEPTH && g->m.bank[1].pending[live & 0xFF],
+               "bank 1 full, the live message pending");
+    q = run_to_revoke(g, 1000);
+    gen_expect(g, g->m.sched.revoked[30], "sender 30 revoked");
+    run(g, 200);
+    gen_expect(g, grants_to(g, live, q, q + 200) > 0, "the live message is refilled and granted");
+    close_all(g);
+    drain(g, 600);
+
+    /* four opened messages that never receive data do not block a fifth */
+    for (unsigned i = 0; i < 4; i++)
+        open_message(g, 0x2A0 + i, 40 + i, 50000, false);
+    open_message(g, 0x2A4, 44, 50000, true);
+    g->t.headers = true;
+    wait_words(g);
+    q = g->edge;
+    run(g, 300);
+    gen_expect(g, grants_to(g, 0x2A4, q, g->edge) > 0, "the fifth message is granted");
+    finish(g);
+}
+
+/* degree: the queue depth steps the degree down to 2 and back */
+
+static void open_long_messages(struct gen *g, unsigned base_sender)
+{
+    for (unsigned i = 0; i < 16; i++) {
+        unsigned slot = (i % 4) << 8 | (0x40 + 3 * i);
+        open_message(g, slot, base_sender + i, 2000000 + 100000 * i, true);
+    }
+    wait_words(g);
+}
+
+static void case_degree(const char *dir)
+{
+    struct gen *g = &G;
+    static const unsigned ramp[] = {0, 600, 1100, 1600, 2100, 2600, 3100, 2600, 2100, 1600, 1100, 600, 0};
+    static const unsigned ramp2[] = {0, 250, 450, 650, 750, 550, 350, 150, 0};
+    const int steps = (int)(sizeof ramp / sizeof ramp[0]);
+    const int steps2 = (int)(sizeof ramp2 / sizeof ramp2[0]);
+
+    gen_begin(g, dir, "degree", 0, 4096, OCC_TIMEOUT_RESET, 0x0DE6);
+    g->t.full_rate = true;
+    g->t.packet_min = 300;
+    g->t.packet_max = 1500;
+    g->t.react_min = 4;
+    g->t.react_max = 10;
+    g->t.credit_min = 4;
+    g->t.credit_max = 12;
+
+    open_long_messages(g, 150);
+    g->t.headers = true;
+    for (int i = 0; i < steps; i++) {
+        g->t.depth = ramp[i];
+        run(g, 230);
+        reg_wait(g);
+        reg_read(g, OCC_REG_DEGREE);
+    }
+    for (unsigned d = 2; d <= 8; d++)
+        gen_expect(g, g->degree_grants[d] > 0, "grants at every degree from 8 to 2");
+
+    /* a quiet point in the middle of the range */
+    g->t.depth = 2300;
+    run(g, 300);
+    gen_expect(g, drain(g, 2000), "quiet at degree 4");
+    gen_expect(g, occ_degree_now(&g->m) == 4, "degree 4 at the quiet point");
+    reg_read_quiet(g, OCC_REG_DEGREE);
+    reg_read_quiet(g, OCC_REG_STATUS);
+
+    /* other thresholds and a faster filter */
+    close_all(g);
+    drain(g, 500);
+    reg_wait(g);
+    reg_write(g, OCC_REG_FILTER, 1);
+    for (unsigned n = 1; n <= 7; n++) {
+        reg_wait(g);
+        reg_write(g, OCC_REG_THRESH1 + n - 1, 100 * n);
+    }
+    run_to(g, g->quiet_until);
+    reg_read_quiet(g, OCC_REG_DEGREE);
+
+    open_long_messages(g, 180);
+    g->t.headers = true;
+    for (int i = 0; i < steps2; i++) {
+        g->t.depth = ramp2[i];
+        run(g, 200);
+        reg_wait(g);
+        reg_read(g, OCC_REG_DEGREE);
+    }
+    g->t.depth = 450;
+    run(g, 200);
+    gen_expect(g, drain(g, 2000), "quiet at degree 4 with the new thresholds");
+    gen_expect(g, occ_degree_now(&g->m) == 4, "degree 4 with the new thresholds");
+    reg_read_quiet(g, OCC_REG_DEGREE);
+    reg_read_quiet(g, OCC_REG_FILTER);
+    reg_read_quiet(g, OCC_REG_THRESH1 + 3);
+    finish(g);
+}
+
+/* credit: exhausted, returned one by one, returned with grants, saturated */
+
+static void case_credit(const char *dir)
+{
+    struct gen *g = &G;
+    long grants;
+    long both = 0;
+    long start;
+
+    gen_begin(g, dir, "credit", 0, 4096, OCC_TIMEOUT_RESET, 0xC4ED);
+    g->t.rate = 80;
+    g->t.packet_min = 300;
+    g->t.packet_max = 1200;
+    g->t.react_min = 3;
+    g->t.react_max = 8;
+    g->t.credit_min = 1;
+    g->t.credit_max = 3;
+    for (unsigned i = 0; i < 8; i++)
+        open_message(g, (i % 4) << 8 | (0x30 + i), 170 + i, 1000000 + 50000 * i, true);
+    wait_words(g);
+
+    /* the transmit scheduler keeps every credit */
+    g->t.credit_hold = true;
+    g->t.headers = true;
+    for (int i = 0; i < 600 && g->m.sched.credits > 0; i++)
+        run(g, 1);
+    gen_expect(g, g->m.sched.credits == 0, "credits exhausted");
+    run(g, 50);
+    grants = g->grants;
+    run(g, 150);
+    gen_expect(g, g->grants == grants, "no grant without a credit");
+    reg_wait(g);
+    reg_read(g, OCC_REG_STATUS);
+    run(g, 100);
+
+    /* one credit at a time, each spent by the pick three edges after its edge */
+    for (int i = 0; i < 10; i++) {
+        long edge = g->edge;
+        g->credit_release = 1;
+        run(g, 30);
+        gen_expect(g, g->pin_credit[edge] && g->pick_at[edge + 3], "a returned credit is spent at c + 3");
+    }
+
+    /* returns let go, many in the cycle of a grant */
+    g->t.credit_hold = false;
+    g->t.credit_min = 0;
+    g->t.credit_max = 2;
+    start = g->edge;
+    run(g, 1500);
+    for (long e = start; e < g->edge; e++)
+        both += g->pin_credit[e] && g->grant_slot[e] >= 0;
+    gen_expect(g, both >= 20, "credit returns in grant cycles");
+
+    /* more returns than grants: the count stops at 255 */
+    gen_expect(g, drain(g, 2000), "credit drains");
+    gen_expect(g, g->m.sched.credits == OCC_CREDITS_INIT, "all credits back");
+    reg_read_quiet(g, OCC_REG_STATUS);
+    g->credit_extra = 250;
+    run(g, 260);
+    gen_expect(g, g->m.sched.credits == OCC_CREDITS_MAX, "credits saturate at 255");
+    reg_read_quiet(g, OCC_REG_STATUS);
+
+    /* grants again from a full count */
+    g->t.headers = true;
+    g->t.credit_min = 2;
+    g->t.credit_max = 10;
+    run(g, 800);
+    finish(g);
+}
+
+/* slots: open, close, reuse, completion and drops */
+
+static void case_slots(const char *dir)
+{
+    struct gen *g = &G;
+    long x;
+    uint32_t drops;
+    int i;
+
+    gen_begin(g, dir, "slots", 0, 4096, 400, 0x5107);
+    g->t.rate = 70;
+    g->t.packet_min = 300;
+    g->t.packet_max = 1200;
+    g->t.react_min = 3;
+    g->t.react_max = 8;
+    g->t.credit_min = 2;
+    g->t.credit_max = 6;
+    g->t.close_min = 2;
+    g->t.close_max = 6;
+    g->t.headers = true;
+
+    /* completion, then the host closes it */
+    open_message(g, 0x011, 60, 20000, true);
+    g->msg[0x011].auto_close = true;
+    g->t.host = true;
+    g->t.target_open = 0;
+    for (i = 0; i < 3000 && g->msg[0x011].state != MSG_FREE; i++)
+        run(g, 1);
+    gen_expect(g, g->msg[0x011].state == MSG_FREE, "message completes and is closed");
+
+    /* close of an outstanding message */
+    open_message(g, 0x012, 61, 200000, true);
+    for (i = 0; i < 1000 && !outstanding(g, 0x012); i++)
+        run(g, 1);
+    gen_expect(g, outstanding(g, 0x012), "message outstanding");
+    close_message(g, 0x012);
+    run(g, 10);
+    gen_expect(g, !outstanding(g, 0x012), "close ends the outstanding message");
+
+    /* close with bytes outstanding, reopen, two back-to-back headers */
+    open_message(g, 0x115, 62, 100000, true);
+    for (i = 0; i < 2000 && !(g->msg[0x115].grants >= 3 && outstanding(g, 0x115)); i++)
+        run(g, 1);
+    gen_expect(g, outstanding(g, 0x115), "0x115 outstanding");
+    g->msg[0x115].auto_send = false;
+    close_message(g, 0x115);
+    open_message(g, 0x115, 63, 80000, false);
+    wait_words(g);
+    send_header(g, 0x115, 0, 1500);
+    send_header(g, 0x115, 1500, 1500);
+    x = g->edge;
+    wait_words(g);
+    run(g, 12);
+    expect_grant(g, x, 0x115, "reopened message, first header");
+    expect_grant(g, x + 1, 0x115, "reopened message, second header");
+    gen_expect(g, g->grant_offset[x + 8] == 1500 + 4096 && g->grant_offset[x + 9] == 3000 + 4096,
+               "reopened message starts from its own window");
+    g->msg[0x115].auto_send = true;
+
+    /* reopen while a grant update is in flight */
+    open_message(g, 0x116, 64, 300000, true);
+    for (i = 0; i < 2000 && g->msg[0x116].grants < 2; i++)
+        run(g, 1);
+    for (i = 0; i < 2000 && !pick_ahead(g, 0x116); i++)
+        run(g, 1);
+    gen_expect(g, pick_ahead(g, 0x116), "a pick for 0x116 is coming");
+    open_message(g, 0x116, 65, 90000, true);
+    x = g->edge;
+    run(g, 300);
+    gen_expect(g, grants_to(g, 0x116, x + 10, g->edge) > 0, "reopened 0x116 is granted");
+
+    /* stale in-flight offsets after a close and reopen */
+    g->t.headers = false;
+    open_message(g, 0x117, 66, 400000, false);
+    wait_words(g);
+    for (i = 0; i < 60; i++) {
+        if (i >= 8 && pick_ahead(g, 0x117))
+            break;
+        send_next(g, 0x117, 600);
+        run(g, 1);
+    }
+    gen_expect(g, i < 60, "back-to-back grants to 0x117");
+    close_message(g, 0x117);
+    open_message(g, 0x117, 67, 50000, true);
+    run(g, 1);
+    send_header_as(g, 0x117, 67, 0, 1000);
+    x = g->edge;
+    run(g, 12);
+    expect_grant(g, x, 0x117, "first header after the reopen");
+    gen_expect(g, g->grant_offset[x + 8] == 1000 + 4096, "in-flight offsets of the old message ignored");
+    g->t.headers = true;
+
+    /* five messages opened in one bank while two are outstanding */
+    open_message(g, 0x230, 70, 300000, true);
+    open_message(g, 0x231, 71, 310000, true);
+    for (i = 0; i < 2000 && !(outstanding(g, 0x230) && outstanding(g, 0x231)); i++)
+        run(g, 1);
+    gen_expect(g, outstanding(g, 0x230) && outstanding(g, 0x231), "two outstanding in bank 2");
+    for (unsigned n = 0; n < 5; n++)
+        open_message(g, 0x232 + n, 72 + n, 30000 + 5000 * n, true);
+    run(g, 1500);
+
+    /* headers to closed and never-opened slots are dropped and counted */
+    drops = g->m.drop_count;
+    g->t.headers = false;
+    run(g, 4);
+    send_header_as(g, 0x011, 60, 0, 100);
+    send_header_as(g, 0x3F0, 99, 0, 100);
+    send_header_as(g, 0x0FF, 98, 500, 100);
+    send_header_as(g, 0x1EE, 97, 0, 100);
+    wait_words(g);
+    close_message(g, 0x236);
+    send_header_as(g, 0x236, 76, g->msg[0x236].sent, 100);
+    wait_words(g);
+    close_message(g, 0x3F0);
+    close_message(g, 0x3F0);
+    wait_words(g);
+    run(g, 10);
+    gen_expect(g, g->m.drop_count == drops + 5, "five drops counted");
+    gen_expect(g, g->m.revoke_count == 0, "no revocation");
+    g->t.headers = true;
+    run(g, 300);
+    finish(g);
+}
+
+/* refill: more grant-needing messages in one bank than the list holds */
+
+static void case_refill(const char *dir)
+{
+    struct gen *g = &G;
+
+    gen_begin(g, dir, "refill", 0, 2048, OCC_TIMEOUT_RESET, 0x4EF1);
+    g->t.full_rate = true;
+    g->t.packet_min = 200;
+    g->t.packet_max = 1500;
+    g->t.react_min = 3;
+    g->t.react_max = 8;
+    g->t.credit_min = 2;
+    g->t.credit_max = 8;
+    g->t.bank_mask = 1 << 1;
+    g->t.slot_low = 0;
+    g->t.slot_high = 200;
+    g->t.target_open = 40;
+    g->t.length_min = 6000;
+    g->t.length_max = 120000;
+    g->t.sender_low = 200;
+    g->t.sender_high = 260;
+
+    /* messages that fit in the window */
+    for (unsigned i = 0; i < 6; i++)
+        open_message(g, 0x1F0 + i, 300 + i, 2000, false);
+    g->t.host = true;
+    g->t.headers = true;
+    run(g, 1200);
+    gen_expect(g, g->m.stats.max_listed == OCC_SORT_DEPTH, "bank 1 list full");
+
+    for (int phase = 0; phase < 8; phase++) {
+        long refills;
+        int closed = 0;
+
+        run(g, 400);
+
+        /* no-grant headers every cycle while a few listed messages close */
+        refills = g->m.stats.refill_inserts;
+        for (int k = 0; k < g->m.bank[1].count && closed < 3; k++) {
+            const struct occ_entry *e = &g->m.bank[1].list[k];
+            unsigned slot = 0x100 | e->slot;
+            if (!e->closed && g->msg[slot].state == MSG_OPEN && g->msg[slot].from_pool) {
+                close_message(g, slot);
+                closed++;
+            }
+        }
+        for (int k = 0; k < 150; k++)
+            send_header(g, 0x1F0 + (unsigned)(k % 6), (uint32_t)(64 * k) % 1900, 64);
+        wait_words(g);
+        gen_expect(g, g->m.stats.refill_inserts >= refills + 3, "refill continues under no-grant headers");
+    }
+    gen_expect(g, g->m.stats.displacements > 0, "displacements from the full list");
+    finish(g);
+}
+
+/* regs: every register, under traffic and at quiet points */
+
+static const unsigned register_map[] = {
+    0x000, 0x001, 0x002, 0x003, 0x004, 0x005, 0x006, 0x007, 0x008, 0x009, 0x00A, 0x00B,
+    0x00C, 0x00D, 0x00E, 0x00F, 0x010, 0x011, 0x012, 0x013, 0x014, 0x020, 0x021, 0x022,
+    0x023, 0x024, 0x3FF,
+};
+
+static const unsigned quiet_map[] = {
+    OCC_REG_ID, OCC_REG_CTRL, OCC_REG_WINDOW, OCC_REG_TIMEOUT, OCC_REG_FILTER, OCC_REG_DEGREE,
+    OCC_REG_STATUS, OCC_REG_THRESH1, OCC_REG_THRESH7, OCC_REG_HDR_COUNT, OCC_REG_DROP_COUNT,
+    OCC_REG_GRANT_COUNT, OCC_REG_REVOKE_COUNT,
+};
+
+static void regs_traffic(struct gen *g)
+{
+    g->t.headers = true;
+    g->t.full_rate = true;
+    g->t.host = true;
+    g->t.target_open = 24;
+    g->t.length_min = 10000;
+    g->t.length_max = 200000;
+    g->t.small_percent = 20;
+    g->t.sender_low = 1;
+    g->t.sender_high = 40;
+    g->t.depth = 800;
+    g->t.depth_jitter = 300;
+}
+
+static void sender_reads(struct gen *g, unsigned sender, bool quiet)
+{
+    reg_wait(g);
+    reg_write(g, OCC_REG_SENDER_SEL, sender);
+    for (unsigned addr = OCC_REG_SENDER_GRANTED; addr <= OCC_REG_SENDER_LAST; addr++) {
+        if (quiet) {
+            reg_read_quiet(g, addr);
+        } else {
+            reg_wait(g);
+            reg_read(g, addr);
+        }
+    }
+}
+
+static void write_and_read(struct gen *g, unsigned addr, uint32_t data, bool read_back)
+{
+    reg_wait(g);
+    reg_write(g, addr, data);
+    if (read_back)
+        reg_read_quiet(g, addr);
+}
+
+static void case_regs(const char *dir)
+{
+    struct gen *g = &G;
+    const int map_size = (int)(sizeof register_map / sizeof register_map[0]);
+    const int quiet_size = (int)(sizeof quiet_map / sizeof quiet_map[0]);
+    long grants;
+
+    gen_begin(g, dir, "regs", 0, 4096, OCC_TIMEOUT_RESET, 0x4E65);
+    regs_traffic(g);
+    run(g, 400);
+
+    /* every address under traffic, and writes that change nothing */
+    for (int i = 0; i < map_size; i++) {
+        reg_wait(g);
+        reg_read(g, register_map[i]);
+    }
+    sender_reads(g, 17, false);
+    sender_reads(g, 3, false);
+    write_and_read(g, OCC_REG_SENDER_SEL, 0x3FF05, false);
+    reg_wait(g);
+    reg_read(g, OCC_REG_SENDER_SEL);
+    write_and_read(g, OCC_REG_ID, 0x12345678, false);
+    reg_wait(g);
+    reg_read(g, OCC_REG_ID);
+    write_and_read(g, OCC_REG_STATUS, 0xFFFF, false);
+    write_and_read(g, OCC_REG_HDR_COUNT, 0, false);
+    write_and_read(g, 0x007, 0xFFFFFFFF, false);
+    reg_wait(g);
+    reg_read(g, 0x007);
+
+    /* the registers and some sender totals at a quiet point */
+    gen_expect(g, drain(g, 3000), "regs drains");
+    quiet_reads(g, quiet_map, quiet_size);
+    sender_reads(g, 17, true);
+    sender_reads(g, 0, true);
+    reg_wait(g);
+    reg_write(g, OCC_REG_SENDER_SEL, 511);
+    reg_read_quiet(g, OCC_REG_SENDER_RECEIVED);
+
+    /* configuration writes read back through their masks, then restored */
+    close_all(g);
+    gen_expect(g, drain(g, 1000), "closed before the configuration writes");
+    write_and_read(g, OCC_REG_CTRL, 0xFFFFFFFE, true);
+    write_and_read(g, OCC_REG_CTRL, 1, false);
+    write_and_read(g, OCC_REG_WINDOW, 0xFFFFFFFF, true);
+    write_and_read(g, OCC_REG_WINDOW, 4096, false);
+    write_and_read(g, OCC_REG_TIMEOUT, 0xFFFFFFFF, true);
+    write_and_read(g, OCC_REG_TIMEOUT, OCC_TIMEOUT_RESET, false);
+    write_and_read(g, OCC_REG_FILTER, 0xFFFFFFFF, true);
+    write_and_read(g, OCC_REG_FILTER, 2, false);
+    for (unsigned n = 1; n <= 7; n++)
+        write_and_read(g, OCC_REG_THRESH1 + n - 1, 0xFFFFF000 | (300 * n), n % 3 == 1);
+
+    /* grants disabled */
+    write_and_read(g, OCC_REG_CTRL, 0, false);
+    run_to(g, g->quiet_until);
+    grants = g->grants;
+    regs_traffic(g);
+    run(g, 600);
+    gen_expect(g, g->grants == grants, "no grants while CTRL[0] is 0");
+    close_all(g);
+    gen_expect(g, drain(g, 1000), "closed before grants are enabled");
+    write_and_read(g, OCC_REG_CTRL, 1, false);
+    run_to(g, g->quiet_until);
+
+    /* traffic with the new thresholds */
+    regs_traffic(g);
+    for (int i = 0; i < 4; i++) {
+        run(g, 150);
+        reg_wait(g);
+        reg_read(g, i % 2 ? OCC_REG_DEGREE : OCC_REG_STATUS);
+    }
+    gen_expect(g, drain(g, 3000), "regs drains at the end");
+    reg_read_quiet(g, OCC_REG_DEGREE);
+    sender_reads(g, 3, true);
+    finish(g);
+}
+
+/* collide: requests that meet in one cycle */
+
+static void feed_until_pick(struct gen *g, unsigned slot, int at_least)
+{
+    for (int i = 0; i < 80; i++) {
+        if (i >= at_least && pick_ahead(g, slot))
+            return;
+        send_next(g, slot, 500);
+        run(g, 1);
+    }
+    gen_fail(g, "no pick for slot 0x%03x", slot);
+}
+
+static void case_collide(const char *dir)
+{
+    struct gen *g = &G;
+    const unsigned m = 0x021, m2 = 0x122, fresh = 0x323, r1 = 0x125, r2 = 0x326;
+    uint32_t drops;
+    uint32_t revokes;
+    long x;
+    long q;
+    long both = 0;
+    int t;
+
+    gen_begin(g, dir, "collide", 0, 4096, 250, 0xC011);
+    g->t.react_min = 3;
+    g->t.react_max = 6;
+    g->t.credit_min = 0;
+    g->t.credit_max = 4;
+
+    /* a header, a grant and a close to one message in one cycle */
+    open_message(g, m, 90, 1000000, false);
+    wait_words(g);
+    feed_until_pick(g, m, 8);
+    drops = g->m.drop_count;
+    x = g->edge;
+    close_message(g, m);
+    send_next(g, m, 500);
+    run(g, 14);
+    gen_expect(g, g->grant_slot[x + 2] == m, "the grant picked with the close is sent");
+    gen_expect(g, g->m.drop_count == drops + 1, "the header behind the close is dropped");
+
+    /* a header, a grant and an open to one message in one cycle */
+    open_message(g, m2, 91, 1000000, false);
+    wait_words(g);
+    feed_until_pick(g, m2, 8);
+    x = g->edge;
+    open_message(g, m2, 92, 600000, false);
+    send_header_as(g, m2, 92, 0, 700);
+    run(g, 14);
+    gen_expect(g, g->grant_slot[x + 2] == m2, "the grant picked with the reopen is sent");
+    expect_grant(g, x, m2, "header with the reopen");
+    gen_expect(g, g->grant_offset[x + 8] == 700 + 4096, "header with the reopen starts the new message");
+    close_message(g, m2);
+    wait_words(g);
+
+    /* an open of a never-opened slot and its first header in one cycle */
+    open_message(g, fresh, 93, 500000, false);
+    send_header_as(g, fresh, 93, 0, 900);
+    x = g->edge;
+    run(g, 14);
+    expect_grant(g, x, fresh, "header with the first open");
+    close_message(g, fresh);
+    wait_words(g);
+    run(g, 20);
+
+    /* a revocation while grants to the same sender are in the pipeline */
+    open_message(g, r1, 95, 1000000, false);
+    open_message(g, r2, 95, 1000000, false);
+    wait_words(g);
+    send_header(g, r1, 0, 1000);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, outstanding(g, r1), "r1 outstanding");
+    for (t = 0; t < OCC_TABLE; t++)
+        if (g->m.sched.table[t].valid && g->m.sched.table[t].slot == r1)
+            break;
+    q = g->edge + (long)(g->m.timeout - g->m.sched.table[t].timer);
+    run_to(g, q - 8);
+    for (int i = 0; i < 4; i++)
+        send_next(g, r2, 500);
+    revokes = g->m.revoke_count;
+    run_to(g, q);
+    gen_expect(g, g->m.revoke_count == revokes, "no revocation before q");
+    run(g, 1);
+    gen_expect(g, g->m.revoke_count == revokes + 1, "revocation at q");
+    run(g, 12);
+    gen_expect(g, g->grant_slot[q + 1] == r2 && g->grant_slot[q + 2] == r2,
+               "grants picked up to the revocation are sent");
+    gen_expect(g, grants_to(g, r2, q + 3, g->edge) == 0, "no grant picked after the revocation");
+    send_next(g, r2, 500);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, !g->m.sched.revoked[95], "a later header lifts sender 95");
+
+    /* credit returns in grant cycles */
+    g->msg[r2].auto_send = true;
+    g->t.headers = true;
+    g->t.rate = 90;
+    x = g->edge;
+    run(g, 600);
+    for (long e = x; e < g->edge; e++)
+        both += g->pin_credit[e] && g->grant_slot[e] >= 0;
+    gen_expect(g, both > 0, "a credit return in a grant cycle");
+    finish(g);
+}
+
+/* runs */
+
+struct case_entry {
+    const char *name;
+    void (*fn)(const char *dir);
+};
+
+static const struct case_entry cases[] = {
+    {"workload", case_workload},
+    {"latency", case_latency},
+    {"reset_clk", case_reset_clk},
+    {"reset_reg", case_reset_reg},
+    {"reset_both", case_reset_both},
+    {"revoke", case_revoke},
+    {"degree", case_degree},
+    {"credit", case_credit},
+    {"slots", case_slots},
+    {"refill", case_refill},
+    {"regs", case_regs},
+    {"collide", case_collide},
+};
+
+int main(int argc, char **argv)
+{
+    const int count = (int)(sizeof cases / sizeof cases[0]);
+
+    if (argc < 2) {
+        fprintf(stderr, "usage: gen_cases DIR [RUN...]\n");
+        return 2;
+    }
+    for (int i = 0; i < count; i++) {
+        bool wanted = argc == 2;
+        for (int a = 2; a < argc; a++)
+            wanted |= strcmp(argv[a], cases[i].name) == 0;
+        if (wanted)
+            cases[i].fn(argv[1]);
+    }
+    return 0;
+}
