@@ -1,0 +1,23 @@
+# Tools and their options
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+TOOL_THREADS ?= 4
+
+# Synthesis takes its inputs from the environment (SYNTH_TOP, SYNTH_FILELIST,
+# SYNTH_SDC, SYNTH_LIBS, SYNTH_DONT_USE, SYNTH_BLACKBOXES, SYNTH_OUT). The
+# constraints source the sign-off helper, which the tool reads only from a
+# folder it is given.
+SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_SDC_DIR=/opt/signoff $(SYNTH_TOOL) tools/synth.tcl
+
+# The router runs one Tcl script a call; $(1) is the script, $(2) the log.
+PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -no_init -exit -log $(2) $(1)
+
+.PHONY: tool-versions
+tool-versions:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  printf '%-10s ' $$tool; $$tool --version 2>&1 | head -n 1; \
+	done
