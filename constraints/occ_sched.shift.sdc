@@ -15,13 +15,15 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The memory has only a typical view, so it takes 10% each way, on its setup and hold times too.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # drivers and loads
-# Timing views are written without the clock driver, which the model writer would add to every arc.
+# OCC_TIMING_VIEWS=1 drops the clock driver while timing views are written, since the model writer
+# would add it to every arc.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 if {![info exists ::env(OCC_TIMING_VIEWS)] || !$::env(OCC_TIMING_VIEWS)} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
