@@ -410,6 +410,11 @@ static bool config_register(unsigned addr)
            addr == OCC_REG_FILTER || (addr >= OCC_REG_THRESH1 && addr <= OCC_REG_THRESH7);
 }
 
+static bool writable_register(unsigned addr)
+{
+    return config_register(addr) || addr == OCC_REG_SENDER_SEL;
+}
+
 static struct access *new_access(struct gen *g, bool write, unsigned addr, uint32_t data)
 {
     struct access *a;
@@ -426,12 +431,11 @@ static struct access *new_access(struct gen *g, bool write, unsigned addr, uint3
     a->wdata = data;
     a->earliest = g->edge;
     a->start = start;
-    if (write)
-        a->prior = occ_reg_read(&g->m, addr);
-    else
-        a->rdata = occ_reg_read(&g->m, addr);
+    a->rdata = occ_reg_read(&g->m, addr);
     a->stable = true;
     a->config = write && config_register(addr);
+    /* a write returns the register before it; not defined for the sender totals */
+    a->no_compare = write && addr >= OCC_REG_SENDER_GRANTED && addr <= OCC_REG_SENDER_LAST;
     return a;
 }
 
@@ -507,7 +511,7 @@ static void track_reads(struct gen *g)
         struct access *a = &g->acc[i];
         if (a->start + READ_SPAN + REG_GAP < g->edge)
             break;
-        if (a->write || g->edge > a->start + READ_SPAN)
+        if (g->edge > a->start + READ_SPAN || (a->write && writable_register(a->addr)))
             continue;
         if (occ_reg_read(&g->m, a->addr) != a->rdata)
             a->stable = false;
@@ -808,18 +812,18 @@ static void write_accesses(struct gen *g)
 
     for (int i = 0; i < g->accesses; i++) {
         const struct access *a = &g->acc[i];
-        bool reg_hit = pin_low(g->pin_reg_rst_n, a->earliest, a->start + 90, g->edge, false);
-        bool clk_near = pin_low(g->pin_rst_n, a->earliest - 25, a->start + 90, g->edge, false);
-        bool clk_all = pin_low(g->pin_rst_n, a->earliest - 30, a->start + 60, g->edge, true);
+        bool reg_hit = pin_low(g->pin_reg_rst_n, a->earliest, a->start + ACCESS_SPAN, g->edge, false);
+        bool clk_near = pin_low(g->pin_rst_n, a->earliest - 25, a->start + ACCESS_SPAN, g->edge, false);
+        bool clk_all = pin_low(g->pin_rst_n, a->earliest - 30, a->start + ACCESS_SPAN, g->edge, true);
         bool expect_error = clk_all && !reg_hit;
         bool error_ok = (clk_near || reg_hit) && !expect_error;
-        bool compare = !a->write && a->stable && !a->no_compare && !reg_hit && !expect_error;
+        bool compare = a->stable && !a->no_compare && !reg_hit && !expect_error;
         uint32_t rdata = expect_error ? OCC_ERROR_RESPONSE : a->rdata;
         uint64_t low = (uint64_t)a->wdata | (uint64_t)rdata << 32;
         uint64_t high = 0;
 
         /* a write that may be lost must not matter */
-        if (a->write && reg_hit && a->wdata != a->prior &&
+        if (a->write && reg_hit && a->wdata != a->rdata &&
             (a->config || a->addr == OCC_REG_SENDER_SEL))
             gen_fail(g, "write to 0x%03x may be lost in a reg_clk reset", a->addr);
 

@@ -17,8 +17,9 @@ enum {
     ALL_SLOTS = OCC_BANKS * OCC_SLOTS,
 
     /* register port, in clk cycles */
-    REG_GAP = 80,           /* an access is done well within this */
+    REG_GAP = 64,           /* an access is done well within this */
     READ_SPAN = 60,         /* a read is taken within this after its start */
+    ACCESS_SPAN = 60,       /* and the handshake is over */
     CONFIG_QUIET = 100,     /* idle cycles after a configuration write */
     SHADOW_LATE = 60,       /* latest landing of a write that we allow for */
     SHADOW_SPAN = 400,
@@ -87,8 +88,7 @@ struct access {
     bool write;
     unsigned addr;
     uint32_t wdata;
-    uint32_t rdata;
-    uint32_t prior;         /* a write's register before it */
+    uint32_t rdata;         /* a write's is the register before it */
     long earliest;
     long start;
     bool stable;

@@ -336,8 +336,8 @@ static void case_reset_both(const char *dir)
     run(g, 200);
 
     /* rst_n falls in each cycle of a read and of a write, one offset per access */
-    for (int k = 0; k <= 78; k += 3) {
-        int kind = (k / 3) % 4;
+    for (int k = -4; k <= 50; k += 2) {
+        int kind = (k + 4) / 2 % 4;
         unsigned back = 0;
 
         if (kind == 1) {
@@ -346,17 +346,24 @@ static void case_reset_both(const char *dir)
         }
         reg_wait(g);
         run(g, 4);
+        if (k < 0) {
+            hold_reset(g, RST_MIN);
+            run(g, -k);
+        }
         if (kind == 0 || kind == 2) {
             reg_read(g, OCC_REG_ID);
         } else if (kind == 1) {
             back = OCC_REG_THRESH1;
-            reg_write(g, back, 0x100 + (unsigned)k);
+            reg_write(g, back, 0x100 + (unsigned)(k + 4));
         } else {
             back = OCC_REG_SENDER_SEL;
-            reg_write(g, back, 0x100 + (unsigned)k);
+            reg_write(g, back, 0x100 + (unsigned)(k + 4));
         }
-        run(g, k);
-        reset_clk(g, RST_MIN);
+        if (k >= 0) {
+            run(g, k);
+            hold_reset(g, RST_MIN);
+        }
+        run(g, RST_MIN + 3 + (k < 0 ? k : 0));
         run_to(g, g->quiet_until);
         long_traffic(g, false, 35, 8);
         run(g, 40);
@@ -713,15 +720,31 @@ static void case_slots(const char *dir)
     gen_expect(g, g->grant_offset[x + 8] == 1000 + 4096, "in-flight offsets of the old message ignored");
     g->t.headers = true;
 
-    /* five messages opened in one bank while two are outstanding */
+    /* degree 2: two outstanding messages free their places by completion and
+       by close, while five shorter ones opened behind them wait */
+    close_all(g);
+    g->t.depth = 3300;
     open_message(g, 0x230, 70, 300000, true);
     open_message(g, 0x231, 71, 310000, true);
-    for (i = 0; i < 2000 && !(outstanding(g, 0x230) && outstanding(g, 0x231)); i++)
+    for (i = 0; i < 2000 && !(outstanding(g, 0x230) && outstanding(g, 0x231) &&
+                              occ_degree_now(&g->m) == 2); i++)
         run(g, 1);
     gen_expect(g, outstanding(g, 0x230) && outstanding(g, 0x231), "two outstanding in bank 2");
+    gen_expect(g, occ_degree_now(&g->m) == 2, "degree 2");
     for (unsigned n = 0; n < 5; n++)
         open_message(g, 0x232 + n, 72 + n, 30000 + 5000 * n, true);
-    run(g, 1500);
+    wait_words(g);
+    run(g, 30);
+    close_message(g, 0x231);
+    x = g->edge;
+    for (i = 0; i < 300 && outstanding(g, 0x230); i++)
+        run(g, 1);
+    gen_expect(g, !outstanding(g, 0x230), "the other outstanding message completes");
+    run(g, 40);
+    gen_expect(g, grants_to(g, 0x232, x, g->edge) + grants_to(g, 0x233, x, g->edge) > 0,
+               "the shorter messages are granted without a timeout");
+    run(g, 1000);
+    g->t.depth = 0;
 
     /* headers to closed and never-opened slots are dropped and counted */
     drops = g->m.drop_count;
