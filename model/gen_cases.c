@@ -900,8 +900,12 @@ static void case_regs(const char *dir)
     write_and_read(g, OCC_REG_ID, 0x12345678, false);
     reg_wait(g);
     reg_read(g, OCC_REG_ID);
+    write_and_read(g, OCC_REG_DEGREE, 0x1, false);
     write_and_read(g, OCC_REG_STATUS, 0xFFFF, false);
-    write_and_read(g, OCC_REG_HDR_COUNT, 0, false);
+    for (unsigned addr = OCC_REG_HDR_COUNT; addr <= OCC_REG_REVOKE_COUNT; addr++)
+        write_and_read(g, addr, 0, false);
+    for (unsigned addr = OCC_REG_SENDER_GRANTED; addr <= OCC_REG_SENDER_LAST; addr++)
+        write_and_read(g, addr, 0xFFFFFFFF, false);
     write_and_read(g, 0x007, 0xFFFFFFFF, false);
     reg_wait(g);
     reg_read(g, 0x007);
