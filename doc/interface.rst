@@ -249,7 +249,7 @@ Transfers
 ``hdr_ready`` and ``hqm_ready`` are low only while the ``clk`` domain is in
 reset (see `Resets`_), so in functional use the block takes a header and a
 host word in every cycle. ``grant_valid`` is high for exactly one cycle per
-grant. The transmit scheduler returns one credit on ``grant_credit`` for
+grant, and ``grant_data`` is 0 in every cycle without one. The transmit scheduler returns one credit on ``grant_credit`` for
 each grant that it has consumed. After reset the block holds 16 credits, so
 the transmit scheduler must be able to take 16 grants. A return that would
 lift the count above 255 is lost.
@@ -285,7 +285,9 @@ obeys these rules:
 4. A message is *outstanding* from its first grant until its received bytes
    reach its granted bytes, its slot is closed, or its sender is revoked. A
    grant goes only to a message ranked among the first ``degree`` candidates,
-   and after it at most ``degree`` messages are outstanding.
+   and after it at most ``degree`` messages are outstanding. So when the
+   degree falls below the number of outstanding messages, no grant is sent
+   until enough of them have left.
 
 Ranking and the exact cycle of every grant are in the specification
 (*Basella-OCC specification*, section *Grant scheduler*). Without contention, the grant for header *t* is on the pins in
@@ -317,7 +319,8 @@ Requests that meet
        the state before both, and is sent.
    * - close or reopen while a grant is in flight
      - Grants picked before the close reaches the slots are still sent, at
-       most four cycles of them (specification, *Grant scheduler*). Their update of the
+       most five cycles of them, the picks at edges *t* + 1 to *t* + 5 after a
+       close accepted at edge *t* (specification, *Grant scheduler*). Their update of the
        message's granted bytes carries the old generation and is dropped, so
        the new message starts from its own unscheduled window.
    * - revocation while a grant to that sender is in the pipeline
@@ -447,7 +450,11 @@ listed returns 0; writing one does nothing.
      - 0
      - ``[7:0]`` bits ``[17:10]`` of the cycle count at its last header
 
-Counters wrap at 2\ :sup:`31`. The degree is 8 less the number of
+Counters wrap at 2\ :sup:`31`. The cycle count behind ``SENDER_LAST`` is a
+free-running count of ``clk`` edges, cleared by the ``clk`` reset and taken
+at the edge that accepts the header. ``DEGREE`` follows the filtered depth
+and the thresholds as they stand, so a threshold write changes it at
+once. The degree is 8 less the number of
 thresholds that the filtered depth has reached, so it runs from 1 to 8. The
 filter keeps a value *F* with four fraction bits. Each accepted header moves
 it by ``((depth << 4) - F) >>> k`` (arithmetic shift), and the filtered depth
@@ -466,12 +473,14 @@ in any order and overlap.
 A reset of ``clk`` alone clears every message, the scheduler, the counters
 and the configuration registers to their reset values. If *e* is the first
 edge that samples ``rst_n`` low, headers and host words may still be
-accepted at edges *e* + 1 and *e* + 2, the logic is cleared at edge *e* + 3,
-and ``hdr_ready`` and ``hqm_ready`` are low from then until the reset ends.
+accepted at edges *e* + 1 and *e* + 2, and the logic is cleared at edge
+*e* + 3. ``hdr_ready`` and ``hqm_ready`` are low as sampled at edge *e* + 3
+and every later edge until the reset ends, so nothing is accepted from
+*e* + 3 on.
 A grant may still leave in the cycles after *e*, *e* + 1 and *e* + 2, and
 ``grant_valid`` is low from edge *e* + 3 on. If *r* is the first edge that
-samples ``rst_n`` high, both ready signals are high from edge *r* + 3, so the
-first transfer is at edge *r* + 4. Register accesses during a ``clk`` reset
+samples ``rst_n`` high, both ready signals rise just after edge *r* + 3, so
+the first transfer is at edge *r* + 4. Register accesses during a ``clk`` reset
 end with the error response. After a ``clk`` reset the ``clk`` side waits
 for ``reg_req`` to be seen low before it takes a request, so a request that
 was pending across the reset is never applied late.
