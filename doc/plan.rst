@@ -355,7 +355,8 @@ apply edge the bank takes them in this order:
      become ``min(max(received, end), length)``. A complete message is
      removed. Otherwise the entry moves up to the first position whose
      remaining bytes are strictly greater than its own, which may be where
-     it is.
+     it is. Every hit is the header's structural change, even one that
+     stays in place.
    - *Miss* with read data (the slot was open and needs grants): the message
      is a *candidate* with its fields as they stand after steps 1 to 3 and
      its received bytes updated as for a hit.
@@ -376,7 +377,8 @@ bytes are strictly fewer than that entry's; the displaced entry is marked
 pending if it is live or dead by revocation alone. A pending bit is set only
 while the message's slot is open with its generation. A candidate that is not
 inserted but open, unfinished and in need of grants is marked pending
-(it may already be). An inserted candidate's pending bit is cleared. A
+(it may already be), and a complete one has its pending bit cleared. An
+inserted candidate's pending bit is cleared. A
 refill candidate that loses step 5 to a header or an eviction stays pending.
 
 Received bytes are written to the memory for every header that applies to
@@ -423,11 +425,14 @@ generation. Slot *j* is eligible if
 - grants are enabled (``CTRL[0]``),
 - it is a candidate with headroom,
 - its position is below the degree,
-- its message is outstanding, or fewer than ``degree`` messages are,
+- after the grant no more than ``degree`` messages would be outstanding:
+  its message is outstanding and at most ``degree`` messages are, or fewer
+  than ``degree`` are,
 - and a credit is in hand.
 
 The eligible slot with the lowest position is granted. Its offset is its
-limit, and its byte increment is the limit less its granted bytes.
+limit, and its byte increment is the limit less the larger of its granted
+bytes and the forwarded offset.
 
 Outstanding table
 ~~~~~~~~~~~~~~~~~
@@ -435,9 +440,10 @@ Outstanding table
 The table holds up to eight messages, each with its slot, sender, received
 and granted bytes and silence timer. At each edge it applies, in order:
 
-1. the pick: a new message enters with the head's received bytes, the
-   grant's offset and a timer of 0; an outstanding message takes the new
-   offset;
+1. the pick: a new message enters at the lowest free position with the
+   head's received bytes, the grant's offset and a timer of 0; an
+   outstanding message takes the new offset; positions do not close up
+   when messages leave;
 2. arrival events: received bytes become the larger of theirs and the end,
    the timer restarts, and a header from a revoked sender lifts it (the lift
    event is sent);
