@@ -1,0 +1,137 @@
+# Synthesis and layout of the three levels, through global placement
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+FLOW_BUILD := $(BUILD)/flow
+FLOW_LEVELS := occ_bank occ_sched occ_top
+
+.DELETE_ON_ERROR:
+
+# Libraries at the slow corner
+ASAP7_LIB := $(FLOW_PLATFORM)/lib/NLDM
+FLOW_FLAVOURS ?= R L
+flavour_name = $(if $(filter SL,$(1)),SLVT,$(1)VT)
+ss_libs = $(foreach f,$(FLOW_FLAVOURS), \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(call flavour_name,$(f))_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(call flavour_name,$(f))_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(call flavour_name,$(f))_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(call flavour_name,$(f))_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(call flavour_name,$(f))_SS_nldm_211120.lib.gz)
+MEMORY_LIB := $(ASAP7_LIB)/fakeregfile_128x64.lib
+MEMORY_LEF := $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+CELL_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach f,$(FLOW_FLAVOURS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+
+# Small cells crowd the pins, the one-bit adder drives too weakly for the
+# clock, DFFHQx4 has no scan twin, and scan flops, latches and clock gates
+# come only from the RTL or the scan stages.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*
+SYNTH_DONT_USE := $(FLOW_DONT_USE) SDF*
+
+# Levels
+occ_bank_FILELIST ?= rtl/occ_bank.f
+occ_sched_FILELIST ?= rtl/occ_sched.f
+occ_top_FILELIST ?= rtl/occ_top.f
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
+occ_top_BLACKBOXES := occ_bank occ_sched
+PARTITION_VIEWS := $(FLOW_BUILD)/occ_bank/occ_bank.lib $(FLOW_BUILD)/occ_sched/occ_sched.lib
+PARTITION_LEFS := $(FLOW_BUILD)/occ_bank/occ_bank.lef $(FLOW_BUILD)/occ_sched/occ_sched.lef
+
+level_libs = $(ss_libs) $(MEMORY_LIB) $(if $(filter occ_top,$(1)),$(PARTITION_VIEWS))
+level_lefs = $(CELL_LEFS) $(MEMORY_LEF) $(if $(filter occ_top,$(1)),$(PARTITION_LEFS))
+rtl_files = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^+/d' $(1) 2>/dev/null)
+
+# A stage runs only when the content of its prerequisites, or the settings
+# in $(2), differ from its last run, so a touched file or a rebuilt but
+# equal netlist redoes nothing.
+stage_run = sum=$$({ cat $^; echo "$(2)"; } | sha256sum | cut -c1-64); \
+  if [ -e $@ ] && [ "$$sum" = "$$(cat $@.sum 2>/dev/null)" ]; then \
+    touch $@; echo "$@: inputs unchanged"; \
+  else \
+    rm -f $@.sum; $(1) && echo $$sum > $@.sum; \
+  fi
+
+router_env = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) \
+  FLOW_THREADS=$(TOOL_THREADS) FLOW_LEVEL=$(1) \
+  FLOW_LIBS="$(call level_libs,$(1))" FLOW_LEFS="$(call level_lefs,$(1))" \
+  FLOW_SDC=$($(1)_SDC) FLOW_PLAN=$(FLOW_BUILD)/$(1)/plan.tcl \
+  FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth.v FLOW_DONT_USE="$(FLOW_DONT_USE)"
+
+# $(1) level, $(2) stage script, $(3) input database or -, $(4) output database
+router_stage = $(call router_env,$(1)) FLOW_DB=$(3) FLOW_OUT=$(4) \
+  $(call PNR_RUN,flow/$(2).tcl,$(FLOW_BUILD)/$(1)/$(2).log) > /dev/null \
+  || { tail -30 $(FLOW_BUILD)/$(1)/$(2).log; false; }
+
+define level_rules
+$(FLOW_BUILD)/$(1)/synth.v: $($(1)_FILELIST) $(call rtl_files,$($(1)_FILELIST)) $($(1)_SDC) \
+    tools/synth.tcl $(if $(filter occ_top,$(1)),$(PARTITION_VIEWS))
+	@mkdir -p $$(@D)
+	@test -f $($(1)_FILELIST) || { echo "$(1): no file list $($(1)_FILELIST)"; exit 1; }
+	@test -f $($(1)_SDC) || { echo "$(1): no constraints $($(1)_SDC)"; exit 1; }
+	@$$(call stage_run,SYNTH_TOP=$(1) SYNTH_FILELIST=$($(1)_FILELIST) SYNTH_SDC=$($(1)_SDC) \
+	  SYNTH_LIBS="$(call level_libs,$(1))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_OUT=$$(@D) \
+	  $(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; false; },$(SYNTH_DONT_USE) $(call level_libs,$(1)))
+	@grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells' $$(@D)/synth_cells.rpt | \
+	  awk '{ printf "$(1): %d cells, %.0f um2 after synthesis\n", $$$$1, $$$$2 }'
+
+$(FLOW_BUILD)/$(1)/plan.tcl: $(FLOW_BUILD)/$(1)/synth.v flow/floorplan.py flow/settings/$(1).toml \
+    $(if $(filter occ_sched,$(1)),$(FLOW_BUILD)/occ_bank/plan.json flow/settings/occ_top.toml) \
+    $(if $(filter occ_top,$(1)),flow/settings/occ_bank.toml flow/settings/occ_sched.toml)
+	@$$(call stage_run,python3 flow/floorplan.py $(1) --netlist $(FLOW_BUILD)/$(1)/synth.v \
+	  --macro-lef $(MEMORY_LEF) --bank-plan $(FLOW_BUILD)/occ_bank/plan.json \
+	  --tcl $$@ --json $(FLOW_BUILD)/$(1)/plan.json)
+
+$(FLOW_BUILD)/$(1)/plan.json: $(FLOW_BUILD)/$(1)/plan.tcl
+
+$(FLOW_BUILD)/$(1)/1_floorplan.odb: $(FLOW_BUILD)/$(1)/plan.tcl $(FLOW_BUILD)/$(1)/synth.v \
+    $($(1)_SDC) flow/floorplan.tcl $(if $(filter occ_top,$(1)),$(PARTITION_LEFS))
+	@echo "$(1): floorplan"
+	@$$(call stage_run,$(call router_stage,$(1),floorplan,-,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+
+$(FLOW_BUILD)/$(1)/2_pdn.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl flow/open.tcl
+	@echo "$(1): power grid"
+	@$$(call stage_run,$(call router_stage,$(1),pdn,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+
+$(FLOW_BUILD)/$(1)/3_scan.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb flow/scan_swap.tcl
+	@echo "$(1): scan flops"
+	@$$(call stage_run,$(call router_stage,$(1),scan_swap,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+
+$(FLOW_BUILD)/$(1)/4_global_place.odb: $(FLOW_BUILD)/$(1)/3_scan.odb flow/global_place.tcl $($(1)_SDC)
+	@echo "$(1): global placement"
+	@$$(call stage_run,$(call router_stage,$(1),global_place,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+
+$(FLOW_BUILD)/$(1)/5_placed.odb: $(FLOW_BUILD)/$(1)/4_global_place.odb flow/scan_stitch.tcl flow/scan.py
+	@echo "$(1): scan chains and placed timing"
+	@$$(call stage_run,$(call router_stage,$(1),scan_stitch,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+	@cat $$(@D)/placed_summary.rpt | tr '\n' ' ' | sed 's/^/$(1): /;s/ $$$$/\n/'
+
+$(FLOW_BUILD)/$(1)/placed.def: $(FLOW_BUILD)/$(1)/5_placed.odb
+
+$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/5_placed.odb flow/views.tcl $($(1)_SDC)
+	@echo "$(1): abstract and timing view"
+	@$$(call stage_run,$(call router_stage,$(1),views,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+
+$(FLOW_BUILD)/$(1)/$(1).lib: $(FLOW_BUILD)/$(1)/$(1).lef
+
+.PHONY: synth-$(1) place-$(1) image-$(1) check-floorplan-$(1)
+synth-$(1): $(FLOW_BUILD)/$(1)/synth.v
+place-$(1): $(FLOW_BUILD)/$(1)/placed.def $(if $(filter occ_top,$(1)),,$(FLOW_BUILD)/$(1)/$(1).lef)
+
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/placed.def
+	python3 flow/check_floorplan.py $(1) --def $(FLOW_BUILD)/$(1)/placed.def \
+	  --plan $(FLOW_BUILD)/$(1)/plan.json --lef $(call level_lefs,$(1))
+
+image-$(1): $(FLOW_BUILD)/$(1)/placed.def flow/image.tcl
+	@mkdir -p doc/images
+	FLOW_LEFS="$(call level_lefs,$(1))" FLOW_DEF=$(FLOW_BUILD)/$(1)/placed.def \
+	  FLOW_IMAGE=doc/images/$(1)_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/$(1)/image.log 2>&1
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: place images check-floorplan
+place: $(foreach level,$(FLOW_LEVELS),place-$(level))
+images: $(foreach level,$(FLOW_LEVELS),image-$(level))
+check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
