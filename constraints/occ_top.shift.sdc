@@ -16,6 +16,15 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# reserved grant bits
+# The scheduler ties the reserved grant bits [63:43] low and its timing view has no arc to those
+# pins, so the grant port's registers behind them would have no arrival without this.
+set reserved_bits {}
+for {set bit 43} {$bit < 64} {incr bit} {
+    lappend reserved_bits u_sched/grant_data\[$bit\]
+}
+set_case_analysis 0 [get_pins $reserved_bits]
+
 # variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -148,6 +148,12 @@ collects them.
      - The tester holds both high for the whole shift, so every flop takes
        its scan input, every clock gate is open and both reset synchronizers
        are bypassed. The partitions hold ``scan_en`` at 1.
+   * - ``u_sched/grant_data[63:43]`` at 0
+     - top, both modes
+     - The scheduler ties the reserved grant bits low, so its timing view
+       has no arc to them, and the grant port's registers behind them would
+       otherwise be left without an arrival. The scheduler's sign-off lists
+       the same bits as constant outputs.
    * - false paths from ``scan_in`` and to ``scan_out``
      - top, func
      - With ``scan_en`` low the scan pins carry nothing. They get a ``clk``
@@ -375,7 +381,16 @@ What has been checked
 
 All three sign-off configurations pass ``signoff validate``. Each SDC was
 read in OpenSTA on port-accurate stand-ins of the three levels, in both
-modes, with no warning or unmatched name. The sign-off constraint checks on
-synthesized netlists have not run yet, since no netlist exists so far. The
-crossing entries follow the top RTL as first written and are checked only
-by a full sign-off run on the routed top.
+modes, with no warning or unmatched name, and with ``OCC_TIMING_VIEWS=1``
+the partition SDCs leave out exactly the clock driver.
+
+The sign-off early run (lock, sdc, constrained and exceptions in both modes
+at every corner) passes on the synthesized netlists of all three levels.
+The project's design files did not exist yet, so these runs used stand-in
+design files with the clocks and resets given above. On the top it passed
+once more with the partitions' placed views standing in for the routed ones,
+which times the paths into and out of the partitions. That run reads the one
+placed view at every corner, so the derate check took the partitions for
+typical-only views and failed, which the three views of each routed
+partition will settle. The crossing entries follow the top RTL and are
+checked only by a full sign-off run on the routed top.

@@ -49,3 +49,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them"
+
+[[allow]]
+what = "constant_output"
+names = ["grant_data[43]", "grant_data[44]", "grant_data[45]", "grant_data[46]", "grant_data[47]", "grant_data[48]", "grant_data[49]", "grant_data[5*]", "grant_data[6*]"]
+reason = "bits 63 to 43 of the grant word are reserved and always 0, and the top registers them at the pins with the rest"
