@@ -2,9 +2,10 @@
 """Hold a placed level to its floorplan and scan targets.
 
 Utilization counts cells, taps and macros over the core, as sign-off does. At
-global placement it must lie between 8 points under the level's target and
-3 points over it: the clock tree, hold buffers and repair still to come take
-about 6 points, and a level that is already over its target will not route.
+placement it must lie between 8 points under the level's target and 3 points
+over it: the clock tree, hold buffers and repair still to come take about 6
+points, and a level that is already over its target will not route. At most
+32% of the cells may be SLVT.
 """
 
 import argparse
@@ -19,6 +20,7 @@ ROOT = FLOW.parent
 
 UTILIZATION_BELOW = 0.08
 UTILIZATION_ABOVE = 0.03
+SLVT_SHARE = 0.32
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SYNC_FIRST_STAGE = re.compile(r"(^|[./])stage1(\$|\\|$)")
 
@@ -83,7 +85,7 @@ def lef_macros(paths):
             for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
                 if "USE POWER" in pin_body or "USE GROUND" in pin_body:
                     continue
-                rects = re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin_body)
+                rects = re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
                 if rects:
                     pins[pin] = [tuple(map(float, rect)) for rect in rects]
             macros[name] = {"size": tuple(map(float, size.groups())), "pins": pins,
@@ -175,6 +177,13 @@ class Checker:
     def check_placed(self):
         if self.design.unplaced:
             self.fail(f"{self.design.unplaced} components are not placed")
+        cells = [master for master, *_ in self.design.components.values()
+                 if master.endswith(("_R", "_L", "_SL")) and not master.startswith("TAPCELL")]
+        share = sum(master.endswith("_SL") for master in cells) / max(len(cells), 1)
+        self.figures["cells"] = len(cells)
+        self.figures["slvt"] = f"{share:.3f}"
+        if share > SLVT_SHARE:
+            self.fail(f"{share:.1%} of the cells are SLVT, over {SLVT_SHARE:.0%}")
 
     def check_keepouts(self, boxes):
         """Each keep-out blocks placement and its layers, and no cell stands in it."""
@@ -235,63 +244,72 @@ class Checker:
                 self.fail(f"supply pin {pin} on {', '.join(sorted(layers))}, wanted {pin_layer}")
 
     def trace_chains(self, chains, scan_in, scan_out):
-        """Follow every chain from its input port through shift inputs to an output port."""
+        """Follow every chain from its input port through shift inputs to an output port.
+
+        Buffers that repair put on the way are passed through; only shift
+        inputs, lockup latches, partition scan inputs and scan output ports
+        count as the next link."""
         design = self.design
-        loads = {}
-        for net, members in design.nets.items():
-            loads[net] = members
         scan_cells = {name for name, (master, *_) in design.components.items() if master.startswith("SDFH")}
+
+        def next_link(net):
+            queue, visited = [net], set()
+            while queue:
+                current = queue.pop(0)
+                if current in visited or current is None:
+                    continue
+                visited.add(current)
+                for inst, pin in design.nets.get(current, []):
+                    master = design.components.get(inst, ("",))[0]
+                    if inst == "PIN" and pin.startswith(scan_out + "["):
+                        return ("port", pin)
+                    if pin == "SI" and inst in scan_cells:
+                        return ("flop", inst)
+                    if pin == "D" and master.startswith("DLL"):
+                        return ("lockup", inst)
+                    if pin.startswith(scan_in + "[") and self.macros.get(master, {}).get("block"):
+                        return ("block", inst, re.search(r"\[(\d+)\]", pin).group(1))
+                for inst, pin in design.nets.get(current, []):
+                    master = design.components.get(inst, ("",))[0]
+                    if pin == "A" and master.startswith("BUF") and len(visited) < 256:
+                        queue.append(design.pin_net.get((inst, "Y")))
+            return None
+
         seen = set()
         lengths = []
         for index in range(chains):
             net = design.pin_net.get(("PIN", f"{scan_in}[{index}]"))
-            count, lockups, last = 0, 0, None
+            count, last = 0, None
             for _ in range(len(design.components) + 8):
-                if net is None:
+                link = next_link(net)
+                if link is None:
                     self.fail(f"chain {index} breaks after {last or 'its input'}")
                     break
-                members = loads[net]
-                ends = [pin for kind, pin in members if kind == "PIN" and pin.startswith(scan_out + "[")]
-                step = None
-                for inst, pin in members:
-                    master = design.components.get(inst, ("",))[0]
-                    if pin == "SI" and inst in scan_cells:
-                        step = (inst, "QN")
-                        count += 1
-                        seen.add(inst)
-                    elif pin == "D" and master.startswith("DLL"):
-                        step = (inst, "Q")
-                        lockups += 1
-                    elif pin.startswith(scan_in + "[") and self.macros.get(master, {}).get("block"):
-                        bit = re.search(r"\[(\d+)\]", pin).group(1)
-                        step = (inst, f"{scan_out}[{bit}]")
-                    if step:
-                        break
-                # A port may sit behind its own buffer.
-                if step is None and not ends:
-                    for inst, pin in members:
-                        master = design.components.get(inst, ("",))[0]
-                        if pin == "A" and master.startswith("BUF"):
-                            after = design.nets.get(design.pin_net.get((inst, "Y")), [])
-                            if any(kind == "PIN" and p.startswith(scan_out + "[") for kind, p in after):
-                                ends = [p for kind, p in after if kind == "PIN"]
-                                break
-                if step is None:
-                    if ends:
-                        lengths.append(count)
-                        if last and SYNC_FIRST_STAGE.search(last):
-                            self.fail(f"chain {index} ends on the synchronizer stage {last}")
-                    else:
-                        self.fail(f"chain {index} ends at net {net} without an output port")
+                if link[0] == "port":
+                    lengths.append(count)
+                    if last and SYNC_FIRST_STAGE.search(last):
+                        self.fail(f"chain {index} ends on the synchronizer stage {last}")
                     break
-                last = step[0] if step[1] == "QN" else last
-                net = design.pin_net.get(step)
+                if link[0] == "flop":
+                    if link[1] in seen:
+                        self.fail(f"chain {index} meets {link[1]} a second time")
+                        break
+                    seen.add(link[1])
+                    count += 1
+                    last = link[1]
+                    net = design.pin_net.get((link[1], "QN"))
+                elif link[0] == "lockup":
+                    net = design.pin_net.get((link[1], "Q"))
+                else:
+                    net = design.pin_net.get((link[1], f"{scan_out}[{link[2]}]"))
         unstitched = scan_cells - seen
         if unstitched:
             self.fail(f"{len(unstitched)} scan flops are on no chain, such as {sorted(unstitched)[0]}")
         plain = [name for name, (master, *_) in design.components.items() if re.match(r"DFF", master)]
         if plain:
             self.fail(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
+        if len(lengths) != chains:
+            self.fail(f"{len(lengths)} of {chains} chains reach an output port")
         self.figures["chains"] = "/".join(str(n) for n in lengths)
 
 

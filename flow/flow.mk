@@ -9,7 +9,7 @@ FLOW_LEVELS := occ_bank occ_sched occ_top
 
 # Libraries at the slow corner
 ASAP7_LIB := $(FLOW_PLATFORM)/lib/NLDM
-FLOW_FLAVOURS ?= R L
+FLOW_FLAVOURS ?= R L SL
 flavour_name = $(if $(filter SL,$(1)),SLVT,$(1)VT)
 ss_libs = $(foreach f,$(FLOW_FLAVOURS), \
   $(ASAP7_LIB)/asap7sc7p5t_AO_$(call flavour_name,$(f))_SS_nldm_211120.lib.gz \
@@ -41,15 +41,21 @@ level_libs = $(ss_libs) $(MEMORY_LIB) $(if $(filter occ_top,$(1)),$(PARTITION_VI
 level_lefs = $(CELL_LEFS) $(MEMORY_LEF) $(if $(filter occ_top,$(1)),$(PARTITION_LEFS))
 rtl_files = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^+/d' $(1) 2>/dev/null)
 
-# A stage runs only when the content of its prerequisites, or the settings
-# in $(2), differ from its last run, so a touched file or a rebuilt but
-# equal netlist redoes nothing.
-stage_run = sum=$$({ cat $^; echo "$(2)"; } | sha256sum | cut -c1-64); \
+# A stage runs only when the content of its prerequisites differs from its
+# last run, so a touched file or a rebuilt but equal netlist redoes nothing.
+stage_run = sum=$$(cat $^ | sha256sum | cut -c1-64); \
   if [ -e $@ ] && [ "$$sum" = "$$(cat $@.sum 2>/dev/null)" ]; then \
     touch $@; echo "$@: inputs unchanged"; \
   else \
     rm -f $@.sum; $(1) && echo $$sum > $@.sum; \
   fi
+
+# Settings that live in make variables are kept in a file per level, which
+# is rewritten only when they change, so that the stages see them as input.
+level_vars = $(FLOW_BUILD)/$(1)/settings.txt
+$(foreach level,$(FLOW_LEVELS),$(shell mkdir -p $(FLOW_BUILD)/$(level); \
+  vars='$(SYNTH_DONT_USE) | $(FLOW_DONT_USE) | $(call level_libs,$(level)) | $(call level_lefs,$(level))'; \
+  [ "$$(cat $(call level_vars,$(level)) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(call level_vars,$(level))))
 
 router_env = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) \
   FLOW_THREADS=$(TOOL_THREADS) FLOW_LEVEL=$(1) \
@@ -64,14 +70,14 @@ router_stage = $(call router_env,$(1)) FLOW_DB=$(3) FLOW_OUT=$(4) \
 
 define level_rules
 $(FLOW_BUILD)/$(1)/synth.v: $($(1)_FILELIST) $(call rtl_files,$($(1)_FILELIST)) $($(1)_SDC) \
-    tools/synth.tcl $(if $(filter occ_top,$(1)),$(PARTITION_VIEWS))
+    tools/synth.tcl $(call level_vars,$(1)) $(if $(filter occ_top,$(1)),$(PARTITION_VIEWS))
 	@mkdir -p $$(@D)
 	@test -f $($(1)_FILELIST) || { echo "$(1): no file list $($(1)_FILELIST)"; exit 1; }
 	@test -f $($(1)_SDC) || { echo "$(1): no constraints $($(1)_SDC)"; exit 1; }
 	@$$(call stage_run,SYNTH_TOP=$(1) SYNTH_FILELIST=$($(1)_FILELIST) SYNTH_SDC=$($(1)_SDC) \
 	  SYNTH_LIBS="$(call level_libs,$(1))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_OUT=$$(@D) \
-	  $(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; false; },$(SYNTH_DONT_USE) $(call level_libs,$(1)))
+	  $(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; false; })
 	@grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells' $$(@D)/synth_cells.rpt | \
 	  awk '{ printf "$(1): %d cells, %.0f um2 after synthesis\n", $$$$1, $$$$2 }'
 
@@ -85,32 +91,34 @@ $(FLOW_BUILD)/$(1)/plan.tcl: $(FLOW_BUILD)/$(1)/synth.v flow/floorplan.py flow/s
 $(FLOW_BUILD)/$(1)/plan.json: $(FLOW_BUILD)/$(1)/plan.tcl
 
 $(FLOW_BUILD)/$(1)/1_floorplan.odb: $(FLOW_BUILD)/$(1)/plan.tcl $(FLOW_BUILD)/$(1)/synth.v \
-    $($(1)_SDC) flow/floorplan.tcl $(if $(filter occ_top,$(1)),$(PARTITION_LEFS))
+    $($(1)_SDC) $(call level_vars,$(1)) flow/floorplan.tcl $(if $(filter occ_top,$(1)),$(PARTITION_LEFS))
 	@echo "$(1): floorplan"
-	@$$(call stage_run,$(call router_stage,$(1),floorplan,-,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+	@$$(call stage_run,$(call router_stage,$(1),floorplan,-,$$@))
 
-$(FLOW_BUILD)/$(1)/2_pdn.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl flow/open.tcl
+$(FLOW_BUILD)/$(1)/2_pdn.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl flow/open.tcl $(call level_vars,$(1))
 	@echo "$(1): power grid"
-	@$$(call stage_run,$(call router_stage,$(1),pdn,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+	@$$(call stage_run,$(call router_stage,$(1),pdn,$$<,$$@))
 
-$(FLOW_BUILD)/$(1)/3_scan.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb flow/scan_swap.tcl
+$(FLOW_BUILD)/$(1)/3_scan.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb flow/scan_swap.tcl $(call level_vars,$(1))
 	@echo "$(1): scan flops"
-	@$$(call stage_run,$(call router_stage,$(1),scan_swap,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+	@$$(call stage_run,$(call router_stage,$(1),scan_swap,$$<,$$@))
 
-$(FLOW_BUILD)/$(1)/4_global_place.odb: $(FLOW_BUILD)/$(1)/3_scan.odb flow/global_place.tcl $($(1)_SDC)
+$(FLOW_BUILD)/$(1)/4_global_place.odb: $(FLOW_BUILD)/$(1)/3_scan.odb flow/global_place.tcl $($(1)_SDC) \
+    $(call level_vars,$(1))
 	@echo "$(1): global placement"
-	@$$(call stage_run,$(call router_stage,$(1),global_place,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+	@$$(call stage_run,$(call router_stage,$(1),global_place,$$<,$$@))
 
-$(FLOW_BUILD)/$(1)/5_placed.odb: $(FLOW_BUILD)/$(1)/4_global_place.odb flow/scan_stitch.tcl flow/scan.py
+$(FLOW_BUILD)/$(1)/5_placed.odb: $(FLOW_BUILD)/$(1)/4_global_place.odb flow/scan_stitch.tcl flow/scan.py \
+    $(call level_vars,$(1))
 	@echo "$(1): scan chains and placed timing"
-	@$$(call stage_run,$(call router_stage,$(1),scan_stitch,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+	@$$(call stage_run,$(call router_stage,$(1),scan_stitch,$$<,$$@))
 	@cat $$(@D)/placed_summary.rpt | tr '\n' ' ' | sed 's/^/$(1): /;s/ $$$$/\n/'
 
 $(FLOW_BUILD)/$(1)/placed.def: $(FLOW_BUILD)/$(1)/5_placed.odb
 
-$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/5_placed.odb flow/views.tcl $($(1)_SDC)
+$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/5_placed.odb flow/views.tcl $($(1)_SDC) $(call level_vars,$(1))
 	@echo "$(1): abstract and timing view"
-	@$$(call stage_run,$(call router_stage,$(1),views,$$<,$$@),$(FLOW_DONT_USE) $(call level_libs,$(1)))
+	@$$(call stage_run,$(call router_stage,$(1),views,$$<,$$@))
 
 $(FLOW_BUILD)/$(1)/$(1).lib: $(FLOW_BUILD)/$(1)/$(1).lef
 

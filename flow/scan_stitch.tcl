@@ -242,9 +242,12 @@ if {$blocks_with_scan == 0} {
 
 global_connect
 
-# Slew and load repair, since the chains load every flop's output once more
+# Slew and load repair, since the chains load every flop's output once more,
+# then legal places for the new cells and the latches
 estimate_parasitics -placement
 repair_design
+detailed_placement
+check_placement
 
 # Placed timing and area
 estimate_parasitics -placement
