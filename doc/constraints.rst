@@ -336,9 +336,12 @@ configuration registers on ``clk``. *Basella-OCC interface* (section
 *Register port*) asks that they be written while no traffic flows, but
 nothing stops a write in mid-traffic, and a
 multicycle path would let a register capture a mixture of the old and new
-value. So they are timed as ordinary far inputs. In the scheduler
-``cfg_window`` enters the limit adder beside the heads, which arrive later,
-so timing it fully costs nothing there.
+value. So they are timed as ordinary far inputs. A partition should
+register them before any long logic, which costs nothing because a new
+configuration only has to take effect a few cycles after its write. In the
+scheduler ``cfg_window`` goes straight into the limit of every slot in the
+load cycle, where it arrives 160 ps after the heads, and the first placed
+scheduler misses by 82 ps on exactly that path.
 
 All partition ports are timed in shift mode too, at 3000 ps each way, and the
 scan pins are also timed in func at the far budget. They are joined port to
