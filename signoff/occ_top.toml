@@ -85,8 +85,8 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 # The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
 # each row VDD and VSS alternate every 25 um, and the pattern turns over from row to row. Each bump
 # is a pad-sized area fed at three points, 6 um apart, on the M9 strap of its net beneath it. The
-# M9 straps are 1.6 um wide on a 25 um pitch, VDD centred near x = 5.4 + 25 k and VSS near
-# x = 8.6 + 25 k, so the points move with the grid if that pitch or offset changes.
+# points are at x = 5.4 + 25 k on VDD and 8.6 + 25 k on VSS, inside the 1.6 um straps that the top
+# grid lays every 25 um from 5 um (VDD) and 8.2 um (VSS), and must move if that grid moves.
 [power]
 sources.VDD = [
   # row at y = 22
