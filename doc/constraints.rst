@@ -375,9 +375,12 @@ assumes one for the static IR-drop run. Bumps of each rail are 50 um apart,
 VDD and VSS alternate every 25 um along a row, and the rows at y = 22, 72,
 122 and 172 um turn the pattern over, which gives 22 bumps of each rail on the
 310 x 194 um die. Each bump is a pad-sized area fed at three points 6 um
-apart on the M9 strap of its own net. The points sit on the top grid's M9
-straps (1.6 um wide, 25 um pitch, VDD at 5 um and VSS at 8.2 um from the west
-edge), so they must move with the grid if its pitch or offset changes.
+apart on the centre line of the M9 strap of its own net. The top grid lays
+those straps 1.6 um wide every 25 um, VSS centred 5 um and VDD 8.2 um from
+the west edge, so the points must move with the grid if its pitch or offset
+changes. All 132 points lie on a strap of their own net in the first placed
+top, whose die (353.6 x 221 um) is still larger than planned, so that
+corner of it has no bumps yet.
 
 What has been checked
 ---------------------

@@ -84,63 +84,63 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 # supply bumps
 # The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
 # each row VDD and VSS alternate every 25 um, and the pattern turns over from row to row. Each bump
-# is a pad-sized area fed at three points, 6 um apart, on the M9 strap of its net beneath it. The
-# points are at x = 5.4 + 25 k on VDD and 8.6 + 25 k on VSS, inside the 1.6 um straps that the top
-# grid lays every 25 um from 5 um (VDD) and 8.2 um (VSS), and must move if that grid moves.
+# is a pad-sized area fed at three points, 6 um apart, on the centre line of the M9 strap of its
+# net beneath it. The top grid lays 1.6 um straps every 25 um, VSS centred at x = 5 + 25 k and VDD
+# at x = 8.2 + 25 k, so the points must move if that grid moves.
 [power]
 sources.VDD = [
   # row at y = 22
-  ["M9", 30.4, 16], ["M9", 30.4, 22], ["M9", 30.4, 28],
-  ["M9", 80.4, 16], ["M9", 80.4, 22], ["M9", 80.4, 28],
-  ["M9", 130.4, 16], ["M9", 130.4, 22], ["M9", 130.4, 28],
-  ["M9", 180.4, 16], ["M9", 180.4, 22], ["M9", 180.4, 28],
-  ["M9", 230.4, 16], ["M9", 230.4, 22], ["M9", 230.4, 28],
-  ["M9", 280.4, 16], ["M9", 280.4, 22], ["M9", 280.4, 28],
+  ["M9", 33.2, 16], ["M9", 33.2, 22], ["M9", 33.2, 28],
+  ["M9", 83.2, 16], ["M9", 83.2, 22], ["M9", 83.2, 28],
+  ["M9", 133.2, 16], ["M9", 133.2, 22], ["M9", 133.2, 28],
+  ["M9", 183.2, 16], ["M9", 183.2, 22], ["M9", 183.2, 28],
+  ["M9", 233.2, 16], ["M9", 233.2, 22], ["M9", 233.2, 28],
+  ["M9", 283.2, 16], ["M9", 283.2, 22], ["M9", 283.2, 28],
   # row at y = 72
-  ["M9", 55.4, 66], ["M9", 55.4, 72], ["M9", 55.4, 78],
-  ["M9", 105.4, 66], ["M9", 105.4, 72], ["M9", 105.4, 78],
-  ["M9", 155.4, 66], ["M9", 155.4, 72], ["M9", 155.4, 78],
-  ["M9", 205.4, 66], ["M9", 205.4, 72], ["M9", 205.4, 78],
-  ["M9", 255.4, 66], ["M9", 255.4, 72], ["M9", 255.4, 78],
+  ["M9", 58.2, 66], ["M9", 58.2, 72], ["M9", 58.2, 78],
+  ["M9", 108.2, 66], ["M9", 108.2, 72], ["M9", 108.2, 78],
+  ["M9", 158.2, 66], ["M9", 158.2, 72], ["M9", 158.2, 78],
+  ["M9", 208.2, 66], ["M9", 208.2, 72], ["M9", 208.2, 78],
+  ["M9", 258.2, 66], ["M9", 258.2, 72], ["M9", 258.2, 78],
   # row at y = 122
-  ["M9", 30.4, 116], ["M9", 30.4, 122], ["M9", 30.4, 128],
-  ["M9", 80.4, 116], ["M9", 80.4, 122], ["M9", 80.4, 128],
-  ["M9", 130.4, 116], ["M9", 130.4, 122], ["M9", 130.4, 128],
-  ["M9", 180.4, 116], ["M9", 180.4, 122], ["M9", 180.4, 128],
-  ["M9", 230.4, 116], ["M9", 230.4, 122], ["M9", 230.4, 128],
-  ["M9", 280.4, 116], ["M9", 280.4, 122], ["M9", 280.4, 128],
+  ["M9", 33.2, 116], ["M9", 33.2, 122], ["M9", 33.2, 128],
+  ["M9", 83.2, 116], ["M9", 83.2, 122], ["M9", 83.2, 128],
+  ["M9", 133.2, 116], ["M9", 133.2, 122], ["M9", 133.2, 128],
+  ["M9", 183.2, 116], ["M9", 183.2, 122], ["M9", 183.2, 128],
+  ["M9", 233.2, 116], ["M9", 233.2, 122], ["M9", 233.2, 128],
+  ["M9", 283.2, 116], ["M9", 283.2, 122], ["M9", 283.2, 128],
   # row at y = 172
-  ["M9", 55.4, 166], ["M9", 55.4, 172], ["M9", 55.4, 178],
-  ["M9", 105.4, 166], ["M9", 105.4, 172], ["M9", 105.4, 178],
-  ["M9", 155.4, 166], ["M9", 155.4, 172], ["M9", 155.4, 178],
-  ["M9", 205.4, 166], ["M9", 205.4, 172], ["M9", 205.4, 178],
-  ["M9", 255.4, 166], ["M9", 255.4, 172], ["M9", 255.4, 178],
+  ["M9", 58.2, 166], ["M9", 58.2, 172], ["M9", 58.2, 178],
+  ["M9", 108.2, 166], ["M9", 108.2, 172], ["M9", 108.2, 178],
+  ["M9", 158.2, 166], ["M9", 158.2, 172], ["M9", 158.2, 178],
+  ["M9", 208.2, 166], ["M9", 208.2, 172], ["M9", 208.2, 178],
+  ["M9", 258.2, 166], ["M9", 258.2, 172], ["M9", 258.2, 178],
 ]
 sources.VSS = [
   # row at y = 22
-  ["M9", 58.6, 16], ["M9", 58.6, 22], ["M9", 58.6, 28],
-  ["M9", 108.6, 16], ["M9", 108.6, 22], ["M9", 108.6, 28],
-  ["M9", 158.6, 16], ["M9", 158.6, 22], ["M9", 158.6, 28],
-  ["M9", 208.6, 16], ["M9", 208.6, 22], ["M9", 208.6, 28],
-  ["M9", 258.6, 16], ["M9", 258.6, 22], ["M9", 258.6, 28],
+  ["M9", 55.0, 16], ["M9", 55.0, 22], ["M9", 55.0, 28],
+  ["M9", 105.0, 16], ["M9", 105.0, 22], ["M9", 105.0, 28],
+  ["M9", 155.0, 16], ["M9", 155.0, 22], ["M9", 155.0, 28],
+  ["M9", 205.0, 16], ["M9", 205.0, 22], ["M9", 205.0, 28],
+  ["M9", 255.0, 16], ["M9", 255.0, 22], ["M9", 255.0, 28],
   # row at y = 72
-  ["M9", 33.6, 66], ["M9", 33.6, 72], ["M9", 33.6, 78],
-  ["M9", 83.6, 66], ["M9", 83.6, 72], ["M9", 83.6, 78],
-  ["M9", 133.6, 66], ["M9", 133.6, 72], ["M9", 133.6, 78],
-  ["M9", 183.6, 66], ["M9", 183.6, 72], ["M9", 183.6, 78],
-  ["M9", 233.6, 66], ["M9", 233.6, 72], ["M9", 233.6, 78],
-  ["M9", 283.6, 66], ["M9", 283.6, 72], ["M9", 283.6, 78],
+  ["M9", 30.0, 66], ["M9", 30.0, 72], ["M9", 30.0, 78],
+  ["M9", 80.0, 66], ["M9", 80.0, 72], ["M9", 80.0, 78],
+  ["M9", 130.0, 66], ["M9", 130.0, 72], ["M9", 130.0, 78],
+  ["M9", 180.0, 66], ["M9", 180.0, 72], ["M9", 180.0, 78],
+  ["M9", 230.0, 66], ["M9", 230.0, 72], ["M9", 230.0, 78],
+  ["M9", 280.0, 66], ["M9", 280.0, 72], ["M9", 280.0, 78],
   # row at y = 122
-  ["M9", 58.6, 116], ["M9", 58.6, 122], ["M9", 58.6, 128],
-  ["M9", 108.6, 116], ["M9", 108.6, 122], ["M9", 108.6, 128],
-  ["M9", 158.6, 116], ["M9", 158.6, 122], ["M9", 158.6, 128],
-  ["M9", 208.6, 116], ["M9", 208.6, 122], ["M9", 208.6, 128],
-  ["M9", 258.6, 116], ["M9", 258.6, 122], ["M9", 258.6, 128],
+  ["M9", 55.0, 116], ["M9", 55.0, 122], ["M9", 55.0, 128],
+  ["M9", 105.0, 116], ["M9", 105.0, 122], ["M9", 105.0, 128],
+  ["M9", 155.0, 116], ["M9", 155.0, 122], ["M9", 155.0, 128],
+  ["M9", 205.0, 116], ["M9", 205.0, 122], ["M9", 205.0, 128],
+  ["M9", 255.0, 116], ["M9", 255.0, 122], ["M9", 255.0, 128],
   # row at y = 172
-  ["M9", 33.6, 166], ["M9", 33.6, 172], ["M9", 33.6, 178],
-  ["M9", 83.6, 166], ["M9", 83.6, 172], ["M9", 83.6, 178],
-  ["M9", 133.6, 166], ["M9", 133.6, 172], ["M9", 133.6, 178],
-  ["M9", 183.6, 166], ["M9", 183.6, 172], ["M9", 183.6, 178],
-  ["M9", 233.6, 166], ["M9", 233.6, 172], ["M9", 233.6, 178],
-  ["M9", 283.6, 166], ["M9", 283.6, 172], ["M9", 283.6, 178],
+  ["M9", 30.0, 166], ["M9", 30.0, 172], ["M9", 30.0, 178],
+  ["M9", 80.0, 166], ["M9", 80.0, 172], ["M9", 80.0, 178],
+  ["M9", 130.0, 166], ["M9", 130.0, 172], ["M9", 130.0, 178],
+  ["M9", 180.0, 166], ["M9", 180.0, 172], ["M9", 180.0, 178],
+  ["M9", 230.0, 166], ["M9", 230.0, 172], ["M9", 230.0, 178],
+  ["M9", 280.0, 166], ["M9", 280.0, 172], ["M9", 280.0, 178],
 ]
