@@ -379,8 +379,8 @@ apart on the centre line of the M9 strap of its own net. The top grid lays
 those straps 1.6 um wide every 25 um, VSS centred 5 um and VDD 8.2 um from
 the west edge, so the points must move with the grid if its pitch or offset
 changes. All 132 points lie on a strap of their own net in the first placed
-top, whose die (353.6 x 221 um) is still larger than planned, so that
-corner of it has no bumps yet.
+top. Its die (353.6 x 221 um) is still larger than planned, and the part
+of it beyond 310 x 194 um has no bumps yet.
 
 What has been checked
 ---------------------
