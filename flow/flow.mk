@@ -130,11 +130,11 @@ check-floorplan-$(1): $(FLOW_BUILD)/$(1)/placed.def
 	python3 flow/check_floorplan.py $(1) --def $(FLOW_BUILD)/$(1)/placed.def \
 	  --plan $(FLOW_BUILD)/$(1)/plan.json --lef $(call level_lefs,$(1))
 
-image-$(1): $(FLOW_BUILD)/$(1)/placed.def flow/image.tcl
+image-$(1): $(FLOW_BUILD)/$(1)/placed.def flow/picture.py
 	@mkdir -p doc/images
 	FLOW_LEFS="$(call level_lefs,$(1))" FLOW_DEF=$(FLOW_BUILD)/$(1)/placed.def \
-	  FLOW_IMAGE=doc/images/$(1)_placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/$(1)/image.log 2>&1
+	  FLOW_PARTITION_DEFS="$(foreach p,occ_bank occ_sched,$(p)=$(FLOW_BUILD)/$(p)/placed.def)" \
+	  FLOW_IMAGE=doc/images/$(1)_placed.png klayout -zz -r flow/picture.py > $(FLOW_BUILD)/$(1)/image.log 2>&1
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))

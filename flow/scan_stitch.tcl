@@ -252,7 +252,7 @@ check_placement
 # Placed timing and area
 estimate_parasitics -placement
 set report $out_dir/placed_timing.rpt
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_wns -digits 1 >> $report
 report_tns -digits 1 >> $report
