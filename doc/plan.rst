@@ -336,10 +336,14 @@ Everything that changes the list happens at one edge, the apply edge. Header
 edge *p* + 2, and a revoke or lift made at edge *q* at edge *q* + 2. At one
 apply edge the bank takes them in this order:
 
-1. The grant update. If the slot is open and its generation matches, as the
-   bits stand after host words up to *E* - 2 for apply edge *E*, the granted
-   bytes of the message become the grant's offset, in the memory and in its
-   list entry. Otherwise it is dropped.
+1. The grant update. The list entry that holds the slot and the update's
+   generation, if it is not closed, takes the grant's offset as its granted
+   bytes. The memory takes it too, and the granted fresh bit is cleared,
+   only if the slot is open with that generation as the bits stand after
+   host words up to *E* - 2 for apply edge *E*. The entry is updated even
+   when a close is on its way, because the in-flight table has already let
+   go of the offset and a stale head would be granted the same bytes
+   again.
 2. The lift, then the revoke. The lift clears, and the revoke sets, the
    sender's bit in the bank's copy of the revoked set and the revoked flag
    of each of its entries.
