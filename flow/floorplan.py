@@ -88,6 +88,15 @@ def port_bits(ports, patterns):
     return bits, taken
 
 
+def centred(bits, names):
+    """The clock goes to the middle of its group, where its tree starts best."""
+    for name in names:
+        if name in bits:
+            bits.remove(name)
+            bits.insert(len(bits) // 2, name)
+    return bits
+
+
 def transform(orient, x, y, width, height):
     """Point of a block of this size in the frame of its parent, before the origin is added."""
     table = {
@@ -231,7 +240,7 @@ class Plan:
                 if y1 >= self.height:
                     end = min(end, y0 - clearance)
         # Pins run from north to south in the order of the groups.
-        ordered = list(reversed(bits))
+        ordered = centred(list(reversed(bits)), pins.get("centre", []))
         self.spread(ordered, edge, start, end, pins["layers"])
 
     def scheduler_pins(self, ports, top_plan, bank_pins):
@@ -267,7 +276,7 @@ class Plan:
             bits, group = port_bits([p for p in ports if p[0] not in taken], pins[edge])
             taken |= group
             start, end = self.edge_span(edge)
-            self.spread(bits, edge, start, end, pins["vertical_layers"])
+            self.spread(centred(bits, pins.get("centre", [])), edge, start, end, pins["vertical_layers"])
         missing = [name for name, *_ in ports if name not in taken]
         if missing:
             sys.exit(f"floorplan: ports of {self.level} with no pin group: {', '.join(missing)}")
@@ -406,7 +415,7 @@ class TopPlan(Plan):
             start, end = self.span(edge, group["span"])
             if edge in ("west", "east"):
                 bits = list(reversed(bits))
-            self.spread(bits, edge, start, end, layers)
+            self.spread(centred(bits, pins.get("centre", [])), edge, start, end, layers)
         missing = [name for name, *_ in ports if name not in taken]
         if missing:
             sys.exit(f"floorplan: ports of occ_top with no pin group: {', '.join(missing)}")
