@@ -23,10 +23,6 @@ TRACKS = {
     "M6": (0.016, 0.064),
     "M7": (0.016, 0.064),
 }
-HORIZONTAL = {"M2", "M4", "M6", "M8"}
-
-# DEF orientations as the router names them
-ORIENTS = ("R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90")
 
 
 def load_settings(level):
@@ -56,7 +52,7 @@ def macro_size(lef_path, master):
 
 
 def read_ports(netlist, top):
-    """Ports of the top module in declaration order, as (name, direction, width)."""
+    """Ports of the top module in declaration order, as (name, direction, width, lowest bit)."""
     text = Path(netlist).read_text()
     start = re.search(rf"^module\s+{re.escape(top)}\s*\(", text, re.M)
     if not start:
@@ -108,16 +104,6 @@ def transform(orient, x, y, width, height):
     if orient not in table:
         sys.exit(f"floorplan: orientation {orient} is not used for blocks")
     return table[orient]
-
-
-def edge_after(orient, edge):
-    flips = {
-        "R0": {},
-        "MX": {"north": "south", "south": "north"},
-        "MY": {"east": "west", "west": "east"},
-        "R180": {"north": "south", "south": "north", "east": "west", "west": "east"},
-    }
-    return flips[orient].get(edge, edge)
 
 
 class Plan:
@@ -173,7 +159,7 @@ class Plan:
 
     # Blockages
 
-    def corner_blockages(self):
+    def keepouts(self):
         for blockage in self.settings.get("blockage", []):
             if "corner" in blockage:
                 vertical, horizontal = blockage["corner"].split("-")
@@ -281,7 +267,7 @@ class Plan:
         if missing:
             sys.exit(f"floorplan: ports of {self.level} with no pin group: {', '.join(missing)}")
 
-    def write_tcl(self, path, tracks_file):
+    def write_tcl(self, path):
         lines = [f"# floorplan of {self.level}, written by flow/floorplan.py",
                  f"set plan_die {{0 0 {self.width} {self.height}}}",
                  "set plan_core {%s}" % " ".join(f"{v:.3f}" for v in self.core),
@@ -420,8 +406,8 @@ class TopPlan(Plan):
         if missing:
             sys.exit(f"floorplan: ports of occ_top with no pin group: {', '.join(missing)}")
 
-    def write_tcl(self, path, tracks_file):
-        super().write_tcl(path, tracks_file)
+    def write_tcl(self, path):
+        super().write_tcl(path)
         lines = ["set plan_partitions {"]
         for instance, place in self.places.items():
             lines.append(f"  {{{instance} {place['master']} {place['x']:.3f} {place['y']:.3f} {place['orient']}}}")
@@ -451,13 +437,13 @@ def main():
 
     if args.level == "occ_top":
         plan = TopPlan(settings)
-        plan.corner_blockages()
+        plan.keepouts()
         plan.top_pins(ports)
     else:
         plan = Plan(args.level, settings)
         if "macros" in settings:
             plan.place_macro_slots(*macro_size(args.macro_lef, settings["macros"]["master"]))
-        plan.corner_blockages()
+        plan.keepouts()
         if args.level == "occ_sched":
             if not args.bank_plan:
                 sys.exit("floorplan: the scheduler's pins need --bank-plan")
@@ -466,7 +452,7 @@ def main():
         else:
             plan.partition_pins(ports)
 
-    plan.write_tcl(args.tcl, None)
+    plan.write_tcl(args.tcl)
     plan.write_json(args.json)
     print(f"floorplan: {args.level} die {plan.width} x {plan.height} um, "
           f"{len(plan.macros)} macro places, {len(plan.pins)} pins")

@@ -72,8 +72,6 @@ define level_rules
 $(FLOW_BUILD)/$(1)/synth.v: $($(1)_FILELIST) $(call rtl_files,$($(1)_FILELIST)) $($(1)_SDC) \
     tools/synth.tcl $(call level_vars,$(1)) $(if $(filter occ_top,$(1)),$(PARTITION_VIEWS))
 	@mkdir -p $$(@D)
-	@test -f $($(1)_FILELIST) || { echo "$(1): no file list $($(1)_FILELIST)"; exit 1; }
-	@test -f $($(1)_SDC) || { echo "$(1): no constraints $($(1)_SDC)"; exit 1; }
 	@$$(call stage_run,SYNTH_TOP=$(1) SYNTH_FILELIST=$($(1)_FILELIST) SYNTH_SDC=$($(1)_SDC) \
 	  SYNTH_LIBS="$(call level_libs,$(1))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_OUT=$$(@D) \
