@@ -95,6 +95,25 @@ module occ_sched
   // chains are stitched in layout
   assign scan_out = '0;
 
+  // The configuration arrives late in the cycle from the top, so it is
+  // registered before use. A write only has to take effect a few cycles on.
+  logic [BYTES_W-1:0] window;
+  logic [BYTES_W-1:0] timeout;
+  logic               grant_en;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window <= WINDOW_RESET;
+      timeout <= TIMEOUT_RESET;
+      grant_en <= 1'b1;
+    end
+    else begin
+      window <= cfg_window;
+      timeout <= cfg_timeout;
+      grant_en <= cfg_grant_en;
+    end
+  end
+
   // heads of the four banks, slot j from bank j / 4
   logic [15:0]                       head_valid;
   logic [15:0][LSLOT_W-1:0]          head_slot;
@@ -164,7 +183,6 @@ module occ_sched
 
   // slots
   logic [15:0]                       slot_candidate;
-  logic [15:0]                       slot_headroom;
   logic [15:0][2:0]                  slot_ahead_near;
   logic [15:0][3:0]                  slot_ahead_far;
   logic [15:0]                       slot_no_window;
@@ -184,12 +202,21 @@ module occ_sched
   logic [BYTES_W-1:0]                pick_offset;
   logic                              pick_reached;
   logic                              pick_leaves;
-  logic [SLOT_W-1:0]                 grant_slot;
-  logic [SENDER_W-1:0]               grant_sender;
-  logic [BYTES_W-1:0]                grant_offset;
-  logic [BYTES_W-1:0]                grant_increment;
+  logic                              pick_valid;
+  logic [SLOT_W-1:0]                 pick_slot_q;
+  logic                              pick_gen_q;
+  logic [BYTES_W-1:0]                pick_offset_q;
+  logic [GNT_OFFSET_LO+BYTES_W-1:0]  grant_word;
+  logic [BYTES_W-1:0]                older_offset;
+  logic                              increment_valid;
+  logic [SENDER_W-1:0]               increment_sender;
+  logic [BYTES_W-1:0]                increment;
 
   // table
+  logic                              revoke_valid;
+  logic [SENDER_W-1:0]               revoke_sender;
+  logic                              lift_last;
+  logic [SENDER_W-1:0]               lift_last_sender;
   logic [15:0]                       slot_outstanding;
   logic [3:0]                        outstanding_count;
   logic [2:0]                        revoke_take;
@@ -198,7 +225,7 @@ module occ_sched
   occ_sched_slots u_slots (
     .clk(clk),
     .rst(rst),
-    .cfg_window(cfg_window),
+    .cfg_window(window),
     .head_valid(head_valid),
     .head_slot(head_slot),
     .head_gen(head_gen),
@@ -206,39 +233,19 @@ module occ_sched
     .head_remaining(head_remaining),
     .head_received(head_received),
     .head_granted(head_granted),
-    .pick_valid(grant_valid),
-    .pick_slot(grant_slot),
-    .pick_gen(gu_gen),
-    .pick_offset(grant_offset),
+    .pick_valid(pick_valid),
+    .pick_slot(pick_slot_q),
+    .pick_gen(pick_gen_q),
+    .pick_offset(pick_offset_q),
     .revoke_take(revoke_take),
     .due_sender(due_sender),
-    .revoke_valid(rv_valid),
-    .revoke_sender(rv_sender),
+    .revoke_valid(revoke_valid),
+    .revoke_sender(revoke_sender),
     .arrival_valid(arrival_valid),
     .arrival_sender(arrival_sender),
-    .lift_valid(lift_valid),
-    .lift_sender(lift_sender),
+    .lift_valid(lift_last),
+    .lift_sender(lift_last_sender),
     .slot_candidate(slot_candidate),
-    .slot_headroom(slot_headroom),
-    .slot_ahead_near(slot_ahead_near),
-    .slot_ahead_far(slot_ahead_far),
-    .slot_no_window(slot_no_window),
-    .slot_local(slot_local),
-    .slot_gen(slot_gen),
-    .slot_sender(slot_sender),
-    .slot_granted(slot_granted),
-    .slot_limit(slot_limit),
-    .slot_ahead(slot_ahead)
-  );
-
-  occ_sched_pick u_pick (
-    .clk(clk),
-    .rst(rst),
-    .cfg_grant_en(cfg_grant_en),
-    .degree(degree),
-    .credit_in(credit_in),
-    .slot_candidate(slot_candidate),
-    .slot_headroom(slot_headroom),
     .slot_ahead_near(slot_ahead_near),
     .slot_ahead_far(slot_ahead_far),
     .slot_no_window(slot_no_window),
@@ -248,6 +255,26 @@ module occ_sched
     .slot_granted(slot_granted),
     .slot_limit(slot_limit),
     .slot_ahead(slot_ahead),
+    .older_offset(older_offset)
+  );
+
+  occ_sched_pick u_pick (
+    .clk(clk),
+    .rst(rst),
+    .cfg_grant_en(grant_en),
+    .degree(degree),
+    .credit_in(credit_in),
+    .slot_candidate(slot_candidate),
+    .slot_ahead_near(slot_ahead_near),
+    .slot_ahead_far(slot_ahead_far),
+    .slot_no_window(slot_no_window),
+    .slot_local(slot_local),
+    .slot_gen(slot_gen),
+    .slot_sender(slot_sender),
+    .slot_granted(slot_granted),
+    .slot_limit(slot_limit),
+    .slot_ahead(slot_ahead),
+    .previous_offset(older_offset),
     .slot_outstanding(slot_outstanding),
     .outstanding_count(outstanding_count),
     .arrival_valid(arrival_valid),
@@ -265,20 +292,24 @@ module occ_sched
     .pick_offset(pick_offset),
     .pick_reached(pick_reached),
     .pick_leaves(pick_leaves),
-    .grant_valid(grant_valid),
-    .grant_slot(grant_slot),
-    .grant_gen(gu_gen),
-    .grant_sender(grant_sender),
-    .grant_offset(grant_offset),
+    .grant_valid(pick_valid),
+    .grant_slot(pick_slot_q),
+    .grant_gen(pick_gen_q),
+    .grant_offset(pick_offset_q),
     .grant_bank(gu_valid),
-    .grant_increment(grant_increment),
-    .credits(st_credits)
+    .pin_grant_valid(grant_valid),
+    .pin_grant_word(grant_word),
+    .pin_grant_gen(gu_gen),
+    .increment_valid(increment_valid),
+    .increment_sender(increment_sender),
+    .increment(increment),
+    .pin_credits(st_credits)
   );
 
   occ_sched_table u_table (
     .clk(clk),
     .rst(rst),
-    .cfg_timeout(cfg_timeout),
+    .cfg_timeout(timeout),
     .arrival_valid(arrival_valid),
     .arrival_slot(arrival_slot),
     .arrival_sender(arrival_sender),
@@ -302,28 +333,33 @@ module occ_sched
     .pick_leaves(pick_leaves),
     .revoke_take(revoke_take),
     .due_sender(due_sender),
-    .revoke_valid(rv_valid),
-    .revoke_sender(rv_sender),
-    .lift_valid(lift_valid),
-    .lift_sender(lift_sender),
+    .revoke_valid(revoke_valid),
+    .revoke_sender(revoke_sender),
+    .lift_valid(lift_last),
+    .lift_sender(lift_last_sender),
+    .pin_revoke_valid(rv_valid),
+    .pin_revoke_sender(rv_sender),
+    .pin_lift_valid(lift_valid),
+    .pin_lift_sender(lift_sender),
+    .pin_revoke_count(st_revoke),
     .st_outstanding(st_outstanding)
   );
 
   // grant word and bank update
-  assign grant_data = {21'b0, grant_offset, grant_sender, grant_slot};
+  assign grant_data = {21'b0, grant_word};
 
-  assign gu_slot = grant_slot[7:0];
+  assign gu_slot = grant_word[7:0];
 
-  assign gu_offset = grant_offset;
+  assign gu_offset = grant_word[GNT_OFFSET_LO +: BYTES_W];
 
-  assign st_revoke = rv_valid;
-
-  // cycle count for the arrival stamp
+  // Edges since reset for the arrival stamp. It starts at all ones, so that
+  // in the cycle after a header's accepting edge it holds the count that
+  // the header saw, before that edge's increment.
   logic [17:0] cycle_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycle_count <= '0;
+      cycle_count <= '1;
     end
     else begin
       cycle_count <= cycle_count + 18'd1;
@@ -387,9 +423,9 @@ module occ_sched
   ) u_granted (
     .clk(clk),
     .rst(rst),
-    .update_valid(grant_valid),
-    .update_sender(grant_sender),
-    .update_delta({8'b0, grant_increment}),
+    .update_valid(increment_valid),
+    .update_sender(increment_sender),
+    .update_delta({8'b0, increment}),
     .read_request(read_pending & (read_sel == 2'd0)),
     .read_sender(read_sender),
     .read_taken(granted_taken),

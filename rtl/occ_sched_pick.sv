@@ -13,7 +13,6 @@ module occ_sched_pick
   input  logic [3:0]                        degree,
   input  logic                              credit_in,
   input  logic [15:0]                       slot_candidate,
-  input  logic [15:0]                       slot_headroom,
   input  logic [15:0][2:0]                  slot_ahead_near,
   input  logic [15:0][3:0]                  slot_ahead_far,
   input  logic [15:0]                       slot_no_window,
@@ -23,6 +22,7 @@ module occ_sched_pick
   input  logic [15:0][BYTES_W-1:0]          slot_granted,
   input  logic [15:0][BYTES_W-1:0]          slot_limit,
   input  logic [15:0][15:0]                 slot_ahead,
+  input  logic [BYTES_W-1:0]                previous_offset,
   input  logic [15:0]                       slot_outstanding,
   input  logic [3:0]                        outstanding_count,
   input  logic                              arrival_valid,
@@ -43,15 +43,20 @@ module occ_sched_pick
   output logic                              grant_valid,
   output logic [SLOT_W-1:0]                 grant_slot,
   output logic                              grant_gen,
-  output logic [SENDER_W-1:0]               grant_sender,
   output logic [BYTES_W-1:0]                grant_offset,
   output logic [3:0]                        grant_bank,
-  output logic [BYTES_W-1:0]                grant_increment,
-  output logic [7:0]                        credits
+  output logic                              pin_grant_valid,
+  output logic [GNT_OFFSET_LO+BYTES_W-1:0]  pin_grant_word,
+  output logic                              pin_grant_gen,
+  output logic                              increment_valid,
+  output logic [SENDER_W-1:0]               increment_sender,
+  output logic [BYTES_W-1:0]                increment,
+  output logic [7:0]                        pin_credits
 );
 
-  // degree and credit return
+  // degree, credits and credit return
   logic [3:0] degree_q;
+  logic [7:0] credits;
   logic       credit_q;
 
   always_ff @(posedge clk) begin
@@ -71,10 +76,14 @@ module occ_sched_pick
   logic [15:0] arrival;
   logic [15:0] reached;
   logic [15:0] leaves;
-  logic        room;
+  logic        room_new;
+  logic        room_outstanding;
   logic        credit_ok;
 
-  assign room = outstanding_count < degree_q;
+  // No grant may leave more than degree messages outstanding.
+  assign room_new = outstanding_count < degree_q;
+
+  assign room_outstanding = outstanding_count <= degree_q;
 
   assign credit_ok = |credits;
 
@@ -91,12 +100,12 @@ module occ_sched_pick
     // previous pick of the same message
     assign forward[j] = grant_valid & (grant_slot == slot) & (grant_gen == slot_gen[j]);
 
-    assign headroom = slot_headroom[j] & (~forward[j] | (slot_limit[j] > grant_offset));
+    assign headroom = (slot_limit[j] > slot_granted[j]) & (~forward[j] | (slot_limit[j] > grant_offset));
 
     assign in_degree = (4'(slot_ahead_near[j]) + slot_ahead_far[j]) < degree_q;
 
     assign eligible[j] = cfg_grant_en & credit_ok & slot_candidate[j] & in_degree & headroom
-                       & (slot_outstanding[j] | room);
+                       & (slot_outstanding[j] ? room_outstanding : room_new);
 
     // events that meet the picked message at this edge
     assign arrival[j] = arrival_valid & (arrival_slot == slot);
@@ -156,18 +165,16 @@ module occ_sched_pick
   assign pick_slot = {bank, local_slot};
 
   // grant registers
-  logic [BYTES_W-1:0] grant_base;
+  logic [SENDER_W-1:0] grant_sender;
+  logic                grant_forwarded;
+  logic [BYTES_W-1:0]  grant_granted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_valid <= 1'b0;
-      grant_bank <= '0;
     end
     else begin
       grant_valid <= pick_now;
-      for (int k = 0; k < 4; k++) begin
-        grant_bank[k] <= |pick_win[4*k +: 4];
-      end
     end
   end
 
@@ -176,30 +183,74 @@ module occ_sched_pick
     grant_gen <= gen;
     grant_sender <= pick_sender;
     grant_offset <= pick_offset;
-    grant_base <= forwarded ? grant_offset : granted;
+    grant_forwarded <= forwarded;
+    grant_granted <= granted;
   end
 
-  // The increment counts from the previous pick when it was forwarded, so a
-  // sender's granted total never counts the same bytes twice.
-  assign grant_increment = grant_offset - grant_base;
+  // The pins get registers of their own, since the grant registers above
+  // fan out to every slot and the outputs have little time after the edge.
+  // With no pick the word is all zeros.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_grant_valid <= 1'b0;
+      pin_grant_word <= '0;
+      pin_grant_gen <= 1'b0;
+      grant_bank <= '0;
+    end
+    else begin
+      pin_grant_valid <= pick_now;
+      pin_grant_word <= {pick_offset, pick_sender, pick_slot};
+      pin_grant_gen <= gen;
+      for (int k = 0; k < 4; k++) begin
+        grant_bank[k] <= |pick_win[4*k +: 4];
+      end
+    end
+  end
+
+  // The byte increment is taken a cycle after the pick, against the larger
+  // of the slot's granted bytes and the forwarded offset, which the slots
+  // hold by then as the older in-flight pick.
+  logic [BYTES_W-1:0] base;
+
+  assign base = (grant_forwarded & (previous_offset > grant_granted)) ? previous_offset : grant_granted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      increment_valid <= 1'b0;
+    end
+    else begin
+      increment_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    increment_sender <= grant_sender;
+    increment <= grant_offset - base;
+  end
 
   // credits
-  logic [7:0] credits_less;
-  logic [7:0] credits_more;
+  logic [7:0] credits_next;
 
-  assign credits_less = credits - 8'd1;
-
-  assign credits_more = (&credits) ? credits : credits + 8'd1;
+  always_comb begin
+    if (pick_now & ~credit_q) begin
+      credits_next = credits - 8'd1;
+    end
+    else if (credit_q & ~pick_now & ~&credits) begin
+      credits_next = credits + 8'd1;
+    end
+    else begin
+      credits_next = credits;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 8'(CREDITS_INIT);
+      pin_credits <= 8'(CREDITS_INIT);
     end
-    else if (pick_now & ~credit_q) begin
-      credits <= credits_less;
-    end
-    else if (credit_q & ~pick_now) begin
-      credits <= credits_more;
+    else begin
+      credits <= credits_next;
+      pin_credits <= credits_next;
     end
   end
 

@@ -2,9 +2,9 @@
 //
 // Slot j holds head j mod 4 of bank j / 4. The load raises each slot's granted
 // bytes to the offsets of the two picks that its bank has not applied yet and
-// registers its limit, headroom, candidacy and two partial counts of the
-// candidates ahead of it, so that the pick only combines flags and one small
-// sum.
+// registers them with the slot's limit, candidacy and two partial counts of
+// the candidates ahead of it. The pick compares limit and granted bytes
+// itself, next to the forwarded offset.
 module occ_sched_slots
   import occ_pkg::*;
 (
@@ -31,7 +31,6 @@ module occ_sched_slots
   input  logic                              lift_valid,
   input  logic [SENDER_W-1:0]               lift_sender,
   output logic [15:0]                       slot_candidate,
-  output logic [15:0]                       slot_headroom,
   output logic [15:0][2:0]                  slot_ahead_near,
   output logic [15:0][3:0]                  slot_ahead_far,
   output logic [15:0]                       slot_no_window,
@@ -40,14 +39,14 @@ module occ_sched_slots
   output logic [15:0][SENDER_W-1:0]         slot_sender,
   output logic [15:0][BYTES_W-1:0]          slot_granted,
   output logic [15:0][BYTES_W-1:0]          slot_limit,
-  output logic [15:0][15:0]                 slot_ahead
+  output logic [15:0][15:0]                 slot_ahead,
+  output logic [BYTES_W-1:0]                older_offset
 );
 
   // pick and revoke of two edges back
   logic                 older_valid;
   logic [SLOT_W-1:0]    older_slot;
   logic                 older_gen;
-  logic [BYTES_W-1:0]   older_offset;
   logic                 revoke_old_valid;
   logic [SENDER_W-1:0]  revoke_old_sender;
 
@@ -82,7 +81,6 @@ module occ_sched_slots
 
   // per slot load
   logic [15:0]               candidate;
-  logic [15:0]               headroom;
   logic [15:0]               no_window;
   logic [15:0][BYTES_W-1:0]  limit;
   logic [15:0][BYTES_W-1:0]  granted;
@@ -122,14 +120,12 @@ module occ_sched_slots
       end
     end
 
-    // limit and headroom
+    // limit
     assign limit_window = head_received[j] + cfg_window;
 
     assign limit_length = head_received[j] + head_remaining[j];
 
     assign limit[j] = (cfg_window < head_remaining[j]) ? limit_window : limit_length;
-
-    assign headroom[j] = limit[j] > granted[j];
 
     assign no_window[j] = (cfg_window == '0) | (head_remaining[j] == '0);
 
@@ -192,14 +188,12 @@ module occ_sched_slots
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_candidate <= '0;
-      slot_headroom <= '0;
       slot_ahead_near <= '0;
       slot_ahead_far <= '0;
       slot_no_window <= '0;
     end
     else begin
       slot_candidate <= candidate;
-      slot_headroom <= headroom;
       slot_ahead_near <= ahead_near;
       slot_ahead_far <= ahead_far;
       slot_no_window <= no_window;

@@ -38,6 +38,11 @@ module occ_sched_table
   output logic [SENDER_W-1:0]               revoke_sender,
   output logic                              lift_valid,
   output logic [SENDER_W-1:0]               lift_sender,
+  output logic                              pin_revoke_valid,
+  output logic [SENDER_W-1:0]               pin_revoke_sender,
+  output logic                              pin_lift_valid,
+  output logic [SENDER_W-1:0]               pin_lift_sender,
+  output logic                              pin_revoke_count,
   output logic [3:0]                        st_outstanding
 );
 
@@ -283,16 +288,22 @@ module occ_sched_table
     end
   end
 
-  // events out
+  // events, for the slots and for the pins
   always_ff @(posedge clk) begin
     if (rst) begin
       revoke_valid <= 1'b0;
       lift_valid <= 1'b0;
+      pin_revoke_valid <= 1'b0;
+      pin_lift_valid <= 1'b0;
+      pin_revoke_count <= 1'b0;
       st_outstanding <= '0;
     end
     else begin
       revoke_valid <= revoke_now;
       lift_valid <= lift_now;
+      pin_revoke_valid <= revoke_now;
+      pin_lift_valid <= lift_now;
+      pin_revoke_count <= revoke_now;
       st_outstanding <= outstanding_count;
     end
   end
@@ -300,6 +311,8 @@ module occ_sched_table
   always_ff @(posedge clk) begin
     revoke_sender <= revoke_now_sender;
     lift_sender <= arrival_sender;
+    pin_revoke_sender <= revoke_now_sender;
+    pin_lift_sender <= arrival_sender;
   end
 
 endmodule
