@@ -20,6 +20,19 @@ proc driver_of {net} {
   return ""
 }
 
+# The net on an output pin, made if the pin drives nothing yet
+set new_nets 0
+proc output_net {inst pin} {
+  global block new_nets
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_net_[incr new_nets]]
+    $iterm connect $net
+  }
+  return $net
+}
+
 # The clock port behind a clock net, through buffers and clock gates
 proc clock_root {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -96,7 +109,7 @@ if {$blocks_with_scan == 0} {
     foreach name $members {
       set inst [$block findInst $name]
       [$inst findITerm SI] connect $net
-      set net [[$inst findITerm QN] getNet]
+      set net [output_net $inst QN]
     }
 
     # The RTL ties the output low; the last flop takes over the port or
@@ -218,7 +231,7 @@ if {$blocks_with_scan == 0} {
       if {$kind eq "flop"} {
         set inst [$block findInst $name]
         [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
+        set net [output_net $inst QN]
         set clock_net [[$inst findITerm CLK] getNet]
         set location [$inst getBBox]
       } else {
