@@ -1,7 +1,7 @@
 package occ_pkg;
 
   // list depth of each message bank
-  localparam int SORT_DEPTH = 28;
+  localparam int SORT_DEPTH = 20;
 
   // field widths
   localparam int SLOT_W = 10;
