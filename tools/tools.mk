@@ -16,6 +16,13 @@ SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_SDC_DIR=/opt/signoff $(SYNTH_TOO
 # The router runs one Tcl script a call; $(1) is the script, $(2) the log.
 PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -no_init -exit -log $(2) $(1)
 
+# One simulation: $(1) top, $(2) file list, $(3) further sources, $(4) plusargs
+SIM_RUN = $(SIM_TOOL) sim --threads $(TOOL_THREADS) --top $(1) -f $(2) $(3) $(4)
+
+# One equivalence job; the checker refuses paths through a link, so $(1) is
+# given as a real path.
+EQUIV_RUN = $(EQUIV_TOOL) --config $(realpath $(1))
+
 .PHONY: tool-versions
 tool-versions:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
