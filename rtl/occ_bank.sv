@@ -485,6 +485,9 @@ module occ_bank #(
   end
 
   // apply: the grant update checks the bits after host words up to E - 2
+  // before it writes the memory. The list entry takes every update of its own
+  // generation, because the in-flight table has already let go of the offset
+  // and a stale head would be granted the same bytes again.
   assign host_hits_grant = s1_hqm_valid & s1_hqm_slot == s1_gu_slot;
   assign grant_open = host_hits_grant ? s1_hqm_open : slot_open[s1_gu_slot];
   assign grant_slot_gen = slot_gen[s1_gu_slot] ^ (host_hits_grant & s1_hqm_open);
@@ -525,7 +528,7 @@ module occ_bank #(
     .op_unpending(op_unpending),
     .next_slot(s2_read_slot),
     .next_gen(read_gen),
-    .grant_valid(grant_apply),
+    .grant_valid(s1_gu_valid),
     .grant_slot(s1_gu_slot),
     .grant_gen(s1_gu_gen),
     .grant_offset(s1_gu_offset),
