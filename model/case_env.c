@@ -202,6 +202,7 @@ void close_all(struct gen *g)
 static void host_accepted(struct gen *g, const struct occ_hostword *w)
 {
     struct message *msg = &g->msg[w->slot];
+    struct grant_record *record = &g->record[w->slot];
 
     if (!w->open) {
         /* a reopen queued behind the close keeps its settings */
@@ -211,6 +212,10 @@ static void host_accepted(struct gen *g, const struct occ_hostword *w)
         }
         return;
     }
+    record->gen = !record->gen;
+    record->granted[record->gen] = w->length < current_window(g) ? w->length : current_window(g);
+    record->length[record->gen] = w->length;
+
     msg->state = MSG_OPEN;
     msg->sender = w->sender;
     msg->length = w->length;
@@ -394,6 +399,7 @@ static void env_reset(struct gen *g)
         memset(&g->msg[s], 0, sizeof g->msg[s]);
         g->msg[s].close_at = -1;
     }
+    memset(g->record, 0, sizeof g->record);
     g->host_count = 0;
     g->hdr_count = 0;
     g->credit_notes = 0;
@@ -545,12 +551,40 @@ static void step_shadows(struct gen *g, const struct occ_pins_in *in)
     }
 }
 
+/* Rules 1 and 4 of the grant, on every pick of the model. The outstanding
+   table is taken before the edge, as the pick sees it. */
+static void check_pick(struct gen *g, const struct occ_outstanding *table)
+{
+    const struct occ_pick *p = occ_last_pick(&g->m);
+    struct grant_record *record;
+    unsigned count = 0;
+    bool listed = false;
+
+    if (!p->valid)
+        return;
+
+    record = &g->record[p->slot];
+    if (p->offset <= record->granted[p->gen] || p->offset > record->length[p->gen])
+        gen_fail(g, "grant to slot 0x%03x at offset %u, granted bytes %u, length %u",
+                 p->slot, p->offset, record->granted[p->gen], record->length[p->gen]);
+    record->granted[p->gen] = p->offset;
+
+    for (int i = 0; i < OCC_TABLE; i++) {
+        count += table[i].valid;
+        listed |= table[i].valid && table[i].slot == p->slot;
+    }
+    if (count + !listed > p->degree)
+        gen_fail(g, "grant to slot 0x%03x leaves %u messages outstanding at degree %u",
+                 p->slot, count + !listed, p->degree);
+}
+
 /* one clk edge */
 
 static void cycle(struct gen *g)
 {
     struct occ_pins_in in;
     struct occ_header h;
+    struct occ_outstanding table[OCC_TABLE];
     bool hdr_ready = g->out.hdr_ready;
     bool hqm_ready = g->out.hqm_ready;
     bool hdr_from_queue = false;
@@ -616,7 +650,9 @@ static void cycle(struct gen *g)
     write_lines(g, &in);
 
     clearing = g->m.rst_logic;
+    memcpy(table, g->m.sched.table, sizeof table);
     occ_step(&g->m, &in, &g->out);
+    check_pick(g, table);
     step_shadows(g, &in);
     problem = occ_check(&g->m);
     if (problem)

@@ -78,6 +78,13 @@ struct traffic {
     bool credit_hold;
 };
 
+/* the generator's own account of each slot's messages, by generation */
+struct grant_record {
+    bool gen;
+    uint32_t granted[2];
+    uint32_t length[2];
+};
+
 struct note {
     long due;
     unsigned slot;
@@ -136,6 +143,7 @@ struct gen {
     struct shadow shadow[MAX_SHADOWS];
 
     struct message msg[ALL_SLOTS];
+    struct grant_record record[ALL_SLOTS];
     struct occ_hostword host_queue[MAX_QUEUE];
     int host_count;
     struct occ_header hdr_queue[MAX_QUEUE];

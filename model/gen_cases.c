@@ -115,7 +115,7 @@ static void case_workload(const char *dir)
     g->t.length_max = 400000;
     g->t.small_percent = 25;
     g->t.stall_percent = 3;
-    g->t.stall_close = 3000;
+    g->t.stall_close = 1500;
     g->t.sender_low = 1;
     g->t.sender_high = 300;
     g->t.react_min = 6;

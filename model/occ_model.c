@@ -368,15 +368,15 @@ static void bank_apply(struct occ_model *m, unsigned k, long edge, int opened_sl
     /* 1. grant update */
     if (gu->valid && gu->slot >> 8 == k) {
         unsigned slot = gu->slot & 0xFF;
-        if (holds_message(b, slot, gu->gen)) {
-            int i = find_entry(b, slot, gu->gen);
-            /* an open at this edge wins, so the field stays fresh */
-            if ((int)slot != opened_slot) {
-                b->granted[slot] = gu->offset;
-                b->fresh_granted[slot] = false;
-            }
-            if (i >= 0)
-                b->list[i].granted = gu->offset;
+        int i = find_entry(b, slot, gu->gen);
+        /* The entry takes the offset even with a close on its way, because the
+           scheduler's in-flight offsets are gone by the time the close lands. */
+        if (i >= 0)
+            b->list[i].granted = gu->offset;
+        /* an open at this edge wins, so the field stays fresh */
+        if (holds_message(b, slot, gu->gen) && (int)slot != opened_slot) {
+            b->granted[slot] = gu->offset;
+            b->fresh_granted[slot] = false;
         }
     }
 
@@ -545,7 +545,8 @@ static struct occ_pick sched_pick(const struct occ_model *m, long edge)
             continue;
         if (sl->position >= degree)
             continue;
-        if (table_find(s, sl->slot) < 0 && outstanding >= degree)
+        /* at most degree outstanding after the grant */
+        if (table_find(s, sl->slot) >= 0 ? outstanding > degree : outstanding >= degree)
             continue;
         if (best < 0 || sl->position < s->slot[best].position)
             best = j;
@@ -782,8 +783,10 @@ void occ_step(struct occ_model *m, const struct occ_pins_in *in, struct occ_pins
 
         m->credit_sched = m->credit_pin;
         m->credit_pin = in->grant_credit;
-        m->hdr_ready = true;
-        m->hqm_ready = true;
+        /* The ready pins drop one edge ahead of the clear, so nothing is
+           taken at the clearing edge. */
+        m->hdr_ready = !m->rst_logic;
+        m->hqm_ready = !m->rst_logic;
         m->cycle_count++;
     }
 

@@ -19,7 +19,7 @@ enum {
     OCC_BANKS = 4,
     OCC_SLOTS = 256,
     OCC_SENDERS = 512,
-    OCC_SORT_DEPTH = 28,
+    OCC_SORT_DEPTH = 20,
     OCC_HEADS = 4,
     OCC_SCHED_SLOTS = OCC_BANKS * OCC_HEADS,
     OCC_TABLE = 8,
