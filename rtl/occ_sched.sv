@@ -341,7 +341,7 @@ module occ_sched
     .pin_revoke_sender(rv_sender),
     .pin_lift_valid(lift_valid),
     .pin_lift_sender(lift_sender),
-    .pin_revoke_count(st_revoke),
+    .st_revoke(st_revoke),
     .st_outstanding(st_outstanding)
   );
 

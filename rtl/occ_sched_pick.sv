@@ -2,8 +2,8 @@
 //
 // Every cycle the eligible slot nearest the front of the ranking is granted up
 // to its limit. The previous pick is forwarded against the slots, since the
-// load that follows a pick cannot see it yet. The grant registers double as
-// the in-flight entry for the next load and carry the update to the banks.
+// load that follows a pick cannot see it yet. The grant registers also give
+// the next load its newest in-flight pick.
 module occ_sched_pick
   import occ_pkg::*;
 (

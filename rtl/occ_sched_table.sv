@@ -42,7 +42,7 @@ module occ_sched_table
   output logic [SENDER_W-1:0]               pin_revoke_sender,
   output logic                              pin_lift_valid,
   output logic [SENDER_W-1:0]               pin_lift_sender,
-  output logic                              pin_revoke_count,
+  output logic                              st_revoke,
   output logic [3:0]                        st_outstanding
 );
 
@@ -295,7 +295,7 @@ module occ_sched_table
       lift_valid <= 1'b0;
       pin_revoke_valid <= 1'b0;
       pin_lift_valid <= 1'b0;
-      pin_revoke_count <= 1'b0;
+      st_revoke <= 1'b0;
       st_outstanding <= '0;
     end
     else begin
@@ -303,7 +303,7 @@ module occ_sched_table
       lift_valid <= lift_now;
       pin_revoke_valid <= revoke_now;
       pin_lift_valid <= lift_now;
-      pin_revoke_count <= revoke_now;
+      st_revoke <= revoke_now;
       st_outstanding <= outstanding_count;
     end
   end
