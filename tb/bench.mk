@@ -38,7 +38,6 @@ bench: $(BENCH_BIN)
 
 # One test in the four-state simulator; SIM_RUN comes from the tools include.
 bench-poppy:
-	@test -n "$(TEST)" || { echo "usage: make bench-poppy TEST=name"; exit 2; }
-	@test -n "$(value SIM_RUN)" || { echo "SIM_RUN is not defined; see tools/"; exit 2; }
-	@mkdir -p $(BENCH_DIR)
-	$(call SIM_RUN,occ_tb,$(BENCH_RTL),tb/occ_tb.sv,+test=$(TEST) +cases=$(BENCH_CASES))
+	$(if $(TEST),,$(error usage: make bench-poppy TEST=name))
+	$(if $(value SIM_RUN),,$(error SIM_RUN is not defined; see tools/))
+	$(call SIM_RUN,occ_tb,$(BENCH_RTL),tb/occ_tb_cells.sv tb/occ_tb.sv,+test=$(TEST) +cases=$(BENCH_CASES))

@@ -346,9 +346,11 @@ module occ_tb;
     end
   endtask
 
-  // Reading of one grant against one message; empty when it obeys every rule.
-  function automatic string grant_rule_error(input int id, input int sender, input int offset);
+  // Reading of one grant against one message; empty when it obeys every rule. Once the message is closed,
+  // the updates of its last grants are dropped, so a grant still in flight may repeat the previous offset.
+  function automatic string grant_rule_error(input int id, input int i, input int sender, input int offset);
     int floor_bytes;
+    bit closed;
     if (sender != m_sender[id]) begin
       return $sformatf("sender %0d, but slot opened for sender %0d", sender, m_sender[id]);
     end
@@ -356,7 +358,8 @@ module occ_tb;
       return $sformatf("offset %0d beyond length %0d", offset, m_length[id]);
     end
     floor_bytes = max_int(min_int(m_window_at_open[id], m_length[id]), m_grant_cert[id]);
-    if (offset <= floor_bytes) begin
+    closed = m_end_edge[id] < i;
+    if (offset < floor_bytes || (offset == floor_bytes && !closed)) begin
       return $sformatf("offset %0d does not exceed granted bytes %0d", offset, floor_bytes);
     end
     if (offset - m_max_end[id] > cfg_high(1)) begin
@@ -445,7 +448,7 @@ module occ_tb;
     pick_sender = sender;
     pick_cert = -1;
     pick_any_n = 0;
-    exact_error = (exact >= 0) ? grant_rule_error(exact, sender, offset) : "no message open in the slot";
+    exact_error = (exact >= 0) ? grant_rule_error(exact, i, sender, offset) : "no message open in the slot";
 
     if (exact_error == "") begin
       pick_cert = exact;
@@ -456,7 +459,7 @@ module occ_tb;
     end
 
     for (int k = 0; k < loose_n; k++) begin
-      error = grant_rule_error(loose[k], sender, offset);
+      error = grant_rule_error(loose[k], i, sender, offset);
       if (error == "") begin
         pick_any[pick_any_n] = loose[k];
         pick_any_n++;
@@ -989,7 +992,8 @@ module occ_tb;
   end
 
   // Handshake rules, judged half a reg_clk cycle after each edge. reg_rst_n changes in clk time, so the
-  // reset window is taken one edge late at its start and one edge early at its end.
+  // reset window is taken one edge late at its start and one edge early at its end. Until reg_rst_n has
+  // passed the synchronizer, an acknowledge may still arrive for the request that the reset abandoned.
   initial begin : register_monitor
     logic req_at_edge;
     logic rst_at_edge;
@@ -1021,7 +1025,7 @@ module occ_tb;
           fail($sformatf("cycle %0d: field reg_ack expected 0 while reg_rst_n is low, seen %b", clk_edges_seen, ack_now));
         end else if (ack_now !== 1'b0 && ack_now !== 1'b1) begin
           fail($sformatf("cycle %0d: field reg_ack expected known, seen %b", clk_edges_seen, ack_now));
-        end else if (ack_before === 1'b0 && ack_now === 1'b1 && req_at_edge !== 1'b1) begin
+        end else if (ack_before === 1'b0 && ack_now === 1'b1 && req_at_edge !== 1'b1 && low_run == 0) begin
           fail($sformatf("cycle %0d: field reg_ack rose while reg_req was low", clk_edges_seen));
         end else if (ack_before === 1'b1 && ack_now === 1'b0 && req_at_edge !== 1'b0 && low_run == 0 && !released) begin
           fail($sformatf("cycle %0d: field reg_ack fell while reg_req was high", clk_edges_seen));
