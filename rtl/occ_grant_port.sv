@@ -10,18 +10,17 @@ module occ_grant_port (
   output logic        credit_in
 );
 
+  // grant_data is cleared with grant_valid, since the pins show 0 between grants
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_valid <= 1'b0;
+      grant_data <= '0;
       credit_in <= 1'b0;
     end else begin
       grant_valid <= pick_valid;
+      grant_data <= pick_data;
       credit_in <= grant_credit;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    grant_data <= pick_data;
   end
 
 endmodule
