@@ -189,3 +189,73 @@ def oriented(width, height, orient):
 def logic_cell(master):
     """A standard cell of the kit that holds logic: no tap, fill, decap, memory or partition."""
     return re.search(r"_ASAP7_75t_(R|L|SL)$", master) is not None and not PHYSICAL_ONLY.match(master)
+
+
+# Flat sessions of the top with its partitions
+
+SCRIPTS = Path(__file__).resolve().parent
+SIGNOFF_RUNS = BUILD / "signoff_runs"
+
+
+def flat_sources(stage, netlists, spefs, folder, router, results):
+    """Netlist and parasitics (by corner) of every level, or None where one is missing.
+
+    The final netlists and parasitics are sign-off's own, written by its runs of
+    each level. A placed level has no extraction yet, so its wires are
+    estimated from the placement, once for all corners."""
+    sources = {}
+    for level in LEVELS:
+        if stage == "final":
+            netlist = Path(netlists.get(level, SIGNOFF_RUNS / level / "layout" / "final.v"))
+            pattern = spefs.get(level, str(SIGNOFF_RUNS / level / "parasitics" / "*{corner}*.spef"))
+        else:
+            netlist = Path(netlists.get(level, level_file(level, "netlist", "placed")))
+            pattern = spefs.get(level)
+            if pattern is None:
+                database = level_file(level, "odb", "placed")
+                if not results.need(f"{level} placed database", database):
+                    return None
+                pattern = str(folder / f"{level}_placed.spef")
+                code, text = run_tool(f"{router} {SCRIPTS / 'placed_parasitics.tcl'}", folder / f"{level}_spef.log",
+                                      600, env={"FLAT_THREADS": os.environ.get("OWN_THREADS", "4"), "FLAT_LIBS": " ".join(map(str, kit_libs("SS"))),
+                                                "FLAT_DB": str(database), "FLAT_PLATFORM": str(PLATFORM),
+                                                "FLAT_SPEF_OUT": pattern})
+                if code != 0 or not Path(pattern).is_file():
+                    results.fail(f"{level} estimated parasitics", text if code is None else
+                                 f"the router stopped with {code}, see {folder / (level + '_spef.log')}")
+                    return None
+        if not results.need(f"{level} netlist", netlist):
+            return None
+        sources[level] = (netlist, pattern)
+    return sources
+
+
+def spef_for(pattern, corner, results, level):
+    """The one parasitics file that a pattern names for a corner."""
+    name = pattern.replace("{corner}", corner)
+    found = sorted(Path("/").glob(name.lstrip("/"))) if any(c in name for c in "*?[") else [Path(name)]
+    found = [path for path in found if path.is_file()]
+    if len(found) != 1:
+        results.fail(f"{level} parasitics at {corner}", f"{len(found)} files match {name}")
+        return None
+    return found[0]
+
+
+def flat_environment(sources, corner, mode, propagated, results):
+    spefs = {}
+    for level, (netlist, pattern) in sources.items():
+        spef = spef_for(pattern, corner, results, level)
+        if spef is None:
+            return None
+        spefs[level] = spef
+    partitions = " ".join(f"{instance} {spefs[master]}" for instance, master in PARTITIONS.items())
+    return {
+        "FLAT_THREADS": os.environ.get("OWN_THREADS", "4"),
+        "FLAT_LIBS": " ".join(map(str, kit_libs(corner))),
+        "FLAT_NETLISTS": " ".join(str(sources[level][0]) for level in (TOP, "occ_bank", "occ_sched")),
+        "FLAT_TOP": TOP,
+        "FLAT_TOP_SPEF": str(spefs[TOP]),
+        "FLAT_PARTITION_SPEFS": partitions,
+        "FLAT_SDC": str(ROOT / "constraints" / f"{TOP}.{mode}.sdc"),
+        "FLAT_PROPAGATED": "1" if propagated else "0",
+    }
