@@ -16,6 +16,10 @@ SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_SDC_DIR=/opt/signoff $(SYNTH_TOO
 # The router runs one Tcl script a call; $(1) is the script, $(2) the log.
 PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -no_init -exit -log $(2) $(1)
 
+# Settings of the top's stages that are the router's own, sourced after
+# the constraints.
+PNR_TOP_HOOK := tools/pnr_hook_top.tcl
+
 # One simulation: $(1) top, $(2) file list, $(3) further sources, $(4) plusargs
 SIM_RUN = $(SIM_TOOL) sim --threads $(TOOL_THREADS) --top $(1) -f $(2) $(3) $(4)
 
