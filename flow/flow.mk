@@ -141,3 +141,68 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 place: $(foreach level,$(FLOW_LEVELS),place-$(level))
 images: $(foreach level,$(FLOW_LEVELS),image-$(level))
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+
+# Top from the clock tree to GDS
+
+TOP_DIR := $(FLOW_BUILD)/occ_top
+TOP_PARTITIONS := occ_bank occ_sched
+TOP_SHIFT_SDC ?= constraints/occ_top.shift.sdc
+# A partition's placed view stands in until its routed views are written.
+top_view = $(firstword $(wildcard $(FLOW_BUILD)/$(1)/$(1)_$(2).lib) $(FLOW_BUILD)/$(1)/$(1).lib)
+TOP_SLOW_LIBS := $(ss_libs) $(foreach p,$(TOP_PARTITIONS),$(call top_view,$(p),slow))
+TOP_FAST_LIBS := $(subst _SS_,_FF_,$(ss_libs)) $(foreach p,$(TOP_PARTITIONS),$(call top_view,$(p),fast))
+TOP_LYT := $(FLOW_PLATFORM)/KLayout/asap7.lyt
+TOP_GDS := $(foreach f,$(FLOW_FLAVOURS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(f)_220121a.gds) \
+  $(foreach p,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(p)/final.gds)
+
+TOP_VARS := $(TOP_DIR)/top_settings.txt
+$(shell mkdir -p $(TOP_DIR); \
+  vars='$(FLOW_FLAVOURS) | $(TOP_SLOW_LIBS) | $(TOP_FAST_LIBS) | $(FLOW_DONT_USE) | $(PNR_TOP_HOOK) | $(TOP_LYT)'; \
+  [ "$$(cat $(TOP_VARS) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(TOP_VARS))
+
+TOP_STAGE_INPUTS := flow/open_top.tcl $(TOP_DIR)/stages.tcl $(TOP_VARS) $(occ_top_SDC) $(TOP_SHIFT_SDC) \
+  $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(PNR_TOP_HOOK)
+
+# $(1) stage script, $(2) input database, $(3) output database
+top_stage = $(call router_env,occ_top) FLOW_SLOW_LIBS="$(TOP_SLOW_LIBS)" FLOW_FAST_LIBS="$(TOP_FAST_LIBS)" \
+  FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_STAGES=$(TOP_DIR)/stages.tcl FLOW_TOOL_HOOK=$(PNR_TOP_HOOK) \
+  FLOW_DB=$(2) FLOW_OUT=$(3) $(call PNR_RUN,flow/$(1).tcl,$(TOP_DIR)/$(1).log) > /dev/null \
+  || { tail -30 $(TOP_DIR)/$(1).log; false; }
+
+$(TOP_DIR)/stages.tcl: flow/settings/occ_top.toml flow/stages_top.py $(TOP_VARS)
+	@$(call stage_run,python3 flow/stages_top.py --flavours "$(FLOW_FLAVOURS)" --tcl $@)
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_placed.odb flow/cts_top.tcl flow/clock_top.tcl $(TOP_STAGE_INPUTS)
+	@echo "occ_top: clock trees and repair"
+	@$(call stage_run,$(call top_stage,cts_top,$<,$@))
+	@grep -h '^clock:' $(TOP_DIR)/cts_top.log | sed 's/^clock/occ_top/'
+
+$(TOP_DIR)/7_global_route.odb: $(TOP_DIR)/6_cts.odb flow/global_route_top.tcl flow/clock_top.tcl $(TOP_STAGE_INPUTS)
+	@echo "occ_top: global route and repair"
+	@$(call stage_run,$(call top_stage,global_route_top,$<,$@))
+	@grep -h 'GRT-9010\|GRT-9011' $(TOP_DIR)/global_route_top.log | tail -2 | sed 's/^/occ_top: /'
+
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/7_global_route.odb flow/detail_route_top.tcl $(TOP_STAGE_INPUTS)
+	@echo "occ_top: detailed route"
+	@$(call stage_run,$(call top_stage,detail_route_top,$<,$@))
+	@grep -h 'Number of violations' $(TOP_DIR)/detail_route_top.log | tail -1 | sed 's/^/occ_top: /'
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/8_route.odb flow/finish_top.tcl flow/clock_top.tcl $(TOP_STAGE_INPUTS)
+	@echo "occ_top: fill, final database and timing"
+	@$(call stage_run,$(call top_stage,finish_top,$<,$@))
+	@tr '\n' ' ' < $(TOP_DIR)/final_summary.rpt | sed 's/^/occ_top: /;s/ $$/\n/'
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/gds_top.py $(TOP_GDS) $(call level_lefs,occ_top) $(TOP_VARS)
+	@echo "occ_top: GDS with the partitions"
+	@$(call stage_run,FLOW_LYT=$(TOP_LYT) FLOW_LEFS="$(call level_lefs,occ_top)" FLOW_DEF=$< \
+	  FLOW_GDS="$(TOP_GDS)" FLOW_OUT=$@ klayout -zz -r flow/gds_top.py > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/gds.log; false; })
+
+doc/images/occ_top_routed.png: $(TOP_DIR)/final.gds flow/picture_top.py
+	FLOW_GDS=$< FLOW_IMAGE=$@ klayout -zz -r flow/picture_top.py > $(TOP_DIR)/image.log 2>&1
+
+.PHONY: route-occ_top image-routed-occ_top
+route-occ_top: $(TOP_DIR)/final.gds
+image-routed-occ_top: doc/images/occ_top_routed.png

@@ -1,0 +1,151 @@
+# Clock balancing of the top against the partitions' own trees
+
+# Nominal latency of a clock pin in one scene, midway between early and late
+proc pin_latency {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "clock: no rising arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Internal tree of a partition as its timing view gives it: {min max}
+proc view_tree_delay {lib_file pin_name} {
+  set text [read [set handle [open $lib_file]]]
+  close $handle
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "clock: no pin $pin_name in $lib_file"
+  }
+  set body [string range $text $start [expr {$start + 20000}]]
+  set delays {}
+  foreach kind {min max} {
+    if {![regexp "${kind}_clock_tree_path;.*?values\\(\"(\[-\\d.\]+)\"\\)" $body -> value]} {
+      error "clock: $lib_file gives no ${kind}_clock_tree_path on $pin_name"
+    }
+    lappend delays $value
+  }
+  return $delays
+}
+
+# Clock pins of the top's own flip-flops on one clock; latches are left out
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Net that reaches every pin given and none of the others, nearest the
+# clock source; the pins' own nets if there is no such net.
+proc common_trunk {pins others} {
+  set reach {}
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set path {}
+    while {$net ne "NULL"} {
+      lappend path $net
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    lappend reach $path
+  }
+  set blocked {}
+  foreach pin $others {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      dict set blocked $net 1
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set trunks {}
+  foreach path $reach {
+    set best [lindex $path 0]
+    foreach net $path {
+      if {[dict exists $blocked $net]} {
+        break
+      }
+      set best $net
+    }
+    if {$best ni $trunks} {
+      lappend trunks $best
+    }
+  }
+  return $trunks
+}
+
+# Put buffers in front of the pins, one round at a time, while a round
+# brings their mean latency nearer to the target. The buffers go on the
+# trunk nets given, or in front of each pin where there are none.
+proc delay_to_target {trunks pins target scene cell prefix {inner 0.0}} {
+  set added 0
+  set step 25.0
+  set now [expr {[mean [lmap pin $pins {pin_latency $pin $scene}]] + $inner}]
+  for {set round 0} {$round < 40 && $target - $now > $step / 2} {incr round} {
+    if {[llength $trunks]} {
+      foreach net $trunks {
+        set name ${prefix}_[incr added]
+        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -net_name ${name}_out
+      }
+    } else {
+      foreach pin $pins {
+        set name ${prefix}_[incr added]
+        insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name $name -net_name ${name}_out
+      }
+    }
+    estimate_parasitics -placement
+    set before $now
+    set now [expr {[mean [lmap pin $pins {pin_latency $pin $scene}]] + $inner}]
+    set step [expr {max($now - $before, 1.0)}]
+  }
+  return [list $added $now]
+}
+
+# Flat view of one clock in one scene: the top's flops and each partition's
+# registers as its view gives them, nominal (between early and late)
+proc report_clock_window {clock scene} {
+  global block
+  set flops [lmap pin [flop_clock_pins $clock] {pin_latency $pin $scene}]
+  set low [tcl::mathfunc::min {*}$flops]
+  set high [tcl::mathfunc::max {*}$flops]
+  set lines [list [format "%-10s %-12s %8.1f %8.1f %8.1f" $scene "top flops" $low [mean $flops] $high]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm $clock] eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set libs [expr {[string match *fast $scene] ? $::env(FLOW_FAST_LIBS) : $::env(FLOW_SLOW_LIBS)}]
+    lassign [view_tree_delay [lsearch -inline -glob $libs */${master}*.lib] $clock] inner_min inner_max
+    set at [pin_latency [get_pins [$inst getName]/$clock] $scene]
+    set low [expr {min($low, $at + $inner_min)}]
+    set high [expr {max($high, $at + $inner_max)}]
+    lappend lines [format "%-10s %-12s %8.1f %8.1f %8.1f" $scene [$inst getName] \
+      [expr {$at + $inner_min}] [expr {$at + ($inner_min + $inner_max) / 2.0}] [expr {$at + $inner_max}]]
+  }
+  lappend lines [format "%-10s %-12s %8.1f %8s %8.1f   spread %.1f" $scene "all" $low "" $high [expr {$high - $low}]]
+  return [join $lines "\n"]
+}
