@@ -34,7 +34,7 @@ occ_sched_FILELIST ?= rtl/occ_sched.f
 occ_top_FILELIST ?= rtl/occ_top.f
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
 occ_top_BLACKBOXES := occ_bank occ_sched
-PARTITION_VIEWS := $(FLOW_BUILD)/occ_bank/occ_bank.lib $(FLOW_BUILD)/occ_sched/occ_sched.lib
+PARTITION_VIEWS := $(FLOW_BUILD)/occ_bank/occ_bank_slow.lib $(FLOW_BUILD)/occ_sched/occ_sched_slow.lib
 PARTITION_LEFS := $(FLOW_BUILD)/occ_bank/occ_bank.lef $(FLOW_BUILD)/occ_sched/occ_sched.lef
 
 level_libs = $(ss_libs) $(MEMORY_LIB) $(if $(filter occ_top,$(1)),$(PARTITION_VIEWS))
@@ -114,15 +114,9 @@ $(FLOW_BUILD)/$(1)/5_placed.odb: $(FLOW_BUILD)/$(1)/4_global_place.odb flow/scan
 
 $(FLOW_BUILD)/$(1)/placed.def: $(FLOW_BUILD)/$(1)/5_placed.odb
 
-$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/5_placed.odb flow/views.tcl $($(1)_SDC) $(call level_vars,$(1))
-	@echo "$(1): abstract and timing view"
-	@$$(call stage_run,$(call router_stage,$(1),views,$$<,$$@))
-
-$(FLOW_BUILD)/$(1)/$(1).lib: $(FLOW_BUILD)/$(1)/$(1).lef
-
 .PHONY: synth-$(1) place-$(1) image-$(1) check-floorplan-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/synth.v
-place-$(1): $(FLOW_BUILD)/$(1)/placed.def $(if $(filter occ_top,$(1)),,$(FLOW_BUILD)/$(1)/$(1).lef)
+place-$(1): $(FLOW_BUILD)/$(1)/placed.def
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/placed.def
 	python3 flow/check_floorplan.py $(1) --def $(FLOW_BUILD)/$(1)/placed.def \
@@ -141,6 +135,94 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 place: $(foreach level,$(FLOW_LEVELS),place-$(level))
 images: $(foreach level,$(FLOW_LEVELS),image-$(level))
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+
+# Partitions from the clock tree to GDS and the views of the top
+
+PARTITION_LEVELS := occ_bank occ_sched
+
+corner_libs = $(foreach f,$(FLOW_FLAVOURS), \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(call flavour_name,$(f))_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(call flavour_name,$(f))_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(call flavour_name,$(f))_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(call flavour_name,$(f))_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(call flavour_name,$(f))_$(1)_nldm_211120.lib.gz) $(MEMORY_LIB)
+CELL_GDS := $(foreach f,$(FLOW_FLAVOURS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+FLOW_LYT := $(FLOW_PLATFORM)/KLayout/asap7.lyt
+# The memory's model has no layout, and sign-off takes it as a black box.
+GDS_ALLOW_EMPTY := ^fakeregfile_
+
+partition_vars = $(FLOW_BUILD)/$(1)/partition_settings.txt
+$(foreach level,$(PARTITION_LEVELS),$(shell \
+  vars='$(call corner_libs,FF) | $(call corner_libs,TT) | $(CELL_GDS) | $(FLOW_LYT) | $(GDS_ALLOW_EMPTY)'; \
+  [ "$$(cat $(call partition_vars,$(level)) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(call partition_vars,$(level))))
+
+# $(1) level, $(2) stage script, $(3) input database, $(4) output, $(5) corners, $(6) log
+corner_stage = $(call router_env,$(1)) FLOW_CORNERS="$(5)" FLOW_SLOW_LIBS="$(call level_libs,$(1))" \
+  FLOW_FAST_LIBS="$(call corner_libs,FF)" FLOW_TYPICAL_LIBS="$(call corner_libs,TT)" \
+  FLOW_DB=$(3) FLOW_OUT=$(4) $(call PNR_RUN,flow/$(2).tcl,$(FLOW_BUILD)/$(1)/$(6).log) > /dev/null \
+  || { tail -30 $(FLOW_BUILD)/$(1)/$(6).log; false; }
+
+# The top's make run can ask for a partition's views while the partition's
+# own run builds them, so each stage holds the level's lock.
+level_lock = exec 9> $(FLOW_BUILD)/$(1)/.lock && flock 9 &&
+
+summary_line = tr '\n' ' ' < $(1) | sed 's/^/$(2): /;s/ $$/\n/'
+
+define partition_rules
+$(FLOW_BUILD)/$(1)/6_cts.odb: $(FLOW_BUILD)/$(1)/5_placed.odb flow/cts.tcl flow/open_corners.tcl flow/summary.tcl \
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+	@echo "$(1): clock tree and repair"
+	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),cts,$$<,$$@,slow fast,cts))
+	@$$(call summary_line,$(FLOW_BUILD)/$(1)/cts_summary.rpt,$(1))
+
+$(FLOW_BUILD)/$(1)/7_global_route.odb: $(FLOW_BUILD)/$(1)/6_cts.odb flow/global_route.tcl flow/open_corners.tcl \
+    flow/summary.tcl $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+	@echo "$(1): global route and repair"
+	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),global_route,$$<,$$@,slow fast,global_route))
+	@$$(call summary_line,$(FLOW_BUILD)/$(1)/global_route_summary.rpt,$(1))
+
+$(FLOW_BUILD)/$(1)/8_route.odb: $(FLOW_BUILD)/$(1)/7_global_route.odb flow/detail_route.tcl flow/open_corners.tcl \
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+	@echo "$(1): detailed route"
+	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),detail_route,$$<,$$@,slow fast,detail_route))
+	@grep -h 'violations' $(FLOW_BUILD)/$(1)/detail_route.log | tail -1 | sed 's/^/$(1): /'
+
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/8_route.odb flow/final.tcl flow/open_corners.tcl flow/summary.tcl \
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+	@echo "$(1): fill, final database and timing"
+	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),final,$$<,$$@,slow fast,final))
+	@$$(call summary_line,$(FLOW_BUILD)/$(1)/final_summary.rpt,$(1))
+
+$(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v: $(FLOW_BUILD)/$(1)/final.odb
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/gds.py $(call level_vars,$(1)) $(call partition_vars,$(1))
+	@echo "$(1): GDS"
+	@$(call level_lock,$(1)) $$(call stage_run,FLOW_LEVEL=$(1) FLOW_DEF=$$< FLOW_GDS=$$@ FLOW_LYT=$(FLOW_LYT) \
+	  FLOW_LEFS="$(call level_lefs,$(1))" FLOW_CELL_GDS="$(CELL_GDS)" FLOW_GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  klayout -zz -r flow/gds.py > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/gds.log; false; })
+
+$(FLOW_BUILD)/$(1)/$(1)_slow.lib: $(FLOW_BUILD)/$(1)/final.odb flow/views.tcl flow/open_corners.tcl \
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+	@echo "$(1): abstract and slow view"
+	@$(call level_lock,$(1)) $$(call stage_run,FLOW_ABSTRACT=$(FLOW_BUILD)/$(1)/$(1).lef \
+	  $(call corner_stage,$(1),views,$$<,$$@,slow,views_slow))
+
+$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/$(1)_slow.lib
+
+$(FLOW_BUILD)/$(1)/$(1)_%.lib: $(FLOW_BUILD)/$(1)/final.odb flow/views.tcl flow/open_corners.tcl \
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+	@echo "$(1): $$* view"
+	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),views,$$<,$$@,$$*,views_$$*))
+
+.PHONY: route-$(1) views-$(1)
+route-$(1): $(FLOW_BUILD)/$(1)/final.gds
+views-$(1): $(foreach corner,slow typical fast,$(FLOW_BUILD)/$(1)/$(1)_$(corner).lib)
+endef
+
+$(foreach level,$(PARTITION_LEVELS),$(eval $(call partition_rules,$(level))))
+
+.PHONY: route-partitions
+route-partitions: $(foreach level,$(PARTITION_LEVELS),route-$(level) views-$(level))
 
 # Top from the clock tree to GDS
 

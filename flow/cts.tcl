@@ -1,0 +1,89 @@
+# Clock tree, scan enable tree, setup and hold repair at both corners
+
+source $::env(FLOW_DIR)/open_corners.tcl
+source $::env(FLOW_DIR)/summary.tcl
+set out_dir [file dirname $::env(FLOW_OUT)]
+
+# The platform's clock wire value is that of the thin layers, while the
+# tree is routed on M5 and up.
+set_wire_rc -clock -layer M5
+
+# Each memory gets a clock buffer of its own beside its clock pins, and the
+# builder balances the tree through it like through a register's pin. Left
+# on the clock net, the memories would get a macro tree of their own that
+# lands well before the registers.
+set memory_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend clock_pins $iterm
+    }
+  }
+  if {[llength $clock_pins] == 0} {
+    continue
+  }
+  set clock_net [[lindex $clock_pins 0] getNet]
+  set x 0
+  set y 0
+  foreach iterm $clock_pins {
+    set x [expr {$x + [[$iterm getBBox] xCenter]}]
+    set y [expr {$y + [[$iterm getBBox] yCenter]}]
+  }
+  set x [expr {$x / [llength $clock_pins]}]
+  set y [expr {$y / [llength $clock_pins]}]
+
+  # just outside the halo, on the pin side
+  set box [$inst getBBox]
+  set reach [expr {round(($plan_halo + 0.6) * $dbu)}]
+  set x [expr {$x <= [$box xCenter] ? $x - $reach - [$memory_buffer getWidth] : $x + $reach}]
+
+  regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
+  set buffer [odb::dbInst_create $block $memory_buffer memory_clock_$stem]
+  set net [odb::dbNet_create $block memory_clock_$stem]
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr memory_buffers
+}
+puts "cts: $memory_buffers memory clock buffers"
+detailed_placement
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 25
+
+# Port budgets follow the tree from here on.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+stage_summary $out_dir/cts_tree.rpt
+
+# The functional constraints hold scan_en by case analysis, which keeps the
+# repair away from it unless asked, and it loads every flop.
+repair_design -case_ports
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+stage_summary $out_dir/cts_summary.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 > $out_dir/cts_timing.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $out_dir/cts_timing.rpt
+write_db $::env(FLOW_OUT)

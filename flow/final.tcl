@@ -1,0 +1,25 @@
+# Fill, final database and DEF, extracted timing at both corners
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open_corners.tcl
+source $::env(FLOW_DIR)/summary.tcl
+set out_dir [file dirname $::env(FLOW_OUT)]
+
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+write_db $::env(FLOW_OUT)
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# The extraction drops the router's patches, so it comes after the writes.
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 1
+  report_clock_skew -scenes $scene -digits 1
+}
+stage_summary $out_dir/final_summary.rpt
+set report $out_dir/final_timing.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

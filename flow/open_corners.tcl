@@ -1,0 +1,41 @@
+# Open the previous stage with the libraries of each corner in FLOW_CORNERS
+
+set_thread_count $::env(FLOW_THREADS)
+
+set corners $::env(FLOW_CORNERS)
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(FLOW_[string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(FLOW_[string toupper $corners]_LIBS) {
+    read_liberty $lib
+  }
+}
+read_db $::env(FLOW_DB)
+source $::env(FLOW_PLAN)
+
+source $::env(FLOW_PLATFORM)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $plan_signal_layers -clock $plan_clock_layers
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival, so the constraints come after the wires. A stage there sets
+# ::clock_tree_built, and may name its own parasitics command.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {[info exists ::stage_parasitics]} {
+    {*}$::stage_parasitics
+  } else {
+    estimate_parasitics -placement
+  }
+}
+read_sdc $::env(FLOW_SDC)
