@@ -121,8 +121,9 @@ def main():
         moved = {}
         for name, (x, y, orient) in placed.items():
             master = PARTITIONS[name]
-            width, height = (round(value / dbu) for value in sizes[master][:2])
-            corner = Def(paths[master]).die[:2]
+            die = Def(paths[master]).die
+            width, height = round((die[2] - die[0]) / dbu), round((die[3] - die[1]) / dbu)
+            corner = die[:2]
             if levels[master].layout.dbu != dbu or corner != (0.0, 0.0):
                 results.fail(f"{name} frame", f"{master} has its die at {corner} in units of {levels[master].layout.dbu}")
                 continue

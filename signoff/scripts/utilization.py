@@ -4,7 +4,7 @@
 import argparse
 from pathlib import Path
 
-from checks import (PHYSICAL_ONLY, TOP, Def, Results, guarded, kit_lefs, lef_sizes, level_file, oriented,
+from checks import (PARTITIONS, PHYSICAL_ONLY, TOP, Def, Results, guarded, kit_lefs, lef_sizes, level_file, oriented,
                     partition_lefs)
 
 TARGETS = {"occ_bank": 0.54, "occ_sched": 0.50}
@@ -86,19 +86,32 @@ def main():
                           f"{share:.1%} = {area:,.0f} / {core_area:,.0f} um2, target {target:.0%} "
                           f"+/- {TOLERANCE * 100:.0f} points")
 
+        # Partitions stand at the top by their own layouts' outlines; a view
+        # of another size means that the top was placed with a stale one.
+        outlines = {}
+        for master in sorted(set(PARTITIONS.values())):
+            path = Path(overrides.get(master, level_file(master, "def", args.stage)))
+            if not results.need(f"{master} layout", path):
+                return
+            die = Def(path).die
+            outlines[master] = (die[2] - die[0], die[3] - die[1])
+            view = sizes[master][:2]
+            results.check(f"{master} view matches its layout", all(abs(a - b) < 1e-3 for a, b in zip(view, outlines[master])),
+                          f"view {view[0]} x {view[1]} um, layout {outlines[master][0]} x {outlines[master][1]} um")
+
         path = Path(overrides.get(TOP, level_file(TOP, "def", args.stage)))
         if not results.need("top layout", path):
             return
         top = Def(path)
         boxes = {}
         for name, (master, status, position, orient) in top.components.items():
-            if master in ("occ_bank", "occ_sched"):
+            if master in outlines:
                 if position is None:
                     results.fail(f"{name} placement", "not placed")
                     continue
-                width, height = oriented(*sizes[master][:2], orient)
+                width, height = oriented(*outlines[master], orient)
                 boxes[name] = (position[0], position[1], position[0] + width, position[1] + height)
-        if not results.check("partitions at the top", len(boxes) == 5, ", ".join(sorted(boxes))):
+        if not results.check("partitions at the top", len(boxes) == len(PARTITIONS), ", ".join(sorted(boxes))):
             return
         found = channels(boxes)
         for first, second, direction, gap in found:
