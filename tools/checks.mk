@@ -1,5 +1,7 @@
 # Tool commands of the project's own sign-off checks, and the equivalence jobs
 
+ifndef OWN_ROUTER
+
 # The checks add their own script, or fill in {top} and {files}.
 OWN_ROUTER = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -no_init -exit
 OWN_SIM = $(SIM_TOOL) sim --threads $(TOOL_THREADS) -nospecify --top {top} -f {files}
@@ -54,3 +56,5 @@ equiv-$(1):
 endef
 
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_rules,$(level))))
+
+endif
