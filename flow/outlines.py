@@ -10,7 +10,8 @@ from pathlib import Path
 from floorplan import load_settings
 
 # Cells grow by this factor from synthesis to the end of the flow (scan, hold
-# buffers at the memories, clock tree and repair).
+# buffers at the memories, clock tree and repair), until a routed run of the
+# level tells its own.
 GROWTH = 1.35
 MEMORY_AREA = 4 * 8.36 * 33.6
 DIE_RATIO = 1.6
@@ -22,8 +23,17 @@ def synthesized_area(build, level):
     return float(re.search(r"[\d.]+", text).group())
 
 
-def core_needed(area, utilization):
-    return ((area - MEMORY_AREA) * GROWTH + MEMORY_AREA) / utilization
+def growth(build, level, area):
+    """Cell area of the routed level (taps included) over that of synthesis."""
+    path = Path(build) / level / "final_summary.rpt"
+    if not path.exists():
+        return GROWTH
+    figures = dict(line.split() for line in path.read_text().splitlines() if line.strip())
+    return float(figures["cell_area_um2"]) / (area - MEMORY_AREA)
+
+
+def core_needed(area, utilization, factor):
+    return ((area - MEMORY_AREA) * factor + MEMORY_AREA) / utilization
 
 
 def main():
@@ -34,8 +44,12 @@ def main():
     bank = load_settings("occ_bank")
     sched = load_settings("occ_sched")
     top = load_settings("occ_top")["outline"]
-    bank_core = core_needed(synthesized_area(args.build, "occ_bank"), bank["outline"]["utilization"])
-    sched_core = core_needed(synthesized_area(args.build, "occ_sched"), sched["outline"]["utilization"])
+    bank_area = synthesized_area(args.build, "occ_bank")
+    sched_area = synthesized_area(args.build, "occ_sched")
+    bank_growth = growth(args.build, "occ_bank", bank_area)
+    sched_growth = growth(args.build, "occ_sched", sched_area)
+    bank_core = core_needed(bank_area, bank["outline"]["utilization"], bank_growth)
+    sched_core = core_needed(sched_area, sched["outline"]["utilization"], sched_growth)
     margin = 2 * bank["outline"]["core_margin"]
     channel, strips = top["channel"], top["north_strip"] + top["south_strip"]
 
@@ -59,8 +73,10 @@ def main():
     reach = 0.5 + bank_width - (0.35 * width - KEEP_OUT / 2)
     rise = KEEP_OUT / 2 - channel / 2
 
-    print(f"occ_bank   core {bank_core:7.0f} um2  outline {math.ceil(bank_width * 10) / 10} x {bank_height}")
-    print(f"occ_sched  core {sched_core:7.0f} um2  outline {math.ceil(sched_width * 10) / 10} x {sched_height}")
+    print(f"occ_bank   growth {bank_growth:.3f}  core {bank_core:7.0f} um2  "
+          f"outline {math.ceil(bank_width * 10) / 10} x {bank_height}")
+    print(f"occ_sched  growth {sched_growth:.3f}  core {sched_core:7.0f} um2  "
+          f"outline {math.ceil(sched_width * 10) / 10} x {sched_height}")
     print(f"occ_top    die {math.ceil(width * 10) / 10} x {height}")
     print(f"keep-out   reaches {reach:.1f} um across and {rise:.1f} um up into bank 0 and bank 2")
 
