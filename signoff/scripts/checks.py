@@ -198,11 +198,10 @@ SIGNOFF_RUNS = BUILD / "signoff_runs"
 
 
 def flat_sources(stage, netlists, spefs, folder, router, results):
-    """Netlist and parasitics (by corner) of every level, or None where one is missing.
+    """Netlist and parasitics pattern of every level, or None where one is missing.
 
-    The final netlists and parasitics are sign-off's own, written by its runs of
-    each level. A placed level has no extraction yet, so its wires are
-    estimated from the placement, once for all corners."""
+    The final ones are those of sign-off's own runs. A placed level has no
+    extraction yet, so its wires are estimated once for all corners."""
     sources = {}
     for level in LEVELS:
         if stage == "final":

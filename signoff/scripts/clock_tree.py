@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew of each clock, measured flat over every register and memory clock pin.
-
-Latency is the propagated rising arrival at each sink, without the variation
-derates. Skew is the latest late arrival less the earliest early one, over all
-sinks of the clock, whether or not a path joins them.
-"""
+"""Insertion delay and skew of each clock, flat, over every register and memory clock pin."""
 
 import argparse
 import csv
@@ -65,6 +60,7 @@ def main():
                 results.check(f"{clock} insertion at {corner}", latest[2] <= INSERTION_PS,
                               f"{latest[2]:.1f} ps at {latest[0]}, limit {INSERTION_PS:.0f} ps; "
                               f"{len(sinks):,} sinks, {memories} of them memory clock pins")
+                # Skew over the whole clock, whether or not a path joins the two sinks
                 skew = latest[2] - earliest[1]
                 results.check(f"{clock} skew at {corner}", skew <= SKEW_PS,
                               f"{skew:.1f} ps from {earliest[0]} ({earliest[1]:.1f}) to {latest[0]} "

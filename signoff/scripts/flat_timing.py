@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup and hold across the whole hierarchy, in both modes at the slow and fast corners.
-
-Each level's netlist is linked under the top, each partition instance reads its
-own parasitics by path, and the top's SDC is read as sign-off reads it.
-"""
+"""Worst setup and hold across the whole hierarchy, in both modes at the slow and fast corners."""
 
 import argparse
 

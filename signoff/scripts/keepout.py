@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""The process monitor's keep-out, clear of cells and of M1 to M4 across the levels.
-
-Each partition's own layout is moved into the top by its instance's placement
-and orientation, so a cell or wire of a bank that reaches into the keep-out is
-found as well as the top's own.
-"""
+"""The process monitor's keep-out, clear of cells and of M1 to M4 wires and pins at every level."""
 
 import argparse
 from pathlib import Path
@@ -66,19 +61,6 @@ class Level:
         return db.Region(shapes)
 
 
-def instance_names(def_path):
-    """Placement of each partition instance, read from the DEF, since KLayout keeps no names."""
-    text = Path(def_path).read_text()
-    found = {}
-    for name, master in PARTITIONS.items():
-        for line in text.splitlines():
-            words = line.split()
-            if len(words) > 2 and words[0] == "-" and words[1] == name and words[2] == master:
-                found[name] = line
-                break
-    return found
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", choices=("final", "placed"), default="final")
@@ -98,7 +80,8 @@ def main():
 
         top = Level(paths[TOP], lefs, sizes)
         dbu = top.layout.dbu
-        x0, y0, x1, y1 = Def(paths[TOP]).die
+        top_def = Def(paths[TOP])
+        x0, y0, x1, y1 = top_def.die
         centre_x = x0 + CENTRE[0] * (x1 - x0)
         centre_y = y0 + CENTRE[1] * (y1 - y0)
         half = SIZE_UM / 2
@@ -110,11 +93,10 @@ def main():
 
         # Partitions moved into the top
         placed = {}
-        for name, line in instance_names(paths[TOP]).items():
-            words = line.replace("(", " ").replace(")", " ").split()
-            at = words.index("+") + 2
-            x, y, orient = int(words[at]), int(words[at + 1]), words[at + 2]
-            placed[name] = (x, y, orient)
+        for name, master in PARTITIONS.items():
+            component = top_def.components.get(name)
+            if component and component[0] == master and component[2] is not None:
+                placed[name] = (round(component[2][0] / dbu), round(component[2][1] / dbu), component[3])
         if not results.check("partitions at the top", len(placed) == len(PARTITIONS), ", ".join(sorted(placed))):
             return
         levels = {master: Level(paths[master], kit_lefs(), sizes) for master in set(PARTITIONS.values())}
@@ -138,19 +120,18 @@ def main():
             return (region & area).merged()
 
         def describe(found):
-            return "; ".join(f"{source}: {count} shapes, first at {first}" for source, count, first in found) or "none"
+            return "; ".join(f"{source}: {count} shapes within {extent}" for source, count, extent in found) or "none"
 
         def collect(pick):
             found = []
-            hits = inside(pick(top))
-            if not hits.is_empty():
-                first = hits.bbox().to_dtype(dbu)
-                found.append((TOP, hits.count(), f"({first.left:.3f}, {first.bottom:.3f})"))
-            for name, trans in sorted(moved.items()):
-                hits = inside(pick(levels[PARTITIONS[name]]).transformed(trans))
+            sources = [(TOP, pick(top))] + [(name, pick(levels[PARTITIONS[name]]).transformed(trans))
+                                            for name, trans in sorted(moved.items())]
+            for source, region in sources:
+                hits = inside(region)
                 if not hits.is_empty():
-                    first = hits.bbox().to_dtype(dbu)
-                    found.append((name, hits.count(), f"({first.left:.3f}, {first.bottom:.3f})"))
+                    box = hits.bbox().to_dtype(dbu)
+                    found.append((source, hits.count(),
+                                  f"({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f})"))
             return found
 
         found = collect(lambda level: level.cells)

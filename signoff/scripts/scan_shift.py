@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through all eight chains of the top netlist, in the simulator.
-
-The chains are first followed through the netlists, from each scan_in pin
-through the top's flops, lockup latches and the partitions to scan_out, which
-gives each chain's length and polarity (every SDFH flop inverts). A
-pseudo-random stream is then shifted into every chain with scan_en and
-test_mode high, and each scan_out must repeat its stream exactly that many
-cycles later, with that polarity and no unknown bit.
-"""
+"""Scan shift through all eight chains of the top netlist, in the simulator."""
 
 import argparse
 import re
@@ -109,7 +101,7 @@ def main():
                 raise ValueError(f"{path} holds {module.name}, not {level}")
             modules[level] = module
 
-        # Chains as the netlists wire them
+        # Chains as the netlists wire them; every SDFH flop inverts
         expected = {}
         for chain in range(CHAINS):
             try:
@@ -147,6 +139,7 @@ def main():
         inputs = [sample[0][::-1] for sample in samples]
         outputs = [sample[1][::-1].lower() for sample in samples]
 
+        # Compare
         for chain, (length, lockups, inverted) in sorted(expected.items()):
             stream = [inputs[t][chain] for t in range(cycles)]
             seen = [outputs[t][chain] for t in range(cycles)]

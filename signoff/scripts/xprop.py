@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""No control output of the top netlist is unknown after reset, in a four-state simulation.
-
-Every register and memory starts unknown. Both resets are held for 32 clk
-cycles and released, and each output below must be 0 or 1 at every clk cycle
-from the release for 64 cycles.
-"""
+"""No control output of the top netlist is unknown after reset, in a four-state simulation."""
 
 import argparse
 import re
