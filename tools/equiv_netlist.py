@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a level's netlist for the equivalence check, with scan taken out.
-
-The reference is written without the scan outputs, so the copy loses them as
-ports too (they stay as internal nets). At the top the partitions are black
-boxes, compared at their pins. Their scan inputs are wired in the RTL straight
-from the scan ports or from the previous partition, while the layout puts the
-top's own flops and lockup latches in between. With scan_en held at 0 those
-pins reach only the partitions' shift inputs, which the partitions' own checks
-prove unused, so the copy wires them as the reference does.
-"""
+"""Copy of a level's netlist for the equivalence check, with scan taken out."""
 
 import argparse
 import re
@@ -97,6 +88,10 @@ def boxes(text, masters):
     return found
 
 
+# At the top the RTL wires each partition's scan inputs straight from the
+# pins or the previous partition, while the layout puts the top's flops and
+# lockup latches in between. With scan_en held at 0 those pins reach only the
+# partitions' shift inputs, so the copy wires them as the reference does.
 def rewire_box_inputs(netlist, reference, masters, pin):
     ref_widths = declared_widths(reference)
     ref_boxes = boxes(reference, masters)
