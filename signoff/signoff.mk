@@ -32,15 +32,16 @@ own-checks:
 	  if $(signoff_make) own-$$check OWN_STAGE=$(OWN_STAGE); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check: FAIL"; fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 equiv:
-	@status=0; \
+	@passed=0; failed=0; \
 	for level in $(EQUIV_LEVELS); do \
-	  $(signoff_make) equiv-$$level || status=1; \
+	  if $(signoff_make) equiv-$$level; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	exit $$status
+	echo "equiv: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # One whole sign-off run a level, partitions first, since the top's levels
 # check reads their verdicts. OPEN counts as passed: its misses are listed in
