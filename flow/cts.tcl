@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
   set x [expr {$x <= [$box xCenter] ? $x - $reach - [$memory_buffer getWidth] : $x + $reach}]
 
   regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
-  set buffer [odb::dbInst_create $block $memory_buffer memory_clock_$stem]
+  set buffer [odb::dbInst_create $block $memory_buffer memory_clock_buffer_$stem]
   set net [odb::dbNet_create $block memory_clock_$stem]
   [$buffer findITerm A] connect $clock_net
   [$buffer findITerm Y] connect $net
