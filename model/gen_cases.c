@@ -766,6 +766,23 @@ static void case_slots(const char *dir)
     gen_expect(g, g->m.revoke_count == 0, "no revocation");
     g->t.headers = true;
     run(g, 300);
+
+    /* an empty first header lists the message with nothing to grant */
+    close_all(g);
+    gen_expect(g, drain(g, 1000), "quiet before the empty header");
+    open_message(g, 0x0A5, 120, 50000, false);
+    wait_words(g);
+    send_header(g, 0x0A5, 0, 0);
+    x = g->edge;
+    wait_words(g);
+    run(g, 40);
+    gen_expect(g, grants_to(g, 0x0A5, x, g->edge) == 0, "no grant after an empty header");
+    send_header(g, 0x0A5, 0, 1000);
+    x = g->edge;
+    wait_words(g);
+    run(g, 12);
+    expect_grant(g, x, 0x0A5, "first header with bytes after an empty one");
+    gen_expect(g, g->grant_offset[x + 8] == 1000 + 4096, "the empty header added no bytes");
     finish(g);
 }
 
@@ -974,7 +991,7 @@ static void feed_until_pick(struct gen *g, unsigned slot, int at_least)
 static void case_collide(const char *dir)
 {
     struct gen *g = &G;
-    const unsigned m = 0x021, m2 = 0x122, fresh = 0x323, r1 = 0x125, r2 = 0x326;
+    const unsigned m = 0x021, m2 = 0x122, m3 = 0x031, fresh = 0x323, r1 = 0x125, r2 = 0x326;
     uint32_t drops;
     uint32_t revokes;
     long x;
@@ -1052,6 +1069,27 @@ static void case_collide(const char *dir)
     wait_words(g);
     run(g, 20);
     gen_expect(g, !g->m.sched.revoked[95], "a later header lifts sender 95");
+
+    /* a header, then a reopen of its slot in the next cycle */
+    open_message(g, m3, 96, 200000, false);
+    wait_words(g);
+    send_header(g, m3, 0, 5000);
+    wait_words(g);
+    run(g, 20);
+    send_header(g, m3, 5000, 500);
+    run(g, 1);
+    open_message(g, m3, 97, 300000, false);
+    wait_words(g);
+    run(g, 20);
+    send_header(g, m3, 0, 600);
+    x = g->edge;
+    wait_words(g);
+    run(g, 12);
+    expect_grant(g, x, m3, "first header after the reopen");
+    gen_expect(g, g->grant_offset[x + 8] == 600 + 4096, "the new message starts from its own bytes");
+    close_message(g, m3);
+    wait_words(g);
+    run(g, 20);
 
     /* credit returns in grant cycles */
     g->msg[r2].auto_send = true;
