@@ -9,6 +9,7 @@ all: bench
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include signoff/signoff.mk
 
 # Checks run on every landing, in about 20 minutes
 CI_DIR := $(BUILD)/ci
