@@ -41,6 +41,32 @@ static bool outstanding(const struct gen *g, unsigned slot)
     return false;
 }
 
+static int table_place(const struct gen *g, unsigned slot)
+{
+    for (int i = 0; i < OCC_TABLE; i++)
+        if (g->m.sched.table[i].valid && g->m.sched.table[i].slot == slot)
+            return i;
+    return -1;
+}
+
+/* the edge that revokes an outstanding message if it gets no more headers */
+static long silent_revoke_edge(const struct gen *g, unsigned slot)
+{
+    int place = table_place(g, slot);
+
+    if (place < 0)
+        gen_fail(g, "slot 0x%03x is not outstanding", slot);
+    return g->edge + (long)(g->m.timeout - g->m.sched.table[place].timer);
+}
+
+static long first_grant(const struct gen *g, unsigned slot, long from, long to)
+{
+    for (long e = from; e <= to && e < MAX_EDGES; e++)
+        if (g->grant_slot[e] == (long)slot)
+            return e;
+    return -1;
+}
+
 static bool pick_ahead(const struct gen *g, unsigned slot)
 {
     struct occ_pick p = peek_pick(g);
@@ -376,6 +402,225 @@ static void case_reset_both(const char *dir)
     finish(g);
 }
 
+/* Revoked messages come back through the refill after the lift. The
+   headers from sender 0 apply before their own lift, so only the refill can
+   list them again. We use sender 0 because the arrival bus rests at 0. */
+static void revoke_refill(struct gen *g)
+{
+    const unsigned lifted = 0, kept = 5;
+    /* slots at corners of the refill rotation */
+    const unsigned kept0 = 0x01C, back0 = 0x01E, back1 = 0x1F0, kept3 = 0x3A0, back3 = 0x3B0;
+    const unsigned order[5] = {kept0, back0, back1, kept3, back3};
+    long refills;
+    long x;
+    int i;
+
+    open_message(g, kept0, kept, 100000, false);
+    open_message(g, back0, lifted, 100000, false);
+    open_message(g, back1, lifted, 100000, false);
+    open_message(g, kept3, kept, 100000, false);
+    open_message(g, back3, lifted, 60000, false);
+    wait_words(g);
+    for (i = 0; i < 5; i++)
+        send_header(g, order[i], 0, 500);
+    wait_words(g);
+    run(g, 20);
+    for (i = 0; i < 5; i++)
+        gen_expect(g, table_place(g, order[i]) >= 0, "five messages outstanding");
+
+    for (i = 0; i < 1000 && !(g->m.sched.revoked[lifted] && g->m.sched.revoked[kept]); i++)
+        run(g, 1);
+    gen_expect(g, g->m.sched.revoked[lifted] && g->m.sched.revoked[kept], "senders 0 and 5 revoked");
+    run(g, 40);
+    for (i = 0; i < 5; i++)
+        gen_expect(g, g->m.bank[order[i] >> 8].pending[order[i] & 0xFF], "revoked messages pending");
+
+    /* bank 3 reads the lifting header between its two pending slots */
+    refills = g->m.stats.refill_inserts;
+    send_header(g, back3, 500, 500);
+    x = g->edge;
+    send_header(g, back0, 500, 500);
+    send_header(g, back1, 500, 500);
+    wait_words(g);
+    run(g, 40);
+    gen_expect(g, g->m.stats.refill_inserts == refills + 3, "the refill brings back sender 0");
+    gen_expect(g, first_grant(g, back3, x, g->edge) > x + 8 && first_grant(g, back0, x, g->edge) >= 0 &&
+               first_grant(g, back1, x, g->edge) >= 0, "sender 0 granted after the lift");
+
+    send_header(g, kept0, 500, 500);
+    wait_words(g);
+    run(g, 40);
+    gen_expect(g, !g->m.sched.revoked[kept], "sender 5 lifted");
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the refills");
+}
+
+/* refill of a lone pending slot in bank 0 */
+static void revoke_refill_alone(struct gen *g)
+{
+    const unsigned slot = 0x04F;
+    long x;
+    int i;
+
+    open_message(g, slot, 0, 100000, false);
+    wait_words(g);
+    send_header(g, slot, 0, 500);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, table_place(g, slot) >= 0, "0x04F outstanding");
+    for (i = 0; i < 1000 && !g->m.sched.revoked[0]; i++)
+        run(g, 1);
+    run(g, 40);
+    gen_expect(g, g->m.bank[0].pending[slot & 0xFF], "0x04F pending");
+
+    send_header(g, slot, 500, 500);
+    x = g->edge;
+    wait_words(g);
+    run(g, 40);
+    gen_expect(g, first_grant(g, slot, x + 9, g->edge) >= 0, "0x04F refilled and granted after the lift");
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the lone refill");
+}
+
+/* A lift that finds the revoked entry still listed. A header to bank 2 at
+   every edge holds off its eviction past the lift, then the eight entries
+   ahead of it complete. */
+static void revoke_lift_listed(struct gen *g)
+{
+    const unsigned owner = 7, other = 8;
+    const unsigned silent = 0x0C0, late = 0x2C8, shorter = 0x2C0;
+    long q;
+    long x;
+
+    open_message(g, silent, owner, 100000, false);
+    open_message(g, late, owner, 40000, false);
+    for (unsigned i = 0; i < 8; i++)
+        open_message(g, shorter + i, other, 4000 + 100 * i, false);
+    wait_words(g);
+    send_header(g, silent, 0, 1000);
+    wait_words(g);
+    run(g, 20);
+    send_header(g, late, 0, 1000);
+    for (unsigned i = 0; i < 8; i++)
+        send_header(g, shorter + i, 0, 1000);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, g->m.bank[2].count == 9 && g->m.bank[2].list[8].slot == (late & 0xFF),
+               "0x2C8 listed behind eight shorter messages");
+
+    q = silent_revoke_edge(g, silent);
+    gen_expect(g, q - 4 > g->edge, "time to set up before the revocation");
+    run_to(g, q - 4);
+    send_header(g, late, 1000, 500);
+    for (int i = 0; i < 3; i++)
+        send_header(g, shorter + 5, 0, 1000);
+    for (unsigned i = 0; i < 8; i++)
+        send_header(g, shorter + i, 1000, g->msg[shorter + i].length - 1000);
+    run_to(g, q + 3);
+    gen_expect(g, g->m.bank[2].list[8].slot == (late & 0xFF) && g->m.bank[2].list[8].revoked,
+               "entry 8 still listed and revoked when the lift applies");
+    x = g->edge;
+    wait_words(g);
+    run(g, 40);
+    gen_expect(g, first_grant(g, late, x, x + 14) >= 0, "the lifted entry is granted as a head");
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the listed lift");
+}
+
+/* A revoked entry is evicted at the next edge even when nothing else
+   happens in its bank. Six completions follow at once, so a late eviction
+   would leave it among the heads ahead of 0x0DA. */
+static void revoke_evict_idle(struct gen *g)
+{
+    const unsigned owner = 9, other = 13;
+    const unsigned silent = 0x1D0, first = 0x0D0, revoked = 0x0D9, behind = 0x0DA;
+    long q;
+    long x;
+
+    open_message(g, silent, owner, 100000, false);
+    for (unsigned i = 0; i < 6; i++)
+        open_message(g, first + i, other, 3000 + 100 * i, false);
+    for (unsigned i = 6; i < 9; i++)
+        open_message(g, first + i, other, 5000 + 100 * i, false);
+    open_message(g, revoked, owner, 7000, false);
+    open_message(g, behind, other, 8000, false);
+    wait_words(g);
+    send_header(g, silent, 0, 1000);
+    wait_words(g);
+    run(g, 20);
+
+    /* 0x0D6 to 0x0D8 listed by empty headers, with nothing to grant */
+    for (unsigned i = 0; i < 6; i++)
+        send_header(g, first + i, 0, 1000);
+    for (unsigned i = 6; i < 9; i++)
+        send_header(g, first + i, 0, 0);
+    send_header(g, revoked, 0, 1000);
+    send_header(g, behind, 0, 1000);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, g->m.bank[0].count == 11 && g->m.bank[0].list[9].slot == (revoked & 0xFF),
+               "0x0D9 listed at entry 9");
+
+    q = silent_revoke_edge(g, silent);
+    gen_expect(g, q - 2 > g->edge, "time to set up before the revocation");
+    run_to(g, q - 2);
+    send_header(g, first, 0, 1000);
+    run(g, 2);
+    for (unsigned i = 0; i < 6; i++)
+        send_header(g, first + i, 1000, g->msg[first + i].length - 1000);
+    run_to(g, q + 4);
+    gen_expect(g, g->m.bank[0].count == 10 && g->m.bank[0].list[9].slot == (behind & 0xFF),
+               "0x0D9 evicted at the edge after the revocation");
+    x = g->edge;
+    wait_words(g);
+    run(g, 30);
+    gen_expect(g, first_grant(g, behind, x, g->edge) == q + 13, "0x0DA granted as soon as it is a head");
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the idle eviction");
+}
+
+/* Eight outstanding at degree 8: the fed ones stay past the timeout, the
+   silent one in the last place is revoked on time, and a shorter ninth
+   takes its place at once. */
+static void revoke_full_table(struct gen *g)
+{
+    const unsigned waiting = 0x070;
+    unsigned slot[8];
+    long q;
+    long x;
+
+    for (unsigned i = 0; i < 8; i++) {
+        slot[i] = (i % 4) << 8 | (0x60 + i);
+        open_message(g, slot[i], 60 + i, 1000000 + 1000 * i, false);
+    }
+    open_message(g, waiting, 70, 500000, false);
+    wait_words(g);
+    for (unsigned i = 0; i < 8; i++) {
+        send_header(g, slot[i], 0, 500);
+        run(g, 4);
+    }
+    wait_words(g);
+    run(g, 20);
+    for (unsigned i = 0; i < 8; i++)
+        gen_expect(g, table_place(g, slot[i]) == (int)i, "table places in grant order");
+
+    q = silent_revoke_edge(g, slot[7]);
+    x = g->edge;
+    while (g->edge < q + 20) {
+        if ((g->edge - x) % 40 == 0 && g->edge < q + 10)
+            for (unsigned i = 0; i < 7; i++)
+                send_next(g, slot[i], 100);
+        if (g->edge == q - 40)
+            send_header(g, waiting, 0, 500);
+        run(g, 1);
+    }
+    gen_expect(g, g->m.revoke_count > 0 && !g->m.sched.revoked[63], "only the silent sender revoked");
+    gen_expect(g, grants_to(g, waiting, x, q) == 0, "the ninth waits while eight are outstanding");
+    gen_expect(g, first_grant(g, waiting, q, q + 3) == q + 3, "the ninth granted right after the revocation");
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the full table");
+}
+
 /* revoke: silence, the next shortest, lifts, and revoked senders that fill the list */
 
 static void case_revoke(const char *dir)
@@ -478,6 +723,14 @@ static void case_revoke(const char *dir)
     q = g->edge;
     run(g, 300);
     gen_expect(g, grants_to(g, 0x2A4, q, g->edge) > 0, "the fifth message is granted");
+
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet before the refill scenarios");
+    revoke_refill(g);
+    revoke_refill_alone(g);
+    revoke_lift_listed(g);
+    revoke_evict_idle(g);
+    revoke_full_table(g);
     finish(g);
 }
 
