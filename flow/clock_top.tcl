@@ -13,9 +13,11 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Internal tree of a partition as its timing view gives it: {min max}
-proc view_tree_delay {lib_file pin_name} {
-  set text [read [set handle [open $lib_file]]]
+# Internal tree of a partition as its timing view gives it, {min max} of
+# the rising edge at the given slew on its clock pin
+proc view_tree_delay {lib_file pin_name slew} {
+  set handle [open $lib_file]
+  set text [read $handle]
   close $handle
   set start [string first "pin(\"$pin_name\")" $text]
   if {$start < 0} {
@@ -24,12 +26,36 @@ proc view_tree_delay {lib_file pin_name} {
   set body [string range $text $start [expr {$start + 20000}]]
   set delays {}
   foreach kind {min max} {
-    if {![regexp "${kind}_clock_tree_path;.*?values\\(\"(\[-\\d.\]+)\"\\)" $body -> value]} {
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
+    if {![regexp $pattern $body -> template values]} {
       error "clock: $lib_file gives no ${kind}_clock_tree_path on $pin_name"
     }
-    lappend delays $value
+    set values [split $values ,]
+    set index [list 0]
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
+    if {$template ne "scalar" && [regexp $pattern $text -> points]} {
+      set index [split $points ,]
+    }
+    lappend delays [interpolate $index $values $slew]
   }
   return $delays
+}
+
+proc interpolate {points values at} {
+  if {[llength $points] < 2} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $points] - 1 && $at > [lindex $points $i]} {incr i} {}
+  set x0 [lindex $points $i-1]
+  set x1 [lindex $points $i]
+  set y0 [lindex $values $i-1]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($at - $x0) / double($x1 - $x0)}
+}
+
+# Slew at a pin in one scene
+proc pin_slew {pin scene} {
+  return [get_property $pin [expr {[string match *fast $scene] ? "slew_min_rise" : "slew_max_rise"}]]
 }
 
 # Clock pins of the top's own flip-flops on one clock; latches are left out
@@ -98,6 +124,19 @@ proc common_trunk {pins others} {
   return $trunks
 }
 
+# Input pin of the buffer or inverter that drives a net, empty for a port
+proc trunk_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
+        return [get_pins [$inst getName]/A]
+      }
+    }
+  }
+  return ""
+}
+
 # Put buffers in front of the pins, one round at a time, while a round
 # brings their mean latency nearer to the target. The buffers go on the
 # trunk nets given, or in front of each pin where there are none.
@@ -109,7 +148,14 @@ proc delay_to_target {trunks pins target scene cell prefix {inner 0.0}} {
     if {[llength $trunks]} {
       foreach net $trunks {
         set name ${prefix}_[incr added]
-        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -net_name ${name}_out
+        # In front of the trunk's own buffer the new one drives a single
+        # pin, so every round adds about the same delay.
+        set driver [trunk_input $net]
+        if {$driver ne ""} {
+          insert_buffer -load_pins [list $driver] -buffer_cell $cell -buffer_name $name -net_name ${name}_out
+        } else {
+          insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -net_name ${name}_out
+        }
       }
     } else {
       foreach pin $pins {
@@ -139,8 +185,9 @@ proc report_clock_window {clock scene} {
     }
     set master [[$inst getMaster] getName]
     set libs [expr {[string match *fast $scene] ? $::env(FLOW_FAST_LIBS) : $::env(FLOW_SLOW_LIBS)}]
-    lassign [view_tree_delay [lsearch -inline -glob $libs */${master}*.lib] $clock] inner_min inner_max
-    set at [pin_latency [get_pins [$inst getName]/$clock] $scene]
+    set pin [get_pins [$inst getName]/$clock]
+    lassign [view_tree_delay [lsearch -inline -glob $libs */${master}*.lib] $clock [pin_slew $pin $scene]] inner_min inner_max
+    set at [pin_latency $pin $scene]
     set low [expr {min($low, $at + $inner_min)}]
     set high [expr {max($high, $at + $inner_max)}]
     lappend lines [format "%-10s %-12s %8.1f %8.1f %8.1f" $scene [$inst getName] \

@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set master [[$inst getMaster] getName]
     set view [lsearch -inline -glob $::env(FLOW_SLOW_LIBS) */${master}*.lib]
-    lassign [view_tree_delay $view clk] inner_min inner_max
     set pin [get_pins [$inst getName]/clk]
+    lassign [view_tree_delay $view clk [pin_slew $pin $scene]] inner_min inner_max
     dict set partitions [$inst getName] [list $pin $inner_min $inner_max]
   }
 }

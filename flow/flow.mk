@@ -234,16 +234,21 @@ top_view = $(firstword $(wildcard $(FLOW_BUILD)/$(1)/$(1)_$(2).lib) $(FLOW_BUILD
 TOP_SLOW_LIBS := $(ss_libs) $(foreach p,$(TOP_PARTITIONS),$(call top_view,$(p),slow))
 TOP_FAST_LIBS := $(subst _SS_,_FF_,$(ss_libs)) $(foreach p,$(TOP_PARTITIONS),$(call top_view,$(p),fast))
 TOP_LYT := $(FLOW_PLATFORM)/KLayout/asap7.lyt
+# The memories inside the partitions have no layout, and sign-off takes them as black boxes.
+TOP_GDS_ALLOW_EMPTY := fakeregfile_*
 TOP_GDS := $(foreach f,$(FLOW_FLAVOURS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(f)_220121a.gds) \
   $(foreach p,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(p)/final.gds)
 
 TOP_VARS := $(TOP_DIR)/top_settings.txt
 $(shell mkdir -p $(TOP_DIR); \
-  vars='$(FLOW_FLAVOURS) | $(TOP_SLOW_LIBS) | $(TOP_FAST_LIBS) | $(FLOW_DONT_USE) | $(PNR_TOP_HOOK) | $(TOP_LYT)'; \
+  vars='$(FLOW_FLAVOURS) | $(TOP_SLOW_LIBS) | $(TOP_FAST_LIBS) | $(FLOW_DONT_USE) | $(PNR_TOP_HOOK) | $(TOP_LYT) | $(TOP_GDS_ALLOW_EMPTY)'; \
   [ "$$(cat $(TOP_VARS) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(TOP_VARS))
 
 TOP_STAGE_INPUTS := flow/open_top.tcl $(TOP_DIR)/stages.tcl $(TOP_VARS) $(occ_top_SDC) $(TOP_SHIFT_SDC) \
   $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(PNR_TOP_HOOK)
+
+# Other make runs may ask for the top's stages too, so each holds a lock.
+top_lock = exec 9> $(TOP_DIR)/.lock && flock 9 &&
 
 # $(1) stage script, $(2) input database, $(3) output database
 top_stage = $(call router_env,occ_top) FLOW_SLOW_LIBS="$(TOP_SLOW_LIBS)" FLOW_FAST_LIBS="$(TOP_FAST_LIBS)" \
@@ -256,30 +261,30 @@ $(TOP_DIR)/stages.tcl: flow/settings/occ_top.toml flow/stages_top.py $(TOP_VARS)
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_placed.odb flow/cts_top.tcl flow/clock_top.tcl $(TOP_STAGE_INPUTS)
 	@echo "occ_top: clock trees and repair"
-	@$(call stage_run,$(call top_stage,cts_top,$<,$@))
+	@$(top_lock) $(call stage_run,$(call top_stage,cts_top,$<,$@))
 	@grep -h '^clock:' $(TOP_DIR)/cts_top.log | sed 's/^clock/occ_top/'
 
 $(TOP_DIR)/7_global_route.odb: $(TOP_DIR)/6_cts.odb flow/global_route_top.tcl flow/clock_top.tcl $(TOP_STAGE_INPUTS)
 	@echo "occ_top: global route and repair"
-	@$(call stage_run,$(call top_stage,global_route_top,$<,$@))
+	@$(top_lock) $(call stage_run,$(call top_stage,global_route_top,$<,$@))
 	@grep -h 'GRT-9010\|GRT-9011' $(TOP_DIR)/global_route_top.log | tail -2 | sed 's/^/occ_top: /'
 
 $(TOP_DIR)/8_route.odb: $(TOP_DIR)/7_global_route.odb flow/detail_route_top.tcl $(TOP_STAGE_INPUTS)
 	@echo "occ_top: detailed route"
-	@$(call stage_run,$(call top_stage,detail_route_top,$<,$@))
-	@grep -h 'Number of violations' $(TOP_DIR)/detail_route_top.log | tail -1 | sed 's/^/occ_top: /'
+	@$(top_lock) $(call stage_run,$(call top_stage,detail_route_top,$<,$@))
+	@grep -h '^route:' $(TOP_DIR)/detail_route_top.log | sed 's/^route/occ_top/'
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/8_route.odb flow/finish_top.tcl flow/clock_top.tcl $(TOP_STAGE_INPUTS)
 	@echo "occ_top: fill, final database and timing"
-	@$(call stage_run,$(call top_stage,finish_top,$<,$@))
+	@$(top_lock) $(call stage_run,$(call top_stage,finish_top,$<,$@))
 	@tr '\n' ' ' < $(TOP_DIR)/final_summary.rpt | sed 's/^/occ_top: /;s/ $$/\n/'
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/gds_top.py $(TOP_GDS) $(call level_lefs,occ_top) $(TOP_VARS)
 	@echo "occ_top: GDS with the partitions"
-	@$(call stage_run,FLOW_LYT=$(TOP_LYT) FLOW_LEFS="$(call level_lefs,occ_top)" FLOW_DEF=$< \
-	  FLOW_GDS="$(TOP_GDS)" FLOW_OUT=$@ klayout -zz -r flow/gds_top.py > $(TOP_DIR)/gds.log 2>&1 \
+	@$(top_lock) $(call stage_run,FLOW_LYT=$(TOP_LYT) FLOW_LEFS="$(call level_lefs,occ_top)" FLOW_DEF=$< \
+	  FLOW_GDS="$(TOP_GDS)" FLOW_GDS_ALLOW_EMPTY="$(TOP_GDS_ALLOW_EMPTY)" FLOW_OUT=$@ klayout -zz -r flow/gds_top.py > $(TOP_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/gds.log; false; })
 
 doc/images/occ_top_routed.png: $(TOP_DIR)/final.gds flow/picture_top.py

@@ -37,7 +37,9 @@ missing = sorted(cell.name for cell in layout.each_cell()
                  if cell.is_ghost_cell() or (cell.name in empty and cell.is_empty()))
 missing = [name for name in missing if not any(fnmatch.fnmatchcase(name, p) for p in allowed)]
 if missing:
-    sys.exit(f"gds: no layout for {', '.join(missing)}")
+    # KLayout ends with status 0 and no message on sys.exit with a text.
+    print(f"gds: no layout for {', '.join(missing)}", flush=True)
+    sys.exit(1)
 
 layout.write(os.environ["FLOW_OUT"])
 print(f"gds: {top.name}, {layout.cells()} cells, written to {os.environ['FLOW_OUT']}")

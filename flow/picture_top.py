@@ -42,8 +42,8 @@ def wires(numbers, supply):
 
 kinds = [
     ("partitions", partitions, 0x303848, 0x8090a8),
-    ("cells", cells, 0x2a5a8a, 0x2a5a8a),
     ("mesh", wires([80, 90], True), 0x402020, 0x402020),
+    ("cells", cells, 0x4a8ada, 0x4a8ada),
     ("lower signals", wires([20, 30, 40], False), 0x40b060, 0x40b060),
     ("upper signals", wires([50, 60, 70], False), 0xe0b030, 0xe0b030),
 ]
