@@ -30,7 +30,7 @@ where each one stands and which run showed it.
        generation bit carried by headers and grant updates
        (specification, *Message bank*).
      - bench ``slots``, ``collide``
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - R2
      - Three back-to-back headers to one message: masking holds the second
        until the bank shows the first grant, so its grant comes at edge 11
@@ -40,7 +40,7 @@ where each one stands and which run showed it.
        forwarded previous pick give every slot its granted bytes at once
        (specification, *Slots and ranking*, *Pick*).
      - bench ``latency``
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - R3
      - With degree 1 an outstanding message completes or is closed, but only
        revocation freed its place, so no grant leaves until a timeout.
@@ -49,7 +49,7 @@ where each one stands and which run showed it.
        revocation; the silence timer runs only while it is outstanding
        (specification, *Outstanding table*).
      - bench ``slots``
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - R4
      - Degree falls from 8 to 2 with eight messages outstanding, and all
        eight keep getting grants.
@@ -57,7 +57,7 @@ where each one stands and which run showed it.
      - A grant needs a position below the degree and, for a new message,
        fewer than ``degree`` outstanding (specification, *Pick*).
      - bench ``degree`` and its assertion
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - R5
      - Headers at one per cycle to one bank use its read port in every
        cycle, so pending messages are never read back.
@@ -67,7 +67,7 @@ where each one stands and which run showed it.
        free read cycles, by rotation. Headers to grant-needing messages
        still read; see S5.
      - bench ``refill``
-     - open
+     - partly closed: ``refill`` passes at commit 79b9c4d; the wait under sustained headers to grant-needing messages stays open
    * - R6
      - A revoked sender holds a bank's four shortest messages, so the bank
        never offers another head.
@@ -76,7 +76,7 @@ where each one stands and which run showed it.
        them to pending and skip revoked senders on refill (specification,
        *Apply*).
      - bench ``revoke``
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - R7
      - After reset the memories hold random values, so a header to an
        unopened slot reads stale bytes and ``grant_valid`` goes unknown.
@@ -84,7 +84,7 @@ where each one stands and which run showed it.
      - The valid and fresh bits decide what is read; no memory needs
        clearing.
      - bench ``slots``, ``reset_both`` (random start); four-state run
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - R8
      - ``rst_n`` falls while a register read is acknowledged, and the
        ``reg_clk`` side captures data that reset has just cleared.
@@ -94,7 +94,7 @@ where each one stands and which run showed it.
        ``clk`` side waits for the request to drop after its reset
        (interface, *Resets*).
      - bench ``reset_clk``, ``reset_both``
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - R9
      - Banks in two rows around a 40 um spine break the 12 um channel rule,
        and a 12 um channel cannot carry the heads past the keep-out.
@@ -139,7 +139,7 @@ where each one stands and which run showed it.
        received bytes (specification, *Events and heads*,
        *Outstanding table*).
      - bench ``slots``, ``revoke``
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - S2
      - A revoked sender's messages fill a bank's list, so a longer live
        message stays pending and the bank offers nothing.
@@ -147,7 +147,7 @@ where each one stands and which run showed it.
      - Dead entries are evicted, those dead by revocation to pending, and
        refill skips revoked senders until the lift.
      - bench ``revoke``
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - S3
      - An in-flight offset of a closed message outlives the close, and the
        reopened slot is never granted.
@@ -155,14 +155,14 @@ where each one stands and which run showed it.
      - In-flight entries carry the generation and live exactly the two
        edges that a pick needs to reach the heads.
      - bench ``slots``
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - S4
      - Four opened messages that never receive data take all four heads, so
        a fifth message is never offered.
      - high
      - A message joins the list only after its first header.
      - bench ``revoke``
-     - open
+     - closed: the bench runs pass at commit 79b9c4d
    * - S5
      - Refill may leave a short message pending while longer ones are
        listed, and headers to window-sized messages at one per cycle leave
@@ -173,4 +173,34 @@ where each one stands and which run showed it.
        free read cycles only: sustained full-rate headers to grant-needing
        messages of one bank still hold the refill off.
      - bench ``refill``
+     - partly closed: ``refill`` passes at commit 79b9c4d; the wait under sustained headers to grant-needing messages stays open
+   * - W1
+     - Under the strict degree rule a stalled message that stays
+       outstanding holds every new grant back, and a sender that keeps
+       resending bytes already received restarts its timer each time, so it
+       is never revoked (found while the reference model was brought up to
+       the strict rule).
+     - medium
+     - None yet. Restarting the timer only on headers that raise the
+       received bytes would bound it; the workload run closes stalled
+       messages after 1,500 cycles instead.
+     - bench ``workload``
+     - open
+   * - W2
+     - The generation is one bit, so two opens of one slot within the four
+       edges of a header's pipeline bring the old generation back, and a
+       header of the first message can apply to the third.
+     - low
+     - None yet. It needs two opens of one slot within four cycles. No test
+       exercises it, and the bank and the reference model were seen to
+       differ in that case (the bank keeps the fields that its header read).
+     - none
+     - open
+   * - W3
+     - Register reads of ``SENDER_RECEIVED`` and ``SENDER_LAST`` can be
+       held off for as long as full-rate headers from distinct senders keep
+       both merge buffer entries busy.
+     - low
+     - None; the specification states the bound in those terms.
+     - bench ``regs`` (reads at quiet points compared exactly)
      - open
