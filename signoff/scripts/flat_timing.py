@@ -45,6 +45,10 @@ def main():
                 for line in open(f"{prefix}.txt"):
                     check, value = line.split()
                     slacks[check] = float(value)
+                missing = slacks.get("unannotated")
+                results.check(f"parasitics {name}", missing == 0,
+                              f"{'no figure' if missing is None else int(missing)} loaded nets without parasitics, "
+                              f"listed in {prefix}_unannotated.txt")
                 for check in ("setup", "hold"):
                     if check not in slacks:
                         results.fail(f"{check} {name}", f"no figure in {prefix}.txt")
