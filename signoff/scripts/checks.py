@@ -215,10 +215,11 @@ def flat_sources(stage, netlists, spefs, folder, router, results):
                 if not results.need(f"{level} placed database", database):
                     return None
                 pattern = str(folder / f"{level}_placed.spef")
+                env = {"FLAT_THREADS": os.environ.get("OWN_THREADS", "4"),
+                       "FLAT_LIBS": " ".join(map(str, kit_libs("SS"))), "FLAT_DB": str(database),
+                       "FLAT_PLATFORM": str(PLATFORM), "FLAT_SPEF_OUT": pattern}
                 code, text = run_tool(f"{router} {SCRIPTS / 'placed_parasitics.tcl'}", folder / f"{level}_spef.log",
-                                      600, env={"FLAT_THREADS": os.environ.get("OWN_THREADS", "4"), "FLAT_LIBS": " ".join(map(str, kit_libs("SS"))),
-                                                "FLAT_DB": str(database), "FLAT_PLATFORM": str(PLATFORM),
-                                                "FLAT_SPEF_OUT": pattern})
+                                      600, env=env)
                 if code != 0 or not Path(pattern).is_file():
                     results.fail(f"{level} estimated parasitics", text if code is None else
                                  f"the router stopped with {code}, see {folder / (level + '_spef.log')}")

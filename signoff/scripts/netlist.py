@@ -3,7 +3,7 @@
 import re
 from pathlib import Path
 
-from checks import PLATFORM
+from checks import PLATFORM, ROOT
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 LOCKUP = re.compile(r"^D[HL]Lx\d")
@@ -151,3 +151,11 @@ def cell_models(folder):
                 parts.append(f"module {empty}_ASAP7_75t_{flavour};\nendmodule")
     target.write_text("\n\n".join(parts) + "\n")
     return target
+
+
+def simulation_files(folder, netlists, bench):
+    """File list of a netlist simulation: cell models, the memory's model, the netlists and the testbench."""
+    files = Path(folder) / "files.f"
+    sources = [cell_models(folder), ROOT / "rtl" / "macros" / "fakeregfile_128x64.sv", *netlists, bench]
+    files.write_text("\n".join(str(path) for path in sources) + "\n")
+    return files

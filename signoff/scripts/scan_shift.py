@@ -8,7 +8,7 @@ from pathlib import Path
 
 from checks import (LEVELS, PARTITIONS, SCRIPTS, TOP, Results, guarded, level_file, own_folder, run_tool,
                     tool_command)
-from netlist import BUFFER, INVERTER, LOCKUP, SCAN_FLOP, Module, cell_models
+from netlist import BUFFER, INVERTER, LOCKUP, SCAN_FLOP, Module, simulation_files
 
 CHAINS = 8
 EXTRA_CYCLES = 200
@@ -122,10 +122,7 @@ def main():
             return
 
         # Shift
-        files = folder / "files.f"
-        files.write_text("\n".join(str(path) for path in [cell_models(folder), SCRIPTS.parent.parent / "rtl" / "macros" /
-                                                            "fakeregfile_128x64.sv", *paths.values(),
-                                                            SCRIPTS / "scan_shift_tb.sv"]) + "\n")
+        files = simulation_files(folder, paths.values(), SCRIPTS / "scan_shift_tb.sv")
         cycles = max(length for length, _, _ in expected.values()) + EXTRA_CYCLES
         command = simulator.format(top="scan_shift_tb", files=files) + f" +cycles={cycles}"
         code, text = run_tool(command, folder / "simulation.log", args.timeout)

@@ -6,7 +6,7 @@ import re
 from pathlib import Path
 
 from checks import LEVELS, SCRIPTS, Results, guarded, level_file, own_folder, run_tool, tool_command
-from netlist import cell_models
+from netlist import simulation_files
 
 OUTPUTS = ("hdr_ready", "hqm_ready", "grant_valid", "reg_ack")
 RESET_CYCLES = 32
@@ -27,9 +27,7 @@ def main():
         paths = [Path(overrides.get(level, level_file(level, "netlist", args.stage))) for level in LEVELS]
         if not results.need("netlists", *paths):
             return
-        files = folder / "files.f"
-        files.write_text("\n".join(str(path) for path in [cell_models(folder), SCRIPTS.parent.parent / "rtl" / "macros" /
-                                                            "fakeregfile_128x64.sv", *paths, SCRIPTS / "xprop_tb.sv"]) + "\n")
+        files = simulation_files(folder, paths, SCRIPTS / "xprop_tb.sv")
         code, text = run_tool(simulator.format(top="xprop_tb", files=files), folder / "simulation.log", args.timeout)
         if code != 0 or "XPROP DONE" not in (text or ""):
             results.fail("simulation", text if code is None else f"stopped with {code}, see {folder / 'simulation.log'}")
