@@ -20,12 +20,14 @@ sdc = ["constraints/occ_top.shift.sdc"]
 name = "occ_bank"
 lef = "build/flow/occ_bank/occ_bank.lef"
 gds = "build/flow/occ_bank/final.gds"
+report = "build/signoff_runs/occ_bank/report.json"
 lib = { slow = "build/flow/occ_bank/occ_bank_slow.lib", typical = "build/flow/occ_bank/occ_bank_typical.lib", fast = "build/flow/occ_bank/occ_bank_fast.lib" }
 
 [[macro]]
 name = "occ_sched"
 lef = "build/flow/occ_sched/occ_sched.lef"
 gds = "build/flow/occ_sched/final.gds"
+report = "build/signoff_runs/occ_sched/report.json"
 lib = { slow = "build/flow/occ_sched/occ_sched_slow.lib", typical = "build/flow/occ_sched/occ_sched_typical.lib", fast = "build/flow/occ_sched/occ_sched_fast.lib" }
 
 # memories inside the partitions
