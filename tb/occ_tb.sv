@@ -346,11 +346,9 @@ module occ_tb;
     end
   endtask
 
-  // Reading of one grant against one message; empty when it obeys every rule. Once the message is closed,
-  // the updates of its last grants are dropped, so a grant still in flight may repeat the previous offset.
-  function automatic string grant_rule_error(input int id, input int i, input int sender, input int offset);
+  // Reading of one grant against one message; empty when it obeys every rule.
+  function automatic string grant_rule_error(input int id, input int sender, input int offset);
     int floor_bytes;
-    bit closed;
     if (sender != m_sender[id]) begin
       return $sformatf("sender %0d, but slot opened for sender %0d", sender, m_sender[id]);
     end
@@ -358,8 +356,7 @@ module occ_tb;
       return $sformatf("offset %0d beyond length %0d", offset, m_length[id]);
     end
     floor_bytes = max_int(min_int(m_window_at_open[id], m_length[id]), m_grant_cert[id]);
-    closed = m_end_edge[id] < i;
-    if (offset < floor_bytes || (offset == floor_bytes && !closed)) begin
+    if (offset <= floor_bytes) begin
       return $sformatf("offset %0d does not exceed granted bytes %0d", offset, floor_bytes);
     end
     if (offset - m_max_end[id] > cfg_high(1)) begin
@@ -448,7 +445,7 @@ module occ_tb;
     pick_sender = sender;
     pick_cert = -1;
     pick_any_n = 0;
-    exact_error = (exact >= 0) ? grant_rule_error(exact, i, sender, offset) : "no message open in the slot";
+    exact_error = (exact >= 0) ? grant_rule_error(exact, sender, offset) : "no message open in the slot";
 
     if (exact_error == "") begin
       pick_cert = exact;
@@ -459,7 +456,7 @@ module occ_tb;
     end
 
     for (int k = 0; k < loose_n; k++) begin
-      error = grant_rule_error(loose[k], i, sender, offset);
+      error = grant_rule_error(loose[k], sender, offset);
       if (error == "") begin
         pick_any[pick_any_n] = loose[k];
         pick_any_n++;
@@ -489,7 +486,6 @@ module occ_tb;
     int revoke_list [TRACK_MAX];
     int revoke_n;
     int outstanding;
-    bit was_possible;
 
     x = i - 2;
     if (x < 0) return;
@@ -521,11 +517,9 @@ module occ_tb;
     credits = max_int(after_first, after_second);
 
     // step 1: the pick
-    was_possible = 1'b0;
     if (pick_valid && pick_cert >= 0) begin
       id = pick_cert;
       sender = m_sender[id];
-      was_possible = m_possible[id];
       if (!m_possible[id]) begin
         track_add(id);
         m_quiet_lo[id] = x;
@@ -598,8 +592,9 @@ module occ_tb;
       end
     end
 
-    // degree after a grant that brought a new message in
-    if (pick_valid && pick_cert >= 0 && !was_possible && degree >= 1 && degree <= 8) begin
+    // Degree after every grant, also one to a message already outstanding. Only held messages are
+    // counted, because the others may already have left the table.
+    if (pick_valid && degree >= 1 && degree <= 8) begin
       outstanding = 0;
       for (int k = 0; k < track_n; k++) begin
         id = track_id[k];
