@@ -54,10 +54,12 @@ where each one stands and which run showed it.
      - Degree falls from 8 to 2 with eight messages outstanding, and all
        eight keep getting grants.
      - high
-     - A grant needs a position below the degree and, for a new message,
-       fewer than ``degree`` outstanding (specification, *Pick*).
-     - bench ``degree`` and its assertion
-     - closed: the bench runs pass at commit 79b9c4d
+     - A grant needs a position below the degree and must leave at most
+       ``degree`` messages outstanding, so after the degree falls no grant
+       leaves until enough messages have finished (specification, *Pick*).
+     - bench ``degree`` and its assertion on every grant
+     - closed: the bench passes at commit d292231, whose assertion fails on
+       an RTL copy that grants outstanding messages at any degree
    * - R5
      - Headers at one per cycle to one bank use its read port in every
        cycle, so pending messages are never read back.
