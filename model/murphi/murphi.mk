@@ -1,0 +1,58 @@
+# Protocol models in Murphi, checked with rumur
+
+MURPHI_DIR := model/murphi
+MURPHI_BUILD := $(BUILD)/murphi
+MURPHI_THREADS ?= 2
+MURPHI_TIMEOUT ?= 300
+RUMUR_FLAGS := --threads $(MURPHI_THREADS) --deadlock-detection stuck \
+	--set-capacity 1073741824 --pack-state off --quiet
+MURPHI_CC := gcc -O2 -mcx16
+
+# Each run is a model with some of its constants overridden.
+MURPHI_RUNS := messages_three messages_five messages_abort
+
+messages_three_MODEL := messages
+messages_three_SET := NETWORK=1
+messages_five_MODEL := messages
+messages_five_SET := SLOTS=5 DEPTH=3 ONE_SHOT=true FIRST_WAVE=2 NETWORK=1 DEGREE_MIN=2 TIMEOUT=0
+messages_abort_MODEL := messages
+messages_abort_SET := ABORTS=true NETWORK=1 DEGREE_MIN=2 TIMEOUT=0
+
+pipeline_main_MODEL := pipeline
+pipeline_main_SET := HOST_GAP=3
+pipeline_reopen_MODEL := pipeline
+pipeline_reopen_SET := REOPEN=true
+pipeline_refill_MODEL := pipeline
+pipeline_refill_SET := SLOTS=4 DEPTH=3
+
+.PHONY: model model-clean
+model: $(foreach run,$(MURPHI_RUNS),$(MURPHI_BUILD)/$(run).log)
+	@for run in $(MURPHI_RUNS); do \
+	  printf '%-18s %s\n' $$run "$$(grep -E '^[[:space:]]+[0-9]+ states' $(MURPHI_BUILD)/$$run.log | tr -s ' \t' ' ')"; \
+	done
+
+# Constants are overridden by rewriting their line, so a model keeps each
+# constant on a line of its own.
+$(MURPHI_BUILD)/%.m: $(MURPHI_DIR)/murphi.mk
+	@mkdir -p $(MURPHI_BUILD)
+	sed -e '' $(foreach kv,$($*_SET),-e 's/^  $(firstword $(subst =, ,$(kv))): .*;/  $(subst =,: ,$(kv));/') \
+	  $(MURPHI_DIR)/$($*_MODEL).m > $@
+
+$(MURPHI_BUILD)/%.c: $(MURPHI_BUILD)/%.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MURPHI_BUILD)/%.bin: $(MURPHI_BUILD)/%.c
+	$(MURPHI_CC) -o $@ $< -lpthread
+
+# The verifier exits non-zero on a violation, and the log keeps its trace.
+$(MURPHI_BUILD)/%.log: $(MURPHI_BUILD)/%.bin
+	timeout $(MURPHI_TIMEOUT) $< > $@.tmp 2>&1 || { tail -n 40 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+.PRECIOUS: $(MURPHI_BUILD)/%.m $(MURPHI_BUILD)/%.c $(MURPHI_BUILD)/%.bin
+
+.SECONDEXPANSION:
+$(foreach run,$(MURPHI_RUNS),$(MURPHI_BUILD)/$(run).m): $$(MURPHI_DIR)/$$($$(basename $$(notdir $$@))_MODEL).m
+
+model-clean:
+	rm -rf $(MURPHI_BUILD)
