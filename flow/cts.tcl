@@ -56,6 +56,29 @@ foreach inst [$block getInsts] {
   incr memory_buffers
 }
 puts "cts: $memory_buffers memory clock buffers"
+
+# Every output gets a buffer of its own that drives nothing but the port.
+# The chain's last flop drives a scan output together with its functional
+# loads, and repair may hang more logic on a port's net, so the port nets are
+# kept from the repair.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [$driver getName]] || [llength [$net getITerms]] > 1} {
+    set buffer [insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_buffer -net_name port_net]
+    set net [$bterm getNet]
+  }
+  $net setDoNotTouch 1
+}
 detailed_placement
 
 estimate_parasitics -placement
@@ -74,7 +97,7 @@ stage_summary $out_dir/cts_tree.rpt
 # The functional constraints hold scan_en by case analysis, which keeps the
 # repair away from it unless asked, and it loads every flop.
 repair_design -case_ports
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_remap
 repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement

@@ -93,21 +93,23 @@ $(FLOW_BUILD)/$(1)/1_floorplan.odb: $(FLOW_BUILD)/$(1)/plan.tcl $(FLOW_BUILD)/$(
 	@echo "$(1): floorplan"
 	@$$(call stage_run,$(call router_stage,$(1),floorplan,-,$$@))
 
-$(FLOW_BUILD)/$(1)/2_pdn.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl flow/open.tcl $(call level_vars,$(1))
+$(FLOW_BUILD)/$(1)/2_pdn.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl flow/open.tcl $(call level_vars,$(1)) \
+    $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): power grid"
 	@$$(call stage_run,$(call router_stage,$(1),pdn,$$<,$$@))
 
-$(FLOW_BUILD)/$(1)/3_scan.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb flow/scan_swap.tcl $(call level_vars,$(1))
+$(FLOW_BUILD)/$(1)/3_scan.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb flow/scan_swap.tcl $(call level_vars,$(1)) \
+    $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): scan flops"
 	@$$(call stage_run,$(call router_stage,$(1),scan_swap,$$<,$$@))
 
 $(FLOW_BUILD)/$(1)/4_global_place.odb: $(FLOW_BUILD)/$(1)/3_scan.odb flow/global_place.tcl $($(1)_SDC) \
-    $(call level_vars,$(1))
+    $(call level_vars,$(1)) $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): global placement"
 	@$$(call stage_run,$(call router_stage,$(1),global_place,$$<,$$@))
 
 $(FLOW_BUILD)/$(1)/5_placed.odb: $(FLOW_BUILD)/$(1)/4_global_place.odb flow/scan_stitch.tcl flow/scan.py \
-    $(call level_vars,$(1))
+    $(call level_vars,$(1)) $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): scan chains and placed timing"
 	@$$(call stage_run,$(call router_stage,$(1),scan_stitch,$$<,$$@))
 	@cat $$(@D)/placed_summary.rpt | tr '\n' ' ' | sed 's/^/$(1): /;s/ $$$$/\n/'
@@ -170,39 +172,45 @@ summary_line = tr '\n' ' ' < $(1) | sed 's/^/$(2): /;s/ $$/\n/'
 
 define partition_rules
 $(FLOW_BUILD)/$(1)/6_cts.odb: $(FLOW_BUILD)/$(1)/5_placed.odb flow/cts.tcl flow/open_corners.tcl flow/summary.tcl \
-    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1)) \
+    $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): clock tree and repair"
 	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),cts,$$<,$$@,slow fast,cts))
 	@$$(call summary_line,$(FLOW_BUILD)/$(1)/cts_summary.rpt,$(1))
 
 $(FLOW_BUILD)/$(1)/7_global_route.odb: $(FLOW_BUILD)/$(1)/6_cts.odb flow/global_route.tcl flow/open_corners.tcl \
-    flow/summary.tcl $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+    flow/summary.tcl $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1)) \
+    $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): global route and repair"
 	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),global_route,$$<,$$@,slow fast,global_route))
 	@$$(call summary_line,$(FLOW_BUILD)/$(1)/global_route_summary.rpt,$(1))
 
 $(FLOW_BUILD)/$(1)/8_route.odb: $(FLOW_BUILD)/$(1)/7_global_route.odb flow/detail_route.tcl flow/open_corners.tcl \
-    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1)) \
+    $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): detailed route"
 	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),detail_route,$$<,$$@,slow fast,detail_route))
 	@grep -h 'violations' $(FLOW_BUILD)/$(1)/detail_route.log | tail -1 | sed 's/^/$(1): /'
 
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/8_route.odb flow/final.tcl flow/open_corners.tcl flow/summary.tcl \
-    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1)) \
+    $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): fill, final database and timing"
 	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),final,$$<,$$@,slow fast,final))
 	@$$(call summary_line,$(FLOW_BUILD)/$(1)/final_summary.rpt,$(1))
 
 $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v: $(FLOW_BUILD)/$(1)/final.odb
 
-$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/gds.py $(call level_vars,$(1)) $(call partition_vars,$(1))
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/gds.py $(call level_vars,$(1)) $(call partition_vars,$(1)) \
+    $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): GDS"
 	@$(call level_lock,$(1)) $$(call stage_run,FLOW_LEVEL=$(1) FLOW_DEF=$$< FLOW_GDS=$$@ FLOW_LYT=$(FLOW_LYT) \
 	  FLOW_LEFS="$(call level_lefs,$(1))" FLOW_CELL_GDS="$(CELL_GDS)" FLOW_GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
 	  klayout -zz -r flow/gds.py > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/gds.log; false; })
 
 $(FLOW_BUILD)/$(1)/$(1)_slow.lib: $(FLOW_BUILD)/$(1)/final.odb flow/views.tcl flow/open_corners.tcl \
-    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1)) \
+    $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): abstract and slow view"
 	@$(call level_lock,$(1)) $$(call stage_run,FLOW_ABSTRACT=$(FLOW_BUILD)/$(1)/$(1).lef \
 	  $(call corner_stage,$(1),views,$$<,$$@,slow,views_slow))
@@ -210,7 +218,8 @@ $(FLOW_BUILD)/$(1)/$(1)_slow.lib: $(FLOW_BUILD)/$(1)/final.odb flow/views.tcl fl
 $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/$(1)_slow.lib
 
 $(FLOW_BUILD)/$(1)/$(1)_%.lib: $(FLOW_BUILD)/$(1)/final.odb flow/views.tcl flow/open_corners.tcl \
-    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1))
+    $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1)) \
+    $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): $$* view"
 	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),views,$$<,$$@,$$*,views_$$*))
 

@@ -10,6 +10,19 @@ set_wire_rc -clock -layer M5
 # comes too close to the memory's wide M4 obstruction. An M5 keep-out over
 # each pin column, reaching 30 nm into the memory, makes it leave the pin
 # on M4 first.
+set m5_straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend m5_straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -35,7 +48,24 @@ foreach inst [$block getInsts] {
   } else {
     set x0 [expr {$x0 - $reach}]
   }
-  odb::dbObstruction_create $block [$tech findLayer M5] $x0 $y0 $x1 $y1
+
+  # The settings put the M5 straps clear of the pin columns. Should one come
+  # close after a resize, the keep-out gives way by the wide-metal spacing.
+  set gap [expr {round(0.072 * $dbu)}]
+  foreach strap $m5_straps {
+    lassign $strap strap_x0 strap_x1
+    if {$strap_x1 + $gap <= $x0 || $strap_x0 - $gap >= $x1} {
+      continue
+    }
+    if {$strap_x0 - $x0 >= $x1 - $strap_x1} {
+      set x1 [expr {$strap_x0 - $gap}]
+    } else {
+      set x0 [expr {$strap_x1 + $gap}]
+    }
+  }
+  if {$x1 > $x0} {
+    odb::dbObstruction_create $block [$tech findLayer M5] $x0 $y0 $x1 $y1
+  }
 }
 
 # The stage stops on overflow, so that no detailed route starts from it.
@@ -45,8 +75,8 @@ stage_summary $out_dir/global_route_before_repair.rpt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 6
+repair_timing -setup -setup_margin 0 -skip_remap
+repair_timing -hold -hold_margin 14
 detailed_placement
 check_placement
 global_route -end_incremental
