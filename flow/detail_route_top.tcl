@@ -11,13 +11,17 @@ proc violations {report} {
   return $count
 }
 
+# Wires on M1 stay within the cells' pins, since a route that widens M1
+# beside a cell's V0 breaks the deck's rule V0.M1.AUX.3.
+lassign [split $plan_signal_layers -] bottom_layer top_layer
+set report $out_dir/route_drc.rpt
+set layers [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+detailed_route -output_drc $report {*}$layers -verbose 1
+
 # A call that leaves a few knots is taken up again from its wires, which
 # mostly opens them.
-set top_layer [lindex [split $plan_signal_layers -] end]
-set report $out_dir/route_drc.rpt
-detailed_route -output_drc $report -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
 for {set call 1} {$call < 3 && [violations $report] > 0} {incr call} {
-  detailed_route -output_drc $report -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+  detailed_route -output_drc $report {*}$layers -verbose 1
 }
 puts "route: [violations $report] violations left"
 
