@@ -201,10 +201,11 @@ $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/8_route.odb flow/final.tcl flow
 
 $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v: $(FLOW_BUILD)/$(1)/final.odb
 
-$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/gds.py $(call level_vars,$(1)) $(call partition_vars,$(1)) \
-    $(FLOW_BUILD)/$(1)/plan.tcl
+# The DEF comes with the final database, whose rule make follows for it.
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def flow/gds.py \
+    $(call level_vars,$(1)) $(call partition_vars,$(1))
 	@echo "$(1): GDS"
-	@$(call level_lock,$(1)) $$(call stage_run,FLOW_LEVEL=$(1) FLOW_DEF=$$< FLOW_GDS=$$@ FLOW_LYT=$(FLOW_LYT) \
+	@$(call level_lock,$(1)) $$(call stage_run,FLOW_LEVEL=$(1) FLOW_DEF=$(FLOW_BUILD)/$(1)/final.def FLOW_GDS=$$@ FLOW_LYT=$(FLOW_LYT) \
 	  FLOW_LEFS="$(call level_lefs,$(1))" FLOW_CELL_GDS="$(CELL_GDS)" FLOW_GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
 	  klayout -zz -r flow/gds.py > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/gds.log; false; })
 
