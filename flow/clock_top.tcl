@@ -69,47 +69,38 @@ proc flop_clock_pins {clock} {
   return $pins
 }
 
+# Nets from a pin back to the clock source, through buffers and inverters
+proc source_path {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set path {}
+  while {$net ne "NULL"} {
+    lappend path $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $path
+}
+
 # Net that reaches every pin given and none of the others, nearest the
 # clock source; the pins' own nets if there is no such net.
 proc common_trunk {pins others} {
-  set reach {}
-  foreach pin $pins {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set path {}
-    while {$net ne "NULL"} {
-      lappend path $net
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    lappend reach $path
-  }
   set blocked {}
   foreach pin $others {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    while {$net ne "NULL"} {
+    foreach net [source_path $pin] {
       dict set blocked $net 1
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
     }
   }
   set trunks {}
-  foreach path $reach {
+  foreach pin $pins {
+    set path [source_path $pin]
     set best [lindex $path 0]
     foreach net $path {
       if {[dict exists $blocked $net]} {

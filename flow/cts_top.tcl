@@ -75,6 +75,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $stage_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $stage_hold_margin
+set_placement_padding -global -left $stage_padding -right $stage_padding
 detailed_placement
 check_placement
 
@@ -89,6 +90,9 @@ close $report
 set report $out_dir/cts_timing.rpt
 file delete $report
 foreach scene {func_slow func_fast shift_slow shift_fast} {
+  set handle [open $report a]
+  puts $handle "Scene $scene"
+  close $handle
   report_clock_latency -include_internal_latency -digits 1 -scenes $scene >> $report
   report_checks -path_delay min_max -scenes $scene -group_path_count 3 -fields {slew capacitance} -digits 1 >> $report
 }

@@ -30,6 +30,9 @@ close $report
 set report $out_dir/final_timing.rpt
 file delete $report
 foreach scene {func_slow func_fast shift_slow shift_fast} {
+  set handle [open $report a]
+  puts $handle "Scene $scene"
+  close $handle
   report_checks -path_delay min_max -scenes $scene -group_path_count 5 -fields {slew capacitance} -digits 1 >> $report
 }
 report_worst_slack -max -digits 1 >> $report

@@ -25,6 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $stage_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $stage_hold_margin
+set_placement_padding -global -left $stage_padding -right $stage_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 check_placement
@@ -40,6 +41,9 @@ close $report
 set report $out_dir/route_timing.rpt
 file delete $report
 foreach scene {func_slow func_fast shift_slow shift_fast} {
+  set handle [open $report a]
+  puts $handle "Scene $scene"
+  close $handle
   report_checks -path_delay min_max -scenes $scene -group_path_count 3 -fields {slew capacitance} -digits 1 >> $report
 }
 report_worst_slack -max -digits 1 >> $report

@@ -16,12 +16,13 @@ def main():
 
     settings = load_settings("occ_top")
     try:
-        clock, repair, route, fill = (settings[key] for key in ("clock", "repair", "route", "fill"))
+        legalize, clock, repair, route, fill = (settings[key] for key in ("legalize", "clock", "repair", "route", "fill"))
     except KeyError as missing:
         sys.exit(f"stages: flow/settings/occ_top.toml has no [{missing.args[0]}]")
     cells = [f"{cell}_ASAP7_75t_{flavour}" for cell in fill["cells"] for flavour in args.flavours.split()]
     lines = [
         "# stages of occ_top after placement, written by flow/stages_top.py",
+        f"set stage_padding {legalize['padding']}",
         f"set stage_max_skew {clock['max_skew']}",
         f"set stage_delay_cell {clock['delay_cell']}",
         f"set stage_setup_margin {repair['setup_margin']}",
