@@ -621,6 +621,90 @@ static void revoke_full_table(struct gen *g)
     gen_expect(g, drain(g, 600), "quiet after the full table");
 }
 
+/* Refills that walk the search tree of every bank. Sender 0x10A has
+   bit 8 set, which the lifting header must carry to the scheduler. Credits
+   are held while the seven other messages get their first header, so they
+   are listed but never granted and have headroom once they come back. */
+static void revoke_refill_tree(struct gen *g)
+{
+    const unsigned owner = 0x10A, other = 0x031;
+    const unsigned silent = 0x0C8, dummy = 0x0E0;
+    /* Ascending length, so the slots that a wrong search would bring back
+       late are granted first. The last comes back with 1000 bytes to go,
+       which is less than WINDOW. */
+    const unsigned waiting[7] = {0x169, 0x27C, 0x388, 0x3B8, 0x1A2, 0x223, 0x364};
+    long x;
+    int i;
+
+    /* 0x364 opened a second time, so its generation bit is 0 again */
+    open_message(g, waiting[6], owner, 2500, false);
+    wait_words(g);
+    close_message(g, waiting[6]);
+    wait_words(g);
+
+    g->t.credit_hold = true;
+    open_message(g, silent, owner, 100000, false);
+    open_message(g, dummy, other, 1000000, false);
+    for (i = 0; i < 6; i++)
+        open_message(g, waiting[i], owner, 20000 + 1000 * i, false);
+    open_message(g, waiting[6], owner, 2500, false);
+    wait_words(g);
+    send_header(g, silent, 0, 500);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, table_place(g, silent) >= 0, "0x0C8 outstanding");
+
+    /* spend the credits on another sender */
+    for (i = 0; i < 40 && g->m.sched.credits > 0; i++) {
+        send_next(g, dummy, 100);
+        run(g, 8);
+    }
+    gen_expect(g, g->m.sched.credits == 0, "credits spent");
+    close_message(g, dummy);
+    wait_words(g);
+    for (i = 0; i < 6; i++)
+        send_header(g, waiting[i], 0, 500);
+    send_header(g, waiting[6], 0, 1500);
+    wait_words(g);
+    run(g, 20);
+    for (i = 0; i < 7; i++)
+        gen_expect(g, table_place(g, waiting[i]) < 0, "listed without a grant");
+
+    for (i = 0; i < 1000 && !g->m.sched.revoked[owner]; i++)
+        run(g, 1);
+    gen_expect(g, g->m.sched.revoked[owner], "sender 0x10A revoked");
+    run(g, 40);
+    gen_expect(g, g->m.bank[0].pending[silent & 0xFF], "0x0C8 pending");
+    for (i = 0; i < 7; i++)
+        gen_expect(g, g->m.bank[waiting[i] >> 8].pending[waiting[i] & 0xFF], "revoked messages pending");
+    g->t.credit_hold = false;
+    run(g, 60);
+
+    send_header(g, silent, 500, 500);
+    x = g->edge;
+    wait_words(g);
+    run(g, 60);
+    gen_expect(g, !g->m.sched.revoked[owner], "sender 0x10A lifted");
+    gen_expect(g, first_grant(g, silent, x + 9, g->edge) >= 0, "0x0C8 granted after the lift");
+    for (i = 0; i < 7; i++)
+        gen_expect(g, first_grant(g, waiting[i], x, g->edge) >= 0, "each refilled message granted");
+
+    /* Revoked once more, all granted up to their limits. Only 0x364 gets
+       a header, which lifts the sender and leaves nothing to grant. */
+    for (i = 0; i < 1000 && !g->m.sched.revoked[owner]; i++)
+        run(g, 1);
+    gen_expect(g, g->m.sched.revoked[owner], "sender 0x10A revoked again");
+    run(g, 40);
+    send_header(g, waiting[6], 1500, 500);
+    x = g->edge;
+    wait_words(g);
+    run(g, 60);
+    gen_expect(g, !g->m.sched.revoked[owner], "sender 0x10A lifted again");
+    gen_expect(g, grants_to(g, waiting[6], x, g->edge) == 0, "no grant beyond the end of 0x364");
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the tree refills");
+}
+
 /* revoke: silence, the next shortest, lifts, and revoked senders that fill the list */
 
 static void case_revoke(const char *dir)
@@ -731,6 +815,7 @@ static void case_revoke(const char *dir)
     revoke_lift_listed(g);
     revoke_evict_idle(g);
     revoke_full_table(g);
+    revoke_refill_tree(g);
     finish(g);
 }
 
