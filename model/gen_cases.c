@@ -705,6 +705,41 @@ static void revoke_refill_tree(struct gen *g)
     gen_expect(g, drain(g, 600), "quiet after the tree refills");
 }
 
+/* Slot 0x2FF turns pending by revocation while its bank has nothing to
+   read, so the refill search was empty at the two edges before. The memory
+   still holds the read of 0x2F1 from then, and none of it may list 0x2FF. */
+static void revoke_evict_last_slot(struct gen *g)
+{
+    const unsigned silent = 0x2FF, other = 0x2F1;
+    long x;
+
+    open_message(g, silent, 0x150, 100000, false);
+    open_message(g, other, 0x151, 100000, false);
+    wait_words(g);
+    send_header(g, silent, 0, 500);
+    wait_words(g);
+    run(g, 100);
+    send_header(g, other, 0, 500);
+    wait_words(g);
+    run(g, 20);
+    send_header(g, other, 500, 500);
+    wait_words(g);
+    run(g, 20);
+
+    run_to_revoke(g, 1000);
+    gen_expect(g, g->m.sched.revoked[0x150] && !g->m.sched.revoked[0x151], "sender 0x150 revoked first");
+    run(g, 20);
+    gen_expect(g, g->m.bank[2].pending[silent & 0xFF] && g->m.bank[2].count == 1, "0x2FF pending");
+
+    send_header(g, silent, 500, 500);
+    x = g->edge;
+    wait_words(g);
+    run(g, 40);
+    gen_expect(g, first_grant(g, silent, x + 9, g->edge) >= 0, "0x2FF refilled and granted after the lift");
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the last-slot eviction");
+}
+
 /* revoke: silence, the next shortest, lifts, and revoked senders that fill the list */
 
 static void case_revoke(const char *dir)
@@ -816,6 +851,7 @@ static void case_revoke(const char *dir)
     revoke_evict_idle(g);
     revoke_full_table(g);
     revoke_refill_tree(g);
+    revoke_evict_last_slot(g);
     finish(g);
 }
 
