@@ -1,5 +1,6 @@
 # Protocol models in Murphi, checked with rumur
 
+BUILD ?= build
 MURPHI_DIR := model/murphi
 MURPHI_BUILD := $(BUILD)/murphi
 MURPHI_THREADS ?= 2
@@ -9,7 +10,8 @@ RUMUR_FLAGS := --threads $(MURPHI_THREADS) --deadlock-detection stuck \
 MURPHI_CC := gcc -O2 -mcx16
 
 # Each run is a model with some of its constants overridden.
-MURPHI_RUNS := messages_three messages_five messages_abort
+MURPHI_RUNS := messages_three messages_five messages_abort \
+	pipeline_window pipeline_grants pipeline_list pipeline_revoke pipeline_reopen
 
 messages_three_MODEL := messages
 messages_three_SET := NETWORK=1
@@ -18,12 +20,17 @@ messages_five_SET := SLOTS=5 DEPTH=3 ONE_SHOT=true FIRST_WAVE=2 NETWORK=1 DEGREE
 messages_abort_MODEL := messages
 messages_abort_SET := ABORTS=true NETWORK=1 DEGREE_MIN=2 TIMEOUT=0
 
-pipeline_main_MODEL := pipeline
-pipeline_main_SET := HOST_GAP=3
+pipeline_window_MODEL := pipeline
+pipeline_window_SET := SLOTS=1 WINDOW=2 LENGTH_MIN=3 LENGTH_MAX=4 OPENS=2 REVOKES=1
+pipeline_grants_MODEL := pipeline
+pipeline_grants_SET := SLOTS=2 OPENS=1 REVOKES=1 GREEDY_CREDITS=true
+pipeline_list_MODEL := pipeline
+pipeline_list_SET := OPENS=1 FIXED_LENGTHS=true GREEDY_CREDITS=true DEGREE_MIN=2 TIMEOUT=0
+pipeline_revoke_MODEL := pipeline
+pipeline_revoke_SET := SLOTS=2 SENDERS=1 OPENS=1 REVOKES=1 GREEDY_CREDITS=true DEGREE_MIN=2
 pipeline_reopen_MODEL := pipeline
-pipeline_reopen_SET := REOPEN=true
-pipeline_refill_MODEL := pipeline
-pipeline_refill_SET := SLOTS=4 DEPTH=3
+pipeline_reopen_SET := SLOTS=2 REOPEN=true OPENS=3 TIMEOUT=0 GREEDY_CREDITS=true DEGREE_MIN=2 \
+	CREDITS=1 HOST_GAP=6 FIXED_LENGTHS=true
 
 .PHONY: model model-clean
 model: $(foreach run,$(MURPHI_RUNS),$(MURPHI_BUILD)/$(run).log)
