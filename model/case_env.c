@@ -452,7 +452,7 @@ int reg_read(struct gen *g, unsigned addr)
     /* the last header's stamp is known to a few cycles only */
     if (addr == OCC_REG_SENDER_LAST) {
         uint32_t stamp = g->m.sender_stamp[g->m.sender_sel];
-        if (((stamp + 8) >> 10) != ((stamp >= 8 ? stamp - 8 : 0) >> 10))
+        if (!g->stamp_exact && ((stamp + 8) >> 10) != ((stamp >= 8 ? stamp - 8 : 0) >> 10))
             a->no_compare = true;
     }
     return g->accesses - 1;

@@ -153,6 +153,7 @@ struct gen {
     struct note grant_note[MAX_NOTES];
     int grant_notes;
     struct traffic t;
+    bool stamp_exact;       /* no reset since the start, stamps compared exactly */
 
     /* observations */
     long accepted_headers;

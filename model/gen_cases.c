@@ -740,6 +740,44 @@ static void revoke_evict_last_slot(struct gen *g)
     gen_expect(g, drain(g, 600), "quiet after the last-slot eviction");
 }
 
+/* Eight silent messages, one in each table place, are revoked in turn,
+   and each revocation lets one of eight shorter waiting messages in. */
+static void revoke_every_place(struct gen *g)
+{
+    unsigned silent[8], waiting[8];
+    long x;
+
+    for (unsigned i = 0; i < 8; i++) {
+        silent[i] = (i % 4) << 8 | (0x90 + i);
+        waiting[i] = (i % 4) << 8 | (0xA0 + i);
+        open_message(g, silent[i], 0x60 + i, 800000 + 1000 * i, false);
+        open_message(g, waiting[i], 0x70 + i, 400000 + 1000 * i, false);
+    }
+    wait_words(g);
+    for (unsigned i = 0; i < 8; i++) {
+        send_header(g, silent[i], 0, 500);
+        run(g, 5);
+    }
+    wait_words(g);
+    run(g, 20);
+    for (unsigned i = 0; i < 8; i++)
+        gen_expect(g, table_place(g, silent[i]) == (int)i, "one silent message in each place");
+    for (unsigned i = 0; i < 8; i++)
+        send_header(g, waiting[i], 0, 500);
+    wait_words(g);
+
+    x = g->edge;
+    for (int i = 0; i < 1000 && !g->m.sched.revoked[0x67]; i++)
+        run(g, 1);
+    run(g, 20);
+    for (unsigned i = 0; i < 8; i++) {
+        gen_expect(g, g->m.sched.revoked[0x60 + i], "every silent sender revoked");
+        gen_expect(g, first_grant(g, waiting[i], x, g->edge) >= 0, "every waiting message granted");
+    }
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the revocations in every place");
+}
+
 /* revoke: silence, the next shortest, lifts, and revoked senders that fill the list */
 
 static void case_revoke(const char *dir)
@@ -852,6 +890,7 @@ static void case_revoke(const char *dir)
     revoke_full_table(g);
     revoke_refill_tree(g);
     revoke_evict_last_slot(g);
+    revoke_every_place(g);
     finish(g);
 }
 
@@ -1216,6 +1255,35 @@ static void case_refill(const char *dir)
     finish(g);
 }
 
+/* Headers from twelve senders at consecutive edges across a step of the
+   arrival stamp, which counts 1024 edges from the reset. */
+static void stamp_step(struct gen *g)
+{
+    const unsigned slot = 0x006, first = 400;
+    bool straddle = false;
+
+    open_message(g, slot, first, 100000, false);
+    wait_words(g);
+    while ((g->m.cycle_count & 1023) != 1016)
+        run(g, 1);
+    for (unsigned i = 0; i < 12; i++)
+        send_header_as(g, slot, first + i, 100 * i, 100);
+    wait_words(g);
+    run(g, 20);
+    for (unsigned i = 0; i < 12; i++)
+        straddle |= (g->m.sender_stamp[first + i] & 1023) < 4;
+    gen_expect(g, straddle, "a header just after the stamp steps");
+    close_all(g);
+    gen_expect(g, drain(g, 1000), "quiet after the stamp step");
+    g->stamp_exact = true;
+    for (unsigned i = 0; i < 12; i++) {
+        reg_wait(g);
+        reg_write(g, OCC_REG_SENDER_SEL, first + i);
+        reg_read_quiet(g, OCC_REG_SENDER_LAST);
+    }
+    g->stamp_exact = false;
+}
+
 /* regs: every register, under traffic and at quiet points */
 
 static const unsigned register_map[] = {
@@ -1346,6 +1414,7 @@ static void case_regs(const char *dir)
     gen_expect(g, drain(g, 3000), "regs drains at the end");
     reg_read_quiet(g, OCC_REG_DEGREE);
     sender_reads(g, 3, true);
+    stamp_step(g);
     finish(g);
 }
 
