@@ -742,7 +742,7 @@ static void revoke_evict_last_slot(struct gen *g)
 
 /* Eight silent messages, one in each table place, are revoked in turn,
    and each revocation lets one of eight shorter waiting messages in. */
-static void revoke_every_place(struct gen *g)
+static void revoke_every_place(struct gen *g, unsigned silent_sender, unsigned waiting_sender)
 {
     unsigned silent[8], waiting[8];
     long x;
@@ -750,8 +750,8 @@ static void revoke_every_place(struct gen *g)
     for (unsigned i = 0; i < 8; i++) {
         silent[i] = (i % 4) << 8 | (0x90 + i);
         waiting[i] = (i % 4) << 8 | (0xA0 + i);
-        open_message(g, silent[i], 0x60 + i, 800000 + 1000 * i, false);
-        open_message(g, waiting[i], 0x70 + i, 400000 + 1000 * i, false);
+        open_message(g, silent[i], silent_sender + i, 800000 + 1000 * i, false);
+        open_message(g, waiting[i], waiting_sender + i, 400000 + 1000 * i, false);
     }
     wait_words(g);
     for (unsigned i = 0; i < 8; i++) {
@@ -767,15 +767,59 @@ static void revoke_every_place(struct gen *g)
     wait_words(g);
 
     x = g->edge;
-    for (int i = 0; i < 1000 && !g->m.sched.revoked[0x67]; i++)
+    for (long i = 0; i < 4L * g->m.timeout && !g->m.sched.revoked[silent_sender + 7]; i++)
         run(g, 1);
     run(g, 20);
     for (unsigned i = 0; i < 8; i++) {
-        gen_expect(g, g->m.sched.revoked[0x60 + i], "every silent sender revoked");
+        gen_expect(g, g->m.sched.revoked[silent_sender + i], "every silent sender revoked");
         gen_expect(g, first_grant(g, waiting[i], x, g->edge) >= 0, "every waiting message granted");
     }
     close_all(g);
     gen_expect(g, drain(g, 600), "quiet after the revocations in every place");
+}
+
+/* Sender 0x5B's two waiting messages are bank 0's heads 1 and 3, behind
+   heads without headroom, when its silent message is revoked. Eight are
+   outstanding until then, so the place that the revocation frees must not
+   go to either of them in the edges before the bank drops them. */
+static void revoke_recent_heads(struct gen *g)
+{
+    const unsigned owner = 0x5B;
+    const unsigned first = 0x1B0, head0 = 0x0B0, head1 = 0x0B1, head2 = 0x0B2, head3 = 0x0B3;
+    unsigned silent[8] = {first, head0, head2, 0x1B4, 0x2B4, 0x2B5, 0x3B4, 0x3B5};
+    unsigned sender[8] = {owner, 0x5C, 0x5D, 0x5E, 0x5F, 0x61, 0x62, 0x63};
+    long q;
+
+    open_message(g, head1, owner, 150000, false);
+    open_message(g, head3, owner, 250000, false);
+    open_message(g, head0, sender[1], 100000, false);
+    open_message(g, head2, sender[2], 200000, false);
+    open_message(g, first, owner, 300000, false);
+    for (unsigned i = 3; i < 8; i++)
+        open_message(g, silent[i], sender[i], 300000 + 1000 * i, false);
+    wait_words(g);
+    for (unsigned i = 0; i < 8; i++) {
+        send_header(g, silent[i], 0, 500);
+        run(g, 5);
+    }
+    wait_words(g);
+    run(g, 20);
+    for (unsigned i = 0; i < 8; i++)
+        gen_expect(g, table_place(g, silent[i]) == (int)i, "eight outstanding, 0x1B0 first");
+    send_header(g, head1, 0, 500);
+    send_header(g, head3, 0, 500);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, g->m.bank[0].list[1].slot == (head1 & 0xFF) && g->m.bank[0].list[3].slot == (head3 & 0xFF),
+               "0x0B1 and 0x0B3 are bank 0's heads 1 and 3");
+
+    q = run_to_revoke(g, 1000);
+    gen_expect(g, g->m.sched.revoked[owner], "sender 0x5B revoked first");
+    run(g, 20);
+    gen_expect(g, grants_to(g, head1, q, g->edge) == 0 && grants_to(g, head3, q, g->edge) == 0,
+               "no grant to the revoked sender's heads");
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the revoked heads");
 }
 
 /* revoke: silence, the next shortest, lifts, and revoked senders that fill the list */
@@ -890,7 +934,14 @@ static void case_revoke(const char *dir)
     revoke_full_table(g);
     revoke_refill_tree(g);
     revoke_evict_last_slot(g);
-    revoke_every_place(g);
+    revoke_every_place(g, 0x60, 0x70);
+    revoke_recent_heads(g);
+
+    /* a timeout whose last count before expiry has bit 10 set */
+    reg_wait(g);
+    reg_write(g, OCC_REG_TIMEOUT, 1100);
+    run_to(g, g->quiet_until);
+    revoke_every_place(g, 0xC0, 0xD0);
     finish(g);
 }
 
