@@ -193,11 +193,11 @@ where each one stands and which run showed it.
        edges of a header's pipeline bring the old generation back, and a
        header of the first message can apply to the third.
      - low
-     - None yet. It needs two opens of one slot within four cycles. No test
-       exercises it, and the bank and the reference model were seen to
-       differ in that case (the bank keeps the fields that its header read).
-     - none
-     - open
+     - The interface now requires six cycles between two host words to one
+       slot. The pipeline model passes its reopen run with that gap and
+       fails below it (see M3).
+     - protocol model ``pipeline_reopen``
+     - closed by the interface rule; no bench run breaks it
    * - W3
      - Register reads of ``SENDER_RECEIVED`` and ``SENDER_LAST`` can be
        held off for as long as full-rate headers from distinct senders keep
@@ -206,3 +206,41 @@ where each one stands and which run showed it.
      - None; the specification states the bound in those terms.
      - bench ``regs`` (reads at quiet points compared exactly)
      - open
+   * - M1
+     - A message's first header applies while its sender is revoked in the
+       bank. Read literally, the candidate then needed no grants, so it was
+       neither listed nor pending, and after the lift nothing read it again
+       (pipeline model, finding "revoked sender's first header is lost").
+     - high
+     - The specification now marks such a candidate pending whatever its
+       sender's state. The reference model and the RTL already did.
+     - bench ``revoke`` (lift brings pending messages back);
+       ``pipeline_revoke``
+     - closed: the model passes, and the bench passes at commit d292231
+   * - M2
+     - A refill read already in flight finds its message inserted by the
+       read before it, and marking it pending again lets a later refill
+       insert it twice; the second entry misses the grant update and offers
+       the same offset again.
+     - high
+     - A refill candidate whose pending bit is clear is dropped (written
+       into the specification); the reference model and the RTL already did.
+     - ``pipeline_list``; bench ``refill``
+     - closed: the model passes, and the bench passes at commit d292231
+   * - M3
+     - Three opens of one slot within a few cycles bring the one-bit
+       generation back, so a header or a grant of the first message reaches
+       the third.
+     - medium
+     - The host leaves six cycles between host words to one slot (interface,
+       *Messages*).
+     - ``pipeline_reopen`` with the six-cycle gap
+     - closed by the interface rule
+   * - M4
+     - A grant update dropped at a close while the entry stays live lets
+       the head offer the same offset again (also seen in the refill vectors).
+     - high
+     - The entry takes every update of its own generation (specification,
+       *Apply*).
+     - ``pipeline_reopen``; bench ``refill``, ``collide``
+     - closed: the bench passes at commit d292231

@@ -268,7 +268,10 @@ the unscheduled window, ``min(WINDOW, length)``. A message whose length is at
 most ``WINDOW`` at its open needs no grant, and the block never grants it.
 A header to a closed slot is dropped and counted in ``DROP_COUNT``. An open
 of an open slot starts a new message in it. A close of a closed slot does
-nothing but remove any state left in the scheduler.
+nothing but remove any state left in the scheduler. The host queue manager
+must leave at least six cycles between two host words to one slot, because
+the slot's generation is one bit and a header or grant still in flight
+must not meet a generation that has come round again.
 
 Each accepted header to an open slot raises the message's received bytes to
 ``min(max(received, end), length)``, so repeated or reordered packets never

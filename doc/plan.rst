@@ -380,8 +380,11 @@ position if an entry is free, or in place of the last entry if its remaining
 bytes are strictly fewer than that entry's; the displaced entry is marked
 pending if it is live or dead by revocation alone. A pending bit is set only
 while the message's slot is open with its generation. A candidate that is not
-inserted but open, unfinished and in need of grants is marked pending
-(it may already be), and a complete one has its pending bit cleared. An
+inserted but open, unfinished and not a no-grant message is marked pending
+(it may already be), also when its sender is revoked, and a complete one
+has its pending bit cleared. A refill candidate whose pending bit is
+already clear (an earlier read has inserted it) is dropped and never marked
+again. An
 inserted candidate's pending bit is cleared. A
 refill candidate that loses step 5 to a header or an eviction stays pending.
 
