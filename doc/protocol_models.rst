@@ -148,6 +148,12 @@ covers every ``TIMEOUT`` from 1 up.
      - 2, 3 or 4
      - 1 to 2, 2
      - two opens, one revocation; back-to-back grants to one message
+   * - ``pipeline_degree``
+     - 2, 2
+     - 2, 3 or 4
+     - 1 to 2, 2 returned at once
+     - one open each, no revocation; the degree falls while both messages
+       are outstanding and can still take grants
    * - ``pipeline_grants``
      - 2, 2
      - 1, 2 or 3
@@ -230,9 +236,9 @@ Findings
 
 Each scenario below is for bank 0 with ``WINDOW`` = *W* bytes, 16 credits,
 and headers written as (slot, sender, offset, count). Edges are numbered
-from the first transfer. Each finding has a constant in the pipeline model
-that selects the specification as written, so that the trace can be
-reproduced, as shown in `Running`_.
+from the first transfer. Each fault has a constant in the pipeline model
+that brings the faulty rule back, so that its trace can be reproduced as
+shown in `Running`_.
 
 **Revoked sender's first header is lost** (``PEND_REVOKED = false``). The
 specification defines "needs grants" to include "its sender is not revoked
@@ -293,13 +299,14 @@ offset 2\ *W*. Broken: a second grant with the same offset (picked at edge
 shorter than slot 0's, so the scenario opens ``SORT_DEPTH`` such messages
 with one header each before slot 0.
 
-**Grant update dropped at a close** (``ENTRY_UPDATE = false``). At the
-apply edge a grant update is checked against the slot flops, which already
-show host words two edges later than the list does. After a close or a
-reopen the update is dropped, but the message's list entry stays live until
-the host word reaches the list, and the in-flight table has forgotten the
-pick by then. We apply the update to the entry that still holds the slot
-and generation, and gate only the memory write with the flops.
+**Grant update dropped at a close** (``ENTRY_UPDATE = false``). This
+fault was in an earlier issue of the specification, which checked the
+grant update against the slot flops alone. The flops already show host words
+two edges later than the list does, so after a close or a reopen the update
+was dropped while the message's entry stayed live, and the in-flight table
+had already let go of the pick. The current rule, which updates the entry
+that still holds the slot and generation, passes. The scenario stays as a
+regression test.
 
 .. list-table:: Scenario
    :header-rows: 1
@@ -313,8 +320,16 @@ and generation, and gate only the memory write with the flops.
    * - 8
      - close slot 0 (the grant for slot 0 is picked at this edge)
 
-The check: exactly one grant to slot 0. Broken: a second grant with offset
-2\ *W*, picked at edge 12. "Offset exceeds the granted bytes" fails.
+The check: exactly one grant to slot 0. With the earlier rule a second grant
+with offset 2\ *W* is picked at edge 12, and "offset exceeds the granted
+bytes" fails.
+
+The strict degree rule of the current issue (after a grant at most
+``degree`` messages are outstanding, even after the degree falls) is checked
+in ``pipeline_degree``, where a window of two units lets an outstanding
+message take another grant. With the earlier rule, which let any
+outstanding message ranked below the degree be granted, the model breaks
+rule 4 of the interface within 2 seconds.
 
 **One generation bit wraps** (``HOST_GAP`` below 6). Three opens of one slot
 within a few edges bring the generation back to the first message's value
@@ -368,14 +383,10 @@ Decisions
 
 The specification left these open, and the models take the reading given.
 
-* Every hit is the header's structural change, even where the entry stays
-  in place, so no eviction or refill happens at that edge.
-* A candidate that is not inserted because it is complete clears its
-  pending bit.
 * The in-flight table and the forwarded pick match a slot by bank, message
   slot and generation, not by the slot's position among the 16.
 * The outstanding table matches arrival and close events by message slot
-  alone, as specified, and a new message takes its lowest free position.
+  alone, as specified.
 * The refill chooses from the pending flops as they stand and records the
   generation that the slot has with the same edge's host word forwarded.
 * A close of a closed slot still sends a close event.
@@ -412,25 +423,29 @@ gives the traces above.
      - 61 s
    * - ``messages_five``
      - 286,700
-     - 30 s
+     - 29 s
    * - ``messages_abort``
      - 1,109,536
      - 41 s
    * - ``pipeline_window``
      - 58,815
      - 9 s
+   * - ``pipeline_degree``
+     - 133,275
+     - 29 s
    * - ``pipeline_grants``
      - 210,253
-     - 48 s
+     - 44 s
    * - ``pipeline_list``
      - 192,479
      - 53 s
    * - ``pipeline_revoke``
      - 285,852
-     - 32 s
+     - 35 s
    * - ``pipeline_reopen``
      - 424,674
-     - 15 s
+     - 14 s
 
-With compiling, the message model takes about 2.5 minutes and the pipeline
-model about 3.5 minutes.
+With compiling, the message model takes about 2.6 minutes and the pipeline
+model about 4.2 minutes, 7.2 minutes in all. Times vary by some tens of
+percent with the load on the machine.

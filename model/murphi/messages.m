@@ -521,7 +521,7 @@ begin
   s := list[g].slot;
   return limit(s) > block[s].granted
          & position(g) < degree
-         & (block[s].outstanding | outstanding_count() < degree);
+         & ((block[s].outstanding & outstanding_count() <= degree) | outstanding_count() < degree);
 end;
 
 function first_eligible(): count_t;

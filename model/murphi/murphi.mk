@@ -11,7 +11,7 @@ MURPHI_CC := gcc -O2 -mcx16
 
 # Each run is a model with some of its constants overridden.
 MURPHI_RUNS := messages_three messages_five messages_abort \
-	pipeline_window pipeline_grants pipeline_list pipeline_revoke pipeline_reopen
+	pipeline_window pipeline_degree pipeline_grants pipeline_list pipeline_revoke pipeline_reopen
 
 messages_three_MODEL := messages
 messages_three_SET := NETWORK=1
@@ -22,6 +22,8 @@ messages_abort_SET := ABORTS=true NETWORK=1 DEGREE_MIN=2 TIMEOUT=0
 
 pipeline_window_MODEL := pipeline
 pipeline_window_SET := SLOTS=1 WINDOW=2 LENGTH_MIN=3 LENGTH_MAX=4 OPENS=2 REVOKES=1
+pipeline_degree_MODEL := pipeline
+pipeline_degree_SET := SLOTS=2 WINDOW=2 LENGTH_MIN=3 LENGTH_MAX=4 OPENS=1 TIMEOUT=0 GREEDY_CREDITS=true
 pipeline_grants_MODEL := pipeline
 pipeline_grants_SET := SLOTS=2 OPENS=1 REVOKES=1 GREEDY_CREDITS=true
 pipeline_list_MODEL := pipeline

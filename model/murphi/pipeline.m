@@ -432,7 +432,7 @@ begin
         headroom := headroom & loaded[j].limit > pick1.offset;
       end;
       if headroom & loaded[j].position < degree
-         & (table_holds(loaded[j].slot) | table_count() < degree) then
+         & ((table_holds(loaded[j].slot) & table_count() <= degree) | table_count() < degree) then
         if best = HEADS then
           best := j;
         elsif loaded[j].position < loaded[best].position then
@@ -1253,8 +1253,8 @@ liveness "messages can complete"
 
 
 -- scenarios that must be reached
-cover "an entry is displaced"
-  exists s: slot_t do flops[s].valid & flops[s].pending end;
+cover "a message is pending"
+  (SLOTS <= DEPTH & TIMEOUT = 0) | exists s: slot_t do flops[s].valid & flops[s].pending end;
 
 cover "a sender is revoked"
   TIMEOUT = 0 | exists n: sender_t do revoked[n] end;
@@ -1263,4 +1263,4 @@ cover "a grant is picked back to back"
   WINDOW = 1 | CREDITS = 1 | pick1.valid & pick2.valid & pick1.slot = pick2.slot & pick1.id = pick2.id;
 
 cover "the refill reads a slot"
-  stage3_fill.valid;
+  (SLOTS <= DEPTH & TIMEOUT = 0) | stage3_fill.valid;
