@@ -822,6 +822,42 @@ static void revoke_recent_heads(struct gen *g)
     gen_expect(g, drain(g, 600), "quiet after the revoked heads");
 }
 
+/* A sender that overruns its grant: the header that ends the message
+   reaches the table at the edge that picks the same message again for the
+   header before it. The message is bank 2's head 3, behind three granted
+   ones, and leaves the table at that edge, so its silence afterwards
+   revokes nobody. */
+static void revoke_overrun_at_pick(struct gen *g)
+{
+    const unsigned slot = 0x2C4, sender = 0x1C4;
+    uint32_t revokes;
+
+    open_message(g, slot, sender, 6000, false);
+    for (unsigned i = 0; i < 3; i++)
+        open_message(g, 0x2C0 + i, 0x1C0 + i, 3000 + 500 * i, false);
+    wait_words(g);
+    for (unsigned i = 0; i < 3; i++)
+        send_header(g, 0x2C0 + i, 0, 500);
+    send_header(g, slot, 0, 500);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, table_place(g, slot) >= 0 && g->m.bank[2].list[3].slot == (slot & 0xFF),
+               "0x2C4 outstanding as bank 2's head 3");
+    send_header(g, slot, 500, 100);
+    send_header(g, slot, 600, 5400);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, table_place(g, slot) < 0, "0x2C4 complete and gone from the table");
+    for (unsigned i = 0; i < 3; i++)
+        close_message(g, 0x2C0 + i);
+    wait_words(g);
+    revokes = g->m.revoke_count;
+    run(g, g->m.timeout + 50);
+    gen_expect(g, g->m.revoke_count == revokes, "no revocation after the overrun");
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the overrun");
+}
+
 /* revoke: silence, the next shortest, lifts, and revoked senders that fill the list */
 
 static void case_revoke(const char *dir)
@@ -942,6 +978,7 @@ static void case_revoke(const char *dir)
     reg_write(g, OCC_REG_TIMEOUT, 1100);
     run_to(g, g->quiet_until);
     revoke_every_place(g, 0xC0, 0xD0);
+    revoke_overrun_at_pick(g);
     finish(g);
 }
 
