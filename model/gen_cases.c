@@ -1415,6 +1415,33 @@ static void sender_reads(struct gen *g, unsigned sender, bool quiet)
     }
 }
 
+/* Full-rate traffic from senders 300 to 330, whose totals live in the upper
+   memory of each pair, with reads of their totals during it and after it. */
+static void upper_senders(struct gen *g)
+{
+    int read = 0;
+
+    regs_traffic(g);
+    g->t.sender_low = 300;
+    g->t.sender_high = 330;
+    for (unsigned i = 0; i < 6; i++) {
+        run(g, 100);
+        sender_reads(g, 300 + 5 * i, false);
+    }
+    close_all(g);
+    gen_expect(g, drain(g, 3000), "quiet after the upper senders");
+    for (unsigned s = 300; s <= 330 && read < 6; s++) {
+        if (g->m.sender_granted[s] == 0)
+            continue;
+        reg_wait(g);
+        reg_write(g, OCC_REG_SENDER_SEL, s);
+        reg_read_quiet(g, OCC_REG_SENDER_GRANTED);
+        reg_read_quiet(g, OCC_REG_SENDER_RECEIVED);
+        read++;
+    }
+    gen_expect(g, read == 6, "six upper senders granted");
+}
+
 static void write_and_read(struct gen *g, unsigned addr, uint32_t data, bool read_back)
 {
     reg_wait(g);
@@ -1503,6 +1530,7 @@ static void case_regs(const char *dir)
     reg_read_quiet(g, OCC_REG_DEGREE);
     sender_reads(g, 3, true);
     stamp_step(g);
+    upper_senders(g);
     finish(g);
 }
 
