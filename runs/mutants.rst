@@ -96,16 +96,17 @@ there.
    * - ``occ_sched``
      - all modules
      - 24 of 30 (80%)
-     - 29 of 30 (97%)
+     - 30 of 30 (100%)
    * - ``occ_sched``
      - control logic
      - 16 of 20 (80%)
-     - 16 of 20 (80%)
+     - 17 of 20 (85%)
 
-Both columns on the right come from ``signoff run --only bench,mutants
--j 6`` at commit 0c07ee9 (bank 174 s and scheduler 187 s for the mutants,
-about 50 s each for the bench). The draws were the same as in the first
-runs. The twelve runs take 4.6 s together in Verilator.
+The right-hand column comes from ``signoff run --only bench,mutants -j 6``,
+at commit 271cf06 for the bank and 4080633 for the scheduler (about 3
+minutes for the mutants and 50 s for the bench in each). The draws were
+the same as in the first runs. The twelve runs take 4.9 s together in
+Verilator.
 
 The new scenarios, all in the revoke run unless noted:
 
@@ -130,6 +131,13 @@ The new scenarios, all in the revoke run unless noted:
   1 and 3, behind heads without headroom, with eight messages
   outstanding. No grant may go to them in the edges before the bank drops
   them.
+- A sender overruns its grant: the header that ends its message reaches
+  the table at the edge that picks the same message again, as bank 2's
+  head 3. The message must leave the table there, so its silence revokes
+  nobody.
+- In the regs run, full-rate traffic from senders 300 to 330 is read
+  during and after it, since until now only totals of senders below 256
+  were read.
 - In the regs run, twelve senders send one header each at consecutive
   edges across a step of the 1024-edge arrival stamp, and their
   ``SENDER_LAST`` is compared exactly. The generator otherwise leaves a
@@ -156,16 +164,12 @@ The survivors that remain:
      - equivalent: the compare changes only for a pointer of 120 or 121
        with bit 1 set, and neither has it
    * - ``occ_sched``
-     - 5
-     - read enable of the granted totals of senders 256 to 511 inverted
-     - not traced yet; a quiet read of sender 400's totals after twelve
-       grants did not expose it
-   * - ``occ_sched``
      - 95
      - a merge buffer entry takes the sender of every update
      - shows only when a register read of the sender totals parks an
        update in the merge buffer, and the edge at which a read lands is
-       not fixed across the crossing
+       not fixed across the crossing, so the reads under traffic in the
+       regs run did not reach it
    * - ``occ_sched``
      - 98
      - the selected sender loads at every edge, not only on a request
@@ -175,8 +179,3 @@ The survivors that remain:
      - 102
      - the fresh flag of merge buffer entry 0 is kept on a forward
      - as for 95, needs a parked update
-   * - ``occ_sched``
-     - 107
-     - a picked message never completes at the edge of its own pick
-     - needs an arrival that reaches the new limit at the edge where the
-       same outstanding message is picked again; not built yet
