@@ -7,8 +7,8 @@ scheduler is trusted. Both follow the *Basella-OCC specification* and the
 *Basella-OCC interface*, at the smallest sizes at which requests collide. We
 check them with rumur, an explicit-state checker that turns a model into a
 C program, and ``make model`` builds and runs every configuration outside
-CI. The findings below have been turned into directed test scenarios and
-questions on the specification.
+CI. Each fault that they found is written below as a directed test
+scenario.
 
 Message model
 -------------
@@ -158,7 +158,7 @@ covers every ``TIMEOUT`` from 1 up.
      - 2, 2
      - 1, 2 or 3
      - 1 to 2, 2 returned at once
-     - one open each, one revocation
+     - one open each, one revocation, no liveness check
    * - ``pipeline_list``
      - 3, 2
      - 1, slot 0 of 3, others 2
@@ -173,17 +173,23 @@ covers every ``TIMEOUT`` from 1 up.
      - 2, 2
      - 1, slot 0 of 3, slot 1 of 2
      - 2, 1 returned at once
-     - opens of open slots and aborts, three opens each, host words at
-       least 6 edges apart, no revocation
+     - opens of open slots and aborts, three opens each, host words to one
+       slot at least 6 edges apart, no revocation
 
-The runs were cut so that the whole model stays within five minutes. Three
-slots with a revocation did not finish in that time, so revocation is
-checked with two slots only (``pipeline_revoke`` shares one sender between
-them). Three slots with free lengths and four slots with a list of three
-did not finish either, so where a run has three slots each slot keeps one
-length, and the list is two deep in every run. "Returned at once" means the transmit scheduler returns every
-credit at the first edge it can. The reopen run needs host words at least
-six edges apart (see the generation finding below).
+The runs were cut so that each model stays within five minutes. Three slots
+with a revocation had passed 7 million states after four minutes without
+finishing, so revocation is checked with two slots only (``pipeline_revoke``
+shares one sender between them). Four slots with a list of three (5 million
+states in four minutes) and three slots with free lengths did not finish
+either, so where a run has three slots each slot keeps one length, and the
+list is two deep in every run. The liveness check takes most of the
+time of a small run, so ``pipeline_grants`` leaves it out (``PROGRESS``),
+since ``pipeline_revoke`` and ``pipeline_degree`` check progress after a
+revocation and after the degree falls. "Returned at once" means the
+transmit scheduler returns every credit at the first edge it can, and only
+``pipeline_window`` lets it hold credits back. The reopen run keeps the
+interface's six cycles between host words to one slot (see the generation
+finding below).
 
 Checks
 ------
@@ -224,7 +230,7 @@ Checks
      - at the apply edge, by ghost identity
    * - every open message can complete
      - liveness, with no deadlock
-     - liveness (not in the reopen run)
+     - liveness (not in the grants and reopen runs)
 
 Rumur checks liveness as "from every reachable state some path reaches the
 goal". That finds a message that can never get a grant, but not one that a
@@ -234,21 +240,22 @@ refill never finds a free read cycle.
 Findings
 --------
 
-Each scenario below is for bank 0 with ``WINDOW`` = *W* bytes, 16 credits,
-and headers written as (slot, sender, offset, count). Edges are numbered
+The models found faults in earlier issues of the specification, and every
+one of them has since been settled there. The scenarios stay as regression
+tests. Each is for bank 0 with ``WINDOW`` = *W* bytes and 16 credits, with
+headers written as (slot, sender, offset, count), and edges are numbered
 from the first transfer. Each fault has a constant in the pipeline model
-that brings the faulty rule back, so that its trace can be reproduced as
+that brings the earlier rule back, so that its trace can be reproduced as
 shown in `Running`_.
 
 **Revoked sender's first header is lost** (``PEND_REVOKED = false``). The
 specification defines "needs grants" to include "its sender is not revoked
-in the bank's copy", and marks a candidate pending only if it is "in need of
-grants". A first header that applies while its sender is revoked in the
-bank is then neither inserted nor pending, and once the header's lift
-arrives nothing reads the message again. Its sender has sent its
-unscheduled window and waits for a grant forever. We read "in need of
-grants" here, and for the received-bytes write, without the revocation
-term.
+in the bank's copy", and it used to mark a candidate pending only if it was
+"in need of grants". A first header that applies while its sender is
+revoked in the bank was then neither inserted nor pending, and once the
+header's lift arrived nothing read the message again. Its sender has sent
+its unscheduled window and waits for a grant forever. Such a candidate is
+now marked pending whatever its sender's state.
 
 .. list-table:: Scenario with ``TIMEOUT`` = 3
    :header-rows: 1
@@ -270,11 +277,11 @@ a grant with offset 2\ *W* soon after the lift. Broken: "no message lost".
 **Refill marks a listed message pending** (``DROP_CLEARED_REFILL =
 false``). The refill reads a pending message in every free read cycle. When
 one read inserts it, the next read, already in flight, finds its pending
-bit clear, is not inserted, and "a candidate that is not inserted but open,
-unfinished and in need of grants is marked pending" sets the bit again. A
-later refill inserts the message a second time. The second entry misses the
-grant update, which reaches only one entry, so its head offers the same
-offset again. We drop a refill candidate whose pending bit is clear.
+bit clear and is not inserted, and the rule that marks such a candidate
+pending set the bit again. A later refill inserted the message a second
+time. The second entry misses the grant update, which reaches only one
+entry, so its head offers the same offset again. A refill candidate whose
+pending bit is clear is now dropped.
 
 .. list-table:: Scenario with a list of two (fill the list first in the RTL)
    :header-rows: 1
@@ -299,14 +306,12 @@ offset 2\ *W*. Broken: a second grant with the same offset (picked at edge
 shorter than slot 0's, so the scenario opens ``SORT_DEPTH`` such messages
 with one header each before slot 0.
 
-**Grant update dropped at a close** (``ENTRY_UPDATE = false``). This
-fault was in an earlier issue of the specification, which checked the
-grant update against the slot flops alone. The flops already show host words
-two edges later than the list does, so after a close or a reopen the update
-was dropped while the message's entry stayed live, and the in-flight table
-had already let go of the pick. The current rule, which updates the entry
-that still holds the slot and generation, passes. The scenario stays as a
-regression test.
+**Grant update dropped at a close** (``ENTRY_UPDATE = false``). The grant
+update used to be checked against the slot flops alone. The flops already
+show host words two edges later than the list does, so after a close or a
+reopen the update was dropped while the message's entry stayed live, and
+the in-flight table had already let go of the pick. The entry that still
+holds the slot and generation now takes the update.
 
 .. list-table:: Scenario
    :header-rows: 1
@@ -339,7 +344,8 @@ a header, the header's bytes and a candidate with the new message's fields
 reach the third message. With the opens five edges apart, a grant picked for
 the first message after the reopen (the interface allows it) writes its
 offset into the third message's granted bytes, so that message never gets a
-grant. With at least six edges between host words the reopen run passes.
+grant. The interface now requires six cycles between host words to one
+slot, and with that gap the reopen run passes.
 
 .. list-table:: Scenario for the grant update
    :header-rows: 1
@@ -383,6 +389,10 @@ Decisions
 
 The specification left these open, and the models take the reading given.
 
+* The received bytes of a header are written to the memory whatever the
+  sender's revocation state, although the specification says "needs
+  grants" there. Otherwise a revoked sender's last bytes would be lost and
+  its message would never complete in the bank.
 * The in-flight table and the forwarded pick match a slot by bank, message
   slot and generation, not by the slot's position among the 16.
 * The outstanding table matches arrival and close events by message slot
@@ -423,29 +433,29 @@ gives the traces above.
      - 61 s
    * - ``messages_five``
      - 286,700
-     - 29 s
+     - 28 s
    * - ``messages_abort``
      - 1,109,536
-     - 41 s
+     - 39 s
    * - ``pipeline_window``
      - 58,815
      - 9 s
    * - ``pipeline_degree``
      - 133,275
-     - 29 s
+     - 27 s
    * - ``pipeline_grants``
      - 210,253
-     - 44 s
+     - 15 s
    * - ``pipeline_list``
      - 192,479
-     - 53 s
+     - 56 s
    * - ``pipeline_revoke``
      - 285,852
      - 35 s
    * - ``pipeline_reopen``
-     - 424,674
-     - 14 s
+     - 2,103,777
+     - 88 s
 
-With compiling, the message model takes about 2.6 minutes and the pipeline
-model about 4.2 minutes, 7.2 minutes in all. Times vary by some tens of
-percent with the load on the machine.
+With compiling, which runs two at a time, the message model takes about
+2.5 minutes and the pipeline model about 4.5 minutes, 7 minutes in all.
+Times vary by some tens of percent with the load on the machine.

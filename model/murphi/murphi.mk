@@ -25,7 +25,7 @@ pipeline_window_SET := SLOTS=1 WINDOW=2 LENGTH_MIN=3 LENGTH_MAX=4 OPENS=2 REVOKE
 pipeline_degree_MODEL := pipeline
 pipeline_degree_SET := SLOTS=2 WINDOW=2 LENGTH_MIN=3 LENGTH_MAX=4 OPENS=1 TIMEOUT=0 GREEDY_CREDITS=true
 pipeline_grants_MODEL := pipeline
-pipeline_grants_SET := SLOTS=2 OPENS=1 REVOKES=1 GREEDY_CREDITS=true
+pipeline_grants_SET := SLOTS=2 OPENS=1 REVOKES=1 GREEDY_CREDITS=true PROGRESS=false
 pipeline_list_MODEL := pipeline
 pipeline_list_SET := OPENS=1 FIXED_LENGTHS=true GREEDY_CREDITS=true DEGREE_MIN=2 TIMEOUT=0
 pipeline_revoke_MODEL := pipeline
@@ -34,18 +34,26 @@ pipeline_reopen_MODEL := pipeline
 pipeline_reopen_SET := SLOTS=2 REOPEN=true OPENS=3 TIMEOUT=0 GREEDY_CREDITS=true DEGREE_MIN=2 \
 	CREDITS=1 HOST_GAP=6 FIXED_LENGTHS=true
 
-.PHONY: model model-clean
-model: $(foreach run,$(MURPHI_RUNS),$(MURPHI_BUILD)/$(run).log)
+.PHONY: model model-clean murphi-always
+# The verifiers are compiled two at a time and then run one after the other,
+# each on its own threads.
+model:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(MURPHI_THREADS) \
+	  $(foreach run,$(MURPHI_RUNS),$(MURPHI_BUILD)/$(run).bin)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 \
+	  $(foreach run,$(MURPHI_RUNS),$(MURPHI_BUILD)/$(run).log)
 	@for run in $(MURPHI_RUNS); do \
 	  printf '%-18s %s\n' $$run "$$(grep -E '^[[:space:]]+[0-9]+ states' $(MURPHI_BUILD)/$$run.log | tr -s ' \t' ' ')"; \
 	done
 
 # Constants are overridden by rewriting their line, so a model keeps each
-# constant on a line of its own.
-$(MURPHI_BUILD)/%.m: $(MURPHI_DIR)/murphi.mk
+# constant on a line of its own. The copy is rewritten on every call but
+# replaced only when it changes, so that a changed override rebuilds it.
+$(MURPHI_BUILD)/%.m: murphi-always
 	@mkdir -p $(MURPHI_BUILD)
 	sed -e '' $(foreach kv,$($*_SET),-e 's/^  $(firstword $(subst =, ,$(kv))): .*;/  $(subst =,: ,$(kv));/') \
-	  $(MURPHI_DIR)/$($*_MODEL).m > $@
+	  $(MURPHI_DIR)/$($*_MODEL).m > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(MURPHI_BUILD)/%.c: $(MURPHI_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
@@ -60,8 +68,7 @@ $(MURPHI_BUILD)/%.log: $(MURPHI_BUILD)/%.bin
 
 .PRECIOUS: $(MURPHI_BUILD)/%.m $(MURPHI_BUILD)/%.c $(MURPHI_BUILD)/%.bin
 
-.SECONDEXPANSION:
-$(foreach run,$(MURPHI_RUNS),$(MURPHI_BUILD)/$(run).m): $$(MURPHI_DIR)/$$($$(basename $$(notdir $$@))_MODEL).m
+murphi-always:
 
 model-clean:
 	rm -rf $(MURPHI_BUILD)

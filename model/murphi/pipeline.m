@@ -26,7 +26,7 @@ const
   FIXED_LENGTHS: false;
   -- most opens of one slot, 0 for no limit
   OPENS: 0;
-  -- fewest edges between two host words; 1 lets them come back to back
+  -- fewest edges between two host words to one slot; 1 lets them come back to back
   HOST_GAP: 1;
   -- a grant update reaches a list entry that still holds its slot and generation
   -- even when the slot has already been reopened or closed in the flops
@@ -37,6 +37,8 @@ const
   DROP_CLEARED_REFILL: true;
   -- check the list and the pending bits, not only what the pins show
   CHECK_INTERNAL: true;
+  -- check that every message can complete (the slowest check)
+  PROGRESS: true;
 
 type
   slot_t: 0..SLOTS-1;
@@ -205,7 +207,7 @@ var
   host_id: array [slot_t] of id_t;
   -- the message that the flops and the memory hold
   flops_id: array [slot_t] of id_t;
-  host_quiet: gap_t;
+  host_quiet: array [slot_t] of gap_t;
   opens: array [slot_t] of opens_t;
   revokes: revokes_t;
   truth: array [slot_t] of array [id_t] of truth_t;
@@ -971,10 +973,11 @@ var s: slot_t;
 begin
   if w = 0 then
     return true;
-  elsif host_quiet < HOST_GAP - 1 then
-    return false;
   end;
   s := word_slot(w);
+  if host_quiet[s] < HOST_GAP - 1 then
+    return false;
+  end;
   if w <= SLOTS then
     return host_open[s] & (REOPEN | host_complete(s));
   elsif OPENS > 0 & opens[s] = OPENS then
@@ -1080,14 +1083,17 @@ ruleset header: header_choice_t; word: word_choice_t;
         undefine intake_word.length;
         host_open[s] := false;
       end;
-      if HOST_GAP > 1 then
-        host_quiet := 0;
-      end;
     else
       undefine intake_word;
       intake_word.valid := false;
-      if HOST_GAP > 1 & host_quiet < HOST_GAP then
-        host_quiet := host_quiet + 1;
+    end;
+    if HOST_GAP > 1 then
+      for k: slot_t do
+        if word != 0 & k = word_slot(word) then
+          host_quiet[k] := 0;
+        elsif host_quiet[k] < HOST_GAP then
+          host_quiet[k] := host_quiet[k] + 1;
+        end;
       end;
     end;
 
@@ -1185,7 +1191,9 @@ begin
   lift_out.valid := false;
   credits := CREDITS;
   credit_sched := 0;
-  host_quiet := HOST_GAP;
+  for s: slot_t do
+    host_quiet[s] := HOST_GAP;
+  end;
   revokes := 0;
 end;
 
@@ -1249,7 +1257,7 @@ invariant "credits are conserved"
 -- progress: every open message can complete while the host only closes
 -- complete ones
 liveness "messages can complete"
-  REOPEN | forall s: slot_t do !host_open[s] | host_complete(s) end;
+  !PROGRESS | REOPEN | forall s: slot_t do !host_open[s] | host_complete(s) end;
 
 
 -- scenarios that must be reached
