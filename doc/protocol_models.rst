@@ -135,7 +135,7 @@ unfinished message. The silence timer is abstract: a message that has
 counted one edge since its last restart may expire at any edge, which
 covers every ``TIMEOUT`` from 1 up.
 
-.. list-table:: Pipeline model runs (list depth 2, 2 heads, table of 2)
+.. list-table:: Pipeline model runs (2 heads; list depth 2 and table of 2 where not noted)
    :header-rows: 1
 
    * - run
@@ -164,6 +164,12 @@ covers every ``TIMEOUT`` from 1 up.
      - 1, slot 0 of 3, others 2
      - 2, 2 returned at once
      - one open each, no revocation; displacement and refill
+   * - ``pipeline_deep``
+     - 3, 2
+     - 1, slot 0 of 3, others 2
+     - 2, 2 returned at once
+     - list depth 3, one open each, no revocation, no liveness check;
+       entries below the heads
    * - ``pipeline_revoke``
      - 2, 1
      - 1, 2 or 3
@@ -172,22 +178,23 @@ covers every ``TIMEOUT`` from 1 up.
    * - ``pipeline_reopen``
      - 2, 2
      - 1, slot 0 of 3, slot 1 of 2
-     - 2, 1 returned at once
-     - opens of open slots and aborts, three opens each, host words to one
-       slot at least 6 edges apart, no revocation
+     - 1, 1 returned at once
+     - table of 1, opens of open slots and aborts, three opens each, host
+       words to one slot at least 6 edges apart, no revocation
 
 The runs were cut so that each model stays within five minutes. Three slots
 with a revocation had passed 7 million states after four minutes without
 finishing, so revocation is checked with two slots only (``pipeline_revoke``
 shares one sender between them). Four slots with a list of three (5 million
 states in four minutes) and three slots with free lengths did not finish
-either, so where a run has three slots each slot keeps one length, and the
-list is two deep in every run. The liveness check takes most of the
-time of a small run, so ``pipeline_grants`` leaves it out (``PROGRESS``),
-since ``pipeline_revoke`` and ``pipeline_degree`` check progress after a
-revocation and after the degree falls. "Returned at once" means the
-transmit scheduler returns every credit at the first edge it can, and only
-``pipeline_window`` lets it hold credits back. The reopen run keeps the
+either, so where a run has three slots each slot keeps one length, and only
+``pipeline_deep`` has a list of three, which its three slots never fill. The
+liveness check takes most of the time of a small run, so ``pipeline_grants``
+and ``pipeline_deep`` leave it out (``PROGRESS``). ``pipeline_revoke``,
+``pipeline_degree`` and ``pipeline_list`` check progress after a revocation,
+after the degree falls and after a displacement. "Returned at once" means
+the transmit scheduler returns every credit at the first edge it can, and
+only ``pipeline_window`` lets it hold credits back. The reopen run keeps the
 interface's six cycles between host words to one slot (see the generation
 finding below).
 
@@ -230,7 +237,7 @@ Checks
      - at the apply edge, by ghost identity
    * - every open message can complete
      - liveness, with no deadlock
-     - liveness (not in the grants and reopen runs)
+     - liveness (not in the grants, deep and reopen runs)
 
 Rumur checks liveness as "from every reachable state some path reaches the
 goal". That finds a message that can never get a grant, but not one that a
@@ -417,7 +424,7 @@ changed constants, for example the grant-update finding::
 
    make model MURPHI_RUNS=pipeline_reopen \
      pipeline_reopen_SET="SLOTS=2 REOPEN=true OPENS=3 TIMEOUT=0 GREEDY_CREDITS=true \
-       DEGREE_MIN=2 CREDITS=1 HOST_GAP=6 FIXED_LENGTHS=true ENTRY_UPDATE=false"
+       DEGREE_MAX=1 TABLE=1 CREDITS=1 HOST_GAP=6 FIXED_LENGTHS=true ENTRY_UPDATE=false"
 
 ``CHECK_INTERNAL=false`` keeps only the checks that the pins can show, which
 gives the traces above.
@@ -430,32 +437,35 @@ gives the traces above.
      - time
    * - ``messages_three``
      - 984,892
-     - 61 s
+     - 60 s
    * - ``messages_five``
      - 286,700
-     - 28 s
+     - 31 s
    * - ``messages_abort``
      - 1,109,536
-     - 39 s
+     - 42 s
    * - ``pipeline_window``
      - 58,815
-     - 9 s
+     - 8 s
    * - ``pipeline_degree``
      - 133,275
-     - 27 s
+     - 29 s
    * - ``pipeline_grants``
      - 210,253
-     - 15 s
+     - 16 s
    * - ``pipeline_list``
      - 192,479
-     - 56 s
+     - 52 s
+   * - ``pipeline_deep``
+     - 155,282
+     - 10 s
    * - ``pipeline_revoke``
      - 285,852
-     - 35 s
+     - 33 s
    * - ``pipeline_reopen``
-     - 2,103,777
-     - 88 s
+     - 1,064,162
+     - 41 s
 
 With compiling, which runs two at a time, the message model takes about
-2.5 minutes and the pipeline model about 4.5 minutes, 7 minutes in all.
+2.5 minutes and the pipeline model about 4 minutes, 6.5 minutes in all.
 Times vary by some tens of percent with the load on the machine.

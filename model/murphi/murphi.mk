@@ -11,7 +11,8 @@ MURPHI_CC := gcc -O2 -mcx16
 
 # Each run is a model with some of its constants overridden.
 MURPHI_RUNS := messages_three messages_five messages_abort \
-	pipeline_window pipeline_degree pipeline_grants pipeline_list pipeline_revoke pipeline_reopen
+	pipeline_window pipeline_degree pipeline_grants pipeline_list pipeline_deep pipeline_revoke \
+	pipeline_reopen
 
 messages_three_MODEL := messages
 messages_three_SET := NETWORK=1
@@ -28,11 +29,14 @@ pipeline_grants_MODEL := pipeline
 pipeline_grants_SET := SLOTS=2 OPENS=1 REVOKES=1 GREEDY_CREDITS=true PROGRESS=false
 pipeline_list_MODEL := pipeline
 pipeline_list_SET := OPENS=1 FIXED_LENGTHS=true GREEDY_CREDITS=true DEGREE_MIN=2 TIMEOUT=0
+pipeline_deep_MODEL := pipeline
+pipeline_deep_SET := DEPTH=3 OPENS=1 FIXED_LENGTHS=true GREEDY_CREDITS=true DEGREE_MIN=2 TIMEOUT=0 \
+	PROGRESS=false
 pipeline_revoke_MODEL := pipeline
 pipeline_revoke_SET := SLOTS=2 SENDERS=1 OPENS=1 REVOKES=1 GREEDY_CREDITS=true DEGREE_MIN=2
 pipeline_reopen_MODEL := pipeline
-pipeline_reopen_SET := SLOTS=2 REOPEN=true OPENS=3 TIMEOUT=0 GREEDY_CREDITS=true DEGREE_MIN=2 \
-	CREDITS=1 HOST_GAP=6 FIXED_LENGTHS=true
+pipeline_reopen_SET := SLOTS=2 REOPEN=true OPENS=3 TIMEOUT=0 GREEDY_CREDITS=true DEGREE_MAX=1 \
+	TABLE=1 CREDITS=1 HOST_GAP=6 FIXED_LENGTHS=true
 
 .PHONY: model model-clean murphi-always
 # The verifiers are compiled two at a time and then run one after the other,
