@@ -7,6 +7,7 @@ all: bench
 
 -include tools/tools.mk
 -include model/model.mk
+-include model/murphi/murphi.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include signoff/signoff.mk

@@ -271,7 +271,9 @@ of an open slot starts a new message in it. A close of a closed slot does
 nothing but remove any state left in the scheduler. The host queue manager
 must leave at least six cycles between two host words to one slot, because
 the slot's generation is one bit and a header or grant still in flight
-must not meet a generation that has come round again.
+must not meet a generation that has come round again. It must also not
+reopen a slot while packets of the old message can still arrive, since a
+late header would count as the new message's bytes.
 
 Each accepted header to an open slot raises the message's received bytes to
 ``min(max(received, end), length)``, so repeated or reordered packets never

@@ -389,8 +389,9 @@ inserted candidate's pending bit is cleared. A
 refill candidate that loses step 5 to a header or an eviction stays pending.
 
 Received bytes are written to the memory for every header that applies to
-an open slot that needs grants, whether its message is listed or not, as
-long as the slot still holds the header's generation. When an open and a
+an open slot that is not a no-grant message, whether its message is listed
+or not and whatever its sender's revocation state, as long as the slot
+still holds the header's generation. When an open and a
 write of a fresh field meet at one edge, the open wins and the field stays
 fresh.
 Headers in flight and grant updates are forwarded to later reads of the
