@@ -1534,6 +1534,206 @@ static void case_regs(const char *dir)
     finish(g);
 }
 
+/* the protocol models' findings, in bank 0 with 16 credits */
+
+static void set_timeout(struct gen *g, uint32_t timeout)
+{
+    reg_wait(g);
+    reg_write(g, OCC_REG_TIMEOUT, timeout);
+    run_to(g, g->quiet_until);
+}
+
+static void end_finding(struct gen *g, const char *what)
+{
+    close_all(g);
+    gen_expect(g, drain(g, 2000), what);
+    run(g, 20);
+}
+
+static bool listed(const struct gen *g, unsigned slot)
+{
+    for (int i = 0; i < g->m.bank[0].count; i++)
+        if (g->m.bank[0].list[i].slot == slot)
+            return true;
+    return false;
+}
+
+/* runs one edge at a time until the model picks slot, returns the pick edge */
+static long run_to_pick(struct gen *g, unsigned slot, long limit)
+{
+    for (long i = 0; i < limit; i++) {
+        run(g, 1);
+        if (occ_last_pick(&g->m)->valid && occ_last_pick(&g->m)->slot == slot)
+            return g->edge - 1;
+    }
+    gen_fail(g, "no pick for slot 0x%03x within %ld cycles", slot, limit);
+}
+
+/* A first header that applies while its sender is revoked in the bank must
+   still leave the message pending, so that the lift brings it back. */
+static void finding_revoked_header(struct gen *g)
+{
+    const uint32_t w = g->window;
+    bool revoked_apply = false;
+    long base;
+    long pick;
+    long lift = -1;
+
+    set_timeout(g, 3);
+    base = g->edge - 1;
+    open_message(g, 0x000, 0, 3 * w, false);
+    run_to(g, base + 2);
+    open_message(g, 0x001, 0, 2 * w, false);
+    send_header_as(g, 0x001, 0, 0, w);
+    pick = run_to_pick(g, 0x001, 40);
+    run_to(g, pick + 1);
+    send_header_as(g, 0x001, 0, w, w);
+    run_to(g, pick + 3);
+    send_header_as(g, 0x000, 0, 0, w);
+
+    for (int i = 0; i < 40; i++) {
+        bool before = g->m.bank[0].received[0] == 0;
+        bool revoked = g->m.bank[0].revoked[0];
+        bool sched_revoked = g->m.sched.revoked[0];
+        run(g, 1);
+        if (before && g->m.bank[0].received[0] == w && revoked)
+            revoked_apply = true;
+        if (sched_revoked && !g->m.sched.revoked[0] && lift < 0)
+            lift = g->edge - 1;
+    }
+    gen_expect(g, revoked_apply, "slot 0's first header applies while sender 0 is revoked in bank 0");
+    gen_expect(g, lift >= 0, "sender 0 is lifted");
+    gen_expect(g, first_grant(g, 0x000, lift, g->edge) >= 0 &&
+               g->grant_offset[first_grant(g, 0x000, lift, g->edge)] == 2 * w,
+               "slot 0 is granted 2W after the lift");
+    end_finding(g, "drains after the revoked first header");
+
+    /* slot 0's message was revoked again at TIMEOUT 3, so a message that
+       needs no grant lifts sender 0 for the next phases */
+    open_message(g, 0x002, 0, w, false);
+    send_header_as(g, 0x002, 0, 0, w);
+    wait_words(g);
+    end_finding(g, "drains after the lift of sender 0");
+    gen_expect(g, !g->m.sched.revoked[0] && !g->m.bank[0].revoked[0], "sender 0 is lifted again");
+}
+
+/* A refill read already in flight when its message is inserted must be
+   dropped, or the message takes a second entry. */
+static void finding_refill_in_flight(struct gen *g)
+{
+    const uint32_t w = g->window;
+    bool in_flight = false;
+    long from;
+
+    set_timeout(g, 0);
+    for (unsigned i = 0; i < OCC_SORT_DEPTH; i++) {
+        open_message(g, 0x040 + i, 300 + i, 2 * w, false);
+        send_header_as(g, 0x040 + i, 300 + i, 0, w);
+    }
+    wait_words(g);
+    run(g, 10);
+    gen_expect(g, g->m.bank[0].count == OCC_SORT_DEPTH, "bank 0's list is full");
+
+    from = g->edge;
+    open_message(g, 0x000, 0, 3 * w, false);
+    send_header_as(g, 0x000, 0, 0, w);
+    wait_words(g);
+    run(g, 4);
+    gen_expect(g, g->m.bank[0].pending[0] && !listed(g, 0x000), "slot 0 waits for the refill");
+
+    send_header_as(g, 0x040, 300, w, w);
+    send_header_as(g, 0x041, 301, w, w);
+    for (int i = 0; i < 30; i++) {
+        run(g, 1);
+        for (long d = 0; d < 2; d++) {
+            const struct occ_refill_read *rf = &g->m.bank[0].refill[(g->m.edge + d) % OCC_RING];
+            in_flight |= rf->valid && rf->slot == 0 && listed(g, 0x000);
+        }
+    }
+    gen_expect(g, in_flight, "a refill read of slot 0 is in flight after its insert");
+
+    for (unsigned i = 2; i < OCC_SORT_DEPTH; i++)
+        send_header_as(g, 0x040 + i, 300 + i, w, w);
+    wait_words(g);
+    run(g, 40);
+    send_header_as(g, 0x000, 0, w, w);
+    wait_words(g);
+    run(g, 40);
+    gen_expect(g, grants_to(g, 0x000, from, g->edge) == 2, "slot 0 has two grants");
+    for (long e = from; e < g->edge; e++)
+        if (g->grant_slot[e] == 0)
+            gen_expect(g, g->grant_offset[e] == (first_grant(g, 0x000, from, g->edge) == e ? 2 : 3) * w,
+                       "slot 0 is granted 2W, then 3W");
+    end_finding(g, "drains after the refill in flight");
+}
+
+/* A close at the pick edge must not lose the grant update of the entry. */
+static void finding_close_in_flight(struct gen *g)
+{
+    const uint32_t w = g->window;
+    long base = g->edge - 1;
+    long x;
+
+    open_message(g, 0x000, 0, 2 * w, false);
+    run_to(g, base + 2);
+    send_header_as(g, 0x000, 0, 0, w);
+    for (int i = 0; i < 40 && !pick_ahead(g, 0x000); i++)
+        run(g, 1);
+    gen_expect(g, pick_ahead(g, 0x000), "slot 0 is about to be picked");
+    x = g->edge;
+    close_message(g, 0x000);
+    run(g, 60);
+    gen_expect(g, grants_to(g, 0x000, x, g->edge) == 1 && g->grant_offset[x + 2] == 2 * w,
+               "exactly one grant for slot 0, sent after the close");
+    end_finding(g, "drains after the close in flight");
+}
+
+/* Three messages in one slot, six cycles apart. The grant picked for the
+   first one after the reopen must not reach the third. */
+static void finding_generation(struct gen *g)
+{
+    const uint32_t w = g->window;
+    long base = g->edge - 1;
+    long late_pick = -1;
+    long early_pick = -1;
+    long header = -1;
+    long grant;
+    bool first_gen;
+
+    open_message(g, 0x000, 0, 3 * w, false);
+    send_header_as(g, 0x000, 0, 0, w);
+    first_gen = !g->record[0].gen;
+    while (g->edge < base + 60) {
+        const struct occ_pick *p;
+
+        if (g->edge == base + 6)
+            send_header_as(g, 0x000, 0, w, w);
+        if (g->edge == base + 7)
+            open_message(g, 0x000, 0, 3 * w, false);
+        if (g->edge == base + 13)
+            open_message(g, 0x000, 1, 3 * w, false);
+        if (g->edge == base + 15)
+            send_header_as(g, 0x000, 1, 0, w);
+        run(g, 1);
+
+        p = occ_last_pick(&g->m);
+        if (header < 0 && g->header_edge[g->edge - 1] == 0 && g->edge - 1 >= base + 15)
+            header = g->edge - 1;
+        if (p->valid && p->slot == 0 && p->gen == first_gen && p->sender == 0 &&
+            g->edge - 1 > base + 7)
+            late_pick = g->edge - 1;
+        if (p->valid && p->slot == 0 && p->sender == 1 && header < 0)
+            early_pick = g->edge - 1;
+    }
+    grant = first_grant(g, 0x000, base + 16, g->edge);
+    gen_expect(g, late_pick > base + 7 && late_pick < base + 14,
+               "the first message is picked between the second and third opens");
+    gen_expect(g, early_pick < 0, "no grant to the third message before its first header");
+    gen_expect(g, grant >= 0 && g->grant_offset[grant] == 2 * w,
+               "the third message is granted 2W, counting its bytes from 0");
+    end_finding(g, "drains after the three opens");
+}
+
 /* collide: requests that meet in one cycle */
 
 static void feed_until_pick(struct gen *g, unsigned slot, int at_least)
@@ -1659,6 +1859,15 @@ static void case_collide(const char *dir)
     for (long e = x; e < g->edge; e++)
         both += g->pin_credit[e] && g->grant_slot[e] >= 0;
     gen_expect(g, both > 0, "a credit return in a grant cycle");
+    close_all(g);
+    gen_expect(g, drain(g, 2000), "traffic drains before the model findings");
+    quiet_reads(g, counters, 5);
+
+    finding_revoked_header(g);
+    finding_refill_in_flight(g);
+    finding_close_in_flight(g);
+    finding_generation(g);
+    set_timeout(g, g->timeout);
     finish(g);
 }
 
