@@ -538,6 +538,26 @@ synthesis, times 1.35 for scan, hold buffers at the macros, the clock tree
 and repair. That gives a bank of about 9,100 um2 at 54% and a scheduler of
 about 10,600 um2 at 50%, corrected from the first placed run.
 
+The first routed partitions grew by 1.22 (bank) and 1.26 (scheduler) from
+their synthesized cell area, not 1.35, so the outlines were corrected to
+reach the utilization targets on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - routed utilization
+   * - ``occ_bank``
+     - 115.2 x 84.8 um
+     - 54.0%
+   * - ``occ_sched``
+     - 66.8 x 181.6 um
+     - 49.7%
+   * - ``occ_top`` (die)
+     - 322.2 x 201.6 um, 1.60 to 1
+     -
+
 The scheduler is a column of about 61 x 174 um in the middle, with two banks
 of about 112 x 81 um on each side. Each bank has its pins on the edge that
 faces the scheduler, so the heads cross one channel of at most 12 um at right
@@ -578,3 +598,11 @@ after the first global placement: four chains per partition and one set of
 top chains, joined into eight at the top with lockup latches where a chain
 changes level or clock. No chain ends on a synchronizer's first stage. SLVT
 is at most 32% of cells.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``79b9c4d``, once the bench, coverage and the
+first whole sign-off runs asked for no more changes. The outline above joins
+the limits from then on. An RTL change after the freeze needs a reason from
+a report, a review or a failing test.
