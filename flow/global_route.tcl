@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
 }
 
 # The stage stops on overflow, so that no detailed route starts from it.
-global_route -congestion_report_file $out_dir/congestion.rpt
+# The log keeps the congestion by layer and the tightest area.
+global_route -verbose -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 stage_summary $out_dir/global_route_before_repair.rpt
 

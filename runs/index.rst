@@ -21,3 +21,87 @@ table.
      - cell area (um2)
      - cells
      - record
+   * - first route
+     - ``occ_bank``
+     - 389fa1e
+     - detailed route, fill
+     - +12.5
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 1,382, then 0
+     - 4,010
+     - 27,202
+     - First routed partitions
+   * - first route
+     - ``occ_sched``
+     - 389fa1e
+     - detailed route, fill
+     - +19.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 4,791
+     - 35,730
+     - First routed partitions
+   * - first sign-off
+     - ``occ_bank``
+     - 4f84bef
+     - sign-off (ir, electrical, mutants fail)
+     - +53.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 3,998
+     - 27,322
+     - First sign-off of the bank
+   * - first sign-off
+     - ``occ_sched``
+     - faaa264
+     - sign-off, stopped at LVS (GDS older than the database)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - not reached
+     - 35,474
+     - Sign-off of the scheduler
+   * - second sign-off
+     - ``occ_sched``
+     - 7aa0362
+     - sign-off (mutants fail)
+     - +21.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 4,686
+     - 35,474
+     - Sign-off of the scheduler
+   * - recorded sign-off
+     - ``occ_bank``
+     - 9c5d5d2
+     - sign-off, PASS
+     - +50.1
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 3,983
+     - 27,275
+     - First sign-off of the bank
+   * - recorded sign-off
+     - ``occ_sched``
+     - 9c5d5d2
+     - sign-off, PASS
+     - +21.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 4,686
+     - 35,474
+     - Sign-off of the scheduler

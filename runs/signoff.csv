@@ -1,0 +1,29 @@
+name,figure,value
+occ_bank,bench_grant_latency_cycles,8
+occ_bank,bench_intake_per_kcycle,1000
+occ_bank,cell_area_um2,3983.29
+occ_bank,core_area_um2,9550.34
+occ_bank,die_area_um2,9768.96
+occ_bank,excepted_endpoints,0
+occ_bank,exceptions,2
+occ_bank,hold_slack_ns,0.009667
+occ_bank,period_ns,1.2
+occ_bank,power_mw,39.5543
+occ_bank,setup_slack_ns,0.050135
+occ_bank,synth_cells,23847
+occ_bank,timed_endpoints,20020
+occ_bank,wire_length_um,191583
+occ_sched,bench_grant_latency_cycles,8
+occ_sched,bench_intake_per_kcycle,1000
+occ_sched,cell_area_um2,4686.45
+occ_sched,core_area_um2,11852.9
+occ_sched,die_area_um2,12130.9
+occ_sched,excepted_endpoints,0
+occ_sched,exceptions,2
+occ_sched,hold_slack_ns,0.012016
+occ_sched,period_ns,1.2
+occ_sched,power_mw,42.5789
+occ_sched,setup_slack_ns,0.020996
+occ_sched,synth_cells,28654
+occ_sched,timed_endpoints,15872
+occ_sched,wire_length_um,318751
