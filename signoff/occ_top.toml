@@ -83,6 +83,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them"
 
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one partition or clock to the next; they are transparent only while the clock is low and carry nothing in functional use"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "hdr_data[57]", "hdr_data[58]", "hdr_data[59]", "hdr_data[60]", "hdr_data[61]", "hdr_data[62]",
+  "hdr_data[63]", "hdr_data[64]", "hdr_data[65]", "hdr_data[66]", "hdr_data[67]", "hdr_data[68]",
+  "hdr_data[69]", "hdr_data[70]", "hdr_data[71]", "hdr_data[72]", "hdr_data[73]", "hdr_data[74]",
+  "hdr_data[75]", "hdr_data[76]", "hdr_data[77]", "hdr_data[78]", "hdr_data[79]", "hdr_data[80]",
+  "hdr_data[93]", "hdr_data[94]", "hdr_data[95]", "hqm_data[44]", "hqm_data[45]", "hqm_data[46]",
+  "hqm_data[47]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+  "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "reserved header and host word bits, the header's own length field (the block takes the length from the open), and write data above bit 23, which no register holds"
+
+# scan outputs in functional mode
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.reg_rdata*", "u_reset.u_reg_rst_sync.stage2"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "chains 4 and 7 end on reg_clk flops (the register port's read data and the last stage of the reg_clk reset synchronizer), which drive their scan outputs directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock"
+
 # supply bumps
 # The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
 # each row VDD and VSS alternate every 25 um, and the pattern turns over from row to row. Each bump
