@@ -78,10 +78,10 @@ from = ["test_mode", "scan_en"]
 reason = "the tester holds both for a whole test and both are tied low in functional use, so neither changes while the clocks run"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them; the stitching also rewires the partitions' scan inputs, which reach only shift paths while scan_en is 0"
 
 # structure
 [[allow]]
@@ -114,36 +114,37 @@ reason = "chains 4 and 7 end on reg_clk flops (the register port's read data and
 # The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
 # each row VDD and VSS alternate every 25 um, and the pattern turns over from row to row. Each bump
 # is a pad-sized area fed at three points, 6 um apart, on the centre line of the M9 strap of its
-# net beneath it. The top grid lays 1.6 um straps every 25 um, VSS centred at x = 5 + 25 k and VDD
-# at x = 8.2 + 25 k, so the points must move if that grid moves.
+# net beneath it. The top grid lays 2 um straps, three pairs every 25 um, so VSS is centred at
+# x = 5 + 25 k and VDD at x = 8.6 + 25 k under every bump, and the points must move if that grid
+# moves.
 [power]
 sources.VDD = [
   # row at y = 22
-  ["M9", 33.2, 16], ["M9", 33.2, 22], ["M9", 33.2, 28],
-  ["M9", 83.2, 16], ["M9", 83.2, 22], ["M9", 83.2, 28],
-  ["M9", 133.2, 16], ["M9", 133.2, 22], ["M9", 133.2, 28],
-  ["M9", 183.2, 16], ["M9", 183.2, 22], ["M9", 183.2, 28],
-  ["M9", 233.2, 16], ["M9", 233.2, 22], ["M9", 233.2, 28],
-  ["M9", 283.2, 16], ["M9", 283.2, 22], ["M9", 283.2, 28],
+  ["M9", 33.6, 16], ["M9", 33.6, 22], ["M9", 33.6, 28],
+  ["M9", 83.6, 16], ["M9", 83.6, 22], ["M9", 83.6, 28],
+  ["M9", 133.6, 16], ["M9", 133.6, 22], ["M9", 133.6, 28],
+  ["M9", 183.6, 16], ["M9", 183.6, 22], ["M9", 183.6, 28],
+  ["M9", 233.6, 16], ["M9", 233.6, 22], ["M9", 233.6, 28],
+  ["M9", 283.6, 16], ["M9", 283.6, 22], ["M9", 283.6, 28],
   # row at y = 72
-  ["M9", 58.2, 66], ["M9", 58.2, 72], ["M9", 58.2, 78],
-  ["M9", 108.2, 66], ["M9", 108.2, 72], ["M9", 108.2, 78],
-  ["M9", 158.2, 66], ["M9", 158.2, 72], ["M9", 158.2, 78],
-  ["M9", 208.2, 66], ["M9", 208.2, 72], ["M9", 208.2, 78],
-  ["M9", 258.2, 66], ["M9", 258.2, 72], ["M9", 258.2, 78],
+  ["M9", 58.6, 66], ["M9", 58.6, 72], ["M9", 58.6, 78],
+  ["M9", 108.6, 66], ["M9", 108.6, 72], ["M9", 108.6, 78],
+  ["M9", 158.6, 66], ["M9", 158.6, 72], ["M9", 158.6, 78],
+  ["M9", 208.6, 66], ["M9", 208.6, 72], ["M9", 208.6, 78],
+  ["M9", 258.6, 66], ["M9", 258.6, 72], ["M9", 258.6, 78],
   # row at y = 122
-  ["M9", 33.2, 116], ["M9", 33.2, 122], ["M9", 33.2, 128],
-  ["M9", 83.2, 116], ["M9", 83.2, 122], ["M9", 83.2, 128],
-  ["M9", 133.2, 116], ["M9", 133.2, 122], ["M9", 133.2, 128],
-  ["M9", 183.2, 116], ["M9", 183.2, 122], ["M9", 183.2, 128],
-  ["M9", 233.2, 116], ["M9", 233.2, 122], ["M9", 233.2, 128],
-  ["M9", 283.2, 116], ["M9", 283.2, 122], ["M9", 283.2, 128],
+  ["M9", 33.6, 116], ["M9", 33.6, 122], ["M9", 33.6, 128],
+  ["M9", 83.6, 116], ["M9", 83.6, 122], ["M9", 83.6, 128],
+  ["M9", 133.6, 116], ["M9", 133.6, 122], ["M9", 133.6, 128],
+  ["M9", 183.6, 116], ["M9", 183.6, 122], ["M9", 183.6, 128],
+  ["M9", 233.6, 116], ["M9", 233.6, 122], ["M9", 233.6, 128],
+  ["M9", 283.6, 116], ["M9", 283.6, 122], ["M9", 283.6, 128],
   # row at y = 172
-  ["M9", 58.2, 166], ["M9", 58.2, 172], ["M9", 58.2, 178],
-  ["M9", 108.2, 166], ["M9", 108.2, 172], ["M9", 108.2, 178],
-  ["M9", 158.2, 166], ["M9", 158.2, 172], ["M9", 158.2, 178],
-  ["M9", 208.2, 166], ["M9", 208.2, 172], ["M9", 208.2, 178],
-  ["M9", 258.2, 166], ["M9", 258.2, 172], ["M9", 258.2, 178],
+  ["M9", 58.6, 166], ["M9", 58.6, 172], ["M9", 58.6, 178],
+  ["M9", 108.6, 166], ["M9", 108.6, 172], ["M9", 108.6, 178],
+  ["M9", 158.6, 166], ["M9", 158.6, 172], ["M9", 158.6, 178],
+  ["M9", 208.6, 166], ["M9", 208.6, 172], ["M9", 208.6, 178],
+  ["M9", 258.6, 166], ["M9", 258.6, 172], ["M9", 258.6, 178],
 ]
 sources.VSS = [
   # row at y = 22
