@@ -162,6 +162,58 @@ proc delay_to_target {trunks pins target scene cell prefix {inner 0.0}} {
   return [list $added $now]
 }
 
+# The tree builder counts the partitions' own trees from their views, but
+# stops short of them. Every partition is brought to the latest one, each by
+# the middle of its own tree, the top's flops to the middle of the
+# partitions' window, and reg_clk to the clk flops, since the shift mode
+# times the two as one scan clock.
+proc balance_clocks {scene stage} {
+  global block stage_delay_cell
+  # Partitions to the latest of them, each by the middle of its own tree
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set master [[$inst getMaster] getName]
+      set view [lsearch -inline -glob $::env(FLOW_SLOW_LIBS) */${master}*.lib]
+      set pin [get_pins [$inst getName]/clk]
+      lassign [view_tree_delay $view clk [pin_slew $pin $scene]] inner_min inner_max
+      dict set partitions [$inst getName] [list $pin $inner_min $inner_max]
+    }
+  }
+  set latest 0.0
+  dict for {name partition} $partitions {
+    lassign $partition pin inner_min inner_max
+    set latest [expr {max($latest, [pin_latency $pin $scene] + ($inner_min + $inner_max) / 2.0)}]
+  }
+  set window_low {}
+  set window_high {}
+  dict for {name partition} $partitions {
+    lassign $partition pin inner_min inner_max
+    set inner [expr {($inner_min + $inner_max) / 2.0}]
+    lassign [delay_to_target {} [list $pin] $latest $scene $stage_delay_cell ${name}_clk_delay_$stage $inner] added
+    set at [pin_latency $pin $scene]
+    lappend window_low [expr {$at + $inner_min}]
+    lappend window_high [expr {$at + $inner_max}]
+    puts [format "clock: %s pin %.1f ps after %d delay buffers, inside %.1f to %.1f ps" $name $at $added $inner_min $inner_max]
+  }
+  set target [expr {([tcl::mathfunc::min {*}$window_low] + [tcl::mathfunc::max {*}$window_high]) / 2.0}]
+
+  # Top flops of clk to the middle of the partitions' window
+  set partition_pins [lmap {name partition} $partitions {lindex $partition 0}]
+  set clk_pins [flop_clock_pins clk]
+  set trunks [common_trunk $clk_pins $partition_pins]
+  puts "clock: [llength $clk_pins] flops of clk behind [llength $trunks] trunk net(s), target [format %.1f $target] ps"
+  lassign [delay_to_target $trunks $clk_pins $target $scene $stage_delay_cell clk_delay_$stage] added clk_mean
+  puts [format "clock: %d delay buffers on clk, mean %.1f ps" $added $clk_mean]
+
+  # The shift mode times reg_clk with clk as one scan clock, so its tree is
+  # brought to the same latency rather than repairing hold on every crossing.
+  set reg_pins [flop_clock_pins reg_clk]
+  set trunks [common_trunk $reg_pins {}]
+  lassign [delay_to_target $trunks $reg_pins $clk_mean $scene $stage_delay_cell reg_clk_delay_$stage] added reg_mean
+  puts [format "clock: %d delay buffers on reg_clk, mean %.1f ps" $added $reg_mean]
+}
+
 # Flat view of one clock in one scene: the top's flops and each partition's
 # registers as its view gives them, nominal (between early and late)
 proc report_clock_window {clock scene} {
