@@ -21,6 +21,66 @@ table.
      - cell area (um2)
      - cells
      - record
+   * - first placement
+     - ``occ_bank``
+     - db82884
+     - global placement (list depth 28)
+     - +16.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 4,675
+     - 31,687
+     - First synthesis and the list depth
+   * - first placement
+     - ``occ_sched``
+     - db82884
+     - global placement
+     - +2.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 4,617
+     - 33,784
+     - First synthesis and the list depth
+   * - first placement
+     - ``occ_top``
+     - db82884
+     - global placement
+     - -13.1
+     - -13.1
+     - not timed
+     - not routed
+     - not routed
+     - 707
+     - 4,684
+     - First synthesis and the list depth
+   * - CI placement
+     - ``occ_bank``
+     - d863895
+     - global placement at the corrected outline
+     - -7.7
+     - -7.7
+     - not timed
+     - not routed
+     - not routed
+     - 3,930
+     - 26,423
+     - none (CI run on a clean clone, 19.7 minutes, 10 of 10 steps)
+   * - CI placement
+     - ``occ_sched``
+     - d863895
+     - global placement at the corrected outline
+     - -4.0
+     - -4.0
+     - not timed
+     - not routed
+     - not routed
+     - 4,600
+     - 33,728
+     - none (same CI run)
    * - first route
      - ``occ_bank``
      - 389fa1e
