@@ -42,7 +42,7 @@ def wires(numbers, supply):
 
 kinds = [
     ("partitions", partitions, 0x303848, 0x8090a8),
-    ("mesh", wires([80, 90], True), 0x402020, 0x402020),
+    ("mesh", wires([80, 90], True), 0x603030, 0x603030),
     ("cells", cells, 0x4a8ada, 0x4a8ada),
     ("lower signals", wires([20, 30, 40], False), 0x40b060, 0x40b060),
     ("upper signals", wires([50, 60, 70], False), 0xe0b030, 0xe0b030),
@@ -65,7 +65,8 @@ for number, (name, region, fill, frame) in enumerate(kinds):
     properties.source = f"{number + 1}/0"
     properties.fill_color = fill
     properties.frame_color = frame
-    properties.dither_pattern = 0
+    # The mesh covers the whole die, so only its outlines are drawn.
+    properties.dither_pattern = 1 if name == "mesh" else 0
     properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 
