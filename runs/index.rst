@@ -165,3 +165,27 @@ table.
      - 4,686
      - 35,474
      - Sign-off of the scheduler
+   * - first sign-off
+     - ``occ_top``
+     - 86de0e5
+     - sign-off (structure, crossings, equiv, rtl, ir fail; mutants open)
+     - +79.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 614
+     - 5,235
+     - First sign-off runs of the top
+   * - second sign-off
+     - ``occ_top``
+     - 6fe028f
+     - sign-off up to IR (ir VSS 2.73% fails, reset crossing pending)
+     - +32.6
+     - 0
+     - +12.6 (FF)
+     - 0
+     - not finished
+     - 757
+     - 5,388
+     - First sign-off runs of the top
