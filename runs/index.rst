@@ -167,7 +167,7 @@ table.
      - Sign-off of the scheduler
    * - first sign-off
      - ``occ_top``
-     - 86de0e5
+     - 675b935
      - sign-off (structure, crossings, equiv, rtl, ir fail; mutants open)
      - +79.0
      - 0

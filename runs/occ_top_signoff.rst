@@ -2,7 +2,7 @@ First sign-off runs of the top
 ==============================
 
 The top's first whole sign-off (``signoff run signoff/occ_top.toml -j 4
---record``, flow after commit 86de0e5, 40 minutes) read the routed top with
+--record``, on the layout built at commit 675b935, 40 minutes) read the routed top with
 both partitions inside and their own passing runs. It passed placement,
 routing, timing, the clock and electrical checks, power, macros, levels,
 LVS and DRC, and failed five groups:
