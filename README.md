@@ -26,13 +26,15 @@ that decided something are recorded in [runs/](runs/index.rst).
 ## Status
 
 The block is **not signed off**. Both partitions pass their whole sign-off
-(`SIGNOFF PASS` for `occ_bank` and `occ_sched`, recorded in
-[runs/signoff.csv](runs/signoff.csv)); the top reaches a routed, merged GDS
-but its whole sign-off still fails (see below and
-[signoff/pending](signoff/pending)), and the pin-move revision has not been
-started. Figures come from the runs named in the table, on the flow and RTL
-of commit `9c5d5d2` for the partitions and of the latest top run for the
-top.
+(`SIGNOFF PASS` for `occ_bank` and `occ_sched`, at commit `9c5d5d2`,
+recorded in [runs/signoff.csv](runs/signoff.csv)). The top reaches a
+routed GDS with both partitions inside, and its second whole run (after
+commit `6fe028f`) passes everything but the VSS drop (2.73% against 2.4%)
+and the reset crossing that synthesis folds into a consensus gate, both
+listed in [signoff/pending](signoff/pending); its DRC had not finished. The
+top's mutant draw stands at 80% against 85%, and the two middle channels
+measure 12.024 um against 12 um. The pin-move revision has not been
+started. Runs and records are in [runs/index.rst](runs/index.rst).
 
 RTL freeze was declared at commit `79b9c4d`, the last RTL change; from
 then on an RTL change needs a reason from a report, a review or a failing
@@ -52,11 +54,11 @@ test.
 | cells, all levels | about 112,000 | 149,809 placed and routed (4 x 27,275 + 35,474 + 5,235) | [runs/sizing.rst](runs/sizing.rst), routed runs |
 | utilization | banks 54%, scheduler 50% | 54.0%, 49.7% | partition sign-off runs |
 | outline | about 1.6:1 | 322.2 x 201.6 um (1.60) | [doc/plan.rst](doc/plan.rst) |
-| channels between partitions | at most 12 um | 12.016 and 12.024 um (open) | own utilization check |
+| channels between partitions | at most 12 um | 12.000 and 11.968 um beside the scheduler, 12.024 um in the middle (open) | own utilization check after `6fe028f` |
 | keep-out, 18 x 18 um at 35% | clear | clear | own keep-out check |
 | SLVT share | at most 32% | 10.6% | own SLVT check |
-| IR drop | 0.6% per partition, 2.4% top | bank 0.43%, scheduler 0.44% (estimate); top 7.5% in its first run (open) | sign-off runs |
-| router violations, DRC | 0 | 0 at every level | sign-off runs |
+| IR drop | 0.6% per partition, 2.4% top | bank 0.43%, scheduler 0.44%, top VDD under 2.4% and VSS 2.73% (estimates; VSS open) | sign-off runs, [runs/occ_top_signoff.rst](runs/occ_top_signoff.rst) |
+| router violations, DRC | 0 | 0 at every level (the top's second run: DRC not finished) | sign-off runs |
 | equivalence with the RTL | proved | every level | `make equiv`, sign-off `equiv` |
 
 Open items stand in [signoff/pending](signoff/pending), and the review
