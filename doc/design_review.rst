@@ -105,7 +105,7 @@ where each one stands and which run showed it.
        it across one channel each; top wiring in channels and strips; a
        blockage in each bank's corner where the keep-out reaches in.
      - first top global route; floorplan check
-     - open
+     - partly closed: the top routes with no overflow in its channels and strips (runs/occ_top_signoff.rst); the two middle channels measure 12.024 um (open)
    * - R10
      - The macros alone draw 80 mW over about 0.055 mm2, which reads 2.6%
        at the top against a 2.0% share when fed at points on a 50 um grid.
@@ -113,7 +113,7 @@ where each one stands and which run showed it.
      - Shares of 2.4% at the top and 0.6% per partition; the top fed at
        pad-sized areas on wide M9 straps.
      - first IR run at every level
-     - open
+     - open: bank 0.43% and scheduler 0.44% pass their 0.6% share; the top reads VSS 2.73% against 2.4% in its second run
    * - R11
      - Partition sizes from synthesis miss the placed cell count, since hold
        buffers, scan and repair add 10 to 30%.
@@ -121,7 +121,7 @@ where each one stands and which run showed it.
      - Areas from placed-area factors, corrected from the first placed run;
        ``SORT_DEPTH`` set against the expected placed count.
      - first placed run per level
-     - open
+     - closed: the first placed and routed runs corrected the outlines to 54.0% and 49.7% (runs/partition_route.rst)
    * - R12
      - About 355 ps of separate clock path on each side gives about 35 ps of
        OCV skew, and views balanced before routing were 25 to 40 ps off.
@@ -129,7 +129,7 @@ where each one stands and which run showed it.
      - 40 ps of the skew budget kept for OCV and view error; top balanced
        against the routed partitions' flat timing; one view per corner.
      - flat timing and skew scripts
-     - open
+     - closed: flat skew 42.7 ps and insertion 336 ps at SS by the own clock-tree check, on views written one corner a session
    * - S1
      - Arrivals sent straight to the scheduler pass before a new outstanding
        entry exists and are never counted, so a healthy sender times out;
