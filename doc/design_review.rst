@@ -105,7 +105,7 @@ where each one stands and which run showed it.
        it across one channel each; top wiring in channels and strips; a
        blockage in each bank's corner where the keep-out reaches in.
      - first top global route; floorplan check
-     - partly closed: the top routes with no overflow in its channels and strips (runs/occ_top_signoff.rst); the two middle channels measure 12.024 um (open)
+     - partly closed: the top's signals route in its channels and strips with no router violation, though its global route left an overflow of about 200 tracks that the detailed route cleared (runs/occ_top_signoff.rst); the two middle channels measure 12.024 um (open)
    * - R10
      - The macros alone draw 80 mW over about 0.055 mm2, which reads 2.6%
        at the top against a 2.0% share when fed at points on a 50 um grid.

@@ -172,7 +172,7 @@ table.
      - +79.0
      - 0
      - +14.3
-     - 0
+     - about 200 tracks at global route
      - 0
      - 614
      - 5,235
@@ -184,7 +184,7 @@ table.
      - +32.6
      - 0
      - +12.6 (FF)
-     - 0
+     - 198 tracks at global route
      - not finished
      - 757
      - 5,388

@@ -57,6 +57,8 @@ passed everything it had reached by its IR step except VSS:
      - +79.0 and +14.3 ps
      - +32.6 and +12.6 ps (layout report)
 
-A denser M7 grid was being tried when this record was written, and DRC of
-the second run had not finished. Flat timing across the levels and the flat
+The top's global route leaves an overflow of about 200 tracks on some 180
+gcell edges, which the detailed route clears with no violation. A denser
+M7 grid was being tried when this record was written, and DRC of the
+second run had not finished. Flat timing across the levels and the flat
 clock tree are the project's own checks (``make own-checks``).
