@@ -8,7 +8,7 @@ BENCH_TESTS ?= workload latency reset_clk reset_reg reset_both revoke degree cre
 BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_BIN)
 
@@ -37,7 +37,7 @@ bench: $(BENCH_BIN)
 	[ $$failed -eq 0 ]
 
 # One test in the four-state simulator; SIM_RUN comes from the tools include.
-bench-poppy:
-	$(if $(TEST),,$(error usage: make bench-poppy TEST=name))
+bench-four-state:
+	$(if $(TEST),,$(error usage: make bench-four-state TEST=name))
 	$(if $(value SIM_RUN),,$(error SIM_RUN is not defined; see tools/))
 	$(call SIM_RUN,occ_tb,$(BENCH_RTL),tb/occ_tb_cells.sv tb/occ_tb.sv,+test=$(TEST) +cases=$(BENCH_CASES))
