@@ -22,7 +22,7 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 # Repair on the routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -case_ports -slew_margin $stage_slew_margin
 repair_timing -setup -setup_margin $stage_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $stage_hold_margin
 set_placement_padding -global -left $stage_padding -right $stage_padding

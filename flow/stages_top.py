@@ -25,6 +25,7 @@ def main():
         f"set stage_padding {legalize['padding']}",
         f"set stage_max_skew {clock['max_skew']}",
         f"set stage_delay_cell {clock['delay_cell']}",
+        f"set stage_slew_margin {repair['slew_margin']}",
         f"set stage_setup_margin {repair['setup_margin']}",
         f"set stage_hold_margin {repair['hold_margin']}",
         f"set stage_layer_adjustment {route['layer_adjustment']}",
