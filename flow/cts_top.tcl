@@ -6,12 +6,8 @@ set out_dir [file dirname $::env(FLOW_OUT)]
 
 estimate_parasitics -placement
 
-# Scan enable and test mode
-# Both are held by case analysis in the functional mode, where the repair
-# would leave their nets as they are. The margin covers what extraction
-# adds to the scan enable's edges at the flops, which came out 0.343 ns
-# against 0.32 in sign-off without it.
-repair_design -case_ports -slew_margin $stage_slew_margin
+# Scan enable and test mode trees
+repair_held_nets $stage_slew_margin
 
 # Clock trees
 clock_tree_synthesis -max_skew $stage_max_skew -apply_ndr none
@@ -30,6 +26,7 @@ set_scene func_slow
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $stage_slew_margin
 repair_timing -setup -setup_margin $stage_setup_margin -skip_last_gasp
+repair_held_nets $stage_slew_margin
 repair_timing -hold -hold_margin $stage_hold_margin
 set_placement_padding -global -left $stage_padding -right $stage_padding
 detailed_placement

@@ -40,6 +40,14 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# Slew on the nets behind scan enable and test mode, as sign-off checks it
+set held [get_ports {scan_en test_mode}]
+set_mode shift
+unset_case_analysis $held
+report_check_types -max_slew -violators >> $report
+set_case_analysis 1 $held
+set_scene func_slow
+
 # Summary
 set cell_area 0
 set count 0

@@ -24,6 +24,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports -slew_margin $stage_slew_margin
 repair_timing -setup -setup_margin $stage_setup_margin -skip_last_gasp
+repair_held_nets $stage_slew_margin
 repair_timing -hold -hold_margin $stage_hold_margin
 set_placement_padding -global -left $stage_padding -right $stage_padding
 detailed_placement

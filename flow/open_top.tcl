@@ -38,3 +38,16 @@ if {[info exists ::env(FLOW_TOOL_HOOK)] && $::env(FLOW_TOOL_HOOK) ne ""} {
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
+
+# Scan enable and test mode are held by case analysis in both modes, so the
+# timer gives the nets behind them no edges and the repair leaves them as
+# they are, while sign-off checks their slew all the same. The repair sees
+# them with the holds of the shift mode lifted for the call.
+proc repair_held_nets {slew_margin} {
+  set held [get_ports {scan_en test_mode}]
+  set_mode shift
+  unset_case_analysis $held
+  repair_design -case_ports -slew_margin $slew_margin
+  set_case_analysis 1 $held
+  set_scene func_slow
+}
