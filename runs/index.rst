@@ -172,20 +172,56 @@ table.
      - +79.0
      - 0
      - +14.3
-     - about 200 tracks at global route
+     - 0 (about 200 edges over the adjusted capacity)
      - 0
      - 614
      - 5,235
      - First sign-off runs of the top
    * - second sign-off
      - ``occ_top``
-     - 6fe028f
+     - b33bf14
      - sign-off up to IR (ir VSS 2.73% fails, reset crossing pending)
-     - +32.6
+     - +98.7 (flow)
      - 0
-     - +12.6 (FF)
-     - 198 tracks at global route
-     - not finished
-     - 757
+     - +7.7 (FF, flow)
+     - 0 (102 edges over the adjusted capacity)
+     - not run
+     - 720 (flow, with taps)
+     - 5,060
+     - First sign-off runs of the top
+   * - third sign-off
+     - ``occ_top``
+     - fdc5387
+     - sign-off up to LVS (electrical fails: scan enable 0.343 ns)
+     - +32.6 (flow)
+     - 0
+     - +12.6 (FF, flow)
+     - 0 (193 edges over the adjusted capacity)
+     - not run
+     - 757 (flow, with taps)
      - 5,388
+     - First sign-off runs of the top
+   * - fifth sign-off
+     - ``occ_top``
+     - 5dfa61c
+     - sign-off (drc fails: M7.W.2; crossings, mutants open)
+     - +70.2
+     - 0
+     - +11.1
+     - 0 (210 edges over the adjusted capacity)
+     - 116 (M7.W.2)
+     - 625
+     - 5,332
+     - First sign-off runs of the top
+   * - sixth sign-off
+     - ``occ_top``
+     - 32309b3
+     - sign-off, OPEN (crossings, mutants pending)
+     - +84.3
+     - 0
+     - +12.4
+     - 0 (209 edges over the adjusted capacity)
+     - 0
+     - 599
+     - 4,967
      - First sign-off runs of the top

@@ -29,16 +29,16 @@ occ_sched,timed_endpoints,15872
 occ_sched,wire_length_um,318751
 occ_top,bench_grant_latency_cycles,8
 occ_top,bench_intake_per_kcycle,1000
-occ_top,cell_area_um2,614.445
-occ_top,core_area_um2,64890.3
-occ_top,die_area_um2,64955.5
+occ_top,cell_area_um2,599.355
+occ_top,core_area_um2,64879.4
+occ_top,die_area_um2,64947.5
 occ_top,excepted_endpoints,480
 occ_top,exceptions,14
-occ_top,hold_slack_ns,0.014269
+occ_top,hold_slack_ns,0.012449
 occ_top,max_delays_ns,1.2
 occ_top,period_ns,1.2
-occ_top,power_mw,202.805
-occ_top,setup_slack_ns,0.079038
+occ_top,power_mw,202.86
+occ_top,setup_slack_ns,0.084288
 occ_top,synth_cells,2605
-occ_top,timed_endpoints,7522
-occ_top,wire_length_um,132335
+occ_top,timed_endpoints,7520
+occ_top,wire_length_um,134026
