@@ -105,7 +105,7 @@ where each one stands and which run showed it.
        it across one channel each; top wiring in channels and strips; a
        blockage in each bank's corner where the keep-out reaches in.
      - first top global route; floorplan check
-     - partly closed: the top's signals route in its channels and strips with no router violation, though its global route left an overflow of about 200 tracks that the detailed route cleared (runs/occ_top_signoff.rst); the two middle channels measure 12.024 um (open)
+     - partly closed: the top's signals route in its channels and strips with no router violation, and its final global route has no overflow (runs/occ_top_signoff.rst); the two middle channels measure 12.024 um (open)
    * - R10
      - The macros alone draw 80 mW over about 0.055 mm2, which reads 2.6%
        at the top against a 2.0% share when fed at points on a 50 um grid.
@@ -113,7 +113,7 @@ where each one stands and which run showed it.
      - Shares of 2.4% at the top and 0.6% per partition; the top fed at
        pad-sized areas on wide M9 straps.
      - first IR run at every level
-     - open: bank 0.43% and scheduler 0.44% pass their 0.6% share; the top reads VSS 2.73% against 2.4% in its second run
+     - closed: bank 0.43% and scheduler 0.44% pass their 0.6% share, and the top reads VDD 1.67% and VSS 1.57% against 2.4% in its sixth run (runs/occ_top_signoff.rst)
    * - R11
      - Partition sizes from synthesis miss the placed cell count, since hold
        buffers, scan and repair add 10 to 30%.

@@ -26,15 +26,15 @@ that decided something are recorded in [runs/](runs/index.rst).
 ## Status
 
 The block is **not signed off**. Both partitions pass their whole sign-off
-(`SIGNOFF PASS` for `occ_bank` and `occ_sched`, at commit `9c5d5d2`,
-recorded in [runs/signoff.csv](runs/signoff.csv)). The top reaches a
-routed GDS with both partitions inside, and its second whole run (after
-commit `6fe028f`) passes everything but the VSS drop (2.73% against 2.4%)
-and the reset crossing that synthesis folds into a consensus gate, both
-listed in [signoff/pending](signoff/pending); its DRC had not finished. The
-top's mutant draw stands at 80% against 85%, and the two middle channels
-measure 12.024 um against 12 um. The pin-move revision has not been
-started. Runs and records are in [runs/index.rst](runs/index.rst).
+(`SIGNOFF PASS` for `occ_bank` and `occ_sched`, at commit `9c5d5d2`). The
+top's sixth whole run, on the routed and merged layout of commit `32309b3`,
+ends `SIGNOFF OPEN`: 27 groups pass, and the two items left open stand in
+[signoff/pending](signoff/pending): the reset crossing that synthesis folds
+into a consensus gate, and the top's mutant draw at 80% against 85%. The
+project's own utilization check still fails the two middle channels at
+12.024 um against 12 um. The pin-move revision has not been started. All
+three runs are recorded in [runs/signoff.csv](runs/signoff.csv) and
+[runs/index.rst](runs/index.rst).
 
 RTL freeze was declared at commit `79b9c4d`, the last RTL change; from
 then on an RTL change needs a reason from a report, a review or a failing
@@ -48,17 +48,17 @@ test.
 | line and branch coverage | 90% | 100% and 100% (bank) | partition sign-off runs |
 | mutants caught, top / bank / scheduler | 85% and 70% | 80% and 90% / 93% and 100% / 100% and 85% | [runs/mutants.rst](runs/mutants.rst) |
 | placed timing at SS, before the tree | within 60 ps of 1.200 ns | bank -7.7 ps, scheduler -4.0 ps (CI at `d863895`), top +24.7 ps (`db82884`) | [runs/index.rst](runs/index.rst) |
-| main clock, setup at SS | 1.200 ns | bank +50.1 ps, scheduler +21.0 ps, flat +25.6 ps | partition sign-off runs; own flat timing check |
-| hold at SS and FF | 0 ps | bank +23.2 / +9.7 ps, scheduler +32.0 / +12.0 ps, flat FF +6.1 ps | same |
-| insertion delay, skew (flat) | 595 ps, 100 ps | 336 ps, 42.7 ps at SS (estimate) | own clock-tree check on the routed levels |
-| cells, all levels | about 112,000 | 149,809 placed and routed (4 x 27,275 + 35,474 + 5,235) | [runs/sizing.rst](runs/sizing.rst), routed runs |
+| main clock, setup at SS | 1.200 ns | bank +50.1 ps, scheduler +21.0 ps, top +84.3 ps, flat +31.6 ps | sign-off runs; own flat timing check on `32309b3` |
+| hold at SS and FF | 0 ps | bank +23.2 / +9.7 ps, scheduler +32.0 / +12.0 ps, top +12.4 ps worst, flat +23.2 / +10.9 ps | same |
+| insertion delay, skew (flat) | 595 ps, 100 ps | 358.5 ps, 47.9 ps at SS (estimate) | own clock-tree check on `32309b3` |
+| cells, all levels | about 112,000 | 149,541 placed and routed (4 x 27,275 + 35,474 + 4,967) | [runs/sizing.rst](runs/sizing.rst), routed runs |
 | utilization | banks 54%, scheduler 50% | 54.0%, 49.7% | partition sign-off runs |
 | outline | about 1.6:1 | 322.2 x 201.6 um (1.60) | [doc/plan.rst](doc/plan.rst) |
 | channels between partitions | at most 12 um | 12.000 and 11.968 um beside the scheduler, 12.024 um in the middle (open) | own utilization check after `6fe028f` |
 | keep-out, 18 x 18 um at 35% | clear | clear | own keep-out check |
 | SLVT share | at most 32% | 10.6% | own SLVT check |
-| IR drop | 0.6% per partition, 2.4% top | bank 0.43%, scheduler 0.44%, top VDD under 2.4% and VSS 2.73% (estimates; VSS open) | sign-off runs, [runs/occ_top_signoff.rst](runs/occ_top_signoff.rst) |
-| router violations, DRC | 0 | 0 at every level (the top's second run: DRC not finished) | sign-off runs |
+| IR drop | 0.6% per partition, 2.4% top | bank 0.43%, scheduler 0.44%, top VDD 1.67% and VSS 1.57% (estimates) | sign-off runs, [runs/occ_top_signoff.rst](runs/occ_top_signoff.rst) |
+| router violations, DRC | 0 | 0 at every level | sign-off runs |
 | equivalence with the RTL | proved | every level | `make equiv`, sign-off `equiv` |
 
 Open items stand in [signoff/pending](signoff/pending), and the review
