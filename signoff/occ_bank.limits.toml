@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
+
+# Outline at the specified 54% utilization (115.2 x 84.8 um at RTL freeze), 1% kept in hand.
+[[goal]]
+figure = "die_area_um2"
+max = 9870

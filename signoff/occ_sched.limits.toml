@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
+
+# Outline at the specified 50% utilization (66.8 x 181.6 um at RTL freeze), 1% kept in hand.
+[[goal]]
+figure = "die_area_um2"
+max = 12250

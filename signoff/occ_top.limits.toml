@@ -73,3 +73,9 @@ min = 1000
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 9
+
+# Outline from the partitions at their utilization, channels of at most 12 um and the
+# north and south strips, at 1.6 to 1 (322.16 x 201.6 um at RTL freeze), 1% kept in hand.
+[[goal]]
+figure = "die_area_um2"
+max = 65600
