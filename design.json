@@ -4,6 +4,7 @@
     "rtl/occ_pkg.sv",
     "rtl/occ_sync.sv",
     "rtl/occ_clock_gate.sv",
+    "rtl/occ_reset_bypass.sv",
     "rtl/occ_sram_128x64.sv",
     "rtl/occ_bank_refill.sv",
     "rtl/occ_bank_list.sv",

@@ -25,7 +25,12 @@ module occ_reset (
     .q(rst_n_sync)
   );
 
-  assign clk_reset = test_mode ? !rst_n : !rst_n_sync;
+  occ_reset_bypass u_clk_bypass (
+    .test_mode(test_mode),
+    .pin_reset_n(rst_n),
+    .sync_reset_n(rst_n_sync),
+    .reset(clk_reset)
+  );
 
   always_ff @(posedge clk) begin
     rst_bank <= {4{clk_reset}};
@@ -49,6 +54,11 @@ module occ_reset (
     .q(reg_rst_n_sync)
   );
 
-  assign reg_rst = test_mode ? !reg_rst_n : !reg_rst_n_sync;
+  occ_reset_bypass u_reg_bypass (
+    .test_mode(test_mode),
+    .pin_reset_n(reg_rst_n),
+    .sync_reset_n(reg_rst_n_sync),
+    .reset(reg_rst)
+  );
 
 endmodule

@@ -1,6 +1,7 @@
 rtl/occ_pkg.sv
 rtl/occ_sync.sv
 rtl/occ_clock_gate.sv
+rtl/occ_reset_bypass.sv
 rtl/occ_sram_128x64.sv
 rtl/macros/fakeregfile_128x64.sv
 rtl/occ_bank_refill.sv
