@@ -53,6 +53,13 @@ set_tie_cells -per_port
 read_rtl {*}$read_options {*}$sources
 link_design $top
 
+# Reset bypass cells stay as instantiated, so that test_mode alone blocks
+# the reset pin's path to the fan-out registers in functional mode.
+set bypass_cells [get_cells -hierarchical *_bypass.u_select]
+if {[llength $bypass_cells] > 0} {
+  set_dont_touch $bypass_cells
+}
+
 # Constraints may source helpers from SYNTH_SDC_DIR.
 if {[env_list SYNTH_SDC] ne ""} {
   if {[env_list SYNTH_SDC_DIR] ne ""} {
