@@ -362,12 +362,15 @@ class TopPlan(Plan):
                 y = south
             # Pins of a block stay on the top's tracks only if the block sits on
             # the track pitch, counted from its mirrored edge where it is flipped.
+            # A south block snaps up, off the strip, and a north one snaps
+            # down, so that the channel between them stays at most 12 um.
             pitch = TRACKS["M4"][1]
+            snap = snap_up if partition.get("row") == "south" else snap_down
             if partition["orient"] in ("MX", "R180"):
                 shift = (height - 2 * TRACKS["M4"][0]) % pitch
-                y = snap_down(y + shift, pitch) - shift
+                y = snap(y + shift, pitch) - shift
             else:
-                y = snap_down(y, pitch)
+                y = snap(y, pitch)
             self.places[partition["instance"]] = {
                 "x": round(snap_down(x, pitch), 3),
                 "y": round(y, 3),
