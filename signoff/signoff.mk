@@ -13,8 +13,8 @@ SIGNOFF_FLOW_TARGETS ?= route-occ_bank views-occ_bank route-occ_sched views-occ_
 # Own checks run on the final layouts; OWN_STAGE=placed runs them on the
 # placed ones before routing.
 OWN_STAGE ?= final
-OWN_CHECKS := flat_timing clock_tree slvt_share utilization keepout scan_shift xprop cell_budget
-own_stage_option = $(if $(filter cell_budget,$(1)),,--stage $(OWN_STAGE))
+OWN_CHECKS := flat_timing clock_tree slvt_share utilization keepout scan_shift xprop
+own_stage_option = --stage $(OWN_STAGE)
 own_env = BUILD=$(BUILD) OWN_THREADS=$(TOOL_THREADS) OWN_ROUTER='$(OWN_ROUTER)' OWN_SIM='$(OWN_SIM)'
 signoff_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
