@@ -30,6 +30,7 @@
       "rtl/occ_sched_slots.sv",
       "rtl/occ_sched_pick.sv",
       "rtl/occ_sched.sv",
+      "rtl/occ_reset_bypass.sv",
       "rtl/occ_reset.sv",
       "rtl/occ_intake.sv",
       "rtl/occ_host_port.sv",

@@ -30,6 +30,7 @@
       "rtl/occ_bank_refill.sv",
       "rtl/occ_bank_list.sv",
       "rtl/occ_bank.sv",
+      "rtl/occ_reset_bypass.sv",
       "rtl/occ_reset.sv",
       "rtl/occ_intake.sv",
       "rtl/occ_host_port.sv",
