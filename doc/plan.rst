@@ -328,6 +328,20 @@ So every pending message is examined within 256 cycles that leave the read
 port free. Headers to no-grant messages and to closed slots leave it free,
 and so do cycles without a header to this bank.
 
+No bound in cycles can be given. Every header to an open grant-needing slot
+must read it, because its received bytes are a read-modify-write of the
+received memory and a miss needs the slot's fields to form a candidate. The
+four memories are two-port macros with one read port and share one read
+address, so headers at one per cycle to grant-needing messages of one bank
+use every read cycle. A read reserved for the refill once in *N* cycles would
+have to hold a header back, and the intake would then take at most
+(*N* - 1) / *N* headers per cycle (0.996 for *N* = 256) against the
+requirement of one per cycle sustained. The refill's read, once made, is
+inserted at its apply edge unless an eviction of a dead entry comes first,
+because a cycle in which no header reads carries no header operation. Each
+dead entry is evicted once, so the wait of a pending message is bounded in
+free read cycles and evictions, not in cycles.
+
 Apply
 ~~~~~
 
@@ -497,6 +511,19 @@ an update merges into the buffer. Full-rate headers from distinct senders,
 with no idle cycle, can hold it off for as long as they last; the design
 review lists that case.
 
+That hold-off cannot be bounded without breaking a requirement. Each header
+from a sender that is not in the buffer needs the read port of the received
+pair for its own read-modify-write, and a read-modify-write that does not
+take place in its cycle has to wait in the buffer, which only drains in a
+free cycle. At one header per cycle from distinct senders there is no free
+cycle, so a register read served within *N* cycles would have to stall the
+intake for one cycle in *N* (at most (*N* - 1) / *N* headers per cycle),
+or the pair would need a second read port, which the two-port macros fixed
+by the requirements do not have. A host driver's read of sender state is
+therefore taken in the first cycle in which the pair's read port is free or
+an update joins the buffer, and from that cycle on it completes as any read
+of sender state does (interface document, *Register port*).
+
 Top
 ---
 
@@ -521,7 +548,10 @@ Resets
 ``rst_n`` passes ``occ_sync`` and is registered once more near each
 partition and for the top's own logic, so every register is reset
 synchronously through one ordinary one-cycle path. ``reg_rst_n`` passes its
-own ``occ_sync``. In ``test_mode`` both synchronizers are bypassed. The
+own ``occ_sync``. In ``test_mode`` both synchronizers are bypassed. Each
+bypass is one instantiated AOI22 cell behind ``occ_reset_bypass``, which
+synthesis keeps, so that with ``test_mode`` low the reset pin reaches only a
+gate input that ``test_mode`` blocks. The
 timing seen at the pins, and the minimum lengths (16 ``clk`` cycles and 8
 ``reg_clk`` cycles), are in the interface document. The minimum for ``rst_n``
 covers the two synchronizer stages, the fan-out stage and the ``reg_clk``
@@ -606,3 +636,20 @@ The RTL was frozen at commit ``79b9c4d``, once the bench, coverage and the
 first whole sign-off runs asked for no more changes. The outline above joins
 the limits from then on. An RTL change after the freeze needs a reason from
 a report, a review or a failing test.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``be26072``
+     - both reset bypasses become one instantiated AOI22 cell behind
+       ``occ_reset_bypass`` (``occ_reset``), kept by the synthesis script
+     - the top's sign-off crossing report (sixth whole run, layout of
+       ``32309b3``) found a structural path from ``rst_n`` to the six fan-out
+       and two ready registers with ``test_mode`` at 0, because synthesis had
+       folded ``test_mode ? !rst_n : !rst_n_sync`` into an OA222 with the
+       consensus term ``!rst_n | stage2``
