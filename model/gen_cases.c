@@ -858,6 +858,85 @@ static void revoke_overrun_at_pick(struct gen *g)
     gen_expect(g, drain(g, 600), "quiet after the overrun");
 }
 
+/* Three table entries due at one edge. Two pairs of timers restart together
+   (an arrival beside each of two first grants, which the held credits let
+   through on consecutive edges), so one entry is still due from the edge
+   before when the second pair expires. An arrival meets the first due entry
+   and a close the second at that edge, and the revocation falls to the third,
+   in table place 5. Its sender 0x1A6 has bit 6 clear. */
+static void revoke_third_due(struct gen *g)
+{
+    const unsigned first = 0x0D8, spare = 0x1D9, second = 0x2DA, later3 = 0x3DB, later4 = 0x0DC;
+    const unsigned met = 0x1DD, third = 0x2DE;
+    const unsigned sender = 0x1A0;
+    const unsigned early[5] = {first, spare, second, later3, later4};
+    long start;
+    long due;
+    long q;
+
+    g->t.credit_hold = true;
+    for (unsigned i = 0; i < 5; i++)
+        open_message(g, early[i], sender + i, 400000 + 1000 * i, false);
+    open_message(g, met, sender + 5, 100000, false);
+    open_message(g, third, sender + 6, 150000, false);
+    wait_words(g);
+    for (unsigned i = 0; i < 5; i++) {
+        send_header(g, early[i], 0, 500);
+        run(g, 5);
+    }
+    wait_words(g);
+    run(g, 20);
+    for (unsigned i = 0; i < 5; i++)
+        gen_expect(g, table_place(g, early[i]) == (int)i, "five outstanding in places 0 to 4");
+
+    /* spend the credits, then free place 1 */
+    for (int i = 0; i < 40 && g->m.sched.credits > 0; i++) {
+        send_next(g, spare, 100);
+        run(g, 8);
+    }
+    gen_expect(g, g->m.sched.credits == 0, "credits spent");
+    close_message(g, spare);
+    send_header(g, met, 0, 500);
+    send_header(g, third, 0, 500);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, table_place(g, spare) < 0 && !outstanding(g, met) && !outstanding(g, third),
+               "place 1 free, two messages listed without credit");
+
+    /* Repeated bytes restart the timers of places 0 and 2 at the edges that
+       insert the two new messages, and those of places 3 and 4 after them. */
+    start = g->edge;
+    send_header(g, first, 0, 100);
+    send_header(g, second, 0, 100);
+    send_header(g, later3, 0, 100);
+    send_header(g, later4, 0, 100);
+    run(g, 2);
+    g->credit_extra = 2;
+    wait_words(g);
+    run(g, 12);
+    gen_expect(g, table_place(g, met) == 1 && table_place(g, third) == 5, "new messages in places 1 and 5");
+    gen_expect(g, first_grant(g, third, start, g->edge) == first_grant(g, met, start, g->edge) + 1,
+               "grants at consecutive edges");
+    gen_expect(g, g->m.sched.table[0].timer == g->m.sched.table[1].timer &&
+               g->m.sched.table[2].timer == g->m.sched.table[5].timer &&
+               g->m.sched.table[0].timer == g->m.sched.table[2].timer + 1, "two pairs of timers");
+
+    /* place 0 is revoked one edge before the other three are due */
+    due = silent_revoke_edge(g, first) + 1;
+    run_to(g, due - 5);
+    send_header(g, met, 0, 100);
+    close_message(g, second);
+    q = run_to_revoke(g, g->m.timeout);
+    gen_expect(g, q == due - 1 && g->m.sched.revoked[sender], "place 0 revoked first");
+    q = run_to_revoke(g, 2);
+    gen_expect(g, q == due && g->m.sched.revoked[sender + 6] && !g->m.sched.revoked[sender + 5] &&
+               table_place(g, met) == 1 && !outstanding(g, third), "the third due entry revoked");
+
+    g->t.credit_hold = false;
+    close_all(g);
+    gen_expect(g, drain(g, 2 * (long)g->m.timeout), "quiet after the third due entry");
+}
+
 /* revoke: silence, the next shortest, lifts, and revoked senders that fill the list */
 
 static void case_revoke(const char *dir)
@@ -972,6 +1051,7 @@ static void case_revoke(const char *dir)
     revoke_evict_last_slot(g);
     revoke_every_place(g, 0x60, 0x70);
     revoke_recent_heads(g);
+    revoke_third_due(g);
 
     /* a timeout whose last count before expiry has bit 10 set */
     reg_wait(g);
