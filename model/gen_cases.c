@@ -67,6 +67,23 @@ static long first_grant(const struct gen *g, unsigned slot, long from, long to)
     return -1;
 }
 
+/* listed in its bank, and not closed */
+static bool in_list(const struct gen *g, unsigned slot)
+{
+    const struct occ_bank *b = &g->m.bank[slot >> 8];
+
+    for (int i = 0; i < b->count; i++)
+        if (b->list[i].slot == (slot & 0xFF) && !b->list[i].closed)
+            return true;
+    return false;
+}
+
+/* no header read the bank's memories at the stage-1 cycle of the edge just run */
+static bool read_free(const struct gen *g, unsigned bank)
+{
+    return !g->m.bank[bank].stage1[(g->m.edge + 1) % OCC_RING].reads;
+}
+
 static bool pick_ahead(const struct gen *g, unsigned slot)
 {
     struct occ_pick p = peek_pick(g);
@@ -1369,6 +1386,92 @@ static void case_slots(const char *dir)
 
 /* refill: more grant-needing messages in one bank than the list holds */
 
+/* Refill bound at one header per cycle. Bank 2 holds seven pending messages
+   of a revoked sender, and the header that lifts the sender is part of a
+   stretch that reads a grant-needing message of bank 2 at every cycle. The
+   shortest of the seven (0x2F0) must stay unlisted through the stretch. Once
+   the read port is free, the refill must list it within 256 free read
+   cycles, and its grant follows four edges after its apply edge. The six
+   longer ones come first in the rotation, so it waits for seven reads. */
+static void refill_full_rate(struct gen *g)
+{
+    const unsigned owner = 0x150, shortest = 0x2F0;
+    const unsigned busy[4] = {0x210, 0x211, 0x212, 0x213};
+    const int stretch = 160;
+    unsigned ahead[6];
+    long lifted = -1;
+    long listed_at = -1;
+    int free_reads = 0;
+    int busy_reads = 0;
+
+    close_all(g);
+    gen_expect(g, drain(g, 2000), "quiet before the full-rate refill");
+    reg_wait(g);
+    reg_write(g, OCC_REG_TIMEOUT, 200);
+    run_to(g, g->quiet_until);
+
+    open_message(g, shortest, owner, 6000, false);
+    for (unsigned i = 0; i < 6; i++) {
+        ahead[i] = 0x2E0 + i;
+        open_message(g, ahead[i], owner, 30000 + 1000 * i, false);
+    }
+    for (unsigned i = 0; i < 4; i++)
+        open_message(g, busy[i], 0x160 + i, 2000000, false);
+    wait_words(g);
+    send_header(g, shortest, 0, 500);
+    for (unsigned i = 0; i < 6; i++)
+        send_header(g, ahead[i], 0, 500);
+    wait_words(g);
+    for (int i = 0; i < 1000 && !g->m.sched.revoked[owner]; i++)
+        run(g, 1);
+    gen_expect(g, g->m.sched.revoked[owner], "sender 0x150 revoked");
+    run(g, 40);
+    gen_expect(g, g->m.bank[2].pending[shortest & 0xFF] && !in_list(g, shortest), "0x2F0 pending");
+    for (unsigned i = 0; i < 6; i++)
+        gen_expect(g, g->m.bank[2].pending[ahead[i] & 0xFF], "the six longer ones pending");
+
+    /* The refill keeps reading the seven in turn. Two more reads are made
+       before the stretch takes the port, so it starts at 0x2E5 here and the
+       rotation stands just after 0x2F0 when the port comes free again. */
+    for (int i = 0; i < 20 && g->m.bank[2].pointer != (ahead[5] & 0xFF); i++)
+        run(g, 1);
+    gen_expect(g, g->m.bank[2].pointer == (ahead[5] & 0xFF), "rotation at 0x2E5");
+
+    /* the stretch, with the lifting header third */
+    for (int k = 0; k < stretch; k++) {
+        if (k == 2)
+            send_header_as(g, shortest, owner, 500, 100);
+        else
+            send_next(g, busy[k % 4], 64);
+    }
+    while (g->hdr_count > 0) {
+        run(g, 1);
+        if (lifted < 0 && !g->m.bank[2].revoked[owner])
+            lifted = g->edge;
+        if (lifted >= 0) {
+            gen_expect(g, !in_list(g, shortest), "0x2F0 unlisted while every read cycle is taken");
+            busy_reads += !read_free(g, 2);
+        }
+    }
+    gen_expect(g, lifted >= 0 && busy_reads > stretch / 2, "lifted early in the stretch");
+
+    /* free read cycles: the stage-1 cycles of the last headers are still to come */
+    for (int i = 0; i < 300 && listed_at < 0; i++) {
+        run(g, 1);
+        free_reads += read_free(g, 2);
+        if (in_list(g, shortest))
+            listed_at = g->edge - 1;
+    }
+    gen_expect(g, listed_at >= 0 && free_reads <= 256, "0x2F0 listed within 256 free read cycles");
+    gen_expect(g, free_reads >= 7 && g->m.bank[2].pointer == (shortest & 0xFF) + 1,
+               "the six longer ones read first");
+    run(g, 10);
+    gen_expect(g, first_grant(g, shortest, listed_at, g->edge) == listed_at + 4, "0x2F0 granted after its listing");
+
+    close_all(g);
+    gen_expect(g, drain(g, 2000), "quiet after the full-rate refill");
+}
+
 static void case_refill(const char *dir)
 {
     struct gen *g = &G;
@@ -1420,6 +1523,7 @@ static void case_refill(const char *dir)
         gen_expect(g, g->m.stats.refill_inserts >= refills + 3, "refill continues under no-grant headers");
     }
     gen_expect(g, g->m.stats.displacements > 0, "displacements from the full list");
+    refill_full_rate(g);
     finish(g);
 }
 
