@@ -857,6 +857,7 @@ static void write_accesses(struct gen *g)
         uint32_t rdata = expect_error ? OCC_ERROR_RESPONSE : a->rdata;
         uint64_t low = (uint64_t)a->wdata | (uint64_t)rdata << 32;
         uint64_t high = 0;
+        uint64_t timing = 0;
 
         /* a write that may be lost must not matter */
         if (a->write && reg_hit && a->wdata != a->rdata &&
@@ -869,7 +870,13 @@ static void write_accesses(struct gen *g)
         high |= (uint64_t)expect_error << 12;
         high |= (uint64_t)error_ok << 13;
         high |= ((uint64_t)a->earliest & 0xFFFFFF) << 16;
-        fprintf(f, "%016llx%016llx\n", (unsigned long long)high, (unsigned long long)low);
+        if (a->answer_by > 0 && !reg_hit && !clk_near) {
+            timing |= (uint64_t)a->held_until & 0xFFFFFF;
+            timing |= ((uint64_t)a->answer_by & 0xFFFFFF) << 24;
+            timing |= (uint64_t)1 << 48;
+        }
+        fprintf(f, "%016llx%016llx%016llx\n", (unsigned long long)timing, (unsigned long long)high,
+                (unsigned long long)low);
     }
     fclose(f);
 }

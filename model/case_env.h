@@ -23,6 +23,11 @@ enum {
     CONFIG_QUIET = 100,     /* idle cycles after a configuration write */
     SHADOW_LATE = 60,       /* latest landing of a write that we allow for */
     SHADOW_SPAN = 400,
+    /* A held read of sender state is answered as any read of sender state
+       once the port is free: 5 reg_clk cycles (17 clk cycles) for the
+       crossings and 8 more for the header's way to the totals and the read
+       itself. */
+    SENDER_READ_EDGES = 25,
 
     /* reset lengths */
     RST_MIN = 16,
@@ -101,6 +106,8 @@ struct access {
     bool stable;
     bool no_compare;
     bool config;
+    long held_until;        /* a held read: not answered before this edge */
+    long answer_by;         /* and answered by this one; 0 for other accesses */
 };
 
 struct shadow {

@@ -1527,6 +1527,53 @@ static void case_refill(const char *dir)
     finish(g);
 }
 
+/* Reads of sender state under one header per cycle from distinct senders.
+   The first two reads each park the update of their cycle in the received
+   pair's merge buffer. The third then finds both entries busy and every
+   update from a sender that is not in them, so it waits for the first edge
+   without a header and must be answered within SENDER_READ_EDGES of it.
+   Sender 40 sent before the stretch, so every read has an exact value. */
+static void held_sender_reads(struct gen *g, unsigned addr)
+{
+    const unsigned slot = 0x030, target = 40, first_sender = 100;
+    const long hold = 150;
+    unsigned next = first_sender;
+    int reads[3];
+    int count = 0;
+    long stop = -1;
+
+    open_message(g, slot, target, 4000, false);
+    wait_words(g);
+    send_header_as(g, slot, target, 0, 700);
+    send_header_as(g, slot, target, 700, 900);
+    wait_words(g);
+    reg_wait(g);
+    reg_write(g, OCC_REG_SENDER_SEL, target);
+    run(g, READ_SPAN + 1);
+
+    while (stop < 0 || g->edge < stop) {
+        if (g->hdr_count < 2) {
+            gen_expect(g, next < OCC_SENDERS, "a new sender for every header");
+            send_header_as(g, slot, next, 0, 64 + next % 200);
+            next++;
+        }
+        if (count < 3 && g->edge >= reg_next_edge(g)) {
+            reads[count++] = reg_read(g, addr);
+            if (count == 3)
+                stop = g->edge + hold;
+        }
+        run(g, 1);
+    }
+    wait_words(g);
+    g->acc[reads[2]].held_until = g->edge;
+    g->acc[reads[2]].answer_by = g->edge + SENDER_READ_EDGES;
+    for (int i = 0; i < 3; i++)
+        gen_expect(g, g->acc[reads[i]].stable, "sender 40 unchanged through the reads");
+    run(g, hold);
+    close_message(g, slot);
+    wait_words(g);
+}
+
 /* Headers from twelve senders at consecutive edges across a step of the
    arrival stamp, which counts 1024 edges from the reset. */
 static void stamp_step(struct gen *g)
@@ -1714,6 +1761,8 @@ static void case_regs(const char *dir)
     reg_read_quiet(g, OCC_REG_DEGREE);
     sender_reads(g, 3, true);
     stamp_step(g);
+    held_sender_reads(g, OCC_REG_SENDER_RECEIVED);
+    held_sender_reads(g, OCC_REG_SENDER_LAST);
     upper_senders(g);
     finish(g);
 }

@@ -91,7 +91,7 @@ module occ_tb;
   logic [31:0]  meta_mem [0:7];
   logic [159:0] in_mem [0:MAX_EDGES-1];
   logic [79:0]  exp_mem [0:MAX_EDGES-1];
-  logic [127:0] reg_mem [0:MAX_ACCESSES-1];
+  logic [191:0] reg_mem [0:MAX_ACCESSES-1];
 
   string test_name;
   string cases_dir;
@@ -871,7 +871,7 @@ module occ_tb;
   end
 
   // register port: reads and writes in order, four-phase on reg_clk
-  task automatic check_response(input int k, input logic [127:0] access, input logic [31:0] data);
+  task automatic check_response(input int k, input logic [191:0] access, input logic [31:0] data);
     string where;
     string kind;
     kind = access[74] ? "write" : "read";
@@ -887,7 +887,7 @@ module occ_tb;
   endtask
 
   initial begin : register_port
-    logic [127:0] access;
+    logic [191:0] access;
     logic [31:0] data;
     int earliest;
     int start_edge;
@@ -939,6 +939,18 @@ module occ_tb;
         end
       end
       data = reg_rdata;
+
+      // A read held off by the merge buffer is answered only after the headers leave a free cycle,
+      // and then within the bound the vector gives.
+      if (!abandoned && access[176]) begin
+        if (clk_edges_seen - 1 <= int'(access[151:128])) begin
+          fail($sformatf("cycle %0d: register access %0d: field reg_ack expected 0 until the headers stop at cycle %0d, seen 1",
+                         clk_edges_seen, k, int'(access[151:128])));
+        end else if (clk_edges_seen - 1 > int'(access[175:152])) begin
+          fail($sformatf("cycle %0d: register access %0d: field reg_ack expected 1 by cycle %0d, seen 1 only now",
+                         clk_edges_seen, k, int'(access[175:152])));
+        end
+      end
 
       // Hold the request two more cycles, so an acknowledge that falls on its own shows, and read data
       // that changes under it too.
