@@ -10,6 +10,7 @@ all: bench
 -include model/murphi/murphi.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
 
