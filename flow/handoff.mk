@@ -1,4 +1,4 @@
-# Hand-off views of the routed top, base and pin-move revisions
+# Hand-off views and pictures of the routed levels
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -61,3 +61,21 @@ $(addprefix handoff-,base eco): handoff-%:
 	@. $(HANDOFF_LOGS)/$*/sources.sh && python3 flow/manifest.py write $(HANDOFF_DIR)/$* $(HANDOFF_FILES) \
 	  --note "revision: $*" --note "layout: $$handoff_def, $$handoff_gds" \
 	  --note "constraints: $(HANDOFF_$*_SDC).func.sdc, $(HANDOFF_$*_SDC).shift.sdc"
+
+# Pictures of the routed levels, the top with its partitions' contents
+PICTURE_DIR ?= doc/images
+PICTURE_LOGS ?= $(BUILD)/pictures
+PICTURE_LEVELS := occ_bank occ_sched occ_top
+
+.PHONY: pictures
+pictures:
+	@mkdir -p $(PICTURE_DIR) $(PICTURE_LOGS)
+	@for level in $(PICTURE_LEVELS); do \
+	  [ -f $(FLOW_BUILD)/$$level/final.gds ] || { echo "pictures: $(FLOW_BUILD)/$$level/final.gds is missing"; exit 1; }; \
+	  rm -f $(PICTURE_LOGS)/$$level.png; \
+	  FLOW_GDS=$(FLOW_BUILD)/$$level/final.gds FLOW_DEF=$(FLOW_BUILD)/$$level/final.def FLOW_MEMORY_LEF=$(MEMORY_LEF) \
+	    FLOW_IMAGE=$(PICTURE_LOGS)/$$level.png klayout -zz -r flow/picture_top.py > $(PICTURE_LOGS)/$$level.log 2>&1; \
+	  [ -s $(PICTURE_LOGS)/$$level.png ] || { tail -20 $(PICTURE_LOGS)/$$level.log; exit 1; }; \
+	  mv $(PICTURE_LOGS)/$$level.png $(PICTURE_DIR)/$${level}_routed.png; \
+	  echo "pictures: $(PICTURE_DIR)/$${level}_routed.png"; \
+	done

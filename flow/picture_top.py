@@ -1,79 +1,117 @@
-# Picture of the routed top from its GDS, run by KLayout (klayout -zz -r flow/picture_top.py)
+# Picture of a routed level from its GDS, run by KLayout (klayout -zz -r flow/picture_top.py)
 #
-# Partitions are drawn as plain blocks and the top's cells as merged areas,
-# so that the top's own wiring in the channels and strips stands out.
+# At the top the partitions are drawn with their own cells and memories inside.
+# Standard cells are merged into filled areas, so the picture stays small.
 
 import os
+import re
 
 import pya
 
 longest = int(os.environ.get("FLOW_IMAGE_SIZE", "700"))
+partition_names = set(os.environ.get("FLOW_PARTITIONS", "occ_bank occ_sched").split())
+supplies = set(os.environ.get("FLOW_SUPPLIES", "VDD VSS").split())
+memory_lef = os.environ.get("FLOW_MEMORY_LEF",
+                            os.path.expandvars("$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"))
+physical_prefixes = ("FILLER", "DECAP", "TAPCELL", "VIA")
 
 layout = pya.Layout()
 layout.read(os.environ["FLOW_GDS"])
 top = layout.top_cell()
-partition_names = set(os.environ.get("FLOW_PARTITIONS", "occ_bank occ_sched").split())
+dbu = layout.dbu
 
-partitions, cells = pya.Region(), pya.Region()
+# The memory's GDS cell is empty, so its outline comes from its LEF.
+memories = {}
+with open(memory_lef) as handle:
+    for name, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", handle.read(), re.S | re.M):
+        memories[name] = pya.Box(0, 0, round(float(width) / dbu), round(float(height) / dbu))
+
+
+def contents(cell):
+    """Logic cells merged into areas, and memory outlines, in the cell's own coordinates."""
+    cells, blocks = pya.Region(), pya.Region()
+    for instance in cell.each_inst():
+        name = instance.cell.name
+        if name in memories:
+            blocks.insert(pya.Polygon(memories[name]).transformed(instance.cplx_trans))
+        elif name not in partition_names and not name.startswith(physical_prefixes):
+            cells.insert(instance.bbox())
+    cells.merge()
+    return cells, blocks
+
+
+cells, blocks = contents(top)
+outlines = pya.Region()
+inside = {}
 for instance in top.each_inst():
-    box = instance.bbox()
-    if instance.cell.name in partition_names:
-        partitions.insert(box)
-    elif not instance.cell.name.startswith(("FILLER", "DECAP", "TAPCELL", "VIA")):
-        cells.insert(box)
-cells.merge()
+    name = instance.cell.name
+    if name not in partition_names:
+        continue
+    if name not in inside:
+        inside[name] = contents(instance.cell)
+    for kind, region in zip((cells, blocks), inside[name]):
+        kind.insert(region.transformed(instance.cplx_trans))
+    outlines.insert(instance.bbox())
 
 
-# Supply wires apart from signal wires, by the net names that the GDS keeps
-supplies = set(os.environ.get("FLOW_SUPPLIES", "VDD VSS").split())
-
-
-def wires(numbers, supply):
+# The level's own signal wires on M5 to M7, by the net names that the GDS keeps
+def wires(numbers):
     region = pya.Region()
     for number in numbers:
         index = layout.find_layer(number, 0)
         if index is None:
             continue
         for shape in top.shapes(index).each():
-            if (shape.property(1) in supplies) == supply:
+            if shape.property(1) not in supplies:
                 region.insert(shape.polygon)
     return region
 
 
+# Keep-outs from the DEF, where one is given
+keepouts = pya.Region()
+if os.environ.get("FLOW_DEF"):
+    with open(os.environ["FLOW_DEF"]) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for corners in re.findall(r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                              section.group(1) if section else ""):
+        keepouts.insert(pya.Box(*(round(int(value) / units / dbu) for value in corners)))
+
+die = top.bbox()
 kinds = [
-    ("partitions", partitions, 0x303848, 0x8090a8),
-    ("mesh", wires([80, 90], True), 0x603030, 0x603030),
-    ("cells", cells, 0x4a8ada, 0x4a8ada),
-    ("lower signals", wires([20, 30, 40], False), 0x40b060, 0x40b060),
-    ("upper signals", wires([50, 60, 70], False), 0xe0b030, 0xe0b030),
+    ("die", pya.Region(die), 0x808080, 0x808080, 1),
+    ("wires", wires([50, 60, 70]) if outlines else pya.Region(), 0x806020, 0x806020, 0),
+    ("cells", cells, 0x3a78c8, 0x3a78c8, 0),
+    ("memories", blocks, 0xa0d070, 0x507030, 0),
+    ("partitions", outlines, 0xc0c0c0, 0xc0c0c0, 1),
+    ("keep-outs", keepouts, 0xd04040, 0xd04040, 1),
 ]
 
 picture = pya.Layout()
-picture.dbu = layout.dbu
-canvas = picture.create_cell("routed")
+picture.dbu = dbu
 view = pya.LayoutView()
 index = view.create_layout(False)
 view.active_cellview_index = index
 cellview = view.active_cellview()
 cellview.layout().assign(picture)
 target = cellview.layout()
-cellview.cell = target.cell("routed")
-for number, (name, region, fill, frame) in enumerate(kinds):
+canvas = target.create_cell("routed")
+cellview.cell = canvas
+for number, (name, region, fill, frame, hollow) in enumerate(kinds):
     layer = target.layer(pya.LayerInfo(number + 1, 0, name))
-    target.cell("routed").shapes(layer).insert(region)
+    canvas.shapes(layer).insert(region)
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number + 1}/0"
     properties.fill_color = fill
     properties.frame_color = frame
-    # The mesh covers the whole die, so only its outlines are drawn.
-    properties.dither_pattern = 1 if name == "mesh" else 0
+    properties.dither_pattern = 1 if hollow else 0
     properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 
-die = top.bbox()
 view.max_hier()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
-view.zoom_box(die.to_dtype(layout.dbu).enlarged(1.0, 1.0))
+view.zoom_box(die.to_dtype(dbu).enlarged(1.0, 1.0))
 scale = longest / max(die.width(), die.height())
 view.save_image(os.environ["FLOW_IMAGE"], int(die.width() * scale), int(die.height() * scale))
