@@ -5,17 +5,15 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 2
 HANDOFF_CELL := occ_top
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 
-# Routed folder, sign-off configuration and constraints of each revision
-HANDOFF_base_FLOW ?= $(FLOW_BUILD)/occ_top
+# Routed folder and sign-off configuration of each revision. The pin-move
+# revision is packed only once its layout has been streamed to GDS.
+HANDOFF_base_FLOW ?= $(TOP_DIR)
 HANDOFF_base_CONFIG ?= signoff/occ_top.toml
-HANDOFF_base_SDC ?= constraints/occ_top
-HANDOFF_ECO_FLOW ?= $(FLOW_BUILD)/occ_top_eco
+HANDOFF_ECO_FLOW ?= $(or $(ECO_DIR),$(FLOW_BUILD)/occ_top_eco)
 HANDOFF_eco_FLOW = $(HANDOFF_ECO_FLOW)
 HANDOFF_eco_CONFIG ?= signoff/occ_top_eco.toml
-HANDOFF_eco_SDC ?= constraints/occ_top_eco
-
-HANDOFF_REVISIONS := base $(if $(wildcard $(HANDOFF_ECO_FLOW)),eco)
 
 handoff_slow_cells = $(filter-out $(MEMORY_LIB),$(call corner_libs,SS))
 handoff_typical_cells = $(filter-out $(MEMORY_LIB),$(call corner_libs,TT))
@@ -23,7 +21,7 @@ handoff_fast_cells = $(filter-out $(MEMORY_LIB),$(call corner_libs,FF))
 
 HANDOFF_FILES := $(HANDOFF_CELL).gds $(HANDOFF_CELL).lef $(HANDOFF_CELL).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL)_$(corner).lib $(HANDOFF_CELL)_$(corner).spef) \
-  $(HANDOFF_CELL).func.sdc $(HANDOFF_CELL).shift.sdc
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CELL).$(mode).sdc)
 
 # The abstract and the netlist come with the slow session.
 handoff_slow_extras = FLOW_ABSTRACT=$(HANDOFF_DIR)/$(1)/$(HANDOFF_CELL).lef FLOW_VERILOG=$(HANDOFF_DIR)/$(1)/$(HANDOFF_CELL).v
@@ -33,7 +31,7 @@ define handoff_view
 @echo "handoff-$(1): $(2) view"
 @. $(HANDOFF_LOGS)/$(1)/sources.sh && FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(HANDOFF_THREADS) \
   FLOW_CORNERS=$(2) FLOW_LIBS="$(handoff_$(2)_cells) $$handoff_$(2)_libs" \
-  FLOW_LEFS="$(CELL_LEFS) $$handoff_macro_lefs" FLOW_DEF=$$handoff_def FLOW_SDC=$(HANDOFF_$(1)_SDC).func.sdc \
+  FLOW_LEFS="$(CELL_LEFS) $$handoff_macro_lefs" FLOW_DEF=$$handoff_def FLOW_SDC=$$handoff_func_sdc \
   FLOW_VIEW=$(HANDOFF_DIR)/$(1)/$(HANDOFF_CELL)_$(2).lib FLOW_SPEF=$(HANDOFF_DIR)/$(1)/$(HANDOFF_CELL)_$(2).spef \
   $(if $(filter slow,$(2)),$(call handoff_slow_extras,$(1))) \
   $(call PNR_RUN,flow/handoff.tcl,$(HANDOFF_LOGS)/$(1)/$(2).log) > /dev/null \
@@ -44,8 +42,10 @@ endef
 # The hand-off packs the layouts that sign-off reads and never rebuilds them,
 # so its rules name no prerequisite of the flow.
 .PHONY: handoff $(addprefix handoff-,base eco)
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
-	@$(if $(filter eco,$(HANDOFF_REVISIONS)),,echo "handoff: no pin-move layout in $(HANDOFF_ECO_FLOW), so only the base revision was built")
+handoff:
+	@$(MAKE) --no-print-directory handoff-base
+	@if [ -f $(HANDOFF_ECO_FLOW)/final.gds ]; then $(MAKE) --no-print-directory handoff-eco; \
+	else echo "handoff: no pin-move layout in $(HANDOFF_ECO_FLOW), so only the base revision was built"; fi
 
 $(addprefix handoff-,base eco): TOOL_THREADS = $(HANDOFF_THREADS)
 $(addprefix handoff-,base eco): handoff-%:
@@ -55,12 +55,16 @@ $(addprefix handoff-,base eco): handoff-%:
 	  [ "$$(realpath $$(dirname $$file))" = "$$(realpath $(HANDOFF_$*_FLOW))" ] || \
 	  { echo "handoff-$*: $(HANDOFF_$*_CONFIG) reads $$file, outside $(HANDOFF_$*_FLOW)"; exit 1; }; done
 	@echo "handoff-$*: $(HANDOFF_$*_FLOW) as $(HANDOFF_$*_CONFIG) reads it"
-	@. $(HANDOFF_LOGS)/$*/sources.sh && cp $$handoff_gds $(HANDOFF_DIR)/$*/$(HANDOFF_CELL).gds
-	@for mode in func shift; do cp $(HANDOFF_$*_SDC).$$mode.sdc $(HANDOFF_DIR)/$*/$(HANDOFF_CELL).$$mode.sdc; done
+	@. $(HANDOFF_LOGS)/$*/sources.sh && cp $$handoff_gds $(HANDOFF_DIR)/$*/$(HANDOFF_CELL).gds && \
+	  for mode in $(HANDOFF_MODES); do \
+	    eval sdc=\$$handoff_$${mode}_sdc; \
+	    [ -n "$$sdc" ] || { echo "handoff-$*: $(HANDOFF_$*_CONFIG) has no mode $$mode"; exit 1; }; \
+	    cp $$sdc $(HANDOFF_DIR)/$*/$(HANDOFF_CELL).$$mode.sdc; \
+	  done
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$*,$(corner)))
 	@. $(HANDOFF_LOGS)/$*/sources.sh && python3 flow/manifest.py write $(HANDOFF_DIR)/$* $(HANDOFF_FILES) \
 	  --note "revision: $*" --note "layout: $$handoff_def, $$handoff_gds" \
-	  --note "constraints: $(HANDOFF_$*_SDC).func.sdc, $(HANDOFF_$*_SDC).shift.sdc"
+	  --note "constraints: $$handoff_func_sdc, $$handoff_shift_sdc"
 
 # Pictures of the routed levels, the top with its partitions' contents
 PICTURE_DIR ?= doc/images

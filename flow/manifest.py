@@ -21,7 +21,7 @@ def resolve(entry):
 
 
 def sources(config_path):
-    """Routed layout and partition views that sign-off reads for this revision."""
+    """Routed layout, partition views and constraints that sign-off reads for this revision."""
     if not Path(config_path).is_file():
         raise SystemExit(f"manifest: no sign-off configuration {config_path}")
     with open(config_path, "rb") as handle:
@@ -40,7 +40,13 @@ def sources(config_path):
         for corner, lib in macro.get("lib", {}).items():
             libs[corner].append(lib)
 
-    needed = [found["def"], found["gds"], *lefs, *(lib for group in libs.values() for lib in group)]
+    modes = {}
+    for mode in config.get("mode", []):
+        if len(mode.get("sdc", [])) != 1:
+            raise SystemExit(f"manifest: mode {mode.get('name')} of {config_path} needs exactly one SDC")
+        modes[mode["name"]] = mode["sdc"][0]
+
+    needed = [found["def"], found["gds"], *lefs, *modes.values(), *(lib for group in libs.values() for lib in group)]
     missing = [path for path in needed if not Path(resolve(path)).is_file()]
     if missing:
         raise SystemExit(f"manifest: {config_path} names files that are missing: {' '.join(missing)}")
@@ -54,6 +60,9 @@ def sources(config_path):
     for corner in CORNERS:
         joined = " ".join(resolve(path) for path in libs[corner])
         lines.append(f"handoff_{corner}_libs={shlex.quote(joined)}")
+    lines.append(f"handoff_modes={shlex.quote(' '.join(modes))}")
+    for name, sdc in modes.items():
+        lines.append(f"handoff_{name}_sdc={shlex.quote(resolve(sdc))}")
     print("\n".join(lines))
 
 
