@@ -66,6 +66,8 @@ static void write_lines(struct gen *g, const struct occ_pins_in *in)
     high |= (uint64_t)in->grant_credit << 18;
     high |= (uint64_t)in->rst_n << 19;
     high |= (uint64_t)in->reg_rst_n << 20;
+    high |= (uint64_t)(g->reg_clk_step & 0x7F) << 21;
+    g->reg_clk_step = 0;
     fprintf(g->in_file, "%08llx%016llx%016llx\n", (unsigned long long)high,
             (unsigned long long)mid, (unsigned long long)in->hdr_lo);
 
@@ -734,6 +736,14 @@ void hold_reset(struct gen *g, int cycles)
 void hold_reg_reset(struct gen *g, int cycles)
 {
     g->reg_rst_low = cycles;
+}
+
+/* The model holds no timing of the register port, so only the bench sees this. */
+void step_reg_clk(struct gen *g, unsigned tenths)
+{
+    if (tenths == 0 || tenths > 0x7F)
+        gen_fail(g, "reg_clk step of %u tenths of a ns", tenths);
+    g->reg_clk_step = tenths;
 }
 
 /* Holds rst_n low and returns after the last edge that clears the logic,

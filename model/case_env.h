@@ -137,6 +137,7 @@ struct gen {
     /* pins the script holds */
     int rst_low;
     int reg_rst_low;
+    unsigned reg_clk_step;  /* next reg_clk low phase longer by this, in 0.1 ns */
     long credit_extra;      /* returns beyond the grants taken */
     long credit_release;    /* held returns to let go of */
     bool pin_rst_n[MAX_EDGES];
@@ -185,6 +186,7 @@ bool drain(struct gen *g, long limit);
 void reset_clk(struct gen *g, int cycles);
 void hold_reset(struct gen *g, int cycles);
 void hold_reg_reset(struct gen *g, int cycles);
+void step_reg_clk(struct gen *g, unsigned tenths);
 
 /* register port */
 int reg_read(struct gen *g, unsigned addr);

@@ -231,6 +231,25 @@ static void case_latency(const char *dir)
     gen_end(g);
 }
 
+/* A write of CTRL raised one to three edges before a reset of RST_MIN
+   cycles, at ten phases of reg_clk against clk, 0.4 ns apart, and a read of
+   ID raised as the reset ends. The write may land before the reset or be
+   refused, but it is never applied after it, so CTRL reads back 1. */
+static void reset_phases(struct gen *g)
+{
+    for (unsigned k = 0; k < 10; k++) {
+        reg_wait(g);
+        step_reg_clk(g, 4);
+        run(g, 2);
+        reg_write(g, OCC_REG_CTRL, 0);
+        run(g, 1 + k % 3);
+        reset_clk(g, RST_MIN);
+        reg_read(g, OCC_REG_ID);
+        run_to(g, g->quiet_until);
+        reg_read_quiet(g, OCC_REG_CTRL);
+    }
+}
+
 /* reset_clk: rst_n alone, in traffic and in register accesses */
 
 static void case_reset_clk(const char *dir)
@@ -290,6 +309,7 @@ static void case_reset_clk(const char *dir)
     reg_read_quiet(g, OCC_REG_THRESH1 + 2);
     reg_read_quiet(g, OCC_REG_HDR_COUNT);
     reg_read_quiet(g, OCC_REG_STATUS);
+    reset_phases(g);
 
     /* a longer reset while grants leave */
     long_traffic(g, true, 100, 16);

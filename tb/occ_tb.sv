@@ -108,6 +108,11 @@ module occ_tb;
   bit    accesses_done = 1'b0;
   int    clk_reset_count = 0;
 
+  // reg_clk phase steps asked for by the vectors, in 0.1 ns
+  int    reg_shift_posted = 0;
+  int    reg_shift_tenths = 0;
+  int    reg_shift_taken = 0;
+
   // outputs as sampled at the current edge
   logic        s_grant_valid;
   logic [63:0] s_grant_data;
@@ -757,9 +762,17 @@ module occ_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A phase step lengthens one low phase, so reg_clk is never faster than 250 MHz.
   initial begin
     reg_clk = 1'b0;
-    forever #2.0 reg_clk = ~reg_clk;
+    forever begin
+      #2.0 reg_clk = 1'b1;
+      #2.0 reg_clk = 1'b0;
+      if (reg_shift_taken != reg_shift_posted) begin
+        reg_shift_taken = reg_shift_posted;
+        #(0.1 * reg_shift_tenths);
+      end
+    end
   end
 
   initial begin
@@ -848,6 +861,10 @@ module occ_tb;
       grant_credit = vector[146];
       rst_n = vector[147];
       reg_rst_n = vector[148];
+      if (vector[155:149] != 0) begin
+        reg_shift_tenths = int'(vector[155:149]);
+        reg_shift_posted++;
+      end
 
       edge_step(edge_index, vector, edge_index < edge_count, expected);
       edge_index++;
