@@ -1701,6 +1701,36 @@ static void write_and_read(struct gen *g, unsigned addr, uint32_t data, bool rea
         reg_read_quiet(g, addr);
 }
 
+/* WINDOW raised between the open of a message and its first header, to
+   just above its length, whose bit 5 is clear. The message was opened as one
+   that needs grants, but its fresh granted bytes now read as its length, so
+   it is never granted. */
+static void window_over_length(struct gen *g)
+{
+    const unsigned slot = 0x1C6;
+    const uint32_t length = 0x10040;
+
+    close_all(g);
+    gen_expect(g, drain(g, 2000), "quiet before the window change");
+    open_message(g, slot, 77, length, false);
+    wait_words(g);
+    run(g, 10);
+    reg_wait(g);
+    reg_write(g, OCC_REG_WINDOW, length + 0x10);
+    run_to(g, g->quiet_until);
+    send_header(g, slot, 0, 1000);
+    send_header(g, slot, 1000, 30000);
+    wait_words(g);
+    run(g, 40);
+    gen_expect(g, grants_to(g, slot, 0, g->edge) == 0 && !outstanding(g, slot), "no grant above the length");
+    close_all(g);
+    gen_expect(g, drain(g, 1000), "quiet after the window change");
+    reg_wait(g);
+    reg_write(g, OCC_REG_WINDOW, g->window);
+    run_to(g, g->quiet_until);
+    reg_read_quiet(g, OCC_REG_GRANT_COUNT);
+}
+
 static void case_regs(const char *dir)
 {
     struct gen *g = &G;
@@ -1783,6 +1813,7 @@ static void case_regs(const char *dir)
     stamp_step(g);
     held_sender_reads(g, OCC_REG_SENDER_RECEIVED);
     held_sender_reads(g, OCC_REG_SENDER_LAST);
+    window_over_length(g);
     upper_senders(g);
     finish(g);
 }
