@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -13,11 +14,16 @@ from pathlib import Path
 CORNERS = ("slow", "typical", "fast")
 
 
-def resolve(entry):
-    path = os.path.expandvars(entry)
-    if "$" in path:
-        raise SystemExit(f"manifest: {entry} names a variable that is not set")
-    return path
+def resolve(entry, names):
+    """A configuration path with its [vars] entries and environment variables filled in."""
+    def value(match):
+        name = match.group(1)
+        if name in names:
+            return str(names[name])
+        if name in os.environ:
+            return os.environ[name]
+        raise SystemExit(f"manifest: {entry} names ${name}, which is neither under [vars] nor set")
+    return re.sub(r"\$\{?(\w+)\}?", value, entry)
 
 
 def sources(config_path):
@@ -27,6 +33,7 @@ def sources(config_path):
     with open(config_path, "rb") as handle:
         config = tomllib.load(handle)
 
+    names = config.get("vars", {})
     files = config.get("files", {})
     found = {"def": files.get("def"), "gds": files.get("gds")}
     for key, value in found.items():
@@ -47,22 +54,22 @@ def sources(config_path):
         modes[mode["name"]] = mode["sdc"][0]
 
     needed = [found["def"], found["gds"], *lefs, *modes.values(), *(lib for group in libs.values() for lib in group)]
-    missing = [path for path in needed if not Path(resolve(path)).is_file()]
+    missing = [resolve(path, names) for path in needed if not Path(resolve(path, names)).is_file()]
     if missing:
         raise SystemExit(f"manifest: {config_path} names files that are missing: {' '.join(missing)}")
 
     lines = [
         f"handoff_config={shlex.quote(config_path)}",
-        f"handoff_def={shlex.quote(resolve(found['def']))}",
-        f"handoff_gds={shlex.quote(resolve(found['gds']))}",
-        f"handoff_macro_lefs={shlex.quote(' '.join(resolve(path) for path in lefs))}",
+        f"handoff_def={shlex.quote(resolve(found['def'], names))}",
+        f"handoff_gds={shlex.quote(resolve(found['gds'], names))}",
+        f"handoff_macro_lefs={shlex.quote(' '.join(resolve(path, names) for path in lefs))}",
     ]
     for corner in CORNERS:
-        joined = " ".join(resolve(path) for path in libs[corner])
+        joined = " ".join(resolve(path, names) for path in libs[corner])
         lines.append(f"handoff_{corner}_libs={shlex.quote(joined)}")
     lines.append(f"handoff_modes={shlex.quote(' '.join(modes))}")
     for name, sdc in modes.items():
-        lines.append(f"handoff_{name}_sdc={shlex.quote(resolve(sdc))}")
+        lines.append(f"handoff_{name}_sdc={shlex.quote(resolve(sdc, names))}")
     print("\n".join(lines))
 
 
