@@ -21,7 +21,9 @@ proc timing_summary {report title} {
 # this stage adds or resizes. The fill comes out and goes back in at the end.
 remove_fillers
 set base_status {}
+set base_masters [dict create]
 foreach inst [$block getInsts] {
+  dict set base_masters [$inst getName] [[$inst getMaster] getName]
   set status [$inst getPlacementStatus]
   if {$status eq "PLACED" && ![[$inst getMaster] isFiller]} {
     lappend base_status $inst
@@ -55,7 +57,6 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 # margin, so that no cell is added for it.
 set driver_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12}
 set keep [expr {1.0 - $stage_slew_margin / 100.0}]
-set resized {}
 foreach net $moved_nets {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -76,7 +77,6 @@ foreach net $moved_nets {
     }
     if {[[$inst getMaster] getName] ne "${size}_$flavour"} {
       $inst setPlacementStatus PLACED
-      lappend resized [list [$inst getName] ${size}_$flavour [[$inst getMaster] getName]]
     }
     unset size
   }
@@ -85,14 +85,76 @@ timing_summary $report "port drivers sized"
 report_checks -path_delay max -scenes func_slow -group_path_count 3 -fields {slew capacitance} -digits 1 >> $report
 
 # Remaining setup misses
-# Only the cells of the failing paths are sized. A full repair here sizes the
-# whole top afresh and pads every narrow hold end, which took 260 and 25
-# buffers in a first try.
-repair_timing -setup -setup_margin $stage_setup_margin -few_cells -sequence size
-if {[worst_slack -min] < 0} {
-  repair_timing -hold -hold_missed_only
+# Each end below the setup margin has the buffers and inverters of its worst
+# path sized up one step at a time, keeping the step that gains most. The
+# stock repair sized the whole top afresh here and padded narrow hold ends
+# elsewhere, and one such hold buffer left three opens beside the register
+# port.
+proc path_drivers {path_end} {
+  set drivers {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property [get_cells -of_objects $pin] is_sequential]} {
+      lappend drivers [get_cells -of_objects $pin]
+    }
+  }
+  return $drivers
 }
-timing_summary $report "failing paths sized"
+
+proc next_size {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(BUF|INV)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> kind drive fast flavour]} {
+    return ""
+  }
+  set ladder {}
+  foreach lib_cell [get_lib_cells ${kind}x*_$flavour] {
+    set name [get_name $lib_cell]
+    if {[regexp "^${kind}x(\\d+)f?_" $name -> size] && $size > $drive && ![get_property $lib_cell dont_use]} {
+      lappend ladder [list $size $name]
+    }
+  }
+  return [lindex [lsort -integer -index 0 $ladder] 0 1]
+}
+
+set sized_ends 0
+foreach path_end [find_timing_paths -path_delay max -scene func_slow -slack_max $stage_setup_margin -group_path_count 50 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  for {set step 0} {$step < 10} {incr step} {
+    set current [lindex [find_timing_paths -to $endpoint -path_delay max -scene func_slow] 0]
+    set slack [get_property $current slack]
+    if {$slack >= $stage_setup_margin} {
+      break
+    }
+    set best ""
+    set best_slack $slack
+    foreach cell [path_drivers $current] {
+      set old [get_property $cell ref_name]
+      set new [next_size $cell]
+      if {$new eq ""} {
+        continue
+      }
+      replace_cell $cell $new
+      set trial [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -scene func_slow] 0] slack]
+      replace_cell $cell $old
+      if {$trial > $best_slack} {
+        set best [list $cell $new]
+        set best_slack $trial
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    replace_cell {*}$best
+    [$block findInst [get_full_name [lindex $best 0]]] setPlacementStatus PLACED
+  }
+  incr sized_ends
+}
+timing_summary $report "failing paths sized ($sized_ends ends)"
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  if {[worst_slack -min -scene $scene] < 0} {
+    error "eco: hold fails in $scene after sizing"
+  }
+}
 
 # Legalize what changed, then route it
 global_route -start_incremental
@@ -104,16 +166,32 @@ foreach inst $base_status {
 global_route -end_incremental
 check_placement
 
-lassign [split $plan_signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-
-estimate_parasitics -global_routing
-timing_summary $report "routed"
+# Changed cells
 set handle [open $report a]
-puts $handle "== resized port drivers"
-foreach change $resized {
-  puts $handle [join $change " "]
+puts $handle "== cells added or resized"
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match {FILLER*} $master] || [string match {DECAP*} $master]} {
+    continue
+  }
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set place [format "%.3f %.3f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {![dict exists $base_masters $name]} {
+    puts $handle "added $name $master $place"
+  } elseif {[dict get $base_masters $name] ne $master} {
+    puts $handle "resized $name [dict get $base_masters $name] $master $place"
+  }
 }
 close $handle
 
+lassign [split $plan_signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set faults [check_wiring -verbose]
+if {$faults > 0} {
+  error "eco: $faults wiring faults after the detailed route"
+}
+
+estimate_parasitics -global_routing
+timing_summary $report "routed"
 write_db $::env(FLOW_OUT)
