@@ -69,3 +69,21 @@ eco-count: $(ECO_DIR)/final.def
 	  used=$$(sha256sum < $(ECO_BASE)/occ_bank/$$file | cut -c1-16); \
 	  echo "occ_bank: $$file $$base base, $$used in the ECO"; [ "$$base" = "$$used" ] || exit 1; \
 	done
+
+# Equivalence of the ECO's netlist with the RTL, by the top's own job in a
+# build folder of its own, so that the base's job folder is left alone.
+ECO_EQUIV_BUILD ?= $(ECO_DIR)/equiv
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_DIR)/final.v
+	@mkdir -p $(ECO_EQUIV_BUILD)/flow/occ_top
+	@cp $< $(ECO_EQUIV_BUILD)/flow/occ_top/final.v
+	@$(MAKE) --no-print-directory equiv-occ_top BUILD=$(ECO_EQUIV_BUILD) EQUIV_STAGE=final
+
+# Pin orders of both revisions, from their routed DEFs. The base's DEF is
+# read as it stands, so this never rebuilds the base.
+.PHONY: pin-orders
+pin-orders: $(ECO_DIR)/final.def
+	@test -f $(ECO_BASE)/occ_top/final.def || { echo "pin-orders: no routed base in $(ECO_BASE)"; exit 1; }
+	@python3 flow/pin_order.py $(ECO_BASE)/occ_top/final.def -o doc/pins/occ_top.pins.csv
+	@python3 flow/pin_order.py $< -o doc/pins/occ_top_eco.pins.csv
