@@ -495,3 +495,44 @@ A reset of ``reg_clk`` alone drops ``reg_ack`` and abandons any access. The
 
 With ``test_mode`` high the synchronizers are bypassed, so each reset acts
 two edges earlier than in functional use.
+
+Pin-move revision
+-----------------
+
+The next stepping takes a second revision of the layout, made from the
+routed base by an ECO. Its RTL, function and cycle rules are those above.
+The grant credit link leaves the die on the east edge instead of the north
+edge, and two port budgets change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge, base
+     - edge, revision
+     - budget, base
+     - budget, revision
+   * - ``grant_valid``, ``grant_data``
+     - north
+     - east
+     - 480 ps out
+     - 600 ps out
+   * - ``grant_credit``
+     - north
+     - east
+     - 480 ps in
+     - 480 ps in
+   * - ``hdr_valid``, ``hdr_data``
+     - west
+     - west
+     - 480 ps in
+     - 576 ps in
+
+``hdr_ready`` keeps its 480 ps, and every other pin keeps its place and
+budget. The 66 pins of the link lie in the north strip at the east edge,
+from y = 192.6 to 200.6 um, on M4 and M6 in turn. They keep their order
+round the north-east corner: ``grant_credit``, which was nearest the corner,
+is the northernmost, and ``grant_valid`` the southernmost. The pin order
+of each revision, with each pin's layer and position, is generated from its
+routed layout into ``doc/pins/occ_top.pins.csv`` and
+``doc/pins/occ_top_eco.pins.csv``.
