@@ -1,0 +1,487 @@
+Basella-OCC integration notes
+=============================
+
+Basella-OCC is one hard macro, ``occ_top``, that the NIC places once for
+each of its two ports. Inside it sit four message banks and one grant
+scheduler as hardened partitions, 20 memories and about 5,000 cells of the
+top's own in the strips and channels between them. We deliver two
+revisions of the same macro. The base revision ships first, and the pin-move
+revision follows with the next stepping. The pin-move revision moves the
+grant bus from the north edge to the east edge and changes two port budgets.
+The outline, the clock tree, the partitions and all other pins are the same
+in both.
+
+.. image:: images/occ_top_routed.png
+
+In the picture the die and the partitions' outlines are grey, the standard
+cells of all levels blue, the memories green, the top's own signal wires on
+M5 to M7 brown and the process monitor's keep-out red. Every figure that a
+layout run measured stands in the table under `Figures`_, together with the
+run that made it. The pins, words and registers are specified in the
+interface document (*Basella-OCC interface*), and the design in the
+specification (*Basella-OCC specification*).
+
+Outline and pins
+----------------
+
+The die is a rectangle of 322.16 x 201.6 um (1.60 to 1), with its long
+edges north and south and its origin in the south-west corner. The
+scheduler stands in the middle column with two banks on each side, bank 0
+over bank 2 in the west and bank 1 over bank 3 in the east. A 10 um strip
+along the north edge and another along the south edge hold the top's port
+logic, and 12 um channels separate the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - origin (um)
+     - orientation
+   * - ``u_bank0``
+     - ``occ_bank``
+     - 0.48, 106.8
+     - N
+   * - ``u_bank2``
+     - ``occ_bank``
+     - 0.48, 10.024
+     - FS
+   * - ``u_sched``
+     - ``occ_sched``
+     - 127.68, 9.984
+     - N
+   * - ``u_bank1``
+     - ``occ_bank``
+     - 206.448, 106.8
+     - FN
+   * - ``u_bank3``
+     - ``occ_bank``
+     - 206.448, 10.024
+     - S
+
+Each group of pins lies on one edge, within one span of it. The north and
+south spans are named by the column that they face. Pins on the north and
+south edges use the vertical layers M5 and M7, and pins on the west and east
+edges the horizontal layers M4 and M6, alternating within a bus. One um is
+kept free at each end of a span. ``clk`` is placed in the middle of its span,
+under the centre of the die, so that the block's clock tree starts there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - base revision
+     - pin-move revision
+   * - ``hdr_valid``, ``hdr_ready``, ``hdr_data``
+     - west edge, north strip
+     - west edge, north strip
+   * - ``grant_valid``, ``grant_data``, ``grant_credit``
+     - north edge, over the scheduler
+     - east edge, north strip
+   * - ``hqm_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - south edge, under the scheduler
+     - south edge, under the scheduler
+   * - ``reg_*`` (``reg_clk`` and ``reg_rst_n`` included)
+     - south edge, under the east banks
+     - south edge, under the east banks
+
+In the pin-move revision the grant pins keep their order. They are folded
+round the north-east corner, so the pin that was nearest the corner on the
+north edge (``grant_credit``) is nearest it on the east edge, and no two
+wires of the bus cross on their way to the transmit scheduler. Every other
+pin stays exactly where it was. The order, layer and coordinates of every
+pin are in the two pin order tables, one for each revision, which are
+generated from the routed layouts and kept beside this document.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 1.200 ns (833 MHz)
+     - the NIC's main clock
+   * - ``reg_clk``
+     - 4.000 ns (250 MHz)
+     - the register port's clock, asynchronous to ``clk``
+   * - scan clock
+     - 10.0 ns (100 MHz)
+     - the tester, into both clock ports at once
+
+The block has its own clock tree from each clock pin. Its insertion delay,
+as the NIC sees it at the pin, is in the Liberty views as the minimum and
+maximum clock tree path, and in the figures table. The requirement bounds
+the insertion at 595 ps and the skew within the block at 100 ps. Every
+input of the block is timed with a ``BUFx2_ASAP7_75t_R`` driver, so the NIC
+should drive each clock pin at least that strongly. The views leave that
+driver out of the clock pins (see `Hand-off views`_), so the NIC's own
+clock tree delay adds to theirs.
+
+In functional use ``scan_en`` and ``test_mode`` must be tied low.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer inside, so the NIC may assert and release them at any
+time, in any order, and with any overlap. ``rst_n`` must stay low for at
+least 16 ``clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles.
+Within the block the wire from each reset pin to its first synchronizer stage
+is held to 1.2 ns.
+
+If *r* is the first ``clk`` edge that samples ``rst_n`` high, ``hdr_ready``
+and ``hqm_ready`` rise just after edge *r* + 3, so the first header and host
+word can be accepted at edge *r* + 4. Grants follow as traffic arrives.
+While ``rst_n`` is low every register access ends with the error response,
+so a driver that configures the block should wait for the ready signals
+before it writes the configuration. A ``reg_rst_n`` alone drops
+``reg_ack`` and abandons the access under way, and the ``clk`` domain keeps
+running with its configuration. The exact cycles are in the interface
+document (*Basella-OCC interface*, section *Resets*).
+
+Port timing
+-----------
+
+The budgets below are the input and output delays of the SDCs. They count
+from the mean clock arrival at the block's own registers, and every
+``-min`` delay is 0. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and
+every output drives 5 fF. Every output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, base
+     - func, pin-move
+     - shift
+   * - ``hdr_valid``, ``hdr_data`` (in)
+     - ``clk``
+     - 480 ps
+     - 576 ps
+     - 3000 ps
+   * - ``hdr_ready`` (out)
+     - ``clk``
+     - 480 ps
+     - 480 ps
+     - 3000 ps
+   * - ``grant_valid``, ``grant_data`` (out)
+     - ``clk``
+     - 480 ps
+     - 600 ps
+     - 3000 ps
+   * - ``grant_credit`` (in)
+     - ``clk``
+     - 480 ps
+     - 480 ps
+     - 3000 ps
+   * - ``hqm_valid``, ``hqm_data`` (in), ``hqm_ready`` (out)
+     - ``clk``
+     - 540 ps
+     - 540 ps
+     - 3000 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in),
+       ``reg_ack``, ``reg_rdata`` (out)
+     - ``reg_clk``
+     - 1800 ps
+     - 1800 ps
+     - 3000 ps
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - ``clk``
+     - not timed
+     - not timed
+     - 3000 ps
+   * - ``rst_n``, ``reg_rst_n`` (in)
+     - none in func
+     - at most 1200 ps to the synchronizer
+     - at most 1200 ps to the synchronizer
+     - 3000 ps, each from its own clock
+
+Take the grant bus of the pin-move revision as an example. The NIC gives it
+600 ps of the 1200 ps cycle, so the block must have ``grant_valid`` and
+``grant_data`` at the east pins within 1200 - 600 - 36 = 564 ps of its
+registers' mean clock arrival, the 36 ps being the setup uncertainty. The
+NIC's own timing should rather use the Liberty views, which give the same
+paths as arcs from the clock pin and so include the block's clock tree.
+
+The functional mode holds ``scan_en`` and ``test_mode`` at 0. The shift mode
+holds both at 1, runs both clock ports on the one scan clock and times every
+port at 3000 ps. ``clk`` and ``reg_clk`` meet only through the register
+port's synchronizers, so the NIC needs no timing between them.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in ``reg_clk``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and
+holds all four until it sees ``reg_ack`` high. The block raises ``reg_ack``
+with ``reg_rdata`` valid. The host then drops ``reg_req``, the block drops
+``reg_ack``, and the host may raise the next request once ``reg_ack`` is
+low. The port takes one access at a time. An ordinary access takes 5
+``reg_clk`` cycles from request to acknowledge, and ``reg_rdata[31]`` is
+the error flag. A read of sender state can be held off for as long as
+headers from distinct senders arrive in every cycle. Configuration
+registers are meant to be written while no traffic flows, and they take
+effect a few cycles after the acknowledge. The registers and the exact
+rules are in the interface document (*Basella-OCC interface*, section
+*Register port*).
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+For a shift the tester holds ``scan_en`` and ``test_mode`` high and drives
+the scan clock into ``clk`` and ``reg_clk``. With ``test_mode`` high the
+reset synchronizers are bypassed, so both resets act directly, and every
+clock gate is open. Chains 0 to 3 pass through bank 0 and bank 2, and chains
+4 to 7 through bank 1, bank 3 and the scheduler, each with some of the top's
+own flops. A lockup latch stands where a chain passes from one partition or
+clock to the next. Chains 4 and 7 end on ``reg_clk`` flops, whose scan
+outputs carry nothing in functional use. Each scan flop shifts through its
+inverted output, so the tester must allow for the inversions along a chain.
+The chain lengths are in the figures table, and the order of the flops in
+each chain is in the scan chain reports of the layout run.
+
+Power grid and bumps
+--------------------
+
+The block is meant to be fed from bumps over its M9 straps. The NIC's bump map is not
+given yet, so the IR-drop run assumes one. The bumps of each rail are 50 um
+apart, VDD and VSS alternate every 25 um along a row, and the pattern turns
+over from row to row, with rows at y = 22, 72, 122 and 172 um. That gives
+22 bumps of each rail. Each bump is taken as a pad-sized area fed at three
+points, 6 um apart, on the centre line of the M9 strap of its own net. The
+supply pins of the abstract are exactly those M9 straps, so a bump map that
+keeps to the 25 um pattern lands on a strap of its own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - level
+     - straps
+   * - M1, M2
+     - all
+     - cell rails
+   * - M5
+     - partitions
+     - 0.12 um, every 2.7 um
+   * - M5
+     - top
+     - 0.12 um, every 5.4 um
+   * - M6
+     - all
+     - 0.288 um, every 5.4 um
+   * - M7
+     - top
+     - two 0.544 um pairs over every pair of the partitions' M6 straps
+   * - M8, M9
+     - top
+     - 2.0 um, three VDD and VSS pairs every 25 um, with a VSS strap
+       centred at x = 5 + 25 *k* um and a VDD strap at x = 8.6 + 25 *k* um
+       on M9
+
+The static IR-drop limit of 3% per rail is shared between the levels, 0.6%
+for a partition and 2.4% for the top, because their drops add. If the NIC's
+bumps end up on another pitch, the drop has to be run again with the bump
+points moved, and the M9 strap positions above are what those points must
+hit.
+
+Process monitor keep-out
+------------------------
+
+The NIC's process monitor sits in an 18 x 18 um keep-out centred on the
+horizontal mid-line at 35% of the width from the west edge, from
+(103.756, 91.8) to (121.756, 109.8) um. The block places no cell there and
+draws nothing on M1 to M4. It reaches 11.9 um into bank 0 and bank 2 from
+their east edges and 3 um into each from the channel between them, and each
+bank keeps a 13 x 3.5 um corner free for it. The top's wires, straps and the
+partitions' upper layers cross it on M5 to M9.
+
+The abstract leaves the keep-out open on M1 to M4 and on the layers below,
+so the monitor can be placed there. The layers above stay blocked, and M1 to
+M4 are blocked all round it, so the abstract gives the NIC no way to wire
+the monitor from outside the block. Its connections need a route that we
+agree on and lay in the block.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - use
+   * - M1
+     - cell pins only
+   * - M2 to M6
+     - partitions' signals, clocks on M4 to M6
+   * - M2 to M7
+     - top's signals, clocks on M4 to M7
+   * - M4 to M7
+     - the top's pins
+   * - M8, M9
+     - power only
+
+The abstract blocks every layer from M1 to M9 over the whole die, but for
+the monitor's keep-out on M1 to M4, so the NIC routes nothing over the block
+and connects only at its pins.
+
+Memories
+--------
+
+The 20 memories are ``fakeregfile_128x64`` from the kit, four in each bank
+and four in the scheduler. The kit gives this memory a LEF abstract and one
+typical Liberty view, and no layout. Every figure that rests on the memory
+is therefore an estimate. That covers the timing of every path into and out
+of a memory at the slow and fast corners, which use the typical view with a
+derate of 10% each way and setup and hold times raised by 10%, the power,
+which counts 4 mW for each memory, and the IR drop that follows from it.
+The block's port timing does not pass through a memory, since every port
+path starts or ends at a register. In the GDS each memory is an empty cell
+of its own name, which sign-off reads as a black box, so the NIC's DRC and
+LVS must take ``fakeregfile_128x64`` as a black box too. A real memory must
+replace it, with the same footprint and pins, before the chip can be taped
+out.
+
+Hand-off views
+--------------
+
+``make handoff`` writes both revisions into ``build/handoff/base`` and
+``build/handoff/eco``. It packs exactly the routed layout that sign-off
+reads for each revision and never rebuilds it. The pin-move revision is
+packed once its layout exists, and until then the target builds the base
+alone and says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``occ_top.gds``
+     - the routed layout with the partitions' and the cells' layouts in it
+   * - ``occ_top.lef``
+     - the abstract, with the M9 straps as supply pins and the keep-out
+       open on M1 to M4
+   * - ``occ_top.v``
+     - the routed netlist without fill, decap and tap cells, with the
+       partitions as modules
+   * - ``occ_top_slow.lib``, ``occ_top_typical.lib``, ``occ_top_fast.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``occ_top_slow.spef``, ``occ_top_typical.spef``, ``occ_top_fast.spef``
+     - the top's extracted wires, one file for each corner
+   * - ``occ_top.func.sdc``, ``occ_top.shift.sdc``
+     - the constraints of each mode, as sign-off reads them
+   * - ``manifest.tsv``
+     - every file's name, size and SHA-256 checksum, the layout it came
+       from and the checkout that wrote it
+
+Each corner's timing model is written in a session with only that corner
+loaded. With several corners loaded, the fast view would get the slow
+corner's clock to output, and a hold miss in the NIC would stay hidden. The
+models come from the functional SDC read with ``OCC_TIMING_VIEWS=1``, which
+must leave the clock pins without their driving cell, since the model writer
+would otherwise add that cell's delay to every arc. The script stops if a
+clock pin still has a driver. The kit has one set of extraction rules, so
+the three SPEF files describe the same wires, and their values differ by a
+few tenths of a percent at most. A received copy can be checked against its
+manifest with ``python3 flow/manifest.py check FOLDER``.
+
+Figures
+-------
+
+These figures come from the present layouts and will change with the
+closing runs, so they are kept in this one table. The base layout was built
+by ``make route-occ_top`` at commit ``4f4b104``, and the pin-move layout by
+``make eco`` at commit ``f2409ea``. The views were written by ``make
+handoff`` at commit ``55765d4``, from copies of the functional SDCs that
+leave the clock pins without a driver under ``OCC_TIMING_VIEWS``, since the
+committed top SDCs do not do so yet. Figures marked (estimate) rest on the
+memory's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - pin-move
+     - run
+   * - die
+     - 322.16 x 201.6 um
+     - 322.16 x 201.6 um
+     - layouts
+   * - grant pins
+     - north edge, x = 129.18 to 192.98 um
+     - east edge, y = 192.66 to 200.56 um
+     - layouts
+   * - ``clk`` insertion at the pin, SS
+     - 298.2 to 355.0 ps
+     - 298.2 to 355.0 ps
+     - views, at 0 ps input slew
+   * - ``clk`` insertion at the pin, FF
+     - 181.9 to 216.7 ps
+     - 181.9 to 216.7 ps
+     - views, at 0 ps input slew
+   * - ``reg_clk`` insertion at the pin, SS
+     - 340.8 to 358.7 ps
+     - 340.8 to 358.7 ps
+     - views, at 0 ps input slew
+   * - flops in chains 0 to 3
+     - 2,303 to 2,407, 3 lockups each
+     - as base
+     - layouts, scan chain reports
+   * - flops in chains 4 to 7
+     - 3,210 to 3,518, 3 to 8 lockups
+     - as base
+     - layouts, scan chain reports
+   * - router's setup at SS, hold at FF
+     - +48.7 ps, +15.2 ps
+     - +48.7 ps, +15.2 ps
+     - layouts, final timing reports
+   * - sign-off verdict
+     - ``SIGNOFF OPEN``
+     - not run
+     - ``signoff run signoff/occ_top.toml``, layout of commit ``32309b3``
+   * - setup and hold in sign-off
+     - +84.3 ps, +12.4 ps
+     - not run
+     - same
+   * - power (estimate)
+     - 202.9 mW
+     - not run
+     - same
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.67%, 1.57%
+     - not run
+     - same
+
+Open items
+----------
+
+- The block is not signed off. The top's last whole sign-off run ended
+  ``SIGNOFF OPEN`` with two items left: the mutant draw of the top's
+  testbench, at 80% against 85%, and the reset crossing through a gate that
+  synthesis had folded, which the instantiated reset bypass is meant to
+  settle. The figures above must be refreshed from the closing runs.
+- The pin-move revision has not been through sign-off yet.
+- The two middle channels measured 12.024 um against at most 12 um on the
+  layout of the last sign-off run. The rebuilt floorplan places them at
+  11.976 um, which the project's own utilization check has still to
+  confirm.
+- The top's SDCs of both revisions still give the clock pins a driving cell
+  under ``OCC_TIMING_VIEWS``, so ``make handoff`` stops at the first timing
+  view until they leave it out as the partitions' SDCs do.
+- The NIC's bump map is not given, and the IR drop rests on the assumed
+  one above.
+- No route to the process monitor has been agreed, so the abstract gives
+  its keep-out no way in from outside the block.
+- The memories have no layout and only a typical view (see `Memories`_).
+- The hand-off holds no scan chain file for the tester and no netlist or
+  SPEF of the partitions, so timing or simulating the block flat needs the
+  partitions' own routed files.
