@@ -39,6 +39,7 @@ set ::env(OCC_TIMING_VIEWS) 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Clock ports without a driver
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set slew [get_property $source slew_max]
@@ -59,8 +60,10 @@ proc cut_out {outer holes} {
   lassign $outer x0 y0 x1 y1
   set edges [list $y0 $y1]
   foreach hole $holes {
-    foreach y [lrange $hole 1 1] { if {$y > $y0 && $y < $y1} { lappend edges $y } }
-    foreach y [lrange $hole 3 3] { if {$y > $y0 && $y < $y1} { lappend edges $y } }
+    lassign $hole hx0 hy0 hx1 hy1
+    foreach y [list $hy0 $hy1] {
+      if {$y > $y0 && $y < $y1} { lappend edges $y }
+    }
   }
   set edges [lsort -integer -unique $edges]
   set rects {}
