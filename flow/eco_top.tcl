@@ -49,6 +49,8 @@ estimate_parasitics -global_routing
 set report $out_dir/eco_timing.rpt
 file delete $report
 timing_summary $report "pins moved, before repair"
+set moved_ports [lmap pin $eco_pins {get_ports [lindex $pin 0]}]
+report_checks -path_delay max -scenes func_slow -through $moved_ports -fields {slew capacitance} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
 # Port drivers
@@ -82,7 +84,7 @@ foreach net $moved_nets {
   }
 }
 timing_summary $report "port drivers sized"
-report_checks -path_delay max -scenes func_slow -group_path_count 3 -fields {slew capacitance} -digits 1 >> $report
+report_checks -path_delay max -scenes func_slow -through $moved_ports -fields {slew capacitance} -digits 1 >> $report
 
 # Remaining setup misses
 # Each end below the setup margin has the buffers and inverters of its worst
@@ -150,6 +152,7 @@ foreach path_end [find_timing_paths -path_delay max -scene func_slow -slack_max 
   incr sized_ends
 }
 timing_summary $report "failing paths sized ($sized_ends ends)"
+report_checks -path_delay max -scenes func_slow -through $moved_ports -fields {slew capacitance} -digits 1 >> $report
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   if {[worst_slack -min -scene $scene] < 0} {
     error "eco: hold fails in $scene after sizing"
