@@ -195,10 +195,17 @@ reason = "reserved header and host word bits, the header's own length field (the
 # scan outputs in functional mode
 [[crossing]]
 scheme = "other"
-from = ["u_reg_port.reg_rdata*", "u_reset.u_reg_rst_sync.stage2"]
+from = ["u_reg_port.reg_ack"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "chains 4 and 7 end on reg_clk flops (the register port's read data and the last stage of the reg_clk reset synchronizer), which drive their scan outputs directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock"
+reason = "in the base layout that the ECO keeps, chain 4 ends on the register port's reg_clk flop reg_ack, which drives scan_out[4] directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_sched.scan_in*"]
+modes = ["func"]
+reason = "chain 4 leaves the register port's reg_clk flops through a lockup latch into the scheduler's scan input, which reaches only the shift input of its first flop; with scan_en at 0 it carries nothing, and in shift mode both clock ports carry the one scan clock"
 
 # supply bumps
 # The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
