@@ -64,9 +64,10 @@ static void write_lines(struct gen *g, const struct occ_pins_in *in)
     high |= (in->hqm_data >> 31) & 0x1FFFF;
     high |= (uint64_t)in->hqm_valid << 17;
     high |= (uint64_t)in->grant_credit << 18;
-    high |= (uint64_t)in->rst_n << 19;
+    high |= (uint64_t)(g->test_mode ? g->pin_rst_n[g->edge - 2] : in->rst_n) << 19;
     high |= (uint64_t)in->reg_rst_n << 20;
     high |= (uint64_t)(g->reg_clk_step & 0x7F) << 21;
+    high |= (uint64_t)g->test_mode << 28;
     g->reg_clk_step = 0;
     fprintf(g->in_file, "%08llx%016llx%016llx\n", (unsigned long long)high,
             (unsigned long long)mid, (unsigned long long)in->hdr_lo);
@@ -736,6 +737,19 @@ void hold_reset(struct gen *g, int cycles)
 void hold_reg_reset(struct gen *g, int cycles)
 {
     g->reg_rst_low = cycles;
+}
+
+/* With test_mode high the reset synchronizer is bypassed and rst_n acts two
+   edges earlier. The model has no test mode, so it takes rst_n as it is held
+   here and the pins get it two edges later, which gives the same outputs. */
+void set_test_mode(struct gen *g, bool on)
+{
+    for (long e = g->edge - 4; e < g->edge; e++)
+        if (e < 0 || !g->pin_rst_n[e])
+            gen_fail(g, "test_mode changed within four edges of a clk reset");
+    if (g->rst_low > 0)
+        gen_fail(g, "test_mode changed during a clk reset");
+    g->test_mode = on;
 }
 
 /* The model holds no timing of the register port, so only the bench sees this. */

@@ -250,6 +250,21 @@ static void reset_phases(struct gen *g)
     }
 }
 
+/* test_mode high under full-rate traffic: each reset acts two edges earlier
+   at both ends, so the readies fall as sampled at the edge after the one that
+   first samples rst_n low, and rise one edge after it samples rst_n high. */
+static void reset_test_mode(struct gen *g)
+{
+    set_test_mode(g, true);
+    run(g, 100);
+    reset_clk(g, RST_MIN);
+    run(g, 300);
+    reset_clk(g, 40);
+    run(g, 300);
+    set_test_mode(g, false);
+    run(g, 100);
+}
+
 /* reset_clk: rst_n alone, in traffic and in register accesses */
 
 static void case_reset_clk(const char *dir)
@@ -316,6 +331,7 @@ static void case_reset_clk(const char *dir)
     run(g, 500);
     reset_clk(g, 40);
     run(g, 500);
+    reset_test_mode(g);
     finish(g);
 }
 

@@ -121,6 +121,7 @@ module occ_tb;
 
   // recent inputs, by edge
   bit hist_rst_low [16];
+  bit hist_test [16];
   bit hist_credit [16];
   bit sample_valid = 1'b0;
   bit table_valid = 1'b0;
@@ -209,6 +210,15 @@ module occ_tb;
       $finish;
     end
   endtask
+
+  // rst_n low at edge j as the logic takes it, judged at edge i. With test_mode high the synchronizer is
+  // bypassed, so the pin at edge j + 2 acts as the pin at edge j does in functional use.
+  function automatic bit reset_seen(input int i, input int j);
+    int k;
+    if (j < 0) return 1'b0;
+    k = (j + 2 <= i && hist_test[(j + 2) % 16]) ? j + 2 : j;
+    return hist_rst_low[k % 16];
+  endfunction
 
   function automatic int min_int(input int a, input int b);
     return (a < b) ? a : b;
@@ -497,7 +507,7 @@ module occ_tb;
     ring = x % 16;
 
     // logic cleared at this edge
-    if (i >= 5 && hist_rst_low[(i - 5) % 16]) begin
+    if (reset_seen(i, i - 5)) begin
       clear_table();
       table_valid = 1'b1;
       return;
@@ -676,12 +686,13 @@ module occ_tb;
     bit hqm_taken;
 
     hist_rst_low[i % 16] = !vector[147];
+    hist_test[i % 16] = vector[156];
     hist_credit[i % 16] = vector[146];
 
     // rst_n low at edge e clears the logic at e + 3, which shows at the pins from e + 4 to r + 3
-    zone = (i >= 4) && hist_rst_low[(i - 4) % 16];
-    zone_before = (i >= 5) && hist_rst_low[(i - 5) % 16];
-    ready_free = (i >= 4) && !hist_rst_low[(i - 4) % 16] && !hist_rst_low[(i - 3) % 16];
+    zone = reset_seen(i, i - 4);
+    zone_before = reset_seen(i, i - 5);
+    ready_free = (i >= 4) && !reset_seen(i, i - 4) && !reset_seen(i, i - 3);
     if (zone && !sample_valid) sample_valid = 1'b1;
 
     // configuration writes: any value raised may be in force until the write has settled
@@ -790,6 +801,7 @@ module occ_tb;
 
     for (int k = 0; k < 16; k++) begin
       hist_rst_low[k] = 1'b0;
+      hist_test[k] = 1'b0;
       hist_credit[k] = 1'b0;
       ev_hdr_valid[k] = 1'b0;
       ev_close_msg[k] = -1;
@@ -861,6 +873,7 @@ module occ_tb;
       grant_credit = vector[146];
       rst_n = vector[147];
       reg_rst_n = vector[148];
+      test_mode = vector[156];
       if (vector[155:149] != 0) begin
         reg_shift_tenths = int'(vector[155:149]);
         reg_shift_posted++;
