@@ -10,33 +10,36 @@ ECO_SHIFT_SDC ?= $(TOP_SHIFT_SDC)
 ECO_PORTS := grant_*
 ECO_EDGE := east
 
-ECO_PARTITION_LEFS := $(foreach p,$(TOP_PARTITIONS),$(ECO_BASE)/$(p)/$(p).lef)
-ECO_SLOW_LIBS := $(ss_libs) $(foreach p,$(TOP_PARTITIONS),$(ECO_BASE)/$(p)/$(p)_slow.lib)
-ECO_FAST_LIBS := $(subst _SS_,_FF_,$(ss_libs)) $(foreach p,$(TOP_PARTITIONS),$(ECO_BASE)/$(p)/$(p)_fast.lib)
+# The base's files are named by their absolute paths, so that make takes
+# them as they stand and never runs the base's own rules for them.
+ECO_INPUT = $(abspath $(ECO_BASE))
+ECO_PARTITION_LEFS := $(foreach p,$(TOP_PARTITIONS),$(ECO_INPUT)/$(p)/$(p).lef)
+ECO_SLOW_LIBS := $(ss_libs) $(foreach p,$(TOP_PARTITIONS),$(ECO_INPUT)/$(p)/$(p)_slow.lib)
+ECO_FAST_LIBS := $(subst _SS_,_FF_,$(ss_libs)) $(foreach p,$(TOP_PARTITIONS),$(ECO_INPUT)/$(p)/$(p)_fast.lib)
 ECO_LEFS := $(CELL_LEFS) $(MEMORY_LEF) $(ECO_PARTITION_LEFS)
 ECO_GDS := $(foreach f,$(FLOW_FLAVOURS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(f)_220121a.gds) \
-  $(foreach p,$(TOP_PARTITIONS),$(ECO_BASE)/$(p)/final.gds)
+  $(foreach p,$(TOP_PARTITIONS),$(ECO_INPUT)/$(p)/final.gds)
 
 ECO_VARS := $(ECO_DIR)/eco_settings.txt
 $(shell mkdir -p $(ECO_DIR); \
   vars='$(ECO_BASE) | $(ECO_PORTS) $(ECO_EDGE) | $(ECO_SLOW_LIBS) | $(ECO_FAST_LIBS) | $(FLOW_DONT_USE) | $(PNR_TOP_HOOK)'; \
   [ "$$(cat $(ECO_VARS) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(ECO_VARS))
 
-ECO_STAGE_INPUTS := flow/open_top.tcl flow/clock_top.tcl $(ECO_BASE)/occ_top/stages.tcl $(ECO_BASE)/occ_top/plan.tcl \
+ECO_STAGE_INPUTS := flow/open_top.tcl flow/clock_top.tcl $(ECO_INPUT)/occ_top/stages.tcl $(ECO_INPUT)/occ_top/plan.tcl \
   $(ECO_VARS) $(ECO_SDC) $(ECO_SHIFT_SDC) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(PNR_TOP_HOOK)
 
 # $(1) stage script, $(2) input database, $(3) output database
 eco_stage = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) FLOW_LEVEL=occ_top \
   FLOW_SLOW_LIBS="$(ECO_SLOW_LIBS)" FLOW_FAST_LIBS="$(ECO_FAST_LIBS)" FLOW_SDC=$(ECO_SDC) FLOW_SHIFT_SDC=$(ECO_SHIFT_SDC) \
-  FLOW_PLAN=$(ECO_BASE)/occ_top/plan.tcl FLOW_STAGES=$(ECO_BASE)/occ_top/stages.tcl FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+  FLOW_PLAN=$(ECO_INPUT)/occ_top/plan.tcl FLOW_STAGES=$(ECO_INPUT)/occ_top/stages.tcl FLOW_DONT_USE="$(FLOW_DONT_USE)" \
   FLOW_TOOL_HOOK=$(PNR_TOP_HOOK) ECO_PINS=$(ECO_DIR)/eco_pins.tcl FLOW_DB=$(2) FLOW_OUT=$(3) \
   $(call PNR_RUN,flow/$(1).tcl,$(ECO_DIR)/$(1).log) > /dev/null || { tail -30 $(ECO_DIR)/$(1).log; false; }
 
-$(ECO_DIR)/eco_pins.tcl: $(ECO_BASE)/occ_top/final.def $(ECO_PARTITION_LEFS) flow/eco_pins.py $(ECO_VARS)
+$(ECO_DIR)/eco_pins.tcl: $(ECO_INPUT)/occ_top/final.def $(ECO_PARTITION_LEFS) flow/eco_pins.py $(ECO_VARS)
 	@$(call stage_run,python3 flow/eco_pins.py --def $< --lef $(ECO_PARTITION_LEFS) \
 	  --ports '$(ECO_PORTS)' --edge $(ECO_EDGE) --tcl $@)
 
-$(ECO_DIR)/eco_route.odb: $(ECO_BASE)/occ_top/final.odb $(ECO_DIR)/eco_pins.tcl flow/eco_top.tcl $(ECO_STAGE_INPUTS)
+$(ECO_DIR)/eco_route.odb: $(ECO_INPUT)/occ_top/final.odb $(ECO_DIR)/eco_pins.tcl flow/eco_top.tcl $(ECO_STAGE_INPUTS)
 	@echo "occ_top_eco: pins, port drivers, incremental route"
 	@$(call stage_run,$(call eco_stage,eco_top,$<,$@))
 	@grep -A5 '^== routed' $(ECO_DIR)/eco_timing.rpt | sed -n 2p | sed 's/^/occ_top_eco: /'
@@ -87,3 +90,22 @@ pin-orders: $(ECO_DIR)/final.def
 	@test -f $(ECO_BASE)/occ_top/final.def || { echo "pin-orders: no routed base in $(ECO_BASE)"; exit 1; }
 	@python3 flow/pin_order.py $(ECO_BASE)/occ_top/final.def -o doc/pins/occ_top.pins.csv
 	@python3 flow/pin_order.py $< -o doc/pins/occ_top_eco.pins.csv
+
+# The project's own checks on the ECO's layout. They read every level under
+# BUILD, so a folder of links gives them the ECO's top, the base's partitions
+# and the sign-off run of the ECO in place of the base's top.
+ECO_CHECKS := $(ECO_DIR)/checks
+ECO_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/occ_top_eco
+eco_link = mkdir -p $(dir $(2)) && ln -sfn $(abspath $(1)) $(2)
+
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_DIR)/final.gds
+	@rm -rf $(ECO_CHECKS)
+	@for file in final.def final.v final.odb final.gds; do \
+	  $(call eco_link,$(ECO_DIR)/$$file,$(ECO_CHECKS)/flow/occ_top/$$file); done
+	@for level in $(TOP_PARTITIONS); do \
+	  for file in final.def final.v final.odb final.gds $$level.lef $$level.lib $$level\_slow.lib $$level\_typical.lib $$level\_fast.lib; do \
+	    $(call eco_link,$(ECO_BASE)/$$level/$$file,$(ECO_CHECKS)/flow/$$level/$$file); done; \
+	  $(call eco_link,$(SIGNOFF_RUNS)/$$level,$(ECO_CHECKS)/signoff_runs/$$level); done
+	@$(call eco_link,$(ECO_SIGNOFF_RUN),$(ECO_CHECKS)/signoff_runs/occ_top)
+	@$(signoff_make) own-checks BUILD=$(ECO_CHECKS) OWN_STAGE=final

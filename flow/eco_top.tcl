@@ -188,11 +188,18 @@ foreach inst [$block getInsts] {
 }
 close $handle
 
+# A call that leaves a few knots is taken up again from its wires, as in the
+# base's own detailed route.
 lassign [split $plan_signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set layers [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
 set faults [check_wiring -verbose]
-if {$faults > 0} {
-  error "eco: $faults wiring faults after the detailed route"
+for {set call 1} {$call < 3 && ($faults > 0 || [file size $out_dir/eco_drc.rpt] > 0)} {incr call} {
+  detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
+  set faults [check_wiring -verbose]
+}
+if {$faults > 0 || [file size $out_dir/eco_drc.rpt] > 0} {
+  error "eco: $faults wiring faults and [file size $out_dir/eco_drc.rpt] bytes of markers after the detailed route"
 }
 
 estimate_parasitics -global_routing

@@ -273,9 +273,9 @@ sources.VSS = [
 ]
 
 # The ECO moves pins and sizes buffers on the base's routed database. Its clock tree, logic, ports
-# and outline stay as they were, and only four of the resized port buffers move.
+# and outline stay as they were, and only six of the resized buffers move.
 [frozen]
 start = "$base/occ_top/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
-except = ["output179", "output207", "output223", "output226"]
-reason = "these port buffers of grant_data grew from BUFx2 to BUFx3 in place where the neighbour left no free site beside them, so legalization moved each by a site or a row; make eco-count lists every change"
+except = ["output225", "output227", "rebuffer1752", "rebuffer1753", "rebuffer1754", "rebuffer2435"]
+reason = "two port buffers of the grant outputs and the four repeaters of grant_valid's path up the west channel grew from BUFx2 to BUFx3 in place, where the neighbour left no free site beside them, so legalization moved each by one to five sites along its row; make eco-count lists every change"
