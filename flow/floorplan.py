@@ -311,6 +311,8 @@ class Plan:
             f"set plan_scan_in {scan['scan_in']}",
             f"set plan_scan_out {scan['scan_out']}",
         ]
+        if "setup_margin" in settings.get("repair", {}):
+            lines.append(f"set plan_setup_margin {settings['repair']['setup_margin']}")
         return lines
 
     def write_json(self, path):

@@ -76,7 +76,8 @@ stage_summary $out_dir/global_route_before_repair.rpt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_remap
+set setup_margin [expr {[info exists plan_setup_margin] ? $plan_setup_margin : 0}]
+repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin 14
 detailed_placement
 check_placement
