@@ -6,7 +6,7 @@ logic. Its first run (commit 79b9c4d, `signoff run --only mutants -j 6`,
 15.4 minutes) caught 18 of 30 and 13 of 20, against bars of 85% and 70%.
 Each survivor was traced from its RTL line to the behaviour at the pins
 that it would change, and the generator gained directed scenarios in the
-runs where they fit. The draw did not move between the runs.
+runs where they fit. The draw did not move between the first two runs.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +23,14 @@ runs where they fit. The draw did not move between the runs.
      - 2e94dde
      - 24 of 30 (80%)
      - 18 of 20 (90%)
+   * - with the reset bypass
+     - 9e55cc5
+     - 24 of 30 (80%)
+     - 18 of 20 (90%)
+   * - after the third round
+     - f81c04a
+     - 25 of 30 (83%)
+     - 18 of 20 (90%)
 
 The new scenarios: a first header with no bytes (no grant may follow until
 bytes arrive); a header and a reopen of its slot one cycle apart; revoked
@@ -32,8 +40,49 @@ pending slot; a lift that reaches a revoked entry deep in a list; an
 eviction at an edge with nothing else to do; eight messages outstanding at
 degree 8 with one revoked on time and a ninth granted at once.
 
-Eight survivors remain, and no test from the pins reaches them within the
-bench's time:
+The reset bypass of commit be26072 added ``occ_reset_bypass``, which
+renumbered the draw and brought in one new mutant (16, the bypass's
+``test_mode`` term). Apart from that the draw is the same, so a survivor
+below carries its new number. The last two rows come from ``signoff run
+signoff/occ_top.toml --only mutants -j 4`` (13.5 and 14.0 minutes). At
+9e55cc5 every scenario below but the ``test_mode`` one was in. They
+caught the revoke compare, and the new mutant 16 survived in its place.
+
+The third round added these scenarios:
+
+- Revoke run: three table entries are due at one edge. Two pairs of timers
+  restart together (an arrival beside each of two first grants, which held
+  credits let through at consecutive edges), so one entry is still due
+  from the edge before when the second pair expires. An arrival meets the
+  first due entry and a close the second, and the revocation falls to the
+  third, in table place 5, whose sender 0x1A6 has bit 6 clear. A wrong
+  compare of that candidate's sender leaves the entry in the table, which
+  is revoked again one edge later, so ``REVOKE_COUNT`` reads 0x28 instead
+  of 0x27.
+- Reset_clk run: a ``CTRL`` write of 0 raised one to three edges before a
+  16-cycle ``rst_n`` pulse, at ten phases of ``reg_clk`` against ``clk``
+  0.4 ns apart, and a read of ``ID`` raised as the reset ends. The vectors
+  can now lengthen one low phase of ``reg_clk`` (bits 155 to 149, in
+  0.1 ns), so the clock is never faster than 250 MHz. ``CTRL`` must read
+  back 1.
+- Reset_clk run: two resets under full-rate traffic with ``test_mode``
+  high. The vectors carry ``test_mode`` (bit 156). The model has no test
+  mode, so the generator gives the model ``rst_n`` two edges before the
+  pins, and while ``test_mode`` is high the bench takes the pin at edge
+  *j* + 2 as ``rst_n`` at edge *j* of functional use. Survivor 16, a
+  bypass that still waits for the synchronizer, keeps ``hdr_ready`` high
+  at the two edges after the reset is sampled and is caught there.
+- Regs run: ``WINDOW`` raised between an open and its first header to just
+  above the message's length (0x10040, bit 5 clear), which reaches the
+  changed value of survivor 19 but shows nothing, as traced below.
+- The two worst-case tests of the next section.
+
+Survivors
+---------
+
+25 of 30 is one short of the bar. The five survivors of the full draw and
+the two in control logic are traced below, and none can be reached from
+the pins at the interface's clocks and reset lengths.
 
 .. list-table::
    :header-rows: 1
@@ -41,24 +90,22 @@ bench's time:
    * - survivor
      - change
      - why no test reaches it
-   * - 4
+   * - 3
      - the register file's stale flag never set
-     - shows only if the request is still seen high when a clk reset of at
-       least 16 cycles ends; the ``reg_clk`` side has dropped it by then
-   * - 18
-     - a length bit stuck in the window compare at the open
-     - changes only the granted bytes of a message that needs no grant
+     - a request is never still seen high when a clk reset of 16 cycles
+       ends, at any phase of a 250 MHz ``reg_clk``
    * - 19
+     - a length bit stuck in the fresh granted bytes' window compare
+     - both values of the granted bytes are at least the length, so no
+       grant changes
+   * - 20
      - reset of one list entry's closed flag
      - the flag is read only while the entry is in use
-   * - 21
-     - reset of one bank's fresh bits
-     - every open sets the bit before anything reads it
    * - 22
-     - one compare of the third revoke candidate
-     - three messages can never be due at one edge
-   * - 29
-     - one list's clock enable stuck on
+     - reset of bank 2's fresh received bits
+     - every open sets the bit before anything reads it
+   * - 30
+     - bank 3's list clock enable stuck on
      - adds clock pulses that reload the same values
    * - 104
      - forwarding from a refill read at stage 3
@@ -66,6 +113,109 @@ bench's time:
    * - 105
      - timer bit 20 of one table entry stuck at 0
      - needs 2^20 silent cycles
+
+Survivor 3 (``rtl/occ_reg_file.sv`` line 94) matters only at the first edge
+after ``rst`` falls with ``request_seen`` high. ``request_seen`` is
+``u_request_sync`` behind ``occ_reg_port.request``, which falls at the
+third ``reg_clk`` edge after ``rst_top`` rises, through
+``u_clk_reset_sync``, ``clk_reset_seen`` and ``refuse``. That is at most
+12 ns (10 ``clk`` cycles) after ``rst_top`` rises at edge *e* + 2, so
+``request_seen`` is low from about *e* + 14, while the first edge out of
+reset is *r* + 3, at least *e* + 19. A request raised while
+``clk_reset_seen`` is high is refused without raising ``request``. With
+``test_mode`` high both ends move two edges earlier and the margin is the
+same. So with the interface's clocks and the 16-cycle minimum the flag
+never decides anything. It does with a slower ``reg_clk``: the committed
+reset_clk vectors with bits 155 to 149 set to 40 (4.0 ns) on lines 3205 to
+5149 of the input file, which makes ``reg_clk`` an 8 ns clock through the
+phase sweep, pass on the RTL and fail on this mutant
+(``BENCH FAIL cycle 3773: register access 17 (read of 0x001): field
+reg_rdata expected 00000001, seen 00000000``, the write applied after the
+reset). The flag is kept as a guard for a host whose register clock is
+slower than 250 MHz.
+
+Survivor 19 (``rtl/occ_bank.sv`` line 426) changes ``granted_window`` only
+when ``length < window <= length | 0x20`` at a read whose granted bytes are
+still fresh. That needs ``WINDOW`` raised after an open that needed grants.
+The stuck bit then gives ``window`` instead of the length through
+``granted_now``, ``s3_granted``, ``op_granted`` and the list entry to
+``head_granted`` and ``slot_granted`` in the scheduler. Both values are at
+least the length, and every use compares them with a limit of at most the
+length (``slot_limit`` is ``received + min(window, remaining)``;
+``headroom``, ``newer_wins`` and ``older_wins`` compare with it or with a
+picked offset). So no pick, grant, table entry or register changes, and
+the next grant update overwrites the entry's granted bytes.
+
+Survivor 20 (the reset write of ``u_bank0.u_list.entry``, bit 91) leaves one
+entry with ``used`` = 0 and ``closed`` = 1 after reset. Every read of
+``closed`` is gated by ``used``: ``hit``, ``dead`` (and through it
+``first_dead``, ``evict_live`` and ``any_dead_before``),
+``displace_mark`` and ``head_live_next``. An entry becomes used only by
+an insertion, which writes ``closed`` = 0.
+
+Survivor 22 (``rtl/occ_bank.sv`` line 610) keeps bank 2's
+``fresh_received`` across a reset. The bit is read only through
+``received_fresh`` for a read at stage 2, which needs an open slot (a
+header) or a pending bit (the refill). Both are reset, and the open that
+makes a slot readable sets its fresh bit at the same edge.
+
+Survivor 30 (``rtl/occ_bank_list.sv`` line 318) runs bank 3's list clock
+at every edge. At an edge where the enable would be low there is no
+operation, grant, lift, revoke or close and no dead entry, so
+``entry_next`` equals ``entry`` and ``head_live_next`` equals
+``head_valid``.
+
+Survivor 104 (``rtl/occ_bank.sv`` line 395) forwards a refill's stage-3
+values to a read of the same slot at stage 2. The refill formed them one
+edge earlier with the same forwarding and writes nothing, so they equal the
+written or stored values that the read would take. An open in between is
+caught by ``host_opened_read``, or else both read the old message.
+Survivor 105 needs a message silent for more than 2^20 cycles, about 30 s
+of the bench at its 35,000 cycles a second.
+
+Worst-case tests
+----------------
+
+Two directed tests run at full header rate and check a bound of the
+specification. The generator checks the bound on the model, and the bench
+compares the RTL with the model at every edge.
+
+*Refill* (refill run, ``refill_full_rate``). Seven messages of sender 0x150
+in bank 2 are revoked and become pending, 0x2F0 the shortest. A stretch of
+160 headers, one per cycle, reads grant-needing messages of bank 2, and its
+third header lifts the sender. The rule (specification, *Message bank*,
+*Stage 1 and the read port*) is that a pending message waits only for read
+cycles that no header takes, and is examined within 256 of them. The
+rotation stands just after 0x2F0 when the stretch ends, so the six longer
+ones are read first. 0x2F0 stays unlisted through the stretch, is read in
+the seventh free read cycle and listed at the apply edge of the ninth, and
+its grant is sampled at the pins four edges after that. Each check was seen
+to fail on a bad input. A model variant whose refill in bank 2 waits 300
+free cycles between reads fails with ``0x2F0 listed within 256 free read
+cycles``. A variant whose refill also reads, and inserts, in cycles that a
+header takes fails with ``0x2F0 unlisted while every read cycle is taken``.
+A hand-edited expected vector that moves the grant to 0x2F0 one edge later
+makes the bench fail with ``BENCH FAIL cycle 6395: field grant_valid
+expected 0, seen 1``.
+
+*Held sender reads* (regs run, ``held_sender_reads``, once for
+``SENDER_RECEIVED`` and once for ``SENDER_LAST``). Headers come at one per
+cycle from senders 100 upwards, each sender once. Two reads of sender 40
+each park the update of their cycle in the received pair's merge buffer,
+and a third then finds both entries busy and no update that joins them. The
+rule (specification, *Grant scheduler*, *Per-sender state*) is that such a
+read waits for the first cycle in which the pair's read port is free, and
+from there completes as any read of sender state does. The interface
+document gives that time only as 5 ``reg_clk`` cycles and a few ``clk``
+cycles, so the generator allows 25 edges from the first edge without a
+header: 17 for the crossings and 8 for the header's way to the totals and
+the read. The register vectors now carry that window (bits 151 to 128 and
+175 to 152, flag 176), and the bench fails an acknowledge outside it. Both
+reads were answered 12 and 13 edges after the headers stopped, with the
+exact totals (0x5D3E and 0x0B). A vector edited to end the hold 20 edges
+later fails with ``field reg_ack expected 0 until the headers stop at cycle
+11247, seen 1``, and one that allows a single edge fails with ``field
+reg_ack expected 1 by cycle 11228, seen 1 only now``.
 
 Partition draws
 ---------------
