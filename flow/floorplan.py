@@ -313,6 +313,8 @@ class Plan:
         ]
         if "setup_margin" in settings.get("repair", {}):
             lines.append(f"set plan_setup_margin {settings['repair']['setup_margin']}")
+        if "vt_swap_margin" in settings.get("repair", {}):
+            lines.append(f"set plan_vt_swap_margin {settings['repair']['vt_swap_margin']}")
         return lines
 
     def write_json(self, path):
