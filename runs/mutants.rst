@@ -256,7 +256,11 @@ The right-hand column comes from ``signoff run --only bench,mutants -j 6``,
 at commit 271cf06 for the bank and 4080633 for the scheduler (about 3
 minutes for the mutants and 50 s for the bench in each). The draws were
 the same as in the first runs. The twelve runs take 4.9 s together in
-Verilator.
+Verilator. With the third round's vectors, ``signoff run
+signoff/occ_bank.toml --only mutants -j 4`` and the same for the scheduler
+at commit b5c39fc (164 s and 179 s) gave the same four figures and the
+same survivors. The held reads of the regs run use the received pair, so
+they do not reach 95 and 102, which are in the granted pair.
 
 The new scenarios, all in the revoke run unless noted:
 
