@@ -131,8 +131,8 @@ reset_clk vectors with bits 155 to 149 set to 40 (4.0 ns) on lines 3205 to
 phase sweep, pass on the RTL and fail on this mutant
 (``BENCH FAIL cycle 3773: register access 17 (read of 0x001): field
 reg_rdata expected 00000001, seen 00000000``, the write applied after the
-reset). The flag is kept as a guard for a host whose register clock is
-slower than 250 MHz.
+reset). So the flag only matters for a register clock slower than the
+interface's 250 MHz.
 
 Survivor 19 (``rtl/occ_bank.sv`` line 426) changes ``granted_window`` only
 when ``length < window <= length | 0x20`` at a read whose granted bytes are
@@ -141,7 +141,7 @@ The stuck bit then gives ``window`` instead of the length through
 ``granted_now``, ``s3_granted``, ``op_granted`` and the list entry to
 ``head_granted`` and ``slot_granted`` in the scheduler. Both values are at
 least the length, and every use compares them with a limit of at most the
-length (``slot_limit`` is ``received + min(window, remaining)``;
+length (``slot_limit`` is ``received + min(window, remaining)``, and
 ``headroom``, ``newer_wins`` and ``older_wins`` compare with it or with a
 picked offset). So no pick, grant, table entry or register changes, and
 the next grant update overwrites the entry's granted bytes.
