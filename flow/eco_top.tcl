@@ -17,8 +17,9 @@ proc timing_summary {report title} {
 }
 
 # Base cells hold their places
-# Every cell of the base is locked, so that legalization moves only what
-# this stage adds or resizes. The fill comes out and goes back in at the end.
+# Every cell of the base is locked, and stays so when it is sized, so that
+# legalization moves only cells that this stage adds. The fill comes out and
+# goes back in at the end.
 remove_fillers
 set base_status {}
 set base_masters [dict create]
@@ -53,6 +54,48 @@ set moved_ports [lmap pin $eco_pins {get_ports [lindex $pin 0]}]
 report_checks -path_delay max -scenes func_slow -through $moved_ports -fields {slew capacitance} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
+# Room in the rows
+# A cell may only grow where it fits as it stands, with the padding that
+# legalization keeps beside every cell, so that no cell of the base moves.
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend row_cells [lindex [$inst getLocation] 1] $inst
+  }
+}
+
+proc fits_in_place {inst master_name} {
+  global block row_spans row_cells stage_padding
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [$inst getLocation] x y
+  set x1 [expr {$x + [$master getWidth]}]
+  set inside 0
+  foreach span [dict get $row_spans $y] {
+    if {$x >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  set gap [expr {2 * $stage_padding * [[$master getSite] getWidth]}]
+  foreach other [dict get $row_cells $y] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMin] < $x1 + $gap && [$box xMax] + $gap > $x} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Port drivers
 # A moved output keeps its port buffer, which now drives the wire along the
 # strip. The buffer is sized up in place until its slew keeps the stage's
@@ -73,18 +116,17 @@ foreach net $moved_nets {
     set index [lsearch -exact $driver_sizes $size]
     set slew_limit [expr {[sta::max_slew_check_limit $pin] * $keep}]
     while {$index >= 0 && $index + 1 < [llength $driver_sizes] &&
-           max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_limit} {
+           max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_limit &&
+           [fits_in_place $inst [lindex $driver_sizes $index+1]_$flavour]} {
       incr index
       replace_cell [get_cells [$inst getName]] [lindex $driver_sizes $index]_$flavour
-    }
-    if {[[$inst getMaster] getName] ne "${size}_$flavour"} {
-      $inst setPlacementStatus PLACED
     }
     unset size
   }
 }
 timing_summary $report "port drivers sized"
 report_checks -path_delay max -scenes func_slow -through $moved_ports -fields {slew capacitance} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
 
 # Remaining setup misses
 # Each end below the setup margin has the buffers and inverters of its worst
@@ -132,7 +174,7 @@ foreach path_end [find_timing_paths -path_delay max -scene func_slow -slack_max 
     foreach cell [path_drivers $current] {
       set old [get_property $cell ref_name]
       set new [next_size $cell]
-      if {$new eq ""} {
+      if {$new eq "" || ![fits_in_place [$block findInst [get_full_name $cell]] $new]} {
         continue
       }
       replace_cell $cell $new
@@ -147,7 +189,6 @@ foreach path_end [find_timing_paths -path_delay max -scene func_slow -slack_max 
       break
     }
     replace_cell {*}$best
-    [$block findInst [get_full_name [lindex $best 0]]] setPlacementStatus PLACED
   }
   incr sized_ends
 }

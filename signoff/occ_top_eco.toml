@@ -195,10 +195,10 @@ reason = "reserved header and host word bits, the header's own length field (the
 # scan outputs in functional mode
 [[crossing]]
 scheme = "other"
-from = ["u_reg_port.reg_ack"]
+from = ["u_reg_port.*", "u_reset.u_reg_rst_sync.stage2"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "in the base layout that the ECO keeps, chain 4 ends on the register port's reg_clk flop reg_ack, which drives scan_out[4] directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock"
+reason = "where the base layout's stitching ends a chain on a reg_clk flop (one of the register port's, or the last stage of the reg_clk reset synchronizer), that flop drives its scan output directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock"
 
 [[crossing]]
 scheme = "other"
@@ -272,10 +272,9 @@ sources.VSS = [
   ["M9", 280.0, 166], ["M9", 280.0, 172], ["M9", 280.0, 178],
 ]
 
-# The ECO moves pins and sizes buffers on the base's routed database. Its clock tree, logic, ports
-# and outline stay as they were, and only six of the resized buffers move.
+# The ECO moves pins and sizes buffers in place on the base's routed database. Its clock tree, logic,
+# ports, placement and outline stay as they were.
 [frozen]
 start = "$base/occ_top/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
-except = ["output225", "output227", "rebuffer1752", "rebuffer1753", "rebuffer1754", "rebuffer2435"]
-reason = "two port buffers of the grant outputs and the four repeaters of grant_valid's path up the west channel grew from BUFx2 to BUFx3 in place, where the neighbour left no free site beside them, so legalization moved each by one to five sites along its row; make eco-count lists every change"
+reason = "the revision moves only the grant link's pins, and its repairs size buffers where they stand, so that the base's cells keep their places and its tree stays frozen"
