@@ -66,7 +66,7 @@ static void write_lines(struct gen *g, const struct occ_pins_in *in)
     high |= (uint64_t)in->grant_credit << 18;
     high |= (uint64_t)(g->test_mode ? g->pin_rst_n[g->edge - 2] : in->rst_n) << 19;
     high |= (uint64_t)in->reg_rst_n << 20;
-    high |= (uint64_t)(g->reg_clk_step & 0x7F) << 21;
+    high |= (uint64_t)((g->reg_clk_step ? g->reg_clk_step : g->reg_clk_stretch) & 0x7F) << 21;
     high |= (uint64_t)g->test_mode << 28;
     g->reg_clk_step = 0;
     fprintf(g->in_file, "%08llx%016llx%016llx\n", (unsigned long long)high,
@@ -758,6 +758,14 @@ void step_reg_clk(struct gen *g, unsigned tenths)
     if (tenths == 0 || tenths > 0x7F)
         gen_fail(g, "reg_clk step of %u tenths of a ns", tenths);
     g->reg_clk_step = tenths;
+}
+
+/* Every low phase of reg_clk longer by tenths of a ns until set back to 0 */
+void stretch_reg_clk(struct gen *g, unsigned tenths)
+{
+    if (tenths > 0x7F)
+        gen_fail(g, "reg_clk stretch of %u tenths of a ns", tenths);
+    g->reg_clk_stretch = tenths;
 }
 
 /* Holds rst_n low and returns after the last edge that clears the logic,

@@ -138,6 +138,7 @@ struct gen {
     int rst_low;
     int reg_rst_low;
     unsigned reg_clk_step;  /* next reg_clk low phase longer by this, in 0.1 ns */
+    unsigned reg_clk_stretch; /* every reg_clk low phase longer by this, in 0.1 ns */
     bool test_mode;         /* rst_n reaches the pins two edges after the model */
     long credit_extra;      /* returns beyond the grants taken */
     long credit_release;    /* held returns to let go of */
@@ -188,6 +189,7 @@ void reset_clk(struct gen *g, int cycles);
 void hold_reset(struct gen *g, int cycles);
 void hold_reg_reset(struct gen *g, int cycles);
 void step_reg_clk(struct gen *g, unsigned tenths);
+void stretch_reg_clk(struct gen *g, unsigned tenths);
 void set_test_mode(struct gen *g, bool on);
 
 /* register port */

@@ -326,6 +326,12 @@ static void case_reset_clk(const char *dir)
     reg_read_quiet(g, OCC_REG_STATUS);
     reset_phases(g);
 
+    /* the same sweep with reg_clk at 125 MHz, where a request can still be
+       seen high when the reset ends */
+    stretch_reg_clk(g, 40);
+    reset_phases(g);
+    stretch_reg_clk(g, 0);
+
     /* a longer reset while grants leave */
     long_traffic(g, true, 100, 16);
     run(g, 500);
