@@ -35,7 +35,7 @@ Ports
      - 1
      -
      - south
-     - register port clock, 250 MHz, asynchronous to ``clk``
+     - register port clock, at most 250 MHz, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -488,7 +488,10 @@ samples ``rst_n`` high, both ready signals rise just after edge *r* + 3, so
 the first transfer is at edge *r* + 4. Register accesses during a ``clk`` reset
 end with the error response. After a ``clk`` reset the ``clk`` side waits
 for ``reg_req`` to be seen low before it takes a request, so a request that
-was pending across the reset is never applied late.
+was pending across the reset is never applied late. With ``reg_clk`` at
+250 MHz such a request has been refused and dropped before a 16-cycle reset
+ends, and with a slower ``reg_clk`` (the testbench also runs it at 125 MHz)
+it can still be high then, and that wait keeps it out.
 
 A reset of ``reg_clk`` alone drops ``reg_ack`` and abandons any access. The
 ``clk`` domain keeps running and keeps its configuration.
