@@ -195,17 +195,10 @@ reason = "reserved header and host word bits, the header's own length field (the
 # scan outputs in functional mode
 [[crossing]]
 scheme = "other"
-from = ["u_reg_port.*", "u_reset.u_reg_rst_sync.stage2"]
+from = ["u_reset.u_reg_rst_sync.stage2"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "where the base layout's stitching ends a chain on a reg_clk flop (one of the register port's, or the last stage of the reg_clk reset synchronizer), that flop drives its scan output directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_sched.scan_in*"]
-modes = ["func"]
-reason = "chain 4 leaves the register port's reg_clk flops through a lockup latch into the scheduler's scan input, which reaches only the shift input of its first flop; with scan_en at 0 it carries nothing, and in shift mode both clock ports carry the one scan clock"
+reason = "the base layout's stitching ends chain 4 on the last stage of the reg_clk reset synchronizer, which drives scan_out[4] directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock. The entry follows the base's chains, which each new base layout may change"
 
 # supply bumps
 # The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
