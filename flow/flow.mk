@@ -239,8 +239,9 @@ route-partitions: $(foreach level,$(PARTITION_LEVELS),route-$(level) views-$(lev
 TOP_DIR := $(FLOW_BUILD)/occ_top
 TOP_PARTITIONS := occ_bank occ_sched
 TOP_SHIFT_SDC ?= constraints/occ_top.shift.sdc
-# A partition's placed view stands in until its routed views are written.
-top_view = $(firstword $(wildcard $(FLOW_BUILD)/$(1)/$(1)_$(2).lib) $(FLOW_BUILD)/$(1)/$(1).lib)
+# The top reads each partition's routed view of the corner, which make
+# builds first when a clean build folder has none.
+top_view = $(FLOW_BUILD)/$(1)/$(1)_$(2).lib
 TOP_SLOW_LIBS := $(ss_libs) $(foreach p,$(TOP_PARTITIONS),$(call top_view,$(p),slow))
 TOP_FAST_LIBS := $(subst _SS_,_FF_,$(ss_libs)) $(foreach p,$(TOP_PARTITIONS),$(call top_view,$(p),fast))
 TOP_LYT := $(FLOW_PLATFORM)/KLayout/asap7.lyt
