@@ -298,9 +298,6 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/gds_top.py $(TOP_GDS) $(call lev
 	  FLOW_GDS="$(TOP_GDS)" FLOW_GDS_ALLOW_EMPTY="$(TOP_GDS_ALLOW_EMPTY)" FLOW_OUT=$@ klayout -zz -r flow/gds_top.py > $(TOP_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/gds.log; false; })
 
-doc/images/occ_top_routed.png: $(TOP_DIR)/final.gds flow/picture_top.py
-	FLOW_GDS=$< FLOW_IMAGE=$@ klayout -zz -r flow/picture_top.py > $(TOP_DIR)/image.log 2>&1
-
-.PHONY: route-occ_top image-routed-occ_top
+# The routed pictures of every level come from make pictures.
+.PHONY: route-occ_top
 route-occ_top: $(TOP_DIR)/final.gds
-image-routed-occ_top: doc/images/occ_top_routed.png
