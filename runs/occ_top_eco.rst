@@ -246,3 +246,52 @@ revision, against the RTL with the partitions as black boxes and
 ``scan_en`` held at 0. At commit 3efb8eb it ended with ``Verdict:
 EQUIVALENT (exit 0)``. The scheduler and the banks are not changed, so their
 own proofs stand.
+
+A clock buffer shifted by one site in another copy (``clkbuf_leaf_0_clk``)
+failed the count too, with ``FAIL, 1 clock tree cells changed``.
+
+Own checks
+----------
+
+``make eco-own-checks`` runs the project's own checks on the revision, with
+the base's partitions and the revision's sign-off run in place of the
+base's top, all seven in one call, at commit 141a7c2 after the sign-off run
+above. Every one passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - setup +49.4 ps at SS, hold +23.2 ps at SS and +10.4 ps at FF
+   * - clock tree, ``clk`` at SS
+     - 373.7 ps insertion, 40.4 ps skew
+   * - SLVT
+     - 10.9% of all levels' cells
+   * - utilization and channels
+     - 54.0% and 49.7%, channels 11.968 to 12.000 um
+   * - keep-out
+     - no cell, wire or pin inside
+   * - scan shift
+     - all eight chains, 22,555 flops
+   * - four-state
+     - ``hdr_ready``, ``hqm_ready``, ``grant_valid`` and ``reg_ack`` known
+       after reset
+
+Not checked
+-----------
+
+* Flat timing reads the top's constraints from the base's own files, so
+  it times the grant outputs and the header inputs at the base's 480 ps.
+  The revision's 600 ps and 576 ps are held by sign-off's ``slack`` and
+  ``sdc`` checks, which time the partitions by their views.
+* ``make signoff`` does not build or judge the revision yet; it is built
+  and judged by ``make eco``, ``make eco-count``, ``make eco-equiv``,
+  ``make eco-own-checks`` and its own sign-off run.
+* No cell was added here, so the count's rule for a new flop on an
+  existing leaf has not met a real case.
+* The base's layout was rebuilt four times while this work went on, and
+  the ECO and every figure above are of the base built after commit
+  7b5a8fc. A later base needs ``make eco`` and the sign-off run again, and
+  the scan crossing that the configuration lists may change with it.
