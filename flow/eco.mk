@@ -9,6 +9,7 @@ ECO_SDC ?= constraints/occ_top_eco.func.sdc
 ECO_SHIFT_SDC ?= $(TOP_SHIFT_SDC)
 ECO_PORTS := grant_*
 ECO_EDGE := east
+PNR_ECO_HOOK := tools/pnr_hook_eco.tcl
 
 # The base's files are named by their absolute paths, so that make takes
 # them as they stand and never runs the base's own rules for them.
@@ -22,17 +23,17 @@ ECO_GDS := $(foreach f,$(FLOW_FLAVOURS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(f)
 
 ECO_VARS := $(ECO_DIR)/eco_settings.txt
 $(shell mkdir -p $(ECO_DIR); \
-  vars='$(ECO_BASE) | $(ECO_PORTS) $(ECO_EDGE) | $(ECO_SLOW_LIBS) | $(ECO_FAST_LIBS) | $(FLOW_DONT_USE) | $(PNR_TOP_HOOK)'; \
+  vars='$(ECO_BASE) | $(ECO_PORTS) $(ECO_EDGE) | $(ECO_SLOW_LIBS) | $(ECO_FAST_LIBS) | $(FLOW_DONT_USE) | $(PNR_ECO_HOOK)'; \
   [ "$$(cat $(ECO_VARS) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(ECO_VARS))
 
 ECO_STAGE_INPUTS := flow/open_top.tcl flow/clock_top.tcl $(ECO_INPUT)/occ_top/stages.tcl $(ECO_INPUT)/occ_top/plan.tcl \
-  $(ECO_VARS) $(ECO_SDC) $(ECO_SHIFT_SDC) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(PNR_TOP_HOOK)
+  $(ECO_VARS) $(ECO_SDC) $(ECO_SHIFT_SDC) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(PNR_TOP_HOOK) $(PNR_ECO_HOOK)
 
 # $(1) stage script, $(2) input database, $(3) output database
 eco_stage = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) FLOW_LEVEL=occ_top \
   FLOW_SLOW_LIBS="$(ECO_SLOW_LIBS)" FLOW_FAST_LIBS="$(ECO_FAST_LIBS)" FLOW_SDC=$(ECO_SDC) FLOW_SHIFT_SDC=$(ECO_SHIFT_SDC) \
   FLOW_PLAN=$(ECO_INPUT)/occ_top/plan.tcl FLOW_STAGES=$(ECO_INPUT)/occ_top/stages.tcl FLOW_DONT_USE="$(FLOW_DONT_USE)" \
-  FLOW_TOOL_HOOK=$(PNR_TOP_HOOK) ECO_PINS=$(ECO_DIR)/eco_pins.tcl FLOW_DB=$(2) FLOW_OUT=$(3) \
+  FLOW_TOOL_HOOK=$(PNR_ECO_HOOK) ECO_PINS=$(ECO_DIR)/eco_pins.tcl FLOW_DB=$(2) FLOW_OUT=$(3) \
   $(call PNR_RUN,flow/$(1).tcl,$(ECO_DIR)/$(1).log) > /dev/null || { tail -30 $(ECO_DIR)/$(1).log; false; }
 
 $(ECO_DIR)/eco_pins.tcl: $(ECO_INPUT)/occ_top/final.def $(ECO_PARTITION_LEFS) flow/eco_pins.py $(ECO_VARS)

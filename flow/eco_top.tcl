@@ -234,10 +234,10 @@ close $handle
 lassign [split $plan_signal_layers -] bottom_layer top_layer
 set layers [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
-set faults [check_wiring -verbose]
+set faults [wiring_faults]
 for {set call 1} {$call < 3 && ($faults > 0 || [file size $out_dir/eco_drc.rpt] > 0)} {incr call} {
   detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
-  set faults [check_wiring -verbose]
+  set faults [wiring_faults]
 }
 if {$faults > 0 || [file size $out_dir/eco_drc.rpt] > 0} {
   error "eco: $faults wiring faults and [file size $out_dir/eco_drc.rpt] bytes of markers after the detailed route"

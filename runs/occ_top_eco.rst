@@ -69,7 +69,7 @@ Runs
      - base rebuilt after commit 20d762d
      - the repair's hold step put one buffer beside the register port, and
        the route left ``reg_addr[2]``, ``reg_addr[7]`` and ``reg_write``
-       open (RCX-0577 at extraction)
+       open, and the extraction stopped on them
    * - f2409ea
      - the same
      - own sizing step instead of the repair; 0 added, 4 moved, 44 resized
