@@ -42,3 +42,18 @@ occ_top,setup_slack_ns,0.084288
 occ_top,synth_cells,2605
 occ_top,timed_endpoints,7520
 occ_top,wire_length_um,134026
+occ_top_eco,bench_grant_latency_cycles,8
+occ_top_eco,bench_intake_per_kcycle,1000
+occ_top_eco,cell_area_um2,619.227
+occ_top_eco,core_area_um2,64879.4
+occ_top_eco,die_area_um2,64947.5
+occ_top_eco,excepted_endpoints,460
+occ_top_eco,exceptions,14
+occ_top_eco,hold_slack_ns,0.010518
+occ_top_eco,max_delays_ns,1.2
+occ_top_eco,period_ns,1.2
+occ_top_eco,power_mw,203.055
+occ_top_eco,setup_slack_ns,0.096137
+occ_top_eco,synth_cells,2633
+occ_top_eco,timed_endpoints,7524
+occ_top_eco,wire_length_um,143085
