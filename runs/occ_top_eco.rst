@@ -164,7 +164,9 @@ Sign-off
 The whole run ``signoff run signoff/occ_top_eco.toml -j 4 --record --out
 build/signoff_runs/occ_top_eco`` at commit 3efb8eb, on the layout that
 ``make eco`` built at commit 0b40ea9 (the stage's scripts are the same at
-both), took 36 minutes and ended in ``SIGNOFF PASS``:
+both), took 34 minutes and ended in ``SIGNOFF PASS``. ``make eco`` at commit
+628907f, which takes the wiring check from the router's hook, writes the
+same DEF and netlist.
 
 .. code-block:: text
 
@@ -291,7 +293,7 @@ Not checked
   ``make eco-own-checks`` and its own sign-off run.
 * No cell was added here, so the count's rule for a new flop on an
   existing leaf has not met a real case.
-* The base's layout was rebuilt four times while this work went on, and
-  the ECO and every figure above are of the base built after commit
+* The base's layout was rebuilt several times while this work went on,
+  and the ECO and every figure above are of the base built after commit
   7b5a8fc. A later base needs ``make eco`` and the sign-off run again, and
   the scan crossing that the configuration lists may change with it.
