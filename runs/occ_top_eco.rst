@@ -61,7 +61,7 @@ Runs
      - base layout
      - result
    * - before f9e4e7e
-     - copy of the base of commit 5c5ec15
+     - copy of the base of commit 32309b3
      - the stock ``repair_timing`` for the one failing path sized the
        whole top afresh and padded every narrow hold end: 260 and 25
        buffers, over the budget of 99; not kept
