@@ -68,8 +68,10 @@ where each one stands and which run showed it.
        port free, and the refill examines every pending message within 256
        free read cycles, by rotation. Headers to grant-needing messages
        still read; see S5.
-     - bench ``refill``
-     - partly closed: ``refill`` passes at commit 79b9c4d; the wait under sustained headers to grant-needing messages stays open
+     - bench ``refill``, with the worst case below
+     - open by argument: no bound in cycles exists without breaking the
+       intake requirement (see S5); the bound in free read cycles is
+       tested by the ``refill`` run's worst case at commit a108d33
    * - R6
      - A revoked sender holds a bank's four shortest messages, so the bank
        never offers another head.
@@ -172,10 +174,17 @@ where each one stands and which run showed it.
      - medium
      - Refill scans in rotation and each candidate may displace a longer
        last entry; no-grant messages skip the read. The wait is bounded in
-       free read cycles only: sustained full-rate headers to grant-needing
-       messages of one bank still hold the refill off.
-     - bench ``refill``
-     - partly closed: ``refill`` passes at commit 79b9c4d; the wait under sustained headers to grant-needing messages stays open
+       free read cycles only. Every header to a grant-needing message must
+       read its slot for the received bytes' read-modify-write, and the
+       bank's memories have one read port, so at one header per cycle to
+       one bank a refill read reserved once in *N* cycles would cut the
+       intake to (*N* - 1) / *N* headers per cycle against the requirement
+       of one (specification, *Stage 1 and the read port*). No RTL change.
+     - bench ``refill``: a short pending message stays unlisted through
+       160 headers at one per cycle to its bank and is read in the 7th
+       free read cycle (bound 256), then granted
+     - open by argument, listed: the bound in free read cycles passes at
+       commit a108d33 and in the closing runs
    * - W1
      - Under the strict degree rule a stalled message that stays
        outstanding holds every new grant back, and a sender that keeps
@@ -203,9 +212,17 @@ where each one stands and which run showed it.
        held off for as long as full-rate headers from distinct senders keep
        both merge buffer entries busy.
      - low
-     - None; the specification states the bound in those terms.
-     - bench ``regs`` (reads at quiet points compared exactly)
-     - open
+     - None. Each header from a sender outside the merge buffer needs the
+       received pair's read port, so at one header per cycle from distinct
+       senders there is no free cycle, and a read served within *N* cycles
+       would stall the intake one cycle in *N* or need a second read port,
+       which the requirements' two-port macros lack (specification, *Per-sender
+       state*). No RTL change.
+     - bench ``regs``: ``SENDER_RECEIVED`` and ``SENDER_LAST`` read under
+       headers at one per cycle from distinct senders are held, then
+       answered 12 and 13 edges after the headers stop, with exact values
+     - open by argument, listed: the stated bound passes at commit 3103d2c
+       and in the closing runs
    * - M1
      - A message's first header applies while its sender is revoked in the
        bank. Read literally, the candidate then needed no grants, so it was
@@ -244,3 +261,66 @@ where each one stands and which run showed it.
        *Apply*).
      - ``pipeline_reopen``; bench ``refill``, ``collide``
      - closed: the bench passes at commit d292231
+   * - C1
+     - The top's sign-off crossing check (sixth whole run, layout of
+       32309b3) finds ``rst_n`` reaching the six reset fan-out and two
+       ready registers with ``test_mode`` at 0: synthesis had folded
+       ``test_mode ? !rst_n : !rst_n_sync`` into an OA222 with the
+       consensus term ``!rst_n | stage2``.
+     - medium
+     - Each bypass is one instantiated AOI22 behind ``occ_reset_bypass``,
+       kept by the synthesis script (commits be26072, 5c5ec15; specification,
+       *Resets* and *RTL freeze*). Every level is proved equal to the RTL
+       again.
+     - top sign-off ``crossings`` and ``equiv``; bench ``reset_clk`` with
+       ``test_mode`` high (b1dc7d4)
+     - closed: crossings pass in the closing run at commit ae40fcc
+   * - C2
+     - The channels between bank 0 and bank 2 and between bank 1 and bank 3
+       measure 12.024 um against at most 12 um, because the south banks
+       snapped down to the M4 track pitch.
+     - low
+     - South partitions snap up and north ones down (commit 20d762d), so
+       both channels are 11.976 um with the outlines unchanged (54.0% and
+       49.7%).
+     - own utilization check on the routed top
+     - closed: passes in the closing run at commit ae40fcc
+   * - C3
+     - The top's mutant draw caught 24 of 30 against 85%.
+     - medium
+     - Directed scenarios from the pins (runs/mutants.rst): three revoke
+       candidates due at one edge, a ``CTRL`` write before a short clk reset
+       at ten ``reg_clk`` phases, the same sweep with ``reg_clk`` at 125 MHz,
+       resets with ``test_mode`` high, and ``WINDOW`` raised before a first
+       header. The design and the draw are unchanged.
+     - top sign-off ``mutants``
+     - closed: 26 of 30 and 18 of 20 in the closing run at commit ae40fcc;
+       the four survivors are listed in W4
+   * - C4
+     - The scheduler's slot-to-pick path (``u_slots.older_offset`` to
+       ``u_pick.increment``) left flat setup at +22.6 ps after the rebuild
+       for C1 and C2, below the +31.6 ps that the layout of 32309b3 had.
+     - low
+     - The scheduler's repair keeps 25 ps of setup (b5c39fc), and before
+       fill the cells of its paths under 40 ps take their SLVT flavour,
+       169 cells (7b5a8fc).
+     - own flat timing check
+     - closed: flat setup +49.4 ps at SS in the closing run at commit
+       ae40fcc. Flat hold at FF is +10.3 ps there, on the output
+       ``grant_data[62]`` and the input ``reg_wdata[16]``, whose budgets
+       flat timing counts from a bank register's arrival; inside the levels
+       the worst hold is +10.95 ps, and sign-off's top hold +10.5 ps
+   * - W4
+     - Logic that no pin can observe within the interface: a length bit in
+       the fresh granted bytes' window compare (both results are at least
+       the length), the reset of a list entry's closed flag (read only
+       while the entry is used), the reset of a bank's fresh received bits
+       (set by every open before a read), a list clock enable stuck on
+       (reloads equal values), forwarding from a refill read at stage 3
+       (equal values) and bit 20 of a silence timer (2^20 silent cycles).
+     - low
+     - None; these are the surviving mutants 19, 20, 22 and 30 of the
+       top's full draw and 104 and 105 of its control draw, traced from
+       their RTL lines to the pins in runs/mutants.rst.
+     - none
+     - open, listed

@@ -225,3 +225,39 @@ table.
      - 599
      - 4,967
      - First sign-off runs of the top
+   * - closing sign-off
+     - ``occ_bank``
+     - ae40fcc
+     - sign-off, PASS (closing)
+     - +50.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,983
+     - 27,275
+     - Closing runs of the base
+   * - closing sign-off
+     - ``occ_sched``
+     - ae40fcc
+     - sign-off, PASS (closing)
+     - +19.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,681
+     - 35,737
+     - Closing runs of the base
+   * - closing sign-off
+     - ``occ_top``
+     - ae40fcc
+     - sign-off, PASS (closing)
+     - +100.9
+     - 0
+     - +10.5
+     - 0 (121 edges over the adjusted capacity)
+     - 0
+     - 619
+     - 5,079
+     - Closing runs of the base

@@ -31,6 +31,14 @@ runs where they fit. The draw did not move between the first two runs.
      - f81c04a
      - 25 of 30 (83%)
      - 18 of 20 (90%)
+   * - with ``reg_clk`` at 125 MHz
+     - e6999b8
+     - 26 of 30 (87%)
+     - 18 of 20 (90%)
+   * - closing sign-off
+     - ae40fcc
+     - 26 of 30 (87%)
+     - 18 of 20 (90%)
 
 The new scenarios: a first header with no bytes (no grant may follow until
 bytes arrive); a header and a reopen of its slot one cycle apart; revoked
@@ -80,9 +88,13 @@ The third round added these scenarios:
 Survivors
 ---------
 
-25 of 30 is one short of the bar. The five survivors of the full draw and
-the two in control logic are traced below, and none can be reached from
-the pins at the interface's clocks and reset lengths.
+After the third round, 25 of 30 was one short of the bar. Survivor 3 needs
+a register clock slower than 250 MHz, as traced below. The interface allows
+any ``reg_clk`` up to 250 MHz, so the reset_clk run repeats its phase sweep
+with ``reg_clk`` at 125 MHz (commit e6999b8), which catches it, and the draw
+passes at 26 of 30. The four survivors of the full draw and the two in
+control logic that remain are traced below, and none can be reached from
+the pins; the review table lists them as logic that no pin observes (W4).
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +102,10 @@ the pins at the interface's clocks and reset lengths.
    * - survivor
      - change
      - why no test reaches it
-   * - 3
+   * - 3 (caught at e6999b8)
      - the register file's stale flag never set
-     - a request is never still seen high when a clk reset of 16 cycles
-       ends, at any phase of a 250 MHz ``reg_clk``
+     - at 250 MHz a request is never still seen high when a clk reset of
+       16 cycles ends; the 125 MHz sweep reaches it
    * - 19
      - a length bit stuck in the fresh granted bytes' window compare
      - both values of the granted bytes are at least the length, so no
@@ -131,8 +143,10 @@ reset_clk vectors with bits 155 to 149 set to 40 (4.0 ns) on lines 3205 to
 phase sweep, pass on the RTL and fail on this mutant
 (``BENCH FAIL cycle 3773: register access 17 (read of 0x001): field
 reg_rdata expected 00000001, seen 00000000``, the write applied after the
-reset). So the flag only matters for a register clock slower than the
-interface's 250 MHz.
+reset). So the flag only matters for a register clock slower than
+250 MHz, and the committed sweep at 125 MHz (``stretch_reg_clk`` in the
+generator) now catches it in ``signoff run signoff/occ_top.toml --only
+mutants -j 4`` (12.6 minutes at e6999b8, 26 of 30).
 
 Survivor 19 (``rtl/occ_bank.sv`` line 426) changes ``granted_window`` only
 when ``length < window <= length | 0x20`` at a read whose granted bytes are

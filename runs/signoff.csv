@@ -15,33 +15,33 @@ occ_bank,timed_endpoints,20020
 occ_bank,wire_length_um,191583
 occ_sched,bench_grant_latency_cycles,8
 occ_sched,bench_intake_per_kcycle,1000
-occ_sched,cell_area_um2,4686.45
+occ_sched,cell_area_um2,4681.35
 occ_sched,core_area_um2,11852.9
 occ_sched,die_area_um2,12130.9
 occ_sched,excepted_endpoints,0
 occ_sched,exceptions,2
-occ_sched,hold_slack_ns,0.012016
+occ_sched,hold_slack_ns,0.010433
 occ_sched,period_ns,1.2
-occ_sched,power_mw,42.5789
-occ_sched,setup_slack_ns,0.020996
+occ_sched,power_mw,42.6741
+occ_sched,setup_slack_ns,0.019774
 occ_sched,synth_cells,28654
 occ_sched,timed_endpoints,15872
-occ_sched,wire_length_um,318751
+occ_sched,wire_length_um,318831
 occ_top,bench_grant_latency_cycles,8
 occ_top,bench_intake_per_kcycle,1000
-occ_top,cell_area_um2,599.355
+occ_top,cell_area_um2,618.717
 occ_top,core_area_um2,64879.4
 occ_top,die_area_um2,64947.5
-occ_top,excepted_endpoints,480
+occ_top,excepted_endpoints,460
 occ_top,exceptions,14
-occ_top,hold_slack_ns,0.012449
+occ_top,hold_slack_ns,0.010518
 occ_top,max_delays_ns,1.2
 occ_top,period_ns,1.2
-occ_top,power_mw,202.86
-occ_top,setup_slack_ns,0.084288
-occ_top,synth_cells,2605
-occ_top,timed_endpoints,7520
-occ_top,wire_length_um,134026
+occ_top,power_mw,203.002
+occ_top,setup_slack_ns,0.100852
+occ_top,synth_cells,2633
+occ_top,timed_endpoints,7524
+occ_top,wire_length_um,132279
 occ_top_eco,bench_grant_latency_cycles,8
 occ_top_eco,bench_intake_per_kcycle,1000
 occ_top_eco,cell_area_um2,619.227
