@@ -25,46 +25,53 @@ that decided something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The block is **not signed off**. Both partitions pass their whole sign-off
-(`SIGNOFF PASS` for `occ_bank` and `occ_sched`, at commit `9c5d5d2`). The
-top's sixth whole run, on the routed and merged layout of commit `32309b3`,
-ends `SIGNOFF OPEN`: 27 groups pass, and the two items left open stand in
-[signoff/pending](signoff/pending): the reset crossing that synthesis folds
-into a consensus gate, and the top's mutant draw at 80% against 85%. The
-project's own utilization check still fails the two middle channels at
-12.024 um against 12 um. The pin-move revision has not been started. All
-three runs are recorded in [runs/signoff.csv](runs/signoff.csv) and
-[runs/index.rst](runs/index.rst).
+The base revision is **signed off**: after the last RTL change, every level
+was rebuilt from a clean checkout of commit `ae40fcc`, and the whole
+sign-off of `occ_bank`, `occ_sched` and `occ_top` ended in `SIGNOFF PASS`
+at each level, with the project's own checks (7 of 7) and the equivalence
+jobs (3 of 3) passing on the same layouts
+([runs/closing.rst](runs/closing.rst), [runs/signoff.csv](runs/signoff.csv)).
+[signoff/pending](signoff/pending) is empty. The pin-move revision of the
+next stepping is described in [runs/occ_top_eco.rst](runs/occ_top_eco.rst).
 
-RTL freeze was declared at commit `79b9c4d`, the last RTL change; from
-then on an RTL change needs a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit `79b9c4d`. One change followed, with its
+reason from the top's sign-off report: the reset bypass became one kit cell
+(commit `be26072`, [doc/plan.rst](doc/plan.rst), *RTL freeze*).
 
-| target | requirement | measured | from |
-| --- | --- | --- | --- |
-| headers accepted per 1,000 cycles | 1,000 | 1,000 | bench `workload`, sign-off bench check |
-| header to grant, no contention | at most 9 cycles | 8 | bench `latency` |
-| testbench runs | all pass | 12 of 12 | `make bench`, CI at commit `d863895` |
-| line and branch coverage | 90% | 100% and 100% (bank) | partition sign-off runs |
-| mutants caught, top / bank / scheduler | 85% and 70% | 80% and 90% / 93% and 100% / 100% and 85% | [runs/mutants.rst](runs/mutants.rst) |
-| placed timing at SS, before the tree | within 60 ps of 1.200 ns | bank -7.7 ps, scheduler -4.0 ps (CI at `d863895`), top +24.7 ps (`db82884`) | [runs/index.rst](runs/index.rst) |
-| main clock, setup at SS | 1.200 ns | bank +50.1 ps, scheduler +21.0 ps, top +84.3 ps, flat +31.6 ps | sign-off runs; own flat timing check on `32309b3` |
-| hold at SS and FF | 0 ps | bank +23.2 / +9.7 ps, scheduler +32.0 / +12.0 ps, top +12.4 ps worst, flat +23.2 / +10.9 ps | same |
-| insertion delay, skew (flat) | 595 ps, 100 ps | 358.5 ps, 47.9 ps at SS (estimate) | own clock-tree check on `32309b3` |
-| cells, all levels | about 112,000 | 149,541 placed and routed (4 x 27,275 + 35,474 + 4,967) | [runs/sizing.rst](runs/sizing.rst), routed runs |
-| utilization | banks 54%, scheduler 50% | 54.0%, 49.7% | partition sign-off runs |
-| outline | about 1.6:1 | 322.2 x 201.6 um (1.60) | [doc/plan.rst](doc/plan.rst) |
-| channels between partitions | at most 12 um | 12.000 and 11.968 um beside the scheduler, 12.024 um in the middle (open) | own utilization check after `6fe028f` |
-| keep-out, 18 x 18 um at 35% | clear | clear | own keep-out check |
-| SLVT share | at most 32% | 10.6% | own SLVT check |
-| IR drop | 0.6% per partition, 2.4% top | bank 0.43%, scheduler 0.44%, top VDD 1.67% and VSS 1.57% (estimates) | sign-off runs, [runs/occ_top_signoff.rst](runs/occ_top_signoff.rst) |
-| router violations, DRC | 0 | 0 at every level | sign-off runs |
-| equivalence with the RTL | proved | every level | `make equiv`, sign-off `equiv` |
+| target | requirement | base, closing runs at `ae40fcc` |
+| --- | --- | --- |
+| headers accepted per 1,000 cycles | 1,000 | 1,000 (sign-off bench, every level) |
+| header to grant, no contention | at most 9 cycles | 8 (sign-off bench) |
+| testbench runs | all pass | 12 of 12 runs, with the clock and reset items of the bench check (16 of 16) |
+| line / branch coverage | 90% | bank 100% / 100%, scheduler 99.4% / 98.2%, top 99.5% / 98.6% |
+| mutants caught, all / control | 85% / 70% | top 26 of 30 / 18 of 20, bank 28 / 20 of 20, scheduler 30 / 17 of 20 |
+| main clock, setup at SS | 1.200 ns | bank +50.1 ps, scheduler +19.8 ps, top +100.9 ps; flat +49.4 ps |
+| hold, SS and FF | 0 ps | bank +9.7 ps, scheduler +10.4 ps, top +10.5 ps; flat +10.3 ps at FF |
+| insertion delay, skew (flat, SS) | 595 ps, 100 ps | 373.7 ps, 40.4 ps (estimate, typical memory views) |
+| cells, all levels | about 112,000 (estimate) | 149,916 placed and routed (4 x 27,275 + 35,737 + 5,079) |
+| utilization | banks 54%, scheduler 50% | 54.0%, 49.7% |
+| outline | about 1.6:1 | 322.16 x 201.6 um (1.60), 64,947 um2 against the 65,600 goal |
+| channels between partitions | at most 12 um | 11.976 to 12.000 um |
+| keep-out, 18 x 18 um at 35% | clear | clear (own check) |
+| SLVT share | at most 32% | 10.9% of all cells (own check) |
+| IR drop | 0.6% per partition, 2.4% top | bank 0.43%, scheduler 0.44%, top 1.67% (estimates) |
+| router violations, DRC, LVS | 0, pass | 0, pass at every level |
+| equivalence with the RTL | proved | every level (sign-off and `make equiv`) |
 
-Open items stand in [signoff/pending](signoff/pending), and the review
-table lists the weaknesses that are still open. Figures that rest on the
+The cell count is the corrected planned size of
+[runs/sizing.rst](runs/sizing.rst): about 27,300 placed cells per bank,
+35,700 in the scheduler and 5,100 in the top's own logic, against the
+requirements' estimates of 20,000, 22,000 and 10,000. Flat figures come
+from the project's own checks on the same layouts; figures that rest on the
 memory's typical-only timing and power view (paths through the memories,
 power, IR drop) are estimates.
+
+Still open, and listed in [doc/design_review.rst](doc/design_review.rst):
+W1 (a stalled sender that keeps resending received bytes is never revoked),
+W3 and S5 (register reads of sender state and the refill of a pending
+message have no bound in cycles at one header per cycle; the specification
+shows that no bound is possible without breaking that requirement), and W4
+(logic that no pin can observe, the top's six surviving mutants).
 
 ## Running
 
