@@ -2,7 +2,7 @@
 
 -include tools/checks.mk
 
-SIGNOFF_LEVELS := occ_bank occ_sched occ_top
+SIGNOFF_LEVELS := occ_bank occ_sched occ_top occ_top_eco
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_THREADS ?= $(TOOL_THREADS)
 
@@ -44,8 +44,8 @@ equiv:
 	[ $$failed -eq 0 ]
 
 # One whole sign-off run a level, partitions first, since the top's levels
-# check reads their verdicts. OPEN counts as passed: its misses are listed in
-# signoff/pending.
+# check reads their verdicts, and the pin-move revision of the top last.
+# OPEN counts as passed: its misses are listed in signoff/pending.
 signoff-runs:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@status=0; \
@@ -61,9 +61,13 @@ signoff-runs:
 
 signoff:
 	$(signoff_make) $(SIGNOFF_FLOW_TARGETS)
+	$(signoff_make) eco
 	@status=0; \
 	$(signoff_make) signoff-runs || status=1; \
 	$(signoff_make) own-checks OWN_STAGE=final || status=1; \
+	$(signoff_make) eco-own-checks || status=1; \
 	$(signoff_make) equiv EQUIV_STAGE=final || status=1; \
+	$(signoff_make) eco-equiv || status=1; \
+	$(signoff_make) eco-count || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
