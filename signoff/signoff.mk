@@ -15,7 +15,8 @@ SIGNOFF_FLOW_TARGETS ?= route-occ_bank views-occ_bank route-occ_sched views-occ_
 OWN_STAGE ?= final
 OWN_CHECKS := flat_timing clock_tree slvt_share utilization keepout scan_shift xprop
 own_stage_option = --stage $(OWN_STAGE)
-own_env = BUILD=$(BUILD) OWN_THREADS=$(TOOL_THREADS) OWN_ROUTER='$(OWN_ROUTER)' OWN_SIM='$(OWN_SIM)'
+own_env = BUILD=$(BUILD) OWN_THREADS=$(TOOL_THREADS) OWN_ROUTER='$(OWN_ROUTER)' OWN_SIM='$(OWN_SIM)' \
+  OWN_SDC_FUNC='$(OWN_SDC_FUNC)' OWN_SDC_SHIFT='$(OWN_SDC_SHIFT)'
 signoff_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) equiv signoff signoff-runs

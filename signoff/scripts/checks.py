@@ -256,6 +256,6 @@ def flat_environment(sources, corner, mode, propagated, results):
         "FLAT_TOP": TOP,
         "FLAT_TOP_SPEF": str(spefs[TOP]),
         "FLAT_PARTITION_SPEFS": partitions,
-        "FLAT_SDC": str(ROOT / "constraints" / f"{TOP}.{mode}.sdc"),
+        "FLAT_SDC": str(ROOT / (os.environ.get(f"OWN_SDC_{mode.upper()}") or f"constraints/{TOP}.{mode}.sdc")),
         "FLAT_PROPAGATED": "1" if propagated else "0",
     }
