@@ -107,7 +107,10 @@ where each one stands and which run showed it.
        it across one channel each; top wiring in channels and strips; a
        blockage in each bank's corner where the keep-out reaches in.
      - first top global route; floorplan check
-     - partly closed: the top's signals route in its channels and strips with no router violation, and its final global route has no overflow (runs/occ_top_signoff.rst); the two middle channels measure 12.024 um (open)
+     - closed: the top's signals route in its channels and strips with no
+       router violation and no global-route overflow, and every channel
+       measures at most 12.000 um in the closing runs at commit ae40fcc
+       (see C2)
    * - R10
      - The macros alone draw 80 mW over about 0.055 mm2, which reads 2.6%
        at the top against a 2.0% share when fed at points on a 50 um grid.
@@ -288,7 +291,7 @@ where each one stands and which run showed it.
    * - C3
      - The top's mutant draw caught 24 of 30 against 85%.
      - medium
-     - Directed scenarios from the pins (runs/mutants.rst): three revoke
+     - Directed scenarios from the pins (run record *Mutant runs*): three revoke
        candidates due at one edge, a ``CTRL`` write before a short clk reset
        at ten ``reg_clk`` phases, the same sweep with ``reg_clk`` at 125 MHz,
        resets with ``test_mode`` high, and ``WINDOW`` raised before a first
@@ -321,6 +324,6 @@ where each one stands and which run showed it.
      - low
      - None; these are the surviving mutants 19, 20, 22 and 30 of the
        top's full draw and 104 and 105 of its control draw, traced from
-       their RTL lines to the pins in runs/mutants.rst.
+       their RTL lines to the pins in the run record *Mutant runs*.
      - none
      - open, listed

@@ -396,14 +396,10 @@ manifest with ``python3 flow/manifest.py check FOLDER``.
 Figures
 -------
 
-These figures come from the present layouts and will change with the
-closing runs, so they are kept in this one table. The base layout was built
-by ``make route-occ_top`` at commit ``4f4b104``, and the pin-move layout by
-``make eco`` at commit ``f2409ea``. The views were written by ``make
-handoff`` at commit ``55765d4``, from copies of the functional SDCs that
-leave the clock pins without a driver under ``OCC_TIMING_VIEWS``, since the
-committed top SDCs do not do so yet. Figures marked (estimate) rest on the
-memory's typical-only view.
+These figures come from the release run: a clean checkout of commit
+``7035426``, ``make signoff`` and then ``make handoff`` (records of the
+project, *Release run*). Both revisions were signed off in that run.
+Figures marked (estimate) rest on the memory's typical-only view.
 
 .. list-table::
    :header-rows: 1
@@ -419,64 +415,59 @@ memory's typical-only view.
    * - grant pins
      - north edge, x = 129.18 to 192.98 um
      - east edge, y = 192.66 to 200.56 um
-     - layouts
+     - pin order tables
    * - ``clk`` insertion at the pin, SS
-     - 298.2 to 355.0 ps
-     - 298.2 to 355.0 ps
-     - views, at 0 ps input slew
+     - 321.7 to 354.9 ps
+     - 321.7 to 354.9 ps
+     - Liberty views, first input slew of the table
    * - ``clk`` insertion at the pin, FF
-     - 181.9 to 216.7 ps
-     - 181.9 to 216.7 ps
-     - views, at 0 ps input slew
+     - 181.0 to 218.8 ps
+     - 181.0 to 218.8 ps
+     - same
    * - ``reg_clk`` insertion at the pin, SS
-     - 340.8 to 358.7 ps
-     - 340.8 to 358.7 ps
-     - views, at 0 ps input slew
+     - 346.3 to 363.1 ps
+     - 346.3 to 363.1 ps
+     - same
    * - flops in chains 0 to 3
-     - 2,303 to 2,407, 3 lockups each
+     - 2,282 to 2,443, 3 or 4 lockups each
      - as base
-     - layouts, scan chain reports
+     - own scan shift check
    * - flops in chains 4 to 7
-     - 3,210 to 3,518, 3 to 8 lockups
+     - 3,221 to 3,503, 5 or 6 lockups each
      - as base
-     - layouts, scan chain reports
-   * - router's setup at SS, hold at FF
-     - +48.7 ps, +15.2 ps
-     - +48.7 ps, +15.2 ps
-     - layouts, final timing reports
+     - same
    * - sign-off verdict
-     - ``SIGNOFF OPEN``
-     - not run
-     - ``signoff run signoff/occ_top.toml``, layout of commit ``32309b3``
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
+     - ``signoff run`` of ``occ_top`` and ``occ_top_eco``
    * - setup and hold in sign-off
-     - +84.3 ps, +12.4 ps
-     - not run
+     - +100.9 ps, +10.5 ps
+     - +96.1 ps, +10.5 ps
      - same
+   * - flat setup at SS, hold at FF
+     - +49.4 ps, +10.3 ps
+     - +49.4 ps, +10.4 ps
+     - own flat timing check
    * - power (estimate)
-     - 202.9 mW
-     - not run
-     - same
+     - 203.0 mW
+     - 203.1 mW
+     - sign-off
    * - static IR drop, VDD and VSS (estimate)
      - 1.67%, 1.57%
-     - not run
-     - same
+     - 1.67%, 1.57%
+     - sign-off
+
+The three SPEF files of a revision are equal, because one set of
+extraction rules serves every corner, as in sign-off.
 
 Open items
 ----------
 
-- The block is not signed off. The top's last whole sign-off run ended
-  ``SIGNOFF OPEN`` with two items left: the mutant draw of the top's
-  testbench, at 80% against 85%, and the reset crossing through a gate that
-  synthesis had folded, which the instantiated reset bypass is meant to
-  settle. The figures above must be refreshed from the closing runs.
-- The pin-move revision has not been through sign-off yet.
-- The two middle channels measured 12.024 um against at most 12 um on the
-  layout of the last sign-off run. The rebuilt floorplan places them at
-  11.976 um, which the project's own utilization check has still to
-  confirm.
-- The top's SDCs of both revisions still give the clock pins a driving cell
-  under ``OCC_TIMING_VIEWS``, so ``make handoff`` stops at the first timing
-  view until they leave it out as the partitions' SDCs do.
+- Both revisions are signed off (see `Figures`_). The review table of the
+  design keeps W1, W3, S5 and W4 open with their reasons: a stalled sender
+  that resends received bytes is never revoked, register reads of sender
+  state and the refill of a pending message are bounded only in free
+  cycles, and some logic is not observable at the pins.
 - The NIC's bump map is not given, and the IR drop rests on the assumed
   one above.
 - No route to the process monitor has been agreed, so the abstract gives

@@ -77,7 +77,7 @@ What changed since the sixth top run
 
 The reset crossing passes with the bypass as one kit cell. The middle
 channels pass once the south banks snap up to the track pitch. The top's
-mutant draw passes at 26 of 30 (runs/mutants.rst). The rebuild moved the
+mutant draw passes at 26 of 30 (run record *Mutant runs*). The rebuild moved the
 scheduler's pins by one track toward the south banks, and its slot-to-pick
 path then ended at +14.3 ps in its own flow and +22.6 ps in flat timing.
 A repair margin of 25 ps and an SLVT swap of the 169 cells on its paths
@@ -98,5 +98,5 @@ which counts the budgets from the top's registers, reads +10.5 ps. We left
 these two port paths as they are, since delay added to the grant outputs
 would come off the pin-move revision's tighter output budget.
 
-Not run here: the pin-move revision (runs/occ_top_eco.rst) and the
-hand-off views.
+Not run here: the pin-move revision (run record *Pin-move ECO of the top*)
+and the hand-off views.

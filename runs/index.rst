@@ -261,3 +261,51 @@ table.
      - 619
      - 5,079
      - Closing runs of the base
+   * - release sign-off
+     - ``occ_bank``
+     - 7035426
+     - make signoff from a clean checkout, PASS
+     - +50.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,983
+     - 27,275
+     - Release run
+   * - release sign-off
+     - ``occ_sched``
+     - 7035426
+     - make signoff from a clean checkout, PASS
+     - +19.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,681
+     - 35,737
+     - Release run
+   * - release sign-off
+     - ``occ_top``
+     - 7035426
+     - make signoff from a clean checkout, PASS
+     - +100.9
+     - 0
+     - +10.5
+     - 0 (121 edges over the adjusted capacity)
+     - 0
+     - 619
+     - 5,079
+     - Release run
+   * - release sign-off
+     - ``occ_top_eco``
+     - 7035426
+     - make signoff from a clean checkout, PASS
+     - +96.1
+     - 0
+     - +10.5
+     - 0 (121 edges over the adjusted capacity)
+     - 0
+     - 619
+     - 5,079
+     - Release run

@@ -82,10 +82,17 @@ in about 20 minutes:
 
     bash .ci/run        # the same as: make ci
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the
-whole sign-off of `occ_bank`, `occ_sched` and `occ_top` in that order, then
-the project's own checks and the equivalence jobs. Other targets: `make
-bench` (the twelve testbench runs), `make vectors` and `make check-vectors`
-(the reference model's vectors), `make place` and `make route-occ_top`
-(the layout), `make model` (the protocol models, outside CI). `build/` may
-be a link to a cache folder.
+`make signoff` rebuilds every level from a clean checkout to GDS, builds
+the pin-move revision on the routed base (`make eco`), runs the whole
+sign-off of `occ_bank`, `occ_sched`, `occ_top` and `occ_top_eco` in that
+order, then the project's own checks on both revisions, the equivalence
+jobs (`make equiv`, `make eco-equiv`) and the ECO's change count (`make
+eco-count`). `make handoff` then writes the hand-off views of both
+revisions into `build/handoff/` (GDS, LEF, Liberty and SPEF at each corner,
+netlist, SDC of each mode, and a manifest with checksums), `make
+pin-orders` the pin order tables in `doc/pins/`, and `make pictures` the
+routed pictures in `doc/images/`. Other targets: `make bench` (the twelve
+testbench runs), `make vectors` and `make check-vectors` (the reference
+model's vectors), `make place` and `make route-occ_top` (the layout),
+`make model` (the protocol models, outside CI). `build/` may be a link to a
+cache folder.
