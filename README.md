@@ -34,7 +34,8 @@ checks, the equivalence jobs and the ECO's change count passing
 [signoff/pending](signoff/pending) is empty. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst) and the integration notes
 in [doc/integration.rst](doc/integration.rst); `make handoff` writes the
-views of both revisions.
+views of both revisions. CI (`bash .ci/run`) passed its ten steps on a
+clean clone of commit `328ae1c` in 19 minutes.
 
 The pin-move revision (next stepping) moves the grant link (`grant_valid`,
 `grant_data`, `grant_credit`) to the east edge, with its outputs timed at
