@@ -556,10 +556,12 @@ Silence-timer revision
 ----------------------
 
 The third revision is the pin-move revision with one functional change,
-made by an ECO on its routed layout. Its pins, budgets and every other rule
-are the pin-move revision's. The base and the pin-move revision keep the
-rules of `Revocation`_ and stay equal to the base RTL. This revision is
-delivered beside them and is equal to its own, patched RTL.
+made by an ECO of all three levels on its routed layout. Its pins, budgets
+and every other rule are the pin-move revision's. The base and the pin-move
+revision keep the rules of `Revocation`_ and stay equal to the base RTL. The
+pin-move revision is the next stepping, and it ships without this change
+because its message banks stay untouched. This revision is the stepping
+after it, delivered beside them and equal to its own, patched RTL.
 
 Silence timer
 ~~~~~~~~~~~~~
@@ -567,8 +569,9 @@ Silence timer
 In this revision an accepted header to an outstanding message restarts the
 message's silence timer only if it raises the message's received bytes,
 that is, only if its end exceeds the received bytes the message held before
-it. Any other header to the message leaves the timer counting. A sender
-that keeps resending bytes already received is therefore revoked.
+it and those were below the message's length. Any other header to the
+message leaves the timer counting. A sender that keeps resending bytes
+already received is therefore revoked.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +638,9 @@ base, and it lifts only by raising a revoked message of that sender. The
 timer and the received bytes of a message, outstanding or revoked, follow
 every header to its slot, whatever its sender field. So when another
 sender's header raises a revoked message's bytes, the owner must go above
-those bytes to be lifted by it.
+those bytes to be lifted by it. A revoked message whose received bytes have
+reached its length can no longer be raised, so it lifts nothing, and its
+sender stays revoked until the message leaves the table.
 
 A host word and a header accepted at one edge reach the table together, and
 the host word counts first, as everywhere in the block. So a header to an

@@ -481,28 +481,27 @@ and granted bytes and silence timer. At each edge it applies, in order:
    edge *E*.
 
 In the silence-timer revision (*Basella-OCC interface*, section
-*Silence-timer revision*) the table differs in four ways.
+*Silence-timer revision*) the table differs in four ways. It still holds no
+received bytes, because each arrival event carries the bank's raise flag
+(see `Silence-timer revision`_).
 
-- Step 2 restarts the timer only when the end is above the message's
-  received bytes as they stood before it. The received bytes still become
-  the larger of the two. Step 5 treats a message that met only such a header
-  like one that met none, and a due message is saved at its last edge only by
-  a close or by a header that raises its received bytes.
-- The entry's received bytes start from the head's received bytes at the
-  load that the pick used, raised by an arrival to the same message at the
-  pick's own edge, so they equal the bank's received bytes for that message
-  at every edge.
+- Step 2 restarts the timer only on an arrival whose raise flag is set. Step
+  5 treats a message that met only arrivals without the flag like one that
+  met none, and a due message is saved at its last edge only by a close or
+  by an arrival with the flag.
 - A revocation leaves the sender's entries in place as revoked entries, which
-  are not outstanding. While any is held, the lift in step 2 needs a header
-  from that sender that raises one revoked entry's received bytes. A lift
-  clears all the sender's revoked entries, and a close clears its own. For
-  the lift only, a close at the same edge is taken before the arrival, as
-  the bank applies the host word first, and the pick of the same edge is
-  taken after it, so that the lift does not wait for the pick. An entry that
-  the pick enters at the revoking edge becomes a revoked entry.
+  are not outstanding. While any is held, the lift in step 2 needs an arrival
+  from that sender, with the raise flag, to the slot of one of its revoked
+  entries. A lift clears all the sender's revoked entries, and a close clears
+  its own. For the lift only, a close at the same edge is taken before the
+  arrival, as the bank applies the host word first, and the pick of the same
+  edge is taken after it, so that the lift does not wait for the pick. An
+  entry that the pick enters at the revoking edge becomes a revoked entry.
 - Step 1 puts a new message at the lowest free position without a revoked
   entry, and overwrites the lowest revoked entry only when every free
   position holds one.
+- The slots' candidacy follows the table's lift at the same edge, as in the
+  base.
 
 The base and the pin-move revision restart the timer at every arrival, and
 their table holds no received bytes, since completion needs only the end of
@@ -685,42 +684,102 @@ Changes after the freeze:
 Silence-timer revision
 ----------------------
 
-The fix for review row W1 joins the next stepping as a third revision. The
-frozen RTL stays as it is, so make still rebuilds release 1.0, and the
-change is a set of patches in ``eco/timer/`` that make applies to a copy of
-the sources (``make timer-src``). Only the scheduler changes: the banks, the
-top's RTL and the scheduler's ports stay as they are.
+The fix for review row W1 is the stepping after the pin-move revision. The
+pin-move revision keeps the requirement that the message banks stay
+untouched, so it ships without the fix, exactly as release 1.0 has it. The
+frozen RTL stays as it is and make still rebuilds release 1.0. The change
+is a set of patches in ``eco/timer/`` that make applies to a copy of the
+sources (``make timer-src``), and it is laid out as an ECO of all three
+levels on the pin-move revision's routed databases.
+
+Release 1.1 carried the fix in the scheduler alone. The exact rule then
+needs a copy of the received bytes of every table entry and of every slot
+that the pick can take, 608 registers against the 714 instances that 2% of
+the scheduler allows, and that revision's scheduler had to be laid anew. The
+bank already decides in its read-modify-write whether a header's end is
+above the message's received bytes (the compare that keeps the received
+bytes, forwarding included). So in this revision the bank sends that
+decision with the arrival event, and the scheduler keeps no copy.
+
+Raise flag
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - at
+     - meaning
+   * - ``arr_raise`` (bank)
+     - out
+     - 1
+     - after *t* + 4
+     - header *t* raised its message's received bytes
+   * - ``bank<k>_arr_raise`` (scheduler)
+     - in
+     - 1
+     - after *t* + 4
+     - ``arr_raise`` of bank *k*
+
+The flag is 1 when the header reads the memory (its slot is open and its
+message needs grants), its end is above the message's received bytes before
+it, and those bytes are below the message's length. In every other case it
+is 0: a header that repeats received bytes, a header to a complete message,
+a header to a no-grant message. The received bytes before the header are
+those that stage 2 forms for the received-bytes update, so a header that
+follows another to the same message one edge later is judged against the
+bytes that the first one left (forwarded from stage 3), and a header to a
+slot that the host word of its own edge opens is judged against 0. The
+flag is only meaningful with ``arr_valid``. A dropped header sends no
+arrival event and so no flag.
+
+The flag is formed at stage 2 from the same compare as the received-bytes
+update, registered at stage 3 (``s3_raise``) and then at the apply edge
+*t* + 4 with the rest of the arrival event (``arr_raise``). So it reaches
+the scheduler at the same edge as ``arr_valid`` and the head values that
+include the header, and the scheduler's edges are those of the
+base. The flag does not depend on whether the memory write is later
+suppressed, because a host word after the header reopened the slot. The
+scheduler sees that host word's close event one or two edges after the
+arrival, as in the base, and a raising header keeps the same effect on the
+timer as it has in the interface's edge rule.
+
+Two registers are added in each bank and none in the top. The top's RTL
+only joins each bank's ``arr_raise`` to the scheduler's
+``bank<k>_arr_raise``. The scheduler's table keeps its revoked entries
+(``u_table.entry_held``) and due position (``u_table.due_entry``), and
+takes the flag of the bank whose arrival meets an entry.
 
 .. list-table::
    :header-rows: 1
 
    * - patch
      - change
-   * - ``10-rtl.patch``
-     - the slots register each head's received bytes (``u_slots.slot_received``,
-       16 x 24), the pick passes the winner's bytes, and each table entry
-       keeps its received bytes (``u_table.entry_received``, 8 x 24); the
-       timer restarts only on an arrival that raises them, and a due entry
-       (position in ``u_table.due_entry``) is saved only by a close or such
-       an arrival
-   * - ``15-rtl-lift.patch``
-     - revoked entries (``u_table.entry_held``), the lift that needs a raising
-       header while one is held, the choice of position for a new message,
-       and the slots' candidacy following the table's lift
+   * - ``10-rtl-bank.patch``
+     - the bank's raise flag and port, and the top's four nets
+   * - ``15-rtl-sched.patch``
+     - the scheduler's timer and lift on the flag, revoked entries, the
+       choice of position for a new message, and the slots' candidacy
+       following the table's lift
    * - ``20-model.patch``, ``30-tb.patch``, ``40-vectors.patch``
      - the reference model, the bench's own checks and the vectors, with the
-       new run ``resend`` and the lift scenarios of ``revoke``
+       run ``resend`` and the lift scenarios of ``revoke``
 
-The exact rule needs the received bytes of every outstanding message and of
-every slot that the pick can take, so the fix adds 608 registers. After
-synthesis the scheduler has 32,298 cells against 28,658 in release 1.0
-(+12.7%), with the tree compares against the arrival's end. The requirements allow an ECO to add or move 2% of the
-scheduler's instances (714 of 35,737), which no exact form reaches: the
-registers alone take 576 places. The cheapest exact form would be a raise
-flag on the banks' arrival event, and the banks may not change in this
-stepping. The ECO tried on the routed scheduler did not route (run record
-*Silence-timer ECO of the scheduler*), so the revision's scheduler is laid
-anew from the patched RTL in release 1.0's outline and pins, with its own
-repair margins (``flow/settings/occ_sched_timer.toml``), and the pin-move
-top takes its views with no repair. The ECO rules are therefore not met
-for the scheduler, which ``signoff/pending`` lists.
+Layout
+~~~~~~
+
+Each level is changed by an ECO on the pin-move revision's routed database,
+under the requirements' ECO rules: the clock tree stays frozen and new flops
+go on existing leaf nets, the outline, macros and the top's ports stay as
+they are, at most 2% of each level's instances are added or moved, and new
+flops go into existing scan chains. The bank's new pin stands beside its
+other arrival pins on the edge that faces the scheduler, and one bank
+master serves all four instances. Each of the scheduler's four new pins
+stands beside the arrival pins of its bank. The top routes the four new
+nets incrementally and repairs in place only where it must.
+
+Release 1.1's form, with the scheduler laid anew (run record
+*Silence-timer ECO of the scheduler*), is withdrawn. Release 1.1's commit
+still builds it.
