@@ -416,4 +416,91 @@ where each one stands and which run showed it.
        position first, and how a message gets its position.
      - bench ``revoke`` (three candidates due at one edge)
      - closed in the specification at commit 12cfd49
+   * - T7
+     - Degree 8, seven messages outstanding and sender 5's message A revoked
+       and held at position 0. The pick one edge later finds no free
+       position without a revoked message and takes A's, and sender 5's
+       next resend lifts it by the base rule two edges after its
+       revocation. At degree 1 the same happens once the other messages
+       have been revoked in turn.
+     - medium
+     - A sender is lifted only by a header with the raise flag: while it has
+       revoked messages held, to one of them, and otherwise to any slot
+       (*Basella-OCC interface*, section *Lifting a revocation*).
+     - bench ``revoke`` (lift after an overwritten revoked message)
+     - fixed in the specification; test pending the patched bench
+   * - T8
+     - The interface's example had sender 5 resend in every cycle while the
+       other messages were granted to their ends, which one header an edge
+       does not allow.
+     - low
+     - The example interleaves the other senders' headers.
+     - bench ``resend``
+     - closed in the specification
+   * - T9
+     - A revoked message whose timer stands at ``TIMEOUT``, or that another
+       sender's header brings to its granted bytes, would expire or
+       complete if steps 4 and 5 of the table applied to it, revoking its
+       sender at every edge or letting a resend lift it.
+     - medium
+     - Steps 4 and 5 apply only to outstanding messages (*Basella-OCC
+       specification*, section *Outstanding table*).
+     - bench ``revoke``
+     - fixed in the specification; test pending the patched bench
+   * - T10
+     - Header 1096 to outstanding A raises its bytes and A's slot is
+       reopened at 1097. The bank suppresses the header's memory write, so
+       the stage-2 values that form its flag were never checked in the
+       base, and now they decide whether A is saved at edge 1101.
+     - low
+     - None in the design. The flag is formed before the write's
+       suppression and belongs to the old message.
+     - bench ``revoke`` and the bank's flag check in the bench
+     - test pending the patched bench
+   * - T11
+     - The specification only argued that the revision stays within the
+       requirements' ECO rules, which are written for the next stepping
+       and leave the banks untouched.
+     - medium
+     - The revision is the stepping after the next, holds the banks to the
+       scheduler's rules and keeps a sign-off of its own beside the two
+       required revisions (*Basella-OCC specification*, section
+       *Silence-timer revision*).
+     - sign-off of the revision's three levels
+     - closed in the specification
+   * - T12
+     - A sender that resends at full header rate keeps its revoked message
+       as a dead entry in its bank's list, because every hit is the edge's
+       one structural change and the eviction never gets an edge. The bank
+       then offers three heads instead of four, and its refills wait.
+     - low
+     - None. The loss lasts only while one sender takes every header, so no
+       other message gets bytes to be granted against.
+     - none
+     - open, listed
+   * - T13
+     - A ``TIMEOUT`` written below a running timer expires the message only
+       after the 24-bit timer wraps, and a write of 0 while senders are
+       revoked was not specified.
+     - low
+     - The register is written while no traffic flows, as in the base. A
+       write of 0 stops new revocations, and revoked senders stay revoked
+       until lifted.
+     - none
+     - open, listed for the running-timer case
+   * - T14
+     - The outstanding table was described with received bytes, while the
+       RTL stores none and completes a message on an arrival's end.
+     - low
+     - The table's description states completion by the arrival's end.
+     - bench ``slots``, ``revoke``
+     - closed in the specification
+   * - T15
+     - The bank's patch joins the top's four nets to scheduler ports that
+       only the scheduler's patch adds, so it does not elaborate alone.
+     - low
+     - None. The patches are one set, and ``make timer-src`` applies all of
+       them before anything reads the copy.
+     - ``make timer-src`` and every run on the copy
+     - closed
 

@@ -626,8 +626,11 @@ A revoked message leaves the table when its sender is lifted, when its slot
 is closed, or when a new message needs its position. A new message takes
 the lowest free position that holds no revoked message, and the lowest
 position that holds one only if there is no such position. Once the table
-holds no revoked message of a revoked sender, its next accepted header lifts
-it, as in the base. A header is judged for the lift against the revoked
+holds no revoked message of a revoked sender, its next header that raises
+the received bytes of any of its messages lifts it. Unlike the base, a
+header that raises nothing never lifts a sender in this revision, so a
+resending sender stays revoked even when a new message has taken the
+position of its last revoked message. A header is judged for the lift against the revoked
 messages as they stood before the pick of its own edge, so a new message
 that takes a revoked message's position at that edge does not change the
 lift at that edge. A message picked at the edge at which its sender is
@@ -652,9 +655,12 @@ own edge is dropped and lifts nothing.
 
 Example, at degree 1 with ``TIMEOUT`` of 100: message A of sender 5 is
 outstanding and header 1000 raised its received bytes. From header 1001 on,
-sender 5 resends bytes of A in every cycle. Sender 5 is revoked at edge
-1106, and the shortest message of another sender is picked at edge 1107,
-with its grant on the pins in the cycle after edge 1108. Sender 5 stays
-revoked while it resends, and the other messages are granted to their
-ends. Its first header that raises A's received bytes, accepted at edge
-*h*, lifts it at edge *h* + 5.
+every header of sender 5 resends bytes of A, and the other senders' headers
+come in between. Sender 5 is revoked at edge 1106, and the shortest message
+of another sender is picked at edge 1107, with its grant on the pins in the
+cycle after edge 1108. Sender 5 stays revoked while it resends, and the
+other messages are granted as their bytes arrive. Its first header that
+raises A's received bytes, accepted at edge *h*, lifts it at edge *h* + 5.
+
+A write of ``TIMEOUT`` of 0 stops new revocations. Senders that are already
+revoked stay revoked until a header lifts them as above.

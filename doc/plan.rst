@@ -459,18 +459,20 @@ bytes and the forwarded offset.
 Outstanding table
 ~~~~~~~~~~~~~~~~~
 
-The table holds up to eight messages, each with its slot, sender, received
-and granted bytes and silence timer. At each edge it applies, in order:
+The table holds up to eight messages, each with its slot, sender, granted
+bytes and silence timer. It keeps no received bytes, because a message stays
+only while they are below its granted bytes, so completion is an arrival
+whose end reaches the granted bytes. At each edge it applies, in order:
 
 1. the pick: a new message enters at the lowest free position with the
-   head's received bytes, the grant's offset and a timer of 0; an
-   outstanding message takes the new offset; positions do not close up
-   when messages leave;
-2. arrival events: received bytes become the larger of theirs and the end,
-   the timer restarts, and a header from a revoked sender lifts it (the lift
-   event is sent);
+   grant's offset and a timer of 0, or leaves at once if an arrival at the
+   same edge reaches that offset; an outstanding message takes the new
+   offset; positions do not close up when messages leave;
+2. arrival events: the timer restarts, and a header from a revoked sender
+   lifts it (the lift event is sent);
 3. close events: the message leaves;
-4. completion: a message whose received bytes reach its granted bytes leaves;
+4. completion: a message that an arrival's end brings to its granted bytes
+   leaves;
 5. timers: a message whose timer restarted at this edge keeps 0. Any other
    message whose timer equals ``TIMEOUT`` (not 0) is expired, and the rest
    count up by one. The expired message at the lowest table position
@@ -490,9 +492,13 @@ received bytes, because each arrival event carries the bank's raise flag
   met none, and a due message is saved at its last edge only by a close or
   by an arrival with the flag.
 - A revocation leaves the sender's entries in place as revoked entries, which
-  are not outstanding. While any is held, the lift in step 2 needs an arrival
-  from that sender, with the raise flag, to the slot of one of its revoked
-  entries. A lift clears all the sender's revoked entries, and a close clears
+  are not outstanding. Steps 4 and 5 apply only to outstanding entries, so a
+  revoked entry neither completes, times out nor counts toward the degree.
+  The lift in step 2 needs an arrival from the sender with the raise flag:
+  while any of its revoked entries is held, to the slot of one of them, and
+  otherwise to any slot. So a sender that goes on resending stays revoked
+  even after a new message has taken the position of its last revoked
+  entry. A lift clears all the sender's revoked entries, and a close clears
   its own. For the lift only, a close at the same edge is taken before the
   arrival, as the bank applies the host word first, and the pick of the same
   edge is taken after it, so that the lift does not wait for the pick. An
@@ -770,11 +776,15 @@ takes the flag of the bank whose arrival meets an entry.
 Layout
 ~~~~~~
 
-Each level is changed by an ECO on the pin-move revision's routed database,
-under the requirements' ECO rules: the clock tree stays frozen and new flops
-go on existing leaf nets, the outline, macros and the top's ports stay as
-they are, at most 2% of each level's instances are added or moved, and new
-flops go into existing scan chains. The bank's new pin stands beside its
+Each level is changed by an ECO on the pin-move revision's routed database.
+The requirements' ECO rules are written for the next stepping, which leaves
+the banks untouched and limits the changes in the scheduler and the top.
+This revision changes the banks as well, so it holds them to the same rules:
+the clock tree stays frozen and new flops go on existing leaf nets, the
+outline, macros and the top's ports stay as they are, at most 2% of each
+level's instances are added or moved, and new flops go into existing scan
+chains. Its sign-off runs beside those of the base and the pin-move
+revision and never replaces them. The bank's new pin stands beside its
 other arrival pins on the edge that faces the scheduler, and one bank
 master serves all four instances. Each of the scheduler's four new pins
 stands beside the arrival pins of its bank. The top routes the four new
