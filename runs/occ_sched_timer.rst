@@ -1,6 +1,17 @@
 Silence-timer ECO of the scheduler
 ==================================
 
+.. note::
+
+   Superseded. This record is release 1.1's form of the silence-timer
+   revision, in which the scheduler alone carried the fix and was laid anew.
+   It missed the ECO rules (40,940 cells added or moved against 714, a new
+   clock tree) and the scheduler's utilization (55.6% against 50% +/- 2),
+   and it was withdrawn from ``make signoff`` and CI. The revision is now an
+   ECO of all three levels on the banks' raise flag (*Basella-OCC
+   specification*, section *Silence-timer revision*). Release 1.1's commit
+   ``f502bfe`` still builds this form.
+
 The silence-timer revision changes the scheduler's RTL (the patch in
 ``eco/timer``): the table keeps each entry's received bytes, the slots
 register the heads' received bytes for the entry's start, and the timer

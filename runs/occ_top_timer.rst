@@ -1,6 +1,14 @@
 Top of the silence-timer revision
 =================================
 
+.. note::
+
+   Superseded. This record is release 1.1's top of the silence-timer
+   revision, timed against a scheduler that was laid anew. That form was
+   withdrawn, because its scheduler missed the ECO rules, and the revision
+   is now an ECO of all three levels on the banks' raise flag. Release 1.1's
+   commit ``f502bfe`` still builds this form.
+
 The silence-timer revision changes only the scheduler, so its top is the
 pin-move revision's routed top with the new scheduler's views, LEF and GDS
 in place of the old ones. ``make timer-top`` reads the pin-move revision's
