@@ -427,8 +427,10 @@ where each one stands and which run showed it.
      - A sender is lifted only by a header with the raise flag: while it has
        revoked messages held, to one of them, and otherwise to any slot
        (*Basella-OCC interface*, section *Lifting a revocation*).
-     - bench ``revoke`` (lift after an overwritten revoked message)
-     - fixed in the specification; test pending the patched bench
+     - bench ``revoke`` (a revoked message overwritten at degree 8 and at
+       degree 1, with resends that must lift nothing)
+     - closed: ``revoke`` passes on the patched RTL and fails with the lift
+       taken on any header
    * - T8
      - The interface's example had sender 5 resend in every cycle while the
        other messages were granted to their ends, which one header an edge
@@ -445,8 +447,9 @@ where each one stands and which run showed it.
      - medium
      - Steps 4 and 5 apply only to outstanding messages (*Basella-OCC
        specification*, section *Outstanding table*).
-     - bench ``revoke``
-     - fixed in the specification; test pending the patched bench
+     - bench ``revoke`` (a revoked message held for three timeouts, and
+       brought to its granted bytes by another sender)
+     - closed: ``revoke`` fails when a revoked entry can complete or expire
    * - T10
      - Header 1096 to outstanding A raises its bytes and A's slot is
        reopened at 1097. The bank suppresses the header's memory write, so
@@ -455,8 +458,9 @@ where each one stands and which run showed it.
      - low
      - None in the design. The flag is formed before the write's
        suppression and belongs to the old message.
-     - bench ``revoke`` and the bank's flag check in the bench
-     - test pending the patched bench
+     - bench ``revoke`` (a reopen or close one or two edges after a raising
+       header), and the bench's check of each bank's flag at every arrival
+     - closed
    * - T11
      - The specification only argued that the revision stays within the
        requirements' ECO rules, which are written for the next stepping
@@ -486,8 +490,9 @@ where each one stands and which run showed it.
      - The register is written while no traffic flows, as in the base. A
        write of 0 stops new revocations, and revoked senders stay revoked
        until lifted.
-     - none
-     - open, listed for the running-timer case
+     - bench ``revoke`` (``TIMEOUT`` written to 0 while a sender is revoked)
+     - closed for a write of 0; open, listed, for a value below a running
+       timer
    * - T14
      - The outstanding table was described with received bytes, while the
        RTL stores none and completes a message on an arrival's end.

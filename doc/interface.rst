@@ -648,10 +648,12 @@ sender stays revoked until the message leaves the table.
 A host word and a header accepted at one edge reach the table together, and
 the host word counts first, as everywhere in the block. So a header to an
 open slot accepted with the close, or the reopen, of its sender's last
-revoked message lifts the sender whatever its bytes, and a header to a slot
-that is reopened at its own edge belongs to the new message and is never
-judged against the revoked one. A header to the slot that is closed at its
-own edge is dropped and lifts nothing.
+revoked message lifts the sender if it raises the received bytes of its own
+message, and a header to a slot that is reopened at its own edge belongs to
+the new message and is judged against its 0 bytes, never against the
+revoked one. A header to the slot that is closed at its own edge is dropped
+and lifts nothing. A header to a message that needs no grant never counts
+as raising, so it never lifts a sender in this revision.
 
 Example, at degree 1 with ``TIMEOUT`` of 100: message A of sender 5 is
 outstanding and header 1000 raised its received bytes. From header 1001 on,

@@ -752,11 +752,12 @@ scheduler sees that host word's close event one or two edges after the
 arrival, as in the base, and a raising header keeps the same effect on the
 timer as it has in the interface's edge rule.
 
-Two registers are added in each bank and none in the top. The top's RTL
-only joins each bank's ``arr_raise`` to the scheduler's
-``bank<k>_arr_raise``. The scheduler's table keeps its revoked entries
-(``u_table.entry_held``) and due position (``u_table.due_entry``), and
-takes the flag of the bank whose arrival meets an entry.
+Two registers are added in each bank, eight in the scheduler and none in
+the top. The top's RTL only joins each bank's ``arr_raise`` to the
+scheduler's ``bank<k>_arr_raise``. The scheduler marks its revoked entries
+(``u_table.entry_held``, one bit an entry) and takes the flag of the bank
+whose arrival meets an entry. After synthesis it has 28,945 cells against
+28,658 in release 1.0.
 
 .. list-table::
    :header-rows: 1

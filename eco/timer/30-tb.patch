@@ -1,5 +1,28 @@
---- a/tb/occ_tb.sv	2026-12-26 06:38:53.316522715 +0000
-+++ b/tb/occ_tb.sv	2026-12-26 06:40:37.497208352 +0000
+diff -Naur a/tb/bench.mk b/tb/bench.mk
+--- a/tb/bench.mk	2026-12-26 11:53:14.832322889 +0000
++++ b/tb/bench.mk	2026-12-26 11:53:14.862007312 +0000
+@@ -8,6 +8,9 @@
+ BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
+ BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
+ 
++# The bench probes each bank's raise flag, which the 1.0 RTL lacks.
++BENCH_DEFINES := $(if $(shell grep -l arr_raise $(shell cat $(BENCH_RTL) 2>/dev/null) /dev/null 2>/dev/null),,+define+OCC_TB_NO_RAISE)
++
+ .PHONY: bench bench-build bench-four-state
+ 
+ bench-build: $(BENCH_BIN)
+@@ -15,7 +18,7 @@
+ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
+ 	@mkdir -p $(BENCH_DIR)
+ 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module occ_tb \
+-	  -Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) -f $(BENCH_RTL) tb/occ_tb_cells.sv tb/occ_tb.sv \
++	  -Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) $(BENCH_DEFINES) -f $(BENCH_RTL) tb/occ_tb_cells.sv tb/occ_tb.sv \
+ 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
+ 
+ # A run passes when it exits cleanly, prints no failure and ends on BENCH PASS.
+diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
+--- a/tb/occ_tb.sv	2026-12-26 11:53:14.832385756 +0000
++++ b/tb/occ_tb.sv	2026-12-26 11:54:41.783866939 +0000
 @@ -26,6 +26,7 @@
    localparam int NEW_GRANT_EDGES = 4;
    localparam int OLD_GRANT_EDGES = 11;
@@ -8,7 +31,55 @@
  
    // message store: sixteen generations of each of the 1024 slots
    localparam int SLOTS = 1024;
-@@ -164,6 +165,7 @@
+@@ -87,6 +88,27 @@
+     .scan_out(scan_out)
+   );
+ 
++  // Each bank's arrival event, sampled with the pins. The 1.0 RTL has no raise flag, so the bench is built
++  // for it with OCC_TB_NO_RAISE and leaves the flag unchecked.
++  logic [3:0]   probe_arr_valid;
++  logic [3:0]   probe_drop_valid;
++  logic [3:0]   probe_arr_raise;
++  logic [7:0]   probe_arr_slot [4];
++
++  assign probe_arr_valid = {dut.u_bank3.arr_valid, dut.u_bank2.arr_valid, dut.u_bank1.arr_valid, dut.u_bank0.arr_valid};
++  assign probe_drop_valid = {dut.u_bank3.drop_valid, dut.u_bank2.drop_valid, dut.u_bank1.drop_valid, dut.u_bank0.drop_valid};
++  assign probe_arr_slot[0] = dut.u_bank0.arr_slot;
++  assign probe_arr_slot[1] = dut.u_bank1.arr_slot;
++  assign probe_arr_slot[2] = dut.u_bank2.arr_slot;
++  assign probe_arr_slot[3] = dut.u_bank3.arr_slot;
++`ifdef OCC_TB_NO_RAISE
++  localparam bit RAISE_PROBED = 1'b0;
++  assign probe_arr_raise = 4'b0000;
++`else
++  localparam bit RAISE_PROBED = 1'b1;
++  assign probe_arr_raise = {dut.u_bank3.arr_raise, dut.u_bank2.arr_raise, dut.u_bank1.arr_raise, dut.u_bank0.arr_raise};
++`endif
++
+   // test vectors
+   logic [31:0]  meta_mem [0:7];
+   logic [159:0] in_mem [0:MAX_EDGES-1];
+@@ -118,6 +140,10 @@
+   logic [63:0] s_grant_data;
+   logic        s_hdr_ready;
+   logic        s_hqm_ready;
++  logic [3:0]  s_arr_valid;
++  logic [3:0]  s_drop_valid;
++  logic [3:0]  s_arr_raise;
++  logic [7:0]  s_arr_slot [4];
+ 
+   // recent inputs, by edge
+   bit hist_rst_low [16];
+@@ -159,11 +185,16 @@
+   int m_grant_cert [MESSAGES];
+   int m_grant_any [MESSAGES];
+   int m_table_received [MESSAGES];
++  // received bytes as the bank keeps them, for the raise flag
++  int m_bank_received [MESSAGES];
++  bit m_reads_known [MESSAGES];
++  bit m_reads [MESSAGES];
+   bit m_possible [MESSAGES];
+   bit m_held [MESSAGES];
    int m_held_since [MESSAGES];
    int m_quiet_lo [MESSAGES];
    int m_quiet_hi [MESSAGES];
@@ -16,7 +87,7 @@
  
    // messages that may be in the outstanding table
    int track_id [TRACK_MAX];
-@@ -173,6 +175,29 @@
+@@ -173,11 +204,47 @@
    bit revoked_certain [SENDERS];
    int last_possible_revoke [SENDERS];
  
@@ -46,7 +117,25 @@
    // events seen at the pins, replayed when they reach the outstanding table
    bit ev_hdr_valid [16];
    int ev_hdr_msg [16];
-@@ -325,11 +350,17 @@
+   int ev_hdr_end [16];
+   int ev_hdr_sender [16];
++  bit ev_hdr_raise [16];
++  bit ev_hdr_raise_known [16];
++
++  // Arrival events as each bank must send them, by the edge at whose sample they show. A header taken at
++  // edge i leaves its bank with the edge i + 4 register.
++  bit arr_exp_valid [4][16];
++  bit arr_exp_drop [4][16];
++  int arr_exp_slot [4][16];
++  bit arr_exp_raise [4][16];
++  bit arr_exp_known [4][16];
++  int arr_checked = 0;
++  int arr_raised = 0;
++  int arr_unknown = 0;
+   int ev_close_msg [16];
+ 
+   // grant of this edge, for the table
+@@ -325,11 +392,17 @@
      for (int s = 0; s < SENDERS; s++) begin
        revoked_certain[s] = 1'b0;
        last_possible_revoke[s] = -NEVER;
@@ -64,7 +153,7 @@
      credits = CREDITS_AFTER_RESET;
    endtask
  
-@@ -361,6 +392,65 @@
+@@ -361,6 +434,65 @@
      end
    endtask
  
@@ -130,7 +219,7 @@
    // Reading of one grant against one message; empty when it obeys every rule.
    function automatic string grant_rule_error(input int id, input int sender, input int offset);
      int floor_bytes;
-@@ -464,6 +554,7 @@
+@@ -464,6 +596,7 @@
  
      if (exact_error == "") begin
        pick_cert = exact;
@@ -138,7 +227,7 @@
        m_grant_cert[exact] = offset;
        m_grant_any[exact] = max_int(m_grant_any[exact], offset);
        if (slot_open[slot] && message_id(slot, slot_gen[slot]) == exact) latency_pop(slot, exact, i, offset);
-@@ -483,6 +574,66 @@
+@@ -483,6 +616,66 @@
      end
    endtask
  
@@ -205,7 +294,7 @@
    // The outstanding table as the scheduler sees it at edge x = i - 2, where the grant sampled at i was picked.
    // A message is held while it is surely in the table, unless its sender was revoked since. A sender is
    // surely revoked once a held message has been silent for the longest TIMEOUT plus one revocation per edge
-@@ -501,8 +652,10 @@
+@@ -501,8 +694,10 @@
      int revoke_list [TRACK_MAX];
      int revoke_n;
      int outstanding;
@@ -216,7 +305,7 @@
      if (x < 0) return;
      ring = x % 16;
  
-@@ -526,6 +679,18 @@
+@@ -526,6 +721,18 @@
          fail($sformatf("cycle %0d: grant to revoked sender %0d (grant_data %h)", i, pick_sender, s_grant_data));
        end
      end
@@ -235,7 +324,7 @@
      returned = (i >= 4) ? int'(hist_credit[(i - 4) % 16]) : 0;
      after_first = min_int(CREDITS_MAX, credits + returned) - int'(pick_valid);
      after_second = min_int(CREDITS_MAX, credits - int'(pick_valid) + returned);
-@@ -536,9 +701,11 @@
+@@ -536,9 +743,11 @@
        id = pick_cert;
        sender = m_sender[id];
        if (!m_possible[id]) begin
@@ -247,7 +336,7 @@
        end else if (!(m_held[id] && last_possible_revoke[sender] < m_held_since[id])) begin
          m_quiet_hi[id] = x;
        end
-@@ -549,9 +716,11 @@
+@@ -549,9 +758,11 @@
        for (int k = 0; k < pick_any_n; k++) begin
          id = pick_any[k];
          if (!m_possible[id]) begin
@@ -259,39 +348,53 @@
          end
        end
      end
-@@ -559,26 +728,52 @@
+@@ -559,26 +770,65 @@
      // step 2: arrivals and lifts
      if (ev_hdr_valid[ring]) begin
        sender = ev_hdr_sender[ring];
 -      revoked_certain[sender] = 1'b0;
+-      for (int k = 0; k < track_n; k++) begin
 +
-+      // A close or reopen of this edge counts first, so a header taken with the close of its sender's last
-+      // revoked message lifts it, and a header to a reopened slot belongs to the new message. Only the
-+      // header's sender field can be lifted, by raising one of its own revoked messages.
++      // A close or reopen of this edge counts first, so a raising header taken with the close of its
++      // sender's last revoked message lifts it, and a header to a reopened slot belongs to the new message.
++      // Only a header with the raise flag lifts, and only its own sender field. Where the flag is not known,
++      // the sender is taken as maybe lifted.
 +      id = ev_close_msg[ring];
 +      if (id >= 0 && m_revoked[id]) revoked_remove(id);
 +      id = ev_hdr_msg[ring];
-+      if (id >= 0 && m_revoked[id] && m_sender[id] == sender && ev_hdr_end[ring] > m_table_received[id]) begin
++      if (id < 0) begin
++        // a dropped header sends no arrival
++      end else if (ev_hdr_raise_known[ring] && !ev_hdr_raise[ring]) begin
++        if (test_flags[2] && revoked_certain[sender]) begin
++          $display("- sender %0d stays revoked at edge %0d through its header at edge %0d, which raises nothing",
++                   sender, x, x - 5);
++        end
++      end else if (m_revoked[id] && m_sender[id] == sender) begin
 +        if (test_flags[2]) $display("- sender %0d lifted at edge %0d by its raising header at edge %0d", sender, x, x - 5);
 +        lift(sender);
 +      end else if (revoked_held[sender] == 0) begin
 +        if (test_flags[2] && revoked_certain[sender]) begin
-+          $display("- sender %0d lifted at edge %0d by its header at edge %0d, with no revoked message held", sender, x, x - 5);
++          $display("- sender %0d lifted at edge %0d by its raising header at edge %0d, with no revoked message held",
++                   sender, x, x - 5);
 +        end
 +        lift(sender);
 +      end
-       for (int k = 0; k < track_n; k++) begin
++      for (int k = 0; k < track_n && ev_hdr_msg[ring] >= 0; k++) begin
          id = track_id[k];
          if (m_sender[id] == sender && m_held[id] && last_possible_revoke[sender] >= m_held_since[id]) m_held[id] = 1'b0;
        end
-+      // Only a header whose end exceeds the received bytes before it restarts the timer.
++      // Only an arrival with the raise flag restarts the timer. Where the flag is not known, the timer may
++      // have restarted or not.
        id = ev_hdr_msg[ring];
        if (id >= 0) begin
 -        m_table_received[id] = max_int(m_table_received[id], ev_hdr_end[ring]);
 -        if (m_possible[id]) begin
-+        if (m_possible[id] && ev_hdr_end[ring] > m_table_received[id]) begin
++        if (m_possible[id] && ev_hdr_raise_known[ring] && ev_hdr_raise[ring]) begin
            m_quiet_lo[id] = x;
            m_quiet_hi[id] = x;
++          m_raised[id] = x - 5;
++        end else if (m_possible[id] && !ev_hdr_raise_known[ring]) begin
++          m_quiet_hi[id] = x;
 +          m_raised[id] = x - 5;
          end
 +        m_table_received[id] = max_int(m_table_received[id], ev_hdr_end[ring]);
@@ -316,7 +419,7 @@
      // step 4: completion
      for (int k = track_n - 1; k >= 0; k--) begin
        id = track_id[k];
-@@ -590,6 +785,7 @@
+@@ -590,6 +840,7 @@
      timeout_low = timeout_low_nonzero();
      timeout_high = cfg_high(2);
      timeout_sure = !timeout_may_be_off() && timeout_low >= REVOKE_SLACK;
@@ -324,7 +427,7 @@
      revoke_n = 0;
      for (int k = 0; k < track_n; k++) begin
        id = track_id[k];
-@@ -637,6 +833,7 @@
+@@ -637,6 +888,7 @@
        slot_gen[slot]++;
        id = message_id(slot, slot_gen[slot]);
        if (m_possible[id]) track_remove(id);
@@ -332,7 +435,50 @@
        slot_open[slot] = 1'b1;
        m_valid[id] = 1'b1;
        m_sender[id] = int'(word[19:11]);
-@@ -673,6 +870,15 @@
+@@ -648,6 +900,9 @@
+       m_grant_cert[id] = 0;
+       m_grant_any[id] = 0;
+       m_table_received[id] = 0;
++      m_bank_received[id] = 0;
++      m_reads_known[id] = m_length[id] <= cfg_low(1) || m_length[id] > cfg_high(1);
++      m_reads[id] = m_length[id] > cfg_high(1);
+       lat_n[slot] = 0;
+     end
+   endtask
+@@ -659,6 +914,7 @@
+     int ring;
+     logic [24:0] sum;
+     int end_bytes;
++    int bank;
+     slot = int'(word[9:0]);
+     sum = {1'b0, word[42:19]} + {11'b0, word[56:43]};
+     end_bytes = sum[24] ? 32'hFF_FFFF : int'(sum[23:0]);
+@@ -667,16 +923,77 @@
+     ev_hdr_sender[ring] = int'(word[18:10]);
+     ev_hdr_end[ring] = end_bytes;
+     ev_hdr_msg[ring] = -1;
++    ev_hdr_raise[ring] = 1'b0;
++    ev_hdr_raise_known[ring] = 1'b1;
++    bank = slot / 256;
++    arr_exp_valid[bank][ring] = slot_open[slot];
++    arr_exp_drop[bank][ring] = !slot_open[slot];
++    arr_exp_slot[bank][ring] = slot % 256;
++    arr_exp_raise[bank][ring] = 1'b0;
++    arr_exp_known[bank][ring] = 1'b1;
+     if (slot_open[slot]) begin
+       id = message_id(slot, slot_gen[slot]);
+       ev_hdr_msg[ring] = id;
++
++      // The flag: a header that reads its message raises the received bytes when its end is above them and
++      // they are below the length. A message whose reading depends on a WINDOW in change is not judged.
++      if (!m_reads_known[id]) begin
++        arr_exp_known[bank][ring] = 1'b0;
++        ev_hdr_raise_known[ring] = 1'b0;
++      end else if (m_reads[id]) begin
++        arr_exp_raise[bank][ring] = end_bytes > m_bank_received[id] && m_bank_received[id] < m_length[id];
++        ev_hdr_raise[ring] = arr_exp_raise[bank][ring];
++        m_bank_received[id] = min_int(max_int(m_bank_received[id], end_bytes), m_length[id]);
++      end
        if (end_bytes > m_max_end[id]) begin
          m_max_end[id] = end_bytes;
          latency_push(slot, i, end_bytes);
@@ -348,7 +494,53 @@
        end
      end
    endtask
-@@ -813,6 +1019,7 @@
+ 
++  // Arrival events of the four banks sampled at edge i, against the headers taken five edges before. Near
++  // a clk reset, events in flight may be cleared, so none is judged there.
++  task automatic arrival_check(input int i);
++    int ring;
++    bit near_reset;
++    ring = i % 16;
++    near_reset = 1'b0;
++    for (int j = i - 12; j <= i; j++) near_reset |= reset_seen(i, j);
++    for (int k = 0; k < 4; k++) begin
++      if (near_reset) begin
++        // not judged
++      end else if (s_arr_valid[k] !== arr_exp_valid[k][ring] || s_drop_valid[k] !== arr_exp_drop[k][ring]) begin
++        fail($sformatf("cycle %0d: bank %0d arr_valid and drop_valid expected %b%b, seen %b%b", i, k,
++                       arr_exp_valid[k][ring], arr_exp_drop[k][ring], s_arr_valid[k], s_drop_valid[k]));
++      end else if (!arr_exp_valid[k][ring]) begin
++        // no arrival
++      end else if (s_arr_slot[k] !== 8'(arr_exp_slot[k][ring])) begin
++        fail($sformatf("cycle %0d: bank %0d arr_slot expected %02h, seen %h", i, k, arr_exp_slot[k][ring], s_arr_slot[k]));
++      end else if (!arr_exp_known[k][ring]) begin
++        arr_unknown++;
++      end else if (RAISE_PROBED) begin
++        if (s_arr_raise[k] !== arr_exp_raise[k][ring]) begin
++          fail($sformatf("cycle %0d: bank %0d arr_raise for slot 0x%03x (header at cycle %0d) expected %b, seen %b",
++                         i, k, k * 256 + arr_exp_slot[k][ring], i - 5, arr_exp_raise[k][ring], s_arr_raise[k]));
++        end
++        arr_checked++;
++        if (arr_exp_raise[k][ring]) arr_raised++;
++      end
++      arr_exp_valid[k][ring] = 1'b0;
++      arr_exp_drop[k][ring] = 1'b0;
++    end
++  endtask
++
+   // Everything judged at clk edge i; the outputs were sampled just before it.
+   task automatic edge_step(input int i, input logic [159:0] vector, input bit compare, input logic [79:0] expected);
+     bit zone;
+@@ -744,6 +1061,8 @@
+       fail($sformatf("cycle %0d: field grant_valid expected known, seen %b", i, s_grant_valid));
+     end
+ 
++    arrival_check(i);
++
+     // grant rules
+     pick_valid = 1'b0;
+     pick_cert = -1;
+@@ -813,6 +1132,7 @@
      for (int s = 0; s < SLOTS; s++) slot_gen[s] = 0;
      for (int id = 0; id < MESSAGES; id++) begin
        m_possible[id] = 1'b0;
@@ -356,7 +548,7 @@
        m_held[id] = 1'b0;
      end
      clear_messages();
-@@ -845,6 +1052,9 @@
+@@ -845,6 +1165,9 @@
      $readmemh({cases_dir, "/", test_name, ".in.hex"}, in_mem, 0, edge_count - 1);
      $readmemh({cases_dir, "/", test_name, ".exp.hex"}, exp_mem, 0, edge_count - 1);
      if (access_count > 0) $readmemh({cases_dir, "/", test_name, ".reg.hex"}, reg_mem, 0, access_count - 1);
@@ -366,7 +558,18 @@
      $display("test %s: %0d edges, %0d register accesses, period %0.3f ns", test_name, edge_count, access_count, period_ns);
      loaded = 1'b1;
  
-@@ -895,6 +1105,11 @@
+@@ -856,6 +1179,10 @@
+       s_grant_data = grant_data;
+       s_hdr_ready = hdr_ready;
+       s_hqm_ready = hqm_ready;
++      s_arr_valid = probe_arr_valid;
++      s_drop_valid = probe_drop_valid;
++      s_arr_raise = probe_arr_raise;
++      for (int k = 0; k < 4; k++) s_arr_slot[k] = probe_arr_slot[k];
+ 
+       // after the vectors: idle pins, resets as they were, until the register accesses end
+       if (edge_index < edge_count) begin
+@@ -895,6 +1222,18 @@
        if (latency_count == 0) fail("no grant measured for the latency figure");
        $display("FIGURE grant_latency_cycles %0d", latency_max);
      end
@@ -374,6 +577,13 @@
 +      if (handover_count == 0) fail("no revocation timed by the rule");
 +      $display("- %0d revocations timed by the rule", handover_count);
 +      $display("- %0d grants to handed-over messages, at most %0d cycles after the header they answer", progress_grants, progress_worst);
++    end
++    if (RAISE_PROBED) begin
++      if (arr_checked == 0) fail("no arrival flag checked");
++      $display("- %0d arrival flags checked, %0d of them raised, %0d not judged under a WINDOW change",
++               arr_checked, arr_raised, arr_unknown);
++    end else begin
++      $display("- arrival flags not checked: the RTL has no arr_raise");
 +    end
      $display("test %s: %0d edges run", test_name, edge_index);
      $display("BENCH PASS");
