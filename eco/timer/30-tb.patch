@@ -1,12 +1,12 @@
 diff -Naur a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk	2026-12-26 11:53:14.832322889 +0000
-+++ b/tb/bench.mk	2026-12-26 11:53:14.862007312 +0000
+--- a/tb/bench.mk	2026-12-26 12:02:14.354816944 +0000
++++ b/tb/bench.mk	2026-12-26 12:02:14.530930942 +0000
 @@ -8,6 +8,9 @@
  BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
  BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
  
-+# The bench probes each bank's raise flag, which the 1.0 RTL lacks.
-+BENCH_DEFINES := $(if $(shell grep -l arr_raise $(shell cat $(BENCH_RTL) 2>/dev/null) /dev/null 2>/dev/null),,+define+OCC_TB_NO_RAISE)
++# The project's runs probe each bank's raise flag where the RTL has one.
++BENCH_DEFINES := $(if $(shell grep -l arr_raise $(shell cat $(BENCH_RTL) 2>/dev/null) /dev/null 2>/dev/null),+define+OCC_TB_EVENT_PROBE)
 +
  .PHONY: bench bench-build bench-four-state
  
@@ -21,8 +21,8 @@ diff -Naur a/tb/bench.mk b/tb/bench.mk
  
  # A run passes when it exits cleanly, prints no failure and ends on BENCH PASS.
 diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
---- a/tb/occ_tb.sv	2026-12-26 11:53:14.832385756 +0000
-+++ b/tb/occ_tb.sv	2026-12-26 11:54:41.783866939 +0000
+--- a/tb/occ_tb.sv	2026-12-26 12:02:14.354918123 +0000
++++ b/tb/occ_tb.sv	2026-12-26 12:02:14.530715278 +0000
 @@ -26,6 +26,7 @@
    localparam int NEW_GRANT_EDGES = 4;
    localparam int OLD_GRANT_EDGES = 11;
@@ -31,35 +31,39 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // message store: sixteen generations of each of the 1024 slots
    localparam int SLOTS = 1024;
-@@ -87,6 +88,27 @@
+@@ -87,6 +88,31 @@
      .scan_out(scan_out)
    );
  
-+  // Each bank's arrival event, sampled with the pins. The 1.0 RTL has no raise flag, so the bench is built
-+  // for it with OCC_TB_NO_RAISE and leaves the flag unchecked.
++  // Each bank's arrival event, sampled with the pins. The probe reaches inside the top, so only the
++  // project's own runs build it (OCC_TB_EVENT_PROBE, where the RTL has the raise flag). Sign-off's bench
++  // sees the pins alone.
 +  logic [3:0]   probe_arr_valid;
 +  logic [3:0]   probe_drop_valid;
 +  logic [3:0]   probe_arr_raise;
 +  logic [7:0]   probe_arr_slot [4];
 +
++`ifdef OCC_TB_EVENT_PROBE
++  localparam bit RAISE_PROBED = 1'b1;
 +  assign probe_arr_valid = {dut.u_bank3.arr_valid, dut.u_bank2.arr_valid, dut.u_bank1.arr_valid, dut.u_bank0.arr_valid};
 +  assign probe_drop_valid = {dut.u_bank3.drop_valid, dut.u_bank2.drop_valid, dut.u_bank1.drop_valid, dut.u_bank0.drop_valid};
 +  assign probe_arr_slot[0] = dut.u_bank0.arr_slot;
 +  assign probe_arr_slot[1] = dut.u_bank1.arr_slot;
 +  assign probe_arr_slot[2] = dut.u_bank2.arr_slot;
 +  assign probe_arr_slot[3] = dut.u_bank3.arr_slot;
-+`ifdef OCC_TB_NO_RAISE
-+  localparam bit RAISE_PROBED = 1'b0;
-+  assign probe_arr_raise = 4'b0000;
-+`else
-+  localparam bit RAISE_PROBED = 1'b1;
 +  assign probe_arr_raise = {dut.u_bank3.arr_raise, dut.u_bank2.arr_raise, dut.u_bank1.arr_raise, dut.u_bank0.arr_raise};
++`else
++  localparam bit RAISE_PROBED = 1'b0;
++  assign probe_arr_valid = '0;
++  assign probe_drop_valid = '0;
++  assign probe_arr_slot = '{default: '0};
++  assign probe_arr_raise = '0;
 +`endif
 +
    // test vectors
    logic [31:0]  meta_mem [0:7];
    logic [159:0] in_mem [0:MAX_EDGES-1];
-@@ -118,6 +140,10 @@
+@@ -118,6 +144,10 @@
    logic [63:0] s_grant_data;
    logic        s_hdr_ready;
    logic        s_hqm_ready;
@@ -70,7 +74,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // recent inputs, by edge
    bit hist_rst_low [16];
-@@ -159,11 +185,16 @@
+@@ -159,11 +189,16 @@
    int m_grant_cert [MESSAGES];
    int m_grant_any [MESSAGES];
    int m_table_received [MESSAGES];
@@ -87,7 +91,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // messages that may be in the outstanding table
    int track_id [TRACK_MAX];
-@@ -173,11 +204,47 @@
+@@ -173,11 +208,47 @@
    bit revoked_certain [SENDERS];
    int last_possible_revoke [SENDERS];
  
@@ -135,7 +139,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    int ev_close_msg [16];
  
    // grant of this edge, for the table
-@@ -325,11 +392,17 @@
+@@ -325,11 +396,17 @@
      for (int s = 0; s < SENDERS; s++) begin
        revoked_certain[s] = 1'b0;
        last_possible_revoke[s] = -NEVER;
@@ -153,7 +157,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      credits = CREDITS_AFTER_RESET;
    endtask
  
-@@ -361,6 +434,65 @@
+@@ -361,6 +438,65 @@
      end
    endtask
  
@@ -219,7 +223,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // Reading of one grant against one message; empty when it obeys every rule.
    function automatic string grant_rule_error(input int id, input int sender, input int offset);
      int floor_bytes;
-@@ -464,6 +596,7 @@
+@@ -464,6 +600,7 @@
  
      if (exact_error == "") begin
        pick_cert = exact;
@@ -227,7 +231,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        m_grant_cert[exact] = offset;
        m_grant_any[exact] = max_int(m_grant_any[exact], offset);
        if (slot_open[slot] && message_id(slot, slot_gen[slot]) == exact) latency_pop(slot, exact, i, offset);
-@@ -483,6 +616,66 @@
+@@ -483,6 +620,66 @@
      end
    endtask
  
@@ -294,7 +298,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // The outstanding table as the scheduler sees it at edge x = i - 2, where the grant sampled at i was picked.
    // A message is held while it is surely in the table, unless its sender was revoked since. A sender is
    // surely revoked once a held message has been silent for the longest TIMEOUT plus one revocation per edge
-@@ -501,8 +694,10 @@
+@@ -501,8 +698,10 @@
      int revoke_list [TRACK_MAX];
      int revoke_n;
      int outstanding;
@@ -305,7 +309,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      if (x < 0) return;
      ring = x % 16;
  
-@@ -526,6 +721,18 @@
+@@ -526,6 +725,18 @@
          fail($sformatf("cycle %0d: grant to revoked sender %0d (grant_data %h)", i, pick_sender, s_grant_data));
        end
      end
@@ -324,7 +328,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      returned = (i >= 4) ? int'(hist_credit[(i - 4) % 16]) : 0;
      after_first = min_int(CREDITS_MAX, credits + returned) - int'(pick_valid);
      after_second = min_int(CREDITS_MAX, credits - int'(pick_valid) + returned);
-@@ -536,9 +743,11 @@
+@@ -536,9 +747,11 @@
        id = pick_cert;
        sender = m_sender[id];
        if (!m_possible[id]) begin
@@ -336,7 +340,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        end else if (!(m_held[id] && last_possible_revoke[sender] < m_held_since[id])) begin
          m_quiet_hi[id] = x;
        end
-@@ -549,9 +758,11 @@
+@@ -549,9 +762,11 @@
        for (int k = 0; k < pick_any_n; k++) begin
          id = pick_any[k];
          if (!m_possible[id]) begin
@@ -348,7 +352,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
          end
        end
      end
-@@ -559,26 +770,65 @@
+@@ -559,26 +774,65 @@
      // step 2: arrivals and lifts
      if (ev_hdr_valid[ring]) begin
        sender = ev_hdr_sender[ring];
@@ -419,7 +423,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      // step 4: completion
      for (int k = track_n - 1; k >= 0; k--) begin
        id = track_id[k];
-@@ -590,6 +840,7 @@
+@@ -590,6 +844,7 @@
      timeout_low = timeout_low_nonzero();
      timeout_high = cfg_high(2);
      timeout_sure = !timeout_may_be_off() && timeout_low >= REVOKE_SLACK;
@@ -427,7 +431,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      revoke_n = 0;
      for (int k = 0; k < track_n; k++) begin
        id = track_id[k];
-@@ -637,6 +888,7 @@
+@@ -637,6 +892,7 @@
        slot_gen[slot]++;
        id = message_id(slot, slot_gen[slot]);
        if (m_possible[id]) track_remove(id);
@@ -435,7 +439,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        slot_open[slot] = 1'b1;
        m_valid[id] = 1'b1;
        m_sender[id] = int'(word[19:11]);
-@@ -648,6 +900,9 @@
+@@ -648,6 +904,9 @@
        m_grant_cert[id] = 0;
        m_grant_any[id] = 0;
        m_table_received[id] = 0;
@@ -445,7 +449,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        lat_n[slot] = 0;
      end
    endtask
-@@ -659,6 +914,7 @@
+@@ -659,6 +918,7 @@
      int ring;
      logic [24:0] sum;
      int end_bytes;
@@ -453,7 +457,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      slot = int'(word[9:0]);
      sum = {1'b0, word[42:19]} + {11'b0, word[56:43]};
      end_bytes = sum[24] ? 32'hFF_FFFF : int'(sum[23:0]);
-@@ -667,16 +923,77 @@
+@@ -667,16 +927,77 @@
      ev_hdr_sender[ring] = int'(word[18:10]);
      ev_hdr_end[ring] = end_bytes;
      ev_hdr_msg[ring] = -1;
@@ -504,7 +508,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
 +    near_reset = 1'b0;
 +    for (int j = i - 12; j <= i; j++) near_reset |= reset_seen(i, j);
 +    for (int k = 0; k < 4; k++) begin
-+      if (near_reset) begin
++      if (near_reset || !RAISE_PROBED) begin
 +        // not judged
 +      end else if (s_arr_valid[k] !== arr_exp_valid[k][ring] || s_drop_valid[k] !== arr_exp_drop[k][ring]) begin
 +        fail($sformatf("cycle %0d: bank %0d arr_valid and drop_valid expected %b%b, seen %b%b", i, k,
@@ -531,7 +535,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // Everything judged at clk edge i; the outputs were sampled just before it.
    task automatic edge_step(input int i, input logic [159:0] vector, input bit compare, input logic [79:0] expected);
      bit zone;
-@@ -744,6 +1061,8 @@
+@@ -744,6 +1065,8 @@
        fail($sformatf("cycle %0d: field grant_valid expected known, seen %b", i, s_grant_valid));
      end
  
@@ -540,7 +544,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      // grant rules
      pick_valid = 1'b0;
      pick_cert = -1;
-@@ -813,6 +1132,7 @@
+@@ -813,6 +1136,7 @@
      for (int s = 0; s < SLOTS; s++) slot_gen[s] = 0;
      for (int id = 0; id < MESSAGES; id++) begin
        m_possible[id] = 1'b0;
@@ -548,7 +552,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        m_held[id] = 1'b0;
      end
      clear_messages();
-@@ -845,6 +1165,9 @@
+@@ -845,6 +1169,9 @@
      $readmemh({cases_dir, "/", test_name, ".in.hex"}, in_mem, 0, edge_count - 1);
      $readmemh({cases_dir, "/", test_name, ".exp.hex"}, exp_mem, 0, edge_count - 1);
      if (access_count > 0) $readmemh({cases_dir, "/", test_name, ".reg.hex"}, reg_mem, 0, access_count - 1);
@@ -558,7 +562,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      $display("test %s: %0d edges, %0d register accesses, period %0.3f ns", test_name, edge_count, access_count, period_ns);
      loaded = 1'b1;
  
-@@ -856,6 +1179,10 @@
+@@ -856,6 +1183,10 @@
        s_grant_data = grant_data;
        s_hdr_ready = hdr_ready;
        s_hqm_ready = hqm_ready;
@@ -569,7 +573,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
        // after the vectors: idle pins, resets as they were, until the register accesses end
        if (edge_index < edge_count) begin
-@@ -895,6 +1222,18 @@
+@@ -895,6 +1226,18 @@
        if (latency_count == 0) fail("no grant measured for the latency figure");
        $display("FIGURE grant_latency_cycles %0d", latency_max);
      end
@@ -583,7 +587,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
 +      $display("- %0d arrival flags checked, %0d of them raised, %0d not judged under a WINDOW change",
 +               arr_checked, arr_raised, arr_unknown);
 +    end else begin
-+      $display("- arrival flags not checked: the RTL has no arr_raise");
++      $display("- arrival events not checked: the bench was built without the probe");
 +    end
      $display("test %s: %0d edges run", test_name, edge_index);
      $display("BENCH PASS");
