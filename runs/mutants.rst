@@ -382,3 +382,158 @@ entries are both met at the same edge, and one edge brings at most one
 arrival and one close, so by that reading no input reaches it (not proved).
 It is listed in review row W4.
 
+
+Raise-flag form
+~~~~~~~~~~~~~~~
+
+The raise-flag patches change the draws of both partitions again. The
+bank's revision draw caught 28 of 30 (93.3%) and 20 of 20 (100%), and the
+scheduler's 28 of 30 (93.3%) and 14 of 20 (70%), each full draw with two
+survivors. We ran the scheduler's draw again on commit ``4ba5855``
+(``signoff run signoff/occ_sched_timer.toml --only mutants -j 2 -v``, 468
+s) to list the control survivors. It gave 28 of 30 with mutant 2 proved
+equivalent, and 15 of 20 (75%) with mutant 100 proved equivalent, so it
+caught one more control mutant than the draw above. Its survivors are 12
+and 18 in the full draw and 91, 92, 97, 101 and 104 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - survivor
+     - change
+     - answer
+   * - ``occ_bank``
+     - 11
+     - ``closed | revoked`` stuck at 1 in ``any_dead_before``
+       (``occ_bank_list.sv`` line 318)
+     - equivalent, traced below
+   * - ``occ_bank``
+     - 30
+     - ``current[8]`` inverted in ``evict_live`` (line 298)
+     - caught by the eviction behind eight live entries
+   * - ``occ_sched``
+     - 12
+     - ``clear_high[6]`` stuck at 0 in the clear of ``revoked``
+       (``occ_sched_table.sv`` line 334)
+     - equivalent, traced below
+   * - ``occ_sched``
+     - 18
+     - ``clear_high[9]`` stuck at 1 in the same term
+     - caught by the sender groups
+   * - ``occ_sched``
+     - 91 (control)
+     - the clear condition of ``revoked[251]`` inverted (line 335)
+     - caught by the sender groups
+   * - ``occ_sched``
+     - 92 (control)
+     - the clear condition of ``revoked[400]`` stuck at 1
+     - caught by the sender groups
+   * - ``occ_sched``
+     - 97, 101, 104 (control)
+     - the merge buffer's sender load, the register read request and the
+       fresh flag on a forward
+     - release 1.0's 95, 98 and 102, as above
+
+The draw's netlist gives the bit of 91 and 92, which the report does not.
+Their select lines gate ``clear_high[15] & clear_low[11]`` and
+``clear_high[25] & clear_low[0]``, so they touch senders 0x0FB and 0x190
+only. Both clear the revoked bit at nearly every edge, so the sender's
+lift is lost.
+
+Two scenarios were added at the end of the revoke run, so no earlier cycle
+moved:
+
+- *Eviction behind live entries.* Sender 0x1F2's message 0x25E is listed
+  in bank 2 behind eight shorter live messages of another sender, and its
+  silent message in bank 3 revokes the sender. Entry 8 is then the first
+  dead entry, and its eviction must mark the slot pending. A
+  raising header lifts the sender while the eight messages complete, and
+  only the refill can bring 0x25E back for its grant. The same runs in
+  bank 1 with fifteen entries ahead.
+- *Sender groups.* Four rounds revoke eight senders each, one in every
+  group of the upper five sender bits and every value of the lower four
+  across the 32. While revoked, each sender gets a resend of its own, a
+  header from the sender with the same lower bits in the other half
+  (sender ^ 0x100), and a raising header on its waiting message from its
+  neighbour in the group (sender ^ 0x001). None of these may lift it. Then
+  its own raising header lifts it, a second one finds nothing to lift, and
+  its messages are granted and closed. The senders include 0x060 (group 6),
+  0x09C (group 9), 0x0FB and 0x190.
+
+Each mutation was applied as a text edit to a scratch copy of the patched
+RTL and run in the bench without the arrival event probe, which is how
+sign-off builds it. All four pass the revoke vectors of ``4ba5855`` and
+fail the new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - revoke run before
+     - revoke run after
+   * - bank 30
+     - pass
+     - ``BENCH FAIL cycle 24566: field grant_valid expected 1, seen 0``
+   * - scheduler 18
+     - pass
+     - ``BENCH FAIL cycle 25857: field grant_valid expected 1, seen 0``
+   * - scheduler 91
+     - pass
+     - ``BENCH FAIL cycle 26955: field grant_valid expected 1, seen 0``
+   * - scheduler 92
+     - pass
+     - ``BENCH FAIL cycle 25969: field grant_valid expected 1, seen 0``
+
+The unmutated patched RTL passes all 13 runs, the vectors match the
+generator, and resend still fails on the 1.0 RTL (``BENCH FAIL cycle 522:
+field grant_valid expected 1, seen 0``). The draws have not been run again
+on the new vectors, because they read the main build's copy.
+
+Bank survivor 11 adds a list clock pulse at every edge where some entry is
+used. At an edge where the real enable is low there is no ``op_valid``, so
+no hit, candidate or refill insertion, and no grant, lift, revoke or close.
+No used entry is closed or revoked either, so ``closed_now`` and
+``revoked_now`` equal the stored flags, no entry is dead, ``shift_change``
+and ``do_evict`` are 0 and every ``select_keep`` is 1. ``entry_next`` is
+then ``entry`` with its granted bytes unchanged, and ``head_live_next`` is
+the live bits of entries 0 to 3, which ``head_valid`` already holds from
+the last pulse (both are 0 after reset). The extra pulses reload the same
+values, as for survivor 30 of the top's draw and 11 of the earlier bank
+draw. The 13 runs pass on it.
+
+Scheduler survivor 12 leaves the revoked bit of a sender in 96..111 set
+after its lift. The bit is read only in ``lift_now = lift_allowed &
+revoked[arrival_sender]`` (line 252), so the mutant can only add a lift of
+such a sender S at an edge *t* where the true bit is 0. That is either an
+edge before S is revoked again or the edge that revokes it. The extra lift
+reaches three places, and none of them changes:
+
+- The table's lift branch clears ``entry_held`` of invalid entries of S.
+  Those are set only by a revocation of S, or by a pick at the edge that
+  revokes S, and every lift clears them, so there are none before the next
+  revocation. At the revoking edge itself the revoked entries take the
+  insert or valid branch, which the lift branch does not reach.
+- The banks apply a lift before a revoke of the same edge
+  (``revoked_set_next`` in ``occ_bank.sv``, ``revoked_now`` in the list
+  and at stage 3), so a lift beside the revocation of S leaves S revoked.
+  At any other edge S has no revoked state in the banks to clear.
+- The slots read ``lift_valid`` only against ``revoke_old_sender``, the
+  revocation two edges back. A revocation of S there would have set the
+  true bit as well.
+
+So no grant, revoke or register changes. The sender groups do revoke,
+lift and raise again 0x060 in group 6, and the 13 runs pass on this
+mutant.
+
+Control survivors 97, 101 and 104 are on lines that the revision did not
+change (``occ_sched_totals.sv`` lines 145 and 217 in ``u_granted``, and the
+``sr_req`` load of ``read_sender``). In a scratch copy, stuck-on sender
+loads of merge buffer entry 0 in the granted pair fail the regs run already
+(cycle 14757, a ``SENDER_GRANTED`` read), while those of entry 1 and the
+kept fresh flag of entry 0 pass. So 97 and 104 need two grant updates
+parked in the granted pair at once. We tried three reads of a quiet
+sender's granted total under grants to eight messages of eight senders, at
+one header an edge. The grants came at only 258 of 350 edges, so entry 0
+drained between reads 64 edges apart, and no mutant failed. That scenario
+was not kept, and 97, 101 and 104 remain.
