@@ -1,5 +1,6 @@
-# Silence-timer revision of the scheduler: the release's routed scheduler with the timer fix
-# laid in by an ECO, and the patched RTL from the copy that make builds (make timer-src).
+# Silence-timer revision of the scheduler: release 1.0's routed scheduler, which the pin-move
+# revision keeps, with the timer and lift rules on the banks' raise flags laid in by an ECO, and
+# the patched RTL from the copy that make builds (make timer-src).
 include = "signoff/occ_sched.limits.toml"
 design = "build/timer/src/designs/occ_sched.json"
 
@@ -87,8 +88,8 @@ names = ["grant_data[43]", "grant_data[44]", "grant_data[45]", "grant_data[46]",
 reason = "bits 63 to 43 of the grant word are reserved and always 0, and the top registers them at the pins with the rest"
 
 # The ECO adds the fix's cells in free sites and sweeps the gates that the fix left dead, so the
-# base's other cells keep their places, its clock tree and its pins stay as they were.
+# base's other cells keep their places, and its clock tree and its pins stay as they were.
 [frozen]
 start = "$base/final.def"
 keep = ["clock_tree", "placement", "outline", "pins", "pin_order"]
-reason = "the fix joins the next stepping as an ECO on the routed scheduler of release 1.0, which is the scheduler of the pin-move revision too"
+reason = "the fix joins the stepping after the pin-move revision as an ECO on the scheduler that release 1.0 routed, which the pin-move revision keeps"

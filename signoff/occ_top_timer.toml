@@ -1,5 +1,5 @@
-# Silence-timer revision of the top: the pin-move revision's routed top, timed again against the
-# fixed scheduler. The locked limits of the top hold here as they stand in signoff/occ_top.limits.toml,
+# Silence-timer revision of the top: the pin-move revision's routed top with the four raise-flag
+# nets from the banks to the scheduler routed in, against the revised partitions. The locked limits of the top hold here as they stand in signoff/occ_top.limits.toml,
 # but for the pin-move revision's two port budgets, so that file is not included.
 design = "build/timer/src/design.json"
 kind = "block"
@@ -86,11 +86,12 @@ max = 9
 figure = "die_area_um2"
 max = 65600
 
-# The revision is built from the pin-move revision's routed top and the fixed scheduler.
+# The revision is built from the pin-move revision's routed top and the revised partitions.
 [vars]
 base = "build/flow"
 pins = "build/flow/occ_top_eco"
 eco = "build/flow/occ_top_timer"
+bank = "build/flow/occ_bank_timer"
 sched = "build/flow/occ_sched_timer"
 
 [files]
@@ -121,10 +122,10 @@ plusargs = ["+test=resend +cases=build/timer/src/tests/cases"]
 
 [[macro]]
 name = "occ_bank"
-lef = "$base/occ_bank/occ_bank.lef"
-gds = "$base/occ_bank/final.gds"
-report = "build/signoff_runs/occ_bank/report.json"
-lib = { slow = "$base/occ_bank/occ_bank_slow.lib", typical = "$base/occ_bank/occ_bank_typical.lib", fast = "$base/occ_bank/occ_bank_fast.lib" }
+lef = "$bank/occ_bank.lef"
+gds = "$bank/final.gds"
+report = "build/signoff_runs/occ_bank_timer/report.json"
+lib = { slow = "$bank/occ_bank_slow.lib", typical = "$bank/occ_bank_typical.lib", fast = "$bank/occ_bank_fast.lib" }
 
 [[macro]]
 name = "occ_sched"
@@ -278,9 +279,9 @@ sources.VSS = [
   ["M9", 280.0, 166], ["M9", 280.0, 172], ["M9", 280.0, 178],
 ]
 
-# The revision only sizes cells in place where the new scheduler's views ask for it, so the pin-move
-# revision's ports, logic, tree, places, outline and pins all stand.
+# The revision routes four new nets between the partitions and repairs in place only where the new
+# views ask for it, so the pin-move revision's ports, logic, tree, places, outline and pins stand.
 [frozen]
 start = "$pins/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline", "pins", "pin_order"]
-reason = "the fix changes only the scheduler, and the top of the next stepping keeps the pin-move revision's layout, repaired in place by sizing where the new scheduler's timing views need it"
+reason = "the fix joins the stepping after the pin-move revision, whose routed top it keeps, with the four raise-flag nets from the banks to the scheduler routed in"

@@ -2,7 +2,7 @@
 
 -include tools/checks.mk
 
-SIGNOFF_LEVELS := occ_bank occ_sched occ_top occ_top_eco occ_sched_timer occ_top_timer
+SIGNOFF_LEVELS := occ_bank occ_sched occ_top occ_top_eco occ_bank_timer occ_sched_timer occ_top_timer
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_THREADS ?= $(TOOL_THREADS)
 
@@ -54,7 +54,7 @@ SIGNOFF_PARALLEL ?= 1
 SIGNOFF_RECORD ?=
 signoff_after_occ_top := occ_bank occ_sched
 signoff_after_occ_top_eco := occ_bank occ_sched
-signoff_after_occ_top_timer := occ_bank occ_sched_timer
+signoff_after_occ_top_timer := occ_bank_timer occ_sched_timer
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 $(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-run-$(level): $(addprefix signoff-run-,$(filter $(SIGNOFF_LEVELS),$(signoff_after_$(level))))))
@@ -86,7 +86,7 @@ signoff_step = if $(signoff_make) $(1); then :; \
 signoff:
 	$(signoff_make) $(SIGNOFF_FLOW_TARGETS)
 	$(signoff_make) eco
-	$(signoff_make) timer-sched timer-top
+	$(signoff_make) timer-bank timer-sched timer-top
 	@status=0; \
 	$(signoff_make) signoff-runs || status=1; \
 	$(call signoff_step,own-checks OWN_STAGE=final,own-checks); \
