@@ -332,10 +332,11 @@ where each one stands and which run showed it.
      - None; these are the surviving mutants 19, 20, 22 and 30 of the
        top's full draw and 104 and 105 of its control draw, traced from
        their RTL lines to the pins in the run record *Mutant runs*. In the
-       silence-timer revision, the third due entry's save compare
-       (surviving mutant 8 of the top's draw) counts only when two other due
-       entries are met at one edge, which one arrival and one close an edge
-       leave no room for; argued, not proved.
+       silence-timer revision, the scheduler table's revoked bits are read
+       only to send a lift event, which every consumer ignores for a sender
+       that is not revoked, so a bit left set after its lift (survivors 2
+       of the top's draw and 12 of the scheduler's) changes nothing at the
+       pins; argued, not proved.
      - none
      - open, listed
    * - T1

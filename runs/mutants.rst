@@ -537,3 +537,97 @@ sender's granted total under grants to eight messages of eight senders, at
 one header an edge. The grants came at only 258 of 350 edges, so entry 0
 drained between reads 64 edges apart, and no mutant failed. That scenario
 was not kept, and 97, 101 and 104 remain.
+
+The top's draw on the revision, with the vectors of ``9965add``, caught 25
+of 30 (83.3%) and 18 of 20 (90%) in control logic. Its survivors are 2, 19,
+20, 23, 24, 104 and 105. Survivors 19, 20, 104 and 105 and survivor 23
+(22 in the earlier draw) are the logic that no pin observes in review row
+W4. Survivors 2 and 24 are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - answer
+   * - 2
+     - the clear condition of every ``revoked`` bit stuck at 0
+       (``occ_sched_table.sv`` line 335)
+     - equivalent at the pins, as survivor 12, traced below
+   * - 24
+     - ``entry_sender[51]`` (place 5, bit 6) stuck at 1 in the revoke
+       compare of ``g_revoke[5]`` (line 145)
+     - caught by a second third-due scenario after the run's last reset
+
+The report names only the compare, but the draw's netlist shows that the
+stuck bit feeds one of place 5's three ``$eq`` cells, the one against
+``due_sender[2]``. So the mutant only acts when the third due entry is
+revoked, which needs the first two due entries to be met by an arrival and
+a close at the same edge. A scratch copy with the bit stuck in all three
+compares fails the old revoke vectors at cycle 15046, while the copy with
+the third compare alone passes them.
+
+The revoke run already reaches that case. In the third-due scenario the
+revocation falls to place 5, whose sender 0x1A6 has bit 6 clear. With the
+mutant the entry is not held but stays outstanding and expiring, so it is
+due again and revokes 0x1A6 a second time, right after the revocations of
+0x1A3 and 0x1A4 that are due with it. The sender is already revoked, so no
+grant changes, and only ``REVOKE_COUNT`` is one higher. The reset in flight
+later in the run clears that counter before the closing read, which is why
+the mutant survived. The run now repeats the third-due scenario at its end
+(TIMEOUT 300, after the sender groups), so the closing read of
+``REVOKE_COUNT`` shows the extra revocation.
+
+Ahead of it, four rounds give one sender all eight places. Seven of its
+messages get a raising header, the eighth is revoked, and all eight must be
+held in place. After TIMEOUT more edges one raising header must lift the
+sender for good. The senders 0x0A5 and 0x15A, and 0x033 and 0x1CC, are
+complementary pairs, and the due place is 2, 5, 7 and 0. So the compare
+against the first due entry sees every sender bit at every place as both 0
+and 1. The two broader compare mutants we sampled (below) already failed
+the old vectors, so these rounds add checks but no catch we have shown.
+
+The mutations were applied as text edits to scratch copies of the patched
+RTL, and the bench was built without the arrival event probe, as sign-off
+builds it. The revoke run grew from 27,492 to 29,929 edges, and its earlier
+edges did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - revoke run before
+     - revoke run after
+   * - top 24 (third compare)
+     - pass
+     - ``BENCH FAIL cycle 29820: register access 25 (read of 0x013): field
+       reg_rdata expected 00000035, seen 00000036``
+   * - place 5, bit 6 stuck at 1 in all three compares
+     - ``BENCH FAIL cycle 15046: field grant_valid expected 0, seen 1``
+     - the same
+   * - place 7, bit 2 stuck at 0 in the first compare
+     - ``BENCH FAIL cycle 7087: field grant_valid expected 0, seen 1``
+     - the same
+   * - top 2
+     - pass
+     - pass, and the other 12 runs pass
+
+The unmutated patched RTL passes all 13 runs, both in the project's build
+with the probe and without it. The vectors match the generator, and resend
+still fails on the 1.0 RTL (``BENCH FAIL cycle 522: field grant_valid
+expected 1, seen 0``). We have not run the draws again on the new vectors.
+
+Survivor 2 never clears a revoked bit, for any sender. The argument for
+survivor 12 holds for it unchanged, because nothing in it depends on the
+sender's group. The set ``revoked`` is read only in ``lift_now`` (line 252), and
+since only the clear is removed, the mutant's set always contains the true
+set. So the mutant can only add a lift of a sender S that was revoked since
+reset, at an edge where the true bit is 0. A lift reaches the table's
+revoked entries, the slots and the four banks, and no pin or register. In the banks,
+``sender_revoked`` and ``revoked_now`` mask a stored revoked state with the
+lift and then OR in the revoke of the same edge, and ``revoked_set_next``
+applies the lift before the revoke. The banks see the table's revokes and
+lifts through the same registers, so at an extra lift their state for S is
+clear, or S is being revoked at that edge and stays revoked. The list clock
+pulse that a lift adds reloads equal values, as for bank survivor 11. The
+13 runs pass on this mutant with the new vectors.
