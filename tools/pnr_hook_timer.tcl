@@ -1,4 +1,4 @@
-# Router settings of the scheduler's silence-timer ECO, sourced by flow/eco_sched.tcl
+# Router settings of the partitions' silence-timer ECO, sourced by flow/eco_sched.tcl
 
 # Opens, dead ends and rings by metal alone, which the router's own marker
 # report can miss after an incremental route
