@@ -4,17 +4,19 @@
 We simulate the new netlist and the routed design on the same random
 patterns, with registers, ports and memories cut open, and every end whose
 function differs takes the new logic: first through patch points, where a
-routed net takes a new function and the logic behind it stays, else by
-copying its cone, reusing the routed nets that already carry a function.
-Gates left without a load are swept, new flops join the nearest clock leaf
-and a scan chain there, and the edits go to the router as a Tcl list.
+routed net takes the function that its fanout needs and the logic behind it
+stays, else by copying its cone, reusing the routed nets that already carry
+a function. Gates left without a load are swept, new flops join the nearest
+leaf of their own clock and a scan chain there, new ports get pins beside
+their neighbours, and the edits go to the router as a Tcl list.
 """
 
 import argparse
 import gzip
+import math
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 import numpy as np
@@ -25,6 +27,9 @@ BUFFER = re.compile(r"^(BUF|HB\d)x")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 SINK_CLOCK_PINS = {"CLK", "rclk", "wclk"}
 FILL = re.compile(r"^(FILLER|DECAP)")
+PORT_BUFFER = "BUFx2_ASAP7_75t_R"
+# Clock gates have no function in the Liberty files, and only clock pins read them.
+CLOCK_GATE = re.compile(r"^ICGx")
 
 
 def read_lef_directions(paths, sizes=None):
@@ -242,6 +247,8 @@ def simulate(netlist, macros, functions, stimulus):
             return stimulus.leaf(f"M:{odb_name(name)}:{pin_label(pin, index)}"), None
         if TIE.match(master):
             return (mask if TIE.match(master).group(1) == "HI" else 0), None
+        if CLOCK_GATE.match(master):
+            return stimulus.leaf(f"G:{odb_name(name)}"), None
         if master not in functions or pin not in functions[master]:
             sys.exit(f"eco_cones: no function for {master} {pin}")
         return None, (master, pin, pins)
@@ -337,6 +344,10 @@ class Routed:
     def __init__(self, path, outputs):
         text = Path(path).read_text()
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        self.die = tuple(int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+        self.tracks = {}
+        for axis, start, count, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\w+)", text, re.M):
+            self.tracks[(axis, layer)] = (int(start), int(step), int(count))
         self.cells = {}
         for block in re.split(r"\n\s*- ", self.section(text, "COMPONENTS"))[1:]:
             fields = block.split()
@@ -349,9 +360,11 @@ class Routed:
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
             net = re.search(r"\+ NET (\S+)", block)
             direction = re.search(r"\+ DIRECTION (\w+)", block)
+            layer = re.search(r"\+ LAYER (\w+)", block)
             if place and net:
                 self.pins[name] = {"x": int(place.group(1)), "y": int(place.group(2)), "net": net.group(1),
-                                   "direction": direction.group(1) if direction else ""}
+                                   "direction": direction.group(1) if direction else "",
+                                   "layer": layer.group(1) if layer else ""}
         self.net_pins = {}
         self.clock_nets = set()
         self.pin_net = {}
@@ -402,6 +415,134 @@ class Routed:
         return cell["x"], cell["y"]
 
 
+def routed_clock_source(routed, net):
+    """Port or clock gate at the root of a clock net, up through the tree's buffers."""
+    for _ in range(64):
+        ports = [pin for inst, pin in routed.net_pins.get(net, []) if inst == "PIN"]
+        if ports:
+            return "port " + ports[0]
+        driver = routed.driver(net)
+        if driver is None:
+            return None
+        inst = driver[0]
+        if not BUFFER.match(routed.cells[inst]["master"]):
+            return "cell " + inst
+        net = routed.inst_pins[inst].get("A")
+    return None
+
+
+def netlist_clock_source(netlist, bit):
+    for _ in range(64):
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            return "port " + odb_name(bit) if netlist.port_bits.get(bit) == "input" else None
+        name, _, _ = driver
+        master, pins = netlist.instances[name]
+        if not BUFFER.match(master):
+            return "cell " + odb_name(name)
+        bit = pins["A"][0]
+    return None
+
+
+# Pins of new ports
+
+
+def pin_edge(routed, pin):
+    x0, y0, x1, y1 = routed.die
+    if pin["x"] >= x1:
+        return "east"
+    if pin["x"] <= x0:
+        return "west"
+    if pin["y"] >= y1:
+        return "north"
+    if pin["y"] <= y0:
+        return "south"
+    return None
+
+
+def edge_point(routed, edge, along):
+    x0, y0, x1, y1 = routed.die
+    return {"east": (x1, along), "west": (x0, along), "north": (along, y1), "south": (along, y0)}[edge]
+
+
+def neighbours(routed, new, name):
+    """Pins of the ports on either side of a new port in the port list."""
+    order = [odb_name(bit) for port in new.ports for bit in new.expand(port)]
+    index = order.index(name)
+    before = next((n for n in reversed(order[:index]) if n in routed.pins), None)
+    after = next((n for n in order[index + 1:] if n in routed.pins), None)
+    if before is None or after is None:
+        sys.exit(f"eco_cones: {name} has no pin on both sides in the port list")
+    edge = pin_edge(routed, routed.pins[before])
+    layer = routed.pins[before]["layer"]
+    if pin_edge(routed, routed.pins[after]) != edge or routed.pins[after]["layer"] != layer:
+        sys.exit(f"eco_cones: the neighbours of {name}, {before} and {after}, are not on one edge and layer")
+    return before, after, edge, layer
+
+
+def free_track(routed, name, before, after, edge, layer, target):
+    """The free track between two pins that lies nearest the target, ties
+    going to the first pin's side, so that the old pins keep their order."""
+    axis = "Y" if edge in ("east", "west") else "X"
+    coordinate = lambda pin: pin["y"] if axis == "Y" else pin["x"]
+    start, step, count = routed.tracks[(axis, layer)]
+    low, high = sorted((coordinate(routed.pins[before]), coordinate(routed.pins[after])))
+    taken = {coordinate(pin) for pin in routed.pins.values() if pin.get("layer") == layer and pin_edge(routed, pin) == edge}
+    free = [start + step * k for k in range(count) if low < start + step * k < high and start + step * k not in taken]
+    if not free:
+        sys.exit(f"eco_cones: no free {layer} track between {before} and {after} for {name}")
+    first = coordinate(routed.pins[before])
+    return min(free, key=lambda track: (abs(track - target), abs(track - first)))
+
+
+def add_pin(routed, placed, name, edge, layer, along, beside):
+    x, y = edge_point(routed, edge, along)
+    placed[name] = {"x": x, "y": y, "layer": layer, "edge": edge, "beside": beside}
+    routed.pins[name] = {"x": x, "y": y, "net": name, "layer": layer, "direction": ""}
+
+
+def pins_beside(routed, new, names):
+    """Each new pin takes the free track nearest the middle between the pins
+    of its neighbours in the port list, on their edge and layer."""
+    placed = {}
+    order = [odb_name(bit) for port in new.ports for bit in new.expand(port)]
+    for name in [n for n in order if n in names]:
+        before, after, edge, layer = neighbours(routed, new, name)
+        axis = "y" if edge in ("east", "west") else "x"
+        middle = (routed.pins[before][axis] + routed.pins[after][axis]) / 2
+        along = free_track(routed, name, before, after, edge, layer, middle)
+        add_pin(routed, placed, name, edge, layer, along, (before, after))
+    return placed
+
+
+def pins_facing(routed, new, names, bank_def):
+    """Each new pin bank<k>_NAME of the scheduler faces pin NAME of bank k
+    across the channel, on the top's tracks, as the floorplan placed the
+    scheduler's other bank pins. Where that track is taken, the pin takes
+    the nearest free track between the pins of its neighbours."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import floorplan
+    bank = Routed(bank_def, {})
+    top = floorplan.TopPlan(floorplan.load_settings("occ_top"))
+    scheduler = top.partition_place("u_sched")
+    dbu = routed.dbu
+    placed = {}
+    for name in sorted(names):
+        match = re.fullmatch(r"(bank\d+)_(.+)", name)
+        if not match or match.group(2) not in bank.pins:
+            sys.exit(f"eco_cones: {name} faces no bank pin")
+        bank_name, bank_bit = match.groups()
+        pin = bank.pins[bank_bit]
+        place = top.partition_place(f"u_{bank_name}")
+        size = top.partitions[f"u_{bank_name}"]
+        _, y = floorplan.transform(place["orient"], pin["x"] / bank.dbu, pin["y"] / bank.dbu, size["width"], size["height"])
+        facing = round(floorplan.snap_track(place["y"] + y - scheduler["y"], pin["layer"]) * dbu)
+        before, after, edge, layer = neighbours(routed, new, name)
+        along = free_track(routed, name, before, after, edge, layer, facing)
+        add_pin(routed, placed, name, edge, layer, along, (before, after, f"facing {bank_name} {bank_bit} at {facing / dbu:.3f}"))
+    return placed
+
+
 def simulate_routed(routed, macros, functions, stimulus, override=None):
     """Value of every signal net of the routed design, cut open as the new netlist is."""
     mask = stimulus.mask
@@ -431,6 +572,8 @@ def simulate_routed(routed, macros, functions, stimulus, override=None):
                 values[net] = stimulus.leaf(f"M:{inst}:{pin}")
             elif TIE.match(master):
                 values[net] = mask if TIE.match(master).group(1) == "HI" else 0
+            elif CLOCK_GATE.match(master):
+                values[net] = stimulus.leaf(f"G:{inst}")
             else:
                 inputs = {p: n for p, n in routed.inst_pins[inst].items() if p not in netlist_outputs[master]}
                 missing = [n for n in inputs.values() if n not in values]
@@ -468,6 +611,247 @@ def routed_endpoints(routed, macros):
         if pin["direction"] == "OUTPUT":
             ends[("port", name)] = pin["net"]
     return ends
+
+
+def combinational(routed, macros, inst):
+    master = routed.cells[inst]["master"]
+    return not (FLOP.match(master) or master in macros or TIE.match(master) or CLOCK_GATE.match(master))
+
+
+class Evaluator:
+    """The routed design's gates in topological order, each compiled to a
+    function of the net values, so that the fanout of one net can be
+    evaluated again under other values."""
+
+    def __init__(self, routed, macros, functions, values, mask):
+        self.routed = routed
+        self.nets = list(routed.net_pins)
+        self.index = {net: i for i, net in enumerate(self.nets)}
+        self.values = [values.get(net, 0) for net in self.nets]
+        gates = [inst for inst in routed.inst_pins if inst in routed.cells and combinational(routed, macros, inst)]
+        inputs = {}
+        for inst in gates:
+            master = routed.cells[inst]["master"]
+            inputs[inst] = {p: n for p, n in routed.inst_pins[inst].items() if p not in netlist_outputs[master]}
+        order, seen = [], set()
+        for start in gates:
+            stack = [(start, False)]
+            while stack:
+                inst, done = stack.pop()
+                if done:
+                    order.append(inst)
+                    continue
+                if inst in seen:
+                    continue
+                seen.add(inst)
+                stack.append((inst, True))
+                for net in inputs[inst].values():
+                    driver = routed.driver(net)
+                    if driver and driver[0] in inputs and driver[0] not in seen:
+                        stack.append((driver[0], False))
+        self.position = {inst: k for k, inst in enumerate(order)}
+        self.code = {}
+        self.readers = defaultdict(list)
+        makers = {}
+        for inst in order:
+            master = routed.cells[inst]["master"]
+            outputs = []
+            for pin in sorted(netlist_outputs[master]):
+                net = routed.inst_pins[inst].get(pin)
+                if net is None:
+                    continue
+                expression = functions[master][pin]
+                for name, source in sorted(inputs[inst].items(), key=lambda item: -len(item[0])):
+                    expression = re.sub(rf"\b{name}\b", f"v[{self.index[source]}]", expression)
+                if expression not in makers:
+                    makers[expression] = eval(f"lambda MASK: lambda v: ({expression}) & MASK")(mask)
+                outputs.append((self.index[net], makers[expression]))
+            self.code[inst] = outputs
+            for net in set(inputs[inst].values()):
+                self.readers[self.index[net]].append(inst)
+
+    def region(self, net):
+        """Gates in the fanout of a net up to registers, macros and ports, in order, and the nets they drive."""
+        seen, stack, gates = set(), [self.index[net]], set()
+        while stack:
+            index = stack.pop()
+            if index in seen:
+                continue
+            seen.add(index)
+            for inst in self.readers.get(index, ()):
+                if inst not in gates:
+                    gates.add(inst)
+                    stack.extend(out for out, _ in self.code[inst])
+        return sorted(gates, key=self.position.get), seen
+
+    def evaluate(self, gates, forced):
+        values = self.values[:]
+        for index, value in forced.items():
+            values[index] = value
+        for inst in gates:
+            for out, function in self.code[inst]:
+                if out not in forced:
+                    values[out] = function(values)
+        return values
+
+
+def resubstitute(routed, new, search, full, macros):
+    """Patch points by simulation: each net of the base that carries a
+    function the new netlist lacks is tried at 0 and at 1 under every
+    pattern, which tells where the ends in its fanout need which value. A
+    net of the new netlist, or of the base outside that fanout, that fits
+    every such pattern takes its place, the cheapest first. Nets are taken
+    from the inputs towards the ends, and each choice must leave fewer ends
+    wrong and none that was right. The search runs on few patterns, and each
+    choice is checked on all of them before it is taken.
+
+    search and full are (evaluator, new values, mask, patterns) on the two
+    sets of patterns; the evaluators' values follow the choices."""
+
+    def words(value, patterns):
+        return np.frombuffer(value.to_bytes(patterns // 8, "little"), dtype=np.uint64)
+
+    def needs(evaluator, new_value, mask, ends, gates, i):
+        low = evaluator.evaluate(gates, {i: 0})
+        high = evaluator.evaluate(gates, {i: mask})
+        good_low = good_high = mask
+        for want_net, base_net in ends:
+            want = new_value[want_net]
+            good_low &= ~(low[base_net] ^ want)
+            good_high &= ~(high[base_net] ^ want)
+        return good_low & ~good_high & mask, good_high & ~good_low & mask
+
+    evaluator, new_value, mask, patterns = search
+    full_evaluator, full_new, full_mask, _ = full
+    index = evaluator.index
+    ends_at = defaultdict(list)
+    for want_net, base_net in full_evaluator.ends:
+        ends_at[base_net].append((want_net, base_net))
+    new_set = set(new_value.values())
+    base_set = set(evaluator.values)
+
+    candidates = defaultdict(list)
+    for net, value in new_value.items():
+        if new.driver.get(net) is not None or new.port_bits.get(net) == "input":
+            candidates[value].append(("new", net))
+    for net, i in index.items():
+        value = evaluator.values[i]
+        if value not in candidates and net not in routed.clock_nets and routed.driver(net) is not None:
+            candidates[value].append(("base", net))
+    values = list(candidates)
+    table = np.stack([words(value, patterns) for value in values])
+    inverse = ~table
+
+    # Functions that a copy may read at a patch point: those of nets that no
+    # choice has changed, and the present ones of nets ahead of the point.
+    unchanged = Counter(evaluator.values)
+    ahead = {}
+    for n, value in enumerate(evaluator.values):
+        driver = routed.driver(evaluator.nets[n])
+        place = evaluator.position.get(driver[0], -1) if driver else -1
+        if place < ahead.get(value, math.inf):
+            ahead[value] = place
+
+    def readable(value, limit):
+        return unchanged.get(value, 0) > 0 or ahead.get(value, math.inf) < limit
+
+    def cost(net, taken, limit):
+        seen, stack, count = set(), [net], 0
+        while stack:
+            net = stack.pop()
+            if net in seen or net in taken or readable(new_value.get(net), limit):
+                continue
+            seen.add(net)
+            driver = new.driver.get(net)
+            if driver is None:
+                continue
+            master, pins = new.instances[driver[0]]
+            if FLOP.match(master) or master in macros:
+                continue
+            count += 1
+            stack.extend(bits[0] for pin, bits in pins.items() if pin not in netlist_outputs[master] and bits)
+        return count, seen
+
+    def value_of(spec, evaluator, new_value, mask):
+        kind, source, invert = spec
+        value = new_value[source] if kind == "new" else evaluator.values[index[source]]
+        return value ^ (mask if invert else 0)
+
+    wrong_ends = {base_net for want_net, base_net in full_evaluator.ends
+                  if full_evaluator.values[base_net] != full_new[want_net]}
+    cone = set()
+    stack = [evaluator.nets[n] for n in wrong_ends]
+    while stack:
+        net = stack.pop()
+        if net in cone or net in routed.clock_nets:
+            continue
+        cone.add(net)
+        driver = routed.driver(net)
+        if driver and driver[0] in evaluator.code:
+            master = routed.cells[driver[0]]["master"]
+            stack.extend(n for p, n in routed.inst_pins[driver[0]].items() if p not in netlist_outputs[master])
+    order = sorted((net for net in cone if routed.driver(net) and routed.driver(net)[0] in evaluator.position),
+                   key=lambda net: evaluator.position[routed.driver(net)[0]])
+
+    substitutes, taken, used_base, changed_nets = {}, set(), set(), set()
+    estimate = 0
+    for net in order:
+        i = index[net]
+        if evaluator.values[i] in new_set:
+            continue
+        gates, nets = evaluator.region(net)
+        if nets & used_base:
+            continue
+        ends = [end for n in nets for end in ends_at.get(n, ())]
+        if not any(full_evaluator.values[base_net] != full_new[want_net] for want_net, base_net in ends):
+            continue
+        limit = evaluator.position[routed.driver(net)[0]]
+        need_low, need_high = needs(evaluator, new_value, mask, ends, gates, i)
+        if not (need_low | need_high):
+            continue
+        low_words, high_words = words(need_low, patterns), words(need_high, patterns)
+        choices = []
+        for rows, invert in ((np.nonzero(~((table & low_words).any(axis=1) | (inverse & high_words).any(axis=1)))[0], False),
+                             (np.nonzero(~((inverse & low_words).any(axis=1) | (table & high_words).any(axis=1)))[0], True)):
+            for row in rows:
+                for kind, source in candidates[values[row]]:
+                    if kind == "base" and (index[source] in nets or source in changed_nets):
+                        continue
+                    count, copied = cost(source, taken, limit) if kind == "new" else (0, set())
+                    choices.append((count + invert, kind != "base", source, (kind, source, invert), copied))
+        if not choices:
+            continue
+        full_low, full_high = needs(full_evaluator, full_new, full_mask, ends, gates, i)
+        before = sum((full_evaluator.values[base_net] ^ full_new[want_net]).bit_count() for want_net, base_net in ends)
+        for count, _, _, spec, copied in sorted(choices)[:20]:
+            value = value_of(spec, full_evaluator, full_new, full_mask)
+            if value & full_low or full_high & ~value:
+                continue
+            after_values = full_evaluator.evaluate(gates, {i: value})
+            after = sum((after_values[base_net] ^ full_new[want_net]).bit_count() for want_net, base_net in ends)
+            broken = any(full_evaluator.values[base_net] == full_new[want_net] and after_values[base_net] != full_new[want_net]
+                         for want_net, base_net in ends)
+            if after >= before or broken:
+                continue
+            substitutes[net] = spec
+            estimate += count
+            taken |= copied
+            if spec[0] == "base":
+                used_base.add(index[spec[1]])
+            changed_nets |= {evaluator.nets[n] for n in nets}
+            search_values = evaluator.evaluate(gates, {i: value_of(spec, evaluator, new_value, mask)})
+            for n in nets:
+                if evaluator.values[n] != search_values[n]:
+                    unchanged[evaluator.values[n]] -= 1
+                    driver = routed.driver(evaluator.nets[n])
+                    place = evaluator.position.get(driver[0], -1) if driver else -1
+                    if place < ahead.get(search_values[n], math.inf):
+                        ahead[search_values[n]] = place
+                evaluator.values[n] = search_values[n]
+                full_evaluator.values[n] = after_values[n]
+            break
+    print(f"eco_cones: {len(substitutes)} patch points chosen, about {estimate} gates to copy for them")
+    return substitutes
 
 
 class Editor:
@@ -513,6 +897,13 @@ class Editor:
         self.edits.append(("net", name))
         return name
 
+    def create_port(self, name, direction):
+        self.routed.net_pins[name] = [("PIN", name)]
+        self.routed.pin_net[("PIN", name)] = name
+        self.new_nets.add(name)
+        self.edits.append(("net", name))
+        self.edits.append(("port", name, direction, name))
+
     def create_cell(self, name, master):
         if name in self.routed.cells:
             sys.exit(f"eco_cones: {name} exists already")
@@ -530,23 +921,38 @@ class Editor:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--new-synth", required=True, help="synthesized netlist of the new RTL")
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the base")
+    parser.add_argument("--new-synth", help="synthesized netlist of the new RTL")
+    parser.add_argument("--def", dest="def_file", help="routed DEF of the base")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--lib", nargs="+", required=True, help="Liberty files for the cells' functions")
+    parser.add_argument("--lib", nargs="+", help="Liberty files for the cells' functions")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns that compare the cones")
+    parser.add_argument("--search-patterns", type=int, default=2048, help="random patterns of the patch point search")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--patch-points", type=int, default=1, help="0 copies every changed end's whole cone")
     parser.add_argument("--rounds", type=int, default=4, help="rounds of the check before the script gives up")
     parser.add_argument("--force", type=Path, help="ends (kind, name) copied whole, with no net reused")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--density", type=float, default=0.6, help="most cell area in a square that takes new cells")
     parser.add_argument("--bin-um", type=float, default=4.32, help="side of those squares")
     parser.add_argument("--leaf-limit", type=int, default=40, help="most clock pins on a leaf with new flops")
-    parser.add_argument("--tcl", required=True, type=Path)
-    parser.add_argument("--report", required=True, type=Path)
+    parser.add_argument("--pins-beside", action="store_true", help="new pins between their neighbours in the port list")
+    parser.add_argument("--pins-facing", help="routed DEF of the bank, whose pins the scheduler's new pins face")
+    parser.add_argument("--tcl", type=Path)
+    parser.add_argument("--report", type=Path)
+    parser.add_argument("--scan-tables", help="routed DEF whose scan chains and flops go to the two tables")
+    parser.add_argument("--cells-table", type=Path)
+    parser.add_argument("--chains-table", type=Path)
     args = parser.parse_args()
+
+    if args.scan_tables:
+        if not (args.cells_table and args.chains_table):
+            parser.error("--scan-tables needs --cells-table and --chains-table")
+        scan_tables(args)
+        return
+    if not (args.new_synth and args.def_file and args.lib and args.tcl and args.report):
+        parser.error("the edits need --new-synth, --def, --lib, --tcl and --report")
 
     # Ends that the check finds wrong are copied in the next round, and nets
     # of the base that it finds to differ from their new ones are not reused.
@@ -563,6 +969,93 @@ def main():
         forced |= set(wrong)
         banned |= set(misled)
     sys.exit(f"eco_cones: ends still differ after {args.rounds} rounds")
+
+
+def scan_tables(args):
+    """Scan flops with their places and clocks, and each chain from its input
+    to its output, in the tables that the flow writes after stitching."""
+    sizes = {}
+    outputs = read_lef_directions(args.lef, sizes)
+    routed = Routed(args.scan_tables, outputs)
+    dbu = routed.dbu
+
+    def centre(name):
+        width, height = sizes[routed.cells[name]["master"]]
+        cell = routed.cells[name]
+        return cell["x"] / dbu + width / 2, cell["y"] / dbu + height / 2
+
+    def clock_port(net):
+        for _ in range(64):
+            ports = [pin for inst, pin in routed.net_pins.get(net, []) if inst == "PIN"]
+            if ports:
+                return ports[0]
+            driver = routed.driver(net)
+            if driver is None:
+                return "-"
+            inst = driver[0]
+            master = routed.cells[inst]["master"]
+            net = routed.inst_pins[inst].get("CLK" if master.startswith("ICG") else "A")
+        return "-"
+
+    number = lambda value: f"{round(value, 4):g}"
+    scan_flops = [name for name, cell in routed.cells.items() if cell["master"].startswith("SDFH")]
+    with open(args.cells_table, "w") as handle:
+        handle.write("name\tx\ty\tclock\n")
+        for name in scan_flops:
+            x, y = centre(name)
+            handle.write(f"{name}\t{number(x)}\t{number(y)}\t{clock_port(routed.inst_pins[name]['CLK'])}\n")
+
+    inputs = sorted((name for name in routed.pins if name.startswith(args.scan_in + "[")),
+                    key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)))
+    rows = []
+    seen = set()
+    for scan_in in inputs:
+        net = routed.pins[scan_in]["net"]
+        point = (routed.pins[scan_in]["x"] / dbu, routed.pins[scan_in]["y"] / dbu)
+        members, wire, end = [], 0.0, None
+        while end is None:
+            # the next scan input or output port, through buffers and inverters
+            queue, visited, found = [net], set(), None
+            while queue and found is None:
+                current = queue.pop(0)
+                if current is None or current in visited:
+                    continue
+                visited.add(current)
+                for inst, pin in routed.loads(current):
+                    if inst == "PIN" and pin.startswith(args.scan_out + "["):
+                        found = ("port", pin)
+                    elif inst != "PIN" and pin == "SI":
+                        found = ("flop", inst)
+                    if found:
+                        break
+                    if inst != "PIN" and pin == "A" and re.match(r"^(BUF|HB\d|INV)x", routed.cells[inst]["master"]):
+                        queue.append(routed.inst_pins[inst].get("Y"))
+            if found is None:
+                sys.exit(f"eco_cones: the chain from {scan_in} breaks at net {net}")
+            kind, name = found
+            if kind == "port":
+                end = name
+                continue
+            if name in seen:
+                sys.exit(f"eco_cones: {name} is met twice in the chains")
+            seen.add(name)
+            members.append(name)
+            x, y = centre(name)
+            wire += abs(x - point[0]) + abs(y - point[1])
+            point = (x, y)
+            net = routed.inst_pins[name].get("QN")
+        pin = routed.pins[end]
+        wire += abs(pin["x"] / dbu - point[0]) + abs(pin["y"] / dbu - point[1])
+        rows.append((scan_in, len(members), round(wire), members[0], members[-1]))
+    missing = [name for name in scan_flops if name not in seen]
+    if missing:
+        sys.exit(f"eco_cones: {len(missing)} scan flops on no chain, first {missing[0]}")
+    with open(args.chains_table, "w") as handle:
+        handle.write("chain\tflops\tlockups\twire_um\tfirst\tlast\n")
+        for scan_in, count, wire, first, last in rows:
+            handle.write(f"{scan_in}\t{count}\t0\t{wire}\t{first}\t{last}\n")
+    print(f"eco_cones: {len(seen)} scan flops in {len(rows)} chains ("
+          + ", ".join(str(row[1]) for row in rows) + ")")
 
 
 def run(args, forced, banned):
@@ -591,7 +1084,22 @@ def run(args, forced, banned):
     # no net that reads one is taken for a net of the base.
     new_keys = {register_key(name) for name, (master, _) in new.instances.items() if FLOP.match(master)}
     reads_new = cone_reads(new, macros, new_keys - set(flops))
-    unmatched = sorted(key for key in new_ends if key[0] != "register" and key not in base_ends)
+    # Ports that the routed design lacks become new pins.
+    directions = {odb_name(bit): kind for bit, kind in new.port_bits.items()}
+    new_pins = {name: kind for name, kind in directions.items()
+                if name not in routed.pins and not name.startswith(args.scan_out + "[")}
+    if new_pins and args.pins_facing:
+        pin_places = pins_facing(routed, new, new_pins, args.pins_facing)
+    elif new_pins and args.pins_beside:
+        pin_places = pins_beside(routed, new, new_pins)
+    elif new_pins:
+        sys.exit(f"eco_cones: new ports {' '.join(sorted(new_pins))} and no rule for their pins")
+    else:
+        pin_places = {}
+    for name, place in pin_places.items():
+        routed.pins[name]["direction"] = new_pins[name].upper()
+    unmatched = sorted(key for key in new_ends if key[0] != "register" and key not in base_ends
+                       and not (key[0] == "port" and key[1] in new_pins))
     if unmatched:
         sys.exit(f"eco_cones: ends of the new netlist missing in the routed design: {unmatched[:5]}")
     # The scan outputs are tied in the RTL and driven by the chains in the layout.
@@ -605,6 +1113,8 @@ def run(args, forced, banned):
     removed_registers = sorted(key for kind, key in base_ends if kind == "register" and ("register", key) not in new_ends)
 
     editor = Editor(routed)
+    for name in sorted(new_pins):
+        editor.create_port(name, new_pins[name].upper())
 
     # Functions that the routed design has already: every net of a class
     # carries the same one, so a new load can take the nearest.
@@ -619,9 +1129,20 @@ def run(args, forced, banned):
         if not FLOP.match(master) and master not in macros and not TIE.match(master):
             reuse[value].append(net)
 
-    # The net behind each input port's buffer, so new loads stay off the pin
+    # The net behind each input port's buffer, so new loads stay off the pin.
+    # A new input gets a buffer of its own.
+    input_buffers = {}
+
     def port_net(bit):
         net = routed.pins[bit]["net"]
+        if bit in new_pins:
+            if bit not in input_buffers:
+                cell = f"timer_input_{len(input_buffers) + 1}"
+                editor.create_cell(cell, PORT_BUFFER)
+                editor.connect(cell, "A", net)
+                input_buffers[bit] = editor.create_net("in")
+                editor.connect(cell, "Y", input_buffers[bit])
+            return input_buffers[bit]
         loads = routed.loads(net)
         if len(loads) == 1 and loads[0][0] != "PIN" and BUFFER.match(routed.cells[loads[0][0]]["master"]):
             return routed.pin_net.get((loads[0][0], "Y"), net)
@@ -639,10 +1160,9 @@ def run(args, forced, banned):
         flops[key] = routed_name
 
     # Patch points
-    # Where the base's logic first meets the change, its net takes the new
-    # function that differs from it on the fewest patterns, and the logic
-    # behind that net is kept. Each choice is checked by simulating the whole
-    # routed design with it; ends that are still wrong take their whole cones.
+    # Where the base's logic first meets the change, a net takes the new
+    # function that its fanout needs and the logic behind it is kept (see
+    # resubstitute). Ends that are still wrong take their whole cones.
     loads_of = defaultdict(list)
     for net, members in routed.net_pins.items():
         for inst, pin in members:
@@ -663,106 +1183,62 @@ def run(args, forced, banned):
                 stack.extend(n for p, n in routed.inst_pins[inst].items() if p in netlist_outputs[master])
         return seen
 
-    def fanin(net, stop):
-        seen, stack = set(), [net]
-        while stack:
-            net = stack.pop()
-            if net in seen or net in routed.clock_nets:
-                continue
-            seen.add(net)
-            if stop(net):
-                continue
-            driver = routed.driver(net)
-            if driver is None:
-                continue
-            master = routed.cells[driver[0]]["master"]
-            if FLOP.match(master) or master in macros:
-                continue
-            stack.extend(n for p, n in routed.inst_pins[driver[0]].items() if p not in netlist_outputs[master])
-        return seen
-
     substitutes = {}
     fixed = set()
     if args.patch_points:
-        new_set = set(new_value.values())
-        base_set = set(base_value.values())
-        vanished = set()
-        for key in changed:
-            if key in base_ends:
-                vanished |= {n for n in fanin(base_ends[key], lambda n: base_value.get(n) in new_set)
-                             if base_value.get(n) not in new_set}
-        frontier = []
-        for net in vanished:
-            driver = routed.driver(net)
-            if driver is None:
-                continue
-            master = routed.cells[driver[0]]["master"]
-            inputs = [n for p, n in routed.inst_pins[driver[0]].items() if p not in netlist_outputs[master]]
-            if not any(n in vanished for n in inputs):
-                frontier.append(net)
-        novel = {}
-        for key in changed:
-            stack = [new_ends[key]]
-            while stack:
-                net = stack.pop()
-                if net in novel or new_value.get(net) in base_set:
-                    continue
-                novel[net] = new_value[net]
-                driver = new.driver.get(net)
-                if driver is None:
-                    continue
-                master, pins = new.instances[driver[0]]
-                if FLOP.match(master) or master in macros:
-                    continue
-                stack.extend(b[0] for p, b in pins.items() if p not in netlist_outputs[master] and b)
-        for net in frontier:
-            value = base_value[net]
-            best = min(novel, key=lambda m: (novel[m] ^ value).bit_count(), default=None)
-            if best is not None:
-                substitutes[net] = best
-        for _ in range(4):
-            if not substitutes:
-                break
-            values = simulate_routed(routed, macros, functions, stimulus,
-                                     {n: new_value[m] for n, m in substitutes.items()})
-            wrong = [key for key, net in new_ends.items() if key in base_ends and values[base_ends[key]] != new_value[net]]
-            broken = [key for key in wrong if key not in changed]
-            if not broken:
-                fixed = {key for key in changed if key in base_ends and key not in forced and key not in wrong}
-                break
-            blamed = set()
-            for key in broken:
-                blamed |= fanin(base_ends[key], lambda n: False) & set(substitutes)
-            for net in blamed:
-                del substitutes[net]
-        else:
-            substitutes = {}
-        used = set()
-        for key in fixed:
-            used |= fanin(base_ends[key], lambda n: False) & set(substitutes)
-        substitutes = {n: m for n, m in substitutes.items() if n in used}
+        # The search runs on fewer patterns, and each choice is checked on all.
+        search = Stimulus(args.search_patterns, args.seed + 2)
+        search_new = simulate(new, macros, functions, search)
+        search_evaluator = Evaluator(routed, macros, functions, simulate_routed(routed, macros, functions, search),
+                                     search.mask)
+        full_evaluator = Evaluator(routed, macros, functions, base_value, stimulus.mask)
+        full_evaluator.ends = [(new_ends[key], full_evaluator.index[base_ends[key]])
+                               for key in new_ends if key in base_ends]
+        substitutes = resubstitute(routed, new, (search_evaluator, search_new, search.mask, args.search_patterns),
+                                   (full_evaluator, new_value, stimulus.mask, args.patterns), macros)
+        fixed = {key for key in changed if key in base_ends and key not in forced
+                 and full_evaluator.values[full_evaluator.index[base_ends[key]]] == new_value[new_ends[key]]}
     changing = fanout(substitutes)
     for value in list(reuse):
         reuse[value] = [n for n in reuse[value] if n not in changing]
         if not reuse[value]:
             del reuse[value]
 
+    # Nets behind the patch points carry their new functions once the edits
+    # are in. A copy may read such a net only if its driver comes before the
+    # patch point that the copy serves, in the order of the gates, so no
+    # loop can close; copies for the ends may read any of them.
+    patched = defaultdict(list)
+    if substitutes:
+        for net in changing - set(substitutes):
+            driver = routed.driver(net)
+            if driver is None or driver[0] not in full_evaluator.position or net in routed.clock_nets:
+                continue
+            patched[full_evaluator.values[full_evaluator.index[net]]].append((full_evaluator.position[driver[0]], net))
+        for value in patched:
+            patched[value].sort()
+
     copied = {}
     built = {}
+    depths = {}
     reused = set()
 
-    def build(net, own):
-        """Routed net carrying the function of a net of the new netlist."""
+    def build(net, own, limit=math.inf):
+        """Routed net carrying the function of a net of the new netlist,
+        reading no net behind a patch point from limit on."""
+        if (net, own) in built and built[(net, own)][1] < limit:
+            return built[(net, own)][0]
         if (net, own) in built:
-            return built[(net, own)]
+            own = (own, limit)
+            if (net, own) in built:
+                return built[(net, own)][0]
+        depth = -1
         driver = new.driver.get(net)
         if driver is None:
             if new.port_bits.get(net) != "input":
                 sys.exit(f"eco_cones: a constant or undriven net {net} reaches a copied cone")
             result = port_net(odb_name(net))
         else:
-            # Buffers of the new netlist are copied as they stand, so that
-            # its fan-out trees hold and no net of the base takes their loads.
             name, pin, index = driver
             master, pins = new.instances[name]
             if FLOP.match(master):
@@ -773,9 +1249,11 @@ def run(args, forced, banned):
                     editor.connect(flop, "QN", result)
             elif master in macros:
                 result = routed.pin_net[(odb_name(name), pin_label(pin, index))]
-            elif (not reads_new.get(net) and not BUFFER.match(master) and net not in banned
-                  and new_value[net] in reuse):
+            elif not reads_new.get(net) and net not in banned and new_value[net] in reuse:
                 result = reuse[new_value[net]][0]
+                reused.add(result)
+            elif net not in banned and patched.get(new_value[net]) and patched[new_value[net]][0][0] < limit:
+                depth, result = patched[new_value[net]][0]
                 reused.add(result)
             else:
                 cell = copied.get((name, own))
@@ -788,23 +1266,38 @@ def run(args, forced, banned):
                             continue
                         if len(bits) != 1:
                             sys.exit(f"eco_cones: {name} pin {input_pin} is not one bit")
-                        editor.connect(cell, input_pin, build(bits[0], own))
+                        editor.connect(cell, input_pin, build(bits[0], own, limit))
+                        depth = max(depth, depths.get(editor.net_of(cell, input_pin), -1))
                 result = editor.net_of(cell, pin)
                 if result is None:
                     result = editor.create_net()
                     editor.connect(cell, pin, result)
-        built[(net, own)] = result
+        depths[result] = max(depth, depths.get(result, -1))
+        built[(net, own)] = (result, depths[result])
         return result
 
     # Patch points take the new functions; the old drivers are swept later
     left = []
     rewired = []
-    for old, new_net in sorted(substitutes.items()):
-        target = build(new_net, False)
+    ordered = sorted(substitutes.items(), key=lambda item: full_evaluator.position[routed.driver(item[0])[0]])
+    for old, (kind, source, invert) in ordered:
+        position = full_evaluator.position[routed.driver(old)[0]]
+        target = build(source, False, position) if kind == "new" else source
+        if invert:
+            cell = f"timer_cell_{len(copied) + 1}"
+            copied[(source, "invert")] = cell
+            editor.create_cell(cell, "INVx1_ASAP7_75t_R")
+            editor.connect(cell, "A", target)
+            target = editor.create_net()
+            editor.connect(cell, "Y", target)
         for inst, pin in [(i, p) for i, p in routed.net_pins.get(old, []) if i != "PIN" and not routed.is_output(i, p)]:
             editor.connect(inst, pin, target)
             rewired.append(("patch", old, inst, pin))
         left.append(old)
+        # Later copies may read the patch point's new net as they would the point.
+        patched[full_evaluator.values[full_evaluator.index[old]]].append((position, target))
+        patched[full_evaluator.values[full_evaluator.index[old]]].sort()
+    copied_for_points = len(copied)
 
     # Changed ends take the new cones
     for kind, key in changed:
@@ -816,6 +1309,10 @@ def run(args, forced, banned):
             inst, pin = flops[key], "D"
         elif kind == "macro":
             inst, pin = key.rsplit(":", 1)
+        elif key in new_pins:
+            inst, pin = f"timer_output_{len(editor.new_cells) + 1}", "A"
+            editor.create_cell(inst, PORT_BUFFER)
+            editor.connect(inst, "Y", routed.pins[key]["net"])
         else:
             port = routed.pins[key]["net"]
             driver = routed.driver(port)
@@ -966,20 +1463,25 @@ def run(args, forced, banned):
     if not leaves:
         sys.exit("eco_cones: no clock leaf with flops in the DEF")
     scan_enable = routed.pins[args.scan_enable]["net"] if args.scan_enable in routed.pins else None
+    # A new flop takes only a leaf of its own clock, so a flop of the free
+    # clock never lands behind a clock gate.
+    sources = {net: routed_clock_source(routed, net) for net in leaves}
     chain_joins = []
     for key in added_registers:
         flop = new_flop_names[key]
         x, y = place[flop]
+        name = next(n for n in new.instances if odb_name(n) == flop)
+        source = netlist_clock_source(new, new.instances[name][1]["CLK"][0])
         choices = []
         for net, sinks in leaves.items():
-            if len(sinks) >= args.leaf_limit:
+            if len(sinks) >= args.leaf_limit or sources[net] != source:
                 continue
             points = [place[s] if s in place else routed.location(s) for s in sinks]
             cx = sum(p[0] for p in points) / len(points)
             cy = sum(p[1] for p in points) / len(points)
             choices.append((abs(cx - x) + abs(cy - y), net))
         if not choices:
-            sys.exit(f"eco_cones: every clock leaf holds {args.leaf_limit} flops")
+            sys.exit(f"eco_cones: every clock leaf of {source} holds {args.leaf_limit} flops")
         leaf = min(choices)[1]
         # behind the nearest old flop of that leaf that has a successor in its chain
         best = None
@@ -1024,6 +1526,10 @@ def run(args, forced, banned):
             handle.write(f"  {{{{{name}}} {x / dbu:.3f} {y / dbu:.3f}}}\n")
         handle.write("}\n")
         touched = sorted((editor.touched | editor.new_nets) - set(dead_nets))
+        handle.write("set eco_pins {\n")
+        for name, pin in sorted(pin_places.items()):
+            handle.write(f"  {{{{{name}}} {pin['layer']} {pin['x'] / dbu:.3f} {pin['y'] / dbu:.3f}}}\n")
+        handle.write("}\n")
         handle.write("set eco_nets {\n")
         for net in touched:
             if net in routed.net_pins:
@@ -1039,6 +1545,7 @@ def run(args, forced, banned):
         handle.write(f"patch points {len(substitutes)}\n")
         handle.write(f"ends set right by patch points {len(fixed)}\n")
         handle.write(f"cells copied {len(copied)}\n")
+        handle.write(f"cells copied for patch points {copied_for_points}\n")
         handle.write(f"cells swept {len(swept)}\n")
         handle.write(f"nets reused {len(reused)}\n")
         handle.write(f"ends wrong after the edits {len(wrong)}\n")
@@ -1046,6 +1553,9 @@ def run(args, forced, banned):
             handle.write(f"wrong {kind} {key}\n")
         for kind, key in changed:
             handle.write(f"changed {kind} {key}\n")
+        for name, pin in sorted(pin_places.items()):
+            handle.write(f"pin {name} {pin['edge']} {pin['layer']} {pin['x'] / dbu:.3f} {pin['y'] / dbu:.3f}"
+                         f" beside {' '.join(pin['beside'])}\n")
         for flop, leaf, previous, successor in chain_joins:
             handle.write(f"joined {flop} {leaf} after {previous} before {successor}\n")
         for name, master in swept:
@@ -1055,7 +1565,7 @@ def run(args, forced, banned):
     print(f"eco_cones: {len(substitutes)} patch points set {len(fixed)} ends right")
     print(f"eco_cones: {len(changed)} ends changed, {len(added_registers)} registers added, "
           f"{len(removed_registers)} removed, {len(copied)} gates copied, {len(swept)} swept")
-    misled = sorted(net for (net, _), result in built.items()
+    misled = sorted(net for (net, _), (result, _) in built.items()
                     if result in reused and result in edited and edited[result] != new_check[net])
     return wrong, misled
 

@@ -1,4 +1,4 @@
-# Functional ECO on the routed scheduler: the cone edits, new cells in free sites, incremental route
+# ECO on a routed partition: edits and new pins from eco_cones.py, new cells in free sites, incremental route
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_corners.tcl
@@ -10,6 +10,10 @@ set out_dir [file dirname $::env(FLOW_OUT)]
 set db [ord::get_db]
 # Each partition keeps this much hold slack for the flat timing at the top.
 set hold_margin 6
+# The bank's plan keeps no setup margin. There the new compare hangs behind
+# the base's received-bytes path, so new cells aim for about the slack that
+# the bank's own worst path keeps (22 ps at sign-off), not for zero.
+set setup_margin [expr {[info exists plan_setup_margin] ? $plan_setup_margin : 20}]
 
 proc timing_summary {report title} {
   set handle [open $report a]
@@ -63,6 +67,12 @@ foreach edit $eco_edits {
     net {
       odb::dbNet_create $block [lindex $args 0]
     }
+    port {
+      lassign $args name direction net
+      set bterm [odb::dbBTerm_create [find_net $net] $name]
+      $bterm setIoType $direction
+      $bterm setSigType SIGNAL
+    }
     cell {
       lassign $args name master_name
       set master [$db findMaster $master_name]
@@ -95,8 +105,14 @@ foreach edit $eco_edits {
   }
 }
 
-# Every placed cell that the edits left is locked through the legalization,
-# so that only the new cells take sites.
+# New pins
+foreach pin $eco_pins {
+  lassign $pin name layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y]
+}
+
+# Every placed cell that the edits left is locked through legalization and
+# repair, so that only the new cells take sites.
 set base_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -140,50 +156,126 @@ estimate_parasitics -global_routing
 
 set report $out_dir/eco_timing.rpt
 file delete $report
-timing_summary $report "cones copied and placed"
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
+timing_summary $report "edits placed"
+set new_cells [lmap place $eco_places {lindex $place 0}]
+report_checks -path_delay max -scenes slow -through [get_cells $new_cells] -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -through [get_cells $new_cells] -digits 1 >> $report
 
-# Repair of the new logic
-# Synthesis leaves fan-out to the layout's repair, so the copied cones need
-# buffers as well as sizes. Every cell of the base is untouchable here, and
-# the repair neither moves cells nor touches the clock tree.
-set_dont_touch [get_cells [lmap inst $base_cells {$inst getName}]]
+# Repair of the new cells
+# The base is untouchable here, and the repair neither moves cells nor
+# touches the clock tree. Setup is mended by sizes and thresholds of the new
+# cells alone, since the stock repair buffered dozens of paths that met to
+# gain 7 ps on one.
+set base_names [lmap inst $base_cells {$inst getName}]
+set_dont_touch [get_cells $base_names]
 global_route -start_incremental
 repair_design
+if {[worst_slack -max -scene slow] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap} -few_cells -skip_last_gasp
+}
+if {[worst_slack -min -scene fast] < $hold_margin || [worst_slack -min -scene slow] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -skip_last_gasp -skip_cell_moves
+}
 detailed_placement
+unset_dont_touch [get_cells $base_names]
 global_route -end_incremental
 estimate_parasitics -global_routing
-timing_summary $report "fan-out and slew repaired"
+timing_summary $report "new cells repaired"
+foreach inst $base_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement
 
-if {[worst_slack -max -scene slow] < $plan_setup_margin} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $plan_setup_margin -skip_last_gasp -skip_cell_moves -skip_gate_cloning
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  timing_summary $report "setup repaired"
+# Clock wires held
+# The detailed route moves wires of the clock nets near the edits to make
+# room, and neither dont_touch nor -first_nets keeps them. Each clock net
+# that the edits leave alone is lent its own shapes as special wires, which
+# the router takes as fixed, and gets its own wire back after the route.
+set held_clocks {}
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [lsearch -exact $eco_nets [$net getName]] >= 0} {
+    continue
+  }
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held_clocks [list $net $wire $special]
+}
+puts "eco: [llength $held_clocks] clock nets held"
+
+# A call that leaves a few knots is taken up again from its wires, as in the
+# base's own detailed route.
+lassign [split $plan_signal_layers -] bottom_layer top_layer
+set layers [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
+set faults [wiring_faults]
+for {set call 1} {$call < 3 && ($faults > 0 || [file size $out_dir/eco_drc.rpt] > 0)} {incr call} {
+  detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
+  set faults [wiring_faults]
+}
+foreach held $held_clocks {
+  lassign $held net wire special
+  odb::dbSWire_destroy $special
+  $net clearSpecial
+  $wire attach $net
+}
+detailed_route -check_only -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
+set faults [wiring_faults]
+if {$faults > 0 || [file size $out_dir/eco_drc.rpt] > 0} {
+  write_def $out_dir/eco_failed.def
+  error "eco: $faults wiring faults and [file size $out_dir/eco_drc.rpt] bytes of markers after the detailed route"
 }
 
-# Hold misses on the new paths take delay cells in front of their ends.
-if {[worst_slack -min -scene fast] < $hold_margin || [worst_slack -min -scene slow] < $hold_margin} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -skip_last_gasp -skip_cell_moves
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  timing_summary $report "hold repaired"
+# Thresholds on the routed wires
+# New loads can slow the base's own paths, as in the bank's forwarded
+# received bytes. Cells on paths under the margin take the SLVT flavour of
+# the same footprint where they stand, which keeps pins and wires. Swapped
+# inside an incremental route, their nets would lose their wires and be
+# routed again.
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
+timing_summary $report "routed"
+set swapped 0
+foreach path_end [find_timing_paths -path_delay max -scene slow -slack_max $setup_margin \
+                    -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_sequential]} {
+      continue
+    }
+    if {![regsub {_ASAP7_75t_[RL]$} [get_property $cell ref_name] _ASAP7_75t_SL faster]} {
+      continue
+    }
+    if {[llength [get_lib_cells -quiet */$faster]] > 0} {
+      replace_cell $cell $faster
+      incr swapped
+    }
+  }
 }
+timing_summary $report "routed, $swapped cells moved to SLVT on paths under $setup_margin ps"
 foreach scene {slow fast} {
   if {[worst_slack -min -scene $scene] < 0} {
     error "eco: hold fails at $scene after the edits"
   }
 }
-unset_dont_touch [get_cells [lmap inst $base_cells {$inst getName}]]
-foreach inst $base_cells {
-  $inst setPlacementStatus PLACED
+if {[worst_slack -max -scene slow] < 0} {
+  error "eco: setup fails at the slow corner after the edits"
 }
-check_placement
 
 # Changed cells
 set handle [open $report a]
@@ -200,24 +292,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $handle
-
-# A call that leaves a few knots is taken up again from its wires, as in the
-# base's own detailed route.
-lassign [split $plan_signal_layers -] bottom_layer top_layer
-set layers [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
-detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
-set faults [wiring_faults]
-for {set call 1} {$call < 3 && ($faults > 0 || [file size $out_dir/eco_drc.rpt] > 0)} {incr call} {
-  detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
-  set faults [wiring_faults]
-}
-if {$faults > 0 || [file size $out_dir/eco_drc.rpt] > 0} {
-  # The layout that failed is kept as DEF, so that the change count and a
-  # picture can still be taken from it.
-  write_def $out_dir/eco_failed.def
-  error "eco: $faults wiring faults and [file size $out_dir/eco_drc.rpt] bytes of markers after the detailed route"
-}
-
-estimate_parasitics -global_routing
-timing_summary $report "routed"
 write_db $::env(FLOW_OUT)

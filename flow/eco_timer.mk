@@ -1,141 +1,175 @@
-# Silence-timer revision of the scheduler
+# Silence-timer revision of the bank and the scheduler
 
-# The revision's scheduler is laid anew from the patched RTL by the flow's own
-# stages, in a flow folder of its own, and its routed files and views are
-# gathered in SCHED_TIMER_DIR for sign-off and the top. The ECO on the routed
-# scheduler of release 1.0, further down, did not close (run record
-# *Silence-timer ECO of the scheduler*) and stays as its own target.
-SCHED_TIMER_BASE ?= $(FLOW_BUILD)
+# Each partition is changed by an ECO on its routed database of release 1.0,
+# which the pin-move revision also takes. The patched RTL is synthesized as
+# a whole, flow/eco_cones.py finds the ends whose function changed and
+# writes the edits, the new pins and the new cells' places, and
+# flow/eco_sched.tcl applies them in the router and routes incrementally.
+# The base is read from TIMER_BASE and never rebuilt.
+TIMER_BASE ?= $(FLOW_BUILD)
+TIMER_INPUT = $(abspath $(TIMER_BASE))
+BANK_TIMER_DIR ?= $(FLOW_BUILD)/occ_bank_timer
 SCHED_TIMER_DIR ?= $(FLOW_BUILD)/occ_sched_timer
-SCHED_TIMER_FLOW ?= $(TIMER_BUILD)/flow
 TIMER_TOP_DIR ?= $(FLOW_BUILD)/occ_top_timer
-SCHED_TIMER_FILES := final.odb final.def final.v final.gds synth.v occ_sched.lef \
-  occ_sched_slow.lib occ_sched_typical.lib occ_sched_fast.lib final_summary.rpt final_timing.rpt \
-  scan_chains.rpt scan_cells.tsv
-
-.PHONY: timer-sched
-timer-sched: $(TIMER_SRC)/.applied
-	@$(MAKE) --no-print-directory route-occ_sched views-occ_sched FLOW_BUILD=$(SCHED_TIMER_FLOW) \
-	  occ_sched_FILELIST=$(SCHED_TIMER_FILELIST) occ_sched_SETTINGS=flow/settings/occ_sched_timer.toml
-	@mkdir -p $(SCHED_TIMER_DIR)
-	@for file in $(SCHED_TIMER_FILES); do \
-	  cmp -s $(SCHED_TIMER_FLOW)/occ_sched/$$file $(SCHED_TIMER_DIR)/$$file || \
-	    cp $(SCHED_TIMER_FLOW)/occ_sched/$$file $(SCHED_TIMER_DIR)/$$file || exit 1; \
-	done
-	@echo "occ_sched_timer: routed files and views in $(SCHED_TIMER_DIR)"
-
-# The ECO that was tried: the patched RTL is synthesized as a whole, and the
-# registers whose cones changed take the new cones in a copy of the base's
-# routed database. The base is read from SCHED_TIMER_BASE and never rebuilt.
-SCHED_TIMER_ECO_DIR ?= $(FLOW_BUILD)/occ_sched_timer_eco
+BANK_TIMER_FILELIST ?= $(TIMER_SRC)/filelists/occ_bank.f
 SCHED_TIMER_FILELIST ?= $(TIMER_SRC)/filelists/occ_sched.f
-SCHED_TIMER_HOOK := tools/pnr_hook_timer.tcl
-# Most clock pins on a leaf that takes new flops; the base's leaves hold 22 to 40.
-SCHED_TIMER_LEAF_LIMIT ?= 40
+TIMER_HOOK := tools/pnr_hook_timer.tcl
+TIMER_PARTITIONS := occ_bank occ_sched
+occ_bank_TIMER_DIR = $(BANK_TIMER_DIR)
+occ_sched_TIMER_DIR = $(SCHED_TIMER_DIR)
+occ_bank_TIMER_FILELIST = $(BANK_TIMER_FILELIST)
+occ_sched_TIMER_FILELIST = $(SCHED_TIMER_FILELIST)
+
+# Most clock pins on a leaf that takes new flops; the base's leaves hold up to 42.
+TIMER_LEAF_LIMIT ?= 40
 # Most cell area in a square of the die that takes new cells
-SCHED_TIMER_DENSITY ?= 0.6
+TIMER_DENSITY ?= 0.6
 
-SCHED_TIMER_INPUT = $(abspath $(SCHED_TIMER_BASE))/occ_sched
-SCHED_TIMER_LEFS := $(call level_lefs,occ_sched)
-SCHED_TIMER_SLOW_LIBS := $(call level_libs,occ_sched)
+# The bank's new pin takes a free track between the pins of its neighbours
+# in the port list. Each of the scheduler's new pins faces its bank's pin
+# across the channel, so the scheduler follows the bank's ECO.
+occ_bank_TIMER_PINS = --pins-beside
+occ_sched_TIMER_PINS = --pins-facing $(BANK_TIMER_DIR)/final.def
+occ_sched_TIMER_AFTER = $(BANK_TIMER_DIR)/final.def flow/floorplan.py flow/settings/occ_top.toml \
+  flow/settings/occ_sched.toml
 
-SCHED_TIMER_VARS := $(SCHED_TIMER_ECO_DIR)/timer_settings.txt
-$(shell mkdir -p $(SCHED_TIMER_ECO_DIR); \
-  vars='$(SCHED_TIMER_BASE) | $(SCHED_TIMER_FILELIST) | $(SCHED_TIMER_LEAF_LIMIT) $(SCHED_TIMER_DENSITY) | $(SYNTH_DONT_USE) | $(FLOW_DONT_USE) | $(SCHED_TIMER_SLOW_LIBS) | $(call corner_libs,FF) | $(call corner_libs,TT) | $(SCHED_TIMER_LEFS) | $(SCHED_TIMER_HOOK)'; \
-  [ "$$(cat $(SCHED_TIMER_VARS) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(SCHED_TIMER_VARS))
+TIMER_FILES = final.odb final.def final.v final.gds synth.v $(1).lef $(1)_slow.lib $(1)_typical.lib \
+  $(1)_fast.lib final_summary.rpt final_timing.rpt scan_chains.rpt scan_cells.tsv eco_changes.txt
 
-SCHED_TIMER_STAGE_INPUTS := flow/open_corners.tcl $(occ_sched_SDC) $(SCHED_TIMER_INPUT)/plan.tcl $(SCHED_TIMER_VARS)
+# Settings kept in make variables, rewritten only when they change
+timer_vars = $($(1)_TIMER_DIR)/timer_settings.txt
+$(foreach level,$(TIMER_PARTITIONS),$(shell mkdir -p $($(level)_TIMER_DIR); \
+  vars='$(TIMER_BASE) | $($(level)_TIMER_FILELIST) | $(TIMER_LEAF_LIMIT) $(TIMER_DENSITY) | $($(level)_TIMER_PINS) | $(SYNTH_DONT_USE) | $(FLOW_DONT_USE) | $(call level_libs,$(level)) | $(call corner_libs,FF) | $(call corner_libs,TT) | $(call level_lefs,$(level)) | $(TIMER_HOOK)'; \
+  [ "$$(cat $(call timer_vars,$(level)) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(call timer_vars,$(level))))
 
-# $(1) stage script, $(2) input database, $(3) output, $(4) corners, $(5) log
-sched_timer_stage = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) \
-  FLOW_LEVEL=occ_sched FLOW_LIBS="$(SCHED_TIMER_SLOW_LIBS)" FLOW_LEFS="$(SCHED_TIMER_LEFS)" \
-  FLOW_SDC=$(occ_sched_SDC) FLOW_PLAN=$(SCHED_TIMER_INPUT)/plan.tcl FLOW_NETLIST=$(SCHED_TIMER_ECO_DIR)/synth.v \
-  FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_CORNERS="$(4)" FLOW_SLOW_LIBS="$(SCHED_TIMER_SLOW_LIBS)" \
+# $(1) level, $(2) stage script, $(3) input database, $(4) output, $(5) corners, $(6) log
+timer_stage = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) \
+  FLOW_LEVEL=$(1) FLOW_LIBS="$(call level_libs,$(1))" FLOW_LEFS="$(call level_lefs,$(1))" \
+  FLOW_SDC=$($(1)_SDC) FLOW_PLAN=$(TIMER_INPUT)/$(1)/plan.tcl FLOW_NETLIST=$($(1)_TIMER_DIR)/synth.v \
+  FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_CORNERS="$(5)" FLOW_SLOW_LIBS="$(call level_libs,$(1))" \
   FLOW_FAST_LIBS="$(call corner_libs,FF)" FLOW_TYPICAL_LIBS="$(call corner_libs,TT)" \
-  FLOW_TOOL_HOOK=$(SCHED_TIMER_HOOK) ECO_EDITS=$(SCHED_TIMER_ECO_DIR)/eco_edits.tcl FLOW_DB=$(2) FLOW_OUT=$(3) \
-  $(call PNR_RUN,flow/$(1).tcl,$(SCHED_TIMER_ECO_DIR)/$(5).log) > /dev/null \
-  || { tail -30 $(SCHED_TIMER_ECO_DIR)/$(5).log; false; }
+  FLOW_TOOL_HOOK=$(TIMER_HOOK) ECO_EDITS=$($(1)_TIMER_DIR)/eco_edits.tcl FLOW_DB=$(3) FLOW_OUT=$(4) \
+  $(call PNR_RUN,flow/$(2).tcl,$($(1)_TIMER_DIR)/$(6).log) > /dev/null \
+  || { tail -30 $($(1)_TIMER_DIR)/$(6).log; false; }
+
+# $(1) level, $(2) its ECO folder
+define timer_rules
+$(1)_TIMER_INPUTS := flow/open_corners.tcl $($(1)_SDC) $$(TIMER_INPUT)/$(1)/plan.tcl $(call timer_vars,$(1))
 
 # The patches come in as prerequisites too, since the copy's marker file
 # has no content for the stage's sum.
-$(SCHED_TIMER_ECO_DIR)/synth.v: $(TIMER_SRC)/.applied $(TIMER_PATCHES) $(call rtl_files,$(SCHED_TIMER_FILELIST)) \
-    $(occ_sched_SDC) tools/synth.tcl $(SCHED_TIMER_VARS)
-	@echo "occ_sched_timer_eco: synthesis of the patched RTL"
-	@$(call stage_run,SYNTH_TOP=occ_sched SYNTH_FILELIST=$(SCHED_TIMER_FILELIST) SYNTH_SDC=$(occ_sched_SDC) \
-	  SYNTH_LIBS="$(SCHED_TIMER_SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES= SYNTH_OUT=$(@D) \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; })
-	@grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells' $(@D)/synth_cells.rpt | \
-	  awk '{ printf "occ_sched_timer_eco: %d cells, %.0f um2 after synthesis\n", $$1, $$2 }'
+$(2)/synth.v: $(TIMER_SRC)/.applied $(TIMER_PATCHES) $$(call rtl_files,$($(1)_TIMER_FILELIST)) \
+    $($(1)_SDC) tools/synth.tcl $(call timer_vars,$(1))
+	@echo "$(1)_timer: synthesis of the patched RTL"
+	@$$(call stage_run,SYNTH_TOP=$(1) SYNTH_FILELIST=$($(1)_TIMER_FILELIST) SYNTH_SDC=$($(1)_SDC) \
+	  SYNTH_LIBS="$(call level_libs,$(1))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES= SYNTH_OUT=$$(@D) \
+	  $(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; false; })
+	@grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells' $$(@D)/synth_cells.rpt | \
+	  awk '{ printf "$(1)_timer: %d cells, %.0f um2 after synthesis\n", $$$$1, $$$$2 }'
 
-$(SCHED_TIMER_ECO_DIR)/eco_edits.tcl: $(SCHED_TIMER_ECO_DIR)/synth.v $(SCHED_TIMER_INPUT)/final.def \
-    flow/eco_cones.py $(SCHED_TIMER_VARS) $(wildcard $(SCHED_TIMER_ECO_DIR)/eco_force.txt)
-	@$(call stage_run,python3 flow/eco_cones.py --new-synth $< \
-	  --def $(SCHED_TIMER_INPUT)/final.def --lef $(SCHED_TIMER_LEFS) --lib $(SCHED_TIMER_SLOW_LIBS) \
-	  --leaf-limit $(SCHED_TIMER_LEAF_LIMIT) --density $(SCHED_TIMER_DENSITY) $(if $(wildcard $(SCHED_TIMER_ECO_DIR)/eco_force.txt),--force $(SCHED_TIMER_ECO_DIR)/eco_force.txt) \
-	  --tcl $@ --report $(SCHED_TIMER_ECO_DIR)/eco_cones.rpt)
+$(2)/eco_edits.tcl: $(2)/synth.v $$(TIMER_INPUT)/$(1)/final.def flow/eco_cones.py $(call timer_vars,$(1)) \
+    $($(1)_TIMER_AFTER) $(wildcard $(2)/eco_force.txt)
+	@echo "$(1)_timer: changed cones against the routed base"
+	@$$(call stage_run,python3 flow/eco_cones.py --new-synth $$< \
+	  --def $$(TIMER_INPUT)/$(1)/final.def --lef $(call level_lefs,$(1)) --lib $(call level_libs,$(1)) \
+	  --leaf-limit $(TIMER_LEAF_LIMIT) --density $(TIMER_DENSITY) $($(1)_TIMER_PINS) \
+	  $(if $(wildcard $(2)/eco_force.txt),--force $(2)/eco_force.txt) \
+	  --tcl $$@ --report $(2)/eco_cones.rpt)
 
-$(SCHED_TIMER_ECO_DIR)/eco_route.odb: $(SCHED_TIMER_INPUT)/final.odb $(SCHED_TIMER_ECO_DIR)/eco_edits.tcl flow/eco_sched.tcl \
-    $(SCHED_TIMER_HOOK) $(SCHED_TIMER_STAGE_INPUTS)
-	@echo "occ_sched_timer_eco: cones, new cells, incremental route"
-	@$(call stage_run,$(call sched_timer_stage,eco_sched,$<,$@,slow fast,eco_sched))
-	@grep -A2 '^== routed' $(SCHED_TIMER_ECO_DIR)/eco_timing.rpt | sed -n '2,3p' | sed 's/^/occ_sched_timer_eco: /'
+$(2)/eco_route.odb: $$(TIMER_INPUT)/$(1)/final.odb $(2)/eco_edits.tcl flow/eco_sched.tcl $(TIMER_HOOK) $$($(1)_TIMER_INPUTS)
+	@echo "$(1)_timer: edits, new cells, incremental route"
+	@$$(call stage_run,$$(call timer_stage,$(1),eco_sched,$$<,$$@,slow fast,eco_route))
+	@grep -A2 '^== routed,' $(2)/eco_timing.rpt | sed -n '2,3p' | sed 's/^/$(1)_timer: /'
 
-$(SCHED_TIMER_ECO_DIR)/final.odb: $(SCHED_TIMER_ECO_DIR)/eco_route.odb flow/final.tcl flow/summary.tcl $(SCHED_TIMER_STAGE_INPUTS)
-	@echo "occ_sched_timer_eco: fill, final database and timing"
-	@$(call stage_run,$(call sched_timer_stage,final,$<,$@,slow fast,final))
-	@$(call summary_line,$(SCHED_TIMER_ECO_DIR)/final_summary.rpt,occ_sched_timer)
+$(2)/final.odb: $(2)/eco_route.odb flow/final.tcl flow/summary.tcl $$($(1)_TIMER_INPUTS)
+	@echo "$(1)_timer: fill, final database and timing"
+	@$$(call stage_run,$$(call timer_stage,$(1),final,$$<,$$@,slow fast,final))
+	@$$(call summary_line,$(2)/final_summary.rpt,$(1)_timer)
 
-$(SCHED_TIMER_ECO_DIR)/final.def $(SCHED_TIMER_ECO_DIR)/final.v: $(SCHED_TIMER_ECO_DIR)/final.odb
+$(2)/final.def $(2)/final.v: $(2)/final.odb
 
-$(SCHED_TIMER_ECO_DIR)/final.gds: $(SCHED_TIMER_ECO_DIR)/final.odb $(SCHED_TIMER_ECO_DIR)/final.def flow/gds.py $(SCHED_TIMER_VARS)
-	@echo "occ_sched_timer_eco: GDS"
-	@$(call stage_run,FLOW_LEVEL=occ_sched FLOW_DEF=$(SCHED_TIMER_ECO_DIR)/final.def FLOW_GDS=$@ FLOW_LYT=$(FLOW_LYT) \
-	  FLOW_LEFS="$(SCHED_TIMER_LEFS)" FLOW_CELL_GDS="$(CELL_GDS)" FLOW_GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
-	  klayout -zz -r flow/gds.py > $(SCHED_TIMER_ECO_DIR)/gds.log 2>&1 || { tail -20 $(SCHED_TIMER_ECO_DIR)/gds.log; false; })
+$(2)/final.gds: $(2)/final.odb $(2)/final.def flow/gds.py $(call timer_vars,$(1))
+	@echo "$(1)_timer: GDS"
+	@$$(call stage_run,FLOW_LEVEL=$(1) FLOW_DEF=$(2)/final.def FLOW_GDS=$$@ FLOW_LYT=$(FLOW_LYT) \
+	  FLOW_LEFS="$(call level_lefs,$(1))" FLOW_CELL_GDS="$(CELL_GDS)" FLOW_GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  klayout -zz -r flow/gds.py > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; false; })
 
 # Views for the top, one corner a session, the abstract with the slow one
-$(SCHED_TIMER_ECO_DIR)/occ_sched_slow.lib: $(SCHED_TIMER_ECO_DIR)/final.odb flow/views.tcl $(SCHED_TIMER_STAGE_INPUTS)
-	@echo "occ_sched_timer_eco: abstract and slow view"
-	@$(call stage_run,FLOW_ABSTRACT=$(SCHED_TIMER_ECO_DIR)/occ_sched.lef \
-	  $(call sched_timer_stage,views,$<,$@,slow,views_slow))
+$(2)/$(1)_slow.lib: $(2)/final.odb flow/views.tcl $$($(1)_TIMER_INPUTS)
+	@echo "$(1)_timer: abstract and slow view"
+	@$$(call stage_run,FLOW_ABSTRACT=$(2)/$(1).lef $$(call timer_stage,$(1),views,$$<,$$@,slow,views_slow))
 
-$(SCHED_TIMER_ECO_DIR)/occ_sched.lef: $(SCHED_TIMER_ECO_DIR)/occ_sched_slow.lib
+$(2)/$(1).lef: $(2)/$(1)_slow.lib
 
-$(SCHED_TIMER_ECO_DIR)/occ_sched_typical.lib $(SCHED_TIMER_ECO_DIR)/occ_sched_fast.lib: \
-    $(SCHED_TIMER_ECO_DIR)/occ_sched_%.lib: $(SCHED_TIMER_ECO_DIR)/final.odb flow/views.tcl $(SCHED_TIMER_STAGE_INPUTS)
-	@echo "occ_sched_timer_eco: $* view"
-	@$(call stage_run,$(call sched_timer_stage,views,$<,$@,$*,views_$*))
+$(2)/$(1)_typical.lib $(2)/$(1)_fast.lib: $(2)/$(1)_%.lib: $(2)/final.odb flow/views.tcl $$($(1)_TIMER_INPUTS)
+	@echo "$(1)_timer: $$* view"
+	@$$(call stage_run,$$(call timer_stage,$(1),views,$$<,$$@,$$*,views_$$*))
 
-.PHONY: timer-sched-eco
-timer-sched-eco: $(SCHED_TIMER_ECO_DIR)/final.gds $(foreach corner,slow typical fast,$(SCHED_TIMER_ECO_DIR)/occ_sched_$(corner).lib)
+# Chains and scan flops of the routed ECO, in the base's own tables
+$(2)/scan_chains.rpt: $(2)/final.def flow/eco_cones.py
+	@python3 flow/eco_cones.py --scan-tables $$< --lef $(call level_lefs,$(1)) \
+	  --cells-table $(2)/scan_cells.tsv --chains-table $$@ | sed 's/^/$(1)_timer: /'
+
+$(2)/scan_cells.tsv: $(2)/scan_chains.rpt
+
+$(2)/eco_changes.txt: $(2)/final.def $$(TIMER_INPUT)/$(1)/final.def signoff/scripts/eco_count.py
+	@python3 signoff/scripts/eco_count.py --level $(1) --base $$(TIMER_INPUT)/$(1)/final.def --eco $$< \
+	  --keep-pins --list $$@ > $(2)/eco_count.txt || { cat $(2)/eco_count.txt; rm -f $$@; false; }
+
+# The top waits for this file, written last, once the netlist is proved.
+$(2)/ready: $(foreach file,$(call TIMER_FILES,$(1)),$(2)/$(file))
+	@rm -f $$@
+	@$(MAKE) --no-print-directory timer-equiv-$(1)
+	@touch $$@
+	@echo "$(1)_timer: complete in $(2)"
+endef
+
+$(eval $(call timer_rules,occ_bank,$(BANK_TIMER_DIR)))
+$(eval $(call timer_rules,occ_sched,$(SCHED_TIMER_DIR)))
+
+.PHONY: timer-bank timer-sched
+timer-bank: $(BANK_TIMER_DIR)/ready
+timer-sched: $(SCHED_TIMER_DIR)/ready
 
 # Cells added, removed, moved and resized against release 1.0's routed
-# DEFs, with the clock tree's cells and wires: the scheduler of this
-# revision, its top (the pin move and the fix together) and the banks.
+# DEFs, with the clock tree's cells and wires: both partitions and the top
+# of this revision.
 .PHONY: timer-eco-count timer-equiv
-timer-eco-count: $(SCHED_TIMER_DIR)/final.def $(TIMER_TOP_DIR)/final.def
+timer-eco-count: $(BANK_TIMER_DIR)/final.def $(SCHED_TIMER_DIR)/final.def $(TIMER_TOP_DIR)/final.def
 	@status=0; \
-	python3 signoff/scripts/eco_count.py --level occ_sched --base $(SCHED_TIMER_INPUT)/final.def \
-	  --eco $(SCHED_TIMER_DIR)/final.def --list $(SCHED_TIMER_DIR)/eco_changes.txt || status=1; \
-	python3 signoff/scripts/eco_count.py --level occ_top --base $(SCHED_TIMER_INPUT)/../occ_top/final.def \
+	python3 signoff/scripts/eco_count.py --level occ_bank --base $(TIMER_INPUT)/occ_bank/final.def \
+	  --eco $(BANK_TIMER_DIR)/final.def --keep-pins --list $(BANK_TIMER_DIR)/eco_changes.txt || status=1; \
+	python3 signoff/scripts/eco_count.py --level occ_sched --base $(TIMER_INPUT)/occ_sched/final.def \
+	  --eco $(SCHED_TIMER_DIR)/final.def --keep-pins --list $(SCHED_TIMER_DIR)/eco_changes.txt || status=1; \
+	python3 signoff/scripts/eco_count.py --level occ_top --base $(TIMER_INPUT)/occ_top/final.def \
 	  --eco $(TIMER_TOP_DIR)/final.def --blocks $(TOP_PARTITIONS) --list $(TIMER_TOP_DIR)/eco_changes.txt || status=1; \
-	pins=$$(sha256sum < $(ECO_DIR)/final.def | cut -c1-16); \
-	  used=$$(sha256sum < $(TIMER_TOP_DIR)/final.def | cut -c1-16); \
-	  if [ "$$pins" = "$$used" ]; then echo "occ_top: final.def $$used, the pin-move revision's"; \
-	  else echo "occ_top: final.def $$used, the pin-move revision's $$pins (repaired in place)"; fi; \
-	for file in occ_bank.lef final.gds final.v; do \
-	  base=$$(sha256sum < $(SCHED_TIMER_INPUT)/../occ_bank/$$file | cut -c1-16); \
-	  used=$$(sha256sum < $(ECO_INPUT)/occ_bank/$$file | cut -c1-16); \
-	  echo "occ_bank: $$file $$base base, $$used in this revision"; [ "$$base" = "$$used" ] || status=1; \
-	done; \
+	python3 signoff/scripts/eco_count.py --level occ_top --base $(ECO_DIR)/final.def \
+	  --eco $(TIMER_TOP_DIR)/final.def --blocks $(TOP_PARTITIONS) --keep-pins || status=1; \
 	exit $$status
 
-# Equivalence of the ECO's netlist with the patched RTL, by the scheduler's
+# Equivalence of each ECO's netlist with the patched RTL, by the level's
 # own job in a build folder of its own
-SCHED_TIMER_EQUIV_BUILD ?= $(SCHED_TIMER_DIR)/equiv
+timer_equiv_build = $($(1)_TIMER_DIR)/equiv
 
-timer-equiv: $(SCHED_TIMER_DIR)/final.v $(TIMER_SRC)/.applied
-	@mkdir -p $(SCHED_TIMER_EQUIV_BUILD)/flow/occ_sched
-	@cp $< $(SCHED_TIMER_EQUIV_BUILD)/flow/occ_sched/final.v
-	@$(MAKE) --no-print-directory equiv-occ_sched BUILD=$(SCHED_TIMER_EQUIV_BUILD) EQUIV_STAGE=final \
-	  EQUIV_FILELIST_occ_sched=$(SCHED_TIMER_FILELIST)
+.PHONY: timer-equiv-occ_bank timer-equiv-occ_sched
+$(foreach level,$(TIMER_PARTITIONS),timer-equiv-$(level)): timer-equiv-%: $(TIMER_SRC)/.applied
+	@test -f $($*_TIMER_DIR)/final.v || { echo "timer-equiv-$*: FAIL, $($*_TIMER_DIR)/final.v is missing"; exit 1; }
+	@mkdir -p $(call timer_equiv_build,$*)/flow/$*
+	@cp $($*_TIMER_DIR)/final.v $(call timer_equiv_build,$*)/flow/$*/final.v
+	@$(MAKE) --no-print-directory equiv-$* BUILD=$(call timer_equiv_build,$*) EQUIV_STAGE=final \
+	  EQUIV_FILELIST_$*=$($*_TIMER_FILELIST)
+
+timer-equiv:
+	@status=0; \
+	for level in $(TIMER_PARTITIONS); do $(MAKE) --no-print-directory timer-equiv-$$level || status=1; done; \
+	exit $$status
+
+# Pin orders of both partitions, from the base's and the revision's routed DEFs
+.PHONY: timer-pin-orders
+timer-pin-orders: $(BANK_TIMER_DIR)/final.def $(SCHED_TIMER_DIR)/final.def
+	@python3 flow/pin_order.py $(TIMER_INPUT)/occ_bank/final.def -o doc/pins/occ_bank.pins.csv
+	@python3 flow/pin_order.py $(BANK_TIMER_DIR)/final.def -o doc/pins/occ_bank_timer.pins.csv \
+	  --against doc/pins/occ_bank.pins.csv
+	@python3 flow/pin_order.py $(TIMER_INPUT)/occ_sched/final.def -o doc/pins/occ_sched.pins.csv
+	@python3 flow/pin_order.py $(SCHED_TIMER_DIR)/final.def -o doc/pins/occ_sched_timer.pins.csv \
+	  --against doc/pins/occ_sched.pins.csv

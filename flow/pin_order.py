@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin order of a routed top, one line a signal port, from its DEF."""
+"""Pin order of a routed level, one line a signal port, from its DEF."""
 
 import argparse
 import csv
@@ -40,10 +40,38 @@ def read_pins(path):
     return pins, dbu
 
 
+def compare(pins, against):
+    """Old ports that left their edge or their order along it, and the new ports with their neighbours."""
+    with open(against, newline="") as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    old_edge = {row["port"]: row["edge"] for row in rows}
+    old_order = {}
+    for row in sorted(rows, key=lambda row: int(row["order"])):
+        old_order.setdefault(row["edge"], []).append(row["port"])
+    new_order = {}
+    for pin in pins:
+        new_order.setdefault(pin["edge"], []).append(pin["port"])
+    changes = sorted(f"{pin['port']} moved from the {old_edge[pin['port']]} edge to the {pin['edge']} edge"
+                     for pin in pins if pin["port"] in old_edge and old_edge[pin["port"]] != pin["edge"])
+    changes += [f"{port} is missing" for port in sorted(set(old_edge) - {pin["port"] for pin in pins})]
+    for edge, ports in new_order.items():
+        kept = [port for port in ports if port in old_edge and old_edge[port] == edge]
+        if kept != [port for port in old_order.get(edge, []) if port in kept]:
+            changes.append(f"the order of the old ports on the {edge} edge changed")
+    added = []
+    for edge, ports in new_order.items():
+        for index, port in enumerate(ports):
+            if port not in old_edge:
+                neighbours = " and ".join(ports[i] for i in (index - 1, index + 1) if 0 <= i < len(ports))
+                added.append(f"{port} on the {edge} edge between {neighbours}")
+    return changes, added
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path", help="routed DEF")
     parser.add_argument("-o", "--output", type=Path, required=True)
+    parser.add_argument("--against", type=Path, help="pin order of the base; old ports must keep edge and order")
     args = parser.parse_args()
 
     pins, dbu = read_pins(args.def_path)
@@ -60,6 +88,15 @@ def main():
                              f"{pin['along'] / dbu:.3f}", f"{pin['x']:.3f}", f"{pin['y']:.3f}"])
     counts = ", ".join(f"{edge} {order[edge]}" for edge in EDGE_ORDER if edge in order)
     print(f"pin_order: {len(pins)} ports to {args.output} ({counts})")
+    if args.against:
+        changes, added = compare(pins, args.against)
+        for line in added:
+            print(f"pin_order: new {line}")
+        for line in changes:
+            print(f"pin_order: FAIL, {line}")
+        if changes:
+            sys.exit(1)
+        print(f"pin_order: the old ports keep their edges and order of {args.against}")
 
 
 if __name__ == "__main__":
