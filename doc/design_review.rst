@@ -348,11 +348,10 @@ where each one stands and which run showed it.
        outstanding, so it has no timer; message B of sender 9 gets one
        window and then waits behind A for as long as the resends last.
      - high
-     - The revoked sender's entries stay in the table as revoked entries,
-       and while one is held only a header that raises a revoked entry's
-       received bytes lifts the sender; new messages take free positions
-       without revoked entries first (*Basella-OCC interface*, section
-       *Silence-timer revision*).
+     - Only a header that raises a message's received bytes lifts a revoked
+       sender, so resends never lift it (*Basella-OCC interface*, section
+       *Silence-timer revision*). Release 1.1 kept the sender's messages as
+       revoked entries for the same end, which rows T7 and T16 follow up.
      - bench ``resend``: B, a 90,000-byte message, is granted 43 times to
        its end while A's sender resends, and A's first raising header lifts
        it
@@ -425,13 +424,13 @@ where each one stands and which run showed it.
        revocation. At degree 1 the same happens once the other messages
        have been revoked in turn.
      - medium
-     - A sender is lifted only by a header with the raise flag: while it has
-       revoked messages held, to one of them, and otherwise to any slot
-       (*Basella-OCC interface*, section *Lifting a revocation*).
-     - bench ``revoke`` (a revoked message overwritten at degree 8 and at
-       degree 1, with resends that must lift nothing)
-     - closed: ``revoke`` passes on the patched RTL and fails with the lift
-       taken on any header
+     - A sender is lifted only by a header with the raise flag. The
+       scheduler now takes only raising arrivals at all, and release 1.1's
+       revoked entries are dropped (*Basella-OCC specification*, section
+       *Silence-timer revision*).
+     - bench ``revoke`` and ``resend`` (resends after a revocation lift
+       nothing)
+     - closed
    * - T8
      - The interface's example had sender 5 resend in every cycle while the
        other messages were granted to their ends, which one header an edge
@@ -446,11 +445,9 @@ where each one stands and which run showed it.
        complete if steps 4 and 5 of the table applied to it, revoking its
        sender at every edge or letting a resend lift it.
      - medium
-     - Steps 4 and 5 apply only to outstanding messages (*Basella-OCC
-       specification*, section *Outstanding table*).
-     - bench ``revoke`` (a revoked message held for three timeouts, and
-       brought to its granted bytes by another sender)
-     - closed: ``revoke`` fails when a revoked entry can complete or expire
+     - No longer applies: revoked messages leave the table, as in the base.
+     - bench ``revoke``
+     - closed
    * - T10
      - Header 1096 to outstanding A raises its bytes and A's slot is
        reopened at 1097. The bank suppresses the header's memory write, so
@@ -510,3 +507,16 @@ where each one stands and which run showed it.
      - ``make timer-src`` and every run on the copy
      - closed
 
+   * - T16
+     - Degree 1. Sender 5's message A is revoked while sender 5 resends its
+       bytes, and sender 5 then raises its other message C. The raising
+       header lifts sender 5, A is a candidate again with no headroom and
+       no timer, and at degree 1 it holds the grants back until sender 5
+       raises A.
+     - low
+     - None in this revision. Release 1.1 held A as a revoked entry so that
+       only a header raising A could lift the sender, but that form cost
+       1,283 register ends of new scheduler logic against the 2% ECO rule.
+       The base has the same hold-back after any lift.
+     - bench ``revoke`` (lift by a raising header to another message)
+     - open, listed

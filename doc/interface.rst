@@ -339,8 +339,7 @@ Requests that meet
    * - two or more outstanding messages due at one edge
      - One sender is revoked per edge, the one whose message has the lowest
        table position. A message enters the table at the lowest free
-       position at its pick (in the silence-timer revision, a free position
-       that holds no revoked message first). The others keep their timers
+       position at its pick. The others keep their timers
        at ``TIMEOUT`` and are revoked at the following edges, one an edge,
        unless a header or a close that saves them reaches the table first.
    * - credit return in the cycle of a grant
@@ -614,46 +613,33 @@ later edge unless a raising header or a close reaches it first.
 Lifting a revocation
 ~~~~~~~~~~~~~~~~~~~~
 
-The messages that a sender had outstanding when it was revoked stay in the
-table as its *revoked messages*. They are not outstanding and do not count
-toward the degree. While the table holds a revoked message of a sender,
-only a header that raises the received bytes of one of them lifts the
-sender's revocation. Every other header from the sender is applied as usual
-but lifts nothing, so a sender that goes on resending stays revoked and the
-grants go to the other senders' messages.
-
-A revoked message leaves the table when its sender is lifted, when its slot
-is closed, or when a new message needs its position. A new message takes
-the lowest free position that holds no revoked message, and the lowest
-position that holds one only if there is no such position. Once the table
-holds no revoked message of a revoked sender, its next header that raises
-the received bytes of any of its messages lifts it. Unlike the base, a
-header that raises nothing never lifts a sender in this revision, so a
-resending sender stays revoked even when a new message has taken the
-position of its last revoked message. A header is judged for the lift against the revoked
-messages as they stood before the pick of its own edge, so a new message
-that takes a revoked message's position at that edge does not change the
-lift at that edge. A message picked at the edge at which its sender is
-revoked becomes a revoked message with the sender's others.
+A revocation takes the sender's messages out of the outstanding table and
+out of the grants, as in the base. In this revision only a header that
+raises the received bytes of one of the sender's messages lifts it. Every
+other header from the sender is applied as usual but lifts nothing, so a
+sender that goes on resending stays revoked and the grants go to the other
+senders' messages. Its first raising header, accepted at edge *h*, lifts
+it at edge *h* + 5, as any header does in the base.
 
 The sender field of the header decides which sender it can lift, as in the
-base, and it lifts only by raising a revoked message of that sender. The
-timer and the received bytes of a message, outstanding or revoked, follow
-every header to its slot, whatever its sender field. So when another
-sender's header raises a revoked message's bytes, the owner must go above
-those bytes to be lifted by it. A revoked message whose received bytes have
-reached its length can no longer be raised, so it lifts nothing, and its
-sender stays revoked until the message leaves the table.
+base. The timer and the received bytes of a message follow every header to
+its slot, whatever its sender field. So when another sender's header raises
+a message's bytes, the owner must go above those bytes to be lifted by a
+header to it. A message whose received bytes have reached its length can no
+longer be raised. A header to a message that needs no grant never counts as
+raising, so it never lifts a sender in this revision.
 
 A host word and a header accepted at one edge reach the table together, and
-the host word counts first, as everywhere in the block. So a header to an
-open slot accepted with the close, or the reopen, of its sender's last
-revoked message lifts the sender if it raises the received bytes of its own
-message, and a header to a slot that is reopened at its own edge belongs to
-the new message and is judged against its 0 bytes, never against the
-revoked one. A header to the slot that is closed at its own edge is dropped
-and lifts nothing. A header to a message that needs no grant never counts
-as raising, so it never lifts a sender in this revision.
+the host word counts first, as everywhere in the block. A header to a slot
+that is reopened at its own edge belongs to the new message and is judged
+against its 0 bytes. A header to the slot that is closed at its own edge is
+dropped and lifts nothing.
+
+A lifted sender's messages are candidates again. A message that was
+granted bytes it has not yet received has no headroom, and it is not
+outstanding, so it has no timer. At degree 1 it can then hold the grants
+back, as in the base, if its sender was lifted by raising another message
+while this one still waits for resent bytes (review row T16).
 
 Example, at degree 1 with ``TIMEOUT`` of 100: message A of sender 5 is
 outstanding and header 1000 raised its received bytes. From header 1001 on,

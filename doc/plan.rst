@@ -483,31 +483,16 @@ whose end reaches the granted bytes. At each edge it applies, in order:
    edge *E*.
 
 In the silence-timer revision (*Basella-OCC interface*, section
-*Silence-timer revision*) the table differs in four ways. It still holds no
-received bytes, because each arrival event carries the bank's raise flag
-(see `Silence-timer revision`_).
-
-- Step 2 restarts the timer only on an arrival whose raise flag is set. Step
-  5 treats a message that met only arrivals without the flag like one that
-  met none, and a due message is saved at its last edge only by a close or
-  by an arrival with the flag.
-- A revocation leaves the sender's entries in place as revoked entries, which
-  are not outstanding. Steps 4 and 5 apply only to outstanding entries, so a
-  revoked entry neither completes, times out nor counts toward the degree.
-  The lift in step 2 needs an arrival from the sender with the raise flag:
-  while any of its revoked entries is held, to the slot of one of them, and
-  otherwise to any slot. So a sender that goes on resending stays revoked
-  even after a new message has taken the position of its last revoked
-  entry. A lift clears all the sender's revoked entries, and a close clears
-  its own. For the lift only, a close at the same edge is taken before the
-  arrival, as the bank applies the host word first, and the pick of the same
-  edge is taken after it, so that the lift does not wait for the pick. An
-  entry that the pick enters at the revoking edge becomes a revoked entry.
-- Step 1 puts a new message at the lowest free position without a revoked
-  entry, and overwrites the lowest revoked entry only when every free
-  position holds one.
-- The slots' candidacy follows the table's lift at the same edge, as in the
-  base.
+*Silence-timer revision*) the scheduler takes an arrival event only if its
+raise flag is set (see `Silence-timer revision`_). Each bank's
+``arr_valid`` is ANDed with its ``arr_raise`` at the scheduler's inputs, and
+everything behind them is the base's. So step 2 restarts the timer and
+lifts a revoked sender only on a raising arrival, and a due message is
+saved at its last edge only by a close or a raising arrival. Step 4 and the
+pick's own completion test see only raising arrivals too, with the same
+result, because an arrival that raises nothing ends at or below the
+message's received bytes, and those are below the granted bytes of an
+outstanding message and below the limit of a slot with headroom.
 
 The base and the pin-move revision restart the timer at every arrival, and
 their table holds no received bytes, since completion needs only the end of
@@ -752,12 +737,21 @@ scheduler sees that host word's close event one or two edges after the
 arrival, as in the base, and a raising header keeps the same effect on the
 timer as it has in the interface's edge rule.
 
-Two registers are added in each bank, eight in the scheduler and none in
-the top. The top's RTL only joins each bank's ``arr_raise`` to the
-scheduler's ``bank<k>_arr_raise``. The scheduler marks its revoked entries
-(``u_table.entry_held``, one bit an entry) and takes the flag of the bank
-whose arrival meets an entry. After synthesis it has 28,945 cells against
-28,658 in release 1.0.
+Two registers are added in each bank and none in the scheduler or the
+top. The top's RTL only joins each bank's ``arr_raise`` to the scheduler's
+``bank<k>_arr_raise``. The scheduler ANDs each bank's arrival valid with
+its flag where the four arrival events are merged, so its table, slots and
+pick are the base's.
+
+Release 1.1 kept a revoked sender's messages in the table as revoked
+entries, so that only a header raising one of them could lift the sender
+(review row T1), with rules for the positions of new messages. With the
+flag, the lift itself needs a raising header, so a resend never lifts a
+sender and the revoked entries are not needed for that case. They would
+also change the logic of 1,283 of the scheduler's register ends (its
+revoked set, timers and table positions, as the cone stage counted them on
+the patch of commit ``143bc61``), which no ECO within 714 cells was found
+for. What they still covered is listed as review row T16.
 
 .. list-table::
    :header-rows: 1
@@ -767,9 +761,8 @@ whose arrival meets an entry. After synthesis it has 28,945 cells against
    * - ``10-rtl-bank.patch``
      - the bank's raise flag and port, and the top's four nets
    * - ``15-rtl-sched.patch``
-     - the scheduler's timer and lift on the flag, revoked entries, the
-       choice of position for a new message, and the slots' candidacy
-       following the table's lift
+     - the scheduler's four flag inputs, each ANDed with its bank's arrival
+       valid before the arrival events are merged
    * - ``20-model.patch``, ``30-tb.patch``, ``40-vectors.patch``
      - the reference model, the bench's own checks and the vectors, with the
        run ``resend`` and the lift scenarios of ``revoke``
