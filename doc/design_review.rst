@@ -513,10 +513,35 @@ where each one stands and which run showed it.
        header lifts sender 5, A is a candidate again with no headroom and
        no timer, and at degree 1 it holds the grants back until sender 5
        raises A.
-     - low
+     - medium
      - None in this revision. Release 1.1 held A as a revoked entry so that
-       only a header raising A could lift the sender, but that form cost
-       1,283 register ends of new scheduler logic against the 2% ECO rule.
-       The base has the same hold-back after any lift.
+       only a header raising A could lift the sender, but that form changes
+       1,283 register ends of the scheduler, and three attempts at an ECO
+       of it stayed far above the 2% rule (cone copy with net patch points,
+       simulated net substitution, load-pin patch points: 1,900 to 4,500
+       gates copied). Ranking only slots with headroom, or entering such a
+       message into the table with a timer, would each change the
+       scheduler's ranking or table logic at a similar scale. The base has
+       the same hold-back after any lift.
      - bench ``revoke`` (lift by a raising header to another message)
-     - open, listed
+     - open, listed: W1 stays open for this case in the silence-timer
+       revision
+   * - T17
+     - A header with sender field 5 raises sender 7's message. The
+       interface said both that only raising one of the sender's own
+       messages lifts it and that the sender field decides whom a header
+       lifts.
+     - medium
+     - The sender field decides, whoever's message the header raises, as
+       the RTL does. An exact rule would need a second, lift-only flag from
+       the banks.
+     - bench ``revoke`` (sender groups: headers from another sender field)
+     - closed in the specification
+   * - T18
+     - A raising header from a sender reaches the table at the edge that
+       revokes the sender. The interface did not say whether it lifts.
+     - low
+     - A row in *Requests that meet*: the revocation stands, and a raising
+       header accepted one edge later lifts.
+     - none
+     - closed in the specification, not covered by a directed test

@@ -336,6 +336,11 @@ Requests that meet
    * - revocation while a grant to that sender is in the pipeline
      - A grant already picked is sent. No grant is picked after the edge at
        which the revocation is made.
+   * - in the silence-timer revision, a raising header from a sender that
+       is revoked by the edge at which the header reaches the table
+     - The revocation at that edge stands and the header lifts nothing. A
+       raising header accepted one edge later lifts the sender five edges
+       after it.
    * - two or more outstanding messages due at one edge
      - One sender is revoked per edge, the one whose message has the lowest
        table position. A message enters the table at the lowest free
@@ -615,17 +620,18 @@ Lifting a revocation
 
 A revocation takes the sender's messages out of the outstanding table and
 out of the grants, as in the base. In this revision only a header that
-raises the received bytes of one of the sender's messages lifts it. Every
-other header from the sender is applied as usual but lifts nothing, so a
+raises the received bytes of the message in its slot lifts the sender in
+its sender field. Every other header from the sender is applied as usual
+but lifts nothing, so a
 sender that goes on resending stays revoked and the grants go to the other
 senders' messages. Its first raising header, accepted at edge *h*, lifts
 it at edge *h* + 5, as any header does in the base.
 
 The sender field of the header decides which sender it can lift, as in the
-base. The timer and the received bytes of a message follow every header to
-its slot, whatever its sender field. So when another sender's header raises
-a message's bytes, the owner must go above those bytes to be lifted by a
-header to it. A message whose received bytes have reached its length can no
+base, whoever's message it raises. The timer and the received bytes of a
+message follow every header to its slot, whatever its sender field. So when
+another sender's header raises a message's bytes, the owner must go above
+those bytes to be lifted by a header to it. A message whose received bytes have reached its length can no
 longer be raised. A header to a message that needs no grant never counts as
 raising, so it never lifts a sender in this revision.
 
