@@ -509,8 +509,9 @@ such a sender S at an edge *t* where the true bit is 0. That is either an
 edge before S is revoked again or the edge that revokes it. The extra lift
 reaches three places, and none of them changes:
 
-- The table's lift branch clears ``entry_held`` of invalid entries of S.
-  Those are set only by a revocation of S, or by a pick at the edge that
+- The table's lift branch, in the release 1.1 form of the scheduler that
+  the draw ran on, clears ``entry_held`` of invalid entries of S. Those are
+  set only by a revocation of S, or by a pick at the edge that
   revokes S, and every lift clears them, so there are none before the next
   revocation. At the revoking edge itself the revoked entries take the
   insert or valid branch, which the lift branch does not reach.
@@ -569,7 +570,8 @@ the third compare alone passes them.
 
 The revoke run already reaches that case. In the third-due scenario the
 revocation falls to place 5, whose sender 0x1A6 has bit 6 clear. With the
-mutant the entry is not held but stays outstanding and expiring, so it is
+mutant the entry is not revoked with its sender but stays outstanding and
+expiring, so it is
 due again and revokes 0x1A6 a second time, right after the revocations of
 0x1A3 and 0x1A4 that are due with it. The sender is already revoked, so no
 grant changes, and only ``REVOKE_COUNT`` is one higher. The reset in flight
@@ -579,8 +581,8 @@ the mutant survived. The run now repeats the third-due scenario at its end
 ``REVOKE_COUNT`` shows the extra revocation.
 
 Ahead of it, four rounds give one sender all eight places. Seven of its
-messages get a raising header, the eighth is revoked, and all eight must be
-held in place. After TIMEOUT more edges one raising header must lift the
+messages get a raising header, the eighth is revoked, and all eight must
+leave the outstanding table with it. After TIMEOUT more edges one raising header must lift the
 sender for good. The senders 0x0A5 and 0x15A, and 0x033 and 0x1CC, are
 complementary pairs, and the due place is 2, 5, 7 and 0. So the compare
 against the first due entry sees every sender bit at every place as both 0
@@ -622,8 +624,9 @@ survivor 12 holds for it unchanged, because nothing in it depends on the
 sender's group. The set ``revoked`` is read only in ``lift_now`` (line 252), and
 since only the clear is removed, the mutant's set always contains the true
 set. So the mutant can only add a lift of a sender S that was revoked since
-reset, at an edge where the true bit is 0. A lift reaches the table's
-revoked entries, the slots and the four banks, and no pin or register. In the banks,
+reset, at an edge where the true bit is 0. A lift reaches the slots, the
+four banks and, in the release 1.1 table, its revoked entries, and no pin
+or register. In the banks,
 ``sender_revoked`` and ``revoked_now`` mask a stored revoked state with the
 lift and then OR in the revoke of the same edge, and ``revoked_set_next``
 applies the lift before the revoke. The banks see the table's revokes and

@@ -1,6 +1,6 @@
 diff -Naur a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk	2026-12-26 12:02:14.354816944 +0000
-+++ b/tb/bench.mk	2026-12-26 12:02:14.530930942 +0000
+--- a/tb/bench.mk	2026-12-26 14:04:32.117525242 +0000
++++ b/tb/bench.mk	2026-12-26 14:04:32.163344606 +0000
 @@ -8,6 +8,9 @@
  BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
  BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
@@ -21,8 +21,8 @@ diff -Naur a/tb/bench.mk b/tb/bench.mk
  
  # A run passes when it exits cleanly, prints no failure and ends on BENCH PASS.
 diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
---- a/tb/occ_tb.sv	2026-12-26 12:02:14.354918123 +0000
-+++ b/tb/occ_tb.sv	2026-12-26 12:02:14.530715278 +0000
+--- a/tb/occ_tb.sv	2026-12-26 14:04:32.117595554 +0000
++++ b/tb/occ_tb.sv	2026-12-26 14:05:26.576747607 +0000
 @@ -26,6 +26,7 @@
    localparam int NEW_GRANT_EDGES = 4;
    localparam int OLD_GRANT_EDGES = 11;
@@ -91,17 +91,10 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // messages that may be in the outstanding table
    int track_id [TRACK_MAX];
-@@ -173,11 +208,47 @@
+@@ -173,11 +208,40 @@
    bit revoked_certain [SENDERS];
    int last_possible_revoke [SENDERS];
  
-+  // Revoked messages that surely stay in the table, known only from revocations timed by the rule. While
-+  // a sender has one, only a header that raises the bytes of one of them lifts it.
-+  bit m_revoked [MESSAGES];
-+  int revoked_id [TRACK_MAX];
-+  int revoked_n = 0;
-+  int revoked_held [SENDERS];
-+
 +  // revocations timed by the rule, in runs that hand each place over
 +  int handover_pick = -1;
 +  int handover_sender = -1;
@@ -139,15 +132,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    int ev_close_msg [16];
  
    // grant of this edge, for the table
-@@ -325,11 +396,17 @@
-     for (int s = 0; s < SENDERS; s++) begin
-       revoked_certain[s] = 1'b0;
-       last_possible_revoke[s] = -NEVER;
-+      revoked_held[s] = 0;
-     end
-+    for (int k = 0; k < revoked_n; k++) m_revoked[revoked_id[k]] = 1'b0;
-+    revoked_n = 0;
-     for (int k = 0; k < 16; k++) begin
+@@ -330,6 +394,9 @@
        ev_hdr_valid[k] = 1'b0;
        ev_close_msg[k] = -1;
      end
@@ -157,34 +142,10 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      credits = CREDITS_AFTER_RESET;
    endtask
  
-@@ -361,6 +438,65 @@
+@@ -361,6 +428,41 @@
      end
    endtask
  
-+  task automatic revoked_remove(input int id);
-+    for (int k = 0; k < revoked_n; k++) begin
-+      if (revoked_id[k] == id) begin
-+        m_revoked[id] = 1'b0;
-+        revoked_held[m_sender[id]]--;
-+        revoked_n--;
-+        revoked_id[k] = revoked_id[revoked_n];
-+        return;
-+      end
-+    end
-+  endtask
-+
-+  task automatic lift(input int sender);
-+    revoked_certain[sender] = 1'b0;
-+    for (int k = revoked_n - 1; k >= 0; k--) begin
-+      if (m_sender[revoked_id[k]] == sender) revoked_remove(revoked_id[k]);
-+    end
-+  endtask
-+
-+  // A new message may take the position of a revoked one when no other is free.
-+  task automatic revoked_unsure();
-+    while (revoked_n > 0) revoked_remove(revoked_id[revoked_n - 1]);
-+  endtask
-+
 +  // progress of the message granted at the handover
 +  function automatic bit progress_active();
 +    int slot;
@@ -223,7 +184,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // Reading of one grant against one message; empty when it obeys every rule.
    function automatic string grant_rule_error(input int id, input int sender, input int offset);
      int floor_bytes;
-@@ -464,6 +600,7 @@
+@@ -464,6 +566,7 @@
  
      if (exact_error == "") begin
        pick_cert = exact;
@@ -231,7 +192,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        m_grant_cert[exact] = offset;
        m_grant_any[exact] = max_int(m_grant_any[exact], offset);
        if (slot_open[slot] && message_id(slot, slot_gen[slot]) == exact) latency_pop(slot, exact, i, offset);
-@@ -483,6 +620,66 @@
+@@ -483,6 +586,62 @@
      end
    endtask
  
@@ -284,10 +245,6 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
 +        return;
 +      end
 +      track_remove_at(k);
-+      m_revoked[id] = 1'b1;
-+      revoked_id[revoked_n] = id;
-+      revoked_n++;
-+      revoked_held[sender]++;
 +    end
 +    handover_pick = x + 1;
 +    handover_sender = sender;
@@ -298,18 +255,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // The outstanding table as the scheduler sees it at edge x = i - 2, where the grant sampled at i was picked.
    // A message is held while it is surely in the table, unless its sender was revoked since. A sender is
    // surely revoked once a held message has been silent for the longest TIMEOUT plus one revocation per edge
-@@ -501,8 +698,10 @@
-     int revoke_list [TRACK_MAX];
-     int revoke_n;
-     int outstanding;
-+    bit revoked_overwrite;
- 
-     x = i - 2;
-+    revoked_overwrite = 1'b0;
-     if (x < 0) return;
-     ring = x % 16;
- 
-@@ -526,6 +725,18 @@
+@@ -526,6 +685,18 @@
          fail($sformatf("cycle %0d: grant to revoked sender %0d (grant_data %h)", i, pick_sender, s_grant_data));
        end
      end
@@ -328,11 +274,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      returned = (i >= 4) ? int'(hist_credit[(i - 4) % 16]) : 0;
      after_first = min_int(CREDITS_MAX, credits + returned) - int'(pick_valid);
      after_second = min_int(CREDITS_MAX, credits - int'(pick_valid) + returned);
-@@ -536,9 +747,11 @@
-       id = pick_cert;
-       sender = m_sender[id];
-       if (!m_possible[id]) begin
-+        if (track_n + revoked_n >= 8) revoked_overwrite = 1'b1;
+@@ -539,6 +710,7 @@
          track_add(id);
          m_quiet_lo[id] = x;
          m_quiet_hi[id] = x;
@@ -340,31 +282,29 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        end else if (!(m_held[id] && last_possible_revoke[sender] < m_held_since[id])) begin
          m_quiet_hi[id] = x;
        end
-@@ -549,9 +762,11 @@
+@@ -549,9 +721,10 @@
        for (int k = 0; k < pick_any_n; k++) begin
          id = pick_any[k];
          if (!m_possible[id]) begin
-+          if (track_n + revoked_n >= 8) revoked_overwrite = 1'b1;
-           track_add(id);
+-          track_add(id);
++            track_add(id);
            m_quiet_lo[id] = x;
            m_quiet_hi[id] = x;
 +          m_raised[id] = -1;
          end
        end
      end
-@@ -559,26 +774,65 @@
+@@ -559,18 +732,40 @@
      // step 2: arrivals and lifts
      if (ev_hdr_valid[ring]) begin
        sender = ev_hdr_sender[ring];
 -      revoked_certain[sender] = 1'b0;
 -      for (int k = 0; k < track_n; k++) begin
+-        id = track_id[k];
+-        if (m_sender[id] == sender && m_held[id] && last_possible_revoke[sender] >= m_held_since[id]) m_held[id] = 1'b0;
 +
-+      // A close or reopen of this edge counts first, so a raising header taken with the close of its
-+      // sender's last revoked message lifts it, and a header to a reopened slot belongs to the new message.
-+      // Only a header with the raise flag lifts, and only its own sender field. Where the flag is not known,
-+      // the sender is taken as maybe lifted.
-+      id = ev_close_msg[ring];
-+      if (id >= 0 && m_revoked[id]) revoked_remove(id);
++      // Only a header with the raise flag reaches the table, so only it lifts its sender field's sender.
++      // Where the flag is not known, the sender is taken as maybe lifted.
 +      id = ev_hdr_msg[ring];
 +      if (id < 0) begin
 +        // a dropped header sends no arrival
@@ -373,19 +313,15 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
 +          $display("- sender %0d stays revoked at edge %0d through its header at edge %0d, which raises nothing",
 +                   sender, x, x - 5);
 +        end
-+      end else if (m_revoked[id] && m_sender[id] == sender) begin
-+        if (test_flags[2]) $display("- sender %0d lifted at edge %0d by its raising header at edge %0d", sender, x, x - 5);
-+        lift(sender);
-+      end else if (revoked_held[sender] == 0) begin
++      end else begin
 +        if (test_flags[2] && revoked_certain[sender]) begin
-+          $display("- sender %0d lifted at edge %0d by its raising header at edge %0d, with no revoked message held",
-+                   sender, x, x - 5);
++          $display("- sender %0d lifted at edge %0d by its raising header at edge %0d", sender, x, x - 5);
 +        end
-+        lift(sender);
-+      end
-+      for (int k = 0; k < track_n && ev_hdr_msg[ring] >= 0; k++) begin
-         id = track_id[k];
-         if (m_sender[id] == sender && m_held[id] && last_possible_revoke[sender] >= m_held_since[id]) m_held[id] = 1'b0;
++        revoked_certain[sender] = 1'b0;
++        for (int k = 0; k < track_n; k++) begin
++          id = track_id[k];
++          if (m_sender[id] == sender && m_held[id] && last_possible_revoke[sender] >= m_held_since[id]) m_held[id] = 1'b0;
++        end
        end
 +      // Only an arrival with the raise flag restarts the timer. Where the flag is not known, the timer may
 +      // have restarted or not.
@@ -405,17 +341,8 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        end
      end
      ev_hdr_valid[ring] = 1'b0;
- 
-+    // The pick may have taken a revoked message's position, but the header above was judged against the
-+    // revoked messages as they stood before it. After it no revoked message is known to be held.
-+    if (revoked_overwrite) revoked_unsure();
-+
-     // step 3: closes
--    if (ev_close_msg[ring] >= 0) track_remove(ev_close_msg[ring]);
-+    if (ev_close_msg[ring] >= 0) begin
-+      track_remove(ev_close_msg[ring]);
-+      if (m_revoked[ev_close_msg[ring]]) revoked_remove(ev_close_msg[ring]);
-+    end
+@@ -579,6 +774,8 @@
+     if (ev_close_msg[ring] >= 0) track_remove(ev_close_msg[ring]);
      ev_close_msg[ring] = -1;
  
 +    progress_check(i);
@@ -423,7 +350,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      // step 4: completion
      for (int k = track_n - 1; k >= 0; k--) begin
        id = track_id[k];
-@@ -590,6 +844,7 @@
+@@ -590,6 +787,7 @@
      timeout_low = timeout_low_nonzero();
      timeout_high = cfg_high(2);
      timeout_sure = !timeout_may_be_off() && timeout_low >= REVOKE_SLACK;
@@ -431,15 +358,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      revoke_n = 0;
      for (int k = 0; k < track_n; k++) begin
        id = track_id[k];
-@@ -637,6 +892,7 @@
-       slot_gen[slot]++;
-       id = message_id(slot, slot_gen[slot]);
-       if (m_possible[id]) track_remove(id);
-+      if (m_revoked[id]) revoked_remove(id);
-       slot_open[slot] = 1'b1;
-       m_valid[id] = 1'b1;
-       m_sender[id] = int'(word[19:11]);
-@@ -648,6 +904,9 @@
+@@ -648,6 +846,9 @@
        m_grant_cert[id] = 0;
        m_grant_any[id] = 0;
        m_table_received[id] = 0;
@@ -449,7 +368,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        lat_n[slot] = 0;
      end
    endtask
-@@ -659,6 +918,7 @@
+@@ -659,6 +860,7 @@
      int ring;
      logic [24:0] sum;
      int end_bytes;
@@ -457,7 +376,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      slot = int'(word[9:0]);
      sum = {1'b0, word[42:19]} + {11'b0, word[56:43]};
      end_bytes = sum[24] ? 32'hFF_FFFF : int'(sum[23:0]);
-@@ -667,16 +927,77 @@
+@@ -667,13 +869,74 @@
      ev_hdr_sender[ring] = int'(word[18:10]);
      ev_hdr_end[ring] = end_bytes;
      ev_hdr_msg[ring] = -1;
@@ -495,10 +414,10 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
 +            progress_n++;
 +          end
 +        end
-       end
-     end
-   endtask
- 
++      end
++    end
++  endtask
++
 +  // Arrival events of the four banks sampled at edge i, against the headers taken five edges before. Near
 +  // a clk reset, events in flight may be cleared, so none is judged there.
 +  task automatic arrival_check(input int i);
@@ -526,16 +445,13 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
 +        end
 +        arr_checked++;
 +        if (arr_exp_raise[k][ring]) arr_raised++;
-+      end
+       end
 +      arr_exp_valid[k][ring] = 1'b0;
 +      arr_exp_drop[k][ring] = 1'b0;
-+    end
-+  endtask
-+
-   // Everything judged at clk edge i; the outputs were sampled just before it.
-   task automatic edge_step(input int i, input logic [159:0] vector, input bit compare, input logic [79:0] expected);
-     bit zone;
-@@ -744,6 +1065,8 @@
+     end
+   endtask
+ 
+@@ -744,6 +1007,8 @@
        fail($sformatf("cycle %0d: field grant_valid expected known, seen %b", i, s_grant_valid));
      end
  
@@ -544,15 +460,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      // grant rules
      pick_valid = 1'b0;
      pick_cert = -1;
-@@ -813,6 +1136,7 @@
-     for (int s = 0; s < SLOTS; s++) slot_gen[s] = 0;
-     for (int id = 0; id < MESSAGES; id++) begin
-       m_possible[id] = 1'b0;
-+      m_revoked[id] = 1'b0;
-       m_held[id] = 1'b0;
-     end
-     clear_messages();
-@@ -845,6 +1169,9 @@
+@@ -845,6 +1110,9 @@
      $readmemh({cases_dir, "/", test_name, ".in.hex"}, in_mem, 0, edge_count - 1);
      $readmemh({cases_dir, "/", test_name, ".exp.hex"}, exp_mem, 0, edge_count - 1);
      if (access_count > 0) $readmemh({cases_dir, "/", test_name, ".reg.hex"}, reg_mem, 0, access_count - 1);
@@ -562,7 +470,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      $display("test %s: %0d edges, %0d register accesses, period %0.3f ns", test_name, edge_count, access_count, period_ns);
      loaded = 1'b1;
  
-@@ -856,6 +1183,10 @@
+@@ -856,6 +1124,10 @@
        s_grant_data = grant_data;
        s_hdr_ready = hdr_ready;
        s_hqm_ready = hqm_ready;
@@ -573,7 +481,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
        // after the vectors: idle pins, resets as they were, until the register accesses end
        if (edge_index < edge_count) begin
-@@ -895,6 +1226,18 @@
+@@ -895,6 +1167,18 @@
        if (latency_count == 0) fail("no grant measured for the latency figure");
        $display("FIGURE grant_latency_cycles %0d", latency_max);
      end
