@@ -939,6 +939,8 @@ def main():
     parser.add_argument("--leaf-limit", type=int, default=40, help="most clock pins on a leaf with new flops")
     parser.add_argument("--pins-beside", action="store_true", help="new pins between their neighbours in the port list")
     parser.add_argument("--pins-facing", help="routed DEF of the bank, whose pins the scheduler's new pins face")
+    parser.add_argument("--gate", action="append",
+                        help="PORT:OTHER:CELL, the loads of PORT move behind CELL, which also reads OTHER")
     parser.add_argument("--tcl", type=Path)
     parser.add_argument("--report", type=Path)
     parser.add_argument("--scan-tables", help="routed DEF whose scan chains and flops go to the two tables")
@@ -1147,6 +1149,41 @@ def run(args, forced, banned):
         if len(loads) == 1 and loads[0][0] != "PIN" and BUFFER.match(routed.cells[loads[0][0]]["master"]):
             return routed.pin_net.get((loads[0][0], "Y"), net)
         return net
+
+    # Gates that the change names: every load of a port moves behind a new
+    # two-input cell that also reads another port. The ends are then judged
+    # again on the edited design, so only what the gates leave wrong is
+    # copied.
+    for number, spec in enumerate(args.gate or [], 1):
+        port, other, master = spec.split(":")
+        if port not in routed.pins or other not in directions:
+            sys.exit(f"eco_cones: gate {spec} names a port that is missing")
+        source = port_net(port)
+        loads = [(inst, pin) for inst, pin in routed.loads(source) if inst != "PIN"]
+        cell = f"timer_gate_{number}"
+        editor.create_cell(cell, master)
+        gated = editor.create_net("gated")
+        for inst, pin in loads:
+            editor.connect(inst, pin, gated)
+        editor.connect(cell, "A", source)
+        editor.connect(cell, "B", port_net(other))
+        editor.connect(cell, "Y", gated)
+    if args.gate:
+        base_value = simulate_routed(routed, macros, functions, stimulus)
+        changed = sorted(key for key, net in new_ends.items()
+                         if key in forced or key not in base_ends or reads_new.get(net)
+                         or base_value[base_ends[key]] != new_value[net])
+        reuse = defaultdict(list)
+        for net, value in base_value.items():
+            if value in (0, stimulus.mask) or net in routed.clock_nets:
+                continue
+            driver = routed.driver(net)
+            if driver is None:
+                continue
+            master = routed.cells[driver[0]]["master"]
+            if not FLOP.match(master) and master not in macros and not TIE.match(master):
+                reuse[value].append(net)
+        print(f"eco_cones: {len(args.gate)} gates leave {len(changed)} ends changed")
 
     # New flops first, so that their outputs exist for every cone
     new_flop_names = {}

@@ -30,6 +30,10 @@ TIMER_DENSITY ?= 0.6
 # across the channel, so the scheduler follows the bank's ECO.
 occ_bank_TIMER_PINS = --pins-beside
 occ_sched_TIMER_PINS = --pins-facing $(BANK_TIMER_DIR)/final.def
+# The scheduler takes an arrival only with its bank's raise flag, so each
+# bank's arr_valid passes one AND with the new pin ahead of all its loads,
+# and nothing behind it changes.
+occ_sched_TIMER_GATES = $(foreach bank,0 1 2 3,--gate bank$(bank)_arr_valid:bank$(bank)_arr_raise:AND2x2_ASAP7_75t_SL)
 occ_sched_TIMER_AFTER = $(BANK_TIMER_DIR)/final.def flow/floorplan.py flow/settings/occ_top.toml \
   flow/settings/occ_sched.toml
 
@@ -39,7 +43,7 @@ TIMER_FILES = final.odb final.def final.v final.gds synth.v $(1).lef $(1)_slow.l
 # Settings kept in make variables, rewritten only when they change
 timer_vars = $($(1)_TIMER_DIR)/timer_settings.txt
 $(foreach level,$(TIMER_PARTITIONS),$(shell mkdir -p $($(level)_TIMER_DIR); \
-  vars='$(TIMER_BASE) | $($(level)_TIMER_FILELIST) | $(TIMER_LEAF_LIMIT) $(TIMER_DENSITY) | $($(level)_TIMER_PINS) | $(SYNTH_DONT_USE) | $(FLOW_DONT_USE) | $(call level_libs,$(level)) | $(call corner_libs,FF) | $(call corner_libs,TT) | $(call level_lefs,$(level)) | $(TIMER_HOOK)'; \
+  vars='$(TIMER_BASE) | $($(level)_TIMER_FILELIST) | $(TIMER_LEAF_LIMIT) $(TIMER_DENSITY) | $($(level)_TIMER_PINS) $($(level)_TIMER_GATES) | $(SYNTH_DONT_USE) | $(FLOW_DONT_USE) | $(call level_libs,$(level)) | $(call corner_libs,FF) | $(call corner_libs,TT) | $(call level_lefs,$(level)) | $(TIMER_HOOK)'; \
   [ "$$(cat $(call timer_vars,$(level)) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(call timer_vars,$(level))))
 
 # $(1) level, $(2) stage script, $(3) input database, $(4) output, $(5) corners, $(6) log
@@ -72,7 +76,7 @@ $(2)/eco_edits.tcl: $(2)/synth.v $$(TIMER_INPUT)/$(1)/final.def flow/eco_cones.p
 	@echo "$(1)_timer: changed cones against the routed base"
 	@$$(call stage_run,python3 flow/eco_cones.py --new-synth $$< \
 	  --def $$(TIMER_INPUT)/$(1)/final.def --lef $(call level_lefs,$(1)) --lib $(call level_libs,$(1)) \
-	  --leaf-limit $(TIMER_LEAF_LIMIT) --density $(TIMER_DENSITY) $($(1)_TIMER_PINS) \
+	  --leaf-limit $(TIMER_LEAF_LIMIT) --density $(TIMER_DENSITY) $($(1)_TIMER_PINS) $($(1)_TIMER_GATES) \
 	  $(if $(wildcard $(2)/eco_force.txt),--force $(2)/eco_force.txt) \
 	  --tcl $$@ --report $(2)/eco_cones.rpt)
 
