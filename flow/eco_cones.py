@@ -1145,8 +1145,8 @@ def run(args, forced, banned):
                 input_buffers[bit] = editor.create_net("in")
                 editor.connect(cell, "Y", input_buffers[bit])
             return input_buffers[bit]
-        loads = routed.loads(net)
-        if len(loads) == 1 and loads[0][0] != "PIN" and BUFFER.match(routed.cells[loads[0][0]]["master"]):
+        loads = [(inst, pin) for inst, pin in routed.loads(net) if inst != "PIN"]
+        if len(loads) == 1 and BUFFER.match(routed.cells[loads[0][0]]["master"]):
             return routed.pin_net.get((loads[0][0], "Y"), net)
         return net
 

@@ -33,7 +33,7 @@ occ_sched_TIMER_PINS = --pins-facing $(BANK_TIMER_DIR)/final.def
 # The scheduler takes an arrival only with its bank's raise flag, so each
 # bank's arr_valid passes one AND with the new pin ahead of all its loads,
 # and nothing behind it changes.
-occ_sched_TIMER_GATES = $(foreach bank,0 1 2 3,--gate bank$(bank)_arr_valid:bank$(bank)_arr_raise:AND2x2_ASAP7_75t_SL)
+occ_sched_TIMER_GATES = $(foreach bank,0 1 2 3,--gate bank$(bank)_arr_valid:bank$(bank)_arr_raise:AND2x4_ASAP7_75t_SL)
 occ_sched_TIMER_AFTER = $(BANK_TIMER_DIR)/final.def flow/floorplan.py flow/settings/occ_top.toml \
   flow/settings/occ_sched.toml
 
