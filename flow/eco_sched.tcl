@@ -111,6 +111,10 @@ foreach pin $eco_pins {
   place_pin -pin_name $name -layer $layer -location [list $x $y]
 }
 
+# The constraints were read before the new ports existed, so they are read
+# again to give the new pins their budgets.
+read_sdc $::env(FLOW_SDC)
+
 # Every placed cell that the edits left is locked through legalization and
 # repair, so that only the new cells take sites.
 set base_cells {}
@@ -179,6 +183,19 @@ if {[worst_slack -min -scene fast] < $hold_margin || [worst_slack -min -scene sl
 detailed_placement
 unset_dont_touch [get_cells $base_names]
 global_route -end_incremental
+
+# A repair that is taken back leaves the edited nets without global routes,
+# so each one is connected again in a session of its own to be routed anew.
+global_route -start_incremental
+foreach name $eco_nets {
+  set net [find_net $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental
 estimate_parasitics -global_routing
 timing_summary $report "new cells repaired"
 foreach inst $base_cells {
@@ -224,6 +241,61 @@ set faults [wiring_faults]
 for {set call 1} {$call < 3 && ($faults > 0 || [file size $out_dir/eco_drc.rpt] > 0)} {incr call} {
   detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
   set faults [wiring_faults]
+}
+
+# Base wires over the new pins
+# A new cell can land under base wires that run straight across its pins on
+# M2 and M3. The router keeps such sound wires, gives up on the knot and
+# leaves every net of that cell without wire. Where the calls above still
+# fail, the signal nets crossing a new pin lose their wires and are routed
+# again. Held clocks are left alone.
+if {$faults > 0 || [file size $out_dir/eco_drc.rpt] > 0} {
+  set pin_boxes {}
+  foreach place $eco_places {
+    foreach iterm [[find_inst [lindex $place 0]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend pin_boxes [$iterm getBBox]
+      }
+    }
+  }
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $walker begin [$net getWire]
+    set hit 0
+    while {!$hit && [$walker next $shape]} {
+      if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2 M3}} {
+        continue
+      }
+      foreach box $pin_boxes {
+        if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] &&
+            [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend crossing $net
+    }
+  }
+  puts "eco: [llength $crossing] nets crossing new pins routed again"
+  global_route -start_incremental
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  for {set call 0} {$call < 3 && ($faults > 0 || [file size $out_dir/eco_drc.rpt] > 0)} {incr call} {
+    detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
+    set faults [wiring_faults]
+  }
 }
 foreach held $held_clocks {
   lassign $held net wire special
