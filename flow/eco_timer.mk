@@ -166,6 +166,7 @@ $(foreach level,$(TIMER_PARTITIONS),timer-equiv-$(level)): timer-equiv-%: $(TIME
 timer-equiv:
 	@status=0; \
 	for level in $(TIMER_PARTITIONS); do $(MAKE) --no-print-directory timer-equiv-$$level || status=1; done; \
+	$(MAKE) --no-print-directory timer-top-equiv || status=1; \
 	exit $$status
 
 # Pin orders of both partitions, from the base's and the revision's routed DEFs

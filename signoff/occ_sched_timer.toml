@@ -92,4 +92,8 @@ reason = "bits 63 to 43 of the grant word are reserved and always 0, and the top
 [frozen]
 start = "$base/final.def"
 keep = ["clock_tree", "placement", "outline", "pins", "pin_order"]
-reason = "the fix joins the stepping after the pin-move revision as an ECO on the scheduler that release 1.0 routed, which the pin-move revision keeps"
+# Each bank's raise flag comes in on a new pin beside that bank's arrival pins, so the pin on its
+# other side gets a new neighbour while every old pin keeps its place.
+except = ["bank0_arr_raise", "bank1_arr_raise", "bank2_arr_raise", "bank3_arr_raise",
+          "bank0_arr_end[0]", "bank1_arr_end[0]", "bank2_cls_valid", "bank3_cls_valid"]
+reason = "the fix joins the stepping after the pin-move revision as an ECO on the scheduler that release 1.0 routed, which the pin-move revision keeps; only the four flag pins and their gates are new"

@@ -284,4 +284,7 @@ sources.VSS = [
 [frozen]
 start = "$pins/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline", "pins", "pin_order"]
+# The scheduler's instance takes the four new nets on its new pins, which the logic check reports
+# as a change of that instance alone.
+except = ["u_sched"]
 reason = "the fix joins the stepping after the pin-move revision, whose routed top it keeps, with the four raise-flag nets from the banks to the scheduler routed in"
