@@ -405,3 +405,51 @@ table.
      - 5,471.6
      - 40,999
      - Silence-timer ECO of the scheduler
+   * - silence-timer bank ECO, raise flag
+     - ``occ_bank``
+     - 812be65
+     - GDS and views (flow report), 46 cells added
+     - +24.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 4,037.0
+     - 27,321
+     - Silence-timer ECO of the bank
+   * - silence-timer scheduler ECO, revoked entries kept
+     - ``occ_sched``
+     - 143bc61
+     - cone stage only: 1,283 ends changed, 1,877 to 4,478 gates to copy
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+     - Silence-timer ECO of the scheduler on the raise flag
+   * - silence-timer scheduler ECO, arrivals gated at the inputs
+     - ``occ_sched``
+     - 3d459ed
+     - GDS and views (flow report), 8 cells added
+     - +6.8
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 4,763.4
+     - 35,745
+     - Silence-timer ECO of the scheduler on the raise flag
+   * - silence-timer top, four new nets
+     - ``occ_top_timer``
+     - 3d459ed
+     - GDS (stage report), nothing to repair
+     - +90.1 (router's extraction)
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 722.8
+     - 5,079
+     - Top of the silence-timer revision on the raise flag
