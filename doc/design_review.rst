@@ -197,16 +197,18 @@ where each one stands and which run showed it.
        is never revoked (found while the reference model was brought up to
        the strict rule).
      - medium
-     - The silence-timer revision restarts the timer only on headers that
-       raise the received bytes and keeps a revoked sender's messages so that
-       its resends cannot lift it (*Basella-OCC interface*, section
-       *Silence-timer revision*; rows T1 to T6). The base and the pin-move
-       revision ship without the fix; their workload run closes stalled
-       messages after 1,500 cycles instead.
+     - The silence-timer revision restarts the timer, and lifts a revoked
+       sender, only on headers that raise the received bytes, which each
+       bank flags on its arrival event (*Basella-OCC interface*, section
+       *Silence-timer revision*; rows T1 to T18). The base and the pin-move
+       revision ship without the fix, since the next stepping leaves the
+       banks untouched; their workload run closes stalled messages after
+       1,500 cycles instead.
      - bench ``resend`` (fails on the 1.0 RTL at cycle 522), ``revoke``
      - open for the base and the pin-move revision; closed for the
        silence-timer revision by its bench runs on the patched RTL
-       (``make timer-check`` and sign-off's bench of the revision)
+       (``make timer-check`` and sign-off's bench of the revision), but for
+       a sender lifted by raising another message (row T16)
    * - W2
      - The generation is one bit, so two opens of one slot within the four
        edges of a header's pipeline bring the old generation back, and a
@@ -377,17 +379,15 @@ where each one stands and which run showed it.
        bits): about 576 flops and 1,000 gates, against 2% of the
        scheduler's instances (714).
      - high
-     - No exact form that leaves the banks untouched was found below the
-       limit; a raise flag on the banks' arrival event would be the
-       cheapest exact form, and the banks may not change in the ECO. The ECO
-       tried on the routed scheduler did not close (run record
-       *Silence-timer ECO of the scheduler*), so the revision's scheduler is
-       laid anew from the patched RTL.
+     - The banks flag a raising arrival, and the scheduler takes only
+       flagged arrivals (*Basella-OCC specification*, section
+       *Silence-timer revision*). Release 1.1 laid its scheduler anew
+       instead (run record *Silence-timer ECO of the scheduler*, superseded).
      - own ECO count (``make timer-eco-count``)
-     - open, listed in ``signoff/pending``: the ECO on the routed scheduler
-       did not close, and the revision's scheduler is laid anew from the
-       patched RTL (40,940 cells added or moved against 714, clock tree
-       rebuilt)
+     - closed: 46 cells added in each bank's master, 8 in the scheduler and
+       none at the top, the clock trees unchanged (run records
+       *Silence-timer ECO of the bank* and *Silence-timer ECO of the
+       scheduler on the raise flag*)
    * - T4
      - Header 994 raises the received bytes and reaches the table at edge
        999; the pick at edge 1000 enters the message. The table revokes at
