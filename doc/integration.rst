@@ -9,11 +9,17 @@ revisions of the same macro. The base revision ships first, and the pin-move
 revision follows with the next stepping. The pin-move revision moves the
 grant bus from the north edge to the east edge and changes two port budgets.
 The outline, the clock tree, the partitions and all other pins are the same
-in both. The silence-timer revision is the pin-move revision with the fix
-for a stalled sender that keeps resending (interface document, section
-*Silence-timer revision*). Its pins, budgets, outline and top are the
-pin-move revision's, and only its scheduler partition differs: it is laid
-anew from the fixed RTL, so its netlist, views and GDS are its own.
+in both. The silence-timer revision is the stepping after the pin-move
+revision, with the fix for a stalled sender that keeps resending
+(interface document, section *Silence-timer revision*). The pin-move
+revision ships without that fix, because the next stepping leaves the
+message banks untouched, and so does the base. The silence-timer
+revision's pins, budgets and outline are the pin-move revision's, and all
+three levels are ECOs of the pin-move revision's routed layout: each bank
+gains one output pin and two flops, the scheduler four input pins and
+eight cells, and the top four nets across the channels. Its partitions'
+netlists, views and GDS are therefore its own, and one bank master serves
+all four bank instances as before.
 
 .. image:: images/occ_top_routed.png
 
@@ -580,12 +586,10 @@ Open items
   all revisions: register reads of sender state and the refill of a pending
   message are bounded only in free cycles, and some logic is not observable
   at the pins.
-- The silence-timer revision carries the fix for W1 but is not signed off.
-  Its scheduler is laid anew, so the ECO rules of the next stepping are not
-  met (40,940 cells added or moved against 714, the scheduler's clock tree
-  rebuilt), the scheduler stands at 55.6% utilization, and sign-off's
-  frozen and levels checks of its top stay open (``signoff/pending``). Its
-  top, pins, budgets and outline are the pin-move revision's.
+- The silence-timer revision carries the fix for W1. A sender that is
+  lifted by raising another of its messages while one message still waits
+  for resent bytes can hold the grants back at degree 1, as any lifted
+  sender can in the base (review row T16).
 - The NIC's bump map is not given, and the IR drop rests on the assumed
   one above.
 - No route to the process monitor has been agreed, so the abstract gives

@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Basella-OCC is commit ``3d459ed``. It keeps release
+1.0's two revisions exactly as they were (their routed DEFs are equal to
+release 1.0's by checksum) and replaces release 1.1's silence-timer
+revision with a new form of it:
+
+- the silence-timer revision, for the stepping after the pin-move
+  revision: each bank flags on its arrival event whether the header raised
+  the message's received bytes, and the scheduler takes only flagged
+  arrivals, so a header that only resends received bytes neither restarts
+  a silence timer nor lifts a revoked sender (*Basella-OCC interface*,
+  section *Silence-timer revision*). It is an ECO of all three levels on
+  the routed databases that the pin-move revision takes.
+- The pin-move revision, the next stepping, still ships without the fix,
+  because its banks stay untouched, and W1 stays open for it and for the
+  base.
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.1's form is withdrawn from ``make signoff`` and CI. Its
+  scheduler carried the fix alone with copies of the received bytes, 608
+  registers, and had to be laid anew: it missed the ECO rules (40,940
+  cells added or moved against 714, its clock tree rebuilt) and the
+  scheduler's utilization (55.6% against 50% +/- 2). Commit ``f502bfe``
+  still builds it, its run records stay, marked as superseded, and its
+  rows have left ``signoff/pending``.
+- The specification gives the bank's new output ``arr_raise``, formed at
+  stage 2 from the compare that keeps the received bytes, registered at
+  stage 3 and sent with the arrival event at the apply edge, and the
+  scheduler's new inputs ``bank<k>_arr_raise``. Two reviews worked cases
+  through it before the patches were written, rows T7 to T18.
+- The lift needs a raising header, so release 1.1's revoked entries and
+  table-position rule are dropped: they would have changed 1,283 register
+  ends of the scheduler, which three ECO methods left far over 2%. What
+  they also covered stays listed as row T16: a sender that is lifted by
+  raising another message while one of its messages waits for resent bytes
+  can hold the grants back at degree 1, as in the base.
+- The patches in ``eco/timer/`` change the bank (two registers and a port),
+  the top (four nets) and the scheduler (four ANDs at its inputs), and the
+  model, the bench and the vectors. The bench checks every bank's flag at
+  every arrival in the project's own runs, and sign-off's bench sees the
+  pins alone.
+- The layout is an ECO at every level: 46 cells added in the bank's master,
+  8 in the scheduler and none at the top, nothing moved, the clock trees
+  unchanged, the new flops on existing leaves and in chain 0 of each bank.
+  The cone stage takes named gates, and the router stage holds the clock
+  wires, routes base wires over new pins again and reads the constraints
+  once the new pins exist. The top is read back from DEF on the new LEFs
+  and routes the four nets with nothing to repair.
+- Each level of the revision has its own sign-off configuration with a
+  frozen table against the pin-move revision's databases, and the change
+  count covers the bank too.
+
 Release 1.1
 -----------
 

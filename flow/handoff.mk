@@ -152,7 +152,7 @@ $(addprefix handoff-check-,$(HANDOFF_REVISIONS)): handoff-check-%:
 # Pictures of the routed levels, the top with its partitions' contents
 PICTURE_DIR ?= doc/images
 PICTURE_LOGS ?= $(BUILD)/pictures
-PICTURE_LEVELS := occ_bank occ_sched occ_top occ_sched_timer
+PICTURE_LEVELS := occ_bank occ_sched occ_top occ_bank_timer occ_sched_timer occ_top_timer
 
 .PHONY: pictures
 pictures:
