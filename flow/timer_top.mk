@@ -71,8 +71,23 @@ $(TIMER_TOP_DIR)/final.gds: $(TIMER_TOP_DIR)/final.def flow/gds_top.py $(TIMER_G
 	  FLOW_GDS="$(TIMER_GDS)" FLOW_GDS_ALLOW_EMPTY="$(TOP_GDS_ALLOW_EMPTY)" FLOW_OUT=$@ klayout -zz -r flow/gds_top.py \
 	  > $(TIMER_TOP_DIR)/gds.log 2>&1 || { tail -20 $(TIMER_TOP_DIR)/gds.log; false; })
 
+# The patched top RTL synthesized on the revised partitions' views, as the
+# base's top is on the base's, for sign-off's netlist checks
+TIMER_TOP_SYNTH := $(TIMER_TOP_DIR)/synth
+TIMER_TOP_FILELIST := $(TIMER_SRC)/filelists/occ_top.f
+
+$(TIMER_TOP_SYNTH)/synth.v: $(TIMER_SRC)/.applied $(TIMER_TOP_RTL) $(occ_top_SDC) tools/synth.tcl $(TIMER_TOP_VARS)
+	@mkdir -p $(@D)
+	@echo "occ_top_timer: synthesis of the patched top RTL"
+	@$(call stage_run,SYNTH_TOP=occ_top SYNTH_FILELIST=$(TIMER_TOP_FILELIST) SYNTH_SDC=$(occ_top_SDC) \
+	  SYNTH_LIBS="$(ss_libs) $(MEMORY_LIB) $(TIMER_BANK)/occ_bank_slow.lib $(TIMER_SCHED)/occ_sched_slow.lib" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(occ_top_BLACKBOXES)" SYNTH_OUT=$(@D) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; })
+	@grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells' $(@D)/synth_cells.rpt | \
+	  awk '{ printf "occ_top_timer: %d cells, %.0f um2 after synthesis\n", $$1, $$2 }'
+
 .PHONY: timer-top
-timer-top: $(TIMER_TOP_DIR)/final.gds
+timer-top: $(TIMER_TOP_DIR)/final.gds $(TIMER_TOP_SYNTH)/synth.v
 
 # Equivalence of the top's netlist with the patched RTL, by the top's own job
 # in a build folder of the revision

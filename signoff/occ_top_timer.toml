@@ -95,7 +95,7 @@ bank = "build/flow/occ_bank_timer"
 sched = "build/flow/occ_sched_timer"
 
 [files]
-synth = "$base/occ_top/synth.v"
+synth = "$eco/synth/synth.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
 
