@@ -634,3 +634,148 @@ lifts through the same registers, so at an extra lift their state for S is
 clear, or S is being revoked at that edge and stays revoked. The list clock
 pulse that a lift adds reloads equal values, as for bank survivor 11. The
 13 runs pass on this mutant with the new vectors.
+
+Release 1.2 draws
+~~~~~~~~~~~~~~~~~
+
+The release run drew both partitions on the revision's final patched RTL
+(commit ``3d459ed``), with the bench built as sign-off builds it, without
+the arrival event probe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - all modules
+     - control logic
+     - survivors
+   * - ``occ_bank``
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - 11, and 99 in control logic
+   * - ``occ_sched``
+     - 29 of 30 (96.7%)
+     - 16 of 20 (80%)
+     - 30, and 95, 98, 102 and 107 in control logic
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - survivor
+     - change
+     - answer
+   * - ``occ_bank``
+     - 11
+     - ``entry[i].closed | entry[i].revoked`` stuck at 1 in
+       ``any_dead_before`` (``occ_bank_list.sv`` line 318)
+     - equivalent, traced in the raise-flag form above
+   * - ``occ_bank``
+     - 99 (control)
+     - ``arr_valid`` set instead of cleared in reset (``occ_bank.sv``
+       line 686)
+     - equivalent at the pins, traced below
+   * - ``occ_sched``
+     - 30
+     - ``u_granted.update_hit[1]`` stuck at 1 in ``update_parks &
+       update_hit[b]`` (``occ_sched_totals.sv`` line 142)
+     - caught by the distinct grants in the regs run
+   * - ``occ_sched``
+     - 95, 98, 102 (control)
+     - lines unchanged since release 1.0
+     - release 1.0's 95, 98 and 102, as above
+   * - ``occ_sched``
+     - 107 (control)
+     - ``pick_win[j] & reached[j]`` stuck at 0 in ``pick_reached``
+       (``occ_sched_pick.sv`` line 160)
+     - caught by the picks of outstanding messages in the resend run
+
+Survivor 107 drops the pick's own completion test, which the table uses
+only when the pick updates an entry that is already outstanding
+(``update[e] ? pick_reached : reached[e]`` in ``occ_sched_table.sv``). A new
+entry takes ``pick_leaves`` instead, which is why the arrivals at the pick's
+edge in the resend run did not reach it. Two scenarios now close the resend
+run. In the first, message 0x0E0 of sender 0x0E1 is outstanding at degree 1
+with its first window (2000 + ``WINDOW`` bytes, and ``WINDOW`` is 2048 in
+this run), and message 0x1E2 of sender 0x1E3 waits behind it. A header
+raises 0x0E0 to 100 bytes below its granted bytes, which brings its limit to
+its length, so the next pick updates the entry to the length. The next
+header ends at the length and lands at that pick's edge. The entry must
+leave there, so 0x1E2 is granted at the following edge. With the mutant the
+entry stays outstanding and holds the single place. The second scenario
+repeats this with 0x3E4 in bank 3 and 0x2E6 waiting in bank 2. The resend
+run grew from 30,258 to 30,416 edges.
+
+Survivor 30 needs two grant updates parked in the granted pair at once, as
+97 and 104 of the raise-flag form did. An update leaves the merge buffer at
+the first free edge or at its sender's next update, which is why reads
+under rotating traffic never held two. The regs run now ends with a grant
+to a different sender at every edge. Eighty messages of senders 0x100 to
+0x14F are opened beforehand, four banks in turn, with lengths rising by 64
+bytes so that each bank lists them in the order they are raised. Each gets
+one raising header of 100 bytes and is closed six edges later, and 100
+extra credit returns are stocked before the stretch. Two reads of sender
+17's granted total start 64 edges apart within it. Once the traffic stops,
+all eighty totals are read, so the check does not depend on the edge at
+which a read lands. In a scratch copy with a display in ``u_granted``, the
+reads parked the updates of 0x104 and then 0x147 with the first still
+held. With the mutant, entry 1 takes the summed delta but keeps its old
+sender, so one sender's total misses its grant. The regs run grew from
+15,605 to 26,215 edges, and its earlier edges did not move.
+
+Each mutation was applied as a text edit to a scratch copy of the patched
+RTL, and the bench was built without the probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - vectors before
+     - new vectors
+   * - bank 99
+     - survived the draw
+     - pass, all 13 runs
+   * - scheduler 30
+     - regs run passes
+     - ``BENCH FAIL cycle 24790: register access 330 (read of 0x021):
+       field reg_rdata expected 00006399, seen 00006335``
+   * - scheduler 107
+     - resend run passes
+     - ``BENCH FAIL cycle 29917: field grant_valid expected 1, seen 0``
+
+A scratch copy whose entry 1 in ``u_granted`` loads the sender and delta
+of every update (line 145), our reading of release 1.0's survivor 95, also
+passes the old regs vectors and fails the new ones at the same read. We
+have not tried it on the draw's own mutant.
+
+The unmutated patched RTL passes all 13 runs with the probe and without
+it, the vectors match the generator, and resend still fails on the 1.0 RTL
+(``BENCH FAIL cycle 522: field grant_valid expected 1, seen 0``). We have
+not run the draws again on the new vectors.
+
+Bank survivor 99 loads ``arr_valid`` with 1 at every reset edge. The bank
+and the scheduler leave reset at the same edge, because ``occ_reset.sv``
+loads ``rst_bank`` and ``rst_sched`` from the same ``clk_reset`` (lines 36
+and 37), and ``arr_valid`` goes only to the scheduler. While both are in
+reset the scheduler clears every register that the arrival could set. At the
+first edge out of reset the mutant offers one arrival, with whatever slot,
+sender, end and raise flag stage 3 held, and the bank's own ``arr_valid``
+returns to ``s3_hdr_valid & s3_hdr_open``, which reset cleared. If the raise
+flag is set, the scheduler takes that arrival against a state that reset
+has just emptied:
+
+- In the table, an arrival acts only inside ``entry_valid[e]``, and every
+  entry is invalid. ``due_met`` matters only where ``due_valid`` is set,
+  and it is 0.
+- ``lift_now`` needs the sender's ``revoked`` bit, which is 0, and the
+  arrival's clear of that bit leaves it 0. So no lift event goes to the
+  banks or the slots.
+- In the slots, ``lift_after_newer`` and ``lift_after_older`` are read only
+  with ``revoke_valid`` and ``revoke_old_valid``, both 0 after reset.
+- In the pick, ``reached[j]`` reaches the outputs only through
+  ``pick_win[j]``, and no slot is a candidate, because ``slot_candidate``
+  is reset and the bank heads are empty.
+- ``lift_sender`` and ``pin_lift_sender`` load the arrival's sender at every
+  edge in the unmutated RTL too, and each is read only with its valid bit.
+
+So no grant, event or register changes. The 13 runs pass on this mutant.
