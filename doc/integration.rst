@@ -500,13 +500,13 @@ manifest with ``python3 flow/manifest.py check FOLDER``.
 Figures
 -------
 
-These figures come from the release 1.1 run: a clean checkout of commit
-``f502bfe`` and ``make signoff``, which also packs and checks the hand-off
-(records of the project, *Release 1.1 run*). The base and the pin-move
-revision were signed off in that run, as in release 1.0, whose figures are
-the same. The silence-timer revision ends open on the items listed under
-`Open items`_. Figures marked (estimate) rest on the memory's typical-only
-view.
+These figures come from the release 1.2 run: a clean checkout of commit
+``3d459ed`` and ``make signoff``, which also packs and checks the hand-off,
+with the silence-timer top's sign-off, the bank's and the hand-off run again
+from commit ``c7c5953`` in the same build folder (records of the project,
+*Release 1.2 run*). The base and the pin-move revision were signed off in
+that run, as in release 1.0, whose figures are the same. Figures marked
+(estimate) rest on the memory's typical-only view.
 
 .. list-table::
    :header-rows: 1
@@ -549,12 +549,12 @@ view.
    * - flops in chains 4 to 7
      - 3,221 to 3,503, 5 or 6 lockups each
      - as base
-     - 3,373 to 3,655, 5 or 6 lockups each
+     - 3,221 to 3,507, 5 or 6 lockups each
      - same
    * - sign-off verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
-     - ``SIGNOFF OPEN`` (frozen, levels)
+     - ``SIGNOFF PASS``
      - ``signoff run`` of ``occ_top``, ``occ_top_eco`` and ``occ_top_timer``
    * - setup and hold in sign-off
      - +100.9 ps, +10.5 ps
@@ -564,12 +564,12 @@ view.
    * - flat setup at SS, hold at FF
      - +49.4 ps, +10.3 ps
      - +49.4 ps, +10.4 ps
-     - +49.4 ps, +10.4 ps
+     - +34.0 ps, +10.4 ps
      - own flat timing check
    * - power (estimate)
      - 203.0 mW
      - 203.1 mW
-     - 204.5 mW
+     - 203.0 mW
      - sign-off
    * - static IR drop, VDD and VSS (estimate)
      - 1.67%, 1.57%

@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Basella-OCC is commit ``3d459ed``. It keeps release
+Release 1.2 of Basella-OCC is commit ``c7c5953``. It keeps release
 1.0's two revisions exactly as they were (their routed DEFs are equal to
 release 1.0's by checksum) and replaces release 1.1's silence-timer
 revision with a new form of it:
@@ -56,6 +56,76 @@ What changed against 1.1
 - Each level of the revision has its own sign-off configuration with a
   frozen table against the pin-move revision's databases, and the change
   count covers the bank too.
+
+What passed
+~~~~~~~~~~~
+
+From a clean checkout of ``3d459ed``, ``make signoff`` ran to its end in
+101 minutes (records of the project, *Release 1.2 run*). Every level but the
+silence-timer top passed. That top's configuration named the base top's
+synthesized netlist, which lacks the four new nets, so it failed ``equiv``
+and ``gatesim``. Commit ``c7c5953`` names the patched top RTL's own
+netlist, and the top's sign-off, the bank's, the hand-off and the
+revision's own checks were run again in the same build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold
+     - IR drop (estimate)
+   * - ``occ_bank``
+     - ``SIGNOFF PASS``
+     - +50.1 / +9.7 ps
+     - 0.43%
+   * - ``occ_sched``
+     - ``SIGNOFF PASS``
+     - +19.8 / +10.4 ps
+     - 0.44%
+   * - ``occ_top``
+     - ``SIGNOFF PASS``
+     - +100.9 / +10.5 ps
+     - 1.67%
+   * - ``occ_top_eco``
+     - ``SIGNOFF PASS``
+     - +96.1 / +10.5 ps
+     - 1.67%
+   * - ``occ_bank_timer``
+     - ``SIGNOFF PASS``
+     - +34.7 / +10.4 ps
+     - 0.43%
+   * - ``occ_sched_timer``
+     - ``SIGNOFF PASS``
+     - +18.6 / +10.2 ps
+     - 0.44%
+   * - ``occ_top_timer``
+     - ``SIGNOFF PASS`` (rerun at ``c7c5953``)
+     - +96.1 / +10.5 ps
+     - 1.67%
+
+The project's own checks pass on all three revisions, on the silence-timer
+revision with flat setup +34.0 ps at SS and hold +10.4 ps at FF and all
+eight scan chains shifted with the new flops. Every ECO netlist is proved
+equal to its patched RTL, and the change count passes every level: 46 cells
+added in the bank's master, 8 in the scheduler, none at the top, nothing
+moved and no clock tree cell changed. The bench passes all 13 runs on the
+patched RTL and ``resend`` still fails on the 1.0 RTL. CI passed its 13
+steps on clean clones of ``d4c59bf`` and ``3d459ed``.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Review row T16: a sender lifted by raising another of its messages while
+  one message still waits for resent bytes can hold the grants back at
+  degree 1, as any lifted sender can in the base. Release 1.1's revoked
+  entries covered it, at 1,283 changed scheduler ends that three ECO
+  methods left far over the 2% rule.
+- T12 (a dead list entry that full-rate resends keep hitting) and T13 for a
+  ``TIMEOUT`` written below a running timer.
+- W1 for the base and the pin-move revision, which ship without the fix,
+  and W3, S5 and W4, the bump map and the memories' typical-only views as
+  in release 1.0.
 
 Release 1.1
 -----------

@@ -453,3 +453,15 @@ table.
      - 722.8
      - 5,079
      - Top of the silence-timer revision on the raise flag
+   * - release 1.2, make signoff from a clean checkout
+     - all seven configurations
+     - 3d459ed, silence-timer top and bank again at c7c5953
+     - sign-off of every level, hand-off and its check
+     - top +96.1 (silence-timer), +100.9 (base)
+     - 0
+     - +10.5
+     - 0
+     - 0, pass
+     - 722.8 (top)
+     - 150,108 (silence-timer, all levels)
+     - Release 1.2 run

@@ -13,6 +13,20 @@ occ_bank,setup_slack_ns,0.050135
 occ_bank,synth_cells,23847
 occ_bank,timed_endpoints,20020
 occ_bank,wire_length_um,191583
+occ_bank_timer,bench_grant_latency_cycles,8
+occ_bank_timer,bench_intake_per_kcycle,1000
+occ_bank_timer,cell_area_um2,3989.25
+occ_bank_timer,core_area_um2,9550.34
+occ_bank_timer,die_area_um2,9768.96
+occ_bank_timer,excepted_endpoints,0
+occ_bank_timer,exceptions,2
+occ_bank_timer,hold_slack_ns,0.010364
+occ_bank_timer,period_ns,1.2
+occ_bank_timer,power_mw,39.5571
+occ_bank_timer,setup_slack_ns,0.034694
+occ_bank_timer,synth_cells,24052
+occ_bank_timer,timed_endpoints,20030
+occ_bank_timer,wire_length_um,193497
 occ_sched,bench_grant_latency_cycles,8
 occ_sched,bench_intake_per_kcycle,1000
 occ_sched,cell_area_um2,4681.35
@@ -29,18 +43,18 @@ occ_sched,timed_endpoints,15872
 occ_sched,wire_length_um,318831
 occ_sched_timer,bench_grant_latency_cycles,8
 occ_sched_timer,bench_intake_per_kcycle,1000
-occ_sched_timer,cell_area_um2,5390.5
+occ_sched_timer,cell_area_um2,4682.29
 occ_sched_timer,core_area_um2,11852.9
 occ_sched_timer,die_area_um2,12130.9
 occ_sched_timer,excepted_endpoints,0
 occ_sched_timer,exceptions,2
-occ_sched_timer,hold_slack_ns,0.007289
+occ_sched_timer,hold_slack_ns,0.010237
 occ_sched_timer,period_ns,1.2
-occ_sched_timer,power_mw,44.1083
-occ_sched_timer,setup_slack_ns,0.012811
-occ_sched_timer,synth_cells,32298
-occ_sched_timer,timed_endpoints,18298
-occ_sched_timer,wire_length_um,355397
+occ_sched_timer,power_mw,42.6517
+occ_sched_timer,setup_slack_ns,0.018602
+occ_sched_timer,synth_cells,29140
+occ_sched_timer,timed_endpoints,15872
+occ_sched_timer,wire_length_um,319050
 occ_top,bench_grant_latency_cycles,8
 occ_top,bench_intake_per_kcycle,1000
 occ_top,cell_area_um2,618.717
@@ -81,8 +95,8 @@ occ_top_timer,exceptions,14
 occ_top_timer,hold_slack_ns,0.010518
 occ_top_timer,max_delays_ns,1.2
 occ_top_timer,period_ns,1.2
-occ_top_timer,power_mw,204.489
+occ_top_timer,power_mw,203.038
 occ_top_timer,setup_slack_ns,0.096137
-occ_top_timer,synth_cells,2633
-occ_top_timer,timed_endpoints,7524
-occ_top_timer,wire_length_um,143085
+occ_top_timer,synth_cells,2638
+occ_top_timer,timed_endpoints,7532
+occ_top_timer,wire_length_um,143133

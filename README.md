@@ -23,95 +23,102 @@ checks in [signoff/scripts/README.rst](signoff/scripts/README.rst), and the
 tools behind each step in [tools/README.rst](tools/README.rst). The runs
 that decided something are recorded in [runs/](runs/index.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `f502bfe`. It keeps release 1.0's two
-revisions exactly as they were and adds a third, the **silence-timer
-revision**, which carries the fix for review row W1:
+Release 1.2 is commit `c7c5953`. It keeps release 1.0's two revisions
+exactly as they were and replaces release 1.1's silence-timer revision with
+a new form, which carries the fix for review row W1 as an ECO of all three
+levels:
 
 | revision | grant link | silence timer (W1) | status |
 | --- | --- | --- | --- |
 | base | north edge, 480 ps | restarts on every header, W1 open | signed off |
-| pin-move | east edge, 600 / 576 ps | restarts on every header, W1 open | signed off |
-| silence-timer | as pin-move | restarts only on headers that raise the received bytes; resends cannot lift a revoked sender | not signed off: open items listed below |
+| pin-move (next stepping) | east edge, 600 / 576 ps | restarts on every header, W1 open, because its banks stay untouched | signed off |
+| silence-timer (the stepping after) | as pin-move | each bank flags a header that raises the received bytes, and only such a header restarts a timer or lifts a revoked sender | signed off: `SIGNOFF PASS` at all three levels |
 
-From a clean checkout of `f502bfe`, `make signoff` rebuilt every
-level, built the pin-move and silence-timer revisions, and ran all six
-sign-offs, the project's own checks on the three revisions, the equivalence
-jobs, the change counts, the new bench run and the hand-off of every
-revision ([runs/release_1_1.rst](runs/release_1_1.rst), 83
+The pin-move revision is the next stepping, and it ships without the fix:
+the requirements leave its message banks untouched, and the fix needs each
+bank to send the raise flag. Release 1.1's silence-timer revision, whose
+scheduler carried the fix alone and was laid anew, is withdrawn. Commit
+`f502bfe` still builds it, and its run records stay, marked as superseded.
+
+From a clean checkout of `3d459ed`, `make signoff` rebuilt every level,
+built the pin-move revision and the three ECOs of the silence-timer
+revision, and ran the seven sign-offs, the project's own checks on the
+three revisions, the equivalence jobs, the change counts, the patched bench
+and the hand-off ([runs/release_1_2.rst](runs/release_1_2.rst), 101
 minutes). The base's and the pin-move revision's routed DEFs came out equal
-to release 1.0's by checksum, and both end in `SIGNOFF PASS` again. The
-silence-timer revision ends `SIGNOFF OPEN` at its scheduler and top, on
-rows of [signoff/pending](signoff/pending). The release notes are in
+to release 1.0's by checksum. Every level passed but the silence-timer top,
+whose configuration read the base top's synthesized netlist and failed
+`equiv` and `gatesim`. Commit `c7c5953` gives that top its own synthesized
+netlist, and its sign-off, the bank's (whose run folder a stopped rerun had
+emptied), the hand-off and the revision's own checks were run again in the
+same build folder: `SIGNOFF PASS` for both, the hand-off check within 3.2 ps, own checks 7 of 7, every level proved equal to the patched RTL and the change counts passed. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst) and the integration notes in
-[doc/integration.rst](doc/integration.rst). CI (`bash .ci/run`, 13 steps) passed on a clean clone of commit
-`af7322d` in 18 minutes.
+[doc/integration.rst](doc/integration.rst). CI (`bash .ci/run`, 13 steps)
+passed on a clean clone of `d4c59bf` in 19.5 minutes, and of `3d459ed` in
+29.5 minutes while the release run shared the machine.
 
-The silence-timer fix is specified in [doc/interface.rst](doc/interface.rst)
-(*Silence-timer revision*) and reviewed in rows T1 to T6 of the review
-table. Its RTL, model, bench and vector changes are patches in
-[eco/timer/](eco/timer/) that make applies to a copy (`make timer-src`), so
-the frozen RTL still rebuilds release 1.0. The new run `resend` fails on the
-1.0 RTL and passes on the patched RTL. The fix needs 608 new registers, and
-the ECO tried on the routed scheduler did not close
-([runs/occ_sched_timer.rst](runs/occ_sched_timer.rst)), so the revision's
-scheduler is laid anew from the patched RTL in release 1.0's outline, and
-the pin-move top takes its views unchanged
-([runs/occ_top_timer.rst](runs/occ_top_timer.rst)).
+The fix is specified in [doc/interface.rst](doc/interface.rst) and
+[doc/plan.rst](doc/plan.rst) (*Silence-timer revision*) and was reviewed
+twice before its patches (rows T7 to T18 of the review table). Its RTL,
+model, bench and vector changes are patches in [eco/timer/](eco/timer/)
+that make applies to a copy (`make timer-src`), so the frozen RTL still
+rebuilds release 1.0. The new run `resend` fails on the 1.0 RTL and passes
+on the patched RTL. The bank ([runs/occ_bank_timer.rst](runs/occ_bank_timer.rst))
+gains two flops and 44 gates, the scheduler
+([runs/occ_sched_timer_flag.rst](runs/occ_sched_timer_flag.rst)) four ANDs
+at its arrival inputs and four input buffers, and the top
+([runs/occ_top_timer_flag.rst](runs/occ_top_timer_flag.rst)) four nets,
+with nothing moved and the clock trees unchanged.
 
 The RTL was frozen at commit `79b9c4d`, with one change after the freeze for
 the reset bypass (commit `be26072`, [doc/plan.rst](doc/plan.rst), *RTL
-freeze*).
-
-After the release run, commit `e904416` added `resend` cases for two
-surviving mutants of the revision's top; its draw then caught 18 of 20
-control mutants ([runs/mutants.rst](runs/mutants.rst)). All figures below
-come from the release run at `f502bfe`. The base and
+freeze*). All figures below come from the release run at `3d459ed` and, for
+the silence-timer top and bank, from the rerun at `c7c5953`. The base and
 pin-move layouts and timing equal release 1.0's (run at `7035426`); the
-mutant draws were run again and can differ by one mutant.
+mutant draws were run again and can differ by one mutant. After the release
+run, commit `95b7adf` added cases that catch two more survivors of the
+revision's scheduler draw ([runs/mutants.rst](runs/mutants.rst)).
 
 | target | requirement | base | pin-move revision | silence-timer revision |
 | --- | --- | --- | --- | --- |
 | headers accepted per 1,000 cycles | 1,000 | 1,000 (sign-off bench) | same RTL and bench | 1,000 (patched RTL) |
 | header to grant, no contention | at most 9 cycles | 8 | 8 | 8 |
 | testbench runs | all pass | 12 of 12 | 12 of 12 | 13 of 13 (`make timer-check`); `resend` fails on the 1.0 RTL |
-| line / branch coverage | 90% | bank 100% / 100%, scheduler 99.4% / 98.2%, top 99.5% / 98.6% | top 99.5% / 98.6% | scheduler 99.5% / 98.3%, top 99.6% / 98.7% |
-| mutants caught, all / control | 85% / 70% | top 26 of 30 / 17 of 20, bank 28 / 20 of 20, scheduler 30 / 17 of 20 | 26 of 30 / 18 of 20 | scheduler 30 of 30 / 17 of 20, top 26 of 30 / 16 of 20 |
-| main clock, setup at SS | 1.200 ns | bank +50.1 ps, scheduler +19.8 ps, top +100.9 ps; flat +49.4 ps | top +96.1 ps; flat +49.4 ps | scheduler +12.8 ps, top +96.1 ps; flat +49.4 ps |
-| hold, SS and FF | 0 ps | bank +9.7 ps, scheduler +10.4 ps, top +10.5 ps; flat +10.3 ps at FF | top +10.5 ps; flat +10.4 ps | scheduler +7.3 ps, top +10.5 ps; flat +10.4 ps |
+| line / branch coverage | 90% | bank 100% / 100%, scheduler 99.4% / 98.2%, top 99.5% / 98.6% | top 99.5% / 98.6% | bank 100% / 100%, scheduler 99.4% / 98.2%, top 99.5% / 98.6% |
+| mutants caught, all / control | 85% / 70% | bank 28 / 20 of 20, scheduler 30 of 30 / 17 of 20, top 26 of 30 / 17 of 20 | 26 of 30 / 18 of 20 | bank 29 of 30 / 19 of 20, scheduler 29 of 30 / 16 of 20, top 26 of 30 / 18 of 20 |
+| main clock, setup at SS | 1.200 ns | bank +50.1 ps, scheduler +19.8 ps, top +100.9 ps; flat +49.4 ps | top +96.1 ps; flat +49.4 ps | bank +34.7 ps, scheduler +18.6 ps, top +96.1 ps; flat +34.0 ps |
+| hold, SS and FF | 0 ps | bank +9.7 ps, scheduler +10.4 ps, top +10.5 ps; flat +10.3 ps at FF | top +10.5 ps; flat +10.4 ps | bank +10.4 ps, scheduler +10.2 ps, top +10.5 ps; flat +10.4 ps |
 | grant output / parser input delay | 480 ps (base), 600 / 576 ps (pin-move) | met in sign-off | met in sign-off | met in sign-off |
-| insertion delay, skew (flat, SS) | 595 ps, 100 ps | 373.7 ps, 40.4 ps (estimate) | same tree, frozen | 379.5 ps, 46.2 ps (estimate) |
-| cells, all levels | about 112,000 (estimate) | 149,916 placed and routed (4 x 27,275 + 35,737 + 5,079) | same, 35 resized | 155,178 (scheduler 40,999) |
-| ECO changes, scheduler and top | at most 2% added or moved | not applicable | 0 added, 0 moved | top 0; scheduler laid anew, 40,940 added or moved (**missed**, listed) |
-| clock tree in the ECO | frozen | not applicable | unchanged | top unchanged; scheduler's rebuilt (**missed**, listed) |
-| utilization | banks 54%, scheduler 50% | 54.0%, 49.7% | the base's partitions | 54.0%, scheduler 55.6% (**missed**, listed) |
+| insertion delay, skew (flat, SS) | 595 ps, 100 ps | 373.7 ps, 40.4 ps (estimate) | same tree, frozen | 376.1 ps, 42.8 ps (estimate) |
+| cells, all levels | about 112,000 (estimate) | 149,916 placed and routed (4 x 27,275 + 35,737 + 5,079) | same, 35 resized | 150,108 (4 x 27,321 + 35,745 + 5,079) |
+| ECO changes | at most 2% added or moved | not applicable | top 0 added, 0 moved | bank 46 of 545, scheduler 8 of 714, top 0 of 101; nothing moved |
+| clock tree in the ECO | frozen | not applicable | unchanged | unchanged at every level; new flops on existing leaves |
+| utilization | banks 54%, scheduler 50% | 54.0%, 49.7% | the base's partitions | 54.0%, 49.7% |
 | outline | about 1.6:1 | 322.16 x 201.6 um (1.60), 64,947 um2 against the 65,600 goal | same | same |
-| channels between partitions | at most 12 um | 11.976 to 12.000 um | same | same |
+| channels between partitions | at most 12 um | 11.968 to 12.000 um | same | same |
 | keep-out, 18 x 18 um at 35% | clear | clear (own check) | clear | clear |
-| SLVT share | at most 32% | 10.9% (own check) | 10.9% | 12.3% |
-| IR drop | 0.6% per partition, 2.4% top | bank 0.43%, scheduler 0.44%, top 1.67% (estimates) | top 1.67% (estimate) | scheduler 0.44%, top 1.67% (estimates) |
-| router violations, DRC, LVS | 0, pass | 0, pass at every level | 0, pass | 0, pass |
-| equivalence with the RTL | proved | every level | the ECO netlist against the base RTL | scheduler against the patched RTL |
-| sign-off verdict | `SIGNOFF PASS` | PASS at every level | PASS | OPEN (scheduler: frozen; top: frozen, levels) |
+| SLVT share | at most 32% | 10.9% (own check) | 10.9% | 10.9% |
+| IR drop | 0.6% per partition, 2.4% top | bank 0.43%, scheduler 0.44%, top 1.67% (estimates) | top 1.67% (estimate) | bank 0.43%, scheduler 0.44%, top 1.67% (estimates) |
+| router violations, DRC, LVS | 0, pass | 0, pass at every level | 0, pass | 0, pass at every level |
+| equivalence with the RTL | proved | every level | the ECO netlist against the base RTL | every level against the patched RTL |
+| sign-off verdict | `SIGNOFF PASS` | PASS at every level | PASS | bank PASS, scheduler PASS, top `SIGNOFF PASS` |
 
-Closed in release 1.1: W1 for the silence-timer revision (bench runs
-`resend` and `revoke` on the patched RTL), the review rows T1, T2, T4, T5
-and T6, and the two hand-off findings (self-contained SDC of each mode and
-corner, read back within 3.2 ps of sign-off by `make handoff-check`; scan
-chains as STIL and a table, and the partitions' netlists, SPEF and views
-for flat timing). Open, each listed in
-[signoff/pending](signoff/pending) or
-[doc/design_review.rst](doc/design_review.rst): the silence-timer
-revision's ECO rules (its scheduler is laid anew: 40,940 cells added or
-moved against 714, clock tree rebuilt, row T3), its scheduler's
-utilization (55.6% against 50%), sign-off's frozen check of its top, which
-stops because the top is the pin-move revision's byte for byte (`tool:`
-row, the change count stands in), and its top's levels check, open while
-the scheduler is; W1 for the base and the pin-move revision, which ship
-without the fix; W3 and S5 (no bound in cycles at one header per cycle, by
-argument); W4 (logic that no pin observes); the NIC's bump map (IR drop
-assumes bumps on a 50 um pitch) and the memories' typical-only views.
+Closed in release 1.2: the silence-timer revision as an ECO of all three
+levels within the ECO rules (review row T3), with W1 closed for it but for
+row T16, the review rows T7 to T15, T17 and T18, and the withdrawal of
+release 1.1's form. Open, each listed in [doc/design_review.rst](doc/design_review.rst)
+or [signoff/pending](signoff/pending): row T16 (a sender lifted by raising
+another of its messages can hold the grants back at degree 1 while one
+message waits for resent bytes, as any lifted sender can in the base; the
+revoked entries that covered it changed 1,283 scheduler ends, far over the
+ECO rule in three attempts), T12 (a dead entry that full-rate resends keep
+hitting), T13 for a TIMEOUT written below a running timer; W1 for the base
+and the pin-move revision, which ship without the fix; W3 and S5 (no bound
+in cycles at one header per cycle, by argument); W4 (logic that no pin
+observes); the NIC's bump map (IR drop assumes bumps on a 50 um pitch) and
+the memories' typical-only views.
 
 ## Running
 
@@ -124,8 +131,8 @@ in about 20 minutes:
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds
 the pin-move revision on the routed base (`make eco`) and the silence-timer
-revision (`make timer-sched`, `make timer-top`), runs the whole sign-off of
-the six configurations, a top after its partitions and the rest side by
+revision's ECOs (`make timer-bank`, `make timer-sched`, `make timer-top`),
+runs the whole sign-off of the seven configurations, a top after its partitions and the rest side by
 side (`SIGNOFF_PARALLEL`), then the project's own checks on the three
 revisions, the equivalence jobs (`make equiv`, `make eco-equiv`, `make
 timer-equiv`), the change counts (`make eco-count`, `make timer-eco-count`),
