@@ -56,8 +56,10 @@ emptied), the hand-off and the revision's own checks were run again in the
 same build folder: `SIGNOFF PASS` for both, the hand-off check within 3.2 ps, own checks 7 of 7, every level proved equal to the patched RTL and the change counts passed. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). CI (`bash .ci/run`, 13 steps)
-passed on a clean clone of `d4c59bf` in 19.5 minutes, and of `3d459ed` in
-29.5 minutes while the release run shared the machine.
+passed with an empty HOME on a clean clone of `67e460d` in 18.5 minutes
+(and of `3d459ed` in 29.5 minutes while the release run shared the
+machine), so it covers the vectors that `95b7adf` added after the release
+run.
 
 The fix is specified in [doc/interface.rst](doc/interface.rst) and
 [doc/plan.rst](doc/plan.rst) (*Silence-timer revision*) and was reviewed
