@@ -15,6 +15,7 @@ all: bench
 -include eco/timer.mk
 -include flow/eco_timer.mk
 -include flow/timer_top.mk
+-include flow/grade.mk
 -include signoff/signoff.mk
 
 # Checks run on every landing, in about 20 minutes

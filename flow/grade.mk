@@ -1,0 +1,42 @@
+# 900 MHz grade of the silence-timer revision
+
+GRADE_SDC_occ_bank := constraints/occ_bank_900.func.sdc
+GRADE_SDC_occ_sched := constraints/occ_sched_900.func.sdc
+GRADE_SDC_occ_top := constraints/occ_top_900.func.sdc
+
+# Gap: release 1.2's routed silence-timer levels timed with the grade's
+# constraints at the slow corner, each level alone and flat, with sign-off's
+# parasitics of that release. GAP_FROM is a build folder that holds them.
+GAP_FROM ?= $(BUILD)
+GAP_DIR := $(BUILD)/grade_gap
+gap_netlist = $(GAP_FROM)/flow/$(1)_timer/final.v
+gap_spef = $(GAP_FROM)/signoff_runs/$(1)_timer/parasitics/SS.spef
+gap_env = GAP_LOADER=$(CURDIR)/signoff/scripts/flat_design.tcl FLAT_THREADS=$(TOOL_THREADS) \
+  FLAT_LIBS="$(ss_libs) $(MEMORY_LIB)" FLAT_PROPAGATED=1
+
+.PHONY: grade-gap
+grade-gap:
+	@mkdir -p $(GAP_DIR)
+	@for level in occ_bank occ_sched; do \
+	  $(gap_env) FLAT_TOP=$$level FLAT_NETLISTS=$(GAP_FROM)/flow/$${level}_timer/final.v \
+	    FLAT_TOP_SPEF=$(GAP_FROM)/signoff_runs/$${level}_timer/parasitics/SS.spef FLAT_PARTITION_SPEFS= \
+	    FLAT_SDC=constraints/$${level}_900.func.sdc GAP_OUT=$(GAP_DIR)/$$level.txt \
+	    $(call PNR_RUN,flow/grade_gap.tcl,$(GAP_DIR)/$$level.log) > /dev/null \
+	    || { tail -20 $(GAP_DIR)/$$level.log; exit 1; }; \
+	  grep '^gap:' $(GAP_DIR)/$$level.log | sed "s/^gap/$$level/"; \
+	done
+	@$(gap_env) FLAT_LIBS="$(ss_libs) $(MEMORY_LIB) $(GAP_FROM)/flow/occ_bank_timer/occ_bank_slow.lib \
+	    $(GAP_FROM)/flow/occ_sched_timer/occ_sched_slow.lib" FLAT_TOP=occ_top FLAT_NETLISTS=$(call gap_netlist,occ_top) \
+	  FLAT_TOP_SPEF=$(call gap_spef,occ_top) FLAT_PARTITION_SPEFS= FLAT_SDC=$(GRADE_SDC_occ_top) GAP_OUT=$(GAP_DIR)/occ_top.txt \
+	  $(call PNR_RUN,flow/grade_gap.tcl,$(GAP_DIR)/occ_top.log) > /dev/null || { tail -20 $(GAP_DIR)/occ_top.log; exit 1; }
+	@grep '^gap:' $(GAP_DIR)/occ_top.log | sed 's/^gap/occ_top/'
+	@$(gap_env) FLAT_TOP=occ_top \
+	  FLAT_NETLISTS="$(call gap_netlist,occ_top) $(call gap_netlist,occ_bank) $(call gap_netlist,occ_sched)" \
+	  FLAT_TOP_SPEF=$(call gap_spef,occ_top) \
+	  FLAT_PARTITION_SPEFS="u_bank0 $(call gap_spef,occ_bank) u_bank1 $(call gap_spef,occ_bank) \
+	    u_bank2 $(call gap_spef,occ_bank) u_bank3 $(call gap_spef,occ_bank) u_sched $(call gap_spef,occ_sched)" \
+	  FLAT_SDC=$(GRADE_SDC_occ_top) GAP_OUT=$(GAP_DIR)/flat.txt \
+	  $(call PNR_RUN,flow/grade_gap.tcl,$(GAP_DIR)/flat.log) > /dev/null || { tail -20 $(GAP_DIR)/flat.log; exit 1; }
+	@grep '^gap:' $(GAP_DIR)/flat.log | sed 's/^gap/flat/'
+	@python3 flow/grade_gap.py occ_bank=$(GAP_DIR)/occ_bank.txt occ_sched=$(GAP_DIR)/occ_sched.txt \
+	  occ_top=$(GAP_DIR)/occ_top.txt flat=$(GAP_DIR)/flat.txt | tee $(GAP_DIR)/classes.txt
