@@ -32,3 +32,8 @@ tool-versions:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
 	  printf '%-10s ' $$tool; $$tool --version 2>&1 | head -n 1; \
 	done
+
+# Synthesis effort of the 900 MHz grade (flow/README.rst, 900 MHz grade:
+# closure plan, Synthesis): the tool also builds at its default and keeps
+# the better netlist.
+SYNTH_HIGH_EFFORT := high
