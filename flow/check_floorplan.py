@@ -10,6 +10,7 @@ points, and a level that is already over its target will not route. At most
 
 import argparse
 import json
+import os
 import re
 import sys
 import tomllib
@@ -451,7 +452,7 @@ def transform(orient, x, y, width, height):
 
 
 def load_settings(level):
-    with open(FLOW / "settings" / f"{level}.toml", "rb") as handle:
+    with open(Path(os.environ.get("FLOW_SETTINGS_DIR") or FLOW / "settings") / f"{level}.toml", "rb") as handle:
         return tomllib.load(handle)
 
 

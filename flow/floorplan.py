@@ -5,12 +5,15 @@ import argparse
 import fnmatch
 import json
 import math
+import os
 import re
 import sys
 import tomllib
 from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
+# A grade or revision with settings of its own names their folder here.
+SETTINGS = Path(os.environ.get("FLOW_SETTINGS_DIR") or FLOW / "settings")
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -26,7 +29,7 @@ TRACKS = {
 
 
 def load_settings(level, path=None):
-    with open(path or FLOW / "settings" / f"{level}.toml", "rb") as handle:
+    with open(path or SETTINGS / f"{level}.toml", "rb") as handle:
         return tomllib.load(handle)
 
 
@@ -399,6 +402,9 @@ class TopPlan(Plan):
 
     def top_pins(self, ports):
         pins = self.settings["pins"]
+        if "table" in pins:
+            self.table_pins(ports, pins["table"])
+            return
         taken = set()
         for group in pins["group"]:
             bits, matched = port_bits([p for p in ports if p[0] not in taken], group["ports"])
@@ -412,6 +418,27 @@ class TopPlan(Plan):
         missing = [name for name, *_ in ports if name not in taken]
         if missing:
             sys.exit(f"floorplan: ports of occ_top with no pin group: {', '.join(missing)}")
+
+    def table_pins(self, ports, table):
+        """Every pin where a table read off a routed top puts it (flow/pin_table.py)."""
+        bits, _ = port_bits(ports, ["*"])
+        placed = {}
+        for line in Path(table).read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            name, layer, x, y = line.split()
+            placed[name] = (layer, float(x), float(y))
+        missing = sorted(set(bits) - set(placed))
+        extra = sorted(set(placed) - set(bits))
+        if missing or extra:
+            sys.exit(f"floorplan: pin table {table} lacks {missing[:5]} and names {extra[:5]} that occ_top has not")
+        for bit in bits:
+            layer, x, y = placed[bit]
+            edge = ("west" if x <= 0 else "east" if x >= self.width else
+                    "south" if y <= 0 else "north" if y >= self.height else None)
+            if edge is None:
+                sys.exit(f"floorplan: pin {bit} of the table is inside the die")
+            self.pins.append({"name": bit, "edge": edge, "layer": layer, "x": x, "y": y})
 
     def write_tcl(self, path):
         super().write_tcl(path)

@@ -32,9 +32,13 @@ SYNTH_DONT_USE := $(FLOW_DONT_USE) SDF*
 occ_bank_FILELIST ?= rtl/occ_bank.f
 occ_sched_FILELIST ?= rtl/occ_sched.f
 occ_top_FILELIST ?= rtl/occ_top.f
-occ_bank_SETTINGS ?= flow/settings/occ_bank.toml
-occ_sched_SETTINGS ?= flow/settings/occ_sched.toml
-occ_top_SETTINGS ?= flow/settings/occ_top.toml
+# A grade with settings of its own names their folder (FLOW_SETTINGS_DIR).
+FLOW_SETTINGS_DIR ?= flow/settings
+occ_bank_SETTINGS ?= $(FLOW_SETTINGS_DIR)/occ_bank.toml
+occ_sched_SETTINGS ?= $(FLOW_SETTINGS_DIR)/occ_sched.toml
+occ_top_SETTINGS ?= $(FLOW_SETTINGS_DIR)/occ_top.toml
+# Synthesis effort, the tool's default unless a grade asks for more
+SYNTH_EFFORT ?=
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
 occ_top_BLACKBOXES := occ_bank occ_sched
 PARTITION_VIEWS := $(FLOW_BUILD)/occ_bank/occ_bank_slow.lib $(FLOW_BUILD)/occ_sched/occ_sched_slow.lib
@@ -57,7 +61,7 @@ stage_run = sum=$$(cat $^ | sha256sum | cut -c1-64); \
 # is rewritten only when they change, so that the stages see them as input.
 level_vars = $(FLOW_BUILD)/$(1)/settings.txt
 $(foreach level,$(FLOW_LEVELS),$(shell mkdir -p $(FLOW_BUILD)/$(level); \
-  vars='$(SYNTH_DONT_USE) | $(FLOW_DONT_USE) | $(call level_libs,$(level)) | $(call level_lefs,$(level))'; \
+  vars='$(SYNTH_DONT_USE) | $(FLOW_DONT_USE) | $(call level_libs,$(level)) | $(call level_lefs,$(level))$(if $(SYNTH_EFFORT), | effort $(SYNTH_EFFORT))'; \
   [ "$$(cat $(call level_vars,$(level)) 2>/dev/null)" = "$$vars" ] || echo "$$vars" > $(call level_vars,$(level))))
 
 router_env = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) \
@@ -77,15 +81,16 @@ $(FLOW_BUILD)/$(1)/synth.v: $($(1)_FILELIST) $(call rtl_files,$($(1)_FILELIST)) 
 	@mkdir -p $$(@D)
 	@$$(call stage_run,SYNTH_TOP=$(1) SYNTH_FILELIST=$($(1)_FILELIST) SYNTH_SDC=$($(1)_SDC) \
 	  SYNTH_LIBS="$(call level_libs,$(1))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_OUT=$$(@D) \
+	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_OUT=$$(@D) $(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT)) \
 	  $(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; false; })
 	@grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells' $$(@D)/synth_cells.rpt | \
 	  awk '{ printf "$(1): %d cells, %.0f um2 after synthesis\n", $$$$1, $$$$2 }'
 
 $(FLOW_BUILD)/$(1)/plan.tcl: $(FLOW_BUILD)/$(1)/synth.v flow/floorplan.py $($(1)_SETTINGS) \
-    $(if $(filter occ_sched,$(1)),$(FLOW_BUILD)/occ_bank/plan.json flow/settings/occ_top.toml) \
-    $(if $(filter occ_top,$(1)),flow/settings/occ_bank.toml flow/settings/occ_sched.toml)
-	@$$(call stage_run,python3 flow/floorplan.py $(1) --netlist $(FLOW_BUILD)/$(1)/synth.v \
+    $(if $(filter occ_sched,$(1)),$(FLOW_BUILD)/occ_bank/plan.json $(FLOW_SETTINGS_DIR)/occ_top.toml) \
+    $(if $(filter occ_top,$(1)),$(FLOW_SETTINGS_DIR)/occ_bank.toml $(FLOW_SETTINGS_DIR)/occ_sched.toml \
+      $(wildcard $(FLOW_SETTINGS_DIR)/occ_top_pins.txt))
+	@$$(call stage_run,FLOW_SETTINGS_DIR=$(FLOW_SETTINGS_DIR) python3 flow/floorplan.py $(1) --netlist $(FLOW_BUILD)/$(1)/synth.v \
 	  --macro-lef $(MEMORY_LEF) --bank-plan $(FLOW_BUILD)/occ_bank/plan.json --settings $($(1)_SETTINGS) \
 	  --tcl $$@ --json $(FLOW_BUILD)/$(1)/plan.json)
 
@@ -124,7 +129,7 @@ synth-$(1): $(FLOW_BUILD)/$(1)/synth.v
 place-$(1): $(FLOW_BUILD)/$(1)/placed.def
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/placed.def
-	python3 flow/check_floorplan.py $(1) --def $(FLOW_BUILD)/$(1)/placed.def \
+	FLOW_SETTINGS_DIR=$(FLOW_SETTINGS_DIR) python3 flow/check_floorplan.py $(1) --def $(FLOW_BUILD)/$(1)/placed.def \
 	  --plan $(FLOW_BUILD)/$(1)/plan.json --lef $(call level_lefs,$(1))
 
 image-$(1): $(FLOW_BUILD)/$(1)/placed.def flow/picture.py
@@ -270,8 +275,8 @@ top_stage = $(call router_env,occ_top) FLOW_SLOW_LIBS="$(TOP_SLOW_LIBS)" FLOW_FA
   FLOW_DB=$(2) FLOW_OUT=$(3) $(call PNR_RUN,flow/$(1).tcl,$(TOP_DIR)/$(1).log) > /dev/null \
   || { tail -30 $(TOP_DIR)/$(1).log; false; }
 
-$(TOP_DIR)/stages.tcl: flow/settings/occ_top.toml flow/stages_top.py $(TOP_VARS)
-	@$(call stage_run,python3 flow/stages_top.py --flavours "$(FLOW_FLAVOURS)" --tcl $@)
+$(TOP_DIR)/stages.tcl: $(FLOW_SETTINGS_DIR)/occ_top.toml flow/stages_top.py $(TOP_VARS)
+	@$(call stage_run,FLOW_SETTINGS_DIR=$(FLOW_SETTINGS_DIR) python3 flow/stages_top.py --flavours "$(FLOW_FLAVOURS)" --tcl $@)
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_placed.odb flow/cts_top.tcl flow/clock_top.tcl $(TOP_STAGE_INPUTS)
 	@echo "occ_top: clock trees and repair"

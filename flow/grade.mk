@@ -40,3 +40,34 @@ grade-gap:
 	@grep '^gap:' $(GAP_DIR)/flat.log | sed 's/^gap/flat/'
 	@python3 flow/grade_gap.py occ_bank=$(GAP_DIR)/occ_bank.txt occ_sched=$(GAP_DIR)/occ_sched.txt \
 	  occ_top=$(GAP_DIR)/occ_top.txt flat=$(GAP_DIR)/flat.txt | tee $(GAP_DIR)/classes.txt
+
+# Layout of the grade from synthesis: the flow's own rules, run with the
+# grade's sources, SDCs, settings and build folder, so that the other
+# revisions' folders are left alone.
+GRADE_BUILD := $(BUILD)/flow_900
+GRADE_SETTINGS := flow/settings/grade_900
+GRADE_SHIFT_SDC := constraints/occ_top.shift.sdc
+grade_make = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) FLOW_SETTINGS_DIR=$(GRADE_SETTINGS) \
+  SYNTH_EFFORT=$(SYNTH_HIGH_EFFORT) TOP_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+  $(foreach level,occ_bank occ_sched occ_top,$(level)_FILELIST=$(TIMER_SRC)/filelists/$(level).f \
+    $(level)_SDC=$(GRADE_SDC_$(level)))
+
+.PHONY: grade-place grade-bank grade-sched grade-top grade-layout grade-pin-table
+grade-place: $(TIMER_SRC)/.applied
+	@$(grade_make) place-occ_bank place-occ_sched
+
+grade-bank: $(TIMER_SRC)/.applied
+	@$(grade_make) route-occ_bank views-occ_bank
+
+grade-sched: $(TIMER_SRC)/.applied
+	@$(grade_make) route-occ_sched views-occ_sched
+
+grade-top: grade-bank grade-sched
+	@$(grade_make) route-occ_top
+
+grade-layout: grade-top
+
+# The top's pin table, from the pin-move revision's routed DEF
+grade-pin-table: $(ECO_DIR)/final.def
+	@python3 flow/pin_table.py $< -o $(GRADE_SETTINGS)/occ_top_pins.txt \
+	  --source "the pin-move revision's routed DEF (build/flow/occ_top_eco/final.def, make grade-pin-table)"

@@ -18,7 +18,7 @@ def main():
     try:
         legalize, clock, repair, route, fill = (settings[key] for key in ("legalize", "clock", "repair", "route", "fill"))
     except KeyError as missing:
-        sys.exit(f"stages: flow/settings/occ_top.toml has no [{missing.args[0]}]")
+        sys.exit(f"stages: the top's settings have no [{missing.args[0]}]")
     cells = [f"{cell}_ASAP7_75t_{flavour}" for cell in fill["cells"] for flavour in args.flavours.split()]
     lines = [
         "# stages of occ_top after placement, written by flow/stages_top.py",
