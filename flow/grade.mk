@@ -71,3 +71,37 @@ grade-layout: grade-top
 grade-pin-table: $(ECO_DIR)/final.def
 	@python3 flow/pin_table.py $< -o $(GRADE_SETTINGS)/occ_top_pins.txt \
 	  --source "the pin-move revision's routed DEF (build/flow/occ_top_eco/final.def, make grade-pin-table)"
+
+# Equivalence of each level's routed netlist with the patched RTL, by the
+# level's own job in a build folder of the grade
+GRADE_EQUIV_BUILD := $(GRADE_BUILD)/equiv
+
+.PHONY: grade-equiv $(addprefix grade-equiv-,occ_bank occ_sched occ_top)
+$(addprefix grade-equiv-,occ_bank occ_sched occ_top): grade-equiv-%: $(TIMER_SRC)/.applied
+	@test -f $(GRADE_BUILD)/$*/final.v || { echo "grade-equiv-$*: FAIL, $(GRADE_BUILD)/$*/final.v is missing"; exit 1; }
+	@mkdir -p $(GRADE_EQUIV_BUILD)/$*/flow/$*
+	@cp $(GRADE_BUILD)/$*/final.v $(GRADE_EQUIV_BUILD)/$*/flow/$*/final.v
+	@$(MAKE) --no-print-directory equiv-$* BUILD=$(GRADE_EQUIV_BUILD)/$* EQUIV_STAGE=final \
+	  EQUIV_FILELIST_$*=$(TIMER_SRC)/filelists/$*.f
+
+grade-equiv:
+	@status=0; \
+	for level in occ_bank occ_sched occ_top; do $(MAKE) --no-print-directory grade-equiv-$$level || status=1; done; \
+	exit $$status
+
+# The project's own checks on the grade's layout, from a folder of links that
+# gives them the grade's levels and sign-off runs in place of the base's
+GRADE_CHECKS := $(GRADE_BUILD)/checks
+grade_link = mkdir -p $(dir $(2)) && ln -sfn $(abspath $(1)) $(2)
+
+.PHONY: grade-own-checks
+grade-own-checks:
+	@rm -rf $(GRADE_CHECKS)
+	@for level in occ_bank occ_sched occ_top; do \
+	  for file in final.def final.v final.odb final.gds $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
+	    [ -e $(GRADE_BUILD)/$$level/$$file ] || [ $$level = occ_top ] || { echo "grade-own-checks: $(GRADE_BUILD)/$$level/$$file is missing"; exit 1; }; \
+	    [ -e $(GRADE_BUILD)/$$level/$$file ] && $(call grade_link,$(GRADE_BUILD)/$$level/$$file,$(GRADE_CHECKS)/flow/$$level/$$file); \
+	  done; \
+	  $(call grade_link,$(SIGNOFF_RUNS)/$${level}_900,$(GRADE_CHECKS)/signoff_runs/$$level); \
+	done; true
+	@$(signoff_make) own-checks BUILD=$(GRADE_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(GRADE_SDC_occ_top) OWN_SDC_SHIFT=$(GRADE_SHIFT_SDC)

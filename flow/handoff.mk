@@ -10,13 +10,15 @@ HANDOFF_MODES := func shift
 # Routed folder and sign-off configuration of each revision. The base is
 # always packed, a later revision only once its layout has been streamed to
 # GDS. The partitions are those of the configuration's [[macro]] entries.
-HANDOFF_REVISIONS := base eco timer
+HANDOFF_REVISIONS := base eco timer grade900
 HANDOFF_base_FLOW ?= $(TOP_DIR)
 HANDOFF_base_CONFIG ?= signoff/occ_top.toml
 HANDOFF_eco_FLOW ?= $(or $(ECO_DIR),$(FLOW_BUILD)/occ_top_eco)
 HANDOFF_eco_CONFIG ?= signoff/occ_top_eco.toml
 HANDOFF_timer_FLOW ?= $(or $(TIMER_TOP_DIR),$(FLOW_BUILD)/occ_top_timer)
 HANDOFF_timer_CONFIG ?= signoff/occ_top_timer.toml
+HANDOFF_grade900_FLOW ?= $(or $(GRADE_BUILD),$(BUILD)/flow_900)/occ_top
+HANDOFF_grade900_CONFIG ?= signoff/occ_top_900.toml
 
 # Sign-off's report of a revision, which the check compares with
 handoff_report = $(or $(HANDOFF_$(1)_REPORT),$(BUILD)/signoff_runs/$(basename $(notdir $(HANDOFF_$(1)_CONFIG)))/report.json)

@@ -1,0 +1,87 @@
+# 900 MHz grade of the silence-timer revision's bank: the patched RTL from the copy that make
+# builds (make timer-src), laid out again from synthesis at 1,111 ps in the bank's outline.
+include = "signoff/occ_bank_900.limits.toml"
+design = "build/timer/src/designs/occ_bank.json"
+
+[vars]
+grade = "build/flow_900/occ_bank"
+released = "build/flow/occ_bank_timer"
+
+[files]
+synth = "$grade/synth.v"
+def = "$grade/final.def"
+gds = "$grade/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/occ_bank_900.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/occ_bank.shift.sdc"]
+
+# The bench takes twelve runs at most, so the run that resends received bytes at one header per
+# cycle stands as a bench of its own on the same top. make timer-bench and CI also run it.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "build/timer/src/rtl/occ_sync.sv",
+  "build/timer/src/rtl/occ_sched_totals.sv",
+  "build/timer/src/rtl/occ_sched_table.sv",
+  "build/timer/src/rtl/occ_sched_slots.sv",
+  "build/timer/src/rtl/occ_sched_pick.sv",
+  "build/timer/src/rtl/occ_sched.sv",
+  "build/timer/src/rtl/occ_reset_bypass.sv",
+  "build/timer/src/rtl/occ_reset.sv",
+  "build/timer/src/rtl/occ_intake.sv",
+  "build/timer/src/rtl/occ_host_port.sv",
+  "build/timer/src/rtl/occ_overcommit.sv",
+  "build/timer/src/rtl/occ_grant_port.sv",
+  "build/timer/src/rtl/occ_reg_port.sv",
+  "build/timer/src/rtl/occ_reg_file.sv",
+  "build/timer/src/rtl/occ_top.sv",
+  "build/timer/src/tb/occ_tb.sv",
+]
+plusargs = ["+test=resend +cases=build/timer/src/tests/cases"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# port budgets (Basella-OCC constraints, Partition budgets); named entries stand ahead of the catch-alls
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them"
+
+# The grade keeps the released bank's outline, so that it drops into the same top.
+[frozen]
+start = "$released/final.def"
+keep = ["outline"]
+reason = "the grade is laid out again inside the outline of the released bank, since the top's outline and its 12 um channels leave no room to grow"
