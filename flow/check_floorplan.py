@@ -379,12 +379,16 @@ def check_top(checker, plan):
     boxes = [(b["name"], tuple(b["box"]), b["layers"]) for b in plan["blockages"]]
     checker.check_keepouts(boxes)
 
+    # A top whose pins come from a table keeps each pin on the table's edge.
     pin_edges = {}
-    for group in settings["pins"]["group"]:
+    for group in settings["pins"].get("group", []):
         for pattern in group["ports"]:
             pin_edges.setdefault(pattern, group["edge"])
+    table_edges = {name: pin["edge"] for name, pin in plan["pins"].items()} if "table" in settings["pins"] else None
 
     def top_edge(pin):
+        if table_edges is not None:
+            return table_edges.get(pin)
         for pattern, edge in pin_edges.items():
             if re.fullmatch(pattern.replace("*", ".*"), bus_name(pin)):
                 return edge

@@ -37,6 +37,8 @@ FLOW_SETTINGS_DIR ?= flow/settings
 occ_bank_SETTINGS ?= $(FLOW_SETTINGS_DIR)/occ_bank.toml
 occ_sched_SETTINGS ?= $(FLOW_SETTINGS_DIR)/occ_sched.toml
 occ_top_SETTINGS ?= $(FLOW_SETTINGS_DIR)/occ_top.toml
+# Sign-off limits that the floorplan check reads: signoff/LEVEL$(FLOW_LIMITS_SUFFIX).limits.toml
+FLOW_LIMITS_SUFFIX ?=
 # Synthesis effort, the tool's default unless a grade asks for more
 SYNTH_EFFORT ?=
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
@@ -130,6 +132,7 @@ place-$(1): $(FLOW_BUILD)/$(1)/placed.def
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/placed.def
 	FLOW_SETTINGS_DIR=$(FLOW_SETTINGS_DIR) python3 flow/check_floorplan.py $(1) --def $(FLOW_BUILD)/$(1)/placed.def \
+	  --limits signoff/$(1)$(FLOW_LIMITS_SUFFIX).limits.toml \
 	  --plan $(FLOW_BUILD)/$(1)/plan.json --lef $(call level_lefs,$(1))
 
 image-$(1): $(FLOW_BUILD)/$(1)/placed.def flow/picture.py

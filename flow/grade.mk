@@ -4,11 +4,29 @@ GRADE_SDC_occ_bank := constraints/occ_bank_900.func.sdc
 GRADE_SDC_occ_sched := constraints/occ_sched_900.func.sdc
 GRADE_SDC_occ_top := constraints/occ_top_900.func.sdc
 
+# Design descriptions of the grade: the copy's own at the grade's period,
+# in a folder beside the copy, which make timer-src rebuilds whole
+GRADE_PERIOD_NS := 1.111
+GRADE_DESIGNS := $(TIMER_BUILD)/grade_900
+
+$(GRADE_DESIGNS)/.written: $(TIMER_SRC)/.applied flow/grade_design.py
+	@rm -rf $(GRADE_DESIGNS)
+	@python3 flow/grade_design.py $(TIMER_SRC) $(GRADE_DESIGNS) --period-ns $(GRADE_PERIOD_NS) > /dev/null
+	@touch $@
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_DESIGNS)/.written
+
 # Gap: release 1.2's routed silence-timer levels timed with the grade's
 # constraints at the slow corner, each level alone and flat, with sign-off's
 # parasitics of that release. GAP_FROM is a build folder that holds them.
+# GAP_SDC_LEVEL names another SDC, such as release 1.2's own, to show that
+# the run gives sign-off's figures back.
 GAP_FROM ?= $(BUILD)
-GAP_DIR := $(BUILD)/grade_gap
+GAP_DIR ?= $(BUILD)/grade_gap
+GAP_SDC_occ_bank ?= $(GRADE_SDC_occ_bank)
+GAP_SDC_occ_sched ?= $(GRADE_SDC_occ_sched)
+GAP_SDC_occ_top ?= $(GRADE_SDC_occ_top)
 gap_netlist = $(GAP_FROM)/flow/$(1)_timer/final.v
 gap_spef = $(GAP_FROM)/signoff_runs/$(1)_timer/parasitics/SS.spef
 gap_env = GAP_LOADER=$(CURDIR)/signoff/scripts/flat_design.tcl FLAT_THREADS=$(TOOL_THREADS) \
@@ -17,17 +35,18 @@ gap_env = GAP_LOADER=$(CURDIR)/signoff/scripts/flat_design.tcl FLAT_THREADS=$(TO
 .PHONY: grade-gap
 grade-gap:
 	@mkdir -p $(GAP_DIR)
-	@for level in occ_bank occ_sched; do \
+	@GAP_SDC_occ_bank=$(GAP_SDC_occ_bank) GAP_SDC_occ_sched=$(GAP_SDC_occ_sched); \
+	for level in occ_bank occ_sched; do \
 	  $(gap_env) FLAT_TOP=$$level FLAT_NETLISTS=$(GAP_FROM)/flow/$${level}_timer/final.v \
 	    FLAT_TOP_SPEF=$(GAP_FROM)/signoff_runs/$${level}_timer/parasitics/SS.spef FLAT_PARTITION_SPEFS= \
-	    FLAT_SDC=constraints/$${level}_900.func.sdc GAP_OUT=$(GAP_DIR)/$$level.txt \
+	    FLAT_SDC=$$(eval echo \$$GAP_SDC_$$level) GAP_OUT=$(GAP_DIR)/$$level.txt \
 	    $(call PNR_RUN,flow/grade_gap.tcl,$(GAP_DIR)/$$level.log) > /dev/null \
 	    || { tail -20 $(GAP_DIR)/$$level.log; exit 1; }; \
 	  grep '^gap:' $(GAP_DIR)/$$level.log | sed "s/^gap/$$level/"; \
 	done
 	@$(gap_env) FLAT_LIBS="$(ss_libs) $(MEMORY_LIB) $(GAP_FROM)/flow/occ_bank_timer/occ_bank_slow.lib \
 	    $(GAP_FROM)/flow/occ_sched_timer/occ_sched_slow.lib" FLAT_TOP=occ_top FLAT_NETLISTS=$(call gap_netlist,occ_top) \
-	  FLAT_TOP_SPEF=$(call gap_spef,occ_top) FLAT_PARTITION_SPEFS= FLAT_SDC=$(GRADE_SDC_occ_top) GAP_OUT=$(GAP_DIR)/occ_top.txt \
+	  FLAT_TOP_SPEF=$(call gap_spef,occ_top) FLAT_PARTITION_SPEFS= FLAT_SDC=$(GAP_SDC_occ_top) GAP_OUT=$(GAP_DIR)/occ_top.txt \
 	  $(call PNR_RUN,flow/grade_gap.tcl,$(GAP_DIR)/occ_top.log) > /dev/null || { tail -20 $(GAP_DIR)/occ_top.log; exit 1; }
 	@grep '^gap:' $(GAP_DIR)/occ_top.log | sed 's/^gap/occ_top/'
 	@$(gap_env) FLAT_TOP=occ_top \
@@ -35,7 +54,7 @@ grade-gap:
 	  FLAT_TOP_SPEF=$(call gap_spef,occ_top) \
 	  FLAT_PARTITION_SPEFS="u_bank0 $(call gap_spef,occ_bank) u_bank1 $(call gap_spef,occ_bank) \
 	    u_bank2 $(call gap_spef,occ_bank) u_bank3 $(call gap_spef,occ_bank) u_sched $(call gap_spef,occ_sched)" \
-	  FLAT_SDC=$(GRADE_SDC_occ_top) GAP_OUT=$(GAP_DIR)/flat.txt \
+	  FLAT_SDC=$(GAP_SDC_occ_top) GAP_OUT=$(GAP_DIR)/flat.txt \
 	  $(call PNR_RUN,flow/grade_gap.tcl,$(GAP_DIR)/flat.log) > /dev/null || { tail -20 $(GAP_DIR)/flat.log; exit 1; }
 	@grep '^gap:' $(GAP_DIR)/flat.log | sed 's/^gap/flat/'
 	@python3 flow/grade_gap.py occ_bank=$(GAP_DIR)/occ_bank.txt occ_sched=$(GAP_DIR)/occ_sched.txt \
@@ -48,7 +67,7 @@ GRADE_BUILD := $(BUILD)/flow_900
 GRADE_SETTINGS := flow/settings/grade_900
 GRADE_SHIFT_SDC := constraints/occ_top.shift.sdc
 grade_make = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) FLOW_SETTINGS_DIR=$(GRADE_SETTINGS) \
-  SYNTH_EFFORT=$(SYNTH_HIGH_EFFORT) TOP_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+  SYNTH_EFFORT=$(SYNTH_HIGH_EFFORT) TOP_SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_LIMITS_SUFFIX=_900 \
   $(foreach level,occ_bank occ_sched occ_top,$(level)_FILELIST=$(TIMER_SRC)/filelists/$(level).f \
     $(level)_SDC=$(GRADE_SDC_$(level)))
 
@@ -65,7 +84,7 @@ grade-sched: $(TIMER_SRC)/.applied
 grade-top: grade-bank grade-sched
 	@$(grade_make) route-occ_top
 
-grade-layout: grade-top
+grade-layout: grade-top grade-designs
 
 # The top's pin table, from the pin-move revision's routed DEF
 grade-pin-table: $(ECO_DIR)/final.def
@@ -105,3 +124,8 @@ grade-own-checks:
 	  $(call grade_link,$(SIGNOFF_RUNS)/$${level}_900,$(GRADE_CHECKS)/signoff_runs/$$level); \
 	done; true
 	@$(signoff_make) own-checks BUILD=$(GRADE_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(GRADE_SDC_occ_top) OWN_SDC_SHIFT=$(GRADE_SHIFT_SDC)
+
+# Floorplan check of each level of the grade
+.PHONY: grade-check-floorplan
+grade-check-floorplan: $(TIMER_SRC)/.applied
+	@$(grade_make) check-floorplan

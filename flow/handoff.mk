@@ -155,14 +155,19 @@ $(addprefix handoff-check-,$(HANDOFF_REVISIONS)): handoff-check-%:
 PICTURE_DIR ?= doc/images
 PICTURE_LOGS ?= $(BUILD)/pictures
 PICTURE_LEVELS := occ_bank occ_sched occ_top occ_bank_timer occ_sched_timer occ_top_timer
+PICTURE_GRADE_LEVELS := occ_bank occ_sched occ_top
+# name:folder of each picture
+picture_entries = $(foreach level,$(PICTURE_LEVELS),$(level):$(FLOW_BUILD)/$(level)) \
+  $(foreach level,$(PICTURE_GRADE_LEVELS),$(level)_900:$(GRADE_BUILD)/$(level))
 
 .PHONY: pictures
 pictures:
 	@mkdir -p $(PICTURE_DIR) $(PICTURE_LOGS)
-	@for level in $(PICTURE_LEVELS); do \
-	  [ -f $(FLOW_BUILD)/$$level/final.gds ] || { echo "pictures: $(FLOW_BUILD)/$$level/final.gds is missing"; exit 1; }; \
+	@for entry in $(picture_entries); do \
+	  level=$${entry%%:*}; folder=$${entry#*:}; \
+	  [ -f $$folder/final.gds ] || { echo "pictures: $$folder/final.gds is missing"; exit 1; }; \
 	  rm -f $(PICTURE_LOGS)/$$level.png; \
-	  FLOW_GDS=$(FLOW_BUILD)/$$level/final.gds FLOW_DEF=$(FLOW_BUILD)/$$level/final.def FLOW_MEMORY_LEF=$(MEMORY_LEF) \
+	  FLOW_GDS=$$folder/final.gds FLOW_DEF=$$folder/final.def FLOW_MEMORY_LEF=$(MEMORY_LEF) \
 	    FLOW_IMAGE=$(PICTURE_LOGS)/$$level.png klayout -zz -r flow/picture_top.py > $(PICTURE_LOGS)/$$level.log 2>&1; \
 	  [ -s $(PICTURE_LOGS)/$$level.png ] || { tail -20 $(PICTURE_LOGS)/$$level.log; exit 1; }; \
 	  mv $(PICTURE_LOGS)/$$level.png $(PICTURE_DIR)/$${level}_routed.png; \

@@ -105,13 +105,34 @@ What the layout must win, and where
   budget, in the slots' limit adder, which synthesis mapped as a ripple of
   majority gates while it had 844 ps. Flat, the same paths pass with
   +94.9 ps: the bank's head register drives the pin 126 ps after its clock,
-  the channel and the scheduler's input buffer take 24 ps, and the two
-  levels' clocks are 57 ps apart. So the budget is about 170 ps more
-  cautious than the routed top, and the scheduler must meet it alone,
-  since sign-off times each partition against its own SDC.
+  the channel and the scheduler's input buffer take 24 ps, and the
+  scheduler's registers are clocked 57 ps before the bank's, 207 ps in all
+  against the budget's 320 ps. So the budget is about 113 ps more cautious
+  than the routed top, and the scheduler must meet it alone, since sign-off
+  times each partition against its own SDC.
 - The top alone meets the grade at +11.6 ps (``u_overcommit``), with
   clocks 50 ps apart on that path; the new port shares cost it nothing
   that fails.
 
 Flat timing shows every failing class of the levels alone except the
 bank-to-scheduler budget, and no failing path between levels.
+
+The same run at release 1.2's own period
+----------------------------------------
+
+Run again with release 1.2's SDCs (``GAP_SDC_occ_bank``, ``GAP_SDC_occ_sched``
+and ``GAP_SDC_occ_top`` set to ``constraints/occ_bank.func.sdc``,
+``occ_sched.func.sdc`` and ``occ_top_eco.func.sdc``), the run gives the top
+alone +96.3 ps (sign-off +96.1 ps) and flat +34.0 ps (the own flat check
++34.0 ps), but the bank alone +21.9 ps and the scheduler alone +10.7 ps,
+where sign-off gave +34.7 and +18.6 ps. The register paths agree: the
+bank's memory read is +34.7 ps at 1,200 ps and -55.0 ps at 1,111 ps, which
+is the 89 ps of the period. The port paths do not. Both runs count the port
+budgets from the register that sits at the mean clock arrival, and this
+run picks another one than sign-off does: in the bank its reference
+register is clocked at 204.2 ps, sign-off's at 243.7 ps, so this run reads
+the bank's output budget about 13 ps and the scheduler's input budget about
+8 ps worse than sign-off would. The scheduler's inputs from the banks are
+therefore about -70 ps by sign-off's reference, not -78.3 ps. We did not
+find why the two sessions pick different registers, and the gap's port
+figures stand as this run gave them, with that caveat.

@@ -1,7 +1,8 @@
 # 900 MHz grade of the silence-timer revision's bank: the patched RTL from the copy that make
 # builds (make timer-src), laid out again from synthesis at 1,111 ps in the bank's outline.
+# Its design description and bench runs are the copy's at the grade's period (make grade-designs).
 include = "signoff/occ_bank_900.limits.toml"
-design = "build/timer/src/designs/occ_bank.json"
+design = "build/timer/grade_900/occ_bank.json"
 
 [vars]
 grade = "build/flow_900/occ_bank"
@@ -43,7 +44,7 @@ files = [
   "build/timer/src/rtl/occ_top.sv",
   "build/timer/src/tb/occ_tb.sv",
 ]
-plusargs = ["+test=resend +cases=build/timer/src/tests/cases"]
+plusargs = ["+test=resend +cases=build/timer/src/tests/cases +period_ns=1.111"]
 
 [[macro]]
 name = "fakeregfile_128x64"

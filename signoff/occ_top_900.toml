@@ -1,8 +1,9 @@
 # 900 MHz grade of the silence-timer revision's top: the patched top RTL laid out again from
 # synthesis at 1,111 ps, with the pin-move revision's outline, ports, pins and pin order, over the
 # grade's partitions.
+# Its design description and bench runs are the copy's at the grade's period (make grade-designs).
 include = "signoff/occ_top_900.limits.toml"
-design = "build/timer/src/design.json"
+design = "build/timer/grade_900/design.json"
 
 [vars]
 pins = "build/flow/occ_top_eco"
@@ -34,7 +35,7 @@ top = "occ_tb"
 files = [
   "build/timer/src/tb/occ_tb.sv",
 ]
-plusargs = ["+test=resend +cases=build/timer/src/tests/cases"]
+plusargs = ["+test=resend +cases=build/timer/src/tests/cases +period_ns=1.111"]
 
 [[macro]]
 name = "occ_bank"
@@ -121,14 +122,6 @@ names = [
   "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
 ]
 reason = "reserved header and host word bits, the header's own length field (the block takes the length from the open), and write data above bit 23, which no register holds"
-
-# scan outputs in functional mode
-[[crossing]]
-scheme = "other"
-from = ["u_reset.u_reg_rst_sync.stage2"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "the base layout's stitching ends chain 4 on the last stage of the reg_clk reset synchronizer, which drives scan_out[4] directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock. The entry follows the base's chains, which each new base layout may change"
 
 # supply bumps
 # The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
