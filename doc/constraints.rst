@@ -355,6 +355,58 @@ paths, where the partitions also keep their own 6 ps of hold margin.
 Partition drivers and loads follow the top: a ``BUFx2_ASAP7_75t_R`` on every
 input and 5 fF on every output.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade times ``clk`` at 1111 ps in ``func`` and keeps everything
+else: ``reg_clk`` at 4000 ps with its 1800 ps port budgets, the shift mode
+at 10000 ps with 3000 ps on every port, the uncertainties and the derates.
+Its SDCs are ``constraints/occ_bank_900.func.sdc``,
+``occ_sched_900.func.sdc`` and ``occ_top_900.func.sdc``; the shift SDCs are
+the 833 MHz ones.
+
+The top's neighbours keep their share of the period, each rounded up to the
+next ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share
+     - 833 MHz pin-move revision
+     - 900 MHz grade
+   * - ``hdr_valid``, ``hdr_data`` in
+     - 48%
+     - 576 ps
+     - 534 ps
+   * - ``hdr_ready`` out
+     - 40%
+     - 480 ps
+     - 445 ps
+   * - ``grant_valid``, ``grant_data`` out
+     - 50%
+     - 600 ps
+     - 556 ps
+   * - ``grant_credit`` in
+     - 40%
+     - 480 ps
+     - 445 ps
+   * - ``hqm_*`` in and out
+     - 45%
+     - 540 ps
+     - 500 ps
+
+The partition budgets keep the sender's 200 ps, the links' 60 and 220 ps
+and the skew's 60 ps, which are delays of the layout and do not shrink with
+the period, so only the receiver's share does. A partition's output delay
+is 1111 - 36 - 200 = 875 ps, its near inputs keep 320 ps and its far inputs
+480 ps, which leaves 755 ps inside after a near link (the slots after the
+heads) and 595 ps after a far one. The bounds on the resets and on the
+register port's crossings fall to one ``clk`` period, 1111 ps, which is the
+grade's ``max_delay_ns``. The register file reads the held access two
+``clk`` edges after launch at the earliest (2222 ps), so the bound still
+leaves a whole period for the synchronizer's first stage.
+
 Timing views
 ------------
 
@@ -376,7 +428,7 @@ VDD and VSS alternate every 25 um along a row, and the rows at y = 22, 72,
 122 and 172 um turn the pattern over, which gives 22 bumps of each rail on the
 310 x 194 um die. Each bump is a pad-sized area fed at three points 6 um
 apart on the centre line of the M9 strap of its own net. The top grid lays
-those straps 1.6 um wide every 25 um, VSS centred 5 um and VDD 8.2 um from
+those straps 2 um wide, three pairs every 25 um, VSS centred 5 um and VDD 8.6 um from
 the west edge, so the points must move with the grid if its pitch or offset
 changes. All 132 points lie on a strap of their own net in the first placed
 top. Its die (353.6 x 221 um) is still larger than planned, and the part

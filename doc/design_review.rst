@@ -6,7 +6,11 @@ plan alone, by working concrete cases through it. A second review of the
 plan added cases S1 to S5, and the protocol models add their own
 counterexamples (M rows). The silence-timer revision's change was reviewed
 the same way, from the requirements, the specification and the proposed
-change alone, before its patch (T rows). Each row gives the failing case, what the
+change alone, before its patch (T rows). The 900 MHz grade's locked limits
+were corrected in three places before its layout (G rows), and its closure
+plan was reviewed from the requirements, the grade's limits, its
+constraints and the plan alone, by working seven cases through them (V
+rows). Each row gives the failing case, what the
 specification now says, and the test or run that covers it. A row is closed
 only when that test or run exists and passes; the *status* column says
 where each one stands and which run showed it.
@@ -545,3 +549,127 @@ where each one stands and which run showed it.
        header accepted one edge later lifts.
      - none
      - closed in the specification, not covered by a directed test
+   * - G1
+     - A faster grade sizes cells up, but the top's outline and its 12 um
+       channels leave the partitions no room to grow, so a grade whose
+       partitions need more area cannot drop into the same top.
+     - high
+     - The grade keeps each partition's released outline, and sizing for
+       speed stays within 2 points of 54% in the banks and 50% in the
+       scheduler (the grade's limits, *900 MHz grade: closure plan*).
+     - the floorplan check on the grade (``make grade-check-floorplan``),
+       the own utilization check, sign-off's ``frozen`` outline on each
+       partition
+     - @G1@
+   * - G2
+     - Each memory counted 4 mW in the partitions' IR drop, its power at
+       833 MHz, which understates a grade that clocks it faster.
+     - medium
+     - The grade's partition limits count 4.32 mW a memory (4.0 x 1.200 /
+       1.111).
+     - sign-off's ``ir`` on each grade partition
+     - @G2@
+   * - G3
+     - The resets' ``set_max_delay`` stayed at 1.2 ns, longer than one
+       period of the grade's ``clk``.
+     - medium
+     - The grade's top bounds the resets and the register port's
+       crossings at 1111 ps, its ``max_delay_ns`` (*Basella-OCC
+       constraints*, *900 MHz grade*).
+     - sign-off's ``sdc`` on the grade's top, with the early run
+     - @G3@
+   * - V1
+     - The SLVT swap runs after the last hold repair and speeds up short
+       paths too. Release 1.2 kept about 10 ps of hold at FF in each level
+       and 4 to 6 ps less flat, and the plan first argued that the hold
+       margins could stay because SLVT is fast at FF too.
+     - high
+     - The final stage stops when hold fails at either corner after the
+       swap (``flow/final.tcl``), each run's record reads FF hold per level
+       and flat, and a level under 6 ps gets a smaller swap margin. The
+       plan's reasoning is corrected.
+     - sign-off's ``slack`` (hold at FF) on every grade level, the own
+       flat timing at FF
+     - @V1@
+   * - V2
+     - The plan said nothing of ``reg_clk`` or scan. In shift both clocks
+       come from one scan clock and the register port's paths keep their
+       hold checks, so a ``reg_clk`` tree built to its own short insertion
+       would miss hold by the difference of the two insertions, and the new
+       stitching might change clock or partition without a lockup latch.
+     - high
+     - The top's tree balances ``reg_clk``'s sinks to ``clk``'s mean, the
+       stitching keeps a lockup latch at every change of partition or
+       clock, and no chain ends on a synchronizer's first stage (plan,
+       *Clocks and useful skew*).
+     - sign-off's ``slack`` (hold in shift at FF), ``structure`` and
+       ``crossings`` on the grade's top, the own scan shift check
+     - @V2@
+   * - V3
+     - The link budgets hold only while the mean clock arrivals of two
+       levels differ by at most 60 ps, and release 1.2 measured 57 ps on
+       the worst head path, so a rebuilt top tree could break them without
+       any partition failing its own sign-off.
+     - medium
+     - The top's tree aims each partition's clock pin at the latency of the
+       partition's view, so that every level's registers meet one target,
+       and flat timing judges the real paths (plan, *Budgets at 1,111 ps*).
+     - the own clock-tree check (flat insertion and skew) and the own flat
+       timing on the grade
+     - @V3@
+   * - V4
+     - The plan's last resort for the bank's memory read (-55.0 ps in the
+       gap) moved the memory's clock earlier by what its address path had
+       in hand, and that path has -0.1 ps at the grade, so the resort gave
+       nothing.
+     - medium
+     - The resort is dropped. The read path must close by synthesis and
+       SLVT, and the plan names the RTL change that would close it
+       otherwise (a register after the memory's read data), which the grade
+       does not make.
+     - sign-off's ``slack`` (setup at SS) on the grade's bank
+     - @V4@
+   * - V5
+     - The gap record gave the scheduler -78.3 ps at 1111 ps, but a layout
+       that signed off at +18.6 ps at 1200 ps cannot lose more than 89 ps,
+       and the plan's 170 ps of caution in the near budget did not add up
+       from its own parts.
+     - medium
+     - The gap run was repeated at release 1.2's own SDCs: it gives the top
+       and flat figures of sign-off back, but reads the partitions' port
+       budgets 8 to 13 ps worse, because it counts them from another
+       reference register than sign-off does. The record says so, and the
+       caution is 113 ps (plan and run record corrected).
+     - ``make grade-gap`` with the 833 MHz SDCs (run record *900 MHz grade:
+       the gap from release 1.2*)
+     - @V5@
+   * - V6
+     - The plan named no sign-off configurations of the grade, and the
+       833 MHz ones cannot be copied: their output entry of 0.964 ns, their
+       frozen placement and trees, and the top's entry for a chain that
+       ended on the reset synchronizer do not fit a layout from synthesis.
+     - medium
+     - ``signoff/occ_*_900.toml`` include the grade's limits, carry the
+       0.875 ns output entry, freeze only the partitions' outlines and the
+       top's ports, pins, pin order and outline, and drop the chain-end
+       entry, since the grade's chain 4 ends on a register-port flop.
+     - the grade's whole sign-off runs
+     - @V6@
+   * - V7
+     - The outlines are fixed and the die-area goals allow 1% over release
+       1.2, yet the plan added faster adders and upsizing with no area
+       budget.
+     - low
+     - The plan holds each level to its utilization tolerance and puts the
+       footprint-keeping SLVT swap ahead of upsizing.
+     - the own utilization check, sign-off's ``goals`` (``die_area_um2``)
+     - @V7@
+   * - V8
+     - Stale or wrong figures: the plan's SLVT table (29.5% for 29.4%), the
+       constraints document derived only at 1200 ps, and its bump straps
+       (1.6 um, VDD at 8.2 um) against the top's grid (2 um, 8.6 um).
+     - low
+     - Corrected in the plan and in *Basella-OCC constraints* (*900 MHz
+       grade*, *Supply bumps*).
+     - none, a text change
+     - closed in the documents

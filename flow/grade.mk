@@ -9,9 +9,12 @@ GRADE_SDC_occ_top := constraints/occ_top_900.func.sdc
 GRADE_PERIOD_NS := 1.111
 GRADE_DESIGNS := $(TIMER_BUILD)/grade_900
 
-$(GRADE_DESIGNS)/.written: $(TIMER_SRC)/.applied flow/grade_design.py
+$(GRADE_DESIGNS)/.written: $(TIMER_SRC)/.applied flow/grade_design.py $(GRADE_SDC_occ_bank) $(GRADE_SDC_occ_sched) \
+    $(GRADE_SDC_occ_top)
 	@rm -rf $(GRADE_DESIGNS)
-	@python3 flow/grade_design.py $(TIMER_SRC) $(GRADE_DESIGNS) --period-ns $(GRADE_PERIOD_NS) > /dev/null
+	@python3 flow/grade_design.py $(TIMER_SRC) $(GRADE_DESIGNS) --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc 'constraints/{top}_900.func.sdc' \
+	  --config '$(GRADE_SETTINGS)/{top}.toml' > /dev/null
 	@touch $@
 
 .PHONY: grade-designs
@@ -66,23 +69,32 @@ grade-gap:
 GRADE_BUILD := $(BUILD)/flow_900
 GRADE_SETTINGS := flow/settings/grade_900
 GRADE_SHIFT_SDC := constraints/occ_top.shift.sdc
+# Threads are pinned, so that the layout repeats exactly: the partitions
+# take 7 each and go side by side, the top 5.
+GRADE_THREADS ?= 7
+GRADE_TOP_THREADS ?= 5
 grade_make = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) FLOW_SETTINGS_DIR=$(GRADE_SETTINGS) \
   SYNTH_EFFORT=$(SYNTH_HIGH_EFFORT) TOP_SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_LIMITS_SUFFIX=_900 \
   $(foreach level,occ_bank occ_sched occ_top,$(level)_FILELIST=$(TIMER_SRC)/filelists/$(level).f \
     $(level)_SDC=$(GRADE_SDC_$(level)))
 
 .PHONY: grade-place grade-bank grade-sched grade-top grade-layout grade-pin-table
+# The scheduler's floorplan reads the bank's, so the bank's plan comes first.
 grade-place: $(TIMER_SRC)/.applied
-	@$(grade_make) place-occ_bank place-occ_sched
+	@$(grade_make) TOOL_THREADS=$(GRADE_THREADS) place-occ_bank place-occ_sched
 
-grade-bank: $(TIMER_SRC)/.applied
-	@$(grade_make) route-occ_bank views-occ_bank
+grade-bank: grade-bank-plan
+	@$(grade_make) TOOL_THREADS=$(GRADE_THREADS) route-occ_bank views-occ_bank
 
-grade-sched: $(TIMER_SRC)/.applied
-	@$(grade_make) route-occ_sched views-occ_sched
+grade-sched: grade-bank-plan
+	@$(grade_make) TOOL_THREADS=$(GRADE_THREADS) route-occ_sched views-occ_sched
+
+.PHONY: grade-bank-plan
+grade-bank-plan: $(TIMER_SRC)/.applied
+	@$(grade_make) TOOL_THREADS=$(GRADE_THREADS) $(GRADE_BUILD)/occ_bank/plan.json
 
 grade-top: grade-bank grade-sched
-	@$(grade_make) route-occ_top
+	@$(grade_make) TOOL_THREADS=$(GRADE_TOP_THREADS) route-occ_top
 
 grade-layout: grade-top grade-designs
 

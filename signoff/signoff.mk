@@ -89,7 +89,7 @@ signoff:
 	$(signoff_make) $(SIGNOFF_FLOW_TARGETS)
 	$(signoff_make) eco
 	$(signoff_make) timer-bank timer-sched timer-top
-	$(signoff_make) grade-layout
+	$(signoff_make) -j 2 grade-layout
 	@status=0; \
 	$(signoff_make) signoff-runs || status=1; \
 	$(call signoff_step,own-checks OWN_STAGE=final,own-checks); \
