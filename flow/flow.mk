@@ -296,7 +296,9 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/7_global_route.odb flow/detail_route_top.tcl 
 	@$(top_lock) $(call stage_run,$(call top_stage,detail_route_top,$<,$@))
 	@grep -h '^route:' $(TOP_DIR)/detail_route_top.log | sed 's/^route/occ_top/'
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/8_route.odb flow/finish_top.tcl flow/clock_top.tcl $(TOP_STAGE_INPUTS)
+# A grade may put an ECO stage between the route and the fill (TOP_ROUTED).
+TOP_ROUTED ?= $(TOP_DIR)/8_route.odb
+$(TOP_DIR)/final.odb: $(TOP_ROUTED) flow/finish_top.tcl flow/clock_top.tcl $(TOP_STAGE_INPUTS)
 	@echo "occ_top: fill, final database and timing"
 	@$(top_lock) $(call stage_run,$(call top_stage,finish_top,$<,$@))
 	@tr '\n' ' ' < $(TOP_DIR)/final_summary.rpt | sed 's/^/occ_top: /;s/ $$/\n/'

@@ -75,6 +75,7 @@ GRADE_THREADS ?= 7
 GRADE_TOP_THREADS ?= 5
 grade_make = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) FLOW_SETTINGS_DIR=$(GRADE_SETTINGS) \
   SYNTH_EFFORT=$(SYNTH_HIGH_EFFORT) TOP_SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_LIMITS_SUFFIX=_900 \
+  TOP_ROUTED=$(GRADE_BUILD)/occ_top/8_hold.odb \
   $(foreach level,occ_bank occ_sched occ_top,$(level)_FILELIST=$(TIMER_SRC)/filelists/$(level).f \
     $(level)_SDC=$(GRADE_SDC_$(level)))
 
@@ -97,6 +98,13 @@ grade-top: grade-bank grade-sched
 	@$(grade_make) TOOL_THREADS=$(GRADE_TOP_THREADS) route-occ_top
 
 grade-layout: grade-top grade-designs
+
+# Hold buffers at the top's outputs, an ECO on the routed top ahead of the
+# fill, in the grade's own folder only
+$(GRADE_BUILD)/occ_top/8_hold.odb: $(GRADE_BUILD)/occ_top/8_route.odb flow/hold_eco_top.tcl $(TOP_STAGE_INPUTS)
+	@echo "occ_top: hold buffers at the outputs"
+	@$(top_lock) $(call stage_run,$(call top_stage,hold_eco_top,$<,$@))
+	@grep -h '^hold_eco:' $(TOP_DIR)/hold_eco_top.log | sed 's/^hold_eco/occ_top/'
 
 # The top's pin table, from the pin-move revision's routed DEF
 grade-pin-table: $(ECO_DIR)/final.def

@@ -31,6 +31,9 @@ def main():
         f"set stage_layer_adjustment {route['layer_adjustment']}",
         f"set stage_fill_cells {{{' '.join(cells)}}}",
     ]
+    if "hold_eco" in settings:
+        eco = settings["hold_eco"]
+        lines += [f"set stage_hold_ports {{{eco['ports']}}}", f"set stage_hold_cell {eco['cell']}"]
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
 
