@@ -82,7 +82,7 @@ def main():
             classes[name] = (count + 1, worst, example)
         else:
             total = sum(count for count, _, _ in classes.values())
-            print(f"{level}: {total} failing endpoints")
+            print(f"{level}: {total} endpoints listed")
             for name, (count, worst, example) in sorted(classes.items(), key=lambda item: item[1][1]):
                 print(f"  {name:34s} {count:6d}  worst {worst:8.1f} ps  {example}")
     sys.exit(status)

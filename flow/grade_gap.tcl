@@ -1,8 +1,9 @@
 # Failing setup endpoints of one level, or of the flat design, at one corner
 #
 # The design comes from the flat timing check's loader (FLAT_* variables);
-# GAP_OUT gets one line a failing endpoint: slack in ps, start, end, and
-# whether start and end are ports, registers or memory pins.
+# GAP_OUT gets one line an endpoint under GAP_SLACK_MAX ps (0, the failing
+# ones, unless set): slack in ps, start, end, and whether start and end are
+# ports, registers or memory pins.
 
 source $::env(GAP_LOADER)
 
@@ -20,7 +21,7 @@ proc pin_kind {pin} {
 set out [open $::env(GAP_OUT) w]
 set count 0
 foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-                -slack_max 0 -sort_by_slack] {
+                -slack_max [expr {[info exists ::env(GAP_SLACK_MAX)] ? $::env(GAP_SLACK_MAX) : 0}] -sort_by_slack] {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
   set slack [get_property $path slack]
@@ -33,6 +34,6 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
   incr count
 }
 close $out
-puts "gap: $count failing endpoints"
+puts "gap: $count endpoints under [expr {[info exists ::env(GAP_SLACK_MAX)] ? $::env(GAP_SLACK_MAX) : 0}] ps"
 puts "gap: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(GAP_OUT).paths
