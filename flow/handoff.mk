@@ -28,7 +28,11 @@ handoff_typical_cells = $(filter-out $(MEMORY_LIB),$(call corner_libs,TT))
 handoff_fast_cells = $(filter-out $(MEMORY_LIB),$(call corner_libs,FF))
 
 # Wires are extracted by OpenROAD, whose SPEF is the one that sign-off times;
-# the router's own extraction gave the top 8 to 10 ps less setup slack.
+# the router's own extraction gave the top 8 to 10 ps less setup slack. The
+# constraints are read back in OpenROAD too, which, as sign-off, counts an
+# output's -max budget from its reference pin's late arrival, where the
+# router's timer takes the early one (27.7 ps of typical setup at the 900 MHz
+# grade's grant pins).
 HANDOFF_EXTRACT = openroad -threads $(HANDOFF_THREADS) -no_splash -no_init -exit -log $(2) $(1)
 
 # Each recipe line of a revision reads the sources that manifest.py found.
@@ -83,7 +87,7 @@ define handoff_sdc
   FLOW_LEFS="$(CELL_LEFS) $$handoff_macro_lefs" FLOW_DEF=$$handoff_def FLOW_SDC=$$sdc \
   FLOW_SPEF=$(HANDOFF_DIR)/$(1)/$(HANDOFF_CELL)_$(2).spef FLOW_SDC_OUT=$(HANDOFF_LOGS)/$(1)/$(2).$(3).sdc \
   FLOW_ARRIVALS=$(HANDOFF_LOGS)/$(1)/$(2).$(3).arrivals FLOW_PORT_SLACKS=$(HANDOFF_LOGS)/$(1)/$(2).$(3).ports \
-  $(call PNR_RUN,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)/$(2).$(3).log) > /dev/null \
+  $(call HANDOFF_EXTRACT,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)/$(2).$(3).log) > /dev/null \
   || { tail -20 $(HANDOFF_LOGS)/$(1)/$(2).$(3).log; false; }
 @$(call handoff_load,$(1)) python3 flow/handoff_sdc.py $(HANDOFF_LOGS)/$(1)/$(2).$(3).sdc \
   $(HANDOFF_LOGS)/$(1)/$(2).$(3).arrivals --design $(HANDOFF_CELL) --revision $(1) --mode $(3) --corner $(2) \

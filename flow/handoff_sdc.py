@@ -54,11 +54,12 @@ def literal(command, value, options, pin, references):
         raise SystemExit(f"handoff_sdc: no arrival of {clock.group(1)} at {pin}")
     early, late = references[key]
     budget = float(value)
+    # The timer takes a reference pin's late arrival for -max and its early
+    # one for -min, on outputs as on inputs.
+    arrival, word = (late, "late") if side == "-max" else (early, "early")
     if command == "set_input_delay":
-        arrival, word = (late, "late") if side == "-max" else (early, "early")
         result, sign = budget + arrival, "+"
     else:
-        arrival, word = (early, "early") if side == "-max" else (late, "late")
         result, sign = budget - arrival, "-"
     note = f"{clock.group(1)} {side[1:]}: budget {budget:g} {sign} {word} arrival {arrival:.3f}"
     return f"{result:.3f}", note

@@ -219,12 +219,12 @@ at FF for hold):
      - 30 of 30, 17 of 20
      - every check passes but ``record``
    * - ``occ_top_900``
-     - @TOP_SETUP@
-     - @TOP_HOLD@
-     - @TOP_POWER@
-     - @TOP_IR@
-     - @TOP_MUT@
-     - @TOP_VERDICT@
+     - +47.3 ps
+     - +13.1 ps
+     - 218.5 mW
+     - 1.79%
+     - 26 of 30, 18 of 20
+     - every check passes but ``levels`` (the partitions' verdicts) and ``record``
 
 ``record`` fails in each of these runs because ``runs/signoff.csv`` has no
 row for the grade until a run with ``--record``, which the release run
