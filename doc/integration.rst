@@ -21,6 +21,42 @@ eight cells, and the top four nets across the channels. Its partitions'
 netlists, views and GDS are therefore its own, and one bank master serves
 all four bank instances as before.
 
+The silence-timer revision also comes in a 900 MHz grade, laid out again
+from synthesis for ``clk`` at 1.111 ns with the same RTL, function, pins,
+pin order and outline, so that the NIC can take either grade in the same
+place. The grade's partitions and top are its own layouts (their cells,
+trees and routing differ), and its port budgets are the same shares of the
+shorter period. The table lists what each deliverable carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``clk``
+     - grant pins
+     - silence-timer fix
+     - layout
+   * - base
+     - 1.200 ns (833 MHz)
+     - north edge
+     - no
+     - from synthesis
+   * - pin-move (next stepping)
+     - 1.200 ns
+     - east edge
+     - no
+     - ECO of the base's routed top
+   * - silence-timer (the stepping after)
+     - 1.200 ns
+     - east edge
+     - yes
+     - ECO of the pin-move revision at all three levels
+   * - silence-timer, 900 MHz grade
+     - 1.111 ns (900 MHz)
+     - east edge, the pin-move revision's pins
+     - yes
+     - from synthesis at all three levels, with a hold ECO at the top
+
 .. image:: images/occ_top_routed.png
 
 In the picture the die and the partitions' outlines are grey, the standard
@@ -114,7 +150,7 @@ Clocks
      - period
      - source
    * - ``clk``
-     - 1.200 ns (833 MHz)
+     - 1.200 ns (833 MHz); 1.111 ns (900 MHz) in the 900 MHz grade
      - the NIC's main clock
    * - ``reg_clk``
      - 4.000 ns (250 MHz)
@@ -142,7 +178,7 @@ two-flop synchronizer inside, so the NIC may assert and release them at any
 time, in any order, and with any overlap. ``rst_n`` must stay low for at
 least 16 ``clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles.
 Within the block the wire from each reset pin to its first synchronizer stage
-is held to 1.2 ns.
+is held to 1.2 ns, and to 1.111 ns in the 900 MHz grade.
 
 If *r* is the first ``clk`` edge that samples ``rst_n`` high, ``hdr_ready``
 and ``hqm_ready`` rise just after edge *r* + 3, so the first header and host
@@ -169,35 +205,42 @@ every output drives 5 fF. Every output comes straight from a register.
      - clock
      - func, base
      - func, pin-move
+     - func, 900 MHz grade
      - shift
    * - ``hdr_valid``, ``hdr_data`` (in)
      - ``clk``
      - 480 ps
      - 576 ps
+     - 534 ps
      - 3000 ps
    * - ``hdr_ready`` (out)
      - ``clk``
      - 480 ps
      - 480 ps
+     - 445 ps
      - 3000 ps
    * - ``grant_valid``, ``grant_data`` (out)
      - ``clk``
      - 480 ps
      - 600 ps
+     - 556 ps
      - 3000 ps
    * - ``grant_credit`` (in)
      - ``clk``
      - 480 ps
      - 480 ps
+     - 445 ps
      - 3000 ps
    * - ``hqm_valid``, ``hqm_data`` (in), ``hqm_ready`` (out)
      - ``clk``
      - 540 ps
      - 540 ps
+     - 500 ps
      - 3000 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in),
        ``reg_ack``, ``reg_rdata`` (out)
      - ``reg_clk``
+     - 1800 ps
      - 1800 ps
      - 1800 ps
      - 3000 ps
@@ -205,11 +248,13 @@ every output drives 5 fF. Every output comes straight from a register.
      - ``clk``
      - not timed
      - not timed
+     - not timed
      - 3000 ps
    * - ``rst_n``, ``reg_rst_n`` (in)
      - none in func
      - at most 1200 ps to the synchronizer
      - at most 1200 ps to the synchronizer
+     - at most 1111 ps to the synchronizer
      - 3000 ps, each from its own clock
 
 Take the grant bus of the pin-move revision as an example. The NIC gives it
@@ -223,24 +268,27 @@ The hand-off SDCs are plain SDC, one for each mode and corner, so the mean
 clock arrival is written into them as numbers. The routed tree gives a
 different arrival at each corner, and the derates give each register an
 early and a late arrival. The budgets count from the register nearest the
-mean, exactly as in sign-off. An input's ``-max`` delay is its budget plus
-that register's late arrival and its ``-min`` delay the early arrival. An
-output's ``-max`` delay is its budget minus the early arrival and its
-``-min`` delay is minus the late arrival. In the base revision at SS, for
-example, the mean arrival of ``clk`` is 354.3 ps, and the register nearest it
-sees ``clk`` at 329.5 ps early and 379.1 ps late. ``hdr_data`` then gets
-480 + 379.1 = 859.1 ps as its ``-max`` delay and 329.5 ps as its ``-min``
-delay, and ``grant_data`` gets 480 - 329.5 = 150.5 ps and -379.1 ps. The
-head of each SDC gives the mean arrival of both clocks and the two arrivals
-of the register used.
+mean, exactly as in sign-off. A port's ``-max`` delay takes that register's
+late arrival and its ``-min`` delay the early one, which is how sign-off's
+timer reads a budget against a register: an input's delays are the budget
+plus the arrival, an output's the budget minus it. In the base revision at
+SS, for example, the mean arrival of ``clk`` is 354.3 ps, and the register
+nearest it sees ``clk`` at 329.5 ps early and 379.1 ps late. ``hdr_data``
+then gets 480 + 379.1 = 859.1 ps as its ``-max`` delay and 329.5 ps as its
+``-min`` delay, and ``grant_data`` gets 480 - 379.1 = 100.9 ps and
+-329.5 ps. The head of each SDC gives the mean arrival of both clocks and
+the two arrivals of the register used.
 
-Sign-off credits an output path for the clock path that its launching
-register shares with that register, although the NIC's capturing register
-shares none of the block's tree. A plain SDC has no such credit, so the
-hand-off SDC is stricter at the outputs, by 21 to 44 ps at SS and 12 to
-21 ps at FF in the functional mode. Every output still meets its budget with
-it, and the worst slack of the block moves by 3.1 ps at most (see
-`Hand-off views`_).
+Counted from the late arrival, an output's ``-max`` budget gives the output
+the same credit that sign-off gives it for the clock path that its register
+shares with the reference register, although the NIC's capturing register
+shares none of the block's tree. Up to release 1.2 the hand-off SDC took the
+early arrival there and was stricter than sign-off at the outputs, by 21 to
+44 ps at SS. In the 900 MHz grade the worst typical path is an output
+(``grant_valid``), and that rule read it 27.7 ps under sign-off, so the
+SDCs now follow sign-off's reading and every revision's hand-off gives
+sign-off's worst slacks back (see `Hand-off views`_). The NIC's own timing
+should use the Liberty views, which carry the block's tree as arcs.
 
 The functional mode holds ``scan_en`` and ``test_mode`` at 0. The shift mode
 holds both at 1, runs both clock ports on the one scan clock and times every
