@@ -560,7 +560,7 @@ where each one stands and which run showed it.
      - the floorplan check on the grade (``make grade-check-floorplan``),
        the own utilization check, sign-off's ``frozen`` outline on each
        partition
-     - @G1@
+     - closed: ``make grade-check-floorplan`` passes on the three placed levels (52.8% and 48.4% placed), the own check gives 53.9% and 50.0%, and ``frozen`` passes on both grade partitions (release 1.3 run)
    * - G2
      - Each memory counted 4 mW in the partitions' IR drop, its power at
        833 MHz, which understates a grade that clocks it faster.
@@ -568,7 +568,7 @@ where each one stands and which run showed it.
      - The grade's partition limits count 4.32 mW a memory (4.0 x 1.200 /
        1.111).
      - sign-off's ``ir`` on each grade partition
-     - @G2@
+     - closed: ``ir`` passes on both grade partitions at 4.32 mW a memory, 0.46% and 0.48% (release 1.3 run)
    * - G3
      - The resets' ``set_max_delay`` stayed at 1.2 ns, longer than one
        period of the grade's ``clk``.
@@ -577,7 +577,7 @@ where each one stands and which run showed it.
        crossings at 1111 ps, its ``max_delay_ns`` (*Basella-OCC
        constraints*, *900 MHz grade*).
      - sign-off's ``sdc`` on the grade's top, with the early run
-     - @G3@
+     - closed: ``sdc`` passes on the grade's top in the early run (longest bound 1.111 ns) and in the release 1.3 run
    * - V1
      - The SLVT swap runs after the last hold repair and speeds up short
        paths too. Release 1.2 kept about 10 ps of hold at FF in each level
@@ -590,7 +590,7 @@ where each one stands and which run showed it.
        plan's reasoning is corrected.
      - sign-off's ``slack`` (hold at FF) on every grade level, the own
        flat timing at FF
-     - @V1@
+     - closed: hold at FF in sign-off +8.7 ps (bank), +7.1 ps (scheduler), +13.1 ps (top), flat +11.0 ps after the top's hold ECO (release 1.3 run)
    * - V2
      - The plan said nothing of ``reg_clk`` or scan. In shift both clocks
        come from one scan clock and the register port's paths keep their
@@ -604,7 +604,7 @@ where each one stands and which run showed it.
        *Clocks and useful skew*).
      - sign-off's ``slack`` (hold in shift at FF), ``structure`` and
        ``crossings`` on the grade's top, the own scan shift check
-     - @V2@
+     - closed: ``slack`` (hold in shift at FF +13.1 ps), ``structure`` and ``crossings`` pass on the grade's top, ``reg_clk``'s mean 323.8 ps against ``clk``'s 322.3 ps at SS, and all eight chains shift (release 1.3 run)
    * - V3
      - The link budgets hold only while the mean clock arrivals of two
        levels differ by at most 60 ps, and release 1.2 measured 57 ps on
@@ -616,7 +616,7 @@ where each one stands and which run showed it.
        and flat timing judges the real paths (plan, *Budgets at 1,111 ps*).
      - the own clock-tree check (flat insertion and skew) and the own flat
        timing on the grade
-     - @V3@
+     - closed: flat insertion 378.2 ps and skew 69.3 ps at SS, flat setup +45.9 ps and hold +11.0 ps (own checks, release 1.3 run)
    * - V4
      - The plan's last resort for the bank's memory read (-55.0 ps in the
        gap) moved the memory's clock earlier by what its address path had
@@ -628,7 +628,7 @@ where each one stands and which run showed it.
        otherwise (a register after the memory's read data), which the grade
        does not make.
      - sign-off's ``slack`` (setup at SS) on the grade's bank
-     - @V4@
+     - closed: the bank signs off at +63.1 ps, with the memory read over +100 ps (run record *900 MHz grade: layout from synthesis*)
    * - V5
      - The gap record gave the scheduler -78.3 ps at 1111 ps, but a layout
        that signed off at +18.6 ps at 1200 ps cannot lose more than 89 ps,
@@ -642,7 +642,7 @@ where each one stands and which run showed it.
        caution is 113 ps (plan and run record corrected).
      - ``make grade-gap`` with the 833 MHz SDCs (run record *900 MHz grade:
        the gap from release 1.2*)
-     - @V5@
+     - closed in the run record and the plan
    * - V6
      - The plan named no sign-off configurations of the grade, and the
        833 MHz ones cannot be copied: their output entry of 0.964 ns, their
@@ -654,7 +654,7 @@ where each one stands and which run showed it.
        top's ports, pins, pin order and outline, and drop the chain-end
        entry, since the grade's chain 4 ends on a register-port flop.
      - the grade's whole sign-off runs
-     - @V6@
+     - closed: the three grade configurations sign off (release 1.3 run)
    * - V7
      - The outlines are fixed and the die-area goals allow 1% over release
        1.2, yet the plan added faster adders and upsizing with no area
@@ -663,7 +663,7 @@ where each one stands and which run showed it.
      - The plan holds each level to its utilization tolerance and puts the
        footprint-keeping SLVT swap ahead of upsizing.
      - the own utilization check, sign-off's ``goals`` (``die_area_um2``)
-     - @V7@
+     - closed: utilization 53.9% and 50.0%, ``goals`` passes on every grade level (release 1.3 run)
    * - V8
      - Stale or wrong figures: the plan's SLVT table (29.5% for 29.4%), the
        constraints document derived only at 1200 ps, and its bump straps

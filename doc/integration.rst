@@ -437,7 +437,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each revision into its own folder under
-``build/handoff`` (``base``, ``eco`` and, once its layout exists, ``timer``).
+``build/handoff`` (``base``, ``eco`` and, once their layouts exist, ``timer``
+and ``grade900``).
 It packs exactly the routed layouts that sign-off reads for each revision
 and never rebuilds them. The partitions are those that the revision's
 sign-off configuration names, each with the routed layout beside its GDS. A
@@ -519,8 +520,8 @@ chain.
 kit's libraries alone, in both modes at all three corners, and compares the
 worst setup and hold slack with the revision's sign-off report. It also
 compares the slack at every port with that of the project's own
-constraints on the same layout, where an output may be stricter by up to
-the reference register's spread of early and late arrival. It fails if a
+constraints on the same layout, read in OpenROAD as sign-off reads them. It
+fails if a
 figure differs by more than 24 ps (2% of the period), cannot be read, or the
 timer warns about the files. A received copy can be checked against its
 manifest with ``python3 flow/manifest.py check FOLDER``.
@@ -535,26 +536,32 @@ manifest with ``python3 flow/manifest.py check FOLDER``.
    * - base
      - +100.9 / +100.9 ps (func, SS)
      - +10.5 / +10.5 ps (FF)
-     - 0.03 ps
+     - 0.00 ps
    * - pin-move
-     - +96.2 / +96.1 ps (func, SS)
+     - +96.1 / +96.1 ps (func, SS)
      - +10.5 / +10.5 ps (FF)
-     - 3.1 ps (func setup at FF)
+     - 0.00 ps
    * - silence-timer
-     - +96.2 / +96.1 ps (func, SS)
+     - +96.1 / +96.1 ps (func, SS)
      - +10.5 / +10.5 ps (FF)
-     - 3.1 ps (func setup at FF)
+     - 0.00 ps
+   * - silence-timer, 900 MHz grade
+     - +47.3 / +47.3 ps (func, SS)
+     - +13.1 / +13.1 ps (FF)
+     - 0.00 ps
+
+These are the release 1.3 run's. Up to release 1.2, with the outputs'
+``-max`` counted from the early arrival, the pin-move and silence-timer
+revisions' largest difference was 3.1 ps (func setup at FF).
 
 Figures
 -------
 
-These figures come from the release 1.2 run: a clean checkout of commit
-``3d459ed`` and ``make signoff``, which also packs and checks the hand-off,
-with the silence-timer top's sign-off, the bank's and the hand-off run again
-from commit ``c7c5953`` in the same build folder (records of the project,
-*Release 1.2 run*). The base and the pin-move revision were signed off in
-that run, as in release 1.0, whose figures are the same. Figures marked
-(estimate) rest on the memory's typical-only view.
+These figures come from the release 1.3 run: a clean checkout of commit
+``3f746a0`` and ``make signoff``, which also packs and checks the hand-off
+(records of the project, *Release 1.3 run*). The three revisions' layouts
+are release 1.2's, equal by checksum, and so are their figures. Figures
+marked (estimate) rest on the memory's typical-only view.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +570,10 @@ that run, as in release 1.0, whose figures are the same. Figures marked
      - base
      - pin-move
      - silence-timer
+     - 900 MHz grade
      - run
    * - die
+     - 322.16 x 201.6 um
      - 322.16 x 201.6 um
      - 322.16 x 201.6 um
      - 322.16 x 201.6 um
@@ -573,56 +582,67 @@ that run, as in release 1.0, whose figures are the same. Figures marked
      - north edge, x = 129.18 to 192.98 um
      - east edge, y = 192.66 to 200.56 um
      - as pin-move
+     - as pin-move
      - pin order tables
    * - ``clk`` insertion at the pin, SS
      - 321.7 to 354.9 ps
      - 321.7 to 354.9 ps
+     - not measured
      - not measured
      - Liberty views, first input slew of the table
    * - ``clk`` insertion at the pin, FF
      - 181.0 to 218.8 ps
      - 181.0 to 218.8 ps
      - not measured
+     - not measured
      - same
    * - ``reg_clk`` insertion at the pin, SS
      - 346.3 to 363.1 ps
      - 346.3 to 363.1 ps
+     - not measured
      - not measured
      - same
    * - flops in chains 0 to 3
      - 2,282 to 2,443, 3 or 4 lockups each
      - as base
      - 2,282 to 2,443, 3 or 4 lockups each
+     - 2,282 to 2,386, 2 or 3 lockups each
      - own scan shift check
    * - flops in chains 4 to 7
      - 3,221 to 3,503, 5 or 6 lockups each
      - as base
      - 3,221 to 3,507, 5 or 6 lockups each
+     - 3,240 to 3,485, 5 to 7 lockups each
      - same
    * - sign-off verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
-     - ``signoff run`` of ``occ_top``, ``occ_top_eco`` and ``occ_top_timer``
+     - ``SIGNOFF PASS``
+     - ``signoff run`` of ``occ_top``, ``occ_top_eco``, ``occ_top_timer`` and ``occ_top_900``
    * - setup and hold in sign-off
      - +100.9 ps, +10.5 ps
      - +96.1 ps, +10.5 ps
      - +96.1 ps, +10.5 ps
+     - +47.3 ps, +13.1 ps
      - same
    * - flat setup at SS, hold at FF
      - +49.4 ps, +10.3 ps
      - +49.4 ps, +10.4 ps
      - +34.0 ps, +10.4 ps
+     - +45.9 ps, +11.0 ps
      - own flat timing check
    * - power (estimate)
      - 203.0 mW
      - 203.1 mW
      - 203.0 mW
+     - 218.5 mW
      - sign-off
    * - static IR drop, VDD and VSS (estimate)
      - 1.67%, 1.57%
      - 1.67%, 1.57%
      - 1.67%, 1.57%
+     - 1.79%, 1.69%
      - sign-off
 
 Open items
@@ -637,7 +657,9 @@ Open items
 - The silence-timer revision carries the fix for W1. A sender that is
   lifted by raising another of its messages while one message still waits
   for resent bytes can hold the grants back at degree 1, as any lifted
-  sender can in the base (review row T16).
+  sender can in the base (review row T16). Its 900 MHz grade carries the
+  same fix and the same open row, and its top's grant pins each have a
+  hold buffer that the 833 MHz revisions lack.
 - The NIC's bump map is not given, and the IR drop rests on the assumed
   one above.
 - No route to the process monitor has been agreed, so the abstract gives

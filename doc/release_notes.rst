@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Basella-OCC is commit ``3f746a0``. It keeps release 1.2's
+three revisions exactly as they were (their routed DEFs are equal to
+release 1.2's by checksum) and adds a 900 MHz grade of the silence-timer
+revision: the same patched RTL and bench, the pin-move revision's outline,
+ports, pins and pin order, and ``clk`` at 1.111 ns in place of 1.2 ns. The
+neighbours keep their share of the period (parser input 48%, ``hdr_ready``
+40%, grant outputs 50%, ``grant_credit`` 40%, host queue manager 45%), the
+register port keeps its 1.8 ns on ``reg_clk``, and the resets and the
+register port's crossings are bounded at 1.111 ns.
+
+What the grade changed
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Its own SDCs (``constraints/occ_*_900.func.sdc``), settings
+  (``flow/settings/grade_900/``), design descriptions at the grade's period
+  (``make grade-designs``), build folder (``build/flow_900``) and sign-off
+  configurations (``signoff/occ_*_900.toml``), so that releases 1.0 and
+  1.2 rebuild as they were. The top's pins come from a committed table read
+  off the pin-move revision's routed top, and the top's sign-off freezes its
+  ports, pins, pin order and outline against that top; each partition's is
+  frozen against its released outline.
+- The partition budgets keep their sender, link and skew shares in ps, so a
+  partition's output delay falls from 964 to 875 ps and the receiver's
+  share from 844 to 755 ps after a near link (*Basella-OCC constraints*,
+  *900 MHz grade*).
+- Synthesis at the grade's period and at high effort, which gave the
+  scheduler's limit sum a faster adder. The layouts met setup and hold in
+  each level's own sign-off on the first pass, with 11.7% SLVT.
+- A hold ECO on the routed top puts a buffer in front of each of the 65
+  grant outputs, since the flat hold at the grant pins had missed by
+  0.1 ps at FF: the top's grant registers are clocked 65 ps before the
+  block's mean, which the partitions' registers set. Two attempts that
+  moved the top's clocks instead left a route fault below the scheduler's
+  south-east corner.
+- The hand-off SDCs count an output's ``-max`` budget from the reference
+  register's late arrival and read the constraints back in OpenROAD, as
+  sign-off does. With the early arrival, the grade's hand-off read the
+  typical setup at ``grant_valid`` 27.7 ps under sign-off, over the check's
+  24 ps. All four hand-offs now give sign-off's worst slacks back.
+- Reviews: the grade's limits were corrected in three places before the
+  layout (rows G1 to G3: the partitions cannot grow, the memories' power
+  scales with the clock, the reset bound falls to 1.111 ns), and a review
+  of the closure plan added rows V1 to V8.
+
+What passed
+~~~~~~~~~~~
+
+From a clean checkout of ``3f746a0``, ``make signoff`` ran whole in one run
+in 139 minutes and ended ``make signoff: PASS`` (records of the
+project, *Release 1.3 run*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold
+     - power, IR drop (estimates)
+   * - ``occ_bank``, ``occ_sched``, ``occ_top``, ``occ_top_eco``
+     - ``SIGNOFF PASS``
+     - as release 1.2
+     - as release 1.2
+   * - ``occ_bank_timer``, ``occ_sched_timer``, ``occ_top_timer``
+     - ``SIGNOFF PASS``
+     - as release 1.2
+     - as release 1.2
+   * - ``occ_bank_900``
+     - ``SIGNOFF PASS``
+     - +63.1 / +8.7 ps
+     - 42.6 mW, 0.46%
+   * - ``occ_sched_900``
+     - ``SIGNOFF PASS``
+     - +8.9 / +7.1 ps
+     - 45.9 mW, 0.48%
+   * - ``occ_top_900``
+     - ``SIGNOFF PASS``
+     - +47.3 / +13.1 ps
+     - 218.5 mW, 1.79%
+
+The project's own checks pass on all three revisions and on the grade
+(flat setup +45.9 ps at SS and hold +11.0 ps at FF, insertion
+378.2 ps and skew 69.3 ps at SS, SLVT 11.7%, utilization
+53.9% and 50.0%), every netlist is proved equal to its RTL, the change counts
+and the patched bench pass, and every revision's hand-off reads back within
+0.00 ps of sign-off. CI passed its 13 steps on a clean clone of
+``540c2b5``.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The mutant survivors of the grade's draws (records of the project, *Mutant
+  runs*, *900 MHz grade*). The bench and vectors were locked for this
+  release, so no test was added for them.
+- Review rows T16, T12 and T13, W1 for the base and the pin-move revision,
+  and W3, S5 and W4, the bump map and the memories' typical-only views, as
+  in release 1.2.
+
 Release 1.2
 -----------
 

@@ -465,3 +465,39 @@ table.
      - 722.8 (top)
      - 150,108 (silence-timer, all levels)
      - Release 1.2 run
+   * - 900 MHz grade gap, release 1.2's layouts at 1,111 ps
+     - every level and flat
+     - dee03d0 (release 1.2 layouts)
+     - timing only
+     - bank -55.0, scheduler -78.3, top +11.6, flat -55.0
+     - 15, 444, 0 and 156 failing endpoints
+     - not timed
+     - not routed again
+     - not routed again
+     - as release 1.2
+     - 150,108
+     - 900 MHz grade: the gap from release 1.2
+   * - 900 MHz grade, layout from synthesis
+     - ``occ_bank``, ``occ_sched``
+     - 4a768f7
+     - GDS and views (flow report), sign-off in full
+     - bank +63.1, scheduler +8.9 (sign-off)
+     - 0
+     - +8.7, +7.1 (sign-off, FF)
+     - 0
+     - 0, pass
+     - 3,980.6, 4,721.0
+     - 27,282, 36,387
+     - 900 MHz grade: layout from synthesis
+   * - 900 MHz grade top, hold ECO at the grant pins
+     - ``occ_top_900``
+     - 59d75c6
+     - GDS (stage report), sign-off in full
+     - +47.3 (sign-off)
+     - 0
+     - +13.1 (sign-off, FF); flat +11.0
+     - 0
+     - 0, pass
+     - 614.9
+     - 5,182
+     - 900 MHz grade: layout from synthesis

@@ -779,3 +779,40 @@ has just emptied:
   edge in the unmutated RTL too, and each is read only with its valid bit.
 
 So no grant, event or register changes. The 13 runs pass on this mutant.
+
+900 MHz grade
+-------------
+
+The grade signs off the silence-timer revision's RTL with the locked bench
+and vectors at 1.111 ns, so its draws are those of that RTL. In the release
+1.3 run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - survivors
+   * - ``occ_bank_900``
+     - 29 of 30
+     - 19 of 20
+     - 11 (``occ_bank_list.sv`` line 318, ``entry[i].closed | entry[i].revoked`` stuck at 1 in ``any_dead_before``), 99 (``arr_valid`` at reset, traced above as unobservable)
+   * - ``occ_sched_900``
+     - 30 of 30
+     - 17 of 20
+     - 98 (``sr_req`` stuck at 1 in ``read_sender``), 102 (``u_granted.entry_forward[0]`` stuck at 0), 107 (``pick_win[j] & reached[j]`` stuck at 0)
+   * - ``occ_top_900``
+     - 26 of 30
+     - 18 of 20
+     - 19, 20, 22, 30, 104 and 105, the top's survivors traced above
+
+The silence-timer revision's scheduler draw in the same run draws the same
+mutants and let 98 and 107 pass (18 of 20), and its bank draw 11 and 99, as
+the grade's. The grade's scheduler draw also lets 102 pass, which the
+revision's catches. The two differ only in the bench's ``clk`` period
+(``+period_ns=1.111``), while ``reg_clk`` stays at 4 ns, so the register
+port's accesses fall on other ``clk`` edges; we have not traced what
+catches 102 at 1.2 ns, or whether the edges matter. The bench and vectors were locked for this release,
+so none of the grade's survivors got a new test, and none was traced
+further than the earlier draws' survivors above. They stay listed.

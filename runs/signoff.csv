@@ -13,6 +13,20 @@ occ_bank,setup_slack_ns,0.050135
 occ_bank,synth_cells,23847
 occ_bank,timed_endpoints,20020
 occ_bank,wire_length_um,191583
+occ_bank_900,bench_grant_latency_cycles,8
+occ_bank_900,bench_intake_per_kcycle,1000
+occ_bank_900,cell_area_um2,3980.59
+occ_bank_900,core_area_um2,9550.34
+occ_bank_900,die_area_um2,9768.96
+occ_bank_900,excepted_endpoints,0
+occ_bank_900,exceptions,2
+occ_bank_900,hold_slack_ns,0.008725
+occ_bank_900,period_ns,1.111
+occ_bank_900,power_mw,42.5508
+occ_bank_900,setup_slack_ns,0.063053
+occ_bank_900,synth_cells,23713
+occ_bank_900,timed_endpoints,20030
+occ_bank_900,wire_length_um,183310
 occ_bank_timer,bench_grant_latency_cycles,8
 occ_bank_timer,bench_intake_per_kcycle,1000
 occ_bank_timer,cell_area_um2,3989.25
@@ -41,6 +55,20 @@ occ_sched,setup_slack_ns,0.019774
 occ_sched,synth_cells,28654
 occ_sched,timed_endpoints,15872
 occ_sched,wire_length_um,318831
+occ_sched_900,bench_grant_latency_cycles,8
+occ_sched_900,bench_intake_per_kcycle,1000
+occ_sched_900,cell_area_um2,4720.99
+occ_sched_900,core_area_um2,11852.9
+occ_sched_900,die_area_um2,12130.9
+occ_sched_900,excepted_endpoints,0
+occ_sched_900,exceptions,2
+occ_sched_900,hold_slack_ns,0.007121
+occ_sched_900,period_ns,1.111
+occ_sched_900,power_mw,45.9377
+occ_sched_900,setup_slack_ns,0.008931
+occ_sched_900,synth_cells,28895
+occ_sched_900,timed_endpoints,15872
+occ_sched_900,wire_length_um,322022
 occ_sched_timer,bench_grant_latency_cycles,8
 occ_sched_timer,bench_intake_per_kcycle,1000
 occ_sched_timer,cell_area_um2,4682.29
@@ -70,6 +98,21 @@ occ_top,setup_slack_ns,0.100852
 occ_top,synth_cells,2633
 occ_top,timed_endpoints,7524
 occ_top,wire_length_um,132279
+occ_top_900,bench_grant_latency_cycles,8
+occ_top_900,bench_intake_per_kcycle,1000
+occ_top_900,cell_area_um2,614.868
+occ_top_900,core_area_um2,64879.4
+occ_top_900,die_area_um2,64947.5
+occ_top_900,excepted_endpoints,472
+occ_top_900,exceptions,14
+occ_top_900,hold_slack_ns,0.013092
+occ_top_900,max_delays_ns,1.111
+occ_top_900,period_ns,1.111
+occ_top_900,power_mw,218.475
+occ_top_900,setup_slack_ns,0.04727
+occ_top_900,synth_cells,2509
+occ_top_900,timed_endpoints,7532
+occ_top_900,wire_length_um,143419
 occ_top_eco,bench_grant_latency_cycles,8
 occ_top_eco,bench_intake_per_kcycle,1000
 occ_top_eco,cell_area_um2,619.227
