@@ -228,7 +228,9 @@ at FF for hold):
 
 ``record`` fails in each of these runs because ``runs/signoff.csv`` has no
 row for the grade until a run with ``--record``, which the release run
-makes. The own checks on the grade (``make grade-own-checks``) pass 7 of
+makes; the top's ``levels`` then fails on the partitions' verdicts. In the
+release 1.3 run, from the same DEFs, all three levels end ``SIGNOFF PASS``
+with the same figures. The own checks on the grade (``make grade-own-checks``) pass 7 of
 7: flat setup +45.9 ps at SS and hold +11.0 ps at FF, clock insertion
 378.2 ps and skew 69.3 ps at SS, SLVT 11.7%, utilization 53.9% and 50.0%,
 channels 11.968 to 12.000 um, the keep-out clear, 22,563 scan flops in

@@ -501,3 +501,15 @@ table.
      - 614.9
      - 5,182
      - 900 MHz grade: layout from synthesis
+   * - release 1.3, make signoff from a clean checkout
+     - all ten configurations
+     - 3f746a0
+     - sign-off of every level, hand-off and its check
+     - grade top +47.3, bank +63.1, scheduler +8.9
+     - 0
+     - +13.1, +8.7, +7.1 (grade)
+     - 0
+     - 0, pass
+     - 614.9 (grade top)
+     - 150,697 (grade, all levels)
+     - Release 1.3 run
