@@ -105,4 +105,4 @@ pin-move) and +34.0 ps (silence-timer) at SS, hold +10.3 to +10.4 ps at FF.
 
 CI (``bash .ci/run``) passed its 13 steps with an empty HOME on a clean
 clone of ``540c2b5``, which holds the release's code with later documents,
-in 20.9 minutes.
+in 20.9 minutes, and again on ``aac1fcb`` in 20.4 minutes.

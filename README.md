@@ -50,7 +50,7 @@ silence-timer revision's routed DEFs came out equal to release 1.2's by
 checksum, and the grade's equal to those of the layout run that decided it.
 Every figure below comes from that run. CI (`bash .ci/run`, 13 steps)
 passed with an empty HOME on a clean clone of `540c2b5` in 20.9
-minutes; the grade adds no bench run, since its RTL and bench are the
+minutes, and of `aac1fcb`, which adds only documents, in 20.4 minutes; the grade adds no bench run, since its RTL and bench are the
 silence-timer revision's.
 
 The grade started from the gap: release 1.2's silence-timer layouts timed
