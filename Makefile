@@ -13,6 +13,7 @@ all: bench
 -include flow/eco.mk
 -include flow/handoff.mk
 -include eco/timer.mk
+-include eco/t13.mk
 -include flow/eco_timer.mk
 -include flow/timer_top.mk
 -include flow/grade.mk
