@@ -491,7 +491,9 @@ where each one stands and which run showed it.
      - low
      - The register is written while no traffic flows, as in the base. A
        write of 0 stops new revocations, and revoked senders stay revoked
-       until lifted.
+       until lifted. The metal-only revision of the 900 MHz grade applies a
+       write to running timers (*Basella-OCC interface*, section *Writing
+       TIMEOUT*).
      - bench ``revoke`` (``TIMEOUT`` written to 0 while a sender is revoked)
      - closed for a write of 0; open, listed, for a value below a running
        timer

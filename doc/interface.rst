@@ -312,7 +312,9 @@ open, lifts the revocation. ``TIMEOUT`` of 0 turns revocation off.
 This is the rule of the base and of the pin-move revision: every header to
 the message restarts its timer, including one that only repeats bytes
 already received. The silence-timer revision narrows it (see
-`Silence-timer revision`_).
+`Silence-timer revision`_), and the metal-only revision of its 900 MHz grade
+also applies a ``TIMEOUT`` write to the timers that are running (see
+`Writing TIMEOUT`_).
 
 Requests that meet
 ------------------
@@ -658,3 +660,90 @@ raises A's received bytes, accepted at edge *h*, lifts it at edge *h* + 5.
 
 A write of ``TIMEOUT`` of 0 stops new revocations. Senders that are already
 revoked stay revoked until a header lifts them as above.
+
+Writing TIMEOUT
+~~~~~~~~~~~~~~~
+
+The metal-only revision of the 900 MHz grade (levels ``occ_sched_900_metal``
+and ``occ_top_900_metal``) applies a new ``TIMEOUT`` to the messages that
+are already outstanding, so the register may be written while traffic
+flows. Its other rules are those of this revision. Every other revision
+keeps the old behaviour, in which a value written below a running timer
+revokes that message only after its 24-bit timer wraps (review row T13).
+There ``TIMEOUT`` must be written while no traffic flows.
+
+The scheduler keeps its own copy of ``TIMEOUT``, and a write takes effect
+at the ``clk`` edge *W* at which that copy takes the new value. Let *q* be
+the first ``clk`` edge after the ``reg_clk`` edge that samples ``reg_req``
+high for the write. The register takes the value at edge *q* + 2 and the
+copy at *W* = *q* + 3, well before ``reg_ack`` rises. Because the request
+crosses a two-stage synchronizer, *W* can fall one edge earlier or later
+than *q* + 3, and a testbench must accept the outcome for each of the three
+edges.
+
+Take a message whose timer starts at edge *S* (see `Silence timer`_) and
+that no raising header or close reaches, and a new value *T* other than 0.
+Its sender is revoked no earlier than *S* + *T* + 1 and no later than
+max(*S*, *W*) + *T* + 1, one edge later for each revocation due ahead of
+it. Within those bounds the edge is exact:
+
+* A message whose timer is running at *W* is revoked at *S* + *T* + 1 if
+  *S* + *T* is after *W*, and at *W* + *T* + 1 otherwise. A timer that
+  starts at *W* itself, at an insert or at a raising header, counts as
+  running with *S* = *W*.
+* A message that is due and waiting at *W* (its timer held at the old
+  value *T*\ :sub:`0`) starts waiting again under the new value. It is
+  revoked at *W* + *T* + 1 if *T* is below *T*\ :sub:`0`, and at
+  *W* + *T* − *T*\ :sub:`0` + 1 if *T* is above it.
+* The revocation at edge *W*, if any, still follows the old value, and no
+  sender is revoked at edge *W* + 1.
+
+Messages that fall due together are revoked one per edge, the lowest table
+position first, as in `Requests that meet`_. A write of 0 turns revocation
+off from *W* on. No sender is revoked after edge *W*, including those
+whose messages were due and waiting, and a sender that is already revoked
+stays revoked until a raising header lifts it. A write of the value that
+the register already holds changes nothing at all. While ``TIMEOUT`` is 0
+the timers keep counting and wrap after 2\ :sup:`24` cycles, so after a
+later nonzero write a message that has been outstanding that long is
+revoked somewhere within the bounds rather than at the exact edge.
+
+The table gives the cases that a testbench should cover. Each starts from
+``TIMEOUT`` of 1000, and the messages belong to different senders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - lowering write of 200 with messages A, B and C at table positions 0,
+       1 and 2, whose timers started at *W* − 700, *W* − 500 and *W* − 50
+     - A and B are past the new value and fall due together, so A is
+       revoked at *W* + 201 and B at *W* + 202. C expires on its own at
+       *S* + 201 = *W* + 151.
+   * - raising write of 3000 with a message whose timer started at
+       *W* − 600
+     - revoked at *S* + 3001 = *W* + 2401 instead of *W* + 401
+   * - raising write of 3000 at the edge *W* = *S* + 1001, when the
+       message is due and waiting behind another revocation
+     - The other revocation is made at *W*. The waiting message is not
+       revoked at *W* + 1 but at *W* + 3000 − 1000 + 1 = *W* + 2001.
+   * - write of 1000, the value already held
+     - nothing changes, and every message is revoked at *S* + 1001
+   * - write of 0 while sender 5 is revoked and message D is due and
+       waiting
+     - Sender 5 stays revoked, and its first raising header, accepted at
+       edge *h*, lifts it at *h* + 5. D's sender is not revoked, nor is
+       any other sender after *W*.
+   * - lowering write of 200 whose *W* meets a raising header to the
+       message, accepted at *h* = *W* − 5
+     - The header restarts the timer, so *S* = *h* + 5 and the sender is
+       revoked at *h* + 206. That edge holds for each of the three edges
+       that *W* can fall on.
+   * - lowering write of 200 at *W* = *S* + 1000, the edge at which the
+       message falls due under the old value
+     - The message is not revoked at *W* + 1. Its timer passed 200 long
+       before *W*, so it is revoked at *W* + 201.
+   * - lowering write of 200 at *W* = *S* + 1001, the edge of the
+       message's revocation under the old value
+     - The revocation at *W* stands, since it follows the old value.
