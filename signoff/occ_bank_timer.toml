@@ -46,6 +46,33 @@ files = [
 ]
 plusargs = ["+test=resend +cases=build/timer/src/tests/cases"]
 
+# Two more runs on the same bench: reads that park grant updates in the merge buffer of the
+# granted totals, and picks of outstanding messages at every head of every bank.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "build/timer/src/rtl/occ_sync.sv",
+  "build/timer/src/rtl/occ_sched_totals.sv",
+  "build/timer/src/rtl/occ_sched_table.sv",
+  "build/timer/src/rtl/occ_sched_slots.sv",
+  "build/timer/src/rtl/occ_sched_pick.sv",
+  "build/timer/src/rtl/occ_sched.sv",
+  "build/timer/src/rtl/occ_reset_bypass.sv",
+  "build/timer/src/rtl/occ_reset.sv",
+  "build/timer/src/rtl/occ_intake.sv",
+  "build/timer/src/rtl/occ_host_port.sv",
+  "build/timer/src/rtl/occ_overcommit.sv",
+  "build/timer/src/rtl/occ_grant_port.sv",
+  "build/timer/src/rtl/occ_reg_port.sv",
+  "build/timer/src/rtl/occ_reg_file.sv",
+  "build/timer/src/rtl/occ_top.sv",
+  "build/timer/src/tb/occ_tb.sv",
+]
+plusargs = [
+  "+test=parked +cases=build/timer/src/tests/cases",
+  "+test=pick_heads +cases=build/timer/src/tests/cases",
+]
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"

@@ -37,6 +37,18 @@ files = [
 ]
 plusargs = ["+test=resend +cases=build/timer/src/tests/cases +period_ns=1.111"]
 
+# Two more runs on the same bench: reads that park grant updates in the merge buffer of the
+# granted totals, and picks of outstanding messages at every head of every bank.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "build/timer/src/tb/occ_tb.sv",
+]
+plusargs = [
+  "+test=parked +cases=build/timer/src/tests/cases +period_ns=1.111",
+  "+test=pick_heads +cases=build/timer/src/tests/cases +period_ns=1.111",
+]
+
 [[macro]]
 name = "occ_bank"
 lef = "$bank/occ_bank.lef"
