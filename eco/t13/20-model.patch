@@ -1,6 +1,6 @@
 diff -ruN a/model/case_env.c b/model/case_env.c
---- a/model/case_env.c	2026-12-27 00:19:30.576612448 +0000
-+++ b/model/case_env.c	2026-12-27 00:19:30.598803805 +0000
+--- a/model/case_env.c	2026-12-27 00:26:20.881368920 +0000
++++ b/model/case_env.c	2026-12-27 00:26:20.902579201 +0000
 @@ -75,6 +75,22 @@
      flags = g->out.grant_valid | g->out.hdr_ready << 1 | g->out.hqm_ready << 2 |
              (g->edge >= g->check_from) << 3 | (g->out.degree & 0xF) << 4;
@@ -24,18 +24,22 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  }
  
  static FILE *open_case_file(const struct gen *g, const char *kind)
-@@ -452,6 +468,10 @@
+@@ -452,6 +468,14 @@
  {
      struct access *a = new_access(g, false, addr, 0);
  
 +    for (int k = 0; k < 2 && g->alt_on; k++)
 +        if (occ_reg_read(&g->alt[k], addr) != a->rdata)
 +            gen_fail(g, "read of 0x%03x depends on when a timed TIMEOUT write lands", addr);
++    /* A write at the edge of a revocation leaves the timings one revocation
++       apart, so the count is no longer known. */
++    if (addr == OCC_REG_REVOKE_COUNT && g->count_apart)
++        a->no_compare = true;
 +
      /* the last header's stamp is known to a few cycles only */
      if (addr == OCC_REG_SENDER_LAST) {
          uint32_t stamp = g->m.sender_stamp[g->m.sender_sel];
-@@ -467,6 +487,8 @@
+@@ -467,6 +491,8 @@
  
      if (a->config) {
          struct shadow *sh = NULL;
@@ -44,7 +48,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
          if (a->start != a->earliest)
              gen_fail(g, "configuration write at 0x%03x waits for the previous access", addr);
          if ((addr == OCC_REG_WINDOW || addr == OCC_REG_TIMEOUT) && occ_outstanding_count(&g->m) != 0)
-@@ -491,6 +513,149 @@
+@@ -491,6 +517,164 @@
      return g->accesses - 1;
  }
  
@@ -120,10 +124,25 @@ diff -ruN a/model/case_env.c b/model/case_env.c
 +
 +    copy = *a;
 +    copy.stats = b->stats;
-+    /* what an empty place still holds is never read */
++    copy.revoke_count = b->revoke_count;
++    /* what an empty place or a closed slot still holds is never read */
 +    for (int i = 0; i < OCC_TABLE; i++)
 +        if (!copy.sched.table[i].valid && !b->sched.table[i].valid)
 +            copy.sched.table[i] = b->sched.table[i];
++    for (int k = 0; k < OCC_BANKS; k++) {
++        struct occ_bank *x = &copy.bank[k];
++        const struct occ_bank *y = &b->bank[k];
++        for (int s = 0; s < OCC_SLOTS; s++) {
++            if (x->valid[s] || y->valid[s])
++                continue;
++            x->length[s] = y->length[s];
++            x->sender[s] = y->sender[s];
++            x->received[s] = y->received[s];
++            x->granted[s] = y->granted[s];
++        }
++        for (int i = x->count; i < OCC_SORT_DEPTH && x->count == y->count; i++)
++            x->list[i] = y->list[i];
++    }
 +    return memcmp(&copy, b, sizeof copy) == 0;
 +}
 +
@@ -194,7 +213,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  long reg_next_edge(const struct gen *g)
  {
      if (g->accesses == 0)
-@@ -593,6 +758,7 @@
+@@ -593,6 +777,7 @@
      bool hdr_from_queue = false;
      bool clearing;
      const char *problem;
@@ -202,7 +221,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      long edge = g->edge;
  
      if (edge >= MAX_EDGES - 1)
-@@ -650,13 +816,35 @@
+@@ -650,13 +835,38 @@
      if ((in.hdr_valid || in.hqm_valid) && edge < g->quiet_until)
          gen_fail(g, "traffic inside the quiet time of a configuration write");
  
@@ -230,15 +249,18 @@ diff -ruN a/model/case_env.c b/model/case_env.c
 +                rule_step(g, &g->rule[k + 1], &g->alt[k], alt_table, alt_copy);
 +            settled = settled && same_state(&g->alt[k], &g->m);
 +        }
-+        if (settled)
++        if (settled) {
 +            g->alt_on = false;
++            for (int k = 0; k < 2; k++)
++                g->count_apart |= g->alt[k].revoke_count != g->m.revoke_count;
++        }
 +        else if (edge >= g->alt_until)
 +            gen_fail(g, "the timings of the TIMEOUT write at edge %ld still differ", g->alt_edge);
 +    }
      problem = occ_check(&g->m);
      if (problem)
          gen_fail(g, "model check: %s", problem);
-@@ -758,6 +946,7 @@
+@@ -758,6 +968,7 @@
      if (tenths == 0 || tenths > 0x7F)
          gen_fail(g, "reg_clk step of %u tenths of a ns", tenths);
      g->reg_clk_step = tenths;
@@ -246,7 +268,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  }
  
  /* Every low phase of reg_clk longer by tenths of a ns until set back to 0 */
-@@ -766,6 +955,7 @@
+@@ -766,6 +977,7 @@
      if (tenths > 0x7F)
          gen_fail(g, "reg_clk stretch of %u tenths of a ns", tenths);
      g->reg_clk_stretch = tenths;
@@ -254,7 +276,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  }
  
  /* Holds rst_n low and returns after the last edge that clears the logic,
-@@ -841,6 +1031,14 @@
+@@ -841,6 +1053,14 @@
      traffic_default(g);
      g->in_file = open_case_file(g, "in");
      g->exp_file = open_case_file(g, "exp");
@@ -269,7 +291,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      occ_init(&g->m);
      occ_outputs(&g->m, &g->out);
  
-@@ -919,8 +1117,17 @@
+@@ -919,8 +1139,17 @@
      uint32_t meta[8] = {0};
  
      run(g, 8);
@@ -288,8 +310,8 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  
      meta[0] = (uint32_t)g->edge;
 diff -ruN a/model/case_env.h b/model/case_env.h
---- a/model/case_env.h	2026-12-27 00:19:30.576717093 +0000
-+++ b/model/case_env.h	2026-12-27 00:19:30.599349426 +0000
+--- a/model/case_env.h	2026-12-27 00:26:20.881500586 +0000
++++ b/model/case_env.h	2026-12-27 00:26:20.903223687 +0000
 @@ -28,6 +28,8 @@
         crossings and 8 more for the header's way to the totals and the read
         itself. */
@@ -329,7 +351,7 @@ diff -ruN a/model/case_env.h b/model/case_env.h
      bool test_mode;         /* rst_n reaches the pins two edges after the model */
      long credit_extra;      /* returns beyond the grants taken */
      long credit_release;    /* held returns to let go of */
-@@ -163,6 +181,20 @@
+@@ -163,6 +181,21 @@
      struct note grant_note[MAX_NOTES];
      int grant_notes;
      struct traffic t;
@@ -344,13 +366,14 @@ diff -ruN a/model/case_env.h b/model/case_env.h
 +    long alt_until;
 +    uint32_t alt_data;
 +    long alt_regions;
++    bool count_apart;       /* the timings made different numbers of revocations */
 +    bool rule_on;
 +    struct rule_check rule[3];
 +
      bool stamp_exact;       /* no reset since the start, stamps compared exactly */
  
      /* observations */
-@@ -198,6 +230,9 @@
+@@ -198,6 +231,9 @@
  void reg_wait(struct gen *g);
  long reg_next_edge(const struct gen *g);
  void reg_read_quiet(struct gen *g, unsigned addr);
@@ -361,8 +384,8 @@ diff -ruN a/model/case_env.h b/model/case_env.h
  /* host and senders */
  void open_message(struct gen *g, unsigned slot, unsigned sender, uint32_t length, bool auto_send);
 diff -ruN a/model/gen_cases.c b/model/gen_cases.c
---- a/model/gen_cases.c	2026-12-27 00:19:30.577353314 +0000
-+++ b/model/gen_cases.c	2026-12-27 00:19:30.599983874 +0000
+--- a/model/gen_cases.c	2026-12-27 00:26:20.881963683 +0000
++++ b/model/gen_cases.c	2026-12-27 00:26:20.904160421 +0000
 @@ -9,7 +9,7 @@
  
  /* FLAG_HANDOVER: every revocation in the run hands the place to another
@@ -372,7 +395,7 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
  
  /* shared steps and checks */
  
-@@ -4382,6 +4382,270 @@
+@@ -4382,6 +4382,361 @@
      finish(g);
  }
  
@@ -626,6 +649,92 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
 +    settle_all(g);
 +}
 +
++/* Places 0 and 5 fall due together at 100, and a write of 0 lands at the
++   edge that revokes place 0 by the old value. That revocation stands, and
++   place 5, due and waiting at W, is never revoked: a raising header that
++   makes it the shortest message is granted. */
++static void timeout_zero_waiting(struct gen *g)
++{
++    const unsigned slots[8] = {0x090, 0x191, 0x292, 0x393, 0x094, 0x195, 0x296, 0x397};
++    const unsigned waiting[8] = {0x0A0, 0x1A1, 0x2A2, 0x3A3, 0x0A4, 0x1A5, 0x2A6, 0x3A7};
++    const unsigned sender = 0x181, other = 0x191;
++    long first = -1, x = -1, w, taken;
++    long start[8];
++    uint32_t revokes;
++
++    open_places(g, slots, sender, 40000, waiting, other);
++    reg_wait(g);
++    for (long h0 = g->edge; h0 < g->edge + 10 && first < 0; h0++)
++        for (long e = h0; timed_write_edge(e) <= h0 + 112; e++)
++            if (timed_write_edge(e) == h0 + 112) {
++                first = h0;
++                x = e;
++            }
++    gen_expect(g, first >= 0, "a write edge for the waiting message");
++    run_to(g, first);
++    for (int i = 0; i < 6; i++)
++        start[i] = header_now(g, slots[i], 0, 1000) + 6;
++    start[0] = header_now(g, slots[0], 1000, 500) + 5;
++    gen_expect(g, start[0] == start[5], "place 0 restarted at the insert of place 5");
++    for (int i = 6; i < 8; i++)
++        start[i] = header_now(g, slots[i], 0, 1000) + 6;
++    queue_waiting(g, slots, waiting);
++
++    run_to(g, x);
++    w = timeout_write(g, 0);
++    gen_expect(g, w == start[0] + 101, "W at the revocation of place 0");
++    for (int i = 1; i < 5; i++)
++        expect_revoked_in_turn(g, sender + (unsigned)i, start[i] + 101, "revoked before W");
++    expect_revoked_in_turn(g, sender, w, "the revocation at W by the old value");
++    revokes = g->m.revoke_count;
++    run(g, 300);
++    gen_expect(g, g->m.revoke_count == revokes && outstanding(g, slots[5]), "the waiting message stays");
++    taken = header_now(g, slots[5], 1000, 16000);
++    run(g, 12);
++    gen_expect(g, first_grant(g, slots[5], taken, g->edge) >= 0, "the waiting message granted after W");
++    taken = header_now(g, slots[0], 1500, 500);
++    run(g, 12);
++    gen_expect(g, !g->m.sched.revoked[sender], "the sender revoked at W lifted by its raising header");
++    settle_all(g);
++}
++
++/* Lowering from 100 to 30 with the timers one edge apart, at the edge at
++   which place k falls due by the old value. Place k - 1 is revoked at W by
++   the old value, nobody at W + 1, and places k to 7, all past 30, fall due
++   at W + 30 and are revoked from W + 31 in place order. */
++static void timeout_lower_at_due(struct gen *g)
++{
++    const unsigned slots[8] = {0x0B0, 0x1B1, 0x2B2, 0x3B3, 0x0B4, 0x1B5, 0x2B6, 0x3B7};
++    const unsigned waiting[8] = {0x0C0, 0x1C1, 0x2C2, 0x3C3, 0x0C4, 0x1C5, 0x2C6, 0x3C7};
++    const unsigned sender = 0x1A1, other = 0x1B1;
++    long first, w;
++    int k;
++
++    first = hold_places(g, slots, sender, 40000, waiting, other, 1);
++    reg_wait(g);
++    run_to(g, write_between(g, first + 2 + 100, first + 5 + 100));
++    w = timeout_write(g, 30);
++    k = (int)(w - first - 100);
++    for (int i = 0; i < k; i++)
++        expect_revoked_in_turn(g, sender + (unsigned)i, first + i + 101, "revoked by the old value");
++    gen_expect(g, first + k - 1 + 101 == w, "the last of them at W");
++    run(g, 1);
++    gen_expect(g, !g->m.sched.event[(w + 1) % OCC_RING].revoke_valid, "no revocation at W + 1");
++
++    /* The waiting messages picked before W expire on their own from 30
++       and take their turns among places k to 7 by place. */
++    for (int i = k, last = 0; i < 8; i++) {
++        long q = revoked_edge(g, sender + (unsigned)i, 60);
++        gen_expect(g, q >= w + 31 && q > last, "due at W, revoked by the new value in place order");
++        last = (int)q;
++    }
++    run(g, 12);
++    expect_each_granted(g, waiting, w - 8, "each freed place taken at the next pick");
++    run(g, 100);
++    gen_expect(g, occ_outstanding_count(&g->m) == 0, "the waiting messages revoked by 30 in turn");
++    settle_all(g);
++}
++
 +static void case_timeout_write(const char *dir)
 +{
 +    struct gen *g = &G;
@@ -637,13 +746,18 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
 +    timeout_raise(g);
 +    timeout_same(g);
 +    timeout_zero(g);
++    timeout_zero_waiting(g);
++    reg_wait(g);
++    reg_write(g, OCC_REG_TIMEOUT, 100);
++    run(g, SHADOW_SPAN);
++    timeout_lower_at_due(g);
 +    finish(g);
 +}
 +
  /* runs */
  
  struct case_entry {
-@@ -4391,6 +4655,7 @@
+@@ -4391,6 +4746,7 @@
  
  static const struct case_entry cases[] = {
      {"workload", case_workload},
@@ -652,8 +766,8 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
      {"reset_clk", case_reset_clk},
      {"reset_reg", case_reset_reg},
 diff -ruN a/model/occ_model.c b/model/occ_model.c
---- a/model/occ_model.c	2026-12-27 00:19:30.576787976 +0000
-+++ b/model/occ_model.c	2026-12-27 00:19:30.600717527 +0000
+--- a/model/occ_model.c	2026-12-27 00:26:20.881566289 +0000
++++ b/model/occ_model.c	2026-12-27 00:26:20.905086103 +0000
 @@ -122,6 +122,7 @@
      m->grant_enable = true;
      m->window = OCC_WINDOW_RESET;
@@ -742,8 +856,8 @@ diff -ruN a/model/occ_model.c b/model/occ_model.c
  
  static void sched_load(struct occ_model *m, long edge)
 diff -ruN a/model/occ_model.h b/model/occ_model.h
---- a/model/occ_model.h	2026-12-27 00:19:30.577232508 +0000
-+++ b/model/occ_model.h	2026-12-27 00:19:30.600952276 +0000
+--- a/model/occ_model.h	2026-12-27 00:26:20.881903450 +0000
++++ b/model/occ_model.h	2026-12-27 00:26:20.905493075 +0000
 @@ -224,6 +224,8 @@
      uint32_t received;
      uint32_t granted;

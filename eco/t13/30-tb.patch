@@ -1,6 +1,6 @@
 diff -ruN a/tb/occ_tb.sv b/tb/occ_tb.sv
---- a/tb/occ_tb.sv	2026-12-27 00:19:30.577674956 +0000
-+++ b/tb/occ_tb.sv	2026-12-27 00:19:30.603187370 +0000
+--- a/tb/occ_tb.sv	2026-12-27 00:26:20.882228318 +0000
++++ b/tb/occ_tb.sv	2026-12-27 00:26:20.907555375 +0000
 @@ -118,6 +118,7 @@
    logic [159:0] in_mem [0:MAX_EDGES-1];
    logic [79:0]  exp_mem [0:MAX_EDGES-1];
