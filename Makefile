@@ -17,6 +17,7 @@ all: bench
 -include flow/eco_timer.mk
 -include flow/timer_top.mk
 -include flow/grade.mk
+-include flow/grade_spare.mk
 -include signoff/signoff.mk
 
 # Checks run on every landing, in about 20 minutes

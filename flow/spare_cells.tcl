@@ -1,0 +1,431 @@
+# Spare-cell fabric placed into the fill of a routed level, then routed incrementally
+
+set ::clock_tree_built 1
+if {$::env(FLOW_LEVEL) eq "occ_top"} {
+  source $::env(FLOW_DIR)/open_top.tcl
+  set scenes_setup {func_slow shift_slow}
+  set scenes_hold {func_fast func_slow shift_fast shift_slow}
+} else {
+  source $::env(FLOW_DIR)/open_corners.tcl
+  set scenes_setup {slow}
+  set scenes_hold {fast slow}
+}
+if {[info exists ::env(FLOW_TOOL_HOOK)] && $::env(FLOW_TOOL_HOOK) ne ""} {
+  source $::env(FLOW_TOOL_HOOK)
+}
+source $::env(SPARE_PLAN)
+set out_dir [file dirname $::env(FLOW_OUT)]
+set db [ord::get_db]
+set report $out_dir/spare_cells.rpt
+file delete $report
+set rc_rules $::env(FLOW_PLATFORM)/rcx_patterns.rules
+# A leaf with this many clock pins or more takes no spare flop.
+set spare_leaf_limit [expr {[info exists ::env(SPARE_LEAF_LIMIT)] ? $::env(SPARE_LEAF_LIMIT) : 40}]
+
+proc timing_summary {title} {
+  global report scenes_setup scenes_hold
+  set handle [open $report a]
+  puts $handle "== $title"
+  foreach scene $scenes_setup {
+    puts $handle [format "%-11s setup %8.1f" $scene [worst_slack -max -scene $scene]]
+  }
+  foreach scene $scenes_hold {
+    puts $handle [format "%-11s hold  %8.1f" $scene [worst_slack -min -scene $scene]]
+  }
+  close $handle
+}
+
+proc report_line {line} {
+  global report
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+  puts "spare: $line"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Nets behind a port through buffers and inverter pairs, with the sinks they reach
+proc buffered_nets {port_name sink_pin} {
+  global block
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "spare: no port $port_name"
+  }
+  set queue [list [list [$bterm getNet] 0]]
+  set found {}
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set flip [regexp {^(INV|CKINV)} $master]
+        foreach out [$inst getITerms] {
+          if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend queue [list [$out getNet] [expr {$inverted ^ $flip}]]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq $sink_pin && [regexp {^SDFH} $master]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0 && !$inverted} {
+      lappend found [list $net $sinks]
+    }
+  }
+  return $found
+}
+
+proc nearest {point candidates} {
+  lassign $point px py
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign [lindex $candidate 1] x y
+    set distance [expr {hypot($x - $px, $y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Timing before
+extract_parasitics -ext_model_file $rc_rules -for_timing
+timing_summary "grade, routed"
+
+# Fill out, spares and fill in
+global_route -start_incremental
+foreach name $spare_fill_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match FILLER* [[$inst getMaster] getName]]} {
+    error "spare: $name is not a filler of the grade"
+  }
+  odb::dbInst_destroy $inst
+}
+foreach cell [concat $spare_cells $spare_fill_added] {
+  lassign $cell name master_name x y orient
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spare: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+report_line "fill: [llength $spare_fill_removed] fillers out, [llength $spare_fill_added] one-site fillers in"
+
+# Clock leaves and scan-enable nets
+set leaves {}
+set leaf_nets [dict create]
+foreach entry [buffered_nets clk CLK] {
+  lassign $entry net sinks
+  set driver [driver_of $net]
+  if {$driver eq "" || $sinks >= $spare_leaf_limit} {
+    continue
+  }
+  dict set leaf_nets [$net getName] 1
+  lappend leaves [list $net [centre $driver]]
+}
+set enables {}
+foreach entry [buffered_nets scan_en SE] {
+  set net [lindex $entry 0]
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    set bterm [$block findBTerm scan_en]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set place [list [$box xMin] [$box yMin]]
+  } else {
+    set place [centre $driver]
+  }
+  lappend enables [list $net $place]
+}
+if {[llength $leaves] == 0 || [llength $enables] == 0} {
+  error "spare: no ungated clk leaf or no scan_en net found"
+}
+report_line "clock: [llength $leaves] ungated clk leaves under $spare_leaf_limit sinks, [llength $enables] scan_en nets"
+
+# Scan flops of the grade on those leaves, for the stitch
+set stitch_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set scan_in [[$inst findITerm SI] getNet]
+  if {$clock eq "NULL" || $scan_in eq "NULL" || ![dict exists $leaf_nets [$clock getName]]} {
+    continue
+  }
+  lappend stitch_flops [list $inst [centre $inst] [$clock getName]]
+}
+
+# Module connections
+set routed {}
+set used_flops [dict create]
+set table [open $out_dir/spare_connections.txt w]
+puts $table "# module clock_leaf scan_enable_net stitched_before"
+foreach module $spare_modules {
+  lassign $module index px py
+  set point [list [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]]
+  set tie [$block findInst spare_${index}_tie]
+  set low [odb::dbNet_create $block spare_${index}_low]
+  [$tie findITerm L] connect $low
+  lappend routed $low
+  foreach kind {inv_a inv_b buf_a buf_b nand2 nor2 aoi22 oai22 xor2 flop_a flop_b} {
+    set inst [$block findInst spare_${index}_$kind]
+    if {$inst eq "NULL"} {
+      error "spare: module $index has no $kind"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getName] ni {CLK SE SI}} {
+        $iterm connect $low
+      }
+    }
+  }
+
+  # Clock, enable
+  set leaf [lindex [nearest $point $leaves] 0]
+  set enable [lindex [nearest $point $enables] 0]
+  set flop_a [$block findInst spare_${index}_flop_a]
+  set flop_b [$block findInst spare_${index}_flop_b]
+  foreach flop [list $flop_a $flop_b] {
+    [$flop findITerm CLK] connect $leaf
+    [$flop findITerm SE] connect $enable
+  }
+  lappend routed $leaf $enable
+
+  # Stitch in front of the nearest free scan flop
+  # A flop on the spares' own leaf keeps the new links' hold slack, since
+  # the two clocks then arrive together.
+  set best ""
+  set free_flops [lmap candidate $stitch_flops {
+    expr {[dict exists $used_flops [[lindex $candidate 0] getName]] ? [continue] : $candidate}
+  }]
+  set same_leaf [lsearch -all -inline -index 2 -exact $free_flops [$leaf getName]]
+  foreach candidate [expr {[llength $same_leaf] > 0 ? $same_leaf : $free_flops}] {
+    set inst [lindex $candidate 0]
+    lassign [lindex $candidate 1] x y
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "spare: no scan flop left to stitch module $index in front of"
+  }
+  dict set used_flops [$best getName] 1
+  set next_in [$best findITerm SI]
+  set chain_in [$next_in getNet]
+  $next_in disconnect
+  [$flop_a findITerm SI] connect $chain_in
+  set link_a [odb::dbNet_create $block spare_${index}_chain_a]
+  [$flop_a findITerm QN] connect $link_a
+  [$flop_b findITerm SI] connect $link_a
+  set link_b [odb::dbNet_create $block spare_${index}_chain_b]
+  [$flop_b findITerm QN] connect $link_b
+  $next_in connect $link_b
+  lappend routed $chain_in $link_a $link_b
+  puts $table "$index [$leaf getName] [$enable getName] [$best getName]"
+}
+close $table
+global_connect
+check_placement
+
+set routed_names [lsort -unique [lmap net $routed {$net getName}]]
+foreach name $routed_names {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+report_line "nets: [llength $routed_names] routed again for the spares' ties, clocks, enables and chains"
+
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+set spare_boxes {}
+foreach cell [concat $spare_cells $spare_fill_added] {
+  lappend spare_boxes [[$block findInst [lindex $cell 0]] getBBox]
+}
+
+# Whether a wire has a shape on the given layers over one of the boxes
+proc wire_over {net layers boxes} {
+  global shape walker
+  $walker begin [$net getWire]
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[[$shape getTechVia] getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni $layers} {
+      continue
+    }
+    foreach box $boxes {
+      if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] &&
+          [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Clock nets with M1 or M2 over a spare are routed again with the spares' nets.
+set clock_over {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [lsearch -exact $routed_names [$net getName]] < 0
+      && [wire_over $net {M1 M2} $spare_boxes]} {
+    lappend clock_over $net
+  }
+}
+global_route -start_incremental
+foreach net $clock_over {
+  odb::dbWire_destroy [$net getWire]
+  lappend routed_names [$net getName]
+}
+global_route -end_incremental
+report_line "clock: [llength $clock_over] clock nets over a spare routed again"
+
+# Base wires over the new pins
+# A spare can land under base wires that run across its pins on M1 and M2,
+# which the router keeps, so that it gives up on the knot. Those signal nets
+# lose their wires and are routed again with the spares' own.
+set pin_boxes {}
+foreach cell $spare_cells {
+  foreach iterm [[$block findInst [lindex $cell 0]] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend pin_boxes [$iterm getBBox]
+    }
+  }
+}
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [lsearch -exact $routed_names [$net getName]] >= 0} {
+    continue
+  }
+  # A port's net routed again here lost its pin, so the router works round it.
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {[wire_over $net {M1 M2} $pin_boxes]} {
+    lappend crossing $net
+  }
+}
+global_route -start_incremental
+foreach net $crossing {
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+
+# Clock nets and port nets held
+# The router moves wires of clock nets near the edits to make room, and a
+# port's net that it takes up is left open at its pin. Each such net that
+# the spares leave alone is lent its own shapes as special wires, which the
+# router takes as fixed, and gets its wire back after the route.
+set crossing_names [lmap net $crossing {$net getName}]
+set held_clocks {}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net isSpecial] || [lsearch -exact $routed_names [$net getName]] >= 0
+      || [lsearch -exact $crossing_names [$net getName]] >= 0} {
+    continue
+  }
+  if {[$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
+    continue
+  }
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held_clocks [list $net $wire $special]
+}
+report_line "nets: [llength $held_clocks] clock and port nets held through the route"
+
+lassign [split $plan_signal_layers -] bottom_layer top_layer
+set layers [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+set drc $out_dir/spare_drc.rpt
+detailed_route -output_drc $drc {*}$layers -verbose 1
+set faults [wiring_faults]
+for {set call 1} {$call < 3 && ($faults > 0 || [file size $drc] > 0)} {incr call} {
+  detailed_route -output_drc $drc {*}$layers -verbose 1
+  set faults [wiring_faults]
+}
+
+report_line "nets: [llength $crossing] base nets crossing a spare's pin routed again"
+foreach held $held_clocks {
+  lassign $held net wire special
+  odb::dbSWire_destroy $special
+  $net clearSpecial
+  $wire attach $net
+}
+detailed_route -check_only -output_drc $drc {*}$layers -verbose 1
+set faults [wiring_faults]
+if {$faults > 0 || [file size $drc] > 0} {
+  write_def $out_dir/spare_failed.def
+  error "spare: $faults wiring faults and [file size $drc] bytes of markers after the route"
+}
+
+# Timing after
+extract_parasitics -ext_model_file $rc_rules -for_timing
+timing_summary "with the spares, routed"
+foreach scene $scenes_hold {
+  if {[worst_slack -min -scene $scene] < 0} {
+    report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 1 >> $report
+    error "spare: hold fails at $scene"
+  }
+}
+foreach scene $scenes_setup {
+  if {[worst_slack -max -scene $scene] < 0} {
+    report_checks -path_delay max -scenes $scene -group_path_count 10 -digits 1 >> $report
+    error "spare: setup fails at $scene"
+  }
+}
+set spare_names [lmap cell $spare_cells {lindex $cell 0}]
+report_checks -path_delay min_max -through [get_cells [lsearch -all -inline -glob $spare_names *flop*]] \
+  -group_path_count 3 -digits 1 >> $report
+
+write_db $::env(FLOW_OUT)
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v

@@ -1,0 +1,116 @@
+# Spare revision of the 900 MHz grade's bank: the grade's routed bank with a fabric of spare
+# modules in its fill (flow/README.rst, Spare cells of the 900 MHz grade). Function, bench and
+# design description are the grade's.
+include = "signoff/occ_bank_900_spare.limits.toml"
+design = "build/timer/grade_900/occ_bank.json"
+
+[vars]
+grade = "build/flow_900/occ_bank"
+spare = "build/flow_900_spare/occ_bank"
+
+[files]
+synth = "$grade/synth.v"
+def = "$spare/final.def"
+gds = "$spare/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/occ_bank_900.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/occ_bank.shift.sdc"]
+
+# The bench takes twelve runs at most, so the run that resends received bytes at one header per
+# cycle stands as a bench of its own on the same top. make timer-bench and CI also run it.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "build/timer/src/rtl/occ_sync.sv",
+  "build/timer/src/rtl/occ_sched_totals.sv",
+  "build/timer/src/rtl/occ_sched_table.sv",
+  "build/timer/src/rtl/occ_sched_slots.sv",
+  "build/timer/src/rtl/occ_sched_pick.sv",
+  "build/timer/src/rtl/occ_sched.sv",
+  "build/timer/src/rtl/occ_reset_bypass.sv",
+  "build/timer/src/rtl/occ_reset.sv",
+  "build/timer/src/rtl/occ_intake.sv",
+  "build/timer/src/rtl/occ_host_port.sv",
+  "build/timer/src/rtl/occ_overcommit.sv",
+  "build/timer/src/rtl/occ_grant_port.sv",
+  "build/timer/src/rtl/occ_reg_port.sv",
+  "build/timer/src/rtl/occ_reg_file.sv",
+  "build/timer/src/rtl/occ_top.sv",
+  "build/timer/src/tb/occ_tb.sv",
+]
+plusargs = ["+test=resend +cases=build/timer/src/tests/cases +period_ns=1.111"]
+
+# Two more runs on the same bench: reads that park grant updates in the merge buffer of the
+# granted totals, and picks of outstanding messages at every head of every bank.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "build/timer/src/rtl/occ_sync.sv",
+  "build/timer/src/rtl/occ_sched_totals.sv",
+  "build/timer/src/rtl/occ_sched_table.sv",
+  "build/timer/src/rtl/occ_sched_slots.sv",
+  "build/timer/src/rtl/occ_sched_pick.sv",
+  "build/timer/src/rtl/occ_sched.sv",
+  "build/timer/src/rtl/occ_reset_bypass.sv",
+  "build/timer/src/rtl/occ_reset.sv",
+  "build/timer/src/rtl/occ_intake.sv",
+  "build/timer/src/rtl/occ_host_port.sv",
+  "build/timer/src/rtl/occ_overcommit.sv",
+  "build/timer/src/rtl/occ_grant_port.sv",
+  "build/timer/src/rtl/occ_reg_port.sv",
+  "build/timer/src/rtl/occ_reg_file.sv",
+  "build/timer/src/rtl/occ_top.sv",
+  "build/timer/src/tb/occ_tb.sv",
+]
+plusargs = [
+  "+test=parked +cases=build/timer/src/tests/cases +period_ns=1.111",
+  "+test=pick_heads +cases=build/timer/src/tests/cases +period_ns=1.111",
+]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# port budgets (Basella-OCC constraints, Partition budgets); named entries stand ahead of the catch-alls
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them"
+
+# Only the spares, their ties, clocks and chain links, and the wires they cross are new.
+[frozen]
+start = "$grade/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*"]
+reason = "the fabric goes into free sites of the routed grade and no cell of the grade moves or changes; the spare flops are new sinks on the nearest ungated clk leaf, and they and the fill they replace are listed under except"
