@@ -18,6 +18,7 @@ all: bench
 -include flow/timer_top.mk
 -include flow/grade.mk
 -include flow/grade_spare.mk
+-include flow/spare.mk
 -include signoff/signoff.mk
 
 # Checks run on every landing, in about 20 minutes

@@ -21,7 +21,7 @@ spare_stage = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREAD
   FLOW_SDC=$(GRADE_SDC_$(1)) FLOW_PLAN=$(GRADE_BUILD)/$(1)/plan.tcl FLOW_NETLIST=$(GRADE_BUILD)/$(1)/synth.v \
   FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_CORNERS="$(5)" FLOW_SLOW_LIBS="$(call level_libs,$(1))" \
   FLOW_FAST_LIBS="$(call corner_libs,FF)" FLOW_TYPICAL_LIBS="$(call corner_libs,TT)" \
-  FLOW_TOOL_HOOK=$(SPARE_HOOK) SPARE_PLAN=$(SPARE_BUILD)/$(1)/spare_plan.tcl FLOW_DB=$(3) FLOW_OUT=$(4) \
+  SPARE_TOOL_HOOK=$(SPARE_HOOK) SPARE_PLAN=$(SPARE_BUILD)/$(1)/spare_plan.tcl FLOW_DB=$(3) FLOW_OUT=$(4) \
   $(PNR_TOOL) -threads $(SPARE_THREADS) -no_splash -no_init -exit -log $(SPARE_BUILD)/$(1)/$(6).log flow/$(2).tcl \
   > /dev/null || { tail -30 $(SPARE_BUILD)/$(1)/$(6).log; false; }
 
@@ -64,3 +64,73 @@ spare-$(1): $(SPARE_BUILD)/$(1)/final.gds $(foreach corner,slow typical fast,$(S
 endef
 
 $(foreach level,occ_bank occ_sched,$(eval $(call spare_partition_rules,$(level))))
+
+# Top: the grade's routed top over the spare partitions' views, with its
+# own fabric in the strips and channels, where decap cells count as fill
+SPARE_TOP := $(SPARE_BUILD)/occ_top
+SPARE_TOP_SLOW_LIBS := $(ss_libs) $(foreach p,occ_bank occ_sched,$(SPARE_BUILD)/$(p)/$(p)_slow.lib)
+SPARE_TOP_FAST_LIBS := $(subst _SS_,_FF_,$(ss_libs)) $(foreach p,occ_bank occ_sched,$(SPARE_BUILD)/$(p)/$(p)_fast.lib)
+SPARE_TOP_LEFS := $(CELL_LEFS) $(MEMORY_LEF) $(foreach p,occ_bank occ_sched,$(SPARE_BUILD)/$(p)/$(p).lef)
+SPARE_TOP_GDS := $(CELL_GDS) $(foreach p,occ_bank occ_sched,$(SPARE_BUILD)/$(p)/final.gds)
+SPARE_PIN_EDGES_occ_top := west:east:south
+PARTITION_LEFS_900 := $(foreach p,occ_bank occ_sched,$(GRADE_BUILD)/$(p)/$(p).lef)
+
+spare_top_stage = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(SPARE_TOP_THREADS) \
+  FLOW_LEVEL=occ_top FLOW_SLOW_LIBS="$(SPARE_TOP_SLOW_LIBS)" FLOW_FAST_LIBS="$(SPARE_TOP_FAST_LIBS)" \
+  FLOW_SDC=$(GRADE_SDC_occ_top) FLOW_SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_PLAN=$(GRADE_BUILD)/occ_top/plan.tcl \
+  FLOW_STAGES=$(GRADE_BUILD)/occ_top/stages.tcl FLOW_TOOL_HOOK=$(PNR_TOP_HOOK) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+  SPARE_TOOL_HOOK=$(SPARE_HOOK) SPARE_PLAN=$(SPARE_TOP)/spare_plan.tcl FLOW_DB=$(1) FLOW_OUT=$(2) \
+  $(PNR_TOOL) -threads $(SPARE_TOP_THREADS) -no_splash -no_init -exit -log $(SPARE_TOP)/$(3).log flow/$(3).tcl \
+  > /dev/null || { tail -30 $(SPARE_TOP)/$(3).log; false; }
+
+$(SPARE_TOP)/spare_plan.tcl: $(GRADE_BUILD)/occ_top/final.def flow/spare_plan.py
+	@mkdir -p $(@D)
+	@echo "occ_top_spare: module sites in the top's fill"
+	@$(call stage_run,python3 flow/spare_plan.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEF) $(PARTITION_LEFS_900) \
+	  --halo 0.54 --pin-edges $(SPARE_PIN_EDGES_occ_top) --decap-free --cover $(SPARE_COVER) \
+	  --tcl $@ --report $(SPARE_TOP)/spare_plan.rpt | sed 's/^/occ_top_spare: /')
+
+$(SPARE_TOP)/final.odb: $(GRADE_BUILD)/occ_top/final.odb $(SPARE_TOP)/spare_plan.tcl flow/spare_cells.tcl flow/open_top.tcl \
+    $(GRADE_SDC_occ_top) $(GRADE_SHIFT_SDC) $(GRADE_BUILD)/occ_top/plan.tcl $(GRADE_BUILD)/occ_top/stages.tcl $(SPARE_HOOK) \
+    $(SPARE_TOP_SLOW_LIBS) $(SPARE_TOP_FAST_LIBS)
+	@echo "occ_top_spare: spares placed, tied, clocked and stitched, incremental route"
+	@$(call stage_run,$(call spare_top_stage,$<,$@,spare_cells))
+	@grep -E '^spare: (fill|clock|nets):' $(SPARE_TOP)/spare_cells.log | sed 's/^spare/occ_top_spare/' || true
+	@grep -A6 '^== with the spares' $(SPARE_TOP)/spare_cells.rpt | sed 's/^/occ_top_spare: /'
+
+$(SPARE_TOP)/final.def $(SPARE_TOP)/final.v: $(SPARE_TOP)/final.odb
+
+$(SPARE_TOP)/final.gds: $(SPARE_TOP)/final.def flow/gds_top.py $(SPARE_TOP_GDS) $(SPARE_TOP_LEFS)
+	@echo "occ_top_spare: GDS with the partitions"
+	@$(call stage_run,FLOW_LYT=$(TOP_LYT) FLOW_LEFS="$(SPARE_TOP_LEFS)" FLOW_DEF=$< \
+	  FLOW_GDS="$(SPARE_TOP_GDS)" FLOW_GDS_ALLOW_EMPTY="$(TOP_GDS_ALLOW_EMPTY)" FLOW_OUT=$@ klayout -zz -r flow/gds_top.py \
+	  > $(SPARE_TOP)/gds.log 2>&1 || { tail -20 $(SPARE_TOP)/gds.log; false; })
+
+.PHONY: spare-occ_top spare-layout
+spare-occ_top: $(SPARE_TOP)/final.gds
+spare-layout: spare-occ_bank spare-occ_sched
+	@$(MAKE) --no-print-directory spare-occ_top
+
+# Metal-only revision of the scheduler: the T13 RTL synthesized with the
+# spares' cell families alone, so that the changed cones map onto spares
+METAL_BUILD := $(BUILD)/flow_900_metal
+METAL_SCHED := $(METAL_BUILD)/occ_sched
+SPARE_FAMILIES_DONT_USE := A2O1A1I* A2O1A1O1I* AND* AO2* AO3* AOI21* AOI211* AOI221* AOI222* AOI3* CKINV* FA* HA* \
+  HB* MAJ* NAND3* NAND4* NAND5* NOR3* NOR4* NOR5* O2A1O1I* OA2* OA3* OAI21* OAI211* OAI221* OAI222* OAI3* OR* XNOR*
+
+$(METAL_SCHED)/synth.v: $(T13_SRC)/.applied $(T13_PATCHES) $(call rtl_files,$(T13_SRC)/filelists/occ_sched.f) \
+    $(GRADE_SDC_occ_sched) tools/synth.tcl
+	@mkdir -p $(@D)
+	@echo "occ_sched_metal: synthesis of the T13 RTL in the spares' cell families"
+	@$(call stage_run,SYNTH_TOP=occ_sched SYNTH_FILELIST=$(T13_SRC)/filelists/occ_sched.f SYNTH_SDC=$(GRADE_SDC_occ_sched) \
+	  SYNTH_LIBS="$(call level_libs,occ_sched)" SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(SPARE_FAMILIES_DONT_USE)" \
+	  SYNTH_BLACKBOXES= SYNTH_OUT=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; })
+	@grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells' $(@D)/synth_cells.rpt | \
+	  awk '{ printf "occ_sched_metal: %d cells, %.0f um2 after synthesis\n", $$1, $$2 }'
+
+# The count of the fix: changed ends and their cones against the spare scheduler
+$(METAL_SCHED)/eco_edits.tcl: $(METAL_SCHED)/synth.v $(SPARE_BUILD)/occ_sched/final.def flow/eco_cones.py
+	@echo "occ_sched_metal: changed cones against the spare scheduler"
+	@$(call stage_run,python3 flow/eco_cones.py --new-synth $< --def $(SPARE_BUILD)/occ_sched/final.def \
+	  --lef $(call level_lefs,occ_sched) --lib $(call level_libs,occ_sched) --leaf-limit 42 \
+	  --tcl $@ --report $(METAL_SCHED)/eco_cones.rpt)

@@ -10,9 +10,7 @@ if {$::env(FLOW_LEVEL) eq "occ_top"} {
   set scenes_setup {slow}
   set scenes_hold {fast slow}
 }
-if {[info exists ::env(FLOW_TOOL_HOOK)] && $::env(FLOW_TOOL_HOOK) ne ""} {
-  source $::env(FLOW_TOOL_HOOK)
-}
+source $::env(SPARE_TOOL_HOOK)
 source $::env(SPARE_PLAN)
 set out_dir [file dirname $::env(FLOW_OUT)]
 set db [ord::get_db]
@@ -125,7 +123,7 @@ timing_summary "grade, routed"
 global_route -start_incremental
 foreach name $spare_fill_removed {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![string match FILLER* [[$inst getMaster] getName]]} {
+  if {$inst eq "NULL" || ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     error "spare: $name is not a filler of the grade"
   }
   odb::dbInst_destroy $inst
