@@ -675,3 +675,93 @@ where each one stands and which run showed it.
        grade*, *Supply bumps*).
      - none, a text change
      - closed in the documents
+
+Mutants without a test
+----------------------
+
+These survivors of the grade's draws (release 1.3, and U10 in our runs at
+d7efedb) are left without a test, because no pin can observe them or, for
+U9, because no run within the bench's limits reaches them. Each was traced
+from its RTL line in the patched copy (run record *Mutant runs*, *900 MHz
+grade survivors traced*). Only U10 has been proved equivalent, and each
+passes all 15 bench runs with the draw's own mutated bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 45 20
+
+   * - id
+     - mutant
+     - why no pin sees it
+     - run
+   * - U1
+     - bank 11: ``entry[i].closed | entry[i].revoked`` stuck at 1 in
+       ``any_dead_before`` (``occ_bank_list.sv`` line 318)
+     - ``any_dead_before`` only enables the list clock. The mutant adds
+       pulses at edges with no operation, grant, lift, revoke or close and
+       no dead entry, where ``entry_next`` equals ``entry`` and
+       ``head_live_next`` equals ``head_valid``, so every pulse reloads
+       the same values.
+     - survives the grade's bank draw (release 1.3, and again at d7efedb)
+   * - U2
+     - bank 99: ``arr_valid`` set instead of cleared in reset
+       (``occ_bank.sv`` line 685)
+     - The scheduler leaves reset at the same edge as the bank, and the
+       one arrival that the mutant offers meets a table with no valid
+       entry, no revoked sender and no candidate slot.
+     - survives the grade's bank draw (release 1.3, and again at d7efedb)
+   * - U3
+     - scheduler 98: ``sr_req`` stuck at 1 in the load of ``read_sel`` and
+       ``read_sender`` (``occ_sched.sv`` line 422)
+     - The two registers are read only while a sender read is pending and
+       at its answer. From ``sr_req`` to the answer the register file takes
+       no access, because ``sender_wait`` is set, so ``sr_sel`` and
+       ``sr_sender`` hold the values that the request loaded. A clk reset
+       clears both sides at one edge.
+     - survives the grade's scheduler draw (release 1.3, and again at
+       d7efedb)
+   * - U4
+     - top 19: ``message_length[5]`` stuck at 1 in ``message_length <
+       window`` (``occ_bank.sv`` line 429)
+     - Both values of the fresh granted bytes are at least the length, and
+       every use compares them with a limit of at most the length (W4).
+     - survives the grade's top draw (release 1.3)
+   * - U5
+     - top 20: reset write of bank 0's list entry with ``closed`` set
+     - ``closed`` is read only while the entry is used, and an entry
+       becomes used only by an insertion, which clears it (W4).
+     - survives the grade's top draw (release 1.3)
+   * - U6
+     - top 22: bank 2's ``fresh_received`` not reset (``occ_bank.sv`` line
+       620)
+     - The bit is read only for an open slot or a pending one, and the
+       open that makes a slot readable sets it (W4).
+     - survives the grade's top draw (release 1.3)
+   * - U7
+     - top 30: bank 3's ``any_dead_before`` stuck at 1
+       (``occ_bank_list.sv`` line 318)
+     - As U1, with the list clock running at every edge.
+     - survives the grade's top draw (release 1.3)
+   * - U8
+     - top 104: ``~s3_refill`` stuck at 1 in ``header_ahead``
+       (``occ_bank.sv`` line 398)
+     - A refill at stage 3 formed its values one edge earlier with the same
+       forwarding and writes nothing, so they equal what the read at stage 2
+       takes otherwise (W4).
+     - survives the grade's top draw (release 1.3)
+   * - U9
+     - top 105: bit 20 of table place 4's timer stuck at 0
+       (``occ_sched_table.sv`` line 222)
+     - Observable: with ``TIMEOUT`` above 2^20 the place never expires.
+       The case needs more than 2^20 silent cycles, while the bench holds
+       at most 2^19 edges a run (the generator writes at most 32,768) and
+       sign-off allows 40 seconds for all runs together.
+     - survives the grade's top draw (release 1.3)
+   * - U10
+     - bank 16: bit 1 of ``last_taken`` stuck at 0 in ``LSLOT_W'(i) >
+       last_taken`` for slot 120 (``occ_bank_refill.sv`` line 27)
+     - Equivalent. Clearing bit 1 lowers the pointer by 2 when the bit is
+       set, which changes the compare only for a pointer of 120 or 121, and
+       neither has bit 1 set.
+     - proved by sign-off in release 1.3; our two runs at d7efedb left its
+       proof without a verdict, so it survived there

@@ -816,3 +816,195 @@ port's accesses fall on other ``clk`` edges; we have not traced what
 catches 102 at 1.2 ns, or whether the edges matter. The bench and vectors were locked for this release,
 so none of the grade's survivors got a new test, and none was traced
 further than the earlier draws' survivors above. They stay listed.
+
+900 MHz grade survivors traced
+------------------------------
+
+With the bench unlocked, we traced every survivor of the grade's release
+1.3 draws in the patched RTL of the copy that ``make timer-src`` builds.
+Two of them can be reached from the pins, and two new runs of the
+generator catch them. The others change nothing at any pin, or need far
+more cycles than a bench run can hold, and they stay listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what a test must do
+     - answer
+   * - scheduler 102
+     - park, in entry 0 of the granted pair's merge buffer, the update of a
+       sender whose totals word was never written, and write that word
+       through the other sender of the word before the entry drains
+     - caught by the ``parked`` run
+   * - scheduler 107
+     - pick an outstanding message at bank 2's head 3 up to its length, at
+       the edge where a header that ends at the length lands
+     - caught by the ``pick_heads`` run
+   * - scheduler 98
+     - none, ``read_sel`` and ``read_sender`` already hold the loaded
+       values wherever they are read
+     - review row U3
+   * - bank 11
+     - none, the extra list clock pulses reload equal values
+     - review row U1
+   * - bank 99
+     - none, traced above
+     - review row U2
+   * - top 19, 20, 22, 30, 104
+     - none, traced above
+     - review rows U4 to U8
+   * - top 105
+     - a message silent for more than 2^20 cycles at table place 4, with
+       ``TIMEOUT`` above 2^20
+     - review row U9, no test
+   * - bank 16 (our runs only)
+     - none, equivalent, traced below
+     - review row U10
+
+Survivor 102 keeps ``entry_fresh[0]`` of ``u_granted`` set when the word of
+its parked sender is written (``occ_sched_totals.sv`` line 217). A register
+read of a sender total parks the grant update of its edge. If neither
+sender of that update's word has been granted since reset, the entry takes
+its fresh flag set, and the flag must clear when the word's other sender is
+granted while the entry waits. With the mutant the drain that follows the
+traffic reads the word as zero, so the other sender's total is lost.
+
+That explains why only the grade's draw let it pass. The regs run ends with
+a grant to a new sender at every edge (``distinct_grants``), senders 0x100
+to 0x14F in turn, and two reads of sender 17's total raised after edges
+15484 and 15548. A probe in a scratch copy shows where they land. At 1.2 ns
+the first read parks 0x104, whose partner 0x105 is granted one edge later,
+and the mutant fails the read of 0x105's total (``BENCH FAIL cycle 16347:
+register access 198 (read of 0x021): field reg_rdata expected 00000064,
+seen 00000000``). At 1.111 ns a ``reg_clk`` cycle spans 3.6 ``clk`` cycles
+instead of 3.3, so the same read crosses into the ``clk`` domain three
+edges later in the stretch and parks 0x107. Its partner 0x106 was updated
+one edge before, so the park takes the forward of that write and the fresh
+flag starts clear, which the mutant never touches. The second read parks 0x147 at 1.2 ns and 0x144 at 1.111 ns, both
+in words written before, so the regs run passes on the mutant at the
+grade's period.
+
+The ``parked`` run does not depend on the edge at which a read lands. It
+opens 240 messages of senders 0x100 to 0x1EF and grants one at every edge,
+the even sender of every word first and its partner 120 edges later. Two
+reads of sender 17's granted total start at the second edge of the
+stretch and 64 edges later, so both land in the first half, where every
+parked sender is even and its word is still fresh. After the traffic the
+120 partners' totals are read. The probe shows the reads parking 0x104 and
+0x18A at 1.2 ns and 0x10A and 0x186 at 1.111 ns, each with its fresh flag
+set, so entry 1 is exercised in the same way.
+
+Survivor 107 drops one term of the pick's own completion test
+(``occ_sched_pick.sv`` line 160). The report names the expression in the
+loop, but the draw's netlist shows the stuck gate on the twelfth term of the
+OR chain into ``pick_reached``, which is ``pick_win[11]``, bank 2's head 3.
+The resend run's ``pick_update_end`` picks at head 0 of banks 0 and 3
+(terms 0 and 12), which is why it caught our earlier copy with every term
+stuck but not the draw's mutant. The ``pick_heads`` run repeats that
+scenario at every head of every bank. Up to three messages are listed
+ahead of the picked one in its bank, each raised to 800 bytes below its
+length and granted to its length, so they stay outstanding without
+headroom. The degree is set one above them through the depth, and
+``TIMEOUT`` is 0, so they are never revoked. The picked message's last
+header ends at its length at the edge of its last pick, and the waiting
+message in the next bank must be granted at the following edge.
+
+We checked each catch twice: with a text edit in a scratch copy of the
+patched RTL, built with the copy's bench, and with the release 1.3 draw's
+own mutated bench (``+signoff_mutant``), which has no arrival event probe.
+Both give the same lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - period
+     - runs that existed
+     - new run
+   * - scheduler 102
+     - 1.2 ns
+     - regs: ``BENCH FAIL cycle 16347: register access 198 (read of
+       0x021): field reg_rdata expected 00000064, seen 00000000``
+     - parked: ``BENCH FAIL cycle 1167: register access 9 (read of 0x021):
+       field reg_rdata expected 00000064, seen 00000000``
+   * - scheduler 102
+     - 1.111 ns
+     - all pass
+     - parked: ``BENCH FAIL cycle 1554: register access 15 (read of
+       0x021): field reg_rdata expected 00000064, seen 00000000``
+   * - scheduler 107
+     - 1.2 ns and 1.111 ns
+     - all pass
+     - pick_heads: ``BENCH FAIL cycle 1569: field grant_valid expected 1,
+       seen 0``
+
+Bank 11 and 99, scheduler 98 and top 19, 20, 22, 30, 104 and 105 pass both
+new runs with the draw's own benches. The unmutated copy passes all 15 runs
+at 1.2 ns (``make timer-bench`` with the two runs added to
+``TIMER_TESTS``) and at 1.111 ns, and the new runs pass on the release 1.3
+draws' benches with no mutant on, for every grade and revision level. The
+13 earlier vectors are unchanged, and ``make timer-vectors`` finds the
+copy's vectors equal to the generator's.
+
+The runs join the six configurations of the revision and the grade as an
+``[[extra_bench]]`` each, beside ``resend``. We ran the draws of the
+grade's scheduler and bank and the revision's scheduler again on the new
+vectors (commit ``d7efedb``, ``signoff run --only mutants -j 4`` with a
+scratch copy of each configuration that reads a separate build of the
+copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - all
+     - control
+     - survivors
+   * - ``occ_sched_900``
+     - release 1.3
+     - 30 of 30
+     - 17 of 20 (85%)
+     - 98, 102, 107
+   * - ``occ_sched_900``
+     - ``d7efedb``, 210 s
+     - 30 of 30
+     - 19 of 20 (95%)
+     - 98
+   * - ``occ_sched_timer``
+     - release 1.3
+     - 30 of 30
+     - 18 of 20 (90%)
+     - 98, 107
+   * - ``occ_sched_timer``
+     - ``d7efedb``, 217 s
+     - 30 of 30
+     - 19 of 20 (95%)
+     - 98
+   * - ``occ_bank_900``
+     - release 1.3
+     - 29 of 30
+     - 19 of 20 (95%)
+     - 11, 99
+   * - ``occ_bank_900``
+     - ``d7efedb``, 200 s and 225 s
+     - 28 of 30
+     - 19 of 20 (95%)
+     - 11, 16, 99
+
+Bank 16 is bit 1 of the refill's rotation pointer stuck at 0 in the
+compare for slot 120, which the partition draws above list as equivalent. Release 1.3 proved
+it in 5.0 s, but in both of our runs of the draw (200 s and 225 s) its
+proof ended without a verdict, so it counts as a survivor there. The bank's draw is otherwise as before, since neither
+new run was meant for its survivors.
+
+Sign-off counts an extra bench only outside a release, and it notes that
+the design's own twelve runs alone give 85% in the grade scheduler's
+control draw (90% in the revision's), which is the figure that binds at a
+release. So a release run will still show 107 as a survivor, and the
+grade's also 102, until these scenarios move into one of the twelve runs,
+which would change that run's vectors. We have not run
+the top's draws or the revision's bank draw again, nor gatesim and coverage
+with the new runs, and ``make timer-bench`` and CI still run only
+``resend`` beside the twelve.
