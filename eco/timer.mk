@@ -10,7 +10,7 @@ TIMER_BASE_SRC := $(TIMER_BUILD)/base_src
 TIMER_PATCHES := $(sort $(wildcard eco/timer/*.patch))
 TIMER_TREES := rtl model tb tests/cases designs
 TIMER_INPUTS := $(shell find $(TIMER_TREES) -type f 2>/dev/null) design.json
-TIMER_TESTS ?= $(BENCH_TESTS) resend
+TIMER_TESTS ?= $(BENCH_TESTS) resend parked pick_heads
 TIMER_NEW_TEST ?= resend
 TIMER_BENCH_THREADS ?= 2
 
