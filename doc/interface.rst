@@ -685,18 +685,23 @@ Take a message whose timer starts at edge *S* (see `Silence timer`_) and
 that no raising header or close reaches, and a new value *T* other than 0.
 Its sender is revoked no earlier than *S* + *T* + 1 and no later than
 max(*S*, *W*) + *T* + 1, one edge later for each revocation due ahead of
-it. Within those bounds the edge is exact:
+it. The bounds hold for every message that is still outstanding after edge
+*W*. The revocation at edge *W* itself, if any, was decided in the cycle
+before and follows the old value, and no sender is revoked at edge
+*W* + 1.
 
-* A message whose timer is running at *W* is revoked at *S* + *T* + 1 if
-  *S* + *T* is after *W*, and at *W* + *T* + 1 otherwise. A timer that
-  starts at *W* itself, at an insert or at a raising header, counts as
-  running with *S* = *W*.
-* A message that is due and waiting at *W* (its timer held at the old
-  value *T*\ :sub:`0`) starts waiting again under the new value. It is
-  revoked at *W* + *T* + 1 if *T* is below *T*\ :sub:`0`, and at
-  *W* + *T* − *T*\ :sub:`0` + 1 if *T* is above it.
-* The revocation at edge *W*, if any, still follows the old value, and no
-  sender is revoked at edge *W* + 1.
+Within the bounds the edge follows from *v*, the value of the message's
+timer at *W*. The sender is revoked at *W* + *T* − *v* + 1 if *v* is below
+*T*, and at *W* + *T* + 1 otherwise. For a timer that is running, *v* is
+*W* − *S*, which gives *S* + *T* + 1. A timer that starts at *W* itself, at
+an insert or at a raising header, has *v* = 0. A message that is due and
+waiting at *W* starts waiting again under the new value, and its timer
+holds the value at which it fell due. That is the old value *T*\ :sub:`0`
+when its own timer reached it, so such a message is revoked at
+*W* + *T* − *T*\ :sub:`0` + 1 if *T* is above *T*\ :sub:`0`, and at
+*W* + *T* + 1 if it is below. A timer that fell due by an earlier write's
+count, or that stood still while it was waiting, holds a lower value, and
+the same rule gives its edge.
 
 Messages that fall due together are revoked one per edge, the lowest table
 position first, as in `Requests that meet`_. A write of 0 turns revocation
@@ -706,7 +711,7 @@ stays revoked until a raising header lifts it. A write of the value that
 the register already holds changes nothing at all. While ``TIMEOUT`` is 0
 the timers keep counting and wrap after 2\ :sup:`24` cycles, so after a
 later nonzero write a message that has been outstanding that long is
-revoked somewhere within the bounds rather than at the exact edge.
+revoked at the edge that its wrapped value gives.
 
 The table gives the cases that a testbench should cover. Each starts from
 ``TIMEOUT`` of 1000, and the messages belong to different senders.
