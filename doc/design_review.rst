@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review of the
 plan added cases S1 to S5, and the protocol models add their own
-counterexamples (M rows). The silence-timer revision's change was reviewed
+counterexamples (P rows). The silence-timer revision's change was reviewed
 the same way, from the requirements, the specification and the proposed
 change alone, before its patch (T rows). The 900 MHz grade's locked limits
 were corrected in three places before its layout (G rows), and its closure
@@ -239,7 +239,7 @@ where each one stands and which run showed it.
        answered 12 and 13 edges after the headers stop, with exact values
      - open by argument, listed: the stated bound passes at commit 3103d2c
        and in the closing runs
-   * - M1
+   * - P1
      - A message's first header applies while its sender is revoked in the
        bank. Read literally, the candidate then needed no grants, so it was
        neither listed nor pending, and after the lift nothing read it again
@@ -250,7 +250,7 @@ where each one stands and which run showed it.
      - bench ``revoke`` (lift brings pending messages back);
        ``pipeline_revoke``
      - closed: the model passes, and the bench passes at commit d292231
-   * - M2
+   * - P2
      - A refill read already in flight finds its message inserted by the
        read before it, and marking it pending again lets a later refill
        insert it twice; the second entry misses the grant update and offers
@@ -260,7 +260,7 @@ where each one stands and which run showed it.
        into the specification); the reference model and the RTL already did.
      - ``pipeline_list``; bench ``refill``
      - closed: the model passes, and the bench passes at commit d292231
-   * - M3
+   * - P3
      - Three opens of one slot within a few cycles bring the one-bit
        generation back, so a header or a grant of the first message reaches
        the third.
@@ -269,7 +269,7 @@ where each one stands and which run showed it.
        *Messages*).
      - ``pipeline_reopen`` with the six-cycle gap
      - closed by the interface rule
-   * - M4
+   * - P4
      - A grant update dropped at a close while the entry stays live lets
        the head offer the same offset again (also seen in the refill vectors).
      - high
@@ -494,9 +494,12 @@ where each one stands and which run showed it.
        until lifted. The metal-only revision of the 900 MHz grade applies a
        write to running timers (*Basella-OCC interface*, section *Writing
        TIMEOUT*).
-     - bench ``revoke`` (``TIMEOUT`` written to 0 while a sender is revoked)
-     - closed for a write of 0; open, listed, for a value below a running
-       timer
+     - bench ``revoke`` (``TIMEOUT`` written to 0 while a sender is
+       revoked); for the metal-only revision, bench ``timeout_write`` and
+       the sign-off of ``occ_sched_900_metal`` and ``occ_top_900_metal``
+     - closed for a write of 0; for a value below a running timer, fixed in
+       the T13 RTL and open in the layouts until the metal-only revision
+       signs off
    * - T14
      - The outstanding table was described with received bytes, while the
        RTL stores none and completes a message on an arrival's end.
@@ -673,6 +676,109 @@ where each one stands and which run showed it.
      - low
      - Corrected in the plan and in *Basella-OCC constraints* (*900 MHz
        grade*, *Supply bumps*).
+     - none, a text change
+     - closed in the documents
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan of the spare cells and the metal-only ECO was reviewed from the
+requirements, that plan, the grade's limits, the scheduler's timer RTL and
+the earlier ECO records, before any fabric was placed (M rows). The T13 fix
+itself was then reviewed from the requirements, the specification's change
+(*Basella-OCC interface*, *Writing TIMEOUT*) and the patch, by working the
+cases of the specification through both, before its layout (R13 rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - M1
+     - At 1% of the scheduler's cells with one flop a module, the fabric
+       held about 36 modules and 180 two-input gates, while a fix that
+       restarts every running timer at a ``TIMEOUT`` change needs a change
+       detector and a gate on each of the 192 timer bits, at least 239
+       gates.
+     - high
+     - The partitions' fabric is about 2% of their cells with two flops a
+       module (61 modules in the scheduler), and the fix keeps every timer
+       bit as it is: a shared down-count and a stale bit per table entry.
+       If it still does not fit, the count and the attempts stand in the
+       run record and T13 stays open.
+     - run record *Metal-only ECO of the scheduler*: the cone count against
+       the fabric, and sign-off's ``frozen`` check with ``base_layers`` on
+       ``occ_sched_900_metal``
+     - open until that run
+   * - M2
+     - "No later than the new ``TIMEOUT`` after the write" cannot be met
+       for eight messages due at one edge, gives no lower bound, and can't
+       be seen for a write of 0 or of the value already held.
+     - medium
+     - Both bounds count from the timer's start and from the edge *W* at
+       which the scheduler's copy takes a new nonzero value, one edge more
+       for each revocation due ahead, 0 stays off and a same-value write
+       changes nothing (*Writing TIMEOUT*).
+     - bench ``timeout_write`` with the crossing's one edge either way
+     - closed in the specification; the bench passes on the T13 RTL and
+       fails on the silence-timer RTL
+   * - M3
+     - At 1% of the top's 5,182 cells the top gets five modules, while
+       20 um coverage of its two 310 um strips alone needs about 18, and
+       top cells in the channels lie 87 um from either strip.
+     - medium
+     - The top's fabric is sized by a 16 um cover of its own cells in the
+       strips and channels (40 modules), and may use the channels' free
+       sites.
+     - ``flow/spare_coverage.py`` on each spare level, and the top's
+       floorplan check
+     - open until the spare revision's own checks run
+   * - M4
+     - Stitching a spare flop between chain neighbours rewires their scan
+       nets and the scan enable, and base nets that run over a new cell's
+       pins must be routed again, which a freeze on every wire but the
+       ties and clocks forbids.
+     - medium
+     - The spares' scan connections and the base nets over a new cell's
+       pins may change too, and the stage counts them.
+     - the scan-shift check on the spare revision, and the count of
+       rerouted nets in ``spare_cells.rpt``
+     - open until the spare revision's own checks run
+   * - R13-1
+     - A raising write of 3000 taken at *W* = *S* + 1001, the edge of the
+       message's revocation under the old value: the sender is revoked at
+       *W*, below *S* + 3001, and one edge earlier it would have been
+       revoked at *S* + 3001.
+     - low
+     - The revocation at *W* was decided in the cycle before on the old
+       value. The specification now states the bounds for messages still
+       outstanding after *W*, and masking the revocation at *W* would put
+       the 480 ps ``cfg_timeout`` input onto the revoked set's decode.
+     - bench ``timeout_write`` (a raising write at a due revocation, all
+       three edges of *W*)
+     - closed in the specification
+   * - R13-2
+     - Eight entries, a write of 25 and 30 edges later a raising write of
+       1500: three entries caught stale wait with timers near 925 and are
+       revoked at *W* + 581, while the specification gave
+       *W* + *T* − *T*\ :sub:`0` + 1. A timer that lags one edge after a
+       write of 0 is revoked one edge after the stated *S* + *T* + 1.
+     - low
+     - The specification gives the edge from the timer's value at *W*,
+       which covers running, held and lagging timers alike.
+     - a directed run of the table alone; the two cases are not yet in
+       ``timeout_write``
+     - closed in the specification; bench case open
+   * - R13-3
+     - Row T13 named only bench ``revoke`` and stayed open for a value
+       below a running timer.
+     - low
+     - Row T13 points at the metal-only revision, ``timeout_write`` and
+       its sign-off.
      - none, a text change
      - closed in the documents
 
