@@ -6,7 +6,7 @@ SPARE_BUILD := $(BUILD)/flow_900_spare
 SPARE_HOOK := tools/pnr_hook_timer.tcl
 # Share of the level's cells in the partitions, cover radius at the top (um)
 SPARE_SHARE := 0.02
-SPARE_COVER := 16
+SPARE_COVER := 14
 SPARE_THREADS ?= 7
 SPARE_TOP_THREADS ?= 5
 SPARE_HALO_occ_bank := 1.0
@@ -26,7 +26,7 @@ spare_stage = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREAD
   > /dev/null || { tail -30 $(SPARE_BUILD)/$(1)/$(6).log; false; }
 
 define spare_partition_rules
-$(SPARE_BUILD)/$(1)/spare_plan.tcl: $(GRADE_BUILD)/$(1)/final.def flow/spare_plan.py
+$(SPARE_BUILD)/$(1)/spare_plan.tcl: $(GRADE_BUILD)/$(1)/final.def flow/spare_plan.py flow/grade_spare.mk
 	@mkdir -p $$(@D)
 	@echo "$(1)_spare: module sites in the grade's fill"
 	@$$(call stage_run,python3 flow/spare_plan.py --def $$< --lef $(call level_lefs,$(1)) --halo $(SPARE_HALO_$(1)) --pin-edges $(SPARE_PIN_EDGES_$(1)) \
@@ -83,7 +83,7 @@ spare_top_stage = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_TH
   $(PNR_TOOL) -threads $(SPARE_TOP_THREADS) -no_splash -no_init -exit -log $(SPARE_TOP)/$(3).log flow/$(3).tcl \
   > /dev/null || { tail -30 $(SPARE_TOP)/$(3).log; false; }
 
-$(SPARE_TOP)/spare_plan.tcl: $(GRADE_BUILD)/occ_top/final.def flow/spare_plan.py
+$(SPARE_TOP)/spare_plan.tcl: $(GRADE_BUILD)/occ_top/final.def flow/spare_plan.py flow/grade_spare.mk
 	@mkdir -p $(@D)
 	@echo "occ_top_spare: module sites in the top's fill"
 	@$(call stage_run,python3 flow/spare_plan.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEF) $(PARTITION_LEFS_900) \
