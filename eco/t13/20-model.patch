@@ -1,6 +1,6 @@
 diff -ruN a/model/case_env.c b/model/case_env.c
---- a/model/case_env.c	2026-12-27 00:26:20.881368920 +0000
-+++ b/model/case_env.c	2026-12-27 00:26:20.902579201 +0000
+--- a/model/case_env.c	2026-12-27 01:10:18.980701353 +0000
++++ b/model/case_env.c	2026-12-27 01:10:19.002772976 +0000
 @@ -75,6 +75,22 @@
      flags = g->out.grant_valid | g->out.hdr_ready << 1 | g->out.hqm_ready << 2 |
              (g->edge >= g->check_from) << 3 | (g->out.degree & 0xF) << 4;
@@ -48,22 +48,31 @@ diff -ruN a/model/case_env.c b/model/case_env.c
          if (a->start != a->earliest)
              gen_fail(g, "configuration write at 0x%03x waits for the previous access", addr);
          if ((addr == OCC_REG_WINDOW || addr == OCC_REG_TIMEOUT) && occ_outstanding_count(&g->m) != 0)
-@@ -491,6 +517,164 @@
+@@ -491,6 +517,175 @@
      return g->accesses - 1;
  }
  
 +/* The edge W at which the scheduler's copy takes a write that the bench
 +   starts at edge e. The bench raises reg_req at the fall of reg_clk after
 +   its first rise past clk edge e, the next rise samples it, q is the first
-+   clk edge after that, and W = q + 3. Times are in tenths of a ns, with
-+   clk edge e at 6 + 12 e and reg_clk rising at 20 + 40 k, as long as no
-+   step has moved reg_clk. */
-+long timed_write_edge(long edge)
++   clk edge after that, and W = q + 3. clk edge e falls at P / 2 + P e for
++   the bench's clk period P, as long as no step has moved reg_clk. Returns
++   -1 where a reg_clk rise meets a clk edge, since the bench's two clock
++   processes then race. */
++long timed_write_edge(const struct gen *g, long edge)
 +{
-+    long clk_time = 6 + 12 * edge;
-+    long rise = 20 + 40 * ((clk_time - 20) / 40 + 1);
-+    long sample = rise + 40;
-+    long q = (sample - 6) / 12 + 1;
++    const long period = g->clk_period;
++    const long first = period / 2;
++    long clk_time = first + period * edge;
++    long rise = BENCH_REG_CLK_FIRST;
++    long sample, q;
++
++    if (clk_time >= rise)
++        rise += BENCH_REG_CLK_PERIOD * ((clk_time - rise) / BENCH_REG_CLK_PERIOD + 1);
++    sample = rise + BENCH_REG_CLK_PERIOD;
++    if ((rise - first) % period == 0 || (sample - first) % period == 0)
++        return -1;
++    q = (sample - first) / period + 1;
 +
 +    return q + 3;
 +}
@@ -84,9 +93,11 @@ diff -ruN a/model/case_env.c b/model/case_env.c
 +    for (int i = 0; i < MAX_SHADOWS; i++)
 +        if (g->shadow[i].active)
 +            gen_fail(g, "timed TIMEOUT write beside a configuration write");
++    if (timed_write_edge(g, g->edge) < 0)
++        gen_fail(g, "timed TIMEOUT write at edge %ld, whose reg_clk edges meet clk edges", g->edge);
 +    new_access(g, true, OCC_REG_TIMEOUT, data);
 +    g->alt_pending = true;
-+    g->alt_edge = timed_write_edge(g->edge);
++    g->alt_edge = timed_write_edge(g, g->edge);
 +    g->alt_data = data;
 +    return g->alt_edge;
 +}
@@ -213,7 +224,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  long reg_next_edge(const struct gen *g)
  {
      if (g->accesses == 0)
-@@ -593,6 +777,7 @@
+@@ -593,6 +788,7 @@
      bool hdr_from_queue = false;
      bool clearing;
      const char *problem;
@@ -221,7 +232,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      long edge = g->edge;
  
      if (edge >= MAX_EDGES - 1)
-@@ -650,13 +835,38 @@
+@@ -650,13 +846,38 @@
      if ((in.hdr_valid || in.hqm_valid) && edge < g->quiet_until)
          gen_fail(g, "traffic inside the quiet time of a configuration write");
  
@@ -260,7 +271,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      problem = occ_check(&g->m);
      if (problem)
          gen_fail(g, "model check: %s", problem);
-@@ -758,6 +968,7 @@
+@@ -758,6 +979,7 @@
      if (tenths == 0 || tenths > 0x7F)
          gen_fail(g, "reg_clk step of %u tenths of a ns", tenths);
      g->reg_clk_step = tenths;
@@ -268,7 +279,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  }
  
  /* Every low phase of reg_clk longer by tenths of a ns until set back to 0 */
-@@ -766,6 +977,7 @@
+@@ -766,6 +988,7 @@
      if (tenths > 0x7F)
          gen_fail(g, "reg_clk stretch of %u tenths of a ns", tenths);
      g->reg_clk_stretch = tenths;
@@ -276,7 +287,15 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  }
  
  /* Holds rst_n low and returns after the last edge that clears the logic,
-@@ -841,6 +1053,14 @@
+@@ -832,6 +1055,7 @@
+     g->timeout = timeout;
+     g->rng.state = seed;
+     g->check_from = 4;
++    g->clk_period = BENCH_CLK_PERIOD;
+     for (long e = 0; e < MAX_EDGES; e++) {
+         g->header_edge[e] = -1;
+         g->grant_slot[e] = -1;
+@@ -841,6 +1065,14 @@
      traffic_default(g);
      g->in_file = open_case_file(g, "in");
      g->exp_file = open_case_file(g, "exp");
@@ -291,7 +310,24 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      occ_init(&g->m);
      occ_outputs(&g->m, &g->out);
  
-@@ -919,8 +1139,17 @@
+@@ -913,14 +1145,34 @@
+     fclose(f);
+ }
+ 
++/* The bench's clk period in ps for the timed writes of the run. The bench
++   rounds each half period to 1 ps, so the period must be even. */
++void gen_clk_period(struct gen *g, long period)
++{
++    if (period <= 0 || period % 2 != 0)
++        gen_fail(g, "clk period of %ld ps", period);
++    if (g->alt_regions > 0 || g->alt_pending)
++        gen_fail(g, "clk period set after a timed TIMEOUT write");
++    g->clk_period = period;
++}
++
+ void gen_end(struct gen *g)
+ {
+     FILE *f;
      uint32_t meta[8] = {0};
  
      run(g, 8);
@@ -309,19 +345,33 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      write_accesses(g);
  
      meta[0] = (uint32_t)g->edge;
+@@ -928,6 +1180,8 @@
+     meta[2] = g->timeout;
+     meta[3] = (uint32_t)g->accesses;
+     meta[4] = g->flags;
++    if (g->alt_file)
++        meta[5] = (uint32_t)g->clk_period;
+     f = open_case_file(g, "meta");
+     for (int i = 0; i < 8; i++)
+         fprintf(f, "%08x\n", meta[i]);
 diff -ruN a/model/case_env.h b/model/case_env.h
---- a/model/case_env.h	2026-12-27 00:26:20.881500586 +0000
-+++ b/model/case_env.h	2026-12-27 00:26:20.903223687 +0000
-@@ -28,6 +28,8 @@
+--- a/model/case_env.h	2026-12-27 01:10:18.980833740 +0000
++++ b/model/case_env.h	2026-12-27 01:10:19.003436818 +0000
+@@ -28,6 +28,13 @@
         crossings and 8 more for the header's way to the totals and the read
         itself. */
      SENDER_READ_EDGES = 25,
 +    TIMED_SPAN = 6000,
 +    RULE_HISTORY = 64,
++
++    /* bench clocks, in ps */
++    BENCH_CLK_PERIOD = 1200,
++    BENCH_REG_CLK_FIRST = 2000,
++    BENCH_REG_CLK_PERIOD = 4000,
  
      /* reset lengths */
      RST_MIN = 16,
-@@ -119,6 +121,21 @@
+@@ -119,6 +126,21 @@
      uint32_t data;
  };
  
@@ -343,7 +393,7 @@ diff -ruN a/model/case_env.h b/model/case_env.h
  struct gen {
      char name[32];
      unsigned flags;
-@@ -139,6 +156,7 @@
+@@ -139,6 +161,7 @@
      int reg_rst_low;
      unsigned reg_clk_step;  /* next reg_clk low phase longer by this, in 0.1 ns */
      unsigned reg_clk_stretch; /* every reg_clk low phase longer by this, in 0.1 ns */
@@ -351,12 +401,13 @@ diff -ruN a/model/case_env.h b/model/case_env.h
      bool test_mode;         /* rst_n reaches the pins two edges after the model */
      long credit_extra;      /* returns beyond the grants taken */
      long credit_release;    /* held returns to let go of */
-@@ -163,6 +181,21 @@
+@@ -163,6 +186,22 @@
      struct note grant_note[MAX_NOTES];
      int grant_notes;
      struct traffic t;
 +
 +    /* timed TIMEOUT writes: the nominal run, then one edge early and late */
++    long clk_period;        /* the bench's clk period in ps that the writes are timed for */
 +    FILE *alt_file;
 +    struct occ_model alt[2];
 +    struct occ_pins_out alt_out[2];
@@ -373,19 +424,27 @@ diff -ruN a/model/case_env.h b/model/case_env.h
      bool stamp_exact;       /* no reset since the start, stamps compared exactly */
  
      /* observations */
-@@ -198,6 +231,9 @@
+@@ -178,6 +217,7 @@
+ void gen_begin(struct gen *g, const char *dir, const char *name, unsigned flags,
+                uint32_t window, uint32_t timeout, uint64_t seed);
+ void gen_end(struct gen *g);
++void gen_clk_period(struct gen *g, long period);
+ void gen_fail(const struct gen *g, const char *fmt, ...) __attribute__((format(printf, 2, 3), noreturn));
+ void gen_expect(const struct gen *g, bool cond, const char *what);
+ void run(struct gen *g, long cycles);
+@@ -198,6 +238,9 @@
  void reg_wait(struct gen *g);
  long reg_next_edge(const struct gen *g);
  void reg_read_quiet(struct gen *g, unsigned addr);
-+long timed_write_edge(long edge);
++long timed_write_edge(const struct gen *g, long edge);
 +long timeout_write(struct gen *g, uint32_t data);
 +const struct occ_model *timing_model(const struct gen *g, int timing);
  
  /* host and senders */
  void open_message(struct gen *g, unsigned slot, unsigned sender, uint32_t length, bool auto_send);
 diff -ruN a/model/gen_cases.c b/model/gen_cases.c
---- a/model/gen_cases.c	2026-12-27 00:26:20.881963683 +0000
-+++ b/model/gen_cases.c	2026-12-27 00:26:20.904160421 +0000
+--- a/model/gen_cases.c	2026-12-27 01:10:18.981400531 +0000
++++ b/model/gen_cases.c	2026-12-27 01:10:19.004354897 +0000
 @@ -9,7 +9,7 @@
  
  /* FLAG_HANDOVER: every revocation in the run hands the place to another
@@ -395,7 +454,7 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
  
  /* shared steps and checks */
  
-@@ -4382,6 +4382,361 @@
+@@ -4382,6 +4382,375 @@
      finish(g);
  }
  
@@ -455,8 +514,8 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
 +{
 +    long best = -1;
 +
-+    for (long x = g->edge > reg_next_edge(g) ? g->edge : reg_next_edge(g); timed_write_edge(x) <= high; x++)
-+        if (timed_write_edge(x) >= low)
++    for (long x = g->edge > reg_next_edge(g) ? g->edge : reg_next_edge(g); timed_write_edge(g, x) <= high; x++)
++        if (timed_write_edge(g, x) >= low)
 +            best = x;
 +    if (best < 0)
 +        gen_fail(g, "no write edge reaches the copy between edges %ld and %ld", low, high);
@@ -550,8 +609,8 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
 +
 +    /* the first header at an edge h0 whose W = h0 + 72 is reachable */
 +    for (long h0 = g->edge; h0 < g->edge + 10 && first < 0; h0++)
-+        for (long e = h0; timed_write_edge(e) <= h0 + 72; e++)
-+            if (timed_write_edge(e) == h0 + 72) {
++        for (long e = h0; timed_write_edge(g, e) <= h0 + 72; e++)
++            if (timed_write_edge(g, e) == h0 + 72) {
 +                first = h0;
 +                x = e;
 +            }
@@ -665,8 +724,8 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
 +    open_places(g, slots, sender, 40000, waiting, other);
 +    reg_wait(g);
 +    for (long h0 = g->edge; h0 < g->edge + 10 && first < 0; h0++)
-+        for (long e = h0; timed_write_edge(e) <= h0 + 112; e++)
-+            if (timed_write_edge(e) == h0 + 112) {
++        for (long e = h0; timed_write_edge(g, e) <= h0 + 112; e++)
++            if (timed_write_edge(g, e) == h0 + 112) {
 +                first = h0;
 +                x = e;
 +            }
@@ -735,11 +794,12 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
 +    settle_all(g);
 +}
 +
-+static void case_timeout_write(const char *dir)
++static void timeout_write_run(const char *dir, const char *name, long clk_period)
 +{
 +    struct gen *g = &G;
 +
-+    gen_begin(g, dir, "timeout_write", FLAG_TIMINGS, 2048, 2000, 0x713E);
++    gen_begin(g, dir, name, FLAG_TIMINGS, 2048, 2000, 0x713E);
++    gen_clk_period(g, clk_period);
 +    run(g, SHADOW_SPAN);
 +    g->t.depth = 0;
 +    timeout_lower(g);
@@ -754,20 +814,34 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
 +    finish(g);
 +}
 +
++static void case_timeout_write(const char *dir)
++{
++    timeout_write_run(dir, "timeout_write", BENCH_CLK_PERIOD);
++}
++
++/* The 900 MHz grade's bench runs at +period_ns=1.111. The bench rounds the
++   half period to 556 ps, so its clk edges are 1112 ps apart, and over the
++   run that is 6 ns away from 1111 ps edges. */
++static void case_timeout_write_900(const char *dir)
++{
++    timeout_write_run(dir, "timeout_write_900", 1112);
++}
++
  /* runs */
  
  struct case_entry {
-@@ -4391,6 +4746,7 @@
+@@ -4391,6 +4760,8 @@
  
  static const struct case_entry cases[] = {
      {"workload", case_workload},
 +    {"timeout_write", case_timeout_write},
++    {"timeout_write_900", case_timeout_write_900},
      {"latency", case_latency},
      {"reset_clk", case_reset_clk},
      {"reset_reg", case_reset_reg},
 diff -ruN a/model/occ_model.c b/model/occ_model.c
---- a/model/occ_model.c	2026-12-27 00:26:20.881566289 +0000
-+++ b/model/occ_model.c	2026-12-27 00:26:20.905086103 +0000
+--- a/model/occ_model.c	2026-12-27 01:10:18.980899924 +0000
++++ b/model/occ_model.c	2026-12-27 01:10:19.005362353 +0000
 @@ -122,6 +122,7 @@
      m->grant_enable = true;
      m->window = OCC_WINDOW_RESET;
@@ -856,8 +930,8 @@ diff -ruN a/model/occ_model.c b/model/occ_model.c
  
  static void sched_load(struct occ_model *m, long edge)
 diff -ruN a/model/occ_model.h b/model/occ_model.h
---- a/model/occ_model.h	2026-12-27 00:26:20.881903450 +0000
-+++ b/model/occ_model.h	2026-12-27 00:26:20.905493075 +0000
+--- a/model/occ_model.h	2026-12-27 01:10:18.981327434 +0000
++++ b/model/occ_model.h	2026-12-27 01:10:19.005718780 +0000
 @@ -224,6 +224,8 @@
      uint32_t received;
      uint32_t granted;

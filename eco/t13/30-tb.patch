@@ -1,6 +1,6 @@
 diff -ruN a/tb/occ_tb.sv b/tb/occ_tb.sv
---- a/tb/occ_tb.sv	2026-12-27 00:26:20.882228318 +0000
-+++ b/tb/occ_tb.sv	2026-12-27 00:26:20.907555375 +0000
+--- a/tb/occ_tb.sv	2026-12-27 01:10:18.981792114 +0000
++++ b/tb/occ_tb.sv	2026-12-27 01:10:19.008355265 +0000
 @@ -118,6 +118,7 @@
    logic [159:0] in_mem [0:MAX_EDGES-1];
    logic [79:0]  exp_mem [0:MAX_EDGES-1];
@@ -9,7 +9,7 @@ diff -ruN a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    string test_name;
    string cases_dir;
-@@ -265,6 +266,14 @@
+@@ -265,6 +266,15 @@
    int     latency_max = 0;
    int     latency_count = 0;
  
@@ -20,11 +20,12 @@ diff -ruN a/tb/occ_tb.sv b/tb/occ_tb.sv
 +  bit timing_stretch = 1'b0;
 +  int timing_stretches = 0;
 +  int timing_start = 0;
++  realtime clk_rise [2];
 +
    // failure report
    task automatic fail(input string text);
      if (!failed) begin
-@@ -940,6 +949,36 @@
+@@ -940,6 +950,48 @@
      end
    endtask
  
@@ -41,6 +42,18 @@ diff -ruN a/tb/occ_tb.sv b/tb/occ_tb.sv
 +    if (fit[2]) names = {names, " late"};
 +    return names;
 +  endfunction
++
++  // The vectors time those writes for one clk period, so a run at another one fails before the first write.
++  task automatic check_clk_period();
++    int period_ps;
++    int first_ps;
++    period_ps = int'((clk_rise[1] - clk_rise[0]) * 1000.0);
++    first_ps = int'(clk_rise[0] * 1000.0);
++    if (period_ps != int'(meta_mem[5]) || 2 * first_ps != period_ps) begin
++      fail($sformatf("test %s: its TIMEOUT writes are timed for a clk period of %0d ps, and clk runs at %0d ps from %0d ps",
++                     test_name, meta_mem[5], period_ps, first_ps));
++    end
++  endtask
 +
 +  task automatic timing_compare(input int i, input logic [79:0] expected);
 +    int fit;
@@ -61,7 +74,7 @@ diff -ruN a/tb/occ_tb.sv b/tb/occ_tb.sv
    // Everything judged at clk edge i; the outputs were sampled just before it.
    task automatic edge_step(input int i, input logic [159:0] vector, input bit compare, input logic [79:0] expected);
      bit zone;
-@@ -979,7 +1018,14 @@
+@@ -979,7 +1031,14 @@
      end
  
      // expected vectors
@@ -77,18 +90,38 @@ diff -ruN a/tb/occ_tb.sv b/tb/occ_tb.sv
        if (s_grant_valid !== expected[64]) begin
          fail($sformatf("cycle %0d: field grant_valid expected %b, seen %b", i, expected[64], s_grant_valid));
        end
-@@ -1110,6 +1156,10 @@
+@@ -1058,6 +1117,11 @@
+     end
+   end
+ 
++  initial begin
++    @(posedge clk) clk_rise[0] = $realtime;
++    @(posedge clk) clk_rise[1] = $realtime;
++  end
++
+   // vectors and the clk side
+   initial begin : replay
+     logic [159:0] vector;
+@@ -1110,6 +1174,10 @@
      $readmemh({cases_dir, "/", test_name, ".in.hex"}, in_mem, 0, edge_count - 1);
      $readmemh({cases_dir, "/", test_name, ".exp.hex"}, exp_mem, 0, edge_count - 1);
      if (access_count > 0) $readmemh({cases_dir, "/", test_name, ".reg.hex"}, reg_mem, 0, access_count - 1);
 +    if (test_flags[3]) $readmemh({cases_dir, "/", test_name, ".alt.hex"}, alt_mem, 0, edge_count - 1);
-+    if (test_name == "timeout_write" && !test_flags[3]) begin
-+      fail("test timeout_write: its vectors give no timings of the TIMEOUT writes");
++    if ((test_name == "timeout_write" || test_name == "timeout_write_900") && !test_flags[3]) begin
++      fail($sformatf("test %s: its vectors give no timings of the TIMEOUT writes", test_name));
 +    end
      if (test_name == "resend" && !test_flags[2]) begin
        fail("test resend: its vectors do not ask for the handover check");
      end
-@@ -1167,6 +1217,11 @@
+@@ -1151,6 +1219,7 @@
+         reg_shift_posted++;
+       end
+ 
++      if (edge_index == 2 && test_flags[3]) check_clk_period();
+       edge_step(edge_index, vector, edge_index < edge_count, expected);
+       edge_index++;
+     end
+@@ -1167,6 +1236,11 @@
        if (latency_count == 0) fail("no grant measured for the latency figure");
        $display("FIGURE grant_latency_cycles %0d", latency_max);
      end
