@@ -134,3 +134,35 @@ $(METAL_SCHED)/eco_edits.tcl: $(METAL_SCHED)/synth.v $(SPARE_BUILD)/occ_sched/fi
 	@$(call stage_run,python3 flow/eco_cones.py --new-synth $< --def $(SPARE_BUILD)/occ_sched/final.def \
 	  --lef $(call level_lefs,occ_sched) --lib $(call level_libs,occ_sched) --leaf-limit 42 \
 	  --tcl $@ --report $(METAL_SCHED)/eco_cones.rpt)
+
+# The project's own checks on the spare revision, from a folder of links
+# that gives them the spare levels and their sign-off runs
+SPARE_CHECKS := $(SPARE_BUILD)/checks
+
+.PHONY: spare-own-checks
+spare-own-checks:
+	@rm -rf $(SPARE_CHECKS)
+	@for level in occ_bank occ_sched occ_top; do \
+	  for file in final.def final.v final.odb final.gds $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
+	    [ -e $(SPARE_BUILD)/$$level/$$file ] || [ $$level = occ_top ] || { echo "spare-own-checks: $(SPARE_BUILD)/$$level/$$file is missing"; exit 1; }; \
+	    [ -e $(SPARE_BUILD)/$$level/$$file ] && $(call grade_link,$(SPARE_BUILD)/$$level/$$file,$(SPARE_CHECKS)/flow/$$level/$$file); \
+	  done; \
+	  $(call grade_link,$(SIGNOFF_RUNS)/$${level}_900_spare,$(SPARE_CHECKS)/signoff_runs/$$level); \
+	done; true
+	@$(signoff_make) own-checks BUILD=$(SPARE_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(GRADE_SDC_occ_top) OWN_SDC_SHIFT=$(GRADE_SHIFT_SDC)
+
+# Equivalence of each spare level's routed netlist with the patched RTL
+SPARE_EQUIV_BUILD := $(SPARE_BUILD)/equiv
+
+.PHONY: spare-equiv $(addprefix spare-equiv-,occ_bank occ_sched occ_top)
+$(addprefix spare-equiv-,occ_bank occ_sched occ_top): spare-equiv-%: $(TIMER_SRC)/.applied
+	@test -f $(SPARE_BUILD)/$*/final.v || { echo "spare-equiv-$*: FAIL, $(SPARE_BUILD)/$*/final.v is missing"; exit 1; }
+	@mkdir -p $(SPARE_EQUIV_BUILD)/$*/flow/$*
+	@cp $(SPARE_BUILD)/$*/final.v $(SPARE_EQUIV_BUILD)/$*/flow/$*/final.v
+	@$(MAKE) --no-print-directory equiv-$* BUILD=$(SPARE_EQUIV_BUILD)/$* EQUIV_STAGE=final \
+	  EQUIV_FILELIST_$*=$(TIMER_SRC)/filelists/$*.f
+
+spare-equiv:
+	@status=0; \
+	for level in occ_bank occ_sched occ_top; do $(MAKE) --no-print-directory spare-equiv-$$level || status=1; done; \
+	exit $$status

@@ -10,7 +10,7 @@ HANDOFF_MODES := func shift
 # Routed folder and sign-off configuration of each revision. The base is
 # always packed, a later revision only once its layout has been streamed to
 # GDS. The partitions are those of the configuration's [[macro]] entries.
-HANDOFF_REVISIONS := base eco timer grade900
+HANDOFF_REVISIONS := base eco timer grade900 spare900
 HANDOFF_base_FLOW ?= $(TOP_DIR)
 HANDOFF_base_CONFIG ?= signoff/occ_top.toml
 HANDOFF_eco_FLOW ?= $(or $(ECO_DIR),$(FLOW_BUILD)/occ_top_eco)
@@ -19,6 +19,10 @@ HANDOFF_timer_FLOW ?= $(or $(TIMER_TOP_DIR),$(FLOW_BUILD)/occ_top_timer)
 HANDOFF_timer_CONFIG ?= signoff/occ_top_timer.toml
 HANDOFF_grade900_FLOW ?= $(or $(GRADE_BUILD),$(BUILD)/flow_900)/occ_top
 HANDOFF_grade900_CONFIG ?= signoff/occ_top_900.toml
+HANDOFF_spare900_FLOW ?= $(or $(SPARE_BUILD),$(BUILD)/flow_900_spare)/occ_top
+HANDOFF_spare900_CONFIG ?= signoff/occ_top_900_spare.toml
+# Revisions with a spare fabric carry each level's spare table.
+HANDOFF_spare900_SPARES ?= $(foreach level,occ_top occ_bank occ_sched,$(or $(SPARE_BUILD),$(BUILD)/flow_900_spare)/$(level)/spare_table.csv)
 
 # Sign-off's report of a revision, which the check compares with
 handoff_report = $(or $(HANDOFF_$(1)_REPORT),$(BUILD)/signoff_runs/$(basename $(notdir $(HANDOFF_$(1)_CONFIG)))/report.json)
@@ -131,8 +135,12 @@ $(addprefix handoff-views-,$(HANDOFF_REVISIONS)): handoff-views-%:
 	  $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/$*/$(partition).v) --top $(HANDOFF_CELL) --revision $* \
 	  --stil $(HANDOFF_DIR)/$*/$(HANDOFF_CELL).stil --table $(HANDOFF_DIR)/$*/$(HANDOFF_CELL)_scan.tsv \
 	  > $(HANDOFF_LOGS)/$*/scan_chains.log || { cat $(HANDOFF_LOGS)/$*/scan_chains.log; false; }
+	@for table in $(HANDOFF_$*_SPARES); do \
+	  [ -s $$table ] || { echo "handoff-$*: spare table $$table is missing"; exit 1; }; \
+	  level=$$(basename $$(dirname $$table)); cp $$table $(HANDOFF_DIR)/$*/$${level}_spares.csv; done
 	@$(call handoff_load,$*) python3 flow/manifest.py write $(HANDOFF_DIR)/$* \
 	  $(addprefix $(HANDOFF_CELL),.gds .lef .v .stil _scan.tsv) $(addsuffix .v,$(HANDOFF_PARTITIONS)) \
+	  $(foreach table,$(HANDOFF_$*_SPARES),$(notdir $(patsubst %/spare_table.csv,%,$(table)))_spares.csv) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL)_$(corner).lib $(HANDOFF_CELL)_$(corner).spef \
 	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CELL)_$(corner).$(mode).sdc) \
 	    $(foreach partition,$(HANDOFF_PARTITIONS),$(partition)_$(corner).lib $(partition)_$(corner).spef)) \
@@ -162,7 +170,8 @@ PICTURE_LEVELS := occ_bank occ_sched occ_top occ_bank_timer occ_sched_timer occ_
 PICTURE_GRADE_LEVELS := occ_bank occ_sched occ_top
 # name:folder of each picture
 picture_entries = $(foreach level,$(PICTURE_LEVELS),$(level):$(FLOW_BUILD)/$(level)) \
-  $(foreach level,$(PICTURE_GRADE_LEVELS),$(level)_900:$(GRADE_BUILD)/$(level))
+  $(foreach level,$(PICTURE_GRADE_LEVELS),$(level)_900:$(GRADE_BUILD)/$(level)) \
+  $(foreach level,$(PICTURE_GRADE_LEVELS),$(level)_900_spare:$(SPARE_BUILD)/$(level))
 
 .PHONY: pictures
 pictures:

@@ -3,7 +3,7 @@
 -include tools/checks.mk
 
 SIGNOFF_LEVELS := occ_bank occ_sched occ_top occ_top_eco occ_bank_timer occ_sched_timer occ_top_timer \
-  occ_bank_900 occ_sched_900 occ_top_900
+  occ_bank_900 occ_sched_900 occ_top_900 occ_bank_900_spare occ_sched_900_spare occ_top_900_spare
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_THREADS ?= $(TOOL_THREADS)
 
@@ -57,6 +57,7 @@ signoff_after_occ_top := occ_bank occ_sched
 signoff_after_occ_top_eco := occ_bank occ_sched
 signoff_after_occ_top_timer := occ_bank_timer occ_sched_timer
 signoff_after_occ_top_900 := occ_bank_900 occ_sched_900
+signoff_after_occ_top_900_spare := occ_bank_900_spare occ_sched_900_spare
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 $(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-run-$(level): $(addprefix signoff-run-,$(filter $(SIGNOFF_LEVELS),$(signoff_after_$(level))))))
@@ -90,16 +91,20 @@ signoff:
 	$(signoff_make) eco
 	$(signoff_make) timer-bank timer-sched timer-top
 	$(signoff_make) -j 2 grade-layout
+	$(signoff_make) spare-layout spare-tables
 	@status=0; \
 	$(signoff_make) signoff-runs || status=1; \
 	$(call signoff_step,own-checks OWN_STAGE=final,own-checks); \
 	$(call signoff_step,eco-own-checks,eco-own-checks); \
 	$(call signoff_step,timer-own-checks,timer-own-checks); \
 	$(call signoff_step,grade-own-checks,grade-own-checks); \
+	$(call signoff_step,spare-own-checks,spare-own-checks); \
+	$(call signoff_step,spare-coverage,spare-coverage); \
 	$(call signoff_step,equiv EQUIV_STAGE=final,equiv); \
 	$(call signoff_step,eco-equiv,eco-equiv); \
 	$(call signoff_step,timer-equiv,timer-equiv); \
 	$(call signoff_step,grade-equiv,grade-equiv); \
+	$(call signoff_step,spare-equiv,spare-equiv); \
 	$(call signoff_step,eco-count,eco-count); \
 	$(call signoff_step,timer-eco-count,timer-eco-count); \
 	$(call signoff_step,timer-check,timer-check); \
