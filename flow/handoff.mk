@@ -180,7 +180,8 @@ pictures:
 	  level=$${entry%%:*}; folder=$${entry#*:}; \
 	  [ -f $$folder/final.gds ] || { echo "pictures: $$folder/final.gds is missing"; exit 1; }; \
 	  rm -f $(PICTURE_LOGS)/$$level.png; \
-	  FLOW_GDS=$$folder/final.gds FLOW_DEF=$$folder/final.def FLOW_MEMORY_LEF=$(MEMORY_LEF) \
+	  spares=; case $$level in *_spare) spares="$(foreach p,occ_bank occ_sched occ_top,$(p)=$(SPARE_BUILD)/$(p)/final.def)";; esac; \
+	  FLOW_SPARES="$$spares" FLOW_GDS=$$folder/final.gds FLOW_DEF=$$folder/final.def FLOW_MEMORY_LEF=$(MEMORY_LEF) \
 	    FLOW_IMAGE=$(PICTURE_LOGS)/$$level.png klayout -zz -r flow/picture_top.py > $(PICTURE_LOGS)/$$level.log 2>&1; \
 	  [ -s $(PICTURE_LOGS)/$$level.png ] || { tail -20 $(PICTURE_LOGS)/$$level.log; exit 1; }; \
 	  mv $(PICTURE_LOGS)/$$level.png $(PICTURE_DIR)/$${level}_routed.png; \

@@ -78,6 +78,30 @@ if os.environ.get("FLOW_DEF"):
                               section.group(1) if section else ""):
         keepouts.insert(pya.Box(*(round(int(value) / units / dbu) for value in corners)))
 
+# Spare cells from each level's DEF (FLOW_SPARES holds CELL=DEF pairs),
+# grown so that a module shows at the picture's scale
+def spare_region(path):
+    region = pya.Region()
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    grow = round(1.5 / dbu)
+    for x, y in re.findall(r"^\s*- spare_\d+_\w+ \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M):
+        corner = pya.Point(round(int(x) / units / dbu), round(int(y) / units / dbu))
+        region.insert(pya.Box(corner, corner).enlarged(grow, grow))
+    return region.merged()
+
+
+spares = pya.Region()
+for entry in os.environ.get("FLOW_SPARES", "").split():
+    cell_name, path = entry.split("=", 1)
+    region = spare_region(path)
+    if cell_name == top.name:
+        spares.insert(region)
+    for instance in top.each_inst():
+        if instance.cell.name == cell_name:
+            spares.insert(region.transformed(instance.cplx_trans))
+
 die = top.bbox()
 kinds = [
     ("die", pya.Region(die), 0x808080, 0x808080, 1),
@@ -86,6 +110,7 @@ kinds = [
     ("memories", blocks, 0xa0d070, 0x507030, 0),
     ("partitions", outlines, 0xc0c0c0, 0xc0c0c0, 1),
     ("keep-outs", keepouts, 0xd04040, 0xd04040, 1),
+    ("spares", spares, 0xf0d020, 0xf0d020, 0),
 ]
 
 picture = pya.Layout()
