@@ -56,6 +56,11 @@ shorter period. The table lists what each deliverable carries.
      - east edge, the pin-move revision's pins
      - yes
      - from synthesis at all three levels, with a hold ECO at the top
+   * - spare revision of the 900 MHz grade
+     - 1.111 ns
+     - as the grade
+     - yes
+     - the grade's routed levels with a fabric of spare cells in their fill
 
 .. image:: images/occ_top_routed.png
 
@@ -330,6 +335,40 @@ inversions along a chain.
 The chain lengths are in the figures table, and the order of the flops in
 each chain, with their clocks, the lockup latches and the inversions, is in
 the scan chain description of the hand-off (see `Hand-off views`_).
+
+Spare cells
+-----------
+
+Only the spare revision of the 900 MHz grade carries spare cells. Its
+function, pins, pin order, outline, placement and clock tree are the
+grade's, so it takes the grade's place. It holds 46 spare modules in each
+bank, 61 in the scheduler and 48 at the top, twelve LVT cells each: two
+inverters (``INVx2``, ``INVx4``), two buffers (``BUFx2``, ``BUFx4``),
+``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, two
+``SDFHx1`` flops and the ``TIELOx1`` that ties every other input low. Every
+standard cell has a module within about 20 um. The spare flops are on the
+nearest ungated ``clk`` leaf and in the scan chains, two after each other,
+so each chain keeps its polarity and is two flops longer for every module
+on it. The chain lengths and the flops' order in the hand-off include them.
+
+The hand-off of this revision carries a spare table for each level
+(``occ_top_spares.csv``, ``occ_bank_spares.csv``, ``occ_sched_spares.csv``,
+written by ``flow/spare_table.py`` and listed in the manifest). Each row
+gives a spare's instance, cell, place and orientation, its clock leaf and
+driver, its chain and position, and whether it is still tied. A later
+metal-only fix takes its gates and flops from that table by cell and
+distance, frees their inputs from the tie, and wires them in, with no cell
+added, moved or resized. A spare flop keeps its clock, scan enable and
+chain, so a flop that the fix uses stays on an existing leaf and in an
+existing chain. The fix's run then writes the table again, with the used
+spares and the nets they drive.
+
+The T13 fix (a ``TIMEOUT`` written below a running silence timer) is
+specified for the metal-only revision (*Basella-OCC interface*, *Writing
+TIMEOUT*). That revision has not been built yet: a first count of the fix
+took 1,139 gates and did not fit the fabric, and a second, by hand, is not
+yet routed (run record *Metal-only ECO of the scheduler*). No hand-off
+carries the T13 fix.
 
 Power grid and bumps
 --------------------

@@ -27,6 +27,20 @@ occ_bank_900,setup_slack_ns,0.063053
 occ_bank_900,synth_cells,23713
 occ_bank_900,timed_endpoints,20030
 occ_bank_900,wire_length_um,183310
+occ_bank_900_spare,bench_grant_latency_cycles,8
+occ_bank_900_spare,bench_intake_per_kcycle,1000
+occ_bank_900_spare,cell_area_um2,4059.73
+occ_bank_900_spare,core_area_um2,9550.34
+occ_bank_900_spare,die_area_um2,9768.96
+occ_bank_900_spare,excepted_endpoints,0
+occ_bank_900_spare,exceptions,2
+occ_bank_900_spare,hold_slack_ns,0.006747
+occ_bank_900_spare,period_ns,1.111
+occ_bank_900_spare,power_mw,42.6952
+occ_bank_900_spare,setup_slack_ns,0.059269
+occ_bank_900_spare,synth_cells,23713
+occ_bank_900_spare,timed_endpoints,20214
+occ_bank_900_spare,wire_length_um,184571
 occ_bank_timer,bench_grant_latency_cycles,8
 occ_bank_timer,bench_intake_per_kcycle,1000
 occ_bank_timer,cell_area_um2,3989.25
