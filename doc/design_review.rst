@@ -770,9 +770,13 @@ cases of the specification through both, before its layout (R13 rows).
      - low
      - The specification gives the edge from the timer's value at *W*,
        which covers running, held and lagging timers alike.
-     - a directed run of the table alone; the two cases are not yet in
-       ``timeout_write``
-     - closed in the specification; bench case open
+     - bench ``timeout_write`` and ``timeout_write_900``: eight stale
+       entries under a write of 25 and 30 edges later 1500 (27 and 32 edges
+       at 1.111 ns, the nearest that the register port reaches), and a write
+       of 0 while place 5 lags one edge, then 400. Every revocation is
+       checked at the edge that its timer at *W* gives, in each timing.
+     - closed; both runs pass on the T13 RTL and fail on the silence-timer
+       RTL
    * - R13-3
      - Row T13 named only bench ``revoke`` and stayed open for a value
        below a running timer.

@@ -1,6 +1,6 @@
 diff -ruN a/model/case_env.c b/model/case_env.c
---- a/model/case_env.c	2026-12-27 01:10:18.980701353 +0000
-+++ b/model/case_env.c	2026-12-27 01:10:19.002772976 +0000
+--- a/model/case_env.c	2026-12-27 02:10:42.738557910 +0000
++++ b/model/case_env.c	2026-12-27 02:10:47.599704033 +0000
 @@ -75,6 +75,22 @@
      flags = g->out.grant_valid | g->out.hdr_ready << 1 | g->out.hqm_ready << 2 |
              (g->edge >= g->check_from) << 3 | (g->out.degree & 0xF) << 4;
@@ -48,7 +48,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
          if (a->start != a->earliest)
              gen_fail(g, "configuration write at 0x%03x waits for the previous access", addr);
          if ((addr == OCC_REG_WINDOW || addr == OCC_REG_TIMEOUT) && occ_outstanding_count(&g->m) != 0)
-@@ -491,6 +517,175 @@
+@@ -491,6 +517,199 @@
      return g->accesses - 1;
  }
  
@@ -77,25 +77,49 @@ diff -ruN a/model/case_env.c b/model/case_env.c
 +    return q + 3;
 +}
 +
++/* The first edge at which the bench can start a timed TIMEOUT write. After
++   another timed write it only waits for the end of that access, which took
++   at most 35 ns from its start in the bench at 1200 and at 1112 ps. */
++long timed_write_ready(const struct gen *g)
++{
++    const struct access *last;
++
++    if (g->accesses == 0)
++        return 0;
++    last = &g->acc[g->accesses - 1];
++    if (!last->timed)
++        return reg_next_edge(g);
++    return last->start + (TIMED_ACCESS_PS + g->clk_period - 1) / g->clk_period;
++}
++
 +/* A TIMEOUT write with messages outstanding. The model takes it at the
 +   nominal edge W that the copy in the scheduler changes, and two copies of
-+   the model take it one edge early and one late. Returns W. */
++   the model take it one edge early and one late. Returns W.
++
++   A second write may follow while the timings of the first still differ.
++   Each copy then takes it with the offset that it took the first one, since
++   both requests cross the same synchronizer, and the bench holds one timing
++   through the stretch. */
 +long timeout_write(struct gen *g, uint32_t data)
 +{
++    struct access *a;
++
 +    if (g->reg_clk_moved)
 +        gen_fail(g, "timed TIMEOUT write after a reg_clk step");
 +    if (!g->alt_file)
 +        gen_fail(g, "timed TIMEOUT write in a run without the second expected file");
-+    if (g->alt_on || g->alt_pending)
-+        gen_fail(g, "timed TIMEOUT write while the last one may still change the outputs");
-+    if (reg_next_edge(g) > g->edge)
++    if (g->alt_pending || (g->alt_on && g->edge <= g->alt_edge + 1))
++        gen_fail(g, "timed TIMEOUT write before every timing has taken the last one");
++    if (timed_write_ready(g) > g->edge)
 +        gen_fail(g, "timed TIMEOUT write waits for the previous access");
 +    for (int i = 0; i < MAX_SHADOWS; i++)
 +        if (g->shadow[i].active)
 +            gen_fail(g, "timed TIMEOUT write beside a configuration write");
 +    if (timed_write_edge(g, g->edge) < 0)
 +        gen_fail(g, "timed TIMEOUT write at edge %ld, whose reg_clk edges meet clk edges", g->edge);
-+    new_access(g, true, OCC_REG_TIMEOUT, data);
++    a = new_access(g, true, OCC_REG_TIMEOUT, data);
++    a->start = g->edge;
++    a->timed = true;
 +    g->alt_pending = true;
 +    g->alt_edge = timed_write_edge(g, g->edge);
 +    g->alt_data = data;
@@ -112,7 +136,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
 +static void timed_apply(struct gen *g, long edge)
 +{
 +    if (g->alt_pending && edge == g->alt_edge - 1) {
-+        for (int k = 0; k < 2; k++) {
++        for (int k = 0; k < 2 && !g->alt_on; k++) {
 +            g->alt[k] = g->m;
 +            g->alt_out[k] = g->out;
 +            g->rule[k + 1] = g->rule[0];
@@ -224,7 +248,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  long reg_next_edge(const struct gen *g)
  {
      if (g->accesses == 0)
-@@ -593,6 +788,7 @@
+@@ -593,6 +812,7 @@
      bool hdr_from_queue = false;
      bool clearing;
      const char *problem;
@@ -232,7 +256,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      long edge = g->edge;
  
      if (edge >= MAX_EDGES - 1)
-@@ -650,13 +846,38 @@
+@@ -650,13 +870,38 @@
      if ((in.hdr_valid || in.hqm_valid) && edge < g->quiet_until)
          gen_fail(g, "traffic inside the quiet time of a configuration write");
  
@@ -271,7 +295,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      problem = occ_check(&g->m);
      if (problem)
          gen_fail(g, "model check: %s", problem);
-@@ -758,6 +979,7 @@
+@@ -758,6 +1003,7 @@
      if (tenths == 0 || tenths > 0x7F)
          gen_fail(g, "reg_clk step of %u tenths of a ns", tenths);
      g->reg_clk_step = tenths;
@@ -279,7 +303,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  }
  
  /* Every low phase of reg_clk longer by tenths of a ns until set back to 0 */
-@@ -766,6 +988,7 @@
+@@ -766,6 +1012,7 @@
      if (tenths > 0x7F)
          gen_fail(g, "reg_clk stretch of %u tenths of a ns", tenths);
      g->reg_clk_stretch = tenths;
@@ -287,7 +311,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
  }
  
  /* Holds rst_n low and returns after the last edge that clears the logic,
-@@ -832,6 +1055,7 @@
+@@ -832,6 +1079,7 @@
      g->timeout = timeout;
      g->rng.state = seed;
      g->check_from = 4;
@@ -295,7 +319,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      for (long e = 0; e < MAX_EDGES; e++) {
          g->header_edge[e] = -1;
          g->grant_slot[e] = -1;
-@@ -841,6 +1065,14 @@
+@@ -841,6 +1089,14 @@
      traffic_default(g);
      g->in_file = open_case_file(g, "in");
      g->exp_file = open_case_file(g, "exp");
@@ -310,7 +334,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      occ_init(&g->m);
      occ_outputs(&g->m, &g->out);
  
-@@ -913,14 +1145,34 @@
+@@ -913,14 +1169,34 @@
      fclose(f);
  }
  
@@ -345,7 +369,7 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      write_accesses(g);
  
      meta[0] = (uint32_t)g->edge;
-@@ -928,6 +1180,8 @@
+@@ -928,6 +1204,8 @@
      meta[2] = g->timeout;
      meta[3] = (uint32_t)g->accesses;
      meta[4] = g->flags;
@@ -355,13 +379,14 @@ diff -ruN a/model/case_env.c b/model/case_env.c
      for (int i = 0; i < 8; i++)
          fprintf(f, "%08x\n", meta[i]);
 diff -ruN a/model/case_env.h b/model/case_env.h
---- a/model/case_env.h	2026-12-27 01:10:18.980833740 +0000
-+++ b/model/case_env.h	2026-12-27 01:10:19.003436818 +0000
-@@ -28,6 +28,13 @@
+--- a/model/case_env.h	2026-12-27 02:10:42.740824419 +0000
++++ b/model/case_env.h	2026-12-27 02:10:42.752162317 +0000
+@@ -28,6 +28,14 @@
         crossings and 8 more for the header's way to the totals and the read
         itself. */
      SENDER_READ_EDGES = 25,
 +    TIMED_SPAN = 6000,
++    TIMED_ACCESS_PS = 35000,
 +    RULE_HISTORY = 64,
 +
 +    /* bench clocks, in ps */
@@ -371,7 +396,15 @@ diff -ruN a/model/case_env.h b/model/case_env.h
  
      /* reset lengths */
      RST_MIN = 16,
-@@ -119,6 +126,21 @@
+@@ -108,6 +116,7 @@
+     bool config;
+     long held_until;        /* a held read: not answered before this edge */
+     long answer_by;         /* and answered by this one; 0 for other accesses */
++    bool timed;             /* a timed TIMEOUT write */
+ };
+ 
+ struct shadow {
+@@ -119,6 +128,21 @@
      uint32_t data;
  };
  
@@ -393,7 +426,7 @@ diff -ruN a/model/case_env.h b/model/case_env.h
  struct gen {
      char name[32];
      unsigned flags;
-@@ -139,6 +161,7 @@
+@@ -139,6 +163,7 @@
      int reg_rst_low;
      unsigned reg_clk_step;  /* next reg_clk low phase longer by this, in 0.1 ns */
      unsigned reg_clk_stretch; /* every reg_clk low phase longer by this, in 0.1 ns */
@@ -401,7 +434,7 @@ diff -ruN a/model/case_env.h b/model/case_env.h
      bool test_mode;         /* rst_n reaches the pins two edges after the model */
      long credit_extra;      /* returns beyond the grants taken */
      long credit_release;    /* held returns to let go of */
-@@ -163,6 +186,22 @@
+@@ -163,6 +188,22 @@
      struct note grant_note[MAX_NOTES];
      int grant_notes;
      struct traffic t;
@@ -424,7 +457,7 @@ diff -ruN a/model/case_env.h b/model/case_env.h
      bool stamp_exact;       /* no reset since the start, stamps compared exactly */
  
      /* observations */
-@@ -178,6 +217,7 @@
+@@ -178,6 +219,7 @@
  void gen_begin(struct gen *g, const char *dir, const char *name, unsigned flags,
                 uint32_t window, uint32_t timeout, uint64_t seed);
  void gen_end(struct gen *g);
@@ -432,19 +465,20 @@ diff -ruN a/model/case_env.h b/model/case_env.h
  void gen_fail(const struct gen *g, const char *fmt, ...) __attribute__((format(printf, 2, 3), noreturn));
  void gen_expect(const struct gen *g, bool cond, const char *what);
  void run(struct gen *g, long cycles);
-@@ -198,6 +238,9 @@
+@@ -198,6 +240,10 @@
  void reg_wait(struct gen *g);
  long reg_next_edge(const struct gen *g);
  void reg_read_quiet(struct gen *g, unsigned addr);
 +long timed_write_edge(const struct gen *g, long edge);
++long timed_write_ready(const struct gen *g);
 +long timeout_write(struct gen *g, uint32_t data);
 +const struct occ_model *timing_model(const struct gen *g, int timing);
  
  /* host and senders */
  void open_message(struct gen *g, unsigned slot, unsigned sender, uint32_t length, bool auto_send);
 diff -ruN a/model/gen_cases.c b/model/gen_cases.c
---- a/model/gen_cases.c	2026-12-27 01:10:18.981400531 +0000
-+++ b/model/gen_cases.c	2026-12-27 01:10:19.004354897 +0000
+--- a/model/gen_cases.c	2026-12-27 02:10:42.743880001 +0000
++++ b/model/gen_cases.c	2026-12-27 02:10:42.755397061 +0000
 @@ -9,7 +9,7 @@
  
  /* FLAG_HANDOVER: every revocation in the run hands the place to another
@@ -840,8 +874,8 @@ diff -ruN a/model/gen_cases.c b/model/gen_cases.c
      {"reset_clk", case_reset_clk},
      {"reset_reg", case_reset_reg},
 diff -ruN a/model/occ_model.c b/model/occ_model.c
---- a/model/occ_model.c	2026-12-27 01:10:18.980899924 +0000
-+++ b/model/occ_model.c	2026-12-27 01:10:19.005362353 +0000
+--- a/model/occ_model.c	2026-12-27 02:10:42.746841437 +0000
++++ b/model/occ_model.c	2026-12-27 02:10:42.755618131 +0000
 @@ -122,6 +122,7 @@
      m->grant_enable = true;
      m->window = OCC_WINDOW_RESET;
@@ -930,8 +964,8 @@ diff -ruN a/model/occ_model.c b/model/occ_model.c
  
  static void sched_load(struct occ_model *m, long edge)
 diff -ruN a/model/occ_model.h b/model/occ_model.h
---- a/model/occ_model.h	2026-12-27 01:10:18.981327434 +0000
-+++ b/model/occ_model.h	2026-12-27 01:10:19.005718780 +0000
+--- a/model/occ_model.h	2026-12-27 02:10:42.749265817 +0000
++++ b/model/occ_model.h	2026-12-27 02:10:42.755684660 +0000
 @@ -224,6 +224,8 @@
      uint32_t received;
      uint32_t granted;
