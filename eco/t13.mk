@@ -110,3 +110,19 @@ t13-vectors: $(T13_SRC)/.applied
 	@$(MAKE) --no-print-directory -C $(T13_SRC) -f model/model.mk check-vectors BUILD=$(abspath $(T13_BUILD))
 
 t13-check: t13-vectors t13-bench t13-bench-grade t13-bench-base
+
+# Design descriptions of the 900 MHz grade for the T13 copy, written as
+# flow/grade.mk writes the silence-timer copy's. The metal-only revision's
+# sign-off configurations name them.
+T13_GRADE_DESIGNS := $(T13_BUILD)/grade_900
+
+$(T13_GRADE_DESIGNS)/.written: $(T13_SRC)/.applied flow/grade_design.py $(wildcard constraints/occ_*_900.func.sdc) \
+    $(wildcard flow/settings/grade_900/occ_*.toml)
+	@rm -rf $(T13_GRADE_DESIGNS)
+	@python3 flow/grade_design.py $(T13_SRC) $(T13_GRADE_DESIGNS) --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc 'constraints/{top}_900.func.sdc' \
+	  --config '$(GRADE_SETTINGS)/{top}.toml' > /dev/null
+	@touch $@
+
+.PHONY: t13-grade-designs
+t13-grade-designs: $(T13_GRADE_DESIGNS)/.written

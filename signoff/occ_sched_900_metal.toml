@@ -1,0 +1,123 @@
+# Metal-only revision of the 900 MHz grade's scheduler: the T13 fix wired from the spare cells of
+# the spare revision's routed scheduler. RTL, bench and design description are the T13 copy's at
+# the grade's period (make t13-grade-designs).
+include = "signoff/occ_sched_900_metal.limits.toml"
+design = "build/t13/grade_900/occ_sched.json"
+
+[vars]
+spare = "build/flow_900_spare/occ_sched"
+metal = "build/flow_900_metal/occ_sched"
+
+[files]
+synth = "$metal/synth.v"
+def = "$metal/final.def"
+gds = "$metal/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/occ_sched_900.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/occ_sched.shift.sdc"]
+
+
+# The bench takes twelve runs at most, so the runs that came after them stand as benches of their
+# own on the same top: the silence-timer revision's resend run, and the T13 revision's TIMEOUT
+# writes under traffic, timed for the grade's period.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "build/t13/src/rtl/occ_sync.sv",
+  "build/t13/src/rtl/occ_clock_gate.sv",
+  "build/t13/src/rtl/occ_bank_refill.sv",
+  "build/t13/src/rtl/occ_bank_list.sv",
+  "build/t13/src/rtl/occ_bank.sv",
+  "build/t13/src/rtl/occ_reset_bypass.sv",
+  "build/t13/src/rtl/occ_reset.sv",
+  "build/t13/src/rtl/occ_intake.sv",
+  "build/t13/src/rtl/occ_host_port.sv",
+  "build/t13/src/rtl/occ_overcommit.sv",
+  "build/t13/src/rtl/occ_grant_port.sv",
+  "build/t13/src/rtl/occ_reg_port.sv",
+  "build/t13/src/rtl/occ_reg_file.sv",
+  "build/t13/src/rtl/occ_top.sv",
+  "build/t13/src/tb/occ_tb.sv",
+]
+plusargs = [
+  "+test=resend +cases=build/t13/src/tests/cases +period_ns=1.111",
+  "+test=timeout_write_900 +cases=build/t13/src/tests/cases +period_ns=1.111",
+]
+
+# Two more runs on the same bench: reads that park grant updates in the merge buffer of the
+# granted totals, and picks of outstanding messages at every head of every bank.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "build/t13/src/rtl/occ_sync.sv",
+  "build/t13/src/rtl/occ_clock_gate.sv",
+  "build/t13/src/rtl/occ_bank_refill.sv",
+  "build/t13/src/rtl/occ_bank_list.sv",
+  "build/t13/src/rtl/occ_bank.sv",
+  "build/t13/src/rtl/occ_reset_bypass.sv",
+  "build/t13/src/rtl/occ_reset.sv",
+  "build/t13/src/rtl/occ_intake.sv",
+  "build/t13/src/rtl/occ_host_port.sv",
+  "build/t13/src/rtl/occ_overcommit.sv",
+  "build/t13/src/rtl/occ_grant_port.sv",
+  "build/t13/src/rtl/occ_reg_port.sv",
+  "build/t13/src/rtl/occ_reg_file.sv",
+  "build/t13/src/rtl/occ_top.sv",
+  "build/t13/src/tb/occ_tb.sv",
+]
+plusargs = [
+  "+test=parked +cases=build/t13/src/tests/cases +period_ns=1.111",
+  "+test=pick_heads +cases=build/t13/src/tests/cases +period_ns=1.111",
+]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# port budgets (Basella-OCC constraints, Partition budgets); named entries stand ahead of the catch-alls
+[[timing.port]]
+name = ["bank*", "rst"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them"
+
+[[allow]]
+what = "constant_output"
+names = ["grant_data[43]", "grant_data[44]", "grant_data[45]", "grant_data[46]", "grant_data[47]", "grant_data[48]", "grant_data[49]", "grant_data[5*]", "grant_data[6*]"]
+reason = "bits 63 to 43 of the grant word are reserved and always 0, and the top registers them at the pins with the rest"
+
+# Only the metal above the spare revision's cells changes.
+[frozen]
+start = "$spare/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "The T13 fix is made in metal alone on the spare revision. It rewires spare cells and adds, moves or resizes no cell, so the cells and their places, the ports and pins, the outline and the clock tree stay as that revision routed them."

@@ -1,0 +1,227 @@
+# Metal-only revision of the 900 MHz grade's top: the T13 fix wired from the spare cells of the
+# spare revision's routed top, over the spare bank and the metal-only scheduler. RTL, bench and
+# design description are the T13 copy's at the grade's period (make t13-grade-designs).
+include = "signoff/occ_top_900_metal.limits.toml"
+design = "build/t13/grade_900/design.json"
+
+[vars]
+spare = "build/flow_900_spare/occ_top"
+metal = "build/flow_900_metal/occ_top"
+bank = "build/flow_900_spare/occ_bank"
+sched = "build/flow_900_metal/occ_sched"
+
+[files]
+synth = "$metal/synth.v"
+def = "$metal/final.def"
+gds = "$metal/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/occ_top_900.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/occ_top.shift.sdc"]
+
+# partitions, from their own routed runs
+
+# The bench takes twelve runs at most, so the runs that came after them stand as benches of their
+# own on the same top: the silence-timer revision's resend run, and the T13 revision's TIMEOUT
+# writes under traffic, timed for the grade's period.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "build/t13/src/tb/occ_tb.sv",
+]
+plusargs = [
+  "+test=resend +cases=build/t13/src/tests/cases +period_ns=1.111",
+  "+test=timeout_write_900 +cases=build/t13/src/tests/cases +period_ns=1.111",
+]
+
+# Two more runs on the same bench: reads that park grant updates in the merge buffer of the
+# granted totals, and picks of outstanding messages at every head of every bank.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "build/t13/src/tb/occ_tb.sv",
+]
+plusargs = [
+  "+test=parked +cases=build/t13/src/tests/cases +period_ns=1.111",
+  "+test=pick_heads +cases=build/t13/src/tests/cases +period_ns=1.111",
+]
+
+[[macro]]
+name = "occ_bank"
+lef = "$bank/occ_bank.lef"
+gds = "$bank/final.gds"
+report = "build/signoff_runs/occ_bank_900_spare/report.json"
+lib = { slow = "$bank/occ_bank_slow.lib", typical = "$bank/occ_bank_typical.lib", fast = "$bank/occ_bank_fast.lib" }
+
+[[macro]]
+name = "occ_sched"
+lef = "$sched/occ_sched.lef"
+gds = "$sched/final.gds"
+report = "build/signoff_runs/occ_sched_900_metal/report.json"
+lib = { slow = "$sched/occ_sched_slow.lib", typical = "$sched/occ_sched_typical.lib", fast = "$sched/occ_sched_fast.lib" }
+
+# memories inside the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# scan paths out of reg_clk in functional mode
+# The grade's stitching passes chains 4 to 6 through register-port flops of reg_clk, which end
+# three chains at the scan outputs and hand one to the scheduler's scan input through a lockup
+# latch of reg_clk. The entries follow the grade's chains, which each new layout of it may change.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.access_wdata", "u_reg_port.reg_rdata"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chains end on these reg_clk flops and drive scan_out directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_sched.scan_in"]
+modes = ["func"]
+reason = "a lockup latch of reg_clk hands chain 4 to the scheduler's scan input, which reaches only the scan mux of the scheduler's first flop; scan_en holds that mux on the functional input in this mode"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted at its pin at any time and released through its own two-flop occ_sync; test_mode, which bypasses them, is held low in this mode"
+
+# register port, reg_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "the request is a level that stays high until the acknowledge returns, and u_reg_file.u_request_sync takes it into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "the held access is loaded before the request rises and does not change until the acknowledge has fallen; clk reads it only once the synchronized request is seen"
+
+# register port, clk to reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.acknowledge"]
+reason = "the acknowledge is a level that stays high until the request falls, and u_reg_port.u_acknowledge_sync takes it into reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.rst_top"]
+reason = "the clk domain's reset is a level, taken into reg_clk by u_reg_port.u_clk_reset_sync so that a waiting access ends with the error response"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+reason = "the read data is loaded before the acknowledge rises and held by a register that no reset clears; reg_clk captures it only once the synchronized acknowledge is seen"
+
+# test pins
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "the tester holds both for a whole test and both are tied low in functional use, so neither changes while the clocks run"
+
+[[inserted]]
+hold = { scan_en = 0, "u_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, so only the layout has them; the stitching also rewires the partitions' scan inputs, which reach only shift paths while scan_en is 0"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one partition or clock to the next; they are transparent only while the clock is low and carry nothing in functional use"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "hdr_data[57]", "hdr_data[58]", "hdr_data[59]", "hdr_data[60]", "hdr_data[61]", "hdr_data[62]",
+  "hdr_data[63]", "hdr_data[64]", "hdr_data[65]", "hdr_data[66]", "hdr_data[67]", "hdr_data[68]",
+  "hdr_data[69]", "hdr_data[70]", "hdr_data[71]", "hdr_data[72]", "hdr_data[73]", "hdr_data[74]",
+  "hdr_data[75]", "hdr_data[76]", "hdr_data[77]", "hdr_data[78]", "hdr_data[79]", "hdr_data[80]",
+  "hdr_data[93]", "hdr_data[94]", "hdr_data[95]", "hqm_data[44]", "hqm_data[45]", "hqm_data[46]",
+  "hqm_data[47]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+  "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "reserved header and host word bits, the header's own length field (the block takes the length from the open), and write data above bit 23, which no register holds"
+
+# supply bumps
+# The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
+# each row VDD and VSS alternate every 25 um, and the pattern turns over from row to row. Each bump
+# is a pad-sized area fed at three points, 6 um apart, on the centre line of the M9 strap of its
+# net beneath it. The top grid lays 2 um straps, three pairs every 25 um, so VSS is centred at
+# x = 5 + 25 k and VDD at x = 8.6 + 25 k under every bump, and the points must move if that grid
+# moves.
+[power]
+sources.VDD = [
+  # row at y = 22
+  ["M9", 33.6, 16], ["M9", 33.6, 22], ["M9", 33.6, 28],
+  ["M9", 83.6, 16], ["M9", 83.6, 22], ["M9", 83.6, 28],
+  ["M9", 133.6, 16], ["M9", 133.6, 22], ["M9", 133.6, 28],
+  ["M9", 183.6, 16], ["M9", 183.6, 22], ["M9", 183.6, 28],
+  ["M9", 233.6, 16], ["M9", 233.6, 22], ["M9", 233.6, 28],
+  ["M9", 283.6, 16], ["M9", 283.6, 22], ["M9", 283.6, 28],
+  # row at y = 72
+  ["M9", 58.6, 66], ["M9", 58.6, 72], ["M9", 58.6, 78],
+  ["M9", 108.6, 66], ["M9", 108.6, 72], ["M9", 108.6, 78],
+  ["M9", 158.6, 66], ["M9", 158.6, 72], ["M9", 158.6, 78],
+  ["M9", 208.6, 66], ["M9", 208.6, 72], ["M9", 208.6, 78],
+  ["M9", 258.6, 66], ["M9", 258.6, 72], ["M9", 258.6, 78],
+  # row at y = 122
+  ["M9", 33.6, 116], ["M9", 33.6, 122], ["M9", 33.6, 128],
+  ["M9", 83.6, 116], ["M9", 83.6, 122], ["M9", 83.6, 128],
+  ["M9", 133.6, 116], ["M9", 133.6, 122], ["M9", 133.6, 128],
+  ["M9", 183.6, 116], ["M9", 183.6, 122], ["M9", 183.6, 128],
+  ["M9", 233.6, 116], ["M9", 233.6, 122], ["M9", 233.6, 128],
+  ["M9", 283.6, 116], ["M9", 283.6, 122], ["M9", 283.6, 128],
+  # row at y = 172
+  ["M9", 58.6, 166], ["M9", 58.6, 172], ["M9", 58.6, 178],
+  ["M9", 108.6, 166], ["M9", 108.6, 172], ["M9", 108.6, 178],
+  ["M9", 158.6, 166], ["M9", 158.6, 172], ["M9", 158.6, 178],
+  ["M9", 208.6, 166], ["M9", 208.6, 172], ["M9", 208.6, 178],
+  ["M9", 258.6, 166], ["M9", 258.6, 172], ["M9", 258.6, 178],
+]
+sources.VSS = [
+  # row at y = 22
+  ["M9", 55.0, 16], ["M9", 55.0, 22], ["M9", 55.0, 28],
+  ["M9", 105.0, 16], ["M9", 105.0, 22], ["M9", 105.0, 28],
+  ["M9", 155.0, 16], ["M9", 155.0, 22], ["M9", 155.0, 28],
+  ["M9", 205.0, 16], ["M9", 205.0, 22], ["M9", 205.0, 28],
+  ["M9", 255.0, 16], ["M9", 255.0, 22], ["M9", 255.0, 28],
+  # row at y = 72
+  ["M9", 30.0, 66], ["M9", 30.0, 72], ["M9", 30.0, 78],
+  ["M9", 80.0, 66], ["M9", 80.0, 72], ["M9", 80.0, 78],
+  ["M9", 130.0, 66], ["M9", 130.0, 72], ["M9", 130.0, 78],
+  ["M9", 180.0, 66], ["M9", 180.0, 72], ["M9", 180.0, 78],
+  ["M9", 230.0, 66], ["M9", 230.0, 72], ["M9", 230.0, 78],
+  ["M9", 280.0, 66], ["M9", 280.0, 72], ["M9", 280.0, 78],
+  # row at y = 122
+  ["M9", 55.0, 116], ["M9", 55.0, 122], ["M9", 55.0, 128],
+  ["M9", 105.0, 116], ["M9", 105.0, 122], ["M9", 105.0, 128],
+  ["M9", 155.0, 116], ["M9", 155.0, 122], ["M9", 155.0, 128],
+  ["M9", 205.0, 116], ["M9", 205.0, 122], ["M9", 205.0, 128],
+  ["M9", 255.0, 116], ["M9", 255.0, 122], ["M9", 255.0, 128],
+  # row at y = 172
+  ["M9", 30.0, 166], ["M9", 30.0, 172], ["M9", 30.0, 178],
+  ["M9", 80.0, 166], ["M9", 80.0, 172], ["M9", 80.0, 178],
+  ["M9", 130.0, 166], ["M9", 130.0, 172], ["M9", 130.0, 178],
+  ["M9", 180.0, 166], ["M9", 180.0, 172], ["M9", 180.0, 178],
+  ["M9", 230.0, 166], ["M9", 230.0, 172], ["M9", 230.0, 178],
+  ["M9", 280.0, 166], ["M9", 280.0, 172], ["M9", 280.0, 178],
+]
+
+# Only the metal above the spare revision's cells changes.
+[frozen]
+start = "$spare/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "The T13 fix is made in metal alone on the spare revision. It rewires spare cells and adds, moves or resizes no cell, so the cells and their places, the ports and pins, the outline and the clock tree stay as that revision routed them."
