@@ -796,6 +796,12 @@ from its RTL line in the patched copy (run record *Mutant runs*, *900 MHz
 grade survivors traced*). Only U10 has been proved equivalent, and each
 passes all 15 bench runs with the draw's own mutated bench.
 
+U11 to U17 are the same mutants in the T13 revision's draws
+(``occ_sched_900_metal`` and ``occ_top_900_metal`` at 4ae1fe2). The T13
+patch leaves the bank and the sender read as they were, and the only lines
+that moved are in the scheduler. Like U9, U17 is seen at a pin but is
+reached by no run within the bench's limits.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 45 20
@@ -875,3 +881,39 @@ passes all 15 bench runs with the draw's own mutated bench.
        neither has bit 1 set.
      - proved by sign-off in release 1.3; our two runs at d7efedb left its
        proof without a verdict, so it survived there
+   * - U11
+     - scheduler 98: ``sr_req`` stuck at 1 in the load of ``read_sel`` and
+       ``read_sender`` (``occ_sched.sv`` line 444 of the T13 copy)
+     - As U3.
+     - survives the T13 revision's scheduler draw
+   * - U12
+     - top 19: ``message_length[5]`` stuck at 1 in ``message_length <
+       window`` (``occ_bank.sv`` line 429)
+     - As U4.
+     - survives the T13 revision's top draw
+   * - U13
+     - top 20: reset write of bank 0's list entry with ``closed`` set
+     - As U5.
+     - survives the T13 revision's top draw
+   * - U14
+     - top 22: bank 2's ``fresh_received`` not reset (``occ_bank.sv`` line
+       620)
+     - As U6.
+     - survives the T13 revision's top draw
+   * - U15
+     - top 30: bank 3's ``any_dead_before`` stuck at 1
+       (``occ_bank_list.sv`` line 318)
+     - As U7.
+     - survives the T13 revision's top draw
+   * - U16
+     - top 104: ``~s3_refill`` stuck at 1 in ``header_ahead``
+       (``occ_bank.sv`` line 398)
+     - As U8.
+     - survives the T13 revision's top draw
+   * - U17
+     - top 105: bit 20 of table place 4's timer stuck at 0
+       (``occ_sched_table.sv`` line 245 of the T13 copy)
+     - As U9. A TIMEOUT write does not help, because a timer still only
+       counts up from 0 one edge at a time, and a write of 0 lets it run
+       on but not skip ahead.
+     - survives the T13 revision's top draw
