@@ -1008,3 +1008,49 @@ which would change that run's vectors. We have not run
 the top's draws or the revision's bank draw again, nor gatesim and coverage
 with the new runs, and ``make timer-bench`` and CI still run only
 ``resend`` beside the twelve.
+
+T13 revision draw
+-----------------
+
+The metal-only revision signs off the T13 copy's RTL with its bench and
+vectors at 1.111 ns, and ``timeout_write_900`` runs on the first extra
+bench beside ``resend``. We ran the function checks of both levels at
+commit ``4ae1fe2`` (``signoff run --only lock,design,bench,coverage,mutants
+-j 4``, each with its own ``--out``). Neither layout exists yet, so no other
+check ran. Lock, design, bench and coverage passed at both levels, with all
+15 runs of the scheduler's benches and all 16 of the top's passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - time
+     - all
+     - control
+     - survivors
+   * - ``occ_sched_900_metal``
+     - 166 s
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+     - 98
+   * - ``occ_top_900_metal``
+     - 792 s
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+     - 19, 20, 22, 30, 104, 105
+
+One more mutant in each draw was proved equivalent and replaced (scheduler
+2 and 99, top 7 and 97). With the design's own twelve runs alone, which is
+what binds at a release, the scheduler's draw gives 100% and 85% and the
+top's 86.7% and 90%.
+
+These are the survivors of the grade's draws, under the same numbers. The
+T13 patch moved two of them to new lines of the scheduler: 98 is
+``sr_req`` stuck at 1 at ``occ_sched.sv`` line 444, and 105 is bit 20 of
+table place 4's timer stuck at 0 at ``occ_sched_table.sv`` line 245. The
+bank's survivors stand at the lines traced above. No pin can observe 98,
+19, 20, 22, 30 or 104, for the reasons traced for the grade. A pin can see
+105 once ``TIMEOUT`` is above 2^20, but only after more than 2^20 silent
+cycles, which is twice what a bench run can hold, and a ``TIMEOUT`` write
+does not shorten that. So no test was changed and the draw was not run
+again. The survivors are review rows U11 to U17.
