@@ -1,7 +1,7 @@
 diff -Naur a/rtl/occ_sched.sv b/rtl/occ_sched.sv
---- a/rtl/occ_sched.sv	2026-12-27 00:06:45.149871257 +0000
-+++ b/rtl/occ_sched.sv	2026-12-27 00:06:55.698839188 +0000
-@@ -118,6 +118,26 @@
+--- a/rtl/occ_sched.sv	2026-12-27 02:30:50.825556869 +0000
++++ b/rtl/occ_sched.sv	2026-12-27 02:37:40.348159350 +0000
+@@ -118,6 +118,38 @@
      end
    end
  
@@ -23,12 +23,24 @@ diff -Naur a/rtl/occ_sched.sv b/rtl/occ_sched.sv
 +    end
 +  end
 +
-+  assign change_due = (|timeout) & (change_count == BYTES_W'(1));
++  // Registered from the count's next value, so that the stale entries' due
++  // term comes straight from a flop.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      change_due <= 1'b0;
++    end
++    else if (timeout_change) begin
++      change_due <= cfg_timeout == BYTES_W'(1);
++    end
++    else begin
++      change_due <= (|timeout) & (change_count == BYTES_W'(2));
++    end
++  end
 +
    // heads of the four banks, slot j from bank j / 4
    logic [15:0]                       head_valid;
    logic [15:0][LSLOT_W-1:0]          head_slot;
-@@ -318,6 +338,8 @@
+@@ -318,6 +350,8 @@
      .clk(clk),
      .rst(rst),
      .cfg_timeout(timeout),
@@ -38,8 +50,8 @@ diff -Naur a/rtl/occ_sched.sv b/rtl/occ_sched.sv
      .arrival_slot(arrival_slot),
      .arrival_sender(arrival_sender),
 diff -Naur a/rtl/occ_sched_table.sv b/rtl/occ_sched_table.sv
---- a/rtl/occ_sched_table.sv	2026-12-27 00:06:45.149991642 +0000
-+++ b/rtl/occ_sched_table.sv	2026-12-27 00:06:55.699158376 +0000
+--- a/rtl/occ_sched_table.sv	2026-12-27 02:30:50.825627044 +0000
++++ b/rtl/occ_sched_table.sv	2026-12-27 02:30:56.172616944 +0000
 @@ -11,6 +11,8 @@
    input  logic                              clk,
    input  logic                              rst,
@@ -57,7 +69,7 @@ diff -Naur a/rtl/occ_sched_table.sv b/rtl/occ_sched_table.sv
  
    // revoked senders
    logic [511:0] revoked;
-@@ -173,13 +176,33 @@
+@@ -173,13 +176,35 @@
      assign timer_hit[e] = timeout_on & follows(entry_timer[e], cfg_timeout);
    end
  
@@ -65,11 +77,13 @@ diff -Naur a/rtl/occ_sched_table.sv b/rtl/occ_sched_table.sv
 +  // entry falls due once TIMEOUT cycles have passed since the write, which
 +  // catches a timer already beyond the new value. Nothing falls due in the
 +  // cycle of the change, so due and waiting entries wait again under the new
-+  // value and a write of 0 stops them.
++  // value and a write of 0 stops them. The change masks due_valid and the
++  // expiring bits rather than each entry's due term, and only valid entries
++  // turn stale, so that the fix meets the existing logic at few nets.
 +  logic [ENTRIES-1:0] timer_due;
 +
 +  for (genvar e = 0; e < ENTRIES; e++) begin : g_timer_due
-+    assign timer_due[e] = ~timeout_change & (entry_expiring[e] | timer_hit[e] | (entry_stale[e] & change_due));
++    assign timer_due[e] = entry_expiring[e] | timer_hit[e] | (entry_stale[e] & change_due);
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -77,7 +91,7 @@ diff -Naur a/rtl/occ_sched_table.sv b/rtl/occ_sched_table.sv
 +      entry_stale <= '0;
 +    end
 +    else begin
-+      entry_stale <= ~insert & ~arrival_hit & (entry_stale | {ENTRIES{timeout_change}});
++      entry_stale <= entry_valid & ~arrival_hit & (entry_stale | {ENTRIES{timeout_change}});
 +    end
 +  end
 +
@@ -92,7 +106,16 @@ diff -Naur a/rtl/occ_sched_table.sv b/rtl/occ_sched_table.sv
    end
  
    always_comb begin
-@@ -244,9 +267,11 @@
+@@ -200,7 +225,7 @@
+     end
+     else begin
+       for (int k = 0; k < 3; k++) begin
+-        due_valid[k] <= |due_pick[k];
++        due_valid[k] <= |due_pick[k] & ~timeout_change;
+       end
+     end
+   end
+@@ -244,9 +269,11 @@
              entry_expiring[e] <= 1'b0;
              entry_timer[e] <= '0;
            end
@@ -100,7 +123,7 @@ diff -Naur a/rtl/occ_sched_table.sv b/rtl/occ_sched_table.sv
 -            entry_expiring[e] <= timer_hit[e];
 -            entry_timer[e] <= timer_next[e];
 +          else begin
-+            entry_expiring[e] <= timer_due[e];
++            entry_expiring[e] <= ~timeout_change & timer_due[e];
 +            if (~entry_expiring[e]) begin
 +              entry_timer[e] <= timer_next[e];
 +            end
