@@ -135,6 +135,44 @@ $(METAL_SCHED)/eco_edits.tcl: $(METAL_SCHED)/synth.v $(SPARE_BUILD)/occ_sched/fi
 	  --lef $(call level_lefs,occ_sched) --lib $(call level_libs,occ_sched) --leaf-limit 42 \
 	  --tcl $@ --report $(METAL_SCHED)/eco_cones.rpt)
 
+# The fix at cut points that simulation finds in the spare scheduler, its
+# edits applied with wires alone, and its netlist against the T13 RTL
+$(METAL_SCHED)/metal_cut.tcl: $(SPARE_BUILD)/occ_sched/final.v $(SPARE_BUILD)/occ_sched/final.def \
+    flow/metal_cut.py flow/metal_patch.py
+	@mkdir -p $(@D)
+	@echo "occ_sched_metal: cut points and spares of the T13 fix"
+	@$(call stage_run,python3 flow/metal_cut.py --netlist $< --def $(SPARE_BUILD)/occ_sched/final.def \
+	  --lib $(call level_libs,occ_sched) --tcl $@ --report $(METAL_SCHED)/metal_cut.rpt \
+	  --edited $(METAL_SCHED)/metal_cut.v > $(METAL_SCHED)/metal_cut.log 2>&1 || { tail -5 $(METAL_SCHED)/metal_cut.log; false; })
+	@sed 's/^/occ_sched_metal: /' $(METAL_SCHED)/metal_cut.rpt
+
+$(METAL_SCHED)/final.odb: $(SPARE_BUILD)/occ_sched/final.odb $(METAL_SCHED)/metal_cut.tcl flow/metal_eco.tcl \
+    flow/open_corners.tcl $(GRADE_SDC_occ_sched) $(SPARE_HOOK)
+	@echo "occ_sched_metal: spares wired in, changed nets routed with every other net held"
+	@$(call stage_run,METAL_EDITS=$(METAL_SCHED)/metal_cut.tcl \
+	  $(call spare_stage,occ_sched,metal_eco,$<,$@,slow fast,../../flow_900_metal/occ_sched/metal_eco))
+	@grep '^metal:' $(METAL_SCHED)/metal_eco.log | sed 's/^metal/occ_sched_metal/'
+
+$(METAL_SCHED)/final.def $(METAL_SCHED)/final.v: $(METAL_SCHED)/final.odb
+$(METAL_SCHED)/final.odb: SPARE_THREADS := 4
+
+$(METAL_SCHED)/final.gds: $(METAL_SCHED)/final.odb $(METAL_SCHED)/final.def flow/gds.py
+	@echo "occ_sched_metal: GDS"
+	@$(call stage_run,FLOW_LEVEL=occ_sched FLOW_DEF=$(METAL_SCHED)/final.def FLOW_GDS=$@ FLOW_LYT=$(FLOW_LYT) \
+	  FLOW_LEFS="$(call level_lefs,occ_sched)" FLOW_CELL_GDS="$(CELL_GDS)" FLOW_GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  klayout -zz -r flow/gds.py > $(METAL_SCHED)/gds.log 2>&1 || { tail -20 $(METAL_SCHED)/gds.log; false; })
+
+.PHONY: metal-sched metal-equiv-cut
+metal-sched: $(METAL_SCHED)/final.gds
+
+# The edited netlist before routing, so that a fault in the edits shows
+# apart from the route
+metal-equiv-cut: $(METAL_SCHED)/metal_cut.tcl $(T13_SRC)/.applied
+	@mkdir -p $(METAL_SCHED)/equiv_cut/flow/occ_sched
+	@cp $(METAL_SCHED)/metal_cut.v $(METAL_SCHED)/equiv_cut/flow/occ_sched/final.v
+	@$(MAKE) --no-print-directory equiv-occ_sched BUILD=$(METAL_SCHED)/equiv_cut EQUIV_STAGE=final \
+	  EQUIV_FILELIST_occ_sched=$(T13_SRC)/filelists/occ_sched.f
+
 # The project's own checks on the spare revision, from a folder of links
 # that gives them the spare levels and their sign-off runs
 SPARE_CHECKS := $(SPARE_BUILD)/checks
