@@ -498,8 +498,9 @@ where each one stands and which run showed it.
        revoked); for the metal-only revision, bench ``timeout_write`` and
        the sign-off of ``occ_sched_900_metal`` and ``occ_top_900_metal``
      - closed for a write of 0; for a value below a running timer, fixed in
-       the T13 RTL and open in the layouts until the metal-only revision
-       signs off
+       the T13 RTL (``make t13-check``), open in the layouts: the
+       metal-only scheduler is proved equal to that RTL but misses setup
+       by 496 ps (run record *Metal-only ECO of the scheduler*)
    * - T14
      - The outstanding table was described with received bytes, while the
        RTL stores none and completes a message on an arrival's end.
@@ -713,7 +714,8 @@ cases of the specification through both, before its layout (R13 rows).
      - run record *Metal-only ECO of the scheduler*: the cone count against
        the fabric, and sign-off's ``frozen`` check with ``base_layers`` on
        ``occ_sched_900_metal``
-     - open until that run
+     - the fix fits (401 of 671 free spares), keeps every timer bit and
+       passes ``frozen`` 6 of 6 with ``base_layers``; open for its timing
    * - M2
      - "No later than the new ``TIMEOUT`` after the write" cannot be met
        for eight messages due at one edge, gives no lower bound, and can't

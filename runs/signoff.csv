@@ -83,6 +83,20 @@ occ_sched_900,setup_slack_ns,0.008931
 occ_sched_900,synth_cells,28895
 occ_sched_900,timed_endpoints,15872
 occ_sched_900,wire_length_um,322022
+occ_sched_900_metal,bench_grant_latency_cycles,8
+occ_sched_900_metal,bench_intake_per_kcycle,1000
+occ_sched_900_metal,cell_area_um2,4825.94
+occ_sched_900_metal,core_area_um2,11852.9
+occ_sched_900_metal,die_area_um2,12130.9
+occ_sched_900_metal,excepted_endpoints,0
+occ_sched_900_metal,exceptions,2
+occ_sched_900_metal,hold_slack_ns,0.001376
+occ_sched_900_metal,period_ns,1.111
+occ_sched_900_metal,power_mw,46.1811
+occ_sched_900_metal,setup_slack_ns,-0.496422
+occ_sched_900_metal,synth_cells,44423
+occ_sched_900_metal,timed_endpoints,16182
+occ_sched_900_metal,wire_length_um,345692
 occ_sched_timer,bench_grant_latency_cycles,8
 occ_sched_timer,bench_intake_per_kcycle,1000
 occ_sched_timer,cell_area_um2,4682.29
