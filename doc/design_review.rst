@@ -885,7 +885,7 @@ reached by no run within the bench's limits.
        proof without a verdict, so it survived there
    * - U11
      - scheduler 98: ``sr_req`` stuck at 1 in the load of ``read_sel`` and
-       ``read_sender`` (``occ_sched.sv`` line 444 of the T13 copy)
+       ``read_sender`` (``occ_sched.sv`` line 456 of the T13 copy)
      - As U3.
      - survives the T13 revision's scheduler draw
    * - U12
@@ -914,7 +914,7 @@ reached by no run within the bench's limits.
      - survives the T13 revision's top draw
    * - U17
      - top 105: bit 20 of table place 4's timer stuck at 0
-       (``occ_sched_table.sv`` line 245 of the T13 copy)
+       (``occ_sched_table.sv`` line 247 of the T13 copy)
      - As U9. A TIMEOUT write does not help, because a timer still only
        counts up from 0 one edge at a time, and a write of 0 lets it run
        on but not skip ahead.

@@ -513,3 +513,27 @@ table.
      - 614.9 (grade top)
      - 150,697 (grade, all levels)
      - Release 1.3 run
+   * - spare revision of the 900 MHz grade
+     - ``occ_bank_900_spare``, ``occ_sched_900_spare``, ``occ_top_900_spare``
+     - 5f3c585
+     - spares placed, tied, clocked, stitched and routed (stage report), sign-off in full
+     - bank +43.3, scheduler +2.5, top +28.1 (flow)
+     - 0
+     - +5.8, +6.0, +9.1 (flow, FF)
+     - 0
+     - 0, pass
+     - as the grade, with 1.72 um2 a module
+     - 27,834, 37,119, 5,758 (with the spares)
+     - Spare revision of the 900 MHz grade
+   * - metal-only T13 fix of the spare scheduler, third attempt
+     - ``occ_sched_900_metal``
+     - 9768d2e
+     - spares wired and the changed nets routed (stage report), sign-off in full
+     - -552.3 (flow), -496.4 (sign-off)
+     - 138 failing endpoints at SS
+     - +1.9 (flow, FF), +1.4 (sign-off)
+     - 0
+     - 0, pass
+     - 4,825.9
+     - 37,119 (none added)
+     - Metal-only ECO of the scheduler

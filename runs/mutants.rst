@@ -1054,3 +1054,11 @@ bank's survivors stand at the lines traced above. No pin can observe 98,
 cycles, which is twice what a bench run can hold, and a ``TIMEOUT`` write
 does not shorten that. So no test was changed and the draw was not run
 again. The survivors are review rows U11 to U17.
+
+The T13 RTL was then restated for the metal-only fix (commit ``7d7f7f2``,
+run record *Metal-only ECO of the scheduler*), and both draws were made
+again on it: the scheduler's inside its whole sign-off run at ``9768d2e``,
+the top's as a function run at ``fd29714``. They gave the same figures and
+the same survivors, 98 now at ``occ_sched.sv`` line 456 and 105 at
+``occ_sched_table.sv`` line 247 (scheduler 30 of 30 and 19 of 20, top 26
+of 30 and 18 of 20, 832 s).
