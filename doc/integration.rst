@@ -365,10 +365,12 @@ spares and the nets they drive.
 
 The T13 fix (a ``TIMEOUT`` written below a running silence timer) is
 specified for the metal-only revision (*Basella-OCC interface*, *Writing
-TIMEOUT*). That revision has not been built yet: a first count of the fix
-took 1,139 gates and did not fit the fabric, and a second, by hand, is not
-yet routed (run record *Metal-only ECO of the scheduler*). No hand-off
-carries the T13 fix.
+TIMEOUT*). That revision is not released. Its scheduler takes the fix from
+401 of the fabric's spares with new wires on M1 to M4 only, and is proved
+equal to the T13 RTL, but it misses setup by 496 ps in sign-off (run record
+*Metal-only ECO of the scheduler*). No hand-off carries the T13 fix, so a
+NIC that takes the spare revision must still write ``TIMEOUT`` while no
+traffic flows, as with the grade.
 
 Power grid and bumps
 --------------------
