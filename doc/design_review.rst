@@ -738,7 +738,9 @@ cases of the specification through both, before its layout (R13 rows).
        sites.
      - ``flow/spare_coverage.py`` on each spare level, and the top's
        floorplan check
-     - open until the spare revision's own checks run
+     - closed: 16.1 um at the top (bank 16.2 um, scheduler 19.2 um), and
+       the spare revision's own utilization, channel and keep-out checks
+       pass (release 1.4 run)
    * - M4
      - Stitching a spare flop between chain neighbours rewires their scan
        nets and the scan enable, and base nets that run over a new cell's
@@ -749,7 +751,9 @@ cases of the specification through both, before its layout (R13 rows).
        pins may change too, and the stage counts them.
      - the scan-shift check on the spare revision, and the count of
        rerouted nets in ``spare_cells.rpt``
-     - open until the spare revision's own checks run
+     - closed: scan shift passes through all eight chains (23,149 flops,
+       586 of them spares), and 256, 328 and 194 base nets were routed
+       again in the bank, the scheduler and the top
    * - R13-1
      - A raising write of 3000 taken at *W* = *S* + 1001, the edge of the
        message's revocation under the old value: the sender is revoked at
