@@ -167,8 +167,9 @@ with ``signoff run --only clocks,electrical,slack``, and none passed:
        pin, at most 2, through the ``BUFx4``
      - 169.5 ps
      - 1.17 ns at the ``BUFx4`` input
-     - +25.9 ps, +2.3 ps
-   * - nearest pin for the leaves, no limit; ``scan_en`` as above
+     - +25.9 ps, +2.3 ps (sign-off hold -0.6 ps at a spare's ``SI``)
+   * - nearest pin for the leaves, no limit; ``scan_en`` by nearest
+       driver, at most 2, through the ``BUFx4``
      - 79.5 ps
      - 0.74 ns at the ``BUFx4`` input
      - +27.5 ps, +10.3 ps
