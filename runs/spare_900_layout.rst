@@ -144,8 +144,8 @@ included.
    FAIL  electrical   fail slew/func/SS: 121 pins over; worst spare_039_flop_a/SE 0.4694 ns (at most 0.32)
    FAIL  clocks       fail slew/func/TT: 72.643 ps (at most 60), spare_001_flop_b/CLK; 24 of 741 pins over
 
-Three other ways of joining them were tried on the top alone and timed
-with ``signoff run --only clocks,electrical,slack``, and none passed:
+Other ways of joining them were tried on the top alone and timed with
+``signoff run --only clocks,electrical,slack``, and none passed:
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +174,19 @@ with ``signoff run --only clocks,electrical,slack``, and none passed:
      - 0.74 ns at the ``BUFx4`` input
      - +27.5 ps, +10.3 ps
 
-A module far from every leaf needs its own clock repeater, which changes
-the grade's clock tree, so the two items stand in ``signoff/pending`` and
-the top's verdict is ``SIGNOFF OPEN``. Scan shift through all eight chains
+A fourth trial gave each module its own drivers: the module's ``BUFx2``
+takes the nearest pin of a clock leaf and clocks its two flops, its
+``BUFx4`` drives their ``SE`` from the nearest ``scan_en`` net that reaches
+no partition or from a module joined before, and the flops are stitched in
+front of the nearest free scan flop on any leaf. That cured the clock slew
+(``clocks`` passed), and ``scan_en`` slew fell to 0.33 ns at the worst
+pin, but the chain links then ran from the grade's flops to far modules.
+Where a link is also a flop's functional output, its loads went to
+0.336 ns at SS (5 pins), and keeping the spares off such links left 16
+pins over and hold 0.6 ps short at a spare's ``SI``. A module that takes
+its scan input from the module before it, so that the grade's nets gain
+one new wire for several modules, has not been tried. The two items stand
+in ``signoff/pending`` and the top's verdict is ``SIGNOFF OPEN``. Scan shift through all eight chains
 passes on the spare revision, so the slow ``scan_en`` edges do not break
 shift at 10 ns.
 
