@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Basella-OCC is commit ``df6b6d8``. It keeps release 1.3's
+four revisions exactly as they were (their routed DEFs are equal to release
+1.3's by checksum) and adds a spare revision of the 900 MHz grade, whose
+fabric of spare cells lets a later fix be made in the metal masks alone.
+The T13 fix of a ``TIMEOUT`` written below a running silence timer comes as
+RTL, model and bench, and as a metal-only revision of the spare scheduler
+that is built but not released.
+
+What changed
+~~~~~~~~~~~~
+
+- The spare revision places 293 modules of twelve LVT cells (two
+  inverters, two buffers, ``NAND2``, ``NOR2``, ``AOI22``, ``OAI22``,
+  ``XOR2``, two ``SDFHx1`` and a tie cell) into the fill of the grade's
+  routed levels: 46 in each bank and 61 in the scheduler (about 2% of their
+  cells) and 48 at the top, sized by a cover of its strips and channels.
+  Every standard cell has a module within 19.2 um. Inputs are tied low and
+  outputs left open, the spare flops are clocked from the nearest ungated
+  ``clk`` leaf and stitched into the scan chains, and no cell of the grade
+  moves or changes. The hand-off carries a spare table for each level.
+- The specification states what a ``TIMEOUT`` write does to running timers
+  (*Basella-OCC interface*, *Writing TIMEOUT*): a message is revoked no
+  earlier than *S* + *T* + 1 and no later than max(*S*, *W*) + *T* + 1,
+  one edge later for each revocation due ahead of it, a write of 0 still
+  turns revocation off, and a same-value write changes nothing. The model,
+  two bench runs (``timeout_write`` and ``timeout_write_900``) and the RTL
+  patch follow it, and the new runs fail on the silence-timer RTL. A
+  reviewer's three faults are rows R13-1 to R13-3.
+- The grade's mutant survivors got two more bench runs (``parked``,
+  ``pick_heads``), which catch scheduler mutants 102 and 107, and review
+  rows U1 to U10 for those that no pin observes or no run reaches. Mutant
+  102 survived only in the grade's draw because the ``regs`` run's first
+  read lands three edges later at 1.111 ns.
+- CI runs the T13 vectors and bench at both periods and both new runs on
+  the silence-timer RTL.
+
+What passed
+~~~~~~~~~~~
+
+From a clean checkout of ``df6b6d8``, ``make signoff`` ran whole in one
+run in 132 minutes and ended ``make signoff: PASS`` (records of the
+project, *Release 1.4 run*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold
+     - power, IR drop (estimates)
+   * - the ten levels of release 1.3
+     - ``SIGNOFF PASS``
+     - as release 1.3
+     - as release 1.3
+   * - ``occ_bank_900_spare``
+     - ``SIGNOFF PASS``
+     - +59.3 / +6.7 ps
+     - 42.7 mW, 0.46%
+   * - ``occ_sched_900_spare``
+     - ``SIGNOFF PASS``
+     - +9.3 / +5.4 ps
+     - 46.1 mW, 0.48%
+   * - ``occ_top_900_spare``
+     - ``SIGNOFF OPEN``
+     - +41.5 / +7.9 ps
+     - 219.4 mW, 1.80%
+
+The project's own checks pass on all five revisions, on the spare revision
+with flat setup +40.1 ps at SS, flat hold +7.9 ps at FF and scan shift
+through all eight chains (23,149 flops). Every level of the spare revision
+is proved equal to the patched RTL, the fabric's coverage passes at each
+level, and the hand-offs of all five revisions read back within 24 ps of
+sign-off.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The spare top misses clock slew (72.6 ps at TT against 60 ps) and
+  ``scan_en`` slew (0.47 ns at SS against 0.32 ns), where its spare flops
+  join the top's long leaves and ``scan_en`` nets. Both stand in
+  ``signoff/pending``. Four other ways of joining them were tried, and
+  with the module's own buffers as local drivers the clock slew passed,
+  but the longer chain links then missed slew at a few pins.
+- T13 in the layouts. The metal-only scheduler takes the fix from 401 of
+  its 671 free spares with new wires on M1 to M4, keeps ``base_layers`` in
+  sign-off's ``frozen`` check and is proved equal to the T13 RTL, but it
+  misses setup by 496 ps at SS, slew at 237 spare pins, and the sign-off's
+  register pairing by name. Its top was not laid out, and no hand-off
+  carries the fix. Three attempts are in the run record *Metal-only ECO of
+  the scheduler*.
+- Rows T12, T16, W1 (base and pin-move revision), W3, S5 and W4, the
+  mutant survivors without a test (rows U1 to U17), the NIC's bump map and
+  the memories' typical-only views, as in release 1.3.
+
 Release 1.3
 -----------
 

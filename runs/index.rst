@@ -537,3 +537,15 @@ table.
      - 4,825.9
      - 37,119 (none added)
      - Metal-only ECO of the scheduler
+   * - release 1.4, make signoff from a clean checkout
+     - all thirteen configurations
+     - df6b6d8
+     - sign-off of every level, hand-off and its check
+     - spare top +41.5, bank +59.3, scheduler +9.3
+     - 0
+     - +7.9, +6.7, +5.4 (spare revision)
+     - 0
+     - 0, pass
+     - 697.4 (spare top)
+     - 154,213 (spare revision, all levels)
+     - Release 1.4 run

@@ -97,6 +97,20 @@ occ_sched_900_metal,setup_slack_ns,-0.496422
 occ_sched_900_metal,synth_cells,44423
 occ_sched_900_metal,timed_endpoints,16182
 occ_sched_900_metal,wire_length_um,345692
+occ_sched_900_spare,bench_grant_latency_cycles,8
+occ_sched_900_spare,bench_intake_per_kcycle,1000
+occ_sched_900_spare,cell_area_um2,4825.94
+occ_sched_900_spare,core_area_um2,11852.9
+occ_sched_900_spare,die_area_um2,12130.9
+occ_sched_900_spare,excepted_endpoints,0
+occ_sched_900_spare,exceptions,2
+occ_sched_900_spare,hold_slack_ns,0.005435
+occ_sched_900_spare,period_ns,1.111
+occ_sched_900_spare,power_mw,46.1196
+occ_sched_900_spare,setup_slack_ns,0.009262
+occ_sched_900_spare,synth_cells,28895
+occ_sched_900_spare,timed_endpoints,16116
+occ_sched_900_spare,wire_length_um,323184
 occ_sched_timer,bench_grant_latency_cycles,8
 occ_sched_timer,bench_intake_per_kcycle,1000
 occ_sched_timer,cell_area_um2,4682.29
@@ -141,6 +155,21 @@ occ_top_900,setup_slack_ns,0.04727
 occ_top_900,synth_cells,2509
 occ_top_900,timed_endpoints,7532
 occ_top_900,wire_length_um,143419
+occ_top_900_spare,bench_grant_latency_cycles,8
+occ_top_900_spare,bench_intake_per_kcycle,1000
+occ_top_900_spare,cell_area_um2,697.449
+occ_top_900_spare,core_area_um2,64879.4
+occ_top_900_spare,die_area_um2,64947.5
+occ_top_900_spare,excepted_endpoints,472
+occ_top_900_spare,exceptions,14
+occ_top_900_spare,hold_slack_ns,0.00794
+occ_top_900_spare,max_delays_ns,1.111
+occ_top_900_spare,period_ns,1.111
+occ_top_900_spare,power_mw,219.423
+occ_top_900_spare,setup_slack_ns,0.041541
+occ_top_900_spare,synth_cells,2509
+occ_top_900_spare,timed_endpoints,7724
+occ_top_900_spare,wire_length_um,147657
 occ_top_eco,bench_grant_latency_cycles,8
 occ_top_eco,bench_intake_per_kcycle,1000
 occ_top_eco,cell_area_um2,619.227
