@@ -41,7 +41,7 @@ M1 to M4 with no cell added, moved or resized, but misses setup by
        masked at flop D pins
      - 368 gates, 33 flops
      - yes, 401 of 671 free spares
-     - yes (eqcheck, before routing)
+     - yes (equivalence job, before routing)
      - yes, 550 nets on M1 to M4, 0 wiring faults
      - -552.3 ps / +1.9 ps
 
