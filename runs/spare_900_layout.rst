@@ -183,10 +183,17 @@ front of the nearest free scan flop on any leaf. That cured the clock slew
 pin, but the chain links then ran from the grade's flops to far modules.
 Where a link is also a flop's functional output, its loads went to
 0.336 ns at SS (5 pins), and keeping the spares off such links left 16
-pins over and hold 0.6 ps short at a spare's ``SI``. A module that takes
-its scan input from the module before it, so that the grade's nets gain
-one new wire for several modules, has not been tried. The two items stand
-in ``signoff/pending`` and the top's verdict is ``SIGNOFF OPEN``. Scan shift through all eight chains
+pins over and hold 0.6 ps short at a spare's ``SI``. A fifth trial, after
+the release run, let a module join the chain behind a module already
+joined and take ``scan_en`` from up to two modules' ``BUFx4``, so that the
+grade's nets gain one new wire for several modules. It passed ``clocks``,
+``slack``, ``frozen``, ``structure``, ``sdc`` and ``constrained``, and left
+one pin over the slew limit (``spare_001_buf_b/A``, 0.325 ns at SS, where
+the module's ``BUFx4`` joins a grade ``scan_en`` net). Taking the modules
+nearest a ``scan_en`` pin first then failed hold in the flow. That form is
+the starting point for the next revision of the top's fabric. In this
+release the two items stand in ``signoff/pending`` and the top's verdict
+is ``SIGNOFF OPEN``. Scan shift through all eight chains
 passes on the spare revision, so the slow ``scan_en`` edges do not break
 shift at 10 ns.
 
