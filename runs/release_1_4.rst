@@ -90,4 +90,4 @@ of the scheduler*).
 
 CI (``bash .ci/run``) passed its 16 steps with an empty HOME on a clean
 clone of ``df6b6d8`` in 15.8 minutes, while the flow stages of this run
-went on beside it.
+went on beside it, and again on ``70c8726`` in 16.7 minutes.

@@ -61,7 +61,8 @@ metal-only figures come from its layout and sign-off run at commit
 `9768d2e` ([runs/metal_900_eco.rst](runs/metal_900_eco.rst)). CI
 (`bash .ci/run`, 16 steps, now with the T13 vectors and bench at both
 periods and both new runs failing on the silence-timer RTL) passed with an
-empty HOME on a clean clone of `df6b6d8` in 15.8 minutes.
+empty HOME on a clean clone of `df6b6d8` in 15.8 minutes, and of `70c8726`,
+which adds only documents and pending reasons, in 16.7 minutes.
 
 The fabric follows the flow notes (*Spare cells of the 900 MHz grade*). A
 module holds two inverters, two buffers, `NAND2`, `NOR2`, `AOI22`, `OAI22`,
