@@ -349,13 +349,18 @@ inverters (``INVx2``, ``INVx4``), two buffers (``BUFx2``, ``BUFx4``),
 standard cell has a module within about 20 um. The spare flops are on the
 nearest ungated ``clk`` leaf and in the scan chains, two after each other,
 so each chain keeps its polarity and is two flops longer for every module
-on it. The chain lengths and the flops' order in the hand-off include them.
+on it. At the top, whose leaves and ``scan_en`` nets are long, each module's
+``BUFx2`` repeats the leaf and its ``BUFx4`` the scan enable for the
+module's two flops; those 96 buffers are marked ``driver`` in the top's
+spare table and are not free for a fix. The chain lengths and the flops'
+order in the hand-off include them.
 
 The hand-off of this revision carries a spare table for each level
 (``occ_top_spares.csv``, ``occ_bank_spares.csv``, ``occ_sched_spares.csv``,
 written by ``flow/spare_table.py`` and listed in the manifest). Each row
 gives a spare's instance, cell, place and orientation, its clock leaf and
-driver, its chain and position, and whether it is still tied. A later
+driver, its chain and position, and whether it is still tied, used or a
+module's own driver. A later
 metal-only fix takes its gates and flops from that table by cell and
 distance, frees their inputs from the tie, and wires them in, with no cell
 added, moved or resized. A spare flop keeps its clock, scan enable and

@@ -79,7 +79,7 @@ spare_top_stage = FLOW_DIR=$(CURDIR)/flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_TH
   FLOW_LEVEL=occ_top FLOW_SLOW_LIBS="$(SPARE_TOP_SLOW_LIBS)" FLOW_FAST_LIBS="$(SPARE_TOP_FAST_LIBS)" \
   FLOW_SDC=$(GRADE_SDC_occ_top) FLOW_SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_PLAN=$(GRADE_BUILD)/occ_top/plan.tcl \
   FLOW_STAGES=$(GRADE_BUILD)/occ_top/stages.tcl FLOW_TOOL_HOOK=$(PNR_TOP_HOOK) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
-  SPARE_TOOL_HOOK=$(SPARE_HOOK) SPARE_PLAN=$(SPARE_TOP)/spare_plan.tcl FLOW_DB=$(1) FLOW_OUT=$(2) \
+  SPARE_TOOL_HOOK=$(SPARE_HOOK) SPARE_PLAN=$(SPARE_TOP)/spare_plan.tcl SPARE_LOCAL_DRIVERS=1 FLOW_DB=$(1) FLOW_OUT=$(2) \
   $(PNR_TOOL) -threads $(SPARE_TOP_THREADS) -no_splash -no_init -exit -log $(SPARE_TOP)/$(3).log flow/$(3).tcl \
   > /dev/null || { tail -30 $(SPARE_TOP)/$(3).log; false; }
 
@@ -90,7 +90,7 @@ $(SPARE_TOP)/spare_plan.tcl: $(GRADE_BUILD)/occ_top/final.def flow/spare_plan.py
 	  --halo 0.54 --pin-edges $(SPARE_PIN_EDGES_occ_top) --decap-free --cover $(SPARE_COVER) \
 	  --tcl $@ --report $(SPARE_TOP)/spare_plan.rpt | sed 's/^/occ_top_spare: /')
 
-$(SPARE_TOP)/final.odb: $(GRADE_BUILD)/occ_top/final.odb $(SPARE_TOP)/spare_plan.tcl flow/spare_cells.tcl flow/open_top.tcl \
+$(SPARE_TOP)/final.odb: $(GRADE_BUILD)/occ_top/final.odb $(SPARE_TOP)/spare_plan.tcl flow/spare_cells.tcl flow/open_top.tcl flow/grade_spare.mk \
     $(GRADE_SDC_occ_top) $(GRADE_SHIFT_SDC) $(GRADE_BUILD)/occ_top/plan.tcl $(GRADE_BUILD)/occ_top/stages.tcl $(SPARE_HOOK) \
     $(SPARE_TOP_SLOW_LIBS) $(SPARE_TOP_FAST_LIBS)
 	@echo "occ_top_spare: spares placed, tied, clocked and stitched, incremental route"

@@ -66,6 +66,13 @@ spare-table-selftest:
 	  'spare_001_nand2,NAND2x1_ASAP7_75t_L,31.374,12.150,FS,-,-,-,-,used,eco_fix_0' $(SPARE_SELFTEST)/spare_small.csv \
 	  && echo "good table: PASS, rows of spare_001_flop_b and spare_001_nand2" \
 	  || { echo "good table: FAIL, rows of spare_001_flop_b or spare_001_nand2 differ"; false; }
+	@$(call spare_expect,local drivers,$(call spare_table_case,spare_local.def),0,\
+	  24 spares in 2 modules$(spare_comma) 1 used$(spare_comma) 4 drive the flops of their own module)
+	@grep -qxF 'spare_001_flop_a,SDFHx1_ASAP7_75t_L,30.024,12.420,N,clknet_0,clkbuf_0,scan_in[0],5,tied,-' \
+	  $(SPARE_SELFTEST)/spare_local.csv && grep -qxF \
+	  'spare_001_buf_b,BUFx4_ASAP7_75t_L,30.942,12.150,FS,-,-,-,-,driver,spare_001_scan_en' $(SPARE_SELFTEST)/spare_local.csv \
+	  && echo "local drivers: PASS, rows of spare_001_flop_a and spare_001_buf_b" \
+	  || { echo "local drivers: FAIL, rows of spare_001_flop_a or spare_001_buf_b differ"; false; }
 	@$(call spare_expect,broken chain,$(call spare_table_case,spare_broken_chain.def),1,\
 	  spare_table: FAIL the chain of spare_000_flop_a cannot be traced)
 	@$(call spare_expect,no spares,$(call spare_table_case,spare_no_spares.def),1,\

@@ -105,15 +105,32 @@ proc nearest {point candidates} {
   set best ""
   set best_distance 0
   foreach candidate $candidates {
-    lassign [lindex $candidate 1] x y
-    set distance [expr {hypot($x - $px, $y - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
+    foreach place [lrange $candidate 1 end] {
+      lassign $place x y
+      set distance [expr {hypot($x - $px, $y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
     }
   }
   return $best
 }
+
+proc pin_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend places [centre [$iterm getInst]]
+    }
+  }
+  return $places
+}
+
+# Where the clock leaves and scan_en nets are long, as at the top, a module
+# joins the nearest pin of a net through its own buffers, so that the net
+# takes one pin and the flops see a local edge.
+set local_drivers [expr {[info exists ::env(SPARE_LOCAL_DRIVERS)] && $::env(SPARE_LOCAL_DRIVERS)}]
 
 # Timing before
 extract_parasitics -ext_model_file $rc_rules -for_timing
@@ -151,7 +168,7 @@ foreach entry [buffered_nets clk CLK] {
     continue
   }
   dict set leaf_nets [$net getName] 1
-  lappend leaves [list $net [centre $driver]]
+  lappend leaves [concat [list $net [centre $driver]] [expr {$local_drivers ? [pin_places $net] : {}}]]
 }
 set enables {}
 foreach entry [buffered_nets scan_en SE] {
@@ -164,7 +181,25 @@ foreach entry [buffered_nets scan_en SE] {
   } else {
     set place [centre $driver]
   }
-  lappend enables [list $net $place]
+  lappend enables [concat [list $net $place] [expr {$local_drivers ? [pin_places $net] : {}}]]
+}
+# A module joins no scan_en net that reaches a partition, since those are
+# long and near their slew limit already.
+if {$local_drivers} {
+  set kept {}
+  foreach entry $enables {
+    set reaches 0
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+        set reaches 1
+      }
+    }
+    if {!$reaches} {
+      lappend kept $entry
+    }
+  }
+  report_line "clock: [llength $kept] of [llength $enables] scan_en nets reach no partition"
+  set enables $kept
 }
 if {[llength $leaves] == 0 || [llength $enables] == 0} {
   error "spare: no ungated clk leaf or no scan_en net found"
@@ -183,6 +218,70 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend stitch_flops [list $inst [centre $inst] [$clock getName]]
+}
+
+# scan_en sources of the modules, nearest pair first
+# With local drivers, each module's BUFx4 takes scan_en from the nearest pin
+# of a grade scan_en net that no module has joined yet, or from the BUFx4 of
+# a module already joined, which feeds two modules at most. The closest pair
+# of all is joined first, so that no module is left with only far sources
+# (in module order, the corner modules were left with a long wire to a net
+# already near its slew limit). Each grade net so gains one new wire.
+set enable_source [dict create]
+if {$local_drivers} {
+  set module_fanout 2
+  set open_modules [dict create]
+  foreach module $spare_modules {
+    lassign $module index px py
+    dict set open_modules $index [list [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]]
+  }
+  # {net name, joins left, places}
+  set sources {}
+  foreach entry $enables {
+    lappend sources [list [[lindex $entry 0] getName] 1 [lrange $entry 1 end]]
+  }
+  set from_modules 0
+  set longest 0
+  while {[dict size $open_modules] > 0} {
+    set best ""
+    dict for {index point} $open_modules {
+      lassign $point px py
+      set position 0
+      foreach source $sources {
+        lassign $source name left places
+        if {$left > 0} {
+          foreach place $places {
+            lassign $place x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < [lindex $best 2]} {
+              set best [list $index $position $distance]
+            }
+          }
+        }
+        incr position
+      }
+    }
+    if {$best eq ""} {
+      error "spare: no scan_en source left for [dict size $open_modules] modules"
+    }
+    lassign $best index position distance
+    set source [lindex $sources $position]
+    dict set enable_source $index [lindex $source 0]
+    if {[string match spare_* [lindex $source 0]]} {
+      incr from_modules
+    }
+    set longest [expr {max($longest, $distance)}]
+    lset sources $position 1 [expr {[lindex $source 1] - 1}]
+    lappend sources [list spare_${index}_scan_en $module_fanout [list [dict get $open_modules $index]]]
+    dict unset open_modules $index
+  }
+  report_line [format "clock: %d modules take scan_en from a module, the longest join %.1f um" \
+    $from_modules [expr {double($longest) / $dbu}]]
+  # The modules' own scan_en nets exist before the joins, since a module may
+  # feed one that is joined before it.
+  foreach module $spare_modules {
+    odb::dbNet_create $block spare_[lindex $module 0]_scan_en
+  }
 }
 
 # Module connections
@@ -218,9 +317,30 @@ foreach module $spare_modules {
   set enable [lindex [nearest $point $enables] 0]
   set flop_a [$block findInst spare_${index}_flop_a]
   set flop_b [$block findInst spare_${index}_flop_b]
+  set module_clock $leaf
+  set module_enable $enable
+  if {$local_drivers} {
+    # The module's BUFx2 repeats the leaf and its BUFx4 the scan_en source
+    # for the module's two flops, so that a long leaf or scan_en net of the
+    # top gains one pin and one wire a module.
+    set enable [$block findNet [dict get $enable_source $index]]
+    foreach {kind source name} [list buf_a $leaf clock buf_b $enable scan_en] {
+      set buffer [$block findInst spare_${index}_$kind]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $source
+      set local [$block findNet spare_${index}_$name]
+      if {$local eq "NULL"} {
+        set local [odb::dbNet_create $block spare_${index}_$name]
+      }
+      [$buffer findITerm Y] connect $local
+      lappend routed $local
+      set module_$name $local
+    }
+    set module_enable $module_scan_en
+  }
   foreach flop [list $flop_a $flop_b] {
-    [$flop findITerm CLK] connect $leaf
-    [$flop findITerm SE] connect $enable
+    [$flop findITerm CLK] connect $module_clock
+    [$flop findITerm SE] connect $module_enable
   }
   lappend routed $leaf $enable
 
@@ -232,6 +352,9 @@ foreach module $spare_modules {
     expr {[dict exists $used_flops [[lindex $candidate 0] getName]] ? [continue] : $candidate}
   }]
   set same_leaf [lsearch -all -inline -index 2 -exact $free_flops [$leaf getName]]
+  if {$local_drivers} {
+    set same_leaf {}
+  }
   foreach candidate [expr {[llength $same_leaf] > 0 ? $same_leaf : $free_flops}] {
     set inst [lindex $candidate 0]
     lassign [lindex $candidate 1] x y
@@ -244,7 +367,15 @@ foreach module $spare_modules {
   if {$best eq ""} {
     error "spare: no scan flop left to stitch module $index in front of"
   }
-  dict set used_flops [$best getName] 1
+  # With local drivers the flop stays open behind the new pair, at the
+  # module's place, so that a module nearby joins the chain there.
+  if {$local_drivers} {
+    set stitch_flops [lmap candidate $stitch_flops {
+      expr {[lindex $candidate 0] eq $best ? [list $best $point [lindex $candidate 2]] : $candidate}
+    }]
+  } else {
+    dict set used_flops [$best getName] 1
+  }
   set next_in [$best findITerm SI]
   set chain_in [$next_in getNet]
   $next_in disconnect

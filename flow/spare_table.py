@@ -10,6 +10,10 @@ QN of the flop before it, and so on to the chain's scan input, which counts
 as position 0. Where a chain of the top passes through a partition, the walk
 goes on from the partition's scan input of the same bit, so positions count
 the level's own flops only.
+
+Where a module drives its flops' clock and scan enable through its own
+BUFx2 and BUFx4 (the top), the flops' clock_net is the leaf on the BUFx2's
+input, and the two buffers' rows say driver: they are not free for a fix.
 """
 
 import argparse
@@ -23,6 +27,7 @@ from spare_coverage import KINDS, Layout, LayoutError, module_name, read_lefs, s
 PASS_THROUGH = {re.compile(r"^(BUF|HB\d|INV)x"): ("Y", "A"), re.compile(r"^(DLL|DHL)x"): ("Q", "D")}
 SCAN_FLOP = re.compile(r"^SDFH")
 FLOP_SCAN_PINS = {"CLK", "SE", "SI"}
+SPARE_BUF_B = re.compile(r"^(?:.*/)?spare_\d{3}_buf_b$")
 COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "clock_net", "clock_driver",
            "chain", "position", "state", "drives"]
 
@@ -96,11 +101,34 @@ class Tracer:
         return self.places[flop]
 
 
+def local_driver(layout, name, kind):
+    """The module's own net that a buffer drives as its flops' clock or scan enable, or None."""
+    own = {"buf_a": ("clock", "CLK"), "buf_b": ("scan_en", "SE")}.get(kind)
+    if own is None:
+        return None
+    prefix = name[:-len(kind)]
+    net = layout.pin_net.get((name, "Y"))
+    if net != prefix + own[0]:
+        return None
+    for inst, pin in layout.nets[net]:
+        if (inst, pin) == (name, "Y"):
+            continue
+        flop = inst in (prefix + "flop_a", prefix + "flop_b") and pin == own[1]
+        # a module's scan enable may feed other modules' BUFx4
+        chained = kind == "buf_b" and inst != name and SPARE_BUF_B.match(inst) and pin == "A"
+        if not (flop or chained):
+            return None
+    return net
+
+
 def state(layout, macros, name, kind, tie_net):
-    """Tied, or used with the nets that the cell's outputs drive."""
+    """Tied, driver of its own module, or used with the nets that the cell's outputs drive."""
     master = layout.components[name][0]
     inputs = macros[master]["inputs"]
     outputs = macros[master]["outputs"]
+    driven = local_driver(layout, name, kind)
+    if driven is not None:
+        return "driver", driven
     drives = []
     free = False
     for pin in sorted(outputs):
@@ -167,6 +195,12 @@ def main():
                         if clock_net is None:
                             raise LayoutError(f"{name} has no net on CLK")
                         source = tracer.driver(clock_net)
+                        if source is not None and source[0] == module_name(key) + "_buf_a" \
+                                and local_driver(layout, source[0], "buf_a") == clock_net:
+                            clock_net = layout.pin_net.get((source[0], "A"))
+                            if clock_net is None:
+                                raise LayoutError(f"{source[0]} has no net on A")
+                            source = tracer.driver(clock_net)
                         clock_driver = "-" if source is None else (
                             f"port {source[1]}" if source[0] == "PIN" else source[0])
                         try:
@@ -186,7 +220,9 @@ def main():
         writer.writerow(COLUMNS)
         writer.writerows(rows)
     used = sum(row[9] == "used" for row in rows)
-    print(f"spare_table: {len(rows)} spares in {len(modules)} modules, {used} used, written to {args.out}")
+    drivers = sum(row[9] == "driver" for row in rows)
+    local = f", {drivers} drive the flops of their own module" if drivers else ""
+    print(f"spare_table: {len(rows)} spares in {len(modules)} modules, {used} used{local}, written to {args.out}")
 
 
 if __name__ == "__main__":

@@ -142,6 +142,22 @@ def small(out):
     broken["n_b0"] = [("spare_000_flop_a", "SI")]
     write_def(out / "spare_broken_chain.def", "occ_spare", (60.0, 40.0), cells(), pins, broken,
               note + " The net into spare_000_flop_a SI has no driver.")
+    # The top's form: each module repeats the leaf and scan_en through its own
+    # BUFx2 and BUFx4, and module 001 takes scan_en from module 000's BUFx4.
+    local = {net: [member for member in members if member[0] not in
+                   ("spare_000_flop_a", "spare_000_flop_b", "spare_001_flop_a", "spare_001_flop_b")
+                   or member[1] not in ("CLK", "SE")]
+             for net, members in nets.items()}
+    for number, enable in ((0, "scan_en"), (1, "spare_000_scan_en")):
+        base = f"spare_{number:03d}"
+        local[f"{base}_low"] = [m for m in local[f"{base}_low"] if m not in ((f"{base}_buf_a", "A"), (f"{base}_buf_b", "A"))]
+        local["clknet_0"].append((f"{base}_buf_a", "A"))
+        local[enable].append((f"{base}_buf_b", "A"))
+        local[f"{base}_clock"] = [(f"{base}_buf_a", "Y"), (f"{base}_flop_a", "CLK"), (f"{base}_flop_b", "CLK")]
+        local.setdefault(f"{base}_scan_en", []).extend(
+            [(f"{base}_buf_b", "Y"), (f"{base}_flop_a", "SE"), (f"{base}_flop_b", "SE")])
+    write_def(out / "spare_local.def", "occ_spare", (60.0, 40.0), cells(), pins, local,
+              note + " The modules drive their flops' clock and scan enable through their own buffers.")
     spares = {name for name, *_ in cells()} - {name for name, *_ in logic}
     write_def(out / "spare_no_spares.def", "occ_spare", (60.0, 40.0), logic, pins, without(spares),
               note + " It holds no spare.")
