@@ -752,8 +752,46 @@ cases of the specification through both, before its layout (R13 rows).
      - the scan-shift check on the spare revision, and the count of
        rerouted nets in ``spare_cells.rpt``
      - closed: scan shift passes through all eight chains (23,149 flops,
-       586 of them spares), and 256, 328 and 194 base nets were routed
-       again in the bank, the scheduler and the top
+       586 of them spares), and 256, 328 and 201 base nets were routed
+       again in the bank, the scheduler and the top (release 1.4 run)
+   * - M5
+     - The top's clock leaves and ``scan_en`` nets are long nets with few
+       sinks in its strips and channels. Joined directly, up to seven
+       modules' flops on one leaf took the clock slew to 72.6 ps at TT
+       (at most 60 ps) and up to six on one ``scan_en`` net took that to
+       0.47 ns at SS (at most 0.32 ns): the first release run's top was
+       ``SIGNOFF OPEN``.
+     - medium
+     - At the top each module's ``BUFx2`` repeats the nearest leaf and its
+       ``BUFx4`` the nearest ``scan_en`` source for the module's two flops,
+       the ``scan_en`` joins are made closest pair first with a module
+       feeding two at most, and a module may stitch in behind another
+       (flow notes, *Spare cells of the 900 MHz grade*).
+     - sign-off of ``occ_top_900_spare``, items ``clocks`` and
+       ``electrical``
+     - closed: clock slew 53.9 ps at TT, worst slew 0.26 ns at SS,
+       ``SIGNOFF PASS`` (release 1.4 run)
+   * - M6
+     - The top's spare flops sit one ``BUFx2`` (about 30 ps at SS) behind
+       their leaf, and five channel modules east of the scheduler take the
+       same short leaf, ``clknet_leaf_25_clk``, which grows from 33 um to
+       about 100 um and arrives about 25 ps later at its far end. The flat
+       ``clk`` skew at SS is 100.2 ps (at most 100 ps), from
+       ``scan_lockup_8/CLK`` at 315.2 ps to ``spare_010_flop_b/CLK`` at
+       415.3 ps.
+     - low
+     - none yet: those modules' ``BUFx2`` beside the leaf's own buffer, a
+       limit of modules a leaf, or a cost for each module on a leaf each
+       failed hold in the flow (run record *Spare revision of the 900 MHz
+       grade*). One leaf buffer from a hub module's ``BUFx4`` for all the
+       modules of a crowded leaf took the latest spare edge from 432.0 to
+       421.3 ps in the flow but left hold +0.5 ps at a chain link between
+       two modules; with the stitch order kept to the hubs' edges it is
+       the next form to try.
+     - own check ``clock_tree`` on the spare revision
+       (``make spare-own-checks``)
+     - open, in ``signoff/pending`` (``spare-own-checks``); sign-off's own
+       clock check of the top passes (skew 71.9 ps)
    * - R13-1
      - A raising write of 3000 taken at *W* = *S* + 1001, the edge of the
        message's revocation under the old value: the sender is revoked at

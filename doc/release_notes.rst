@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 of Basella-OCC is commit ``df6b6d8``. It keeps release 1.3's
+Release 1.4 of Basella-OCC is commit ``b314e4a``. It keeps release 1.3's
 four revisions exactly as they were (their routed DEFs are equal to release
 1.3's by checksum) and adds a spare revision of the 900 MHz grade, whose
 fabric of spare cells lets a later fix be made in the metal masks alone.
@@ -23,7 +23,11 @@ What changed
   Every standard cell has a module within 19.2 um. Inputs are tied low and
   outputs left open, the spare flops are clocked from the nearest ungated
   ``clk`` leaf and stitched into the scan chains, and no cell of the grade
-  moves or changes. The hand-off carries a spare table for each level.
+  moves or changes. At the top, each module's ``BUFx2`` and ``BUFx4``
+  repeat the leaf and the scan enable for its two flops, since its leaves
+  and ``scan_en`` nets are long; a first release run at ``df6b6d8``, with
+  the flops joined directly, left the top ``SIGNOFF OPEN`` on clock and
+  ``scan_en`` slew. The hand-off carries a spare table for each level.
 - The specification states what a ``TIMEOUT`` write does to running timers
   (*Basella-OCC interface*, *Writing TIMEOUT*): a message is revoked no
   earlier than *S* + *T* + 1 and no later than max(*S*, *W*) + *T* + 1,
@@ -37,13 +41,13 @@ What changed
   rows U1 to U10 for those that no pin observes or no run reaches. Mutant
   102 survived only in the grade's draw because the ``regs`` run's first
   read lands three edges later at 1.111 ns.
-- CI runs the T13 vectors and bench at both periods and both new runs on
-  the silence-timer RTL.
+- CI runs the T13 vectors and bench at both periods, both new runs on the
+  silence-timer RTL, and the spare scripts on their small cases.
 
 What passed
 ~~~~~~~~~~~
 
-From a clean checkout of ``df6b6d8``, ``make signoff`` ran whole in one
+From a clean checkout of ``b314e4a``, ``make signoff`` ran whole in one
 run in 132 minutes and ended ``make signoff: PASS`` (records of the
 project, *Release 1.4 run*).
 
@@ -67,26 +71,24 @@ project, *Release 1.4 run*).
      - +9.3 / +5.4 ps
      - 46.1 mW, 0.48%
    * - ``occ_top_900_spare``
-     - ``SIGNOFF OPEN``
-     - +41.5 / +7.9 ps
-     - 219.4 mW, 1.80%
+     - ``SIGNOFF PASS``
+     - +47.6 / +4.5 ps
+     - 219.5 mW, 1.80%
 
-The project's own checks pass on all five revisions, on the spare revision
-with flat setup +40.1 ps at SS, flat hold +7.9 ps at FF and scan shift
-through all eight chains (23,149 flops). Every level of the spare revision
-is proved equal to the patched RTL, the fabric's coverage passes at each
-level, and the hand-offs of all five revisions read back within 24 ps of
-sign-off.
+The project's own checks pass on the first four revisions. On the spare
+revision six of seven pass, with flat setup +46.2 ps at SS, flat hold
++4.6 ps at FF and scan shift through all eight chains (23,149 flops).
+Every level of the spare revision is proved equal to the patched RTL, the
+fabric's coverage passes at each level, and the hand-offs of all five
+revisions read back within 24 ps of sign-off.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The spare top misses clock slew (72.6 ps at TT against 60 ps) and
-  ``scan_en`` slew (0.47 ns at SS against 0.32 ns), where its spare flops
-  join the top's long leaves and ``scan_en`` nets. Both stand in
-  ``signoff/pending``. Four other ways of joining them were tried, and
-  with the module's own buffers as local drivers the clock slew passed,
-  but the longer chain links then missed slew at a few pins.
+- The spare revision's flat ``clk`` skew at SS is 100.2 ps against
+  100 ps, at a top spare flop one ``BUFx2`` behind a short leaf that five
+  channel modules stretch to about 100 um (row M6, in ``signoff/pending``).
+  Sign-off's own clock check of the top passes.
 - T13 in the layouts. The metal-only scheduler takes the fix from 401 of
   its 671 free spares with new wires on M1 to M4, keeps ``base_layers`` in
   sign-off's ``frozen`` check and is proved equal to the T13 RTL, but it

@@ -549,3 +549,41 @@ table.
      - 697.4 (spare top)
      - 154,213 (spare revision, all levels)
      - Release 1.4 run
+   * - spare top with the modules' own clock and ``scan_en`` drivers
+     - ``occ_top_900_spare``
+     - eef01d4
+     - spares placed and routed (stage report), sign-off in full
+     - +35.0 (flow), +47.6 (sign-off)
+     - 0
+     - +4.8 (flow, FF), +4.5 (sign-off)
+     - 0
+     - 0, pass
+     - 697.4
+     - 5,758
+     - Spare revision of the 900 MHz grade
+   * - release 1.4, make signoff from a clean checkout, first try of the
+       local drivers
+     - all thirteen configurations
+     - a6fc1c0
+     - sign-off of every level, hand-off and its check; make signoff FAIL
+       on the spare revision's own clock check alone
+     - spare top +47.6, bank +59.3, scheduler +9.3
+     - 0
+     - +4.5, +6.7, +5.4 (spare revision)
+     - 0
+     - 0, pass
+     - 697.4 (spare top)
+     - 154,213 (spare revision, all levels)
+     - Release 1.4 run
+   * - release 1.4, make signoff from a clean checkout
+     - all thirteen configurations
+     - b314e4a
+     - sign-off of every level, hand-off and its check
+     - spare top +47.6, bank +59.3, scheduler +9.3
+     - 0
+     - +4.5, +6.7, +5.4 (spare revision)
+     - 0
+     - 0, pass
+     - 697.4 (spare top)
+     - 154,213 (spare revision, all levels)
+     - Release 1.4 run

@@ -162,14 +162,14 @@ occ_top_900_spare,core_area_um2,64879.4
 occ_top_900_spare,die_area_um2,64947.5
 occ_top_900_spare,excepted_endpoints,472
 occ_top_900_spare,exceptions,14
-occ_top_900_spare,hold_slack_ns,0.00794
+occ_top_900_spare,hold_slack_ns,0.004542
 occ_top_900_spare,max_delays_ns,1.111
 occ_top_900_spare,period_ns,1.111
-occ_top_900_spare,power_mw,219.423
-occ_top_900_spare,setup_slack_ns,0.041541
+occ_top_900_spare,power_mw,219.472
+occ_top_900_spare,setup_slack_ns,0.047608
 occ_top_900_spare,synth_cells,2509
 occ_top_900_spare,timed_endpoints,7724
-occ_top_900_spare,wire_length_um,147657
+occ_top_900_spare,wire_length_um,146400
 occ_top_eco,bench_grant_latency_cycles,8
 occ_top_eco,bench_intake_per_kcycle,1000
 occ_top_eco,cell_area_um2,619.227

@@ -72,11 +72,11 @@ Routing
      - +3.0 to +2.5 ps
      - +7.1 to +6.0 ps
    * - ``occ_top``
-     - 231
-     - 194
+     - 315, with the modules' own clock and ``scan_en`` nets
+     - 201
      - 384
-     - +34.4 to +28.1 ps
-     - +13.7 to +9.1 ps
+     - +34.4 to +35.0 ps
+     - +13.7 to +4.8 ps
 
 Four runs of the partitions went wrong before these, and each fix went into
 the scripts:
@@ -103,8 +103,8 @@ Sign-off
 --------
 
 Whole runs of the three levels with ``--record`` in the release 1.4 run
-(commit ``df6b6d8``, run record *Release 1.4 run*). The figures stand in
-the README and in ``runs/signoff.csv``.
+from a clean checkout of commit ``b314e4a`` (run record *Release 1.4 run*).
+The figures stand in the README and in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -125,19 +125,22 @@ the README and in ``runs/signoff.csv``.
      - 46.1 mW, 0.48%
      - frozen 7 of 7, ``clock_tree`` allows the 122 spare flops
    * - ``occ_top_900_spare``
-     - ``SIGNOFF OPEN``
-     - +41.5 ps, +7.9 ps
-     - 219.4 mW, 1.80%
-     - frozen 7 of 7; clock slew and ``scan_en`` slew miss
+     - ``SIGNOFF PASS``
+     - +47.6 ps, +4.5 ps
+     - 219.5 mW, 1.80%
+     - frozen 7 of 7, ``clock_tree`` allows the 96 spare flops and the
+       48 modules' ``BUFx2``; clock slew 53.9 ps at TT (at most 60),
+       worst slew at SS 0.26 ns at ``u_bank1/scan_en`` (at most 0.32)
 
-The top fails two items. Its 96 spare flops join the nearest ungated
-``clk`` leaf and the nearest ``scan_en`` net, and the top's leaves and
-``scan_en`` nets are long nets with few sinks in its strips and channels.
-Up to seven modules joined one leaf and six one ``scan_en`` net, so the
-clock slew at TT reached 72.6 ps at 24 of 741 clock pins (limit 60 ps, the
-grade's top has 21.0 ps) and the ``scan_en`` slew at SS 0.47 ns at 121 pins
-(limit 0.32 ns, 0.25 ns in the grade), the grade's own flops on those nets
-included.
+The top's spare flops
+---------------------
+
+The first release run (commit ``df6b6d8``) joined the top's spare flops as
+in the partitions: ``CLK`` to the nearest ungated ``clk`` leaf and ``SE``
+to the nearest ``scan_en`` net. The top's leaves and ``scan_en`` nets are
+long nets with few sinks in its strips and channels, and up to seven
+modules joined one leaf and six one ``scan_en`` net, so the top ended
+``SIGNOFF OPEN`` on two items:
 
 .. code-block:: text
 
@@ -145,7 +148,7 @@ included.
    FAIL  clocks       fail slew/func/TT: 72.643 ps (at most 60), spare_001_flop_b/CLK; 24 of 741 pins over
 
 Other ways of joining them were tried on the top alone and timed with
-``signoff run --only clocks,electrical,slack``, and none passed:
+``signoff run --only clocks,electrical,slack``:
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +157,7 @@ Other ways of joining them were tried on the top alone and timed with
      - clock slew at TT
      - slew at SS
      - flow setup, hold at FF
-   * - as released: nearest driver, no limit
+   * - first release run: nearest driver, no limit
      - 72.6 ps
      - 0.47 ns at ``SE``
      - +28.1 ps, +9.1 ps
@@ -173,40 +176,99 @@ Other ways of joining them were tried on the top alone and timed with
      - 79.5 ps
      - 0.74 ns at the ``BUFx4`` input
      - +27.5 ps, +10.3 ps
+   * - the module's ``BUFx2`` and ``BUFx4`` as its own drivers, stitched in
+       front of the nearest scan flop on any leaf
+     - passes
+     - 0.336 ns at 5 chain-link loads
+     - hold 0.6 ps short at a spare's ``SI`` when kept off such links
+   * - as above, stitched behind modules already joined, ``scan_en`` from
+       up to two modules, in module order
+     - passes
+     - 0.325 ns at ``spare_001_buf_b/A``
+     - +34.2 ps, +2.7 ps
+   * - as above, with the ``scan_en`` joins made closest pair first
+       (committed, ``flow/spare_cells.tcl``)
+     - 53.9 ps
+     - passes, 0.26 ns
+     - +35.0 ps, +4.8 ps
 
-A fourth trial gave each module its own drivers: the module's ``BUFx2``
-takes the nearest pin of a clock leaf and clocks its two flops, its
-``BUFx4`` drives their ``SE`` from the nearest ``scan_en`` net that reaches
-no partition or from a module joined before, and the flops are stitched in
-front of the nearest free scan flop on any leaf. That cured the clock slew
-(``clocks`` passed), and ``scan_en`` slew fell to 0.33 ns at the worst
-pin, but the chain links then ran from the grade's flops to far modules.
-Where a link is also a flop's functional output, its loads went to
-0.336 ns at SS (5 pins), and keeping the spares off such links left 16
-pins over and hold 0.6 ps short at a spare's ``SI``. A fifth trial, after
-the release run, let a module join the chain behind a module already
-joined and take ``scan_en`` from up to two modules' ``BUFx4``, so that the
-grade's nets gain one new wire for several modules. It passed ``clocks``,
-``slack``, ``frozen``, ``structure``, ``sdc`` and ``constrained``, and left
-one pin over the slew limit (``spare_001_buf_b/A``, 0.325 ns at SS, where
-the module's ``BUFx4`` joins a grade ``scan_en`` net). Taking the modules
-nearest a ``scan_en`` pin first then failed hold in the flow. That form is
-the starting point for the next revision of the top's fabric. In this
-release the two items stand in ``signoff/pending`` and the top's verdict
-is ``SIGNOFF OPEN``. Scan shift through all eight chains
-passes on the spare revision, so the slow ``scan_en`` edges do not break
-shift at 10 ns.
+In the committed form each top module's ``BUFx2`` takes the nearest pin
+of the nearest ungated leaf and clocks the module's two flops, and its
+``BUFx4`` drives their ``SE`` from the nearest pin of a ``scan_en`` net
+that reaches no partition and that no module has joined yet, or from a
+module already joined, which feeds two at most. The closest pair of all is
+joined first: in module order, module 001 in the north-west corner was
+left with a long wire to a net already near its limit. 28 of the 48
+modules take ``scan_en`` from a module, and the longest join is 26.1 um.
+The top's whole sign-off run then passed.
 
-Equivalence of each spare level's routed netlist with the patched RTL
-(``make spare-equiv``) passes at all three levels. The project's own checks
-on the spare revision (``make spare-own-checks``) pass 7 of 7:
+The project's flat clock check then found the cost: the spare flops sit
+one ``BUFx2`` (about 30 ps at SS) behind their leaf, and five channel
+modules east of the scheduler (000, 010, 016, 031 and 034) all take
+``clknet_leaf_25_clk``, whose route grew from 33 um with 6 sinks to about
+100 um, which slowed its far end by about 25 ps. The clock skew at SS
+reached 100.2 ps against 100 ps:
 
 .. code-block:: text
 
-   PASS  flat_timing: setup func SS  (worst slack +40.1 ps)
-   PASS  flat_timing: hold func FF  (worst slack +7.9 ps)
-   PASS  clock_tree: clk insertion at SS  (392.3 ps at u_sched/spare_009_flop_a/CLK, limit 595 ps; 23,148 sinks)
-   PASS  clock_tree: clk skew at SS  (72.5 ps from scan_lockup_8/CLK (319.8) to u_sched/spare_009_flop_a/CLK (392.3), limit 100 ps)
+   PASS  clock_tree: clk insertion at SS  (415.3 ps at spare_010_flop_b/CLK, limit 595 ps; 23,148 sinks, 40 of them memory clock pins)
+   FAIL  clock_tree: clk skew at SS  (100.2 ps from scan_lockup_8/CLK (315.2) to spare_010_flop_b/CLK (415.3), limit 100 ps)
+
+Four changes were tried on the top alone, each judged by the flow's own
+timing after the stage and the latest spare clock arrival at SS, and none
+was taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - latest spare ``CLK`` at SS (flow; 432.0 ps committed)
+     - flow setup, hold at FF
+   * - every module's ``BUFx2`` beside its leaf's own buffer (on the net
+       that feeds it)
+     - not measured
+     - +26.9 ps, -6.3 ps (early spares launching into flops on later leaves)
+   * - beside the leaf's buffer for modules on leaves nearest to 3, 4 or 5
+       modules
+     - not measured
+     - hold -2.8, -0.3 and -1.6 ps (chain links from early spares at 3
+       and 4; at 5 the parent nets took up to 8 modules, which moved the
+       parser inputs' hold)
+   * - beside the leaf's buffer beyond 3 or 4 modules a leaf
+     - 462.4 ps, 445.6 ps (long wires to the parent nets)
+     - hold +0.6 ps, +4.4 ps
+   * - at most 1 or 2 modules a leaf, or 10 or 20 um of cost for each
+       module already on a leaf
+     - 440.0 ps at 10 um
+     - hold -92.2, -76.4, +2.3 and -15.0 ps (far leaves)
+
+A fifth change, tried while the release run went on and not committed,
+gives each leaf nearest to five modules or more one leaf buffer for all of
+them: the BUFx4 of the module nearest the leaf's own buffer takes the net
+that feeds that buffer and clocks the group's flops, and its BUFx2 drives
+the module's ``scan_en``. Three leaves took a hub (``clknet_leaf_25_clk``
+and ``clknet_leaf_60_clk`` with five modules, ``clknet_leaf_62_clk`` with
+eight). The latest spare ``CLK`` at SS in the flow fell from 432.0 to
+421.3 ps (``spare_004_flop_a``, on a leaf of four), but flow hold at FF
+fell to +0.5 ps at the chain link from ``spare_010_flop_b`` (on the first
+hub) to ``spare_039_flop_a`` (on the third, stitched behind it). With the
+stitch order kept to the hubs' edges, that form is the next step.
+
+The skew miss is listed in ``signoff/pending`` (key
+``spare-own-checks``).
+
+Equivalence of each spare level's routed netlist with the patched RTL
+(``make spare-equiv``) passes at all three levels. The project's own checks
+on the spare revision (``make spare-own-checks``) pass 6 of 7, and 11 of
+the 12 ``clock_tree`` items:
+
+.. code-block:: text
+
+   PASS  flat_timing: setup func SS  (worst slack +46.2 ps)
+   PASS  flat_timing: hold func FF  (worst slack +4.6 ps)
+   FAIL  clock_tree: clk skew at SS  (100.2 ps from scan_lockup_8/CLK (315.2) to spare_010_flop_b/CLK (415.3), limit 100 ps)
+   PASS  clock_tree: clk skew at TT  (73.1 ps from scan_lockup_8/CLK (233.5) to spare_010_flop_b/CLK (306.6), limit 100 ps)
+   PASS  clock_tree: clk skew at FF  (63.6 ps from u_grant_port.grant_data[10]$_SDFF_PP0_/CLK (185.9) to u_sched/u_granted.g_mem[1].u_sram.u_mem/rclk (249.5), limit 100 ps)
    PASS  slvt_share: all levels  (17,673 SLVT of 154,213 cells = 11.5%, limit 32%)
    PASS  utilization: occ_bank utilization  (54.8% = 5,231 / 9,550 um2, target 54% +/- 2 points)
    PASS  utilization: occ_sched utilization  (50.9% = 6,031 / 11,853 um2, target 50% +/- 2 points)
@@ -214,5 +276,7 @@ on the spare revision (``make spare-own-checks``) pass 7 of 7:
    PASS  scan_shift: every scan flop on one chain  (23,149 on the traced chains, 23,149 scan flops in the levels)
    PASS  xprop: grant_valid known after reset  (known from cycle 3 of the 32-cycle reset, 0 at the end)
 
-The chains are 2,384, 2,322, 2,315, 2,486, 3,587, 3,310, 3,306 and 3,439
-flops long, 586 more in all than the grade's 22,563, two for each of the 293 modules.
+The chains are 2,382, 2,322, 2,315, 2,482, 3,593, 3,308, 3,304 and 3,443
+flops long, 586 more in all than the grade's 22,563, two for each of the
+293 modules. The spare tables list 552, 732 and 576 spares; none is used,
+and the top's 96 module buffers are marked ``driver``.
