@@ -107,5 +107,6 @@ layout and sign-off ran at commit ``9768d2e`` (run record *Metal-only ECO
 of the scheduler*).
 
 CI (``bash .ci/run``) passed its 17 steps with an empty HOME on a clean
-clone of ``b314e4a`` in 16.4 minutes. The first release run's CI passed
+clone of ``b314e4a`` in 16.4 minutes, and of ``2f4a066``, which adds only
+documents, in 16.7 minutes. The first release run's CI passed
 16 steps on ``df6b6d8`` in 15.8 minutes and on ``70c8726`` in 16.7.

@@ -62,7 +62,7 @@ come from its layout and sign-off run at commit `9768d2e`
 ([runs/metal_900_eco.rst](runs/metal_900_eco.rst)). CI (`bash .ci/run`,
 17 steps, with the T13 vectors and bench at both periods, both new runs
 failing on the silence-timer RTL, and the spare scripts' small cases)
-passed with an empty HOME on a clean clone of `b314e4a` in 16.4 minutes.
+passed with an empty HOME on a clean clone of `b314e4a` in 16.4 minutes, and of `2f4a066`, which adds only documents, in 16.7 minutes.
 
 The fabric follows the flow notes (*Spare cells of the 900 MHz grade*). A
 module holds two inverters, two buffers, `NAND2`, `NOR2`, `AOI22`, `OAI22`,
