@@ -110,7 +110,7 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 
 [[allow]]
 what = "constant_output"
-names = ["grant_data[43]", "grant_data[44]", "grant_data[45]", "grant_data[46]", "grant_data[47]", "grant_data[48]", "grant_data[49]", "grant_data[5*]", "grant_data[6*]"]
+names = ["grant_data[43]", "grant_data[44]", "grant_data[45]", "grant_data[46]", "grant_data[47]", "grant_data[48]", "grant_data[49]", "grant_data[50]", "grant_data[51]", "grant_data[52]", "grant_data[53]", "grant_data[54]", "grant_data[55]", "grant_data[56]", "grant_data[57]", "grant_data[58]", "grant_data[59]", "grant_data[60]", "grant_data[61]", "grant_data[62]", "grant_data[63]"]
 reason = "bits 63 to 43 of the grant word are reserved and always 0, and the top registers them at the pins with the rest"
 
 # Only the spares, their ties, clocks and chain links, and the wires they cross are new.
