@@ -35,7 +35,8 @@ ci_step = printf '%s\n' "--- $(1)"; if $(2); then echo "$(1): PASS" >> $(CI_DIR)
 # the partitions are routed too. The silence-timer revision's patches must
 # apply, and its new bench run must pass on the patched RTL and fail on the
 # 1.0 RTL. So must the T13 revision's runs on its RTL and on the silence-timer
-# RTL. The spare fabric's scripts run on their small cases.
+# RTL. The spare fabric's scripts and the own checks' item waivers run on
+# their small cases.
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
@@ -48,6 +49,7 @@ ci:
 	@$(call ci_step,t13-fixed,$(MAKE) --no-print-directory t13-bench t13-bench-grade T13_BENCH_THREADS=$(CI_THREADS))
 	@$(call ci_step,t13-unfixed,$(MAKE) --no-print-directory t13-bench-base T13_BENCH_THREADS=$(CI_THREADS))
 	@$(call ci_step,spare-selftests,$(MAKE) --no-print-directory spare-coverage-selftest spare-table-selftest)
+	@$(call ci_step,waiver-selftest,$(MAKE) --no-print-directory own-waiver-selftest)
 	@$(call ci_step,place,$(MAKE) --no-print-directory place-occ_bank place-occ_sched)
 	@$(call ci_step,placed-gate,$(call router_env,occ_sched) FLOW_DB=$(FLOW_BUILD)/occ_sched/5_placed.odb \
 	  $(call PNR_RUN,flow/check_placed.tcl,$(CI_DIR)/check_placed.log) > /dev/null \

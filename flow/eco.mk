@@ -109,4 +109,4 @@ eco-own-checks: $(ECO_DIR)/final.gds
 	    $(call eco_link,$(ECO_BASE)/$$level/$$file,$(ECO_CHECKS)/flow/$$level/$$file); done; \
 	  $(call eco_link,$(SIGNOFF_RUNS)/$$level,$(ECO_CHECKS)/signoff_runs/$$level); done
 	@$(call eco_link,$(ECO_SIGNOFF_RUN),$(ECO_CHECKS)/signoff_runs/occ_top)
-	@$(signoff_make) own-checks BUILD=$(ECO_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(ECO_SDC) OWN_SDC_SHIFT=$(ECO_SHIFT_SDC)
+	@$(signoff_make) own-checks OWN_STEP=eco-own-checks BUILD=$(ECO_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(ECO_SDC) OWN_SDC_SHIFT=$(ECO_SHIFT_SDC)

@@ -143,7 +143,7 @@ grade-own-checks:
 	  done; \
 	  $(call grade_link,$(SIGNOFF_RUNS)/$${level}_900,$(GRADE_CHECKS)/signoff_runs/$$level); \
 	done; true
-	@$(signoff_make) own-checks BUILD=$(GRADE_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(GRADE_SDC_occ_top) OWN_SDC_SHIFT=$(GRADE_SHIFT_SDC)
+	@$(signoff_make) own-checks OWN_STEP=grade-own-checks BUILD=$(GRADE_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(GRADE_SDC_occ_top) OWN_SDC_SHIFT=$(GRADE_SHIFT_SDC)
 
 # Floorplan check of each level of the grade
 .PHONY: grade-check-floorplan

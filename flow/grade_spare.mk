@@ -187,7 +187,7 @@ spare-own-checks:
 	  done; \
 	  $(call grade_link,$(SIGNOFF_RUNS)/$${level}_900_spare,$(SPARE_CHECKS)/signoff_runs/$$level); \
 	done; true
-	@$(signoff_make) own-checks BUILD=$(SPARE_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(GRADE_SDC_occ_top) OWN_SDC_SHIFT=$(GRADE_SHIFT_SDC)
+	@$(signoff_make) own-checks OWN_STEP=spare-own-checks BUILD=$(SPARE_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(GRADE_SDC_occ_top) OWN_SDC_SHIFT=$(GRADE_SHIFT_SDC)
 
 # Equivalence of each spare level's routed netlist with the patched RTL
 SPARE_EQUIV_BUILD := $(SPARE_BUILD)/equiv

@@ -118,4 +118,4 @@ timer-own-checks: $(TIMER_TOP_DIR)/final.gds
 	@$(call timer_link,$(SIGNOFF_RUNS)/occ_bank_timer,$(TIMER_CHECKS)/signoff_runs/occ_bank)
 	@$(call timer_link,$(SIGNOFF_RUNS)/occ_sched_timer,$(TIMER_CHECKS)/signoff_runs/occ_sched)
 	@$(call timer_link,$(SIGNOFF_RUNS)/occ_top_timer,$(TIMER_CHECKS)/signoff_runs/occ_top)
-	@$(signoff_make) own-checks BUILD=$(TIMER_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(TIMER_SDC) OWN_SDC_SHIFT=$(TIMER_SHIFT_SDC)
+	@$(signoff_make) own-checks OWN_STEP=timer-own-checks BUILD=$(TIMER_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(TIMER_SDC) OWN_SDC_SHIFT=$(TIMER_SHIFT_SDC)

@@ -16,11 +16,16 @@ SIGNOFF_FLOW_TARGETS ?= route-occ_bank views-occ_bank route-occ_sched views-occ_
 OWN_STAGE ?= final
 OWN_CHECKS := flat_timing clock_tree slvt_share utilization keepout scan_shift xprop
 own_stage_option = --stage $(OWN_STAGE)
-own_env = BUILD=$(BUILD) OWN_THREADS=$(TOOL_THREADS) OWN_ROUTER='$(OWN_ROUTER)' OWN_SIM='$(OWN_SIM)' \
+# The make step whose items signoff/pending may list one by one
+OWN_STEP ?= own-checks
+own_env = BUILD=$(BUILD) OWN_STEP=$(OWN_STEP) OWN_THREADS=$(TOOL_THREADS) OWN_ROUTER='$(OWN_ROUTER)' OWN_SIM='$(OWN_SIM)' \
   OWN_SDC_FUNC='$(OWN_SDC_FUNC)' OWN_SDC_SHIFT='$(OWN_SDC_SHIFT)'
 signoff_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) equiv signoff signoff-runs
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-waiver-selftest equiv signoff signoff-runs
+
+own-waiver-selftest:
+	@python3 signoff/scripts/waiver_selftest.py
 
 $(addprefix own-,$(OWN_CHECKS)): own-%:
 	@$(own_env) python3 signoff/scripts/$*.py $(call own_stage_option,$*)
@@ -31,7 +36,7 @@ own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "--- $$check"; \
-	  if $(signoff_make) own-$$check OWN_STAGE=$(OWN_STAGE); then \
+	  if $(signoff_make) own-$$check OWN_STAGE=$(OWN_STAGE) OWN_STEP=$(OWN_STEP); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check: FAIL"; fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \

@@ -62,20 +62,56 @@ def kit_libs(corner):
     return libs + [folder / f"{MEMORY}.lib"]
 
 
+PENDING = Path(os.environ.get("OWN_PENDING", ROOT / "signoff" / "pending"))
+
+
+def item_key(step, check, item):
+    """Key of one item in signoff/pending, such as spare-own-checks:clock_tree:clk-skew-at-SS."""
+    return f"{step}:{check}:" + re.sub(r"[^A-Za-z0-9]+", "-", item).strip("-")
+
+
+def pending_figure(key):
+    """The figure that a pending row of one item allows, None if no row names the item.
+
+    A row is the key, then the reason, whose first number is the largest
+    figure the item may show. A row without a number allows nothing."""
+    if not PENDING.is_file():
+        return None
+    for line in PENDING.read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0] == key:
+            number = re.search(r"-?\d+(?:\.\d+)?", words[1] if len(words) > 1 else "")
+            return float(number.group()) if number else float("nan")
+    return None
+
+
 class Results:
-    """One PASS or FAIL line an item, and the closing count."""
+    """One PASS, FAIL or WAIVED line an item, and the closing count.
+
+    A failing item is waived only where OWN_STEP names the make step, a row
+    of signoff/pending names the item, and the item's figure is at most the
+    row's figure."""
 
     def __init__(self, name):
         self.name = name
         self.passed = 0
         self.failed = 0
+        self.waived = 0
+        self.step = os.environ.get("OWN_STEP", "").strip()
 
-    def check(self, item, ok, detail=""):
+    def check(self, item, ok, detail="", figure=None):
+        verdict = "PASS" if ok else "FAIL"
         if ok:
             self.passed += 1
         else:
-            self.failed += 1
-        print(f"{'PASS' if ok else 'FAIL'}  {self.name}: {item}" + (f"  ({detail})" if detail else ""), flush=True)
+            allowed = pending_figure(item_key(self.step, self.name, item)) if self.step else None
+            if allowed is not None and figure is not None and figure <= allowed:
+                verdict = "WAIVED"
+                self.waived += 1
+                detail += f"; listed in signoff/pending as {item_key(self.step, self.name, item)} up to {allowed:g}"
+            else:
+                self.failed += 1
+        print(f"{verdict}  {self.name}: {item}" + (f"  ({detail})" if detail else ""), flush=True)
         return ok
 
     def fail(self, item, detail):
@@ -91,7 +127,7 @@ class Results:
     def finish(self):
         if self.passed + self.failed == 0:
             self.fail("run", "no item was checked")
-        print(f"{self.passed} passed, {self.failed} failed", flush=True)
+        print(f"{self.passed} passed, {self.waived} waived, {self.failed} failed", flush=True)
         sys.exit(1 if self.failed else 0)
 
 

@@ -59,12 +59,12 @@ def main():
                 memories = sum(pin.endswith(("/rclk", "/wclk")) for pin, *_ in sinks)
                 results.check(f"{clock} insertion at {corner}", latest[2] <= INSERTION_PS,
                               f"{latest[2]:.1f} ps at {latest[0]}, limit {INSERTION_PS:.0f} ps; "
-                              f"{len(sinks):,} sinks, {memories} of them memory clock pins")
+                              f"{len(sinks):,} sinks, {memories} of them memory clock pins", figure=latest[2])
                 # Skew over the whole clock, whether or not a path joins the two sinks
                 skew = latest[2] - earliest[1]
                 results.check(f"{clock} skew at {corner}", skew <= SKEW_PS,
                               f"{skew:.1f} ps from {earliest[0]} ({earliest[1]:.1f}) to {latest[0]} "
-                              f"({latest[2]:.1f}), limit {SKEW_PS:.0f} ps")
+                              f"({latest[2]:.1f}), limit {SKEW_PS:.0f} ps", figure=round(skew, 1))
 
     guarded(results, body)
 
