@@ -1724,9 +1724,9 @@ static void write_and_read(struct gen *g, unsigned addr, uint32_t data, bool rea
 }
 
 /* WINDOW raised between the open of a message and its first header, to
-   just above its length, whose bit 5 is clear. The message was opened as one
-   that needs grants, but its fresh granted bytes now read as its length, so
-   it is never granted. */
+   just above its length, whose bit 5 is clear. The message keeps the
+   granted bytes of its open, so its first header brings one grant, which
+   ends at the length. */
 static void window_over_length(struct gen *g)
 {
     const unsigned slot = 0x1C6;
@@ -1744,7 +1744,8 @@ static void window_over_length(struct gen *g)
     send_header(g, slot, 1000, 30000);
     wait_words(g);
     run(g, 40);
-    gen_expect(g, grants_to(g, slot, 0, g->edge) == 0 && !outstanding(g, slot), "no grant above the length");
+    gen_expect(g, grants_to(g, slot, 0, g->edge) == 1 && g->grant_offset[first_grant(g, slot, 0, g->edge)] == length,
+               "one grant, up to the length");
     close_all(g);
     gen_expect(g, drain(g, 1000), "quiet after the window change");
     reg_wait(g);

@@ -248,8 +248,7 @@ static bool try_insert(struct occ_model *m, struct occ_bank *b, const struct occ
 }
 
 /* a message as a read of its slot returns it at the apply edge */
-static struct occ_entry read_message(const struct occ_model *m, const struct occ_bank *b,
-                                     unsigned slot, bool gen)
+static struct occ_entry read_message(const struct occ_bank *b, unsigned slot, bool gen)
 {
     struct occ_entry e;
 
@@ -259,7 +258,7 @@ static struct occ_entry read_message(const struct occ_model *m, const struct occ
     e.sender = b->sender[slot];
     e.length = b->length[slot];
     e.received = b->fresh_received[slot] ? 0 : b->received[slot];
-    e.granted = b->fresh_granted[slot] ? min_u32(m->window, e.length) : b->granted[slot];
+    e.granted = b->fresh_granted[slot] ? b->open_granted[slot] : b->granted[slot];
     return e;
 }
 
@@ -343,6 +342,7 @@ static int bank_host_bits(struct occ_model *m, unsigned k, long edge)
     b->fresh_granted[slot] = true;
     b->length[slot] = w->length;
     b->sender[slot] = w->sender;
+    b->open_granted[slot] = min_u32(m->window, w->length);
     return (int)slot;
 }
 
@@ -415,7 +415,7 @@ static void bank_apply(struct occ_model *m, unsigned k, long edge, int opened_sl
     }
     if (s1->valid && s1->reads) {
         unsigned slot = s1->slot;
-        struct occ_entry stored = read_message(m, b, slot, s1->gen);
+        struct occ_entry stored = read_message(b, slot, s1->gen);
         uint32_t received = min_u32(max_u32(stored.received, s1->end), stored.length);
 
         if (holds_message(b, slot, s1->gen) && (int)slot != opened_slot) {
@@ -466,7 +466,7 @@ static void bank_apply(struct occ_model *m, unsigned k, long edge, int opened_sl
 
     /* 5c. the refill's candidate */
     if (!changed && rf->valid && b->pending[rf->slot] && holds_message(b, rf->slot, rf->gen)) {
-        struct occ_entry refill = read_message(m, b, rf->slot, rf->gen);
+        struct occ_entry refill = read_message(b, rf->slot, rf->gen);
         if (try_insert(m, b, &refill))
             m->stats.refill_inserts++;
         else

@@ -165,6 +165,8 @@ struct occ_bank {
     uint16_t sender[OCC_SLOTS];
     uint32_t received[OCC_SLOTS];
     uint32_t granted[OCC_SLOTS];
+    /* granted bytes of the open, read while the granted field is fresh */
+    uint32_t open_granted[OCC_SLOTS];
 
     /* sorted list */
     struct occ_entry list[OCC_SORT_DEPTH];
