@@ -247,9 +247,21 @@ static bool try_insert(struct occ_model *m, struct occ_bank *b, const struct occ
     return true;
 }
 
-/* a message as a read of its slot returns it at the apply edge */
-static struct occ_entry read_message(const struct occ_bank *b, unsigned slot, bool gen)
+static bool same_message(const struct occ_pick *p, unsigned slot, bool gen)
 {
+    return p->valid && p->slot == slot && p->gen == gen;
+}
+
+/* A message as a read of its slot returns it at the apply edge. The grant
+   updates of this edge and the one before are forwarded by slot and
+   generation, so they reach the read even where a close or reopen on its
+   way kept them out of the memory. */
+static struct occ_entry read_message(const struct occ_model *m, unsigned k, unsigned slot, bool gen,
+                                     long edge)
+{
+    const struct occ_bank *b = &m->bank[k];
+    const struct occ_pick *before = &m->sched.pick[ring(edge - 3)];
+    const struct occ_pick *now = &m->sched.pick[ring(edge - 2)];
     struct occ_entry e;
 
     memset(&e, 0, sizeof e);
@@ -259,6 +271,10 @@ static struct occ_entry read_message(const struct occ_bank *b, unsigned slot, bo
     e.length = b->length[slot];
     e.received = b->fresh_received[slot] ? 0 : b->received[slot];
     e.granted = b->fresh_granted[slot] ? b->open_granted[slot] : b->granted[slot];
+    if (same_message(now, k << 8 | slot, gen))
+        e.granted = now->offset;
+    else if (same_message(before, k << 8 | slot, gen))
+        e.granted = before->offset;
     return e;
 }
 
@@ -415,7 +431,7 @@ static void bank_apply(struct occ_model *m, unsigned k, long edge, int opened_sl
     }
     if (s1->valid && s1->reads) {
         unsigned slot = s1->slot;
-        struct occ_entry stored = read_message(b, slot, s1->gen);
+        struct occ_entry stored = read_message(m, k, slot, s1->gen, edge);
         uint32_t received = min_u32(max_u32(stored.received, s1->end), stored.length);
 
         if (holds_message(b, slot, s1->gen) && (int)slot != opened_slot) {
@@ -466,7 +482,7 @@ static void bank_apply(struct occ_model *m, unsigned k, long edge, int opened_sl
 
     /* 5c. the refill's candidate */
     if (!changed && rf->valid && b->pending[rf->slot] && holds_message(b, rf->slot, rf->gen)) {
-        struct occ_entry refill = read_message(b, rf->slot, rf->gen);
+        struct occ_entry refill = read_message(m, k, rf->slot, rf->gen, edge);
         if (try_insert(m, b, &refill))
             m->stats.refill_inserts++;
         else
@@ -516,11 +532,6 @@ unsigned occ_outstanding_count(const struct occ_model *m)
     for (int i = 0; i < OCC_TABLE; i++)
         count += m->sched.table[i].valid;
     return count;
-}
-
-static bool same_message(const struct occ_pick *p, unsigned slot, bool gen)
-{
-    return p->valid && p->slot == slot && p->gen == gen;
 }
 
 static struct occ_pick sched_pick(const struct occ_model *m, long edge)
