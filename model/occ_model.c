@@ -584,10 +584,15 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
 {
     struct occ_sched *s = &m->sched;
     struct occ_sender_event *ev = &s->event[ring(edge)];
+    struct occ_revocation before[OCC_RECORDS];
     bool restarted[OCC_TABLE] = {false};
     int expired = -1;
+    int arrival = -1;
+    int closed = -1;
+    int record;
 
     memset(ev, 0, sizeof *ev);
+    memcpy(before, s->record, sizeof before);
 
     /* 1. the pick */
     if (p->valid) {
@@ -613,6 +618,7 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
         int i;
         if (!b->arr_valid)
             continue;
+        arrival = (int)(k << 8 | b->arr_slot);
         i = table_find(s, k << 8 | b->arr_slot);
         if (i >= 0) {
             s->table[i].received = max_u32(s->table[i].received, b->arr_end);
@@ -627,14 +633,35 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
         }
     }
 
+    /* 2b. without an arrival lift, the first released record lifts its sender */
+    for (int r = 0; r < OCC_RECORDS && !ev->lift_valid; r++) {
+        if (before[r].held && before[r].released) {
+            s->revoked[before[r].sender] = false;
+            ev->lift_valid = true;
+            ev->lift_sender = before[r].sender;
+            m->stats.lifts++;
+        }
+    }
+
     /* 3. closes */
     for (unsigned k = 0; k < OCC_BANKS; k++) {
         int i;
         if (!m->bank[k].cls_valid)
             continue;
+        closed = (int)(k << 8 | m->bank[k].cls_slot);
         i = table_find(s, k << 8 | m->bank[k].cls_slot);
         if (i >= 0)
             s->table[i].valid = false;
+    }
+
+    /* 3b. records freed by the lift, released by their message leaving */
+    for (int r = 0; r < OCC_RECORDS; r++) {
+        if (!before[r].held)
+            continue;
+        if (ev->lift_valid && before[r].sender == ev->lift_sender)
+            memset(&s->record[r], 0, sizeof s->record[r]);
+        else if ((int)before[r].slot == arrival || (int)before[r].slot == closed)
+            s->record[r].released = true;
     }
 
     /* 4. completion */
@@ -654,7 +681,20 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
             t->timer = (t->timer + 1) & OCC_BYTES_MASK;
         }
     }
-    if (expired >= 0) {
+
+    /* A revocation needs a record that was free before the edge. Without
+       one the entry stays due, and if no record can free itself, record 0 is
+       released so that the wait ends within a few edges. */
+    for (record = 0; record < OCC_RECORDS && before[record].held; record++)
+        ;
+    if (expired >= 0 && record == OCC_RECORDS) {
+        bool stuck = true;
+        for (int r = 0; r < OCC_RECORDS; r++)
+            if (!s->record[r].held || s->record[r].released)
+                stuck = false;
+        if (stuck)
+            s->record[0].released = true;
+    } else if (expired >= 0) {
         uint16_t sender = s->table[expired].sender;
         s->revoked[sender] = true;
         for (int i = 0; i < OCC_TABLE; i++)
@@ -663,6 +703,10 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
         ev->revoke_valid = true;
         ev->revoke_sender = sender;
         m->revoke_count = (m->revoke_count + 1) & OCC_COUNTER_MASK;
+        s->record[record].held = true;
+        s->record[record].slot = s->table[expired].slot;
+        s->record[record].sender = sender;
+        s->record[record].released = false;
     }
 }
 
@@ -917,6 +961,13 @@ const char *occ_check(const struct occ_model *m)
                 snprintf(message, sizeof message, "bank %u slot %u pending without need", k, s);
                 return message;
             }
+        }
+    }
+    for (int r = 0; r < OCC_RECORDS; r++) {
+        const struct occ_revocation *rec = &m->sched.record[r];
+        if (rec->held && !m->sched.revoked[rec->sender]) {
+            snprintf(message, sizeof message, "record %d held for sender %u, which is not revoked", r, rec->sender);
+            return message;
         }
     }
     for (int i = 0; i < OCC_TABLE; i++) {

@@ -23,6 +23,7 @@ enum {
     OCC_HEADS = 4,
     OCC_SCHED_SLOTS = OCC_BANKS * OCC_HEADS,
     OCC_TABLE = 8,
+    OCC_RECORDS = 8,
     OCC_CREDITS_INIT = 16,
     OCC_CREDITS_MAX = 255,
     /* history of recent edges, indexed by edge modulo OCC_RING */
@@ -228,10 +229,19 @@ struct occ_sender_event {
     uint16_t lift_sender;
 };
 
+/* a revocation, held until its sender is lifted */
+struct occ_revocation {
+    bool held;
+    unsigned slot;      /* 10 bits, the silent message */
+    uint16_t sender;
+    bool released;      /* the silent message has left */
+};
+
 struct occ_sched {
     struct occ_sched_slot slot[OCC_SCHED_SLOTS];
     struct occ_outstanding table[OCC_TABLE];
     bool revoked[OCC_SENDERS];
+    struct occ_revocation record[OCC_RECORDS];
     unsigned credits;
     struct occ_pick pick[OCC_RING];
     struct occ_sender_event event[OCC_RING];
