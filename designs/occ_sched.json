@@ -59,7 +59,10 @@
       "+test=slots",
       "+test=refill",
       "+test=regs",
-      "+test=collide"
+      "+test=collide",
+      "+test=grant_close",
+      "+test=revoke_leave",
+      "+test=window_open"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2178,6 +2178,280 @@ static void case_collide(const char *dir)
     finish(g);
 }
 
+/* the edge at which the model picks slot next, if no more words come */
+static long next_pick(const struct gen *g, unsigned slot, long limit)
+{
+    static struct occ_model copy;
+    struct occ_pins_in in;
+
+    memset(&in, 0, sizeof in);
+    in.rst_n = true;
+    in.reg_rst_n = true;
+    copy = g->m;
+    for (long e = g->edge; e < g->edge + limit; e++) {
+        occ_step(&copy, &in, NULL);
+        if (occ_last_pick(&copy)->valid && occ_last_pick(&copy)->slot == slot)
+            return e;
+    }
+    gen_fail(g, "no pick for slot 0x%03x within %ld cycles", slot, limit);
+}
+
+static uint32_t read_sender_granted(struct gen *g, unsigned sender)
+{
+    reg_wait(g);
+    reg_write(g, OCC_REG_SENDER_SEL, sender);
+    reg_read_quiet(g, OCC_REG_SENDER_GRANTED);
+    return g->acc[g->accesses - 1].rdata;
+}
+
+/* grant_close: a header beside the grant update that a close or reopen
+   keeps out of the memory */
+
+struct grant_close_step {
+    unsigned sender;
+    bool reopen;
+    bool raise;         /* the header raises the received bytes */
+    int header_lead;    /* edges before the pick */
+    int host_lead;
+    bool read_total;
+};
+
+static void grant_close_step(struct gen *g, const struct grant_close_step *c)
+{
+    const unsigned slot = 0x123;
+    const uint32_t first = 5000, second = 5300;
+    long base = g->edge - 1;
+    long pick;
+    long end;
+
+    open_message(g, slot, c->sender, 100000, false);
+    run_to(g, base + 2);
+    send_header(g, slot, 0, 1000);
+    run(g, 1);
+    pick = next_pick(g, slot, 20);
+    gen_expect(g, pick == base + 8, "first pick six edges after the header");
+
+    for (long e = pick - 2; e <= pick; e++) {
+        run_to(g, e);
+        if (e == pick - c->header_lead)
+            send_header(g, slot, c->raise ? 1000 : 100, c->raise ? 300 : 500);
+        if (e == pick - c->host_lead) {
+            if (c->reopen)
+                open_message(g, slot, c->sender + 0x100, 60000, false);
+            else
+                close_message(g, slot);
+        }
+    }
+    run_to(g, pick + 3);
+    gen_expect(g, g->header_edge[pick - c->header_lead] == (long)slot, "header taken at its edge");
+    gen_expect(g, g->m.bank[slot >> 8].fresh_granted[slot & 0xFF],
+               "the grant update of the first pick kept out of the memory");
+    run(g, 30);
+    end = g->edge;
+    gen_expect(g, g->grant_slot[pick + 2] == (long)slot && g->grant_offset[pick + 2] == first,
+               "the first pick grants up to 5000");
+    if (c->raise)
+        gen_expect(g, grants_to(g, slot, base, end) == 2 &&
+                   g->grant_offset[first_grant(g, slot, pick + 3, end)] == second,
+                   "one more grant, up to 5300");
+    else
+        gen_expect(g, grants_to(g, slot, base, end) == 1, "no second grant after a resend");
+    close_all(g);
+    gen_expect(g, drain(g, 400), "quiet after the grant and the close");
+    if (c->read_total)
+        gen_expect(g, read_sender_granted(g, c->sender) == (c->raise ? second : first) - 4000,
+                   "the sender's granted bytes count from 4000");
+}
+
+static void case_grant_close(const char *dir)
+{
+    struct gen *g = &G;
+    static const struct grant_close_step steps[] = {
+        {9, false, true, 2, 0, true},
+        {9, false, false, 2, 1, false},
+        {20, false, false, 2, 0, true},
+        {21, false, false, 1, 0, true},
+        {22, false, true, 2, 1, true},
+        {23, false, true, 1, 0, true},
+        {30, true, false, 2, 1, true},
+        {31, true, false, 2, 0, true},
+        {32, true, false, 1, 0, true},
+        {33, true, true, 2, 1, true},
+        {34, true, true, 2, 0, true},
+        {35, true, true, 1, 0, true},
+    };
+
+    gen_begin(g, dir, "grant_close", 0, 4000, OCC_TIMEOUT_RESET, 0x6C05);
+    for (size_t i = 0; i < sizeof steps / sizeof steps[0]; i++)
+        grant_close_step(g, &steps[i]);
+    finish(g);
+}
+
+/* revoke_leave: a revocation ends when its silent message leaves */
+
+static void silent_pair(struct gen *g, unsigned first, unsigned second, uint32_t first_length)
+{
+    long base = g->edge - 1;
+
+    open_message(g, first, 5, first_length, false);
+    open_message(g, second, 5, 20000, false);
+    run_to(g, base + 3);
+    send_header(g, first, 0, 500);
+    send_header(g, second, 0, 1000);
+    run_to(g, base + 5);
+    gen_expect(g, g->header_edge[base + 3] == (long)first && g->header_edge[base + 4] == (long)second,
+               "headers at edges 3 and 4");
+}
+
+/* Nine silent senders at degree 1. The first eight revocations fill the
+   records, so the ninth waits until record 0 lets its sender go. Sender 40
+   also holds a longer message with headroom, which is granted only after
+   that lift. */
+static void full_records(struct gen *g)
+{
+    const unsigned waiting = 0x070;
+    unsigned slot[9];
+    uint32_t revokes = g->m.revoke_count;
+    long due = -1;
+    long q;
+    long x;
+
+    for (unsigned i = 0; i < 9; i++) {
+        slot[i] = (i % 4) << 8 | (0x60 + i);
+        open_message(g, slot[i], 40 + i, 4000 + 1000 * i, false);
+    }
+    open_message(g, waiting, 40, 30000, false);
+    wait_words(g);
+    for (unsigned i = 0; i < 9; i++)
+        send_header(g, slot[i], 0, 500);
+    send_header(g, waiting, 0, 1000);
+    wait_words(g);
+
+    for (long i = 0; i < 1000 && g->m.revoke_count != revokes + 8; i++)
+        run(g, 1);
+    for (unsigned r = 0; r < OCC_RECORDS; r++)
+        gen_expect(g, g->m.sched.record[r].held && g->m.sched.record[r].sender == 40 + r &&
+                   !g->m.sched.record[r].released, "eight records held, in order");
+
+    for (long i = 0; i < 200 && due < 0; i++) {
+        run(g, 1);
+        if (g->m.sched.record[0].released)
+            due = g->edge - 1;
+    }
+    gen_expect(g, due >= 0 && g->m.revoke_count == revokes + 8, "the ninth expires with every record held");
+    q = run_to_revoke(g, 10);
+    gen_expect(g, q == due + 2 && !g->m.sched.revoked[40] && g->m.sched.revoked[48] &&
+               g->m.sched.record[0].sender == 48, "the ninth revoked into record 0 after the lift of sender 40");
+    gen_expect(g, grants_to(g, waiting, 0, q) == 0, "the longer message of sender 40 waits");
+    run(g, 40);
+    x = first_grant(g, waiting, q, g->edge);
+    gen_expect(g, x > q && g->grant_offset[x] == 2000, "the longer message of sender 40 granted after the lift");
+    run(g, 160);
+    close_all(g);
+    gen_expect(g, drain(g, 600), "quiet after the full records");
+    for (unsigned i = 0; i < 9; i++)
+        gen_expect(g, !g->m.sched.revoked[40 + i], "every silent sender lifted after the closes");
+}
+
+static void case_revoke_leave(const char *dir)
+{
+    struct gen *g = &G;
+    const unsigned a = 0x040, b = 0x140;
+    long base;
+    long q;
+    long x;
+
+    gen_begin(g, dir, "revoke_leave", 0, 1000, 50, 0x1EA7);
+    for (unsigned n = 0; n < 7; n++) {
+        reg_wait(g);
+        reg_write(g, OCC_REG_THRESH1 + n, 0);
+    }
+    run_to(g, g->quiet_until);
+
+    /* the close of A */
+    base = g->edge - 1;
+    silent_pair(g, a, b, 8000);
+    q = run_to_revoke(g, 200);
+    gen_expect(g, g->m.sched.revoked[5] && q > base + 50 && q < base + 70, "sender 5 revoked at about edge 60");
+    gen_expect(g, g->grant_offset[first_grant(g, a, base, q)] == 1500 && grants_to(g, b, base, q + 20) == 0,
+               "A granted to 1500, B waits");
+    run_to(g, base + 100);
+    close_message(g, a);
+    run(g, 40);
+    x = first_grant(g, b, base + 100, g->edge);
+    gen_expect(g, x > base + 105 && g->grant_offset[x] == 2000, "B granted once the close reaches the scheduler");
+    close_all(g);
+    gen_expect(g, drain(g, 400), "quiet after the close of A");
+
+    /* A completed by a header with another sender field */
+    base = g->edge - 1;
+    silent_pair(g, a, b, 1500);
+    q = run_to_revoke(g, 200);
+    gen_expect(g, g->m.sched.revoked[5] && g->grant_offset[first_grant(g, a, base, q)] == 1500,
+               "A granted to its end, then sender 5 revoked");
+    run_to(g, base + 100);
+    send_header_as(g, a, 6, 500, 1000);
+    run(g, 40);
+    x = first_grant(g, b, base + 100, g->edge);
+    gen_expect(g, !g->m.sched.revoked[5] && x > base + 105 && g->grant_offset[x] == 2000,
+               "sender 5 lifted after A completes, B granted");
+    close_all(g);
+    gen_expect(g, drain(g, 400), "quiet after A completes");
+
+    full_records(g);
+    finish(g);
+}
+
+/* window_open: the granted bytes of an open keep the WINDOW of the open */
+
+static void case_window_open(const char *dir)
+{
+    struct gen *g = &G;
+    const unsigned raised = 0x0A0, lowered = 0x1A0;
+    long x;
+
+    gen_begin(g, dir, "window_open", 0, 1000, OCC_TIMEOUT_RESET, 0xD0A0);
+
+    /* WINDOW raised after the open */
+    open_message(g, raised, 3, 1500, false);
+    wait_words(g);
+    run(g, 10);
+    reg_wait(g);
+    reg_write(g, OCC_REG_WINDOW, 2000);
+    run_to(g, g->quiet_until);
+    x = g->edge;
+    send_header(g, raised, 0, 500);
+    send_header(g, raised, 500, 500);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, grants_to(g, raised, x, g->edge) == 1 &&
+               g->grant_offset[first_grant(g, raised, x, g->edge)] == 1500, "one grant, up to 1500");
+    close_all(g);
+    gen_expect(g, drain(g, 400), "quiet after the raised window");
+
+    /* WINDOW lowered after the open */
+    open_message(g, lowered, 3, 3000, false);
+    wait_words(g);
+    run(g, 10);
+    reg_wait(g);
+    reg_write(g, OCC_REG_WINDOW, 500);
+    run_to(g, g->quiet_until);
+    x = g->edge;
+    send_header(g, lowered, 0, 100);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, grants_to(g, lowered, x, g->edge) == 0, "no grant below the 2000 of the open");
+    send_header(g, lowered, 100, 1700);
+    wait_words(g);
+    run(g, 20);
+    gen_expect(g, grants_to(g, lowered, x, g->edge) == 1 &&
+               g->grant_offset[first_grant(g, lowered, x, g->edge)] == 2300, "a grant up to 2300 once 1800 arrived");
+    close_all(g);
+    gen_expect(g, drain(g, 400), "quiet after the lowered window");
+    gen_expect(g, read_sender_granted(g, 3) == 800, "sender 3 granted 500 and 300 bytes");
+    finish(g);
+}
+
 /* runs */
 
 struct case_entry {
@@ -2198,6 +2472,9 @@ static const struct case_entry cases[] = {
     {"refill", case_refill},
     {"regs", case_regs},
     {"collide", case_collide},
+    {"grant_close", case_grant_close},
+    {"revoke_leave", case_revoke_leave},
+    {"window_open", case_window_open},
 };
 
 int main(int argc, char **argv)
