@@ -2469,12 +2469,12 @@ static const struct case_entry cases[] = {
     {"degree", case_degree},
     {"credit", case_credit},
     {"slots", case_slots},
-    {"refill", case_refill},
-    {"regs", case_regs},
-    {"collide", case_collide},
     {"grant_close", case_grant_close},
     {"revoke_leave", case_revoke_leave},
     {"window_open", case_window_open},
+    {"refill", case_refill},
+    {"regs", case_regs},
+    {"collide", case_collide},
 };
 
 int main(int argc, char **argv)

@@ -583,15 +583,17 @@ static struct occ_pick sched_pick(const struct occ_model *m, long edge)
 static void table_update(struct occ_model *m, long edge, const struct occ_pick *p)
 {
     struct occ_sched *s = &m->sched;
-    struct occ_sender_event *ev = &s->event[ring(edge)];
     struct occ_revocation before[OCC_RECORDS];
-    bool restarted[OCC_TABLE] = {false};
-    int expired = -1;
     int arrival = -1;
     int closed = -1;
     int record;
+    struct occ_sender_event *ev = &s->event[ring(edge)];
+    bool restarted[OCC_TABLE] = {false};
+    int expired = -1;
 
     memset(ev, 0, sizeof *ev);
+
+    /* records as they stand before the edge */
     memcpy(before, s->record, sizeof before);
 
     /* 1. the pick */
@@ -618,7 +620,6 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
         int i;
         if (!b->arr_valid)
             continue;
-        arrival = (int)(k << 8 | b->arr_slot);
         i = table_find(s, k << 8 | b->arr_slot);
         if (i >= 0) {
             s->table[i].received = max_u32(s->table[i].received, b->arr_end);
@@ -631,6 +632,7 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
             ev->lift_sender = b->arr_sender;
             m->stats.lifts++;
         }
+        arrival = (int)(k << 8 | b->arr_slot);
     }
 
     /* 2b. without an arrival lift, the first released record lifts its sender */

@@ -161,13 +161,12 @@ struct occ_bank {
     bool revoked[OCC_SENDERS];
     unsigned pointer;
 
-    /* memories */
+    /* memories, with the granted bytes of the open read while the field is fresh */
+    uint32_t open_granted[OCC_SLOTS];
     uint32_t length[OCC_SLOTS];
     uint16_t sender[OCC_SLOTS];
     uint32_t received[OCC_SLOTS];
     uint32_t granted[OCC_SLOTS];
-    /* granted bytes of the open, read while the granted field is fresh */
-    uint32_t open_granted[OCC_SLOTS];
 
     /* sorted list */
     struct occ_entry list[OCC_SORT_DEPTH];
