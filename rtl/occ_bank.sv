@@ -98,6 +98,7 @@ module occ_bank #(
   logic [LSLOT_W-1:0]  s2_hqm_slot;
   logic [SENDER_W-1:0] s2_hqm_sender;
   logic [BYTES_W-1:0]  s2_hqm_length;
+  logic [BYTES_W-1:0]  s2_hqm_granted;
 
   // stage 3: the message as it stands at the apply edge
   logic                s3_hdr_valid;
@@ -149,6 +150,7 @@ module occ_bank #(
   // stage 1 decisions
   logic                host_hits_header;
   logic                host_no_grant;
+  logic [BYTES_W-1:0]  host_granted;
   logic                header_open;
   logic                header_no_grant;
   logic                header_reads;
@@ -181,6 +183,7 @@ module occ_bank #(
   logic                reaches_end;
   logic [BYTES_W-1:0]  granted_stored;
   logic [BYTES_W-1:0]  granted_window;
+  logic [BYTES_W-1:0]  stored_window;
   logic [BYTES_W-1:0]  granted_now;
   logic                grant_ahead;
   logic [BYTES_W-1:0]  granted_before;
@@ -278,6 +281,7 @@ module occ_bank #(
   // stage 1: the header sees host words up to its own
   assign host_hits_header = s1_hqm_valid & s1_hqm_slot == s1_hdr_slot;
   assign host_no_grant = s1_hqm_length <= window;
+  assign host_granted = host_no_grant ? s1_hqm_length : window;
   assign header_open = host_hits_header ? s1_hqm_open : slot_open[s1_hdr_slot];
   assign header_no_grant = host_hits_header ? host_no_grant : slot_no_grant[s1_hdr_slot];
   assign header_reads = s1_hdr_valid & header_open & ~header_no_grant;
@@ -327,9 +331,12 @@ module occ_bank #(
     s2_hqm_slot <= s1_hqm_slot;
     s2_hqm_sender <= s1_hqm_sender;
     s2_hqm_length <= s1_hqm_length;
+    s2_hqm_granted <= host_granted;
   end
 
   // memories, two slots to a word
+  // The open's granted bytes ride in the spare bits of the length and
+  // sender words, so a later WINDOW write leaves the message's window alone.
   occ_sram_128x64 u_length_mem (
     .clk(clk),
     .read_en(read_valid),
@@ -337,7 +344,7 @@ module occ_bank #(
     .read_data(length_word),
     .write_en(s1_hqm_valid & s1_hqm_open),
     .write_addr(s1_hqm_slot[LSLOT_W-1:1]),
-    .write_data({2{{(HALF_W-BYTES_W){1'b0}}, s1_hqm_length}}),
+    .write_data({2{host_granted[BYTES_W-1 -: HALF_W-BYTES_W], s1_hqm_length}}),
     .write_mask(half_mask(s1_hqm_slot[0]))
   );
 
@@ -348,7 +355,7 @@ module occ_bank #(
     .read_data(sender_word),
     .write_en(s1_hqm_valid & s1_hqm_open),
     .write_addr(s1_hqm_slot[LSLOT_W-1:1]),
-    .write_data({2{{(HALF_W-SENDER_W){1'b0}}, s1_hqm_sender}}),
+    .write_data({2{{(2*HALF_W-2*BYTES_W-SENDER_W){1'b0}}, host_granted[0 +: 2*BYTES_W-HALF_W], s1_hqm_sender}}),
     .write_mask(half_mask(s1_hqm_slot[0]))
   );
 
@@ -377,6 +384,9 @@ module occ_bank #(
   // stage 2: length and sender, with the host word written at this edge
   assign stored_length = s2_read_slot[0] ? length_word[HALF_W +: BYTES_W] : length_word[0 +: BYTES_W];
   assign stored_sender = s2_read_slot[0] ? sender_word[HALF_W +: SENDER_W] : sender_word[0 +: SENDER_W];
+  assign stored_window = s2_read_slot[0]
+                       ? {length_word[HALF_W+BYTES_W +: HALF_W-BYTES_W], sender_word[HALF_W+SENDER_W +: 2*BYTES_W-HALF_W]}
+                       : {length_word[BYTES_W +: HALF_W-BYTES_W], sender_word[SENDER_W +: 2*BYTES_W-HALF_W]};
   assign stored_received = s2_read_slot[0] ? received_word[HALF_W +: BYTES_W] : received_word[0 +: BYTES_W];
   assign stored_granted = s2_read_slot[0] ? granted_word[HALF_W +: BYTES_W] : granted_word[0 +: BYTES_W];
 
@@ -423,9 +433,9 @@ module occ_bank #(
   // granted bytes: the write at this edge, then the grant at the next edge
   assign granted_stored = (last_granted_valid & last_granted_slot == s2_read_slot)
                         ? last_granted_data : stored_granted;
-  assign granted_window = message_length < window ? message_length : window;
+  assign granted_window = host_opened_read ? s2_hqm_granted : stored_window;
   assign granted_now = slot_bit(fresh_granted, s2_read_upper, s2_read_lower) ? granted_window : granted_stored;
-  assign grant_ahead = grant_apply & s1_gu_slot == s2_read_slot & s1_gu_gen == read_gen;
+  assign grant_ahead = s1_gu_valid & s1_gu_slot == s2_read_slot & s1_gu_gen == read_gen;
   assign granted_before = grant_ahead ? s1_gu_offset : granted_now;
 
   // header update: min(max(received, end), length)
@@ -485,7 +495,8 @@ module occ_bank #(
   end
 
   // apply: the grant update checks the bits after host words up to E - 2
-  // before it writes the memory. The list entry takes every update of its own
+  // before it writes the memory. The list entry, and a header's operation
+  // that forms it at this edge or the next, take every update of its own
   // generation, because the in-flight table has already let go of the offset
   // and a stale head would be granted the same bytes again.
   assign host_hits_grant = s1_hqm_valid & s1_hqm_slot == s1_gu_slot;
@@ -505,7 +516,7 @@ module occ_bank #(
   assign revoked_now = (s1_rv_valid & s1_rv_sender == s3_sender)
                      | (s3_revoked & ~(s1_lift_valid & s1_lift_sender == s3_sender));
   assign op_unpending = s3_refill & ~pending_now;
-  assign op_granted = (grant_apply & s1_gu_slot == s3_slot & s1_gu_gen == s3_gen) ? s1_gu_offset : s3_granted;
+  assign op_granted = (s1_gu_valid & s1_gu_slot == s3_slot & s1_gu_gen == s3_gen) ? s1_gu_offset : s3_granted;
   assign received_write = s3_read_valid & ~s3_refill & op_current;
 
   occ_bank_list #(
