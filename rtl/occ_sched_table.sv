@@ -4,7 +4,9 @@
 // and silence timer. At each edge the pick enters or updates its message, and
 // arrivals, closes, completion and timers follow in that order. An entry only
 // stays while its received bytes are below its granted bytes, so completion is
-// an arrival whose end reaches them, and received bytes are not stored.
+// an arrival whose end reaches them, and received bytes are not stored. Each
+// revocation keeps a record of its silent message, so that a close of that
+// message or a header to it lifts the sender too.
 module occ_sched_table
   import occ_pkg::*;
 (
@@ -117,17 +119,28 @@ module occ_sched_table
                       | (close_bank[bank] & (close_local[bank] == due_slot[k][7:0]));
   end
 
-  assign revoke_take[0] = due_valid[0] & ~due_met[0];
+  logic [2:0] due_open;
+  logic       record_free;
 
-  assign revoke_take[1] = due_valid[1] & ~due_met[1] & ~revoke_take[0];
+  assign due_open = due_valid & ~due_met;
 
-  assign revoke_take[2] = due_valid[2] & ~due_met[2] & ~revoke_take[0] & ~revoke_take[1];
+  assign revoke_take[0] = record_free & due_open[0];
+
+  assign revoke_take[1] = record_free & due_open[1] & ~due_open[0];
+
+  assign revoke_take[2] = record_free & due_open[2] & ~due_open[0] & ~due_open[1];
 
   assign revoke_now = |revoke_take;
 
   assign revoke_now_sender = ({SENDER_W{revoke_take[0]}} & due_sender[0])
                            | ({SENDER_W{revoke_take[1]}} & due_sender[1])
                            | ({SENDER_W{revoke_take[2]}} & due_sender[2]);
+
+  logic [SLOT_W-1:0] revoke_now_slot;
+
+  assign revoke_now_slot = ({SLOT_W{revoke_take[0]}} & due_slot[0])
+                         | ({SLOT_W{revoke_take[1]}} & due_slot[1])
+                         | ({SLOT_W{revoke_take[2]}} & due_slot[2]);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_revoke
     logic [2:0] same;
@@ -267,10 +280,100 @@ module occ_sched_table
     end
   end
 
-  // lift on a header from a revoked sender
-  logic lift_now;
+  // revocation records
+  localparam int RECORDS = 8;
 
-  assign lift_now = arrival_valid & revoked[arrival_sender];
+  logic [RECORDS-1:0]               record_valid;
+  logic [RECORDS-1:0]               record_released;
+  logic [RECORDS-1:0][SLOT_W-1:0]   record_slot;
+  logic [RECORDS-1:0][SENDER_W-1:0] record_sender;
+
+  // lift on a header from a revoked sender, else on a released record
+  logic                    arrival_lift;
+  logic                    record_lift;
+  logic [SENDER_W-1:0]     record_lift_sender;
+  logic                    lift_now;
+  logic [SENDER_W-1:0]     lift_now_sender;
+  logic [RECORDS-1:0]      record_ready;
+  logic [RECORDS-1:0]      record_freed;
+  logic [RECORDS-1:0]      record_hit;
+  logic [RECORDS-1:0]      record_alloc;
+  logic                    record_victim;
+
+  assign arrival_lift = arrival_valid & revoked[arrival_sender];
+
+  assign record_ready = record_valid & record_released;
+
+  always_comb begin
+    record_lift_sender = '0;
+    for (int r = RECORDS - 1; r >= 0; r--) begin
+      if (record_ready[r]) begin
+        record_lift_sender = record_sender[r];
+      end
+    end
+  end
+
+  assign record_lift = ~arrival_lift & |record_ready;
+  assign lift_now = arrival_lift | record_lift;
+  assign lift_now_sender = arrival_lift ? arrival_sender : record_lift_sender;
+
+  // A lift frees every record of its sender, and a record still held is
+  // released by a close of its slot or an arrival to it.
+  for (genvar r = 0; r < RECORDS; r++) begin : g_record
+    assign record_freed[r] = record_valid[r]
+                           & ((arrival_lift & record_sender[r] == arrival_sender)
+                            | (record_lift & record_sender[r] == record_lift_sender));
+    assign record_hit[r] = record_valid[r] & ~record_freed[r]
+                         & ((arrival_valid & record_slot[r] == arrival_slot)
+                          | (close_valid & record_slot[r] == close_slot));
+  end
+
+  assign record_free = ~&record_valid;
+
+  always_comb begin
+    record_alloc = '0;
+    for (int r = RECORDS - 1; r >= 0; r--) begin
+      if (~record_valid[r]) begin
+        record_alloc = '0;
+        record_alloc[r] = revoke_now;
+      end
+    end
+  end
+
+  // With every record held and none on its way out, record 0 is released
+  // early, so that a due message waits only a few edges for its revocation.
+  assign record_victim = |due_open & ~record_free & ~|record_freed & ~|(record_released | record_hit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= '0;
+      record_released <= '0;
+    end
+    else begin
+      for (int r = 0; r < RECORDS; r++) begin
+        if (record_alloc[r]) begin
+          record_valid[r] <= 1'b1;
+          record_released[r] <= 1'b0;
+        end
+        else if (record_freed[r]) begin
+          record_valid[r] <= 1'b0;
+          record_released[r] <= 1'b0;
+        end
+        else if (record_hit[r] | (record_victim & r == 0)) begin
+          record_released[r] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RECORDS; r++) begin
+      if (record_alloc[r]) begin
+        record_slot[r] <= revoke_now_slot;
+        record_sender[r] <= revoke_now_sender;
+      end
+    end
+  end
 
   // Any arrival clears its sender's bit, which only matters where it lifts.
   always_ff @(posedge clk) begin
@@ -280,6 +383,10 @@ module occ_sched_table
     else begin
       if (arrival_valid) begin
         revoked[arrival_sender] <= 1'b0;
+      end
+
+      if (record_lift) begin
+        revoked[record_lift_sender] <= 1'b0;
       end
 
       if (revoke_now) begin
@@ -310,9 +417,9 @@ module occ_sched_table
 
   always_ff @(posedge clk) begin
     revoke_sender <= revoke_now_sender;
-    lift_sender <= arrival_sender;
+    lift_sender <= lift_now_sender;
     pin_revoke_sender <= revoke_now_sender;
-    pin_lift_sender <= arrival_sender;
+    pin_lift_sender <= lift_now_sender;
   end
 
 endmodule
