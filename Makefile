@@ -13,7 +13,6 @@ all: bench
 -include flow/eco.mk
 -include flow/handoff.mk
 -include eco/timer.mk
--include eco/t13.mk
 -include flow/eco_timer.mk
 -include flow/timer_top.mk
 -include flow/grade.mk
@@ -34,8 +33,7 @@ ci_step = printf '%s\n' "--- $(1)"; if $(2); then echo "$(1): PASS" >> $(CI_DIR)
 # equal to the RTL. The top's early check reads the partitions' views, so
 # the partitions are routed too. The silence-timer revision's patches must
 # apply, and its new bench run must pass on the patched RTL and fail on the
-# 1.0 RTL. So must the T13 revision's runs on its RTL and on the silence-timer
-# RTL. The spare fabric's scripts and the own checks' item waivers run on
+# 1.0 RTL. The spare fabric's scripts and the own checks' item waivers run on
 # their small cases.
 .PHONY: ci
 ci:
@@ -45,9 +43,6 @@ ci:
 	@$(call ci_step,timer-vectors,$(MAKE) --no-print-directory timer-vectors)
 	@$(call ci_step,timer-fixed,$(MAKE) --no-print-directory timer-bench TIMER_TESTS=$(TIMER_NEW_TEST) TIMER_BENCH_THREADS=$(CI_THREADS))
 	@$(call ci_step,timer-unfixed,$(MAKE) --no-print-directory timer-bench-base TIMER_BENCH_THREADS=$(CI_THREADS))
-	@$(call ci_step,t13-vectors,$(MAKE) --no-print-directory t13-vectors)
-	@$(call ci_step,t13-fixed,$(MAKE) --no-print-directory t13-bench t13-bench-grade T13_BENCH_THREADS=$(CI_THREADS))
-	@$(call ci_step,t13-unfixed,$(MAKE) --no-print-directory t13-bench-base T13_BENCH_THREADS=$(CI_THREADS))
 	@$(call ci_step,spare-selftests,$(MAKE) --no-print-directory spare-coverage-selftest spare-table-selftest)
 	@$(call ci_step,waiver-selftest,$(MAKE) --no-print-directory own-waiver-selftest)
 	@$(call ci_step,place,$(MAKE) --no-print-directory place-occ_bank place-occ_sched)

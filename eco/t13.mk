@@ -1,3 +1,4 @@
+# Outside the build: runs at commit 76d97ce, whose silence-timer copy the patches were made for
 # T13 revision: the silence-timer copy with the TIMEOUT-write patches
 
 # The patches in eco/t13 apply in name order to a copy of the silence-timer
