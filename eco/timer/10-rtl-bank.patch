@@ -1,6 +1,6 @@
 diff -Naur a/rtl/occ_bank.sv b/rtl/occ_bank.sv
---- a/rtl/occ_bank.sv	2026-12-26 11:32:52.656979983 +0000
-+++ b/rtl/occ_bank.sv	2026-12-26 11:32:52.873013391 +0000
+--- a/rtl/occ_bank.sv	2026-12-27 19:10:10.705171461 +0000
++++ b/rtl/occ_bank.sv	2026-12-27 19:10:10.762245628 +0000
 @@ -48,6 +48,7 @@
    output logic [occ_pkg::LSLOT_W-1:0]      arr_slot,
    output logic [occ_pkg::SENDER_W-1:0]     arr_sender,
@@ -9,7 +9,7 @@ diff -Naur a/rtl/occ_bank.sv b/rtl/occ_bank.sv
    output logic                             cls_valid,
    output logic [occ_pkg::LSLOT_W-1:0]      cls_slot,
    output logic                             drop_valid
-@@ -116,6 +117,7 @@
+@@ -117,6 +118,7 @@
    logic [BYTES_W-1:0]  s3_remaining;
    logic [BYTES_W-1:0]  s3_granted;
    logic                s3_complete;
@@ -17,15 +17,15 @@ diff -Naur a/rtl/occ_bank.sv b/rtl/occ_bank.sv
    logic                s3_revoked;
    logic                s3_hqm_close;
    logic [LSLOT_W-1:0]  s3_hqm_slot;
-@@ -179,6 +181,7 @@
+@@ -181,6 +183,7 @@
    logic [BYTES_W-1:0]  remaining_before;
    logic                full_before;
    logic                reaches_end;
 +  logic                raise_now;
    logic [BYTES_W-1:0]  granted_stored;
    logic [BYTES_W-1:0]  granted_window;
-   logic [BYTES_W-1:0]  granted_now;
-@@ -432,6 +435,12 @@
+   logic [BYTES_W-1:0]  stored_window;
+@@ -442,6 +445,12 @@
    assign keep_received = s2_refill | reaches_end;
    assign end_reaches_length = s2_hdr_end >= message_length;
  
@@ -38,7 +38,7 @@ diff -Naur a/rtl/occ_bank.sv b/rtl/occ_bank.sv
    always_comb begin
      if (keep_received) begin
        received_new = received_before;
-@@ -480,6 +489,7 @@
+@@ -490,6 +499,7 @@
      s3_remaining <= remaining_new;
      s3_granted <= granted_before;
      s3_complete <= complete_new;
@@ -46,7 +46,7 @@ diff -Naur a/rtl/occ_bank.sv b/rtl/occ_bank.sv
      s3_revoked <= sender_revoked;
      s3_hqm_slot <= s2_hqm_slot;
    end
-@@ -687,6 +697,7 @@
+@@ -698,6 +708,7 @@
      arr_slot <= s3_hdr_slot;
      arr_sender <= s3_hdr_sender;
      arr_end <= s3_hdr_end;
@@ -55,8 +55,8 @@ diff -Naur a/rtl/occ_bank.sv b/rtl/occ_bank.sv
    end
  
 diff -Naur a/rtl/occ_top.sv b/rtl/occ_top.sv
---- a/rtl/occ_top.sv	2026-12-26 11:32:52.658413907 +0000
-+++ b/rtl/occ_top.sv	2026-12-26 11:32:52.873421164 +0000
+--- a/rtl/occ_top.sv	2026-12-27 19:10:10.706632317 +0000
++++ b/rtl/occ_top.sv	2026-12-27 19:10:10.762822739 +0000
 @@ -79,6 +79,7 @@
    logic [LSLOT_W-1:0]   arr_slot [4];
    logic [SENDER_W-1:0]  arr_sender [4];

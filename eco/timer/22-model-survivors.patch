@@ -1,6 +1,6 @@
---- a/model/gen_cases.c	2026-12-27 00:08:37.423482390 +0000
-+++ b/model/gen_cases.c	2026-12-27 00:12:01.298314843 +0000
-@@ -4216,6 +4216,172 @@
+--- a/model/gen_cases.c	2026-12-27 19:10:10.821924081 +0000
++++ b/model/gen_cases.c	2026-12-27 19:10:10.852259024 +0000
+@@ -4563,6 +4563,172 @@
      finish(g);
  }
  
@@ -173,7 +173,7 @@
  /* runs */
  
  struct case_entry {
-@@ -4237,6 +4403,8 @@
+@@ -4587,6 +4753,8 @@
      {"regs", case_regs},
      {"collide", case_collide},
      {"resend", case_resend},
