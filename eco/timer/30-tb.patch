@@ -1,6 +1,6 @@
 diff -Naur a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk	2026-12-26 14:04:32.117525242 +0000
-+++ b/tb/bench.mk	2026-12-26 14:04:32.163344606 +0000
+--- a/tb/bench.mk	2026-12-27 19:18:13.980550261 +0000
++++ b/tb/bench.mk	2026-12-27 19:18:14.009616725 +0000
 @@ -8,6 +8,9 @@
  BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
  BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
@@ -21,9 +21,9 @@ diff -Naur a/tb/bench.mk b/tb/bench.mk
  
  # A run passes when it exits cleanly, prints no failure and ends on BENCH PASS.
 diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
---- a/tb/occ_tb.sv	2026-12-26 14:04:32.117595554 +0000
-+++ b/tb/occ_tb.sv	2026-12-26 14:05:26.576747607 +0000
-@@ -26,6 +26,7 @@
+--- a/tb/occ_tb.sv	2026-12-27 19:18:13.980619939 +0000
++++ b/tb/occ_tb.sv	2026-12-27 19:18:14.006257125 +0000
+@@ -27,6 +27,7 @@
    localparam int NEW_GRANT_EDGES = 4;
    localparam int OLD_GRANT_EDGES = 11;
    localparam int REVOKE_SLACK = 16;
@@ -31,7 +31,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // message store: sixteen generations of each of the 1024 slots
    localparam int SLOTS = 1024;
-@@ -87,6 +88,31 @@
+@@ -88,6 +89,31 @@
      .scan_out(scan_out)
    );
  
@@ -63,7 +63,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // test vectors
    logic [31:0]  meta_mem [0:7];
    logic [159:0] in_mem [0:MAX_EDGES-1];
-@@ -118,6 +144,10 @@
+@@ -119,6 +145,10 @@
    logic [63:0] s_grant_data;
    logic        s_hdr_ready;
    logic        s_hqm_ready;
@@ -74,7 +74,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // recent inputs, by edge
    bit hist_rst_low [16];
-@@ -159,11 +189,16 @@
+@@ -162,11 +192,16 @@
    int m_grant_cert [MESSAGES];
    int m_grant_any [MESSAGES];
    int m_table_received [MESSAGES];
@@ -91,7 +91,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // messages that may be in the outstanding table
    int track_id [TRACK_MAX];
-@@ -173,11 +208,40 @@
+@@ -183,11 +218,40 @@
    bit revoked_certain [SENDERS];
    int last_possible_revoke [SENDERS];
  
@@ -132,7 +132,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    int ev_close_msg [16];
  
    // grant of this edge, for the table
-@@ -330,6 +394,9 @@
+@@ -350,6 +414,9 @@
        ev_hdr_valid[k] = 1'b0;
        ev_close_msg[k] = -1;
      end
@@ -142,7 +142,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      credits = CREDITS_AFTER_RESET;
    endtask
  
-@@ -361,6 +428,41 @@
+@@ -406,6 +473,41 @@
      end
    endtask
  
@@ -184,7 +184,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // Reading of one grant against one message; empty when it obeys every rule.
    function automatic string grant_rule_error(input int id, input int sender, input int offset);
      int floor_bytes;
-@@ -464,6 +566,7 @@
+@@ -509,6 +611,7 @@
  
      if (exact_error == "") begin
        pick_cert = exact;
@@ -192,7 +192,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        m_grant_cert[exact] = offset;
        m_grant_any[exact] = max_int(m_grant_any[exact], offset);
        if (slot_open[slot] && message_id(slot, slot_gen[slot]) == exact) latency_pop(slot, exact, i, offset);
-@@ -483,6 +586,62 @@
+@@ -528,6 +631,62 @@
      end
    endtask
  
@@ -255,7 +255,15 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // The outstanding table as the scheduler sees it at edge x = i - 2, where the grant sampled at i was picked.
    // A message is held while it is surely in the table, unless its sender was revoked since. A sender is
    // surely revoked once a held message has been silent for the longest TIMEOUT plus one revocation per edge
-@@ -526,6 +685,18 @@
+@@ -546,6 +705,7 @@
+     int revoke_list [TRACK_MAX];
+     int revoke_n;
+     int outstanding;
++    bit arrival_seen;
+ 
+     x = i - 2;
+     if (x < 0) return;
+@@ -571,6 +731,18 @@
          fail($sformatf("cycle %0d: grant to revoked sender %0d (grant_data %h)", i, pick_sender, s_grant_data));
        end
      end
@@ -274,7 +282,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      returned = (i >= 4) ? int'(hist_credit[(i - 4) % 16]) : 0;
      after_first = min_int(CREDITS_MAX, credits + returned) - int'(pick_valid);
      after_second = min_int(CREDITS_MAX, credits - int'(pick_valid) + returned);
-@@ -539,6 +710,7 @@
+@@ -584,6 +756,7 @@
          track_add(id);
          m_quiet_lo[id] = x;
          m_quiet_hi[id] = x;
@@ -282,7 +290,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        end else if (!(m_held[id] && last_possible_revoke[sender] < m_held_since[id])) begin
          m_quiet_hi[id] = x;
        end
-@@ -549,9 +721,10 @@
+@@ -594,18 +767,21 @@
        for (int k = 0; k < pick_any_n; k++) begin
          id = pick_any[k];
          if (!m_possible[id]) begin
@@ -294,7 +302,23 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
          end
        end
      end
-@@ -559,18 +732,40 @@
+ 
+-    // A header to or a close of the silent message releases its record, whatever the header's sender, and
+-    // any message of the sender that has been in the table may be the silent one. An edge without an
+-    // arrival from a sender that may be revoked lets one released record go.
+-    if (!(ev_hdr_valid[ring] && revoked_maybe[ev_hdr_sender[ring]])) quiet_edges++;
+-    if (ev_hdr_valid[ring] && ev_hdr_msg[ring] >= 0) lift_by_slot(ev_hdr_msg[ring]);
++    // A raising header to or a close of the silent message releases its record, whatever the header's
++    // sender, and any message of the sender that has been in the table may be the silent one. An edge
++    // without a raising arrival from a sender that may be revoked lets one released record go. A header
++    // whose raise flag is not known counts as raising.
++    arrival_seen = ev_hdr_valid[ring] && !(ev_hdr_raise_known[ring] && !ev_hdr_raise[ring]);
++    if (!(arrival_seen && revoked_maybe[ev_hdr_sender[ring]])) quiet_edges++;
++    if (arrival_seen && ev_hdr_msg[ring] >= 0) lift_by_slot(ev_hdr_msg[ring]);
+     id = ev_close_msg[ring];
+     if (id >= 0) begin
+       lift_by_slot(id);
+@@ -620,18 +796,40 @@
      // step 2: arrivals and lifts
      if (ev_hdr_valid[ring]) begin
        sender = ev_hdr_sender[ring];
@@ -341,7 +365,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        end
      end
      ev_hdr_valid[ring] = 1'b0;
-@@ -579,6 +774,8 @@
+@@ -640,6 +838,8 @@
      if (ev_close_msg[ring] >= 0) track_remove(ev_close_msg[ring]);
      ev_close_msg[ring] = -1;
  
@@ -350,7 +374,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      // step 4: completion
      for (int k = track_n - 1; k >= 0; k--) begin
        id = track_id[k];
-@@ -590,6 +787,7 @@
+@@ -651,6 +851,7 @@
      timeout_low = timeout_low_nonzero();
      timeout_high = cfg_high(2);
      timeout_sure = !timeout_may_be_off() && timeout_low >= REVOKE_SLACK;
@@ -358,7 +382,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      revoke_n = 0;
      for (int k = 0; k < track_n; k++) begin
        id = track_id[k];
-@@ -648,6 +846,9 @@
+@@ -740,6 +941,9 @@
        m_grant_cert[id] = 0;
        m_grant_any[id] = 0;
        m_table_received[id] = 0;
@@ -368,7 +392,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        lat_n[slot] = 0;
      end
    endtask
-@@ -659,6 +860,7 @@
+@@ -751,6 +955,7 @@
      int ring;
      logic [24:0] sum;
      int end_bytes;
@@ -376,7 +400,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      slot = int'(word[9:0]);
      sum = {1'b0, word[42:19]} + {11'b0, word[56:43]};
      end_bytes = sum[24] ? 32'hFF_FFFF : int'(sum[23:0]);
-@@ -667,13 +869,74 @@
+@@ -759,13 +964,74 @@
      ev_hdr_sender[ring] = int'(word[18:10]);
      ev_hdr_end[ring] = end_bytes;
      ev_hdr_msg[ring] = -1;
@@ -451,7 +475,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      end
    endtask
  
-@@ -744,6 +1007,8 @@
+@@ -836,6 +1102,8 @@
        fail($sformatf("cycle %0d: field grant_valid expected known, seen %b", i, s_grant_valid));
      end
  
@@ -460,7 +484,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      // grant rules
      pick_valid = 1'b0;
      pick_cert = -1;
-@@ -845,6 +1110,9 @@
+@@ -937,6 +1205,9 @@
      $readmemh({cases_dir, "/", test_name, ".in.hex"}, in_mem, 0, edge_count - 1);
      $readmemh({cases_dir, "/", test_name, ".exp.hex"}, exp_mem, 0, edge_count - 1);
      if (access_count > 0) $readmemh({cases_dir, "/", test_name, ".reg.hex"}, reg_mem, 0, access_count - 1);
@@ -470,7 +494,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      $display("test %s: %0d edges, %0d register accesses, period %0.3f ns", test_name, edge_count, access_count, period_ns);
      loaded = 1'b1;
  
-@@ -856,6 +1124,10 @@
+@@ -948,6 +1219,10 @@
        s_grant_data = grant_data;
        s_hdr_ready = hdr_ready;
        s_hqm_ready = hqm_ready;
@@ -481,7 +505,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
        // after the vectors: idle pins, resets as they were, until the register accesses end
        if (edge_index < edge_count) begin
-@@ -895,6 +1167,18 @@
+@@ -987,6 +1262,18 @@
        if (latency_count == 0) fail("no grant measured for the latency figure");
        $display("FIGURE grant_latency_cycles %0d", latency_max);
      end
