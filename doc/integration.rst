@@ -180,20 +180,20 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer inside, so the NIC may assert and release them at any
-time, in any order, and with any overlap. ``rst_n`` must stay low for at
-least 16 ``clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles.
+time, in any order, and with any overlap, as long as each stays low for its
+least length (*Basella-OCC interface*, section *Resets*). That of ``rst_n``
+is given in cycles of both clocks, so a slow ``reg_clk`` lengthens it.
 Within the block the wire from each reset pin to its first synchronizer stage
 is held to 1.2 ns, and to 1.111 ns in the 900 MHz grade.
 
-If *r* is the first ``clk`` edge that samples ``rst_n`` high, ``hdr_ready``
-and ``hqm_ready`` rise just after edge *r* + 3, so the first header and host
-word can be accepted at edge *r* + 4. Grants follow as traffic arrives.
-While ``rst_n`` is low every register access ends with the error response,
-so a driver that configures the block should wait for the ready signals
-before it writes the configuration. A ``reg_rst_n`` alone drops
-``reg_ack`` and abandons the access under way, and the ``clk`` domain keeps
-running with its configuration. The exact cycles are in the interface
-document (*Basella-OCC interface*, section *Resets*).
+``rst_n`` resets both ends of the credit link, so the NIC must reset the
+transmit scheduler with it. The register port cannot see the ready signals,
+and an access made during a ``clk`` reset or just after it ends with the
+error response. A driver that configures the block after a ``clk`` reset
+should therefore repeat an access that ends that way. A ``reg_rst_n`` alone
+drops ``reg_ack`` and abandons the access under way, and the ``clk`` domain
+keeps running with its configuration. The exact cycles and the rules for
+the credit link are in the same section of the interface document.
 
 Port timing
 -----------
@@ -308,14 +308,13 @@ The register port is a four-phase handshake in ``reg_clk``. The host raises
 holds all four until it sees ``reg_ack`` high. The block raises ``reg_ack``
 with ``reg_rdata`` valid. The host then drops ``reg_req``, the block drops
 ``reg_ack``, and the host may raise the next request once ``reg_ack`` is
-low. The port takes one access at a time. An ordinary access takes 5
-``reg_clk`` cycles from request to acknowledge, and ``reg_rdata[31]`` is
-the error flag. A read of sender state can be held off for as long as
-headers from distinct senders arrive in every cycle. Configuration
-registers are meant to be written while no traffic flows, and they take
-effect a few cycles after the acknowledge. The registers and the exact
-rules are in the interface document (*Basella-OCC interface*, section
-*Register port*).
+low. The port takes one access at a time, and ``reg_rdata[31]`` is the
+error flag. A read of sender state can be held off for as long as headers
+from distinct senders arrive in every cycle. Configuration registers are
+meant to be written while no traffic flows, and a write acts before its
+acknowledge. The registers, the length of an access and the edges at which
+it reads and writes are in the interface document (*Basella-OCC
+interface*, section *Register port*).
 
 Scan
 ----

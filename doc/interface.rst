@@ -249,10 +249,11 @@ Transfers
 ``hdr_ready`` and ``hqm_ready`` are low only while the ``clk`` domain is in
 reset (see `Resets`_), so in functional use the block takes a header and a
 host word in every cycle. ``grant_valid`` is high for exactly one cycle per
-grant, and ``grant_data`` is 0 in every cycle without one. The transmit scheduler returns one credit on ``grant_credit`` for
-each grant that it has consumed. After reset the block holds 16 credits, so
-the transmit scheduler must be able to take 16 grants. A return that would
-lift the count above 255 is lost.
+grant, and ``grant_data`` is 0 in every cycle without one. After reset the
+block holds 16 credits, so the transmit scheduler must be able to take 16
+grants. It returns one credit on ``grant_credit`` for each grant that it has
+consumed. The transmit scheduler may return credits beyond the grants it
+took, to offer room for more than 16 grants. The count saturates at 255.
 
 A header is *accepted* at an edge where ``hdr_valid`` and ``hdr_ready`` are
 both high. We number accepted headers by that edge: header *t* is the one
@@ -264,16 +265,16 @@ Messages
 
 A slot is *open* from its open until its close. An open gives the slot a new
 generation, sets the message's received bytes to 0 and its granted bytes to
-the unscheduled window, ``min(WINDOW, length)``. A message whose length is at
-most ``WINDOW`` at its open needs no grant, and the block never grants it.
-A header to a closed slot is dropped and counted in ``DROP_COUNT``. An open
-of an open slot starts a new message in it. A close of a closed slot does
-nothing but remove any state left in the scheduler. The host queue manager
-must leave at least six cycles between two host words to one slot, because
-the slot's generation is one bit and a header or grant still in flight
-must not meet a generation that has come round again. It must also not
-reopen a slot while packets of the old message can still arrive, since a
-late header would count as the new message's bytes.
+the unscheduled window, ``min(WINDOW, length)``. A message whose length is
+at most ``WINDOW`` at its open needs no grant, and the block never grants
+it. A header to a closed slot is dropped and counted in ``DROP_COUNT``. An
+open of an open slot starts a new message in it. A close of a closed slot
+does nothing but remove any state left in the scheduler. Two host words to
+one slot must be at least six edges apart (host words at edges *t* and *t* +
+6 are allowed), because the slot's generation is one bit and a header or
+grant still in flight must not meet a generation that has come round again.
+It must also not reopen a slot while packets of the old message can still
+arrive, since a late header would count as the new message's bytes.
 
 Each accepted header to an open slot raises the message's received bytes to
 ``min(max(received, end), length)``, so repeated or reordered packets never
@@ -376,12 +377,17 @@ The port is a four-phase handshake in ``reg_clk``. The host raises
 holds all four until it sees ``reg_ack`` high. The block raises ``reg_ack``
 with ``reg_rdata`` valid, the host drops ``reg_req``, and the block drops
 ``reg_ack``. The host may raise the next request once ``reg_ack`` is low.
-An ordinary access takes 5 ``reg_clk`` cycles from request to acknowledge,
-since it crosses into ``clk`` and back; a read of sender state takes a few
-``clk`` cycles more. A write returns the register's value before the write
-in ``reg_rdata``. ``reg_rdata[31]`` is the error flag,
-so every register is at most 31 bits wide. Reading an address that is not
-listed returns 0; writing one does nothing.
+Let *q* be the first ``clk`` edge after the ``reg_clk`` edge that samples
+``reg_req`` high (one edge either way for the synchronizer). An ordinary
+access takes 5 or 6 ``reg_clk`` cycles, from the edge after which
+``reg_req`` rises to the first edge that samples ``reg_ack`` high, since it
+crosses into ``clk`` and back. A read of sender state takes a few ``clk``
+cycles more. A read returns the register as it stands after edge *q* + 1. A
+write sets the register at edge *q* + 2, and the logic behind it acts on the
+value by edge *q* + 6, before ``reg_ack`` rises. A write returns the
+register's value before the write in ``reg_rdata``. ``reg_rdata[31]`` is the
+error flag, so every register is at most 31 bits wide. Reading an address
+that is not listed returns 0; writing one does nothing.
 
 .. list-table::
    :header-rows: 1
@@ -474,42 +480,50 @@ listed returns 0; writing one does nothing.
      - ``[7:0]`` bits ``[17:10]`` of the cycle count at its last header
 
 Counters wrap at 2\ :sup:`31`. The cycle count behind ``SENDER_LAST`` is a
-free-running count of ``clk`` edges, cleared by the ``clk`` reset and taken
-at the edge that accepts the header. ``DEGREE`` follows the filtered depth
-and the thresholds as they stand, so a threshold write changes it at
-once. The degree is 8 less the number of
-thresholds that the filtered depth has reached, so it runs from 1 to 8. The
-filter keeps a value *F* with four fraction bits. Each accepted header moves
-it by ``((depth << 4) - F) >>> k`` (arithmetic shift), and the filtered depth
-is ``F[15:4]``. Configuration registers take effect a few cycles after the
-write's acknowledge. They are meant to be written while no traffic flows.
+free-running count of ``clk`` edges, and a header accepted at edge *x* is
+stamped with the count *x* − *r* − 3 (*r* as in `Resets`_). It is 1 at edge
+*r* + 4, the first edge that can accept a header.
+
+The degree is 8 less the number of thresholds that the filtered depth has
+reached, so it runs from 1 to 8. The filter keeps a value *F* with four
+fraction bits. Each accepted header moves it by ``((depth << 4) - F) >>> k``
+(arithmetic shift), and the filtered depth is ``F[15:4]``. Under traffic the
+degree in ``[3:0]`` follows the filtered depth in ``[27:16]`` three edges
+late. Configuration registers are meant to be written while no traffic
+flows.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized inside, so each
 must be held low long enough for its synchronizer and for the other domain
-to notice. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
-``reg_rst_n`` for at least 8 ``reg_clk`` cycles. Both may be low together,
-in any order and overlap.
+to notice. ``rst_n`` must stay low for at least 16 ``clk`` cycles and at
+least three ``reg_clk`` cycles, and ``reg_rst_n`` for at least 8 ``reg_clk``
+cycles. Both may be low together, in any order and overlap.
 
 A reset of ``clk`` alone clears every message, the scheduler, the counters
-and the configuration registers to their reset values. If *e* is the first
-edge that samples ``rst_n`` low, headers and host words may still be
-accepted at edges *e* + 1 and *e* + 2, and the logic is cleared at edge
-*e* + 3. ``hdr_ready`` and ``hqm_ready`` are low as sampled at edge *e* + 3
-and every later edge until the reset ends, so nothing is accepted from
-*e* + 3 on.
-A grant may still leave in the cycles after *e*, *e* + 1 and *e* + 2, and
+and the configuration registers to their reset values. Let *e* be the first
+edge that samples ``rst_n`` low. ``hdr_ready`` and ``hqm_ready`` are still
+high as sampled at edges *e* + 1 and *e* + 2, so headers and host words
+offered there are accepted, and the logic is cleared at edge *e* + 3.
+``hdr_ready`` and ``hqm_ready`` are low as sampled at edge *e* + 3 and every
+later edge until the reset ends, so nothing is accepted from *e* + 3 on. A
+grant may still leave in the cycles after *e*, *e* + 1 and *e* + 2, and
 ``grant_valid`` is low from edge *e* + 3 on. If *r* is the first edge that
 samples ``rst_n`` high, both ready signals rise just after edge *r* + 3, so
-the first transfer is at edge *r* + 4. Register accesses during a ``clk`` reset
-end with the error response. After a ``clk`` reset the ``clk`` side waits
-for ``reg_req`` to be seen low before it takes a request, so a request that
-was pending across the reset is never applied late. With ``reg_clk`` at
-250 MHz such a request has been refused and dropped before a 16-cycle reset
-ends, and with a slower ``reg_clk`` (the testbench also runs it at 125 MHz)
-it can still be high then, and that wait keeps it out.
+the first transfer is at edge *r* + 4.
+
+``rst_n`` resets both ends of the credit link. The transmit scheduler must
+be reset with it, drop the grants it holds and return no credit for a grant
+taken before the reset. Credits returned at edge *r* + 3 and later count,
+and earlier ones are lost.
+
+Register accesses during a ``clk`` reset end with the error response. An
+access whose ``reg_req`` rises less than three ``reg_clk`` cycles after edge
+*r* + 2 may also end with the error response. A request that was pending
+across the reset can still be high when the reset ends. The ``clk`` side
+waits for the request to be seen low before it takes one, so such a request
+is never applied late.
 
 A reset of ``reg_clk`` alone drops ``reg_ack`` and abandons any access. The
 ``clk`` domain keeps running and keeps its configuration.
@@ -673,13 +687,10 @@ revokes that message only after its 24-bit timer wraps (review row T13).
 There ``TIMEOUT`` must be written while no traffic flows.
 
 The scheduler keeps its own copy of ``TIMEOUT``, and a write takes effect
-at the ``clk`` edge *W* at which that copy takes the new value. Let *q* be
-the first ``clk`` edge after the ``reg_clk`` edge that samples ``reg_req``
-high for the write. The register takes the value at edge *q* + 2 and the
-copy at *W* = *q* + 3, well before ``reg_ack`` rises. Because the request
-crosses a two-stage synchronizer, *W* can fall one edge earlier or later
-than *q* + 3, and a testbench must accept the outcome for each of the three
-edges.
+at the ``clk`` edge *W* at which that copy takes the new value. With *q* as
+in `Register port`_, the register takes the value at edge *q* + 2 and the
+copy at *W* = *q* + 3. Since *q* can fall one edge either way, a testbench
+must accept the outcome for each of the three edges that *W* can fall on.
 
 Take a message whose timer starts at edge *S* (see `Silence timer`_) and
 that no raising header or close reaches, and a new value *T* other than 0.

@@ -113,7 +113,7 @@ Main sizes
 A list entry holds a whole message: slot (8 bits), generation (1), sender
 (9), length, received and granted bytes and remaining bytes (24 each), and
 three flags, 117 flops with a 24-bit comparator and a four-way input mux per
-bit. At 28 entries that is about 3,300 flops and 10,000 cells, half of a
+bit. At 20 entries that is about 2,300 flops and 7,100 cells, a third of a
 bank. A head is 91 wires (slot 8, generation 1, valid 1, sender 9,
 remaining, received and granted 24 each), so a bank drives 364 head wires
 and about 60 more for its arrival, close and drop events. The scheduler
@@ -292,7 +292,7 @@ The bank also keeps its own copy of the revoked set, 512 bits.
 Sorted list
 ~~~~~~~~~~~
 
-The list holds up to ``SORT_DEPTH`` entries (planned 28, accepted 20 to 32)
+The list holds 20 entries (``SORT_DEPTH``; the requirements accept 20 to 32)
 in order of remaining bytes, ``length - received``, ascending. Among equal
 remaining bytes the entry that took its place earlier stays ahead. Entry 0
 to 3 are the heads. Each entry carries a closed flag and a revoked flag; an
@@ -388,8 +388,10 @@ apply edge the bank takes them in this order:
    c. the refill's candidate, if its read was made three edges earlier.
 
 A candidate (from a header in 5a, from the refill in 5c) is inserted if its
-slot is open with the candidate's generation, it is not complete, its sender is not revoked in the bank's copy
-and, for the refill, its pending bit is still set. It goes in at its sorted
+slot is open with the candidate's generation (as the bits stand after host
+words up to *E* - 2, as for the grant update), it is not complete, its
+sender is not revoked in the bank's copy and, for the refill, its pending
+bit is still set. It goes in at its sorted
 position if an entry is free, or in place of the last entry if its remaining
 bytes are strictly fewer than that entry's; the displaced entry is marked
 pending if it is live or dead by revocation alone. A pending bit is set only
@@ -518,16 +520,16 @@ received total, each by a read-modify-write in which back-to-back updates of
 one sender are forwarded. A 512-bit fresh vector makes a never-written
 sender read as 0.
 
-A register read of ``SENDER_GRANTED``, ``SENDER_RECEIVED`` or ``SENDER_LAST``
-takes the read port of its pair in the next cycle. If an update needed that
-port, it waits in a two-entry merge buffer keyed by sender; later updates of
-the same sender add into it, and it drains in the next cycle in which its
-pair's read port is free or its sender is updated again. A register read
-waits at most one cycle while a buffer entry is free. With both entries in
-use it waits for the first cycle in which its pair's read port is free or
-an update merges into the buffer. Full-rate headers from distinct senders,
-with no idle cycle, can hold it off for as long as they last; the design
-review lists that case.
+A register read of ``SENDER_GRANTED``, ``SENDER_RECEIVED`` or
+``SENDER_LAST`` takes the read port of its pair in the next cycle. If an
+update needed that port, it waits in a two-entry merge buffer keyed by
+sender; later updates of the same sender add into it, and it drains in the
+next cycle in which its pair's read port is free and no register read waits,
+or its sender is updated again. A register read waits at most one cycle
+while a buffer entry is free. With both entries in use it waits for the
+first cycle in which its pair's read port is free or an update merges into
+the buffer. Full-rate headers from distinct senders, with no idle cycle, can
+hold it off for as long as they last; the design review lists that case.
 
 That hold-off cannot be bounded without breaking a requirement. Each header
 from a sender that is not in the buffer needs the read port of the received
@@ -569,13 +571,24 @@ synchronously through one ordinary one-cycle path. ``reg_rst_n`` passes its
 own ``occ_sync``. In ``test_mode`` both synchronizers are bypassed. Each
 bypass is one instantiated AOI22 cell behind ``occ_reset_bypass``, which
 synthesis keeps, so that with ``test_mode`` low the reset pin reaches only a
-gate input that ``test_mode`` blocks. The
-timing seen at the pins, and the minimum lengths (16 ``clk`` cycles and 8
-``reg_clk`` cycles), are in the interface document. The minimum for ``rst_n``
-covers the two synchronizer stages, the fan-out stage and the ``reg_clk``
-side's synchronizer (three ``reg_clk`` cycles, 10 ``clk`` cycles), with
-margin. No memory needs clearing, since the valid and fresh bits decide what
-is read.
+gate input that ``test_mode`` blocks. The timing seen at the pins and the
+least reset lengths are in the interface document (*Basella-OCC
+interface*, section *Resets*).
+
+The ``reg_clk`` side learns of a ``clk`` reset from the fan-out stage's
+level. The two synchronizer stages and the fan-out stage delay that level,
+but it stays high as long as ``rst_n`` was low, give or take one ``clk``
+edge. The ``reg_clk`` side's synchronizer must sample it high at two
+``reg_clk`` edges, since the first sample may go metastable, and three
+``reg_clk`` cycles hold two edges with margin at any ``reg_clk``. The
+``clk`` bound adds the three ``clk`` stages to three ``reg_clk`` cycles at
+250 MHz (10 ``clk`` cycles), which gives 13 and, with margin, 16. At a
+slower ``reg_clk`` the three ``reg_clk`` cycles are the longer bound. A
+reset of 16 ``clk`` cycles with ``reg_clk`` at 25 MHz can fall between two
+``reg_clk`` edges, and a waiting access then hangs until a ``reg_rst_n``.
+
+No memory needs clearing, since the valid and fresh bits decide what is
+read.
 
 Floorplan
 ---------
