@@ -700,9 +700,9 @@ Open items
   message are bounded only in free cycles, and some logic is not observable
   at the pins.
 - The silence-timer revision carries the fix for W1. A sender that is
-  lifted by raising another of its messages while one message still waits
-  for resent bytes can hold the grants back at degree 1, as any lifted
-  sender can in the base (review row T16). Its 900 MHz grade carries the
+  lifted while one of its messages still waits for resent bytes can hold
+  the grants back at degree 1, as any lifted sender can in the base
+  (review row T16). Its 900 MHz grade carries the
   same fix and the same open row, and its top's grant pins each have a
   hold buffer that the 833 MHz revisions lack.
 - The NIC's bump map is not given, and the IR drop rests on the assumed

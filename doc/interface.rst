@@ -307,8 +307,7 @@ Each outstanding message has a silence timer, which restarts at every header
 to it and otherwise counts cycles. When it reaches ``TIMEOUT`` the message's
 sender is revoked. A revoked sender gets no grants, its outstanding messages
 stop being outstanding, and the shortest messages of other senders take their
-places. The next accepted header from a revoked sender, to any slot that is
-open, lifts the revocation. ``TIMEOUT`` of 0 turns revocation off.
+places. ``TIMEOUT`` of 0 turns revocation off.
 
 This is the rule of the base and of the pin-move revision: every header to
 the message restarts its timer, including one that only repeats bytes
@@ -316,6 +315,33 @@ already received. The silence-timer revision narrows it (see
 `Silence-timer revision`_), and the metal-only revision of its 900 MHz grade
 also applies a ``TIMEOUT`` write to the timers that are running (see
 `Writing TIMEOUT`_).
+
+A revocation ends at the first of these events:
+
+- a header from the revoked sender to any slot that is open, accepted at
+  edge *h*, lifts it at edge *h* + 5;
+- a header to the slot of the message whose silence caused the revocation,
+  whatever its sender field, or a close or reopen of that message, accepted
+  at edge *c*, lifts it a few edges later, at edge *c* + 6 at the earliest
+  (one edge after it reaches the scheduler).
+
+So a revocation ends at the latest a few edges after the silent message is
+closed or completes. In the silence-timer revision only a header that
+raises received bytes counts for either event (see `Lifting a
+revocation`_).
+
+At most eight senders are revoked at once. A message that falls due while
+eight are revoked waits with its timer at ``TIMEOUT``, and one of the
+revoked senders is lifted a few edges later to make room for it.
+
+Take ``WINDOW`` of 1000, ``TIMEOUT`` of 50 and degree 1. Sender 5 opens A
+(8,000 bytes) and B (20,000 bytes), sends 500 bytes of A and the whole
+unscheduled window of B, and then nothing. A is granted and revoked at
+about edge 60, and B waits behind it. When the host closes A at edge 100,
+sender 5 is lifted once the close reaches the scheduler, and B is granted.
+If A is 1,500 bytes long instead and its last 1,000 bytes arrive at edge
+100 in a header whose sender field is 6, A completes, and sender 5 is again
+lifted and B granted.
 
 Requests that meet
 ------------------
@@ -350,6 +376,8 @@ Requests that meet
        position at its pick. The others keep their timers
        at ``TIMEOUT`` and are revoked at the following edges, one an edge,
        unless a header or a close that saves them reaches the table first.
+       While eight senders are revoked they wait longer (see
+       `Revocation`_).
    * - credit return in the cycle of a grant
      - Both count: the grant spends one credit, the return adds one. A credit
        returned at edge *c* can be spent by a pick at edge *c* + 3.
@@ -638,18 +666,21 @@ A revocation takes the sender's messages out of the outstanding table and
 out of the grants, as in the base. In this revision only a header that
 raises the received bytes of the message in its slot lifts the sender in
 its sender field. Every other header from the sender is applied as usual
-but lifts nothing, so a
-sender that goes on resending stays revoked and the grants go to the other
-senders' messages. Its first raising header, accepted at edge *h*, lifts
-it at edge *h* + 5, as any header does in the base.
+but lifts nothing, so a sender that goes on resending stays revoked and the
+grants go to the other senders' messages, until the silent message is
+closed or raised. Its first raising header, accepted at edge *h*, lifts it
+at edge *h* + 5, as any header does in the base.
 
-The sender field of the header decides which sender it can lift, as in the
-base, whoever's message it raises. The timer and the received bytes of a
-message follow every header to its slot, whatever its sender field. So when
-another sender's header raises a message's bytes, the owner must go above
-those bytes to be lifted by a header to it. A message whose received bytes have reached its length can no
-longer be raised. A header to a message that needs no grant never counts as
-raising, so it never lifts a sender in this revision.
+A raising header lifts the sender in its sender field, as in the base,
+whoever's message it raises. A raising header to the slot of the silent message also
+ends that revocation, whatever its sender field, and a close or reopen of
+that message ends it as in the base (see `Revocation`_). The timer and the
+received bytes of a message follow every header to its slot, whatever its
+sender field. So when another sender's header raises a message's bytes, the
+owner must go above those bytes to be lifted by a header to it. A message
+whose received bytes have reached its length can no longer be raised. A
+header to a message that needs no grant never counts as raising, so it never
+lifts a sender in this revision.
 
 A host word and a header accepted at one edge reach the table together, and
 the host word counts first, as everywhere in the block. A header to a slot
@@ -660,8 +691,9 @@ dropped and lifts nothing.
 A lifted sender's messages are candidates again. A message that was
 granted bytes it has not yet received has no headroom, and it is not
 outstanding, so it has no timer. At degree 1 it can then hold the grants
-back, as in the base, if its sender was lifted by raising another message
-while this one still waits for resent bytes (review row T16).
+back, as in the base, if its sender was lifted by a header or a close at
+another message while this one still waits for resent bytes (review row
+T16).
 
 Example, at degree 1 with ``TIMEOUT`` of 100: message A of sender 5 is
 outstanding and header 1000 raised its received bytes. From header 1001 on,
@@ -673,7 +705,7 @@ other messages are granted as their bytes arrive. Its first header that
 raises A's received bytes, accepted at edge *h*, lifts it at edge *h* + 5.
 
 A write of ``TIMEOUT`` of 0 stops new revocations. Senders that are already
-revoked stay revoked until a header lifts them as above.
+revoked stay revoked until they are lifted as above.
 
 Writing TIMEOUT
 ~~~~~~~~~~~~~~~
@@ -695,11 +727,11 @@ must accept the outcome for each of the three edges that *W* can fall on.
 Take a message whose timer starts at edge *S* (see `Silence timer`_) and
 that no raising header or close reaches, and a new value *T* other than 0.
 Its sender is revoked no earlier than *S* + *T* + 1 and no later than
-max(*S*, *W*) + *T* + 1, one edge later for each revocation due ahead of
-it. The bounds hold for every message that is still outstanding after edge
-*W*. The revocation at edge *W* itself, if any, was decided in the cycle
-before and follows the old value, and no sender is revoked at edge
-*W* + 1.
+max(*S*, *W*) + *T* + 1, one edge later for each revocation due ahead of it,
+and later still while eight senders are revoked (see `Revocation`_). The
+bounds hold for every message that is still outstanding after edge *W*. The
+revocation at edge *W* itself, if any, was decided in the cycle before and
+follows the old value, and no sender is revoked at edge *W* + 1.
 
 Within the bounds the edge follows from *v*, the value of the message's
 timer at *W*. The sender is revoked at *W* + *T* − *v* + 1 if *v* is below
@@ -716,13 +748,13 @@ the same rule gives its edge.
 
 Messages that fall due together are revoked one per edge, the lowest table
 position first, as in `Requests that meet`_. A write of 0 turns revocation
-off from *W* on. No sender is revoked after edge *W*, including those
-whose messages were due and waiting, and a sender that is already revoked
-stays revoked until a raising header lifts it. A write of the value that
-the register already holds changes nothing at all. While ``TIMEOUT`` is 0
-the timers keep counting and wrap after 2\ :sup:`24` cycles, so after a
-later nonzero write a message that has been outstanding that long is
-revoked at the edge that its wrapped value gives.
+off from *W* on. No sender is revoked after edge *W*, including those whose
+messages were due and waiting, and a sender that is already revoked stays
+revoked until it is lifted (see `Lifting a revocation`_). A write of the
+value that the register already holds changes nothing at all. While
+``TIMEOUT`` is 0 the timers keep counting and wrap after 2\ :sup:`24`
+cycles, so after a later nonzero write a message that has been outstanding
+that long is revoked at the edge that its wrapped value gives.
 
 The table gives the cases that a testbench should cover. Each starts from
 ``TIMEOUT`` of 1000, and the messages belong to different senders.
@@ -748,9 +780,9 @@ The table gives the cases that a testbench should cover. Each starts from
      - nothing changes, and every message is revoked at *S* + 1001
    * - write of 0 while sender 5 is revoked and message D is due and
        waiting
-     - Sender 5 stays revoked, and its first raising header, accepted at
-       edge *h*, lifts it at *h* + 5. D's sender is not revoked, nor is
-       any other sender after *W*.
+     - Sender 5 stays revoked until it is lifted, at the latest at *h* + 5
+       by its first raising header accepted at edge *h*. D's sender is not
+       revoked, nor is any other sender after *W*.
    * - lowering write of 200 whose *W* meets a raising header to the
        message, accepted at *h* = *W* − 5
      - The header restarts the timer, so *S* = *h* + 5 and the sender is

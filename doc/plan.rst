@@ -282,11 +282,18 @@ owns one write port: the host queue manager writes length and sender,
 headers write received bytes, and grant updates write granted bytes. The
 four memories share one read address.
 
+A message keeps the unscheduled window of its open. At the open the bank
+stores ``min(WINDOW, length)``, with ``WINDOW`` as it stands at the open,
+beside the length and the sender: its upper 8 bits in the spare bits of the
+length memory and its lower 16 bits in those of the sender memory. A later
+write of ``WINDOW`` changes only the limit of later grants,
+``received + min(WINDOW, remaining)``.
+
 Flops beside the memories hold, per slot, the valid bit (open), the
 generation bit, the no-grant bit (length was at most ``WINDOW`` at the
 open), two fresh bits (received, granted; set by the open and cleared by the
 first write of that field) and the pending bit. A fresh field reads as its
-open value: 0 for received bytes, ``min(WINDOW, length)`` for granted bytes.
+open value: 0 for received bytes and the stored window for granted bytes.
 The bank also keeps its own copy of the revoked set, 512 bits.
 
 Sorted list
@@ -352,12 +359,14 @@ apply edge the bank takes them in this order:
 
 1. The grant update. The list entry that holds the slot and the update's
    generation, if it is not closed, takes the grant's offset as its granted
-   bytes. The memory takes it too, and the granted fresh bit is cleared,
-   only if the slot is open with that generation as the bits stand after
-   host words up to *E* - 2 for apply edge *E*. The entry is updated even
-   when a close is on its way, because the in-flight table has already let
-   go of the offset and a stale head would be granted the same bytes
-   again.
+   bytes. A header's operation at this edge or the next one forms its list
+   entry or candidate with the update's offset too, whenever its slot and
+   generation match the update's. Both hold whether or not a close or
+   reopen on its way suppresses the memory write, because the in-flight
+   table has already let go of the offset and a stale head would be granted
+   the same bytes again. Only the memory write, and the clearing of the
+   granted fresh bit, need the slot still open with that generation, as the
+   bits stand after host words up to *E* - 2 for apply edge *E*.
 2. The lift, then the revoke. The lift clears, and the revoke sets, the
    sender's bit in the bank's copy of the revoked set and the revoked flag
    of each of its entries.
@@ -471,26 +480,51 @@ whose end reaches the granted bytes. At each edge it applies, in order:
    same edge reaches that offset; an outstanding message takes the new
    offset; positions do not close up when messages leave;
 2. arrival events: the timer restarts, and a header from a revoked sender
-   lifts it (the lift event is sent);
+   lifts it (the lift event is sent); otherwise a released revocation
+   record may lift its sender (see below);
 3. close events: the message leaves;
 4. completion: a message that an arrival's end brings to its granted bytes
    leaves;
 5. timers: a message whose timer restarted at this edge keeps 0. Any other
    message whose timer equals ``TIMEOUT`` (not 0) is expired, and the rest
    count up by one. The expired message at the lowest table position
-   revokes its sender: the sender joins the revoked set, all its messages
-   leave, and the revoke event is sent. Other expired messages wait for a
-   later edge, so one sender is revoked per edge. A message that gets no
-   header is thus revoked at edge *E* + ``TIMEOUT`` + 1 if it entered at
-   edge *E*.
+   revokes its sender if a revocation record is free: the sender joins the
+   revoked set, all its messages leave, and the revoke event is sent. Other
+   expired messages wait for a later edge, so one sender is revoked per
+   edge. A message that gets no header is thus revoked at edge
+   *E* + ``TIMEOUT`` + 1 if it entered at edge *E*, while records are free.
+
+Eight revocation records let a revocation end when its silent message is
+closed or completes, even if the sender never sends again. Each record
+holds the slot of the message whose silence caused a revocation, its sender
+and a released mark. At each edge, with the records as they stand before
+it, the scheduler applies:
+
+a. an arrival whose sender is revoked lifts it (step 2);
+b. if no arrival lifts a sender at this edge, the lowest-numbered record
+   that holds a released mark lifts its sender, with the same lift event;
+c. any lift of a sender frees every record of that sender;
+d. a record still held whose slot is that of this edge's arrival or close
+   gets the released mark;
+e. an expired message revokes its sender only if a record is free, and the
+   revocation takes the lowest-numbered free record. Otherwise the message
+   keeps its timer at ``TIMEOUT`` and expires again at the next edge;
+f. if a message expired but found no free record, and after c and d no
+   record is free or marked, record 0 gets the mark.
+
+So a close or an arrival at the silent message's slot at table edge *q*
+lifts its sender at *q* + 1 at the earliest. A revocation that finds all
+eight records held waits a few edges, while f lifts the sender of record 0
+early to make room.
 
 In the silence-timer revision (*Basella-OCC interface*, section
 *Silence-timer revision*) the scheduler takes an arrival event only if its
 raise flag is set (see `Silence-timer revision`_). Each bank's
 ``arr_valid`` is ANDed with its ``arr_raise`` at the scheduler's inputs, and
 everything behind them is the base's. So step 2 restarts the timer and
-lifts a revoked sender only on a raising arrival, and a due message is
-saved at its last edge only by a close or a raising arrival. Step 4 and the
+lifts a revoked sender only on a raising arrival, step d marks a record
+only on a close or a raising arrival, and a due message is saved at its
+last edge only by a close or a raising arrival. Step 4 and the
 pick's own completion test see only raising arrivals too, with the same
 result, because an arrival that raises nothing ends at or below the
 message's received bytes, and those are below the granted bytes of an
@@ -759,7 +793,7 @@ pick are the base's.
 Release 1.1 kept a revoked sender's messages in the table as revoked
 entries, so that only a header raising one of them could lift the sender
 (review row T1), with rules for the positions of new messages. With the
-flag, the lift itself needs a raising header, so a resend never lifts a
+flag, a header lifts a sender only if it raises, so a resend never lifts a
 sender and the revoked entries are not needed for that case. They would
 also change the logic of 1,283 of the scheduler's register ends (its
 revoked set, timers and table positions, as the cone stage counted them on
