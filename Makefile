@@ -33,7 +33,7 @@ ci_step = printf '%s\n' "--- $(1)"; if $(2); then echo "$(1): PASS" >> $(CI_DIR)
 # equal to the RTL. The top's early check reads the partitions' views, so
 # the partitions are routed too. The silence-timer revision's patches must
 # apply, and its new bench run must pass on the patched RTL and fail on the
-# 1.0 RTL. The spare fabric's scripts and the own checks' item waivers run on
+# base RTL. The spare fabric's scripts and the own checks' item waivers run on
 # their small cases.
 .PHONY: ci
 ci:

@@ -718,17 +718,27 @@ Changes after the freeze:
        and two ready registers with ``test_mode`` at 0, because synthesis had
        folded ``test_mode ? !rst_n : !rst_n_sync`` into an OA222 with the
        consensus term ``!rst_n | stage2``
+   * - ``6c3ef6e``
+     - the bank's header operation takes a grant update of its message by
+       slot and generation alone, and a message keeps the window of its open
+       in the spare bits of the length and sender words (see `Message bank`_)
+     - bench runs ``grant_close`` and ``window_open``: a close or reopen
+       beside a grant update left the list entry with stale granted bytes, and
+       a ``WINDOW`` write under an open message changed its unscheduled window
+   * - ``1fdb543``
+     - the scheduler keeps eight revocation records (see `Outstanding table`_)
+     - bench run ``revoke_leave``: a sender whose silent message was closed,
+       or completed by another sender's header, stayed revoked for good
 
 Silence-timer revision
 ----------------------
 
 The fix for review row W1 is the stepping after the pin-move revision. The
 pin-move revision keeps the requirement that the message banks stay
-untouched, so it ships without the fix, exactly as release 1.0 has it. The
-frozen RTL stays as it is and make still rebuilds release 1.0. The change
-is a set of patches in ``eco/timer/`` that make applies to a copy of the
-sources (``make timer-src``), and it is laid out as an ECO of all three
-levels on the pin-move revision's routed databases.
+untouched, so it ships without the fix. The base RTL carries no part of it.
+The change is a set of patches in ``eco/timer/`` that make applies to a copy
+of the sources (``make timer-src``), and it is laid out as an ECO of all
+three levels on the pin-move revision's routed databases.
 
 Release 1.1 carried the fix in the scheduler alone. The exact rule then
 needs a copy of the received bytes of every table entry and of every slot

@@ -1,7 +1,7 @@
 # Silence-timer revision: patched copy of the sources, its bench and vectors
 
-# The patches apply in name order to a copy of the frozen sources, so rtl/,
-# model/, tb/ and tests/cases/ stay as release 1.0 has them. The copy's
+# The patches apply in name order to a copy of the base sources, so rtl/,
+# model/, tb/ and tests/cases/ stay as the base has them. The copy's
 # design descriptions and file lists name the copy's files, so that sign-off
 # and the bench read the patched sources from the project's root.
 TIMER_BUILD ?= $(BUILD)/timer
@@ -30,7 +30,7 @@ $(TIMER_SRC)/.applied: $(TIMER_PATCHES) $(TIMER_INPUTS) eco/timer.mk eco/relocat
 	@python3 eco/relocate.py $(TIMER_SRC)
 	@sha256sum $(TIMER_PATCHES) > $@
 
-# The 1.0 RTL with the patched bench, vectors and model, to show that the
+# The base RTL with the patched bench, vectors and model, to show that the
 # new run fails without the fix.
 $(TIMER_BASE_SRC)/.applied: $(TIMER_SRC)/.applied
 	@rm -rf $(TIMER_BASE_SRC) && mkdir -p $(TIMER_BASE_SRC)
@@ -43,7 +43,7 @@ timer-bench: $(TIMER_SRC)/.applied
 	@$(MAKE) --no-print-directory -C $(TIMER_SRC) -f tb/bench.mk bench BUILD=$(abspath $(TIMER_BUILD)) \
 	  BENCH_TESTS="$(TIMER_TESTS)" BENCH_THREADS=$(TIMER_BENCH_THREADS)
 
-# The new run on the 1.0 RTL must end on a failed check of the bench. A
+# The new run on the base RTL must end on a failed check of the bench. A
 # build error or a crash is not taken as that failure.
 timer-bench-base: $(TIMER_BASE_SRC)/.applied
 	@$(MAKE) --no-print-directory -C $(TIMER_BASE_SRC) -f tb/bench.mk bench-build \
@@ -52,9 +52,9 @@ timer-bench-base: $(TIMER_BASE_SRC)/.applied
 	  $(TIMER_BUILD)/base/bench/obj/Vocc_tb +test=$(TIMER_NEW_TEST) +cases=$(abspath $(TIMER_BASE_SRC))/tests/cases \
 	    > $$log 2>&1; code=$$?; \
 	  if grep -q '^BENCH PASS' $$log; then \
-	    echo "timer-bench-base: $(TIMER_NEW_TEST) passes on the 1.0 RTL, so it does not show the fault"; exit 1; \
+	    echo "timer-bench-base: $(TIMER_NEW_TEST) passes on the base RTL, so it does not show the fault"; exit 1; \
 	  elif grep -q '^BENCH FAIL' $$log; then \
-	    echo "timer-bench-base: $(TIMER_NEW_TEST) fails on the 1.0 RTL as it must (exit $$code)"; \
+	    echo "timer-bench-base: $(TIMER_NEW_TEST) fails on the base RTL as it must (exit $$code)"; \
 	    grep -m 3 -e '^BENCH FAIL' -e 'mismatch' -e 'ASSERT' $$log | sed 's/^/  /'; \
 	  else \
 	    echo "timer-bench-base: $(TIMER_NEW_TEST) ended without a verdict (exit $$code)"; tail -5 $$log; exit 1; \

@@ -1,6 +1,6 @@
 # Silence-timer revision of the bank and the scheduler
 
-# Each partition is changed by an ECO on its routed database of release 1.0,
+# Each partition is changed by an ECO on its routed base database,
 # which the pin-move revision also takes. The patched RTL is synthesized as
 # a whole, flow/eco_cones.py finds the ends whose function changed and
 # writes the edits, the new pins and the new cells' places, and
@@ -135,7 +135,7 @@ $(eval $(call timer_rules,occ_sched,$(SCHED_TIMER_DIR)))
 timer-bank: $(BANK_TIMER_DIR)/ready
 timer-sched: $(SCHED_TIMER_DIR)/ready
 
-# Cells added, removed, moved and resized against release 1.0's routed
+# Cells added, removed, moved and resized against the base's routed
 # DEFs, with the clock tree's cells and wires: both partitions and the top
 # of this revision.
 .PHONY: timer-eco-count timer-equiv
