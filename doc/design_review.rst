@@ -208,7 +208,7 @@ where each one stands and which run showed it.
        revision ship without the fix, since the next stepping leaves the
        banks untouched; their workload run closes stalled messages after
        1,500 cycles instead.
-     - bench ``resend`` (fails on the 1.0 RTL at cycle 522), ``revoke``
+     - bench ``resend`` (fails on the base RTL at cycle 522), ``revoke``
      - open for the base and the pin-move revision; closed for the
        silence-timer revision by its bench runs on the patched RTL
        (``make timer-check`` and sign-off's bench of the revision), but for
@@ -532,7 +532,10 @@ where each one stands and which run showed it.
        gates copied). Ranking only slots with headroom, or entering such a
        message into the table with a timer, would each change the
        scheduler's ranking or table logic at a similar scale. The base has
-       the same hold-back after any lift.
+       the same hold-back after any lift, and so has a lift through a
+       revocation record (a close of the silent message, or another
+       sender's header to it, while another message of the sender waits
+       without headroom).
      - bench ``revoke`` (lift by a raising header to another message)
      - open, listed: W1 stays open for this case in the silence-timer
        revision
