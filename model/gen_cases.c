@@ -804,6 +804,7 @@ static void revoke_evict_last_slot(struct gen *g)
 static void revoke_every_place(struct gen *g, unsigned silent_sender, unsigned waiting_sender)
 {
     unsigned silent[8], waiting[8];
+    unsigned seen = 0;
     long x;
 
     for (unsigned i = 0; i < 8; i++) {
@@ -825,12 +826,18 @@ static void revoke_every_place(struct gen *g, unsigned silent_sender, unsigned w
         send_header(g, waiting[i], 0, 500);
     wait_words(g);
 
+    /* With more silent senders than records, the earlier ones are lifted
+       again to make room, so each is checked as it is revoked. */
     x = g->edge;
-    for (long i = 0; i < 4L * g->m.timeout && !g->m.sched.revoked[silent_sender + 7]; i++)
+    for (long i = 0; i < 4L * g->m.timeout && seen != 0xFFu; i++) {
         run(g, 1);
+        for (unsigned k = 0; k < 8; k++)
+            if (g->m.sched.revoked[silent_sender + k])
+                seen |= 1u << k;
+    }
     run(g, 20);
     for (unsigned i = 0; i < 8; i++) {
-        gen_expect(g, g->m.sched.revoked[silent_sender + i], "every silent sender revoked");
+        gen_expect(g, seen >> i & 1u, "every silent sender revoked");
         gen_expect(g, first_grant(g, waiting[i], x, g->edge) >= 0, "every waiting message granted");
     }
     close_all(g);
@@ -2303,53 +2310,59 @@ static void silent_pair(struct gen *g, unsigned first, unsigned second, uint32_t
                "headers at edges 3 and 4");
 }
 
-/* Nine silent senders at degree 1. The first eight revocations fill the
-   records, so the ninth waits until record 0 lets its sender go. Sender 40
-   also holds a longer message with headroom, which is granted only after
-   that lift. */
+/* One silent sender more than there are records, at degree 1. The first
+   revocations fill the records, so the last waits until record 0 lets its
+   sender go. Sender 40 also holds a longer message with headroom, which is
+   granted only after that lift and the close of its silent message. */
 static void full_records(struct gen *g)
 {
     const unsigned waiting = 0x070;
-    unsigned slot[9];
+    const unsigned last = OCC_RECORDS;
+    unsigned slot[OCC_RECORDS + 1];
     uint32_t revokes = g->m.revoke_count;
     long due = -1;
     long q;
     long x;
 
-    for (unsigned i = 0; i < 9; i++) {
+    for (unsigned i = 0; i <= last; i++) {
         slot[i] = (i % 4) << 8 | (0x60 + i);
         open_message(g, slot[i], 40 + i, 4000 + 1000 * i, false);
     }
     open_message(g, waiting, 40, 30000, false);
     wait_words(g);
-    for (unsigned i = 0; i < 9; i++)
+    for (unsigned i = 0; i <= last; i++)
         send_header(g, slot[i], 0, 500);
     send_header(g, waiting, 0, 1000);
     wait_words(g);
 
-    for (long i = 0; i < 1000 && g->m.revoke_count != revokes + 8; i++)
+    for (long i = 0; i < 1000 && g->m.revoke_count != revokes + OCC_RECORDS; i++)
         run(g, 1);
     for (unsigned r = 0; r < OCC_RECORDS; r++)
         gen_expect(g, g->m.sched.record[r].held && g->m.sched.record[r].sender == 40 + r &&
-                   !g->m.sched.record[r].released, "eight records held, in order");
+                   !g->m.sched.record[r].released, "every record held, in order");
 
     for (long i = 0; i < 200 && due < 0; i++) {
         run(g, 1);
         if (g->m.sched.record[0].released)
             due = g->edge - 1;
     }
-    gen_expect(g, due >= 0 && g->m.revoke_count == revokes + 8, "the ninth expires with every record held");
+    gen_expect(g, due >= 0 && g->m.revoke_count == revokes + OCC_RECORDS, "the last expires with every record held");
     q = run_to_revoke(g, 10);
-    gen_expect(g, q == due + 2 && !g->m.sched.revoked[40] && g->m.sched.revoked[48] &&
-               g->m.sched.record[0].sender == 48, "the ninth revoked into record 0 after the lift of sender 40");
+    gen_expect(g, q == due + 2 && !g->m.sched.revoked[40] && g->m.sched.revoked[40 + last] &&
+               g->m.sched.record[0].sender == 40 + last, "the last revoked into record 0 after the lift of sender 40");
     gen_expect(g, grants_to(g, waiting, 0, q) == 0, "the longer message of sender 40 waits");
+
+    /* At degree 1 the lifted silent message, which has no headroom, would
+       hold the grants back (review row T16), so it is closed first. */
+    close_message(g, slot[0]);
+    wait_words(g);
     run(g, 40);
     x = first_grant(g, waiting, q, g->edge);
     gen_expect(g, x > q && g->grant_offset[x] == 2000, "the longer message of sender 40 granted after the lift");
     run(g, 160);
     close_all(g);
     gen_expect(g, drain(g, 600), "quiet after the full records");
-    for (unsigned i = 0; i < 9; i++)
+    for (unsigned i = 0; i <= OCC_RECORDS; i++)
         gen_expect(g, !g->m.sched.revoked[40 + i], "every silent sender lifted after the closes");
 }
 

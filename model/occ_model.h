@@ -23,7 +23,7 @@ enum {
     OCC_HEADS = 4,
     OCC_SCHED_SLOTS = OCC_BANKS * OCC_HEADS,
     OCC_TABLE = 8,
-    OCC_RECORDS = 8,
+    OCC_RECORDS = 4,
     OCC_CREDITS_INIT = 16,
     OCC_CREDITS_MAX = 255,
     /* history of recent edges, indexed by edge modulo OCC_RING */

@@ -281,7 +281,7 @@ module occ_sched_table
   end
 
   // revocation records
-  localparam int RECORDS = 8;
+  localparam int RECORDS = 4;
 
   logic [RECORDS-1:0]               record_valid;
   logic [RECORDS-1:0]               record_released;
@@ -320,9 +320,7 @@ module occ_sched_table
   // A lift frees every record of its sender, and a record still held is
   // released by a close of its slot or an arrival to it.
   for (genvar r = 0; r < RECORDS; r++) begin : g_record
-    assign record_freed[r] = record_valid[r]
-                           & ((arrival_lift & record_sender[r] == arrival_sender)
-                            | (record_lift & record_sender[r] == record_lift_sender));
+    assign record_freed[r] = record_valid[r] & lift_now & record_sender[r] == lift_now_sender;
     assign record_hit[r] = record_valid[r] & ~record_freed[r]
                          & ((arrival_valid & record_slot[r] == arrival_slot)
                           | (close_valid & record_slot[r] == close_slot));
@@ -375,18 +373,13 @@ module occ_sched_table
     end
   end
 
-  // Any arrival clears its sender's bit, which only matters where it lifts.
   always_ff @(posedge clk) begin
     if (rst) begin
       revoked <= '0;
     end
     else begin
-      if (arrival_valid) begin
-        revoked[arrival_sender] <= 1'b0;
-      end
-
-      if (record_lift) begin
-        revoked[record_lift_sender] <= 1'b0;
+      if (lift_now) begin
+        revoked[lift_now_sender] <= 1'b0;
       end
 
       if (revoke_now) begin

@@ -18,7 +18,7 @@ module occ_tb;
   localparam logic [9:0] ADDR_WINDOW = 10'h002;
   localparam logic [9:0] ADDR_TIMEOUT = 10'h003;
   localparam int GRANT_LATENCY = 8;
-  localparam int REVOCATION_RECORDS = 8;
+  localparam int REVOCATION_RECORDS = 4;
 
   // bench margins
   localparam int TAIL_EDGES = 4000;
@@ -688,7 +688,7 @@ module occ_tb;
       end
     end
 
-    // A revoked sender holds one record, so only a ninth sender that may be revoked can find all eight
+    // A revoked sender holds one record, so only one more sender than there are records can find them all
     // held. Its due message then waits, and record 0 may be let go at any edge.
     if (revoked_maybe_n > REVOCATION_RECORDS) begin
       crowded_edge = x;
