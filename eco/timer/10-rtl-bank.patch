@@ -1,6 +1,6 @@
 diff -Naur a/rtl/occ_bank.sv b/rtl/occ_bank.sv
---- a/rtl/occ_bank.sv	2026-12-27 19:10:10.705171461 +0000
-+++ b/rtl/occ_bank.sv	2026-12-27 19:10:10.762245628 +0000
+--- a/rtl/occ_bank.sv	2026-12-27 20:27:08.139015301 +0000
++++ b/rtl/occ_bank.sv	2026-12-27 20:27:08.142497334 +0000
 @@ -48,6 +48,7 @@
    output logic [occ_pkg::LSLOT_W-1:0]      arr_slot,
    output logic [occ_pkg::SENDER_W-1:0]     arr_sender,
@@ -55,8 +55,8 @@ diff -Naur a/rtl/occ_bank.sv b/rtl/occ_bank.sv
    end
  
 diff -Naur a/rtl/occ_top.sv b/rtl/occ_top.sv
---- a/rtl/occ_top.sv	2026-12-27 19:10:10.706632317 +0000
-+++ b/rtl/occ_top.sv	2026-12-27 19:10:10.762822739 +0000
+--- a/rtl/occ_top.sv	2026-12-27 20:27:08.155001710 +0000
++++ b/rtl/occ_top.sv	2026-12-27 20:27:08.158380007 +0000
 @@ -79,6 +79,7 @@
    logic [LSLOT_W-1:0]   arr_slot [4];
    logic [SENDER_W-1:0]  arr_sender [4];

@@ -1,6 +1,6 @@
 diff -Naur a/rtl/occ_sched.sv b/rtl/occ_sched.sv
---- a/rtl/occ_sched.sv	2026-12-26 14:01:07.692965547 +0000
-+++ b/rtl/occ_sched.sv	2026-12-26 14:01:07.883549188 +0000
+--- a/rtl/occ_sched.sv	2026-12-27 20:27:08.186019236 +0000
++++ b/rtl/occ_sched.sv	2026-12-27 20:27:08.189585467 +0000
 @@ -27,6 +27,7 @@
    input  logic [7:0]              bank0_arr_slot,
    input  logic [8:0]              bank0_arr_sender,

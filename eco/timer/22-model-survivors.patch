@@ -1,6 +1,7 @@
---- a/model/gen_cases.c	2026-12-27 19:10:10.821924081 +0000
-+++ b/model/gen_cases.c	2026-12-27 19:10:10.852259024 +0000
-@@ -4563,6 +4563,172 @@
+diff -Naur a/model/gen_cases.c b/model/gen_cases.c
+--- a/model/gen_cases.c	2026-12-27 20:27:08.279251433 +0000
++++ b/model/gen_cases.c	2026-12-27 20:27:08.282375736 +0000
+@@ -4586,6 +4586,172 @@
      finish(g);
  }
  
@@ -173,7 +174,7 @@
  /* runs */
  
  struct case_entry {
-@@ -4587,6 +4753,8 @@
+@@ -4610,6 +4776,8 @@
      {"regs", case_regs},
      {"collide", case_collide},
      {"resend", case_resend},

@@ -1,6 +1,6 @@
 diff -Naur a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk	2026-12-27 19:18:13.980550261 +0000
-+++ b/tb/bench.mk	2026-12-27 19:18:14.009616725 +0000
+--- a/tb/bench.mk	2026-12-27 20:27:08.306770503 +0000
++++ b/tb/bench.mk	2026-12-27 20:27:08.309516483 +0000
 @@ -8,6 +8,9 @@
  BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
  BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
@@ -21,8 +21,8 @@ diff -Naur a/tb/bench.mk b/tb/bench.mk
  
  # A run passes when it exits cleanly, prints no failure and ends on BENCH PASS.
 diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
---- a/tb/occ_tb.sv	2026-12-27 19:18:13.980619939 +0000
-+++ b/tb/occ_tb.sv	2026-12-27 19:18:14.006257125 +0000
+--- a/tb/occ_tb.sv	2026-12-27 20:27:08.319402502 +0000
++++ b/tb/occ_tb.sv	2026-12-27 20:27:08.322231312 +0000
 @@ -27,6 +27,7 @@
    localparam int NEW_GRANT_EDGES = 4;
    localparam int OLD_GRANT_EDGES = 11;
