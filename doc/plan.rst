@@ -494,7 +494,7 @@ whose end reaches the granted bytes. At each edge it applies, in order:
    edge. A message that gets no header is thus revoked at edge
    *E* + ``TIMEOUT`` + 1 if it entered at edge *E*, while records are free.
 
-Eight revocation records let a revocation end when its silent message is
+Four revocation records let a revocation end when its silent message is
 closed or completes, even if the sender never sends again. Each record
 holds the slot of the message whose silence caused a revocation, its sender
 and a released mark. At each edge, with the records as they stand before
@@ -514,7 +514,7 @@ f. if a message expired but found no free record, and after c and d no
 
 So a close or an arrival at the silent message's slot at table edge *q*
 lifts its sender at *q* + 1 at the earliest. A revocation that finds all
-eight records held waits a few edges, while f lifts the sender of record 0
+four records held waits a few edges, while f lifts the sender of record 0
 early to make room.
 
 In the silence-timer revision (*Basella-OCC interface*, section
@@ -726,7 +726,7 @@ Changes after the freeze:
        beside a grant update left the list entry with stale granted bytes, and
        a ``WINDOW`` write under an open message changed its unscheduled window
    * - ``1fdb543``
-     - the scheduler keeps eight revocation records (see `Outstanding table`_)
+     - the scheduler keeps four revocation records (see `Outstanding table`_)
      - bench run ``revoke_leave``: a sender whose silent message was closed,
        or completed by another sender's header, stayed revoked for good
 
