@@ -70,10 +70,7 @@
       "+test=slots",
       "+test=refill",
       "+test=regs",
-      "+test=collide",
-      "+test=grant_close",
-      "+test=revoke_leave",
-      "+test=window_open"
+      "+test=collide"
     ]
   },
   "spec": "doc/plan.rst",

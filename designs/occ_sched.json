@@ -59,10 +59,7 @@
       "+test=slots",
       "+test=refill",
       "+test=regs",
-      "+test=collide",
-      "+test=grant_close",
-      "+test=revoke_leave",
-      "+test=window_open"
+      "+test=collide"
     ]
   },
   "spec": "doc/plan.rst",

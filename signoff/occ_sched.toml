@@ -15,6 +15,34 @@ sdc = ["constraints/occ_sched.func.sdc"]
 name = "shift"
 sdc = ["constraints/occ_sched.shift.sdc"]
 
+# The bench takes twelve runs at most, so the three runs of the RTL mends (a grant update beside
+# a close, revocation records, the window of the open) stand as a bench of their own on the same
+# top. make bench and CI also run them.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "rtl/occ_sync.sv",
+  "rtl/occ_clock_gate.sv",
+  "rtl/occ_bank_refill.sv",
+  "rtl/occ_bank_list.sv",
+  "rtl/occ_bank.sv",
+  "rtl/occ_reset_bypass.sv",
+  "rtl/occ_reset.sv",
+  "rtl/occ_intake.sv",
+  "rtl/occ_host_port.sv",
+  "rtl/occ_overcommit.sv",
+  "rtl/occ_grant_port.sv",
+  "rtl/occ_reg_port.sv",
+  "rtl/occ_reg_file.sv",
+  "rtl/occ_top.sv",
+  "tb/occ_tb.sv",
+]
+plusargs = [
+  "+test=grant_close",
+  "+test=revoke_leave",
+  "+test=window_open",
+]
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"

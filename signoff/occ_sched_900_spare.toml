@@ -47,8 +47,9 @@ files = [
 ]
 plusargs = ["+test=resend +cases=build/timer/src/tests/cases +period_ns=1.111"]
 
-# Two more runs on the same bench: reads that park grant updates in the merge buffer of the
-# granted totals, and picks of outstanding messages at every head of every bank.
+# More runs on the same bench: reads that park grant updates in the merge buffer of the granted
+# totals, picks of outstanding messages at every head of every bank, and the three runs of the
+# RTL mends.
 [[extra_bench]]
 top = "occ_tb"
 files = [
@@ -71,6 +72,9 @@ files = [
 plusargs = [
   "+test=parked +cases=build/timer/src/tests/cases +period_ns=1.111",
   "+test=pick_heads +cases=build/timer/src/tests/cases +period_ns=1.111",
+  "+test=grant_close +cases=build/timer/src/tests/cases +period_ns=1.111",
+  "+test=revoke_leave +cases=build/timer/src/tests/cases +period_ns=1.111",
+  "+test=window_open +cases=build/timer/src/tests/cases +period_ns=1.111",
 ]
 
 [[macro]]

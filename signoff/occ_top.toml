@@ -15,6 +15,20 @@ sdc = ["constraints/occ_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/occ_top.shift.sdc"]
 
+# The bench takes twelve runs at most, so the three runs of the RTL mends (a grant update beside
+# a close, revocation records, the window of the open) stand as a bench of their own on the same
+# top. make bench and CI also run them.
+[[extra_bench]]
+top = "occ_tb"
+files = [
+  "tb/occ_tb.sv",
+]
+plusargs = [
+  "+test=grant_close",
+  "+test=revoke_leave",
+  "+test=window_open",
+]
+
 # partitions, from their own routed runs
 [[macro]]
 name = "occ_bank"

@@ -120,8 +120,9 @@ files = [
 ]
 plusargs = ["+test=resend +cases=build/timer/src/tests/cases"]
 
-# Two more runs on the same bench: reads that park grant updates in the merge buffer of the
-# granted totals, and picks of outstanding messages at every head of every bank.
+# More runs on the same bench: reads that park grant updates in the merge buffer of the granted
+# totals, picks of outstanding messages at every head of every bank, and the three runs of the
+# RTL mends.
 [[extra_bench]]
 top = "occ_tb"
 files = [
@@ -130,6 +131,9 @@ files = [
 plusargs = [
   "+test=parked +cases=build/timer/src/tests/cases",
   "+test=pick_heads +cases=build/timer/src/tests/cases",
+  "+test=grant_close +cases=build/timer/src/tests/cases",
+  "+test=revoke_leave +cases=build/timer/src/tests/cases",
+  "+test=window_open +cases=build/timer/src/tests/cases",
 ]
 
 [[macro]]
