@@ -372,7 +372,9 @@ specified for the metal-only revision (*Basella-OCC interface*, *Writing
 TIMEOUT*). That revision is not released. Its scheduler takes the fix from
 401 of the fabric's spares with new wires on M1 to M4 only, and is proved
 equal to the T13 RTL, but it misses setup by 496 ps in sign-off (run record
-*Metal-only ECO of the scheduler*). No hand-off carries the T13 fix, so a
+*Metal-only ECO of the scheduler*). It was made on release 1.4's spare
+scheduler, before the RTL mends of release 1.5, and its patches and
+scripts run only at that commit. No hand-off carries the T13 fix, so a
 NIC that takes the spare revision must still write ``TIMEOUT`` while no
 traffic flows, as with the grade.
 

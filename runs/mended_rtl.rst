@@ -125,3 +125,30 @@ port drivers were sized:
 The grant port's 65 output registers are now held beside their pins while
 the top is placed. The base top then ends at +60.7 ps in the flow and the
 pin-move revision at +60.7 ps, with 39.0 ps before its repair.
+
+Top routing with the four-record scheduler
+------------------------------------------
+
+The first release run with four records stopped at the base top's
+extraction: its detailed route had left two shorts after three calls, on M3
+and M4 at (194.5, 9.6) um, where the scheduler's south-east status pins
+meet the east channel and the south strip (global route's tightest area
+there, 105%). Cutting the markers' nets out and routing them again from
+fresh guides made it worse (15 faults, with opens on register port nets).
+Two trials on the same partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top setting
+     - detailed route
+     - setup at SS (flow)
+   * - padding 2 sites (from 1)
+     - 8 faults at extraction
+     - not timed
+   * - layer adjustment 0.30 (from 0.25)
+     - 0 violations
+     - +131.8 ps, pin-move revision +87.6 ps
+
+The top now routes with a layer adjustment of 0.30, and the trial gave the
+same layout on seven and on eight threads.
