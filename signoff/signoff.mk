@@ -91,15 +91,16 @@ signoff_step = if $(signoff_make) $(1); then :; \
   elif grep -q '^$(2) ' signoff/pending 2>/dev/null; then echo "$(2): FAIL, listed in signoff/pending"; \
   else status=1; echo "$(2): FAIL"; fi
 
-# The silence-timer revision's ECOs run inside the counted steps, so that a
-# failed ECO leaves the other revisions to be signed off and ends the run as
-# FAIL; the grade and its spare revision read only its patched sources.
+# The silence-timer revision's ECOs and the spare revision's stages run
+# inside the counted steps, so that a stage that does not close leaves the
+# other revisions to be signed off and ends the run as FAIL; the grade reads
+# only the silence-timer revision's patched sources.
 signoff:
 	$(signoff_make) $(SIGNOFF_FLOW_TARGETS)
 	$(signoff_make) eco
 	$(signoff_make) -j 2 grade-layout
-	$(signoff_make) spare-layout spare-tables
 	@status=0; \
+	$(call signoff_step,spare-layout spare-tables,spare-layout); \
 	$(call signoff_step,timer-bank timer-sched timer-top,timer-layout); \
 	$(signoff_make) signoff-runs || status=1; \
 	$(call signoff_step,own-checks OWN_STAGE=final,own-checks); \
