@@ -793,8 +793,9 @@ cases of the specification through both, before its layout (R13 rows).
        the next form to try.
      - own check ``clock_tree`` on the spare revision
        (``make spare-own-checks``)
-     - open, in ``signoff/pending`` (``spare-own-checks``); sign-off's own
-       clock check of the top passes (skew 71.9 ps)
+     - open: in release 1.5 the spare top is not laid out (row
+       ``spare-top-layout`` of ``signoff/pending``), so the check does not
+       run
    * - R13-1
      - A raising write of 3000 taken at *W* = *S* + 1001, the edge of the
        message's revocation under the old value: the sender is revoked at

@@ -707,6 +707,12 @@ Open items
   (review row T16). Its 900 MHz grade carries the
   same fix and the same open row, and its top's grant pins each have a
   hold buffer that the 833 MHz revisions lack.
+- In release 1.5 the silence-timer revision at 833 MHz and the spare
+  revision's top are not laid out, so no hand-off carries them: the
+  scheduler's ECO on the mended base does not close, and the spare top's
+  stage misses hold at a scan link between two spare modules
+  (``signoff/pending``). A NIC that needs the W1 fix takes the 900 MHz
+  grade, which is laid out and signed off.
 - The NIC's bump map is not given, and the IR drop rests on the assumed
   one above.
 - No route to the process monitor has been agreed, so the abstract gives

@@ -152,3 +152,77 @@ Two trials on the same partitions:
 
 The top now routes with a layer adjustment of 0.30, and the trial gave the
 same layout on seven and on eight threads.
+
+Silence-timer scheduler on the four-record base
+-----------------------------------------------
+
+The silence-timer revision changes the scheduler by an ECO on its routed
+base: a new ``arr_raise`` pin for each bank, a port buffer behind it, and an
+AND gate ahead of all loads of that bank's ``arr_valid``. On the
+eight-record base it closed at +1.7 ps in the flow. On the four-record base
+the gated arrival runs through the merge of the arrival fields and the
+compare of its end with the entry's granted bytes into
+``u_table.entry_valid``, and no form of the ECO that we tried both routed
+and met setup at SS in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - new cells placed in squares filled to at most
+     - route
+     - setup at SS, before the route and after it
+   * - 0.60 (the setting)
+     - 34 opens after the nets over the new pins are routed again (5 when
+       the markers' own nets are routed again as well, 414 and 584 when
+       the nets over their pins are cut too)
+     - -10.2 ps, not timed
+   * - 0.58
+     - clean
+     - -9.3 ps, -3.2 ps
+   * - 0.55
+     - clean
+     - -11.3 ps, -1.8 ps
+   * - 0.50
+     - clean
+     - -21.0 ps, -12.3 ps
+   * - 0.50, 0.55 and 0.60, the new pin straight into the gate
+     - 972, 1,618 and 261 faults
+     - -10.4, -7.6 and -8.1 ps, not timed
+
+At 0.55 the worst path is:
+
+.. code-block:: text
+
+   bank2_arr_raise (in)                 320.0 input delay
+   timer_input_3/Y (BUFx3_ASAP7_75t_SL)  19.9
+   timer_gate_3/Y (AND2x4_ASAP7_75t_SL)  23.8
+   ... 27 cells of the arrival merge and the end compare ...
+   u_table.entry_valid[0]$_SDFFE_PP0P_/D                  slack -1.8
+
+The ECO's own check stops a layout below 0 ps, so the release run keeps the
+setting of 0.60 and the silence-timer revision is not laid out in release
+1.5. Its RTL, model and bench are mended with the base and pass (``make
+timer-check``), and the grade and its spare revision are laid out from the
+same patched RTL.
+
+Spare top on the mended grade
+-----------------------------
+
+The spare revision's top is the grade's routed top with its own fabric of
+spare modules, each with a local ``BUFx2`` for the clock of its two flops.
+With local drivers a module stitches in front of the nearest free scan flop
+or behind a module that has already joined there, whatever the leaves. On
+the mended grade top that put a module behind another module whose local
+clock arrives 68 ps earlier, and the stage stopped on hold:
+
+.. code-block:: text
+
+   == with the spares, routed
+   func_fast   hold     -40.5      spare_010_flop_b/QN -> spare_028_flop_a/SI
+                                   launch clock 207.6 ps, capture clock 276.0 ps
+
+A trial that lets a module join only in front of a flop or a module on its
+own leaf, where there is one, took the stage to -0.5 ps at FF and +0.6 ps
+at SS, with two links left from a base flop straight on the leaf into a
+module's first flop one ``BUFx2`` later (u_intake.slot[2], clocks 190.3
+and 233.1 ps). It is not in release 1.5, so the spare top is open there.
