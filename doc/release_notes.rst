@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Basella-OCC is commit ``91e6c2b``. It mends three function
+faults of the base RTL, which every revision carried, and lays the
+revisions out again on the mended RTL.
+
+What changed
+~~~~~~~~~~~~
+
+- A header's operation takes a grant update of its message by slot and
+  generation, at its apply edge or one edge after the update, also when a
+  close or reopen keeps the update out of the memory. Before, a resend two
+  or one edges before the pick was granted the same bytes again, and a
+  raising header's byte increment was counted from the old offset.
+- The scheduler keeps four revocation records with the slot of each silent
+  message, so a close of it or a header to it lifts the sender a few edges
+  later (*Basella-OCC interface*, *Revocation*). At most four senders are
+  revoked at once, and a fifth due message waits while record 0 is let go.
+  Before, a sender whose silent message was closed, or completed by
+  another sender's header, stayed revoked for good.
+- A message keeps the unscheduled window of its open, stored in the spare
+  bits of the length and sender words. Before, a ``WINDOW`` write under an
+  open message changed its granted bytes.
+- Three bench runs (``grant_close``, ``revoke_leave``, ``window_open``)
+  fail on the RTL before the mends and pass now. They stand as an extra
+  bench in every sign-off configuration, since sign-off takes twelve runs
+  at most.
+- The grant port's output registers are held beside their pins while the
+  top is placed, and the top's global route keeps a layer adjustment of
+  0.30, after the mended partitions left the pin-move revision 91.3 ps
+  short and the top with two shorts.
+- A waiver in ``signoff/pending`` of an own check names one item and its
+  figure. The scheduler's sign-off names the reserved grant bits 43 to 63
+  one by one as constant outputs.
+- The T13 patches and the metal-only rules leave the build and CI. They
+  run at commit ``76d97ce``.
+
+What passed and what did not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of ``91e6c2b`` (records of the
+project, *Release 1.5 run*) laid out the base, the pin-move revision, the
+grade and the spare revision's bank and scheduler. Two stages did not
+close, so the run ends as FAIL: the silence-timer scheduler's ECO (34 opens
+after its route, and 1.8 to 12.3 ps short of setup where it routes) and
+the spare top's stage (-40.5 ps hold at FF at a scan link between two
+spare modules). The base scheduler's sign-off fails on slew at SS, with 11
+pins at 0.330 ns against 0.32 ns. The base bank and the silence-timer bank
+are ``SIGNOFF PASS``. The run's other sign-offs are in its record.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The silence-timer revision's scheduler and top, and the spare
+  revision's top, are not laid out (``signoff/pending``), so no hand-off
+  carries them.
+- The base scheduler's slew at SS (``occ_sched:electrical``).
+- T13 in the layouts: its patches and the metal-only rules run at
+  ``76d97ce``.
+- Rows T12, T16, W1 (base and pin-move revision), W3, S5, W4 and M6, the
+  mutant survivors without a test, the NIC's bump map and the memories'
+  typical-only views.
+
 Release 1.4
 -----------
 

@@ -1,0 +1,68 @@
+Release 1.5 run
+===============
+
+Release 1.5 was checked from a clean checkout of commit ``91e6c2b`` in an
+empty build folder, in one run:
+
+.. code-block:: text
+
+   make signoff TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 SIGNOFF_RECORD=1   # started 22:32, still in its sign-off runs at this record
+
+``make signoff`` rebuilt the base from synthesis with the mended RTL, the
+pin-move revision as an ECO of its top, the 900 MHz grade from synthesis of
+the patched RTL and the spare revision on the grade's routed levels, then
+ran the silence-timer revision's ECOs, the thirteen whole sign-offs with
+``--record`` (three at a time, a top after its partitions), the own checks,
+the fabric's coverage, the equivalence jobs, the change counts, the
+patched bench and the hand-off of every revision that was laid out.
+
+Three earlier starts at the same work stopped before any sign-off, and each
+one's cause was mended before the next: the base top's detailed route left
+two shorts (commit ``a2e4bb0``, layer adjustment 0.30), the silence-timer
+scheduler's ECO did not close (commit ``1bee8d1``, the timer ECOs became a
+counted step), and the spare top's stage stopped on hold (commit
+``91e6c2b``, the spare stages became counted steps too). The record of the
+mends and of those trials is *Mended RTL*.
+
+Results so far
+--------------
+
+.. code-block:: text
+
+   spare-layout: FAIL          (occ_top_spare: spare: hold fails at func_fast, -40.5 ps)
+   timer-layout: FAIL          (occ_sched_timer: eco: 34 wiring faults after the detailed route)
+   occ_bank: SIGNOFF PASS occ_bank: 28 passed
+   occ_bank_timer: SIGNOFF PASS occ_bank_timer: 29 passed
+   occ_sched_timer: SIGNOFF FAIL (no layout; lock, design, bench, coverage, mutants and size passed)
+   occ_sched: SIGNOFF FAIL occ_sched: 27 passed; failed: electrical
+     fail slew/func/SS: 11 pins over; worst rebuffer1960/A 0.3302 ns (at most 0.32), rebuffer2054/A 0.3302 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS / hold
+     - power, IR drop (estimates)
+     - cells, utilization
+     - mutants, all / control
+   * - ``occ_bank``
+     - +44.0 / +5.8 ps
+     - 39.6 mW, 0.43%
+     - 27,463, 54.2%
+     - 27 of 30 / 20 of 20
+   * - ``occ_sched``
+     - +20.2 / +11.0 ps
+     - 42.8 mW, 0.44%
+     - 36,802, 51.1%
+     - 29 of 30 / 17 of 20
+   * - ``occ_bank_timer``
+     - +40.9 / +7.1 ps
+     - 39.6 mW, 0.43%
+     - 27,507, 54.3%
+     - 28 of 30 / 19 of 20
+
+The base scheduler's eleven slew misses are at the inputs of repair
+buffers (worst ``rebuffer1960/A`` and ``rebuffer2054/A``), 10 ps over the
+limit. Their cause was not traced, and no ECO on the routed scheduler
+mends them in this release.
+

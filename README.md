@@ -26,145 +26,135 @@ checks in [signoff/scripts/README.rst](signoff/scripts/README.rst), and the
 tools behind each step in [tools/README.rst](tools/README.rst). The runs
 that decided something are recorded in [runs/](runs/index.rst).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit `b314e4a`. It keeps release 1.3's four revisions
-exactly as they were and adds a spare revision of the 900 MHz grade: the
-grade's routed levels with a fabric of spare cells in their fill, so that a
-fix found later can be made in the metal masks alone. It also brings the
-T13 fix (a `TIMEOUT` written below a running silence timer) as RTL, model
-and bench, and a metal-only revision that makes the fix on the spare
-scheduler. That revision is built and proved equal to the T13 RTL, but it
-misses setup, so it is not released and T13 stays open in the layouts.
+Release 1.5 is commit `1bee8d1`. It mends three function faults of the
+base RTL that every revision carried, and lays the revisions out again:
 
-| revision | `clk` | grant link | silence timer (W1) | layout | status |
+- A header two or one edges before a grant's pick left the list entry with
+  the granted bytes from before the grant when a close or reopen of the
+  message was on its way, so a resend was granted the same bytes twice and
+  a raising header's byte increment was counted from the old offset.
+- A revoked sender was lifted only by its own header, so a sender whose
+  silent message was closed, or completed by another sender's header, kept
+  its other messages waiting for good. The scheduler now keeps four
+  revocation records, and a close of the silent message or a header to it
+  lifts the sender ([doc/interface.rst](doc/interface.rst), *Revocation*).
+- A fresh granted field read `min(length, WINDOW)` with the `WINDOW` in
+  force at the read. A message now keeps the window of its open.
+
+Bench runs `grant_close`, `revoke_leave` and `window_open` fail on the RTL
+before the mends and pass on it now
+([runs/mended_rtl.rst](runs/mended_rtl.rst)). Sign-off takes twelve runs
+at most, so they stand as an extra bench of the same top in every
+configuration. The own checks' waivers in [signoff/pending](signoff/pending)
+now name one item with its figure rather than a whole make step, and the
+scheduler's sign-off names the reserved grant bits 43 to 63 one by one.
+
+| revision | `clk` | grant link | silence timer (W1) | layout in release 1.5 | status |
 | --- | --- | --- | --- | --- | --- |
-| base | 1.200 ns | north edge, 480 ps | restarts on every header, W1 open | from synthesis | signed off |
-| pin-move (next stepping) | 1.200 ns | east edge, 600 / 576 ps | as base | ECO of the base's top | signed off |
-| silence-timer (the stepping after) | 1.200 ns | as pin-move | only a header that raises the received bytes restarts a timer or lifts a sender | ECO of the pin-move revision at all three levels | signed off |
-| silence-timer, 900 MHz grade | 1.111 ns | east edge, 556 / 534 ps (the same shares of the period) | as silence-timer | from synthesis at all three levels, hold ECO at the top | signed off: `SIGNOFF PASS` at all three levels |
-| spare revision of the grade | 1.111 ns | as the grade | as the grade | the grade's routed levels with 293 spare modules in their fill | `SIGNOFF PASS` at all three levels; the own flat clock check misses skew at SS by 0.2 ps (pending) |
-| metal-only revision (T13) | 1.111 ns | as the grade | as the grade, and a `TIMEOUT` write applies to running timers | the spare scheduler rewired from 401 spares, M1 to M4 only | not released: the scheduler misses setup by 496 ps |
+| base | 1.200 ns | north edge, 480 ps | restarts on every header, W1 open | from synthesis | bank `SIGNOFF PASS`, scheduler `SIGNOFF FAIL` on slew (pending), top in the run |
+| pin-move (next stepping) | 1.200 ns | east edge, 600 / 576 ps | as base | ECO of the base's top | in the run |
+| silence-timer (the stepping after) | 1.200 ns | as pin-move | only a header that raises the received bytes restarts a timer or lifts a sender | not laid out: the bank's ECO closes, the scheduler's does not | open (`signoff/pending`, `timer-revision-layout`) |
+| silence-timer, 900 MHz grade | 1.111 ns | east edge, 556 / 534 ps (the same shares of the period) | as silence-timer | from synthesis at all three levels, hold ECO at the top | in the run |
+| spare revision of the grade | 1.111 ns | as the grade | as the grade | the grade's bank and scheduler with spare modules in their fill; the top's stage misses hold | partitions in the run; top open (`signoff/pending`, `spare-top-layout`) |
 
-From a clean checkout of `b314e4a`, `make signoff` ran whole in one run
-(132 minutes, [runs/release_1_4.rst](runs/release_1_4.rst)): it
-rebuilt every level, the pin-move revision, the silence-timer revision's
-ECOs, the grade and the spare revision, ran the thirteen sign-offs with
-`--record`, the own checks of all five revisions, the spare fabric's
-coverage, the equivalence jobs, the change counts, the patched bench and the
-hand-off of all five with its check, and ended `make signoff: PASS`, with
-the spare revision's own clock check listed in
-[signoff/pending](signoff/pending). All thirteen sign-offs passed. The
-routed DEFs of the base, the pin-move revision, the silence-timer revision
-and the grade came out equal to release 1.3's by checksum. Every figure of
-the first five revisions below comes from that run. The metal-only figures
-come from its layout and sign-off run at commit `9768d2e`
-([runs/metal_900_eco.rst](runs/metal_900_eco.rst)). CI (`bash .ci/run`,
-17 steps, with the T13 vectors and bench at both periods, both new runs
-failing on the silence-timer RTL, and the spare scripts' small cases)
-passed with an empty HOME on a clean clone of `b314e4a` in 16.4 minutes, and of `2f4a066`, which adds only documents, in 16.7 minutes.
+The release candidate is commit `91e6c2b`. `make signoff` was started on
+a clean checkout of it with `TOOL_THREADS=8 SIGNOFF_PARALLEL=3
+SIGNOFF_THREADS=5 SIGNOFF_RECORD=1`
+([runs/release_1_5.rst](runs/release_1_5.rst)). It laid out the base, the
+pin-move revision, the grade and the spare revision's bank and scheduler.
+Two stages did not close and were counted as failed, so this release run
+ends `make signoff: FAIL`:
 
-The fabric follows the flow notes (*Spare cells of the 900 MHz grade*). A
-module holds two inverters, two buffers, `NAND2`, `NOR2`, `AOI22`, `OAI22`,
-`XOR2` and two scan flops, all LVT, with every input tied low through the
-module's tie cell. The banks and the scheduler carry about 2% of their
-cells and the top is sized by coverage of its strips and channels, so
-every standard cell has a module within 19.2 um. The spare flops are
-clocked from the nearest ungated `clk` leaf and stitched into the scan
-chains, which grow by 586 flops. No cell of the grade moves or changes
-(sign-off's `frozen` keeps placement and clock tree). At the top, whose
-leaves and `scan_en` nets are long, each module's own `BUFx2` repeats the
-nearest leaf and its `BUFx4` the nearest `scan_en` source for the module's
-two flops; joined directly, as in the first release run at `df6b6d8`, the
-spare flops took the top's clock slew to 72.6 ps at TT (limit 60) and its
-`scan_en` slew to 0.47 ns at SS (limit 0.32), and the top was `SIGNOFF
-OPEN`. With the local drivers the top passes, but five channel modules on
-one short leaf stretch it, and the spare flop behind the latest of them
-sets the flat skew at SS to 100.2 ps against 100 ps. Four ways of moving
-those modules' clock were tried and failed hold
-([runs/spare_900_layout.rst](runs/spare_900_layout.rst)).
+- the silence-timer scheduler's ECO on the mended base, 34 opens after its
+  incremental route, so the silence-timer revision has its bank but no
+  scheduler or top (trials in [runs/mended_rtl.rst](runs/mended_rtl.rst):
+  where it routes it ends 1.8 to 12.3 ps short of setup at SS);
+- the spare top's stage, -40.5 ps hold at FF on a scan link between two
+  spare modules on different leaves (a same-leaf stitching trial reached
+  -0.5 ps).
 
-The T13 fix is specified in [doc/interface.rst](doc/interface.rst)
-(*Writing TIMEOUT*) and made as patches in [eco/t13/](eco/t13/) on the
-silence-timer revision's copy (`make t13-src`, `make t13-check`): a shared
-24-bit down-count from the write, a stale bit per table entry, and a mask
-in the cycle of the change. Bench runs `timeout_write` and
-`timeout_write_900` pass on it and fail on the silence-timer RTL. The
-metal-only attempts are in [runs/metal_900_eco.rst](runs/metal_900_eco.rst).
-The third fits 401 of the scheduler's 671 free spares, is proved equal to
-the T13 RTL, routes clean on M1 to M4 and keeps `base_layers` in sign-off's
-`frozen` check, but the change detect from the `cfg_timeout` inputs and
-the two spare gates on each entry's hit path leave setup 496 ps short.
+At this commit the release run was still in its sign-off runs. Those that
+had ended:
 
-![routed top level of the spare revision](doc/images/occ_top_900_spare_routed.png)
+| level | verdict | setup at SS / hold | power, IR drop (estimates) | cells, utilization |
+| --- | --- | --- | --- | --- |
+| `occ_bank` | `SIGNOFF PASS` | +44.0 / +5.8 ps | 39.6 mW, 0.43% | 27,463, 54.2% |
+| `occ_sched` | `SIGNOFF FAIL`: slew at SS, 11 pins at 0.330 ns against 0.32 ns (`occ_sched:electrical` in `signoff/pending`) | +20.2 / +11.0 ps | 42.8 mW, 0.44% | 36,802, 51.1% |
+| `occ_bank_timer` | `SIGNOFF PASS` | +40.9 / +7.1 ps | 39.6 mW, 0.43% | 27,507, 54.3% |
+| `occ_sched_timer` | `SIGNOFF FAIL`: no layout (its ECO did not close) | not laid out | | |
 
-| target | requirement | base | pin-move revision | silence-timer revision | 900 MHz grade | spare revision of the grade | metal-only revision (not signed off) |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| main clock | 1.200 ns; grade 1.111 ns | 1.200 ns | 1.200 ns | 1.200 ns | 1.111 ns | 1.111 ns | 1.111 ns |
-| headers accepted per 1,000 cycles | 1,000 | 1,000 | same RTL and bench | 1,000 (patched RTL) | 1,000 | 1,000 | 1,000 (T13 RTL) |
-| header to grant, no contention | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 |
-| testbench runs | all pass | 12 of 12 | 12 of 12 | 13 of 13 | 13 of 13, at 1.111 ns | as the grade, at 1.111 ns | every bench item passes (15 at the scheduler, 16 at the top), with `timeout_write_900` |
-| line / branch coverage | 90% | bank 100% / 100%, scheduler 99.4% / 98.2%, top 99.5% / 98.6% | top 99.5% / 98.6% | bank 100% / 100%, scheduler 99.4% / 98.2%, top 99.5% / 98.6% | bank 100% / 100%, scheduler 99.4% / 98.2%, top 99.5% / 98.6% | bank 100% / 100%, scheduler 99.4% / 98.2%, top 99.5% / 98.6% | scheduler 99.5% / 98.3%, top 99.6% / 98.7% |
-| mutants caught, all / control | 85% / 70% | bank 28 of 30 / 20 of 20, scheduler 30 of 30 / 17 of 20, top 26 of 30 / 18 of 20 | 26 of 30 / 18 of 20 | bank 29 of 30 / 19 of 20, scheduler 30 of 30 / 19 of 20, top 26 of 30 / 18 of 20 (with `parked` and `pick_heads`) | bank 29 of 30 / 19 of 20, scheduler 30 of 30 / 19 of 20, top 26 of 30 / 18 of 20 (with `parked` and `pick_heads`) | bank 29 of 30 / 19 of 20, scheduler 30 of 30 / 19 of 20, top 26 of 30 / 18 of 20 | scheduler 30 of 30 / 19 of 20, top 26 of 30 / 18 of 20 |
-| setup at SS | 0 ps | bank +50.1 ps, scheduler +19.8 ps, top +100.9 ps; flat +49.4 ps | top +96.1 ps; flat +49.4 ps | bank +34.7 ps, scheduler +18.6 ps, top +96.1 ps; flat +34.0 ps | bank +63.1 ps, scheduler +8.9 ps, top +47.3 ps; flat +45.9 ps | bank +59.3 ps, scheduler +9.3 ps, top +47.6 ps; flat +46.2 ps | scheduler -496.4 ps (138 endpoints) |
-| hold at FF | 0 ps | bank +9.7 ps, scheduler +10.4 ps, top +10.5 ps; flat +10.3 ps | top +10.5 ps; flat +10.4 ps | bank +10.4 ps, scheduler +10.2 ps, top +10.5 ps; flat +10.4 ps | bank +8.7 ps, scheduler +7.1 ps, top +13.1 ps; flat +11.0 ps | bank +6.7 ps, scheduler +5.4 ps, top +4.5 ps; flat +4.6 ps | scheduler +1.4 ps |
-| power (estimate) | none given | bank 39.6 mW, scheduler 42.7 mW, block 203.0 mW | block 203.1 mW | bank 39.6 mW, scheduler 42.7 mW, block 203.0 mW | bank 42.6 mW, scheduler 45.9 mW, block 218.5 mW | bank 42.7 mW, scheduler 46.1 mW, block 219.5 mW | scheduler 46.2 mW |
-| grant output / parser input delay | 480 ps (base), 600 / 576 ps (pin-move), 50% / 48% (grade) | met in sign-off | met in sign-off | met in sign-off | 556 / 534 ps, met in sign-off | 556 / 534 ps, met in sign-off | top not laid out |
-| insertion delay, skew (flat, SS) | 595 ps, 100 ps | 373.7 ps, 40.4 ps (estimate) | same tree, frozen | 376.1 ps, 42.8 ps (estimate) | 378.2 ps, 69.3 ps (estimate) | 415.3 ps, 100.2 ps (estimate): skew 0.2 ps over, pending | not run |
-| cells, all levels | about 112,000 (estimate) | 149,916 placed and routed (4 x 27,275 + 35,737 + 5,079) | same, 35 resized | 150,108 (4 x 27,321 + 35,745 + 5,079) | 150,697 (4 x 27,282 + 36,387 + 5,182) | 154,213 (4 x 27,834 + 37,119 + 5,758) | scheduler 37,119, none added |
-| ECO changes | at most 2% added or moved | not applicable | top 0 added, 0 moved | bank 46 of 545, scheduler 8 of 714, top 0 of 101; nothing moved | not an ECO but for the top's 65 hold buffers | 3,516 spare cells added in fill, no cell of the grade moved or resized | 0 added, 0 moved, 0 resized; 401 spares wired |
-| utilization | banks 54%, scheduler 50% | 54.0%, 49.7% | the base's partitions | 54.0%, 49.7% | 53.9%, 50.0% | 54.8%, 50.9% | scheduler as the spare revision |
-| outline | about 1.6:1 | 322.16 x 201.6 um (1.60), 64,947 um2 against the 65,600 goal | same | same | same, frozen against the pin-move revision | the grade's, frozen against it | frozen against the spare revision |
-| channels between partitions | at most 12 um | 11.968 to 12.000 um | same | same | 11.968 to 12.000 um | 11.968 to 12.000 um | as the spare revision |
-| keep-out, 18 x 18 um at 35% | clear | clear (own check) | clear | clear | clear | clear | not changed |
-| SLVT share | at most 32% | 10.9% (own check) | 10.9% (own check) | 10.9% | 11.7% (bank 7.6%, scheduler 25.4%, top 2.9%) | 11.5% (bank 7.5%, scheduler 24.9%, top 2.6%) | no cell changed |
-| IR drop (estimate) | 0.6% per partition, 2.4% top | bank 0.43%, scheduler 0.44%, top 1.67% | top 1.67% | bank 0.43%, scheduler 0.44%, top 1.67% | bank 0.46%, scheduler 0.48%, top 1.79% | bank 0.46%, scheduler 0.48%, top 1.80% | scheduler, passes |
-| router violations, DRC, LVS | 0, pass | 0, pass at every level | 0, pass | 0, pass at every level | 0, pass at every level | 0, pass at every level | 0, pass |
-| equivalence with the RTL | proved | every level | the ECO netlist against the base RTL | every level against the patched RTL | every level against the patched RTL | every level against the patched RTL | proved against the T13 RTL with registers free (own job); sign-off pairs by name and fails |
-| hand-off read back | within 24 ps of sign-off | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | no hand-off |
-| spare cells per level | about 2% in the partitions; the top by coverage within 20 um | none | none | none | none | bank 46 modules (552 cells), scheduler 61 (732), top 48 (576, 96 of them the modules' own clock and `scan_en` drivers); largest distance 16.2, 19.2, 16.1 um | as the spare revision |
-| spares used | none given | not applicable | not applicable | not applicable | not applicable | 0 | 401 of the scheduler's 671 (33 flops, 368 gates) |
-| nets routed again | none given | not applicable | not applicable | not applicable | not applicable | bank 256 + 256, scheduler 340 + 328, top 315 + 201 (spares' own + base nets over their pins) | 550, with 38,405 held |
-| masks that change | metal only for a late fix | all | metal and the top's base layers | all, at all three levels | all (laid out from synthesis) | all (new cells) | M1 to M4, VIA12 to VIA34 (7 masks) |
-| sign-off verdict | `SIGNOFF PASS` | PASS at every level | PASS | PASS at every level | PASS at every level | PASS at every level | scheduler FAIL (setup, slew, register pairing) |
+The other nine sign-offs, the own checks, the equivalence jobs, the change
+counts and the hand-off were still to come, and [runs/release_1_5.rst](runs/release_1_5.rst) records them.
+The mutant draws that had ended caught bank 27 of 30 and 20 of 20,
+scheduler 29 of 30 and 17 of 20, and the silence-timer bank 28 of 30 and
+19 of 20, over the bars of 26 of 30 and 14 of 20
+([runs/mutants.rst](runs/mutants.rst)).
 
-Closed in release 1.4: the spare revision's sign-off (`SIGNOFF PASS` at
-all three levels, the top's clock and `scan_en` slew included), its own
-checks but one (flat setup +46.2 ps at SS, hold +4.6 ps at FF, scan shift
-through the longer chains, SLVT, utilization, channels, keep-out, the
-four-state reset run), the fabric's coverage, its hand-off with a spare
-table for each level, review rows M2 to M5 and R13-1 to R13-3, the T13
-function (specification, model, bench, RTL) and the grade's mutant
-survivors, which got two more bench runs (`parked`, `pick_heads`) or
-review rows U1 to U10 (U11 to U17 for the same survivors in the T13
-draws).
-Open, each listed in [doc/design_review.rst](doc/design_review.rst) or
-[signoff/pending](signoff/pending): T13 in the layouts and row M1 (the
-metal-only scheduler misses setup by 496 ps and slew at 237 spare pins,
-and sign-off's register pairing by name leaves its new flops unproved, so
-its top was not laid out); the spare revision's flat clock skew at SS,
-100.2 ps against 100 ps at a top spare flop (row M6); row
-T16, T12, W1 for the base and the pin-move revision, W3 and S5, W4; the
+CI (`bash .ci/run`, 15 steps) passed with an empty HOME on a clean clone
+of `91e6c2b` in 29.0 minutes, run beside the release run.
+
+Flow figures of the layouts of this run (setup at SS and hold at FF in the
+flow's own timing, before sign-off):
+
+| level | setup / hold | utilization | router violations |
+| --- | --- | --- | --- |
+| `occ_bank` | +21.9 / +4.6 ps | 54.2% | 0 |
+| `occ_sched` | +11.8 / +11.0 ps | 51.1% | 0 |
+| `occ_top` | +131.8 / +16.4 ps | 80.1% of the strips | 0 |
+| `occ_top_eco` | +87.6 / +16.4 ps | as the base | 0 |
+| `occ_bank_timer` | +21.9 / +6.0 ps | 54.3% | 0 |
+| `occ_bank_900` | +41.8 / +4.9 ps | 53.9% | 0 |
+| `occ_sched_900` | +3.3 / +11.9 ps | 50.9% | 0 |
+| `occ_top_900` | +52.9 / +14.8 ps | 80.0% of the strips | 0 |
+
+The release 1.4 targets table no longer holds for these layouts, and its
+figures are in [runs/release_1_4.rst](runs/release_1_4.rst).
+
+Closed in release 1.5: the three function faults in the RTL, model and
+bench of every revision (bench runs `grant_close`, `revoke_leave`,
+`window_open`, 15 of 15 runs on the base RTL and 18 of 18 on the
+silence-timer copy), the interface's and specification's statements of the
+revocation, the window of the open and the reset, credit and register-port
+edges, the item waivers of the own checks, and the scheduler's named
+constant outputs.
+
+Open, each listed in [signoff/pending](signoff/pending) or
+[doc/design_review.rst](doc/design_review.rst): the silence-timer
+revision's scheduler and top (`timer-revision-layout`) and the spare top
+(`spare-top-layout`), so neither has a hand-off in this release; T13 in the
+layouts (its patches and the metal-only rules run at `76d97ce`); rows T16,
+T12, W1 for the base and the pin-move revision, W3, S5, W4 and M6; the
 mutant survivors listed in [runs/mutants.rst](runs/mutants.rst); the NIC's
 bump map (IR drop assumes bumps on a 50 um pitch) and the memories'
-typical-only views. No locked limit of the five new levels misstates the
-requirements.
+typical-only views. No locked limit misstates the requirements.
 
 ## Earlier releases
+
+Release 1.4 (commit `b314e4a`) added the spare revision of the 900 MHz
+grade and the T13 fix as RTL, model and bench, with a metal-only revision
+of the spare scheduler that was built but not released; its run took 132
+minutes ([runs/release_1_4.rst](runs/release_1_4.rst)). The T13 patches
+([eco/t13/](eco/t13/), `eco/t13.mk`) and the metal-only rules
+(`flow/metal_900.mk` with `flow/metal_cut.py`, `flow/metal_patch.py` and
+`flow/metal_eco.tcl`) were made for that release's silence-timer copy and
+spare layouts. They stay in the tree outside the build and CI, and run at
+commit `76d97ce`.
 
 Release 1.3 (commit `3f746a0`) added the 900 MHz grade of the
 silence-timer revision, laid out from synthesis at all three levels with a
 hold ECO at the top's grant pins; its run took 139 minutes
-([runs/release_1_3.rst](runs/release_1_3.rst)), and release 1.4's run
-repeats its figures above. Release 1.2 (commit `c7c5953`) brought the silence-timer revision as an
-ECO of all three levels, release 1.1 (`f502bfe`) its first form, now
-withdrawn, and release 1.0 the base and the pin-move revision. Their notes
-are in [doc/release_notes.rst](doc/release_notes.rst) and their runs in
-[runs/](runs/index.rst); release 1.4's run repeats their figures above.
-The RTL was frozen at commit `79b9c4d`, with one change after the freeze
-for the reset bypass (commit `be26072`, [doc/plan.rst](doc/plan.rst),
-*RTL freeze*); the silence-timer revision's changes are patches in
-[eco/timer/](eco/timer/) that make applies to a copy (`make timer-src`).
+([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.2 (commit
+`c7c5953`) brought the silence-timer revision as an ECO of all three
+levels, release 1.1 (`f502bfe`) its first form, now withdrawn, and release
+1.0 the base and the pin-move revision. Their notes are in
+[doc/release_notes.rst](doc/release_notes.rst) and their runs in
+[runs/](runs/index.rst). The RTL was frozen at commit `79b9c4d`, with the
+reset bypass (commit `be26072`) and the three mends of release 1.5 after
+the freeze ([doc/plan.rst](doc/plan.rst), *RTL freeze*); the
+silence-timer revision's changes are patches in [eco/timer/](eco/timer/)
+that make applies to a copy (`make timer-src`).
 
 ## Running
 
@@ -176,31 +166,33 @@ in about 20 minutes:
     bash .ci/run        # the same as: make ci
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds
-the pin-move revision on the routed base (`make eco`), the silence-timer
-revision's ECOs (`make timer-bank`, `make timer-sched`, `make timer-top`)
-the 900 MHz grade (`make grade-layout`, into `build/flow_900`) and its
-spare revision with the spare tables (`make spare-layout spare-tables`,
-into `build/flow_900_spare`), runs the whole sign-off of the thirteen
+the pin-move revision on the routed base (`make eco`), the 900 MHz grade
+(`make grade-layout`, into `build/flow_900`) and its spare revision with
+the spare tables (`make spare-layout spare-tables`, into
+`build/flow_900_spare`), then the silence-timer revision's ECOs (`make
+timer-bank`, `make timer-sched`, `make timer-top`) as a counted step, so
+that an ECO that does not close ends the run as FAIL but leaves the other
+revisions to be signed off. It runs the whole sign-off of the thirteen
 configurations, a top after its partitions and the rest side by side
 (`SIGNOFF_PARALLEL`), then the project's own checks on the three revisions,
 the grade and the spare revision, the fabric's coverage (`make
 spare-coverage`), the equivalence jobs (`make equiv`, `make eco-equiv`,
 `make timer-equiv`, `make grade-equiv`, `make spare-equiv`), the change
 counts (`make eco-count`, `make timer-eco-count`), the patched bench (`make
-timer-check`), and `make handoff` and `make handoff-check`. A failing project check passes it only while its key
-stands in `signoff/pending`. `make handoff` writes each revision into
+timer-check`), and `make handoff` and `make handoff-check`. A failing
+project check passes it only while its key stands in `signoff/pending`;
+an own check's failing item passes only while a row names that item and
+its figure is at most the row's figure
+([signoff/scripts/README.rst](signoff/scripts/README.rst)). `make handoff` writes each revision into
 `build/handoff/` (GDS, LEF, netlist, the partitions' netlists, Liberty and
 SPEF of every level at each corner, self-contained SDC of each mode and
 corner, the scan chains as STIL and a table, and a manifest with
 checksums); `make handoff-check` times each one from those files alone
 against its sign-off report. `make pin-orders` writes the pin order tables
 in `doc/pins/`, and `make pictures` the routed pictures in `doc/images/`.
-Other targets: `make bench` (the twelve testbench runs), `make timer-src`
+Other targets: `make bench` (the fifteen testbench runs), `make timer-src`
 and `make timer-bench` (the silence-timer revision's patched copy and its
-bench), `make t13-src` and `make t13-check` (the T13 copy, its vectors
-and its bench at both periods, and the new runs on the silence-timer RTL),
-`make metal-sched` and `make metal-equiv-cut` (the metal-only T13 fix of
-the spare scheduler, outside `make signoff` while it is open), `make grade-gap` (any routed silence-timer build timed with the
+bench), `make own-waiver-selftest` (the item waivers on small cases), `make grade-gap` (any routed silence-timer build timed with the
 grade's constraints) and `make grade-check-floorplan`, `make vectors` and `make check-vectors` (the reference model's
 vectors), `make place` and `make route-occ_top` (the layout),
 `make model` (the protocol models, outside CI). `build/` may be a link to a
