@@ -28,7 +28,7 @@ that decided something are recorded in [runs/](runs/index.rst).
 
 ## Release 1.5
 
-Release 1.5 is commit `1bee8d1`. It mends three function faults of the
+Release 1.5 is commit `91e6c2b`. It mends three function faults of the
 base RTL that every revision carried, and lays the revisions out again:
 
 - A header two or one edges before a grant's pick left the list entry with
