@@ -61,8 +61,10 @@ Results so far
      - 27,507, 54.3%
      - 28 of 30 / 19 of 20
 
-The base scheduler's eleven slew misses are at the inputs of repair
-buffers (worst ``rebuffer1960/A`` and ``rebuffer2054/A``), 10 ps over the
-limit. Their cause was not traced, and no ECO on the routed scheduler
-mends them in this release.
+The base scheduler's eleven slew misses are the eleven loads of one net,
+``net1932``, which the repair left driven by ``rebuffer1932``, an
+``INVx1_ASAP7_75t_R``, across the scheduler's column (worst
+``rebuffer1960/A`` and ``rebuffer2054/A``, 10 ps over the limit). A larger
+inverter in its place would mend them, but no ECO on the routed scheduler
+makes that change in this release.
 
