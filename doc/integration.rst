@@ -604,11 +604,12 @@ revisions' largest difference was 3.1 ps (func setup at FF).
 Figures
 -------
 
-These figures come from the release 1.3 run: a clean checkout of commit
-``3f746a0`` and ``make signoff``, which also packs and checks the hand-off
-(records of the project, *Release 1.3 run*). The three revisions' layouts
-are release 1.2's, equal by checksum, and so are their figures. Figures
-marked (estimate) rest on the memory's typical-only view.
+These figures are those of release 1.4's layouts, which the release 1.3
+run at commit ``3f746a0`` made (records of the project, *Release 1.3
+run*). Release 1.5 lays the revisions out again on the mended RTL, and
+its own figures are in *Release 1.5 run*; each hand-off carries the
+sign-off report that its views are checked against. Figures marked
+(estimate) rest on the memory's typical-only view.
 
 .. list-table::
    :header-rows: 1
