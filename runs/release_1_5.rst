@@ -24,18 +24,28 @@ counted step), and the spare top's stage stopped on hold (commit
 ``91e6c2b``, the spare stages became counted steps too). The record of the
 mends and of those trials is *Mended RTL*.
 
-Results so far
---------------
+Results
+-------
 
 .. code-block:: text
 
    spare-layout: FAIL          (occ_top_spare: spare: hold fails at func_fast, -40.5 ps)
    timer-layout: FAIL          (occ_sched_timer: eco: 34 wiring faults after the detailed route)
    occ_bank: SIGNOFF PASS occ_bank: 28 passed
-   occ_bank_timer: SIGNOFF PASS occ_bank_timer: 29 passed
-   occ_sched_timer: SIGNOFF FAIL (no layout; lock, design, bench, coverage, mutants and size passed)
    occ_sched: SIGNOFF FAIL occ_sched: 27 passed; failed: electrical
      fail slew/func/SS: 11 pins over; worst rebuffer1960/A 0.3302 ns (at most 0.32), rebuffer2054/A 0.3302 ns
+   occ_top: SIGNOFF FAIL occ_top: 28 passed; failed: levels
+     fail occ_sched: build/signoff_runs/occ_sched/report.json says FAIL
+   occ_top_eco: SIGNOFF FAIL occ_top_eco: 29 passed; failed: levels
+   occ_bank_timer: SIGNOFF PASS occ_bank_timer: 29 passed
+   occ_sched_timer, occ_top_timer: SIGNOFF FAIL (no layout)
+   occ_bank_900: SIGNOFF PASS occ_bank_900: 29 passed
+   occ_sched_900: SIGNOFF FAIL occ_sched_900: 26 passed; failed: frozen, routing, lvs
+     fail rules/Short/M5: 1 ... _01735_ and _22418_ at 21.420 81.503 um
+     error run: frozen.start: there is no file build/flow/occ_sched_timer/final.def
+   occ_bank_900_spare: SIGNOFF PASS occ_bank_900_spare: 29 passed
+   occ_sched_900_spare: SIGNOFF PASS occ_sched_900_spare: 29 passed
+   occ_top_900_spare: SIGNOFF FAIL (no layout)
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +65,44 @@ Results so far
      - 42.8 mW, 0.44%
      - 36,802, 51.1%
      - 29 of 30 / 17 of 20
+   * - ``occ_top``
+     - +140.7 / +16.2 ps
+     - 203.2 mW, 1.67%
+     - 5,582
+     - 27 of 30 / 18 of 20
+   * - ``occ_top_eco``
+     - +73.1 / +16.2 ps
+     - 203.3 mW, 1.67%
+     - 5,582
+     - as the top
    * - ``occ_bank_timer``
      - +40.9 / +7.1 ps
      - 39.6 mW, 0.43%
      - 27,507, 54.3%
      - 28 of 30 / 19 of 20
+   * - ``occ_bank_900``
+     - +67.9 / +4.2 ps
+     - 42.5 mW, 0.46%
+     - 26,808, 53.9%
+     - 28 of 30 / 19 of 20
+   * - ``occ_sched_900``
+     - +6.0 / +12.8 ps
+     - 46.2 mW, 0.48%
+     - 36,545, 50.9%
+     - 30 of 30 / 19 of 20
+   * - ``occ_bank_900_spare``
+     - +66.3 / +3.2 ps
+     - 42.7 mW, 0.46%
+     - 27,348, 54.7%
+     - 28 of 30 / 19 of 20
+   * - ``occ_sched_900_spare``
+     - +3.6 / +10.3 ps
+     - 46.4 mW, 0.48%
+     - 37,277, 51.8%
+     - as the grade
+
+The grade top's sign-off and the steps after the sign-offs were still
+running when this record was written.
 
 The base scheduler's eleven slew misses are the eleven loads of one net,
 ``net1932``, which the repair left driven by ``rebuffer1932``, an

@@ -53,19 +53,19 @@ scheduler's sign-off names the reserved grant bits 43 to 63 one by one.
 
 | revision | `clk` | grant link | silence timer (W1) | layout in release 1.5 | status |
 | --- | --- | --- | --- | --- | --- |
-| base | 1.200 ns | north edge, 480 ps | restarts on every header, W1 open | from synthesis | bank `SIGNOFF PASS`, scheduler `SIGNOFF FAIL` on slew (pending), top in the run |
-| pin-move (next stepping) | 1.200 ns | east edge, 600 / 576 ps | as base | ECO of the base's top | in the run |
+| base | 1.200 ns | north edge, 480 ps | restarts on every header, W1 open | from synthesis | bank `SIGNOFF PASS`; scheduler `SIGNOFF FAIL` on slew at SS, so the top fails its levels check (pending) |
+| pin-move (next stepping) | 1.200 ns | east edge, 600 / 576 ps | as base | ECO of the base's top | `SIGNOFF FAIL` on its levels check only (pending) |
 | silence-timer (the stepping after) | 1.200 ns | as pin-move | only a header that raises the received bytes restarts a timer or lifts a sender | not laid out: the bank's ECO closes, the scheduler's does not | open (`signoff/pending`, `timer-revision-layout`) |
-| silence-timer, 900 MHz grade | 1.111 ns | east edge, 556 / 534 ps (the same shares of the period) | as silence-timer | from synthesis at all three levels, hold ECO at the top | in the run |
-| spare revision of the grade | 1.111 ns | as the grade | as the grade | the grade's bank and scheduler with spare modules in their fill; the top's stage misses hold | partitions in the run; top open (`signoff/pending`, `spare-top-layout`) |
+| silence-timer, 900 MHz grade | 1.111 ns | east edge, 556 / 534 ps (the same shares of the period) | as silence-timer | from synthesis at all three levels, hold ECO at the top | bank `SIGNOFF PASS`; scheduler `SIGNOFF FAIL` on one M5 short and its frozen check (pending); top running at this commit |
+| spare revision of the grade | 1.111 ns | as the grade | as the grade | the grade's bank and scheduler with spare modules in their fill; the top's stage misses hold | partitions `SIGNOFF PASS`; top open (`signoff/pending`, `spare-top-layout`) |
 
 The release candidate is commit `91e6c2b`. `make signoff` was started on
 a clean checkout of it with `TOOL_THREADS=8 SIGNOFF_PARALLEL=3
 SIGNOFF_THREADS=5 SIGNOFF_RECORD=1`
 ([runs/release_1_5.rst](runs/release_1_5.rst)). It laid out the base, the
 pin-move revision, the grade and the spare revision's bank and scheduler.
-Two stages did not close and were counted as failed, so this release run
-ends `make signoff: FAIL`:
+Two stages did not close and were counted as failed, and with the sign-off
+misses below this release run ends as FAIL:
 
 - the silence-timer scheduler's ECO on the mended base, 34 opens after its
   incremental route, so the silence-timer revision has its bank but no
@@ -75,21 +75,27 @@ ends `make signoff: FAIL`:
   spare modules on different leaves (a same-leaf stitching trial reached
   -0.5 ps).
 
-At this commit the release run was still in its sign-off runs. Those that
-had ended:
+Sign-off of the thirteen configurations in that run:
 
 | level | verdict | setup at SS / hold | power, IR drop (estimates) | cells, utilization |
 | --- | --- | --- | --- | --- |
 | `occ_bank` | `SIGNOFF PASS` | +44.0 / +5.8 ps | 39.6 mW, 0.43% | 27,463, 54.2% |
-| `occ_sched` | `SIGNOFF FAIL`: slew at SS, 11 pins at 0.330 ns against 0.32 ns (`occ_sched:electrical` in `signoff/pending`) | +20.2 / +11.0 ps | 42.8 mW, 0.44% | 36,802, 51.1% |
+| `occ_sched` | `SIGNOFF FAIL`: slew at SS, 11 pins at 0.330 ns against 0.32 ns | +20.2 / +11.0 ps | 42.8 mW, 0.44% | 36,802, 51.1% |
+| `occ_top` | `SIGNOFF FAIL`: only its levels check, which reads the scheduler's verdict | +140.7 / +16.2 ps | 203.2 mW, 1.67% | 5,582 |
+| `occ_top_eco` | `SIGNOFF FAIL`: only its levels check, as the base top | +73.1 / +16.2 ps | 203.3 mW, 1.67% | 5,582 |
 | `occ_bank_timer` | `SIGNOFF PASS` | +40.9 / +7.1 ps | 39.6 mW, 0.43% | 27,507, 54.3% |
-| `occ_sched_timer` | `SIGNOFF FAIL`: no layout (its ECO did not close) | not laid out | | |
+| `occ_sched_timer`, `occ_top_timer` | `SIGNOFF FAIL`: not laid out | | | |
+| `occ_bank_900` | `SIGNOFF PASS` | +67.9 / +4.2 ps | 42.5 mW, 0.46% | 26,808, 53.9% |
+| `occ_sched_900` | `SIGNOFF FAIL`: one M5 short (routing, LVS), and its frozen check starts from the silence-timer scheduler | +6.0 / +12.8 ps | 46.2 mW, 0.48% | 36,545, 50.9% |
+| `occ_top_900` | running at this commit | | | |
+| `occ_bank_900_spare` | `SIGNOFF PASS` | +66.3 / +3.2 ps | 42.7 mW, 0.46% | 27,348, 54.7% |
+| `occ_sched_900_spare` | `SIGNOFF PASS` | +3.6 / +10.3 ps | 46.4 mW, 0.48% | 37,277, 51.8% |
+| `occ_top_900_spare` | `SIGNOFF FAIL`: not laid out | | | |
 
-The other nine sign-offs, the own checks, the equivalence jobs, the change
-counts and the hand-off were still to come, and [runs/release_1_5.rst](runs/release_1_5.rst) records them.
-The mutant draws that had ended caught bank 27 of 30 and 20 of 20,
-scheduler 29 of 30 and 17 of 20, and the silence-timer bank 28 of 30 and
-19 of 20, over the bars of 26 of 30 and 14 of 20
+Every miss is a row of [signoff/pending](signoff/pending). The mutant
+draws caught bank 27 of 30 and 20 of 20, scheduler 29 of 30 and 17 of 20,
+and top 27 of 30 and 18 of 20 (grade scheduler 30 of 30 and 19 of 20),
+over the bars of 26 of 30 and 14 of 20
 ([runs/mutants.rst](runs/mutants.rst)).
 
 CI (`bash .ci/run`, 15 steps) passed with an empty HOME on a clean clone
