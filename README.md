@@ -129,7 +129,11 @@ constant outputs.
 Open, each listed in [signoff/pending](signoff/pending) or
 [doc/design_review.rst](doc/design_review.rst): the silence-timer
 revision's scheduler and top (`timer-revision-layout`) and the spare top
-(`spare-top-layout`), so neither has a hand-off in this release; T13 in the
+(`spare-top-layout`), so neither has a hand-off in this release; the base
+scheduler's slew at SS (`occ_sched:electrical`, eleven loads of one net
+left on an `INVx1`), which fails the base and pin-move tops' levels check;
+the grade scheduler's M5 short (`occ_sched_900:routing`, `:lvs`) and its
+frozen check against the silence-timer scheduler (`occ_sched_900:frozen`); T13 in the
 layouts (its patches and the metal-only rules run at `76d97ce`); rows T16,
 T12, W1 for the base and the pin-move revision, W3, S5, W4 and M6; the
 mutant survivors listed in [runs/mutants.rst](runs/mutants.rst); the NIC's
