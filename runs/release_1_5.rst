@@ -43,6 +43,8 @@ Results
    occ_sched_900: SIGNOFF FAIL occ_sched_900: 26 passed; failed: frozen, routing, lvs
      fail rules/Short/M5: 1 ... _01735_ and _22418_ at 21.420 81.503 um
      error run: frozen.start: there is no file build/flow/occ_sched_timer/final.def
+   occ_top_900: SIGNOFF FAIL occ_top_900: 28 passed; failed: crossings, levels
+     fail unlisted/func: 1 crossings with no [[crossing]] entry: u_reset.u_reg_rst_sync.stage2 (reg_clk) to scan_out[4] (clk)
    occ_bank_900_spare: SIGNOFF PASS occ_bank_900_spare: 29 passed
    occ_sched_900_spare: SIGNOFF PASS occ_sched_900_spare: 29 passed
    occ_top_900_spare: SIGNOFF FAIL (no layout)
@@ -90,6 +92,11 @@ Results
      - 46.2 mW, 0.48%
      - 36,545, 50.9%
      - 30 of 30 / 19 of 20
+   * - ``occ_top_900``
+     - +64.4 / +16.0 ps
+     - 218.7 mW, 1.79%
+     - 5,078
+     - 27 of 30 / 18 of 20
    * - ``occ_bank_900_spare``
      - +66.3 / +3.2 ps
      - 42.7 mW, 0.46%
@@ -101,8 +108,8 @@ Results
      - 37,277, 51.8%
      - as the grade
 
-The grade top's sign-off and the steps after the sign-offs were still
-running when this record was written.
+The steps after the sign-offs (own checks, equivalence, change counts,
+patched bench, hand-off) were still running when this record was written.
 
 The base scheduler's eleven slew misses are the eleven loads of one net,
 ``net1932``, which the repair left driven by ``rebuffer1932``, an

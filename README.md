@@ -56,7 +56,7 @@ scheduler's sign-off names the reserved grant bits 43 to 63 one by one.
 | base | 1.200 ns | north edge, 480 ps | restarts on every header, W1 open | from synthesis | bank `SIGNOFF PASS`; scheduler `SIGNOFF FAIL` on slew at SS, so the top fails its levels check (pending) |
 | pin-move (next stepping) | 1.200 ns | east edge, 600 / 576 ps | as base | ECO of the base's top | `SIGNOFF FAIL` on its levels check only (pending) |
 | silence-timer (the stepping after) | 1.200 ns | as pin-move | only a header that raises the received bytes restarts a timer or lifts a sender | not laid out: the bank's ECO closes, the scheduler's does not | open (`signoff/pending`, `timer-revision-layout`) |
-| silence-timer, 900 MHz grade | 1.111 ns | east edge, 556 / 534 ps (the same shares of the period) | as silence-timer | from synthesis at all three levels, hold ECO at the top | bank `SIGNOFF PASS`; scheduler `SIGNOFF FAIL` on one M5 short and its frozen check (pending); top running at this commit |
+| silence-timer, 900 MHz grade | 1.111 ns | east edge, 556 / 534 ps (the same shares of the period) | as silence-timer | from synthesis at all three levels, hold ECO at the top | bank `SIGNOFF PASS`; scheduler `SIGNOFF FAIL` on one M5 short and its frozen check, top on an unlisted scan crossing and its levels check (pending) |
 | spare revision of the grade | 1.111 ns | as the grade | as the grade | the grade's bank and scheduler with spare modules in their fill; the top's stage misses hold | partitions `SIGNOFF PASS`; top open (`signoff/pending`, `spare-top-layout`) |
 
 The release candidate is commit `91e6c2b`. `make signoff` was started on
@@ -87,7 +87,7 @@ Sign-off of the thirteen configurations in that run:
 | `occ_sched_timer`, `occ_top_timer` | `SIGNOFF FAIL`: not laid out | | | |
 | `occ_bank_900` | `SIGNOFF PASS` | +67.9 / +4.2 ps | 42.5 mW, 0.46% | 26,808, 53.9% |
 | `occ_sched_900` | `SIGNOFF FAIL`: one M5 short (routing, LVS), and its frozen check starts from the silence-timer scheduler | +6.0 / +12.8 ps | 46.2 mW, 0.48% | 36,545, 50.9% |
-| `occ_top_900` | running at this commit | | | |
+| `occ_top_900` | `SIGNOFF FAIL`: a scan chain now starts a crossing from `reg_clk` that no entry lists, and its levels check | +64.4 / +16.0 ps | 218.7 mW, 1.79% | 5,078 |
 | `occ_bank_900_spare` | `SIGNOFF PASS` | +66.3 / +3.2 ps | 42.7 mW, 0.46% | 27,348, 54.7% |
 | `occ_sched_900_spare` | `SIGNOFF PASS` | +3.6 / +10.3 ps | 46.4 mW, 0.48% | 37,277, 51.8% |
 | `occ_top_900_spare` | `SIGNOFF FAIL`: not laid out | | | |
@@ -133,7 +133,8 @@ revision's scheduler and top (`timer-revision-layout`) and the spare top
 scheduler's slew at SS (`occ_sched:electrical`, eleven loads of one net
 left on an `INVx1`), which fails the base and pin-move tops' levels check;
 the grade scheduler's M5 short (`occ_sched_900:routing`, `:lvs`) and its
-frozen check against the silence-timer scheduler (`occ_sched_900:frozen`); T13 in the
+frozen check against the silence-timer scheduler (`occ_sched_900:frozen`);
+the grade top's scan crossing from `reg_clk` (`occ_top_900:crossings`); T13 in the
 layouts (its patches and the metal-only rules run at `76d97ce`); rows T16,
 T12, W1 for the base and the pin-move revision, W3, S5, W4 and M6; the
 mutant survivors listed in [runs/mutants.rst](runs/mutants.rst); the NIC's
