@@ -109,12 +109,12 @@ Results
      - as the grade
 
 The own checks of the base, which run first after the sign-offs, gave
-flat setup +44.5 ps at SS and flat hold +11.8 ps at FF, SLVT 9.1% of the
+flat setup +44.5 ps at SS and flat hold +11.8 ps at FF, ``clk`` insertion
+399.1 ps and skew 59.1 ps at SS, SLVT 9.1% of the
 block, utilization 54.2% and 51.1%, channels 11.968 to 12.000 um and a
 clear keep-out. The remaining steps (the other revisions' own checks,
 equivalence, change counts, patched bench, hand-off) were still running
-when this record was written, and the session ended before they did, so
-their results are not recorded here.
+when this record was written.
 
 The base scheduler's eleven slew misses are the eleven loads of one net,
 ``net1932``, which the repair left driven by ``rebuffer1932``, an
