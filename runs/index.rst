@@ -587,3 +587,52 @@ table.
      - 697.4 (spare top)
      - 154,213 (spare revision, all levels)
      - Release 1.4 run
+   * - grade scheduler trials for the number of revocation records
+     - ``occ_sched_900`` and its spare stage
+     - 126a5b0 (trial copies)
+     - final and spare stage in the flow
+     - +3.3 (four records), -1.7 (eight, two clear ports)
+     - 0
+     - +11.9 (four records)
+     - 0
+     - 0
+     - 5,040 after synthesis (four records)
+     - 36,545 (four records)
+     - Mended RTL
+   * - top routing trials on the four-record partitions
+     - ``occ_top``, ``occ_top_eco``
+     - a2e4bb0
+     - final
+     - +131.8 (layer adjustment 0.30), +87.6 (pin-move)
+     - 0
+     - +16.4
+     - 0
+     - 0 (8 faults with padding 2)
+     - 787.6
+     - 5,582
+     - Mended RTL
+   * - silence-timer scheduler ECO trials
+     - ``occ_sched_timer``
+     - 1bee8d1 (trial builds)
+     - incremental route
+     - -1.8 at best (density 0.55); 34 opens at 0.60
+     - not recorded
+     - +20.4
+     - 0
+     - 34 opens at 0.60
+     - not recorded
+     - not recorded
+     - Mended RTL
+   * - release 1.5, make signoff from a clean checkout
+     - all thirteen configurations
+     - 91e6c2b
+     - sign-off of every laid-out level; silence-timer scheduler, its top
+       and the spare top not laid out; make signoff FAIL
+     - top +140.7, bank +44.0, scheduler +20.2 (base); grade top +64.4
+     - 0
+     - +16.2, +5.8, +11.0 (base)
+     - 0
+     - 0 but one M5 short in the grade scheduler
+     - 787.6 (base top)
+     - 5,582 (base top)
+     - Release 1.5 run
