@@ -15,6 +15,8 @@ for metal-only fixes.
 
 ![routed top level](doc/images/occ_top_routed.png)
 
+The base top as routed in the release 1.5 run at `91e6c2b` (the grade's top is `doc/images/occ_top_900_routed.png`).
+
 The specification is [doc/plan.rst](doc/plan.rst), the pins and registers
 are in [doc/interface.rst](doc/interface.rst), the constraints in
 [doc/constraints.rst](doc/constraints.rst), the protocol models in
