@@ -104,7 +104,7 @@ CI (`bash .ci/run`, 15 steps) passed with an empty HOME on a clean clone
 of `91e6c2b` in 29.0 minutes, run beside the release run, which is over
 the 20 minutes it should take. A second CI run on a clean clone of
 `ea5316d`, which changes only documents and records, started alone at
-02:06 and had passed its first eleven steps but not ended 24 minutes later,
+02:06 and had passed its first thirteen steps but not ended 24 minutes later,
 so no CI time within 20 minutes is shown for this release.
 
 Flow figures of the layouts of this run (setup at SS and hold at FF in the
