@@ -215,6 +215,8 @@ module occ_sched
   // table
   logic                              revoke_valid;
   logic [SENDER_W-1:0]               revoke_sender;
+  logic                              lift_now;
+  logic [SENDER_W-1:0]               lift_now_sender;
   logic                              lift_last;
   logic [SENDER_W-1:0]               lift_last_sender;
   logic [15:0]                       slot_outstanding;
@@ -241,8 +243,8 @@ module occ_sched
     .due_sender(due_sender),
     .revoke_valid(revoke_valid),
     .revoke_sender(revoke_sender),
-    .arrival_valid(arrival_valid),
-    .arrival_sender(arrival_sender),
+    .lift_now(lift_now),
+    .lift_now_sender(lift_now_sender),
     .lift_valid(lift_last),
     .lift_sender(lift_last_sender),
     .slot_candidate(slot_candidate),
@@ -335,6 +337,8 @@ module occ_sched
     .due_sender(due_sender),
     .revoke_valid(revoke_valid),
     .revoke_sender(revoke_sender),
+    .lift_now(lift_now),
+    .lift_now_sender(lift_now_sender),
     .lift_valid(lift_last),
     .lift_sender(lift_last_sender),
     .pin_revoke_valid(rv_valid),

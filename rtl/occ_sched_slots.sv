@@ -26,8 +26,8 @@ module occ_sched_slots
   input  logic [2:0][SENDER_W-1:0]          due_sender,
   input  logic                              revoke_valid,
   input  logic [SENDER_W-1:0]               revoke_sender,
-  input  logic                              arrival_valid,
-  input  logic [SENDER_W-1:0]               arrival_sender,
+  input  logic                              lift_now,
+  input  logic [SENDER_W-1:0]               lift_now_sender,
   input  logic                              lift_valid,
   input  logic [SENDER_W-1:0]               lift_sender,
   output logic [15:0]                       slot_candidate,
@@ -68,15 +68,14 @@ module occ_sched_slots
     revoke_old_sender <= revoke_sender;
   end
 
-  // A header from a revoked sender lifts it at this edge. The revokes of the
-  // last two edges are still in the set, so a lift of their sender is a
-  // match on the arrival's sender.
+  // The table's lift of this edge, by a header or by a record, takes back
+  // a revoke of the last two edges, and so does its lift of the edge before.
   logic lift_after_newer;
   logic lift_after_older;
 
-  assign lift_after_newer = arrival_valid & (arrival_sender == revoke_sender);
+  assign lift_after_newer = lift_now & (lift_now_sender == revoke_sender);
 
-  assign lift_after_older = (arrival_valid & (arrival_sender == revoke_old_sender))
+  assign lift_after_older = (lift_now & (lift_now_sender == revoke_old_sender))
                           | (lift_valid & (lift_sender == revoke_old_sender));
 
   // per slot load

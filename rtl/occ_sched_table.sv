@@ -38,6 +38,8 @@ module occ_sched_table
   output logic [2:0][SENDER_W-1:0]          due_sender,
   output logic                              revoke_valid,
   output logic [SENDER_W-1:0]               revoke_sender,
+  output logic                              lift_now,
+  output logic [SENDER_W-1:0]               lift_now_sender,
   output logic                              lift_valid,
   output logic [SENDER_W-1:0]               lift_sender,
   output logic                              pin_revoke_valid,
@@ -292,8 +294,6 @@ module occ_sched_table
   logic                    arrival_lift;
   logic                    record_lift;
   logic [SENDER_W-1:0]     record_lift_sender;
-  logic                    lift_now;
-  logic [SENDER_W-1:0]     lift_now_sender;
   logic [RECORDS-1:0]      record_ready;
   logic [RECORDS-1:0]      record_freed;
   logic [RECORDS-1:0]      record_hit;
