@@ -517,7 +517,9 @@ reached, so it runs from 1 to 8. The filter keeps a value *F* with four
 fraction bits. Each accepted header moves it by ``((depth << 4) - F) >>> k``
 (arithmetic shift), and the filtered depth is ``F[15:4]``. Under traffic the
 degree in ``[3:0]`` follows the filtered depth in ``[27:16]`` three edges
-late. Configuration registers are meant to be written while no traffic
+late. In ``STATUS`` the outstanding count in ``[3:0]`` is one edge behind the
+credits in ``[15:8]``, so a read made at a pick can show its credit spent
+before its message counts as outstanding. Configuration registers are meant to be written while no traffic
 flows.
 
 Resets
