@@ -519,8 +519,8 @@ fraction bits. Each accepted header moves it by ``((depth << 4) - F) >>> k``
 degree in ``[3:0]`` follows the filtered depth in ``[27:16]`` three edges
 late. In ``STATUS`` the outstanding count in ``[3:0]`` is one edge behind the
 credits in ``[15:8]``, so a read made at a pick can show its credit spent
-before its message counts as outstanding. Configuration registers are meant to be written while no traffic
-flows.
+before its message counts as outstanding. Configuration registers are meant
+to be written while no traffic flows.
 
 Resets
 ------
