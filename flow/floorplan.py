@@ -314,6 +314,8 @@ class Plan:
             f"set plan_scan_in {scan['scan_in']}",
             f"set plan_scan_out {scan['scan_out']}",
         ]
+        if "port_clock" in scan:
+            lines.append(f"set plan_scan_port_clock {scan['port_clock']}")
         if "setup_margin" in settings.get("repair", {}):
             lines.append(f"set plan_setup_margin {settings['repair']['setup_margin']}")
         if "vt_swap_margin" in settings.get("repair", {}):

@@ -162,15 +162,33 @@ def top(args):
         cell["t"] = best[1]
         best[2]["cells"].append(cell)
 
+    # The flops of a clock that no segment ends on all go to the segment that
+    # took most of them, so that the chains cross into and out of that clock
+    # once, behind a lockup.
+    for segment in segments:
+        segment["end_clock"] = (args.port_clock or "-") if segment["sink_kind"] == "port" else segment["sink_clock"]
+    segment_clocks = {segment[key] for segment in segments for key in ("source_clock", "end_clock")}
+    for clock in sorted({cell["clock"] for cell in cells} - segment_clocks):
+        counts = [sum(cell["clock"] == clock for cell in segment["cells"]) for segment in segments]
+        home = segments[counts.index(max(counts))]
+        for segment in segments:
+            if segment is home:
+                continue
+            for cell in [cell for cell in segment["cells"] if cell["clock"] == clock]:
+                segment["cells"].remove(cell)
+                cell["t"] = segment_distance((cell["x"], cell["y"]), home["start"], home["end"])[1]
+                home["cells"].append(cell)
+
     plans = []
     for segment in segments:
         source_clock = segment["source_clock"]
         groups = {}
         for cell in segment["cells"]:
             groups.setdefault(cell["clock"], []).append(cell)
-        # Flops on the source's clock first and on the sink's clock last, so
-        # the chain changes clock as seldom as it can.
-        order = sorted(groups, key=lambda clock: (clock != source_clock, clock == segment["sink_clock"], clock))
+        # Flops on the sink's clock last and on the source's clock first, so
+        # the chain changes clock as seldom as it can and reaches a partition
+        # or a port from a flop of the clock that times it.
+        order = sorted(groups, key=lambda clock: (clock == segment["end_clock"], clock != source_clock, clock))
         flops = []
         for clock in order:
             flops.extend(sorted(groups[clock], key=lambda c: c["t"]))
@@ -233,6 +251,7 @@ def main():
 
     joined = commands.add_parser("top", help="the top's flops in the segments between partitions")
     joined.add_argument("--segments", required=True, help="segments that the RTL wires")
+    joined.add_argument("--port-clock", default="", help="clock that times the scan output ports")
 
     for command in (one, joined):
         command.add_argument("--cells", required=True, help="name, x, y, clock of each scan flop")

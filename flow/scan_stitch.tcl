@@ -210,9 +210,10 @@ if {$blocks_with_scan == 0} {
   }
   close $table
 
+  set port_clock [expr {[info exists plan_scan_port_clock] ? $plan_scan_port_clock : ""}]
   exec python3 $::env(FLOW_DIR)/scan.py top \
     --cells $out_dir/scan_cells.tsv --segments $out_dir/scan_segments.tsv \
-    --avoid-last {(^|[./])stage1(\$|\\|$)} \
+    --avoid-last {(^|[./])stage1(\$|\\|$)} --port-clock $port_clock \
     --tcl $out_dir/scan_chains.tcl --report $out_dir/scan_chains.rpt >@ stdout
   source $out_dir/scan_chains.tcl
 
