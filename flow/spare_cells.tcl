@@ -158,6 +158,41 @@ foreach cell [concat $spare_cells $spare_fill_added] {
 }
 report_line "fill: [llength $spare_fill_removed] fillers out, [llength $spare_fill_added] one-site fillers in"
 
+# Hold budgets, with local drivers (ps, worst over the hold scenes)
+# A module's BUFx2 and its wire delay the flops of the leaf it joins, by
+# about 4 ps a module on a leaf of nine flops at FF, so a leaf takes a module
+# for each 5 ps of hold slack that its flops have beyond a 10 ps reserve.
+# A module in front of a grade flop moves the capture of the link into it
+# one BUFx2 later, so the flop's scan input needs 40 ps of hold slack.
+set spare_leaf_reserve 10.0
+set spare_module_delay 5.0
+set spare_link_hold 40.0
+
+proc hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e6 : $slack}]
+}
+
+proc leaf_modules_allowed {net} {
+  global local_drivers spare_leaf_reserve spare_module_delay
+  if {!$local_drivers} {
+    return 1000
+  }
+  set worst 1e6
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin_name {D SI SE} {
+      if {[$inst findITerm $pin_name] ne "NULL"} {
+        set worst [expr {min($worst, [hold_slack [get_pins "[$inst getName]/$pin_name"]])}]
+      }
+    }
+  }
+  return [expr {max(0, int(floor(($worst - $spare_leaf_reserve) / $spare_module_delay)))}]
+}
+
 # Clock leaves and scan-enable nets
 set leaves {}
 set leaf_nets [dict create]
@@ -167,7 +202,7 @@ foreach entry [buffered_nets clk CLK] {
   if {$driver eq "" || $sinks >= $spare_leaf_limit} {
     continue
   }
-  dict set leaf_nets [$net getName] 1
+  dict set leaf_nets [$net getName] [leaf_modules_allowed $net]
   lappend leaves [concat [list $net [centre $driver]] [expr {$local_drivers ? [pin_places $net] : {}}]]
 }
 set enables {}
@@ -217,7 +252,8 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL" || $scan_in eq "NULL" || ![dict exists $leaf_nets [$clock getName]]} {
     continue
   }
-  lappend stitch_flops [list $inst [centre $inst] [$clock getName]]
+  set slack [expr {$local_drivers ? [hold_slack [get_pins "[$inst getName]/SI"]] : 1e6}]
+  lappend stitch_flops [list $inst [centre $inst] [$clock getName] $slack]
 }
 
 # scan_en sources of the modules, nearest pair first
@@ -313,7 +349,15 @@ foreach module $spare_modules {
   }
 
   # Clock, enable
-  set leaf [lindex [nearest $point $leaves] 0]
+  set open_leaves [lmap entry $leaves {
+    set name [[lindex $entry 0] getName]
+    expr {[dict get $leaf_nets $name] > 0 ? $entry : [continue]}
+  }]
+  if {[llength $open_leaves] == 0} {
+    error "spare: no clk leaf has hold slack left for module $index"
+  }
+  set leaf [lindex [nearest $point $open_leaves] 0]
+  dict incr leaf_nets [$leaf getName] -1
   set enable [lindex [nearest $point $enables] 0]
   set flop_a [$block findInst spare_${index}_flop_a]
   set flop_b [$block findInst spare_${index}_flop_b]
@@ -346,15 +390,18 @@ foreach module $spare_modules {
 
   # Stitch in front of the nearest free scan flop
   # A flop on the spares' own leaf keeps the new links' hold slack, since
-  # the two clocks then arrive together.
+  # the two clocks then arrive together. With local drivers a grade flop
+  # needs the hold slack for the later capture, and the pair behind another
+  # module only joins where that module is on the same leaf, because the
+  # two local clocks of different leaves can be 70 ps apart.
   set best ""
   set free_flops [lmap candidate $stitch_flops {
-    expr {[dict exists $used_flops [[lindex $candidate 0] getName]] ? [continue] : $candidate}
+    lassign $candidate inst place leaf_name slack
+    set chained [expr {$slack eq "chained"}]
+    expr {[dict exists $used_flops [$inst getName]] || ($chained ? $leaf_name ne [$leaf getName] : $slack < $spare_link_hold)
+      ? [continue] : $candidate}
   }]
   set same_leaf [lsearch -all -inline -index 2 -exact $free_flops [$leaf getName]]
-  if {$local_drivers} {
-    set same_leaf {}
-  }
   foreach candidate [expr {[llength $same_leaf] > 0 ? $same_leaf : $free_flops}] {
     set inst [lindex $candidate 0]
     lassign [lindex $candidate 1] x y
@@ -368,10 +415,11 @@ foreach module $spare_modules {
     error "spare: no scan flop left to stitch module $index in front of"
   }
   # With local drivers the flop stays open behind the new pair, at the
-  # module's place, so that a module nearby joins the chain there.
+  # module's place and under the module's leaf, so that a module nearby on
+  # that leaf joins the chain there.
   if {$local_drivers} {
     set stitch_flops [lmap candidate $stitch_flops {
-      expr {[lindex $candidate 0] eq $best ? [list $best $point [lindex $candidate 2]] : $candidate}
+      expr {[lindex $candidate 0] eq $best ? [list $best $point [$leaf getName] chained] : $candidate}
     }]
   } else {
     dict set used_flops [$best getName] 1
