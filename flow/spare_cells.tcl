@@ -160,12 +160,15 @@ report_line "fill: [llength $spare_fill_removed] fillers out, [llength $spare_fi
 
 # Hold budgets, with local drivers (ps, worst over the hold scenes)
 # A module's BUFx2 and its wire delay the flops of the leaf it joins, by
-# about 4 ps a module on a leaf of nine flops at FF, so a leaf takes a module
-# for each 5 ps of hold slack that its flops have beyond a 10 ps reserve.
+# about 4 ps a module on a leaf of nine flops at FF when the module is near,
+# and by tens of picoseconds from 50 um away, so a module is counted as 4 ps
+# more for every 10 um to the leaf. A module takes, among the leaves within
+# 10 um of its nearest one, the leaf whose flops keep the most hold slack
+# once it is counted.
 # A module in front of a grade flop moves the capture of the link into it
 # one BUFx2 later, so the flop's scan input needs 40 ps of hold slack.
-set spare_leaf_reserve 10.0
-set spare_module_delay 5.0
+set spare_module_delay 4.0
+set spare_leaf_reach 10.0
 set spare_link_hold 40.0
 
 proc hold_slack {pin} {
@@ -173,10 +176,10 @@ proc hold_slack {pin} {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e6 : $slack}]
 }
 
-proc leaf_modules_allowed {net} {
-  global local_drivers spare_leaf_reserve spare_module_delay
+proc leaf_hold_slack {net} {
+  global local_drivers
   if {!$local_drivers} {
-    return 1000
+    return 1e6
   }
   set worst 1e6
   foreach iterm [$net getITerms] {
@@ -190,7 +193,17 @@ proc leaf_modules_allowed {net} {
       }
     }
   }
-  return [expr {max(0, int(floor(($worst - $spare_leaf_reserve) / $spare_module_delay)))}]
+  return $worst
+}
+
+proc distance_to {point candidate} {
+  lassign $point px py
+  set best 1e18
+  foreach place [lrange $candidate 1 end] {
+    lassign $place x y
+    set best [expr {min($best, hypot($x - $px, $y - $py))}]
+  }
+  return $best
 }
 
 # Clock leaves and scan-enable nets
@@ -202,7 +215,7 @@ foreach entry [buffered_nets clk CLK] {
   if {$driver eq "" || $sinks >= $spare_leaf_limit} {
     continue
   }
-  dict set leaf_nets [$net getName] [leaf_modules_allowed $net]
+  dict set leaf_nets [$net getName] [leaf_hold_slack $net]
   lappend leaves [concat [list $net [centre $driver]] [expr {$local_drivers ? [pin_places $net] : {}}]]
 }
 set enables {}
@@ -349,15 +362,22 @@ foreach module $spare_modules {
   }
 
   # Clock, enable
-  set open_leaves [lmap entry $leaves {
-    set name [[lindex $entry 0] getName]
-    expr {[dict get $leaf_nets $name] > 0 ? $entry : [continue]}
-  }]
-  if {[llength $open_leaves] == 0} {
-    error "spare: no clk leaf has hold slack left for module $index"
+  if {$local_drivers} {
+    set distances [lmap entry $leaves {distance_to $point $entry}]
+    set reach [expr {[tcl::mathfunc::min {*}$distances] + $spare_leaf_reach * $dbu}]
+    set leaf ""
+    foreach entry $leaves distance $distances {
+      set cost [expr {$spare_module_delay * (1 + $distance / ($spare_leaf_reach * $dbu))}]
+      set slack [expr {[dict get $leaf_nets [[lindex $entry 0] getName]] - $cost}]
+      if {$distance <= $reach && ($leaf eq "" || $slack > $leaf_slack)} {
+        set leaf [lindex $entry 0]
+        set leaf_slack $slack
+      }
+    }
+    dict set leaf_nets [$leaf getName] $leaf_slack
+  } else {
+    set leaf [lindex [nearest $point $leaves] 0]
   }
-  set leaf [lindex [nearest $point $open_leaves] 0]
-  dict incr leaf_nets [$leaf getName] -1
   set enable [lindex [nearest $point $enables] 0]
   set flop_a [$block findInst spare_${index}_flop_a]
   set flop_b [$block findInst spare_${index}_flop_b]
