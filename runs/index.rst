@@ -636,3 +636,51 @@ table.
      - 787.6 (base top)
      - 5,582 (base top)
      - Release 1.5 run
+   * - grade top, layer adjustment 0.25, over the a2732a6 scheduler
+     - ``occ_top_900``
+     - 2226804
+     - detailed route; the hold ECO stopped on two opens
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 2 (V4 cut spacing, M3 short at 195.2, 8.7 um)
+     - not recorded
+     - not recorded
+     - Release 1.5 run
+   * - grade top, chain 4 restitched
+     - ``occ_top_900``
+     - ba0c147
+     - routed; crossings, slack and electrical PASS
+     - +122.3
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 720.1
+     - 5,291
+     - Release 1.5 run
+   * - spare partitions on the a2732a6 grade
+     - ``occ_bank_900_spare``, ``occ_sched_900_spare``
+     - 914dfbb
+     - bank's spare stage and views; the scheduler's stage stopped on setup
+     - bank +40.4, scheduler -23.8
+     - not recorded
+     - bank +3.0 (FF), scheduler +9.1 (FF)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - Release 1.5 run
+   * - spare top stage trials (scratch folder)
+     - ``occ_top_900_spare``
+     - 28902c4
+     - spare stage, routed; on release 1.5's grade top and on the new one
+     - +52.5 (release 1.5 top), +8.6 (new top)
+     - 0
+     - +9.2 and +6.2 (FF)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - Release 1.5 run
