@@ -651,7 +651,7 @@ table.
    * - grade top, chain 4 restitched
      - ``occ_top_900``
      - ba0c147
-     - routed; crossings, slack and electrical PASS
+     - routed; crossings, slack, electrical, routing and seven other layout checks PASS, equivalence PASS
      - +122.3
      - 0
      - +14.5

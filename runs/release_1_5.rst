@@ -199,7 +199,10 @@ then left two opens on ``hqm_data[34]`` and ``hqm_data[35]``. The base top
 had met the same corner and routes clean at 0.30, and so does the grade
 (commit ``ba0c147``). The flow's final timing is +112.0 ps setup at SS and
 +14.9 ps hold at FF, with 5,291 cells, and ``signoff run --only
-slack,electrical`` passes with +122.3 ps setup and +14.5 ps hold.
+slack,electrical`` passes with +122.3 ps setup and +14.5 ps hold. Its
+structure, placement, macros, grid, routing, clocks, SDC, constrained and
+exceptions checks pass too, and ``make grade-equiv-occ_top`` proves the
+routed netlist equal to the patched RTL with ``scan_en`` held low.
 
 Spare top hold
 ~~~~~~~~~~~~~~
@@ -292,7 +295,8 @@ its spare stage stops on that miss:
 
 The spare bank passed its stage (setup +40.4 ps, hold +3.0 ps at FF) and
 its views were written. So the spare top was not laid out in the build,
-and its own checks, sign-off, equivalence and hand-off did not run. Of the
-grade top's sign-off only crossings, slack and electrical were run. No
-equivalence check of the restitched grade top and no sign-off of the grade
-scheduler were run.
+and its own checks, sign-off, equivalence and hand-off did not run. The
+grade top's bench, DRC, LVS, power, levels and frozen checks were not run,
+nor was the grade scheduler's sign-off. All layouts here ran at four
+threads, where the release pins seven for the partitions and five for the
+tops, so they need not repeat the release's placement.
