@@ -284,9 +284,10 @@ top. With the spares its worst setup path is the half-cycle scan link from
 What did not run
 ~~~~~~~~~~~~~~~~
 
-``make spare-occ_top`` could not run in the build. At ``a2732a6`` the grade
-scheduler misses setup in its own flow (-23.1 ps at SS, TNS -346.1 ps), and
-its spare stage stops on that miss:
+``make spare-occ_top`` stops before the top, in the spare scheduler's
+stage, with the stitching of ``914dfbb`` and again with ``28902c4``. At
+``a2732a6`` the grade scheduler misses setup in its own flow (-23.1 ps at
+SS, TNS -346.1 ps), and its spare stage stops on that miss:
 
 .. code-block:: text
 
