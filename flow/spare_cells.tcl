@@ -158,6 +158,54 @@ foreach cell [concat $spare_cells $spare_fill_added] {
 }
 report_line "fill: [llength $spare_fill_removed] fillers out, [llength $spare_fill_added] one-site fillers in"
 
+# Hold budgets, with local drivers (ps, worst over the hold scenes)
+# A module's BUFx2 and its wire delay the flops of the leaf it joins, by
+# about 4 ps a module on a leaf of nine flops at FF when the module is near,
+# and by tens of picoseconds from 50 um away, so a module is counted as 4 ps
+# more for every 10 um to the leaf. A module takes, among the leaves within
+# 10 um of its nearest one, the leaf whose flops keep the most hold slack
+# once it is counted.
+# A module in front of a grade flop moves the capture of the link into it
+# one BUFx2 later, so the flop's scan input needs 40 ps of hold slack.
+set spare_module_delay 4.0
+set spare_leaf_reach 10.0
+set spare_link_hold 40.0
+
+proc hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e6 : $slack}]
+}
+
+proc leaf_hold_slack {net} {
+  global local_drivers
+  if {!$local_drivers} {
+    return 1e6
+  }
+  set worst 1e6
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin_name {D SI SE} {
+      if {[$inst findITerm $pin_name] ne "NULL"} {
+        set worst [expr {min($worst, [hold_slack [get_pins "[$inst getName]/$pin_name"]])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc distance_to {point candidate} {
+  lassign $point px py
+  set best 1e18
+  foreach place [lrange $candidate 1 end] {
+    lassign $place x y
+    set best [expr {min($best, hypot($x - $px, $y - $py))}]
+  }
+  return $best
+}
+
 # Clock leaves and scan-enable nets
 set leaves {}
 set leaf_nets [dict create]
@@ -167,7 +215,7 @@ foreach entry [buffered_nets clk CLK] {
   if {$driver eq "" || $sinks >= $spare_leaf_limit} {
     continue
   }
-  dict set leaf_nets [$net getName] 1
+  dict set leaf_nets [$net getName] [leaf_hold_slack $net]
   lappend leaves [concat [list $net [centre $driver]] [expr {$local_drivers ? [pin_places $net] : {}}]]
 }
 set enables {}
@@ -217,7 +265,8 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL" || $scan_in eq "NULL" || ![dict exists $leaf_nets [$clock getName]]} {
     continue
   }
-  lappend stitch_flops [list $inst [centre $inst] [$clock getName]]
+  set slack [expr {$local_drivers ? [hold_slack [get_pins "[$inst getName]/SI"]] : 1e6}]
+  lappend stitch_flops [list $inst [centre $inst] [$clock getName] $slack]
 }
 
 # scan_en sources of the modules, nearest pair first
@@ -313,7 +362,22 @@ foreach module $spare_modules {
   }
 
   # Clock, enable
-  set leaf [lindex [nearest $point $leaves] 0]
+  if {$local_drivers} {
+    set distances [lmap entry $leaves {distance_to $point $entry}]
+    set reach [expr {[tcl::mathfunc::min {*}$distances] + $spare_leaf_reach * $dbu}]
+    set leaf ""
+    foreach entry $leaves distance $distances {
+      set cost [expr {$spare_module_delay * (1 + $distance / ($spare_leaf_reach * $dbu))}]
+      set slack [expr {[dict get $leaf_nets [[lindex $entry 0] getName]] - $cost}]
+      if {$distance <= $reach && ($leaf eq "" || $slack > $leaf_slack)} {
+        set leaf [lindex $entry 0]
+        set leaf_slack $slack
+      }
+    }
+    dict set leaf_nets [$leaf getName] $leaf_slack
+  } else {
+    set leaf [lindex [nearest $point $leaves] 0]
+  }
   set enable [lindex [nearest $point $enables] 0]
   set flop_a [$block findInst spare_${index}_flop_a]
   set flop_b [$block findInst spare_${index}_flop_b]
@@ -346,15 +410,18 @@ foreach module $spare_modules {
 
   # Stitch in front of the nearest free scan flop
   # A flop on the spares' own leaf keeps the new links' hold slack, since
-  # the two clocks then arrive together.
+  # the two clocks then arrive together. With local drivers a grade flop
+  # needs the hold slack for the later capture, and the pair behind another
+  # module only joins where that module is on the same leaf, because the
+  # two local clocks of different leaves can be 70 ps apart.
   set best ""
   set free_flops [lmap candidate $stitch_flops {
-    expr {[dict exists $used_flops [[lindex $candidate 0] getName]] ? [continue] : $candidate}
+    lassign $candidate inst place leaf_name slack
+    set chained [expr {$slack eq "chained"}]
+    expr {[dict exists $used_flops [$inst getName]] || ($chained ? $leaf_name ne [$leaf getName] : $slack < $spare_link_hold)
+      ? [continue] : $candidate}
   }]
   set same_leaf [lsearch -all -inline -index 2 -exact $free_flops [$leaf getName]]
-  if {$local_drivers} {
-    set same_leaf {}
-  }
   foreach candidate [expr {[llength $same_leaf] > 0 ? $same_leaf : $free_flops}] {
     set inst [lindex $candidate 0]
     lassign [lindex $candidate 1] x y
@@ -368,10 +435,11 @@ foreach module $spare_modules {
     error "spare: no scan flop left to stitch module $index in front of"
   }
   # With local drivers the flop stays open behind the new pair, at the
-  # module's place, so that a module nearby joins the chain there.
+  # module's place and under the module's leaf, so that a module nearby on
+  # that leaf joins the chain there.
   if {$local_drivers} {
     set stitch_flops [lmap candidate $stitch_flops {
-      expr {[lindex $candidate 0] eq $best ? [list $best $point [lindex $candidate 2]] : $candidate}
+      expr {[lindex $candidate 0] eq $best ? [list $best $point [$leaf getName] chained] : $candidate}
     }]
   } else {
     dict set used_flops [$best getName] 1
