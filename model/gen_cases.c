@@ -2465,6 +2465,40 @@ static void case_window_open(const char *dir)
     finish(g);
 }
 
+/* record_lift: a lift through a record two edges after the revocation */
+
+static void case_record_lift(const char *dir)
+{
+    struct gen *g = &G;
+    const unsigned slot = 0x040;
+    long base;
+    long q;
+    long x;
+
+    gen_begin(g, dir, "record_lift", 0, 1000, 30, 0x4EC1);
+    base = g->edge - 1;
+    open_message(g, slot, 5, 20000, false);
+    run_to(g, base + 3);
+    send_header(g, slot, 0, 1000);
+    run_to(g, base + 36);
+    send_header_as(g, slot, 6, 1000, 500);
+    q = run_to_revoke(g, 20);
+    gen_expect(g, g->header_edge[base + 3] == (long)slot && g->header_edge[base + 36] == (long)slot,
+               "headers at edges 3 and 36");
+    gen_expect(g, q == base + 40 && g->grant_offset[first_grant(g, slot, base, q)] == 2000 &&
+               g->grant_slot[base + 11] == (long)slot, "picked at edge 9 up to 2000, revoked at edge 40");
+    run_to(g, base + 42);
+    gen_expect(g, g->m.sched.revoked[5], "sender 5 still revoked after edge 41");
+    run(g, 1);
+    gen_expect(g, !g->m.sched.revoked[5], "the record lifts sender 5 at edge 42");
+
+    /* candidate at the load of edge 42, picked at 43 */
+    run(g, 20);
+    x = first_grant(g, slot, base + 12, g->edge);
+    gen_expect(g, x == base + 45 && g->grant_offset[x] == 2500, "the second grant, up to 2500, sampled at edge 45");
+    finish(g);
+}
+
 /* runs */
 
 struct case_entry {
@@ -2485,6 +2519,7 @@ static const struct case_entry cases[] = {
     {"grant_close", case_grant_close},
     {"revoke_leave", case_revoke_leave},
     {"window_open", case_window_open},
+    {"record_lift", case_record_lift},
     {"refill", case_refill},
     {"regs", case_regs},
     {"collide", case_collide},
