@@ -2499,6 +2499,67 @@ static void case_record_lift(const char *dir)
     finish(g);
 }
 
+/* silent_five: five silent senders at degree 1, one more than the RTL has
+   records. The RTL lifts sender 20 early through record 0 to revoke sender
+   23, and sender 20's message, which has no headroom, then holds back the
+   grants of 0x2F0. The expectations come from the model without a record
+   limit, so sender 20 stays revoked and 0x2F0 is granted to its end.
+   silent_four is the same case with four senders and the RTL's records. */
+
+static void silent_senders(const char *dir, const char *name, unsigned count, int records, uint64_t seed)
+{
+    struct gen *g = &G;
+    static const unsigned silent[5] = {0x030, 0x131, 0x232, 0x333, 0x034};
+    const unsigned waiting = 0x2F0;
+    const uint32_t length = 60000;
+    long base;
+    long x;
+
+    gen_begin(g, dir, name, 0, 1000, 50, seed);
+    g->m.records = records;
+    for (unsigned n = 0; n < 7; n++) {
+        reg_wait(g);
+        reg_write(g, OCC_REG_THRESH1 + n, 0);
+    }
+    run_to(g, g->quiet_until);
+
+    base = g->edge - 1;
+    for (unsigned i = 0; i < count; i++)
+        open_message(g, silent[i], 20 + i, 3000, false);
+    open_message(g, waiting, 40, length, true);
+    run_to(g, base + 12);
+    for (unsigned i = 0; i < count; i++)
+        send_header(g, silent[i], 0, 1000);
+    send_header(g, waiting, 0, 1000);
+    run_to(g, base + 13 + count);
+    gen_expect(g, g->header_edge[base + 12 + count] == (long)waiting, "header to 0x2F0 after the silent ones");
+
+    /* sender 40 sends whatever it is granted */
+    g->t.headers = true;
+    g->t.rate = 100;
+    g->t.packet_min = 1000;
+    g->t.packet_max = 1000;
+    run(g, 2000);
+    x = first_grant(g, waiting, base, g->edge);
+    gen_expect(g, x > 0 && g->grant_offset[x] == 2000, "0x2F0 granted after the silent messages");
+    for (long e = 0; e < 4000 && g->msg[waiting].allowed < length; e++)
+        run(g, 1);
+    gen_expect(g, g->msg[waiting].allowed == length, "0x2F0 granted to its end");
+    for (unsigned i = 0; i < count; i++)
+        gen_expect(g, g->m.sched.revoked[20 + i], "every silent sender stays revoked");
+    finish(g);
+}
+
+static void case_silent_five(const char *dir)
+{
+    silent_senders(dir, "silent_five", 5, OCC_SENDERS, 0x5F05);
+}
+
+static void case_silent_four(const char *dir)
+{
+    silent_senders(dir, "silent_four", 4, OCC_RECORDS, 0x5F04);
+}
+
 /* runs */
 
 struct case_entry {
@@ -2520,6 +2581,8 @@ static const struct case_entry cases[] = {
     {"revoke_leave", case_revoke_leave},
     {"window_open", case_window_open},
     {"record_lift", case_record_lift},
+    {"silent_five", case_silent_five},
+    {"silent_four", case_silent_four},
     {"refill", case_refill},
     {"regs", case_regs},
     {"collide", case_collide},

@@ -108,6 +108,7 @@ static void clear_logic(struct occ_model *m)
 {
     long edge = m->edge;
     struct occ_stats stats = m->stats;
+    int records = m->records;
     bool sync1 = m->rst_sync1;
     bool sync2 = m->rst_sync2;
     bool logic = m->rst_logic;
@@ -115,6 +116,7 @@ static void clear_logic(struct occ_model *m)
     memset(m, 0, sizeof *m);
     m->edge = edge;
     m->stats = stats;
+    m->records = records;
     m->rst_sync1 = sync1;
     m->rst_sync2 = sync2;
     m->rst_logic = logic;
@@ -134,6 +136,7 @@ static void clear_logic(struct occ_model *m)
 void occ_init(struct occ_model *m)
 {
     memset(m, 0, sizeof *m);
+    m->records = OCC_RECORDS;
     m->rst_logic = true;
     clear_logic(m);
 }
@@ -583,7 +586,7 @@ static struct occ_pick sched_pick(const struct occ_model *m, long edge)
 static void table_update(struct occ_model *m, long edge, const struct occ_pick *p)
 {
     struct occ_sched *s = &m->sched;
-    struct occ_revocation before[OCC_RECORDS];
+    struct occ_revocation before[OCC_SENDERS];
     int arrival = -1;
     int closed = -1;
     int record;
@@ -594,7 +597,7 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
     memset(ev, 0, sizeof *ev);
 
     /* records as they stand before the edge */
-    memcpy(before, s->record, sizeof before);
+    memcpy(before, s->record, (size_t)m->records * sizeof before[0]);
 
     /* 1. the pick */
     if (p->valid) {
@@ -636,7 +639,7 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
     }
 
     /* 2b. without an arrival lift, the first released record lifts its sender */
-    for (int r = 0; r < OCC_RECORDS && !ev->lift_valid; r++) {
+    for (int r = 0; r < m->records && !ev->lift_valid; r++) {
         if (before[r].held && before[r].released) {
             s->revoked[before[r].sender] = false;
             ev->lift_valid = true;
@@ -657,7 +660,7 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
     }
 
     /* 3b. records freed by the lift, released by their message leaving */
-    for (int r = 0; r < OCC_RECORDS; r++) {
+    for (int r = 0; r < m->records; r++) {
         if (!before[r].held)
             continue;
         if (ev->lift_valid && before[r].sender == ev->lift_sender)
@@ -687,11 +690,11 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
     /* A revocation needs a record that was free before the edge. Without
        one the entry stays due, and if no record can free itself, record 0 is
        released so that the wait ends within a few edges. */
-    for (record = 0; record < OCC_RECORDS && before[record].held; record++)
+    for (record = 0; record < m->records && before[record].held; record++)
         ;
-    if (expired >= 0 && record == OCC_RECORDS) {
+    if (expired >= 0 && record == m->records) {
         bool stuck = true;
-        for (int r = 0; r < OCC_RECORDS; r++)
+        for (int r = 0; r < m->records; r++)
             if (!s->record[r].held || s->record[r].released)
                 stuck = false;
         if (stuck)
@@ -965,7 +968,7 @@ const char *occ_check(const struct occ_model *m)
             }
         }
     }
-    for (int r = 0; r < OCC_RECORDS; r++) {
+    for (int r = 0; r < m->records; r++) {
         const struct occ_revocation *rec = &m->sched.record[r];
         if (rec->held && !m->sched.revoked[rec->sender]) {
             snprintf(message, sizeof message, "record %d held for sender %u, which is not revoked", r, rec->sender);

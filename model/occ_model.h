@@ -240,7 +240,8 @@ struct occ_sched {
     struct occ_sched_slot slot[OCC_SCHED_SLOTS];
     struct occ_outstanding table[OCC_TABLE];
     bool revoked[OCC_SENDERS];
-    struct occ_revocation record[OCC_RECORDS];
+    /* sized for a record per sender, of which m->records are used */
+    struct occ_revocation record[OCC_SENDERS];
     unsigned credits;
     struct occ_pick pick[OCC_RING];
     struct occ_sender_event event[OCC_RING];
@@ -278,6 +279,11 @@ struct occ_stats {
 struct occ_model {
     long edge;
     struct occ_stats stats;
+
+    /* Revocation records in use, kept across resets. OCC_RECORDS is the
+       RTL's count. OCC_SENDERS never finds them all held, so no sender is
+       lifted early and the interface's list of lifts is the whole rule. */
+    int records;
 
     /* rst_n synchronizer and fan-out stage */
     bool rst_sync1;
