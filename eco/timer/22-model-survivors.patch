@@ -1,7 +1,7 @@
 diff -Naur a/model/gen_cases.c b/model/gen_cases.c
---- a/model/gen_cases.c	2026-12-27 20:27:08.279251433 +0000
-+++ b/model/gen_cases.c	2026-12-27 20:27:08.282375736 +0000
-@@ -4586,6 +4586,172 @@
+--- a/model/gen_cases.c	2026-12-28 03:54:01.874069497 +0000
++++ b/model/gen_cases.c	2026-12-28 03:54:01.903294766 +0000
+@@ -4681,6 +4681,172 @@
      finish(g);
  }
  
@@ -174,7 +174,7 @@ diff -Naur a/model/gen_cases.c b/model/gen_cases.c
  /* runs */
  
  struct case_entry {
-@@ -4610,6 +4776,8 @@
+@@ -4708,6 +4874,8 @@
      {"regs", case_regs},
      {"collide", case_collide},
      {"resend", case_resend},
