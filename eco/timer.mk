@@ -41,7 +41,7 @@ $(TIMER_BASE_SRC)/.applied: $(TIMER_SRC)/.applied
 # bench in the copy, every test and the new one
 timer-bench: $(TIMER_SRC)/.applied
 	@$(MAKE) --no-print-directory -C $(TIMER_SRC) -f tb/bench.mk bench BUILD=$(abspath $(TIMER_BUILD)) \
-	  BENCH_TESTS="$(TIMER_TESTS)" BENCH_THREADS=$(TIMER_BENCH_THREADS)
+	  BENCH_TESTS="$(TIMER_TESTS)" BENCH_THREADS=$(TIMER_BENCH_THREADS) BENCH_PENDING=$(abspath signoff/pending)
 
 # The new run on the base RTL must end on a failed check of the bench. A
 # build error or a crash is not taken as that failure.

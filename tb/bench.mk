@@ -19,21 +19,33 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes when it exits cleanly, prints no failure and ends on BENCH PASS.
+# A failing run whose row bench:NAME stands in signoff/pending is a listed
+# miss; a listed run that passes fails the bench, so that its row goes.
+BENCH_PENDING ?= signoff/pending
 bench: $(BENCH_BIN)
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_DIR)/$$test.log; \
 	  $(BENCH_BIN) +test=$$test +cases=$(BENCH_CASES) > $$log 2>&1; code=$$?; \
 	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1); \
 	  figure=$$(grep '^FIGURE ' $$log | tr '\n' ' '); \
+	  pending=$$(grep -c "^bench:$$test " $(BENCH_PENDING) 2>/dev/null); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
-	    passed=$$((passed + 1)); printf '%-12s PASS %s\n' $$test "$$figure"; \
+	    if [ "$${pending:-0}" -gt 0 ]; then \
+	      failed=$$((failed + 1)); printf '%-12s PASS, but listed in %s\n' $$test $(BENCH_PENDING); \
+	    else \
+	      passed=$$((passed + 1)); printf '%-12s PASS %s\n' $$test "$$figure"; \
+	    fi; \
 	  else \
-	    failed=$$((failed + 1)); \
-	    printf '%-12s FAIL %s\n' $$test "$$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log || echo "$$last")"; \
+	    reason="$$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log || echo "$$last")"; \
+	    if [ "$${pending:-0}" -gt 0 ]; then \
+	      listed=$$((listed + 1)); printf '%-12s FAIL, listed in %s: %s\n' $$test $(BENCH_PENDING) "$$reason"; \
+	    else \
+	      failed=$$((failed + 1)); printf '%-12s FAIL %s\n' $$test "$$reason"; \
+	    fi; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$listed listed misses, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # One test in the four-state simulator; SIM_RUN comes from the tools include.
