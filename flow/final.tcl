@@ -41,6 +41,18 @@ if {[info exists plan_vt_swap_margin]} {
 filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
+
+# The database that sign-off reads is checked once more after the swap and
+# the fill, so that no marker reaches it unseen.
+set final_report $out_dir/final_drc.rpt
+drt::check_drc -output_file $final_report
+set handle [open $final_report]
+set markers [regexp -all {violation type} [read $handle]]
+close $handle
+puts "final: $markers markers in the check of the block"
+if {$markers > 0} {
+  error "final: $markers markers after the fill, see $final_report"
+}
 write_db $::env(FLOW_OUT)
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v

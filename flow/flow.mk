@@ -201,7 +201,7 @@ $(FLOW_BUILD)/$(1)/8_route.odb: $(FLOW_BUILD)/$(1)/7_global_route.odb flow/detai
     $(FLOW_BUILD)/$(1)/plan.tcl
 	@echo "$(1): detailed route"
 	@$(call level_lock,$(1)) $$(call stage_run,$(call corner_stage,$(1),detail_route,$$<,$$@,slow fast,detail_route))
-	@grep -h 'violations' $(FLOW_BUILD)/$(1)/detail_route.log | tail -1 | sed 's/^/$(1): /'
+	@grep -h '^route:' $(FLOW_BUILD)/$(1)/detail_route.log | tail -1 | sed 's/^/$(1): /'
 
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/8_route.odb flow/final.tcl flow/open_corners.tcl flow/summary.tcl \
     $($(1)_SDC) $(call level_vars,$(1)) $(call partition_vars,$(1)) \
