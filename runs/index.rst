@@ -636,3 +636,41 @@ table.
      - 787.6 (base top)
      - 5,582 (base top)
      - Release 1.5 run
+   * - release 1.5 grade scheduler laid out again on four threads
+     - ``occ_sched_900``
+     - 91e6c2b (copy of the tree)
+     - final and GDS; the old route stage passed one M5 short
+     - +3.3 (flow)
+     - 0
+     - +11.9 (flow)
+     - 0
+     - 1 M5 short, ``_01735_`` to ``_22418_``
+     - 4,913.3
+     - 36,545
+     - Mended RTL
+   * - route stage with the check of the block, on release 1.5's
+       ``8_route.odb``
+     - ``occ_sched_900``
+     - 0f24a81
+     - detailed route: two further calls, repair route of 148 nets
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 short before, 0 after (2 opens when only the marker nets were
+       routed again)
+     - 4,913.3
+     - 36,545
+     - Mended RTL
+   * - grade scheduler rebuilt with the lift fix
+     - ``occ_sched_900``
+     - 0f24a81 (RTL of a2732a6)
+     - sign-off FAIL on setup at SS; frozen not run
+     - -20.0 (23 of 7,953 endpoints)
+     - -121
+     - +9.6 at FF
+     - 0
+     - 0
+     - 4,924.1
+     - 36,909
+     - Mended RTL

@@ -226,3 +226,129 @@ own leaf, where there is one, took the stage to -0.5 ps at FF and +0.6 ps
 at SS, with two links left from a base flop straight on the leaf into a
 module's first flop one ``BUFx2`` later (u_intake.slot[2], clocks 190.3
 and 233.1 ps). It is not in release 1.5, so the spare top is open there.
+
+Grade scheduler: route check and the lift of the edge
+-----------------------------------------------------
+
+Release 1.5's grade scheduler failed sign-off's routing and LVS checks on
+one M5 short between ``_01735_`` and ``_22418_`` at (21.420, 81.503) um.
+The detailed router had left it after its last round as a knot of more
+nets than tracks and warned of it (the log lines are in ``tools/README.rst``),
+and ``route_drc.rpt`` named the same short, but the make rule only printed
+the warning and the stage went on to the fill and the GDS. The router's checker finds that short and nothing else in
+release 1.5's ``8_route.odb`` and ``final.odb``. Sign-off's wire length and
+via count (324,979 um and 444,170) equal the router's, and its GDS checks
+find no wire, via or cell that differs from the database, so the short is
+the router's own and not a fill, grid, stream or ECO shape. The spare
+scheduler passed because its stage routes the grade's wires again and
+stops on any marker. The release RTL (``91e6c2b``) laid out again here on
+four threads gave the release run's figures exactly (placement -6.8 ps,
+global route -1.5 ps, final +3.3 ps) and the same short, which the old
+stage passed.
+
+The stage now calls the router twice more while markers remain. If any are
+left, every signal net with a wire within 1 um of a marker loses its wire
+and is routed again from new guides. The stage then checks the whole block
+with ``drt::check_drc`` and fails on any marker in either report, and the
+final stage runs the check again after the SLVT swap and the fill. Both
+reports are needed because the checker does not see opens. On release
+1.5's ``8_route.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - router's report
+     - check of the block
+     - stage
+   * - release 1.5
+     - 1 Short on M5
+     - not run
+     - passed
+   * - two further calls
+     - 1 Short on M5, both times
+     - not reached
+     - not reached
+   * - the two marker nets routed again
+     - 2 Open (``_01735_``, ``_22418_``)
+     - 0
+     - fails
+   * - the 148 nets within 1 um routed again
+     - 0 (258 after the first call, 0 after the second)
+     - 0
+     - passes, with 77 um more wire and 247 more vias
+
+We then rebuilt the grade scheduler from ``a2732a6``, whose slots take the
+table's lift of the edge in their recent-revoke check, and ran its
+sign-off:
+
+.. code-block:: text
+
+   make grade-sched TOOL_THREADS=4 GRADE_THREADS=4
+   make grade-designs
+   signoff run signoff/occ_sched_900.toml -j 4 --out build/so_sched_900_b
+
+``grade-sched`` hands ``GRADE_THREADS`` (7 by default) to the stages, so it
+was set to 4 as well. The release RTL's run above shows that the thread
+count does not change the layout. A first sign-off run
+(``build/so_sched_900``) was stopped after its LVS check, which failed only
+because the pending rows of the short had nothing left under them. The
+rows were removed and the run started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (``91e6c2b``)
+     - ``a2732a6``
+   * - detailed route
+     - 1 Short on M5
+     - 0 markers after the first call, 0 in both checks of the block
+   * - setup at SS in the flow (placed, global route, final)
+     - -6.8, -1.5, +3.3 ps
+     - -39.6, -31.1, -23.1 ps
+   * - sign-off setup at SS, TT, FF
+     - +6.0, +95.5, +108.6 ps
+     - -20.0, +75.2, +98.7 ps (23 of 7,953 endpoints miss at SS, -121 ps in all)
+   * - sign-off hold at SS, TT, FF
+     - +26.0, +18.1, +12.8 ps
+     - +17.5, +15.8, +9.6 ps
+   * - cells after synthesis, placed cells, utilization (flow)
+     - 29,033, 36,545, 50.9%
+     - 29,222, 36,909, 51.0%
+   * - sign-off routing, LVS
+     - fail (the short)
+     - pass
+   * - sign-off frozen
+     - error, no ``build/flow/occ_sched_timer/final.def``
+     - not run, for the same reason
+   * - other checks
+     - pass
+     - 21 passed as far as the run had gone (among them equiv, rtl, bench,
+       gatesim, mutants, drc, electrical, power and ir); clocks, sdc,
+       constrained and exceptions still running
+   * - verdict
+     - FAIL
+     - FAIL on setup at SS
+
+The lift fix leaves setup at SS 20 ps short. The worst paths run from the
+banks' ``head_remaining`` inputs (320 ps budget) through the window and
+length compare into ``u_slots.slot_limit``, the same paths that closed at
++3.3 ps in release 1.5's flow, and every cell on them except the capture
+flop is already SLVT:
+
+.. code-block:: text
+
+   bank2_head_remaining[60] (in)                      0.5414
+   input1137/Y (BUFx3_ASAP7_75t_SL)                   0.5677
+   ... 27 cells of the compare and the length sum ...
+   u_slots.slot_limit[261]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)   1.2519
+   slack (VIOLATED)                                  -0.0200
+
+The fix does not change that logic. Synthesis gives 189 more cells and a
+netlist that places 33 ps worse, which the repair and the
+SLVT swap do not take back. The grade scheduler is therefore not signed
+off on ``a2732a6``, and the frozen check stays unrun until the
+silence-timer scheduler is laid out. The clock, constraint and exception
+audits at SS were still running when this record was written, so the
+sign-off's power figure and its last checks are not in it.

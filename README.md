@@ -138,8 +138,10 @@ revision's scheduler and top (`timer-revision-layout`) and the spare top
 (`spare-top-layout`), so neither has a hand-off in this release; the base
 scheduler's slew at SS (`occ_sched:electrical`, eleven loads of one net
 left on an `INVx1`), which fails the base and pin-move tops' levels check;
-the grade scheduler's M5 short (`occ_sched_900:routing`, `:lvs`) and its
-frozen check against the silence-timer scheduler (`occ_sched_900:frozen`);
+the grade scheduler's setup at SS once rebuilt with the lift fix of
+`a2732a6` (`occ_sched_900:slack`, 20 ps short; release 1.5's M5 short is
+mended in the flow's route stage) and its frozen check against the
+silence-timer scheduler (`occ_sched_900:frozen`);
 the grade top's scan crossing from `reg_clk` (`occ_top_900:crossings`); T13 in the
 layouts (its patches and the metal-only rules run at `76d97ce`); rows T16,
 T12, W1 for the base and the pin-move revision, W3, S5, W4 and M6; the
