@@ -96,9 +96,10 @@ stage_summary $out_dir/cts_tree.rpt
 
 # The functional constraints hold scan_en by case analysis, which keeps the
 # repair away from it unless asked, and it loads every flop.
-repair_design -case_ports
+repair_design -case_ports -slew_margin $plan_slew_margin
 set setup_margin [expr {[info exists plan_setup_margin] ? $plan_setup_margin : 0}]
 repair_timing -setup -setup_margin $setup_margin -skip_remap
+repair_slew
 repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement

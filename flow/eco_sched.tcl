@@ -173,7 +173,7 @@ report_checks -path_delay min -scenes fast -through [get_cells $new_cells] -digi
 set base_names [lmap inst $base_cells {$inst getName}]
 set_dont_touch [get_cells $base_names]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $plan_slew_margin
 if {[worst_slack -max -scene slow] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap} -few_cells -skip_last_gasp
 }

@@ -314,6 +314,7 @@ class Plan:
             f"set plan_scan_in {scan['scan_in']}",
             f"set plan_scan_out {scan['scan_out']}",
         ]
+        lines.append(f"set plan_slew_margin {settings['repair']['slew_margin']}")
         if "setup_margin" in settings.get("repair", {}):
             lines.append(f"set plan_setup_margin {settings['repair']['setup_margin']}")
         if "vt_swap_margin" in settings.get("repair", {}):

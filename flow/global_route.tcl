@@ -75,9 +75,10 @@ estimate_parasitics -global_routing
 stage_summary $out_dir/global_route_before_repair.rpt
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $plan_slew_margin
 set setup_margin [expr {[info exists plan_setup_margin] ? $plan_setup_margin : 0}]
 repair_timing -setup -setup_margin $setup_margin -skip_remap
+repair_slew
 repair_timing -hold -hold_margin 14
 detailed_placement
 check_placement

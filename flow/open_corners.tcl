@@ -39,3 +39,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   }
 }
 read_sdc $::env(FLOW_SDC)
+
+# The functional constraints hold scan_en by case analysis, so the timer
+# gives its buffer tree no edges, and setup repair may size that tree down
+# unseen while sign-off still checks its slew. The slew repair sees it with
+# the hold lifted for the call.
+proc repair_slew {} {
+  global plan_scan_enable plan_slew_margin
+  set held [get_ports $plan_scan_enable]
+  unset_case_analysis $held
+  repair_design -slew_margin $plan_slew_margin
+  set_case_analysis 0 $held
+}

@@ -258,7 +258,7 @@ global_connect
 # Slew and load repair, since the chains load every flop's output once more,
 # then legal places for the new cells and the latches
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $plan_slew_margin
 detailed_placement
 check_placement
 
