@@ -98,7 +98,8 @@ stage_summary $out_dir/cts_tree.rpt
 # repair away from it unless asked, and it loads every flop.
 repair_design -case_ports -slew_margin $plan_slew_margin
 set setup_margin [expr {[info exists plan_setup_margin] ? $plan_setup_margin : 0}]
-repair_timing -setup -setup_margin $setup_margin -skip_remap
+set remap [expr {[info exists plan_remap] && $plan_remap ? {} : {-skip_remap}}]
+repair_timing -setup -setup_margin $setup_margin {*}$remap
 repair_slew
 repair_timing -hold -hold_margin 6
 detailed_placement
