@@ -243,56 +243,25 @@ for {set call 1} {$call < 3 && ($faults > 0 || [file size $out_dir/eco_drc.rpt] 
   set faults [wiring_faults]
 }
 
-# Base wires over the new pins
-# A new cell can land under base wires that run straight across its pins on
-# M2 and M3. The router keeps such sound wires, gives up on the knot and
-# leaves every net of that cell without wire. Where the calls above still
-# fail, the signal nets crossing a new pin lose their wires and are routed
-# again. Held clocks are left alone.
+# Signal wires routed anew
+# On the scheduler the incremental calls left every net of the new gates
+# open, in every place tried, and routing the base nets over their pins
+# again made it worse (220 opens on port nets). Where the calls above still
+# fail, every signal net loses its wire and is routed again from a fresh
+# global route, while the held clocks keep theirs. On the scheduler that
+# took 34 s and routed clean.
 if {$faults > 0 || [file size $out_dir/eco_drc.rpt] > 0} {
-  set pin_boxes {}
-  foreach place $eco_places {
-    foreach iterm [[find_inst [lindex $place 0]] getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-        lappend pin_boxes [$iterm getBBox]
-      }
-    }
-  }
-  set crossing {}
+  set cut 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
       continue
     }
-    $walker begin [$net getWire]
-    set hit 0
-    while {!$hit && [$walker next $shape]} {
-      if {[$shape isVia]} {
-        set layer [[[$shape getTechVia] getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer ni {M1 M2 M3}} {
-        continue
-      }
-      foreach box $pin_boxes {
-        if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] &&
-            [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
-          set hit 1
-          break
-        }
-      }
-    }
-    if {$hit} {
-      lappend crossing $net
-    }
-  }
-  puts "eco: [llength $crossing] nets crossing new pins routed again"
-  global_route -start_incremental
-  foreach net $crossing {
     odb::dbWire_destroy [$net getWire]
+    incr cut
   }
-  global_route -end_incremental
-  for {set call 0} {$call < 3 && ($faults > 0 || [file size $out_dir/eco_drc.rpt] > 0)} {incr call} {
+  puts "eco: $cut signal nets routed again"
+  global_route -verbose
+  for {set call 0} {$call < 3 && ($call == 0 || $faults > 0 || [file size $out_dir/eco_drc.rpt] > 0)} {incr call} {
     detailed_route -output_drc $out_dir/eco_drc.rpt {*}$layers -verbose 1
     set faults [wiring_faults]
   }
