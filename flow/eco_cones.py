@@ -24,7 +24,6 @@ import numpy as np
 FLOP = re.compile(r"^(DFFHQN|SDFH)x(\d)_ASAP7_75t_(\w+)$")
 TIE = re.compile(r"^TIE(HI|LO)x1_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB\d)x")
-INVERTER = re.compile(r"^INVx")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 SINK_CLOCK_PINS = {"CLK", "rclk", "wclk"}
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -1154,33 +1153,19 @@ def run(args, forced, banned):
     # Gates that the change names: every load of a port moves behind a new
     # two-input cell that also reads another port. The ends are then judged
     # again on the edited design, so only what the gates leave wrong is
-    # copied. Where the port drives a single buffer or inverter, the gate
-    # takes that cell's net (an inverter becomes a NAND2), starts from its
-    # place and reads both pins straight. Behind the port's buffer and with a
-    # buffer of its own on the new pin, the gate put two stages more on the
-    # arrival paths, which missed setup at SS by up to 25 ps.
+    # copied. The gate reads the other port straight and starts beside the
+    # port's own repeater, whose place it may not take: a buffer of its own
+    # on that pin put a stage more on the arrival paths and missed setup at
+    # SS by up to 25 ps.
     gate_places = {}
     for number, spec in enumerate(args.gate or [], 1):
         port, other, master = spec.split(":")
         if port not in routed.pins or other not in directions:
             sys.exit(f"eco_cones: gate {spec} names a port that is missing")
         cell = f"timer_gate_{number}"
-        pin_net = routed.pins[port]["net"]
-        pin_loads = [(inst, pin) for inst, pin in routed.loads(pin_net) if inst != "PIN"]
-        repeater = pin_loads[0][0] if len(pin_loads) == 1 else None
-        repeater_master = routed.cells[repeater]["master"] if repeater else ""
-        if repeater and routed.pin_net.get((repeater, "Y")) and \
-                (BUFFER.match(repeater_master) or INVERTER.match(repeater_master)):
-            gated = routed.pin_net[(repeater, "Y")]
-            gate_places[cell] = routed.location(repeater)
-            if INVERTER.match(repeater_master):
-                master = "NAND2x2" + master[master.index("_ASAP7"):]
-            editor.destroy_cell(repeater)
-            editor.create_cell(cell, master)
-            editor.connect(cell, "A", pin_net)
-            editor.connect(cell, "B", routed.pins[other]["net"])
-            editor.connect(cell, "Y", gated)
-            continue
+        pin_loads = [inst for inst, pin in routed.loads(routed.pins[port]["net"]) if inst != "PIN"]
+        if len(pin_loads) == 1:
+            gate_places[cell] = routed.location(pin_loads[0])
         source = port_net(port)
         loads = [(inst, pin) for inst, pin in routed.loads(source) if inst != "PIN"]
         editor.create_cell(cell, master)
@@ -1188,7 +1173,7 @@ def run(args, forced, banned):
         for inst, pin in loads:
             editor.connect(inst, pin, gated)
         editor.connect(cell, "A", source)
-        editor.connect(cell, "B", port_net(other))
+        editor.connect(cell, "B", routed.pins[other]["net"])
         editor.connect(cell, "Y", gated)
     if args.gate:
         base_value = simulate_routed(routed, macros, functions, stimulus)
