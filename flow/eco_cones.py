@@ -24,6 +24,7 @@ import numpy as np
 FLOP = re.compile(r"^(DFFHQN|SDFH)x(\d)_ASAP7_75t_(\w+)$")
 TIE = re.compile(r"^TIE(HI|LO)x1_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB\d)x")
+INVERTER = re.compile(r"^INVx")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 SINK_CLOCK_PINS = {"CLK", "rclk", "wclk"}
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -1148,15 +1149,20 @@ def run(args, forced, banned):
         loads = [(inst, pin) for inst, pin in routed.loads(net) if inst != "PIN"]
         if len(loads) == 1 and BUFFER.match(routed.cells[loads[0][0]]["master"]):
             return routed.pin_net.get((loads[0][0], "Y"), net)
+        # an inverter pair in the buffer's place
+        if len(loads) == 1 and INVERTER.match(routed.cells[loads[0][0]]["master"]):
+            middle = routed.pin_net.get((loads[0][0], "Y"))
+            second = [(inst, pin) for inst, pin in routed.loads(middle) if inst != "PIN"] if middle else []
+            if len(second) == 1 and INVERTER.match(routed.cells[second[0][0]]["master"]):
+                return routed.pin_net.get((second[0][0], "Y"), net)
         return net
 
     # Gates that the change names: every load of a port moves behind a new
     # two-input cell that also reads another port. The ends are then judged
     # again on the edited design, so only what the gates leave wrong is
-    # copied. The gate reads the other port straight and starts beside the
-    # port's own repeater, whose place it may not take: a buffer of its own
-    # on that pin put a stage more on the arrival paths and missed setup at
-    # SS by up to 25 ps.
+    # copied. The gate starts beside the port's own repeater, whose place it
+    # may not take, and the other port keeps a buffer of its own, which
+    # sign-off's port buffer rule asks for.
     gate_places = {}
     for number, spec in enumerate(args.gate or [], 1):
         port, other, master = spec.split(":")
@@ -1173,7 +1179,7 @@ def run(args, forced, banned):
         for inst, pin in loads:
             editor.connect(inst, pin, gated)
         editor.connect(cell, "A", source)
-        editor.connect(cell, "B", routed.pins[other]["net"])
+        editor.connect(cell, "B", port_net(other))
         editor.connect(cell, "Y", gated)
     if args.gate:
         base_value = simulate_routed(routed, macros, functions, stimulus)
