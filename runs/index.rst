@@ -636,3 +636,75 @@ table.
      - 787.6 (base top)
      - 5,582 (base top)
      - Release 1.5 run
+   * - base scheduler on the lift of the edge, slew margin only
+     - ``occ_sched``
+     - a2732a6 (trial build)
+     - final
+     - -14.7
+     - -219.7
+     - +7.4
+     - 0
+     - 0
+     - 4,932
+     - 37,431
+     - Mended RTL
+   * - base scheduler, logic rebuilt in the tree's repair, slew repair with scan_en released
+     - ``occ_sched``
+     - 8ac7193
+     - sign-off: 27 checks pass, electrical fails only on its stale pending row
+     - +22.9 (sign-off +28.8)
+     - 0
+     - +8.3 (sign-off +11.4 at FF)
+     - 0
+     - 0
+     - 4,994
+     - 37,985
+     - Mended RTL
+   * - silence-timer scheduler ECO trials on the rebuilt base
+     - ``occ_sched_timer``
+     - 8ac7193 (trial builds)
+     - incremental route
+     - -24.9 (gates behind the repeaters), +4.5 (in their places), on global routes
+     - not recorded
+     - +9.4
+     - 0
+     - 12 and 13 opens
+     - not recorded
+     - not recorded
+     - Mended RTL
+   * - silence-timer scheduler ECO, gates in the repeaters' places, signal nets routed again
+     - ``occ_sched_timer``
+     - 6a6bc9e
+     - sign-off stopped after frozen failed (four repeaters removed)
+     - +21.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 4,994
+     - 37,986
+     - Mended RTL
+   * - silence-timer scheduler ECO, gates beside the repeaters, signal nets routed again
+     - ``occ_sched_timer``
+     - 783776c
+     - sign-off of frozen, slack, electrical, routing and parasitics: electrical fails (port buffers)
+     - +12.3 (sign-off +11.3)
+     - 0
+     - +6.4 (sign-off +9.4)
+     - 0
+     - 0
+     - 4,995
+     - 37,990
+     - Mended RTL
+   * - silence-timer scheduler ECO, new pins buffered, gates behind the repeaters
+     - ``occ_sched_timer``
+     - d6be680
+     - sign-off of frozen, slack, electrical, routing and parasitics: all pass (partial)
+     - +9.2 (sign-off +8.5)
+     - 0
+     - +6.7 (sign-off +9.2 at FF)
+     - 0
+     - 0
+     - 4,995
+     - 37,994
+     - Mended RTL

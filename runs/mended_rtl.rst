@@ -226,3 +226,202 @@ own leaf, where there is one, took the stage to -0.5 ps at FF and +0.6 ps
 at SS, with two links left from a base flop straight on the leaf into a
 module's first flop one ``BUFx2`` later (u_intake.slot[2], clocks 190.3
 and 233.1 ps). It is not in release 1.5, so the spare top is open there.
+
+Scheduler on the lift of the edge
+---------------------------------
+
+With commit ``a2732a6`` the slots' recent-revoke check takes the table's
+lift of the edge (``lift_now``, ``lift_now_sender``) in place of the
+arrival, so the base scheduler was laid out again, and with it the
+silence-timer revision's ECO. Three things had to change in the flow.
+
+*Slew at sign-off.* Release 1.5's base scheduler failed only sign-off's
+slew check at SS, on the eleven loads of ``net1932``:
+
+.. code-block:: text
+
+   slew/func/SS  11 pins over; worst rebuffer1960/A 0.3302 ns (at most 0.32)
+
+That net belongs to the ``scan_en`` buffer tree. The tree was built with
+``rebuffer1932`` as an ``INVx4``, and the setup repair after the clock tree
+sized it down to an ``INVx1``. The functional constraints hold ``scan_en``
+at 0 by case analysis, so the flow's timer gave the whole tree no slews,
+and the flow's final report read 0.210 ns as the worst slew of the
+database. The same database read with the case analysis lifted shows the
+fault (0.337 ns at ``rebuffer1960/A``). A slew margin alone did not help
+(0.331 ns on the rebuilt scheduler). Every partition stage now repairs
+slew with 10% of the limit in hand, and after each setup repair it repairs
+slew once more with the case analysis on ``scan_en`` lifted for the call
+(``repair_slew`` in ``flow/open_corners.tcl``). The rebuilt scheduler then
+reads 0.250 ns at worst with the case analysis lifted.
+
+*Setup of the base.* The new path runs from ``bank3_arr_valid`` through the
+arrival merge and the record match to ``u_slots.slot_ahead_far``, about 40
+cells. Setup repair by sizes and buffers alone stopped at -54.7 ps after the
+tree, because the tool does not close a miss of more than 4% of the period
+at higher prices, and the routed scheduler ended at -14.7 ps in the flow.
+We tried two changes on the same placement, each in the tree's setup
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage setup repair
+     - setup at SS after the repair
+   * - as before (``-skip_remap``)
+     - -54.7 ps
+   * - ``set_opt_config -area_per_period 10``
+     - -46.7 ps
+   * - logic rebuilt (no ``-skip_remap``)
+     - +14.1 ps
+
+The scheduler's settings now have ``remap = true``. The bank keeps
+``-skip_remap``, whose area had moved by a point between equal runs.
+
+*Silence-timer ECO.* On the rebuilt base ``bank1_arr_valid`` drives an
+``INVx4`` pair that remap left in place of its input buffer, so that bank's
+gate went between the pin and the inverter, with a ``BUFx2`` on the new pin
+as before. The worst path read -24.9 ps at SS on global routes:
+
+.. code-block:: text
+
+   bank1_arr_raise (in)                  320.0 input delay
+   timer_input_1/Y (BUFx2_ASAP7_75t_R)    33.7
+   timer_gate_2/Y (AND2x4_ASAP7_75t_SL)   21.2
+   rebuffer23392/Y (INVx4_ASAP7_75t_SL)   17.1
+   ... arrival merge and end compare ...
+   u_table.entry_valid[4]$_SDFFE_PP0P_/D                 slack -24.9
+
+The new pin's ``BUFx2`` is gone: each gate reads its ``arr_raise`` pin
+straight and starts beside its port's repeater. The incremental route then
+left every net of the four gates open (12 of 12), wherever they stood (at
+the repeaters, 3 um further in, and with the clocks held or not). The
+existing fallback, which routes the base nets over the new pins again, made
+it worse (220 opens on port nets along the south edge). The fallback now
+routes every signal net again from a fresh global route while the clocks
+keep their wires. That took 34 s and left 0 faults.
+
+A first form put each gate in its repeater's place and net, as an ``AND2x4``
+for a buffer and a ``NAND2x2`` for an inverter, which gave +21.8 ps at SS.
+Sign-off's frozen check failed on it, because the four repeaters were
+removed from the base:
+
+.. code-block:: text
+
+   FAIL  frozen  5 of 6 items passed
+         fail placement: 4 changes: input1287 (removed), input42 (removed),
+         input872 (removed), rebuffer23392 (removed)
+
+With the gates beside the repeaters the worst path runs from
+``bank3_arr_valid`` through its ``BUFx6f`` and gate, and the frozen count
+reads:
+
+.. code-block:: text
+
+   occ_sched: added 5, removed 0, moved 0, resized 108
+   occ_sched: added and moved 5, at most 759 (2%)
+   occ_sched: clock tree cells 143, changed 0; flops added on 0 existing clock nets
+
+Results in the flow at SS (hold at SS and FF), from the final extracted
+timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup
+     - hold
+     - cell area
+     - route
+   * - release 1.5 base scheduler (``91e6c2b``)
+     - +11.8 ps
+     - +20.1, +11.0 ps
+     - 4,929 um2
+     - clean, slew 0.330 ns at sign-off
+   * - base at ``a2732a6``, slew margin only
+     - -14.7 ps
+     - +22.3, +7.4 ps
+     - 4,932 um2
+     - clean, slew 0.331 ns (case lifted)
+   * - base with remap and ``repair_slew``
+     - +22.9 ps
+     - +20.6, +8.3 ps
+     - 4,994 um2
+     - clean, slew 0.250 ns (case lifted)
+   * - silence-timer ECO, new pin through a ``BUFx2``
+     - -24.9 ps on global routes
+     - not timed
+     - not recorded
+     - 13 opens
+   * - silence-timer ECO, gates in the repeaters' places
+     - +21.8 ps
+     - +17.7, +7.9 ps
+     - 4,994 um2
+     - clean after all signal nets were routed again, frozen check fails
+   * - silence-timer ECO, gates beside the repeaters, new pins unbuffered
+     - +12.3 ps
+     - +13.9, +6.4 ps
+     - 4,995 um2
+     - clean after all signal nets were routed again, port buffer rule fails
+   * - silence-timer ECO, gates beside the repeaters, new pins buffered
+     - +9.2 ps
+     - +15.8, +6.7 ps
+     - 4,995 um2
+     - clean after all signal nets were routed again
+
+The base scheduler's whole sign-off (``signoff run signoff/occ_sched.toml
+-j 4``) passed 27 checks. Its only failure was the pending row of the old
+slew fault, which no longer fails, so the row is gone:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row occ_sched:electrical: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack
+     - +28.8 ps
+     - +93.6 ps
+     - +113.2 ps
+   * - hold slack
+     - +22.5 ps
+     - +16.0 ps
+     - +11.4 ps
+
+The worst slew is 0.247 ns at ``rebuffer1937/A`` (limit 0.32 ns). Power is
+42.77 mW at TT on the workload, static drop 0.44%, 37,985 placed cells and
+4,913 um2 of cells at 51.6% utilization.
+
+The silence-timer scheduler beside the repeaters was checked with
+``--only frozen,slack,electrical,routing,parasitics``, because a whole run
+would not have ended in the time we had. Frozen, routing, parasitics and
+slack pass (setup +11.3, +92.6 and +111.8 ps and hold +18.9, +13.1 and
++9.4 ps at SS, TT and FF, worst slew 0.252 ns), and electrical fails on
+sign-off's port buffer rule:
+
+.. code-block:: text
+
+   fail port_buffers: 5 ports meet logic with no buffer or pad between:
+        bank0_arr_raise, bank1_arr_raise, bank1_arr_valid, bank2_arr_raise, bank3_arr_raise
+
+Every new pin must keep a buffer of its own, so the gate cannot read the
+pin straight, and on ``bank1_arr_valid`` the gate now goes behind the
+inverter pair as it would behind a buffer. That form routes the same way
+and ends at +9.2 ps setup at SS in the flow (hold +15.8 and +6.7 ps).
+The same partial sign-off passes all five checks on it (``SIGNOFF
+PARTIAL``): setup +8.5, +94.6 and +114.2 ps and hold +19.1, +13.4 and
++9.2 ps at SS, TT and FF, worst slew 0.246 ns, frozen and routing clean.
+Its whole sign-off has not been run.
+
+Not run here: the bank's, the top's and the silence-timer top's sign-offs
+on these partitions, and the 900 MHz grade and its spare revision, which
+take the new slew repair with their settings but were not laid out again.
+The grade's scheduler keeps ``-skip_remap`` and will need the same look at
+the lift path at 900 MHz. Whether remap keeps the scheduler's area steady
+between equal runs was not checked.
