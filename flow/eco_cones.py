@@ -24,6 +24,7 @@ import numpy as np
 FLOP = re.compile(r"^(DFFHQN|SDFH)x(\d)_ASAP7_75t_(\w+)$")
 TIE = re.compile(r"^TIE(HI|LO)x1_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB\d)x")
+INVERTER = re.compile(r"^INVx")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 SINK_CLOCK_PINS = {"CLK", "rclk", "wclk"}
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -1148,19 +1149,31 @@ def run(args, forced, banned):
         loads = [(inst, pin) for inst, pin in routed.loads(net) if inst != "PIN"]
         if len(loads) == 1 and BUFFER.match(routed.cells[loads[0][0]]["master"]):
             return routed.pin_net.get((loads[0][0], "Y"), net)
+        # an inverter pair in the buffer's place
+        if len(loads) == 1 and INVERTER.match(routed.cells[loads[0][0]]["master"]):
+            middle = routed.pin_net.get((loads[0][0], "Y"))
+            second = [(inst, pin) for inst, pin in routed.loads(middle) if inst != "PIN"] if middle else []
+            if len(second) == 1 and INVERTER.match(routed.cells[second[0][0]]["master"]):
+                return routed.pin_net.get((second[0][0], "Y"), net)
         return net
 
     # Gates that the change names: every load of a port moves behind a new
     # two-input cell that also reads another port. The ends are then judged
     # again on the edited design, so only what the gates leave wrong is
-    # copied.
+    # copied. The gate starts beside the port's own repeater, whose place it
+    # may not take, and the other port keeps a buffer of its own, which
+    # sign-off's port buffer rule asks for.
+    gate_places = {}
     for number, spec in enumerate(args.gate or [], 1):
         port, other, master = spec.split(":")
         if port not in routed.pins or other not in directions:
             sys.exit(f"eco_cones: gate {spec} names a port that is missing")
+        cell = f"timer_gate_{number}"
+        pin_loads = [inst for inst, pin in routed.loads(routed.pins[port]["net"]) if inst != "PIN"]
+        if len(pin_loads) == 1:
+            gate_places[cell] = routed.location(pin_loads[0])
         source = port_net(port)
         loads = [(inst, pin) for inst, pin in routed.loads(source) if inst != "PIN"]
-        cell = f"timer_gate_{number}"
         editor.create_cell(cell, master)
         gated = editor.create_net("gated")
         for inst, pin in loads:
@@ -1406,9 +1419,11 @@ def run(args, forced, banned):
     # Places of the new cells: the mean of what they connect to, a few rounds
     place = {}
     for name in editor.new_cells:
-        place[name] = None
+        place[name] = gate_places.get(name)
     for _ in range(20):
         for name in editor.new_cells:
+            if name in gate_places:
+                continue
             points = []
             for net in routed.inst_pins[name].values():
                 for other, other_pin in routed.net_pins.get(net, []):
