@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of Basella-OCC mends the pick after a lift through a
+revocation record, closes the layout misses of release 1.5, and lays every
+revision out again on the mended RTL.
+
+What changed
+~~~~~~~~~~~~
+
+- The slots take the table's lift of the edge in their check of the
+  revokes of the last two edges, so a lift through a record two edges
+  after its revocation makes the silent message's slot a candidate at the
+  lift's own edge. Before, its grant came four edges later. Bench run
+  ``record_lift`` covers it.
+- The tree's setup repair in both schedulers may rebuild logic, since the
+  lift's path through the revoked set's lookup did not close by sizing.
+- Every partition repairs slew with 10% of each limit in hand, and again
+  after each setup repair with the ``scan_en`` case analysis lifted, whose
+  buffer tree the functional timing did not see.
+- The partitions' route stage calls the router again while markers remain,
+  routes the nets near any that are left once more, and fails on a marker
+  of the router or of a check of the whole block.
+- The grade's scan stitching keeps the ``reg_clk`` flops in one segment
+  and ends every chain on ``clk``, and the spare top stitches and clocks
+  its modules within the hold slack of the grade's links and leaves.
+- The silence-timer scheduler's gates sit beside their ports' repeaters,
+  and its ECO routes the signal nets again from a fresh global route when
+  the incremental calls leave faults.
+- A failing bench run stands in ``signoff/pending`` as ``bench:NAME``, and
+  ``make bench`` counts it as a listed miss.
+- The interface says that the outstanding count of ``STATUS`` is one edge
+  behind its credits.
+
 Release 1.5
 -----------
 

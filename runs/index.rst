@@ -794,3 +794,63 @@ table.
      - 4,995
      - 37,994
      - Mended RTL
+   * - grade scheduler, remap in the tree's repair
+     - ``occ_sched_900``
+     - 1adc49a
+     - final and views, seven threads
+     - +30.0 (flow)
+     - 0
+     - +10.3 (FF, flow)
+     - 0
+     - 0
+     - 4,972.6
+     - 37,245
+     - Release 1.6 run
+   * - grade scheduler, slots' counts formed both ways, no remap
+     - ``occ_sched_900``
+     - decc933 (not in main)
+     - final and views, seven threads
+     - -40.7 (flow)
+     - -1,212.8
+     - +4.5 (FF, flow)
+     - 0
+     - 0
+     - 4,968.9
+     - 37,243
+     - Release 1.6 run
+   * - grade scheduler, remap, setup margin 15 ps
+     - ``occ_sched_900``
+     - 3709739 with the margin changed
+     - detailed route; the stage stopped on 40 markers
+     - +18.4 (global route)
+     - 0
+     - +14.0 (FF, global route)
+     - 0
+     - 40
+     - 4,941.5
+     - not recorded
+     - Release 1.6 run
+   * - grade scheduler, remap, setup margin 20 ps
+     - ``occ_sched_900``
+     - 3709739 with the margin changed
+     - final and views, seven threads
+     - +31.4 (flow)
+     - 0
+     - +7.2 (FF, flow)
+     - 0
+     - 0
+     - 5,019.7
+     - not recorded
+     - Release 1.6 run
+   * - spare scheduler on the remap grade
+     - ``occ_sched_900_spare``
+     - 1adc49a with remap in the grade
+     - spare stage, routed, views
+     - +15.3 (flow)
+     - 0
+     - +7.4 (FF, flow)
+     - 0
+     - 0
+     - not recorded (52.3% of the core)
+     - not recorded
+     - Release 1.6 run
