@@ -84,7 +84,7 @@ def main():
                 continue
             results.check(item, abs(share - target) <= TOLERANCE + 1e-9,
                           f"{share:.1%} = {area:,.0f} / {core_area:,.0f} um2, target {target:.0%} "
-                          f"+/- {TOLERANCE * 100:.0f} points")
+                          f"+/- {TOLERANCE * 100:.0f} points", figure=round(share * 100, 2))
 
         # Partitions stand at the top by their own layouts' outlines; a view
         # of another size means that the top was placed with a stale one.
