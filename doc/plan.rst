@@ -729,6 +729,12 @@ Changes after the freeze:
      - the scheduler keeps four revocation records (see `Outstanding table`_)
      - bench run ``revoke_leave``: a sender whose silent message was closed,
        or completed by another sender's header, stayed revoked for good
+   * - ``a2732a6``
+     - the slots take the table's lift of the edge, by a header or by a
+       record, in their check of the revokes of the last two edges (see
+       `Slots and ranking`_)
+     - bench run ``record_lift``: a lift through a record two edges after
+       its revocation reached the pick four edges late
 
 Silence-timer revision
 ----------------------
