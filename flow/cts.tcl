@@ -99,7 +99,18 @@ stage_summary $out_dir/cts_tree.rpt
 repair_design -case_ports -slew_margin $plan_slew_margin
 set setup_margin [expr {[info exists plan_setup_margin] ? $plan_setup_margin : 0}]
 set remap [expr {[info exists plan_remap] && $plan_remap ? {} : {-skip_remap}}]
+
+# Remap can fold an input port's buffer into the logic behind it, and
+# sign-off wants a buffer between every port and its logic, so the ports'
+# buffers are held through this repair.
+set port_buffers [get_cells -quiet input*]
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
 repair_timing -setup -setup_margin $setup_margin {*}$remap
+if {[llength $port_buffers] > 0} {
+  unset_dont_touch $port_buffers
+}
 repair_slew
 repair_timing -hold -hold_margin 6
 detailed_placement
