@@ -17,7 +17,7 @@ message banks untouched, and so does the base. The silence-timer
 revision's pins, budgets and outline are the pin-move revision's, and all
 three levels are ECOs of the pin-move revision's routed layout: each bank
 gains one output pin and two flops, the scheduler four input pins and
-eight cells, and the top four nets across the channels. Its partitions'
+nine cells, and the top four nets across the channels. Its partitions'
 netlists, views and GDS are therefore its own, and one bank master serves
 all four bank instances as before.
 

@@ -100,10 +100,10 @@ repair_design -case_ports -slew_margin $plan_slew_margin
 set setup_margin [expr {[info exists plan_setup_margin] ? $plan_setup_margin : 0}]
 set remap [expr {[info exists plan_remap] && $plan_remap ? {} : {-skip_remap}}]
 
-# Remap can fold an input port's buffer into the logic behind it, and
-# sign-off wants a buffer between every port and its logic, so the ports'
+# Remap can put logic on an input port ahead of its buffer, and sign-off
+# wants a buffer between every port and its logic, so with remap the ports'
 # buffers are held through this repair.
-set port_buffers [get_cells -quiet input*]
+set port_buffers [expr {$remap eq {} ? [get_cells -quiet input*] : {}}]
 if {[llength $port_buffers] > 0} {
   set_dont_touch $port_buffers
 }

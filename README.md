@@ -28,126 +28,46 @@ checks in [signoff/scripts/README.rst](signoff/scripts/README.rst), and the
 tools behind each step in [tools/README.rst](tools/README.rst). The runs
 that decided something are recorded in [runs/](runs/index.rst).
 
+## Release 1.6
+
+Release 1.6 mends the scheduler's pick after a lift through a revocation
+record, closes the layout misses that release 1.5 left, and lays every
+revision out again:
+
+- A lift through a record two edges after its revocation was not seen by
+  the slots' check of recent revokes, so the silent message's grant came
+  four edges late. The slots now take the table's lift of the edge (bench
+  run `record_lift`, which fails on the RTL before the mend).
+- The base scheduler's slew miss came from the `scan_en` buffer tree, which
+  the functional timing under case analysis did not see. Every partition
+  now repairs slew with 10% in hand and with that case analysis lifted.
+- The grade scheduler's M5 short had been left by the router and passed by
+  the route stage. The stage now routes again near any marker and fails on
+  one that is left.
+- The grade top's chain 4 ended on a `reg_clk` flop. The stitching keeps
+  the `reg_clk` flops in one segment and ends every chain on `clk`.
+- The spare top's modules are stitched and clocked within the hold slack
+  of the grade's links and leaves, and the silence-timer scheduler's ECO
+  keeps its gates beside the ports' repeaters and routes cleanly.
+- The interface says that the outstanding count of `STATUS` is one edge
+  behind its credits.
+
+A fifth silent sender is still lifted early when four are revoked (review
+row W5, bench run `silent_five`, a listed miss of `make bench`): a record
+for every revoked sender does not fit the scheduler's outline
+([runs/release_1_6.rst](runs/release_1_6.rst)).
+
+RELEASE_RUN_TABLE
+
 ## Release 1.5
 
-Release 1.5 is commit `91e6c2b`. It mends three function faults of the
-base RTL that every revision carried, and lays the revisions out again:
-
-- A header two or one edges before a grant's pick left the list entry with
-  the granted bytes from before the grant when a close or reopen of the
-  message was on its way, so a resend was granted the same bytes twice and
-  a raising header's byte increment was counted from the old offset.
-- A revoked sender was lifted only by its own header, so a sender whose
-  silent message was closed, or completed by another sender's header, kept
-  its other messages waiting for good. The scheduler now keeps four
-  revocation records, and a close of the silent message or a header to it
-  lifts the sender ([doc/interface.rst](doc/interface.rst), *Revocation*).
-- A fresh granted field read `min(length, WINDOW)` with the `WINDOW` in
-  force at the read. A message now keeps the window of its open.
-
-Bench runs `grant_close`, `revoke_leave` and `window_open` fail on the RTL
-before the mends and pass on it now
-([runs/mended_rtl.rst](runs/mended_rtl.rst)). Sign-off takes twelve runs
-at most, so they stand as an extra bench of the same top in every
-configuration. The own checks' waivers in [signoff/pending](signoff/pending)
-now name one item with its figure rather than a whole make step, and the
-scheduler's sign-off names the reserved grant bits 43 to 63 one by one.
-
-| revision | `clk` | grant link | silence timer (W1) | layout in release 1.5 | status |
-| --- | --- | --- | --- | --- | --- |
-| base | 1.200 ns | north edge, 480 ps | restarts on every header, W1 open | from synthesis | bank `SIGNOFF PASS`; scheduler `SIGNOFF FAIL` on slew at SS, so the top fails its levels check (pending) |
-| pin-move (next stepping) | 1.200 ns | east edge, 600 / 576 ps | as base | ECO of the base's top | `SIGNOFF FAIL` on its levels check only (pending) |
-| silence-timer (the stepping after) | 1.200 ns | as pin-move | only a header that raises the received bytes restarts a timer or lifts a sender | not laid out: the bank's ECO closes, the scheduler's does not | open (`signoff/pending`, `timer-revision-layout`) |
-| silence-timer, 900 MHz grade | 1.111 ns | east edge, 556 / 534 ps (the same shares of the period) | as silence-timer | from synthesis at all three levels, hold ECO at the top | bank `SIGNOFF PASS`; scheduler `SIGNOFF FAIL` on one M5 short and its frozen check, top on an unlisted scan crossing and its levels check (pending) |
-| spare revision of the grade | 1.111 ns | as the grade | as the grade | the grade's bank and scheduler with spare modules in their fill; the top's stage misses hold | partitions `SIGNOFF PASS`; top open (`signoff/pending`, `spare-top-layout`) |
-
-The release candidate is commit `91e6c2b`. `make signoff` was started on
-a clean checkout of it with `TOOL_THREADS=8 SIGNOFF_PARALLEL=3
-SIGNOFF_THREADS=5 SIGNOFF_RECORD=1`
-([runs/release_1_5.rst](runs/release_1_5.rst)). It laid out the base, the
-pin-move revision, the grade and the spare revision's bank and scheduler.
-Two stages did not close and were counted as failed, and with the sign-off
-misses below this release run ends as FAIL:
-
-- the silence-timer scheduler's ECO on the mended base, 34 opens after its
-  incremental route, so the silence-timer revision has its bank but no
-  scheduler or top (trials in [runs/mended_rtl.rst](runs/mended_rtl.rst):
-  where it routes it ends 1.8 to 12.3 ps short of setup at SS);
-- the spare top's stage, -40.5 ps hold at FF on a scan link between two
-  spare modules on different leaves (a same-leaf stitching trial reached
-  -0.5 ps).
-
-Sign-off of the thirteen configurations in that run:
-
-| level | verdict | setup at SS / hold | power, IR drop (estimates) | cells, utilization |
-| --- | --- | --- | --- | --- |
-| `occ_bank` | `SIGNOFF PASS` | +44.0 / +5.8 ps | 39.6 mW, 0.43% | 27,463, 54.2% |
-| `occ_sched` | `SIGNOFF FAIL`: slew at SS, 11 pins at 0.330 ns against 0.32 ns | +20.2 / +11.0 ps | 42.8 mW, 0.44% | 36,802, 51.1% |
-| `occ_top` | `SIGNOFF FAIL`: only its levels check, which reads the scheduler's verdict | +140.7 / +16.2 ps | 203.2 mW, 1.67% | 5,582 |
-| `occ_top_eco` | `SIGNOFF FAIL`: only its levels check, as the base top | +73.1 / +16.2 ps | 203.3 mW, 1.67% | 5,582 |
-| `occ_bank_timer` | `SIGNOFF PASS` | +40.9 / +7.1 ps | 39.6 mW, 0.43% | 27,507, 54.3% |
-| `occ_sched_timer`, `occ_top_timer` | `SIGNOFF FAIL`: not laid out | | | |
-| `occ_bank_900` | `SIGNOFF PASS` | +67.9 / +4.2 ps | 42.5 mW, 0.46% | 26,808, 53.9% |
-| `occ_sched_900` | `SIGNOFF FAIL`: one M5 short (routing, LVS), and its frozen check starts from the silence-timer scheduler | +6.0 / +12.8 ps | 46.2 mW, 0.48% | 36,545, 50.9% |
-| `occ_top_900` | `SIGNOFF FAIL`: a scan chain now starts a crossing from `reg_clk` that no entry lists, and its levels check | +64.4 / +16.0 ps | 218.7 mW, 1.79% | 5,078 |
-| `occ_bank_900_spare` | `SIGNOFF PASS` | +66.3 / +3.2 ps | 42.7 mW, 0.46% | 27,348, 54.7% |
-| `occ_sched_900_spare` | `SIGNOFF PASS` | +3.6 / +10.3 ps | 46.4 mW, 0.48% | 37,277, 51.8% |
-| `occ_top_900_spare` | `SIGNOFF FAIL`: not laid out | | | |
-
-Every miss is a row of [signoff/pending](signoff/pending). The mutant
-draws caught bank 27 of 30 and 20 of 20, scheduler 29 of 30 and 17 of 20,
-and top 27 of 30 and 18 of 20 (grade scheduler 30 of 30 and 19 of 20),
-over the bars of 26 of 30 and 14 of 20
-([runs/mutants.rst](runs/mutants.rst)).
-
-CI (`bash .ci/run`, 15 steps) passed with an empty HOME on a clean clone
-of `91e6c2b` in 29.0 minutes, run beside the release run, which is over
-the 20 minutes it should take. A second CI run on a clean clone of
-`ea5316d`, which changes only documents and records, started alone at
-02:06 and had passed its first thirteen steps but not ended 24 minutes later,
-so no CI time within 20 minutes is shown for this release.
-
-Flow figures of the layouts of this run (setup at SS and hold at FF in the
-flow's own timing, before sign-off):
-
-| level | setup / hold | utilization | router violations |
-| --- | --- | --- | --- |
-| `occ_bank` | +21.9 / +4.6 ps | 54.2% | 0 |
-| `occ_sched` | +11.8 / +11.0 ps | 51.1% | 0 |
-| `occ_top` | +131.8 / +16.4 ps | 80.1% of the strips | 0 |
-| `occ_top_eco` | +87.6 / +16.4 ps | as the base | 0 |
-| `occ_bank_timer` | +21.9 / +6.0 ps | 54.3% | 0 |
-| `occ_bank_900` | +41.8 / +4.9 ps | 53.9% | 0 |
-| `occ_sched_900` | +3.3 / +11.9 ps | 50.9% | 0 |
-| `occ_top_900` | +52.9 / +14.8 ps | 80.0% of the strips | 0 |
-
-The release 1.4 targets table no longer holds for these layouts, and its
-figures are in [runs/release_1_4.rst](runs/release_1_4.rst).
-
-Closed in release 1.5: the three function faults in the RTL, model and
-bench of every revision (bench runs `grant_close`, `revoke_leave`,
-`window_open`, 15 of 15 runs on the base RTL and 18 of 18 on the
-silence-timer copy), the interface's and specification's statements of the
-revocation, the window of the open and the reset, credit and register-port
-edges, the item waivers of the own checks, and the scheduler's named
-constant outputs.
-
-Open, each listed in [signoff/pending](signoff/pending) or
-[doc/design_review.rst](doc/design_review.rst): the silence-timer
-revision's scheduler and top (`timer-revision-layout`) and the spare top
-(`spare-top-layout`), so neither has a hand-off in this release; the base
-scheduler's slew at SS (`occ_sched:electrical`, eleven loads of one net
-left on an `INVx1`), which fails the base and pin-move tops' levels check;
-the grade scheduler's setup at SS once rebuilt with the lift fix of
-`a2732a6` (`occ_sched_900:slack`, 20 ps short; release 1.5's M5 short is
-mended in the flow's route stage) and its frozen check against the
-silence-timer scheduler (`occ_sched_900:frozen`);
-the grade top's scan crossing from `reg_clk` (`occ_top_900:crossings`); T13 in the
-layouts (its patches and the metal-only rules run at `76d97ce`); rows T16,
-T12, W1 for the base and the pin-move revision, W3, S5, W4 and M6; the
-mutant survivors listed in [runs/mutants.rst](runs/mutants.rst); the NIC's
-bump map (IR drop assumes bumps on a 50 um pitch) and the memories'
-typical-only views. No locked limit misstates the requirements.
+Release 1.5 (commit `91e6c2b`) mended three function faults of the base
+RTL (a grant update beside a close, a revocation that never ended, and a
+`WINDOW` write under an open message) and laid the revisions out again.
+Its release run ended as FAIL: the silence-timer scheduler's ECO and the
+spare top did not close, the base scheduler missed slew at SS, and the
+grade scheduler and top failed on a short and a scan crossing
+([runs/release_1_5.rst](runs/release_1_5.rst)).
 
 ## Earlier releases
 
@@ -170,8 +90,8 @@ levels, release 1.1 (`f502bfe`) its first form, now withdrawn, and release
 1.0 the base and the pin-move revision. Their notes are in
 [doc/release_notes.rst](doc/release_notes.rst) and their runs in
 [runs/](runs/index.rst). The RTL was frozen at commit `79b9c4d`, with the
-reset bypass (commit `be26072`) and the three mends of release 1.5 after
-the freeze ([doc/plan.rst](doc/plan.rst), *RTL freeze*); the
+reset bypass (commit `be26072`), the three mends of release 1.5 and the
+lift mend of release 1.6 after the freeze ([doc/plan.rst](doc/plan.rst), *RTL freeze*); the
 silence-timer revision's changes are patches in [eco/timer/](eco/timer/)
 that make applies to a copy (`make timer-src`).
 
