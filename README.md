@@ -15,7 +15,7 @@ for metal-only fixes.
 
 ![routed top level](doc/images/occ_top_routed.png)
 
-The base top as routed in the release 1.5 run at `91e6c2b` (the grade's top is `doc/images/occ_top_900_routed.png`).
+The base top as routed in the release 1.6 run at `75c6186` (the grade's top is `doc/images/occ_top_900_routed.png`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the pins and registers
 are in [doc/interface.rst](doc/interface.rst), the constraints in
@@ -57,7 +57,43 @@ row W5, bench run `silent_five`, a listed miss of `make bench`): a record
 for every revoked sender does not fit the scheduler's outline
 ([runs/release_1_6.rst](runs/release_1_6.rst)).
 
-RELEASE_RUN_TABLE
+Release candidate: commit `75c6186`. `make signoff` was started on a clean
+checkout of it with `TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5
+SIGNOFF_RECORD=1` at 05:53 ([runs/release_1_6.rst](runs/release_1_6.rst)).
+It laid out every revision, the silence-timer scheduler's ECO and the
+spare top included, and its sign-off runs were still going when this
+section was written. Verdicts so far:
+
+| level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells, utilization |
+| --- | --- | --- | --- | --- |
+| `occ_bank` | `SIGNOFF PASS` | +50.9 / +4.1 ps | 39.6 mW, 0.43% | 27,472, 54.2% |
+| `occ_sched` | `SIGNOFF PASS` | +28.8 / +11.4 ps | 42.8 mW, 0.44% | 37,985, 51.6% |
+| `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516, 54.2% |
+| `occ_sched_timer` | `SIGNOFF PASS` | +8.5 / +9.2 ps | 42.8 mW, 0.44% | 37,994, 51.6% |
+| `occ_bank_900` | `SIGNOFF PASS` | +62.7 / +10.0 ps | 42.6 mW, 0.46% | 27,148, 54.3% |
+| `occ_sched_900` | `SIGNOFF FAIL`: one input port, `bank0_head_remaining[92]`, reaches logic with no buffer | +32.0 / +11.0 ps | 46.1 mW, 0.48% | 37,245, 51.4% |
+| `occ_bank_900_spare` | `SIGNOFF PASS` | +60.2 / +9.4 ps | 42.7 mW, 0.46% | 27,700, 55.1% |
+| `occ_sched_900_spare` | `SIGNOFF FAIL`: the same port | +30.2 / +9.9 ps | 46.3 mW, 0.48% | 38,001, 52.3% |
+| `occ_top`, `occ_top_eco`, `occ_top_timer`, `occ_top_900`, `occ_top_900_spare` | running | | | |
+
+The port's buffer was passed by the tree's setup repair with remap, which
+closes the lift's path in both schedulers. The tree stage now holds the
+ports' buffers through that repair (commit `19cc668`; a trial of the grade
+scheduler has no such port), but no release run has laid it out yet. The
+spare scheduler also stands at 52.3% of its core, over the own check's
+52% (listed as one item in [signoff/pending](signoff/pending)).
+
+Open, each listed in [signoff/pending](signoff/pending) or
+[doc/design_review.rst](doc/design_review.rst): the grade and spare
+schedulers' port buffer (`occ_sched_900:electrical`,
+`occ_sched_900_spare:electrical`) and with it the grade tops; the spare
+scheduler's utilization; a fifth silent sender (`bench:silent_five`, row
+W5); T13 in the layouts (its patches and the metal-only rules run at
+`76d97ce`); rows T16, T12, W1 for the base and the pin-move revision, W3,
+S5, W4 and M6; the mutant survivors listed in
+[runs/mutants.rst](runs/mutants.rst); the NIC's bump map and the memories'
+typical-only views. CI (`bash .ci/run`, 15 steps) passed on a clean clone
+of `75c6186` in 29.0 minutes, run beside the release run.
 
 ## Release 1.5
 
