@@ -606,8 +606,8 @@ Figures
 
 These figures are those of release 1.4's layouts, which the release 1.3
 run at commit ``3f746a0`` made (records of the project, *Release 1.3
-run*). Release 1.5 lays the revisions out again on the mended RTL, and
-its own figures are in *Release 1.5 run*; each hand-off carries the
+run*). Release 1.6 lays the revisions out again on the mended RTL, and
+its own figures are in *Release 1.6 run*; each hand-off carries the
 sign-off report that its views are checked against. Figures marked
 (estimate) rest on the memory's typical-only view.
 
@@ -708,12 +708,16 @@ Open items
   (review row T16). Its 900 MHz grade carries the
   same fix and the same open row, and its top's grant pins each have a
   hold buffer that the 833 MHz revisions lack.
-- In release 1.5 the silence-timer revision at 833 MHz and the spare
-  revision's top are not laid out, so no hand-off carries them: the
-  scheduler's ECO on the mended base does not close, and the spare top's
-  stage misses hold at a scan link between two spare modules
-  (``signoff/pending``). A NIC that needs the W1 fix takes the 900 MHz
-  grade, which is laid out and signed off.
+- In release 1.6 every revision is laid out again, the silence-timer
+  revision at 833 MHz and the spare top included. The grade's scheduler and
+  its spare revision fail sign-off on one input port
+  (``bank0_head_remaining[92]``) that reaches logic with no buffer, so the
+  900 MHz grade and its spare revision are not signed off in this release
+  (``signoff/pending``). A NIC that needs the W1 fix takes the
+  silence-timer revision at 833 MHz.
+- In every revision a fifth sender that falls silent while four are
+  revoked lifts one of them early, and at degree 1 that sender's message
+  can hold the grants back until the host closes it (review row W5).
 - The NIC's bump map is not given, and the IR drop rests on the assumed
   one above.
 - No route to the process monitor has been agreed, so the abstract gives
