@@ -61,8 +61,9 @@ Release candidate: commit `75c6186`. `make signoff` was started on a clean
 checkout of it with `TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5
 SIGNOFF_RECORD=1` at 05:53 ([runs/release_1_6.rst](runs/release_1_6.rst)).
 It laid out every revision, the silence-timer scheduler's ECO and the
-spare top included, and its sign-off runs were still going when this
-section was written. Verdicts so far:
+spare top included. The base, the pin-move revision and the silence-timer
+revision are `SIGNOFF PASS` at all three levels. The grade and its spare
+revision are not signed off. Verdicts of the run:
 
 | level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells, utilization |
 | --- | --- | --- | --- | --- |
@@ -74,7 +75,15 @@ section was written. Verdicts so far:
 | `occ_sched_900` | `SIGNOFF FAIL`: one input port, `bank0_head_remaining[92]`, reaches logic with no buffer | +32.0 / +11.0 ps | 46.1 mW, 0.48% | 37,245, 51.4% |
 | `occ_bank_900_spare` | `SIGNOFF PASS` | +60.2 / +9.4 ps | 42.7 mW, 0.46% | 27,700, 55.1% |
 | `occ_sched_900_spare` | `SIGNOFF FAIL`: the same port | +30.2 / +9.9 ps | 46.3 mW, 0.48% | 38,001, 52.3% |
-| `occ_top`, `occ_top_eco`, `occ_top_timer`, `occ_top_900`, `occ_top_900_spare` | running | | | |
+| `occ_top` | `SIGNOFF PASS` | +122.7 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
+| `occ_top_eco` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
+| `occ_top_timer` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.1 mW, 1.67% | 4,923 |
+| `occ_top_900` | `SIGNOFF FAIL` (run still going at this record): two scan inputs reach a bank's scan input with no crossing entry, and its levels check | | | |
+| `occ_top_900_spare` | `SIGNOFF FAIL` (run still going at this record): as the grade top, two stale crossing entries, slew of spare scan links (0.616 ns at SS), clock slew at TT (62.4 ps against 60), and its levels check | | | |
+
+With those misses the run ends as `make signoff: FAIL`. The commits after
+`75c6186` (the ports' buffers held through the remap repair, the
+utilization item's figure, records) have not been through a release run.
 
 The port's buffer was passed by the tree's setup repair with remap, which
 closes the lift's path in both schedulers. The tree stage now holds the
@@ -83,10 +92,18 @@ scheduler has no such port), but no release run has laid it out yet. The
 spare scheduler also stands at 52.3% of its core, over the own check's
 52% (listed as one item in [signoff/pending](signoff/pending)).
 
+Closed in release 1.6: the lift through a record at the pick (bench run
+`record_lift`), the base scheduler's slew, the grade scheduler's short, the
+silence-timer revision's layout (`SIGNOFF PASS` at all three levels), the
+spare top's layout, and the `STATUS` statement of the interface.
+
 Open, each listed in [signoff/pending](signoff/pending) or
 [doc/design_review.rst](doc/design_review.rst): the grade and spare
 schedulers' port buffer (`occ_sched_900:electrical`,
-`occ_sched_900_spare:electrical`) and with it the grade tops; the spare
+`occ_sched_900_spare:electrical`); the grade top's two scan inputs into the
+banks (`occ_top_900:crossings`), and the spare top's stale crossing
+entries, scan-link slew and clock slew at TT; the tops' levels checks that
+read the schedulers' verdicts; the spare
 scheduler's utilization; a fifth silent sender (`bench:silent_five`, row
 W5); T13 in the layouts (its patches and the metal-only rules run at
 `76d97ce`); rows T16, T12, W1 for the base and the pin-move revision, W3,
