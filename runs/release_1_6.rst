@@ -77,8 +77,8 @@ sixth sends every byte it is granted. The fifth due message finds the four
 records held, record 0 is let go, and sender 20 is lifted although it has
 not sent and its silent message is still open. Its message then has the
 fewest remaining bytes and no headroom, so it holds the only grant position
-until the host closes it, and the sixth sender's message gets 2 of its 59
-grants. With four silent senders (``silent_four``) the message is granted
+until the host closes it, and the sixth sender's message gets 2 grants
+where 59 are expected. With four silent senders (``silent_four``) the message is granted
 to its end. The run fails on the RTL before and after this release's mend,
 and stands in ``signoff/pending`` as a listed miss of the bench.
 
@@ -96,3 +96,136 @@ pins. A memory for them would be a 21st macro. Each form needs a larger
 scheduler outline than the die goal of 12,250 um2 allows, or a change to
 the plan's memories, so it is a change of the architecture with its own
 review. It was not made in this release.
+
+Release run
+-----------
+
+.. code-block:: text
+
+   git clone main r16 && cd r16 && ln -s BUILD_FOLDER build      # commit 75c6186
+   make signoff TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 SIGNOFF_RECORD=1   # started 05:53
+
+The layouts took 47 minutes, every stage of every revision closed, and the
+sign-off runs started at 06:41. Flow figures (setup at SS and hold at FF in
+the flow's own timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup / hold
+     - utilization
+   * - ``occ_bank``
+     - +27.0 / +2.4 ps
+     - 54.2%
+   * - ``occ_sched``
+     - +22.9 / +8.3 ps
+     - 51.6%
+   * - ``occ_top``, ``occ_top_eco``
+     - +111.8 / +11.8 ps, +71.2 / +11.8 ps
+     - 80.0% of the strips
+   * - ``occ_bank_timer``, ``occ_sched_timer`` (9 cells added, 149 resized)
+     - +26.9 / +2.5 ps, +9.2 / +6.7 ps
+     - 54.2%, 51.6%
+   * - ``occ_top_timer``
+     - +71.1 / +11.8 ps
+     - 80.0%
+   * - ``occ_bank_900``, ``occ_sched_900``
+     - +46.7 / +10.3 ps, +30.0 / +10.3 ps
+     - 54.3%, 51.4%
+   * - ``occ_top_900``
+     - +53.0 / +17.3 ps
+     - 80.1%
+   * - spare bank, scheduler, top
+     - +42.7 / +9.6 ps, +15.3 / +7.4 ps, top hold +13.7 ps (shift, FF)
+     - 55.1%, 52.3%
+
+Sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS / hold at FF
+     - power, IR drop (estimates)
+   * - ``occ_bank``
+     - PASS
+     - +50.9 / +4.1 ps
+     - 39.6 mW, 0.43%
+   * - ``occ_sched``
+     - PASS
+     - +28.8 / +11.4 ps
+     - 42.8 mW, 0.44%
+   * - ``occ_top``
+     - PASS
+     - +122.7 / +11.3 ps
+     - 203.0 mW, 1.67%
+   * - ``occ_top_eco``
+     - PASS
+     - +93.2 / +11.3 ps
+     - 203.0 mW, 1.67%
+   * - ``occ_bank_timer``
+     - PASS
+     - +47.4 / +4.8 ps
+     - 39.6 mW, 0.43%
+   * - ``occ_sched_timer``
+     - PASS
+     - +8.5 / +9.2 ps
+     - 42.8 mW, 0.44%
+   * - ``occ_top_timer``
+     - PASS
+     - +93.2 / +11.3 ps
+     - 203.1 mW, 1.67%
+   * - ``occ_bank_900``
+     - PASS
+     - +62.7 / +10.0 ps
+     - 42.6 mW, 0.46%
+   * - ``occ_sched_900``
+     - FAIL, electrical
+     - +32.0 / +11.0 ps
+     - 46.1 mW, 0.48%
+   * - ``occ_bank_900_spare``
+     - PASS
+     - +60.2 / +9.4 ps
+     - 42.7 mW, 0.46%
+   * - ``occ_sched_900_spare``
+     - FAIL, electrical
+     - +30.2 / +9.9 ps
+     - 46.3 mW, 0.48%
+   * - ``occ_top_900``
+     - FAIL, crossings and levels
+     - see its report
+     -
+   * - ``occ_top_900_spare``
+     - FAIL, electrical, crossings, clocks and levels
+     - see its report
+     -
+
+The grade's scheduler and its spare copy fail on one port:
+
+.. code-block:: text
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: bank0_head_remaining[92]
+
+The tree's setup repair with remap had put an OAI22 of the slot limit on
+the port's net beside its buffer. The tree stage now holds the input
+ports' buffers through that repair (commit ``19cc668``, narrowed to the
+stages that remap in ``8550539``); a trial of the grade scheduler with it
+leaves no such port (+30.8 ps at SS, 51.7%). It has not been through a
+release run.
+
+The grade top's new stitching (commit ``2226804``) starts two chains inside
+a bank, straight from their scan inputs:
+
+.. code-block:: text
+
+   func  scan_in[2]  asynchronous  u_bank0.scan_in[2]  clk  UNLISTED
+   func  scan_in[6]  asynchronous  u_bank1.scan_in[2]  clk  UNLISTED
+
+The base top starts every chain on a top flop. The spare top keeps the two
+crossing entries of chains that ended on ``reg_clk`` flops, which the new
+stitching no longer makes, and its spare scan links miss slew (17 pins,
+worst ``spare_036_flop_a/SI`` 0.616 ns at SS behind ``scan_lockup_26``) and
+12 clock pins miss the clock slew at TT (62.4 ps against 60 ps). These
+stand in ``signoff/pending`` and were not mended in this release.
