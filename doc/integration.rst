@@ -696,7 +696,8 @@ sign-off report that its views are checked against. Figures marked
 Open items
 ----------
 
-- The base and the pin-move revision are signed off (see `Figures`_). The
+- The base, the pin-move revision and the silence-timer revision are
+  signed off in release 1.6 (record *Release 1.6 run*). The
   review table of the design keeps W1 open for them, since a stalled sender
   that resends received bytes is never revoked there, and W3, S5 and W4 for
   all revisions: register reads of sender state and the refill of a pending
@@ -711,9 +712,10 @@ Open items
 - In release 1.6 every revision is laid out again, the silence-timer
   revision at 833 MHz and the spare top included. The grade's scheduler and
   its spare revision fail sign-off on one input port
-  (``bank0_head_remaining[92]``) that reaches logic with no buffer, so the
-  900 MHz grade and its spare revision are not signed off in this release
-  (``signoff/pending``). A NIC that needs the W1 fix takes the
+  (``bank0_head_remaining[92]``) that reaches logic with no buffer, the
+  grade top on two scan inputs that reach a bank with no crossing entry,
+  and the spare top also on slew, so the 900 MHz grade and its spare
+  revision are not signed off in this release (``signoff/pending``). A NIC that needs the W1 fix takes the
   silence-timer revision at 833 MHz.
 - In every revision a fifth sender that falls silent while four are
   revoked lifts one of them early, and at degree 1 that sender's message

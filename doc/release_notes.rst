@@ -35,6 +35,30 @@ What changed
 - The interface says that the outstanding count of ``STATUS`` is one edge
   behind its credits.
 
+What passed and what did not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of ``75c6186`` (records of the
+project, *Release 1.6 run*) laid out every revision and closed every stage.
+The base, the pin-move revision and the silence-timer revision are
+``SIGNOFF PASS`` at all three levels. The grade and its spare revision are
+not signed off: their schedulers have one input port without a buffer,
+the grade top two scan inputs that reach a bank with no crossing entry,
+and the spare top stale crossing entries, slew misses on spare scan links
+and a clock slew miss at TT. The run ends as FAIL.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The 900 MHz grade and its spare revision (``signoff/pending``). The flow
+  change that holds the ports' buffers came after the release run.
+- A fifth silent sender while four are revoked (review row W5, bench run
+  ``silent_five``).
+- The spare scheduler at 52.3% of its core, over the own check's 52%.
+- T13 in the layouts, rows T12, T16, W1 (base and pin-move revision), W3,
+  S5, W4 and M6, the mutant survivors without a test, the NIC's bump map
+  and the memories' typical-only views.
+
 Release 1.5
 -----------
 
