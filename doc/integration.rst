@@ -698,7 +698,7 @@ Open items
 
 - The base, the pin-move revision and the silence-timer revision are
   signed off in release 1.6 (record *Release 1.6 run*). The
-  review table of the design keeps W1 open for them, since a stalled sender
+  review table of the design keeps W1 open for the first two, since a stalled sender
   that resends received bytes is never revoked there, and W3, S5 and W4 for
   all revisions: register reads of sender state and the refill of a pending
   message are bounded only in free cycles, and some logic is not observable
