@@ -854,3 +854,51 @@ table.
      - not recorded (52.3% of the core)
      - not recorded
      - Release 1.6 run
+   * - release 1.6 run, base and pin-move revision
+     - ``occ_bank``, ``occ_sched``, ``occ_top``, ``occ_top_eco``
+     - 75c6186
+     - sign-off, all PASS
+     - +50.9, +28.8, +122.7, +93.2
+     - 0
+     - +4.1, +11.4, +11.3, +11.3 (FF)
+     - 0
+     - 0
+     - 4,051.6, 4,994.1, 697.6 (top)
+     - 27,472, 37,985, 4,923 (top)
+     - Release 1.6 run
+   * - release 1.6 run, silence-timer revision
+     - ``occ_bank_timer``, ``occ_sched_timer``, ``occ_top_timer``
+     - 75c6186
+     - sign-off, all PASS
+     - +47.4, +8.5, +93.2
+     - 0
+     - +4.8, +9.2, +11.3 (FF)
+     - 0
+     - 0
+     - 4,056.9, 4,995.1, 698.2 (top)
+     - 27,516, 37,994, 4,923 (top)
+     - Release 1.6 run
+   * - release 1.6 run, 900 MHz grade
+     - ``occ_bank_900``, ``occ_sched_900``, ``occ_top_900``
+     - 75c6186
+     - sign-off: bank PASS, scheduler FAIL (one port without a buffer), top FAIL (crossings, levels)
+     - +62.7, +32.0, +53.0 (top, flow)
+     - 0
+     - +10.0, +11.0, +17.3 (top, flow, FF)
+     - 0
+     - 0
+     - 4,057.6, 4,972.6, 735.3 (top)
+     - 27,148, 37,245, 5,420 (top)
+     - Release 1.6 run
+   * - release 1.6 run, spare revision
+     - ``occ_bank_900_spare``, ``occ_sched_900_spare``, ``occ_top_900_spare``
+     - 75c6186
+     - sign-off: bank PASS, scheduler FAIL (the same port), top FAIL (electrical, crossings, clocks, levels)
+     - +60.2, +30.2, not recorded
+     - 0
+     - +9.4, +9.9, +13.7 (top, flow, shift at FF)
+     - 0
+     - 0
+     - not recorded
+     - 27,700, 38,001, not recorded
+     - Release 1.6 run
