@@ -195,8 +195,8 @@ Sign-off:
      - 46.3 mW, 0.48%
    * - ``occ_top_900``
      - FAIL, crossings and levels
-     - see its report
-     -
+     - +65.2 / +16.2 ps
+     - 218.7 mW, 1.80%
    * - ``occ_top_900_spare``
      - FAIL, electrical, crossings, clocks and levels
      - see its report
