@@ -81,6 +81,27 @@ revision are not signed off. Verdicts of the run:
 | `occ_top_900` | `SIGNOFF FAIL`: two scan inputs reach a bank's scan input with no crossing entry, and its levels check | +65.2 / +16.2 ps | 218.7 mW, 1.80% | 5,420 |
 | `occ_top_900_spare` | `SIGNOFF FAIL` (run still going at this record): as the grade top, two stale crossing entries, slew of spare scan links (0.616 ns at SS), clock slew at TT (62.4 ps against 60), and its levels check | | | |
 
+The own checks of the base passed 7 of 7 (flat setup +47.1 ps at SS and
+hold +6.6 ps at FF, `clk` insertion 425.0 ps and skew 66.1 ps at SS, SLVT
+8.7% of 152,796 cells, utilization 54.2% and 51.6%, keep-out, scan shift
+of 22,735 flops and the four-state run), and so did those of the pin-move
+and silence-timer revisions. Equivalence passed for every level of the
+base, pin-move, silence-timer and grade revisions. The spare revision's own
+checks failed on the scheduler's utilization (52.3%, the run's commit had
+no item waiver for it yet), its coverage check on one top output 20.3 um
+from a module, and its scheduler's equivalence ended without a proof. The
+hand-off steps were still running at this record.
+
+| target | required | base in the release 1.6 run |
+| --- | --- | --- |
+| `clk` 833 MHz, setup at SS / hold at FF (sign-off, top) | >= 0 | +122.7 / +11.3 ps |
+| flat timing across the levels | >= 0 | +47.1 ps SS, +6.6 ps FF |
+| header in to grant out | <= 9 cycles | 8 (bench `latency`) |
+| insertion / skew at SS | <= 595 / 100 ps | 425.0 / 66.1 ps |
+| utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.6% |
+| SLVT share | <= 32% | 8.7% |
+| static IR drop (estimate) | <= 3% | 1.67% |
+
 With those misses the run ends as `make signoff: FAIL`. The commits after
 `75c6186` (the ports' buffers held through the remap repair, the
 utilization item's figure, records) have not been through a release run.
