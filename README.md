@@ -125,7 +125,8 @@ schedulers' port buffer (`occ_sched_900:electrical`,
 banks (`occ_top_900:crossings`), and the spare top's stale crossing
 entries, scan-link slew and clock slew at TT; the tops' levels checks that
 read the schedulers' verdicts; the spare
-scheduler's utilization; a fifth silent sender (`bench:silent_five`, row
+scheduler's utilization, the spare top's coverage (`spare-coverage`) and
+the spare scheduler's equivalence (`spare-equiv`); a fifth silent sender (`bench:silent_five`, row
 W5); T13 in the layouts (its patches and the metal-only rules run at
 `76d97ce`); rows T16, T12, W1 for the base and the pin-move revision, W3,
 S5, W4 and M6; the mutant survivors listed in
