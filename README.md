@@ -89,8 +89,9 @@ and silence-timer revisions. Equivalence passed for every level of the
 base, pin-move, silence-timer and grade revisions. The spare revision's own
 checks failed on the scheduler's utilization (52.3%, the run's commit had
 no item waiver for it yet), its coverage check on one top output 20.3 um
-from a module, and its scheduler's equivalence ended without a proof. The
-hand-off steps were still running at this record.
+from a module, and its scheduler's equivalence ended without a proof. The ECO
+counts, the silence-timer bench and the hand-off steps ran after them, and
+the run ended as `make signoff: FAIL`.
 
 | target | required | base in the release 1.6 run |
 | --- | --- | --- |
