@@ -902,3 +902,15 @@ table.
      - not recorded
      - 27,700, 38,001, not recorded
      - Release 1.6 run
+   * - grade scheduler, ports' buffers held through the remap repair
+     - ``occ_sched_900``
+     - 3fe462b with the change of 19cc668
+     - final and views, four threads; no input but scan_en reaches logic without a buffer
+     - +30.8 (flow)
+     - 0
+     - +10.3 (FF, flow)
+     - 0
+     - 0
+     - 5,000.9
+     - 37,143
+     - Release 1.6 run

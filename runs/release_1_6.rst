@@ -212,7 +212,8 @@ The tree's setup repair with remap had put an OAI22 of the slot limit on
 the port's net beside its buffer. The tree stage now holds the input
 ports' buffers through that repair (commit ``19cc668``, narrowed to the
 stages that remap in ``8550539``); a trial of the grade scheduler with it
-leaves no such port (+30.8 ps at SS, 51.7%). It has not been through a
+leaves no such port (+30.8 ps at SS, hold +10.3 ps at FF, 51.7%, 37,143
+cells, in the flow on four threads; its sign-off was not run). It has not been through a
 release run.
 
 The grade top's new stitching (commit ``2226804``) starts two chains inside
