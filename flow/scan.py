@@ -179,6 +179,28 @@ def top(args):
                 cell["t"] = segment_distance((cell["x"], cell["y"]), home["start"], home["end"])[1]
                 home["cells"].append(cell)
 
+    # A chain must start on a top flop: a scan input wired straight into a
+    # partition reaches its scan input with no flop between, which the
+    # crossing check fails in functional mode. An empty first segment takes
+    # the nearest flop of its sink's clock from a segment that keeps another.
+    for segment in segments:
+        if segment["source_kind"] != "port" or segment["cells"]:
+            continue
+        candidates = []
+        for owner in segments:
+            if owner is segment or len(owner["cells"]) < 2:
+                continue
+            for cell in owner["cells"]:
+                if cell["clock"] == segment["end_clock"]:
+                    distance, t = segment_distance((cell["x"], cell["y"]), segment["start"], segment["end"])
+                    candidates.append((distance, cell["name"], t, cell, owner))
+        if not candidates:
+            sys.exit(f"scan: no {segment['end_clock']} flop can start {segment['chain']}")
+        _, _, t, cell, owner = min(candidates, key=lambda item: item[:2])
+        owner["cells"].remove(cell)
+        cell["t"] = t
+        segment["cells"].append(cell)
+
     plans = []
     for segment in segments:
         source_clock = segment["source_clock"]
