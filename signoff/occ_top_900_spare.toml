@@ -73,24 +73,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
-# scan paths out of reg_clk in functional mode
-# The grade's stitching passes chains 4 to 6 through register-port flops of reg_clk, which end
-# three chains at the scan outputs and hand one to the scheduler's scan input through a lockup
-# latch of reg_clk. The entries follow the grade's chains, which each new layout of it may change.
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.access_wdata", "u_reg_port.reg_rdata"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "chains end on these reg_clk flops and drive scan_out directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_sched.scan_in"]
-modes = ["func"]
-reason = "a lockup latch of reg_clk hands chain 4 to the scheduler's scan input, which reaches only the scan mux of the scheduler's first flop; scan_en holds that mux on the functional input in this mode"
-
 # resets
 [[crossing]]
 scheme = "reset"
