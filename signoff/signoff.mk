@@ -94,7 +94,10 @@ signoff_step = if $(signoff_make) $(1); then :; \
 # The silence-timer revision's ECOs and the spare revision's stages run
 # inside the counted steps, so that a stage that does not close leaves the
 # other revisions to be signed off and ends the run as FAIL; the grade reads
-# only the silence-timer revision's patched sources.
+# only the silence-timer revision's patched sources. The equivalence jobs,
+# the change counts and the patched bench read no sign-off report, so they
+# run beside the sign-off runs, with their output kept until those end.
+SIGNOFF_SIDE_LOG := $(BUILD)/signoff_side.log
 signoff:
 	$(signoff_make) $(SIGNOFF_FLOW_TARGETS)
 	$(signoff_make) eco
@@ -102,6 +105,16 @@ signoff:
 	@status=0; \
 	$(call signoff_step,spare-layout spare-tables,spare-layout); \
 	$(call signoff_step,timer-bank timer-sched timer-top,timer-layout); \
+	( status=0; \
+	  $(call signoff_step,equiv EQUIV_STAGE=final,equiv); \
+	  $(call signoff_step,eco-equiv,eco-equiv); \
+	  $(call signoff_step,timer-equiv,timer-equiv); \
+	  $(call signoff_step,grade-equiv,grade-equiv); \
+	  $(call signoff_step,spare-equiv,spare-equiv); \
+	  $(call signoff_step,eco-count,eco-count); \
+	  $(call signoff_step,timer-eco-count,timer-eco-count); \
+	  $(call signoff_step,timer-check,timer-check); \
+	  exit $$status ) > $(SIGNOFF_SIDE_LOG) 2>&1 & side=$$!; \
 	$(signoff_make) signoff-runs || status=1; \
 	$(call signoff_step,own-checks OWN_STAGE=final,own-checks); \
 	$(call signoff_step,eco-own-checks,eco-own-checks); \
@@ -109,14 +122,9 @@ signoff:
 	$(call signoff_step,grade-own-checks,grade-own-checks); \
 	$(call signoff_step,spare-own-checks,spare-own-checks); \
 	$(call signoff_step,spare-coverage,spare-coverage); \
-	$(call signoff_step,equiv EQUIV_STAGE=final,equiv); \
-	$(call signoff_step,eco-equiv,eco-equiv); \
-	$(call signoff_step,timer-equiv,timer-equiv); \
-	$(call signoff_step,grade-equiv,grade-equiv); \
-	$(call signoff_step,spare-equiv,spare-equiv); \
-	$(call signoff_step,eco-count,eco-count); \
-	$(call signoff_step,timer-eco-count,timer-eco-count); \
-	$(call signoff_step,timer-check,timer-check); \
+	wait $$side || status=1; \
+	echo "--- equivalence, change counts and patched bench, run beside the sign-off runs"; \
+	cat $(SIGNOFF_SIDE_LOG); \
 	$(call signoff_step,handoff,handoff); \
 	$(call signoff_step,handoff-check,handoff-check); \
 	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
