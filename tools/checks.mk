@@ -25,6 +25,9 @@ EQUIV_CLOCKS_occ_bank := clk
 EQUIV_CLOCKS_occ_sched := clk
 EQUIV_CLOCKS_occ_top := clk reg_clk
 EQUIV_BOXES_occ_top := occ_bank occ_sched
+# Instance prefix of spare cells, which the copy checks and takes off the
+# level's scan links (equiv_spares.py); the job stays as it is
+EQUIV_SPARES ?=
 $(foreach level,$(EQUIV_LEVELS),$(eval EQUIV_FILELIST_$(level) ?= rtl/$(level).f))
 
 equiv_comma := ,
@@ -43,7 +46,9 @@ equiv-$(1):
 	  || { tail -n 5 $(EQUIV_ROOT)/$(1)/reference.log; echo "equiv-$(1): FAIL, no reference"; exit 1; }
 	@python3 tools/equiv_netlist.py $(call equiv_netlist,$(1)) -o $(EQUIV_ROOT)/$(1)/in/net.v \
 	  --remove-port scan_out $(if $(EQUIV_BOXES_$(1)),--reference $(EQUIV_ROOT)/$(1)/in/ref.v \
-	  $(addprefix --box ,$(EQUIV_BOXES_$(1)))) || { echo "equiv-$(1): FAIL, no netlist copy"; exit 1; }
+	  $(addprefix --box ,$(EQUIV_BOXES_$(1)))) $(if $(EQUIV_SPARES),--spares $(EQUIV_SPARES) \
+	  $(addprefix --lib ,$(EQUIV_LIBS)) --box-ports $(EQUIV_ROOT)/$(1)/in/ref.v.boxes) \
+	  || { echo "equiv-$(1): FAIL, no netlist copy"; exit 1; }
 	@sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call equiv_quoted,$(EQUIV_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call equiv_quoted,$(EQUIV_CLOCKS_$(1)))|" \
 	  $(if $(word 2,$(EQUIV_CLOCKS_$(1))),-e "s|@CONTROL_RULE@|control_rule: off|",-e "/@CONTROL_RULE@/d") \

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from equiv_spares import NetlistError, box_ports, check_and_relink, liberty_cells
+
 
 def module_header_end(text):
     return text.index(");")
@@ -150,9 +152,21 @@ def main():
     parser.add_argument("--reference", type=Path)
     parser.add_argument("--box", action="append", default=[], help="black box master at this level")
     parser.add_argument("--box-input", default="scan_in")
+    parser.add_argument("--spares", metavar="PREFIX", help="instance names of the spare cells")
+    parser.add_argument("--lib", action="append", default=[], type=Path, help="Liberty file, for the spares")
+    parser.add_argument("--box-ports", type=Path, help="the boxes' modules, for the spares")
+    parser.add_argument("--scan-enable", default="scan_en")
     args = parser.parse_args()
 
     text = args.netlist.read_text()
+    if args.spares:
+        cells = liberty_cells(args.lib)
+        cells.update(box_ports(args.box_ports))
+        try:
+            text, summary = check_and_relink(text, cells, args.spares, args.scan_enable)
+        except NetlistError as fault:
+            sys.exit(f"equiv_netlist: FAIL, spare cells\n{fault}")
+        print(f"equiv_netlist: {summary}")
     for port in args.remove_port:
         text = remove_output(text, port)
     if args.box:
