@@ -43,7 +43,8 @@ ci:
 	@$(call ci_step,timer-vectors,$(MAKE) --no-print-directory timer-vectors)
 	@$(call ci_step,timer-fixed,$(MAKE) --no-print-directory timer-bench TIMER_TESTS=$(TIMER_NEW_TEST) TIMER_BENCH_THREADS=$(CI_THREADS))
 	@$(call ci_step,timer-unfixed,$(MAKE) --no-print-directory timer-bench-base TIMER_BENCH_THREADS=$(CI_THREADS))
-	@$(call ci_step,spare-selftests,$(MAKE) --no-print-directory spare-coverage-selftest spare-table-selftest)
+	@$(call ci_step,spare-selftests,$(MAKE) --no-print-directory spare-coverage-selftest spare-table-selftest \
+	  spare-equiv-selftest)
 	@$(call ci_step,waiver-selftest,$(MAKE) --no-print-directory own-waiver-selftest)
 	@$(call ci_step,place,$(MAKE) --no-print-directory place-occ_bank place-occ_sched)
 	@$(call ci_step,placed-gate,$(call router_env,occ_sched) FLOW_DB=$(FLOW_BUILD)/occ_sched/5_placed.odb \

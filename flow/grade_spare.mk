@@ -127,7 +127,12 @@ spare-own-checks:
 	done; true
 	@$(signoff_make) own-checks OWN_STEP=spare-own-checks BUILD=$(SPARE_CHECKS) OWN_STAGE=final OWN_SDC_FUNC=$(GRADE_SDC_occ_top) OWN_SDC_SHIFT=$(GRADE_SHIFT_SDC)
 
-# Equivalence of each spare level's routed netlist with the patched RTL
+# Equivalence of each spare level's routed netlist with the patched RTL, in
+# the grade's job. The equivalence checker finds no partner for a spare flop
+# in front of one of the grade's flops, so the copy gives those flops their
+# scan links of the grade back. It fails first unless every spare output
+# reaches only open pins, other spares and scan inputs that scan_en holds off
+# (flow/README.rst, Spare cells of the 900 MHz grade).
 SPARE_EQUIV_BUILD := $(SPARE_BUILD)/equiv
 
 .PHONY: spare-equiv $(addprefix spare-equiv-,occ_bank occ_sched occ_top)
@@ -136,7 +141,7 @@ $(addprefix spare-equiv-,occ_bank occ_sched occ_top): spare-equiv-%: $(TIMER_SRC
 	@mkdir -p $(SPARE_EQUIV_BUILD)/$*/flow/$*
 	@cp $(SPARE_BUILD)/$*/final.v $(SPARE_EQUIV_BUILD)/$*/flow/$*/final.v
 	@$(MAKE) --no-print-directory equiv-$* BUILD=$(SPARE_EQUIV_BUILD)/$* EQUIV_STAGE=final \
-	  EQUIV_FILELIST_$*=$(TIMER_SRC)/filelists/$*.f
+	  EQUIV_FILELIST_$*=$(TIMER_SRC)/filelists/$*.f EQUIV_SPARES=spare_
 
 spare-equiv:
 	@status=0; \

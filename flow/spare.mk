@@ -43,7 +43,10 @@ spare_expect = out=$$($(2) 2>&1); status=$$?; \
   if [ $$status -eq $(3) ] && grep -qF -- '$(strip $(4))' <<< "$$out"; then echo "$(1): PASS, exit $$status, $(strip $(4))"; \
   else echo "$(1): FAIL, exit $$status, wanted $(3) and '$(strip $(4))'"; echo "$$out" | sed 's/^/  /'; false; fi
 
-.PHONY: spare-coverage-selftest spare-table-selftest
+spare_equiv_case = python3 tools/equiv_netlist.py $(SPARE_CASES)/$(1) -o $(SPARE_SELFTEST)/$(1) --remove-port scan_out \
+  --spares spare_ $(addprefix --lib ,$(EQUIV_LIBS))
+
+.PHONY: spare-coverage-selftest spare-table-selftest spare-equiv-selftest
 spare-coverage-selftest:
 	@$(call spare_expect,good layout,$(call spare_coverage_case,spare_small.def,spare_small.plan.json),0,\
 	  coverage: occ_spare modules 2 cells 24 largest 12.9 um at f1 p95 12.9 um PASS)
@@ -77,3 +80,16 @@ spare-table-selftest:
 	  spare_table: FAIL the chain of spare_000_flop_a cannot be traced)
 	@$(call spare_expect,no spares,$(call spare_table_case,spare_no_spares.def),1,\
 	  holds no spare cell)
+
+# The equivalence copy of a spare level: the good case passes with the
+# scan link of f1 given back, and a spare on a functional net or ahead of a
+# live scan input fails
+spare-equiv-selftest:
+	@mkdir -p $(SPARE_SELFTEST)
+	@$(call spare_expect,spares held off,$(call spare_equiv_case,spare_equiv_good.v),0,5 spare cells reach only open pins)
+	@grep -qF 'f1 (.CLK(clk_leaf), .D(q0), .SE(se_leaf), .SI(q0), .QN(q1));' $(SPARE_SELFTEST)/spare_equiv_good.v \
+	  && echo "spares held off: PASS, f1 takes q0 again" || { echo "spares held off: FAIL, the scan link of f1 differs"; false; }
+	@$(call spare_expect,spare on a functional net,$(call spare_equiv_case,spare_equiv_joined.v),1,\
+	  spare_000_nand2.Y on q0 reaches f1.D)
+	@$(call spare_expect,live scan input,$(call spare_equiv_case,spare_equiv_scan_live.v),1,\
+	  spare_000_flop_b.QN on spare_000_chain_b reaches the scan input of f1$(spare_comma) whose SE is not held at 0 by scan_en)
