@@ -914,3 +914,15 @@ table.
      - 5,000.9
      - 37,143
      - Release 1.6 run
+   * - spare revision, equivalence on a checked copy
+     - ``occ_bank_900_spare``, ``occ_sched_900_spare``, ``occ_top_900_spare``
+     - 97e34da on the release 1.6 run's layouts
+     - equivalence with the patched RTL: all three proved, the scheduler in 29.6 s on four threads
+     - as the release 1.6 run
+     - as the release 1.6 run
+     - as the release 1.6 run
+     - as the release 1.6 run
+     - as the release 1.6 run
+     - as the release 1.6 run
+     - 27,700, 38,001, as the release 1.6 run (top)
+     - Equivalence of the spare revision

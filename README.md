@@ -114,6 +114,13 @@ scheduler has no such port), but no release run has laid it out yet. The
 spare scheduler also stands at 52.3% of its core, over the own check's
 52% (listed as one item in [signoff/pending](signoff/pending)).
 
+The spare scheduler's proof against the patched RTL, which ended without an
+answer in the run, passes on the run's layouts since commit `022ea8b`. The
+equivalence copy of each spare level now checks that its spares reach
+nothing but scan inputs that `scan_en` holds off, and gives the grade's
+flops behind them their scan links back, and the job is the grade's own
+([runs/spare_900_equiv.rst](runs/spare_900_equiv.rst)).
+
 Closed in release 1.6: the lift through a record at the pick (bench run
 `record_lift`), the base scheduler's slew, the grade scheduler's short, the
 silence-timer revision's layout (`SIGNOFF PASS` at all three levels), the
@@ -126,8 +133,7 @@ schedulers' port buffer (`occ_sched_900:electrical`,
 banks (`occ_top_900:crossings`), and the spare top's stale crossing
 entries, scan-link slew and clock slew at TT; the tops' levels checks that
 read the schedulers' verdicts; the spare
-scheduler's utilization, the spare top's coverage (`spare-coverage`) and
-the spare scheduler's equivalence (`spare-equiv`); a fifth silent sender (`bench:silent_five`, row
+scheduler's utilization and the spare top's coverage (`spare-coverage`); a fifth silent sender (`bench:silent_five`, row
 W5); T13 in the layouts (its patches and the metal-only rules run at
 `76d97ce`); rows T16, T12, W1 for the base and the pin-move revision, W3,
 S5, W4 and M6; the mutant survivors listed in
