@@ -52,7 +52,7 @@ ci-function:
 	  $(call ci_step,function,timer-vectors,$(MAKE) --no-print-directory timer-vectors); \
 	  $(call ci_step,function,timer-fixed,$(MAKE) --no-print-directory timer-bench TIMER_TESTS=$(TIMER_NEW_TEST) TIMER_BENCH_THREADS=$(CI_THREADS)); \
 	  $(call ci_step,function,timer-unfixed,$(MAKE) --no-print-directory timer-bench-base TIMER_BENCH_THREADS=$(CI_THREADS)); \
-	  $(call ci_step,function,spare-selftests,$(MAKE) --no-print-directory spare-coverage-selftest spare-table-selftest); \
+	  $(call ci_step,function,spare-selftests,$(MAKE) --no-print-directory spare-coverage-selftest spare-table-selftest spare-equiv-selftest); \
 	  $(call ci_step,function,waiver-selftest,$(MAKE) --no-print-directory own-waiver-selftest); \
 	} > $(CI_DIR)/function.log 2>&1
 
