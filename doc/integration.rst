@@ -345,10 +345,13 @@ bank, 61 in the scheduler and 48 at the top, twelve LVT cells each: two
 inverters (``INVx2``, ``INVx4``), two buffers (``BUFx2``, ``BUFx4``),
 ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, two
 ``SDFHx1`` flops and the ``TIELOx1`` that ties every other input low. Every
-standard cell has a module within about 20 um. The spare flops are on the
-nearest ungated ``clk`` leaf and in the scan chains, two after each other,
-so each chain keeps its polarity and is two flops longer for every module
-on it. At the top, whose leaves and ``scan_en`` nets are long, each module's
+standard cell has a module within 20 um. The spare flops are on an
+ungated ``clk`` leaf near them and in the scan chains, two after each
+other, so each chain keeps its polarity and is two flops longer for every
+module on it. At the top they sit on the leaf of the grade flop that they
+are stitched in front of, with scan links of at most 160 um and a cap on
+the wire that each leaf takes (flow notes, *Spare cells of the 900 MHz
+grade*). At the top, whose leaves and ``scan_en`` nets are long, each module's
 ``BUFx2`` repeats the leaf and its ``BUFx4`` the scan enable for the
 module's two flops; those 96 buffers are marked ``driver`` in the top's
 spare table and are not free for a fix. The chain lengths and the flops'

@@ -158,18 +158,21 @@ foreach cell [concat $spare_cells $spare_fill_added] {
 }
 report_line "fill: [llength $spare_fill_removed] fillers out, [llength $spare_fill_added] one-site fillers in"
 
-# Hold budgets, with local drivers (ps, worst over the hold scenes)
-# A module's BUFx2 and its wire delay the flops of the leaf it joins, by
-# about 4 ps a module on a leaf of nine flops at FF when the module is near,
-# and by tens of picoseconds from 50 um away, so a module is counted as 4 ps
-# more for every 10 um to the leaf. A module takes, among the leaves within
-# 10 um of its nearest one, the leaf whose flops keep the most hold slack
-# once it is counted.
-# A module in front of a grade flop moves the capture of the link into it
-# one BUFx2 later, so the flop's scan input needs 40 ps of hold slack.
-set spare_module_delay 4.0
-set spare_leaf_reach 10.0
+# Leaf and link budgets, with local drivers
+# A module clocks its flops through its own BUFx2 from a pin of the leaf of
+# the grade flop that it is stitched in front of, so the capture of the link
+# into the module comes one BUFx2 later than that flop's (11 to 26 ps at FF),
+# and the flop's scan input needs 40 ps of hold slack. The taps' wire loads
+# the leaf: 137 um of taps on a BUFx4f leaf took its flops' clock slew to
+# 62.4 ps at TT in the release 1.6 run (limit 60 ps), 116 um on a BUFx3 leaf
+# gave 57.8 ps and made the leaf 14 ps later at FF, and 111 um on a BUFx5
+# leaf gave 43.9 ps. A leaf therefore takes at most 24 um of taps for each
+# unit of its driver's strength and 120 um in all, and is counted 0.12 ps
+# later for every um of them.
 set spare_link_hold 40.0
+set spare_leaf_wire 24.0
+set spare_leaf_wire_max 120.0
+set spare_leaf_delay 0.12
 
 proc hold_slack {pin} {
   set slack [get_property $pin slack_min]
@@ -196,12 +199,12 @@ proc leaf_hold_slack {net} {
   return $worst
 }
 
-proc distance_to {point candidate} {
+proc distance_to {point places} {
   lassign $point px py
   set best 1e18
-  foreach place [lrange $candidate 1 end] {
+  foreach place $places {
     lassign $place x y
-    set best [expr {min($best, hypot($x - $px, $y - $py))}]
+    set best [expr {min($best, abs($x - $px) + abs($y - $py))}]
   }
   return $best
 }
@@ -333,11 +336,200 @@ if {$local_drivers} {
   }
 }
 
+# Stitch plan, with local drivers
+# A place costs the wire that it adds: the link in from the nearest pin of
+# the flop's scan input net, the link out to the flop, and the tap from the
+# nearest point of the leaf's route. A tap counts at its length on a leaf of
+# strength 6 or more and more on a weaker one. A stronger driver counts as
+# 6, since a BUFx16f leaf with 95 um of its own wire went to 55.1 ps at TT
+# with 106 um of taps. A module takes a flop whose scan input keeps the
+# hold slack for the later capture, or one behind a module of its own leaf,
+# with links of at most 160 um (an SDFHx1 drove 183 um at 0.28 ns and
+# 220 um at 0.42 ns at SS, limit 0.32 ns), on a leaf whose taps stay within
+# its budget and whose flops keep their hold slack once the taps are
+# counted. Each round takes the module that would lose most by waiting, by
+# the cost of its cheapest place on another leaf over its cheapest place,
+# so that a module with one leaf in reach goes first and the modules near
+# it then chain behind it on that leaf's route.
+set spare_link_length 160.0
+set spare_tap_weight 6.0
+
+# Distance from a point to an axis-parallel segment, and the nearest point on it
+proc segment_distance {point segment} {
+  lassign $point px py
+  lassign $segment x0 y0 x1 y1
+  set x [expr {min(max($px, min($x0, $x1)), max($x0, $x1))}]
+  set y [expr {min(max($py, min($y0, $y1)), max($y0, $y1))}]
+  return [list [expr {abs($px - $x) + abs($py - $y)}] $x $y]
+}
+
+# Route of a wire from one point to another, along x first
+proc route_segments {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]]
+}
+
+proc leaf_tap {point segments} {
+  set best ""
+  foreach segment $segments {
+    set found [segment_distance $point $segment]
+    if {$best eq "" || [lindex $found 0] < [lindex $best 0]} {
+      set best $found
+    }
+  }
+  return $best
+}
+
+if {$local_drivers} {
+  set leaf_budget [dict create]
+  set leaf_drive [dict create]
+  set leaf_added [dict create]
+  set leaf_route [dict create]
+  foreach entry $leaves {
+    lassign $entry net driver_place
+    set name [$net getName]
+    if {![regexp {x(\d+)} [[[driver_of $net] getMaster] getName] -> drive]} {
+      set drive 1
+    }
+    dict set leaf_drive $name $drive
+    dict set leaf_budget $name [expr {min($spare_leaf_wire * $drive, $spare_leaf_wire_max) * $dbu}]
+    dict set leaf_added $name 0
+    set segments {}
+    foreach place [lrange $entry 2 end] {
+      lappend segments {*}[route_segments $driver_place $place]
+    }
+    dict set leaf_route $name $segments
+  }
+  # Places of the other pins on each candidate's scan input net
+  set link_places [dict create]
+  foreach candidate $stitch_flops {
+    set scan_in [[lindex $candidate 0] findITerm SI]
+    set places {}
+    foreach iterm [[$scan_in getNet] getITerms] {
+      if {$iterm ne $scan_in} {
+        set box [$iterm getBBox]
+        lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    foreach bterm [[$scan_in getNet] getBTerms] {
+      set box [$bterm getBBox]
+      lappend places [list [$box xMin] [$box yMin]]
+    }
+    dict set link_places [[lindex $candidate 0] getName] $places
+  }
+  set open_modules [dict create]
+  foreach module $spare_modules {
+    lassign $module index px py
+    dict set open_modules $index [list [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]]
+  }
+  # Taps by module and leaf, and links in by module and flop, kept until
+  # the leaf or the flop's scan input changes
+  set taps [dict create]
+  set links_in [dict create]
+  set link_limit [expr {$spare_link_length * $dbu}]
+  set stitch_plan [dict create]
+  set module_order {}
+  set longest_link 0
+  set longest_tap 0
+  while {[dict size $open_modules] > 0} {
+    set pick ""
+    dict for {index point} $open_modules {
+      lassign $point px py
+      # Cheapest place {cost position tap link leaf}, and cheapest on another leaf
+      set first ""
+      set other ""
+      set position -1
+      foreach candidate $stitch_flops {
+        incr position
+        lassign $candidate inst place leaf_name slack
+        if {$slack ne "chained" && $slack < $spare_link_hold} {
+          continue
+        }
+        lassign $place x y
+        set link_out [expr {abs($x - $px) + abs($y - $py)}]
+        if {$link_out > $link_limit || ($other ne "" && $link_out >= [lindex $other 0])} {
+          continue
+        }
+        if {![dict exists $taps $index $leaf_name]} {
+          dict set taps $index $leaf_name [leaf_tap $point [dict get $leaf_route $leaf_name]]
+        }
+        set tap [lindex [dict get $taps $index $leaf_name] 0]
+        set added [expr {[dict get $leaf_added $leaf_name] + $tap}]
+        if {$added > [dict get $leaf_budget $leaf_name]
+            || [dict get $leaf_nets $leaf_name] - $spare_leaf_delay * $added / $dbu < 0} {
+          continue
+        }
+        set flop_name [$inst getName]
+        if {![dict exists $links_in $index $flop_name]} {
+          dict set links_in $index $flop_name [distance_to $point [dict get $link_places $flop_name]]
+        }
+        set link_in [dict get $links_in $index $flop_name]
+        if {$link_in > $link_limit} {
+          continue
+        }
+        set cost [expr {$link_in + $link_out + $tap * $spare_tap_weight / min([dict get $leaf_drive $leaf_name], 6)}]
+        set option [list $cost $position $tap [expr {max($link_in, $link_out)}] $leaf_name]
+        if {$first eq "" || $cost < [lindex $first 0]} {
+          if {$first ne "" && [lindex $first 4] ne $leaf_name} {
+            set other $first
+          }
+          set first $option
+        } elseif {$leaf_name ne [lindex $first 4] && ($other eq "" || $cost < [lindex $other 0])} {
+          set other $option
+        }
+      }
+      if {$first eq ""} {
+        continue
+      }
+      set regret [expr {$other eq "" ? 1e18 : [lindex $other 0] - [lindex $first 0]}]
+      if {$pick eq "" || $regret > [lindex $pick 0]
+          || ($regret == [lindex $pick 0] && [lindex $first 0] < [lindex $pick 2 0])} {
+        set pick [list $regret $index $first]
+      }
+    }
+    if {$pick eq ""} {
+      error "spare: no scan flop within the link and leaf budgets for modules [dict keys $open_modules]"
+    }
+    lassign $pick - index option
+    lassign $option cost position tap link leaf_name
+    set inst [lindex $stitch_flops $position 0]
+    set point [dict get $open_modules $index]
+    dict set stitch_plan $index [list $inst $leaf_name $tap $link]
+    lappend module_order $index
+    dict set leaf_added $leaf_name [expr {[dict get $leaf_added $leaf_name] + $tap}]
+    lassign [dict get $taps $index $leaf_name] - x y
+    dict lappend leaf_route $leaf_name {*}[route_segments [list $x $y] $point]
+    dict set link_places [$inst getName] [list $point]
+    lset stitch_flops $position 3 chained
+    set longest_link [expr {max($longest_link, $link)}]
+    set longest_tap [expr {max($longest_tap, $tap)}]
+    dict unset open_modules $index
+    dict for {module leaf_taps} $taps {
+      dict set taps $module [dict remove $leaf_taps $leaf_name]
+    }
+    dict for {module flop_links} $links_in {
+      dict set links_in $module [dict remove $flop_links [$inst getName]]
+    }
+  }
+  set spare_modules [lmap index $module_order {lsearch -inline -index 0 -exact $spare_modules $index}]
+  set heaviest ""
+  dict for {name added} $leaf_added {
+    if {$heaviest eq "" || $added > [dict get $leaf_added $heaviest]} {
+      set heaviest $name
+    }
+  }
+  report_line [format "clock: the longest tap %.1f um, the most tap wire %.1f um on %s (x%d)" \
+    [expr {double($longest_tap) / $dbu}] [expr {double([dict get $leaf_added $heaviest]) / $dbu}] \
+    $heaviest [dict get $leaf_drive $heaviest]]
+  report_line [format "nets: the longest scan link of a module %.1f um" [expr {double($longest_link) / $dbu}]]
+}
+
 # Module connections
 set routed {}
 set used_flops [dict create]
 set table [open $out_dir/spare_connections.txt w]
-puts $table "# module clock_leaf scan_enable_net stitched_before"
+puts $table "# module clock_leaf scan_enable_net stitched_before \[tap_um longest_link_um\]"
 foreach module $spare_modules {
   lassign $module index px py
   set point [list [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]]
@@ -363,18 +555,7 @@ foreach module $spare_modules {
 
   # Clock, enable
   if {$local_drivers} {
-    set distances [lmap entry $leaves {distance_to $point $entry}]
-    set reach [expr {[tcl::mathfunc::min {*}$distances] + $spare_leaf_reach * $dbu}]
-    set leaf ""
-    foreach entry $leaves distance $distances {
-      set cost [expr {$spare_module_delay * (1 + $distance / ($spare_leaf_reach * $dbu))}]
-      set slack [expr {[dict get $leaf_nets [[lindex $entry 0] getName]] - $cost}]
-      if {$distance <= $reach && ($leaf eq "" || $slack > $leaf_slack)} {
-        set leaf [lindex $entry 0]
-        set leaf_slack $slack
-      }
-    }
-    dict set leaf_nets [$leaf getName] $leaf_slack
+    set leaf [$block findNet [lindex [dict get $stitch_plan $index] 1]]
   } else {
     set leaf [lindex [nearest $point $leaves] 0]
   }
@@ -408,40 +589,32 @@ foreach module $spare_modules {
   }
   lappend routed $leaf $enable
 
-  # Stitch in front of the nearest free scan flop
-  # A flop on the spares' own leaf keeps the new links' hold slack, since
-  # the two clocks then arrive together. With local drivers a grade flop
-  # needs the hold slack for the later capture, and the pair behind another
-  # module only joins where that module is on the same leaf, because the
-  # two local clocks of different leaves can be 70 ps apart.
-  set best ""
-  set free_flops [lmap candidate $stitch_flops {
-    lassign $candidate inst place leaf_name slack
-    set chained [expr {$slack eq "chained"}]
-    expr {[dict exists $used_flops [$inst getName]] || ($chained ? $leaf_name ne [$leaf getName] : $slack < $spare_link_hold)
-      ? [continue] : $candidate}
-  }]
-  set same_leaf [lsearch -all -inline -index 2 -exact $free_flops [$leaf getName]]
-  foreach candidate [expr {[llength $same_leaf] > 0 ? $same_leaf : $free_flops}] {
-    set inst [lindex $candidate 0]
-    lassign [lindex $candidate 1] x y
-    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "spare: no scan flop left to stitch module $index in front of"
-  }
-  # With local drivers the flop stays open behind the new pair, at the
-  # module's place and under the module's leaf, so that a module nearby on
-  # that leaf joins the chain there.
+  # Stitch in front of a scan flop
+  # With local drivers the plan names the flop. Otherwise a module takes the
+  # nearest free flop on its own leaf, which keeps the new links' hold slack
+  # since the two clocks then arrive together, or on any leaf where there is
+  # none.
   if {$local_drivers} {
-    set stitch_flops [lmap candidate $stitch_flops {
-      expr {[lindex $candidate 0] eq $best ? [list $best $point [$leaf getName] chained] : $candidate}
-    }]
+    set best [lindex [dict get $stitch_plan $index] 0]
   } else {
+    set best ""
+    set free_flops [lmap candidate $stitch_flops {
+      lassign $candidate inst place leaf_name slack
+      expr {[dict exists $used_flops [$inst getName]] || $slack < $spare_link_hold ? [continue] : $candidate}
+    }]
+    set same_leaf [lsearch -all -inline -index 2 -exact $free_flops [$leaf getName]]
+    foreach candidate [expr {[llength $same_leaf] > 0 ? $same_leaf : $free_flops}] {
+      set inst [lindex $candidate 0]
+      lassign [lindex $candidate 1] x y
+      set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "spare: no scan flop left to stitch module $index in front of"
+    }
     dict set used_flops [$best getName] 1
   }
   set next_in [$best findITerm SI]
@@ -455,7 +628,12 @@ foreach module $spare_modules {
   [$flop_b findITerm QN] connect $link_b
   $next_in connect $link_b
   lappend routed $chain_in $link_a $link_b
-  puts $table "$index [$leaf getName] [$enable getName] [$best getName]"
+  set line "$index [$leaf getName] [$enable getName] [$best getName]"
+  if {$local_drivers} {
+    lassign [dict get $stitch_plan $index] - - tap link
+    append line [format " %.1f %.1f" [expr {double($tap) / $dbu}] [expr {double($link) / $dbu}]]
+  }
+  puts $table $line
 }
 close $table
 global_connect
