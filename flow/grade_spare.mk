@@ -4,7 +4,8 @@
 
 SPARE_BUILD := $(BUILD)/flow_900_spare
 SPARE_HOOK := tools/pnr_hook_timer.tcl
-# Share of the level's cells in the partitions, cover radius at the top (um)
+# Share of the level's cells in the partitions, cover radius at the top (um);
+# every level also meets the coverage check's SPARE_LIMIT (flow/spare.mk)
 SPARE_SHARE := 0.02
 SPARE_COVER := 14
 SPARE_THREADS ?= 7
@@ -30,7 +31,7 @@ $(SPARE_BUILD)/$(1)/spare_plan.tcl: $(GRADE_BUILD)/$(1)/final.def flow/spare_pla
 	@mkdir -p $$(@D)
 	@echo "$(1)_spare: module sites in the grade's fill"
 	@$$(call stage_run,python3 flow/spare_plan.py --def $$< --lef $(call level_lefs,$(1)) --halo $(SPARE_HALO_$(1)) --pin-edges $(SPARE_PIN_EDGES_$(1)) \
-	  --share $(SPARE_SHARE) --tcl $$@ --report $(SPARE_BUILD)/$(1)/spare_plan.rpt | sed 's/^/$(1)_spare: /')
+	  --share $(SPARE_SHARE) --limit $$(SPARE_LIMIT) --tcl $$@ --report $(SPARE_BUILD)/$(1)/spare_plan.rpt | sed 's/^/$(1)_spare: /')
 
 $(SPARE_BUILD)/$(1)/final.odb: $(GRADE_BUILD)/$(1)/final.odb $(SPARE_BUILD)/$(1)/spare_plan.tcl flow/spare_cells.tcl \
     flow/open_corners.tcl $(GRADE_SDC_$(1)) $(GRADE_BUILD)/$(1)/plan.tcl $(SPARE_HOOK)
@@ -87,7 +88,7 @@ $(SPARE_TOP)/spare_plan.tcl: $(GRADE_BUILD)/occ_top/final.def flow/spare_plan.py
 	@mkdir -p $(@D)
 	@echo "occ_top_spare: module sites in the top's fill"
 	@$(call stage_run,python3 flow/spare_plan.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEF) $(PARTITION_LEFS_900) \
-	  --halo 0.54 --pin-edges $(SPARE_PIN_EDGES_occ_top) --decap-free --cover $(SPARE_COVER) \
+	  --halo 0.54 --pin-edges $(SPARE_PIN_EDGES_occ_top) --decap-free --cover $(SPARE_COVER) --limit $(SPARE_LIMIT) \
 	  --tcl $@ --report $(SPARE_TOP)/spare_plan.rpt | sed 's/^/occ_top_spare: /')
 
 $(SPARE_TOP)/final.odb: $(GRADE_BUILD)/occ_top/final.odb $(SPARE_TOP)/spare_plan.tcl flow/spare_cells.tcl flow/open_top.tcl flow/grade_spare.mk \

@@ -238,6 +238,8 @@ def main():
     parser.add_argument("--share", type=float, help="module count as this share of the level's cells")
     parser.add_argument("--cover", type=float, help="radius in um of a greedy cover of the cells (top)")
     parser.add_argument("--decap-free", action="store_true", help="decap cells count as free sites too (the top)")
+    parser.add_argument("--limit", type=float,
+                        help="um from any cell's centre to a module's cells, as the coverage check measures it")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -251,6 +253,7 @@ def main():
     fill_at = {}
     keepouts = []
     cells = []
+    measured = []
     halo = round(args.halo * units)
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -268,6 +271,8 @@ def main():
             sites.mark(x, y, x + width, y + height, Sites.TAKEN)
             if not master.startswith("TAPCELL"):
                 cells.append(((x + width / 2) / units, (y + height / 2) / units))
+            if not master.startswith("TAPCELL") and not DECAP.match(master):
+                measured.append(((x + width / 2) / units, (y + height / 2) / units))
     for x0, y0, x1, y1 in blockages:
         sites.mark(x0, y0, x1, y1, Sites.BLOCKED)
         keepouts.append((x0 / units, y0 / units, x1 / units, y1 / units))
@@ -306,7 +311,8 @@ def main():
     # Cells of each module, largest first, each in the nearest free run
     placed, removed, refilled = [], set(), []
     width_sites = {master: round(sizes[master + FLAVOUR][0] * units) // step for _, master in MODULE}
-    for index, (px, py) in enumerate(points):
+
+    def place_module(index, px, py):
         for kind, master in MODULE:
             need = width_sites[master]
             best = None
@@ -332,6 +338,47 @@ def main():
                     removed.add(line["fill"][s])
             x = line["x0"] + site * step
             placed.append((f"spare_{index:03d}_{kind}", master + FLAVOUR, x, y, ROW_ORIENT[line["orient"]]))
+
+    def largest_distance():
+        boxes = {}
+        for name, master, x, y, _ in placed:
+            index = int(name.split("_")[1])
+            width, height = sizes[master]
+            box = boxes.setdefault(index, [math.inf, math.inf, -math.inf, -math.inf])
+            box[:] = [min(box[0], x / units), min(box[1], y / units),
+                      max(box[2], x / units + width), max(box[3], y / units + height)]
+        box = np.array(list(boxes.values()))
+        centres = np.array(measured)
+        dx = np.maximum(np.maximum(box[:, 0][None, :] - centres[:, :1], 0), centres[:, :1] - box[:, 2][None, :])
+        dy = np.maximum(np.maximum(box[:, 1][None, :] - centres[:, 1:], 0), centres[:, 1:] - box[:, 3][None, :])
+        distance = (dx + dy).min(axis=1)
+        worst = int(np.argmax(distance))
+        return float(distance[worst]), measured[worst]
+
+    for index, (px, py) in enumerate(points):
+        place_module(index, px, py)
+
+    # A spread by count can leave a cell beyond the coverage limit (release
+    # 1.6 run: a scheduler output 20.3 um from its nearest module), so the
+    # farthest cell takes a module at the free run nearest to it until every
+    # cell is within the limit.
+    added_for_limit = 0
+    largest = largest_distance()[0] if measured else 0.0
+    while args.limit is not None and measured and largest > args.limit:
+        cx, cy = largest_distance()[1]
+        # Free runs of a flop's width in every row, as the site map stands now
+        free = []
+        for y in sites.ys:
+            line = sites.rows[y]
+            for site in sites.runs(y, 30, 0, len(line["state"])):
+                free.append(((line["x0"] + (site + 15) * step) / units, (y + sites.height / 2) / units))
+        nearest = min(free, key=lambda c: abs(c[0] - cx) + abs(c[1] - cy), default=None)
+        if nearest is None or abs(nearest[0] - cx) + abs(nearest[1] - cy) >= largest:
+            sys.exit(f"spare_plan: ({cx:.1f}, {cy:.1f}) is {largest:.1f} um from a module, and no free site is nearer")
+        points.append(nearest)
+        place_module(len(points) - 1, *nearest)
+        added_for_limit += 1
+        largest = largest_distance()[0]
 
     # Sites of removed fill that no spare covers get fill back, widest first,
     # decap where decap was taken out
@@ -386,8 +433,11 @@ def main():
         handle.write(f"fill_added {len(refilled)}\n")
         handle.write(f"largest_cell_offset_um {spread:.2f}\n")
         handle.write(f"farthest_cell_to_point_um {farthest:.2f}\n")
+        handle.write(f"largest_distance_um {largest:.2f}\n")
+        handle.write(f"modules_for_limit {added_for_limit}\n")
     print(f"spare_plan: {len(points)} modules, {len(placed)} cells ({100.0 * len(placed) / max(1, len(cells)):.2f}% "
-          f"of {len(cells)}), {len(removed)} fillers out, {len(refilled)} back, {len(port_boxes)} port-net shapes kept clear")
+          f"of {len(cells)}), {len(removed)} fillers out, {len(refilled)} back, {len(port_boxes)} port-net shapes kept clear"
+          + (f", {added_for_limit} modules for the {args.limit:g} um limit" if added_for_limit else ""))
 
 
 if __name__ == "__main__":
