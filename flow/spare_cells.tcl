@@ -353,6 +353,11 @@ if {$local_drivers} {
 # it then chain behind it on that leaf's route.
 set spare_link_length 160.0
 set spare_tap_weight 6.0
+# A tap counts as 10 um at least, for the BUFx2's pin and its vias: three
+# modules that joined a leaf within 4 um of its 111 um branch to a fourth
+# took its clock slew at TT from 43.9 to 52.9 ps, and that module's flops
+# 8 ps later at SS.
+set spare_tap_least 10.0
 
 # Distance from a point to an axis-parallel segment, and the nearest point on it
 proc segment_distance {point segment} {
@@ -428,6 +433,7 @@ if {$local_drivers} {
   set taps [dict create]
   set links_in [dict create]
   set link_limit [expr {$spare_link_length * $dbu}]
+  set tap_least [expr {$spare_tap_least * $dbu}]
   set stitch_plan [dict create]
   set module_order {}
   set longest_link 0
@@ -454,7 +460,7 @@ if {$local_drivers} {
         if {![dict exists $taps $index $leaf_name]} {
           dict set taps $index $leaf_name [leaf_tap $point [dict get $leaf_route $leaf_name]]
         }
-        set tap [lindex [dict get $taps $index $leaf_name] 0]
+        set tap [expr {max([lindex [dict get $taps $index $leaf_name] 0], $tap_least)}]
         set added [expr {[dict get $leaf_added $leaf_name] + $tap}]
         if {$added > [dict get $leaf_budget $leaf_name]
             || [dict get $leaf_nets $leaf_name] - $spare_leaf_delay * $added / $dbu < 0} {
