@@ -914,3 +914,15 @@ table.
      - 5,000.9
      - 37,143
      - Release 1.6 run
+   * - spare top, scan links and clock taps chosen together
+     - ``occ_top_900_spare``
+     - e59636a, grade top of 49e2334
+     - sign-off, crossings, electrical, clocks, slack and frozen PASS
+     - +85.9
+     - 0
+     - +13.3 (FF)
+     - 0
+     - not run
+     - not recorded
+     - 5,321 and 564 spares
+     - Spare revision of the 900 MHz grade

@@ -280,3 +280,74 @@ The chains are 2,382, 2,322, 2,315, 2,482, 3,593, 3,308, 3,304 and 3,443
 flops long, 586 more in all than the grade's 22,563, two for each of the
 293 modules. The spare tables list 552, 732 and 576 spares; none is used,
 and the top's 96 module buffers are marked ``driver``.
+
+The top's scan links and clock taps after release 1.6
+-----------------------------------------------------
+
+The release 1.6 run's spare top failed sign-off on two items that the
+spares caused. A module took the leaf with the most hold slack near it and
+then the nearest flop on that leaf, however far, so some scan links crossed
+the top, and some leaves took several long taps:
+
+.. code-block:: text
+
+   fail slew/func/SS : 17 pins over; worst spare_036_flop_a/SI 0.6158 ns (at most 0.32), scan_lockup_26/Q 0.588 ns (at most 0.32)
+   fail slew/func/TT : 62.429 ps (at most 60), u_reset.hdr_ready$_SDFF_PP0_/CLK; 12 of 725 pins over
+
+``scan_lockup_26`` at (189, 9) drove ``spare_036_flop_a`` at (290, 192),
+stitched in front of ``u_intake.depth[10]`` at (197, 58), and
+``clknet_leaf_37_clk`` (a ``BUFx4f``, twelve flops) took four taps of 25,
+9, 10 and 92 um. The grade top was then laid out again with the stitching
+of 49e2334, and the spare top rebuilt on it with the same flow still had
+five pins over at SS (a 220 um link from ``spare_028_flop_b``), its
+clock slew 2.2 ps under the limit.
+
+Each module now taps the leaf of the flop that it is stitched in front of,
+at the place that adds the least wire, within a link limit and a wire
+budget for every leaf (flow notes, *Spare cells of the 900 MHz grade*). A
+first form with taps counted at their length passed, with 52.85 ps of
+clock slew on the ``BUFx5`` leaf that carried the four modules of the
+north strip's west end, and a flat ``clk`` skew at SS of 97.0 ps. With
+each tap counted as 10 um at least, those modules split over two leaves.
+Grade top of 49e2334, ``--only crossings,electrical,clocks,slack,frozen``
+at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.6 run
+     - same flow, new grade top (``so_top_0``)
+     - committed (``so_top_4``, e59636a)
+   * - slew at SS, pins over 0.32 ns
+     - 17 (0.6158 ns)
+     - 5 (0.4184 ns)
+     - 0
+   * - longest spare scan link, tap
+     - about 280 um, 105 um
+     - 262 um, 111 um
+     - 112 um, 111 um
+   * - ``clk`` slew at TT (at most 60 ps)
+     - 62.429 ps
+     - 57.773 ps
+     - 45.847 ps
+   * - hold at FF, setup at SS
+     - +13.4, +58.2 ps
+     - +12.6, +85.9 ps
+     - +13.3, +85.9 ps
+   * - flat ``clk`` skew at SS (own check, at most 100 ps)
+     - not recorded
+     - 89.5 ps
+     - 86.7 ps
+   * - crossings, frozen
+     - crossings FAIL, frozen PASS
+     - PASS, PASS
+     - PASS, PASS
+
+Scan shift passes on all eight chains (23,329 flops). The spare plans now
+also hold every level to the coverage check's 20 um, which the release 1.6
+scheduler missed at 20.3 um (``output1882``): on that layout the plan adds
+one module and the largest distance falls to 15.55 um, and on this build
+no level needs one (17.1, 14.8 and 17.2 um). The partitions' sign-off, the
+spare top's levels check and the other own checks were not run on this
+build; the flat skew used the partitions' parasitics only.
