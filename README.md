@@ -79,7 +79,7 @@ revision are not signed off. Verdicts of the run:
 | `occ_top_eco` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
 | `occ_top_timer` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.1 mW, 1.67% | 4,923 |
 | `occ_top_900` | `SIGNOFF FAIL`: two scan inputs reach a bank's scan input with no crossing entry, and its levels check | +65.2 / +16.2 ps | 218.7 mW, 1.80% | 5,420 |
-| `occ_top_900_spare` | `SIGNOFF FAIL` (run still going at this record): as the grade top, two stale crossing entries, slew of spare scan links (0.616 ns at SS), clock slew at TT (62.4 ps against 60), and its levels check | | | |
+| `occ_top_900_spare` | `SIGNOFF FAIL`: as the grade top, two stale crossing entries, slew of spare scan links (0.616 ns at SS), clock slew at TT (62.4 ps against 60), and its levels check | +58.2 / +13.4 ps | 219.7 mW, 1.80% | 5,936 |
 
 The own checks of the base passed 7 of 7 (flat setup +47.1 ps at SS and
 hold +6.6 ps at FF, `clk` insertion 425.0 ps and skew 66.1 ps at SS, SLVT
