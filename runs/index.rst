@@ -938,3 +938,63 @@ table.
      - not recorded
      - 5,321 and 564 spares
      - Spare revision of the 900 MHz grade
+   * - grade scheduler, full sign-off with the ports' buffers held
+     - ``occ_sched_900``
+     - 4e15179 (working build)
+     - ``SIGNOFF PASS``, 30 passed; 46.1 mW, IR 0.48% (estimates)
+     - +37.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - not recorded
+     - 37,143
+     - Release 1.7 run
+   * - grade top, full sign-off on the new stitching
+     - ``occ_top_900``
+     - 4e15179 (working build)
+     - every check passed but levels, whose pending row then went; 218.7 mW, IR 1.80% (estimates)
+     - +85.9
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - not recorded
+     - 5,321
+     - Release 1.7 run
+   * - spare bank, full sign-off
+     - ``occ_bank_900_spare``
+     - 1c43f2b (working build)
+     - ``SIGNOFF PASS``; 42.7 mW, IR 0.46% (estimates)
+     - +60.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - not recorded
+     - 27,700
+     - Release 1.7 run
+   * - spare scheduler, electrical, slack and clocks
+     - ``occ_sched_900_spare``
+     - 1c43f2b (working build)
+     - sign-off ``--only electrical,slack,clocks``: 3 of 3 passed, clocks 10 of 10
+     - +36.6
+     - 0
+     - +9.7 (FF)
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - Release 1.7 run
+   * - CI on a clean clone
+     - all
+     - 2abbeb7
+     - ``bash .ci/run``: 15 of 15 steps passed in 918 s, beside the release 1.7 run's layouts
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - README

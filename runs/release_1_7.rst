@@ -1,0 +1,60 @@
+Release 1.7 run
+===============
+
+Release 1.7 lays every revision out again with the flow changes that
+close the misses of the release 1.6 run. The RTL is that of release 1.6:
+no RTL file changed after ``75c6186``.
+
+Changes after the release 1.6 run
+---------------------------------
+
+- The partitions' tree stage holds the input ports' buffers through the
+  setup repair where that repair may rebuild logic (commits ``19cc668``
+  and ``8550539``). This is the cause of the grade and spare schedulers'
+  port-buffer miss (``bank0_head_remaining[92]``).
+- Scan stitching never leaves a chain's first segment empty: a chain that
+  starts at a top scan input takes the nearest top flop of its sink's
+  clock first (commit ``49e2334``). Chains 2 and 6 of the grade top had
+  run straight from their scan inputs into a bank. The base's chains are
+  unchanged.
+- The spare top chooses each module's clock leaf and scan place together,
+  with links of at most 160 um and a wire budget on every leaf, and counts
+  a module's clock tap as 10 um at least (commits ``7b9c6da``,
+  ``e59636a``). This is the cause of the spare top's scan-link slew
+  (0.616 ns at SS) and clock slew at TT (62.4 ps).
+- The spare plans add modules until every level's fabric meets the
+  coverage limit, measured as the coverage check measures it (commit
+  ``ca0ae66``). The release 1.6 run's coverage miss, an output 20.3 um
+  from a module, was in the spare scheduler.
+- The equivalence copy of a spare level checks its spare cells and gives
+  the grade's scan links back, and the spare proofs run in the grade's job
+  (record *Equivalence of the spare revision*).
+- ``make signoff`` runs the equivalence jobs, the change counts and the
+  patched bench beside the sign-off runs.
+
+Measurements in the working build before the run
+------------------------------------------------
+
+These were run on layouts of the working build, not on a clean checkout,
+and they decided which pending rows went before the release run:
+
+- ``occ_sched_900`` (layout of ``4e15179``): ``SIGNOFF PASS``, 30 checks
+  passed, setup +37.3 ps at SS, hold +10.8 ps at FF, 46.1 mW and IR drop
+  0.48% (estimates), 37,143 cells at 51.7%.
+- ``occ_top_900`` (``4e15179``): every check passed but levels, which read
+  the scheduler's earlier verdict; setup +85.9 ps, hold +15.5 ps, 5,321
+  cells.
+- ``occ_bank_900_spare`` (``1c43f2b``): ``SIGNOFF PASS``, +60.2 / +9.4 ps.
+- ``occ_sched_900_spare`` (``1c43f2b``): ``--only electrical,slack,clocks``
+  passed, +36.6 / +9.7 ps. Its full sign-off and the spare top's did not
+  end in the working build.
+- CI, ``bash .ci/run`` on a clean clone of ``2abbeb7``: 15 of 15 steps
+  passed in 918 s, beside the release run's layouts.
+
+Release run
+-----------
+
+.. code-block:: text
+
+   git clone main r17 && cd r17 && ln -s BUILD_FOLDER build      # commit 2abbeb7
+   make signoff TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 SIGNOFF_RECORD=1   # started 20:10
