@@ -101,9 +101,11 @@ set setup_margin [expr {[info exists plan_setup_margin] ? $plan_setup_margin : 0
 set remap [expr {[info exists plan_remap] && $plan_remap ? {} : {-skip_remap}}]
 
 # Remap can put logic on an input port ahead of its buffer, and sign-off
-# wants a buffer between every port and its logic, so with remap the ports'
-# buffers are held through this repair.
-set port_buffers [expr {$remap eq {} ? [get_cells -quiet input*] : {}}]
+# wants a buffer between every port and its logic, so where the level's
+# settings ask for it (plan_hold_port_buffers) the ports' buffers are held
+# through this repair.
+set hold [expr {[info exists plan_hold_port_buffers] && $plan_hold_port_buffers}]
+set port_buffers [expr {$hold ? [get_cells -quiet input*] : {}}]
 if {[llength $port_buffers] > 0} {
   set_dont_touch $port_buffers
 }

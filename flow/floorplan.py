@@ -321,6 +321,8 @@ class Plan:
             lines.append(f"set plan_setup_margin {settings['repair']['setup_margin']}")
         if settings.get("repair", {}).get("remap"):
             lines.append("set plan_remap 1")
+        if settings.get("repair", {}).get("hold_port_buffers"):
+            lines.append("set plan_hold_port_buffers 1")
         if "vt_swap_margin" in settings.get("repair", {}):
             lines.append(f"set plan_vt_swap_margin {settings['repair']['vt_swap_margin']}")
         return lines
