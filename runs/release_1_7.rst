@@ -58,3 +58,76 @@ Release run
 
    git clone main r17 && cd r17 && ln -s BUILD_FOLDER build      # commit 2abbeb7
    make signoff TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 SIGNOFF_RECORD=1   # started 20:10
+
+The run laid out every level but the silence-timer scheduler, whose ECO
+stopped on its own setup check:
+
+.. code-block:: text
+
+   occ_sched_timer: edits, new cells, incremental route
+   Error: eco_sched.tcl, 319 eco: setup fails at the slow corner after the edits
+
+Its timing at SS, in the flow: -35.0 ps with the edits placed, -20.1 ps
+after the new cells' repair, -5.6 ps routed and -5.9 ps after the SLVT
+swap. The worst path runs from ``bank3_arr_valid`` through its port buffer
+(``input1287``, BUFx12f) and the new AND gate (``timer_gate_4``, 27.9 ps) to
+``u_slots.slot_ahead_far[26]``, whose clock arrives 30 ps before the mean
+arrival that the port budgets count from. Every cell on it was SLVT
+already.
+
+Cause: the tree stage held the input ports' buffers through the remap
+repair in every level that remaps (commit ``8550539``), the base
+scheduler too. The base scheduler came out as 37,472 cells instead of
+release 1.6's 37,985, and its ``arr_valid`` paths kept about +22 ps, less
+than the gate costs. In release 1.6 the base scheduler's repair had left
+every port its buffer (its port buffer item passed); only the grade's
+scheduler had put logic ahead of one. The hold is now a setting of the
+grade's scheduler alone (``hold_port_buffers``, commit ``ae6edee``).
+
+Trials on the run's layouts, in the flow at SS (the ECO's own check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - base scheduler
+     - ECO after the SLVT swap
+   * - as the run
+     - 37,472 cells, +23.8 ps
+     - -5.9 ps
+   * - port buffer ahead of the gate sized down (BUFx3 to BUFx6f), timed on the ECO's routed database
+     - as the run
+     - -1.3 ps (the next port)
+   * - setup repair of the new cells may also buffer
+     - as the run
+     - -5.9 ps (no buffer added)
+   * - layout times the four ``arr_valid`` ports 35 ps late
+     - 37,513 cells, +1.3 ps against the later arrival
+     - -5.2 ps
+   * - as above, the gate placed among its loads
+     - as above
+     - -0.1 ps
+   * - the same, 60 ps late
+     - 37,217 cells, -47.0 ps against the later arrival
+     - -50.6 ps
+   * - a gate for each load, at the load
+     - as the run
+     - -7.4 ps
+   * - as above, with the 35 ps reserve
+     - 37,513 cells
+     - +1.1 ps
+   * - ports' buffers held only in the grade's scheduler
+     - 37,985 cells, 51.6%, as release 1.6
+     - +9.2 ps, hold +15.8 ps at SS and +6.7 ps at FF, 37,994 cells
+
+The last is release 1.6's base scheduler and ECO again, which closed there
+at +8.5 ps in sign-off. The run was stopped in its sign-off runs, where
+``occ_bank``, ``occ_bank_timer``, ``occ_sched``, ``occ_bank_900`` and
+``occ_bank_900_spare`` had passed, and started again on the same build
+folder from a clean checkout of ``ae6edee``; the stages whose inputs had
+not changed were taken from the first start.
+
+.. code-block:: text
+
+   git pull main                                                  # commit ae6edee
+   make signoff TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 SIGNOFF_RECORD=1   # started 22:33
