@@ -998,3 +998,39 @@ table.
      - not run
      - not run
      - README
+   * - release 1.7 run, first start: silence-timer scheduler's ECO
+     - ``occ_sched_timer``
+     - 2abbeb7
+     - ECO stopped on its own setup check after the routed SLVT swap
+     - -5.9
+     - not recorded
+     - +6.1 (FF)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - Release 1.7 run
+   * - silence-timer scheduler's ECO, trials of the base and the gates (eight)
+     - ``occ_sched``, ``occ_sched_timer``
+     - 2abbeb7 with each trial's change
+     - ECO stage; the best that kept the held buffers ended at +1.1 ps (35 ps input reserve and a gate at each load)
+     - -50.6 to +1.1
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - 37,217 to 37,513 (base)
+     - Release 1.7 run
+   * - ports' buffers held in the grade's scheduler only
+     - ``occ_sched``, ``occ_sched_timer``
+     - ae6edee (trial before the commit)
+     - base scheduler as in release 1.6; ECO closed
+     - +9.2
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 4,994.1 (base)
+     - 37,985 (base), 37,994 (ECO)
+     - Release 1.7 run
