@@ -15,7 +15,7 @@ for metal-only fixes.
 
 ![routed top level](doc/images/occ_top_routed.png)
 
-The base top as routed in the release 1.6 run at `75c6186` (the grade's top is `doc/images/occ_top_900_routed.png`).
+The base top as routed in the release 1.6 run at `75c6186`, which the release 1.7 run lays out again cell for cell (the grade's top is `doc/images/occ_top_900_routed.png`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the pins and registers
 are in [doc/interface.rst](doc/interface.rst), the constraints in
@@ -28,118 +28,61 @@ checks in [signoff/scripts/README.rst](signoff/scripts/README.rst), and the
 tools behind each step in [tools/README.rst](tools/README.rst). The runs
 that decided something are recorded in [runs/](runs/index.rst).
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 mends the scheduler's pick after a lift through a revocation
-record, closes the layout misses that release 1.5 left, and lays every
-revision out again:
+Release 1.7 lays every revision out again with the flow changes that close
+the layout misses of the release 1.6 run. Its RTL is release 1.6's:
 
-- A lift through a record two edges after its revocation was not seen by
-  the slots' check of recent revokes, so the silent message's grant came
-  four edges late. The slots now take the table's lift of the edge (bench
-  run `record_lift`, which fails on the RTL before the mend).
-- The base scheduler's slew miss came from the `scan_en` buffer tree, which
-  the functional timing under case analysis did not see. Every partition
-  now repairs slew with 10% in hand and with that case analysis lifted.
-- The grade scheduler's M5 short had been left by the router and passed by
-  the route stage. The stage now routes again near any marker and fails on
-  one that is left.
-- The grade top's chain 4 ended on a `reg_clk` flop. The stitching keeps
-  the `reg_clk` flops in one segment and ends every chain on `clk`.
-- The spare top's modules are stitched and clocked within the hold slack
-  of the grade's links and leaves, and the silence-timer scheduler's ECO
-  keeps its gates beside the ports' repeaters and routes cleanly.
-- The interface says that the outstanding count of `STATUS` is one edge
-  behind its credits.
+- The grade's scheduler holds its input ports' buffers through the tree's
+  setup repair with remap, which had put an OAI22 on
+  `bank0_head_remaining[92]` ahead of the port's buffer in the grade and
+  spare schedulers. The base scheduler keeps release 1.6's repair: with its
+  buffers held too, the silence-timer ECO missed setup by 5.9 ps at SS
+  in the release run's first start.
+- A scan chain that starts at a top scan input takes a top flop of its
+  sink's clock first, so the grade top's chains 2 and 6 no longer run
+  from their scan inputs straight into a bank.
+- The spare top chooses each module's clock leaf and scan place together
+  (links of at most 160 um, a wire budget on every leaf), which mends the
+  spare scan links' slew and the clock slew at TT, and the spare plans add
+  modules until every level's fabric meets the coverage limit.
+- The equivalence copy of a spare level checks its spare cells and gives
+  the grade's flops their scan links back, and the spare proofs run in the
+  grade's job ([runs/spare_900_equiv.rst](runs/spare_900_equiv.rst)).
+- `make signoff` runs the equivalence jobs, the change counts and the
+  patched bench beside the sign-off runs, and CI runs its function and
+  layout lanes side by side.
 
-A fifth silent sender is still lifted early when four are revoked (review
-row W5, bench run `silent_five`, a listed miss of `make bench`): a record
-for every revoked sender does not fit the scheduler's outline
-([runs/release_1_6.rst](runs/release_1_6.rst)).
-
-Release candidate: commit `75c6186`. `make signoff` was started on a clean
+Release candidate: commit `ae6edee`. `make signoff` runs on a clean
 checkout of it with `TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5
-SIGNOFF_RECORD=1` at 05:53 ([runs/release_1_6.rst](runs/release_1_6.rst)).
-It laid out every revision, the silence-timer scheduler's ECO and the
-spare top included. The base, the pin-move revision and the silence-timer
-revision are `SIGNOFF PASS` at all three levels. The grade and its spare
-revision are not signed off. Verdicts of the run:
-
-| level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells, utilization |
-| --- | --- | --- | --- | --- |
-| `occ_bank` | `SIGNOFF PASS` | +50.9 / +4.1 ps | 39.6 mW, 0.43% | 27,472, 54.2% |
-| `occ_sched` | `SIGNOFF PASS` | +28.8 / +11.4 ps | 42.8 mW, 0.44% | 37,985, 51.6% |
-| `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516, 54.2% |
-| `occ_sched_timer` | `SIGNOFF PASS` | +8.5 / +9.2 ps | 42.8 mW, 0.44% | 37,994, 51.6% |
-| `occ_bank_900` | `SIGNOFF PASS` | +62.7 / +10.0 ps | 42.6 mW, 0.46% | 27,148, 54.3% |
-| `occ_sched_900` | `SIGNOFF FAIL`: one input port, `bank0_head_remaining[92]`, reaches logic with no buffer | +32.0 / +11.0 ps | 46.1 mW, 0.48% | 37,245, 51.4% |
-| `occ_bank_900_spare` | `SIGNOFF PASS` | +60.2 / +9.4 ps | 42.7 mW, 0.46% | 27,700, 55.1% |
-| `occ_sched_900_spare` | `SIGNOFF FAIL`: the same port | +30.2 / +9.9 ps | 46.3 mW, 0.48% | 38,001, 52.3% |
-| `occ_top` | `SIGNOFF PASS` | +122.7 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
-| `occ_top_eco` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
-| `occ_top_timer` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.1 mW, 1.67% | 4,923 |
-| `occ_top_900` | `SIGNOFF FAIL`: two scan inputs reach a bank's scan input with no crossing entry, and its levels check | +65.2 / +16.2 ps | 218.7 mW, 1.80% | 5,420 |
-| `occ_top_900_spare` | `SIGNOFF FAIL`: as the grade top, two stale crossing entries, slew of spare scan links (0.616 ns at SS), clock slew at TT (62.4 ps against 60), and its levels check | +58.2 / +13.4 ps | 219.7 mW, 1.80% | 5,936 |
-
-The own checks of the base passed 7 of 7 (flat setup +47.1 ps at SS and
-hold +6.6 ps at FF, `clk` insertion 425.0 ps and skew 66.1 ps at SS, SLVT
-8.7% of 152,796 cells, utilization 54.2% and 51.6%, keep-out, scan shift
-of 22,735 flops and the four-state run), and so did those of the pin-move
-and silence-timer revisions. Equivalence passed for every level of the
-base, pin-move, silence-timer and grade revisions. The spare revision's own
-checks failed on the scheduler's utilization (52.3%, the run's commit had
-no item waiver for it yet), its coverage check on one top output 20.3 um
-from a module, and its scheduler's equivalence ended without a proof. The ECO
-counts, the silence-timer bench and the hand-off steps ran after them, and
-the run ended as `make signoff: FAIL`.
-
-| target | required | base in the release 1.6 run |
-| --- | --- | --- |
-| `clk` 833 MHz, setup at SS / hold at FF (sign-off, top) | >= 0 | +122.7 / +11.3 ps |
-| flat timing across the levels | >= 0 | +47.1 ps SS, +6.6 ps FF |
-| header in to grant out | <= 9 cycles | 8 (bench `latency`) |
-| insertion / skew at SS | <= 595 / 100 ps | 425.0 / 66.1 ps |
-| utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.6% |
-| SLVT share | <= 32% | 8.7% |
-| static IR drop (estimate) | <= 3% | 1.67% |
-
-With those misses the run ends as `make signoff: FAIL`. The commits after
-`75c6186` (the ports' buffers held through the remap repair, the
-utilization item's figure, records) have not been through a release run.
-
-The port's buffer was passed by the tree's setup repair with remap, which
-closes the lift's path in both schedulers. The tree stage now holds the
-ports' buffers through that repair (commit `19cc668`; a trial of the grade
-scheduler has no such port), but no release run has laid it out yet. The
-spare scheduler also stands at 52.3% of its core, over the own check's
-52% (listed as one item in [signoff/pending](signoff/pending)).
-
-The spare scheduler's proof against the patched RTL, which ended without an
-answer in the run, passes on the run's layouts since commit `022ea8b`. The
-equivalence copy of each spare level now checks that its spares reach
-nothing but scan inputs that `scan_en` holds off, and gives the grade's
-flops behind them their scan links back, and the job is the grade's own
-([runs/spare_900_equiv.rst](runs/spare_900_equiv.rst)).
-
-Closed in release 1.6: the lift through a record at the pick (bench run
-`record_lift`), the base scheduler's slew, the grade scheduler's short, the
-silence-timer revision's layout (`SIGNOFF PASS` at all three levels), the
-spare top's layout, and the `STATUS` statement of the interface.
+SIGNOFF_RECORD=1`, started at 22:33 on the build folder of a first start at
+`2abbeb7` that stopped in the silence-timer scheduler's ECO
+([runs/release_1_7.rst](runs/release_1_7.rst)). Every stage of every
+revision has closed; the sign-off runs are still going at this commit, and
+no figure of this README comes from them yet.
 
 Open, each listed in [signoff/pending](signoff/pending) or
-[doc/design_review.rst](doc/design_review.rst): the grade and spare
-schedulers' port buffer (`occ_sched_900:electrical`,
-`occ_sched_900_spare:electrical`); the grade top's two scan inputs into the
-banks (`occ_top_900:crossings`), and the spare top's stale crossing
-entries, scan-link slew and clock slew at TT; the tops' levels checks that
-read the schedulers' verdicts; the spare
-scheduler's utilization and the spare top's coverage (`spare-coverage`); a fifth silent sender (`bench:silent_five`, row
-W5); T13 in the layouts (its patches and the metal-only rules run at
-`76d97ce`); rows T16, T12, W1 for the base and the pin-move revision, W3,
-S5, W4 and M6; the mutant survivors listed in
-[runs/mutants.rst](runs/mutants.rst); the NIC's bump map and the memories'
-typical-only views. CI (`bash .ci/run`, 15 steps) passed on a clean clone
-of `75c6186` in 29.0 minutes, run beside the release run.
+[doc/design_review.rst](doc/design_review.rst): the spare scheduler's
+utilization (52.57% against 50% +/- 2 points); a fifth silent sender while
+four are revoked (`bench:silent_five`, row W5), which needs a revocation
+record for every sender and does not fit the scheduler's outline; T13 in
+the layouts (its patches and the metal-only rules run at `76d97ce`); rows
+T16, T12, W1 for the base and the pin-move revision, W3, S5, W4 and M6; the
+mutant survivors listed in [runs/mutants.rst](runs/mutants.rst); the NIC's
+bump map and the memories' typical-only views. CI (`bash .ci/run`, 15
+steps) passed on a clean clone of `2abbeb7` in 918 s, beside the release
+run's layouts.
+
+## Release 1.6
+
+Release 1.6 (commit `75c6186`) mended the scheduler's pick after a lift
+through a revocation record (bench run `record_lift`), the base
+scheduler's slew, the grade scheduler's short, and laid the silence-timer
+revision and the spare top out. Its release run ended as FAIL: the grade
+and spare schedulers had one input port without a buffer, the grade top
+two scan inputs with no crossing entry, and the spare top slew, clock slew
+and stale crossing entries; the base, pin-move and silence-timer revisions
+were `SIGNOFF PASS` ([runs/release_1_6.rst](runs/release_1_6.rst)).
 
 ## Release 1.5
 
