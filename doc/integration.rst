@@ -341,7 +341,7 @@ Spare cells
 Only the spare revision of the 900 MHz grade carries spare cells. Its
 function, pins, pin order, outline, placement and clock tree are the
 grade's, so it takes the grade's place. It holds 46 spare modules in each
-bank, 61 in the scheduler and 48 at the top, twelve LVT cells each: two
+bank, 62 in the scheduler and 47 at the top, twelve LVT cells each: two
 inverters (``INVx2``, ``INVx4``), two buffers (``BUFx2``, ``BUFx4``),
 ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, two
 ``SDFHx1`` flops and the ``TIELOx1`` that ties every other input low. Every
@@ -353,7 +353,7 @@ are stitched in front of, with scan links of at most 160 um and a cap on
 the wire that each leaf takes (flow notes, *Spare cells of the 900 MHz
 grade*). At the top, whose leaves and ``scan_en`` nets are long, each module's
 ``BUFx2`` repeats the leaf and its ``BUFx4`` the scan enable for the
-module's two flops; those 96 buffers are marked ``driver`` in the top's
+module's two flops; those 94 buffers are marked ``driver`` in the top's
 spare table and are not free for a fix. The chain lengths and the flops'
 order in the hand-off include them.
 
