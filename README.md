@@ -58,8 +58,26 @@ checkout of it with `TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5
 SIGNOFF_RECORD=1`, started at 22:33 on the build folder of a first start at
 `2abbeb7` that stopped in the silence-timer scheduler's ECO
 ([runs/release_1_7.rst](runs/release_1_7.rst)). Every stage of every
-revision has closed; the sign-off runs are still going at this commit, and
-no figure of this README comes from them yet.
+revision closed, and every equivalence proof and change count passed. At
+this commit the run is still going: ten of the thirteen sign-off runs have
+ended, all `SIGNOFF PASS`, and the grade top, the spare top, the
+silence-timer top, the own checks and the hand-off have not ended yet.
+
+| level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells |
+| --- | --- | --- | --- | --- |
+| `occ_bank` | `SIGNOFF PASS` | +50.9 / +4.1 ps | 39.6 mW, 0.43% | 27,472 |
+| `occ_sched` | `SIGNOFF PASS` | +28.8 / +11.4 ps | 42.8 mW, 0.44% | 37,985 |
+| `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516 |
+| `occ_sched_timer` | `SIGNOFF PASS` | +8.5 / +9.2 ps | 42.8 mW, 0.44% | 37,994 |
+| `occ_bank_900` | `SIGNOFF PASS` | +62.7 / +10.0 ps | 42.6 mW, 0.46% | 27,148 |
+| `occ_sched_900` | `SIGNOFF PASS` | +37.3 / +10.8 ps | 46.1 mW, 0.48% | 37,143 |
+| `occ_bank_900_spare` | `SIGNOFF PASS` | +60.2 / +9.4 ps | 42.7 mW, 0.46% | 27,700 |
+| `occ_sched_900_spare` | `SIGNOFF PASS` | +36.6 / +9.7 ps | 46.3 mW, 0.48% | 37,887 |
+| `occ_top` | `SIGNOFF PASS` | +122.7 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
+| `occ_top_eco` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
+
+The base, pin-move and silence-timer layouts are release 1.6's again
+(the same cell counts and sign-off figures).
 
 Open, each listed in [signoff/pending](signoff/pending) or
 [doc/design_review.rst](doc/design_review.rst): the spare scheduler's
