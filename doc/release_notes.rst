@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 of Basella-OCC lays every revision out again with the flow
+changes that close the layout misses of release 1.6. Its RTL is release
+1.6's.
+
+What changed
+~~~~~~~~~~~~
+
+- The grade's scheduler holds its input ports' buffers through the tree's
+  setup repair with remap, which had put an OAI22 of the slot limit on
+  ``bank0_head_remaining[92]`` ahead of the port's buffer in the grade and
+  spare schedulers. The base scheduler keeps release 1.6's repair: holding
+  its buffers cost its ``arr_valid`` paths the slack that the
+  silence-timer ECO's gates take.
+- A scan chain that starts at a top scan input takes a top flop of its
+  sink's clock first, so the grade top's chains 2 and 6 no longer run
+  from their scan inputs straight into a bank.
+- The spare top chooses each module's clock leaf and scan place together,
+  with links of at most 160 um and a wire budget on every leaf, and the
+  spare plans add modules until every level's fabric meets the coverage
+  limit.
+- The equivalence copy of a spare level checks its spare cells and gives
+  the grade's flops their scan links back; the spare proofs run in the
+  grade's job.
+
+What passed and what did not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs on a clean checkout of ``ae6edee`` (records of the
+project, *Release 1.7 run*). Every stage of every revision closed, and every
+equivalence proof and change count passed. At this record ten of the
+thirteen sign-off runs had ended, all ``SIGNOFF PASS``: the base, pin-move
+and silence-timer partitions and base and pin-move tops, and the grade's
+and spare revision's banks and schedulers.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The spare scheduler at 52.57% of its core, over the own check's 52%.
+- A fifth silent sender while four are revoked (review row W5, bench run
+  ``silent_five``).
+- T13 in the layouts, rows T12, T16, W1 (base and pin-move revision), W3,
+  S5, W4 and M6, the mutant survivors without a test, the NIC's bump map
+  and the memories' typical-only views.
+
 Release 1.6
 -----------
 
