@@ -58,10 +58,10 @@ checkout of it with `TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5
 SIGNOFF_RECORD=1`, started at 22:33 on the build folder of a first start at
 `2abbeb7` that stopped in the silence-timer scheduler's ECO
 ([runs/release_1_7.rst](runs/release_1_7.rst)). Every stage of every
-revision closed, and every equivalence proof and change count passed. At
-this commit the run is still going: ten of the thirteen sign-off runs have
-ended, all `SIGNOFF PASS`, and the grade top, the spare top, the
-silence-timer top, the own checks and the hand-off have not ended yet.
+revision closed, every equivalence proof and change count passed, and all
+thirteen sign-off runs ended `SIGNOFF PASS`, the 900 MHz grade and its
+spare revision included. At this commit the own checks of the grade and
+the spare revision, the coverage check and the hand-off were still running.
 
 | level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells |
 | --- | --- | --- | --- | --- |
@@ -75,6 +75,23 @@ silence-timer top, the own checks and the hand-off have not ended yet.
 | `occ_sched_900_spare` | `SIGNOFF PASS` | +36.6 / +9.7 ps | 46.3 mW, 0.48% | 37,887 |
 | `occ_top` | `SIGNOFF PASS` | +122.7 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
 | `occ_top_eco` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
+| `occ_top_timer` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.1 mW, 1.67% | 4,923 |
+| `occ_top_900` | `SIGNOFF PASS` | +85.9 / +15.5 ps | 218.7 mW, 1.80% | 5,321 |
+| `occ_top_900_spare` | `SIGNOFF PASS` | +85.9 / +13.3 ps | 219.7 mW, 1.80% | 5,885 |
+
+The own checks of the base passed 7 of 7, and so did those of the pin-move
+and silence-timer revisions (flat setup +47.1, +47.1 and +40.1 ps at SS,
+hold +6.6, +10.9 and +9.9 ps at FF).
+
+| target | required | base in the release 1.7 run |
+| --- | --- | --- |
+| `clk` 833 MHz, setup at SS / hold at FF (sign-off, top) | >= 0 | +122.7 / +11.3 ps |
+| flat timing across the levels | >= 0 | +47.1 ps SS, +6.6 ps FF |
+| header in to grant out | <= 9 cycles | 8 (bench `latency`) |
+| insertion / skew at SS | <= 595 / 100 ps | 425.0 / 66.1 ps |
+| utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.6% |
+| SLVT share | <= 32% | 8.7% |
+| static IR drop (estimate) | <= 3% | 1.67% |
 
 The base, pin-move and silence-timer layouts are release 1.6's again
 (the same cell counts and sign-off figures).
