@@ -607,10 +607,12 @@ revisions' largest difference was 3.1 ps (func setup at FF).
 Figures
 -------
 
-These figures are those of release 1.4's layouts, which the release 1.3
-run at commit ``3f746a0`` made (records of the project, *Release 1.3
-run*). Release 1.6 lays the revisions out again on the mended RTL, and
-its own figures are in *Release 1.6 run*; each hand-off carries the
+Each row names the run that measured it. The rows of the release 1.7
+run (commit ``ae6edee``, records of the project, *Release 1.7 run*) are of
+the layouts that this release hands off; the ``clk`` and ``reg_clk``
+insertion rows are the release 1.3 run's (commit ``3f746a0``), read from
+the Liberty views of release 1.4's layouts, and were not measured again.
+Each hand-off carries the
 sign-off report that its views are checked against. Figures marked
 (estimate) rest on the memory's typical-only view.
 
@@ -640,7 +642,7 @@ sign-off report that its views are checked against. Figures marked
      - 321.7 to 354.9 ps
      - not measured
      - not measured
-     - Liberty views, first input slew of the table
+     - Liberty views, first input slew of the table, release 1.3 run
    * - ``clk`` insertion at the pin, FF
      - 181.0 to 218.8 ps
      - 181.0 to 218.8 ps
@@ -654,72 +656,69 @@ sign-off report that its views are checked against. Figures marked
      - not measured
      - same
    * - flops in chains 0 to 3
-     - 2,282 to 2,443, 3 or 4 lockups each
+     - 2,304 to 2,399, 3 lockups each
      - as base
-     - 2,282 to 2,443, 3 or 4 lockups each
-     - 2,282 to 2,386, 2 or 3 lockups each
-     - own scan shift check
+     - 2,308 to 2,399, 3 lockups each
+     - 2,300 to 2,364, 3 lockups each
+     - own scan shift check, release 1.7 run
    * - flops in chains 4 to 7
-     - 3,221 to 3,503, 5 or 6 lockups each
+     - 3,249 to 3,535, 4 to 7 lockups each
      - as base
-     - 3,221 to 3,507, 5 or 6 lockups each
-     - 3,240 to 3,485, 5 to 7 lockups each
+     - 3,249 to 3,535, 4 to 7 lockups each
+     - 3,250 to 3,544, 5 or 6 lockups each
      - same
    * - sign-off verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
-     - ``signoff run`` of ``occ_top``, ``occ_top_eco``, ``occ_top_timer`` and ``occ_top_900``
+     - ``signoff run`` of ``occ_top``, ``occ_top_eco``, ``occ_top_timer`` and ``occ_top_900``, release 1.7 run
    * - setup and hold in sign-off
-     - +100.9 ps, +10.5 ps
-     - +96.1 ps, +10.5 ps
-     - +96.1 ps, +10.5 ps
-     - +47.3 ps, +13.1 ps
+     - +122.7 ps, +11.3 ps
+     - +93.2 ps, +11.3 ps
+     - +93.2 ps, +11.3 ps
+     - +85.9 ps, +15.5 ps
      - same
    * - flat setup at SS, hold at FF
-     - +49.4 ps, +10.3 ps
-     - +49.4 ps, +10.4 ps
-     - +34.0 ps, +10.4 ps
-     - +45.9 ps, +11.0 ps
-     - own flat timing check
+     - +47.1 ps, +6.6 ps
+     - +47.1 ps, +10.9 ps
+     - +40.1 ps, +9.9 ps
+     - +63.8 ps, +11.4 ps
+     - own flat timing check, release 1.7 run
    * - power (estimate)
      - 203.0 mW
-     - 203.1 mW
      - 203.0 mW
-     - 218.5 mW
-     - sign-off
-   * - static IR drop, VDD and VSS (estimate)
-     - 1.67%, 1.57%
-     - 1.67%, 1.57%
-     - 1.67%, 1.57%
-     - 1.79%, 1.69%
-     - sign-off
+     - 203.1 mW
+     - 218.7 mW
+     - sign-off, release 1.7 run
+   * - static IR drop (estimate)
+     - 1.67%
+     - 1.67%
+     - 1.67%
+     - 1.80%
+     - sign-off, release 1.7 run
 
 Open items
 ----------
 
-- The base, the pin-move revision and the silence-timer revision are
-  signed off in release 1.6 (record *Release 1.6 run*). The
-  review table of the design keeps W1 open for the first two, since a stalled sender
-  that resends received bytes is never revoked there, and W3, S5 and W4 for
-  all revisions: register reads of sender state and the refill of a pending
-  message are bounded only in free cycles, and some logic is not observable
-  at the pins.
+- Every revision is laid out again in release 1.7, and all thirteen
+  levels are ``SIGNOFF PASS`` in its release run (record *Release 1.7
+  run*): the base, the pin-move revision, the silence-timer revision, the
+  900 MHz grade and its spare revision. The review table of the design
+  keeps W1 open for the base and the pin-move revision, since a stalled
+  sender that resends received bytes is never revoked there, and W3, S5
+  and W4 for all revisions: register reads of sender state and the refill
+  of a pending message are bounded only in free cycles, and some logic is
+  not observable at the pins.
 - The silence-timer revision carries the fix for W1. A sender that is
   lifted while one of its messages still waits for resent bytes can hold
   the grants back at degree 1, as any lifted sender can in the base
   (review row T16). Its 900 MHz grade carries the
   same fix and the same open row, and its top's grant pins each have a
   hold buffer that the 833 MHz revisions lack.
-- In release 1.6 every revision is laid out again, the silence-timer
-  revision at 833 MHz and the spare top included. The grade's scheduler and
-  its spare revision fail sign-off on one input port
-  (``bank0_head_remaining[92]``) that reaches logic with no buffer, the
-  grade top on two scan inputs that reach a bank with no crossing entry,
-  and the spare top also on slew, so the 900 MHz grade and its spare
-  revision are not signed off in this release (``signoff/pending``). A NIC that needs the W1 fix takes the
-  silence-timer revision at 833 MHz.
+- The spare revision's scheduler fills 52.57% of its core, over the own
+  check's 50% +/- 2 points (``signoff/pending``): the grade's scheduler
+  stands at 51.67% and its 62 spare modules add 0.90 points.
 - In every revision a fifth sender that falls silent while four are
   revoked lifts one of them early, and at degree 1 that sender's message
   can hold the grants back until the host closes it (review row W5).
