@@ -131,3 +131,136 @@ not changed were taken from the first start.
 
    git pull main                                                  # commit ae6edee
    make signoff TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 SIGNOFF_RECORD=1   # started 22:33
+
+The layouts of the second start took about 35 minutes (the banks and the
+grade's levels were taken unchanged from the first start). The base
+scheduler came out as release 1.6's (37,985 cells, +22.9 ps in the flow),
+the base top as release 1.6's (4,923 cells, +111.8 ps), and the
+silence-timer scheduler's ECO closed at +9.2 ps setup at SS and +6.7 ps
+hold at FF in the flow, 37,994 cells. The sign-off runs started about
+23:10 and ended about 02:25.
+
+Sign-off (``signoff run`` of each level, five threads, three side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS / hold at FF
+     - power, IR drop (estimates)
+     - cells
+   * - ``occ_bank``
+     - PASS
+     - +50.9 / +4.1 ps
+     - 39.6 mW, 0.43%
+     - 27,472
+   * - ``occ_sched``
+     - PASS
+     - +28.8 / +11.4 ps
+     - 42.8 mW, 0.44%
+     - 37,985
+   * - ``occ_bank_timer``
+     - PASS
+     - +47.4 / +4.8 ps
+     - 39.6 mW, 0.43%
+     - 27,516
+   * - ``occ_sched_timer``
+     - PASS
+     - +8.5 / +9.2 ps
+     - 42.8 mW, 0.44%
+     - 37,994
+   * - ``occ_bank_900``
+     - PASS
+     - +62.7 / +10.0 ps
+     - 42.6 mW, 0.46%
+     - 27,148
+   * - ``occ_sched_900``
+     - PASS
+     - +37.3 / +10.8 ps
+     - 46.1 mW, 0.48%
+     - 37,143
+   * - ``occ_bank_900_spare``
+     - PASS
+     - +60.2 / +9.4 ps
+     - 42.7 mW, 0.46%
+     - 27,700
+   * - ``occ_sched_900_spare``
+     - PASS
+     - +36.6 / +9.7 ps
+     - 46.3 mW, 0.48%
+     - 37,887
+   * - ``occ_top``
+     - PASS
+     - +122.7 / +11.3 ps
+     - 203.0 mW, 1.67%
+     - 4,923
+   * - ``occ_top_eco``
+     - PASS
+     - +93.2 / +11.3 ps
+     - 203.0 mW, 1.67%
+     - 4,923
+   * - ``occ_top_timer``
+     - PASS
+     - +93.2 / +11.3 ps
+     - 203.1 mW, 1.67%
+     - 4,923
+   * - ``occ_top_900``
+     - PASS
+     - +85.9 / +15.5 ps
+     - 218.7 mW, 1.80%
+     - 5,321
+   * - ``occ_top_900_spare``
+     - PASS
+     - +85.9 / +13.3 ps
+     - 219.7 mW, 1.80%
+     - 5,885
+
+Own checks, 7 of 7 passed in each of the five steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - flat setup at SS / hold at FF
+     - ``clk`` insertion / skew at SS
+     - SLVT share
+     - utilization bank / scheduler
+   * - base
+     - +47.1 / +6.6 ps
+     - 425.0 / 66.1 ps
+     - 8.7%
+     - 54.2% / 51.6%
+   * - pin-move
+     - +47.1 / +10.9 ps
+     - 425.0 / 65.3 ps
+     - 8.7%
+     - 54.2% / 51.6%
+   * - silence-timer
+     - +40.1 / +9.9 ps
+     - 451.8 / 92.2 ps
+     - 8.9%
+     - 54.2% / 51.6%
+   * - 900 MHz grade
+     - +63.8 / +11.4 ps
+     - 380.8 / 42.5 ps
+     - 12.0%
+     - 54.3% / 51.7%
+   * - spare revision
+     - +59.8 / +9.4 ps
+     - 436.0 / 86.7 ps
+     - 11.7%
+     - 55.1% / 52.6%, waived as its pending row lists (52.57%)
+
+The silence-timer revision's ``clk`` skew at SS, 92.2 ps against the limit
+of 100 ps, runs to the write clock of a scheduler memory. The spare
+fabric's coverage passed at all three levels (largest distance 17.1 um in
+the bank, 14.8 um in the scheduler, 17.2 um at the top, against 20 um).
+
+Beside the sign-off runs: equivalence passed for every level of the base,
+pin-move, silence-timer, grade and spare revisions (the spare copies with
+552, 744 and 564 spare cells checked and 46, 62 and 26 scan links given
+back); the change counts passed (pin-move top 0 cells added or moved;
+silence-timer bank 44, scheduler 9, top 0, against 2% of each base); the
+patched bench passed 20 runs with ``silent_five`` as its listed miss, and
+the resend run fails on the base RTL as it must.
