@@ -31,12 +31,14 @@ What changed
 What passed and what did not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs on a clean checkout of ``ae6edee`` (records of the
-project, *Release 1.7 run*). Every stage of every revision closed, and every
-equivalence proof and change count passed. At this record ten of the
-thirteen sign-off runs had ended, all ``SIGNOFF PASS``: the base, pin-move
-and silence-timer partitions and base and pin-move tops, and the grade's
-and spare revision's banks and schedulers.
+``make signoff`` from a clean checkout of ``ae6edee`` (records of the
+project, *Release 1.7 run*) laid out every revision and closed every
+stage. All thirteen levels are ``SIGNOFF PASS``: the base, the pin-move
+revision, the silence-timer revision, the 900 MHz grade and its spare
+revision. The own checks passed 7 of 7 for each of the five, the spare
+scheduler's utilization waived as its pending row lists; the fabric's
+coverage, every equivalence proof, the change counts and the patched bench
+passed.
 
 What stays open
 ~~~~~~~~~~~~~~~
