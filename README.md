@@ -60,8 +60,11 @@ SIGNOFF_RECORD=1`, started at 22:33 on the build folder of a first start at
 ([runs/release_1_7.rst](runs/release_1_7.rst)). Every stage of every
 revision closed, every equivalence proof and change count passed, and all
 thirteen sign-off runs ended `SIGNOFF PASS`, the 900 MHz grade and its
-spare revision included. At this commit the own checks of the grade and
-the spare revision, the coverage check and the hand-off were still running.
+spare revision included. The own checks passed 7 of 7 for each of the five
+revisions (the spare scheduler's utilization waived as its pending row
+lists), the spare fabric's coverage passed at all three levels, and every
+hand-off was timed from its own files to within 0.01 ps of its sign-off
+report. The run ended as `make signoff: PASS` at 03:02.
 
 | level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells |
 | --- | --- | --- | --- | --- |
@@ -96,6 +99,13 @@ hold +6.6, +10.9 and +9.9 ps at FF).
 The base, pin-move and silence-timer layouts are release 1.6's again
 (the same cell counts and sign-off figures).
 
+Closed in release 1.7: the grade and spare schedulers' port buffer, the
+grade top's scan inputs into the banks, the spare top's stale crossing
+entries, scan-link slew and clock slew at TT, the tops' levels checks, the
+spare fabric's coverage and the spare scheduler's equivalence; the 900 MHz
+grade and its spare revision are signed off for the first time since
+release 1.4.
+
 Open, each listed in [signoff/pending](signoff/pending) or
 [doc/design_review.rst](doc/design_review.rst): the spare scheduler's
 utilization (52.57% against 50% +/- 2 points); a fifth silent sender while
@@ -106,7 +116,8 @@ T16, T12, W1 for the base and the pin-move revision, W3, S5, W4 and M6; the
 mutant survivors listed in [runs/mutants.rst](runs/mutants.rst); the NIC's
 bump map and the memories' typical-only views. CI (`bash .ci/run`, 15
 steps) passed on a clean clone of `2abbeb7` in 918 s, beside the release
-run's layouts.
+run's layouts; a run on the final commit is recorded in
+[runs/release_1_7.rst](runs/release_1_7.rst).
 
 ## Release 1.6
 
