@@ -1034,3 +1034,15 @@ table.
      - 4,994.1 (base)
      - 37,985 (base), 37,994 (ECO)
      - Release 1.7 run
+   * - release 1.7 run, clean checkout, second start
+     - all thirteen levels
+     - ae6edee
+     - ``make signoff: PASS``; thirteen ``SIGNOFF PASS``, own checks 7 of 7 in five steps, equivalence, coverage, change counts, hand-off
+     - +8.5 (worst, ``occ_sched_timer``)
+     - 0
+     - +4.1 (FF, worst, ``occ_bank``)
+     - 0
+     - 0
+     - see runs/signoff.csv
+     - 27,472 to 37,994 (partitions), 4,923 to 5,885 (tops)
+     - Release 1.7 run
