@@ -1046,3 +1046,15 @@ table.
      - see runs/signoff.csv
      - 27,472 to 37,994 (partitions), 4,923 to 5,885 (tops)
      - Release 1.7 run
+   * - CI on a clean clone
+     - all
+     - f5ec542
+     - ``bash .ci/run``: 15 of 15 steps passed in 1,070 s, nothing else running
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - README

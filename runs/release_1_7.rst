@@ -274,3 +274,7 @@ report, against 24 ps allowed. The run ended at 03:02:
    handoff-check: PASS, build/handoff/grade900 against build/signoff_runs/occ_top_900/report.json within 24 ps
    handoff-check: PASS, build/handoff/spare900 against build/signoff_runs/occ_top_900_spare/report.json within 24 ps
    make signoff: PASS
+
+CI, ``bash .ci/run`` on a clean clone of ``f5ec542`` (the release commit
+with records and pictures after it): 15 of 15 steps passed in 1,070 s, with
+nothing else running.

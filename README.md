@@ -115,9 +115,9 @@ the layouts (its patches and the metal-only rules run at `76d97ce`); rows
 T16, T12, W1 for the base and the pin-move revision, W3, S5, W4 and M6; the
 mutant survivors listed in [runs/mutants.rst](runs/mutants.rst); the NIC's
 bump map and the memories' typical-only views. CI (`bash .ci/run`, 15
-steps) passed on a clean clone of `2abbeb7` in 918 s, beside the release
-run's layouts; a run on the final commit is recorded in
-[runs/release_1_7.rst](runs/release_1_7.rst).
+steps) passed on a clean clone of `f5ec542`, after the release commit, in
+1,070 s on an otherwise idle machine, and on `2abbeb7` in 918 s beside the
+release run's layouts.
 
 ## Release 1.6
 
