@@ -102,9 +102,8 @@ The base, pin-move and silence-timer layouts are release 1.6's again
 Closed in release 1.7: the grade and spare schedulers' port buffer, the
 grade top's scan inputs into the banks, the spare top's stale crossing
 entries, scan-link slew and clock slew at TT, the tops' levels checks, the
-spare fabric's coverage and the spare scheduler's equivalence; the 900 MHz
-grade and its spare revision are signed off for the first time since
-release 1.4.
+spare fabric's coverage and the spare scheduler's equivalence, so the
+900 MHz grade and its spare revision are signed off in this release.
 
 Open, each listed in [signoff/pending](signoff/pending) or
 [doc/design_review.rst](doc/design_review.rst): the spare scheduler's
