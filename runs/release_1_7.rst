@@ -278,3 +278,24 @@ report, against 24 ps allowed. The run ended at 03:02:
 CI, ``bash .ci/run`` on a clean clone of ``f5ec542`` (the release commit
 with records and pictures after it): 15 of 15 steps passed in 1,070 s, with
 nothing else running.
+
+Report excerpts
+---------------
+
+The verdict lines of the release run's sign-off runs (``make signoff-runs``
+at ``ae6edee``), as printed:
+
+.. code-block:: text
+
+   signoff-runs: occ_sched_900 SIGNOFF PASS occ_sched_900: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   signoff-runs: occ_top_900 SIGNOFF PASS occ_top_900: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   signoff-runs: occ_sched_900_spare SIGNOFF PASS occ_sched_900_spare: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   signoff-runs: occ_top_900_spare SIGNOFF PASS occ_top_900_spare: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   WAIVED  utilization: occ_sched utilization  (52.6% = 6,231 / 11,853 um2, target 50% +/- 2 points; listed in signoff/pending ...)
+
+The release checkout stood outside the project's working folder, where
+sign-off finds no locked limits, so its lock item was not applicable in
+every run. The lock item was run on its own afterwards in the working
+checkout (``signoff run CONFIG --only lock`` for each of the thirteen
+configurations at ``2d78a1f``): it passed for all thirteen. No locked
+limit was found to misstate the requirements.
