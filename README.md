@@ -64,7 +64,9 @@ spare revision included. The own checks passed 7 of 7 for each of the five
 revisions (the spare scheduler's utilization waived as its pending row
 lists), the spare fabric's coverage passed at all three levels, and every
 hand-off was timed from its own files to within 0.01 ps of its sign-off
-report. The run ended as `make signoff: PASS` at 03:02.
+report. The run ended as `make signoff: PASS` at 03:02. Its checkout
+saw no locked limits, so sign-off's lock item was run on its own in the
+working checkout at `2d78a1f` and passed for all thirteen configurations.
 
 | level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells |
 | --- | --- | --- | --- | --- |
