@@ -25,7 +25,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
 
-# Outline at the specified 50% utilization (66.8 x 181.6 um at RTL freeze), 1% kept in hand.
+# Outline at the specified 50% utilization: 66.8 x 181.6 um at RTL freeze, and room at 50% for a
+# revocation record of each of the 512 senders (5,120 flops and their comparators, about
+# 4,500 um2 of cells), 1% kept in hand. The utilization itself stays at 50% +/- 2 points.
 [[goal]]
 figure = "die_area_um2"
-max = 12250
+max = 21600

@@ -27,7 +27,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
 
-# The same outline as occ_sched: 50% utilization, 1% kept in hand.
+# The same outline as occ_sched: 50% utilization with room for a revocation record of each
+# sender, 1% kept in hand.
 [[goal]]
 figure = "die_area_um2"
-max = 12250
+max = 21600

@@ -77,7 +77,7 @@ min = 1000
 figure = "bench_grant_latency_cycles"
 max = 9
 
-# The same outline as occ_top: 322.16 x 201.6 um at RTL freeze, 1% kept in hand.
+# The same outline as occ_top: 1.6 to 1 with the scheduler at its goal, 1% kept in hand.
 [[goal]]
 figure = "die_area_um2"
-max = 65600
+max = 87800

@@ -81,10 +81,11 @@ figure = "bench_grant_latency_cycles"
 max = 9
 
 # Outline from the partitions at their utilization, channels of at most 12 um and the
-# north and south strips, at 1.6 to 1 (322.16 x 201.6 um at RTL freeze), 1% kept in hand.
+# north and south strips, at 1.6 to 1 (322.16 x 201.6 um at RTL freeze), with the scheduler
+# grown to its goal at the same height (about 51 um wider, 372.9 x 233.0 um), 1% kept in hand.
 [[goal]]
 figure = "die_area_um2"
-max = 65600
+max = 87800
 
 # The revision is built from the pin-move revision's routed top and the revised partitions.
 [vars]
