@@ -5,7 +5,7 @@
 // arrivals, closes, completion and timers follow in that order. An entry only
 // stays while its received bytes are below its granted bytes, so completion is
 // an arrival whose end reaches them, and received bytes are not stored. Each
-// revocation keeps a record of its silent message, so that a close of that
+// revoked sender keeps a record of its silent message, so that a close of that
 // message or a header to it lifts the sender too.
 module occ_sched_table
   import occ_pkg::*;
@@ -122,15 +122,14 @@ module occ_sched_table
   end
 
   logic [2:0] due_open;
-  logic       record_free;
 
   assign due_open = due_valid & ~due_met;
 
-  assign revoke_take[0] = record_free & due_open[0];
+  assign revoke_take[0] = due_open[0];
 
-  assign revoke_take[1] = record_free & due_open[1] & ~due_open[0];
+  assign revoke_take[1] = due_open[1] & ~due_open[0];
 
-  assign revoke_take[2] = record_free & due_open[2] & ~due_open[0] & ~due_open[1];
+  assign revoke_take[2] = due_open[2] & ~due_open[0] & ~due_open[1];
 
   assign revoke_now = |revoke_take;
 
@@ -282,93 +281,79 @@ module occ_sched_table
     end
   end
 
-  // revocation records
-  localparam int RECORDS = 4;
+  // Revocation records, one per sender: the slot of the message whose
+  // silence revoked it and a released mark. A sender's record is held while
+  // the sender is revoked, so a record is always free for a due message.
+  localparam int SENDERS = 1 << SENDER_W;
 
-  logic [RECORDS-1:0]               record_valid;
-  logic [RECORDS-1:0]               record_released;
-  logic [RECORDS-1:0][SLOT_W-1:0]   record_slot;
-  logic [RECORDS-1:0][SENDER_W-1:0] record_sender;
+  logic [SENDERS-1:0]             record_released;
+  logic [SENDERS-1:0][SLOT_W-1:0] record_slot;
+  logic [SENDERS-1:0]             record_hit;
+  logic [SENDERS-1:0]             record_freed;
+  logic [SENDERS-1:0]             record_alloc;
 
-  // lift on a header from a revoked sender, else on a released record
+  // lift on a header from a revoked sender, else on the lowest released record
   logic                    arrival_lift;
   logic                    record_lift;
   logic [SENDER_W-1:0]     record_lift_sender;
-  logic [RECORDS-1:0]      record_ready;
-  logic [RECORDS-1:0]      record_freed;
-  logic [RECORDS-1:0]      record_hit;
-  logic [RECORDS-1:0]      record_alloc;
-  logic                    record_victim;
 
   assign arrival_lift = arrival_valid & revoked[arrival_sender];
 
-  assign record_ready = record_valid & record_released;
+  // The lowest released record, by a tree of pairs: each node keeps whether
+  // its half holds a released record and the lowest such index in it.
+  logic [2*SENDERS-2:0]               tree_any;
+  logic [2*SENDERS-2:0][SENDER_W-1:0] tree_index;
 
-  always_comb begin
-    record_lift_sender = '0;
-    for (int r = RECORDS - 1; r >= 0; r--) begin
-      if (record_ready[r]) begin
-        record_lift_sender = record_sender[r];
-      end
-    end
+  for (genvar s = 0; s < SENDERS; s++) begin : g_tree_leaf
+    assign tree_any[SENDERS - 1 + s] = record_released[s];
+    assign tree_index[SENDERS - 1 + s] = '0;
   end
 
-  assign record_lift = ~arrival_lift & |record_ready;
+  for (genvar n = SENDERS - 2; n >= 0; n--) begin : g_tree_node
+    // node n covers 2^(SENDER_W - depth) records; its depth sets the bit it decides
+    localparam int DEPTH = $clog2(n + 2) - 1;
+    localparam int BIT = SENDER_W - 1 - DEPTH;
+    assign tree_any[n] = tree_any[2 * n + 1] | tree_any[2 * n + 2];
+    assign tree_index[n] = tree_any[2 * n + 1] ? tree_index[2 * n + 1]
+                                               : tree_index[2 * n + 2] | (SENDER_W'(1) << BIT);
+  end
+
+  assign record_lift_sender = tree_index[0];
+  assign record_lift = ~arrival_lift & tree_any[0];
   assign lift_now = arrival_lift | record_lift;
   assign lift_now_sender = arrival_lift ? arrival_sender : record_lift_sender;
 
-  // A lift frees every record of its sender, and a record still held is
-  // released by a close of its slot or an arrival to it.
-  for (genvar r = 0; r < RECORDS; r++) begin : g_record
-    assign record_freed[r] = record_valid[r] & lift_now & record_sender[r] == lift_now_sender;
-    assign record_hit[r] = record_valid[r] & ~record_freed[r]
-                         & ((arrival_valid & record_slot[r] == arrival_slot)
-                          | (close_valid & record_slot[r] == close_slot));
+  // A lift frees its sender's record, and a record still held is released
+  // by a close of its slot or an arrival to it. A revocation takes the
+  // record of its sender.
+  for (genvar s = 0; s < SENDERS; s++) begin : g_record
+    assign record_freed[s] = lift_now & (lift_now_sender == SENDER_W'(s));
+    assign record_alloc[s] = revoke_now & (revoke_now_sender == SENDER_W'(s));
+    assign record_hit[s] = revoked[s]
+                         & ((arrival_valid & (record_slot[s] == arrival_slot))
+                          | (close_valid & (record_slot[s] == close_slot)));
   end
-
-  assign record_free = ~&record_valid;
-
-  always_comb begin
-    record_alloc = '0;
-    for (int r = RECORDS - 1; r >= 0; r--) begin
-      if (~record_valid[r]) begin
-        record_alloc = '0;
-        record_alloc[r] = revoke_now;
-      end
-    end
-  end
-
-  // With every record held and none on its way out, record 0 is released
-  // early, so that a due message waits only a few edges for its revocation.
-  assign record_victim = |due_open & ~record_free & ~|record_freed & ~|(record_released | record_hit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      record_valid <= '0;
       record_released <= '0;
     end
     else begin
-      for (int r = 0; r < RECORDS; r++) begin
-        if (record_alloc[r]) begin
-          record_valid[r] <= 1'b1;
-          record_released[r] <= 1'b0;
+      for (int s = 0; s < SENDERS; s++) begin
+        if (record_alloc[s] | record_freed[s]) begin
+          record_released[s] <= 1'b0;
         end
-        else if (record_freed[r]) begin
-          record_valid[r] <= 1'b0;
-          record_released[r] <= 1'b0;
-        end
-        else if (record_hit[r] | (record_victim & r == 0)) begin
-          record_released[r] <= 1'b1;
+        else if (record_hit[s]) begin
+          record_released[s] <= 1'b1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < RECORDS; r++) begin
-      if (record_alloc[r]) begin
-        record_slot[r] <= revoke_now_slot;
-        record_sender[r] <= revoke_now_sender;
+    for (int s = 0; s < SENDERS; s++) begin
+      if (record_alloc[s]) begin
+        record_slot[s] <= revoke_now_slot;
       end
     end
   end
