@@ -3,6 +3,7 @@
   "files": [
     "rtl/occ_pkg.sv",
     "rtl/occ_sram_128x64.sv",
+    "rtl/occ_clock_gate.sv",
     "rtl/occ_sched_totals.sv",
     "rtl/occ_sched_table.sv",
     "rtl/occ_sched_slots.sv",
@@ -26,7 +27,6 @@
     "top": "occ_tb",
     "files": [
       "rtl/occ_sync.sv",
-      "rtl/occ_clock_gate.sv",
       "rtl/occ_bank_refill.sv",
       "rtl/occ_bank_list.sv",
       "rtl/occ_bank.sv",

@@ -311,6 +311,7 @@ module occ_sched
   occ_sched_table u_table (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg_timeout(timeout),
     .arrival_valid(arrival_valid),
     .arrival_slot(arrival_slot),

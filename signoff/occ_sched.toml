@@ -24,7 +24,6 @@ sdc = ["constraints/occ_sched.shift.sdc"]
 top = "occ_tb"
 files = [
   "rtl/occ_sync.sv",
-  "rtl/occ_clock_gate.sv",
   "rtl/occ_bank_refill.sv",
   "rtl/occ_bank_list.sv",
   "rtl/occ_bank.sv",

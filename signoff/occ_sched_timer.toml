@@ -30,7 +30,6 @@ sdc = ["constraints/occ_sched.shift.sdc"]
 top = "occ_tb"
 files = [
   "build/timer/src/rtl/occ_sync.sv",
-  "build/timer/src/rtl/occ_clock_gate.sv",
   "build/timer/src/rtl/occ_bank_refill.sv",
   "build/timer/src/rtl/occ_bank_list.sv",
   "build/timer/src/rtl/occ_bank.sv",
@@ -54,7 +53,6 @@ plusargs = ["+test=resend +cases=build/timer/src/tests/cases"]
 top = "occ_tb"
 files = [
   "build/timer/src/rtl/occ_sync.sv",
-  "build/timer/src/rtl/occ_clock_gate.sv",
   "build/timer/src/rtl/occ_bank_refill.sv",
   "build/timer/src/rtl/occ_bank_list.sv",
   "build/timer/src/rtl/occ_bank.sv",
