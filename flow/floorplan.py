@@ -180,6 +180,24 @@ class Plan:
                 "layers": blockage["layers"],
             })
 
+    def top_keepouts(self, top_plan, instance):
+        """The part of the top's keep-outs that falls on this partition, in its own coordinates."""
+        place = top_plan.partition_place(instance)
+        if place["orient"] != "R0":
+            sys.exit(f"floorplan: keep-outs of {instance} need orientation R0, not {place['orient']}")
+        top_plan.keepouts()
+        for blockage in top_plan.blockages:
+            x0, y0, x1, y1 = blockage["box"]
+            x0, x1 = max(x0 - place["x"], 0.0), min(x1 - place["x"], self.width)
+            y0, y1 = max(y0 - place["y"], 0.0), min(y1 - place["y"], self.height)
+            if x1 - x0 <= 0.0 or y1 - y0 <= 0.0:
+                continue
+            self.blockages.append({
+                "name": blockage["name"],
+                "box": [round(x0, 3), round(y0, 3), round(x1, 3), round(y1, 3)],
+                "layers": blockage["layers"],
+            })
+
     # Pins
 
     def spread(self, bits, edge, start, end, layers):
@@ -490,7 +508,9 @@ def main():
             if not args.bank_plan:
                 sys.exit("floorplan: the scheduler's pins need --bank-plan")
             bank_pins = json.loads(Path(args.bank_plan).read_text())["pins"]
-            plan.scheduler_pins(ports, TopPlan(load_settings("occ_top")), bank_pins)
+            top_plan = TopPlan(load_settings("occ_top"))
+            plan.top_keepouts(top_plan, "u_sched")
+            plan.scheduler_pins(ports, top_plan, bank_pins)
         else:
             plan.partition_pins(ports)
 
