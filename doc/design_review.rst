@@ -345,23 +345,6 @@ where each one stands and which run showed it.
        pins; argued, not proved.
      - none
      - open, listed
-   * - W5
-     - Degree 1, ``TIMEOUT`` 50. Five senders fall silent on messages of
-       3,000 bytes while a sixth sends every byte it is granted. The fifth
-       due message finds the four revocation records held, record 0 is let
-       go, and its sender is lifted although it has not sent and its silent
-       message is open. That message has the fewest remaining bytes and no
-       headroom, so it holds the only grant position until the host closes
-       it.
-     - medium
-     - None in this release. A record for every revoked sender needs 512
-       records of 10 bits with two comparators each, about 1,900 um2 of
-       flops in a scheduler core of 11,853 um2 that is already within a
-       point of the 52% bound, so it needs a larger outline or a memory
-       beyond the plan's 20 (run record *Release 1.6 run*, *Silent senders
-       beyond the records*).
-     - bench ``silent_five`` (fails), ``silent_four``
-     - open, listed (``bench:silent_five`` in ``signoff/pending``)
    * - T1
      - Degree 1, ``TIMEOUT`` 100. Sender 5's message A has its received
        bytes raised by header 1000 and is granted one window at edge 1006;

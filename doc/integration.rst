@@ -719,9 +719,6 @@ Open items
 - The spare revision's scheduler fills 52.57% of its core, over the own
   check's 50% +/- 2 points (``signoff/pending``): the grade's scheduler
   stands at 51.67% and its 62 spare modules add 0.90 points.
-- In every revision a fifth sender that falls silent while four are
-  revoked lifts one of them early, and at degree 1 that sender's message
-  can hold the grants back until the host closes it (review row W5).
 - The NIC's bump map is not given, and the IR drop rests on the assumed
   one above.
 - No route to the process monitor has been agreed, so the abstract gives

@@ -330,9 +330,8 @@ closed or completes. In the silence-timer revision only a header that
 raises received bytes counts for either event (see `Lifting a
 revocation`_).
 
-At most four senders are revoked at once. A message that falls due while
-four are revoked waits with its timer at ``TIMEOUT``, and one of the
-revoked senders is lifted a few edges later to make room for it.
+Any number of senders can be revoked at once, up to all 512, each until
+one of its own events above.
 
 Take ``WINDOW`` of 1000, ``TIMEOUT`` of 50 and degree 1. Sender 5 opens A
 (8,000 bytes) and B (20,000 bytes), sends 500 bytes of A and the whole
@@ -376,8 +375,6 @@ Requests that meet
        position at its pick. The others keep their timers
        at ``TIMEOUT`` and are revoked at the following edges, one an edge,
        unless a header or a close that saves them reaches the table first.
-       While four senders are revoked they wait longer (see
-       `Revocation`_).
    * - credit return in the cycle of a grant
      - Both count: the grant spends one credit, the return adds one. A credit
        returned at edge *c* can be spent by a pick at edge *c* + 3.
@@ -729,8 +726,7 @@ must accept the outcome for each of the three edges that *W* can fall on.
 Take a message whose timer starts at edge *S* (see `Silence timer`_) and
 that no raising header or close reaches, and a new value *T* other than 0.
 Its sender is revoked no earlier than *S* + *T* + 1 and no later than
-max(*S*, *W*) + *T* + 1, one edge later for each revocation due ahead of it,
-and later still while four senders are revoked (see `Revocation`_). The
+max(*S*, *W*) + *T* + 1, one edge later for each revocation due ahead of it. The
 bounds hold for every message that is still outstanding after edge *W*. The
 revocation at edge *W* itself, if any, was decided in the cycle before and
 follows the old value, and no sender is revoked at edge *W* + 1.

@@ -488,34 +488,38 @@ whose end reaches the granted bytes. At each edge it applies, in order:
 5. timers: a message whose timer restarted at this edge keeps 0. Any other
    message whose timer equals ``TIMEOUT`` (not 0) is expired, and the rest
    count up by one. The expired message at the lowest table position
-   revokes its sender if a revocation record is free: the sender joins the
-   revoked set, all its messages leave, and the revoke event is sent. Other
-   expired messages wait for a later edge, so one sender is revoked per
-   edge. A message that gets no header is thus revoked at edge
-   *E* + ``TIMEOUT`` + 1 if it entered at edge *E*, while records are free.
+   revokes its sender: the sender joins the revoked set, all its messages
+   leave, and the revoke event is sent. Other expired messages wait for a
+   later edge, so one sender is revoked per edge. A message that gets no
+   header is thus revoked at edge *E* + ``TIMEOUT`` + 1 if it entered at
+   edge *E*.
 
-Four revocation records let a revocation end when its silent message is
-closed or completes, even if the sender never sends again. Each record
-holds the slot of the message whose silence caused a revocation, its sender
-and a released mark. At each edge, with the records as they stand before
-it, the scheduler applies:
+Each sender has a revocation record, so that a revocation ends when its
+silent message is closed or completes, even if the sender never sends
+again. A record is held while its sender is revoked and holds the slot of
+the message whose silence caused the revocation and a released mark. Since
+every sender has its own, a due message never waits for a record, and any
+number of senders can be revoked at once. At each edge, with the records as
+they stand before it, the scheduler applies:
 
 a. an arrival whose sender is revoked lifts it (step 2);
-b. if no arrival lifts a sender at this edge, the lowest-numbered record
-   that holds a released mark lifts its sender, with the same lift event;
-c. any lift of a sender frees every record of that sender;
+b. if no arrival lifts a sender at this edge, the released record of the
+   lowest sender number lifts its sender, with the same lift event;
+c. a lift of a sender frees its record;
 d. a record still held whose slot is that of this edge's arrival or close
    gets the released mark;
-e. an expired message revokes its sender only if a record is free, and the
-   revocation takes the lowest-numbered free record. Otherwise the message
-   keeps its timer at ``TIMEOUT`` and expires again at the next edge;
-f. if a message expired but found no free record, and after c and d no
-   record is free or marked, record 0 gets the mark.
+e. a revocation at this edge takes its sender's record, with the slot of
+   the expired message and no mark.
 
 So a close or an arrival at the silent message's slot at table edge *q*
-lifts its sender at *q* + 1 at the earliest. A revocation that finds all
-four records held waits a few edges, while f lifts the sender of record 0
-early to make room.
+lifts its sender at *q* + 1 at the earliest, and later only while other
+released records of lower sender numbers, or arrivals that lift, go first.
+
+The record's slot is 10 flops behind a clock gate of its own, written at
+the edge after the revocation from a register that holds the revoked slot.
+At that one edge, step d matches the register instead of the record. The
+512 records take 5,120 flops and two 10-bit comparators each, for the
+arrival and the close of the edge.
 
 In the silence-timer revision (*Basella-OCC interface*, section
 *Silence-timer revision*) the scheduler takes an arrival event only if its
@@ -647,13 +651,20 @@ reach the utilization targets on the routed layout:
      - 115.2 x 84.8 um
      - 54.0%
    * - ``occ_sched``
-     - 66.8 x 181.6 um
-     - 49.7%
+     - 118.0 x 181.6 um
+     - 50% target
    * - ``occ_top`` (die)
-     - 322.2 x 201.6 um, 1.60 to 1
+     - 373.4 x 233.4 um, 1.60 to 1
      -
 
-The scheduler is a column of about 61 x 174 um in the middle, with two banks
+The scheduler's revocation record for every sender (see `Outstanding
+table`_) added about 4,000 um2 of synthesized cells (9,105 um2 in all with
+its memories, from 5,121). It keeps its height, two banks and the channel
+between them, and grows by 51.2 um in width, which sets 118.0 um. The die
+grows by the same width and keeps its shape with north and south strips of
+25.9 um.
+
+The scheduler is a column of about 117 x 181 um in the middle, with two banks
 of about 112 x 81 um on each side. Each bank has its pins on the edge that
 faces the scheduler, so the heads cross one channel of at most 12 um at right
 angles. The east banks are mirrored. The top has no signal routing over a
@@ -662,10 +673,15 @@ the north-west corner, grant port) and a south strip (host port, register
 port, clock entry, scan).
 
 The process monitor's keep-out, 18 x 18 um for placement and M1 to M4, is
-centred on the horizontal mid-line at 35% of the width. It reaches about
-3 um into bank 0 and bank 2, so each bank carries a 13 x 3.5 um placement
-and M1 to M4 blockage in its pin-edge corner next to the middle channel
-(the same corner in all four after mirroring) and no pin there.
+centred on the horizontal mid-line at 35% of the width (x = 130.7 um). It
+covers the east half of the west channel and 12.0 um of the scheduler's west
+edge at its mid-height, so the scheduler carries that part as a placement
+and M1 to M4 blockage, which the floorplan takes from the top's plan. Each
+bank carries a 13 x 3.5 um placement and M1 to M4 blockage in its pin-edge
+corner next to the middle channel (the same corner in all four after
+mirroring) and no pin there. At the narrower die of the RTL freeze the
+keep-out reached 3 um into bank 0 and bank 2 there, and the banks keep the
+blockage, so their pins stay clear of the scheduler's.
 
 Each bank's four macros sit against its outer edge in facing pairs, pins
 towards the logic. The scheduler's macros sit at its north and south ends
@@ -735,6 +751,14 @@ Changes after the freeze:
        `Slots and ranking`_)
      - bench run ``record_lift``: a lift through a record two edges after
        its revocation reached the pick four edges late
+   * - ``5777f7f``, ``8f3e1af``
+     - the scheduler keeps a revocation record for every sender, so that a
+       due message never waits for a record and no sender is lifted early;
+       each record's slot sits behind a clock gate of its own (see
+       `Outstanding table`_), and the scheduler's outline grows to take them
+     - bench run ``silent_five``: a fifth silent sender released record 0
+       and lifted sender 20 while its silent message was still open, and at
+       degree 1 no message was granted again
 
 Silence-timer revision
 ----------------------
