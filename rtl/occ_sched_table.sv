@@ -289,33 +289,9 @@ module occ_sched_table
 
   logic [SENDERS-1:0]             record_released;
   logic [SENDERS-1:0][SLOT_W-1:0] record_slot;
-  logic [SENDERS-1:0]             record_write;
   logic [SENDERS-1:0]             record_hit;
   logic [SENDERS-1:0]             record_freed;
   logic [SENDERS-1:0]             record_alloc;
-
-  // revocation of the last edge, written into its record at this one
-  logic                    revoke_last_valid;
-  logic [SENDER_W-1:0]     revoke_last_sender;
-  logic [SLOT_W-1:0]       revoke_last_slot;
-  logic                    revoke_last_match;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      revoke_last_valid <= 1'b0;
-    end
-    else begin
-      revoke_last_valid <= revoke_now;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    revoke_last_sender <= revoke_now_sender;
-    revoke_last_slot <= revoke_now_slot;
-  end
-
-  assign revoke_last_match = (arrival_valid & (revoke_last_slot == arrival_slot))
-                           | (close_valid & (revoke_last_slot == close_slot));
 
   // lift on a header from a revoked sender, else on the lowest released record
   logic                    arrival_lift;
@@ -348,16 +324,15 @@ module occ_sched_table
   assign lift_now_sender = arrival_lift ? arrival_sender : record_lift_sender;
 
   // A lift frees its sender's record, and a record still held is released
-  // by a close of its slot or an arrival to it. The slot of a revocation
-  // reaches its record one edge late, so until then it is matched here.
+  // by a close of its slot or an arrival to it. A released mark is only
+  // ever set while its sender is revoked, so a revocation finds it clear.
   for (genvar s = 0; s < SENDERS; s++) begin : g_record
     logic record_match;
     assign record_match = (arrival_valid & (record_slot[s] == arrival_slot))
                         | (close_valid & (record_slot[s] == close_slot));
-    assign record_write[s] = revoke_last_valid & (revoke_last_sender == SENDER_W'(s));
     assign record_freed[s] = lift_now & (lift_now_sender == SENDER_W'(s));
     assign record_alloc[s] = revoke_now & (revoke_now_sender == SENDER_W'(s));
-    assign record_hit[s] = revoked[s] & (record_write[s] ? revoke_last_match : record_match);
+    assign record_hit[s] = revoked[s] & record_match;
   end
 
   always_ff @(posedge clk) begin
@@ -366,7 +341,7 @@ module occ_sched_table
     end
     else begin
       for (int s = 0; s < SENDERS; s++) begin
-        if (record_alloc[s] | record_freed[s]) begin
+        if (record_freed[s]) begin
           record_released[s] <= 1'b0;
         end
         else if (record_hit[s]) begin
@@ -376,34 +351,36 @@ module occ_sched_table
     end
   end
 
-  // Each record's slot is clocked only when it is written, which spares a
+  // Each record's slot is clocked only at its revocation, which spares a
   // hold multiplexer on each of its 5,120 flops.
   for (genvar s = 0; s < SENDERS; s++) begin : g_record_slot
     logic record_clk;
 
     occ_clock_gate u_record_gate (
       .clk(clk),
-      .enable(record_write[s]),
+      .enable(record_alloc[s]),
       .scan_en(scan_en),
       .gclk(record_clk)
     );
 
     always_ff @(posedge record_clk) begin
-      record_slot[s] <= revoke_last_slot;
+      record_slot[s] <= revoke_now_slot;
     end
   end
 
+  // revoked senders: a revocation wins over a lift of the same edge
   always_ff @(posedge clk) begin
     if (rst) begin
       revoked <= '0;
     end
     else begin
-      if (lift_now) begin
-        revoked[lift_now_sender] <= 1'b0;
-      end
-
-      if (revoke_now) begin
-        revoked[revoke_now_sender] <= 1'b1;
+      for (int s = 0; s < SENDERS; s++) begin
+        if (record_alloc[s]) begin
+          revoked[s] <= 1'b1;
+        end
+        else if (record_freed[s]) begin
+          revoked[s] <= 1'b0;
+        end
       end
     end
   end
