@@ -515,9 +515,8 @@ So a close or an arrival at the silent message's slot at table edge *q*
 lifts its sender at *q* + 1 at the earliest, and later only while other
 released records of lower sender numbers, or arrivals that lift, go first.
 
-The record's slot is 10 flops behind a clock gate of its own, written at
-the edge after the revocation from a register that holds the revoked slot.
-At that one edge, step d matches the register instead of the record. The
+The record's slot is 10 flops behind a clock gate of its own, which opens
+only at its sender's revocation, so the flops need no hold multiplexer. The
 512 records take 5,120 flops and two 10-bit comparators each, for the
 arrival and the close of the edge.
 
@@ -651,20 +650,20 @@ reach the utilization targets on the routed layout:
      - 115.2 x 84.8 um
      - 54.0%
    * - ``occ_sched``
-     - 118.0 x 181.6 um
+     - 118.6 x 181.6 um
      - 50% target
    * - ``occ_top`` (die)
-     - 373.4 x 233.4 um, 1.60 to 1
+     - 374.0 x 233.7 um, 1.60 to 1
      -
 
 The scheduler's revocation record for every sender (see `Outstanding
 table`_) added about 4,000 um2 of synthesized cells (9,105 um2 in all with
 its memories, from 5,121). It keeps its height, two banks and the channel
-between them, and grows by 51.2 um in width, which sets 118.0 um. The die
+between them, and grows by 51.8 um in width, which sets 118.6 um. The die
 grows by the same width and keeps its shape with north and south strips of
-25.9 um.
+26.1 um.
 
-The scheduler is a column of about 117 x 181 um in the middle, with two banks
+The scheduler is a column of about 118 x 181 um in the middle, with two banks
 of about 112 x 81 um on each side. Each bank has its pins on the edge that
 faces the scheduler, so the heads cross one channel of at most 12 um at right
 angles. The east banks are mirrored. The top has no signal routing over a
@@ -673,8 +672,8 @@ the north-west corner, grant port) and a south strip (host port, register
 port, clock entry, scan).
 
 The process monitor's keep-out, 18 x 18 um for placement and M1 to M4, is
-centred on the horizontal mid-line at 35% of the width (x = 130.7 um). It
-covers the east half of the west channel and 12.0 um of the scheduler's west
+centred on the horizontal mid-line at 35% of the width (x = 130.9 um). It
+covers the east half of the west channel and about 12 um of the scheduler's west
 edge at its mid-height, so the scheduler carries that part as a placement
 and M1 to M4 blockage, which the floorplan takes from the top's plan. Each
 bank carries a 13 x 3.5 um placement and M1 to M4 blockage in its pin-edge
