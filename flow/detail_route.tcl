@@ -85,6 +85,16 @@ if {$count > 0} {
   }
 }
 
+# Repair on the routed wires
+# Where the settings ask for it (plan_routed_setup_margin), the last setup
+# misses are mended on extracted parasitics, and each round routes and
+# extracts again. A narrow last miss may also take a later clock at its
+# capturing registers (-all_gains), within the tree's skew limit.
+if {[info exists plan_routed_setup_margin]} {
+  repair_routed_timing -setup_margin $plan_routed_setup_margin -hold_margin 6 -all_gains \
+    -extract_args [list -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules]
+}
+
 # Check of the whole block
 # Sign-off reads every wire, not only the last round's markers, so the
 # stage fails on any marker of either report.

@@ -341,6 +341,10 @@ class Plan:
             lines.append("set plan_remap 1")
         if settings.get("repair", {}).get("hold_port_buffers"):
             lines.append("set plan_hold_port_buffers 1")
+        if "effort" in settings.get("repair", {}):
+            lines.append(f"set plan_effort {settings['repair']['effort']}")
+        if "routed_setup_margin" in settings.get("repair", {}):
+            lines.append(f"set plan_routed_setup_margin {settings['repair']['routed_setup_margin']}")
         if "vt_swap_margin" in settings.get("repair", {}):
             lines.append(f"set plan_vt_swap_margin {settings['repair']['vt_swap_margin']}")
         return lines

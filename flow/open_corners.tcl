@@ -17,6 +17,9 @@ if {[llength $corners] > 1} {
 }
 read_db $::env(FLOW_DB)
 source $::env(FLOW_PLAN)
+if {[info exists plan_effort]} {
+  set_effort $plan_effort
+}
 
 source $::env(FLOW_PLATFORM)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
