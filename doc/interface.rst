@@ -331,7 +331,10 @@ raises received bytes counts for either event (see `Lifting a
 revocation`_).
 
 Any number of senders can be revoked at once, up to all 512, each until
-one of its own events above.
+one of its own events above. The scheduler lifts one sender an edge. A
+header from a revoked sender goes first, and the lifts that wait for a
+close or a header to a silent message follow, the lowest sender number
+first, so such a lift comes one edge later for each lift ahead of it.
 
 Take ``WINDOW`` of 1000, ``TIMEOUT`` of 50 and degree 1. Sender 5 opens A
 (8,000 bytes) and B (20,000 bytes), sends 500 bytes of A and the whole
