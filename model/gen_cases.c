@@ -826,18 +826,21 @@ static void revoke_every_place(struct gen *g, unsigned silent_sender, unsigned w
         send_header(g, waiting[i], 0, 500);
     wait_words(g);
 
-    /* With more silent senders than records, the earlier ones are lifted
-       again to make room, so each is checked as it is revoked. */
+    /* Each silent sender stays revoked from its revocation on, as nothing
+       of its message arrives. */
     x = g->edge;
     for (long i = 0; i < 4L * g->m.timeout && seen != 0xFFu; i++) {
         run(g, 1);
-        for (unsigned k = 0; k < 8; k++)
+        for (unsigned k = 0; k < 8; k++) {
             if (g->m.sched.revoked[silent_sender + k])
                 seen |= 1u << k;
+            else
+                gen_expect(g, !(seen >> k & 1u), "no silent sender lifted");
+        }
     }
     run(g, 20);
     for (unsigned i = 0; i < 8; i++) {
-        gen_expect(g, seen >> i & 1u, "every silent sender revoked");
+        gen_expect(g, g->m.sched.revoked[silent_sender + i], "every silent sender revoked");
         gen_expect(g, first_grant(g, waiting[i], x, g->edge) >= 0, "every waiting message granted");
     }
     close_all(g);
@@ -2310,59 +2313,58 @@ static void silent_pair(struct gen *g, unsigned first, unsigned second, uint32_t
                "headers at edges 3 and 4");
 }
 
-/* One silent sender more than there are records, at degree 1. The first
-   revocations fill the records, so the last waits until record 0 lets its
-   sender go. Sender 40 also holds a longer message with headroom, which is
-   granted only after that lift and the close of its silent message. */
-static void full_records(struct gen *g)
+/* Five silent senders at degree 1, which the earlier four-record scheduler
+   could not hold at once. Every one stays revoked until its own silent
+   message leaves. Sender 40 also holds a longer message with headroom,
+   which is granted only after the close of its silent message lifts it. */
+static void five_revoked(struct gen *g)
 {
     const unsigned waiting = 0x070;
-    const unsigned last = OCC_RECORDS;
-    unsigned slot[OCC_RECORDS + 1];
+    const unsigned count = 5;
+    unsigned slot[5];
     uint32_t revokes = g->m.revoke_count;
-    long due = -1;
     long q;
     long x;
 
-    for (unsigned i = 0; i <= last; i++) {
+    for (unsigned i = 0; i < count; i++) {
         slot[i] = (i % 4) << 8 | (0x60 + i);
         open_message(g, slot[i], 40 + i, 4000 + 1000 * i, false);
     }
     open_message(g, waiting, 40, 30000, false);
     wait_words(g);
-    for (unsigned i = 0; i <= last; i++)
+    for (unsigned i = 0; i < count; i++)
         send_header(g, slot[i], 0, 500);
     send_header(g, waiting, 0, 1000);
     wait_words(g);
 
-    for (long i = 0; i < 1000 && g->m.revoke_count != revokes + OCC_RECORDS; i++)
+    for (long i = 0; i < 1000 && g->m.revoke_count != revokes + count; i++)
         run(g, 1);
-    for (unsigned r = 0; r < OCC_RECORDS; r++)
-        gen_expect(g, g->m.sched.record[r].held && g->m.sched.record[r].sender == 40 + r &&
-                   !g->m.sched.record[r].released, "every record held, in order");
-
-    for (long i = 0; i < 200 && due < 0; i++) {
-        run(g, 1);
-        if (g->m.sched.record[0].released)
-            due = g->edge - 1;
+    q = g->edge;
+    for (unsigned i = 0; i < count; i++) {
+        const struct occ_revocation *rec = &g->m.sched.record[40 + i];
+        gen_expect(g, g->m.sched.revoked[40 + i] && rec->held && rec->slot == slot[i] && !rec->released,
+                   "five senders revoked, each record holding its silent message");
     }
-    gen_expect(g, due >= 0 && g->m.revoke_count == revokes + OCC_RECORDS, "the last expires with every record held");
-    q = run_to_revoke(g, 10);
-    gen_expect(g, q == due + 2 && !g->m.sched.revoked[40] && g->m.sched.revoked[40 + last] &&
-               g->m.sched.record[0].sender == 40 + last, "the last revoked into record 0 after the lift of sender 40");
-    gen_expect(g, grants_to(g, waiting, 0, q) == 0, "the longer message of sender 40 waits");
 
-    /* At degree 1 the lifted silent message, which has no headroom, would
-       hold the grants back (review row T16), so it is closed first. */
+    run(g, 200);
+    for (unsigned i = 0; i < count; i++)
+        gen_expect(g, g->m.sched.revoked[40 + i], "no sender lifted while its message is silent");
+    gen_expect(g, grants_to(g, waiting, 0, g->edge) == 0, "the longer message of sender 40 waits");
+
+    /* At degree 1 a lifted silent message without headroom would hold the
+       grants back (review row T16), so sender 40 is lifted by a close. */
     close_message(g, slot[0]);
     wait_words(g);
     run(g, 40);
+    gen_expect(g, !g->m.sched.revoked[40], "the close lifts sender 40");
+    for (unsigned i = 1; i < count; i++)
+        gen_expect(g, g->m.sched.revoked[40 + i], "the other senders stay revoked");
     x = first_grant(g, waiting, q, g->edge);
     gen_expect(g, x > q && g->grant_offset[x] == 2000, "the longer message of sender 40 granted after the lift");
     run(g, 160);
     close_all(g);
-    gen_expect(g, drain(g, 600), "quiet after the full records");
-    for (unsigned i = 0; i <= OCC_RECORDS; i++)
+    gen_expect(g, drain(g, 600), "quiet after the five revocations");
+    for (unsigned i = 0; i < count; i++)
         gen_expect(g, !g->m.sched.revoked[40 + i], "every silent sender lifted after the closes");
 }
 
@@ -2411,7 +2413,7 @@ static void case_revoke_leave(const char *dir)
     close_all(g);
     gen_expect(g, drain(g, 400), "quiet after A completes");
 
-    full_records(g);
+    five_revoked(g);
     finish(g);
 }
 
@@ -2499,14 +2501,14 @@ static void case_record_lift(const char *dir)
     finish(g);
 }
 
-/* silent_five: five silent senders at degree 1, one more than the RTL has
-   records. The RTL lifts sender 20 early through record 0 to revoke sender
-   23, and sender 20's message, which has no headroom, then holds back the
-   grants of 0x2F0. The expectations come from the model without a record
-   limit, so sender 20 stays revoked and 0x2F0 is granted to its end.
-   silent_four is the same case with four senders and the RTL's records. */
+/* silent_five: five silent senders at degree 1, one more than the earlier
+   scheduler had records for. It lifted sender 20 early to revoke sender 23,
+   and sender 20's message, which has no headroom, then held back the grants
+   of 0x2F0. Every sender now keeps its own record, so all five stay revoked
+   and 0x2F0 is granted to its end. silent_four is the same case with four
+   senders. */
 
-static void silent_senders(const char *dir, const char *name, unsigned count, int records, uint64_t seed)
+static void silent_senders(const char *dir, const char *name, unsigned count, uint64_t seed)
 {
     struct gen *g = &G;
     static const unsigned silent[5] = {0x030, 0x131, 0x232, 0x333, 0x034};
@@ -2516,7 +2518,6 @@ static void silent_senders(const char *dir, const char *name, unsigned count, in
     long x;
 
     gen_begin(g, dir, name, 0, 1000, 50, seed);
-    g->m.records = records;
     for (unsigned n = 0; n < 7; n++) {
         reg_wait(g);
         reg_write(g, OCC_REG_THRESH1 + n, 0);
@@ -2552,12 +2553,12 @@ static void silent_senders(const char *dir, const char *name, unsigned count, in
 
 static void case_silent_five(const char *dir)
 {
-    silent_senders(dir, "silent_five", 5, OCC_SENDERS, 0x5F05);
+    silent_senders(dir, "silent_five", 5, 0x5F05);
 }
 
 static void case_silent_four(const char *dir)
 {
-    silent_senders(dir, "silent_four", 4, OCC_RECORDS, 0x5F04);
+    silent_senders(dir, "silent_four", 4, 0x5F04);
 }
 
 /* runs */

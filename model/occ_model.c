@@ -108,7 +108,6 @@ static void clear_logic(struct occ_model *m)
 {
     long edge = m->edge;
     struct occ_stats stats = m->stats;
-    int records = m->records;
     bool sync1 = m->rst_sync1;
     bool sync2 = m->rst_sync2;
     bool logic = m->rst_logic;
@@ -116,7 +115,6 @@ static void clear_logic(struct occ_model *m)
     memset(m, 0, sizeof *m);
     m->edge = edge;
     m->stats = stats;
-    m->records = records;
     m->rst_sync1 = sync1;
     m->rst_sync2 = sync2;
     m->rst_logic = logic;
@@ -136,7 +134,6 @@ static void clear_logic(struct occ_model *m)
 void occ_init(struct occ_model *m)
 {
     memset(m, 0, sizeof *m);
-    m->records = OCC_RECORDS;
     m->rst_logic = true;
     clear_logic(m);
 }
@@ -586,18 +583,13 @@ static struct occ_pick sched_pick(const struct occ_model *m, long edge)
 static void table_update(struct occ_model *m, long edge, const struct occ_pick *p)
 {
     struct occ_sched *s = &m->sched;
-    struct occ_revocation before[OCC_SENDERS];
     int arrival = -1;
     int closed = -1;
-    int record;
     struct occ_sender_event *ev = &s->event[ring(edge)];
     bool restarted[OCC_TABLE] = {false};
     int expired = -1;
 
     memset(ev, 0, sizeof *ev);
-
-    /* records as they stand before the edge */
-    memcpy(before, s->record, (size_t)m->records * sizeof before[0]);
 
     /* 1. the pick */
     if (p->valid) {
@@ -638,12 +630,12 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
         arrival = (int)(k << 8 | b->arr_slot);
     }
 
-    /* 2b. without an arrival lift, the first released record lifts its sender */
-    for (int r = 0; r < m->records && !ev->lift_valid; r++) {
-        if (before[r].held && before[r].released) {
-            s->revoked[before[r].sender] = false;
+    /* 2b. without an arrival lift, the released record of the lowest sender */
+    for (unsigned r = 0; r < OCC_SENDERS && !ev->lift_valid; r++) {
+        if (s->record[r].held && s->record[r].released) {
+            s->revoked[r] = false;
             ev->lift_valid = true;
-            ev->lift_sender = before[r].sender;
+            ev->lift_sender = (uint16_t)r;
             m->stats.lifts++;
         }
     }
@@ -660,13 +652,14 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
     }
 
     /* 3b. records freed by the lift, released by their message leaving */
-    for (int r = 0; r < m->records; r++) {
-        if (!before[r].held)
+    for (unsigned r = 0; r < OCC_SENDERS; r++) {
+        struct occ_revocation *rec = &s->record[r];
+        if (!rec->held)
             continue;
-        if (ev->lift_valid && before[r].sender == ev->lift_sender)
-            memset(&s->record[r], 0, sizeof s->record[r]);
-        else if ((int)before[r].slot == arrival || (int)before[r].slot == closed)
-            s->record[r].released = true;
+        if (ev->lift_valid && ev->lift_sender == r)
+            memset(rec, 0, sizeof *rec);
+        else if ((int)rec->slot == arrival || (int)rec->slot == closed)
+            rec->released = true;
     }
 
     /* 4. completion */
@@ -687,19 +680,8 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
         }
     }
 
-    /* A revocation needs a record that was free before the edge. Without
-       one the entry stays due, and if no record can free itself, record 0 is
-       released so that the wait ends within a few edges. */
-    for (record = 0; record < m->records && before[record].held; record++)
-        ;
-    if (expired >= 0 && record == m->records) {
-        bool stuck = true;
-        for (int r = 0; r < m->records; r++)
-            if (!s->record[r].held || s->record[r].released)
-                stuck = false;
-        if (stuck)
-            s->record[0].released = true;
-    } else if (expired >= 0) {
+    /* 6. the first expired entry revokes its sender into the sender's record */
+    if (expired >= 0) {
         uint16_t sender = s->table[expired].sender;
         s->revoked[sender] = true;
         for (int i = 0; i < OCC_TABLE; i++)
@@ -708,10 +690,9 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
         ev->revoke_valid = true;
         ev->revoke_sender = sender;
         m->revoke_count = (m->revoke_count + 1) & OCC_COUNTER_MASK;
-        s->record[record].held = true;
-        s->record[record].slot = s->table[expired].slot;
-        s->record[record].sender = sender;
-        s->record[record].released = false;
+        s->record[sender].held = true;
+        s->record[sender].slot = s->table[expired].slot;
+        s->record[sender].released = false;
     }
 }
 
@@ -968,10 +949,15 @@ const char *occ_check(const struct occ_model *m)
             }
         }
     }
-    for (int r = 0; r < m->records; r++) {
+    for (unsigned r = 0; r < OCC_SENDERS; r++) {
         const struct occ_revocation *rec = &m->sched.record[r];
-        if (rec->held && !m->sched.revoked[rec->sender]) {
-            snprintf(message, sizeof message, "record %d held for sender %u, which is not revoked", r, rec->sender);
+        if (rec->held != m->sched.revoked[r]) {
+            snprintf(message, sizeof message, "sender %u is %srevoked, but its record is %sheld", r,
+                     m->sched.revoked[r] ? "" : "not ", rec->held ? "" : "not ");
+            return message;
+        }
+        if (rec->released && !rec->held) {
+            snprintf(message, sizeof message, "record of sender %u released but not held", r);
             return message;
         }
     }

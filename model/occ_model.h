@@ -23,7 +23,6 @@ enum {
     OCC_HEADS = 4,
     OCC_SCHED_SLOTS = OCC_BANKS * OCC_HEADS,
     OCC_TABLE = 8,
-    OCC_RECORDS = 4,
     OCC_CREDITS_INIT = 16,
     OCC_CREDITS_MAX = 255,
     /* history of recent edges, indexed by edge modulo OCC_RING */
@@ -228,11 +227,10 @@ struct occ_sender_event {
     uint16_t lift_sender;
 };
 
-/* a revocation, held until its sender is lifted */
+/* revocation record of one sender, held while the sender is revoked */
 struct occ_revocation {
     bool held;
     unsigned slot;      /* 10 bits, the silent message */
-    uint16_t sender;
     bool released;      /* the silent message has left */
 };
 
@@ -240,8 +238,7 @@ struct occ_sched {
     struct occ_sched_slot slot[OCC_SCHED_SLOTS];
     struct occ_outstanding table[OCC_TABLE];
     bool revoked[OCC_SENDERS];
-    /* sized for a record per sender, of which m->records are used */
-    struct occ_revocation record[OCC_SENDERS];
+    struct occ_revocation record[OCC_SENDERS];  /* indexed by sender */
     unsigned credits;
     struct occ_pick pick[OCC_RING];
     struct occ_sender_event event[OCC_RING];
@@ -279,11 +276,6 @@ struct occ_stats {
 struct occ_model {
     long edge;
     struct occ_stats stats;
-
-    /* Revocation records in use, kept across resets. OCC_RECORDS is the
-       RTL's count. OCC_SENDERS never finds them all held, so no sender is
-       lifted early and the interface's list of lifts is the whole rule. */
-    int records;
 
     /* rst_n synchronizer and fan-out stage */
     bool rst_sync1;
