@@ -1,7 +1,6 @@
-diff -Naur a/model/gen_cases.c b/model/gen_cases.c
---- a/model/gen_cases.c	2026-12-28 03:54:01.874069497 +0000
-+++ b/model/gen_cases.c	2026-12-28 03:54:01.903294766 +0000
-@@ -4681,6 +4681,172 @@
+--- a/model/gen_cases.c	2026-12-29 14:38:13.000000000 +0000
++++ b/model/gen_cases.c	2026-12-29 14:38:13.000000000 +0000
+@@ -4671,6 +4671,172 @@
      finish(g);
  }
  
@@ -174,7 +173,7 @@ diff -Naur a/model/gen_cases.c b/model/gen_cases.c
  /* runs */
  
  struct case_entry {
-@@ -4708,6 +4874,8 @@
+@@ -4698,6 +4864,8 @@
      {"regs", case_regs},
      {"collide", case_collide},
      {"resend", case_resend},
