@@ -2561,6 +2561,156 @@ static void case_silent_four(const char *dir)
     silent_senders(dir, "silent_four", 4, 0x5F04);
 }
 
+/* revoke_many: seven senders revoked at once, each lifted by its own event */
+
+struct many_watch {
+    unsigned first;         /* lowest sender */
+    unsigned count;
+    unsigned armed;         /* senders whose lift event was accepted */
+    long lifted[8];         /* edge of each sender's lift, or -1 */
+};
+
+/* Runs edges, and fails if a sender without its event is lifted. */
+static void many_run(struct gen *g, struct many_watch *w, long cycles)
+{
+    for (long i = 0; i < cycles; i++) {
+        run(g, 1);
+        for (unsigned k = 0; k < w->count; k++) {
+            if (w->lifted[k] >= 0 || g->m.sched.revoked[w->first + k])
+                continue;
+            gen_expect(g, w->armed >> k & 1u, "no sender lifted before its event");
+            w->lifted[k] = g->edge - 1;
+        }
+    }
+}
+
+/* the queued words taken, returns the edge of the last */
+static long many_words(struct gen *g, struct many_watch *w)
+{
+    long edge = -1;
+
+    while (g->hdr_count > 0 || g->host_count > 0) {
+        edge = g->edge;
+        many_run(g, w, 1);
+    }
+    return edge;
+}
+
+/* The lifted senders' waiting messages are granted, and their messages
+   are then closed so that nothing of them falls silent again. */
+static void many_granted(struct gen *g, struct many_watch *w, unsigned mask,
+                         const unsigned *silent, const unsigned *waiting)
+{
+    many_run(g, w, 30);
+    for (unsigned k = 0; k < w->count; k++) {
+        if (!(mask >> k & 1u))
+            continue;
+        gen_expect(g, first_grant(g, waiting[k], w->lifted[k], g->edge) > w->lifted[k],
+                   "the waiting message granted after the lift");
+        if (g->msg[silent[k]].state == MSG_OPEN)
+            close_message(g, silent[k]);
+        close_message(g, waiting[k]);
+    }
+    many_words(g, w);
+    many_run(g, w, 10);
+}
+
+static void case_revoke_many(const char *dir)
+{
+    struct gen *g = &G;
+    struct many_watch w = {.first = 0x50, .count = 7};
+    unsigned silent[7], waiting[7];
+    long c;
+
+    gen_begin(g, dir, "revoke_many", 0, 1000, 50, 0x3A7E);
+    run_to(g, g->quiet_until);
+    for (unsigned k = 0; k < w.count; k++) {
+        silent[k] = (k % 4) << 8 | (0x70 + k);
+        waiting[k] = ((k + 1) % 4) << 8 | (0x78 + k);
+        w.lifted[k] = -1;
+        open_message(g, silent[k], w.first + k, 20000 + 1000 * k, false);
+        open_message(g, waiting[k], w.first + k, 60000 + 1000 * k, false);
+    }
+    wait_words(g);
+    for (unsigned k = 0; k < w.count; k++)
+        send_header(g, silent[k], 0, 1000);
+    wait_words(g);
+
+    /* every silent message granted, then all seven senders revoked */
+    for (long i = 0; i < 400 && g->m.revoke_count != w.count; i++)
+        run(g, 1);
+    gen_expect(g, g->m.revoke_count == w.count, "seven revocations");
+    for (unsigned k = 0; k < w.count; k++) {
+        const struct occ_revocation *rec = &g->m.sched.record[w.first + k];
+        gen_expect(g, g->m.sched.revoked[w.first + k] && rec->held && rec->slot == silent[k] && !rec->released,
+                   "seven senders revoked at once, each record holding its silent message");
+    }
+
+    /* First bytes of each waiting message, from a sender that is not
+       revoked, so that they wait without lifting anybody. */
+    for (unsigned k = 0; k < w.count; k++)
+        send_header_as(g, waiting[k], 0x1F0, 0, 500);
+    many_words(g, &w);
+    many_run(g, &w, 40);
+    for (unsigned k = 0; k < w.count; k++)
+        gen_expect(g, grants_to(g, waiting[k], 0, g->edge) == 0, "no grant to a revoked sender's waiting message");
+
+    /* 0x50: close of its silent message */
+    close_message(g, silent[0]);
+    w.armed |= 1u << 0;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[0] >= c + 6, "0x50 lifted by the close, at c + 6 at the earliest");
+    many_granted(g, &w, 1u << 0, silent, waiting);
+
+    /* 0x51: header from another sender to its silent message */
+    send_header_as(g, silent[1], 0x1F1, 1000, 500);
+    w.armed |= 1u << 1;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[1] >= c + 6, "0x51 lifted by another sender's header to its silent message");
+    many_granted(g, &w, 1u << 1, silent, waiting);
+
+    /* 0x52: header of its own, to its waiting message */
+    send_header(g, waiting[2], 500, 500);
+    w.armed |= 1u << 2;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[2] == c + 5, "0x52 lifted by its own header at h + 5");
+    many_granted(g, &w, 1u << 2, silent, waiting);
+
+    /* 0x53: reopen of its silent message by another sender */
+    open_message(g, silent[3], 0x1F3, 5000, false);
+    w.armed |= 1u << 3;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[3] >= c + 6, "0x53 lifted by the reopen of its silent message");
+    many_granted(g, &w, 1u << 3, silent, waiting);
+
+    /* A close for 0x54 and another sender's header for 0x55 at the same
+       edge release both records at once, and the lower sender goes first. */
+    close_message(g, silent[4]);
+    send_header_as(g, silent[5], 0x1F5, 1000, 500);
+    w.armed |= 3u << 4;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, g->header_edge[c] == (long)silent[5], "the close and the header taken together");
+    gen_expect(g, w.lifted[4] >= c + 6 && w.lifted[5] == w.lifted[4] + 1,
+               "0x54 lifted first, 0x55 at the next edge");
+    many_granted(g, &w, 3u << 4, silent, waiting);
+
+    /* 0x56: header of its own, to its silent message */
+    send_header(g, silent[6], 1000, 500);
+    w.armed |= 1u << 6;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[6] == c + 5, "0x56 lifted by its own header at h + 5");
+    many_granted(g, &w, 1u << 6, silent, waiting);
+
+    gen_expect(g, g->m.revoke_count == w.count, "no sender revoked again");
+    finish(g);
+}
+
 /* runs */
 
 struct case_entry {
@@ -2584,6 +2734,7 @@ static const struct case_entry cases[] = {
     {"record_lift", case_record_lift},
     {"silent_five", case_silent_five},
     {"silent_four", case_silent_four},
+    {"revoke_many", case_revoke_many},
     {"refill", case_refill},
     {"regs", case_regs},
     {"collide", case_collide},

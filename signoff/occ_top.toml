@@ -16,10 +16,9 @@ name = "shift"
 sdc = ["constraints/occ_top.shift.sdc"]
 
 # The bench takes twelve runs at most, so the runs of the RTL mends (a grant update beside a
-# close, revocation records, the window of the open, a lift through a record) and the run of four
-# silent senders stand as a bench of their own on the same top. make bench and CI also run them.
-# The run of five silent senders fails on the four-record RTL and stays in make bench alone,
-# because one failing run here stops the coverage and mutant checks as a whole.
+# close, revocation records, the window of the open, a lift through a record) and the runs of
+# four, five and seven revoked senders stand as a bench of their own on the same top. make bench
+# and CI also run them.
 [[extra_bench]]
 top = "occ_tb"
 files = [
@@ -31,6 +30,8 @@ plusargs = [
   "+test=window_open",
   "+test=record_lift",
   "+test=silent_four",
+  "+test=silent_five",
+  "+test=revoke_many",
 ]
 
 # partitions, from their own routed runs

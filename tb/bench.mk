@@ -4,7 +4,7 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_RTL ?= rtl/occ_top.f
 BENCH_CASES ?= tests/cases
 BENCH_THREADS ?= 2
-BENCH_TESTS ?= workload latency reset_clk reset_reg reset_both revoke degree credit slots refill regs collide grant_close revoke_leave window_open record_lift silent_five silent_four
+BENCH_TESTS ?= workload latency reset_clk reset_reg reset_both revoke degree credit slots refill regs collide grant_close revoke_leave window_open record_lift silent_five silent_four revoke_many
 BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
 
