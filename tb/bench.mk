@@ -8,6 +8,9 @@ BENCH_TESTS ?= workload latency reset_clk reset_reg reset_both revoke degree cre
 BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
 
+# The project's runs also check the scheduler's revoked set from inside the top.
+BENCH_DEFINES := +define+OCC_TB_TABLE_PROBE
+
 .PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_BIN)
@@ -15,7 +18,7 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module occ_tb \
-	  -Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) -f $(BENCH_RTL) tb/occ_tb_cells.sv tb/occ_tb.sv \
+	  -Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) $(BENCH_DEFINES) -f $(BENCH_RTL) tb/occ_tb_cells.sv tb/occ_tb.sv \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes when it exits cleanly, prints no failure and ends on BENCH PASS.

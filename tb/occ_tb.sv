@@ -18,7 +18,6 @@ module occ_tb;
   localparam logic [9:0] ADDR_WINDOW = 10'h002;
   localparam logic [9:0] ADDR_TIMEOUT = 10'h003;
   localparam int GRANT_LATENCY = 8;
-  localparam int REVOCATION_RECORDS = 4;
 
   // bench margins
   localparam int TAIL_EDGES = 4000;
@@ -87,6 +86,19 @@ module occ_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // No revocation may hit a sender that is revoked already. The check reads the scheduler's revoked set
+  // between edges, so only the project's own runs build it (OCC_TB_TABLE_PROBE). Sign-off's bench sees
+  // the pins alone.
+`ifdef OCC_TB_TABLE_PROBE
+  always @(negedge clk) begin
+    if (!dut.u_sched.u_table.rst && dut.u_sched.u_table.revoke_now &&
+        dut.u_sched.u_table.revoked[dut.u_sched.u_table.revoke_now_sender]) begin
+      fail($sformatf("cycle %0d: revocation of sender %0d, which is revoked already", clk_edges_seen,
+                     dut.u_sched.u_table.revoke_now_sender));
+    end
+  end
+`endif
 
   // test vectors
   logic [31:0]  meta_mem [0:7];
@@ -173,13 +185,6 @@ module occ_tb;
   int track_n = 0;
 
   // senders
-  bit revoked_maybe [SENDERS];
-  int revoked_maybe_n = 0;
-  int entered_open [SENDERS];
-  int released_quiet [SENDERS];
-  int quiet_edges = 0;
-  int quiet_at_revoke = 0;
-  int crowded_edge = -NEVER;
   bit revoked_certain [SENDERS];
   int last_possible_revoke [SENDERS];
 
@@ -335,17 +340,11 @@ module occ_tb;
     for (int s = 0; s < SENDERS; s++) begin
       revoked_certain[s] = 1'b0;
       last_possible_revoke[s] = -NEVER;
-      revoked_maybe[s] = 1'b0;
-      entered_open[s] = 0;
     end
     for (int id = 0; id < MESSAGES; id++) begin
       m_entered[id] = 1'b0;
       m_left[id] = 1'b0;
     end
-    revoked_maybe_n = 0;
-    quiet_edges = 0;
-    quiet_at_revoke = 0;
-    crowded_edge = -NEVER;
     for (int k = 0; k < 16; k++) begin
       ev_hdr_valid[k] = 1'b0;
       ev_close_msg[k] = -1;
@@ -363,10 +362,7 @@ module occ_tb;
     m_held[id] = 1'b0;
     track_id[track_n] = id;
     track_n++;
-    if (!m_entered[id]) begin
-      m_entered[id] = 1'b1;
-      entered_open[m_sender[id]]++;
-    end
+    m_entered[id] = 1'b1;
   endtask
 
   // A sender that may have been lifted is no longer surely revoked, and its messages that may have left
@@ -602,18 +598,12 @@ module occ_tb;
     end
 
     // A header to or a close of the silent message releases its record, whatever the header's sender, and
-    // any message of the sender that has been in the table may be the silent one. An edge without an
-    // arrival from a sender that may be revoked lets one released record go.
-    if (!(ev_hdr_valid[ring] && revoked_maybe[ev_hdr_sender[ring]])) quiet_edges++;
+    // any message of the sender that has been in the table may be the silent one.
     if (ev_hdr_valid[ring] && ev_hdr_msg[ring] >= 0) lift_by_slot(ev_hdr_msg[ring]);
     id = ev_close_msg[ring];
     if (id >= 0) begin
       lift_by_slot(id);
-      if (m_entered[id] && !m_left[id]) begin
-        m_entered[id] = 1'b0;
-        entered_open[m_sender[id]]--;
-        if (entered_open[m_sender[id]] == 0) released_quiet[m_sender[id]] = quiet_edges;
-      end
+      if (!m_left[id]) m_entered[id] = 1'b0;
       m_left[id] = 1'b1;
     end
 
@@ -655,16 +645,8 @@ module occ_tb;
     for (int k = 0; k < track_n; k++) begin
       id = track_id[k];
       sender = m_sender[id];
-      if (timeout_low != 0 && x >= m_quiet_lo[id] + timeout_low + 1) begin
-        last_possible_revoke[sender] = x;
-        quiet_at_revoke = quiet_edges;
-        if (!revoked_maybe[sender]) begin
-          revoked_maybe[sender] = 1'b1;
-          revoked_maybe_n++;
-        end
-      end
-      if (m_held[id] && timeout_sure && x >= m_quiet_hi[id] + timeout_high + REVOKE_SLACK &&
-          crowded_edge < m_quiet_lo[id] + timeout_low) begin
+      if (timeout_low != 0 && x >= m_quiet_lo[id] + timeout_low + 1) last_possible_revoke[sender] = x;
+      if (m_held[id] && timeout_sure && x >= m_quiet_hi[id] + timeout_high + REVOKE_SLACK) begin
         revoke_list[revoke_n] = sender;
         revoke_n++;
       end
@@ -673,27 +655,6 @@ module occ_tb;
       revoked_certain[revoke_list[n]] = 1'b1;
       for (int k = track_n - 1; k >= 0; k--) begin
         if (m_sender[track_id[k]] == revoke_list[n]) track_remove_at(k);
-      end
-    end
-
-    // A sender with no message left that has been in the table is lifted once no revocation can take a
-    // record and enough quiet edges have passed for every released record to go.
-    if (revoked_maybe_n > 0) begin
-      for (int s = 0; s < SENDERS; s++) begin
-        if (revoked_maybe[s] && entered_open[s] == 0 &&
-            quiet_edges - max_int(released_quiet[s], quiet_at_revoke) >= REVOKE_SLACK) begin
-          revoked_maybe[s] = 1'b0;
-          revoked_maybe_n--;
-        end
-      end
-    end
-
-    // A revoked sender holds one record, so only one more sender than there are records can find them all
-    // held. Its due message then waits, and record 0 may be let go at any edge.
-    if (revoked_maybe_n > REVOCATION_RECORDS) begin
-      crowded_edge = x;
-      for (int s = 0; s < SENDERS; s++) begin
-        if (revoked_maybe[s] || revoked_certain[s]) lift_maybe(s);
       end
     end
 
