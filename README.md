@@ -201,8 +201,7 @@ corner, the scan chains as STIL and a table, and a manifest with
 checksums); `make handoff-check` times each one from those files alone
 against its sign-off report. `make pin-orders` writes the pin order tables
 in `doc/pins/`, and `make pictures` the routed pictures in `doc/images/`.
-Other targets: `make bench` (the eighteen testbench runs, of which `silent_five`
-fails as the row `bench:silent_five` of `signoff/pending` lists), `make timer-src`
+Other targets: `make bench` (the nineteen testbench runs), `make timer-src`
 and `make timer-bench` (the silence-timer revision's patched copy and its
 bench), `make own-waiver-selftest` (the item waivers on small cases), `make grade-gap` (any routed silence-timer build timed with the
 grade's constraints) and `make grade-check-floorplan`, `make vectors` and `make check-vectors` (the reference model's
