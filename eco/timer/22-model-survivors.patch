@@ -1,6 +1,6 @@
---- a/model/gen_cases.c	2026-12-29 14:38:13.000000000 +0000
-+++ b/model/gen_cases.c	2026-12-29 14:38:13.000000000 +0000
-@@ -4671,6 +4671,172 @@
+--- a/model/gen_cases.c	2026-12-29 14:43:08.000000000 +0000
++++ b/model/gen_cases.c	2026-12-29 14:43:08.000000000 +0000
+@@ -4821,6 +4821,172 @@
      finish(g);
  }
  
@@ -173,7 +173,7 @@
  /* runs */
  
  struct case_entry {
-@@ -4698,6 +4864,8 @@
+@@ -4849,6 +5015,8 @@
      {"regs", case_regs},
      {"collide", case_collide},
      {"resend", case_resend},

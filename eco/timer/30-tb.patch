@@ -1,29 +1,20 @@
-diff -Naur a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk	2026-12-27 20:27:08.306770503 +0000
-+++ b/tb/bench.mk	2026-12-27 20:27:08.309516483 +0000
-@@ -8,6 +8,9 @@
+--- a/tb/bench.mk	2026-12-29 14:43:08.000000000 +0000
++++ b/tb/bench.mk	2026-12-29 14:43:19.000000000 +0000
+@@ -8,8 +8,10 @@
  BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
  BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
  
-+# The project's runs probe each bank's raise flag where the RTL has one.
-+BENCH_DEFINES := $(if $(shell grep -l arr_raise $(shell cat $(BENCH_RTL) 2>/dev/null) /dev/null 2>/dev/null),+define+OCC_TB_EVENT_PROBE)
-+
+-# The project's runs also check the scheduler's revoked set from inside the top.
++# The project's runs also check the scheduler's revoked set from inside the top, and probe each bank's
++# raise flag where the RTL has one.
+ BENCH_DEFINES := +define+OCC_TB_TABLE_PROBE
++BENCH_DEFINES += $(if $(shell grep -l arr_raise $(shell cat $(BENCH_RTL) 2>/dev/null) /dev/null 2>/dev/null),+define+OCC_TB_EVENT_PROBE)
+ 
  .PHONY: bench bench-build bench-four-state
  
- bench-build: $(BENCH_BIN)
-@@ -15,7 +18,7 @@
- $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
- 	@mkdir -p $(BENCH_DIR)
- 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module occ_tb \
--	  -Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) -f $(BENCH_RTL) tb/occ_tb_cells.sv tb/occ_tb.sv \
-+	  -Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) $(BENCH_DEFINES) -f $(BENCH_RTL) tb/occ_tb_cells.sv tb/occ_tb.sv \
- 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
- 
- # A run passes when it exits cleanly, prints no failure and ends on BENCH PASS.
-diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
---- a/tb/occ_tb.sv	2026-12-27 20:27:08.319402502 +0000
-+++ b/tb/occ_tb.sv	2026-12-27 20:27:08.322231312 +0000
-@@ -27,6 +27,7 @@
+--- a/tb/occ_tb.sv	2026-12-29 14:43:08.000000000 +0000
++++ b/tb/occ_tb.sv	2026-12-29 14:43:19.000000000 +0000
+@@ -26,6 +26,7 @@
    localparam int NEW_GRANT_EDGES = 4;
    localparam int OLD_GRANT_EDGES = 11;
    localparam int REVOKE_SLACK = 16;
@@ -31,9 +22,9 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // message store: sixteen generations of each of the 1024 slots
    localparam int SLOTS = 1024;
-@@ -88,6 +89,31 @@
-     .scan_out(scan_out)
-   );
+@@ -100,6 +101,31 @@
+   end
+ `endif
  
 +  // Each bank's arrival event, sampled with the pins. The probe reaches inside the top, so only the
 +  // project's own runs build it (OCC_TB_EVENT_PROBE, where the RTL has the raise flag). Sign-off's bench
@@ -63,7 +54,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // test vectors
    logic [31:0]  meta_mem [0:7];
    logic [159:0] in_mem [0:MAX_EDGES-1];
-@@ -119,6 +145,10 @@
+@@ -131,6 +157,10 @@
    logic [63:0] s_grant_data;
    logic        s_hdr_ready;
    logic        s_hqm_ready;
@@ -74,7 +65,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // recent inputs, by edge
    bit hist_rst_low [16];
-@@ -162,11 +192,16 @@
+@@ -174,11 +204,16 @@
    int m_grant_cert [MESSAGES];
    int m_grant_any [MESSAGES];
    int m_table_received [MESSAGES];
@@ -91,7 +82,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
    // messages that may be in the outstanding table
    int track_id [TRACK_MAX];
-@@ -183,11 +218,40 @@
+@@ -188,11 +223,40 @@
    bit revoked_certain [SENDERS];
    int last_possible_revoke [SENDERS];
  
@@ -132,7 +123,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    int ev_close_msg [16];
  
    // grant of this edge, for the table
-@@ -350,6 +414,9 @@
+@@ -349,6 +413,9 @@
        ev_hdr_valid[k] = 1'b0;
        ev_close_msg[k] = -1;
      end
@@ -142,7 +133,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      credits = CREDITS_AFTER_RESET;
    endtask
  
-@@ -406,6 +473,41 @@
+@@ -402,6 +469,41 @@
      end
    endtask
  
@@ -184,7 +175,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // Reading of one grant against one message; empty when it obeys every rule.
    function automatic string grant_rule_error(input int id, input int sender, input int offset);
      int floor_bytes;
-@@ -509,6 +611,7 @@
+@@ -505,6 +607,7 @@
  
      if (exact_error == "") begin
        pick_cert = exact;
@@ -192,7 +183,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        m_grant_cert[exact] = offset;
        m_grant_any[exact] = max_int(m_grant_any[exact], offset);
        if (slot_open[slot] && message_id(slot, slot_gen[slot]) == exact) latency_pop(slot, exact, i, offset);
-@@ -528,6 +631,62 @@
+@@ -524,6 +627,62 @@
      end
    endtask
  
@@ -255,7 +246,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
    // The outstanding table as the scheduler sees it at edge x = i - 2, where the grant sampled at i was picked.
    // A message is held while it is surely in the table, unless its sender was revoked since. A sender is
    // surely revoked once a held message has been silent for the longest TIMEOUT plus one revocation per edge
-@@ -546,6 +705,7 @@
+@@ -542,6 +701,7 @@
      int revoke_list [TRACK_MAX];
      int revoke_n;
      int outstanding;
@@ -263,7 +254,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
      x = i - 2;
      if (x < 0) return;
-@@ -571,6 +731,18 @@
+@@ -567,6 +727,18 @@
          fail($sformatf("cycle %0d: grant to revoked sender %0d (grant_data %h)", i, pick_sender, s_grant_data));
        end
      end
@@ -282,7 +273,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      returned = (i >= 4) ? int'(hist_credit[(i - 4) % 16]) : 0;
      after_first = min_int(CREDITS_MAX, credits + returned) - int'(pick_valid);
      after_second = min_int(CREDITS_MAX, credits - int'(pick_valid) + returned);
-@@ -584,6 +756,7 @@
+@@ -580,6 +752,7 @@
          track_add(id);
          m_quiet_lo[id] = x;
          m_quiet_hi[id] = x;
@@ -290,7 +281,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        end else if (!(m_held[id] && last_possible_revoke[sender] < m_held_since[id])) begin
          m_quiet_hi[id] = x;
        end
-@@ -594,18 +767,21 @@
+@@ -590,16 +763,19 @@
        for (int k = 0; k < pick_any_n; k++) begin
          id = pick_any[k];
          if (!m_possible[id]) begin
@@ -304,21 +295,17 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      end
  
 -    // A header to or a close of the silent message releases its record, whatever the header's sender, and
--    // any message of the sender that has been in the table may be the silent one. An edge without an
--    // arrival from a sender that may be revoked lets one released record go.
--    if (!(ev_hdr_valid[ring] && revoked_maybe[ev_hdr_sender[ring]])) quiet_edges++;
+-    // any message of the sender that has been in the table may be the silent one.
 -    if (ev_hdr_valid[ring] && ev_hdr_msg[ring] >= 0) lift_by_slot(ev_hdr_msg[ring]);
 +    // A raising header to or a close of the silent message releases its record, whatever the header's
-+    // sender, and any message of the sender that has been in the table may be the silent one. An edge
-+    // without a raising arrival from a sender that may be revoked lets one released record go. A header
++    // sender, and any message of the sender that has been in the table may be the silent one. A header
 +    // whose raise flag is not known counts as raising.
 +    arrival_seen = ev_hdr_valid[ring] && !(ev_hdr_raise_known[ring] && !ev_hdr_raise[ring]);
-+    if (!(arrival_seen && revoked_maybe[ev_hdr_sender[ring]])) quiet_edges++;
 +    if (arrival_seen && ev_hdr_msg[ring] >= 0) lift_by_slot(ev_hdr_msg[ring]);
      id = ev_close_msg[ring];
      if (id >= 0) begin
        lift_by_slot(id);
-@@ -620,18 +796,40 @@
+@@ -610,18 +786,40 @@
      // step 2: arrivals and lifts
      if (ev_hdr_valid[ring]) begin
        sender = ev_hdr_sender[ring];
@@ -365,7 +352,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        end
      end
      ev_hdr_valid[ring] = 1'b0;
-@@ -640,6 +838,8 @@
+@@ -630,6 +828,8 @@
      if (ev_close_msg[ring] >= 0) track_remove(ev_close_msg[ring]);
      ev_close_msg[ring] = -1;
  
@@ -374,7 +361,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      // step 4: completion
      for (int k = track_n - 1; k >= 0; k--) begin
        id = track_id[k];
-@@ -651,6 +851,7 @@
+@@ -641,6 +841,7 @@
      timeout_low = timeout_low_nonzero();
      timeout_high = cfg_high(2);
      timeout_sure = !timeout_may_be_off() && timeout_low >= REVOKE_SLACK;
@@ -382,7 +369,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      revoke_n = 0;
      for (int k = 0; k < track_n; k++) begin
        id = track_id[k];
-@@ -740,6 +941,9 @@
+@@ -701,6 +902,9 @@
        m_grant_cert[id] = 0;
        m_grant_any[id] = 0;
        m_table_received[id] = 0;
@@ -392,7 +379,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
        lat_n[slot] = 0;
      end
    endtask
-@@ -751,6 +955,7 @@
+@@ -712,6 +916,7 @@
      int ring;
      logic [24:0] sum;
      int end_bytes;
@@ -400,7 +387,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      slot = int'(word[9:0]);
      sum = {1'b0, word[42:19]} + {11'b0, word[56:43]};
      end_bytes = sum[24] ? 32'hFF_FFFF : int'(sum[23:0]);
-@@ -759,13 +964,74 @@
+@@ -720,13 +925,74 @@
      ev_hdr_sender[ring] = int'(word[18:10]);
      ev_hdr_end[ring] = end_bytes;
      ev_hdr_msg[ring] = -1;
@@ -475,7 +462,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      end
    endtask
  
-@@ -836,6 +1102,8 @@
+@@ -797,6 +1063,8 @@
        fail($sformatf("cycle %0d: field grant_valid expected known, seen %b", i, s_grant_valid));
      end
  
@@ -484,7 +471,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      // grant rules
      pick_valid = 1'b0;
      pick_cert = -1;
-@@ -937,6 +1205,9 @@
+@@ -898,6 +1166,9 @@
      $readmemh({cases_dir, "/", test_name, ".in.hex"}, in_mem, 0, edge_count - 1);
      $readmemh({cases_dir, "/", test_name, ".exp.hex"}, exp_mem, 0, edge_count - 1);
      if (access_count > 0) $readmemh({cases_dir, "/", test_name, ".reg.hex"}, reg_mem, 0, access_count - 1);
@@ -494,7 +481,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
      $display("test %s: %0d edges, %0d register accesses, period %0.3f ns", test_name, edge_count, access_count, period_ns);
      loaded = 1'b1;
  
-@@ -948,6 +1219,10 @@
+@@ -909,6 +1180,10 @@
        s_grant_data = grant_data;
        s_hdr_ready = hdr_ready;
        s_hqm_ready = hqm_ready;
@@ -505,7 +492,7 @@ diff -Naur a/tb/occ_tb.sv b/tb/occ_tb.sv
  
        // after the vectors: idle pins, resets as they were, until the register accesses end
        if (edge_index < edge_count) begin
-@@ -987,6 +1262,18 @@
+@@ -948,6 +1223,18 @@
        if (latency_count == 0) fail("no grant measured for the latency figure");
        $display("FIGURE grant_latency_cycles %0d", latency_max);
      end
