@@ -847,6 +847,128 @@ static void revoke_every_place(struct gen *g, unsigned silent_sender, unsigned w
     gen_expect(g, drain(g, 600), "quiet after the revocations in every place");
 }
 
+/* Senders that may be revoked at once, watched for lifts without their event */
+
+struct many_watch {
+    unsigned first;         /* lowest sender */
+    unsigned count;
+    unsigned armed;         /* senders whose lift event was accepted */
+    long lifted[8];         /* edge of each sender's lift, or -1 */
+};
+
+/* Runs edges, and fails if a sender without its event is lifted. */
+static void many_run(struct gen *g, struct many_watch *w, long cycles)
+{
+    for (long i = 0; i < cycles; i++) {
+        run(g, 1);
+        for (unsigned k = 0; k < w->count; k++) {
+            if (w->lifted[k] >= 0 || g->m.sched.revoked[w->first + k])
+                continue;
+            gen_expect(g, w->armed >> k & 1u, "no sender lifted before its event");
+            w->lifted[k] = g->edge - 1;
+        }
+    }
+}
+
+/* the queued words taken, returns the edge of the last */
+static long many_words(struct gen *g, struct many_watch *w)
+{
+    long edge = -1;
+
+    while (g->hdr_count > 0 || g->host_count > 0) {
+        edge = g->edge;
+        many_run(g, w, 1);
+    }
+    return edge;
+}
+
+/* The lifted senders' waiting messages are granted, and their messages
+   are then closed so that nothing of them falls silent again. */
+static void many_granted(struct gen *g, struct many_watch *w, unsigned mask,
+                         const unsigned *silent, const unsigned *waiting)
+{
+    many_run(g, w, 30);
+    for (unsigned k = 0; k < w->count; k++) {
+        if (!(mask >> k & 1u))
+            continue;
+        gen_expect(g, first_grant(g, waiting[k], w->lifted[k], g->edge) > w->lifted[k],
+                   "the waiting message granted after the lift");
+        if (g->msg[silent[k]].state == MSG_OPEN)
+            close_message(g, silent[k]);
+        close_message(g, waiting[k]);
+    }
+    many_words(g, w);
+    many_run(g, w, 10);
+}
+
+/* Every sender is revoked once, eight at a time, each with a silent message
+   and a waiting one that gets its first bytes from a sender that is not
+   revoked. The lifts rotate over a close of the silent message, another
+   sender's header that completes it, an own header to the waiting message
+   and an own header that completes the silent one. Each sender keeps its
+   own record and its own revoked bit, so each must stay revoked until its
+   event, and its waiting message is granted after it. */
+static void revoke_every_sender(struct gen *g)
+{
+    for (unsigned round = 0; round < OCC_SENDERS / 8; round++) {
+        struct many_watch w = {.first = 8 * round, .count = 8};
+        unsigned silent[8], waiting[8];
+        uint32_t revokes = g->m.revoke_count;
+
+        for (unsigned k = 0; k < 8; k++) {
+            silent[k] = (k % 4) << 8 | (0xF0 + k);
+            waiting[k] = ((k + 1) % 4) << 8 | (0xF8 + k);
+            w.lifted[k] = -1;
+            open_message(g, silent[k], w.first + k, 3000, false);
+            open_message(g, waiting[k], w.first + k, 100000, false);
+        }
+        wait_words(g);
+        for (unsigned k = 0; k < 8; k++)
+            send_header(g, silent[k], 0, 500);
+        wait_words(g);
+        for (long i = 0; i < 4L * g->m.timeout && g->m.revoke_count != revokes + 8; i++)
+            run(g, 1);
+        gen_expect(g, g->m.revoke_count == revokes + 8, "eight senders of the round revoked");
+
+        for (unsigned k = 0; k < 8; k++)
+            send_header_as(g, waiting[k], (w.first + k) ^ 0x100, 0, 500);
+        many_words(g, &w);
+        many_run(g, &w, 20);
+        for (unsigned k = 0; k < 8; k++) {
+            gen_expect(g, g->m.sched.revoked[w.first + k], "every sender of the round still revoked");
+            switch ((k + round) % 4) {
+            case 0:
+                close_message(g, silent[k]);
+                break;
+            case 1:
+                send_header_as(g, silent[k], (w.first + k) ^ 0x100, 500, 2500);
+                break;
+            case 2:
+                send_header(g, waiting[k], 500, 500);
+                break;
+            default:
+                send_header(g, silent[k], 500, 2500);
+                break;
+            }
+            w.armed |= 1u << k;
+            many_words(g, &w);
+            many_run(g, &w, 3);
+        }
+
+        /* A silent message left open would rank ahead of the waiting ones
+           without headroom, so it is closed once its sender is lifted. */
+        many_run(g, &w, 20);
+        for (unsigned k = 0; k < 8; k++)
+            if (g->msg[silent[k]].state == MSG_OPEN)
+                close_message(g, silent[k]);
+        many_words(g, &w);
+        many_granted(g, &w, 0xFFu, silent, waiting);
+        for (unsigned k = 0; k < 8; k++)
+            gen_expect(g, w.lifted[k] >= 0, "every sender of the round lifted");
+        gen_expect(g, g->m.revoke_count == revokes + 8, "each sender of the round revoked once");
+    }
+}
+
 /* Sender 0x5B's two waiting messages are bank 0's heads 1 and 3, behind
    heads without headroom, when its silent message is revoked. Eight are
    outstanding until then, so the place that the revocation frees must not
@@ -1128,6 +1250,12 @@ static void case_revoke(const char *dir)
     run_to(g, g->quiet_until);
     revoke_every_place(g, 0xC0, 0xD0);
     revoke_overrun_at_pick(g);
+
+    /* every sender, at a shorter timeout that still outlasts the lifts */
+    reg_wait(g);
+    reg_write(g, OCC_REG_TIMEOUT, 120);
+    run_to(g, g->quiet_until);
+    revoke_every_sender(g);
     finish(g);
 }
 
@@ -2562,58 +2690,6 @@ static void case_silent_four(const char *dir)
 }
 
 /* revoke_many: seven senders revoked at once, each lifted by its own event */
-
-struct many_watch {
-    unsigned first;         /* lowest sender */
-    unsigned count;
-    unsigned armed;         /* senders whose lift event was accepted */
-    long lifted[8];         /* edge of each sender's lift, or -1 */
-};
-
-/* Runs edges, and fails if a sender without its event is lifted. */
-static void many_run(struct gen *g, struct many_watch *w, long cycles)
-{
-    for (long i = 0; i < cycles; i++) {
-        run(g, 1);
-        for (unsigned k = 0; k < w->count; k++) {
-            if (w->lifted[k] >= 0 || g->m.sched.revoked[w->first + k])
-                continue;
-            gen_expect(g, w->armed >> k & 1u, "no sender lifted before its event");
-            w->lifted[k] = g->edge - 1;
-        }
-    }
-}
-
-/* the queued words taken, returns the edge of the last */
-static long many_words(struct gen *g, struct many_watch *w)
-{
-    long edge = -1;
-
-    while (g->hdr_count > 0 || g->host_count > 0) {
-        edge = g->edge;
-        many_run(g, w, 1);
-    }
-    return edge;
-}
-
-/* The lifted senders' waiting messages are granted, and their messages
-   are then closed so that nothing of them falls silent again. */
-static void many_granted(struct gen *g, struct many_watch *w, unsigned mask,
-                         const unsigned *silent, const unsigned *waiting)
-{
-    many_run(g, w, 30);
-    for (unsigned k = 0; k < w->count; k++) {
-        if (!(mask >> k & 1u))
-            continue;
-        gen_expect(g, first_grant(g, waiting[k], w->lifted[k], g->edge) > w->lifted[k],
-                   "the waiting message granted after the lift");
-        if (g->msg[silent[k]].state == MSG_OPEN)
-            close_message(g, silent[k]);
-        close_message(g, waiting[k]);
-    }
-    many_words(g, w);
-    many_run(g, w, 10);
-}
 
 static void case_revoke_many(const char *dir)
 {
