@@ -1,6 +1,6 @@
---- a/model/gen_cases.c	2026-12-29 14:43:08.000000000 +0000
-+++ b/model/gen_cases.c	2026-12-29 14:43:08.000000000 +0000
-@@ -4821,6 +4821,172 @@
+--- a/model/gen_cases.c	2026-12-29 15:18:19.000000000 +0000
++++ b/model/gen_cases.c	2026-12-29 15:18:19.000000000 +0000
+@@ -4897,6 +4897,172 @@
      finish(g);
  }
  
@@ -173,7 +173,7 @@
  /* runs */
  
  struct case_entry {
-@@ -4849,6 +5015,8 @@
+@@ -4925,6 +5091,8 @@
      {"regs", case_regs},
      {"collide", case_collide},
      {"resend", case_resend},

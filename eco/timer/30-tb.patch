@@ -1,5 +1,5 @@
---- a/tb/bench.mk	2026-12-29 14:43:08.000000000 +0000
-+++ b/tb/bench.mk	2026-12-29 14:43:19.000000000 +0000
+--- a/tb/bench.mk	2026-12-29 15:18:19.000000000 +0000
++++ b/tb/bench.mk	2026-12-29 15:18:19.000000000 +0000
 @@ -8,8 +8,10 @@
  BENCH_SOURCES := $(shell cat $(BENCH_RTL) 2>/dev/null) tb/occ_tb_cells.sv tb/occ_tb.sv
  BENCH_BIN := $(BENCH_DIR)/obj/Vocc_tb
@@ -12,8 +12,8 @@
  
  .PHONY: bench bench-build bench-four-state
  
---- a/tb/occ_tb.sv	2026-12-29 14:43:08.000000000 +0000
-+++ b/tb/occ_tb.sv	2026-12-29 14:43:19.000000000 +0000
+--- a/tb/occ_tb.sv	2026-12-29 15:18:19.000000000 +0000
++++ b/tb/occ_tb.sv	2026-12-29 15:18:19.000000000 +0000
 @@ -26,6 +26,7 @@
    localparam int NEW_GRANT_EDGES = 4;
    localparam int OLD_GRANT_EDGES = 11;
