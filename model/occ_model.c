@@ -630,7 +630,7 @@ static void table_update(struct occ_model *m, long edge, const struct occ_pick *
         arrival = (int)(k << 8 | b->arr_slot);
     }
 
-    /* 2b. without an arrival lift, the released record of the lowest sender */
+    /* 2b. without an arrival lift, the lowest released record lifts its sender */
     for (unsigned r = 0; r < OCC_SENDERS && !ev->lift_valid; r++) {
         if (s->record[r].held && s->record[r].released) {
             s->revoked[r] = false;
