@@ -826,22 +826,147 @@ static void revoke_every_place(struct gen *g, unsigned silent_sender, unsigned w
         send_header(g, waiting[i], 0, 500);
     wait_words(g);
 
-    /* With more silent senders than records, the earlier ones are lifted
-       again to make room, so each is checked as it is revoked. */
+    /* Each silent sender stays revoked from its revocation on, as nothing
+       of its message arrives. */
     x = g->edge;
     for (long i = 0; i < 4L * g->m.timeout && seen != 0xFFu; i++) {
         run(g, 1);
-        for (unsigned k = 0; k < 8; k++)
+        for (unsigned k = 0; k < 8; k++) {
             if (g->m.sched.revoked[silent_sender + k])
                 seen |= 1u << k;
+            else
+                gen_expect(g, !(seen >> k & 1u), "no silent sender lifted");
+        }
     }
     run(g, 20);
     for (unsigned i = 0; i < 8; i++) {
-        gen_expect(g, seen >> i & 1u, "every silent sender revoked");
+        gen_expect(g, g->m.sched.revoked[silent_sender + i], "every silent sender revoked");
         gen_expect(g, first_grant(g, waiting[i], x, g->edge) >= 0, "every waiting message granted");
     }
     close_all(g);
     gen_expect(g, drain(g, 600), "quiet after the revocations in every place");
+}
+
+/* Senders that may be revoked at once, watched for lifts without their event */
+
+struct many_watch {
+    unsigned first;         /* lowest sender */
+    unsigned count;
+    unsigned armed;         /* senders whose lift event was accepted */
+    long lifted[8];         /* edge of each sender's lift, or -1 */
+};
+
+/* Runs edges, and fails if a sender without its event is lifted. */
+static void many_run(struct gen *g, struct many_watch *w, long cycles)
+{
+    for (long i = 0; i < cycles; i++) {
+        run(g, 1);
+        for (unsigned k = 0; k < w->count; k++) {
+            if (w->lifted[k] >= 0 || g->m.sched.revoked[w->first + k])
+                continue;
+            gen_expect(g, w->armed >> k & 1u, "no sender lifted before its event");
+            w->lifted[k] = g->edge - 1;
+        }
+    }
+}
+
+/* the queued words taken, returns the edge of the last */
+static long many_words(struct gen *g, struct many_watch *w)
+{
+    long edge = -1;
+
+    while (g->hdr_count > 0 || g->host_count > 0) {
+        edge = g->edge;
+        many_run(g, w, 1);
+    }
+    return edge;
+}
+
+/* The lifted senders' waiting messages are granted, and their messages
+   are then closed so that nothing of them falls silent again. */
+static void many_granted(struct gen *g, struct many_watch *w, unsigned mask,
+                         const unsigned *silent, const unsigned *waiting)
+{
+    many_run(g, w, 30);
+    for (unsigned k = 0; k < w->count; k++) {
+        if (!(mask >> k & 1u))
+            continue;
+        gen_expect(g, first_grant(g, waiting[k], w->lifted[k], g->edge) > w->lifted[k],
+                   "the waiting message granted after the lift");
+        if (g->msg[silent[k]].state == MSG_OPEN)
+            close_message(g, silent[k]);
+        close_message(g, waiting[k]);
+    }
+    many_words(g, w);
+    many_run(g, w, 10);
+}
+
+/* Every sender is revoked once, eight at a time, each with a silent message
+   and a waiting one that gets its first bytes from a sender that is not
+   revoked. The lifts rotate over a close of the silent message, another
+   sender's header that completes it, an own header to the waiting message
+   and an own header that completes the silent one. Each sender keeps its
+   own record and its own revoked bit, so each must stay revoked until its
+   event, and its waiting message is granted after it. */
+static void revoke_every_sender(struct gen *g)
+{
+    for (unsigned round = 0; round < OCC_SENDERS / 8; round++) {
+        struct many_watch w = {.first = 8 * round, .count = 8};
+        unsigned silent[8], waiting[8];
+        uint32_t revokes = g->m.revoke_count;
+
+        for (unsigned k = 0; k < 8; k++) {
+            silent[k] = (k % 4) << 8 | (0xF0 + k);
+            waiting[k] = ((k + 1) % 4) << 8 | (0xF8 + k);
+            w.lifted[k] = -1;
+            open_message(g, silent[k], w.first + k, 3000, false);
+            open_message(g, waiting[k], w.first + k, 100000, false);
+        }
+        wait_words(g);
+        for (unsigned k = 0; k < 8; k++)
+            send_header(g, silent[k], 0, 500);
+        wait_words(g);
+        for (long i = 0; i < 4L * g->m.timeout && g->m.revoke_count != revokes + 8; i++)
+            run(g, 1);
+        gen_expect(g, g->m.revoke_count == revokes + 8, "eight senders of the round revoked");
+
+        for (unsigned k = 0; k < 8; k++)
+            send_header_as(g, waiting[k], (w.first + k) ^ 0x100, 0, 500);
+        many_words(g, &w);
+        many_run(g, &w, 20);
+        for (unsigned k = 0; k < 8; k++) {
+            gen_expect(g, g->m.sched.revoked[w.first + k], "every sender of the round still revoked");
+            switch ((k + round) % 4) {
+            case 0:
+                close_message(g, silent[k]);
+                break;
+            case 1:
+                send_header_as(g, silent[k], (w.first + k) ^ 0x100, 500, 2500);
+                break;
+            case 2:
+                send_header(g, waiting[k], 500, 500);
+                break;
+            default:
+                send_header(g, silent[k], 500, 2500);
+                break;
+            }
+            w.armed |= 1u << k;
+            many_words(g, &w);
+            many_run(g, &w, 3);
+        }
+
+        /* A silent message left open would rank ahead of the waiting ones
+           without headroom, so it is closed once its sender is lifted. */
+        many_run(g, &w, 20);
+        for (unsigned k = 0; k < 8; k++)
+            if (g->msg[silent[k]].state == MSG_OPEN)
+                close_message(g, silent[k]);
+        many_words(g, &w);
+        many_granted(g, &w, 0xFFu, silent, waiting);
+        for (unsigned k = 0; k < 8; k++)
+            gen_expect(g, w.lifted[k] >= 0, "every sender of the round lifted");
+        gen_expect(g, g->m.revoke_count == revokes + 8, "each sender of the round revoked once");
+    }
 }
 
 /* Sender 0x5B's two waiting messages are bank 0's heads 1 and 3, behind
@@ -1125,6 +1250,12 @@ static void case_revoke(const char *dir)
     run_to(g, g->quiet_until);
     revoke_every_place(g, 0xC0, 0xD0);
     revoke_overrun_at_pick(g);
+
+    /* every sender, at a shorter timeout that still outlasts the lifts */
+    reg_wait(g);
+    reg_write(g, OCC_REG_TIMEOUT, 120);
+    run_to(g, g->quiet_until);
+    revoke_every_sender(g);
     finish(g);
 }
 
@@ -2310,59 +2441,58 @@ static void silent_pair(struct gen *g, unsigned first, unsigned second, uint32_t
                "headers at edges 3 and 4");
 }
 
-/* One silent sender more than there are records, at degree 1. The first
-   revocations fill the records, so the last waits until record 0 lets its
-   sender go. Sender 40 also holds a longer message with headroom, which is
-   granted only after that lift and the close of its silent message. */
-static void full_records(struct gen *g)
+/* Five silent senders at degree 1, which the earlier four-record scheduler
+   could not hold at once. Every one stays revoked until its own silent
+   message leaves. Sender 40 also holds a longer message with headroom,
+   which is granted only after the close of its silent message lifts it. */
+static void five_revoked(struct gen *g)
 {
     const unsigned waiting = 0x070;
-    const unsigned last = OCC_RECORDS;
-    unsigned slot[OCC_RECORDS + 1];
+    const unsigned count = 5;
+    unsigned slot[5];
     uint32_t revokes = g->m.revoke_count;
-    long due = -1;
     long q;
     long x;
 
-    for (unsigned i = 0; i <= last; i++) {
+    for (unsigned i = 0; i < count; i++) {
         slot[i] = (i % 4) << 8 | (0x60 + i);
         open_message(g, slot[i], 40 + i, 4000 + 1000 * i, false);
     }
     open_message(g, waiting, 40, 30000, false);
     wait_words(g);
-    for (unsigned i = 0; i <= last; i++)
+    for (unsigned i = 0; i < count; i++)
         send_header(g, slot[i], 0, 500);
     send_header(g, waiting, 0, 1000);
     wait_words(g);
 
-    for (long i = 0; i < 1000 && g->m.revoke_count != revokes + OCC_RECORDS; i++)
+    for (long i = 0; i < 1000 && g->m.revoke_count != revokes + count; i++)
         run(g, 1);
-    for (unsigned r = 0; r < OCC_RECORDS; r++)
-        gen_expect(g, g->m.sched.record[r].held && g->m.sched.record[r].sender == 40 + r &&
-                   !g->m.sched.record[r].released, "every record held, in order");
-
-    for (long i = 0; i < 200 && due < 0; i++) {
-        run(g, 1);
-        if (g->m.sched.record[0].released)
-            due = g->edge - 1;
+    q = g->edge;
+    for (unsigned i = 0; i < count; i++) {
+        const struct occ_revocation *rec = &g->m.sched.record[40 + i];
+        gen_expect(g, g->m.sched.revoked[40 + i] && rec->held && rec->slot == slot[i] && !rec->released,
+                   "five senders revoked, each record holding its silent message");
     }
-    gen_expect(g, due >= 0 && g->m.revoke_count == revokes + OCC_RECORDS, "the last expires with every record held");
-    q = run_to_revoke(g, 10);
-    gen_expect(g, q == due + 2 && !g->m.sched.revoked[40] && g->m.sched.revoked[40 + last] &&
-               g->m.sched.record[0].sender == 40 + last, "the last revoked into record 0 after the lift of sender 40");
-    gen_expect(g, grants_to(g, waiting, 0, q) == 0, "the longer message of sender 40 waits");
 
-    /* At degree 1 the lifted silent message, which has no headroom, would
-       hold the grants back (review row T16), so it is closed first. */
+    run(g, 200);
+    for (unsigned i = 0; i < count; i++)
+        gen_expect(g, g->m.sched.revoked[40 + i], "no sender lifted while its message is silent");
+    gen_expect(g, grants_to(g, waiting, 0, g->edge) == 0, "the longer message of sender 40 waits");
+
+    /* At degree 1 a lifted silent message without headroom would hold the
+       grants back (review row T16), so sender 40 is lifted by a close. */
     close_message(g, slot[0]);
     wait_words(g);
     run(g, 40);
+    gen_expect(g, !g->m.sched.revoked[40], "the close lifts sender 40");
+    for (unsigned i = 1; i < count; i++)
+        gen_expect(g, g->m.sched.revoked[40 + i], "the other senders stay revoked");
     x = first_grant(g, waiting, q, g->edge);
     gen_expect(g, x > q && g->grant_offset[x] == 2000, "the longer message of sender 40 granted after the lift");
     run(g, 160);
     close_all(g);
-    gen_expect(g, drain(g, 600), "quiet after the full records");
-    for (unsigned i = 0; i <= OCC_RECORDS; i++)
+    gen_expect(g, drain(g, 600), "quiet after the five revocations");
+    for (unsigned i = 0; i < count; i++)
         gen_expect(g, !g->m.sched.revoked[40 + i], "every silent sender lifted after the closes");
 }
 
@@ -2411,7 +2541,7 @@ static void case_revoke_leave(const char *dir)
     close_all(g);
     gen_expect(g, drain(g, 400), "quiet after A completes");
 
-    full_records(g);
+    five_revoked(g);
     finish(g);
 }
 
@@ -2499,14 +2629,14 @@ static void case_record_lift(const char *dir)
     finish(g);
 }
 
-/* silent_five: five silent senders at degree 1, one more than the RTL has
-   records. The RTL lifts sender 20 early through record 0 to revoke sender
-   23, and sender 20's message, which has no headroom, then holds back the
-   grants of 0x2F0. The expectations come from the model without a record
-   limit, so sender 20 stays revoked and 0x2F0 is granted to its end.
-   silent_four is the same case with four senders and the RTL's records. */
+/* silent_five: five silent senders at degree 1, one more than the earlier
+   scheduler had records for. It lifted sender 20 early to revoke sender 23,
+   and sender 20's message, which has no headroom, then held back the grants
+   of 0x2F0. Every sender now keeps its own record, so all five stay revoked
+   and 0x2F0 is granted to its end. silent_four is the same case with four
+   senders. */
 
-static void silent_senders(const char *dir, const char *name, unsigned count, int records, uint64_t seed)
+static void silent_senders(const char *dir, const char *name, unsigned count, uint64_t seed)
 {
     struct gen *g = &G;
     static const unsigned silent[5] = {0x030, 0x131, 0x232, 0x333, 0x034};
@@ -2516,7 +2646,6 @@ static void silent_senders(const char *dir, const char *name, unsigned count, in
     long x;
 
     gen_begin(g, dir, name, 0, 1000, 50, seed);
-    g->m.records = records;
     for (unsigned n = 0; n < 7; n++) {
         reg_wait(g);
         reg_write(g, OCC_REG_THRESH1 + n, 0);
@@ -2552,12 +2681,110 @@ static void silent_senders(const char *dir, const char *name, unsigned count, in
 
 static void case_silent_five(const char *dir)
 {
-    silent_senders(dir, "silent_five", 5, OCC_SENDERS, 0x5F05);
+    silent_senders(dir, "silent_five", 5, 0x5F05);
 }
 
 static void case_silent_four(const char *dir)
 {
-    silent_senders(dir, "silent_four", 4, OCC_RECORDS, 0x5F04);
+    silent_senders(dir, "silent_four", 4, 0x5F04);
+}
+
+/* revoke_many: seven senders revoked at once, each lifted by its own event */
+
+static void case_revoke_many(const char *dir)
+{
+    struct gen *g = &G;
+    struct many_watch w = {.first = 0x50, .count = 7};
+    unsigned silent[7], waiting[7];
+    long c;
+
+    gen_begin(g, dir, "revoke_many", 0, 1000, 50, 0x3A7E);
+    run_to(g, g->quiet_until);
+    for (unsigned k = 0; k < w.count; k++) {
+        silent[k] = (k % 4) << 8 | (0x70 + k);
+        waiting[k] = ((k + 1) % 4) << 8 | (0x78 + k);
+        w.lifted[k] = -1;
+        open_message(g, silent[k], w.first + k, 20000 + 1000 * k, false);
+        open_message(g, waiting[k], w.first + k, 60000 + 1000 * k, false);
+    }
+    wait_words(g);
+    for (unsigned k = 0; k < w.count; k++)
+        send_header(g, silent[k], 0, 1000);
+    wait_words(g);
+
+    /* every silent message granted, then all seven senders revoked */
+    for (long i = 0; i < 400 && g->m.revoke_count != w.count; i++)
+        run(g, 1);
+    gen_expect(g, g->m.revoke_count == w.count, "seven revocations");
+    for (unsigned k = 0; k < w.count; k++) {
+        const struct occ_revocation *rec = &g->m.sched.record[w.first + k];
+        gen_expect(g, g->m.sched.revoked[w.first + k] && rec->held && rec->slot == silent[k] && !rec->released,
+                   "seven senders revoked at once, each record holding its silent message");
+    }
+
+    /* First bytes of each waiting message, from a sender that is not
+       revoked, so that they wait without lifting anybody. */
+    for (unsigned k = 0; k < w.count; k++)
+        send_header_as(g, waiting[k], 0x1F0, 0, 500);
+    many_words(g, &w);
+    many_run(g, &w, 40);
+    for (unsigned k = 0; k < w.count; k++)
+        gen_expect(g, grants_to(g, waiting[k], 0, g->edge) == 0, "no grant to a revoked sender's waiting message");
+
+    /* 0x50: close of its silent message */
+    close_message(g, silent[0]);
+    w.armed |= 1u << 0;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[0] >= c + 6, "0x50 lifted by the close, at c + 6 at the earliest");
+    many_granted(g, &w, 1u << 0, silent, waiting);
+
+    /* 0x51: header from another sender to its silent message */
+    send_header_as(g, silent[1], 0x1F1, 1000, 500);
+    w.armed |= 1u << 1;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[1] >= c + 6, "0x51 lifted by another sender's header to its silent message");
+    many_granted(g, &w, 1u << 1, silent, waiting);
+
+    /* 0x52: header of its own, to its waiting message */
+    send_header(g, waiting[2], 500, 500);
+    w.armed |= 1u << 2;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[2] == c + 5, "0x52 lifted by its own header at h + 5");
+    many_granted(g, &w, 1u << 2, silent, waiting);
+
+    /* 0x53: reopen of its silent message by another sender */
+    open_message(g, silent[3], 0x1F3, 5000, false);
+    w.armed |= 1u << 3;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[3] >= c + 6, "0x53 lifted by the reopen of its silent message");
+    many_granted(g, &w, 1u << 3, silent, waiting);
+
+    /* A close for 0x54 and another sender's header for 0x55 at the same
+       edge release both records at once, and the lower sender goes first. */
+    close_message(g, silent[4]);
+    send_header_as(g, silent[5], 0x1F5, 1000, 500);
+    w.armed |= 3u << 4;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, g->header_edge[c] == (long)silent[5], "the close and the header taken together");
+    gen_expect(g, w.lifted[4] >= c + 6 && w.lifted[5] == w.lifted[4] + 1,
+               "0x54 lifted first, 0x55 at the next edge");
+    many_granted(g, &w, 3u << 4, silent, waiting);
+
+    /* 0x56: header of its own, to its silent message */
+    send_header(g, silent[6], 1000, 500);
+    w.armed |= 1u << 6;
+    c = many_words(g, &w);
+    many_run(g, &w, 12);
+    gen_expect(g, w.lifted[6] == c + 5, "0x56 lifted by its own header at h + 5");
+    many_granted(g, &w, 1u << 6, silent, waiting);
+
+    gen_expect(g, g->m.revoke_count == w.count, "no sender revoked again");
+    finish(g);
 }
 
 /* runs */
@@ -2583,6 +2810,7 @@ static const struct case_entry cases[] = {
     {"record_lift", case_record_lift},
     {"silent_five", case_silent_five},
     {"silent_four", case_silent_four},
+    {"revoke_many", case_revoke_many},
     {"refill", case_refill},
     {"regs", case_regs},
     {"collide", case_collide},
