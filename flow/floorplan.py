@@ -341,6 +341,12 @@ class Plan:
             lines.append("set plan_remap 1")
         if settings.get("repair", {}).get("hold_port_buffers"):
             lines.append("set plan_hold_port_buffers 1")
+        if settings.get("region"):
+            lines.append("set plan_regions {")
+            for region in settings["region"]:
+                box = " ".join(f"{v:.3f}" for v in region["box"])
+                lines.append(f"  {{{region['name']} {region['cells']} {{{box}}}}}")
+            lines.append("}")
         if "effort" in settings.get("repair", {}):
             lines.append(f"set plan_effort {settings['repair']['effort']}")
         if "routed_setup_margin" in settings.get("repair", {}):

@@ -58,6 +58,29 @@ if {$::env(FLOW_LEVEL) eq "occ_top"} {
   puts "grant registers held at their pins: [llength $held]"
 }
 
+# Placement regions
+# A level's settings may keep a group of registers inside a box
+# (plan_regions), so that the logic that reads them all stays short.
+if {[info exists plan_regions]} {
+  foreach entry $plan_regions {
+    lassign $entry name pattern box
+    set region [odb::dbRegion_create $block $name]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "global_place: region $name holds no cell of $pattern"
+    }
+    puts "region $name: $members cells in $box"
+  }
+}
+
 global_placement -timing_driven -density $plan_density
 
 foreach inst $held {
