@@ -834,6 +834,110 @@ cases of the specification through both, before its layout (R13 rows).
      - none, a text change
      - closed in the documents
 
+Revocation records for every sender
+-----------------------------------
+
+The change from four revocation records to one for every sender, with the
+wider scheduler and die that take them, was reviewed from the requirements,
+the specification, the interface, the RTL change and the floorplan change
+alone, by working concrete cases through them before the layouts (A rows).
+The cases that showed no fault are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - A1
+     - Senders 7 and 3 are revoked at edges 100 and 101 with silent slots
+       A and B, and at table edge 110 a close of A and an arrival at B
+       meet. The four-record text lifts 7 at 111 and 3 at 112, the new
+       RTL 3 at 111 and 7 at 112. With four senders revoked, a fifth due
+       message waits in the old text and is revoked at once in the RTL.
+     - high
+     - The specification's *Outstanding table* and the interface's
+       *Revocation* describe a record for every sender, revoked at once and
+       lifted lowest sender number first, and the reference model follows
+       them.
+     - bench ``silent_five``, ``revoke_many``, ``revoke_leave``, ``revoke``
+     - closed: the bench passes 19 of 19 at ``9ed457a``, and ``silent_five`` and ``revoke_many`` fail on the four-record RTL
+   * - A2
+     - ``TIMEOUT`` 50: senders 0 to 299 are revoked and send one header
+       each from edge *c* - 5, one a cycle, while the host closes the silent
+       message of sender 300 at edge *c*. Each header lifts its sender, so
+       sender 300 is lifted at about *c* + 300, not *c* + 6. At
+       ``TIMEOUT`` of 7 or less revocations can come every edge and the
+       wait has no fixed bound.
+     - medium
+     - None in the RTL: the scheduler sends one lift an edge, and with four
+       records the same order held. The interface now states it (a lift by a
+       close or a header to the silent message comes one edge later for each
+       lift ahead of it). A second lift event or a rotating order would need
+       new pins at every bank.
+     - none: no bench run measures the wait
+     - open, stated in *Basella-OCC interface*, *Revocation*
+   * - A3
+     - At 118.0 um the scheduler's routed cells and memories fill more than
+       52% of its core at the routed growth of about 1.25.
+     - medium
+     - The record slots sit behind clock gates without hold multiplexers and
+       the redundant decoders go (8,874 um2 synthesized), and the outline is
+       118.6 um wide, under the 21,600 um2 goal.
+     - own utilization check
+     - closed in the flow: 51.2% for the base and the grade (record *Revocation records for every sender*); the own check was not run on these layouts
+   * - A4
+     - The outlines change after the RTL freeze, which had joined them to
+       the limits.
+     - high
+     - The locked limits carry the new die goals of the scheduler and the
+       tops, and the specification's outline table gives the new outlines
+       with their reason.
+     - sign-off's lock item
+     - closed: sign-off's lock item passed in the runs of ``f179a1b``
+   * - A5
+     - The pin-move revision's grant pins were given at y = 192.6 to
+       200.6 um on the east edge, which at the new die borders the
+       north-east bank instead of the north strip.
+     - high
+     - The pins follow the north strip at the new die, and the interface and
+       the integration notes take their places from the routed pin-move
+       top.
+     - pin order tables (``make pin-orders``)
+     - closed: pin order tables of ``f179a1b``
+   * - A6
+     - The die keeps 1.6 to 1 with strips of 26.1 um, which hold little
+       logic; taller banks would give a smaller die.
+     - low
+     - None: the banks' layouts stay as they are, and the die stays under
+       its 87,800 um2 goal.
+     - die area in sign-off
+     - closed by reason
+   * - A7
+     - With banks of 115.2 um the die's width rule gives channels of
+       12.48 um before the partitions snap to the track pitch.
+     - low
+     - None needed: the floorplan snaps each partition toward the
+       scheduler, and the own channel check measures every channel.
+     - own utilization check (channels)
+     - open: the floorplan check passed in CI at ``f179a1b``, and the own channel check was not run on these layouts
+
+Cases worked without a fault: two revocations at successive edges with an
+arrival or close at the first one's slot between them; an arrival or close
+at the silent slot at the revocation's own edge; a revocation of a sender
+already revoked, which the table's order rules out (the bench asserts it
+never happens); a lift and a revocation of one sender at one edge; a close
+and an arrival releasing two records at one edge; a revoked sender's header
+to its own silent slot; released marks only while revoked; the order of the
+lowest-released tree; reset and four-state behaviour of the unreset slot
+flops; scan shift through the 512 clock gates; hold into the gated flops;
+the lift loop at SS; the clock tree's insertion with the new gates; the
+keep-out's place against the scheduler's pins; routing room in the west
+channel at mid-height; the top's outline arithmetic.
+
 Mutants without a test
 ----------------------
 

@@ -75,12 +75,12 @@ specification (*Basella-OCC specification*).
 Outline and pins
 ----------------
 
-The die is a rectangle of 322.16 x 201.6 um (1.60 to 1), with its long
+The die is a rectangle of 373.96 x 233.725 um (1.60 to 1), with its long
 edges north and south and its origin in the south-west corner. The
 scheduler stands in the middle column with two banks on each side, bank 0
-over bank 2 in the west and bank 1 over bank 3 in the east. A 10 um strip
-along the north edge and another along the south edge hold the top's port
-logic, and 12 um channels separate the partitions.
+over bank 2 in the west and bank 1 over bank 3 in the east. A 26.0625 um
+strip along the north edge and another along the south edge hold the top's
+port logic, and 12 um channels separate the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -91,23 +91,23 @@ logic, and 12 um channels separate the partitions.
      - orientation
    * - ``u_bank0``
      - ``occ_bank``
-     - 0.48, 106.8
+     - 0.48, 122.832
      - N
    * - ``u_bank2``
      - ``occ_bank``
-     - 0.48, 10.024
+     - 0.48, 26.104
      - FS
    * - ``u_sched``
      - ``occ_sched``
-     - 127.68, 9.984
+     - 127.68, 26.016
      - N
    * - ``u_bank1``
      - ``occ_bank``
-     - 206.448, 106.8
+     - 258.24, 122.832
      - FN
    * - ``u_bank3``
      - ``occ_bank``
-     - 206.448, 10.024
+     - 258.24, 26.104
      - S
 
 Each group of pins lies on one edge, within one span of it. The north and
@@ -431,11 +431,11 @@ Process monitor keep-out
 
 The NIC's process monitor sits in an 18 x 18 um keep-out centred on the
 horizontal mid-line at 35% of the width from the west edge, from
-(103.756, 91.8) to (121.756, 109.8) um. The block places no cell there and
-draws nothing on M1 to M4. It reaches 11.9 um into bank 0 and bank 2 from
-their east edges and 3 um into each from the channel between them, and each
-bank keeps a 13 x 3.5 um corner free for it. The top's wires, straps and the
-partitions' upper layers cross it on M5 to M9.
+(121.886, 107.862) to (139.886, 125.862) um. The block places no cell there
+and draws nothing on M1 to M4. It covers the east half of the west channel
+and 12.2 um of the scheduler's west edge, which keeps that part free as a
+blockage of its own. The top's wires, straps and the partitions' upper
+layers cross it on M5 to M9.
 
 The abstract leaves the keep-out open on M1 to M4 and on the layers below,
 so the monitor can be placed there. The layers above stay blocked, and M1 to
@@ -607,9 +607,13 @@ revisions' largest difference was 3.1 ps (func setup at FF).
 Figures
 -------
 
-Each row names the run that measured it. The rows of the release 1.7
-run (commit ``ae6edee``, records of the project, *Release 1.7 run*) are of
-the layouts that this release hands off; the ``clk`` and ``reg_clk``
+Each row names the run that measured it. The die and grant pin rows of
+the base, pin-move and silence-timer revisions are of their layouts at
+``f179a1b``, with a revocation record for every sender; the sign-off
+verdicts and figures of those layouts are in the README. The other rows
+are of the release 1.7 run (commit ``ae6edee``, records of the project,
+*Release 1.7 run*), whose layouts carry the four-record RTL; the ``clk``
+and ``reg_clk``
 insertion rows are the release 1.3 run's (commit ``3f746a0``), read from
 the Liberty views of release 1.4's layouts, and were not measured again.
 Each hand-off carries the
@@ -626,14 +630,14 @@ sign-off report that its views are checked against. Figures marked
      - 900 MHz grade
      - run
    * - die
-     - 322.16 x 201.6 um
-     - 322.16 x 201.6 um
-     - 322.16 x 201.6 um
-     - 322.16 x 201.6 um
-     - layouts
+     - 373.96 x 233.725 um
+     - 373.96 x 233.725 um
+     - 373.96 x 233.725 um
+     - 322.16 x 201.6 um (release 1.7)
+     - layouts of ``f179a1b``; the grade's of ``ae6edee``
    * - grant pins
-     - north edge, x = 129.18 to 192.98 um
-     - east edge, y = 192.66 to 200.56 um
+     - north edge, x = 129.56 to 244.37 um
+     - east edge, y = 208.78 to 232.52 um
      - as pin-move
      - as pin-move
      - pin order tables
@@ -701,10 +705,10 @@ sign-off report that its views are checked against. Figures marked
 Open items
 ----------
 
-- Every revision is laid out again in release 1.7, and all thirteen
-  levels are ``SIGNOFF PASS`` in its release run (record *Release 1.7
-  run*): the base, the pin-move revision, the silence-timer revision, the
-  900 MHz grade and its spare revision. The review table of the design
+- The base, the pin-move revision and the silence-timer revision are laid
+  out with a revocation record for every sender at ``f179a1b``; their
+  sign-off status is in the README (the schedulers fail on mutants). The
+  review table of the design
   keeps W1 open for the base and the pin-move revision, since a stalled
   sender that resends received bytes is never revoked there, and W3, S5
   and W4 for all revisions: register reads of sender state and the refill
@@ -718,7 +722,13 @@ Open items
   hold buffer that the 833 MHz revisions lack.
 - The spare revision's scheduler fills 52.57% of its core, over the own
   check's 50% +/- 2 points (``signoff/pending``): the grade's scheduler
-  stands at 51.67% and its 62 spare modules add 0.90 points.
+  stands at 51.67% and its 62 spare modules add 0.90 points. These are
+  release 1.7's layouts.
+- The 900 MHz grade's scheduler with a revocation record for every sender
+  misses setup by 10.7 ps at SS, so the grade and its spare revision are
+  not laid out again, and their last finished layouts (``ae6edee``) carry
+  the four-record RTL, in which a fifth silent sender can hold the grants
+  back at degree 1.
 - The NIC's bump map is not given, and the IR drop rests on the assumed
   one above.
 - No route to the process monitor has been agreed, so the abstract gives

@@ -595,7 +595,7 @@ edge, and two port budgets change:
 
 ``hdr_ready`` keeps its 480 ps, and every other pin keeps its place and
 budget. The 66 pins of the link lie in the north strip at the east edge,
-from y = 192.6 to 200.6 um, on M4 and M6 in turn. They keep their order
+from y = 208.8 to 232.5 um, on M4 and M6 in turn. They keep their order
 round the north-east corner: ``grant_credit``, which was nearest the corner,
 is the northernmost, and ``grant_valid`` the southernmost. The pin order
 of each revision, with each pin's layer and position, is generated from its

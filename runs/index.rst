@@ -1058,3 +1058,63 @@ table.
      - not run
      - not run
      - README
+   * - scheduler with a record for every sender, normal effort
+     - ``occ_sched``
+     - ca84580
+     - routed, 50.5% of 118.6 x 181.6 um
+     - -26.2
+     - -622.7
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 9,579.2
+     - 67,780
+     - Revocation records for every sender
+   * - repairs at high effort and on the routed wires
+     - ``occ_sched``, ``occ_sched_timer``
+     - de0ec59
+     - routed, 51.2%; ECO closed at +23.7
+     - +40.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 9,728.4
+     - 68,239
+     - Revocation records for every sender
+   * - grade scheduler, revoked set in a region
+     - ``occ_sched`` (900 MHz)
+     - 10b957a
+     - routed, 51.2%; setup missed
+     - -10.7
+     - -203.9
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 9,722.1
+     - 68,413
+     - Revocation records for every sender
+   * - sign-off of the new layouts, each run on its own
+     - base, pin-move and silence-timer levels
+     - f179a1b
+     - see the README's table
+     - +18.6 (worst, ``occ_sched_timer``)
+     - 0
+     - +4.1 (FF, ``occ_bank``)
+     - 0
+     - 0
+     - see runs/signoff.csv
+     - 27,472 to 68,247 (partitions), 5,492 (tops)
+     - Revocation records for every sender
+   * - CI on a clean clone
+     - all
+     - f179a1b
+     - ``bash .ci/run``: 15 of 15 steps passed in 916 s, beside sign-off runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - README

@@ -8,7 +8,7 @@ occ_bank,excepted_endpoints,0
 occ_bank,exceptions,2
 occ_bank,hold_slack_ns,0.00411
 occ_bank,period_ns,1.2
-occ_bank,power_mw,39.5733
+occ_bank,power_mw,39.5732
 occ_bank,setup_slack_ns,0.050898
 occ_bank,synth_cells,24129
 occ_bank,timed_endpoints,20212
@@ -50,25 +50,25 @@ occ_bank_timer,excepted_endpoints,0
 occ_bank_timer,exceptions,2
 occ_bank_timer,hold_slack_ns,0.004816
 occ_bank_timer,period_ns,1.2
-occ_bank_timer,power_mw,39.5835
+occ_bank_timer,power_mw,39.5834
 occ_bank_timer,setup_slack_ns,0.047418
 occ_bank_timer,synth_cells,23899
 occ_bank_timer,timed_endpoints,20222
 occ_bank_timer,wire_length_um,189844
 occ_sched,bench_grant_latency_cycles,8
 occ_sched,bench_intake_per_kcycle,1000
-occ_sched,cell_area_um2,4913.04
-occ_sched,core_area_um2,11852.9
-occ_sched,die_area_um2,12130.9
+occ_sched,cell_area_um2,9627.66
+occ_sched,core_area_um2,21193
+occ_sched,die_area_um2,21537.8
 occ_sched,excepted_endpoints,0
 occ_sched,exceptions,2
-occ_sched,hold_slack_ns,0.01143
+occ_sched,hold_slack_ns,0.012532
 occ_sched,period_ns,1.2
-occ_sched,power_mw,42.7672
-occ_sched,setup_slack_ns,0.028805
-occ_sched,synth_cells,30212
-occ_sched,timed_endpoints,16208
-occ_sched,wire_length_um,329203
+occ_sched,power_mw,46.6204
+occ_sched,setup_slack_ns,0.044107
+occ_sched,synth_cells,55877
+occ_sched,timed_endpoints,39424
+occ_sched,wire_length_um,577483
 occ_sched_900,bench_grant_latency_cycles,8
 occ_sched_900,bench_intake_per_kcycle,1000
 occ_sched_900,cell_area_um2,4919.83
@@ -113,18 +113,15 @@ occ_sched_900_spare,timed_endpoints,16456
 occ_sched_900_spare,wire_length_um,331854
 occ_sched_timer,bench_grant_latency_cycles,8
 occ_sched_timer,bench_intake_per_kcycle,1000
-occ_sched_timer,cell_area_um2,4914.04
-occ_sched_timer,core_area_um2,11852.9
-occ_sched_timer,die_area_um2,12130.9
-occ_sched_timer,excepted_endpoints,0
-occ_sched_timer,exceptions,2
-occ_sched_timer,hold_slack_ns,0.00921
+occ_sched_timer,cell_area_um2,9628.56
+occ_sched_timer,core_area_um2,21193
+occ_sched_timer,die_area_um2,21537.8
+occ_sched_timer,hold_slack_ns,0.011061
 occ_sched_timer,period_ns,1.2
-occ_sched_timer,power_mw,42.8176
-occ_sched_timer,setup_slack_ns,0.008472
-occ_sched_timer,synth_cells,29951
-occ_sched_timer,timed_endpoints,16208
-occ_sched_timer,wire_length_um,329040
+occ_sched_timer,power_mw,46.616
+occ_sched_timer,setup_slack_ns,0.018566
+occ_sched_timer,synth_cells,55959
+occ_sched_timer,wire_length_um,577515
 occ_top,bench_grant_latency_cycles,8
 occ_top,bench_intake_per_kcycle,1000
 occ_top,cell_area_um2,594.048

@@ -1,0 +1,176 @@
+Revocation records for every sender
+===================================
+
+The scheduler kept four revocation records. Bench run ``silent_five``
+(degree 1, ``TIMEOUT`` 50, five silent senders and a sixth that sends all
+it is granted) showed the fault: the fifth due message found the records
+held, record 0 was let go, and sender 20 was lifted although it had not
+sent and its silent message was still open. Its message then had the
+fewest remaining bytes and no headroom, so it held the only grant position,
+and 0x2F0 got one grant where it should have been granted to its end.
+
+The mend keeps a record for every sender (commits ``5777f7f``, ``8f3e1af``,
+``6e03270``), so a due message is revoked at once and a revocation ends only
+by the interface's events. The reference model and the bench follow it
+(``4dd04e2`` to ``7f3c972``). ``silent_five`` fails on the four-record RTL
+at cycle 999 and passes on the new one, and the new run ``revoke_many``
+(seven senders revoked at once, each lifted only by its own event) fails on
+the four-record RTL at cycle 322. ``make bench`` passed 19 of 19 on the
+merged tree at ``9ed457a``.
+
+Area of the records
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - form of the records
+     - synthesized area, memories included
+     - routed utilization
+   * - four records (release 1.7)
+     - 5,121 um2
+     - 51.6% of 66.8 x 181.6 um
+   * - 512 records, hold multiplexer on each slot flop
+     - 9,362 um2
+     - not laid out
+   * - slot flops behind a clock gate each, written one edge late
+       (``8f3e1af``)
+     - 9,105 um2
+     - 52.4% of 118.0 x 181.6 um, setup +14.0 ps
+   * - written at the revocation, decoders shared (``6e03270``)
+     - 8,874 um2
+     - 50.5% of 118.6 x 181.6 um
+
+Each bit of a record costs its flop, an inverter and two AO32 cells for the
+two comparators, so the 5,120 slot flops with their comparators take about
+2,900 um2 before scan. The clock gates removed the hold multiplexers (an
+AO32 on every slot flop). 118.6 um stays under the die goal of 21,600 um2
+(21,538 um2).
+
+Timing of the wider scheduler
+-----------------------------
+
+At 118.6 um the heads and the arrival of the far banks cross more of the
+scheduler to the slots. The first routed run at normal effort:
+
+.. code-block:: text
+
+   Startpoint: bank3_head_remaining[50] (input port clocked by clk)
+   Endpoint: u_slots.slot_limit[359]$_DFF_P_
+     clock network delay (propagated)   289.2 (launch reference)   242.5 (capture)
+                                         -26.2   slack (VIOLATED)
+
+Runs on that placement, each from the routed or tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - setup at SS after route
+     - utilization
+   * - none (normal effort)
+     - -26.2 ps
+     - 50.5%
+   * - placement density 0.65, 0.72
+     - route did not close (744 and 1,359 markers)
+     - 
+   * - setup repair on the routed wires, 10 ps margin
+     - -12.9 ps
+     - 50.6%
+   * - the same, with timing priced higher (area per period 10)
+     - -11.1 ps
+     - 51.2%
+   * - routed repair with its narrow-miss steps (``-all_gains``)
+     - -8.7 ps
+     - 50.6%
+   * - repairs at high effort from the tree on, and the routed repair
+       (``de0ec59``)
+     - +40.1 ps, hold +13.5 ps at FF
+     - 51.2%
+
+The base scheduler took the last row. The silence-timer ECO on it ended at
++23.7 ps at SS and +7.1 ps hold at FF, 51.2%.
+
+900 MHz grade
+-------------
+
+The grade's scheduler, with the same settings, ended 32.0 ps short at SS,
+with every worst path from an arrival's valid (``bank0_arr_valid``) through
+the revoked set's lookup of the arrival's sender and the slots' check of the
+edge's lift into ``u_slots.slot_ahead_far``. The 512 revoked flops had
+spread over the records in the north half (x 15 to 105 um, y 95 to 159
+um). Trials:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - setup at SS after route
+     - utilization
+   * - high effort and routed repair
+     - -32.0 ps
+     - 51.1%
+   * - top effort
+     - -38.4 ps
+     - 50.8%
+   * - routed repair at a 25 ps margin, or with more rounds
+     - -32.0 ps
+     - 51.1%
+   * - each bank's sender looked up before the merge (RTL, not kept)
+     - -24.4 ps after global route
+     - 52.6%, over the bound
+   * - revoked flops in a region, x 50 to 68, y 62 to 82 um (``10b957a``)
+     - -10.7 ps
+     - 51.2%
+   * - the region at the scheduler's middle (y 81 to 101 um)
+     - -22.0 ps
+     - 51.2%
+   * - the same, with the slots' registers in a box around it
+     - -122.4 ps
+     - 50.9%
+   * - the region, and the record flops held in the north half
+     - -70.2 ps after the tree
+     - 
+   * - the region centred on the slots' ranking flops after a first
+       placement
+     - -25.0 ps
+     - 51.1%
+
+In the kept run the placer put the slots in the north half (y 135 to 145
+um) and the records in the south, so the region sat about 60 um from the
+slots. The grade's scheduler is left at -10.7 ps: it does not close in this
+work, and so neither does the spare revision, whose spare stage refuses a
+grade that misses setup at SS (``spare: setup fails at slow``).
+
+Tops
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS / hold at FF (flow)
+     - cells
+   * - ``occ_top``
+     - +99.9 / +8.1 ps
+     - 5,492
+   * - ``occ_top_eco``, grant pins on the east edge at y = 208.8 to
+       232.5 um
+     - +66.5 / +8.1 ps
+     - 5,492
+   * - ``occ_top_timer``
+     - +66.5 / +8.1 ps
+     - 5,492
+   * - ``occ_top_900``, on the grade scheduler of -32.0 ps
+     - +31.7 / +15.1 ps
+     - 5,263
+
+Sign-off
+--------
+
+Each was ``signoff run`` in the working build at the layouts of ``f179a1b``
+(``build/signoff_runs``), not a release run from a clean checkout:
+
+SIGNOFF_TABLE
+
+What was not run or did not pass is listed in the README.

@@ -15,7 +15,8 @@ for metal-only fixes.
 
 ![routed top level](doc/images/occ_top_routed.png)
 
-The base top as routed in the release 1.6 run at `75c6186`, which the release 1.7 run lays out again cell for cell (the grade's top is `doc/images/occ_top_900_routed.png`).
+The base top as routed at `f179a1b`, with the wider scheduler in the middle
+column and the monitor keep-out (red) on its west edge.
 
 The specification is [doc/plan.rst](doc/plan.rst), the pins and registers
 are in [doc/interface.rst](doc/interface.rst), the constraints in
@@ -28,97 +29,85 @@ checks in [signoff/scripts/README.rst](signoff/scripts/README.rst), and the
 tools behind each step in [tools/README.rst](tools/README.rst). The runs
 that decided something are recorded in [runs/](runs/index.rst).
 
-## Release 1.7
+## Revocation records for every sender
 
-Release 1.7 lays every revision out again with the flow changes that close
-the layout misses of the release 1.6 run. Its RTL is release 1.6's:
+The scheduler keeps a revocation record for each of the 512 senders, so a
+due message is revoked at once and a revocation ends only by a header from
+its sender, a header to its silent message, or a close or reopen of that
+message. With four records, a fifth silent sender lifted one that was still
+silent, and at degree 1 no message was granted again (bench run
+`silent_five`). The RTL, the reference model and the bench carry the mend;
+`silent_five` passes, the new run `revoke_many` (seven senders revoked at
+once) passes, and both fail on the four-record RTL. The records grow the
+scheduler to 118.6 x 181.6 um and the die to 373.96 x 233.725 um, under the
+die goals of 21,600 and 87,800 um2
+([runs/records_layout.rst](runs/records_layout.rst)). The change was
+reviewed as an architecture change (review rows A1 to A7).
 
-- The grade's scheduler holds its input ports' buffers through the tree's
-  setup repair with remap, which had put an OAI22 on
-  `bank0_head_remaining[92]` ahead of the port's buffer in the grade and
-  spare schedulers. The base scheduler keeps release 1.6's repair: with its
-  buffers held too, the silence-timer ECO missed setup by 5.9 ps at SS
-  in the release run's first start.
-- A scan chain that starts at a top scan input takes a top flop of its
-  sink's clock first, so the grade top's chains 2 and 6 no longer run
-  from their scan inputs straight into a bank.
-- The spare top chooses each module's clock leaf and scan place together
-  (links of at most 160 um, a wire budget on every leaf), which mends the
-  spare scan links' slew and the clock slew at TT, and the spare plans add
-  modules until every level's fabric meets the coverage limit.
-- The equivalence copy of a spare level checks its spare cells and gives
-  the grade's flops their scan links back, and the spare proofs run in the
-  grade's job ([runs/spare_900_equiv.rst](runs/spare_900_equiv.rst)).
-- `make signoff` runs the equivalence jobs, the change counts and the
-  patched bench beside the sign-off runs, and CI runs its function and
-  layout lanes side by side.
-
-Release candidate: commit `ae6edee`. `make signoff` runs on a clean
-checkout of it with `TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5
-SIGNOFF_RECORD=1`, started at 22:33 on the build folder of a first start at
-`2abbeb7` that stopped in the silence-timer scheduler's ECO
-([runs/release_1_7.rst](runs/release_1_7.rst)). Every stage of every
-revision closed, every equivalence proof and change count passed, and all
-thirteen sign-off runs ended `SIGNOFF PASS`, the 900 MHz grade and its
-spare revision included. The own checks passed 7 of 7 for each of the five
-revisions (the spare scheduler's utilization waived as its pending row
-lists), the spare fabric's coverage passed at all three levels, and every
-hand-off was timed from its own files to within 0.01 ps of its sign-off
-report. The run ended as `make signoff: PASS` at 03:02. Its checkout
-saw no locked limits, so sign-off's lock item was run on its own in the
-working checkout at `2d78a1f` and passed for all thirteen configurations.
+Every figure below comes from the layouts of commit `f179a1b` in the
+working build, each level signed off with `signoff run` on its own. No
+release run from a clean checkout was made of this work.
 
 | level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells |
 | --- | --- | --- | --- | --- |
-| `occ_bank` | `SIGNOFF PASS` | +50.9 / +4.1 ps | 39.6 mW, 0.43% | 27,472 |
-| `occ_sched` | `SIGNOFF PASS` | +28.8 / +11.4 ps | 42.8 mW, 0.44% | 37,985 |
+| `occ_bank` | `SIGNOFF PASS` | +50.9 / +4.1 ps | 39.6 mW, not kept | 27,472 |
+| `occ_sched` | `SIGNOFF FAIL` (mutants) | +44.1 / +12.5 ps | 46.6 mW, 0.47% | 68,239 |
 | `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516 |
-| `occ_sched_timer` | `SIGNOFF PASS` | +8.5 / +9.2 ps | 42.8 mW, 0.44% | 37,994 |
-| `occ_bank_900` | `SIGNOFF PASS` | +62.7 / +10.0 ps | 42.6 mW, 0.46% | 27,148 |
-| `occ_sched_900` | `SIGNOFF PASS` | +37.3 / +10.8 ps | 46.1 mW, 0.48% | 37,143 |
-| `occ_bank_900_spare` | `SIGNOFF PASS` | +60.2 / +9.4 ps | 42.7 mW, 0.46% | 27,700 |
-| `occ_sched_900_spare` | `SIGNOFF PASS` | +36.6 / +9.7 ps | 46.3 mW, 0.48% | 37,887 |
-| `occ_top` | `SIGNOFF PASS` | +122.7 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
-| `occ_top_eco` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.0 mW, 1.67% | 4,923 |
-| `occ_top_timer` | `SIGNOFF PASS` | +93.2 / +11.3 ps | 203.1 mW, 1.67% | 4,923 |
-| `occ_top_900` | `SIGNOFF PASS` | +85.9 / +15.5 ps | 218.7 mW, 1.80% | 5,321 |
-| `occ_top_900_spare` | `SIGNOFF PASS` | +85.9 / +13.3 ps | 219.7 mW, 1.80% | 5,885 |
+| `occ_sched_timer` | `SIGNOFF FAIL` (mutants; SDC audit timed out) | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
+| `occ_top` | TOP_VERDICT | TOP_FIG | TOP_PWR | 5,492 |
+| `occ_top_eco` | ECO_VERDICT | ECO_FIG | ECO_PWR | 5,492 |
+| `occ_top_timer` | not run | +66.5 / +8.1 ps (flow) | | 5,492 |
+| `occ_bank_900`, `occ_sched_900`, `occ_top_900` | not run | scheduler -10.7 ps at SS (flow) | | |
+| `occ_*_900_spare` | not laid out | | | |
 
-The own checks of the base passed 7 of 7, and so did those of the pin-move
-and silence-timer revisions (flat setup +47.1, +47.1 and +40.1 ps at SS,
-hold +6.6, +10.9 and +9.9 ps at FF).
-
-| target | required | base in the release 1.7 run |
+| target | required | base at `f179a1b` |
 | --- | --- | --- |
-| `clk` 833 MHz, setup at SS / hold at FF (sign-off, top) | >= 0 | +122.7 / +11.3 ps |
-| flat timing across the levels | >= 0 | +47.1 ps SS, +6.6 ps FF |
+| `clk` 833 MHz, setup at SS / hold at FF (sign-off, scheduler) | >= 0 | +44.1 / +12.5 ps |
 | header in to grant out | <= 9 cycles | 8 (bench `latency`) |
-| insertion / skew at SS | <= 595 / 100 ps | 425.0 / 66.1 ps |
-| utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.6% |
-| SLVT share | <= 32% | 8.7% |
-| static IR drop (estimate) | <= 3% | 1.67% |
+| utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.2% (flow) |
+| die area scheduler / top | <= 21,600 / 87,800 um2 | 21,538 / 87,404 um2 |
+| static IR drop (estimate) | <= 3% | TOP_IR |
 
-The base, pin-move and silence-timer layouts are release 1.6's again
-(the same cell counts and sign-off figures).
+Closed: the fifth silent sender in the RTL of every revision (review row
+W5 and the pending row `bench:silent_five` are gone); the base scheduler's
+timing at the wider outline; the pin-move and silence-timer ECOs on the new
+base.
 
-Closed in release 1.7: the grade and spare schedulers' port buffer, the
-grade top's scan inputs into the banks, the spare top's stale crossing
-entries, scan-link slew and clock slew at TT, the tops' levels checks, the
-spare fabric's coverage and the spare scheduler's equivalence, so the
-900 MHz grade and its spare revision are signed off in this release.
+Open:
 
-Open, each listed in [signoff/pending](signoff/pending) or
-[doc/design_review.rst](doc/design_review.rst): the spare scheduler's
-utilization (52.57% against 50% +/- 2 points); a fifth silent sender while
-four are revoked (`bench:silent_five`, row W5), which needs a revocation
-record for every sender and does not fit the scheduler's outline; T13 in
-the layouts (its patches and the metal-only rules run at `76d97ce`); rows
-T16, T12, W1 for the base and the pin-move revision, W3, S5, W4 and M6; the
-mutant survivors listed in [runs/mutants.rst](runs/mutants.rst); the NIC's
-bump map and the memories' typical-only views. CI (`bash .ci/run`, 15
-steps) passed on a clean clone of `f5ec542`, after the release commit, in
-1,070 s on an otherwise idle machine, and on `2abbeb7` in 918 s beside the
-release run's layouts.
+- The 900 MHz grade's scheduler misses setup by 10.7 ps at SS in the flow
+  (the arrival's lookup in the revoked set into the slots' check of the
+  lift), so its spare revision was not laid out: the spare stage refuses a
+  grade that misses setup. Their last finished layouts are release 1.7's at
+  `ae6edee`, which carry the four-record RTL, so in those layouts the
+  defect stays open. The grade's levels were not signed off in this work.
+- `occ_sched` fails sign-off on mutants alone: 25 of 30 caught, 26 needed.
+  The survivors sit in single senders' records and in the lowest-released
+  tree.
+- `occ_sched_timer`'s SDC audit did not finish within sign-off's hour
+  beside the other runs (sdc, exceptions, clocks and constrained report
+  errors); its other items passed but mutants (the same survivors).
+- The project's own checks, the equivalence jobs, the change counts and the
+  hand-off were not run on these layouts; the equivalence of the silence-
+  timer bank passed inside `make timer-bank`.
+- The T13 patches and the metal-only rules run at `76d97ce` only; the T13
+  model patch no longer applies to the new model.
+- As before: the lift wait behind other lifts (review row A2), T13 in the
+  layouts, rows T16, T12, W1 for the base and the pin-move revision, W3,
+  S5, W4 and M6, the mutant survivors listed in
+  [runs/mutants.rst](runs/mutants.rst), the NIC's bump map and the memories'
+  typical-only views.
+
+CI (`bash .ci/run`, 15 steps) passed 15 of 15 on a clean clone of
+`f179a1b` in 916 s, beside the sign-off runs.
+
+## Release 1.7
+
+Release 1.7 (commit `ae6edee`) laid every revision out again and its
+release run from a clean checkout ended `make signoff: PASS`, with all
+thirteen levels `SIGNOFF PASS`, on the four-record RTL
+([runs/release_1_7.rst](runs/release_1_7.rst)). Its grade and spare
+layouts are the last finished ones of those revisions.
 
 ## Release 1.6
 
