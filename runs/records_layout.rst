@@ -161,9 +161,9 @@ Tops
    * - ``occ_top_timer``
      - +66.5 / +8.1 ps
      - 5,492
-   * - ``occ_top_900``, on the grade scheduler of -32.0 ps
-     - +31.7 / +15.1 ps
-     - 5,263
+   * - ``occ_top_900``, on the grade scheduler of -10.7 ps
+     - +108.6 / +15.3 ps
+     - 5,329
 
 Sign-off
 --------
@@ -171,6 +171,35 @@ Sign-off
 Each was ``signoff run`` in the working build at the layouts of ``f179a1b``
 (``build/signoff_runs``), not a release run from a clean checkout:
 
-SIGNOFF_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS / hold at FF
+     - note
+   * - ``occ_bank``
+     - ``SIGNOFF PASS``, 28 passed
+     - +50.9 / +4.1 ps
+     - its report was emptied by a second start that was stopped; the
+       figures are those its ``--record`` wrote
+   * - ``occ_sched``
+     - ``SIGNOFF FAIL``, 27 passed, mutants failed
+     - +44.1 / +12.5 ps
+     - 25 of 30 caught, 26 needed; survivors in sender 121's record clock,
+       sender 340's released mark in the tree, the tree's choice between
+       senders 422 and 423, sender 488's slot bit 2 and sender 184's
+       close compare
+   * - ``occ_bank_timer``
+     - ``SIGNOFF PASS``, 29 passed
+     - +47.4 / +4.8 ps
+     -
+   * - ``occ_sched_timer``
+     - ``SIGNOFF FAIL``, 24 passed
+     - +18.6 / +11.1 ps
+     - mutants 25 of 30 caught, as ``occ_sched``; sdc, exceptions, clocks and
+       constrained ended in errors: the SDC audit had not finished after
+       60 minutes while five other runs shared the machine
+TOPS_ROWS
 
 What was not run or did not pass is listed in the README.
