@@ -9,7 +9,7 @@
 #include "occ_model.h"
 
 enum {
-    MAX_EDGES = 1 << 16,
+    MAX_EDGES = 1 << 18,
     MAX_ACCESSES = 512,
     MAX_NOTES = 8192,
     MAX_QUEUE = 256,

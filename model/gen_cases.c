@@ -969,6 +969,95 @@ static void revoke_every_sender(struct gen *g)
     }
 }
 
+/* Every sender is revoked four times, eight at a time, and each time lifted
+   by its record alone: a close of its silent message, or another sender's
+   header that completes it. Each sender meets both events with its silent
+   slot and with the slot's complement, so each record bit is matched as 0
+   and as 1 on both paths. In the first two passes the events of senders 2p
+   and 2p + 1 release both records at one edge, and the lower sender must
+   be lifted first. In the last two each record is released alone, which a
+   partner released beside it would hide. The waiting messages are granted
+   a few edges after their lifts, so the lift edges show at the pins. */
+static void revoke_every_record(struct gen *g, unsigned pass)
+{
+    const unsigned flip = pass & 1 ? 0x3FF : 0;
+    const unsigned closer = pass >> 1 & 1;
+    const bool together = closer == 0;
+
+    for (unsigned round = 0; round < OCC_SENDERS / 8; round++) {
+        struct many_watch w = {.first = 8 * round, .count = 8};
+        unsigned silent[8], waiting[8];
+        uint32_t revokes = g->m.revoke_count;
+
+        for (unsigned k = 0; k < 8; k++) {
+            unsigned sender = w.first + k;
+
+            silent[k] = ((sender & 3) << 8 | (sender >> 2) << 1) ^ flip;
+            waiting[k] = silent[k] ^ 1;
+            w.lifted[k] = -1;
+            open_message(g, silent[k], sender, 3000, false);
+            open_message(g, waiting[k], sender, 100000, false);
+        }
+        wait_words(g);
+        for (unsigned k = 0; k < 8; k++)
+            send_header(g, silent[k], 0, 500);
+        wait_words(g);
+        for (long i = 0; i < 4L * g->m.timeout && g->m.revoke_count != revokes + 8; i++)
+            run(g, 1);
+        gen_expect(g, g->m.revoke_count == revokes + 8, "eight senders of the round revoked");
+
+        for (unsigned k = 0; k < 8; k++)
+            send_header_as(g, waiting[k], (w.first + k) ^ 0x100, 0, 500);
+        many_words(g, &w);
+        many_run(g, &w, 20);
+
+        /* senders 2p and 2p + 1, a close for one and a header for the other */
+        for (unsigned low = 0; low < 8; low += 2) {
+            const struct occ_revocation *record = &g->m.sched.record[w.first + low];
+            unsigned closed = low + closer, completed = low + 1 - closer;
+
+            gen_expect(g, g->m.sched.revoked[w.first + low] && g->m.sched.revoked[w.first + low + 1],
+                       "both senders of the pair still revoked");
+            if (together) {
+                close_message(g, silent[closed]);
+                send_header_as(g, silent[completed], (w.first + completed) ^ 0x100, 500, 2500);
+                w.armed |= 3u << low;
+                many_words(g, &w);
+                for (int i = 0; i < 40 && !record[0].released && w.lifted[low] < 0; i++)
+                    many_run(g, &w, 1);
+                gen_expect(g, record[0].released && record[1].released, "both records released at one edge");
+                many_run(g, &w, 6);
+                gen_expect(g, w.lifted[low + 1] == w.lifted[low] + 1, "the lower sender lifted first");
+                continue;
+            }
+            for (unsigned k = low; k < low + 2; k++) {
+                if (k == closed)
+                    close_message(g, silent[k]);
+                else
+                    send_header_as(g, silent[k], (w.first + k) ^ 0x100, 500, 2500);
+                w.armed |= 1u << k;
+                many_words(g, &w);
+                for (int i = 0; i < 40 && w.lifted[k] < 0; i++) {
+                    gen_expect(g, !g->m.sched.record[w.first + (k ^ 1)].released, "one record released at a time");
+                    many_run(g, &w, 1);
+                }
+                gen_expect(g, w.lifted[k] >= 0, "the sender lifted by its own record");
+            }
+        }
+
+        many_run(g, &w, 20);
+        for (unsigned k = 0; k < 8; k++)
+            if (g->msg[silent[k]].state == MSG_OPEN)
+                close_message(g, silent[k]);
+        many_words(g, &w);
+        many_granted(g, &w, 0xFFu, silent, waiting);
+        for (unsigned k = 0; k < 8; k++)
+            gen_expect(g, first_grant(g, waiting[k], w.lifted[k], g->edge) <= w.lifted[k] + 10,
+                       "each waiting message granted within ten edges of its lift");
+        gen_expect(g, g->m.revoke_count == revokes + 8, "each sender of the round revoked once");
+    }
+}
+
 /* Sender 0x5B's two waiting messages are bank 0's heads 1 and 3, behind
    heads without headroom, when its silent message is revoked. Eight are
    outstanding until then, so the place that the revocation frees must not
@@ -1256,6 +1345,8 @@ static void case_revoke(const char *dir)
     reg_write(g, OCC_REG_TIMEOUT, 120);
     run_to(g, g->quiet_until);
     revoke_every_sender(g);
+    for (unsigned pass = 0; pass < 4; pass++)
+        revoke_every_record(g, pass);
     finish(g);
 }
 
