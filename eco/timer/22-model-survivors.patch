@@ -1,6 +1,6 @@
---- a/model/gen_cases.c	2026-12-29 15:18:19.000000000 +0000
-+++ b/model/gen_cases.c	2026-12-29 15:18:19.000000000 +0000
-@@ -4897,6 +4897,172 @@
+--- a/model/gen_cases.c	2026-12-29 19:34:11.039009641 +0000
++++ b/model/gen_cases.c	2026-12-29 19:34:11.066726324 +0000
+@@ -4988,6 +4988,172 @@
      finish(g);
  }
  
@@ -173,7 +173,7 @@
  /* runs */
  
  struct case_entry {
-@@ -4925,6 +5091,8 @@
+@@ -5016,6 +5182,8 @@
      {"regs", case_regs},
      {"collide", case_collide},
      {"resend", case_resend},
