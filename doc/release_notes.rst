@@ -31,9 +31,12 @@ What passed and what did not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``occ_bank`` and ``occ_bank_timer`` are ``SIGNOFF PASS``. ``occ_sched`` and
-``occ_sched_timer`` fail on mutants (25 of 30 caught, 26 needed), and
-``occ_sched_timer``'s SDC audit timed out beside the other runs. The tops'
-verdicts are in the README. The grade's scheduler misses setup by 10.7 ps
+``occ_sched_timer`` failed on mutants (25 of 30 caught, 26 needed); after
+the extended ``revoke`` run, the mutant item alone passed for ``occ_sched``
+(29 of 30), and the whole sign-offs were not run again.
+``occ_sched_timer``'s SDC audit timed out beside the other runs.
+``occ_top`` and ``occ_top_eco`` fail on one clock crossing into
+``scan_out[4]``, and their power, IR and levels items could not run. The grade's scheduler misses setup by 10.7 ps
 at SS, so its spare revision could not be laid out. CI passed 15 of 15.
 
 Release 1.7

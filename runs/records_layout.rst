@@ -200,6 +200,26 @@ Each was ``signoff run`` in the working build at the layouts of ``f179a1b``
      - mutants 25 of 30 caught, as ``occ_sched``; sdc, exceptions, clocks and
        constrained ended in errors: the SDC audit had not finished after
        60 minutes while five other runs shared the machine
-TOPS_ROWS
+   * - ``occ_top``, ``occ_top_eco``
+     - ``SIGNOFF FAIL``, 25 and 26 passed
+     - +109.4 / +8.8 ps, +94.3 / +8.8 ps
+     - crossings: ``u_reg_port.reg_rdata[28]`` (``reg_clk``) to
+       ``scan_out[4]`` with no entry; power, IR and levels could not read
+       ``occ_bank``'s report, which its stopped second start had emptied
+
+After the first runs, ``revoke`` was extended to lift every sender through
+its own record, with each slot bit seen both ways on the close and the
+header paths and pairs released at one edge (``ff45054``). It fails on
+survivors 7, 12, 22 and 23 put in by hand, and on seven more of their kinds.
+Survivor 5 (sender 121's record gate on the inverted clock) still passes:
+the flops then take the slot at the falling edge, when it is already
+stable, and the record is read only from the next rising edge on. The
+design's twelve runs take 13.3 s together. ``signoff run
+signoff/occ_sched.toml --only mutants`` at ``9219805``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 349 s
+         note: all: 96.7% by the design's own bench alone, which is what binds at a release
 
 What was not run or did not pass is listed in the README.

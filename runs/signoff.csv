@@ -124,19 +124,18 @@ occ_sched_timer,synth_cells,55959
 occ_sched_timer,wire_length_um,577515
 occ_top,bench_grant_latency_cycles,8
 occ_top,bench_intake_per_kcycle,1000
-occ_top,cell_area_um2,594.048
-occ_top,core_area_um2,64879.4
-occ_top,die_area_um2,64947.5
+occ_top,cell_area_um2,650.603
+occ_top,core_area_um2,87336
+occ_top,die_area_um2,87403.8
 occ_top,excepted_endpoints,460
 occ_top,exceptions,14
-occ_top,hold_slack_ns,0.011261
+occ_top,hold_slack_ns,0.008785
 occ_top,max_delays_ns,1.2
 occ_top,period_ns,1.2
-occ_top,power_mw,202.984
-occ_top,setup_slack_ns,0.122669
-occ_top,synth_cells,2621
-occ_top,timed_endpoints,7520
-occ_top,wire_length_um,131387
+occ_top,setup_slack_ns,0.109408
+occ_top,synth_cells,2631
+occ_top,timed_endpoints,7516
+occ_top,wire_length_um,152041
 occ_top_900,bench_grant_latency_cycles,8
 occ_top_900,bench_intake_per_kcycle,1000
 occ_top_900,cell_area_um2,632.772
@@ -169,19 +168,18 @@ occ_top_900_spare,timed_endpoints,7716
 occ_top_900_spare,wire_length_um,147177
 occ_top_eco,bench_grant_latency_cycles,8
 occ_top_eco,bench_intake_per_kcycle,1000
-occ_top_eco,cell_area_um2,594.616
-occ_top_eco,core_area_um2,64879.4
-occ_top_eco,die_area_um2,64947.5
+occ_top_eco,cell_area_um2,651.026
+occ_top_eco,core_area_um2,87336
+occ_top_eco,die_area_um2,87403.8
 occ_top_eco,excepted_endpoints,460
 occ_top_eco,exceptions,14
-occ_top_eco,hold_slack_ns,0.011261
+occ_top_eco,hold_slack_ns,0.008785
 occ_top_eco,max_delays_ns,1.2
 occ_top_eco,period_ns,1.2
-occ_top_eco,power_mw,203.035
-occ_top_eco,setup_slack_ns,0.093239
-occ_top_eco,synth_cells,2621
-occ_top_eco,timed_endpoints,7520
-occ_top_eco,wire_length_um,142189
+occ_top_eco,setup_slack_ns,0.094264
+occ_top_eco,synth_cells,2631
+occ_top_eco,timed_endpoints,7516
+occ_top_eco,wire_length_um,165116
 occ_top_timer,bench_grant_latency_cycles,8
 occ_top_timer,bench_intake_per_kcycle,1000
 occ_top_timer,cell_area_um2,594.616

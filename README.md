@@ -54,8 +54,8 @@ release run from a clean checkout was made of this work.
 | `occ_sched` | `SIGNOFF FAIL` (mutants) | +44.1 / +12.5 ps | 46.6 mW, 0.47% | 68,239 |
 | `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516 |
 | `occ_sched_timer` | `SIGNOFF FAIL` (mutants; SDC audit timed out) | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
-| `occ_top` | TOP_VERDICT | TOP_FIG | TOP_PWR | 5,492 |
-| `occ_top_eco` | ECO_VERDICT | ECO_FIG | ECO_PWR | 5,492 |
+| `occ_top` | `SIGNOFF FAIL` (crossings; power, IR and levels not run) | +109.4 / +8.8 ps | not measured | 5,492 |
+| `occ_top_eco` | `SIGNOFF FAIL` (crossings; power, IR and levels not run) | +94.3 / +8.8 ps | not measured | 5,492 |
 | `occ_top_timer` | not run | +66.5 / +8.1 ps (flow) | | 5,492 |
 | `occ_bank_900`, `occ_sched_900`, `occ_top_900` | not run | scheduler -10.7 ps at SS (flow) | | |
 | `occ_*_900_spare` | not laid out | | | |
@@ -66,7 +66,7 @@ release run from a clean checkout was made of this work.
 | header in to grant out | <= 9 cycles | 8 (bench `latency`) |
 | utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.2% (flow) |
 | die area scheduler / top | <= 21,600 / 87,800 um2 | 21,538 / 87,404 um2 |
-| static IR drop (estimate) | <= 3% | TOP_IR |
+| static IR drop (estimate) | <= 3% | not measured at the top; 0.47% in the scheduler |
 
 Closed: the fifth silent sender in the RTL of every revision (review row
 W5 and the pending row `bench:silent_five` are gone); the base scheduler's
@@ -81,9 +81,18 @@ Open:
   grade that misses setup. Their last finished layouts are release 1.7's at
   `ae6edee`, which carry the four-record RTL, so in those layouts the
   defect stays open. The grade's levels were not signed off in this work.
-- `occ_sched` fails sign-off on mutants alone: 25 of 30 caught, 26 needed.
-  The survivors sit in single senders' records and in the lowest-released
-  tree.
+- `occ_sched` failed its whole sign-off on mutants alone (25 of 30 caught,
+  26 needed), with survivors in single senders' records and the
+  lowest-released tree. Bench run `revoke` now lifts every sender through
+  its own record four times over, and `signoff run --only mutants` at
+  `9219805` passed (29 of 30, 17 of 20 in control logic); the whole
+  sign-off was not run again. The one record survivor left, sender 121's
+  record gate on the inverted clock, changes no value that is read.
+- `occ_top` and `occ_top_eco` fail on one clock crossing that the new top's
+  scan stitching made, `u_reg_port.reg_rdata[28]` (`reg_clk`) to
+  `scan_out[4]`, with no crossing entry. Their power, IR and levels items
+  could not run, because a stopped second start of `occ_bank`'s sign-off
+  emptied its report; `occ_top_timer` was not signed off.
 - `occ_sched_timer`'s SDC audit did not finish within sign-off's hour
   beside the other runs (sdc, exceptions, clocks and constrained report
   errors); its other items passed but mutants (the same survivors).
