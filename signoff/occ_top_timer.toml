@@ -226,10 +226,10 @@ reason = "reserved header and host word bits, the header's own length field (the
 # scan outputs in functional mode
 [[crossing]]
 scheme = "other"
-from = ["u_reset.u_reg_rst_sync.stage2"]
+from = ["u_reg_port.reg_rdata[28]"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "the base layout's stitching ends chain 4 on the last stage of the reg_clk reset synchronizer, which drives scan_out[4] directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock. The entry follows the base's chains, which each new base layout may change"
+reason = "chain 4 ends on a reg_clk flop (bit 28 of the register port's held read data), which drives its scan output directly; a scan output carries nothing in functional use, and the tester reads it only in shift mode, where both clock ports carry the one scan clock"
 
 # supply bumps
 # The NIC's bump map is not given yet, so bumps are assumed on a 50 um pitch for each rail: along
