@@ -207,6 +207,12 @@ Each was ``signoff run`` in the working build at the layouts of ``f179a1b``
        ``scan_out[4]`` with no entry; power, IR and levels could not read
        ``occ_bank``'s report, which its stopped second start had emptied
 
+Chain 4 of the new top ends on ``u_reg_port.reg_rdata[28]``, a
+``reg_clk`` flop, where release 1.7's ended on the ``reg_clk`` reset
+synchronizer's last stage. The crossing entry of the scan output names the
+new flop from ``2c6f251``, and ``signoff run --only crossings`` then passed
+for ``occ_top`` and ``occ_top_eco``.
+
 After the first runs, ``revoke`` was extended to lift every sender through
 its own record, with each slot bit seen both ways on the close and the
 header paths and pairs released at one edge (``ff45054``). It fails on

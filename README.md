@@ -88,11 +88,14 @@ Open:
   `9219805` passed (29 of 30, 17 of 20 in control logic); the whole
   sign-off was not run again. The one record survivor left, sender 121's
   record gate on the inverted clock, changes no value that is read.
-- `occ_top` and `occ_top_eco` fail on one clock crossing that the new top's
-  scan stitching made, `u_reg_port.reg_rdata[28]` (`reg_clk`) to
-  `scan_out[4]`, with no crossing entry. Their power, IR and levels items
-  could not run, because a stopped second start of `occ_bank`'s sign-off
-  emptied its report; `occ_top_timer` was not signed off.
+- `occ_top` and `occ_top_eco` failed on one clock crossing that the new
+  top's scan stitching made, `u_reg_port.reg_rdata[28]` (`reg_clk`) to
+  `scan_out[4]`: chain 4 now ends on that flop instead of the reset
+  synchronizer's last stage. The crossing entry names it since `2c6f251`,
+  and the crossings item alone then passed for both tops. Their power, IR
+  and levels items could not run, because a stopped second start of
+  `occ_bank`'s sign-off emptied its report; `occ_top_timer` was not
+  signed off.
 - `occ_sched_timer`'s SDC audit did not finish within sign-off's hour
   beside the other runs (sdc, exceptions, clocks and constrained report
   errors); its other items passed but mutants (the same survivors).
