@@ -181,8 +181,8 @@ Each was ``signoff run`` in the working build at the layouts of ``f179a1b``
    * - ``occ_bank``
      - ``SIGNOFF PASS``, 28 passed
      - +50.9 / +4.1 ps
-     - its report was emptied by a second start that was stopped; the
-       figures are those its ``--record`` wrote
+     - a second start that was stopped emptied its report; a third run
+       at ``2c6f251`` passed again (29 passed), 39.6 mW and IR drop 0.43%
    * - ``occ_sched``
      - ``SIGNOFF FAIL``, 27 passed, mutants failed
      - +44.1 / +12.5 ps
