@@ -236,12 +236,15 @@ sources.VDD = [
   ["M9", 183.6, 16], ["M9", 183.6, 22], ["M9", 183.6, 28],
   ["M9", 233.6, 16], ["M9", 233.6, 22], ["M9", 233.6, 28],
   ["M9", 283.6, 16], ["M9", 283.6, 22], ["M9", 283.6, 28],
+  ["M9", 333.6, 16], ["M9", 333.6, 22], ["M9", 333.6, 28],
   # row at y = 72
   ["M9", 58.6, 66], ["M9", 58.6, 72], ["M9", 58.6, 78],
   ["M9", 108.6, 66], ["M9", 108.6, 72], ["M9", 108.6, 78],
   ["M9", 158.6, 66], ["M9", 158.6, 72], ["M9", 158.6, 78],
   ["M9", 208.6, 66], ["M9", 208.6, 72], ["M9", 208.6, 78],
   ["M9", 258.6, 66], ["M9", 258.6, 72], ["M9", 258.6, 78],
+  ["M9", 308.6, 66], ["M9", 308.6, 72], ["M9", 308.6, 78],
+  ["M9", 358.6, 66], ["M9", 358.6, 72], ["M9", 358.6, 78],
   # row at y = 122
   ["M9", 33.6, 116], ["M9", 33.6, 122], ["M9", 33.6, 128],
   ["M9", 83.6, 116], ["M9", 83.6, 122], ["M9", 83.6, 128],
@@ -249,12 +252,23 @@ sources.VDD = [
   ["M9", 183.6, 116], ["M9", 183.6, 122], ["M9", 183.6, 128],
   ["M9", 233.6, 116], ["M9", 233.6, 122], ["M9", 233.6, 128],
   ["M9", 283.6, 116], ["M9", 283.6, 122], ["M9", 283.6, 128],
+  ["M9", 333.6, 116], ["M9", 333.6, 122], ["M9", 333.6, 128],
   # row at y = 172
   ["M9", 58.6, 166], ["M9", 58.6, 172], ["M9", 58.6, 178],
   ["M9", 108.6, 166], ["M9", 108.6, 172], ["M9", 108.6, 178],
   ["M9", 158.6, 166], ["M9", 158.6, 172], ["M9", 158.6, 178],
   ["M9", 208.6, 166], ["M9", 208.6, 172], ["M9", 208.6, 178],
   ["M9", 258.6, 166], ["M9", 258.6, 172], ["M9", 258.6, 178],
+  ["M9", 308.6, 166], ["M9", 308.6, 172], ["M9", 308.6, 178],
+  ["M9", 358.6, 166], ["M9", 358.6, 172], ["M9", 358.6, 178],
+  # row at y = 222
+  ["M9", 33.6, 216], ["M9", 33.6, 222], ["M9", 33.6, 228],
+  ["M9", 83.6, 216], ["M9", 83.6, 222], ["M9", 83.6, 228],
+  ["M9", 133.6, 216], ["M9", 133.6, 222], ["M9", 133.6, 228],
+  ["M9", 183.6, 216], ["M9", 183.6, 222], ["M9", 183.6, 228],
+  ["M9", 233.6, 216], ["M9", 233.6, 222], ["M9", 233.6, 228],
+  ["M9", 283.6, 216], ["M9", 283.6, 222], ["M9", 283.6, 228],
+  ["M9", 333.6, 216], ["M9", 333.6, 222], ["M9", 333.6, 228],
 ]
 sources.VSS = [
   # row at y = 22
@@ -263,6 +277,8 @@ sources.VSS = [
   ["M9", 155.0, 16], ["M9", 155.0, 22], ["M9", 155.0, 28],
   ["M9", 205.0, 16], ["M9", 205.0, 22], ["M9", 205.0, 28],
   ["M9", 255.0, 16], ["M9", 255.0, 22], ["M9", 255.0, 28],
+  ["M9", 305.0, 16], ["M9", 305.0, 22], ["M9", 305.0, 28],
+  ["M9", 355.0, 16], ["M9", 355.0, 22], ["M9", 355.0, 28],
   # row at y = 72
   ["M9", 30.0, 66], ["M9", 30.0, 72], ["M9", 30.0, 78],
   ["M9", 80.0, 66], ["M9", 80.0, 72], ["M9", 80.0, 78],
@@ -270,12 +286,15 @@ sources.VSS = [
   ["M9", 180.0, 66], ["M9", 180.0, 72], ["M9", 180.0, 78],
   ["M9", 230.0, 66], ["M9", 230.0, 72], ["M9", 230.0, 78],
   ["M9", 280.0, 66], ["M9", 280.0, 72], ["M9", 280.0, 78],
+  ["M9", 330.0, 66], ["M9", 330.0, 72], ["M9", 330.0, 78],
   # row at y = 122
   ["M9", 55.0, 116], ["M9", 55.0, 122], ["M9", 55.0, 128],
   ["M9", 105.0, 116], ["M9", 105.0, 122], ["M9", 105.0, 128],
   ["M9", 155.0, 116], ["M9", 155.0, 122], ["M9", 155.0, 128],
   ["M9", 205.0, 116], ["M9", 205.0, 122], ["M9", 205.0, 128],
   ["M9", 255.0, 116], ["M9", 255.0, 122], ["M9", 255.0, 128],
+  ["M9", 305.0, 116], ["M9", 305.0, 122], ["M9", 305.0, 128],
+  ["M9", 355.0, 116], ["M9", 355.0, 122], ["M9", 355.0, 128],
   # row at y = 172
   ["M9", 30.0, 166], ["M9", 30.0, 172], ["M9", 30.0, 178],
   ["M9", 80.0, 166], ["M9", 80.0, 172], ["M9", 80.0, 178],
@@ -283,6 +302,15 @@ sources.VSS = [
   ["M9", 180.0, 166], ["M9", 180.0, 172], ["M9", 180.0, 178],
   ["M9", 230.0, 166], ["M9", 230.0, 172], ["M9", 230.0, 178],
   ["M9", 280.0, 166], ["M9", 280.0, 172], ["M9", 280.0, 178],
+  ["M9", 330.0, 166], ["M9", 330.0, 172], ["M9", 330.0, 178],
+  # row at y = 222
+  ["M9", 55.0, 216], ["M9", 55.0, 222], ["M9", 55.0, 228],
+  ["M9", 105.0, 216], ["M9", 105.0, 222], ["M9", 105.0, 228],
+  ["M9", 155.0, 216], ["M9", 155.0, 222], ["M9", 155.0, 228],
+  ["M9", 205.0, 216], ["M9", 205.0, 222], ["M9", 205.0, 228],
+  ["M9", 255.0, 216], ["M9", 255.0, 222], ["M9", 255.0, 228],
+  ["M9", 305.0, 216], ["M9", 305.0, 222], ["M9", 305.0, 228],
+  ["M9", 355.0, 216], ["M9", 355.0, 222], ["M9", 355.0, 228],
 ]
 
 # The ECO moves pins and sizes buffers in place on the base's routed database. Its clock tree, logic,
