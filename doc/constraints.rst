@@ -427,7 +427,7 @@ assumes one for the static IR-drop run. Bumps of each rail are 50 um apart,
 VDD and VSS alternate every 25 um along a row, and the rows at y = 22, 72,
 122 and 172 um turn the pattern over, which gives 22 bumps of each rail on the
 310 x 194 um die. The die of the revocation records (373.96 x 233.725 um)
-adds a row at y = 222 um and columns up to x = 358.6 um, 35 bumps of each
+adds a row at y = 216 um and columns up to x = 358.6 um, 35 bumps of each
 rail. Each bump is a pad-sized area fed at three points 6 um
 apart on the centre line of the M9 strap of its own net. The top grid lays
 those straps 2 um wide, three pairs every 25 um, VSS centred 5 um and VDD 8.6 um from

@@ -179,14 +179,14 @@ sources.VDD = [
   ["M9", 258.6, 166], ["M9", 258.6, 172], ["M9", 258.6, 178],
   ["M9", 308.6, 166], ["M9", 308.6, 172], ["M9", 308.6, 178],
   ["M9", 358.6, 166], ["M9", 358.6, 172], ["M9", 358.6, 178],
-  # row at y = 222
-  ["M9", 33.6, 216], ["M9", 33.6, 222], ["M9", 33.6, 228],
-  ["M9", 83.6, 216], ["M9", 83.6, 222], ["M9", 83.6, 228],
-  ["M9", 133.6, 216], ["M9", 133.6, 222], ["M9", 133.6, 228],
-  ["M9", 183.6, 216], ["M9", 183.6, 222], ["M9", 183.6, 228],
-  ["M9", 233.6, 216], ["M9", 233.6, 222], ["M9", 233.6, 228],
-  ["M9", 283.6, 216], ["M9", 283.6, 222], ["M9", 283.6, 228],
-  ["M9", 333.6, 216], ["M9", 333.6, 222], ["M9", 333.6, 228],
+  # row at y = 216
+  ["M9", 33.6, 210], ["M9", 33.6, 216], ["M9", 33.6, 222],
+  ["M9", 83.6, 210], ["M9", 83.6, 216], ["M9", 83.6, 222],
+  ["M9", 133.6, 210], ["M9", 133.6, 216], ["M9", 133.6, 222],
+  ["M9", 183.6, 210], ["M9", 183.6, 216], ["M9", 183.6, 222],
+  ["M9", 233.6, 210], ["M9", 233.6, 216], ["M9", 233.6, 222],
+  ["M9", 283.6, 210], ["M9", 283.6, 216], ["M9", 283.6, 222],
+  ["M9", 333.6, 210], ["M9", 333.6, 216], ["M9", 333.6, 222],
 ]
 sources.VSS = [
   # row at y = 22
@@ -221,14 +221,14 @@ sources.VSS = [
   ["M9", 230.0, 166], ["M9", 230.0, 172], ["M9", 230.0, 178],
   ["M9", 280.0, 166], ["M9", 280.0, 172], ["M9", 280.0, 178],
   ["M9", 330.0, 166], ["M9", 330.0, 172], ["M9", 330.0, 178],
-  # row at y = 222
-  ["M9", 55.0, 216], ["M9", 55.0, 222], ["M9", 55.0, 228],
-  ["M9", 105.0, 216], ["M9", 105.0, 222], ["M9", 105.0, 228],
-  ["M9", 155.0, 216], ["M9", 155.0, 222], ["M9", 155.0, 228],
-  ["M9", 205.0, 216], ["M9", 205.0, 222], ["M9", 205.0, 228],
-  ["M9", 255.0, 216], ["M9", 255.0, 222], ["M9", 255.0, 228],
-  ["M9", 305.0, 216], ["M9", 305.0, 222], ["M9", 305.0, 228],
-  ["M9", 355.0, 216], ["M9", 355.0, 222], ["M9", 355.0, 228],
+  # row at y = 216
+  ["M9", 55.0, 210], ["M9", 55.0, 216], ["M9", 55.0, 222],
+  ["M9", 105.0, 210], ["M9", 105.0, 216], ["M9", 105.0, 222],
+  ["M9", 155.0, 210], ["M9", 155.0, 216], ["M9", 155.0, 222],
+  ["M9", 205.0, 210], ["M9", 205.0, 216], ["M9", 205.0, 222],
+  ["M9", 255.0, 210], ["M9", 255.0, 216], ["M9", 255.0, 222],
+  ["M9", 305.0, 210], ["M9", 305.0, 216], ["M9", 305.0, 222],
+  ["M9", 355.0, 210], ["M9", 355.0, 216], ["M9", 355.0, 222],
 ]
 
 # Only the spares, their ties, clocks and chain links, and the wires they cross are new.
