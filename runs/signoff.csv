@@ -182,16 +182,16 @@ occ_top_eco,timed_endpoints,7516
 occ_top_eco,wire_length_um,165116
 occ_top_timer,bench_grant_latency_cycles,8
 occ_top_timer,bench_intake_per_kcycle,1000
-occ_top_timer,cell_area_um2,594.616
-occ_top_timer,core_area_um2,64879.4
-occ_top_timer,die_area_um2,64947.5
+occ_top_timer,cell_area_um2,651.026
+occ_top_timer,core_area_um2,87336
+occ_top_timer,die_area_um2,87403.8
 occ_top_timer,excepted_endpoints,460
 occ_top_timer,exceptions,14
-occ_top_timer,hold_slack_ns,0.011261
+occ_top_timer,hold_slack_ns,0.008785
 occ_top_timer,max_delays_ns,1.2
 occ_top_timer,period_ns,1.2
-occ_top_timer,power_mw,203.127
-occ_top_timer,setup_slack_ns,0.09324
-occ_top_timer,synth_cells,2635
-occ_top_timer,timed_endpoints,7528
-occ_top_timer,wire_length_um,142237
+occ_top_timer,power_mw,207.246
+occ_top_timer,setup_slack_ns,0.094249
+occ_top_timer,synth_cells,2616
+occ_top_timer,timed_endpoints,7524
+occ_top_timer,wire_length_um,165164

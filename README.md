@@ -51,7 +51,7 @@ release run from a clean checkout was made of this work.
 | level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells |
 | --- | --- | --- | --- | --- |
 | `occ_bank` | `SIGNOFF PASS` | +50.9 / +4.1 ps | 39.6 mW, 0.43% | 27,472 |
-| `occ_sched` | `SIGNOFF FAIL` (mutants) | +44.1 / +12.5 ps | 46.6 mW, 0.47% | 68,239 |
+| `occ_sched` | `SIGNOFF PASS` | +44.1 / +12.5 ps | 46.6 mW, 0.47% | 68,239 |
 | `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516 |
 | `occ_sched_timer` | `SIGNOFF FAIL` (mutants; SDC audit timed out) | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
 | `occ_top` | `SIGNOFF FAIL` (crossings; power, IR and levels not run) | +109.4 / +8.8 ps | not measured | 5,492 |
@@ -81,13 +81,14 @@ Open:
   grade that misses setup. Their last finished layouts are release 1.7's at
   `ae6edee`, which carry the four-record RTL, so in those layouts the
   defect stays open. The grade's levels were not signed off in this work.
-- `occ_sched` failed its whole sign-off on mutants alone (25 of 30 caught,
-  26 needed), with survivors in single senders' records and the
+- `occ_sched` failed its first whole sign-off on mutants alone (25 of 30
+  caught, 26 needed), with survivors in single senders' records and the
   lowest-released tree. Bench run `revoke` now lifts every sender through
-  its own record four times over, and `signoff run --only mutants` at
-  `9219805` passed (29 of 30, 17 of 20 in control logic); the whole
-  sign-off was not run again. The one record survivor left, sender 121's
-  record gate on the inverted clock, changes no value that is read.
+  its own record four times over, and the whole sign-off run again at
+  `2c6f251` ended `SIGNOFF PASS` (28 passed, mutants 29 of 30). The one
+  record survivor left, sender 121's record gate on the inverted clock,
+  changes no value that is read. `occ_sched_timer` was not signed off again
+  after its first run.
 - `occ_top` and `occ_top_eco` failed on one clock crossing that the new
   top's scan stitching made, `u_reg_port.reg_rdata[28]` (`reg_clk`) to
   `scan_out[4]`: chain 4 now ends on that flop instead of the reset
