@@ -221,7 +221,8 @@ Survivor 5 (sender 121's record gate on the inverted clock) still passes:
 the flops then take the slot at the falling edge, when it is already
 stable, and the record is read only from the next rising edge on. The
 design's twelve runs take 13.3 s together. ``signoff run
-signoff/occ_sched.toml --only mutants`` at ``9219805``:
+signoff/occ_sched.toml --only mutants`` at ``9219805``, and the whole
+sign-off at ``2c6f251`` then ended ``SIGNOFF PASS``, 28 passed:
 
 .. code-block:: text
 
