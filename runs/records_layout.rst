@@ -229,4 +229,12 @@ sign-off at ``2c6f251`` then ended ``SIGNOFF PASS``, 28 passed:
    PASS  mutants      2 of 2 items passed, 349 s
          note: all: 96.7% by the design's own bench alone, which is what binds at a release
 
+``occ_top_timer``'s whole run failed on IR (4.9% at bank 1, VDD 34.5 mV)
+because the assumed bump map still covered only the old die, and on
+levels, which read ``occ_sched_timer``'s failed verdict. With the bump map
+spread over the new die (``0ff7525``), ``--only power,ir`` passed for
+``occ_top_timer`` (1.66%) and ``--only power,ir,levels`` for ``occ_top`` and
+``occ_top_eco`` (1.66%, 207.2 mW), after ``occ_bank`` and ``occ_sched``
+were ``SIGNOFF PASS``. The tops' whole runs were not repeated.
+
 What was not run or did not pass is listed in the README.

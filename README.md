@@ -54,9 +54,9 @@ release run from a clean checkout was made of this work.
 | `occ_sched` | `SIGNOFF PASS` | +44.1 / +12.5 ps | 46.6 mW, 0.47% | 68,239 |
 | `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516 |
 | `occ_sched_timer` | `SIGNOFF FAIL` (mutants; SDC audit timed out) | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
-| `occ_top` | `SIGNOFF FAIL` (crossings; power, IR and levels not run) | +109.4 / +8.8 ps | not measured | 5,492 |
-| `occ_top_eco` | `SIGNOFF FAIL` (crossings; power, IR and levels not run) | +94.3 / +8.8 ps | not measured | 5,492 |
-| `occ_top_timer` | not run | +66.5 / +8.1 ps (flow) | | 5,492 |
+| `occ_top` | `SIGNOFF FAIL` (crossings; power, IR, levels not run), then these four passed alone | +109.4 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
+| `occ_top_eco` | `SIGNOFF FAIL` (crossings; power, IR, levels not run), then these four passed alone | +94.3 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
+| `occ_top_timer` | `SIGNOFF FAIL` (IR on the old bump map, levels on `occ_sched_timer`), then power and IR passed alone | +94.2 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_bank_900`, `occ_sched_900`, `occ_top_900` | not run | scheduler -10.7 ps at SS (flow) | | |
 | `occ_*_900_spare` | not laid out | | | |
 
@@ -66,7 +66,7 @@ release run from a clean checkout was made of this work.
 | header in to grant out | <= 9 cycles | 8 (bench `latency`) |
 | utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.2% (flow) |
 | die area scheduler / top | <= 21,600 / 87,800 um2 | 21,538 / 87,404 um2 |
-| static IR drop (estimate) | <= 3% | not measured at the top; 0.47% in the scheduler |
+| static IR drop (estimate) | <= 3% | 1.66% (top, IR item alone) |
 
 Closed: the fifth silent sender in the RTL of every revision (review row
 W5 and the pending row `bench:silent_five` are gone); the base scheduler's
@@ -89,17 +89,16 @@ Open:
   record survivor left, sender 121's record gate on the inverted clock,
   changes no value that is read. `occ_sched_timer` was not signed off again
   after its first run.
-- `occ_top` and `occ_top_eco` failed on one clock crossing that the new
-  top's scan stitching made, `u_reg_port.reg_rdata[28]` (`reg_clk`) to
-  `scan_out[4]`: chain 4 now ends on that flop instead of the reset
-  synchronizer's last stage. The crossing entry names it since `2c6f251`,
-  and the crossings item alone then passed for both tops. Their power, IR
-  and levels items could not run, because a stopped second start of
-  `occ_bank`'s sign-off emptied its report; `occ_top_timer` was not
-  signed off.
-- `occ_sched_timer`'s SDC audit did not finish within sign-off's hour
-  beside the other runs (sdc, exceptions, clocks and constrained report
-  errors); its other items passed but mutants (the same survivors).
+- The tops' whole sign-off runs failed: `occ_top` and `occ_top_eco` on one
+  clock crossing that the new scan stitching made
+  (`u_reg_port.reg_rdata[28]` to `scan_out[4]`, entry renamed at
+  `2c6f251`), with power, IR and levels unable to run after a stopped
+  restart emptied `occ_bank`'s report; `occ_top_timer` on IR, because the
+  assumed bump map still covered the old die (4.9% at bank 1), and on
+  levels. With the entry and the bump map for the new die (`0ff7525`),
+  crossings, power, IR and levels passed when run alone for both
+  tops, and power and IR for `occ_top_timer`; the whole runs were not
+  repeated, so no top is `SIGNOFF PASS` in this work.
 - The project's own checks, the equivalence jobs, the change counts and the
   hand-off were not run on these layouts; the equivalence of the silence-
   timer bank passed inside `make timer-bank`.
