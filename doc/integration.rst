@@ -707,7 +707,7 @@ Open items
 
 - The base, the pin-move revision and the silence-timer revision are laid
   out with a revocation record for every sender at ``f179a1b``; their
-  sign-off status is in the README (the schedulers fail on mutants). The
+  sign-off status is in the README. The
   review table of the design
   keeps W1 open for the base and the pin-move revision, since a stalled
   sender that resends received bytes is never revoked there, and W3, S5
