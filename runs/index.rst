@@ -1118,3 +1118,15 @@ table.
      - not run
      - not run
      - README
+   * - sign-off again after the bench and bump-map changes
+     - ``occ_bank``, ``occ_sched``; tops' items alone
+     - 2c6f251, 0ff7525
+     - ``occ_sched`` and ``occ_bank`` ``SIGNOFF PASS``; the tops' crossings, power, IR and levels pass alone; ``occ_sched_timer``'s SDC audit times out again
+     - +44.1 (``occ_sched``)
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 9,627.7
+     - 68,239
+     - Revocation records for every sender

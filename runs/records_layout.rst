@@ -237,4 +237,29 @@ spread over the new die (``0ff7525``), ``--only power,ir`` passed for
 ``occ_top_eco`` (1.66%, 207.2 mW), after ``occ_bank`` and ``occ_sched``
 were ``SIGNOFF PASS``. The tops' whole runs were not repeated.
 
+The verdict lines of the whole runs (``build/signoff_runs``):
+
+.. code-block:: text
+
+   SIGNOFF PASS occ_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS occ_bank_timer: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS occ_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL occ_sched_timer (not signed off): 24 passed; failed: mutants, clocks, sdc, constrained, exceptions
+   SIGNOFF FAIL occ_top (not signed off): 25 passed; failed: crossings, power, ir, levels
+   SIGNOFF FAIL occ_top_eco (not signed off): 26 passed; failed: crossings, power, ir, levels
+   SIGNOFF FAIL occ_top_timer (not signed off): 28 passed; failed: ir, levels
+
+``occ_sched_timer``'s clocks, sdc, constrained and exceptions items were run
+again alone with three threads, and the SDC audit again had not finished
+after 60 minutes:
+
+.. code-block:: text
+
+   ERROR constrained  0 of 1 items passed, 7593 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The base scheduler's audit, on the same netlist but for the four gates of
+the silence-timer ECO, finished inside the whole run. Why the ECO's audit
+does not was not found.
+
 What was not run or did not pass is listed in the README.

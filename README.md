@@ -87,8 +87,8 @@ Open:
   its own record four times over, and the whole sign-off run again at
   `2c6f251` ended `SIGNOFF PASS` (28 passed, mutants 29 of 30). The one
   record survivor left, sender 121's record gate on the inverted clock,
-  changes no value that is read. `occ_sched_timer` was not signed off again
-  after its first run.
+  changes no value that is read. `occ_sched_timer` failed on mutants and on its SDC audit, which had
+  not finished after 60 minutes, also when run again alone.
 - The tops' whole sign-off runs failed: `occ_top` and `occ_top_eco` on one
   clock crossing that the new scan stitching made
   (`u_reg_port.reg_rdata[28]` to `scan_out[4]`, entry renamed at
