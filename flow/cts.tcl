@@ -85,6 +85,32 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 25
 
+# Late clocks
+# Where the level's settings ask for it (plan_clock_delays), the named flops
+# take their clock through one more buffer on each of their leaves, so that
+# they capture later. The buffer drives only those flops.
+if {[info exists plan_clock_delays]} {
+  foreach entry $plan_clock_delays {
+    lassign $entry name pattern master
+    set leaves [dict create]
+    foreach pin [get_pins $pattern/CLK] {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    if {[dict size $leaves] == 0} {
+      error "cts: clock delay $name finds no flop of $pattern"
+    }
+    set flops 0
+    dict for {leaf pins} $leaves {
+      insert_buffer -load_pins $pins -buffer_cell $master -buffer_name ${name}_buffer -net_name ${name}_clock
+      set flop [$block findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]]
+      [[$flop findITerm CLK] getNet] setSigType CLOCK
+      incr flops [llength $pins]
+    }
+    puts "cts: clock delay $name, $flops flops behind [dict size $leaves] buffers"
+  }
+  detailed_placement
+}
+
 # Port budgets follow the tree from here on.
 estimate_parasitics -placement
 set ::clock_tree_built 1

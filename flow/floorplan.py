@@ -347,6 +347,11 @@ class Plan:
                 box = " ".join(f"{v:.3f}" for v in region["box"])
                 lines.append(f"  {{{region['name']} {region['cells']} {{{box}}}}}")
             lines.append("}")
+        if settings.get("clock_delay"):
+            lines.append("set plan_clock_delays {")
+            for delay in settings["clock_delay"]:
+                lines.append(f"  {{{delay['name']} {delay['cells']} {delay['buffer']}}}")
+            lines.append("}")
         if "effort" in settings.get("repair", {}):
             lines.append(f"set plan_effort {settings['repair']['effort']}")
         if "routed_setup_margin" in settings.get("repair", {}):
