@@ -211,11 +211,11 @@ def top(args):
         # the chain changes clock as seldom as it can and reaches a partition
         # or a port from a flop of the clock that times it.
         order = sorted(groups, key=lambda clock: (clock == segment["end_clock"], clock != source_clock, clock))
+        # Each clock's run ends on a lockup, a partition or a port, so no run
+        # may end on a synchronizer's first stage.
         flops = []
         for clock in order:
-            flops.extend(sorted(groups[clock], key=lambda c: c["t"]))
-        if segment["sink_kind"] == "port" and flops:
-            flops = keep_off_end(flops, args.avoid_last)
+            flops.extend(keep_off_end(sorted(groups[clock], key=lambda c: c["t"]), args.avoid_last))
 
         elements = []
         previous = ("port", None) if segment["source_kind"] == "port" else ("block", source_clock)
