@@ -7,7 +7,7 @@ SPARE_HOOK := tools/pnr_hook_timer.tcl
 # Share of the level's cells in the partitions, cover radius at the top (um);
 # every level also meets the coverage check's SPARE_LIMIT (flow/spare.mk)
 SPARE_SHARE := 0.02
-SPARE_COVER := 14
+SPARE_COVER := 16
 SPARE_THREADS ?= 7
 SPARE_TOP_THREADS ?= 5
 SPARE_HALO_occ_bank := 1.0

@@ -167,24 +167,28 @@ report_line "fill: [llength $spare_fill_removed] fillers out, [llength $spare_fi
 # 62.4 ps at TT in the release 1.6 run (limit 60 ps), 116 um on a BUFx3 leaf
 # gave 57.8 ps and made the leaf 14 ps later at FF, and 111 um on a BUFx5
 # leaf gave 43.9 ps. A leaf therefore takes at most 24 um of taps for each
-# unit of its driver's strength and 120 um in all, and is counted 0.12 ps
-# later for every um of them.
+# unit of its driver's strength and 120 um in all. Its flops are counted
+# 0.12 ps later at FF and 0.36 ps later at SS for every um of taps, since
+# 113 um on one BUFx12f leaf of the grade top made an input's capture flop
+# 40 ps later at SS.
 set spare_link_hold 40.0
 set spare_leaf_wire 24.0
 set spare_leaf_wire_max 120.0
-set spare_leaf_delay 0.12
+set spare_leaf_delay {fast 0.12 slow 0.36}
 
 proc hold_slack {pin} {
   set slack [get_property $pin slack_min]
   return [expr {$slack eq "" || $slack eq "INF" ? 1e6 : $slack}]
 }
 
+# Worst hold slack of a leaf's flops at each corner, {fast F slow S}
 proc leaf_hold_slack {net} {
-  global local_drivers
+  global local_drivers scenes_hold
+  set worst [dict create fast 1e6 slow 1e6]
   if {!$local_drivers} {
-    return 1e6
+    return $worst
   }
-  set worst 1e6
+  set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock]} {
@@ -192,11 +196,34 @@ proc leaf_hold_slack {net} {
     }
     foreach pin_name {D SI SE} {
       if {[$inst findITerm $pin_name] ne "NULL"} {
-        set worst [expr {min($worst, [hold_slack [get_pins "[$inst getName]/$pin_name"]])}]
+        lappend pins [get_pins "[$inst getName]/$pin_name"]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    return $worst
+  }
+  foreach scene $scenes_hold {
+    set corner [expr {[string match *fast $scene] ? "fast" : "slow"}]
+    foreach path [find_timing_paths -to $pins -path_delay min -scene $scene -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$slack ne "" && $slack ne "INF"} {
+        dict set worst $corner [expr {min([dict get $worst $corner], $slack)}]
       }
     }
   }
   return $worst
+}
+
+# Whether a leaf keeps its hold slack at both corners with this much tap wire
+proc leaf_keeps_hold {leaf_name added} {
+  global leaf_nets spare_leaf_delay dbu
+  dict for {corner delay} $spare_leaf_delay {
+    if {[dict get $leaf_nets $leaf_name $corner] - $delay * $added / $dbu < 0} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc distance_to {point places} {
@@ -358,6 +385,8 @@ set spare_tap_weight 6.0
 # took its clock slew at TT from 43.9 to 52.9 ps, and that module's flops
 # 8 ps later at SS.
 set spare_tap_least 10.0
+set spare_host_reach 40.0
+set spare_host_guests 3
 
 # Distance from a point to an axis-parallel segment, and the nearest point on it
 proc segment_distance {point segment} {
@@ -432,6 +461,9 @@ if {$local_drivers} {
   # the leaf or the flop's scan input changes
   set taps [dict create]
   set links_in [dict create]
+  set module_points $open_modules
+  set clock_host [dict create]
+  set host_reach [expr {$spare_host_reach * $dbu}]
   set link_limit [expr {$spare_link_length * $dbu}]
   set tap_least [expr {$spare_tap_least * $dbu}]
   set stitch_plan [dict create]
@@ -463,7 +495,7 @@ if {$local_drivers} {
         set tap [expr {max([lindex [dict get $taps $index $leaf_name] 0], $tap_least)}]
         set added [expr {[dict get $leaf_added $leaf_name] + $tap}]
         if {$added > [dict get $leaf_budget $leaf_name]
-            || [dict get $leaf_nets $leaf_name] - $spare_leaf_delay * $added / $dbu < 0} {
+            || ![leaf_keeps_hold $leaf_name $added]} {
           continue
         }
         set flop_name [$inst getName]
@@ -495,7 +527,7 @@ if {$local_drivers} {
       }
     }
     if {$pick eq ""} {
-      error "spare: no scan flop within the link and leaf budgets for modules [dict keys $open_modules]"
+      break
     }
     lassign $pick - index option
     lassign $option cost position tap link leaf_name
@@ -517,6 +549,61 @@ if {$local_drivers} {
     dict for {module flop_links} $links_in {
       dict set links_in $module [dict remove $flop_links [$inst getName]]
     }
+  }
+  # Modules out of every leaf's reach
+  # A module that no leaf can take within its budget puts its flops on the
+  # local clock net of the nearest placed module within spare_host_reach,
+  # and is stitched right behind it, in front of the same flop. Their flops
+  # then share one BUFx2, so the link between them keeps its hold slack,
+  # and the flop behind them captures earlier than they launch, as for
+  # every module. A module's BUFx2 drives spare_host_guests such modules at
+  # most. The module with the fewest modules in reach joins first, at the
+  # nearest of them. A module with its own BUFx2 behind another module's
+  # clock had no hold slack left on the link between them, and a BUFx2 with
+  # three such modules put its own flops 47 ps after the module in front.
+  report_line "clock: [dict size $open_modules] modules out of every leaf's reach: [dict keys $open_modules]"
+  while {[dict size $open_modules] > 0} {
+    set join ""
+    dict for {index point} $open_modules {
+      set best ""
+      set choices 0
+      foreach placed $module_order {
+        set root $placed
+        if {[dict exists $clock_host $placed]} {
+          set root [dict get $clock_host $placed]
+        }
+        if {[llength [lsearch -all -exact [dict values $clock_host] $root]] >= $spare_host_guests} {
+          continue
+        }
+        set distance [distance_to $point [list [dict get $module_points $placed]]]
+        if {$distance > $host_reach} {
+          continue
+        }
+        incr choices
+        if {$best eq "" || $distance < [lindex $best 4]} {
+          set best [list $choices $index $placed $root $distance]
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      lset best 0 $choices
+      if {$join eq "" || $choices < [lindex $join 0]
+          || ($choices == [lindex $join 0] && [lindex $best 4] < [lindex $join 4])} {
+        set join $best
+      }
+    }
+    if {$join eq ""} {
+      error "spare: no scan flop within the link and leaf budgets, and no module within reach, for modules [dict keys $open_modules]"
+    }
+    lassign $join - index placed root distance
+    lassign [dict get $stitch_plan $placed] inst leaf_name - link
+    dict set stitch_plan $index [list $inst $leaf_name 0 [expr {max($link, $distance)}]]
+    dict set clock_host $index $root
+    set module_order [linsert $module_order [expr {[lsearch -exact $module_order $placed] + 1}] $index]
+    dict unset open_modules $index
+    report_line [format "clock: module %s joins the clock of module %s beside module %s, %.1f um away" \
+      $index $root $placed [expr {double($distance) / $dbu}]]
   }
   set spare_modules [lmap index $module_order {lsearch -inline -index 0 -exact $spare_modules $index}]
   set heaviest ""
@@ -575,7 +662,13 @@ foreach module $spare_modules {
     # for the module's two flops, so that a long leaf or scan_en net of the
     # top gains one pin and one wire a module.
     set enable [$block findNet [dict get $enable_source $index]]
-    foreach {kind source name} [list buf_a $leaf clock buf_b $enable scan_en] {
+    set repeated [list buf_a $leaf clock buf_b $enable scan_en]
+    if {[dict exists $clock_host $index]} {
+      set leaf [$block findNet spare_[dict get $clock_host $index]_clock]
+      set module_clock $leaf
+      set repeated [lrange $repeated 3 end]
+    }
+    foreach {kind source name} $repeated {
       set buffer [$block findInst spare_${index}_$kind]
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $source

@@ -14,6 +14,8 @@ the level's own flops only.
 Where a module drives its flops' clock and scan enable through its own
 BUFx2 and BUFx4 (the top), the flops' clock_net is the leaf on the BUFx2's
 input, and the two buffers' rows say driver: they are not free for a fix.
+A module out of every leaf's reach clocks its flops from a nearby module's
+BUFx2, and its own BUFx2 stays tied.
 """
 
 import argparse
@@ -27,7 +29,9 @@ from spare_coverage import KINDS, Layout, LayoutError, module_name, read_lefs, s
 PASS_THROUGH = {re.compile(r"^(BUF|HB\d|INV)x"): ("Y", "A"), re.compile(r"^(DLL|DHL)x"): ("Q", "D")}
 SCAN_FLOP = re.compile(r"^SDFH")
 FLOP_SCAN_PINS = {"CLK", "SE", "SI"}
+SPARE_BUF_A = re.compile(r"^(?:.*/)?spare_\d{3}_buf_a$")
 SPARE_BUF_B = re.compile(r"^(?:.*/)?spare_\d{3}_buf_b$")
+SPARE_FLOP = re.compile(r"^(?:.*/)?spare_\d{3}_flop_[ab]$")
 COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "clock_net", "clock_driver",
            "chain", "position", "state", "drives"]
 
@@ -113,7 +117,9 @@ def local_driver(layout, name, kind):
     for inst, pin in layout.nets[net]:
         if (inst, pin) == (name, "Y"):
             continue
-        flop = inst in (prefix + "flop_a", prefix + "flop_b") and pin == own[1]
+        # a module's clock may serve the flops of modules beside it
+        flop = pin == own[1] and (inst in (prefix + "flop_a", prefix + "flop_b")
+                                  or (kind == "buf_a" and SPARE_FLOP.match(inst)))
         # a module's scan enable may feed other modules' BUFx4
         chained = kind == "buf_b" and inst != name and SPARE_BUF_B.match(inst) and pin == "A"
         if not (flop or chained):
@@ -195,7 +201,7 @@ def main():
                         if clock_net is None:
                             raise LayoutError(f"{name} has no net on CLK")
                         source = tracer.driver(clock_net)
-                        if source is not None and source[0] == module_name(key) + "_buf_a" \
+                        if source is not None and SPARE_BUF_A.match(source[0]) \
                                 and local_driver(layout, source[0], "buf_a") == clock_net:
                             clock_net = layout.pin_net.get((source[0], "A"))
                             if clock_net is None:
