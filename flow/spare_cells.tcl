@@ -166,13 +166,14 @@ report_line "fill: [llength $spare_fill_removed] fillers out, [llength $spare_fi
 # the leaf: 137 um of taps on a BUFx4f leaf took its flops' clock slew to
 # 62.4 ps at TT in the release 1.6 run (limit 60 ps), 116 um on a BUFx3 leaf
 # gave 57.8 ps and made the leaf 14 ps later at FF, and 111 um on a BUFx5
-# leaf gave 43.9 ps. A leaf therefore takes at most 24 um of taps for each
-# unit of its driver's strength and 120 um in all. Its flops are counted
+# leaf gave 43.9 ps, but in the grade top on the larger die 112 um on a
+# BUFx5 of RVT gave 60.4 ps. A leaf therefore takes at most 22 um of taps
+# for each unit of its driver's strength and 120 um in all. Its flops are counted
 # 0.12 ps later at FF and 0.36 ps later at SS for every um of taps, since
 # 113 um on one BUFx12f leaf of the grade top made an input's capture flop
 # 40 ps later at SS.
 set spare_link_hold 40.0
-set spare_leaf_wire 24.0
+set spare_leaf_wire 22.0
 set spare_leaf_wire_max 120.0
 set spare_leaf_delay {fast 0.12 slow 0.36}
 
