@@ -36,7 +36,7 @@ occ_bank_900_spare,excepted_endpoints,0
 occ_bank_900_spare,exceptions,2
 occ_bank_900_spare,hold_slack_ns,0.009432
 occ_bank_900_spare,period_ns,1.111
-occ_bank_900_spare,power_mw,42.7199
+occ_bank_900_spare,power_mw,42.7198
 occ_bank_900_spare,setup_slack_ns,0.060226
 occ_bank_900_spare,synth_cells,23489
 occ_bank_900_spare,timed_endpoints,20406
@@ -71,18 +71,18 @@ occ_sched,timed_endpoints,39424
 occ_sched,wire_length_um,577483
 occ_sched_900,bench_grant_latency_cycles,8
 occ_sched_900,bench_intake_per_kcycle,1000
-occ_sched_900,cell_area_um2,4919.83
-occ_sched_900,core_area_um2,11852.9
-occ_sched_900,die_area_um2,12130.9
+occ_sched_900,cell_area_um2,9633.91
+occ_sched_900,core_area_um2,21193
+occ_sched_900,die_area_um2,21537.8
 occ_sched_900,excepted_endpoints,0
 occ_sched_900,exceptions,2
-occ_sched_900,hold_slack_ns,0.010764
+occ_sched_900,hold_slack_ns,0.01305
 occ_sched_900,period_ns,1.111
-occ_sched_900,power_mw,46.1103
-occ_sched_900,setup_slack_ns,0.037257
-occ_sched_900,synth_cells,29218
-occ_sched_900,timed_endpoints,16208
-occ_sched_900,wire_length_um,330605
+occ_sched_900,power_mw,50.0388
+occ_sched_900,setup_slack_ns,0.016832
+occ_sched_900,synth_cells,54673
+occ_sched_900,timed_endpoints,39424
+occ_sched_900,wire_length_um,601764
 occ_sched_900_metal,bench_grant_latency_cycles,8
 occ_sched_900_metal,bench_intake_per_kcycle,1000
 occ_sched_900_metal,cell_area_um2,4825.94
@@ -99,18 +99,18 @@ occ_sched_900_metal,timed_endpoints,16182
 occ_sched_900_metal,wire_length_um,345692
 occ_sched_900_spare,bench_grant_latency_cycles,8
 occ_sched_900_spare,bench_intake_per_kcycle,1000
-occ_sched_900_spare,cell_area_um2,5026.5
-occ_sched_900_spare,core_area_um2,11852.9
-occ_sched_900_spare,die_area_um2,12130.9
+occ_sched_900_spare,cell_area_um2,9830.04
+occ_sched_900_spare,core_area_um2,21193
+occ_sched_900_spare,die_area_um2,21537.8
 occ_sched_900_spare,excepted_endpoints,0
 occ_sched_900_spare,exceptions,2
-occ_sched_900_spare,hold_slack_ns,0.009688
+occ_sched_900_spare,hold_slack_ns,0.010166
 occ_sched_900_spare,period_ns,1.111
-occ_sched_900_spare,power_mw,46.3035
-occ_sched_900_spare,setup_slack_ns,0.036648
-occ_sched_900_spare,synth_cells,29218
-occ_sched_900_spare,timed_endpoints,16456
-occ_sched_900_spare,wire_length_um,331854
+occ_sched_900_spare,power_mw,50.4104
+occ_sched_900_spare,setup_slack_ns,0.015319
+occ_sched_900_spare,synth_cells,54673
+occ_sched_900_spare,timed_endpoints,39880
+occ_sched_900_spare,wire_length_um,604770
 occ_sched_timer,bench_grant_latency_cycles,8
 occ_sched_timer,bench_intake_per_kcycle,1000
 occ_sched_timer,cell_area_um2,9628.56
@@ -138,34 +138,33 @@ occ_top,timed_endpoints,7516
 occ_top,wire_length_um,152041
 occ_top_900,bench_grant_latency_cycles,8
 occ_top_900,bench_intake_per_kcycle,1000
-occ_top_900,cell_area_um2,632.772
-occ_top_900,core_area_um2,64879.4
-occ_top_900,die_area_um2,64947.5
+occ_top_900,cell_area_um2,621.997
+occ_top_900,core_area_um2,87336
+occ_top_900,die_area_um2,87403.8
 occ_top_900,excepted_endpoints,460
 occ_top_900,exceptions,14
-occ_top_900,hold_slack_ns,0.015466
+occ_top_900,hold_slack_ns,0.007427
 occ_top_900,max_delays_ns,1.111
 occ_top_900,period_ns,1.111
-occ_top_900,power_mw,218.699
-occ_top_900,setup_slack_ns,0.085917
-occ_top_900,synth_cells,2519
+occ_top_900,power_mw,222.813
+occ_top_900,setup_slack_ns,0.043847
+occ_top_900,synth_cells,2528
 occ_top_900,timed_endpoints,7528
-occ_top_900,wire_length_um,144024
+occ_top_900,wire_length_um,165688
 occ_top_900_spare,bench_grant_latency_cycles,8
 occ_top_900_spare,bench_intake_per_kcycle,1000
-occ_top_900_spare,cell_area_um2,713.633
-occ_top_900_spare,core_area_um2,64879.4
-occ_top_900_spare,die_area_um2,64947.5
+occ_top_900_spare,cell_area_um2,726.944
+occ_top_900_spare,core_area_um2,87336
+occ_top_900_spare,die_area_um2,87403.8
 occ_top_900_spare,excepted_endpoints,460
 occ_top_900_spare,exceptions,14
-occ_top_900_spare,hold_slack_ns,0.013269
+occ_top_900_spare,hold_slack_ns,0.0048
 occ_top_900_spare,max_delays_ns,1.111
 occ_top_900_spare,period_ns,1.111
-occ_top_900_spare,power_mw,219.705
-occ_top_900_spare,setup_slack_ns,0.085895
-occ_top_900_spare,synth_cells,2519
-occ_top_900_spare,timed_endpoints,7716
-occ_top_900_spare,wire_length_um,147177
+occ_top_900_spare,setup_slack_ns,0.044795
+occ_top_900_spare,synth_cells,2528
+occ_top_900_spare,timed_endpoints,7772
+occ_top_900_spare,wire_length_um,171199
 occ_top_eco,bench_grant_latency_cycles,8
 occ_top_eco,bench_intake_per_kcycle,1000
 occ_top_eco,cell_area_um2,651.026
