@@ -158,10 +158,11 @@ occ_top_900_spare,core_area_um2,87336
 occ_top_900_spare,die_area_um2,87403.8
 occ_top_900_spare,excepted_endpoints,460
 occ_top_900_spare,exceptions,14
-occ_top_900_spare,hold_slack_ns,0.0048
+occ_top_900_spare,hold_slack_ns,0.0052
 occ_top_900_spare,max_delays_ns,1.111
 occ_top_900_spare,period_ns,1.111
-occ_top_900_spare,setup_slack_ns,0.044795
+occ_top_900_spare,power_mw,224.102
+occ_top_900_spare,setup_slack_ns,0.04479
 occ_top_900_spare,synth_cells,2528
 occ_top_900_spare,timed_endpoints,7772
 occ_top_900_spare,wire_length_um,171199
