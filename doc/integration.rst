@@ -341,7 +341,7 @@ Spare cells
 Only the spare revision of the 900 MHz grade carries spare cells. Its
 function, pins, pin order, outline, placement and clock tree are the
 grade's, so it takes the grade's place. It holds 46 spare modules in each
-bank, 62 in the scheduler and 47 at the top, twelve LVT cells each: two
+bank, 114 in the scheduler and 61 at the top, twelve LVT cells each: two
 inverters (``INVx2``, ``INVx4``), two buffers (``BUFx2``, ``BUFx4``),
 ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, two
 ``SDFHx1`` flops and the ``TIELOx1`` that ties every other input low. Every
@@ -353,8 +353,10 @@ are stitched in front of, with scan links of at most 160 um and a cap on
 the wire that each leaf takes (flow notes, *Spare cells of the 900 MHz
 grade*). At the top, whose leaves and ``scan_en`` nets are long, each module's
 ``BUFx2`` repeats the leaf and its ``BUFx4`` the scan enable for the
-module's two flops; those 94 buffers are marked ``driver`` in the top's
-spare table and are not free for a fix. The chain lengths and the flops'
+module's two flops; those 114 buffers are marked ``driver`` in the top's
+spare table and are not free for a fix. Eight modules of the north strip,
+out of every leaf's reach, put their flops on a neighbouring module's
+clock, and their own ``BUFx2`` stays free. The chain lengths and the flops'
 order in the hand-off include them.
 
 The hand-off of this revision carries a spare table for each level
@@ -610,8 +612,10 @@ Figures
 Each row names the run that measured it. The die and grant pin rows of
 the base, pin-move and silence-timer revisions are of their layouts at
 ``f179a1b``, with a revocation record for every sender; the sign-off
-verdicts and figures of those layouts are in the README. The other rows
-are of the release 1.7 run (commit ``ae6edee``, records of the project,
+verdicts and figures of those layouts are in the README. The grade's
+column is of its layouts at ``b4c3a40`` in the working build (records of
+the project, *900 MHz grade on the revocation records*), where not marked
+otherwise. The other rows are of the release 1.7 run (commit ``ae6edee``, records of the project,
 *Release 1.7 run*), whose layouts carry the four-record RTL; the ``clk``
 and ``reg_clk``
 insertion rows are the release 1.3 run's (commit ``3f746a0``), read from
@@ -633,8 +637,8 @@ sign-off report that its views are checked against. Figures marked
      - 373.96 x 233.725 um
      - 373.96 x 233.725 um
      - 373.96 x 233.725 um
-     - 322.16 x 201.6 um (release 1.7)
-     - layouts of ``f179a1b``; the grade's of ``ae6edee``
+     - 373.96 x 233.725 um
+     - layouts of ``f179a1b``; the grade's of ``b4c3a40``
    * - grant pins
      - north edge, x = 129.56 to 244.37 um
      - east edge, y = 208.78 to 232.52 um
@@ -663,44 +667,44 @@ sign-off report that its views are checked against. Figures marked
      - 2,304 to 2,399, 3 lockups each
      - as base
      - 2,308 to 2,399, 3 lockups each
-     - 2,300 to 2,364, 3 lockups each
-     - own scan shift check, release 1.7 run
+     - 2,291 to 2,377, 2 or 3 lockups each
+     - own scan shift check, release 1.7 run; the grade's at ``b4c3a40``
    * - flops in chains 4 to 7
      - 3,249 to 3,535, 4 to 7 lockups each
      - as base
      - 3,249 to 3,535, 4 to 7 lockups each
-     - 3,250 to 3,544, 5 or 6 lockups each
+     - 4,651 to 4,973, 5 or 6 lockups each
      - same
    * - sign-off verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
-     - ``signoff run`` of ``occ_top``, ``occ_top_eco``, ``occ_top_timer`` and ``occ_top_900``, release 1.7 run
+     - ``signoff run`` of ``occ_top``, ``occ_top_eco``, ``occ_top_timer`` and ``occ_top_900``, release 1.7 run; the grade's at ``b4c3a40``
    * - setup and hold in sign-off
      - +122.7 ps, +11.3 ps
      - +93.2 ps, +11.3 ps
      - +93.2 ps, +11.3 ps
-     - +85.9 ps, +15.5 ps
+     - +43.8 ps, +7.4 ps
      - same
    * - flat setup at SS, hold at FF
      - +47.1 ps, +6.6 ps
      - +47.1 ps, +10.9 ps
      - +40.1 ps, +9.9 ps
-     - +63.8 ps, +11.4 ps
-     - own flat timing check, release 1.7 run
+     - +43.4 ps, +11.4 ps
+     - own flat timing check, release 1.7 run; the grade's at ``b4c3a40``
    * - power (estimate)
      - 203.0 mW
      - 203.0 mW
      - 203.1 mW
-     - 218.7 mW
-     - sign-off, release 1.7 run
+     - 222.8 mW
+     - sign-off, release 1.7 run; the grade's at ``b4c3a40``
    * - static IR drop (estimate)
      - 1.67%
      - 1.67%
      - 1.67%
-     - 1.80%
-     - sign-off, release 1.7 run
+     - 1.78%
+     - sign-off, release 1.7 run; the grade's at ``b4c3a40``
 
 Open items
 ----------
@@ -720,15 +724,9 @@ Open items
   (review row T16). Its 900 MHz grade carries the
   same fix and the same open row, and its top's grant pins each have a
   hold buffer that the 833 MHz revisions lack.
-- The spare revision's scheduler fills 52.57% of its core, over the own
-  check's 50% +/- 2 points (``signoff/pending``): the grade's scheduler
-  stands at 51.67% and its 62 spare modules add 0.90 points. These are
-  release 1.7's layouts.
-- The 900 MHz grade's scheduler with a revocation record for every sender
-  misses setup by 10.7 ps at SS, so the grade and its spare revision are
-  not laid out again, and their last finished layouts (``ae6edee``) carry
-  the four-record RTL, in which a fifth silent sender can hold the grants
-  back at degree 1.
+- The spare revision's scheduler fills 52.16% of its core, over the
+  own check's 50% +/- 2 points (``signoff/pending``): the grade's scheduler
+  stands at 51.2% and its 114 spare modules add about a point.
 - The NIC's bump map is not given, and the IR drop rests on the assumed
   one above.
 - No route to the process monitor has been agreed, so the abstract gives

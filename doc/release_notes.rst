@@ -5,9 +5,9 @@ Revocation records for every sender (not released)
 ---------------------------------------------------
 
 This work, at commit ``f179a1b`` and after, mends the last function defect
-of the base RTL. It is not a release: no release run from a clean checkout
-was made, and the 900 MHz grade and its spare revision were not laid out to
-the end.
+of the base RTL, and lays out every revision on it, the 900 MHz grade and
+its spare revision from ``b4c3a40``. It is not a release: a ``make signoff`` from a clean checkout was started
+and did not end, as the README says.
 
 What changed
 ~~~~~~~~~~~~
@@ -26,6 +26,16 @@ What changed
 - The schedulers' repairs run at high effort from the clock tree on, with
   setup repair on the routed wires, and the grade's scheduler keeps its
   revoked set in a placement region.
+- In the grade's scheduler the slots' near and far counts (112 flops) take
+  their clock through one more buffer on each leaf and capture 10 to 20 ps
+  after the mean arrival, within sign-off's 30 ps for registers on port
+  paths. The arrival's lookup in the revoked set ends there.
+- No clock's run of top flops in a scan segment ends on a synchronizer's
+  first stage, so the grade top's chain passes through both stages of the
+  ``reg_clk`` reset synchronizer in order.
+- The spare top covers its cells within 16 um (61 modules), counts the
+  tap wire on a leaf against its hold slack at SS as well as at FF, and
+  puts a module that no leaf can take on a neighbouring module's clock.
 
 What passed and what did not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -36,8 +46,11 @@ the extended ``revoke`` run, the mutant item alone passed for ``occ_sched``
 (29 of 30), and the whole sign-offs were not run again.
 ``occ_sched_timer``'s SDC audit timed out beside the other runs.
 ``occ_top`` and ``occ_top_eco`` fail on one clock crossing into
-``scan_out[4]``, and their power, IR and levels items could not run. The grade's scheduler misses setup by 10.7 ps
-at SS, so its spare revision could not be laid out. CI passed 15 of 15.
+``scan_out[4]``, and their power, IR and levels items could not run. The
+grade's levels and its spare revision's levels are each ``SIGNOFF PASS``,
+the grade's scheduler at +16.8 ps setup at SS and the grade top at
++43.8 ps. The spare scheduler fills 52.16% of its core, over the own
+check's 52%. CI passed 15 of 15.
 
 Release 1.7
 -----------

@@ -1130,3 +1130,51 @@ table.
      - 9,627.7
      - 68,239
      - Revocation records for every sender
+   * - CI on a clean clone
+     - all
+     - 8a2a243
+     - ``bash .ci/run``: 15 of 15 steps passed in 736 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - README
+   * - grade scheduler, slots' counts capture later
+     - ``occ_sched`` (900 MHz)
+     - f6e428b
+     - routed, 51.2%; ``SIGNOFF PASS``
+     - +10.4 (flow), +16.8 (sign-off)
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 9,633.9
+     - 68,048
+     - 900 MHz grade on the revocation records
+   * - grade top, scan chain through the reset synchronizer
+     - ``occ_top`` (900 MHz)
+     - 6cf03a8
+     - routed; ``SIGNOFF PASS``
+     - +43.8
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 622
+     - 5,251
+     - 900 MHz grade on the revocation records
+   * - spare revision of the grade
+     - ``occ_bank``, ``occ_sched``, ``occ_top`` (spare)
+     - b4c3a40
+     - routed; partitions ``SIGNOFF PASS``, top 26 items passed (clean clone), power, IR and levels alone
+     - +15.3 (``occ_sched``)
+     - 0
+     - +9.4 (FF, ``occ_bank``)
+     - 0
+     - 0
+     - 9,830 (``occ_sched``)
+     - 27,700, 69,416 and 5,983
+     - 900 MHz grade on the revocation records

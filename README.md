@@ -44,9 +44,17 @@ die goals of 21,600 and 87,800 um2
 ([runs/records_layout.rst](runs/records_layout.rst)). The change was
 reviewed as an architecture change (review rows A1 to A7).
 
-Every figure below comes from the layouts of commit `f179a1b` in the
-working build, each level signed off with `signoff run` on its own. No
-release run from a clean checkout was made of this work.
+The 900 MHz grade closes on the new scheduler: the slots' near and far
+counts take their clock through one more buffer and capture about 20 ps
+after the mean arrival, which the arrival's lookup in the revoked set
+needs, and its spare revision is laid out again with a top fabric sized
+for the larger die ([runs/grade_900_records.rst](runs/grade_900_records.rst)).
+
+The base, pin-move and silence-timer figures come from the layouts of
+commit `f179a1b`, and the grade and spare figures from those of `b4c3a40`
+(the spare top's of `6a689dc`), in the working build, each level signed off
+with `signoff run` on its own. The spare top's verdict is from a clean
+clone, as below.
 
 | level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells |
 | --- | --- | --- | --- | --- |
@@ -57,38 +65,54 @@ release run from a clean checkout was made of this work.
 | `occ_top` | `SIGNOFF FAIL` (crossings; power, IR, levels not run), then these four passed alone | +109.4 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_top_eco` | `SIGNOFF FAIL` (crossings; power, IR, levels not run), then these four passed alone | +94.3 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_top_timer` | `SIGNOFF FAIL` (IR on the old bump map, levels on `occ_sched_timer`), then power and IR passed alone | +94.2 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
-| `occ_bank_900`, `occ_sched_900`, `occ_top_900` | not run | scheduler -10.7 ps at SS (flow) | | |
-| `occ_*_900_spare` | not laid out | | | |
+| `occ_bank_900` | `SIGNOFF PASS` | +62.7 / +10.0 ps | 42.6 mW, 0.46% | 27,148 |
+| `occ_sched_900` | `SIGNOFF PASS` | +16.8 / +13.1 ps | 50.0 mW, 0.51% | 68,048 |
+| `occ_top_900` | `SIGNOFF PASS` | +43.8 / +7.4 ps | 222.8 mW, 1.78% | 5,251 |
+| `occ_bank_900_spare` | `SIGNOFF PASS` | +60.2 / +9.4 ps | 42.7 mW, 0.46% | 27,700 |
+| `occ_sched_900_spare` | `SIGNOFF PASS` | +15.3 / +10.2 ps | 50.4 mW, 0.51% | 69,416 |
+| `occ_top_900_spare` | 26 items passed in a clean clone; power, IR, levels and record could not read the spare scheduler's report there, and power, IR and levels passed in the working build (`--only`) | +44.8 / +5.2 ps | 224.1 mW, 1.79% | 5,983 |
 
-| target | required | base at `f179a1b` |
-| --- | --- | --- |
-| `clk` 833 MHz, setup at SS / hold at FF (sign-off, scheduler) | >= 0 | +44.1 / +12.5 ps |
-| header in to grant out | <= 9 cycles | 8 (bench `latency`) |
-| utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.2% (flow) |
-| die area scheduler / top | <= 21,600 / 87,800 um2 | 21,538 / 87,404 um2 |
-| static IR drop (estimate) | <= 3% | 1.66% (top, IR item alone) |
+| target | required | base at `f179a1b` | grade at `b4c3a40` |
+| --- | --- | --- | --- |
+| `clk` setup at SS / hold at FF (sign-off, scheduler) | >= 0 | +44.1 / +12.5 ps at 833 MHz | +16.8 / +13.1 ps at 900 MHz |
+| header in to grant out | <= 9 cycles | 8 (bench `latency`) | 8 |
+| utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.2% (flow) | 54.3% / 51.2% (own check) |
+| die area scheduler / top | <= 21,600 / 87,800 um2 | 21,538 / 87,404 um2 | 21,538 / 87,404 um2 |
+| static IR drop (estimate) | <= 3% | 1.66% (top, IR item alone) | 1.78% (top) |
 
 Closed: the fifth silent sender in the RTL of every revision (review row
 W5 and the pending row `bench:silent_five` are gone); the base scheduler's
 timing at the wider outline; the pin-move and silence-timer ECOs on the new
-base.
+base; the grade's scheduler at 900 MHz, the grade top's scan chain through
+the reset synchronizer, and the spare revision's layout. The grade's three
+levels and the spare partitions are `SIGNOFF PASS`, with their figures
+recorded in `runs/signoff.csv`.
 
 Open:
 
-- The 900 MHz grade's scheduler misses setup by 10.7 ps at SS in the flow
-  (the arrival's lookup in the revoked set into the slots' check of the
-  lift), so its spare revision was not laid out: the spare stage refuses a
-  grade that misses setup. Their last finished layouts are release 1.7's at
-  `ae6edee`, which carry the four-record RTL, so in those layouts the
-  defect stays open. The grade's levels were not signed off in this work.
+- No `make signoff` from a clean checkout ended. One ran on a clone of
+  `093a2e0`: it rebuilt every layout as the working build had, and
+  `occ_bank`, `occ_sched`, `occ_bank_timer`, `occ_bank_900` and
+  `occ_bank_900_spare` ended `SIGNOFF PASS`. Then the kernel's
+  out-of-memory killer ended five sign-off runs (`occ_sched_timer`,
+  `occ_sched_900`, `occ_sched_900_spare`, `occ_top_timer`, `occ_top_eco`),
+  with four scheduler runs and a working-build run side by side, and the
+  run was stopped. In that clone `occ_top_900` and `occ_top_900_spare`
+  passed every item but power, IR, levels and record, which need the
+  schedulers' reports, and `occ_sched_900` and `occ_sched_900_spare` were
+  run again alone, two side by side. Both passed every other item
+  (mutants, DRC and LVS among them) and were still in their SDC audit,
+  which feeds the sdc, constrained, exceptions and clocks items, when this
+  was written ([runs/grade_900_records.rst](runs/grade_900_records.rst)).
 - `occ_sched` failed its first whole sign-off on mutants alone (25 of 30
   caught, 26 needed), with survivors in single senders' records and the
   lowest-released tree. Bench run `revoke` now lifts every sender through
   its own record four times over, and the whole sign-off run again at
   `2c6f251` ended `SIGNOFF PASS` (28 passed, mutants 29 of 30). The one
   record survivor left, sender 121's record gate on the inverted clock,
-  changes no value that is read. `occ_sched_timer` failed on mutants and on its SDC audit, which had
-  not finished after 60 minutes, also when run again alone.
+  changes no value that is read. `occ_sched_timer` failed on mutants and on
+  its SDC audit, which had not finished after 60 minutes, also when run
+  again alone.
 - The tops' whole sign-off runs failed: `occ_top` and `occ_top_eco` on one
   clock crossing that the new scan stitching made
   (`u_reg_port.reg_rdata[28]` to `scan_out[4]`, entry renamed at
@@ -98,10 +122,17 @@ Open:
   levels. With the entry and the bump map for the new die (`0ff7525`),
   crossings, power, IR and levels passed when run alone for both
   tops, and power and IR for `occ_top_timer`; the whole runs were not
-  repeated, so no top is `SIGNOFF PASS` in this work.
-- The project's own checks, the equivalence jobs, the change counts and the
-  hand-off were not run on these layouts; the equivalence of the silence-
-  timer bank passed inside `make timer-bank`.
+  repeated in the working build.
+- No single sign-off run of the spare top (`occ_top_900_spare`) ended
+  `SIGNOFF PASS`: its items passed across a whole run in the clean clone
+  and a `--only` run of power, IR and levels in the working build, whose
+  whole run the out-of-memory killer ended during DRC.
+- The spare scheduler fills 52.16% of its core, over the own check's
+  50% +/- 2 points, as its pending row lists.
+- The project's own checks, the change counts and the hand-off were not
+  run on the base, pin-move and silence-timer layouts; the grade's own
+  checks passed 7 of 7 and the grade's and spare revision's equivalence
+  jobs passed.
 - The T13 patches and the metal-only rules run at `76d97ce` only; the T13
   model patch no longer applies to the new model.
 - As before: the lift wait behind other lifts (review row A2), T13 in the
@@ -111,7 +142,7 @@ Open:
   typical-only views.
 
 CI (`bash .ci/run`, 15 steps) passed 15 of 15 on a clean clone of
-`f179a1b` in 916 s, beside the sign-off runs.
+`1239d24` in 861 s, beside the sign-off runs.
 
 ## Release 1.7
 
