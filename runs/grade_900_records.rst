@@ -206,7 +206,20 @@ Four scheduler runs, whose mutant and SDC-audit steps each hold several
 GB, and a working-build run had shared the 47 GB. The run was stopped;
 its side steps had passed the equivalence jobs and were in the patched
 bench. ``occ_sched_900`` and ``occ_sched_900_spare`` were run again alone
-in the clone, two side by side. Both passed every item up to mutants
-(DRC, LVS, bench, gatesim and mutants among them) and were still in their
-SDC audits, about 45 minutes in, when this record was written.
+in the clone, two side by side, and both ended ``SIGNOFF PASS`` with their
+figures within the records:
+
+.. code-block:: text
+
+   SIGNOFF PASS occ_sched_900: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS occ_sched_900_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The SDC audits took 57 to 60 minutes there, beside each other, against the
+60-minute time-out. Once their reports were there,
+``signoff run --only power,ir,levels,record`` of ``occ_top_900`` and
+``occ_top_900_spare`` passed in the clone (222.81 and 224.1 mW, record
+2 of 2), so every item of both tops passed in the clean clone across two
+runs. No single run of either top ended ``SIGNOFF PASS``, and the ended
+runs of the base, pin-move and silence-timer levels and the side steps
+were not run again.
 

@@ -70,7 +70,7 @@ clone, as below.
 | `occ_top_900` | `SIGNOFF PASS` | +43.8 / +7.4 ps | 222.8 mW, 1.78% | 5,251 |
 | `occ_bank_900_spare` | `SIGNOFF PASS` | +60.2 / +9.4 ps | 42.7 mW, 0.46% | 27,700 |
 | `occ_sched_900_spare` | `SIGNOFF PASS` | +15.3 / +10.2 ps | 50.4 mW, 0.51% | 69,416 |
-| `occ_top_900_spare` | 26 items passed in a clean clone; power, IR, levels and record could not read the spare scheduler's report there, and power, IR and levels passed in the working build (`--only`) | +44.8 / +5.2 ps | 224.1 mW, 1.79% | 5,983 |
+| `occ_top_900_spare` | every item passed in a clean clone across a whole run (26 passed; power, IR, levels and record had no scheduler report yet) and an `--only` run of those four | +44.8 / +5.2 ps | 224.1 mW, 1.79% | 5,983 |
 
 | target | required | base at `f179a1b` | grade at `b4c3a40` |
 | --- | --- | --- | --- |
@@ -100,10 +100,14 @@ Open:
   run was stopped. In that clone `occ_top_900` and `occ_top_900_spare`
   passed every item but power, IR, levels and record, which need the
   schedulers' reports, and `occ_sched_900` and `occ_sched_900_spare` were
-  run again alone, two side by side. Both passed every other item
-  (mutants, DRC and LVS among them) and were still in their SDC audit,
-  which feeds the sdc, constrained, exceptions and clocks items, when this
-  was written ([runs/grade_900_records.rst](runs/grade_900_records.rst)).
+  run again alone, two side by side: both ended `SIGNOFF PASS` (29
+  passed, record 16 of 16) ([runs/grade_900_records.rst](runs/grade_900_records.rst)).
+  `--only power,ir,levels,record` of `occ_top_900` and
+  `occ_top_900_spare` in the clone then passed (222.8 and 224.1 mW), so
+  every item of the grade top and the spare top passed there across two
+  runs, but no single run of either top ended `SIGNOFF PASS`. The base,
+  pin-move and silence-timer levels' runs that were ended were not run
+  again, and neither were the side steps.
 - `occ_sched` failed its first whole sign-off on mutants alone (25 of 30
   caught, 26 needed), with survivors in single senders' records and the
   lowest-released tree. Bench run `revoke` now lifts every sender through
@@ -123,10 +127,6 @@ Open:
   crossings, power, IR and levels passed when run alone for both
   tops, and power and IR for `occ_top_timer`; the whole runs were not
   repeated in the working build.
-- No single sign-off run of the spare top (`occ_top_900_spare`) ended
-  `SIGNOFF PASS`: its items passed across a whole run in the clean clone
-  and a `--only` run of power, IR and levels in the working build, whose
-  whole run the out-of-memory killer ended during DRC.
 - The spare scheduler fills 52.16% of its core, over the own check's
   50% +/- 2 points, as its pending row lists.
 - The project's own checks, the change counts and the hand-off were not
