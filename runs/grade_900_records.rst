@@ -113,6 +113,12 @@ ends at +38.1 ps setup at SS, +5.3 ps hold at FF and +2.4 ps at SS.
 ``rebuffer2356``), and the spare table lists 114 driver rows, the eight
 shared modules' ``BUFx2`` being tied.
 
+.. figure:: ../doc/images/occ_top_900_spare_routed.png
+
+   The spare top as routed at ``6a689dc``: spare modules (yellow) in the
+   partitions and in the top's strips and channels, the partitions' cells
+   (blue) and memories (green).
+
 Sign-off
 --------
 
