@@ -1178,3 +1178,15 @@ table.
      - 9,830 (``occ_sched``)
      - 27,700, 69,416 and 5,983
      - 900 MHz grade on the revocation records
+   * - CI on a clean clone
+     - all
+     - 83c7c6d
+     - ``bash .ci/run``: 15 of 15 steps passed in 784 s (1239d24: 861 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - README

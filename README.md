@@ -141,8 +141,9 @@ Open:
   [runs/mutants.rst](runs/mutants.rst), the NIC's bump map and the memories'
   typical-only views.
 
-CI (`bash .ci/run`, 15 steps) passed 15 of 15 on a clean clone of
-`1239d24` in 861 s, beside the sign-off runs.
+CI (`bash .ci/run`, 15 steps, with an empty home) passed 15 of 15 on a
+clean clone of `83c7c6d` in 784 s, and of `1239d24` in 861 s beside the
+sign-off runs.
 
 ## Release 1.7
 
