@@ -1,5 +1,8 @@
 include = "signoff/occ_sched.limits.toml"
 design = "designs/occ_sched.json"
+# The SDC audit of a scheduler runs on one thread and took 57 to 60 minutes,
+# against a time-out of 60: twice the time-out lets it finish.
+patience = 2
 
 [files]
 synth = "build/flow/occ_sched/synth.v"

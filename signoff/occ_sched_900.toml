@@ -3,6 +3,9 @@
 # Its design description and bench runs are the copy's at the grade's period (make grade-designs).
 include = "signoff/occ_sched_900.limits.toml"
 design = "build/timer/grade_900/occ_sched.json"
+# The SDC audit of a scheduler runs on one thread and took 57 to 60 minutes,
+# against a time-out of 60: twice the time-out lets it finish.
+patience = 2
 
 [vars]
 grade = "build/flow_900/occ_sched"

@@ -3,6 +3,9 @@
 # the patched RTL from the copy that make builds (make timer-src).
 include = "signoff/occ_sched.limits.toml"
 design = "build/timer/src/designs/occ_sched.json"
+# The SDC audit of a scheduler runs on one thread and took 57 to 60 minutes,
+# against a time-out of 60: twice the time-out lets it finish.
+patience = 2
 
 [vars]
 base = "build/flow/occ_sched"

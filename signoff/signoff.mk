@@ -63,6 +63,13 @@ signoff_after_occ_top_eco := occ_bank occ_sched
 signoff_after_occ_top_timer := occ_bank_timer occ_sched_timer
 signoff_after_occ_top_900 := occ_bank_900 occ_sched_900
 signoff_after_occ_top_900_spare := occ_bank_900_spare occ_sched_900_spare
+# The scheduler runs go at most two at a time, whatever SIGNOFF_PARALLEL says:
+# their proofs hold about 10 GB each, and four runs side by side ran out of
+# 47 GB. The long runs start first.
+signoff_after_occ_sched_timer := occ_sched
+signoff_after_occ_sched_900_spare := occ_sched_900
+SIGNOFF_ORDER := occ_sched occ_sched_900 occ_bank occ_bank_900 occ_bank_timer occ_bank_900_spare \
+  occ_sched_timer occ_sched_900_spare occ_top occ_top_eco occ_top_900 occ_top_timer occ_top_900_spare
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 $(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-run-$(level): $(addprefix signoff-run-,$(filter $(SIGNOFF_LEVELS),$(signoff_after_$(level))))))
@@ -76,7 +83,7 @@ $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 
 signoff-runs:
 	@mkdir -p $(SIGNOFF_RUNS) && rm -f $(addprefix $(SIGNOFF_RUNS)/,$(addsuffix .verdict,$(SIGNOFF_LEVELS)))
-	@$(signoff_make) -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+	@$(signoff_make) -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_ORDER))
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(cat $(SIGNOFF_RUNS)/$$level.verdict 2>/dev/null); \

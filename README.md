@@ -217,8 +217,8 @@ the spare tables (`make spare-layout spare-tables`, into
 timer-bank`, `make timer-sched`, `make timer-top`) as a counted step, so
 that an ECO that does not close ends the run as FAIL but leaves the other
 revisions to be signed off. It runs the whole sign-off of the thirteen
-configurations, a top after its partitions and the rest side by side
-(`SIGNOFF_PARALLEL`), then the project's own checks on the three revisions,
+configurations, a top after its partitions, no more than two scheduler
+runs at a time, and the rest side by side (`SIGNOFF_PARALLEL`), then the project's own checks on the three revisions,
 the grade and the spare revision, the fabric's coverage (`make
 spare-coverage`), the equivalence jobs (`make equiv`, `make eco-equiv`,
 `make timer-equiv`, `make grade-equiv`, `make spare-equiv`), the change
