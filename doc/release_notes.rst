@@ -41,16 +41,19 @@ What passed and what did not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``occ_bank`` and ``occ_bank_timer`` are ``SIGNOFF PASS``. ``occ_sched`` and
-``occ_sched_timer`` failed on mutants (25 of 30 caught, 26 needed); after
-the extended ``revoke`` run, the mutant item alone passed for ``occ_sched``
-(29 of 30), and the whole sign-offs were not run again.
+``occ_sched_timer`` failed on mutants (25 of 30 caught, 26 needed);
+``occ_sched``'s whole sign-off then ended ``SIGNOFF PASS`` (mutants 29 of
+30); ``occ_sched_timer``'s was not run again, and its SDC audit did not
+finish in 60 minutes when run alone.
 ``occ_sched_timer``'s SDC audit timed out beside the other runs.
 ``occ_top`` and ``occ_top_eco`` fail on one clock crossing into
-``scan_out[4]``, and their power, IR and levels items could not run. The
-grade's levels and its spare revision's levels are each ``SIGNOFF PASS``,
-the grade's scheduler at +16.8 ps setup at SS and the grade top at
-+43.8 ps. The spare scheduler fills 52.16% of its core, over the own
-check's 52%. CI passed 15 of 15.
+``scan_out[4]``, and their power, IR and levels items could not run; with
+the crossing entry and the bump map of the new die those four items passed
+when run alone, and the whole runs were not repeated. The grade's three
+levels and the spare partitions are each ``SIGNOFF PASS``, the grade's
+scheduler at +16.8 ps setup at SS and the grade top at +43.8 ps; every
+item of the spare top passed, across two runs. The spare scheduler fills
+52.16% of its core, over the own check's 52%. CI passed 15 of 15.
 
 Release 1.7
 -----------

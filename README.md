@@ -150,8 +150,7 @@ sign-off runs.
 Release 1.7 (commit `ae6edee`) laid every revision out again and its
 release run from a clean checkout ended `make signoff: PASS`, with all
 thirteen levels `SIGNOFF PASS`, on the four-record RTL
-([runs/release_1_7.rst](runs/release_1_7.rst)). Its grade and spare
-layouts are the last finished ones of those revisions.
+([runs/release_1_7.rst](runs/release_1_7.rst)).
 
 ## Release 1.6
 
