@@ -132,6 +132,7 @@ occ_top,exceptions,14
 occ_top,hold_slack_ns,0.008785
 occ_top,max_delays_ns,1.2
 occ_top,period_ns,1.2
+occ_top,power_mw,207.164
 occ_top,setup_slack_ns,0.109408
 occ_top,synth_cells,2631
 occ_top,timed_endpoints,7516
@@ -176,6 +177,7 @@ occ_top_eco,exceptions,14
 occ_top_eco,hold_slack_ns,0.008785
 occ_top_eco,max_delays_ns,1.2
 occ_top_eco,period_ns,1.2
+occ_top_eco,power_mw,207.209
 occ_top_eco,setup_slack_ns,0.094264
 occ_top_eco,synth_cells,2631
 occ_top_eco,timed_endpoints,7516

@@ -63,9 +63,10 @@ signoff_after_occ_top_eco := occ_bank occ_sched
 signoff_after_occ_top_timer := occ_bank_timer occ_sched_timer
 signoff_after_occ_top_900 := occ_bank_900 occ_sched_900
 signoff_after_occ_top_900_spare := occ_bank_900_spare occ_sched_900_spare
-# The scheduler runs go at most two at a time, whatever SIGNOFF_PARALLEL says:
-# their proofs hold about 10 GB each, and four runs side by side ran out of
-# 47 GB. The long runs start first.
+# The scheduler runs go at most two at a time, whatever SIGNOFF_PARALLEL says,
+# and the long runs start first. A scheduler run holds about 9 GB and its
+# proofs about 10 GB each: two scheduler runs and a top side by side ran out
+# of 47 GB, so a machine of that size takes SIGNOFF_PARALLEL=2.
 signoff_after_occ_sched_timer := occ_sched
 signoff_after_occ_sched_900_spare := occ_sched_900
 SIGNOFF_ORDER := occ_sched occ_sched_900 occ_bank occ_bank_900 occ_bank_timer occ_bank_900_spare \
