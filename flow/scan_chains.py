@@ -18,7 +18,7 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"^SDF([HL])x\d")
 LOCKUP = re.compile(r"^D([HL])Lx\d")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
-INVERTER = re.compile(r"^INVx")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 CLOCK_GATE = re.compile(r"^ICGx")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
