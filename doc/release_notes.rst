@@ -6,8 +6,8 @@ Revocation records for every sender (not released)
 
 This work, at commit ``f179a1b`` and after, mends the last function defect
 of the base RTL, and lays out every revision on it, the 900 MHz grade and
-its spare revision from ``b4c3a40``. It is not a release: a ``make signoff`` from a clean checkout was started
-and did not end, as the README says.
+its spare revision from ``b4c3a40``. It is not a release: ``make signoff``
+from a clean checkout ended ``FAIL``, as the README says.
 
 What changed
 ~~~~~~~~~~~~
@@ -36,24 +36,27 @@ What changed
 - The spare top covers its cells within 16 um (61 modules), counts the
   tap wire on a leaf against its hold slack at SS as well as at FF, and
   puts a module that no leaf can take on a neighbouring module's clock.
+- The schedulers' sign-off configurations give the tools twice their
+  time-out, so that the SDC audit (one thread, about an hour) finishes,
+  and ``make signoff-runs`` runs at most two scheduler runs at a time.
+- The hand-off's scan tracer takes ``CKINVDC`` clock cells for inverters.
 
 What passed and what did not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``occ_bank`` and ``occ_bank_timer`` are ``SIGNOFF PASS``. ``occ_sched`` and
-``occ_sched_timer`` failed on mutants (25 of 30 caught, 26 needed);
-``occ_sched``'s whole sign-off then ended ``SIGNOFF PASS`` (mutants 29 of
-30); ``occ_sched_timer``'s was not run again, and its SDC audit did not
-finish in 60 minutes when run alone.
-``occ_sched_timer``'s SDC audit timed out beside the other runs.
-``occ_top`` and ``occ_top_eco`` fail on one clock crossing into
-``scan_out[4]``, and their power, IR and levels items could not run; with
-the crossing entry and the bump map of the new die those four items passed
-when run alone, and the whole runs were not repeated. The grade's three
-levels and the spare partitions are each ``SIGNOFF PASS``, the grade's
-scheduler at +16.8 ps setup at SS and the grade top at +43.8 ps; every
-item of the spare top passed, across two runs. The spare scheduler fills
-52.16% of its core, over the own check's 52%. CI passed 15 of 15.
+In a clean clone of ``a0cf0a3``, eleven of the thirteen levels ended
+``SIGNOFF PASS`` in single whole runs: the banks and schedulers of the
+base, the grade and the spare revision, ``occ_bank_timer``, the base and
+pin-move tops, the grade top and the spare top, the grade's scheduler at +16.8 ps
+setup at SS and the grade top at +43.8 ps. ``occ_sched_timer`` passed
+every item but record, whose three SDC figures had never been recorded,
+and ``occ_top_timer`` every item but levels, which reads that verdict.
+``make signoff`` itself ended ``FAIL``: the out-of-memory killer ended
+``occ_sched_timer``'s run, two tops had no recorded power, and the
+hand-off's scan tracer stopped on the grade top's clock inverters. The
+spare top's own clock-tree check misses clk skew at SS (125.5 ps against
+100), and the spare scheduler fills 52.16% of its core, over the own
+check's 52%; both are listed in ``signoff/pending``. CI passed 15 of 15.
 
 Release 1.7
 -----------

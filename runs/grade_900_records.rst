@@ -229,3 +229,78 @@ runs. No single run of either top ended ``SIGNOFF PASS``, and the ended
 runs of the base, pin-move and silence-timer levels and the side steps
 were not run again.
 
+
+Second run from a clean checkout
+--------------------------------
+
+``make signoff TOOL_THREADS=8 SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5`` ran on
+a clone of ``a0cf0a3``, with the build folder of the clone above, from
+14:33 to 18:23 UTC. The layout stages found their inputs unchanged, and
+the two top ECOs, which run on every call, came out with the same figures.
+From ``a0cf0a3`` the scheduler configurations give their tools twice the
+time-out (``patience = 2``), and ``make signoff-runs`` starts the scheduler
+runs first, at most two at a time. It ended ``make signoff: FAIL``:
+
+.. code-block:: text
+
+   signoff-runs: occ_bank SIGNOFF PASS occ_bank: 28 passed; ...
+   signoff-runs: occ_sched SIGNOFF PASS occ_sched: 28 passed; ...
+   signoff-runs: occ_top SIGNOFF FAIL occ_top (not signed off): 28 passed; failed: record; ...
+   signoff-runs: occ_top_eco SIGNOFF FAIL occ_top_eco (not signed off): 29 passed; failed: record; ...
+   signoff-runs: occ_bank_timer SIGNOFF PASS occ_bank_timer: 29 passed; ...
+   signoff-runs: occ_sched_timer no verdict
+   signoff-runs: occ_top_timer SIGNOFF FAIL occ_top_timer (not signed off): 26 passed; failed: power, ir, levels, record; ...
+   signoff-runs: occ_bank_900 SIGNOFF PASS occ_bank_900: 29 passed; ...
+   signoff-runs: occ_sched_900 SIGNOFF PASS occ_sched_900: 29 passed; ...
+   signoff-runs: occ_top_900 SIGNOFF PASS occ_top_900: 30 passed; ...
+   signoff-runs: occ_bank_900_spare SIGNOFF PASS occ_bank_900_spare: 29 passed; ...
+   signoff-runs: occ_sched_900_spare SIGNOFF PASS occ_sched_900_spare: 29 passed; ...
+   signoff-runs: occ_top_900_spare SIGNOFF PASS occ_top_900_spare: 30 passed; ...
+   own-checks: 7 passed, 0 failed        (base, pin-move, silence-timer and grade, each)
+   own-checks: 6 passed, 1 failed        (spare: clock_tree)
+   handoff: FAIL                         (grade900: 0 of 28291 flops traced)
+   make signoff: FAIL
+
+The grade top and the spare top ended ``SIGNOFF PASS`` in single whole
+runs, with the figures of the working build. The equivalence jobs, the
+change counts and the patched bench passed beside the runs. Four things
+failed:
+
+- The kernel's out-of-memory killer ended ``occ_sched_timer``'s run at
+  15:50, when it, ``occ_sched_900`` and ``occ_top`` ran side by side
+  (48 GB in use), and then the survivors' proofs in the mutant items of
+  ``occ_top``, ``occ_top_eco`` and ``occ_top_timer`` (the items passed,
+  with a note). ``occ_top_timer``'s power, IR and levels had no scheduler
+  report to read. A machine of 47 GB takes ``SIGNOFF_PARALLEL=2``.
+- ``occ_top`` and ``occ_top_eco`` failed record alone: ``runs/signoff.csv``
+  held no ``power_mw`` for them. ``--only power,record --record`` wrote
+  207.16 and 207.21 mW (``657ab71``).
+- The hand-off of the grade stopped in the scan tracer, which did not take
+  the grade top's ``CKINVDCx8`` to ``CKINVDCx20`` clock cells for
+  inverters. From ``fba3328`` it does, and ``make handoff-grade900
+  handoff-spare900`` and ``make handoff-check`` then passed for all five
+  revisions (28,291 flops on 8 chains in the grade).
+- The spare revision's own clock-tree check, which no earlier run had made
+  on the spare top of ``6a689dc``, failed on clk skew at SS: 125.5 ps
+  against 100, from ``spare_028_flop_b``, a spare flop in the north-west
+  corner on a neighbour's leaf (458.1 ps against ``scan_lockup_3`` at
+  332.6 ps). TT (90.1 ps) and FF (76.9 ps) pass. The miss stands in
+  ``signoff/pending`` with its figure (``d3c192f``), and ``make
+  spare-own-checks`` then passed with the item waived.
+
+Runs in the same clone after the make run, each on its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS occ_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS occ_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF FAIL occ_sched_timer (not signed off): 28 passed; failed: record; ...
+     fail listed: 3 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, timed_endpoints
+   SIGNOFF FAIL occ_top_timer (not signed off): 29 passed; failed: levels; ...
+     fail occ_sched: build/signoff_runs/occ_sched_timer/report.json says FAIL
+
+``occ_sched_timer``'s SDC audit finished within the doubled time-out (run
+from 17:17 to 18:25, beside ``occ_sched_900_spare``, then
+``occ_top_900_spare`` and ``occ_top``); its three SDC figures had never
+been recorded, since the audit had not finished in any earlier run.
+``occ_top_timer`` failed only on that verdict.

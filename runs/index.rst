@@ -1178,6 +1178,18 @@ table.
      - 9,830 (``occ_sched``)
      - 27,700, 69,416 and 5,983
      - 900 MHz grade on the revocation records
+   * - make signoff from a clean checkout, then single levels
+     - all
+     - a0cf0a3
+     - ``make signoff: FAIL``; 11 of 13 levels ``SIGNOFF PASS`` in whole runs, ``occ_sched_timer`` record and ``occ_top_timer`` levels failed
+     - +16.8 (``occ_sched_900``)
+     - 0
+     - +4.1 (FF, ``occ_bank``)
+     - 0
+     - 0
+     - not read
+     - not read
+     - 900 MHz grade on the revocation records
    * - CI on a clean clone
      - all
      - 83c7c6d

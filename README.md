@@ -50,27 +50,29 @@ after the mean arrival, which the arrival's lookup in the revoked set
 needs, and its spare revision is laid out again with a top fabric sized
 for the larger die ([runs/grade_900_records.rst](runs/grade_900_records.rst)).
 
-The base, pin-move and silence-timer figures come from the layouts of
-commit `f179a1b`, and the grade and spare figures from those of `b4c3a40`
-(the spare top's of `6a689dc`), in the working build, each level signed off
-with `signoff run` on its own. The spare top's verdict is from a clean
-clone, as below.
+The layouts are those of commit `f179a1b` (base, pin-move and
+silence-timer), `b4c3a40` (grade and spare partitions) and `6a689dc`
+(spare top). The verdicts come from `make signoff` in a clean clone of
+`a0cf0a3`, which ended `make signoff: FAIL`, and from whole runs of single
+levels in that clone afterwards, as the table says
+([runs/grade_900_records.rst](runs/grade_900_records.rst), *Second run
+from a clean checkout*). The figures are those of the working build.
 
 | level | verdict | setup at SS / hold at FF | power, IR drop (estimates) | cells |
 | --- | --- | --- | --- | --- |
 | `occ_bank` | `SIGNOFF PASS` | +50.9 / +4.1 ps | 39.6 mW, 0.43% | 27,472 |
 | `occ_sched` | `SIGNOFF PASS` | +44.1 / +12.5 ps | 46.6 mW, 0.47% | 68,239 |
 | `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516 |
-| `occ_sched_timer` | `SIGNOFF FAIL` (mutants; SDC audit timed out) | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
-| `occ_top` | `SIGNOFF FAIL` (crossings; power, IR, levels not run), then these four passed alone | +109.4 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
-| `occ_top_eco` | `SIGNOFF FAIL` (crossings; power, IR, levels not run), then these four passed alone | +94.3 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
-| `occ_top_timer` | `SIGNOFF FAIL` (IR on the old bump map, levels on `occ_sched_timer`), then power and IR passed alone | +94.2 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
+| `occ_sched_timer` | `SIGNOFF FAIL` on record alone (3 SDC figures never recorded), in a run of its own; the make run's was ended by the out-of-memory killer | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
+| `occ_top` | `SIGNOFF PASS` in a run of its own at `657ab71`; record alone failed in the make run | +109.4 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
+| `occ_top_eco` | `SIGNOFF PASS` in a run of its own at `657ab71`; record alone failed in the make run | +94.3 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
+| `occ_top_timer` | `SIGNOFF FAIL` on levels alone (`occ_sched_timer`'s verdict), in a run of its own | +94.2 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_bank_900` | `SIGNOFF PASS` | +62.7 / +10.0 ps | 42.6 mW, 0.46% | 27,148 |
 | `occ_sched_900` | `SIGNOFF PASS` | +16.8 / +13.1 ps | 50.0 mW, 0.51% | 68,048 |
 | `occ_top_900` | `SIGNOFF PASS` | +43.8 / +7.4 ps | 222.8 mW, 1.78% | 5,251 |
 | `occ_bank_900_spare` | `SIGNOFF PASS` | +60.2 / +9.4 ps | 42.7 mW, 0.46% | 27,700 |
 | `occ_sched_900_spare` | `SIGNOFF PASS` | +15.3 / +10.2 ps | 50.4 mW, 0.51% | 69,416 |
-| `occ_top_900_spare` | every item passed in a clean clone across a whole run (26 passed; power, IR, levels and record had no scheduler report yet) and an `--only` run of those four | +44.8 / +5.2 ps | 224.1 mW, 1.79% | 5,983 |
+| `occ_top_900_spare` | `SIGNOFF PASS` | +44.8 / +5.2 ps | 224.1 mW, 1.79% | 5,983 |
 
 | target | required | base at `f179a1b` | grade at `b4c3a40` |
 | --- | --- | --- | --- |
@@ -78,61 +80,37 @@ clone, as below.
 | header in to grant out | <= 9 cycles | 8 (bench `latency`) | 8 |
 | utilization bank / scheduler | 54% / 50%, +/- 2 points | 54.2% / 51.2% (flow) | 54.3% / 51.2% (own check) |
 | die area scheduler / top | <= 21,600 / 87,800 um2 | 21,538 / 87,404 um2 | 21,538 / 87,404 um2 |
-| static IR drop (estimate) | <= 3% | 1.66% (top, IR item alone) | 1.78% (top) |
+| static IR drop (estimate) | <= 3% | 1.66% (top) | 1.78% (top) |
 
 Closed: the fifth silent sender in the RTL of every revision (review row
 W5 and the pending row `bench:silent_five` are gone); the base scheduler's
 timing at the wider outline; the pin-move and silence-timer ECOs on the new
 base; the grade's scheduler at 900 MHz, the grade top's scan chain through
-the reset synchronizer, and the spare revision's layout. The grade's three
-levels and the spare partitions are `SIGNOFF PASS`, with their figures
-recorded in `runs/signoff.csv`.
+the reset synchronizer, and the spare revision's layout. Eleven of the
+thirteen levels are `SIGNOFF PASS` in single whole runs in the clean
+clone, among them both grade tops. The equivalence jobs, the change
+counts, the patched bench, the own checks of every revision (the spare
+revision's with one listed miss), the hand-off of all five revisions and
+its check passed there.
 
 Open:
 
-- No `make signoff` from a clean checkout ended. One ran on a clone of
-  `093a2e0`: it rebuilt every layout as the working build had, and
-  `occ_bank`, `occ_sched`, `occ_bank_timer`, `occ_bank_900` and
-  `occ_bank_900_spare` ended `SIGNOFF PASS`. Then the kernel's
-  out-of-memory killer ended five sign-off runs (`occ_sched_timer`,
-  `occ_sched_900`, `occ_sched_900_spare`, `occ_top_timer`, `occ_top_eco`),
-  with four scheduler runs and a working-build run side by side, and the
-  run was stopped. In that clone `occ_top_900` and `occ_top_900_spare`
-  passed every item but power, IR, levels and record, which need the
-  schedulers' reports, and `occ_sched_900` and `occ_sched_900_spare` were
-  run again alone, two side by side: both ended `SIGNOFF PASS` (29
-  passed, record 16 of 16) ([runs/grade_900_records.rst](runs/grade_900_records.rst)).
-  `--only power,ir,levels,record` of `occ_top_900` and
-  `occ_top_900_spare` in the clone then passed (222.8 and 224.1 mW), so
-  every item of the grade top and the spare top passed there across two
-  runs, but no single run of either top ended `SIGNOFF PASS`. The base,
-  pin-move and silence-timer levels' runs that were ended were not run
-  again, and neither were the side steps.
-- `occ_sched` failed its first whole sign-off on mutants alone (25 of 30
-  caught, 26 needed), with survivors in single senders' records and the
-  lowest-released tree. Bench run `revoke` now lifts every sender through
-  its own record four times over, and the whole sign-off run again at
-  `2c6f251` ended `SIGNOFF PASS` (28 passed, mutants 29 of 30). The one
-  record survivor left, sender 121's record gate on the inverted clock,
-  changes no value that is read. `occ_sched_timer` failed on mutants and on
-  its SDC audit, which had not finished after 60 minutes, also when run
-  again alone.
-- The tops' whole sign-off runs failed: `occ_top` and `occ_top_eco` on one
-  clock crossing that the new scan stitching made
-  (`u_reg_port.reg_rdata[28]` to `scan_out[4]`, entry renamed at
-  `2c6f251`), with power, IR and levels unable to run after a stopped
-  restart emptied `occ_bank`'s report; `occ_top_timer` on IR, because the
-  assumed bump map still covered the old die (4.9% at bank 1), and on
-  levels. With the entry and the bump map for the new die (`0ff7525`),
-  crossings, power, IR and levels passed when run alone for both
-  tops, and power and IR for `occ_top_timer`; the whole runs were not
-  repeated in the working build.
+- No `make signoff` from a clean checkout ended `PASS`. The one at
+  `a0cf0a3` ended `FAIL`: the out-of-memory killer ended
+  `occ_sched_timer`'s run (two scheduler runs and a top side by side),
+  `occ_top` and `occ_top_eco` had no recorded power, the hand-off's scan
+  tracer stopped on the grade top's clock inverters (mended at `fba3328`),
+  and the spare own check below failed. A machine of 47 GB takes
+  `SIGNOFF_PARALLEL=2`, which was not run.
+- `occ_sched_timer` passed every item of a whole run but record: its three
+  SDC figures were never recorded, since its audit first finished in this
+  clone (with `patience = 2`). `occ_top_timer` passed every item but
+  levels, which reads that verdict.
+- The spare top's own clock-tree check misses clk skew at SS: 125.5 ps
+  against 100, from a spare flop in the north-west corner on a
+  neighbour's leaf; it stands in `signoff/pending` with its figure.
 - The spare scheduler fills 52.16% of its core, over the own check's
   50% +/- 2 points, as its pending row lists.
-- The project's own checks, the change counts and the hand-off were not
-  run on the base, pin-move and silence-timer layouts; the grade's own
-  checks passed 7 of 7 and the grade's and spare revision's equivalence
-  jobs passed.
 - The T13 patches and the metal-only rules run at `76d97ce` only; the T13
   model patch no longer applies to the new model.
 - As before: the lift wait behind other lifts (review row A2), T13 in the
