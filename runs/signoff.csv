@@ -116,11 +116,14 @@ occ_sched_timer,bench_intake_per_kcycle,1000
 occ_sched_timer,cell_area_um2,9628.56
 occ_sched_timer,core_area_um2,21193
 occ_sched_timer,die_area_um2,21537.8
+occ_sched_timer,excepted_endpoints,0
+occ_sched_timer,exceptions,2
 occ_sched_timer,hold_slack_ns,0.011061
 occ_sched_timer,period_ns,1.2
 occ_sched_timer,power_mw,46.616
 occ_sched_timer,setup_slack_ns,0.018566
 occ_sched_timer,synth_cells,55959
+occ_sched_timer,timed_endpoints,39424
 occ_sched_timer,wire_length_um,577515
 occ_top,bench_grant_latency_cycles,8
 occ_top,bench_intake_per_kcycle,1000
