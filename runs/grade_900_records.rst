@@ -303,4 +303,10 @@ Runs in the same clone after the make run, each on its own:
 from 17:17 to 18:25, beside ``occ_sched_900_spare``, then
 ``occ_top_900_spare`` and ``occ_top``); its three SDC figures had never
 been recorded, since the audit had not finished in any earlier run.
-``occ_top_timer`` failed only on that verdict.
+``occ_top_timer`` failed only on that verdict. ``signoff run --only
+sdc,constrained,exceptions,record --record`` of ``occ_sched_timer`` then
+wrote the three figures (39,424 timed endpoints, 2 exceptions, none
+excepted) in 64 minutes (``9d4cb7b``).
+
+CI (``bash .ci/run``, empty home) passed 15 of 15 on a clean clone of
+``c82af52`` in 854 s.

@@ -63,7 +63,7 @@ from a clean checkout*). The figures are those of the working build.
 | `occ_bank` | `SIGNOFF PASS` | +50.9 / +4.1 ps | 39.6 mW, 0.43% | 27,472 |
 | `occ_sched` | `SIGNOFF PASS` | +44.1 / +12.5 ps | 46.6 mW, 0.47% | 68,239 |
 | `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516 |
-| `occ_sched_timer` | `SIGNOFF FAIL` on record alone (3 SDC figures never recorded), in a run of its own; the make run's was ended by the out-of-memory killer | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
+| `occ_sched_timer` | `SIGNOFF FAIL` on record alone (3 SDC figures never recorded), in a run of its own, and the figures then recorded (`9d4cb7b`); the make run's was ended by the out-of-memory killer | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
 | `occ_top` | `SIGNOFF PASS` in a run of its own at `657ab71`; record alone failed in the make run | +109.4 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_top_eco` | `SIGNOFF PASS` in a run of its own at `657ab71`; record alone failed in the make run | +94.3 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_top_timer` | `SIGNOFF FAIL` on levels alone (`occ_sched_timer`'s verdict), in a run of its own | +94.2 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
@@ -103,9 +103,10 @@ Open:
   and the spare own check below failed. A machine of 47 GB takes
   `SIGNOFF_PARALLEL=2`, which was not run.
 - `occ_sched_timer` passed every item of a whole run but record: its three
-  SDC figures were never recorded, since its audit first finished in this
-  clone (with `patience = 2`). `occ_top_timer` passed every item but
-  levels, which reads that verdict.
+  SDC figures had never been recorded, since its audit first finished in
+  this clone (with `patience = 2`). They are recorded now (`9d4cb7b`), but
+  no whole run of it has passed since. `occ_top_timer` passed every item
+  but levels, which reads that verdict.
 - The spare top's own clock-tree check misses clk skew at SS: 125.5 ps
   against 100, from a spare flop in the north-west corner on a
   neighbour's leaf; it stands in `signoff/pending` with its figure.
@@ -120,8 +121,7 @@ Open:
   typical-only views.
 
 CI (`bash .ci/run`, 15 steps, with an empty home) passed 15 of 15 on a
-clean clone of `83c7c6d` in 784 s, and of `1239d24` in 861 s beside the
-sign-off runs.
+clean clone of `c82af52` in 854 s.
 
 ## Release 1.7
 
