@@ -306,7 +306,13 @@ been recorded, since the audit had not finished in any earlier run.
 ``occ_top_timer`` failed only on that verdict. ``signoff run --only
 sdc,constrained,exceptions,record --record`` of ``occ_sched_timer`` then
 wrote the three figures (39,424 timed endpoints, 2 exceptions, none
-excepted) in 64 minutes (``9d4cb7b``).
+excepted) in 64 minutes (``9d4cb7b``). A whole run of ``occ_sched_timer``
+with ``--record`` at ``9d4cb7b`` (19:11 to 20:15) then passed, and left
+``runs/signoff.csv`` byte for byte as committed:
+
+.. code-block:: text
+
+   SIGNOFF PASS occ_sched_timer: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 CI (``bash .ci/run``, empty home) passed 15 of 15 on a clean clone of
 ``c82af52`` in 854 s.

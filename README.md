@@ -63,7 +63,7 @@ from a clean checkout*). The figures are those of the working build.
 | `occ_bank` | `SIGNOFF PASS` | +50.9 / +4.1 ps | 39.6 mW, 0.43% | 27,472 |
 | `occ_sched` | `SIGNOFF PASS` | +44.1 / +12.5 ps | 46.6 mW, 0.47% | 68,239 |
 | `occ_bank_timer` | `SIGNOFF PASS` | +47.4 / +4.8 ps | 39.6 mW, 0.43% | 27,516 |
-| `occ_sched_timer` | `SIGNOFF FAIL` on record alone (3 SDC figures never recorded), in a run of its own, and the figures then recorded (`9d4cb7b`); the make run's was ended by the out-of-memory killer | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
+| `occ_sched_timer` | `SIGNOFF PASS` in a run of its own with `--record`, which rewrote `runs/signoff.csv` unchanged; the make run's was ended by the out-of-memory killer | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
 | `occ_top` | `SIGNOFF PASS` in a run of its own at `657ab71`; record alone failed in the make run | +109.4 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_top_eco` | `SIGNOFF PASS` in a run of its own at `657ab71`; record alone failed in the make run | +94.3 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_top_timer` | `SIGNOFF FAIL` on levels alone (`occ_sched_timer`'s verdict), in a run of its own | +94.2 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
@@ -86,7 +86,7 @@ Closed: the fifth silent sender in the RTL of every revision (review row
 W5 and the pending row `bench:silent_five` are gone); the base scheduler's
 timing at the wider outline; the pin-move and silence-timer ECOs on the new
 base; the grade's scheduler at 900 MHz, the grade top's scan chain through
-the reset synchronizer, and the spare revision's layout. Eleven of the
+the reset synchronizer, and the spare revision's layout. Twelve of the
 thirteen levels are `SIGNOFF PASS` in single whole runs in the clean
 clone, among them both grade tops. The equivalence jobs, the change
 counts, the patched bench, the own checks of every revision (the spare
@@ -102,11 +102,11 @@ Open:
   tracer stopped on the grade top's clock inverters (mended at `fba3328`),
   and the spare own check below failed. A machine of 47 GB takes
   `SIGNOFF_PARALLEL=2`, which was not run.
-- `occ_sched_timer` passed every item of a whole run but record: its three
-  SDC figures had never been recorded, since its audit first finished in
-  this clone (with `patience = 2`). They are recorded now (`9d4cb7b`), but
-  no whole run of it has passed since. `occ_top_timer` passed every item
-  but levels, which reads that verdict.
+- `occ_top_timer` passed every item of a whole run but levels, which read
+  `occ_sched_timer`'s verdict of that time (record alone failed: its SDC
+  figures had never been recorded, since its audit first finished in this
+  clone, with `patience = 2`). `occ_sched_timer` has since ended `SIGNOFF
+  PASS`; `occ_top_timer` has not been run again after it.
 - The spare top's own clock-tree check misses clk skew at SS: 125.5 ps
   against 100, from a spare flop in the north-west corner on a
   neighbour's leaf; it stands in `signoff/pending` with its figure.
