@@ -44,14 +44,11 @@ What changed
 What passed and what did not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In a clean clone of ``a0cf0a3``, twelve of the thirteen levels ended
-``SIGNOFF PASS`` in single whole runs: the banks and schedulers of the
-base, the silence-timer revision, the grade and the spare revision, the base and
-pin-move tops, the grade top and the spare top, the grade's scheduler at +16.8 ps
-setup at SS and the grade top at +43.8 ps. ``occ_top_timer`` passed
-every item but levels, which read ``occ_sched_timer``'s verdict before
-that scheduler's SDC figures were recorded, and has not been run again.
-``make signoff`` itself ended ``FAIL``: the out-of-memory killer ended
+In a clean clone of ``a0cf0a3``, all thirteen levels ended ``SIGNOFF
+PASS`` in single whole runs, nine in ``make signoff`` and four in runs of
+their own after it: the grade's scheduler at +16.8 ps setup at SS and the
+grade top at +43.8 ps.
+``make signoff`` itself ended ``FAIL``, and was not run again: the out-of-memory killer ended
 ``occ_sched_timer``'s run, two tops had no recorded power, and the
 hand-off's scan tracer stopped on the grade top's clock inverters. The
 spare top's own clock-tree check misses clk skew at SS (125.5 ps against

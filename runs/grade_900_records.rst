@@ -314,5 +314,16 @@ with ``--record`` at ``9d4cb7b`` (19:11 to 20:15) then passed, and left
 
    SIGNOFF PASS occ_sched_timer: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
+``occ_top_timer`` run again after it (20:15 to 20:44):
+
+.. code-block:: text
+
+   SIGNOFF PASS occ_top_timer: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+So each of the thirteen levels ended ``SIGNOFF PASS`` in a whole run in
+this clone: nine in the ``make signoff`` run, ``occ_top`` and
+``occ_top_eco`` at ``657ab71``, ``occ_sched_timer`` at ``9d4cb7b`` and
+``occ_top_timer`` after it. ``make signoff`` was not run again as a whole.
+
 CI (``bash .ci/run``, empty home) passed 15 of 15 on a clean clone of
 ``c82af52`` in 854 s.

@@ -1181,7 +1181,7 @@ table.
    * - make signoff from a clean checkout, then single levels
      - all
      - a0cf0a3
-     - ``make signoff: FAIL``; 11 of 13 levels ``SIGNOFF PASS`` in whole runs, ``occ_sched_timer`` record and ``occ_top_timer`` levels failed
+     - ``make signoff: FAIL``; 9 of 13 levels ``SIGNOFF PASS`` in it, the other four in whole runs of their own after it
      - +16.8 (``occ_sched_900``)
      - 0
      - +4.1 (FF, ``occ_bank``)

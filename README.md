@@ -66,7 +66,7 @@ from a clean checkout*). The figures are those of the working build.
 | `occ_sched_timer` | `SIGNOFF PASS` in a run of its own with `--record`, which rewrote `runs/signoff.csv` unchanged; the make run's was ended by the out-of-memory killer | +18.6 / +11.1 ps | 46.6 mW, 0.47% | 68,247 |
 | `occ_top` | `SIGNOFF PASS` in a run of its own at `657ab71`; record alone failed in the make run | +109.4 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_top_eco` | `SIGNOFF PASS` in a run of its own at `657ab71`; record alone failed in the make run | +94.3 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
-| `occ_top_timer` | `SIGNOFF FAIL` on levels alone (`occ_sched_timer`'s verdict), in a run of its own | +94.2 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
+| `occ_top_timer` | `SIGNOFF PASS` in a run of its own after `occ_sched_timer`'s | +94.2 / +8.8 ps | 207.2 mW, 1.66% | 5,492 |
 | `occ_bank_900` | `SIGNOFF PASS` | +62.7 / +10.0 ps | 42.6 mW, 0.46% | 27,148 |
 | `occ_sched_900` | `SIGNOFF PASS` | +16.8 / +13.1 ps | 50.0 mW, 0.51% | 68,048 |
 | `occ_top_900` | `SIGNOFF PASS` | +43.8 / +7.4 ps | 222.8 mW, 1.78% | 5,251 |
@@ -86,27 +86,22 @@ Closed: the fifth silent sender in the RTL of every revision (review row
 W5 and the pending row `bench:silent_five` are gone); the base scheduler's
 timing at the wider outline; the pin-move and silence-timer ECOs on the new
 base; the grade's scheduler at 900 MHz, the grade top's scan chain through
-the reset synchronizer, and the spare revision's layout. Twelve of the
-thirteen levels are `SIGNOFF PASS` in single whole runs in the clean
-clone, among them both grade tops. The equivalence jobs, the change
+the reset synchronizer, and the spare revision's layout. All thirteen
+levels are `SIGNOFF PASS` in single whole runs in the clean clone, nine
+of them in the `make signoff` run and four in runs of their own after it. The equivalence jobs, the change
 counts, the patched bench, the own checks of every revision (the spare
 revision's with one listed miss), the hand-off of all five revisions and
 its check passed there.
 
 Open:
 
-- No `make signoff` from a clean checkout ended `PASS`. The one at
+- No `make signoff` from a clean checkout ended `PASS` in one go. The one at
   `a0cf0a3` ended `FAIL`: the out-of-memory killer ended
   `occ_sched_timer`'s run (two scheduler runs and a top side by side),
   `occ_top` and `occ_top_eco` had no recorded power, the hand-off's scan
   tracer stopped on the grade top's clock inverters (mended at `fba3328`),
   and the spare own check below failed. A machine of 47 GB takes
   `SIGNOFF_PARALLEL=2`, which was not run.
-- `occ_top_timer` passed every item of a whole run but levels, which read
-  `occ_sched_timer`'s verdict of that time (record alone failed: its SDC
-  figures had never been recorded, since its audit first finished in this
-  clone, with `patience = 2`). `occ_sched_timer` has since ended `SIGNOFF
-  PASS`; `occ_top_timer` has not been run again after it.
 - The spare top's own clock-tree check misses clk skew at SS: 125.5 ps
   against 100, from a spare flop in the north-west corner on a
   neighbour's leaf; it stands in `signoff/pending` with its figure.
