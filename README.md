@@ -116,7 +116,7 @@ Open:
   typical-only views.
 
 CI (`bash .ci/run`, 15 steps, with an empty home) passed 15 of 15 on a
-clean clone of `c82af52` in 854 s.
+clean clone of `bed8966` in 831 s.
 
 ## Release 1.7
 
